@@ -1,0 +1,850 @@
+Interface specification
+=======================
+
+japonica-BERT is seen by the rest of the chip through three groups of pins:
+the PHY pins on the west edge, the AXI4-Lite control port, and the test pins.
+This note gives everything that can be observed there, and the lane ports
+that the hardened lane partition shows to the top. A testbench written from
+this note alone must be able to check the design.
+
+Numbers are decimal unless written in hexadecimal (``0x``). A cycle is a core
+cycle of ``clk`` (8 ns) unless it is called a control cycle (16 ns). A
+register field written ``[a:b]`` holds bits a down to b.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock from the PHY, 125 MHz
+   * - ``ctrl_clk``
+     - out
+     - control clock, 62.5 MHz, high for 4 ns of every 16 ns
+
+``ctrl_clk`` is ``clk`` passed by a clock gate on every other pulse. Its
+rising edges coincide with every second rising edge of ``clk``. The control
+port's master must be clocked from ``ctrl_clk``. All AXI4-Lite inputs are
+sampled, and all outputs change, at rising edges of ``ctrl_clk``.
+
+The gate's enable toggles in every core cycle, in and out of reset, so
+``ctrl_clk`` keeps running through either reset and through both together.
+In the first core cycle after the core reset ends, the enable is cleared.
+This sets the phase of ``ctrl_clk`` and can stretch one low period by 8 ns,
+never shorten one. A four-state simulation therefore shows ``ctrl_clk``
+unknown until the first core reset has ended.
+
+In test mode (``test_mode`` = 1) the gate passes every pulse, so every
+register runs on ``clk``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - clears
+   * - ``rst_n`` low
+     - core
+     - 16 cycles of ``clk``
+     - every core register: configuration, status, sequencer, sweep,
+       results unit, BIST controller and engines, all four lanes
+   * - ``s_axi_aresetn`` low
+     - control
+     - 8 rising edges of ``ctrl_clk``
+     - the AXI4-Lite slave and the control half of the bridge
+
+Neither reset changes the contents of an SRAM. Both are synchronized on
+their own clock for assertion as well as for release, so every register of
+a domain enters and leaves reset at the same clock edge. Assertion reaches
+the logic two to three cycles of the domain's clock after the pin falls.
+
+While the core domain is in reset (from 3 cycles after ``rst_n`` falls until
+4 cycles after it rises) the slave accepts no new transfer: ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` stay low. A transfer that was already
+accepted completes with SLVERR (read data 0). Its write, if it had not taken
+effect before the core reset, is lost. After the core reset ends, a transfer
+presented in the first control cycle is accepted within 8 control cycles and
+completes normally.
+
+A control reset alone abandons the handshake in flight. No response is
+returned for a transfer that was accepted before the reset, and a response
+still pending in the core domain is cancelled, so the first transfer after
+the reset gets its own response and never an older one. A write that was
+accepted before the reset either takes effect in full or not at all. The
+core domain keeps running: the sequencer, sweep and lanes are not disturbed.
+While the control domain is in reset every AXI4-Lite output is 0. A transfer
+presented in the first control cycle after ``s_axi_aresetn`` rises is
+accepted within 8 control cycles.
+
+Under ``test_mode`` both reset synchronizers and the lanes' reset register
+are bypassed: ``rst_n`` then holds every core register in reset directly and
+``s_axi_aresetn`` every control register.
+
+Control port
+------------
+
+The control port is an AXI4-Lite slave with a 16-bit byte address and 32-bit
+data. There are no ``AxPROT`` signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 16
+   * - ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_arvalid``, ``s_axi_bready``, ``s_axi_rready``
+     - in
+     - 1
+   * - ``s_axi_wdata``
+     - in
+     - 32
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``
+     - out
+     - 1
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - out
+     - 2
+   * - ``s_axi_rdata``
+     - out
+     - 32
+
+The slave handles one transfer at a time. A write is accepted when
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high; ``s_axi_awready`` and
+``s_axi_wready`` are then high together for exactly one cycle. A read is
+accepted with ``s_axi_arready``. When the slave is idle and a write and a
+read are presented in the same cycle, the write is accepted first. No new
+transfer is accepted until the response of the last one has been taken.
+
+Address bits [1:0] are ignored. A write whose ``s_axi_wstrb`` is not 0xF
+changes nothing and completes with SLVERR.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - code
+     - name
+     - when
+   * - 0b00
+     - OKAY
+     - the access was carried out
+   * - 0b10
+     - SLVERR
+     - partial write strobe, core domain in reset, or an SRAM-backed access
+       while its owner runs (see below); nothing is changed and read data is 0
+   * - 0b11
+     - DECERR
+     - an address outside every window of the address map; read data is 0
+
+Every response comes within 16 control cycles of the acceptance, except a map
+read that waits for the map update pipeline to drain; that one comes within
+16 control cycles of the drain, which itself takes at most 16 core cycles
+after the last dwell ended.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - contents
+   * - 0x0000 to 0x03FF
+     - top registers
+   * - 0x0800 to 0x0BFF
+     - training-results SRAM, 256 words of 32 bits
+   * - 0x1000 to 0x1FFF
+     - program SRAM, 512 words of 64 bits
+   * - 0x8000 + 0x2000 k
+     - lane k (k = 0 to 3), 8 KB each, laid out as below
+
+.. list-table:: Lane window
+   :header-rows: 1
+
+   * - offset
+     - contents
+   * - 0x0000 to 0x07FF
+     - lane registers
+   * - 0x0800 to 0x0FFF
+     - error map, 512 words of 32 bits
+   * - 0x1000 to 0x1FFF
+     - pattern SRAM, 512 words of 64 bits
+
+Every other address answers DECERR. Inside a register window, an offset that
+holds no register reads as 0 and ignores writes, with OKAY.
+
+A 64-bit SRAM word w occupies two addresses: bits [31:0] at base + 8w and bits
+[63:32] at base + 8w + 4. Each half is read and written on its own, through
+the macro's bit mask, so a write of one half leaves the other unchanged.
+
+Error map word i of a lane (i = 0 to 511, at offset 0x0800 + 4i) with
+i = 128 q + t (q = 0 to 3, t = 0 to 127) holds the counter of DQ q at tap t
+in bits [15:0] and that of DQ q + 4 at tap t in bits [31:16]. A write sets
+both counters.
+
+Busy rules for SRAM-backed windows
+----------------------------------
+
+An SRAM-backed access answers within the bound above while the owner of that
+SRAM is idle. While the owner runs, it completes at once with SLVERR and
+changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - owner runs while
+   * - program SRAM
+     - the sequencer runs
+   * - pattern SRAM of every lane
+     - the sequencer runs, and until its last write and read slots have
+       passed the lanes
+   * - error map of every lane
+     - a sweep runs, or the map clear runs
+   * - training-results SRAM
+     - the results copy runs
+   * - every lane window (registers included)
+     - the results copy runs, because it holds the lane bus
+   * - every SRAM-backed window
+     - memory BIST runs (``BIST_STATUS.BUSY``)
+
+A map read or write that arrives while the sweep is idle but dwell updates
+are still in the map pipeline waits until they have been written, and then
+sees them.
+
+Top registers
+-------------
+
+Access types: RW read and write; RO read only (writes ignored); W1 a write of
+1 to a bit starts an action, and the bit reads as 0. Reset values are 0
+unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - type
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4A425254
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - [3:0] candidates per lane C; [7:4] lanes (4); [12:8] alignment groups
+       G = ceil(64 / C)
+   * - 0x010
+     - ``SEQ_CTRL``
+     - W1
+     - [0] START; [1] STOP
+   * - 0x014
+     - ``SEQ_STATUS``
+     - RO
+     - [0] RUNNING (until the run's last slots have passed the lanes);
+       [1] DONE (set when a run ends, cleared by START);
+       [2] REFUSED (the last START was refused); [3] COLLISION (a write slot
+       and a read slot met on one DQ bus cycle since START)
+   * - 0x018
+     - ``SEQ_FIRST``
+     - RW
+     - [8:0] address of the first program word
+   * - 0x01C
+     - ``SEQ_LAST``
+     - RW
+     - [8:0] address of the last program word
+   * - 0x020
+     - ``SEQ_LOOP_FIRST``
+     - RW
+     - [8:0] first word of the loop body
+   * - 0x024
+     - ``SEQ_LOOP_LAST``
+     - RW
+     - [8:0] last word of the loop body
+   * - 0x028
+     - ``SEQ_LOOP_COUNT``
+     - RW
+     - [15:0] times the loop body runs; 0 runs it until STOP; reset 1
+   * - 0x02C
+     - ``SEQ_WR_LAT``
+     - RW
+     - [4:0] write latency, 8 to 31; reset 8
+   * - 0x030
+     - ``SEQ_RD_LAT``
+     - RW
+     - [4:0] read latency, 8 to 31; reset 8
+   * - 0x034
+     - ``SEQ_SLOTS``
+     - RO
+     - [31:0] command slots issued since START
+   * - 0x040
+     - ``SWEEP_CTRL``
+     - W1
+     - [0] START; [1] STOP; [2] MAP_CLEAR (clear the error maps of all lanes)
+   * - 0x044
+     - ``SWEEP_STATUS``
+     - RO
+     - [0] RUNNING; [1] DONE; [2] ABORTED; [3] REFUSED; [4] MAP_CLEAR
+       runs (260 cycles)
+   * - 0x048
+     - ``SWEEP_MODE``
+     - RW
+     - [0] SEARCH (0 delay sweep, 1 alignment search); [1] AUTO_COPY (start
+       the results copy when the sweep ends with DONE)
+   * - 0x04C
+     - ``SWEEP_FIRST``
+     - RW
+     - [7:0] first offset, two's complement
+   * - 0x050
+     - ``SWEEP_LAST``
+     - RW
+     - [7:0] last offset, two's complement
+   * - 0x054
+     - ``SWEEP_GROUP``
+     - RW
+     - [4:0] alignment group used during a delay sweep
+   * - 0x058
+     - ``SWEEP_DWELL``
+     - RW
+     - [15:0] read slots per dwell, 2 or more; reset 16
+   * - 0x05C
+     - ``SWEEP_SETTLE``
+     - RW
+     - [15:0] cycles from a change of the offset to the first read slot that
+       counts in the next dwell; reset 32
+   * - 0x060
+     - ``SWEEP_HOLD``
+     - RW
+     - [15:0] cycles from the last read slot of a dwell to the next change of
+       the offset or group; reset 64
+   * - 0x064
+     - ``SWEEP_POSITION``
+     - RO
+     - [7:0] current offset; [12:8] current group; [31:16] dwells completed
+       since START
+   * - 0x070
+     - ``RESULTS_CTRL``
+     - W1
+     - [0] COPY
+   * - 0x074
+     - ``RESULTS_STATUS``
+     - RO
+     - [0] BUSY; [1] DONE; [2] REFUSED
+   * - 0x0A0
+     - ``BIST_CTRL``
+     - W1
+     - [0] START
+   * - 0x0A4
+     - ``BIST_STATUS``
+     - RO
+     - [0] BUSY; [1] DONE; [2] FAIL (some macro failed); [3] REFUSED
+   * - 0x0A8
+     - ``BIST_FAIL``
+     - RO
+     - [3:0] lane k has a failing macro; [4] program SRAM; [5] results SRAM
+   * - 0x0AC
+     - ``BIST_CYCLES``
+     - RO
+     - [31:0] cycles from START to DONE of the last run
+   * - 0x0B0
+     - ``BIST_ADDR_PROG``
+     - RO
+     - [8:0] first failing address of the program SRAM; [31] valid
+   * - 0x0B4
+     - ``BIST_ADDR_RES``
+     - RO
+     - [7:0] first failing address of the results SRAM; [31] valid
+   * - 0x0B8
+     - ``BIST_INJECT``
+     - RW
+     - [0] enable; [1] macro (0 program, 1 results); [24:16] address
+
+Lane registers
+--------------
+
+Offsets within the lane window. d is a DQ number, 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - type
+     - fields
+   * - 0x000
+     - ``LANE_ID``
+     - RO
+     - [1:0] lane number; [7:4] C
+   * - 0x004
+     - ``LANE_CTRL``
+     - RW
+     - [0] WR_PRBS (write data from PRBS, else from the pattern SRAM);
+       [1] EXP_PRBS (expected data from PRBS, else from the pattern SRAM);
+       [2] COMPARE (count errors and words); [3] MAP (add dwell errors to the
+       map); [4] STROBE (strobe loop runs)
+   * - 0x008
+     - ``LANE_CMD``
+     - W1
+     - [0] STAT_CLEAR
+   * - 0x010
+     - ``RET_LAT``
+     - RW
+     - [3:0] read return latency, 0 to 15
+   * - 0x014
+     - ``PAT_FIRST``
+     - RW
+     - [8:0] first pattern word
+   * - 0x018
+     - ``PAT_LAST``
+     - RW
+     - [8:0] last pattern word
+   * - 0x01C
+     - ``PRBS_SEED``
+     - RW
+     - [30:0] PRBS-31 seed; reset 0x7FFFFFFF
+   * - 0x020
+     - ``STAT_WORDS``
+     - RO
+     - [31:0] read words compared since STAT_CLEAR
+   * - 0x024
+     - ``STAT_ERRORS``
+     - RO
+     - [31:0] mismatching bits in those words, saturating
+   * - 0x028
+     - ``WF_THRESHOLD``
+     - RW
+     - [15:0] a dwell passes for a DQ when its error count is at most this
+   * - 0x02C
+     - ``DWELL_WORDS``
+     - RO
+     - [15:0] words counted in the last completed dwell
+   * - 0x030
+     - ``DQS_CODE``
+     - RW
+     - [6:0] strobe delay code; a write loads it, a read returns the code
+       now on ``phy_dqs_delay``; reset 64
+   * - 0x034
+     - ``DQS_HOLDOFF``
+     - RW
+     - [3:0] PHY latency of the strobe samples, in cycles; reset 2
+   * - 0x040 + 4d
+     - ``DQ_BASE[d]``
+     - RW
+     - [6:0] base delay code of DQ d; reset 64
+   * - 0x060 + 4d
+     - ``SLIP[d]``
+     - RW
+     - [3:0] bit slip of DQ d, 0 to 15 beats
+   * - 0x080 + 4d
+     - ``WINDOW[d]``
+     - RO
+     - [6:0] center tap; [14:8] first tap of the longest passing run;
+       [23:16] its length (0 to 128); [31] valid
+   * - 0x0A0 + 4d
+     - ``ALIGN[d]``
+     - RO
+     - [5:0] best alignment; [23:8] its score; [31] valid
+   * - 0x0C0
+     - ``BIST_RESULT``
+     - RO
+     - [4:0] macro m failed (0 pattern SRAM, 1 to 4 map banks 0 to 3);
+       [8] done
+   * - 0x0C4 + 4m
+     - ``BIST_ADDR[m]``
+     - RO
+     - [8:0] first failing address of macro m; [31] valid
+   * - 0x0D8
+     - ``BIST_INJECT``
+     - RW
+     - [0] enable; [3:1] macro m; [16:8] address
+
+Outcome where requests meet
+---------------------------
+
+- A control-port write to a register and a hardware update of that register
+  in the same cycle: the write wins. This applies to ``DQS_CODE`` against a
+  strobe-loop move and to ``LANE_CMD.STAT_CLEAR`` against a counted word
+  (the word is not counted).
+- RW configuration registers take effect from the cycle after the write,
+  also while a unit runs. Changing one during a run leaves that run's
+  results unspecified, but never hangs a unit or the control port.
+- START of the sequencer, a sweep, the results copy or BIST, or a map
+  clear, while that unit runs is ignored. A map clear and a sweep START in
+  one write: the map clear is done and the START is refused. START and STOP in one write: STOP wins and
+  START is ignored.
+- A START is refused (its REFUSED bit is set, nothing starts) when memory
+  BIST runs; a sweep START also when the sequencer is idle or the map clear
+  runs; a BIST START when the sequencer, a sweep, the map clear or the
+  results copy runs; a map clear when a sweep runs (with
+  ``SWEEP_STATUS.REFUSED``). REFUSED is cleared by the next START that is
+  accepted.
+- A write slot and a read slot on the same DQ bus cycle: the write is
+  played, the read word is not compared or counted, and
+  ``SEQ_STATUS.COLLISION`` is set.
+- The results copy and the control port share the lane bus: while the copy
+  runs, control-port accesses to the lane windows and to the results SRAM
+  complete with SLVERR.
+
+Sequencer
+---------
+
+A run starts with ``SEQ_CTRL.START`` and issues one command slot per cycle
+from the program SRAM, with no lost cycle at repeats or loops. The command
+bits of the slot issued in cycle t are on ``phy_ca`` in cycle t; ``phy_ca`` is
+0 while no run issues slots.
+
+.. list-table:: Program word
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - [39:0]
+     - CA
+     - value on ``phy_ca``
+   * - [40]
+     - WR
+     - the command is a write: each lane plays a write data slot
+   * - [41]
+     - RD
+     - the command is a read: each lane compares a read word
+   * - [42]
+     - WR_RESTART
+     - restart the write stream before this slot's word
+   * - [43]
+     - RD_RESTART
+     - restart the expected stream before this slot's word
+   * - [47:44]
+     -
+     - reserved, write 0
+   * - [63:48]
+     - REPEAT
+     - the word is issued REPEAT + 1 times in consecutive cycles
+
+Words run from ``SEQ_FIRST`` upwards. After the word at ``SEQ_LOOP_LAST``
+the run continues at ``SEQ_LOOP_FIRST`` until the body has run
+``SEQ_LOOP_COUNT`` times (for ever when it is 0), and then at the next word.
+The run ends after the word at ``SEQ_LAST`` (with its repeats), or at the end
+of the cycle in which STOP is written. Software keeps ``SEQ_FIRST`` <=
+``SEQ_LOOP_FIRST`` <= ``SEQ_LOOP_LAST`` <= ``SEQ_LAST``. The first write slot
+and the first read slot of every run restart their stream as if their flags
+were set.
+
+A write slot issued in cycle t puts its data on ``phy_wr_data`` of every lane
+in cycle t + ``SEQ_WR_LAT``, with ``phy_wr_en`` high in that cycle alone.
+Outside write slots ``phy_wr_data`` is 0. A read slot issued in cycle t
+occupies the DQ bus in cycle t + ``SEQ_RD_LAT``. Lane k compares its expected
+word with ``phy_rd_data`` of cycle t + ``SEQ_RD_LAT`` + ``RET_LAT`` of lane k.
+Slots issued before a run ends still play and compare after it.
+
+Write and expected streams
+--------------------------
+
+Beat j (0 first) of DQ d travels in bit 8d + j of ``phy_wr_data`` and
+``phy_rd_data`` of the lane, and in bit 8d + j of a pattern word.
+
+In pattern mode each stream has a pointer that starts at ``PAT_FIRST``,
+gives one word per slot, and steps from ``PAT_LAST`` back to ``PAT_FIRST``.
+A restart sets it to ``PAT_FIRST``.
+
+In PRBS mode each DQ has a PRBS-31 generator (x^31 + x^28 + 1) for each
+stream, stepped 8 times per slot of its stream. Its state s[30:0] gives the
+bit b = s[30] xor s[27], and then becomes {s[29:0], b}; the 8 bits made for a
+slot are its beats 0 to 7. A restart loads DQ d's generator with
+``PRBS_SEED`` rotated left by 4d bits within 31 bits (an all-zero seed is
+taken as 0x7FFFFFFF). Write and expected generators of a DQ use the same seed,
+so a read of written data matches.
+
+Compare, counters and map
+-------------------------
+
+Let S_d be DQ d's captured beat stream, beat j of ``phy_rd_data`` in cycle n
+being S_d[8n + j], and E_d its expected stream, where beat j of the expected
+word compared in cycle n is E_d[8n + j] (0 in cycles without a compared
+word). The slipped word of DQ d in cycle n has beat j = S_d[8n + j - SLIP[d]].
+Its mismatches with E_d[8n + j] are DQ d's errors in that word.
+
+When ``LANE_CTRL.COMPARE`` is set, each compared word adds 1 to
+``STAT_WORDS`` and its mismatching bits to ``STAT_ERRORS``.
+
+The sweep marks read slots as part of a dwell. The offset and group of the
+dwell travel with each marked slot to its compare. At the end of a dwell,
+with ``LANE_CTRL.MAP`` set, each DQ whose code was in range adds the dwell's
+error count (saturated to 16 bits) to its 16-bit counter at its tap, and the
+counter saturates at 0xFFFF. Consecutive dwells can end two cycles apart and
+can hit the same counter. ``SWEEP_CTRL.MAP_CLEAR`` sets every counter of
+every lane to 0 within 260 cycles.
+
+Delay codes
+-----------
+
+DQ d's code is c = ``DQ_BASE[d]`` + offset, where the offset is the sweep's
+(0 while no sweep runs). ``phy_dq_delay[7d+6:7d]`` carries c clamped to 0 to
+127. When c lies outside 0 to 127 the DQ is out of range for that dwell: its
+map counter and its window-finder step are left alone.
+
+Sweep
+-----
+
+A sweep needs a running sequencer whose program issues read slots. On START
+the lanes clear their window and alignment results, and the scheduler sets
+the offset to ``SWEEP_FIRST`` and the group to ``SWEEP_GROUP`` (delay sweep)
+or 0 (search). Each step waits ``SWEEP_SETTLE`` cycles, then counts
+``SWEEP_DWELL`` read slots as the dwell, then waits ``SWEEP_HOLD`` cycles.
+A delay sweep then steps the offset by +1 until it has done ``SWEEP_LAST``;
+a search steps the group from 0 to G - 1 at offset ``SWEEP_FIRST``. After the
+last step the offset returns to 0 and DONE is set once every lane has
+finished the last dwell. If the sequencer stops or STOP is written, the
+sweep ends with ABORTED, and a dwell that had not ended gives no result.
+
+The codes on ``phy_dq_delay`` change between ``SWEEP_HOLD`` and
+``SWEEP_HOLD`` + 8 cycles after the last read slot of a dwell was issued.
+
+Alignment candidates
+--------------------
+
+Candidate k (0 to C - 1) of group g scores alignment a = C g + k (only a <= 63
+counts). Over a dwell it adds, for each DQ, the beats of every marked word
+with S_d[8n + j] != E_d[8n + j - a], into a 16-bit saturating score. In a
+search, at each dwell end, each DQ keeps the lowest score seen and its
+alignment (the lower alignment on a tie, and the earlier group). ``ALIGN[d]``
+is valid once a dwell with at least one compared word has ended.
+
+Window finder
+-------------
+
+In a delay sweep, at each dwell end, DQ d passes at its tap when the dwell
+counted at least one word and DQ d's dwell error count is at most
+``WF_THRESHOLD``. A dwell that counted no word is no result for any DQ: it
+neither passes nor breaks a run. The finder keeps the longest run of passing
+taps in consecutive steps (the first one on a tie). ``WINDOW[d]`` gives the
+run's first tap, its length and its center, first + (length - 1) / 2 rounded
+down; valid is set once a dwell with at least one compared word has ended
+in range for DQ d.
+
+Strobe loop
+-----------
+
+With ``LANE_CTRL.STROBE`` set, each cycle's ``phy_dqs_sample`` s (bit i for
+beat i) is compared with the expected strobe level pattern 0xAA. Let m be the
+number of bits in which s equals 0xAA. When s is 0x00 or 0xFF the strobe did
+not toggle and no move is made. Otherwise m >= 6 moves the code down by one
+tap, m <= 2 moves it up by one, and other values make no move. The code is
+clamped to 0 to 127. A sample on the pins in cycle c moves ``phy_dqs_delay``
+in cycle c + 3. After a move decided on the sample of cycle c, the samples of
+cycles c + 1 to c + 3 + ``DQS_HOLDOFF`` make no move.
+
+Results copy
+------------
+
+``RESULTS_CTRL.COPY`` (or a sweep with AUTO_COPY that ends with DONE) copies
+``WINDOW[d]`` of lane k to results word 16k + d and ``ALIGN[d]`` to word
+16k + 8 + d, 64 words in all, and then sets DONE.
+
+Memory BIST
+-----------
+
+``BIST_CTRL.START`` runs a March C- test (10 operations per word) on all 22
+SRAMs at once: five per lane and the two at the top. A two-port bank is
+written through port B and read through port A. No SRAM is enabled in the
+4 cycles before and after each change of the BIST select. Every SRAM holds 0
+in every bit after a run. ``BIST_CYCLES`` gives the run's length, at most
+30,000 cycles. Each macro reports pass or fail and the first failing address.
+The sequencer counts as running until the last write and read slots of its
+run have passed the lanes, and a sweep until every lane has finished its
+last dwell. ``BIST_INJECT`` with enable set makes the engine that owns the named macro
+compare the first read of the given address against an expected value with
+bit 0 inverted, so that macro fails at that address; this checks the fail
+path.
+
+PHY pins
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - lane k bits
+   * - ``phy_wr_data[255:0]``
+     - out
+     - [64k+63:64k]
+   * - ``phy_wr_en[3:0]``
+     - out
+     - [k]
+   * - ``phy_rd_data[255:0]``
+     - in
+     - [64k+63:64k]
+   * - ``phy_dqs_sample[31:0]``
+     - in
+     - [8k+7:8k]
+   * - ``phy_dq_delay[223:0]``
+     - out
+     - [56k+55:56k], DQ d of the lane at [56k+7d+6:56k+7d]
+   * - ``phy_dqs_delay[27:0]``
+     - out
+     - [7k+6:7k]
+   * - ``phy_ca[39:0]``
+     - out
+     - shared
+
+Every PHY output comes from a register in the lane or the sequencer and
+passes the top as a buffered wire. Every PHY input is registered at the lane's
+pins.
+
+Test pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``test_mode``
+     - in
+     - 1 in scan test; 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1 shifts the scan chains
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - chain c: 4k to 4k + 3 in lane k, 16 to 19 at the top
+
+``scan_out`` is 0 while ``test_mode`` is 0.
+
+Lane ports
+----------
+
+The lane partition ``lane`` has the ports below. Every functional input
+other than the PHY ones is registered next to its pin, and every output
+comes from a register. The top registers the lane bus once more on each
+side. The lane bus request is broadcast; only the lane whose ``cfg_id``
+matches ``cfg_lane`` answers, and the others hold their ``cfg_`` outputs at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock; synchronized core reset from the top
+   * - ``phy_wr_data``, ``phy_wr_en``
+     - out
+     - 64, 1
+     - write data and its slot
+   * - ``phy_rd_data``, ``phy_dqs_sample``
+     - in
+     - 64, 8
+     - captured read word and strobe samples
+   * - ``phy_dq_delay``, ``phy_dqs_delay``
+     - out
+     - 56, 7
+     - delay codes
+   * - ``seq_wr_slot``, ``seq_rd_slot``
+     - in
+     - 1
+     - a write or read DQ bus slot 6 cycles after this one at the lane pins
+   * - ``seq_wr_restart``, ``seq_rd_restart``
+     - in
+     - 1
+     - restart flags of that slot
+   * - ``sweep_offset``
+     - in
+     - 8
+     - offset, two's complement
+   * - ``sweep_group``
+     - in
+     - 5
+     - alignment group
+   * - ``sweep_search``
+     - in
+     - 1
+     - 1 during an alignment search
+   * - ``sweep_dwell``, ``sweep_dwell_end``
+     - in
+     - 1
+     - with ``seq_rd_slot``: the slot counts in the dwell; it is the last one
+   * - ``sweep_clear``
+     - in
+     - 1
+     - one-cycle pulse at the start of a sweep
+   * - ``sweep_map_clear``
+     - in
+     - 1
+     - one-cycle pulse: clear the error map (256 cycles)
+   * - ``cfg_id``
+     - in
+     - 2
+     - lane number, tied at the top
+   * - ``cfg_req``, ``cfg_write``
+     - in
+     - 1
+     - one-cycle request, and whether it writes
+   * - ``cfg_lane``
+     - in
+     - 2
+     - addressed lane
+   * - ``cfg_addr``
+     - in
+     - 11
+     - word address within the lane window (byte offset / 4)
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_ack``, ``cfg_err``
+     - out
+     - 1
+     - one-cycle response, and SLVERR
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, valid with ``cfg_ack``
+   * - ``bist_active``
+     - in
+     - 1
+     - BIST select, straight to the SRAM wrappers
+   * - ``bist_start``
+     - in
+     - 1
+     - one-cycle start of the lane's BIST engine
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1
+     - the engine has finished; some macro failed
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test pins, straight to their logic
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the lane's scan chains
+
+At the lane pins, a ``seq_wr_slot`` in cycle c puts the word on
+``phy_wr_data`` in cycle c + 6, and a ``seq_rd_slot`` in cycle c has its
+word compared with ``phy_rd_data`` of cycle c + 6 + ``RET_LAT``. The top
+sends each slot's strobe ``SEQ_WR_LAT`` - 6 or ``SEQ_RD_LAT`` - 6 cycles
+after the command is on ``phy_ca``. A lane
+answers each request addressed to it with exactly one ``cfg_ack``, within 16
+cycles, or after the map drain for a map access.
