@@ -1,0 +1,42 @@
+include = "signoff/bert.limits.toml"
+design = "designs/bert.json"
+
+[files]
+synth = "build/bert/synth/synth.v"
+def = "build/bert/final/bert.def"
+gds = "build/bert/final/bert.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "lane"
+lef = "build/lane/views/lane.lef"
+gds = "build/lane/final/lane.gds"
+lib = { slow = "build/lane/views/lane_slow.lib", typical = "build/lane/views/lane_typ.lib", fast = "build/lane/views/lane_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bert/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/bert/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bert/shift.sdc"]
+
+# TEST
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
