@@ -1,0 +1,202 @@
+Design review
+=============
+
+Each row is a fault shown against the plan by a concrete case, with the fix
+now in the plan or the *Interface specification* and the test or run that
+must cover it. Rows R1 to R12 come from the review of the plan before design
+work. Rows S1 to S6 are cases found later, each of which held for the plan
+as written and is fixed in the specification. Serious means a wrong result,
+a hang or a missed target that needed a change of the plan. Minor means a
+fault confined to a corner of the settings, or a shortfall that the flow's
+repair meets once its cost is counted. Nothing has been run yet, so every
+covering test stands as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - With a loop of 8 reads and 8 writes at latencies of 1, write data
+       fetched 2 cycles ahead and expected words fetched on arrival needed
+       the one pattern SRAM port twice in 3 of every 16 slots.
+     - serious
+     - One fetch per DQ bus slot in bus order, a fixed lead before the slot,
+       from the write or the expected pointer. The expected word then waits
+       in a delay line as long as the read return latency.
+     - bench run "patterns" (interleaved bursts at the shortest
+       turnaround, every word checked)
+     - planned
+   * - R2
+     - A pattern, program or map read while its unit ran waited for a port
+       that never frees, and a STOP write queued behind it on the
+       one-transfer bus, so the control port deadlocked. A map read that got
+       through missed the three updates in flight.
+     - serious
+     - SLVERR at once while the owning unit runs, bounded wait states while
+       it is idle, and map accesses only after the update pipeline drains.
+     - bench run "ctrlport" (each SRAM window busy and idle, response and
+       data checked)
+     - planned
+   * - R3
+     - The 30 um gap east of a moved lane 1 had to carry about 143 nets of
+       lane 0 plus lane 1's own, 220 to 290 tracks where Metal2 and Metal4
+       give about 125.
+     - serious
+     - Lane 1 stays in the column (R10). The lane buses are broadcast with
+       one merged return and the results travel over the ``cfg_`` bus, so
+       the spine carries about 155 nets and is sized from that count.
+     - global route of the top with no overflow in the spine, and the
+       channel-width script
+     - planned
+   * - R4
+     - With base codes 20 and 100, offsets -100 to +107 held the second DQ
+       at code 127 for 81 dwells. One map word collected all 81 and the
+       window finder stretched its run.
+     - minor
+     - A DQ whose code falls outside 0..127 is out of range for that step,
+       and its map update and window-finder step are suppressed.
+     - bench run "map" (base codes far apart, both ends checked)
+     - planned
+   * - R5
+     - A registered lane reset is a scan cell, and a 0 shifted through it
+       reset the lane. A registered ``test_mode`` did the same to the
+       scan-out gate and the clock gates, a register on ``scan_in`` joined a
+       top chain, and case analysis stopped at those registers.
+     - serious
+     - ``test_mode``, ``scan_en``, ``bist_active`` and the scan ports go
+       straight from pin to logic. Under ``test_mode`` the reset
+       synchronizers and the lane's reset register are bypassed.
+     - scan shift simulation of all 20 chains (0101 and walking one), and
+       sign-off timing in the shift mode
+     - planned
+   * - R6
+     - A core reset lost an accepted map read and RVALID never rose. A
+       control reset followed by a status read returned the old map word.
+     - serious
+     - Under a core reset the slave accepts nothing new and completes
+       accepted transfers with SLVERR. A control reset cancels the core
+       half's pending response.
+     - bench runs "resets" and "resets_random" (each reset alone in every
+       cycle of a transfer, then an access in the first cycle after it, at
+       the minimum length)
+     - planned
+   * - R7
+     - Reset by the core reset, the control clock stopped or ran at 125 MHz
+       during it. Without a reset the divider stayed unknown, and reset by
+       the control reset its synchronizer waited on the clock it controls.
+       A gate passing every other pulse gives 4 ns high and 12 ns low, not
+       the 8/8 of ``-divide_by 2``.
+     - serious
+     - ``clk_ctrl`` is defined with ``-edges {1 2 5}``. The divider's reset
+       was first limited to a joint reset, and S2 later replaced that with
+       a divider that toggles through every reset.
+     - four-state simulation (``ctrl_clk`` known after reset), bench run
+       "resets" (``ctrl_clk`` running during each reset)
+     - planned
+   * - R8
+     - With PHY signals registered at the top, the strobe loop took 6 cycles
+       at the block's pins against a limit of 4.
+     - serious
+     - PHY signals pass the top as buffered wires, and the loop takes 3
+       cycles from pin to pin.
+     - bench run "strobe" (``strobe_loop_cycles`` at the top's ports,
+       goal of at most 4)
+     - planned
+   * - R9
+     - A late decision at strobe code 127 wrapped the code to 0.
+     - minor
+     - The code is clamped to 0..127.
+     - bench run "strobe" (loop driven into both ends)
+     - planned
+   * - R10
+     - A lane of 28,000 cells at 18 um2 plus its SRAMs needs 1.43 mm2 at
+       62%. With lane 1 moved east, an east gap and a full-width north band,
+       the die came to 7.4 mm2 (7.2 mm2 at its tightest), over the 7 mm2
+       limit.
+     - serious
+     - Every lane carries the keep-out's blockage (0.19 mm2 lost instead of
+       about 0.6), the top is a north band and a narrow spine, and
+       ``CANDIDATES`` is chosen nearest 130,000 cells among values whose
+       die stays within 7 mm2.
+     - cell count and area of the first synthesis in ``runs/``, the
+       utilization script at 62%, and the die-area goal added at RTL freeze
+     - planned
+   * - R11
+     - The east gap was sized by what was left over, not by the nets it had
+       to carry (the case of R3, seen from the track count).
+     - serious
+     - The spine is sized from its net count at about 60% of the Metal2 and
+       Metal4 tracks.
+     - global route of the top, and the channel-width script
+     - planned
+   * - R12
+     - The 512x64 data and mask pins need 1.05 to 1.11 ns of hold at the
+       slow corner, about 1.15 ns with the uncertainty, which a flop and one
+       buffer do not reach.
+     - minor
+     - A buffer and a delay cell are planned on each of about 350 driven
+       SRAM inputs a lane and counted in its area.
+     - sign-off timing (hold at both corners in every mode), and the cell
+       count after hold repair in ``runs/``
+     - planned
+   * - S1
+     - A dwell counted in cycles could fall between the reads of a sparse
+       program. It compared no word, scored no error, and counted as a
+       pass.
+     - serious
+     - Dwells count read slots, the dwell tags travel with the expected
+       words, and a dwell with no compared word is no result.
+     - bench run "training" (sparse-read program)
+     - planned
+   * - S2
+     - With the divider reset while both resets were asserted, ``ctrl_clk``
+       stopped during a joint reset.
+     - serious
+     - The divider toggles through every reset, and its phase is set by one
+       synchronous clear after the core reset ends.
+     - bench run "resets" (``ctrl_clk`` edges counted during each reset and
+       during both)
+     - planned
+   * - S3
+     - An asynchronous reset of one domain, asserted as the other domain
+       captured a bridge register, handed it a half-cleared request or
+       response.
+     - serious
+     - Both resets are synchronized for assertion as well as release, and
+       the other domain stops capturing the bridge registers one cycle
+       before the reset reaches them.
+     - bench runs "resets" and "resets_random" (assertion swept over every
+       cycle of a transfer)
+     - planned
+   * - S4
+     - With a PHY sample latency above 0, the strobe loop moved again on
+       samples taken before its last move took effect, and hunted.
+     - serious
+     - After each move, 3 + ``DQS_HOLDOFF`` samples make no move, and no
+       move is made while the strobe does not toggle.
+     - bench run "strobe"
+     - planned
+   * - S5
+     - A program that writes PRBS data once and then rereads it could not
+       restart the expected stream, so every pass after the first failed.
+     - serious
+     - ``WR_RESTART`` and ``RD_RESTART`` flags in the program word and on
+       the ``seq_`` bus.
+     - bench run "patterns"
+     - planned
+   * - S6
+     - Control-port writes to an SRAM during BIST were acknowledged and lost
+       behind the wrapper's mux, and the BIST select could change while an
+       SRAM was enabled, on a path that no mode times.
+     - serious
+     - SLVERR for SRAM-backed accesses during BIST, BIST START refused while
+       a unit runs, and no SRAM enabled in the 4 cycles before and after
+       each change of the BIST select.
+     - bench run "mbist", and an assertion in the SRAM wrappers
+     - planned
