@@ -1,0 +1,235 @@
+Integration notes
+=================
+
+japonica-BERT is delivered to the chip as one hard macro, ``bert``, that
+holds the four lane partitions and the shared top logic. Its long west edge
+faces the PHY, and the control port and the test pins come in on the north
+edge. The outline is about 2,300 x 3,000 um (planned) and stays within
+7 mm2. It is fixed at RTL freeze, after the first synthesis.
+
+What each pin does is defined in the *Interface specification*. These notes
+cover what the chip team needs to place, connect, time and test the macro.
+Nothing below has been built or measured yet. Figures marked *planned* come
+from the *Block plan* and will be replaced by the sign-off results.
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - status
+   * - GDS
+     - the routed top with the four lanes merged in
+     - planned
+   * - LEF abstract
+     - outline, pins, and obstructions on the routing layers, with the
+       keep-out left open on Metal1 to Metal5
+     - planned
+   * - Liberty
+     - timing views of ``bert`` at the slow (1.08 V, 125 °C), typical
+       (1.2 V, 25 °C) and fast (1.32 V, -40 °C) corners, each written in a
+       session of its own
+     - planned
+   * - netlist
+     - the final Verilog of ``bert`` and of ``lane``, with the scan chains
+       stitched
+     - planned
+   * - SPEF
+     - parasitics of the routed top and of the routed lane, for flat timing
+       across both levels
+     - planned
+   * - SDC
+     - one set per mode (func, mbist, shift), as used at sign-off
+     - planned
+   * - pin order
+     - each pin with its edge, layer and position, in the PHY's lane and
+       bit order
+     - planned, at RTL freeze
+   * - BIST description
+     - how to run memory BIST from the control port and read its results
+       (below)
+     - planned
+   * - scan description
+     - the 20 chains with their ports, lengths and cell order, and the
+       shift conditions (below)
+     - planned, after stitching
+
+The Makefile will build all of these from a clean checkout. The SRAM macros
+are the kit's, and the fast-corner views use the kit's SRAM tables at 1.32 V
+and -55 °C, which are the nearest the kit has to the cells' -40 °C.
+
+PHY pins
+--------
+
+The PHY pins are on the west edge. The die's pins of lane k sit directly in
+front of lane k's own pins, across a strip of about 20 um that holds one
+port buffer per pin. Lane 0 is at the south. Lane k owns bits [64k+63:64k]
+of ``phy_wr_data`` and ``phy_rd_data``, [8k+7:8k] of ``phy_dqs_sample``,
+[56k+55:56k] of ``phy_dq_delay``, [7k+6:7k] of ``phy_dqs_delay`` and bit k
+of ``phy_wr_en``. Beat j of DQ d is bit 8d + j of the lane's data buses, and
+DQ d's delay code is bits [7d+6:7d] of the lane's ``phy_dq_delay``.
+
+Within each lane's section the planned order, from south to north, is:
+
+- DQ 0 to DQ 3, each as its 8 write-data bits, its 8 read-data bits and its
+  7 delay-code bits (92 pins), below the height of the keep-out
+- the strobe group, ``phy_dqs_sample``, ``phy_dqs_delay`` and ``phy_wr_en``
+  (16 pins), above it
+- DQ 4 to DQ 7 in the same form (92 pins).
+
+All four lanes use the same order at the same heights, because they are one
+layout. The order is matched to the PHY's lane and bit order at RTL freeze,
+and the pin-order file is the reference from then on. ``phy_ca[39:0]`` is on
+the west edge north of lane 3, and ``clk`` is on the west edge in the
+channel between lane 1 and lane 2, at about 1,360 um from the south edge
+(planned).
+
+Every PHY output comes from a register and every PHY input goes to a
+register, with only the top's port buffer and wire between that register and
+the die pin. The budget outside the macro is 2.8 ns in each direction (with
+a minimum of 0), counted from the clock at the macro's registers.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - frequency
+     - notes
+   * - ``clk``
+     - in
+     - 125 MHz
+     - core clock from the PHY. 50 MHz during scan shift.
+   * - ``ctrl_clk``
+     - out
+     - 62.5 MHz
+     - control clock, high for 4 ns of every 16 ns. Its rising edges fall on
+       every second rising edge of ``clk``.
+
+The control port runs on ``ctrl_clk``, which the macro forwards from its
+internal control clock. The chip must clock the control port's master from
+``ctrl_clk`` as it leaves the macro, because the control port has no clock
+input of its own and no synchronizer. The ``s_axi_*`` budgets are 7.2 ns
+outside the macro in each direction, counted from ``ctrl_clk`` at its pin,
+so the chip's wiring and the master's logic must fit in that.
+
+``ctrl_clk`` keeps running through either reset and through both. Its phase
+is set once in the first core cycle after a core reset ends, which can
+stretch one low period by 8 ns and never shortens one. In a four-state
+simulation ``ctrl_clk`` is unknown until the first core reset has ended. In
+test mode (``test_mode`` = 1) it carries each pulse of ``clk``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domain
+     - minimum low time
+   * - ``rst_n``
+     - core
+     - 16 cycles of ``clk``
+   * - ``s_axi_aresetn``
+     - control
+     - 8 rising edges of ``ctrl_clk``
+
+Both pins are active low and may be asserted asynchronously. Inside, each is
+synchronized on its own clock for assertion as well as release, so a reset
+acts only while ``clk`` runs. The chip keeps ``clk`` running during reset,
+and ``ctrl_clk`` then runs too. The two resets may be asserted alone or
+together, in either order. A transfer presented in the first control cycle
+after a reset ends is accepted within 8 control cycles. Neither reset
+changes the contents of an SRAM, but a core reset during memory BIST stops
+the run with the SRAMs partly written, and their contents must then be
+loaded again. Under ``test_mode`` both synchronizers are bypassed and the
+pins reset the registers directly.
+
+Keep-out
+--------
+
+The chip's temperature and process monitor sits in a 250 um square on the
+macro's west edge, centered a third of the die height above the south edge.
+With the planned outline that is x = 0 to 250 um and y = 875 to 1,125 um.
+The macro has no cells and no Metal1 to Metal5 shapes inside the square, and
+its TopMetal1 and TopMetal2 power straps are the only shapes that cross it.
+The abstract leaves the square open on Metal1 to Metal5, and the monitor and
+its wiring may use those layers there. The square moves with the die height
+and is fixed at RTL freeze.
+
+The PHY pins of lane 1 sit above and below the square at the same heights as
+those of the other lanes.
+
+Power
+-----
+
+The macro has one supply, ``VDD``, and one ground, ``VSS``, as straps on
+TopMetal2 across the die. The SRAMs' array supply is joined to ``VDD``
+inside. The supply is nominally 1.2 V and the macro is timed at 1.08 V and
+1.32 V. Inside the macro the static IR drop is held to 3% of the supply per
+rail, measured from the TopMetal2 pins (2% in a lane and 1% at the top). The
+chip's drop up to those pins is outside that budget. The power figure will
+come from the workload run's activity at sign-off and is not known yet.
+
+Test pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - use
+   * - ``test_mode``
+     - in
+     - 1 for the whole scan test, 0 in functional use and during memory
+       BIST
+   * - ``scan_en``
+     - in
+     - 1 to shift, 0 to capture
+   * - ``scan_in[19:0]``
+     - in
+     - chain c input. Chains 4k to 4k + 3 are in lane k, 16 to 19 at the
+       top.
+   * - ``scan_out[19:0]``
+     - out
+     - chain c output, 0 while ``test_mode`` is 0
+
+The test pins are on the north edge. Shift runs at 50 MHz on ``clk`` with
+both resets held high, and the scan pins have a budget of 8 ns outside the
+macro. Capture also runs at the shift clock, since no at-speed capture mode
+is timed. In test mode all registers run on ``clk`` and the reset pins act
+directly. The chains are balanced to within 10% of the mean length of their
+level. Their lengths and cell order are given in the scan description once
+they are stitched. SRAM contents are not kept through scan test.
+
+Memory BIST
+-----------
+
+Memory BIST tests all 22 SRAMs at once from the control port, in about 5,200
+core cycles (planned, at most 30,000).
+
+#. Check that the sequencer, sweep, map clear and results copy are idle,
+   because a BIST START is refused (``BIST_STATUS.REFUSED``) while one runs.
+#. Write 1 to ``BIST_CTRL`` (0x0A0).
+#. Poll ``BIST_STATUS`` (0x0A4) until DONE. While BUSY, SRAM-backed
+   accesses answer SLVERR.
+#. Read ``BIST_FAIL`` (0x0A8) for the lanes and the two top macros, and
+   ``BIST_CYCLES`` (0x0AC) for the run's length.
+#. For a failing top macro, read ``BIST_ADDR_PROG`` (0x0B0) or
+   ``BIST_ADDR_RES`` (0x0B4). For a failing lane k, read ``BIST_RESULT``
+   (0x8000 + 0x2000 k + 0x0C0) and ``BIST_ADDR[m]`` (0x8000 + 0x2000 k +
+   0x0C4 + 4m).
+
+In a lane, macro 0 is the pattern SRAM and macros 1 to 4 are map banks 0
+to 3. The test is March C-, 10 operations per word. All SRAMs hold 0 after a
+run, so any pattern or program must be loaded again. ``BIST_INJECT`` (top
+0x0B8, lane 0x0D8) makes one macro fail at a chosen address, which checks
+the fail path on the tester.
