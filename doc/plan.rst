@@ -401,11 +401,12 @@ Top
 Clocking and resets
 ~~~~~~~~~~~~~~~~~~~
 
-The clocking unit holds the enable register, the control clock gate and the
-output path of ``ctrl_clk``. The instance name of the gate stays stable,
-because the SDC defines ``clk_ctrl`` at its output pin. The two reset
-synchronizers sit next to it in the north band. The synchronized core reset
-goes to each lane's ``rst_n``.
+The clock and reset unit (``u_clock_reset``) holds the enable register, the
+control clock gate, the output path of ``ctrl_clk`` and the two reset
+synchronizers, in the north band. The gate's instance path
+(``u_clock_reset/u_ctrl_gate``, with the kit cell ``u_cell`` inside) stays
+stable, because the SDC defines ``clk_ctrl`` at its output pin. The
+synchronized core reset goes to each lane's ``rst_n``.
 
 Control port and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,10 +465,12 @@ halves through the bit mask), the results SRAM and the lane windows, and
 applies the busy rules before it touches a lane. Each signal to a lane
 (``seq_``, ``sweep_``, ``cfg_``, ``bist_start``) leaves a top register in
 the spine beside that lane, and each lane output is registered at the top in
-the same place. ``bist_active`` goes from the MBIST controller's register
-straight to the lanes and to the top SRAM wrappers, since case analysis sits
-on that register's Q pin. PHY signals, ``test_mode`` and ``scan_en`` pass
-the top as buffered wires.
+the same place. These registers form one lane-port unit per lane
+(``u_port0`` to ``u_port3``), which the floorplan places by its name.
+``bist_active`` goes from the MBIST controller's register straight to the
+lanes and to the top SRAM wrappers, since case analysis sits on that
+register's Q pin. PHY signals, ``test_mode`` and ``scan_en`` pass the top as
+buffered wires.
 
 Sequencer
 ~~~~~~~~~
