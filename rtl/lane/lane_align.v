@@ -137,12 +137,12 @@ module lane_align #(
             for (d = 0; d < 8; d = d + 1) begin : g_dq
                 wire [7:0]  mismatch;
                 wire [16:0] sum;
-                wire [15:0] start;
+                wire [15:0] sum_sat;
 
                 // Beat j meets window beat j + C - 1 - k, which is alignment C g + k.
                 assign mismatch = capture_3[8*d +: 8] ^ window_3[WINDOW*d + CANDIDATES - 1 - k +: 8];
-                assign start = fresh ? 16'h0000 : score[128*k + 16*d +: 16];
-                assign sum = {1'b0, start} + {13'h0, count_4[32*k + 4*d +: 4]};
+                assign sum = {1'b0, score[128*k + 16*d +: 16]} + {13'h0, count_4[32*k + 4*d +: 4]};
+                assign sum_sat = sum[16] ? 16'hFFFF : sum[15:0];
 
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
@@ -151,7 +151,7 @@ module lane_align #(
                     end else begin
                         count_4[32*k + 4*d +: 4] <= ones8(mismatch);
                         if (marked_4) begin
-                            score[128*k + 16*d +: 16] <= sum[16] ? 16'hFFFF : sum[15:0];
+                            score[128*k + 16*d +: 16] <= fresh ? {12'h000, count_4[32*k + 4*d +: 4]} : sum_sat;
                         end
                     end
                 end
