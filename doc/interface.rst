@@ -64,7 +64,8 @@ Resets
 
 Neither reset changes the contents of an SRAM. Both are synchronized on
 their own clock for assertion as well as for release, so every register of
-a domain enters and leaves reset at the same clock edge. Assertion reaches
+the top's core domain enters and leaves reset at one clock edge, and the
+lanes' registers one core cycle later. Assertion reaches
 the logic two to three cycles of the domain's clock after the pin falls.
 
 While the core domain is in reset (from 3 cycles after ``rst_n`` falls until
@@ -145,13 +146,15 @@ changes nothing and completes with SLVERR.
    * - 0b10
      - SLVERR
      - partial write strobe, core domain in reset, or an SRAM-backed access
-       while its owner runs (see below); nothing is changed and read data is 0
+       while its owner runs (see below); nothing is changed and read data is
+       0, except that a write accepted before a core reset may have taken
+       effect (see Resets)
    * - 0b11
      - DECERR
      - an address outside every window of the address map; read data is 0
 
-Every response comes within 16 control cycles of the acceptance, except a map
-read that waits for the map update pipeline to drain; that one comes within
+Every response comes within 16 control cycles of the acceptance, except a map access
+(read or write) that waits for the map update pipeline to drain; that one comes within
 16 control cycles of the drain, which itself takes at most 16 core cycles
 after the last dwell ended.
 
@@ -495,7 +498,8 @@ Outcome where requests meet
   accepted.
 - A write slot and a read slot on the same DQ bus cycle: the write is
   played, the read word is not compared or counted, and
-  ``SEQ_STATUS.COLLISION`` is set.
+  ``SEQ_STATUS.COLLISION`` is set. The expected stream still steps for the
+  lost read slot, so later reads keep their place in the stream.
 - The results copy and the control port share the lane bus: while the copy
   runs, control-port accesses to the lane windows and to the results SRAM
   complete with SLVERR.
@@ -623,7 +627,8 @@ counts). Over a dwell it adds, for each DQ, the beats of every marked word
 with S_d[8n + j] != E_d[8n + j - a], into a 16-bit saturating score. In a
 search, at each dwell end, each DQ keeps the lowest score seen and its
 alignment (the lower alignment on a tie, and the earlier group). ``ALIGN[d]``
-is valid once a dwell with at least one compared word has ended.
+is valid once a dwell of a search with at least one compared word has ended;
+a delay sweep leaves it alone.
 
 Window finder
 -------------
@@ -664,7 +669,7 @@ SRAMs at once: five per lane and the two at the top. A two-port bank is
 written through port B and read through port A. No SRAM is enabled in the
 4 cycles before and after each change of the BIST select. Every SRAM holds 0
 in every bit after a run. ``BIST_CYCLES`` gives the run's length, at most
-30,000 cycles. Each macro reports pass or fail and the first failing address.
+30,000 cycles. A core reset during a run leaves the SRAMs partly written. Each macro reports pass or fail and the first failing address.
 The sequencer counts as running until the last write and read slots of its
 run have passed the lanes, and a sweep until every lane has finished its
 last dwell. ``BIST_INJECT`` with enable set makes the engine that owns the named macro
