@@ -44,11 +44,12 @@ output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# Scan pins of the lane get the top's 8 ns plus the buffered walk from the north edge to lane 0.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 8.0]
-output_ns = [0.0, 8.0]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
