@@ -407,7 +407,7 @@ Offsets within the lane window. d is a DQ number, 0 to 7.
    * - 0x010
      - ``RET_LAT``
      - RW
-     - [3:0] read return latency, 0 to 15
+     - [2:0] read return latency, 0 to 7
    * - 0x014
      - ``PAT_FIRST``
      - RW

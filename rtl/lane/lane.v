@@ -1,6 +1,6 @@
 // Hardened lane partition: one byte lane of pattern play, compare, error map and training.
 module lane #(
-    parameter CANDIDATES = 8
+    parameter CANDIDATES = 3
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -128,7 +128,7 @@ module lane #(
     wire [31:0]  map_rdata;
     wire [4:0]   lane_ctrl;
     wire         stat_clear;
-    wire [3:0]   ret_lat;
+    wire [2:0]   ret_lat;
     wire [8:0]   pat_first;
     wire [8:0]   pat_last;
     wire [30:0]  prbs_seed;

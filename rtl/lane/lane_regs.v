@@ -26,7 +26,7 @@ module lane_regs #(
     input  wire [31:0]  map_rdata,
     output reg  [4:0]   lane_ctrl,
     output wire         stat_clear,
-    output reg  [3:0]   ret_lat,
+    output reg  [2:0]   ret_lat,
     output reg  [8:0]   pat_first,
     output reg  [8:0]   pat_last,
     output reg  [30:0]  prbs_seed,
@@ -87,7 +87,7 @@ module lane_regs #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_ctrl <= 5'h00;
-            ret_lat <= 4'h0;
+            ret_lat <= 3'h0;
             pat_first <= 9'h000;
             pat_last <= 9'h000;
             prbs_seed <= 31'h7FFF_FFFF;
@@ -99,7 +99,7 @@ module lane_regs #(
         end else if (register_write) begin
             case (index)
                 9'h001: lane_ctrl <= cfg_wdata[4:0];
-                9'h004: ret_lat <= cfg_wdata[3:0];
+                9'h004: ret_lat <= cfg_wdata[2:0];
                 9'h005: pat_first <= cfg_wdata[8:0];
                 9'h006: pat_last <= cfg_wdata[8:0];
                 9'h007: prbs_seed <= cfg_wdata[30:0];
@@ -145,7 +145,7 @@ module lane_regs #(
                 case (index[2:0])
                     3'h0: read_data = {24'h0, LANE_CANDIDATES, 2'b00, cfg_id};
                     3'h1: read_data = {27'h0, lane_ctrl};
-                    3'h4: read_data = {28'h0, ret_lat};
+                    3'h4: read_data = {29'h0, ret_lat};
                     3'h5: read_data = {23'h0, pat_first};
                     3'h6: read_data = {23'h0, pat_last};
                     3'h7: read_data = {1'b0, prbs_seed};

@@ -13,7 +13,7 @@ module lane_stream (
     input  wire [8:0]  pat_first,
     input  wire [8:0]  pat_last,
     input  wire [30:0] prbs_seed,
-    input  wire [3:0]  ret_lat,
+    input  wire [2:0]  ret_lat,
     input  wire        access_start,
     input  wire        access_write,
     input  wire [9:0]  access_addr,     // SRAM word and half
