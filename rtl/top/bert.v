@@ -42,7 +42,7 @@ module bert (
 );
 
     // Must equal the default of the lane's CANDIDATES parameter, which CONFIG reports.
-    localparam CANDIDATES = 8;
+    localparam CANDIDATES = 3;
 
     // CLOCKS AND RESETS
     wire clk_ctrl;

@@ -55,7 +55,9 @@ module sweep_scheduler #(
 
     reg [2:0]  state;
     reg [15:0] wait_left;
+    reg        wait_last;                // wait_left is 1
     reg [15:0] dwell_left;
+    reg        dwell_last;               // dwell_left is 0
     reg        last_step;
     reg        aborting;
     reg [5:0]  drain_left;
@@ -81,7 +83,7 @@ module sweep_scheduler #(
 
     assign dwell_load = (dwell[15:1] == 15'd0) ? 16'd1 : dwell - 16'd1;
     assign mark_dwell = issue_read && (state == DWELL);
-    assign mark_end = mark_dwell && (dwell_left == 16'd0);
+    assign mark_end = mark_dwell && dwell_last;
 
     // STEP CHANGE
     // SETTLE counts from the first cycle of a new offset, HOLD from the last read slot of a dwell.
@@ -91,13 +93,15 @@ module sweep_scheduler #(
 
     assign short_hold = hold[15:1] == 15'd0;
     assign step_now = !abort
-        && ((mark_end && short_hold) || (state == HOLD && wait_left[15:1] == 15'd0));
+        && ((mark_end && short_hold) || (state == HOLD && wait_last));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             wait_left <= 16'd0;
+            wait_last <= 1'b0;
             dwell_left <= 16'd0;
+            dwell_last <= 1'b0;
             last_step <= 1'b0;
             aborting <= 1'b0;
             drain_left <= 6'd0;
@@ -122,7 +126,9 @@ module sweep_scheduler #(
                 group <= mode_search ? 5'd0 : group_select;
                 last_step <= mode_search ? (LAST_GROUP == 5'd0) : (sweep_first == sweep_last);
                 wait_left <= settle;
+                wait_last <= settle == 16'd1;
                 dwell_left <= dwell_load;
+                dwell_last <= 1'b0;
                 state <= (settle == 16'd0) ? DWELL : SETTLE;
             end else if (abort) begin
                 offset <= 8'd0;
@@ -136,6 +142,7 @@ module sweep_scheduler #(
                     dwells <= dwells + 16'd1;
                 end
                 dwell_left <= dwell_load;
+                dwell_last <= 1'b0;
                 if (last_step) begin
                     offset <= 8'd0;
                     drain_left <= DRAIN_CYCLES;
@@ -149,13 +156,15 @@ module sweep_scheduler #(
                         last_step <= (offset + 8'd1) == sweep_last;
                     end
                     wait_left <= settle;
+                    wait_last <= settle == 16'd1;
                     state <= (settle == 16'd0) ? DWELL : SETTLE;
                 end
             end else begin
                 case (state)
                     SETTLE: begin
                         wait_left <= wait_left - 16'd1;
-                        if (wait_left == 16'd1) begin
+                        wait_last <= wait_left == 16'd2;
+                        if (wait_last) begin
                             state <= DWELL;
                         end
                     end
@@ -163,16 +172,19 @@ module sweep_scheduler #(
                     DWELL: begin
                         if (mark_dwell) begin
                             dwell_left <= dwell_left - 16'd1;
+                            dwell_last <= dwell_left == 16'd1;
                         end
                         if (mark_end) begin
                             dwells <= dwells + 16'd1;
                             wait_left <= hold - 16'd1;
+                            wait_last <= hold == 16'd2;
                             state <= HOLD;
                         end
                     end
 
                     HOLD: begin
                         wait_left <= wait_left - 16'd1;
+                        wait_last <= wait_left == 16'd2;
                     end
 
                     DRAIN: begin
