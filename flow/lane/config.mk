@@ -1,0 +1,64 @@
+export DESIGN_NAME = lane
+export PLATFORM = ihp-sg13g2
+
+REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LANE_FLOW := $(REPO_DIR)/flow/lane
+COMMON_FLOW := $(REPO_DIR)/flow/common
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export WORK_HOME ?= $(REPO_DIR)/build/lane
+export NUM_CORES ?= 4
+
+# INPUTS
+export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/lane/synth/synth.v
+export SDC_FILE ?= $(REPO_DIR)/constraints/lane/func.sdc
+
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The lane is 170 rows of 3.78 um high (642.6 um) with one row of margin at
+# the top and bottom. Its core width comes from the synthesized netlist at
+# 62% utilization over the core less the keep-out and the bank channels:
+#   standard cells           445,945 um2 (20,281 cells)
+#   pattern SRAM             784.48 x 191.34 = 150,102 um2
+#   four map banks           4 x 419.95 x 136.97 = 230,081 um2
+#   (445,945 + 380,184) / 0.62 = 1,332,466 um2
+#   keep-out 250 x 250 = 62,500 um2, bank channels 3 x 20 x 136.97 = 8,218 um2
+#   core 1,403,184 / 635.04 = 2,209.6 um, rounded up to 2,209.92 (4,604 sites)
+export DIE_AREA = 0 0 2219.52 642.6
+export CORE_AREA = 4.8 3.78 2214.72 638.82
+export PLACE_SITE = CoreSite
+
+# The top stacks the lanes 20 um apart from y = 10, so lane 1 starts at
+# 672.6 um. The die's keep-out is centred a third of the die height up
+# (2,947.8 / 3 = 982.6 um), which puts its centre 310 um up lane 1.
+export KEEPOUT_AREA = 0 185 250 435
+export MACRO_HALO = 20
+
+export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
+export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
+export TAPCELL_TCL = $(COMMON_FLOW)/tapcell.tcl
+
+# POWER GRID
+export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(COMMON_FLOW)/write_floorplan_def.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/write_placed_def.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,60 @@
+source [file join [file dirname [info script]] .. common keepout.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+lassign $::env(KEEPOUT_AREA) keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set halo $::env(MACRO_HALO)
+
+proc macros_of { pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]] } {
+      lappend found $inst
+    }
+  }
+  return [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $found]
+}
+
+# The SRAMs start a halo east of the keep-out's column, which holds the
+# capture and strobe logic around the blockage.
+set west [expr { $keepout_x1 + $halo }]
+
+# PATTERN SRAM
+# Along the south edge, mirrored so that its pins face north.
+set pattern [macros_of RM_IHPSG13_1P_512x64*]
+if { [llength $pattern] != 1 } {
+  utl::error FLW 930 "Expected one pattern SRAM, found [llength $pattern]."
+}
+place_macro -macro_name [[lindex $pattern 0] getName] -location [list $west $core_y0] \
+  -orientation MX
+
+# MAP BANKS
+# Along the north edge in bank order from the west, pins facing south.
+set banks [macros_of RM_IHPSG13_2P_256x16*]
+if { [llength $banks] != 4 } {
+  utl::error FLW 931 "Expected four map banks, found [llength $banks]."
+}
+set x $west
+foreach bank $banks {
+  set master [$bank getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  set y [expr { $core_y1 - $height }]
+  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0
+  set x [expr { $x + $width + $halo }]
+}
+
+# The 20 um channels between banks carry no cells
+for { set index 0 } { $index < [llength $banks] - 1 } { incr index } {
+  set left [[lindex $banks $index] getBBox]
+  set right [[lindex $banks [expr { $index + 1 }]] getBBox]
+  add_channel_blockage [ord::dbu_to_microns [$left xMax]] [ord::dbu_to_microns [$left yMin]] \
+    [ord::dbu_to_microns [$right xMin]] [ord::dbu_to_microns [$right yMax]]
+}
+
+foreach inst [concat $pattern $banks] {
+  $inst setPlacementStatus FIRM
+}
