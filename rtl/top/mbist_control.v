@@ -41,7 +41,7 @@ module mbist_control (
     output reg         fail,
     output reg         refused,
     output wire [5:0]  fail_macros,
-    output reg  [31:0] cycles,
+    output wire [31:0] cycles,
     output wire        prog_fail,
     output wire [8:0]  prog_fail_addr,
     output wire        results_fail,
@@ -54,8 +54,11 @@ module mbist_control (
     localparam [2:0] FINISH = 3'd3;
     localparam [2:0] FALL = 3'd4;
 
-    reg [2:0] state;
-    reg [2:0] count;
+    reg [2:0]  state;
+    reg [2:0]  count;
+    reg [15:0] run_cycles;               // a run takes about 5,200 cycles
+
+    assign cycles = {16'd0, run_cycles};
 
     wire prog_done;
     wire results_done;
@@ -79,12 +82,12 @@ module mbist_control (
             done <= 1'b0;
             fail <= 1'b0;
             refused <= 1'b0;
-            cycles <= 32'd0;
+            run_cycles <= 16'd0;
         end else begin
             bist_start <= 1'b0;
             count <= count + 3'd1;
             if (busy) begin
-                cycles <= cycles + 32'd1;
+                run_cycles <= run_cycles + 16'd1;
             end
             case (state)
                 IDLE: begin
@@ -97,7 +100,7 @@ module mbist_control (
                         done <= 1'b0;
                         fail <= 1'b0;
                         refused <= 1'b0;
-                        cycles <= 32'd1;
+                        run_cycles <= 16'd1;
                         count <= 3'd0;
                         state <= RISE;
                     end
