@@ -68,8 +68,9 @@ module sequencer (
     reg        sram_wen;
     reg        sram_ren;
     reg [8:0]  sram_addr;
-    reg [63:0] sram_din;
-    reg [63:0] sram_bm;
+    reg [31:0] sram_wdata;               // both halves of DIN
+    reg        sram_bm_high;
+    reg        sram_bm_low;
     reg [63:0] dout_q;
 
     sram_1p #(
@@ -83,8 +84,8 @@ module sequencer (
         .wen(sram_wen),
         .ren(sram_ren),
         .addr(sram_addr),
-        .din(sram_din),
-        .bm(sram_bm),
+        .din({sram_wdata, sram_wdata}),
+        .bm({{32{sram_bm_high}}, {32{sram_bm_low}}}),
         .bist_men(bist_read || bist_write),
         .bist_wen(bist_write),
         .bist_ren(bist_read),
@@ -141,8 +142,9 @@ module sequencer (
             sram_wen <= 1'b0;
             sram_ren <= 1'b0;
             sram_addr <= 9'd0;
-            sram_din <= 64'd0;
-            sram_bm <= 64'd0;
+            sram_wdata <= 32'd0;
+            sram_bm_high <= 1'b0;
+            sram_bm_low <= 1'b0;
             fetching <= 1'b0;
             endless <= 1'b0;
             loop_left <= 16'd0;
@@ -168,8 +170,9 @@ module sequencer (
             sram_wen <= host_req && host_write;
             sram_ren <= host_req && !host_write;
             sram_addr <= host_addr[9:1];
-            sram_din <= {host_wdata, host_wdata};
-            sram_bm <= host_addr[0] ? {32'hFFFFFFFF, 32'd0} : {32'd0, 32'hFFFFFFFF};
+            sram_wdata <= host_wdata;
+            sram_bm_high <= host_addr[0];
+            sram_bm_low <= !host_addr[0];
         end
     end
 
