@@ -1,0 +1,85 @@
+# CLOCKS
+if {$mode eq "shift"} {
+    create_clock -name clk_scan -period 20.0 [get_ports clk]
+    set clock clk_scan
+} else {
+    create_clock -name clk_core -period 8.0 [get_ports clk]
+    set clock clk_core
+}
+set_clock_uncertainty -setup 0.25 [get_clocks $clock]
+set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODES
+# The flow leaves the test pins and the BIST select free, so that one run closes every mode.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]   ;# functional mode: reset register and clock gates in use
+    set_case_analysis 0 [get_ports scan_en]     ;# functional mode: flops load their D input
+    set_case_analysis 0 [get_ports bist_active] ;# functional mode: SRAMs on their functional port
+} elseif {$mode eq "mbist"} {
+    set_case_analysis 0 [get_ports test_mode]   ;# memory BIST runs in functional mode
+    set_case_analysis 0 [get_ports scan_en]     ;# memory BIST runs in functional mode
+    set_case_analysis 1 [get_ports bist_active] ;# memory BIST: SRAMs on the engine's port
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]   ;# scan test: clock gates open, reset register bypassed
+    set_case_analysis 1 [get_ports scan_en]     ;# scan shift: flops load their scan input
+    set_case_analysis 1 [get_ports rst_n]       ;# scan shift: the reset pin holds no register in reset
+}
+
+# ELECTRICAL
+set_max_fanout 8 [current_design]
+set_load 0.020 [all_outputs]
+if {$drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $clock]
+
+set phy_inputs [get_ports {phy_rd_data* phy_dqs_sample*}]
+set phy_outputs [get_ports {phy_wr_data* phy_wr_en phy_dq_delay* phy_dqs_delay*}]
+set reset_input [get_ports rst_n]
+set bus_inputs [get_ports {seq_* sweep_* cfg_id* cfg_req cfg_write cfg_lane* cfg_addr* cfg_wdata* bist_start}]
+set bus_outputs [get_ports {cfg_ack cfg_err cfg_rdata* bist_done bist_fail}]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+
+if {$mode eq "shift"} {
+    # The tester's 8 ns at the top's pins, plus the buffered run from the north edge to lane 0.
+    set shift_inputs [concat $phy_inputs $bus_inputs $scan_inputs [get_ports bist_active]]
+    set shift_outputs [concat $phy_outputs $bus_outputs $scan_outputs]
+    set_input_delay {*}$outside -max 10.0 $shift_inputs
+    set_input_delay {*}$outside -min 0.0 $shift_inputs
+    set_output_delay {*}$outside -max 10.0 $shift_outputs
+    set_output_delay {*}$outside -min 0.0 $shift_outputs
+} else {
+    # PHY pins pass the top as buffered wires, so the lane gets the top's 2.8 ns plus 0.4 ns for the
+    # top's port buffer (0.13 to 0.15 ns at 20 fF), its wire to the lane edge and the skew between
+    # the top's registers and the lane's.
+    set_input_delay {*}$outside -max 3.2 $phy_inputs
+    set_input_delay {*}$outside -min 0.0 $phy_inputs
+    set_output_delay {*}$outside -max 3.2 $phy_outputs
+    set_output_delay {*}$outside -min 0.0 $phy_outputs
+
+    # Lane-bus pins are registered on both sides. 4.0 ns outside leaves 3.75 ns, after uncertainty,
+    # to the top's clock-to-output, spine wires and repeaters, and the same to the lane's pin buffer
+    # and register. The scan pins take the same budget for the unused scan inputs of the chain heads.
+    # The synchronized reset from the top is such a signal too, into the lane's reset register.
+    set_input_delay {*}$outside -max 4.0 [concat $reset_input $bus_inputs $scan_inputs]
+    set_input_delay {*}$outside -min 0.0 [concat $reset_input $bus_inputs $scan_inputs]
+    set_output_delay {*}$outside -max 4.0 [concat $bus_outputs $scan_outputs]
+    set_output_delay {*}$outside -min 0.0 [concat $bus_outputs $scan_outputs]
+}
+
+# The flow times the test pins and the BIST select as registered lane-bus signals.
+if {$mode eq "flow"} {
+    set free_inputs [get_ports {test_mode scan_en bist_active}]
+    set_input_delay {*}$outside -max 4.0 $free_inputs
+    set_input_delay {*}$outside -min 0.0 $free_inputs
+}

@@ -1,0 +1,3 @@
+set mode func
+set drivers 1
+source [file join [file dirname [info script]] common.sdc]
