@@ -1,0 +1,67 @@
+# TOOLS
+SYNTH_EXE ?= gatesyn
+OPENROAD_EXE ?= $(shell command -v laypnr)
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+SIGNOFF_EXE ?= signoff
+export OPENROAD_EXE
+
+# KIT VIEWS
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACROS_lane = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+MACROS_bert = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+VIEWS_bert = $(realpath build/lane/views/lane_slow.lib)
+slow_libs = $(STDCELL_SLOW_LIB) $(foreach macro,$(MACROS_$(1)),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) $(VIEWS_$(1))
+
+# SYNTHESIS
+# The file list comes from designs/LEVEL.json where it exists, else the script takes every file
+# of rtl/common and rtl/lane (and rtl/top for the top).
+SYNTH_SOURCES = tools/synth.tcl $(wildcard rtl/*/*.v) $(wildcard constraints/*/*.sdc) $(wildcard designs/*.json)
+SYNTH = $(SYNTH_EXE) tools/synth.tcl
+
+build/%/synth/synth.v: $(SYNTH_SOURCES)
+	mkdir -p $(@D)
+	if [ -f designs/$*.json ]; then \
+	    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$*.json > $(@D)/files.txt; \
+	    $(SYNTH) $* $(@D) $(@D)/files.txt > $(@D)/synth.log 2>&1; \
+	else \
+	    $(SYNTH) $* $(@D) > $(@D)/synth.log 2>&1; \
+	fi
+
+.PRECIOUS: build/%/synth/synth.v
+
+# The top reads the lane's timing views once they exist.
+build/bert/synth/synth.v: $(wildcard build/lane/views/lane_slow.lib)
+
+# PLACE AND ROUTE
+# $(call flow_make,LEVEL) TARGETS runs the stock flow on flow/LEVEL/config.mk.
+flow_make = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(OPENROAD_EXE)
+
+# SIMULATION
+SIM = $(SIM_EXE) sim
+SIM_VERILATE = $(SIM_EXE) verilate
+
+# EQUIVALENCE
+# $(call eqcheck_job,LEVEL,DIR,NETLIST,CONSTANTS) writes the job for DIR/NETLIST below build/LEVEL,
+# against DIR/ref.v. The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder of build/LEVEL with the inputs one folder below.
+eqcheck_job = sed -e 's|@DIR@|$(2)|g' -e 's|@NETLIST@|$(3)|' -e 's|@TOP@|$(1)|g' \
+    -e "s|@LIBS@|$(foreach lib,$(call slow_libs,$(1)),'$(lib)',)|" -e 's|,\]|]|' \
+    -e 's|@CONSTANTS@|$(4)|' tools/eqcheck.yaml.in
+EQUIV = $(EQUIV_EXE) --config
+
+build/%/eqcheck_synth.yaml: tools/eqcheck.yaml.in build/%/synth/synth.v
+	$(call eqcheck_job,$*,synth,synth.v,) > $@
+
+equiv-synth-lane equiv-synth-bert: equiv-synth-%: build/%/eqcheck_synth.yaml
+	cd "$$(realpath build/$*)" && $(EQUIV) eqcheck_synth.yaml
+
+.PHONY: equiv-synth-lane equiv-synth-bert
+
+# SIGN-OFF
+SIGNOFF = $(SIGNOFF_EXE) run
+
+# PICTURES AND GDS
+# Pictures come from OpenROAD's save_image off screen; the flow merges the GDS with KLayout.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
