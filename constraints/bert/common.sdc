@@ -46,7 +46,6 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports s_axi_aresetn] ;# scan shift: the control reset pin is held inactive
 }
 
-
 # ELECTRICAL
 set_max_fanout 8 [current_design]
 set_load 0.020 [all_outputs]

@@ -67,10 +67,11 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 3.2 $phy_outputs
     set_output_delay {*}$outside -min 0.0 $phy_outputs
 
-    # Lane-bus pins are registered on both sides. 4.0 ns outside leaves 3.75 ns, after uncertainty,
-    # to the top's clock-to-output, spine wires and repeaters, and the same to the lane's pin buffer
-    # and register. The scan pins take the same budget for the unused scan inputs of the chain heads.
-    # The synchronized reset from the top is such a signal too, into the lane's reset register.
+    # Lane-bus pins are registered on both sides. Of the 7.75 ns that a period leaves after
+    # uncertainty, 4.0 ns go to the top's register, spine wires and repeaters (about 2.2 ns for a
+    # broadcast over the 2.6 mm column) and 3.75 ns to the lane's pin buffer and register. The
+    # synchronized reset from the top into the lane's reset register is such a signal too. The scan
+    # pins take the same budget for the unused scan inputs of the chain heads.
     set_input_delay {*}$outside -max 4.0 [concat $reset_input $bus_inputs $scan_inputs]
     set_input_delay {*}$outside -min 0.0 [concat $reset_input $bus_inputs $scan_inputs]
     set_output_delay {*}$outside -max 4.0 [concat $bus_outputs $scan_outputs]
