@@ -4,12 +4,17 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 # ROWS UNDER HARD BLOCKAGES
 # cut_rows leaves rows under placement blockages, where fill would later put
 # Metal1 into the keep-out, so each such row is split around the blockage.
+# Rows that end within 1 um of it go too, or the vias on their rails would
+# reach inside.
 set block [ord::get_db_block]
+set margin [ord::microns_to_dbu 1.0]
 foreach blockage [$block getBlockages] {
   if { [$blockage isSoft] } {
     continue
   }
-  set box [$blockage getBBox]
+  set blocked [$blockage getBBox]
+  set box [odb::Rect [expr { [$blocked xMin] - $margin }] [expr { [$blocked yMin] - $margin }] \
+    [expr { [$blocked xMax] + $margin }] [expr { [$blocked yMax] + $margin }]]
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if { [$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]

@@ -22,23 +22,23 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The lane is 170 rows of 3.78 um high (642.6 um) with one row of margin at
-# the top and bottom. Its core width comes from the synthesized netlist at
-# 62% utilization over the core less the keep-out and the bank channels:
-#   standard cells           445,945 um2 (20,281 cells)
+# The lane is 179 rows of 3.78 um (676.62 um) with one row of margin above
+# and below. Its core width comes from the synthesized netlist at 62%
+# utilization over the core less the keep-out and the bank channels:
+#   standard cells           499,057 um2 (26,213 cells)
 #   pattern SRAM             784.48 x 191.34 = 150,102 um2
-#   four map banks           4 x 419.95 x 136.97 = 230,081 um2
-#   (445,945 + 380,184) / 0.62 = 1,332,466 um2
+#   four map banks           4 x 419.95 x 136.97 = 230,082 um2
+#   (499,057 + 380,185) / 0.62 = 1,418,132 um2
 #   keep-out 250 x 250 = 62,500 um2, bank channels 3 x 20 x 136.97 = 8,218 um2
-#   core 1,403,184 / 635.04 = 2,209.6 um, rounded up to 2,209.92 (4,604 sites)
-export DIE_AREA = 0 0 2219.52 642.6
-export CORE_AREA = 4.8 3.78 2214.72 638.82
+#   core 1,488,850 / 676.62 = 2,200.4 um, rounded up to 2,200.80 (4,585 sites)
+export DIE_AREA = 0 0 2210.4 684.18
+export CORE_AREA = 4.8 3.78 2205.6 680.4
 export PLACE_SITE = CoreSite
 
-# The top stacks the lanes 20 um apart from y = 10, so lane 1 starts at
-# 672.6 um. The die's keep-out is centred a third of the die height up
-# (2,947.8 / 3 = 982.6 um), which puts its centre 310 um up lane 1.
-export KEEPOUT_AREA = 0 185 250 435
+# The top stacks the lanes from y = 10.08 with lane 1 at 704.64 um. The
+# die's keep-out is centred a third of the die height up (3,012 / 3 =
+# 1,004 um), which is 299.36 um up lane 1.
+export KEEPOUT_AREA = 0 174.36 250 424.36
 export MACRO_HALO = 20
 
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
@@ -56,9 +56,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
-export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/write_placed_def.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/placed.tcl
+
+# VIEWS
+export ABSTRACT_SOURCE ?= 3_place
+export VIEWS_SDC ?= $(REPO_DIR)/constraints/lane/views.sdc
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export HOLD_SLACK_MARGIN = 0.1
+
+include $(COMMON_FLOW)/targets.mk

@@ -1,0 +1,9 @@
+source [file join [file dirname [info script]] .. common keepout.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+# KEEP-OUT
+add_keepout {*}$::env(KEEPOUT_AREA)
+
+# SCAN FLOPS
+# Only the top's own flops, the lanes carry their chains inside
+scan_swap_flops scan_en

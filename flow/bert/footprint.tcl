@@ -1,0 +1,115 @@
+source [file join [file dirname [info script]] .. common keepout.tcl]
+source [file join [file dirname [info script]] .. common pins.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+set halo $::env(SRAM_HALO)
+
+proc macros_of { pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]] } {
+      lappend found $inst
+    }
+  }
+  return [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $found]
+}
+
+proc microns { value } {
+  return [ord::dbu_to_microns $value]
+}
+
+# LANES
+# A column on the west edge in lane order, lane 0 at the south, all at R0
+set lanes [macros_of lane]
+if { [llength $lanes] != 4 } {
+  utl::error FLW 940 "Expected four lanes, found [llength $lanes]."
+}
+foreach lane $lanes { x y } $::env(LANE_ORIGINS) {
+  place_macro -macro_name [$lane getName] -location [list $x $y] -orientation R0 -exact
+  $lane setPlacementStatus FIRM
+}
+set lane3_top [microns [[[lindex $lanes 3] getBBox] yMax]]
+
+# NORTH BAND SRAMS
+# Along the north edge with their pins facing south. The program SRAM
+# leaves the band's west end to the sequencer and the phy_ca pins, and the
+# results SRAM takes the east end over the spine.
+set program [macros_of RM_IHPSG13_1P_512x64*]
+set results [macros_of RM_IHPSG13_1P_256x32*]
+if { [llength $program] != 1 || [llength $results] != 1 } {
+  utl::error FLW 941 "Expected one program SRAM and one results SRAM."
+}
+set program [lindex $program 0]
+set results [lindex $results 0]
+set program_height [microns [[$program getMaster] getHeight]]
+set results_width [microns [[$results getMaster] getWidth]]
+set results_height [microns [[$results getMaster] getHeight]]
+place_macro -macro_name [$program getName] \
+  -location [list 270.0 [expr { $core_y1 - $program_height }]] -orientation R0
+place_macro -macro_name [$results getName] \
+  -location [list [expr { $core_x1 - $results_width - 1.0 }] [expr { $core_y1 - $results_height }]] \
+  -orientation R0
+
+# Halos as hard blockages, since the lanes take none
+foreach sram [list $program $results] {
+  $sram setPlacementStatus FIRM
+  set box [$sram getBBox]
+  add_channel_blockage [expr { [microns [$box xMin]] - $halo }] [expr { [microns [$box yMin]] - $halo }] \
+    [expr { [microns [$box xMax]] + $halo }] [microns [$box yMax]]
+}
+
+# WEST EDGE
+# Each PHY pin faces the lane pin on its net, so the PHY's bit order
+# carries through and lane 1's pins clear the keep-out as its lane's do.
+set phy_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { ![string match phy_* $name] || [string match phy_ca* $name] } {
+    continue
+  }
+  set y ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] eq "lane" } {
+      set box [$iterm getBBox]
+      set y [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  if { $y eq "" } {
+    utl::error FLW 942 "Port $name reaches no lane pin."
+  }
+  place_pin -pin_name $name -layer Metal3 -location [list 0 $y] -pin_size {0.8 0.2} \
+    -force_to_die_boundary
+  lappend phy_pins $name
+}
+
+# clk enters in the channel between lanes 1 and 2, phy_ca north of lane 3
+set channel_bottom [microns [[[lindex $lanes 1] getBBox] yMax]]
+set channel_top [microns [[[lindex $lanes 2] getBBox] yMin]]
+set clk_y [expr { 0.48 * round(($channel_bottom + $channel_top) / 2 / 0.48) }]
+place_edge_pins clk west Metal3 $clk_y 0.48
+place_edge_pins [bus_bits phy_ca] west Metal3 [expr { 0.48 * ceil(($lane3_top + 4.8) / 0.48) }] 1.44
+
+# NORTH EDGE
+# The control port and the test pins between the two SRAMs
+set north [concat \
+  [bus_bits s_axi_awaddr] s_axi_awvalid s_axi_awready \
+  [bus_bits s_axi_wdata] [bus_bits s_axi_wstrb] s_axi_wvalid s_axi_wready \
+  [bus_bits s_axi_bresp] s_axi_bvalid s_axi_bready \
+  [bus_bits s_axi_araddr] s_axi_arvalid s_axi_arready \
+  [bus_bits s_axi_rdata] [bus_bits s_axi_rresp] s_axi_rvalid s_axi_rready \
+  s_axi_aresetn ctrl_clk rst_n test_mode scan_en \
+  [bus_bits scan_in] [bus_bits scan_out]]
+set west_end [expr { [microns [[$program getBBox] xMax]] + $halo }]
+set east_end [expr { [microns [[$results getBBox] xMin]] - $halo }]
+set pitch [expr { 0.42 * floor(($east_end - $west_end) / [llength $north] / 0.42) }]
+set start [expr { 0.42 * ceil(($west_end + $pitch / 2) / 0.42) }]
+place_edge_pins $north north Metal4 $start $pitch
+
+set placed [expr { [llength $phy_pins] + 1 + 40 + [llength $north] }]
+set ports [llength [$block getBTerms]]
+if { $placed != $ports } {
+  utl::error FLW 943 "Placed $placed of $ports top pins."
+}

@@ -1,0 +1,7 @@
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+# A first placement without timing gives the flops' locations for stitching
+global_placement -density $::env(PLACE_DENSITY)
+
+# The top's chains are 16 to 19; the lanes' chains reach their pins by wire
+set ::scan_chain_lengths [scan_stitch {16 17 18 19} test_mode {*stage1* *stage2*}]

@@ -1,0 +1,23 @@
+# PROJECT TARGETS
+# Included at the end of each level's config.mk, after the stock flow's own
+# variables are known.
+export VIEWS_DIR = $(WORK_HOME)/views
+
+.PHONY: views
+views:
+	mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	for corner in fast typ slow; do \
+	  CORNERS=$$corner $(OPENROAD_CMD) $(COMMON_FLOW)/views.tcl \
+	    > $(LOG_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# Pictures come from the open GUI, since the flow's own tool draws none
+IMAGE_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+.PHONY: images
+images:
+	for stage in 2_floorplan 3_place; do \
+	  LEF_FILES="$(IMAGE_LEFS)" DEF_FILE=$(RESULTS_DIR)/$$stage.def \
+	  IMAGE_FILE=$(WORK_HOME)/$$stage.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit $(COMMON_FLOW)/save_image.tcl > $(LOG_DIR)/image_$$stage.log 2>&1 || exit 1; \
+	done

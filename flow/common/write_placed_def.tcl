@@ -1,1 +1,0 @@
-write_def $::env(RESULTS_DIR)/3_place.def
