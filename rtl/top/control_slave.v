@@ -52,7 +52,7 @@ module control_slave (
 
     // HANDSHAKE AND BRIDGE
     // Ready is raised one cycle after the valids are seen, and never while the core reset is near.
-    // Valid is held by the master until ready, so the cycle with ready high is the acceptance.
+    // A master in reset may drop valid under ready, and then nothing is accepted.
     always @(posedge clk_ctrl or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
@@ -73,7 +73,7 @@ module control_slave (
             req_valid <= 1'b0;
             case (state)
                 IDLE: begin
-                    if (write_ready) begin
+                    if (write_ready && s_axi_awvalid && s_axi_wvalid) begin
                         req_write <= 1'b1;
                         req_addr <= s_axi_awaddr[15:2];
                         req_wdata <= s_axi_wdata;
@@ -84,7 +84,7 @@ module control_slave (
                         end else begin
                             state <= ISSUE;
                         end
-                    end else if (s_axi_arready) begin
+                    end else if (s_axi_arready && s_axi_arvalid) begin
                         req_write <= 1'b0;
                         req_addr <= s_axi_araddr[15:2];
                         state <= ISSUE;

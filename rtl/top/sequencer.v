@@ -343,6 +343,7 @@ module sequencer (
 
     // STATUS
     // RUNNING is held for eight cycles after the last strobe so that the lanes have fetched its word.
+    // DONE is cleared by a refused START as well as by an accepted one.
     reg [2:0] tail;
 
     always @(posedge clk or negedge rst_n) begin
@@ -362,6 +363,7 @@ module sequencer (
             tail <= 3'd0;
         end else begin
             if (start_refuse) begin
+                done <= 1'b0;
                 refused <= 1'b1;
             end
             if (wr_slot && rd_slot) begin
