@@ -44,6 +44,8 @@ module sweep_scheduler #(
 
     localparam integer GROUP_COUNT = (64 + CANDIDATES - 1) / CANDIDATES;
     localparam [4:0] LAST_GROUP = GROUP_COUNT[4:0] - 5'd1;
+    // The drain after the last step, or after an abort, covers SEQ_RD_LAT, RET_LAT and the lane's
+    // pipeline to its window and alignment results, so RUNNING ends after every lane has finished.
     localparam [5:0] DRAIN_CYCLES = 6'd63;
     localparam [8:0] MAP_CLEAR_CYCLES = 9'd260;
 
