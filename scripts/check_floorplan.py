@@ -138,7 +138,8 @@ def check_utilization(level, db, netlist, name):
         check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
               summary + ", target %.0f%% +/- %.0f" % (UTILIZATION, UTILIZATION_TOLERANCE))
     else:
-        print("INFO " + summary)
+        density = 100.0 * cells / (free - macros)
+        print("INFO cells take %.1f%% of the top's free core (%d cells %.0f um2)" % (density, count, cells))
 
 
 # KEEP-OUT

@@ -28,30 +28,33 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Four lanes of 2,210.4 x 684.18 um stand in a column at x = 20.16, which
-# leaves a 20 um strip at the west edge for the port buffers. Channels of
-# about 10 um separate lanes 0 and 1 and lanes 2 and 3, and about 20 um
-# lanes 1 and 2, where clk enters. Lane origins are on the 0.48 um Metal3
-# grid, so that every die pin lines up with its lane pin:
-#   lanes at y = 10.08, 704.64, 1409.28 and 2103.84, lane 3 up to 2,788.02
-# The spine east of the lanes is 80 um wide. Its north end carries about
-# 155 nets on Metal2 and Metal4, which give 2 x 80 / 0.42 = 380 tracks, so
-# the nets take about 40% of them and the spine's cells the rest.
-#   width  20.16 + 2,210.4 + 80 + 9.84 = 2,320.4 um
-# The north band above lane 3 holds the program and results SRAMs along
-# the north edge and the control logic beside them. The die height gives
-# 1.3:1 and the area limit of 7 mm2:
-#   height 3,012 um, area 2,320.4 x 3,012 = 6.989 mm2, ratio 1.298
-export DIE_AREA = 0 0 2320.4 3012.0
-export CORE_AREA = 4.8 3.78 2315.6 3005.1
+# Four lanes of 2,204.64 x 684.18 um stand in a column at x = 20.16, which
+# leaves a 15 um strip of rows at the west edge for the port buffers.
+# Channels of about 5 um separate lanes 0 and 1 and lanes 2 and 3, and about
+# 15 um lanes 1 and 2, where clk enters. Lane origins are on the 0.48 um
+# Metal3 grid, so that every die pin lines up with its lane pin:
+#   lanes at y = 4.8, 694.08, 1393.44 and 2082.72, lane 3 up to 2,766.9
+# The spine east of the lanes carries about 155 nets at its north end. At
+# 60% of the Metal2 and Metal4 tracks (0.42 um pitch) they need
+# 155 / 0.6 / 2 x 0.42 = 54 um; the spine's rows are 70.8 um wide, the rest
+# holding the lane port registers under those wires.
+#   width  20.16 + 2,204.64 + 70.8 + 4.8 = 2,300.4 um
+# The north band above lane 3 holds the program and results SRAMs along the
+# north edge, pins facing south, with the control logic below and beside
+# them. The area limit of 7 mm2 then sets the height, with a ratio of 1.32:
+#   height 3,036 um, area 2,300.4 x 3,036 = 6.984 mm2
+#   band 3,036 - 2,766.9 = 269 um, 73 um of it below the program SRAM
+export DIE_AREA = 0 0 2300.4 3036.0
+export CORE_AREA = 4.8 3.78 2295.6 3031.56
 export PLACE_SITE = CoreSite
 
 # The keep-out is centred a third of the die height up the west edge
-# (1,004 um), which falls on lane 1 and its own blockage.
-export KEEPOUT_AREA = 0 879 250 1129
-export LANE_ORIGINS = 20.16 10.08 20.16 704.64 20.16 1409.28 20.16 2103.84
-export MACRO_HALO = 0
+# (1,012 um), which falls on lane 1 and its own blockage.
+export KEEPOUT_AREA = 0 887 250 1137
+export LANE_ORIGINS = 20.16 4.8 20.16 694.08 20.16 1393.44 20.16 2082.72
+export MACRO_HALO = 1
 export SRAM_HALO = 20
+export SRAM_PIN_GAP = 10
 
 export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
 export LOAD_ADDITIONAL_FILES = 0
@@ -60,7 +63,7 @@ export TAPCELL_TCL = $(COMMON_FLOW)/tapcell.tcl
 
 # POWER GRID
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(COMMON_FLOW)/write_floorplan_def.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan.tcl

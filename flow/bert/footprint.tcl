@@ -33,6 +33,15 @@ foreach lane $lanes { x y } $::env(LANE_ORIGINS) {
 }
 set lane3_top [microns [[[lindex $lanes 3] getBBox] yMax]]
 
+# The channels between lanes carry clk and power only. Soft blockages keep
+# the placer's logic out of them, and still let clock and repair buffers in.
+for { set index 0 } { $index < 3 } { incr index } {
+  set lower [[lindex $lanes $index] getBBox]
+  set upper [[lindex $lanes [expr { $index + 1 }]] getBBox]
+  set channel [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$upper xMax] [$upper yMin]]
+  $channel setSoft
+}
+
 # NORTH BAND SRAMS
 # Along the north edge with their pins facing south. The program SRAM
 # leaves the band's west end to the sequencer and the phy_ca pins, and the
@@ -53,11 +62,13 @@ place_macro -macro_name [$results getName] \
   -location [list [expr { $core_x1 - $results_width - 1.0 }] [expr { $core_y1 - $results_height }]] \
   -orientation R0
 
-# Halos as hard blockages, since the lanes take none
+# Halos as hard blockages, since the lanes take none. On the pin edge the
+# gap is narrower, to leave room above lane 3 for the output flops.
 foreach sram [list $program $results] {
   $sram setPlacementStatus FIRM
   set box [$sram getBBox]
-  add_channel_blockage [expr { [microns [$box xMin]] - $halo }] [expr { [microns [$box yMin]] - $halo }] \
+  add_channel_blockage [expr { [microns [$box xMin]] - $halo }] \
+    [expr { [microns [$box yMin]] - $::env(SRAM_PIN_GAP) }] \
     [expr { [microns [$box xMax]] + $halo }] [microns [$box yMax]]
 }
 

@@ -4,4 +4,5 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 global_placement -density $::env(PLACE_DENSITY)
 
 # The top's chains are 16 to 19; the lanes' chains reach their pins by wire
-set ::scan_chain_lengths [scan_stitch {16 17 18 19} test_mode {*stage1* *stage2*}]
+scan_stitch {16 17 18 19} test_mode {*stage1* *stage2*} \
+  $::env(RESULTS_DIR)/scan_chains.txt

@@ -61,8 +61,9 @@ proc scan_swap_flops { enable_port } {
 # The placed scan flops are split into horizontal strips of equal count, one
 # a chain from south to north. A chain runs west through the lower half of
 # its strip and back east through the upper half, so that it starts and ends
-# on the east side. No chain ends on a flop that matches avoid_last.
-proc scan_stitch { chain_bits test_port avoid_last } {
+# on the east side. No chain ends on a flop that matches avoid_last. The
+# report lists each chain's flops from scan_in to scan_out.
+proc scan_stitch { chain_bits test_port avoid_last report } {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set gate_master [$db findMaster sg13g2_and2_1]
@@ -80,6 +81,7 @@ proc scan_stitch { chain_bits test_port avoid_last } {
   set chains [llength $chain_bits]
   set total [llength $flops]
   set lengths {}
+  set channel [open $report w]
 
   for { set chain 0 } { $chain < $chains } { incr chain } {
     set first [expr { $chain * $total / $chains }]
@@ -143,8 +145,13 @@ proc scan_stitch { chain_bits test_port avoid_last } {
       }
     }
     lappend lengths [llength $order]
+    puts $channel "chain $bit [llength $order] scan_in\[$bit\] to scan_out\[$bit\]"
+    foreach flop $order {
+      puts $channel "  [[lindex $flop 0] getName]"
+    }
     utl::info FLW 912 "Scan chain $bit: [llength $order] flops,\
       last [[lindex $order end 0] getName]."
   }
+  close $channel
   return $lengths
 }

@@ -14,8 +14,36 @@ estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
+set in_obs 0
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # TopMetal1 holds only the supply straps, which are pins of the abstract.
+  # Its blanket obstruction goes, so that the top can route over the lane
+  # between the straps.
+  set channel [open $lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept {}
+  set skip 0
+  foreach line $lines {
+    if { [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] } {
+      set skip [expr { $in_obs && $layer eq "TopMetal1" }]
+    }
+    if { [regexp {^\s*OBS\s*$} $line] } {
+      set in_obs 1
+    } elseif { [regexp {^\s*END\s*$} $line] } {
+      set in_obs 0
+      set skip 0
+    }
+    if { !$skip } {
+      lappend kept $line
+    }
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
 }

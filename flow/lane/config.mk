@@ -23,22 +23,23 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # The lane is 179 rows of 3.78 um (676.62 um) with one row of margin above
-# and below. Its core width comes from the synthesized netlist at 62%
-# utilization over the core less the keep-out and the bank channels:
+# and below, and 1.92 um at the sides for pin access. Its core width comes
+# from the synthesized netlist at 62% utilization over the core less the
+# keep-out and the bank channels:
 #   standard cells           499,057 um2 (26,213 cells)
 #   pattern SRAM             784.48 x 191.34 = 150,102 um2
 #   four map banks           4 x 419.95 x 136.97 = 230,082 um2
 #   (499,057 + 380,185) / 0.62 = 1,418,132 um2
 #   keep-out 250 x 250 = 62,500 um2, bank channels 3 x 20 x 136.97 = 8,218 um2
 #   core 1,488,850 / 676.62 = 2,200.4 um, rounded up to 2,200.80 (4,585 sites)
-export DIE_AREA = 0 0 2210.4 684.18
-export CORE_AREA = 4.8 3.78 2205.6 680.4
+export DIE_AREA = 0 0 2204.64 684.18
+export CORE_AREA = 1.92 3.78 2202.72 680.4
 export PLACE_SITE = CoreSite
 
-# The top stacks the lanes from y = 10.08 with lane 1 at 704.64 um. The
-# die's keep-out is centred a third of the die height up (3,012 / 3 =
-# 1,004 um), which is 299.36 um up lane 1.
-export KEEPOUT_AREA = 0 174.36 250 424.36
+# The top stacks the lanes from y = 4.8 with lane 1 at 694.08 um. The die's
+# keep-out is centred a third of the die height up (3,036 / 3 = 1,012 um),
+# which is 317.92 um up lane 1.
+export KEEPOUT_AREA = 0 192.92 250 442.92
 export MACRO_HALO = 20
 
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl

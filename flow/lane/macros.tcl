@@ -58,3 +58,7 @@ for { set index 0 } { $index < [llength $banks] - 1 } { incr index } {
 foreach inst [concat $pattern $banks] {
   $inst setPlacementStatus FIRM
 }
+
+# SRAM OUTPUT FLOPS
+source [file join [file dirname [info script]] .. common sram_flops.tcl]
+group_sram_output_flops 30 $halo
