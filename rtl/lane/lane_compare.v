@@ -37,6 +37,24 @@ module lane_compare (
         end
     endfunction
 
+    // The sum is split after bit 3, and the upper 12 bits take their increment beside the
+    // lower add, so that no carry runs through all 16 bits in one cycle.
+    function [15:0] add16_saturate;
+        input [15:0] sum;
+        input [3:0]  increment;
+        reg   [4:0]  low;
+        reg   [11:0] high;
+        begin
+            low = {1'b0, sum[3:0]} + {1'b0, increment};
+            high = low[4] ? (sum[15:4] + 12'h001) : sum[15:4];
+            if (low[4] && (sum[15:4] == 12'hFFF)) begin
+                add16_saturate = 16'hFFFF;
+            end else begin
+                add16_saturate = {high, low[3:0]};
+            end
+        end
+    endfunction
+
     // CAPTURE
     reg [63:0] capture_0;
     reg [63:0] capture_1;
@@ -129,8 +147,11 @@ module lane_compare (
     end
 
     // ERROR COUNTS
+    // The dwell copy of the counts is zero outside dwell words, so the dwell sums need no enable.
     reg [31:0] count_4;      // 4 bits a DQ
+    reg [31:0] dwell_inc_4;  // 4 bits a DQ
     reg        valid_4;
+    reg        marked_4;
     reg [10:0] tag_4;
 
     integer i;
@@ -138,13 +159,17 @@ module lane_compare (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count_4 <= 32'h0;
+            dwell_inc_4 <= 32'h0;
             valid_4 <= 1'b0;
+            marked_4 <= 1'b0;
             tag_4 <= 11'h000;
         end else begin
             for (i = 0; i < 8; i = i + 1) begin
                 count_4[4*i +: 4] <= ones8(errors_3[8*i +: 8]);
+                dwell_inc_4[4*i +: 4] <= tag_3[0] ? ones8(errors_3[8*i +: 8]) : 4'h0;
             end
             valid_4 <= valid_3;
+            marked_4 <= valid_3 && tag_3[0];
             tag_4 <= tag_3;
         end
     end
@@ -153,11 +178,9 @@ module lane_compare (
     reg  [6:0]  total_5;
     reg         valid_5;
     wire [6:0]  total_4;
-    wire [32:0] errors_sum;
 
     assign total_4 = {3'b000, count_4[3:0]} + {3'b000, count_4[7:4]} + {3'b000, count_4[11:8]} + {3'b000, count_4[15:12]}
                    + {3'b000, count_4[19:16]} + {3'b000, count_4[23:20]} + {3'b000, count_4[27:24]} + {3'b000, count_4[31:28]};
-    assign errors_sum = {1'b0, stat_errors} + {26'h0, total_5};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -169,6 +192,20 @@ module lane_compare (
         end
     end
 
+    // The error total is added to the lowest byte alone. The upper 24 bits take the carry by a
+    // choice between their value and its increment, which is built in two halves of 12 bits.
+    wire [8:0]  errors_low;
+    wire [23:0] errors_high;
+    wire [23:0] errors_step;
+    wire [31:0] errors_next;
+
+    assign errors_low = {1'b0, stat_errors[7:0]} + {2'b00, total_5};
+    assign errors_high = stat_errors[31:8];
+    assign errors_step[11:0] = errors_high[11:0] + 12'h001;
+    assign errors_step[23:12] = (errors_high[11:0] == 12'hFFF) ? (errors_high[23:12] + 12'h001) : errors_high[23:12];
+    assign errors_next = (errors_low[8] && (errors_high == 24'hFFFFFF)) ? 32'hFFFF_FFFF
+                       : {errors_low[8] ? errors_step : errors_high, errors_low[7:0]};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stat_words <= 32'h0;
@@ -178,7 +215,7 @@ module lane_compare (
             stat_errors <= 32'h0;
         end else if (valid_5 && compare_enable) begin
             stat_words <= stat_words + 32'h1;
-            stat_errors <= errors_sum[32] ? 32'hFFFF_FFFF : errors_sum[31:0];
+            stat_errors <= errors_next;
         end
     end
 
@@ -186,22 +223,18 @@ module lane_compare (
     // The sums restart at the end word, so a dwell can start in the next cycle.
     reg  [127:0] dwell_sum;
     reg  [15:0]  word_sum;
-    wire         marked_4;
     wire         end_4;
-    wire [16:0]  word_next;
+    wire [15:0]  word_next;
 
-    assign marked_4 = valid_4 && tag_4[0];
     assign end_4 = tag_4[1];
-    assign word_next = {1'b0, word_sum} + {16'h0, marked_4};
+    assign word_next = add16_saturate(word_sum, {3'b000, marked_4});
 
     generate
         for (d = 0; d < 8; d = d + 1) begin : g_dwell
-            wire [16:0] next;
-            wire [15:0] next_sat;
+            wire [15:0] next;
             wire [9:0]  code;
 
-            assign next = {1'b0, dwell_sum[16*d +: 16]} + {13'h0, marked_4 ? count_4[4*d +: 4] : 4'h0};
-            assign next_sat = next[16] ? 16'hFFFF : next[15:0];
+            assign next = add16_saturate(dwell_sum[16*d +: 16], dwell_inc_4[4*d +: 4]);
             assign code = {3'b000, dq_base[7*d +: 7]} + {{2{tag_4[9]}}, tag_4[9:2]};
 
             always @(posedge clk or negedge rst_n) begin
@@ -213,11 +246,11 @@ module lane_compare (
                 end else begin
                     if (sweep_clear || end_4) begin
                         dwell_sum[16*d +: 16] <= 16'h0000;
-                    end else if (marked_4) begin
-                        dwell_sum[16*d +: 16] <= next_sat;
+                    end else begin
+                        dwell_sum[16*d +: 16] <= next;
                     end
                     if (end_4) begin
-                        dwell_count[16*d +: 16] <= next_sat;
+                        dwell_count[16*d +: 16] <= next;
                         dwell_in_range[d] <= (code[9:7] == 3'b000);
                         dwell_tap[7*d +: 7] <= code[6:0];
                     end
@@ -237,13 +270,13 @@ module lane_compare (
             dwell_end <= end_4 && !sweep_clear;
             if (sweep_clear || end_4) begin
                 word_sum <= 16'h0000;
-            end else if (marked_4) begin
-                word_sum <= word_next[16] ? 16'hFFFF : word_next[15:0];
+            end else begin
+                word_sum <= word_next;
             end
             if (end_4) begin
-                dwell_words <= word_next[16] ? 16'hFFFF : word_next[15:0];
+                dwell_words <= word_next;
                 dwell_search <= tag_4[10];
-                dwell_has_words <= (word_next != 17'h00000);
+                dwell_has_words <= (word_sum != 16'h0000) || marked_4;
             end
         end
     end
