@@ -68,8 +68,8 @@ the top's core domain enters and leaves reset at one clock edge, and the
 lanes' registers one core cycle later. Assertion reaches
 the logic two to three cycles of the domain's clock after the pin falls.
 
-While the core domain is in reset (from 3 cycles after ``rst_n`` falls until
-4 cycles after it rises) the slave accepts no new transfer: ``s_axi_awready``,
+While the core domain is in reset (from 2 to 4 cycles after ``rst_n`` falls
+until it has risen again) the slave accepts no new transfer: ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` stay low. A transfer that was already
 accepted completes with SLVERR (read data 0). Its write, if it had not taken
 effect before the core reset, is lost. After the core reset ends, a transfer
@@ -132,7 +132,7 @@ read are presented in the same cycle, the write is accepted first. No new
 transfer is accepted until the response of the last one has been taken.
 
 Address bits [1:0] are ignored. A write whose ``s_axi_wstrb`` is not 0xF
-changes nothing and completes with SLVERR.
+changes nothing and completes with SLVERR, at any address.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -324,7 +324,8 @@ unless stated.
    * - 0x058
      - ``SWEEP_DWELL``
      - RW
-     - [15:0] read slots per dwell, 2 or more; reset 16
+     - [15:0] read slots per dwell, 2 or more (smaller values act as 2);
+       reset 16
    * - 0x05C
      - ``SWEEP_SETTLE``
      - RW
@@ -334,7 +335,7 @@ unless stated.
      - ``SWEEP_HOLD``
      - RW
      - [15:0] cycles from the last read slot of a dwell to the next change of
-       the offset or group; reset 64
+       the offset or group (0 acts as 1); reset 64
    * - 0x064
      - ``SWEEP_POSITION``
      - RO
@@ -363,7 +364,7 @@ unless stated.
    * - 0x0AC
      - ``BIST_CYCLES``
      - RO
-     - [31:0] cycles from START to DONE of the last run
+     - [15:0] cycles from START to DONE of the last run; [31:16] read 0
    * - 0x0B0
      - ``BIST_ADDR_PROG``
      - RO
@@ -547,7 +548,11 @@ The run ends after the word at ``SEQ_LAST`` (with its repeats), or at the end
 of the cycle in which STOP is written. Software keeps ``SEQ_FIRST`` <=
 ``SEQ_LOOP_FIRST`` <= ``SEQ_LOOP_LAST`` <= ``SEQ_LAST``. The first write slot
 and the first read slot of every run restart their stream as if their flags
-were set.
+were set. Every repeat of a word carries the word's flags. With
+``SEQ_WR_LAT`` or ``SEQ_RD_LAT`` below 8 the slots of that kind are not
+played or compared. ``SEQ_STATUS.DONE`` is cleared by every START that is
+not ignored, a refused one included; the other DONE, FAIL and ABORTED bits
+are cleared only by a START that is accepted.
 
 A write slot issued in cycle t puts its data on ``phy_wr_data`` of every lane
 in cycle t + ``SEQ_WR_LAT``, with ``phy_wr_en`` high in that cycle alone.
@@ -584,7 +589,9 @@ word). The slipped word of DQ d in cycle n has beat j = S_d[8n + j - SLIP[d]].
 Its mismatches with E_d[8n + j] are DQ d's errors in that word.
 
 When ``LANE_CTRL.COMPARE`` is set, each compared word adds 1 to
-``STAT_WORDS`` and its mismatching bits to ``STAT_ERRORS``.
+``STAT_WORDS`` (which wraps) and its mismatching bits to ``STAT_ERRORS``
+(which saturates). COMPARE gates only these two counters: dwell counts,
+scores, the map and the window finder see every marked word.
 
 The sweep marks read slots as part of a dwell. The offset and group of the
 dwell travel with each marked slot to its compare. At the end of a dwell,
@@ -618,6 +625,11 @@ sweep ends with ABORTED, and a dwell that had not ended gives no result.
 
 The codes on ``phy_dq_delay`` change between ``SWEEP_HOLD`` and
 ``SWEEP_HOLD`` + 8 cycles after the last read slot of a dwell was issued.
+Software sets ``SWEEP_HOLD`` to at least ``SEQ_RD_LAT`` + ``RET_LAT`` + 4, so
+that the dwell's last words are captured and counted at the dwell's own
+offset. A sweep START is refused unless the sequencer is issuing slots. On
+START the lanes also clear their dwell counts and scores, so a dwell cut
+short by an earlier abort leaves nothing behind.
 
 Alignment candidates
 --------------------
@@ -639,7 +651,7 @@ counted at least one word and DQ d's dwell error count is at most
 neither passes nor breaks a run. The finder keeps the longest run of passing
 taps in consecutive steps (the first one on a tie). ``WINDOW[d]`` gives the
 run's first tap, its length and its center, first + (length - 1) / 2 rounded
-down; valid is set once a dwell with at least one compared word has ended
+down (all 0 while no tap has passed); valid is set once a dwell with at least one compared word has ended
 in range for DQ d.
 
 Strobe loop
@@ -652,7 +664,9 @@ not toggle and no move is made. Otherwise m >= 6 moves the code down by one
 tap, m <= 2 moves it up by one, and other values make no move. The code is
 clamped to 0 to 127. A sample on the pins in cycle c moves ``phy_dqs_delay``
 in cycle c + 3. After a move decided on the sample of cycle c, the samples of
-cycles c + 1 to c + 3 + ``DQS_HOLDOFF`` make no move.
+cycles c + 1 to c + 3 + ``DQS_HOLDOFF`` make no move. A decision at a
+clamped end counts as a move for the hold-off, and a write of ``DQS_CODE``
+does not restart it.
 
 Results copy
 ------------
@@ -672,7 +686,9 @@ in every bit after a run. ``BIST_CYCLES`` gives the run's length, at most
 30,000 cycles. A core reset during a run leaves the SRAMs partly written. Each macro reports pass or fail and the first failing address.
 The sequencer counts as running until the last write and read slots of its
 run have passed the lanes, and a sweep until every lane has finished its
-last dwell. ``BIST_INJECT`` with enable set makes the engine that owns the named macro
+last dwell. ``BIST_FAIL`` and the ``BIST_ADDR`` registers show the engines' current
+state, and ``BIST_STATUS.FAIL`` is captured when a run completes.
+``BIST_INJECT`` with enable set makes the engine that owns the named macro
 compare the first read of the given address against an expected value with
 bit 0 inverted, so that macro fails at that address; this checks the fail
 path.
