@@ -18,7 +18,7 @@ module lane_align #(
 
     localparam GROUPS = (64 + CANDIDATES - 1) / CANDIDATES;
     localparam WINDOW = CANDIDATES + 7;
-    localparam QUADS = (CANDIDATES + 3) / 4;
+    localparam LEVELS = (CANDIDATES > 4) ? 2 : 1;
     localparam [8:0] STRIDE = CANDIDATES;
 
     function [3:0] ones8;
@@ -29,23 +29,57 @@ module lane_align #(
         end
     endfunction
 
-    // Entry is {valid, score, candidate}, and the right entry wins only on a lower score.
-    function [20:0] lower;
-        input [20:0] left;
-        input [20:0] right;
+    // The upper 12 bits take their increment beside the add of the lower four, so that no carry
+    // runs through all 16 bits in one cycle.
+    function [15:0] add16_saturate;
+        input [15:0] sum;
+        input [3:0]  increment;
+        reg   [4:0]  low;
+        reg   [11:0] high;
         begin
-            if (right[20] && (!left[20] || (right[19:4] < left[19:4]))) begin
-                lower = right;
+            low = {1'b0, sum[3:0]} + {1'b0, increment};
+            high = low[4] ? (sum[15:4] + 12'h001) : sum[15:4];
+            if (low[4] && (sum[15:4] == 12'hFFF)) begin
+                add16_saturate = 16'hFFFF;
             end else begin
-                lower = left;
+                add16_saturate = {high, low[3:0]};
             end
         end
     endfunction
 
-    function [20:0] lowest4;
-        input [83:0] entries;
+    // An entry ends in {valid, score}. An entry of a higher index beats one of a lower index only
+    // when it is valid and the other is not, or when both are valid and its score is lower.
+    function wins_over;
+        input [16:0] higher;
+        input [16:0] lower;
         begin
-            lowest4 = lower(lower(entries[20:0], entries[41:21]), lower(entries[62:42], entries[83:63]));
+            wins_over = higher[16] && (!lower[16] || (higher[15:0] < lower[15:0]));
+        end
+    endfunction
+
+    // All six pairs are compared at once, so that a selection of four costs one compare.
+    function [1:0] lowest4;
+        input [67:0] entries;   // 17 bits an entry
+        reg beats_10;
+        reg beats_20;
+        reg beats_30;
+        reg beats_21;
+        reg beats_31;
+        reg beats_32;
+        reg wins_1;
+        reg wins_2;
+        reg wins_3;
+        begin
+            beats_10 = wins_over(entries[33:17], entries[16:0]);
+            beats_20 = wins_over(entries[50:34], entries[16:0]);
+            beats_30 = wins_over(entries[67:51], entries[16:0]);
+            beats_21 = wins_over(entries[50:34], entries[33:17]);
+            beats_31 = wins_over(entries[67:51], entries[33:17]);
+            beats_32 = wins_over(entries[67:51], entries[50:34]);
+            wins_1 = beats_10 && !beats_21 && !beats_31;
+            wins_2 = beats_20 && beats_21 && !beats_32;
+            wins_3 = beats_30 && beats_31 && beats_32;
+            lowest4 = {wins_2 || wins_3, wins_1 || wins_3};
         end
     endfunction
 
@@ -62,7 +96,11 @@ module lane_align #(
     genvar d;
     genvar g;
     genvar k;
-    genvar q;
+    genvar l;
+    genvar e;
+    genvar m;
+
+    integer n;
 
     generate
         for (d = 0; d < 8; d = d + 1) begin : g_history
@@ -93,11 +131,11 @@ module lane_align #(
 
     function [WINDOW-1:0] reduce_or;
         input [WINDOW*GROUPS-1:0] slices;
-        integer n;
+        integer slice;
         begin
             reduce_or = {WINDOW{1'b0}};
-            for (n = 0; n < GROUPS; n = n + 1) begin
-                reduce_or = reduce_or | slices[WINDOW*n +: WINDOW];
+            for (slice = 0; slice < GROUPS; slice = slice + 1) begin
+                reduce_or = reduce_or | slices[WINDOW*slice +: WINDOW];
             end
         end
     endfunction
@@ -130,19 +168,18 @@ module lane_align #(
     reg                       any_word;
     reg                       end_5;
     reg                       search_5;
-    reg  [8:0]                base_5;
+    reg  [5:0]                base_5;
+    reg  [CANDIDATES-1:0]     eligible_5;  // alignment of the candidate is 63 or less
 
     generate
         for (k = 0; k < CANDIDATES; k = k + 1) begin : g_candidate
             for (d = 0; d < 8; d = d + 1) begin : g_dq
                 wire [7:0]  mismatch;
-                wire [16:0] sum;
                 wire [15:0] sum_sat;
 
                 // Beat j meets window beat j + C - 1 - k, which is alignment C g + k.
                 assign mismatch = capture_3[8*d +: 8] ^ window_3[WINDOW*d + CANDIDATES - 1 - k +: 8];
-                assign sum = {1'b0, score[128*k + 16*d +: 16]} + {13'h0, count_4[32*k + 4*d +: 4]};
-                assign sum_sat = sum[16] ? 16'hFFFF : sum[15:0];
+                assign sum_sat = add16_saturate(score[128*k + 16*d +: 16], count_4[32*k + 4*d +: 4]);
 
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
@@ -171,7 +208,7 @@ module lane_align #(
             any_word <= 1'b0;
             end_5 <= 1'b0;
             search_5 <= 1'b0;
-            base_5 <= 9'h000;
+            base_5 <= 6'h00;
         end else begin
             marked_4 <= marked_3;
             end_4 <= end_3;
@@ -189,100 +226,105 @@ module lane_align #(
             end
             end_5 <= end_4 && !sweep_clear;
             search_5 <= search_4;
-            base_5 <= base_4;
+            base_5 <= base_4[5:0];
         end
     end
 
-    // LOWEST SCORE, FIRST HALF
-    reg [QUADS*168-1:0] quad_6;   // 21 bits a DQ and quad
-    reg                 end_6;
-    reg                 search_6;
-    reg                 any_6;
-    reg [5:0]           base_6;
-
     generate
-        for (d = 0; d < 8; d = d + 1) begin : g_quad_dq
-            for (q = 0; q < QUADS; q = q + 1) begin : g_quad
-                wire [83:0] entries;
-
-                for (k = 0; k < 4; k = k + 1) begin : g_entry
-                    if (4*q + k < CANDIDATES) begin : g_used
-                        localparam [3:0] INDEX = 4*q + k;
-                        wire [8:0] alignment;
-
-                        assign alignment = base_5 + {5'h00, INDEX};
-                        assign entries[21*k +: 21] = {alignment <= 9'd63, score[128*INDEX + 16*d +: 16], INDEX};
-                    end else begin : g_pad
-                        assign entries[21*k +: 21] = 21'h0;
-                    end
-                end
-
-                always @(posedge clk or negedge rst_n) begin
-                    if (!rst_n) begin
-                        quad_6[168*q + 21*d +: 21] <= 21'h0;
-                    end else begin
-                        quad_6[168*q + 21*d +: 21] <= lowest4(entries);
-                    end
-                end
-            end
-        end
-    endgenerate
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            end_6 <= 1'b0;
-            search_6 <= 1'b0;
-            any_6 <= 1'b0;
-            base_6 <= 6'h00;
-        end else begin
-            end_6 <= end_5 && !sweep_clear;
-            search_6 <= search_5;
-            any_6 <= any_word;
-            base_6 <= base_5[5:0];
-        end
-    end
-
-    // LOWEST SCORE, SECOND HALF
-    reg [167:0] lowest_7;
-    reg         update_7;
-    reg [5:0]   base_7;
-
-    generate
-        for (d = 0; d < 8; d = d + 1) begin : g_final_dq
-            wire [83:0] entries;
-
-            for (q = 0; q < 4; q = q + 1) begin : g_entry
-                if (q < QUADS) begin : g_used
-                    assign entries[21*q +: 21] = quad_6[168*q + 21*d +: 21];
-                end else begin : g_pad
-                    assign entries[21*q +: 21] = 21'h0;
-                end
-            end
+        for (k = 0; k < CANDIDATES; k = k + 1) begin : g_eligible
+            localparam [8:0] INDEX = k;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    lowest_7[21*d +: 21] <= 21'h0;
+                    eligible_5[k] <= 1'b0;
                 end else begin
-                    lowest_7[21*d +: 21] <= lowest4(entries);
+                    eligible_5[k] <= (base_4 + INDEX) <= 9'd63;
                 end
             end
         end
     endgenerate
 
+    // LOWEST SCORE
+    // Level l holds the lowest entry of each group of 4^l candidates, and each cycle a new
+    // selection enters. An entry of level l is {index in its group (2l bits), valid, score}.
+    // Groups short of four are filled with invalid entries, which never win.
+    generate
+        for (l = 0; l <= LEVELS; l = l + 1) begin : g_level
+            localparam COUNT = (CANDIDATES + (1 << (2*l)) - 1) >> (2*l);
+            localparam WIDTH = 17 + 2*l;
+            wire [8*WIDTH*COUNT-1:0] entries;   // WIDTH bits a DQ and entry
+
+            if (l == 0) begin : g_leaves
+                for (k = 0; k < CANDIDATES; k = k + 1) begin : g_candidate
+                    for (d = 0; d < 8; d = d + 1) begin : g_dq
+                        assign entries[8*WIDTH*k + WIDTH*d +: WIDTH] = {eligible_5[k], score[128*k + 16*d +: 16]};
+                    end
+                end
+            end else begin : g_nodes
+                localparam INPUTS = (CANDIDATES + (1 << (2*l-2)) - 1) >> (2*l-2);
+                localparam BELOW = WIDTH - 2;
+                reg [8*WIDTH*COUNT-1:0] node;
+
+                for (e = 0; e < COUNT; e = e + 1) begin : g_group
+                    for (d = 0; d < 8; d = d + 1) begin : g_dq
+                        wire [4*BELOW-1:0] members;   // BELOW bits a member
+                        wire [1:0]         select;
+
+                        for (m = 0; m < 4; m = m + 1) begin : g_member
+                            if (4*e + m < INPUTS) begin : g_used
+                                assign members[BELOW*m +: BELOW] = g_level[l-1].entries[8*BELOW*(4*e+m) + BELOW*d +: BELOW];
+                            end else begin : g_pad
+                                assign members[BELOW*m +: BELOW] = {BELOW{1'b0}};
+                            end
+                        end
+
+                        assign select = lowest4({members[3*BELOW +: 17], members[2*BELOW +: 17], members[BELOW +: 17], members[16:0]});
+
+                        always @(posedge clk or negedge rst_n) begin
+                            if (!rst_n) begin
+                                node[8*WIDTH*e + WIDTH*d +: WIDTH] <= {WIDTH{1'b0}};
+                            end else begin
+                                node[8*WIDTH*e + WIDTH*d +: WIDTH] <= {select, members[BELOW*select +: BELOW]};
+                            end
+                        end
+                    end
+                end
+
+                assign entries = node;
+            end
+        end
+    endgenerate
+
+    // The search, word and sweep-clear conditions of the update are taken at the first level.
+    reg [LEVELS-1:0]   update;
+    reg [6*LEVELS-1:0] base_tree;   // 6 bits a level
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            update_7 <= 1'b0;
-            base_7 <= 6'h00;
+            update <= {LEVELS{1'b0}};
+            base_tree <= {6*LEVELS{1'b0}};
         end else begin
-            update_7 <= end_6 && search_6 && any_6 && !sweep_clear;
-            base_7 <= base_6;
+            update[0] <= end_5 && search_5 && any_word && !sweep_clear;
+            base_tree[5:0] <= base_5;
+            for (n = 1; n < LEVELS; n = n + 1) begin
+                update[n] <= update[n-1] && !sweep_clear;
+                base_tree[6*n +: 6] <= base_tree[6*(n-1) +: 6];
+            end
         end
     end
 
+    localparam FINAL = 17 + 2*LEVELS;
+
+    wire [8*FINAL-1:0] lowest;
+    wire               lowest_update;
+    wire [5:0]         lowest_base;
+
+    assign lowest = g_level[LEVELS].entries;
+    assign lowest_update = update[LEVELS-1];
+    assign lowest_base = base_tree[6*(LEVELS-1) +: 6];
+
     // BEST ALIGNMENT
     // A later group replaces the kept result only with a strictly lower score.
-    integer n;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             best_valid <= 8'h00;
@@ -292,12 +334,12 @@ module lane_align #(
             best_valid <= 8'h00;
             best_score <= 128'h0;
             best_align <= 48'h0;
-        end else if (update_7) begin
+        end else if (lowest_update) begin
             for (n = 0; n < 8; n = n + 1) begin
-                if (lowest_7[21*n + 20] && (!best_valid[n] || (lowest_7[21*n + 4 +: 16] < best_score[16*n +: 16]))) begin
+                if (lowest[FINAL*n + 16] && (!best_valid[n] || (lowest[FINAL*n +: 16] < best_score[16*n +: 16]))) begin
                     best_valid[n] <= 1'b1;
-                    best_score[16*n +: 16] <= lowest_7[21*n + 4 +: 16];
-                    best_align[6*n +: 6] <= base_7 + {2'b00, lowest_7[21*n +: 4]};
+                    best_score[16*n +: 16] <= lowest[FINAL*n +: 16];
+                    best_align[6*n +: 6] <= lowest_base + {{(6-2*LEVELS){1'b0}}, lowest[FINAL*n + 17 +: 2*LEVELS]};
                 end
             end
         end
