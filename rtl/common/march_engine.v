@@ -26,24 +26,34 @@ module march_engine #(
     reg [ADDR_BITS-1:0] addr;
     reg                 injected;     // the injected read has been issued
 
-    wire two_ops;
-    wire op_read;
-    wire op_write;
-    wire write_value;
-    wire read_value;
-    wire descending;
-    wire last_addr;
-    wire last_op;
-    wire op_inject;
+    // The controls of an element are decoded when it is entered and held in registers, and
+    // last_addr follows addr, so that no decode or compare of the address lies before the step.
+    reg                 two_ops;
+    reg                 read_only;    // element 5
+    reg                 write_value;
+    reg                 read_value;
+    reg                 descending;
+    reg                 last_addr;
 
-    assign two_ops = (element != 3'd0) && (element != 3'd5);
-    assign op_read = (element == 3'd5) || (two_ops && !phase);
-    assign op_write = (element == 3'd0) || (two_ops && phase);
-    assign write_value = (element == 3'd1) || (element == 3'd3);
-    assign read_value = (element == 3'd2) || (element == 3'd4);
-    assign descending = (element == 3'd3) || (element == 3'd4);
-    assign last_addr = descending ? (addr == {ADDR_BITS{1'b0}}) : (addr == {ADDR_BITS{1'b1}});
-    assign last_op = (element == 3'd5) && last_addr;
+    function [4:0] decode;            // {two_ops, read_only, write_value, read_value, descending}
+        input [2:0] number;
+        begin
+            decode = {(number != 3'd0) && (number != 3'd5), number == 3'd5,
+                      (number == 3'd1) || (number == 3'd3), (number == 3'd2) || (number == 3'd4),
+                      (number == 3'd3) || (number == 3'd4)};
+        end
+    endfunction
+
+    wire [4:0] next_controls;
+    wire       op_read;
+    wire       op_write;
+    wire       last_op;
+    wire       op_inject;
+
+    assign next_controls = decode(element + 3'd1);
+    assign op_read = read_only || (two_ops && !phase);
+    assign op_write = !read_only && (!two_ops || phase);
+    assign last_op = read_only && last_addr;
     assign op_inject = inject_enable && !injected && op_read && (addr == inject_addr);
 
     always @(posedge clk or negedge rst_n) begin
@@ -53,6 +63,8 @@ module march_engine #(
             phase <= 1'b0;
             addr <= {ADDR_BITS{1'b0}};
             injected <= 1'b0;
+            {two_ops, read_only, write_value, read_value, descending} <= decode(3'd0);
+            last_addr <= 1'b0;
         end else if (!running) begin
             if (start) begin
                 running <= 1'b1;
@@ -60,6 +72,8 @@ module march_engine #(
                 phase <= 1'b0;
                 addr <= {ADDR_BITS{1'b0}};
                 injected <= 1'b0;
+                {two_ops, read_only, write_value, read_value, descending} <= decode(3'd0);
+                last_addr <= 1'b0;
             end
         end else begin
             if (op_inject) begin
@@ -73,11 +87,15 @@ module march_engine #(
                     running <= 1'b0;
                 end else if (last_addr) begin
                     element <= element + 3'd1;
-                    addr <= (element == 3'd2 || element == 3'd3) ? {ADDR_BITS{1'b1}} : {ADDR_BITS{1'b0}};
+                    {two_ops, read_only, write_value, read_value, descending} <= next_controls;
+                    addr <= {ADDR_BITS{next_controls[0]}};
+                    last_addr <= 1'b0;
                 end else if (descending) begin
                     addr <= addr - {{(ADDR_BITS-1){1'b0}}, 1'b1};
+                    last_addr <= addr == {{(ADDR_BITS-1){1'b0}}, 1'b1};
                 end else begin
                     addr <= addr + {{(ADDR_BITS-1){1'b0}}, 1'b1};
+                    last_addr <= addr == {{(ADDR_BITS-1){1'b1}}, 1'b0};
                 end
             end
         end
