@@ -345,6 +345,8 @@ module sequencer (
     // RUNNING is held for eight cycles after the last strobe so that the lanes have fetched its word.
     // DONE is cleared by a refused START as well as by an accepted one.
     reg [2:0] tail;
+    reg       issued;                  // a slot was issued in the last cycle
+    reg       low_full;                // slots[15:0] is all ones
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -353,6 +355,8 @@ module sequencer (
             refused <= 1'b0;
             collision <= 1'b0;
             slots <= 32'd0;
+            issued <= 1'b0;
+            low_full <= 1'b0;
             tail <= 3'd0;
         end else if (start_accept) begin
             running <= 1'b1;
@@ -360,8 +364,11 @@ module sequencer (
             refused <= 1'b0;
             collision <= 1'b0;
             slots <= 32'd0;
+            issued <= 1'b0;
+            low_full <= 1'b0;
             tail <= 3'd0;
         end else begin
+            issued <= issue_valid;
             if (start_refuse) begin
                 done <= 1'b0;
                 refused <= 1'b1;
@@ -369,8 +376,14 @@ module sequencer (
             if (wr_slot && rd_slot) begin
                 collision <= 1'b1;
             end
-            if (issue_valid) begin
-                slots <= slots + 32'd1;
+            // The count follows the issue by a cycle, and its upper half takes a carry flag that is
+            // registered a cycle ahead, so that no adder spans all 32 bits.
+            if (issued) begin
+                slots[15:0] <= slots[15:0] + 16'd1;
+                low_full <= slots[15:0] == 16'hFFFE;
+                if (low_full) begin
+                    slots[31:16] <= slots[31:16] + 16'd1;
+                end
             end
             if (running && !issuing && write_empty && read_empty) begin
                 tail <= tail + 3'd1;

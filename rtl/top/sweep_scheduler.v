@@ -37,7 +37,7 @@ module sweep_scheduler #(
     output reg         done,
     output reg         aborted,
     output reg         refused,
-    output wire        map_clear_busy,
+    output reg         map_clear_busy,
     output reg  [15:0] dwells,
     output reg         copy_trigger
 );
@@ -72,7 +72,6 @@ module sweep_scheduler #(
     wire start_refuse;
     wire abort;
 
-    assign map_clear_busy = clear_left != 9'd0;
     assign map_clear_accept = map_clear && !map_clear_busy && !running && !bist_busy;
     assign map_clear_refuse = map_clear && !map_clear_busy && (running || bist_busy);
     assign start_accept = start && !running && !bist_busy && seq_issuing && !map_clear_busy && !map_clear;
@@ -215,6 +214,7 @@ module sweep_scheduler #(
             clear_pulse <= 1'b0;
             map_clear_pulse <= 1'b0;
             clear_left <= 9'd0;
+            map_clear_busy <= 1'b0;
         end else begin
             clear_pulse <= start_accept;
             map_clear_pulse <= map_clear_accept;
@@ -223,10 +223,13 @@ module sweep_scheduler #(
             end else if (start_refuse || map_clear_refuse) begin
                 refused <= 1'b1;
             end
+            // The busy flag is a register of its own, since it gates every start of the top.
             if (map_clear_accept) begin
                 clear_left <= MAP_CLEAR_CYCLES;
+                map_clear_busy <= 1'b1;
             end else if (map_clear_busy) begin
                 clear_left <= clear_left - 9'd1;
+                map_clear_busy <= clear_left != 9'd1;
             end
         end
     end
