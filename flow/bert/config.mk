@@ -12,7 +12,10 @@ export NUM_CORES ?= 4
 
 # INPUTS
 export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/bert/synth/synth.v
-export SDC_FILE ?= $(REPO_DIR)/constraints/bert/flow.sdc
+# The stock flow copies its SDC into the results, where the constraints'
+# own relative source would fail, so it reads a line that sources them.
+export FLOW_SDC ?= $(REPO_DIR)/constraints/bert/flow.sdc
+export SDC_FILE = $(WORK_HOME)/constraints/flow.sdc
 
 # The lane enters as its abstract and one timing view a corner, each
 # written from the lane's layout in a session of its own.

@@ -11,4 +11,4 @@ scan_swap_flops scan_en
 # SRAM OUTPUT FLOPS
 # After the swap, which rebuilds every flop
 source [file join [file dirname [info script]] .. common sram_flops.tcl]
-group_sram_output_flops 30 $::env(SRAM_PIN_GAP)
+group_sram_output_flops 30 $::env(SRAM_PIN_GAP) 50

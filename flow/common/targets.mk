@@ -3,6 +3,10 @@
 # variables are known.
 export VIEWS_DIR = $(WORK_HOME)/views
 
+$(SDC_FILE): $(FLOW_SDC)
+	mkdir -p $(@D)
+	echo "source $(FLOW_SDC)" > $@
+
 .PHONY: views
 views:
 	mkdir -p $(VIEWS_DIR) $(LOG_DIR)

@@ -11,7 +11,10 @@ export NUM_CORES ?= 4
 
 # INPUTS
 export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/lane/synth/synth.v
-export SDC_FILE ?= $(REPO_DIR)/constraints/lane/func.sdc
+# The stock flow copies its SDC into the results, where the constraints'
+# own relative source would fail, so it reads a line that sources them.
+export FLOW_SDC ?= $(REPO_DIR)/constraints/lane/flow.sdc
+export SDC_FILE = $(WORK_HOME)/constraints/flow.sdc
 
 SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)

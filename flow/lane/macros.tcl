@@ -23,12 +23,14 @@ proc macros_of { pattern } {
 set west [expr { $keepout_x1 + $halo }]
 
 # PATTERN SRAM
-# Along the south edge, mirrored so that its pins face north.
+# Along the south edge, mirrored so that its pins face north. It starts
+# 50 um east of the keep-out, so that the logic below the keep-out keeps a
+# corridor to the rest of the lane; 20 um left it congested.
 set pattern [macros_of RM_IHPSG13_1P_512x64*]
 if { [llength $pattern] != 1 } {
   utl::error FLW 930 "Expected one pattern SRAM, found [llength $pattern]."
 }
-place_macro -macro_name [[lindex $pattern 0] getName] -location [list $west $core_y0] \
+place_macro -macro_name [[lindex $pattern 0] getName] -location [list [expr { $keepout_x1 + 50 }] $core_y0] \
   -orientation MX
 
 # MAP BANKS
@@ -61,4 +63,4 @@ foreach inst [concat $pattern $banks] {
 
 # SRAM OUTPUT FLOPS
 source [file join [file dirname [info script]] .. common sram_flops.tcl]
-group_sram_output_flops 30 $halo
+group_sram_output_flops 30 $halo 50
