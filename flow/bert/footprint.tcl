@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common keepout.tcl]
+source [file join [file dirname [info script]] .. common macros.tcl]
 source [file join [file dirname [info script]] .. common pins.tcl]
 
 set block [ord::get_db_block]
@@ -6,16 +7,6 @@ set core [$block getCoreArea]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set halo $::env(SRAM_HALO)
-
-proc macros_of { pattern } {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]] } {
-      lappend found $inst
-    }
-  }
-  return [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $found]
-}
 
 proc microns { value } {
   return [ord::dbu_to_microns $value]
@@ -45,7 +36,8 @@ for { set index 0 } { $index < 3 } { incr index } {
 # NORTH BAND SRAMS
 # Along the north edge with their pins facing south. The program SRAM
 # leaves the band's west end to the sequencer and the phy_ca pins, and the
-# results SRAM takes the east end over the spine.
+# results SRAM takes the east end over the spine. The 1 um keeps it inside
+# the core once it snaps to the tracks.
 set program [macros_of RM_IHPSG13_1P_512x64*]
 set results [macros_of RM_IHPSG13_1P_256x32*]
 if { [llength $program] != 1 || [llength $results] != 1 } {
@@ -56,8 +48,9 @@ set results [lindex $results 0]
 set program_height [microns [[$program getMaster] getHeight]]
 set results_width [microns [[$results getMaster] getWidth]]
 set results_height [microns [[$results getMaster] getHeight]]
+set program_x 270.0 ;# the band's west end, under the keep-out's column
 place_macro -macro_name [$program getName] \
-  -location [list 270.0 [expr { $core_y1 - $program_height }]] -orientation R0
+  -location [list $program_x [expr { $core_y1 - $program_height }]] -orientation R0
 place_macro -macro_name [$results getName] \
   -location [list [expr { $core_x1 - $results_width - 1.0 }] [expr { $core_y1 - $results_height }]] \
   -orientation R0

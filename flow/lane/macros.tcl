@@ -1,25 +1,15 @@
 source [file join [file dirname [info script]] .. common keepout.tcl]
+source [file join [file dirname [info script]] .. common macros.tcl]
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 lassign $::env(KEEPOUT_AREA) keepout_x0 keepout_y0 keepout_x1 keepout_y1
 set halo $::env(MACRO_HALO)
 
-proc macros_of { pattern } {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]] } {
-      lappend found $inst
-    }
-  }
-  return [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $found]
-}
-
-# The SRAMs start a halo east of the keep-out's column, which holds the
-# capture and strobe logic around the blockage.
+# The keep-out's column holds the capture and strobe logic around the
+# blockage, so the map banks start a halo east of it.
 set west [expr { $keepout_x1 + $halo }]
 
 # PATTERN SRAM
@@ -30,8 +20,8 @@ set pattern [macros_of RM_IHPSG13_1P_512x64*]
 if { [llength $pattern] != 1 } {
   utl::error FLW 930 "Expected one pattern SRAM, found [llength $pattern]."
 }
-place_macro -macro_name [[lindex $pattern 0] getName] -location [list [expr { $keepout_x1 + 50 }] $core_y0] \
-  -orientation MX
+place_macro -macro_name [[lindex $pattern 0] getName] \
+  -location [list [expr { $keepout_x1 + 50 }] $core_y0] -orientation MX
 
 # MAP BANKS
 # Along the north edge in bank order from the west, pins facing south.
