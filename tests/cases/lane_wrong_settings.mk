@@ -3,5 +3,5 @@
 # up to TopMetal1.
 include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/lane/config.mk
 
-export KEEPOUT_AREA = 0 214.36 250 464.36
+export KEEPOUT_AREA = 0 232.92 250 482.92
 export MAX_ROUTING_LAYER = TopMetal1
