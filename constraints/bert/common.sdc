@@ -108,4 +108,8 @@ if {$mode eq "flow"} {
     set test_inputs [get_ports {test_mode scan_en}]
     set_input_delay {*}$outside -max 2.8 $test_inputs
     set_input_delay {*}$outside -min 0.0 $test_inputs
+
+    # test_mode and scan_en are constant in every sign-off mode, where case analysis holds them, so
+    # their paths to the scan-out gates, reset bypasses and scan selects are never timed there.
+    set_false_path -from [get_ports {test_mode scan_en}]
 }

@@ -83,4 +83,8 @@ if {$mode eq "flow"} {
     set free_inputs [get_ports {test_mode scan_en bist_active}]
     set_input_delay {*}$outside -max 4.0 $free_inputs
     set_input_delay {*}$outside -min 0.0 $free_inputs
+
+    # test_mode and scan_en are constant in every sign-off mode, where case analysis holds them, so
+    # their paths to the scan-out gates, reset bypasses and scan selects are never timed there.
+    set_false_path -from [get_ports {test_mode scan_en}]
 }
