@@ -625,9 +625,11 @@ sweep ends with ABORTED, and a dwell that had not ended gives no result.
 
 The codes on ``phy_dq_delay`` change between ``SWEEP_HOLD`` and
 ``SWEEP_HOLD`` + 8 cycles after the last read slot of a dwell was issued.
-Software sets ``SWEEP_HOLD`` to at least ``SEQ_RD_LAT`` + ``RET_LAT`` + 4, so
-that the dwell's last words are captured and counted at the dwell's own
-offset. A sweep START is refused unless the sequencer is issuing slots. On
+In a delay sweep, software sets ``SWEEP_HOLD`` to at least ``SEQ_RD_LAT`` +
+``RET_LAT`` + 4, so that the dwell's last words are captured and counted at
+the dwell's own offset. The group of a dwell travels with its read slots, so
+a search, whose offset stays fixed, can use a hold of 1 and dwells that end
+two cycles apart. A sweep START is refused unless the sequencer is issuing slots. On
 START the lanes also clear their dwell counts and scores, so a dwell cut
 short by an earlier abort leaves nothing behind.
 
@@ -796,7 +798,7 @@ matches ``cfg_lane`` answers, and the others hold their ``cfg_`` outputs at 0.
    * - ``sweep_group``
      - in
      - 5
-     - alignment group
+     - alignment group of the read slot, valid with ``seq_rd_slot``
    * - ``sweep_search``
      - in
      - 1

@@ -313,6 +313,7 @@ module bert (
     wire        rd_restart;
     wire        rd_dwell;
     wire        rd_dwell_end;
+    wire [4:0]  rd_group;
 
     wire        bist_active;
     wire        prog_bist_read;
@@ -343,6 +344,7 @@ module bert (
         .issue_read(issue_read),
         .mark_dwell(mark_dwell),
         .mark_end(mark_end),
+        .mark_group(sweep_group),
         .phy_ca(phy_ca),
         .wr_slot(wr_slot),
         .wr_restart(wr_restart),
@@ -350,6 +352,7 @@ module bert (
         .rd_restart(rd_restart),
         .rd_dwell(rd_dwell),
         .rd_dwell_end(rd_dwell_end),
+        .rd_group(rd_group),
         .host_req(prog_req),
         .host_write(prog_write),
         .host_addr(prog_addr),
@@ -542,7 +545,7 @@ module bert (
         .seq_rd_slot_in(rd_slot),
         .seq_rd_restart_in(rd_restart),
         .sweep_offset_in(sweep_offset),
-        .sweep_group_in(sweep_group),
+        .sweep_group_in(rd_group),
         .sweep_search_in(sweep_search),
         .sweep_dwell_in(rd_dwell),
         .sweep_dwell_end_in(rd_dwell_end),
@@ -654,7 +657,7 @@ module bert (
         .seq_rd_slot_in(rd_slot),
         .seq_rd_restart_in(rd_restart),
         .sweep_offset_in(sweep_offset),
-        .sweep_group_in(sweep_group),
+        .sweep_group_in(rd_group),
         .sweep_search_in(sweep_search),
         .sweep_dwell_in(rd_dwell),
         .sweep_dwell_end_in(rd_dwell_end),
@@ -766,7 +769,7 @@ module bert (
         .seq_rd_slot_in(rd_slot),
         .seq_rd_restart_in(rd_restart),
         .sweep_offset_in(sweep_offset),
-        .sweep_group_in(sweep_group),
+        .sweep_group_in(rd_group),
         .sweep_search_in(sweep_search),
         .sweep_dwell_in(rd_dwell),
         .sweep_dwell_end_in(rd_dwell_end),
@@ -878,7 +881,7 @@ module bert (
         .seq_rd_slot_in(rd_slot),
         .seq_rd_restart_in(rd_restart),
         .sweep_offset_in(sweep_offset),
-        .sweep_group_in(sweep_group),
+        .sweep_group_in(rd_group),
         .sweep_search_in(sweep_search),
         .sweep_dwell_in(rd_dwell),
         .sweep_dwell_end_in(rd_dwell_end),

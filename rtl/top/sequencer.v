@@ -27,6 +27,7 @@ module sequencer (
     output wire        issue_read,
     input  wire        mark_dwell,
     input  wire        mark_end,
+    input  wire [4:0]  mark_group,
 
     // command bus and slot strobes
     output reg  [39:0] phy_ca,
@@ -36,6 +37,7 @@ module sequencer (
     output wire        rd_restart,
     output wire        rd_dwell,
     output wire        rd_dwell_end,
+    output wire [4:0]  rd_group,
 
     // control port access
     input  wire        host_req,
@@ -328,16 +330,18 @@ module sequencer (
         .empty(write_empty)
     );
 
+    // The alignment group travels with its read slot, so that a group change right after a dwell
+    // does not reach the lanes before that dwell's last strobes.
     slot_delay #(
-        .WIDTH(4),
+        .WIDTH(9),
         .STAGES(24)
     ) u_read_delay (
         .clk(clk),
         .rst_n(rst_n),
         .position(rd_latency - 5'd8),
         .insert(issue_rd),
-        .data({mark_end, mark_dwell, issue_rd_restart || first_read, 1'b1}),
-        .out({rd_dwell_end, rd_dwell, rd_restart, rd_slot}),
+        .data({mark_group, mark_end, mark_dwell, issue_rd_restart || first_read, 1'b1}),
+        .out({rd_group, rd_dwell_end, rd_dwell, rd_restart, rd_slot}),
         .empty(read_empty)
     );
 
