@@ -76,20 +76,22 @@ module xcheck_tb;
         repeat (32) @(posedge clk);
         s_axi_aresetn = 1'b1;
         repeat (16) @(posedge clk);
-        for (cycle = 0; cycle < 200; cycle = cycle + 1) begin
-            @(negedge clk);
+        // Outputs are sampled in both halves of the core cycle, since ctrl_clk is low in the second.
+        for (cycle = 0; cycle < 400; cycle = cycle + 1) begin
+            @(clk);
+            #2;
             if ($isunknown({ctrl_clk, s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
                             s_axi_rdata, s_axi_rresp, s_axi_rvalid, phy_wr_data, phy_wr_en, phy_dq_delay,
                             phy_dqs_delay, phy_ca, scan_out})) begin
                 unknown_cycles = unknown_cycles + 1;
                 if (unknown_cycles < 5)
-                    $display("unknown output at cycle %0d: ctrl_clk=%b axi=%b%b%b%b%b%b phy_wr_en=%b phy_ca=%h dqs=%h scan_out=%h",
+                    $display("unknown output at half cycle %0d: ctrl_clk=%b axi=%b%b%b%b%b%b phy_wr_en=%b phy_ca=%h dqs=%h scan_out=%h",
                              cycle, ctrl_clk, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
                              s_axi_rresp, phy_wr_en, phy_ca, phy_dqs_delay, scan_out);
             end
         end
         if (unknown_cycles != 0) begin
-            $error("XCHECK FAIL: outputs unknown in %0d of 200 cycles after reset", unknown_cycles);
+            $error("XCHECK FAIL: outputs unknown in %0d of 400 half cycles after reset", unknown_cycles);
         end else begin
             $display("XCHECK PASS");
         end

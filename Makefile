@@ -1,0 +1,82 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+include tools/tools.mk
+
+# Where the stock flow leaves each level's stages.
+results = build/$(1)/results/ihp-sg13g2/$(1)/base
+JOBS ?= 7
+
+.PHONY: all synth lane-place lane-views bert-place flow signoff ci clean
+all: flow
+
+# SYNTHESIS
+synth: build/lane/synth/synth.v build/bert/synth/synth.v
+
+# LANE
+# The lane is laid out first, because the top reads its abstract and timing views.
+LANE_STAGE ?= place
+lane-place: build/lane/synth/synth.v
+	$(call flow_make,lane) $(LANE_STAGE)
+	$(call flow_make,lane) images
+
+lane-views: lane-place
+	$(call flow_make,lane) views
+
+# TOP
+BERT_STAGE ?= place
+build/bert/synth/synth.v: | lane-views
+
+bert-place: lane-views build/bert/synth/synth.v
+	$(call flow_make,bert) $(BERT_STAGE)
+	$(call flow_make,bert) images
+
+flow: bert-place
+
+# PROJECT CHECKS
+.PHONY: check-floorplan xcheck xcheck-fault
+check-floorplan: lane-place bert-place
+	openroad -python -exit scripts/check_floorplan.py lane flow/lane/config.mk $(call results,lane)/3_place.odb
+	openroad -python -exit scripts/check_floorplan.py bert flow/bert/config.mk $(call results,bert)/3_place.odb
+
+xcheck:
+	mkdir -p build/xcheck
+	sed 's|$${PDK_ROOT}|$(PDK_ROOT)|' tb/xcheck.f > build/xcheck/files.f
+	$(SIM) -DFUNCTIONAL --top xcheck_tb -f build/xcheck/files.f > build/xcheck/xcheck.log 2>&1 || { tail -20 build/xcheck/xcheck.log; exit 1; }
+	grep -q "XCHECK PASS" build/xcheck/xcheck.log
+
+# The four-state check must fail on a copy of the RTL with a deliberate fault.
+xcheck-fault:
+	rm -rf build/xcheck_fault
+	mkdir -p build/xcheck_fault
+	cp -r rtl build/xcheck_fault/rtl
+	cd build/xcheck_fault && patch -s -p1 < $(CURDIR)/tests/cases/xcheck_enable_never_cleared.patch
+	sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|build/xcheck_fault/rtl/|' tb/xcheck.f > build/xcheck_fault/files.f
+	if $(SIM) -DFUNCTIONAL --top xcheck_tb -f build/xcheck_fault/files.f > build/xcheck_fault/xcheck.log 2>&1 \
+	    && grep -q "XCHECK PASS" build/xcheck_fault/xcheck.log; then \
+	    echo "the four-state check passed on a faulty copy"; exit 1; fi
+	grep "XCHECK FAIL" build/xcheck_fault/xcheck.log
+
+# SIGN-OFF
+# Each level's function checks get their own folder, since a run empties it.
+.PHONY: function-lane function-bert early-lane early-bert
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function-lane function-bert: function-%:
+	$(SIGNOFF) signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/$*.function
+
+early-lane: lane-place
+	$(SIGNOFF) signoff/lane.toml --early $(call results,lane)/3_place.def --out build/signoff/lane.early
+
+early-bert: bert-place
+	$(SIGNOFF) signoff/bert.toml --early $(call results,bert)/3_place.def --out build/signoff/bert.early
+
+signoff: flow
+	$(SIGNOFF) signoff/lane.toml -j $(JOBS)
+	$(SIGNOFF) signoff/bert.toml -j $(JOBS)
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci_steps.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,59 @@
+#!/bin/bash
+# Runs the CI steps, each to its own log, and ends with a count of passed and failed steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -30 "build/ci/$name.log"
+    fi
+}
+
+verdict() {
+    local log=$1
+    grep -E "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log" > /dev/null
+}
+
+# FUNCTION
+# The bench and mutant checks of both levels run beside the layout steps.
+( make function-lane JOBS=4 > build/ci/function-lane.log 2>&1; echo $? > build/ci/function-lane.rc ) &
+function_lane=$!
+( make function-bert JOBS=4 > build/ci/function-bert.log 2>&1; echo $? > build/ci/function-bert.rc ) &
+function_bert=$!
+
+# LAYOUT
+step lane-place make lane-place
+step early-lane make early-lane
+step lane-views make lane-views
+step bert-place make bert-place
+step early-bert make early-bert
+step check-floorplan make check-floorplan
+step placed-timing make placed-timing
+step equivalence make equiv
+step xcheck make xcheck
+
+wait $function_lane $function_bert
+for level in lane bert; do
+    if [ "$(cat build/ci/function-$level.rc)" = 0 ] && verdict build/ci/function-$level.log; then
+        passed=$((passed + 1))
+        echo "PASS function-$level"
+    else
+        failed=$((failed + 1))
+        echo "FAIL function-$level"
+    fi
+    tail -25 build/ci/function-$level.log
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
