@@ -65,3 +65,28 @@ SIGNOFF = $(SIGNOFF_EXE) run
 # PICTURES AND GDS
 # Pictures come from OpenROAD's save_image off screen; the flow merges the GDS with KLayout.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# The last netlist of the layout flow against the RTL's reference, in functional mode: the scan
+# enable and test mode held at 0, so that the stitched chains and scan-out gates drop out.
+LAST_STAGE ?= 3_place
+write_netlist = ODB=$(1) OUT=$(2) $(OPENROAD_EXE) -exit tools/write_netlist.tcl
+
+comma := ,
+
+define layout_equiv
+build/$(1)/layout_eq/layout.v: build/$(1)/results/ihp-sg13g2/$(1)/base/$$(LAST_STAGE).odb tools/write_netlist.tcl
+	mkdir -p $$(@D)
+	$$(call write_netlist,$$<,$$@) > $$(@D)/write.log 2>&1
+	cp build/$(1)/synth/ref.v build/$(1)/synth/ref.v.boxes $$(@D)/
+
+build/$(1)/eqcheck_layout.yaml: tools/eqcheck.yaml.in build/$(1)/layout_eq/layout.v
+	$$(call eqcheck_job,$(1),layout_eq,layout.v,scan_en: 0$$(comma) test_mode: 0) | sed "s|'layout_eq/stages'|'synth/stages'|" > $$@
+
+equiv-layout-$(1): build/$(1)/eqcheck_layout.yaml
+	cd "$$$$(realpath build/$(1))" && $$(EQUIV) eqcheck_layout.yaml
+endef
+$(foreach level,lane bert,$(eval $(call layout_equiv,$(level))))
+
+equiv: equiv-layout-lane equiv-layout-bert
+
+.PHONY: equiv equiv-layout-lane equiv-layout-bert
