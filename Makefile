@@ -34,10 +34,20 @@ bert-place: lane-views build/bert/synth/synth.v
 flow: bert-place
 
 # PROJECT CHECKS
-.PHONY: check-floorplan xcheck xcheck-fault
-check-floorplan: lane-place bert-place
-	openroad -python -exit scripts/check_floorplan.py lane flow/lane/config.mk $(call results,lane)/3_place.odb
-	openroad -python -exit scripts/check_floorplan.py bert flow/bert/config.mk $(call results,bert)/3_place.odb
+.PHONY: check-floorplan xcheck xcheck-fault placed-timing check-timing-fault
+placed-timing:
+	$(call flow_make,lane) mode_timing
+	$(call flow_make,bert) mode_timing
+	python3 scripts/check_timing.py lane
+	python3 scripts/check_timing.py bert
+
+# The timing check must fail on reports with a negative setup slack.
+check-timing-fault:
+	! python3 scripts/check_timing.py lane --reports tests/cases/timing_negative
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py lane
+	openroad -python -exit scripts/check_floorplan.py bert
 
 xcheck:
 	mkdir -p build/xcheck

@@ -25,3 +25,20 @@ images:
 	  IMAGE_FILE=$(WORK_HOME)/$$stage.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit $(COMMON_FLOW)/save_image.tcl > $(LOG_DIR)/image_$$stage.log 2>&1 || exit 1; \
 	done
+
+# Placed timing of every sign-off mode at the slow and fast corners, one
+# session each, from the mode's own constraints.
+MODE_SDC_DIR ?= $(REPO_DIR)/constraints/$(DESIGN_NAME)
+export TIMING_STAGE ?= 3_place
+
+.PHONY: mode_timing
+mode_timing:
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	for mode in func mbist shift; do \
+	  for corner in slow fast; do \
+	    CORNERS=$$corner MODE_SDC=$(MODE_SDC_DIR)/$$mode.sdc SIGNOFF_MODE=$$mode \
+	    TIMING_REPORT=$(REPORTS_DIR)/timing_$(TIMING_STAGE)_$${mode}_$$corner.rpt \
+	      $(OPENROAD_CMD) $(COMMON_FLOW)/mode_timing.tcl \
+	      > $(LOG_DIR)/timing_$(TIMING_STAGE)_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done

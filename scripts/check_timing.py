@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+"""Placed or routed timing of every mode and corner against zero slack, less the rows of signoff/pending."""
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+
+
+def pending_keys(path):
+    keys = []
+    if os.path.exists(path):
+        for line in open(path):
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.append(line.split()[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("--stage", default="3_place")
+    parser.add_argument("--reports", default=None)
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--hold", action="store_true", help="judge hold too (behind a built clock tree)")
+    args = parser.parse_args()
+
+    reports = args.reports or f"build/{args.level}/reports/ihp-sg13g2/{args.level}/base"
+    files = sorted(glob.glob(os.path.join(reports, f"timing_{args.stage}_*_*.rpt")))
+    if len(files) != 6:
+        print(f"FAIL {args.level}: expected 6 timing reports (3 modes x 2 corners) in {reports}, found {len(files)}")
+        return 1
+    listed = pending_keys(args.pending)
+    failures = 0
+    for path in files:
+        text = open(path).read()
+        head = re.match(r"mode (\S+) corner (\S+) stage (\S+)", text)
+        figures = dict(re.findall(r"^(setup_wns|setup_tns|hold_wns|hold_tns) (\S+)$", text, re.M))
+        if not head or len(figures) != 4:
+            print(f"FAIL {path}: report cannot be read")
+            failures += 1
+            continue
+        mode, corner, _ = head.groups()
+        checks = [("setup", float(figures["setup_wns"]))]
+        if args.hold:
+            checks.append(("hold", float(figures["hold_wns"])))
+        for kind, slack in checks:
+            key = f"{args.level}:{args.stage}_{kind}"
+            if slack >= 0.0:
+                print(f"PASS {args.level} {mode} {corner} {kind} WNS {slack:.3f} ns")
+            elif any(fnmatch.fnmatch(key, pattern) for pattern in listed):
+                print(f"OPEN {args.level} {mode} {corner} {kind} WNS {slack:.3f} ns (listed as {key})")
+            else:
+                print(f"FAIL {args.level} {mode} {corner} {kind} WNS {slack:.3f} ns")
+                failures += 1
+        if not args.hold:
+            print(f"NOTE {args.level} {mode} {corner} hold WNS {float(figures['hold_wns']):.3f} ns is not judged before the clock tree")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
