@@ -74,6 +74,7 @@
   "model": "tb/bert_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",

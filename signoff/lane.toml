@@ -12,6 +12,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# The lane is tested where it stands, so the top's results SRAM is in its bench.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # MODES
 [[mode]]
 name = "func"
