@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+SRAM_SLACK = 0.3  # ns, functional paths into and out of every SRAM
+
 
 def pending_keys(path):
     keys = []
@@ -55,6 +57,22 @@ def main():
             else:
                 print(f"FAIL {args.level} {mode} {corner} {kind} WNS {slack:.3f} ns")
                 failures += 1
+        if mode == "func":
+            sram = dict(re.findall(r"^(srams|sram_output_wns|sram_input_wns) (\S+)$", text, re.M))
+            if len(sram) != 3 or int(sram["srams"]) == 0:
+                print(f"FAIL {path}: no SRAM path figures")
+                failures += 1
+            else:
+                for kind in ("sram_output_wns", "sram_input_wns"):
+                    slack = float(sram[kind])
+                    key = f"{args.level}:{args.stage}_{kind}"
+                    if slack >= SRAM_SLACK:
+                        print(f"PASS {args.level} {mode} {corner} {kind} {slack:.3f} ns (at least {SRAM_SLACK})")
+                    elif any(fnmatch.fnmatch(key, pattern) for pattern in listed):
+                        print(f"OPEN {args.level} {mode} {corner} {kind} {slack:.3f} ns (listed as {key})")
+                    else:
+                        print(f"FAIL {args.level} {mode} {corner} {kind} {slack:.3f} ns (at least {SRAM_SLACK})")
+                        failures += 1
         if not args.hold:
             print(f"NOTE {args.level} {mode} {corner} hold WNS {float(figures['hold_wns']):.3f} ns is not judged before the clock tree")
     return 1 if failures else 0

@@ -16,6 +16,22 @@ puts $report "setup_wns [sta::worst_slack -max]"
 puts $report "setup_tns [sta::total_negative_slack -max]"
 puts $report "hold_wns [sta::worst_slack -min]"
 puts $report "hold_tns [sta::total_negative_slack -min]"
+
+# SRAM PATHS
+# Worst setup slack of the paths out of and into the SRAM macros, held to 0.3 ns in functional use.
+proc worst_through {pins} {
+  set worst 1e30
+  foreach path [find_timing_paths -through $pins -path_delay max -group_path_count 1] {
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
+  return $worst
+}
+set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input && name !~ *CLK"]
+puts $report "srams [llength $srams]"
+puts $report "sram_output_wns [worst_through $sram_outputs]"
+puts $report "sram_input_wns [worst_through $sram_inputs]"
 close $report
 report_checks -path_delay max -group_path_count 5 -format end >> $::env(TIMING_REPORT)
 report_checks -path_delay max -digits 3 >> $::env(TIMING_REPORT)
