@@ -1,14 +1,24 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(TIMING_STAGE).odb
+
+# Behind a built tree the clocks are propagated, and the port budgets count
+# from the registers' mean clock arrival. Routed stages are extracted.
+set tree_built [regexp {^[4-6]_} $::env(TIMING_STAGE)]
+set ::clock_tree_built $tree_built
 read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Behind a built tree the clocks are propagated; before it they stay ideal.
-if { [regexp {^[4-6]_} $::env(TIMING_STAGE)] } {
+if { $tree_built } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if { [regexp {^(5_2|5_3|5_route|6_)} $::env(TIMING_STAGE)] } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/$::env(TIMING_STAGE)_$::env(CORNERS).spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set report [open $::env(TIMING_REPORT) w]
 puts $report "mode $::env(SIGNOFF_MODE) corner $::env(CORNERS) stage $::env(TIMING_STAGE)"

@@ -18,11 +18,17 @@ views:
 # Pictures come from the open GUI, since the flow's own tool draws none
 IMAGE_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
+# The routed layout is drawn once it exists, as final.png.
 .PHONY: images
 images:
-	for stage in 2_floorplan 3_place; do \
+	for stage in 2_floorplan 3_place 6_final; do \
+	  image=$$stage; \
+	  if [ $$stage = 6_final ]; then \
+	    [ -f $(RESULTS_DIR)/6_final.def ] || continue; \
+	    image=final; \
+	  fi; \
 	  LEF_FILES="$(IMAGE_LEFS)" DEF_FILE=$(RESULTS_DIR)/$$stage.def \
-	  IMAGE_FILE=$(WORK_HOME)/$$stage.png QT_QPA_PLATFORM=offscreen \
+	  IMAGE_FILE=$(WORK_HOME)/$$image.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit $(COMMON_FLOW)/save_image.tcl > $(LOG_DIR)/image_$$stage.log 2>&1 || exit 1; \
 	done
 

@@ -10,7 +10,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if { [regexp {^[4-6]_} $::env(ABSTRACT_SOURCE)] } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if { [regexp {^(5_2|5_3|5_route|6_)} $::env(ABSTRACT_SOURCE)] } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/$::env(ABSTRACT_SOURCE)_$::env(CORNERS).spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)

@@ -7,7 +7,7 @@ COMMON_FLOW := $(REPO_DIR)/flow/common
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export WORK_HOME ?= $(REPO_DIR)/build/lane
-export NUM_CORES ?= 4
+export NUM_CORES = 4
 
 # INPUTS
 export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/lane/synth/synth.v
@@ -50,6 +50,8 @@ export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
 export TAPCELL_TCL = $(COMMON_FLOW)/tapcell.tcl
+export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 
 # POWER GRID
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
@@ -62,13 +64,34 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/placed.tcl
 
-# VIEWS
-export ABSTRACT_SOURCE ?= 3_place
-export VIEWS_SDC ?= $(REPO_DIR)/constraints/lane/views.sdc
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so clusters stay at
+# 8 sinks. CTS_ARGS replaces the flow's own flags, which are repeated here.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 700
+export CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -max_skew $(CTS_MAX_SKEW)
+export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+
+# The SRAMs' data and mask inputs need up to 1.1 ns of hold at the slow
+# corner, and a margin of 0.1 ns covers them at both corners.
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export HOLD_SLACK_MARGIN = 0.1
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/global_route.tcl
+
+# FINISH
+# Decap cells break the kit's rule M1.b, so only fill cells go in.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# VIEWS
+export ABSTRACT_SOURCE ?= 3_place
+export VIEWS_SDC ?= $(REPO_DIR)/constraints/lane/views.sdc
 
 include $(COMMON_FLOW)/targets.mk

@@ -14,14 +14,16 @@ set west [expr { $keepout_x1 + $halo }]
 
 # PATTERN SRAM
 # Along the south edge, mirrored so that its pins face north. It starts
-# 50 um east of the keep-out, so that the logic below the keep-out keeps a
-# corridor to the rest of the lane; 20 um left it congested.
+# 100 um east of the keep-out, so that the logic below the keep-out keeps a
+# corridor to the rest of the lane. At 20 um the corridor was congested,
+# and at 50 um global routing still overflowed at its mouth beside the
+# SRAM's north-west corner.
 set pattern [macros_of RM_IHPSG13_1P_512x64*]
 if { [llength $pattern] != 1 } {
   utl::error FLW 930 "Expected one pattern SRAM, found [llength $pattern]."
 }
 place_macro -macro_name [[lindex $pattern 0] getName] \
-  -location [list [expr { $keepout_x1 + 50 }] $core_y0] -orientation MX
+  -location [list [expr { $keepout_x1 + 100 }] $core_y0] -orientation MX
 
 # MAP BANKS
 # Along the north edge in bank order from the west, pins facing south.

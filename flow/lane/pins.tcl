@@ -22,11 +22,12 @@ set south [concat [dq_group 0] [dq_group 1] [dq_group 2] [dq_group 3] \
   [bus_bits phy_dqs_sample] [bus_bits phy_dqs_delay] [bus_bits phy_wr_en]]
 set north [concat [dq_group 4] [dq_group 5] [dq_group 6] [dq_group 7]]
 
-# Pins sit 3 tracks apart and 4.8 um clear of the keep-out
-set pitch 1.44
-set start [expr { 0.48 * floor(($keepout_y0 - 4.8 - $pitch * ([llength $south] - 1)) / 0.48) }]
+# Pins sit 3 Metal3 tracks apart and 4.8 um clear of the keep-out
+set track 0.42
+set pitch [expr { 3 * $track }]
+set start [expr { $track * floor(($keepout_y0 - 4.8 - $pitch * ([llength $south] - 1)) / $track) }]
 place_edge_pins $south west Metal3 $start $pitch
-set start [expr { 0.48 * ceil(($keepout_y1 + 4.8) / 0.48) }]
+set start [expr { $track * ceil(($keepout_y1 + 4.8) / $track) }]
 place_edge_pins $north west Metal3 $start $pitch
 
 # EAST EDGE
@@ -45,8 +46,8 @@ set east [concat \
 set middle [expr { [llength $east] / 2 }]
 set east [linsert $east $middle clk]
 
-set pitch 4.32
-set start [expr { 0.48 * round(($height / 2 - $middle * $pitch) / 0.48) }]
+set pitch [expr { 10 * $track }]
+set start [expr { $track * round(($height / 2 - $middle * $pitch) / $track) }]
 place_edge_pins $east east Metal3 $start $pitch
 
 set placed [expr { [llength $south] + [llength $north] + [llength $east] }]

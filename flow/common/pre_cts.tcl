@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] sram_clocks.tcl]
+
+disconnect_sram_clocks clk

@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] sram_flops.tcl]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# apart from the registers. Their clock pins leave the clock net before the
+# tree is built and join the register tree afterwards, beside the output
+# flops that capture their read data.
+proc sram_clock_pins { clock_net } {
+  set pins {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] && [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc disconnect_sram_clocks { port } {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set ::sram_clocks {}
+  foreach iterm [sram_clock_pins $net] {
+    dict lappend ::sram_clocks [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    $iterm disconnect
+  }
+  utl::info FLW 960 "Took [dict size $::sram_clocks] SRAMs off the clock net for the tree."
+}
+
+proc sink_count { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      incr count
+    }
+  }
+  return [expr { $count + [llength [$net getBTerms]] }]
+}
+
+# Each SRAM joins the leaf net that clocks most of its output flops and has
+# room under the fanout limit. Where no leaf has room, a copy of a leaf's
+# buffer on the same parent net drives the SRAM alone.
+proc hang_sram_clocks { max_fanout } {
+  set block [ord::get_db_block]
+  dict for {name pins} $::sram_clocks {
+    set sram [$block findInst $name]
+    set counts {}
+    foreach iterm [$sram getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach flop [output_flops $iterm] {
+        dict incr counts [[[$flop findITerm CLK] getNet] getName]
+      }
+    }
+    if { ![dict size $counts] } {
+      utl::error FLW 961 "SRAM $name drives no output flops."
+    }
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 $counts]
+
+    set target ""
+    foreach {net_name flops} $ranked {
+      set net [$block findNet $net_name]
+      if { [sink_count $net] + [llength $pins] <= $max_fanout } {
+        set target $net
+        break
+      }
+    }
+    if { $target eq "" } {
+      set leaf [$block findNet [lindex $ranked 0]]
+      set driver [[$leaf getFirstOutput] getInst]
+      set twin [odb::dbInst_create $block [$driver getMaster] "${name}_clock_buffer"]
+      lassign [$driver getLocation] x y
+      $twin setLocation $x $y
+      $twin setPlacementStatus PLACED
+      set target [odb::dbNet_create $block "${name}_clock"]
+      $target setSigType CLOCK
+      foreach iterm [$driver getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if { [$iterm isInputSignal] } {
+          set parent [$iterm getNet]
+          [$twin findITerm $pin] connect $parent
+        } elseif { [$iterm isOutputSignal] } {
+          [$twin findITerm $pin] connect $target
+        }
+      }
+      utl::info FLW 962 "SRAM $name on a copy of [$driver getName], parent fanout [sink_count $parent]."
+    }
+    foreach pin $pins {
+      [$sram findITerm $pin] connect $target
+    }
+    utl::info FLW 963 "SRAM $name clocked from [$target getName] ([sink_count $target] sinks)."
+  }
+}
