@@ -34,3 +34,23 @@ Runs
      -
      - 855,524
      - first_synthesis.rst
+   * - first placement, flow constraints
+     - lane / bert
+     - placement
+     - -0.73 / -0.87
+     - -2.86 / -7.14
+     - not repaired
+     - trial 0 / 10 edges
+     -
+     - 871,390 / 6.98 mm2 die
+     - placement.rst
+   * - placement, test pins out of the flow's timing
+     - lane / bert
+     - placement
+     - +0.63 / +0.62 (func, slow)
+     - 0 / 0
+     - -0.29 / -0.34 (func, slow)
+     - not run
+     -
+     - 871,390 / 6.98 mm2 die
+     - placement.rst
