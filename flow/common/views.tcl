@@ -22,8 +22,33 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 set in_obs 0
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set lib $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
+
+# CLOCK PIN LOAD
+# The model gives a clock pin the load of the whole tree behind it (17.8 pF
+# on the lane's clk), which no buffer of the top can drive, so the top's tree
+# builder gave up. The pin takes the load of its own net instead, the tree's
+# first cell and its wire.
+set channel [open $lib]
+set text [read $channel]
+close $channel
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    set load [sta::format_capacitance [[get_nets $name] capacitance [sta::cmd_scene] max] 5]
+    set start [string first "pin(\"$name\") \{" $text]
+    set end [string first "timing()" $text $start]
+    set head [string range $text $start $end]
+    regsub -all {(capacitance : )[0-9.]+} $head "\\1$load" head
+    regsub -all {(capacitance_range \()[0-9.]+, [0-9.]+} $head "\\1$load, $load" head
+    set text [string replace $text $start $end $head]
+    utl::info FLW 980 "Clock pin $name of the $corner view takes $load pF."
+  }
+}
+set channel [open $lib w]
+puts -nonewline $channel $text
+close $channel
 if { $corner eq "slow" } {
   set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef
