@@ -7,15 +7,16 @@ compares what the PHY captures with the expected stream, counts errors per
 bit and delay tap, and trains the read delays. It is built in IHP SG13G2 at
 125 MHz as one hardened lane partition, placed four times (one per byte
 lane), under a top level that holds the shared control. The design holds
-about 130,000 cells (planned) and 22 SRAMs.
+about 109,300 cells (synthesis, make synth) and 22 SRAMs.
 
 Each lane compares 64 bits per core cycle, and the channel 256 bits per
 cycle, or 32 Gb/s. What is seen at the pins and registers is defined in the
 *Interface specification*. This note keeps the implementation behind it.
 
-Figures marked *planned* are estimates made before the first synthesis. They
-will be replaced by measured figures after the first synthesis and the first
-placement, and the outline goes into the limits at RTL freeze.
+A measured figure names the run that made it. Figures marked *planned* or
+*estimate* have not been measured yet. What changed from the first plan,
+and why, is given in Changes after the first synthesis. The outline goes
+into the limits at RTL freeze.
 
 Levels and names
 ----------------
@@ -37,16 +38,11 @@ Levels and names
      - ``signoff/lane.toml``
 
 The lane has one parameter, ``CANDIDATES``, the number of alignment
-candidates per lane. It is 8 (planned), and 3 to 9 is acceptable. The lane
-is instantiated with no override. The top cannot see the lane's parameter,
-so it repeats the value in a local parameter for ``CONFIG``, and the two
-must be changed together. A full search over the 64 alignments takes G =
-ceil(64 / ``CANDIDATES``) dwells, 8 at the planned value.
-
-After the first synthesis ``CANDIDATES`` is set to the value whose total is
-nearest 130,000 cells among the values whose die stays within 7 mm2 (see
-Budgets). The outline is a hard limit and the cell count an estimate. If the
-two disagree, the cell count gives way and the change is written down here.
+candidates per lane. It is 3, and 3 to 9 is acceptable. The lane is
+instantiated with no override. The top cannot see the lane's parameter, so
+it repeats the value in a local parameter for ``CONFIG``, and the two must
+be changed together. A full search over the 64 alignments takes G =
+ceil(64 / ``CANDIDATES``) = 22 dwells.
 
 Clocks and modes
 ----------------
@@ -130,7 +126,10 @@ at the fast corner, with 0.25 ns setup and 50 ps hold uncertainty and 5% OCV
 derating on cells and nets. At the top the two reset pins go into their
 synchronizers under a maximum delay of 8 ns with no hold check, because they
 are asynchronous at the pin. The test pins are static in each mode. These
-are the only exceptions, and each carries its reason in the SDC.
+are the only exceptions, and each carries its reason in the SDC. The flow's
+own constraints, used for placement and the lane's views, also cut every
+path from ``test_mode`` and ``scan_en``, which case analysis holds in each
+sign-off mode.
 
 Resets
 ------
@@ -241,8 +240,8 @@ Capture and compare
 
 A read slot on the lane pins in cycle c is compared with ``phy_rd_data`` of
 cycle c + 6 + ``RET_LAT``. The expected word waits in a delay line of
-``RET_LAT`` (0 to 15) plus a fixed part, and meets the captured word at the
-compare stage.
+``RET_LAT`` (0 to 7) plus a fixed part, and meets the captured word at the
+compare stage. The line has 8 stages.
 
 .. list-table:: Compare pipeline
    :header-rows: 1
@@ -491,18 +490,21 @@ SRAM, with no lost cycle at repeats or loops.
    * - data
      - data flops at the macro pins
    * - queue
-     - prefetch queue, a few words deep (4 planned)
+     - prefetch queue, four words deep
    * - issue
      - issue register drives ``phy_ca`` and holds a word for REPEAT + 1
        cycles
    * - slot delay
-     - write and read strobes with their restart flags and the sweep's
-       tags delayed so that they reach the lane pins ``SEQ_WR_LAT`` - 6 or
-       ``SEQ_RD_LAT`` - 6 cycles after the command is on ``phy_ca``
+     - write and read strobes with their restart flags, and the read
+       strobes with the sweep's tags and alignment group, delayed so that
+       they reach the lane pins ``SEQ_WR_LAT`` - 6 or ``SEQ_RD_LAT`` - 6
+       cycles after the command is on ``phy_ca``
 
 The loop boundaries are registers. The fetch address can therefore run ahead
 of the issue stage, and the queue hides the three edges of the SRAM read. A
-STOP ends the issue at the end of its cycle and empties the queue.
+STOP ends the issue at the end of its cycle and empties the queue. The
+group travels with each read strobe, because a dwell's last reads can still
+be in the delay line when the scheduler moves to the next group (S7).
 ``COLLISION`` is set when a write slot's DQ bus cycle equals a read slot's.
 
 Sweep scheduler and results unit
@@ -514,9 +516,9 @@ as the dwell, and then waits ``SWEEP_HOLD`` cycles. Dwells count read slots,
 not cycles, and a program with sparse reads still gives a full dwell (S1).
 The scheduler marks each counted read strobe with ``sweep_dwell`` and the
 last one with ``sweep_dwell_end``, in the same cycle as ``seq_rd_slot``.
-DONE is set a fixed 64 cycles (planned) after the last dwell-end strobe,
-which covers ``SEQ_RD_LAT`` + ``RET_LAT`` at their largest (31 + 15) and the
-lane pipeline.
+After the last dwell's hold the scheduler drains for 64 cycles and then
+sets DONE. The drain covers ``SEQ_RD_LAT`` + ``RET_LAT`` at their largest
+(31 + 7) and the lane pipeline.
 
 The results unit copies ``WINDOW[d]`` and ``ALIGN[d]`` of each lane into the
 256x32 results SRAM over the ``cfg_`` bus, 64 reads in all. While it runs it
@@ -587,39 +589,46 @@ port B for writes and port A for reads on the two-port banks. Each lane's
 engine runs its five macros in parallel, the top's runs its two, and the
 MBIST controller starts all of them at once. The longest macro has N = 512
 words. A run takes 10 N = 5,120 cycles plus the controller's three 4-cycle
-waits and the lane-bus registers, about 5,200 cycles (planned) against the
-30,000 allowed. All SRAMs hold 0 after a run. Per macro, pass or fail and
-the first failing address are readable on the control port, and
-``BIST_INJECT`` makes one macro fail at a chosen address to check the fail
-path.
+waits and the lane-bus registers, 5,142 cycles in all (bench run mbist)
+against the 30,000 allowed. All SRAMs hold 0 after a run. Per macro, pass
+or fail and the first failing address are readable on the control port,
+and ``BIST_INJECT`` makes one macro fail at a chosen address to check the
+fail path.
 
 Floorplan
 ---------
 
-The die is a rectangle of about 1.3:1 with its long west edge on the PHY,
-within 7 mm2, sized from the synthesized netlist. Utilization is the
-synthesized netlist's standard cells plus macros over the core area less its
-placement blockages, 62% at the floorplan at both levels.
+The die is 2,300.4 x 3,036 um (6.98 mm2, a ratio of 1.32) with its long
+west edge on the PHY. The lane's outline is sized from its synthesized
+netlist at 62% utilization, which is the netlist's standard cells plus
+macros over the core area less its hard placement blockages. Halos are not
+counted as blockage. The top's outline follows from the stacked lanes and
+the 7 mm2 limit. The sizes are derived in Budgets (Die area). The figures
+below are those of the floorplans that make lane-place and make bert-place
+build, as make check-floorplan measures them.
 
-.. list-table:: First sketch (planned)
+.. list-table:: Floorplan
    :header-rows: 1
 
    * - item
      - figure
    * - die
-     - about 2,300 x 3,000 um (6.9 mm2)
+     - 2,300.4 x 3,036 um
    * - lane
-     - about 2,190 x 640 um, origins at x = 20 um, y = 20 + 680 k um
+     - 2,204.64 x 684.18 um, origins at x = 20.16 um and y = 4.8, 694.08,
+       1,393.44 and 2,082.72 um
+   * - lane utilization
+     - 61.41% at the floorplan, against 62% +/- 1 point
    * - channels between lanes
-     - 40 um
+     - 5.1, 15.2 and 5.1 um from the south, ``clk`` in the middle one
    * - west strip for the top's port buffers
-     - 20 um
+     - 20.16 um, 15.36 um of it in rows
    * - spine east of the lanes
-     - 80 um
+     - 70.8 um of rows
    * - north band
-     - 280 um high, across the die
+     - 269 um high, above lane 3
    * - keep-out
-     - 250 um square on the west edge, y = 875 to 1,125 um
+     - 250 um square on the west edge, y = 887 to 1,137 um
 
 Lane column
 ~~~~~~~~~~~
@@ -627,54 +636,62 @@ Lane column
 The four lanes form a column along the west edge in the PHY's lane order,
 lane 0 at the south, all at R0, and the pins of each lane meet the PHY in
 the same bit order. Each lane's PHY pins sit on its west edge, and the die's
-PHY pins sit directly in front of them across the 20 um strip. The lane bus
-pins are on the lane's east edge, facing the spine.
+PHY pins sit directly in front of them across the west strip. The lane bus
+pins are on the lane's east edge, facing the spine. Every position is given
+in the *Pin order*.
 
 Keep-out
 ~~~~~~~~
 
-The monitor's keep-out is a 250 um square on the west edge, centered a third
-of the die height from the south edge. It blocks cells and Metal1 to Metal5,
-and only power straps on TopMetal1 and TopMetal2 cross it. In the sketch it
-falls on lane 1 from 175 to 425 um above the lane's south edge. The top
-blocks signal routing on TopMetal1 and TopMetal2 over it as well.
+The monitor's keep-out is a 250 um square on the west edge, centred a third
+of the die height from the south edge (3,036 / 3 = 1,012 um). It blocks
+cells and Metal1 to Metal5, and only power straps on TopMetal1 and
+TopMetal2 cross it. It falls on lane 1 from 192.92 to 442.92 um above the
+lane's south edge. The top is to block its own signal routing on TopMetal1
+and TopMetal2 over the square as well (planned, not yet in the floorplan
+script).
 
-Each lane carries the same blockage at the same place (a 250 um square at
-its west edge, cells and Metal1 to Metal5), since the four lanes are one
-layout. That costs three unused squares (0.19 mm2), against about 0.6 mm2
-for moving lane 1 east of the keep-out, and it keeps all four lanes' PHY
-routes alike (R10). Each lane's PHY pins sit above and below the blockage,
-and so do lane 1's die pins. The blockage's height in the lane follows from
-the die height, and the lane floorplan is redone when the outline changes.
+Each lane carries the same blockage at the same place (x = 0 to 250 um, y =
+192.92 to 442.92 um in lane coordinates, cells and Metal1 to Metal5), since
+the four lanes are one layout. That costs three unused squares (0.19 mm2),
+against about 0.6 mm2 for moving lane 1 east of the keep-out, and it keeps
+all four lanes' PHY routes alike (R10). Each lane's PHY pins sit above and
+below the blockage, and so do lane 1's die pins. The blockage's height in
+the lane follows from the die height, and the lane floorplan is redone when
+the outline changes.
 
 Inside the lane
 ~~~~~~~~~~~~~~~
 
 - The pattern SRAM lies along the south edge, mirrored (MX) so that its pins
-  face north. Its halo reaches 211 um up the lane and the blockage starts at
-  175 um. The SRAM therefore starts at least 270 um from the lane's west
-  edge.
-- The four map banks lie along the north edge at R0, with their pins (on the
-  macro's lower edge) facing south, and each bank's update loop just below
-  its pins. They take 1,680 um of the width, 1,840 um with their halos.
+  face north. With its halo it reaches 215 um up the lane, above the
+  blockage's south edge, so it must lie east of the blockage. It starts
+  100 um east of the keep-out (x = 350 um), which leaves the logic below the
+  keep-out a corridor to the rest of the lane. Closer in, global routing
+  overflowed at the corridor's mouth.
+- The four map banks lie along the north edge at R0 from x = 270 um, 20 um
+  apart, with their pins (on the macro's lower edge) facing south and each
+  bank's update loop just below its pins. They take 1,740 um of the width.
+  Hard blockages keep cells out of the channels between them.
+- Each SRAM's output flops are confined to a slice at least 50 um wide at
+  the macro's pins.
 - Capture, bit slip, compare and the strobe loop sit at the west edge around
   the blockage. The candidates are in the middle, the window finder and the
   register block near the east edge.
 
-Macros have halos of about 20 um, none is rotated, and no standard cells are
-placed in the channels beside SRAMs that the router needs.
+Macros have halos of 20 um and none is rotated.
 
 North band and spine
 ~~~~~~~~~~~~~~~~~~~~
 
-The north band runs along the north edge. It holds the control port, the
-registers, the sequencer and its program SRAM at the west end near the
-``phy_ca`` pins, the results SRAM, the MBIST controller, the clocking unit
+The north band runs along the north edge, 269 um high. It holds the control
+port, the registers, the sequencer, the MBIST controller, the clocking unit
 and the reset synchronizers. Both top SRAMs sit against the north edge at R0
-with their pins facing south into the band's rows. The band's height comes
-from its tallest macro: the program SRAM with its halos needs 231 um, and
-280 um leaves about 13 rows below it for the sequencer's queue and issue
-stages.
+with their pins facing south into the band's rows. The program SRAM is at
+the band's west end (x = 270 um), near the ``phy_ca`` pins, and the results
+SRAM at the east end over the spine. Below the program SRAM the band keeps
+73 um of rows for the sequencer's queue and issue stages. The control port
+and the test pins enter between the two SRAMs.
 
 The spine runs east of the lanes and holds the per-lane bus registers and
 the sweep scheduler. Its width comes from the nets that cross its north end
@@ -699,29 +716,34 @@ the sweep scheduler. Its width comes from the nets that cross its north end
    * - total
      - about 150, sized for 155
 
-Metal2 and Metal4 give 2 x (1 / 0.48 um) = 4.2 vertical tracks per um. At
-60% use, 155 nets need 62 um, and 80 um leaves room for the bus registers'
-rows and the power straps.
+These nets run north on Metal2 and Metal4. At 60% use of both layers, 155
+nets need 54 um on the 0.42 um track grid that placement used, or 62 um at
+the 0.48 um pitch that the kit's technology LEF gives these layers. The
+spine has 70.8 um of rows, and the rest holds the bus registers' rows and
+the power straps.
 
 Clock tree and power
 --------------------
 
 - The top's tree runs from ``clk``, on the west edge in the channel between
-  lane 1 and lane 2, into the spine. It branches to each lane's ``clk`` pin
-  (at the middle of its east edge), the north band and the top SRAMs, and is
-  balanced against the insertion delay that the lane's timing view gives.
+  lane 1 and lane 2 (y = 1,385.76 um), into the spine. It branches to each
+  lane's ``clk`` pin (at the middle of its east edge), the north band and
+  the top SRAMs, and is balanced against the insertion delay that the lane's
+  timing view gives.
 - The control clock gate sits near the root of the north band's branch, and
   ``ctrl_clk`` leaves it for the north edge through a buffered path.
 - Each lane builds a tree of its own. SRAM clock pins hang on the register
   tree, not on a separate macro tree, at or slightly ahead of the flops
   around them.
+- Neither level's clock tree has been built yet.
 - Lane grid: Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins
   (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 straps as the lane's
   supply pins. None of Metal1 to Metal5 lies inside the blockage. Lane
   signals route on Metal1 to Metal5.
 - Top grid: TopMetal1 where there is no lane and TopMetal2 over the whole
-  die, joined to the lanes' TopMetal1 pins. The top may route signals up to
-  TopMetal2, outside the keep-out.
+  die, joined to the lanes' TopMetal1 pins. The lane's abstract carries no
+  TopMetal1 obstruction, so the top can route signals over the lanes
+  between the straps, up to TopMetal2 and outside the keep-out.
 - Static IR drop of 3% of the supply per rail is shared out as 2% inside a
   lane and 1% at the top, because a lane's cells see both drops.
 
@@ -733,10 +755,12 @@ Scan replaces all flops. There are 20 chains: four in each lane (ports
 connects lane k's chains straight to ``scan_in[4k+3:4k]`` and
 ``scan_out[4k+3:4k]``, and the top's chains to bits 19 to 16. Chains are
 stitched by location after a first global placement, balanced to within 10%
-of their level's mean length, and none ends on a synchronizer's first stage.
-The RTL declares the scan ports, ties ``scan_out`` to 0 and leaves
-``scan_in`` and ``scan_en`` unread, and the layout replaces that with the
-chains. ``scan_en`` gets a buffer tree.
+of their level's mean length, and none ends on a synchronizer stage. The
+RTL declares the scan ports, ties ``scan_out`` to 0 and leaves ``scan_in``
+and ``scan_en`` unread, and the layout replaces that with the chains, with
+``scan_out`` gated by ``test_mode``. ``scan_en`` is buffered as a tree with
+at most 8 loads a net. At placement (make lane-place and make bert-place)
+each lane chain holds 1,595 or 1,596 flops and each top chain 489 or 490.
 
 ``test_mode`` changes three things:
 
@@ -775,12 +799,12 @@ sign-off.
    * - ``phy_rd_data``, ``phy_dqs_sample``
      - 3.2 ns input
      - 8 - 3.2 - 0.25 = 4.55 ns to the pin register
-     - 0.4 ns (planned) for the strip wire and one port buffer, on top of
-       the die's 2.8 ns
+     - 0.4 ns for the strip wire and one port buffer, on top of the die's
+       2.8 ns
    * - ``phy_wr_data``, ``phy_wr_en``, ``phy_dq_delay``, ``phy_dqs_delay``
      - 3.2 ns output
      - 4.55 ns from the output register
-     - 0.4 ns (planned), as above
+     - 0.4 ns, as above
    * - lane-bus inputs (``seq_``, ``sweep_``, ``cfg_``, ``bist_start``)
      - 4.0 ns input
      - 3.75 ns to the pin register
@@ -795,9 +819,10 @@ sign-off.
      - held by case analysis
      - none
    * - ``scan_in``, ``scan_out``
-     - 8 ns, shift
-     - 20 - 8 - 0.25 = 11.75 ns
-     - the walk from the north edge, about 2 ns (planned) for lane 0
+     - 10 ns, shift
+     - 20 - 10 - 0.25 = 9.75 ns
+     - 2 ns for the walk from the north edge to lane 0, on top of the
+       die's 8 ns
 
 The minimum delays are 0 at both levels, which composes because the top's
 wires only add delay.
@@ -809,9 +834,10 @@ height. The top registers each lane-bus signal in the spine beside its lane,
 and the wire between a top register and a lane pin is about as long for lane
 0 as for lane 3. Only the scan ports pass the top with no register, and
 their paths inside the lane (pin to the first flop, the last flop to the pin
-through the ``test_mode`` gate) take well under 1 ns, and the long walk to
-lane 0 fits in the 11.75 ns. Flat timing across both levels checks all of
-this.
+through the ``test_mode`` gate) take well under 1 ns, so the 9.75 ns left
+inside the lane is ample and the top keeps 2 ns for the walk to lane 0.
+Flat timing across both levels will check all of this. It has not been run
+yet.
 
 SRAM paths
 ~~~~~~~~~~
@@ -842,6 +868,13 @@ Each path keeps more than the 0.3 ns that the specification asks for. The
 512x64 read path is the tight one, and it holds only with its flops at the
 pins and its clock pin not later than theirs.
 
+Placed timing (make placed-timing, with ideal clocks and placement
+parasitics at the slow corner) gives a setup WNS of +0.63 ns in the lane
+and +0.62 ns at the top, in func, mbist and shift alike. The lane's worst
+path is the pattern SRAM read into its output flops. In the lane, paths out
+of the SRAMs keep at least +0.5 ns and paths into them at least +5 ns, and
+the program SRAM's read path at the top keeps +0.53 ns.
+
 Hold into the SRAMs
 ~~~~~~~~~~~~~~~~~~~
 
@@ -852,40 +885,70 @@ clock-to-output (0.49 ns) and the wrapper mux (0.37 ns), derated by 5%, give
 0.82 ns, and one buffer more gives only 1.10 ns (R12). We therefore plan a
 buffer and a delay cell (``sg13g2_dlygate4sd3_1``, about 0.82 ns) on each
 driven SRAM input, which gives about 1.9 ns. At the fast corner the same
-path gives about 0.86 ns against at most 0.64 ns.
+path gives about 0.86 ns against at most 0.64 ns. Hold is repaired only
+after the clock tree, so placed timing still shows about -0.5 ns.
 
 A lane has 284 driven SRAM input pins (140 on the pattern SRAM and 36 on
 each map bank). We count 350, which is about 700 cells and 8,300 um2 a lane
-(planned) inside the lane's estimate.
+(planned). The synthesized area does not hold them, and they will add about
+0.6 points to the lane's 61.41%.
 
 Die area
 ~~~~~~~~
 
-The lane's area at 62% utilization is
+The lane's core at 62% utilization is
 
 .. code-block:: text
 
-   A_lane = (N_lane x a + A_macros) / 0.62 + A_blockage
+   A_core = (A_cells + A_macros) / 0.62 + A_keepout + A_channels
 
-with N_lane the lane's cell count, a the mean cell area, A_macros = 150,102
-+ 4 x 57,521 = 380,184 um2 and A_blockage = 62,500 um2. At the planned
-28,000 cells and 16 um2 a cell (plain flops at the floorplan), A_lane = 1.40
-mm2, or about 2,190 x 640 um. The die is then
+with A_macros = 150,102 + 4 x 57,521 = 380,185 um2, A_keepout = 62,500 um2
+and A_channels = 3 x 20 x 136.97 = 8,218 um2 for the bank channels. The
+lane is 179 rows of 3.78 um (676.62 um) with one row of margin above and
+below, and 1.92 um at each side for pin access, so it is 684.18 um high.
+The core width of 2,200.8 um was sized from an earlier netlist of 499,057
+um2 of standard cells. The current one, 491,205 um2 (synthesis, make
+synth), fills it to 61.41% at the floorplan, within the point allowed.
+
+The die then follows from the lane column, the spine and the band:
 
 .. code-block:: text
 
-   W = 20 + w_lane + 80 + 10         = 2,300 um
-   H = 20 + 4 h_lane + 3 x 40 + 20 + 280 = 3,000 um
+   W = 20.16 + 2,204.64 + 70.8 + 4.8                       = 2,300.4 um
+   H = 4.8 + 4 x 684.18 + 5.1 + 15.18 + 5.1 + 269.1        = 3,036 um
 
-which is 6.9 mm2 (planned). The top's 18,000 cells (planned) at 16 um2 need
-0.46 mm2 at 62%, and the north band and the spine give about 0.60 mm2 once
-the top SRAMs and their halos are taken out.
+which is 6.98 mm2. The height keeps the die within 7 mm2 at this width, and
+the north band takes what is left above lane 3. Each 1,000 cells more per
+lane add about 0.1 mm2 to the die (estimate).
 
-Each um2 more per cell adds about 0.2 mm2 to the die, and each 1,000 cells
-more per lane add about 0.1 mm2. With the die held at 2,300 um wide, 7 mm2
-allows a lane about 465,000 um2 of standard cells, which is about 29,000
-cells at 16 um2 or 25,800 at 18 um2 (planned). The first synthesis therefore
-settles ``CANDIDATES`` (R10).
+Changes after the first synthesis
+---------------------------------
+
+The first synthesis (``runs/first_synthesis.rst``) gave 35,903 cells a lane
+at 8 candidates, 1.011 mm2 of cells and macros. Four such lanes alone need
+6.8 mm2 at 62% utilization, so the die would have been far over 7 mm2. We
+made these changes.
+
+- ``CANDIDATES`` is 3. It is the count whose chip total is nearest 130,000
+  cells among those whose die fits 7 mm2. Four candidates would need about
+  7.08 mm2.
+- ``RET_LAT`` spans 0 to 7 instead of 0 to 15. The expected delay line has
+  8 stages instead of 16, which saves about 650 flops a lane.
+- The chip came out at about 109,300 cells (25,650 a lane and 6,693 at the
+  top with the lanes and SRAMs as macros, synthesis, make synth), below the
+  130,000 planned. The top has 6,700 cells instead of the planned 18,000.
+  The cell count is an estimate and the outline a hard limit, so the count
+  gives way.
+- The first sketch (2,300 x 3,000 um with an 80 um spine and a 280 um band)
+  did not fit the real lane. An 80 um spine left a band of 224 um, and
+  global routing overflowed on about 6,800 edges, so we narrowed the spine,
+  the channels and the margins to the figures in Floorplan.
+- The SRAM output flops are confined to slices at least 50 um wide at their
+  macro's pins. This took the program SRAM's read path from +0.05 to +0.53
+  ns at placement.
+- The lane's scan pins have 10 ns outside the lane in shift instead of 8
+  ns, because the top's own 8 ns ends at the die pins and the walk to lane
+  0, the lane farthest from the north edge, comes on top.
 
 Verification and sign-off
 -------------------------
@@ -920,8 +983,9 @@ the runs together stay under 40 seconds.
        toggling, clamping at 0 and 127
    * - map
      - dwell errors added to the map, back-to-back dwells of 2 read slots
-       on one word, saturation at 0xFFFF, map reads and writes, DQs out of
-       range at both ends
+       on one word in an alignment search with no settle or hold,
+       saturation at 0xFFFF, map reads and writes, DQs out of range at both
+       ends
    * - training
      - delay sweep to ``WINDOW[d]``, alignment search to ``ALIGN[d]``, the
        results copy by COPY and by AUTO_COPY, and a program with sparse
@@ -968,7 +1032,8 @@ that flow's last netlist.
      - setup and hold across both levels with extracted parasitics, in
        every mode
    * - utilization
-     - 62% at the floorplan at both levels
+     - 62% +/- 1 point at the lane's floorplan, halos not counted as
+       blockage
    * - channel width
      - at most 40 um between lane instances
    * - scan chain balance
@@ -982,7 +1047,43 @@ that flow's last netlist.
      - utilization, keep-outs, pin sides, macro orientation, chains and
        routing layers of the placed design and the flow's settings
 
-None of these runs and checks has been made yet. Each miss, once seen,
-stands in ``signoff/pending`` with its figure until it is closed, and
-``runs/`` keeps the table of runs and a record of each run that decided
-something.
+Each miss, once seen, stands in ``signoff/pending`` with its figure until
+it is closed, and ``runs/`` keeps the table of runs and a record of each run
+that decided something.
+
+.. list-table:: Results so far
+   :header-rows: 1
+
+   * - check
+     - run
+     - result
+   * - bench, 10 runs with 13 items
+     - the sign-off bench check, on Verilator
+     - all pass in 37 s. ``lane_bits_per_cycle`` 64,
+       ``channel_bits_per_cycle`` 256, ``mbist_cycles`` 5,142,
+       ``strobe_loop_cycles`` 3
+   * - mutants, lane
+     - the sign-off mutant check
+     - 24 of 30 caught (80%) against the 85% needed, open
+   * - mutants, control draw
+     - the sign-off mutant check
+     - 15 of 20 caught, passes
+   * - equivalence of the placed netlists with the RTL
+     - make equiv
+     - proved at both levels
+   * - four-state simulation
+     - make xcheck
+     - passes, and fails on the fault case in ``tests/cases``
+   * - floorplan
+     - make check-floorplan
+     - lane utilization 61.41%, channels 5.1, 15.2 and 5.1 um
+   * - placed timing, setup
+     - make placed-timing
+     - WNS +0.63 ns (lane) and +0.62 ns (top) in every mode
+   * - placed timing, hold
+     - make placed-timing
+     - about -0.5 ns, not repaired before the clock tree
+
+The clock trees, routing, GDS, the whole sign-off run, flat timing across
+the levels, IR drop, coverage and the scan shift simulation have not been
+run yet.
