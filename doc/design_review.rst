@@ -5,11 +5,12 @@ Each row is a fault shown against the plan by a concrete case, with the fix
 now in the plan or the *Interface specification* and the test or run that
 must cover it. Rows R1 to R12 come from the review of the plan before design
 work. Rows S1 to S6 are cases found later, each of which held for the plan
-as written and is fixed in the specification. Serious means a wrong result,
-a hang or a missed target that needed a change of the plan. Minor means a
-fault confined to a corner of the settings, or a shortfall that the flow's
-repair meets once its cost is counted. Nothing has been run yet, so every
-covering test stands as planned.
+as written and is fixed in the specification, and S7 is a fault that the
+bench found in the RTL. Serious means a wrong result, a hang or a missed
+target that needed a change of the plan. Minor means a fault confined to a
+corner of the settings, or a shortfall that the flow's repair meets once
+its cost is counted. The status gives what has been run of each row's
+cover and its result, or planned where nothing has been run.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ covering test stands as planned.
        in a delay line as long as the read return latency.
      - bench run "patterns" (interleaved bursts at the shortest
        turnaround, every word checked)
-     - planned
+     - passes (bench run patterns)
    * - R2
      - A pattern, program or map read while its unit ran waited for a port
        that never frees, and a STOP write queued behind it on the
@@ -42,7 +43,7 @@ covering test stands as planned.
        it is idle, and map accesses only after the update pipeline drains.
      - bench run "ctrlport" (each SRAM window busy and idle, response and
        data checked)
-     - planned
+     - passes (bench run ctrlport)
    * - R3
      - The 30 um gap east of a moved lane 1 had to carry about 143 nets of
        lane 0 plus lane 1's own, 220 to 290 tracks where Metal2 and Metal4
@@ -53,7 +54,8 @@ covering test stands as planned.
        the spine carries about 155 nets and is sized from that count.
      - global route of the top with no overflow in the spine, and the
        channel-width script
-     - planned
+     - channels 5.1, 15.2 and 5.1 um and a 70.8 um spine at the floorplan
+       (make check-floorplan). Global route not yet run as a flow stage
    * - R4
      - With base codes 20 and 100, offsets -100 to +107 held the second DQ
        at code 127 for 81 dwells. One map word collected all 81 and the
@@ -62,7 +64,7 @@ covering test stands as planned.
      - A DQ whose code falls outside 0..127 is out of range for that step,
        and its map update and window-finder step are suppressed.
      - bench run "map" (base codes far apart, both ends checked)
-     - planned
+     - passes (bench run map)
    * - R5
      - A registered lane reset is a scan cell, and a 0 shifted through it
        reset the lane. A registered ``test_mode`` did the same to the
@@ -74,7 +76,9 @@ covering test stands as planned.
        synchronizers and the lane's reset register are bypassed.
      - scan shift simulation of all 20 chains (0101 and walking one), and
        sign-off timing in the shift mode
-     - planned
+     - placed timing in shift passes, +0.63 ns in the lane and +0.62 ns at
+       the top (make placed-timing). Shift simulation and sign-off timing
+       planned
    * - R6
      - A core reset lost an accepted map read and RVALID never rose. A
        control reset followed by a status read returned the old map word.
@@ -85,7 +89,7 @@ covering test stands as planned.
      - bench runs "resets" and "resets_random" (each reset alone in every
        cycle of a transfer, then an access in the first cycle after it, at
        the minimum length)
-     - planned
+     - passes (bench runs resets and resets_random)
    * - R7
      - Reset by the core reset, the control clock stopped or ran at 125 MHz
        during it. Without a reset the divider stayed unknown, and reset by
@@ -98,7 +102,7 @@ covering test stands as planned.
        a divider that toggles through every reset.
      - four-state simulation (``ctrl_clk`` known after reset), bench run
        "resets" (``ctrl_clk`` running during each reset)
-     - planned
+     - passes (make xcheck, bench run resets)
    * - R8
      - With PHY signals registered at the top, the strobe loop took 6 cycles
        at the block's pins against a limit of 4.
@@ -107,13 +111,13 @@ covering test stands as planned.
        cycles from pin to pin.
      - bench run "strobe" (``strobe_loop_cycles`` at the top's ports,
        goal of at most 4)
-     - planned
+     - passes (bench run strobe, ``strobe_loop_cycles`` 3)
    * - R9
      - A late decision at strobe code 127 wrapped the code to 0.
      - minor
      - The code is clamped to 0..127.
      - bench run "strobe" (loop driven into both ends)
-     - planned
+     - passes (bench run strobe)
    * - R10
      - A lane of 28,000 cells at 18 um2 plus its SRAMs needs 1.43 mm2 at
        62%. With lane 1 moved east, an east gap and a full-width north band,
@@ -126,7 +130,9 @@ covering test stands as planned.
        die stays within 7 mm2.
      - cell count and area of the first synthesis in ``runs/``, the
        utilization script at 62%, and the die-area goal added at RTL freeze
-     - planned
+     - first synthesis recorded in ``runs/``. Die 2,300.4 x 3,036 um
+       (6.98 mm2) and lane utilization 61.41% at the floorplan (make
+       check-floorplan). Die-area goal planned
    * - R11
      - The east gap was sized by what was left over, not by the nets it had
        to carry (the case of R3, seen from the track count).
@@ -134,7 +140,8 @@ covering test stands as planned.
      - The spine is sized from its net count at about 60% of the Metal2 and
        Metal4 tracks.
      - global route of the top, and the channel-width script
-     - planned
+     - spine of 70.8 um of rows at the floorplan, where 155 nets need 54 to
+       62 um. Global route not yet run as a flow stage
    * - R12
      - The 512x64 data and mask pins need 1.05 to 1.11 ns of hold at the
        slow corner, about 1.15 ns with the uncertainty, which a flop and one
@@ -144,7 +151,8 @@ covering test stands as planned.
        SRAM inputs a lane and counted in its area.
      - sign-off timing (hold at both corners in every mode), and the cell
        count after hold repair in ``runs/``
-     - planned
+     - planned. Hold is not repaired before the clock tree, about -0.5 ns
+       at placement
    * - S1
      - A dwell counted in cycles could fall between the reads of a sparse
        program. It compared no word, scored no error, and counted as a
@@ -153,7 +161,7 @@ covering test stands as planned.
      - Dwells count read slots, the dwell tags travel with the expected
        words, and a dwell with no compared word is no result.
      - bench run "training" (sparse-read program)
-     - planned
+     - passes (bench run training)
    * - S2
      - With the divider reset while both resets were asserted, ``ctrl_clk``
        stopped during a joint reset.
@@ -162,7 +170,7 @@ covering test stands as planned.
        synchronous clear after the core reset ends.
      - bench run "resets" (``ctrl_clk`` edges counted during each reset and
        during both)
-     - planned
+     - passes (bench run resets)
    * - S3
      - An asynchronous reset of one domain, asserted as the other domain
        captured a bridge register, handed it a half-cleared request or
@@ -173,7 +181,7 @@ covering test stands as planned.
        before the reset reaches them.
      - bench runs "resets" and "resets_random" (assertion swept over every
        cycle of a transfer)
-     - planned
+     - passes (bench runs resets and resets_random)
    * - S4
      - With a PHY sample latency above 0, the strobe loop moved again on
        samples taken before its last move took effect, and hunted.
@@ -181,7 +189,7 @@ covering test stands as planned.
      - After each move, 3 + ``DQS_HOLDOFF`` samples make no move, and no
        move is made while the strobe does not toggle.
      - bench run "strobe"
-     - planned
+     - passes (bench run strobe)
    * - S5
      - A program that writes PRBS data once and then rereads it could not
        restart the expected stream, so every pass after the first failed.
@@ -189,7 +197,7 @@ covering test stands as planned.
      - ``WR_RESTART`` and ``RD_RESTART`` flags in the program word and on
        the ``seq_`` bus.
      - bench run "patterns"
-     - planned
+     - passes (bench run patterns)
    * - S6
      - Control-port writes to an SRAM during BIST were acknowledged and lost
        behind the wrapper's mux, and the BIST select could change while an
@@ -199,4 +207,16 @@ covering test stands as planned.
        a unit runs, and no SRAM enabled in the 4 cycles before and after
        each change of the BIST select.
      - bench run "mbist", and an assertion in the SRAM wrappers
-     - planned
+     - passes (bench run mbist). The wrapper assertion is not written yet
+   * - S7
+     - With a short hold, the scheduler's next group reached the lanes at
+       once, while a dwell's last read strobes were still in the
+       sequencer's strobe delay line. The lanes scored those reads for the
+       next group, and a search with dwells of two reads gave an error-free
+       DQ the result 0x80000507 in ``ALIGN``. Related to S1.
+     - serious
+     - The alignment group is carried with each read strobe through the
+       sequencer's strobe delay line, like the dwell tags.
+     - bench run "map" (alignment search with dwells of 2 read slots and
+       no settle or hold)
+     - passes (bench run map)
