@@ -4,13 +4,17 @@ Integration notes
 japonica-BERT is delivered to the chip as one hard macro, ``bert``, that
 holds the four lane partitions and the shared top logic. Its long west edge
 faces the PHY, and the control port and the test pins come in on the north
-edge. The outline is about 2,300 x 3,000 um (planned) and stays within
-7 mm2. It is fixed at RTL freeze, after the first synthesis.
+edge. The outline is 2,300.4 x 3,036 um (6.98 mm2, top floorplan), within
+the 7 mm2 limit. It is fixed at RTL freeze.
 
-What each pin does is defined in the *Interface specification*. These notes
-cover what the chip team needs to place, connect, time and test the macro.
-Nothing below has been built or measured yet. Figures marked *planned* come
-from the *Block plan* and will be replaced by the sign-off results.
+What each pin does is defined in the *Interface specification*, and where
+each pin sits in the *Pin order*. These notes cover what the chip team needs
+to place, connect, time and test the macro. Both levels have been
+synthesized and placed, with the scan chains stitched, and their placed
+timing has been checked (make placed-timing). The clock trees, routing, GDS,
+the sign-off run, flat timing across the levels and IR drop have not been
+run yet. A measured figure names its run, and figures marked *planned* come
+from the *Block plan*.
 
 Deliverables
 ------------
@@ -36,28 +40,29 @@ Deliverables
    * - netlist
      - the final Verilog of ``bert`` and of ``lane``, with the scan chains
        stitched
-     - planned
+     - placed netlists of both levels, proved equivalent to the RTL (make
+       equiv). Final netlists planned
    * - SPEF
      - parasitics of the routed top and of the routed lane, for flat timing
        across both levels
      - planned
    * - SDC
      - one set per mode (func, mbist, shift), as used at sign-off
-     - planned
+     - written and used for placed timing
    * - pin order
      - each pin with its edge, layer and position, in the PHY's lane and
        bit order
-     - planned, at RTL freeze
+     - the *Pin order*, from the current floorplans. Fixed at RTL freeze
    * - BIST description
      - how to run memory BIST from the control port and read its results
        (below)
-     - planned
+     - written (below)
    * - scan description
      - the 20 chains with their ports, lengths and cell order, and the
        shift conditions (below)
-     - planned, after stitching
+     - ports, lengths and shift conditions below. Cell order after routing
 
-The Makefile will build all of these from a clean checkout. The SRAM macros
+The Makefile is to build all of these from a clean checkout. The SRAM macros
 are the kit's, and the fast-corner views use the kit's SRAM tables at 1.32 V
 and -55 °C, which are the nearest the kit has to the cells' -40 °C.
 
@@ -72,25 +77,28 @@ of ``phy_wr_data`` and ``phy_rd_data``, [8k+7:8k] of ``phy_dqs_sample``,
 of ``phy_wr_en``. Beat j of DQ d is bit 8d + j of the lane's data buses, and
 DQ d's delay code is bits [7d+6:7d] of the lane's ``phy_dq_delay``.
 
-Within each lane's section the planned order, from south to north, is:
+Within each lane's section the order, from south to north, is:
 
 - DQ 0 to DQ 3, each as its 8 write-data bits, its 8 read-data bits and its
-  7 delay-code bits (92 pins), below the height of the keep-out
+  7 delay-code bits (92 pins)
 - the strobe group, ``phy_dqs_sample``, ``phy_dqs_delay`` and ``phy_wr_en``
-  (16 pins), above it
-- DQ 4 to DQ 7 in the same form (92 pins).
+  (16 pins), which ends below the height of the keep-out
+- DQ 4 to DQ 7 in the same form (92 pins), above that height.
 
-All four lanes use the same order at the same heights, because they are one
-layout. The order is matched to the PHY's lane and bit order at RTL freeze,
-and the pin-order file is the reference from then on. ``phy_ca[39:0]`` is on
-the west edge north of lane 3, and ``clk`` is on the west edge in the
-channel between lane 1 and lane 2, at about 1,360 um from the south edge
-(planned).
+The pins are on Metal3 at a pitch of 1.26 um. All four lanes use the same
+order at the same heights, because they are one layout. The order is
+matched to the PHY's lane and bit order at RTL freeze, and the *Pin order*
+is the reference from then on. ``phy_ca[39:0]`` is on the west edge north
+of lane 3 (y = 2,772.0 to 2,828.16 um), and ``clk`` is on the west edge in
+the channel between lane 1 and lane 2, at y = 1,385.76 um.
 
 Every PHY output comes from a register and every PHY input goes to a
 register, with only the top's port buffer and wire between that register and
 the die pin. The budget outside the macro is 2.8 ns in each direction (with
-a minimum of 0), counted from the clock at the macro's registers.
+a minimum of 0), counted from the clock at the macro's registers. At
+placement, with ideal clocks, the top's worst setup slack is +0.62 ns in
+every mode (make placed-timing). Hold is repaired after the clock tree, which
+has not been built yet.
 
 Clocks
 ------
@@ -156,10 +164,12 @@ Keep-out
 --------
 
 The chip's temperature and process monitor sits in a 250 um square on the
-macro's west edge, centered a third of the die height above the south edge.
-With the planned outline that is x = 0 to 250 um and y = 875 to 1,125 um.
-The macro has no cells and no Metal1 to Metal5 shapes inside the square, and
-its TopMetal1 and TopMetal2 power straps are the only shapes that cross it.
+macro's west edge, centred a third of the die height above the south edge.
+With the outline of 3,036 um that is x = 0 to 250 um and y = 887 to 1,137
+um. The macro has no cells and no Metal1 to Metal5 shapes inside the square,
+and its TopMetal1 and TopMetal2 power straps are to be the only shapes that
+cross it. The floorplan blocks cells and Metal1 to Metal5 there now, and the
+block on the top's signal routing over it is planned.
 The abstract leaves the square open on Metal1 to Metal5, and the monitor and
 its wiring may use those layers there. The square moves with the die height
 and is fixed at RTL freeze.
@@ -173,10 +183,11 @@ Power
 The macro has one supply, ``VDD``, and one ground, ``VSS``, as straps on
 TopMetal2 across the die. The SRAMs' array supply is joined to ``VDD``
 inside. The supply is nominally 1.2 V and the macro is timed at 1.08 V and
-1.32 V. Inside the macro the static IR drop is held to 3% of the supply per
-rail, measured from the TopMetal2 pins (2% in a lane and 1% at the top). The
-chip's drop up to those pins is outside that budget. The power figure will
-come from the workload run's activity at sign-off and is not known yet.
+1.32 V. Inside the macro the static IR drop is to be held to 3% of the
+supply per rail, measured from the TopMetal2 pins (2% in a lane and 1% at
+the top). It has not been analysed yet. The chip's drop up to those pins is
+outside that budget. The power figure will come from the workload run's
+activity at sign-off and is not known yet.
 
 Test pins
 ---------
@@ -206,15 +217,16 @@ The test pins are on the north edge. Shift runs at 50 MHz on ``clk`` with
 both resets held high, and the scan pins have a budget of 8 ns outside the
 macro. Capture also runs at the shift clock, since no at-speed capture mode
 is timed. In test mode all registers run on ``clk`` and the reset pins act
-directly. The chains are balanced to within 10% of the mean length of their
-level. Their lengths and cell order are given in the scan description once
-they are stitched. SRAM contents are not kept through scan test.
+directly. At placement each lane chain (0 to 15) holds 1,595 or 1,596 flops
+and each top chain (16 to 19) 489 or 490. The cell order is given in the
+scan description after routing. SRAM contents are not kept through scan
+test.
 
 Memory BIST
 -----------
 
-Memory BIST tests all 22 SRAMs at once from the control port, in about 5,200
-core cycles (planned, at most 30,000).
+Memory BIST tests all 22 SRAMs at once from the control port, in 5,142
+core cycles (bench run mbist), at most 30,000.
 
 #. Check that the sequencer, sweep, map clear and results copy are idle,
    because a BIST START is refused (``BIST_STATUS.REFUSED``) while one runs.
