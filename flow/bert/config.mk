@@ -8,7 +8,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LANE_VIEWS ?= $(REPO_DIR)/build/lane/views
 
 export WORK_HOME ?= $(REPO_DIR)/build/bert
-export NUM_CORES ?= 4
+export NUM_CORES = 4
 
 # INPUTS
 export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/bert/synth/synth.v
@@ -34,19 +34,19 @@ export CORNERS = slow fast
 # Four lanes of 2,204.64 x 684.18 um stand in a column at x = 20.16, which
 # leaves a 15 um strip of rows at the west edge for the port buffers.
 # Channels of about 5 um separate lanes 0 and 1 and lanes 2 and 3, and about
-# 15 um lanes 1 and 2, where clk enters. Lane origins are on the 0.48 um
-# Metal3 grid, so that every die pin lines up with its lane pin:
-#   lanes at y = 4.8, 694.08, 1393.44 and 2082.72, lane 3 up to 2,766.9
+# 15 um lanes 1 and 2, where clk enters. Lane origins are on the 0.42 um
+# Metal3 track grid, so that every die pin lines up with its lane pin:
+#   lanes at y = 5.04, 694.26, 1393.56 and 2082.78, lane 3 up to 2,766.96
 # The spine east of the lanes carries about 155 nets at its north end. At
-# 60% of the Metal2 and Metal4 tracks (0.42 um pitch) they need
-# 155 / 0.6 / 2 x 0.42 = 54 um; the spine's rows are 70.8 um wide, the rest
+# 60% of the Metal2 and Metal4 tracks (0.48 um pitch) they need
+# 155 / 0.6 / 2 x 0.48 = 62 um; the spine's rows are 70.8 um wide, the rest
 # holding the lane port registers under those wires.
 #   width  20.16 + 2,204.64 + 70.8 + 4.8 = 2,300.4 um
 # The north band above lane 3 holds the program and results SRAMs along the
 # north edge, pins facing south, with the control logic below and beside
 # them. The area limit of 7 mm2 then sets the height, with a ratio of 1.32:
 #   height 3,036 um, area 2,300.4 x 3,036 = 6.984 mm2
-#   band 3,036 - 2,766.9 = 269 um, 73 um of it below the program SRAM
+#   band 3,036 - 2,766.96 = 269 um, 73 um of it below the program SRAM
 export DIE_AREA = 0 0 2300.4 3036.0
 export CORE_AREA = 4.8 3.78 2295.6 3031.56
 export PLACE_SITE = CoreSite
@@ -54,7 +54,7 @@ export PLACE_SITE = CoreSite
 # The keep-out is centred a third of the die height up the west edge
 # (1,012 um), which falls on lane 1 and its own blockage.
 export KEEPOUT_AREA = 0 887 250 1137
-export LANE_ORIGINS = 20.16 4.8 20.16 694.08 20.16 1393.44 20.16 2082.72
+export LANE_ORIGINS = 20.16 5.04 20.16 694.26 20.16 1393.56 20.16 2082.78
 export MACRO_HALO = 1
 export SRAM_HALO = 20
 export SRAM_PIN_GAP = 10
@@ -63,6 +63,8 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export TAPCELL_TCL = $(COMMON_FLOW)/tapcell.tcl
+export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 
 # POWER GRID
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -75,9 +77,29 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.45
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/placed.tcl
 
+# CLOCK TREE
+# A trunk and the lane branches are built by hand (pre_cts.tcl), and the
+# tree builder makes the registers' tree below the trunk and the control
+# clock gate, with the lane's settings.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 700
+export CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -max_skew $(CTS_MAX_SKEW) -clk_nets {clk_registers clk_ctrl_gated}
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
-export HOLD_SLACK_MARGIN = 0.1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+
+# FINISH
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+LANE_GDS ?= $(REPO_DIR)/build/lane/results/ihp-sg13g2/lane/base/6_final.gds
+export ADDITIONAL_GDS += $(LANE_GDS)
 
 include $(COMMON_FLOW)/targets.mk

@@ -92,9 +92,11 @@ foreach bterm [$block getBTerms] {
 # clk enters in the channel between lanes 1 and 2, phy_ca north of lane 3
 set channel_bottom [microns [[[lindex $lanes 1] getBBox] yMax]]
 set channel_top [microns [[[lindex $lanes 2] getBBox] yMin]]
-set clk_y [expr { 0.48 * round(($channel_bottom + $channel_top) / 2 / 0.48) }]
-place_edge_pins clk west Metal3 $clk_y 0.48
-place_edge_pins [bus_bits phy_ca] west Metal3 [expr { 0.48 * ceil(($lane3_top + 4.8) / 0.48) }] 1.44
+set track 0.42 ;# Metal3
+set clk_y [expr { $track * round(($channel_bottom + $channel_top) / 2 / $track) }]
+place_edge_pins clk west Metal3 $clk_y $track
+place_edge_pins [bus_bits phy_ca] west Metal3 [expr { $track * ceil(($lane3_top + 4.8) / $track) }] \
+  [expr { 3 * $track }]
 
 # NORTH EDGE
 # The control port and the test pins between the two SRAMs
@@ -108,8 +110,9 @@ set north [concat \
   [bus_bits scan_in] [bus_bits scan_out]]
 set west_end [expr { [microns [[$program getBBox] xMax]] + $halo }]
 set east_end [expr { [microns [[$results getBBox] xMin]] - $halo }]
-set pitch [expr { 0.42 * floor(($east_end - $west_end) / [llength $north] / 0.42) }]
-set start [expr { 0.42 * ceil(($west_end + $pitch / 2) / 0.42) }]
+set track 0.48 ;# Metal4
+set pitch [expr { $track * floor(($east_end - $west_end) / [llength $north] / $track) }]
+set start [expr { $track * ceil(($west_end + $pitch / 2) / $track) }]
 place_edge_pins $north north Metal4 $start $pitch
 
 set placed [expr { [llength $phy_pins] + 1 + 40 + [llength $north] }]
