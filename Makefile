@@ -31,6 +31,16 @@ bert-place: lane-views build/bert/synth/synth.v
 	$(call flow_make,bert) $(BERT_STAGE)
 	$(call flow_make,bert) images
 
+# Both levels through GDS, the lane's views written from its routed layout,
+# then the routed timing of every mode with hold.
+.PHONY: bert-route
+bert-route:
+	$(MAKE) bert-place LANE_STAGE=finish BERT_STAGE=finish ABSTRACT_SOURCE=6_final
+	$(call flow_make,lane) mode_timing TIMING_STAGE=6_final
+	$(call flow_make,bert) mode_timing TIMING_STAGE=6_final
+	python3 scripts/check_timing.py lane --stage 6_final --hold
+	python3 scripts/check_timing.py bert --stage 6_final --hold
+
 flow: bert-place
 
 # PROJECT CHECKS
