@@ -54,8 +54,10 @@ cover and its result, or planned where nothing has been run.
        the spine carries about 155 nets and is sized from that count.
      - global route of the top with no overflow in the spine, and the
        channel-width script
-     - channels 5.1, 15.2 and 5.1 um and a 70.8 um spine at the floorplan
-       (make check-floorplan). Global route not yet run as a flow stage
+     - channels of 5.04, 15.12 and 5.04 um (make check-floorplan) and a
+       70.8 um spine at the floorplan. A trial global route of the placed
+       top overflowed on 10 edges (``runs/placement.rst``). The flow's own
+       global route has no run record yet
    * - R4
      - With base codes 20 and 100, offsets -100 to +107 held the second DQ
        at code 127 for 81 dwells. One map word collected all 81 and the
@@ -131,7 +133,7 @@ cover and its result, or planned where nothing has been run.
      - cell count and area of the first synthesis in ``runs/``, the
        utilization script at 62%, and the die-area goal added at RTL freeze
      - first synthesis recorded in ``runs/``. Die 2,300.4 x 3,036 um
-       (6.98 mm2) and lane utilization 61.41% at the floorplan (make
+       (6.98 mm2) and lane utilization 61.42% at the floorplan (make
        check-floorplan). Die-area goal planned
    * - R11
      - The east gap was sized by what was left over, not by the nets it had
@@ -140,8 +142,8 @@ cover and its result, or planned where nothing has been run.
      - The spine is sized from its net count at about 60% of the Metal2 and
        Metal4 tracks.
      - global route of the top, and the channel-width script
-     - spine of 70.8 um of rows at the floorplan, where 155 nets need 54 to
-       62 um. Global route not yet run as a flow stage
+     - spine of 70.8 um of rows at the floorplan, where 155 nets need 62
+       um. The flow's own global route of the top has no run record yet
    * - R12
      - The 512x64 data and mask pins need 1.05 to 1.11 ns of hold at the
        slow corner, about 1.15 ns with the uncertainty, which a flop and one

@@ -11,10 +11,10 @@ What each pin does is defined in the *Interface specification*, and where
 each pin sits in the *Pin order*. These notes cover what the chip team needs
 to place, connect, time and test the macro. Both levels have been
 synthesized and placed, with the scan chains stitched, and their placed
-timing has been checked (make placed-timing). The clock trees, routing, GDS,
-the sign-off run, flat timing across the levels and IR drop have not been
-run yet. A measured figure names its run, and figures marked *planned* come
-from the *Block plan*.
+timing has been checked (make placed-timing). The clock trees, routing and
+GDS (make bert-route) have no run record yet, and the sign-off run, flat
+timing across the levels and IR drop have not been run. A measured figure
+names its run, and figures marked *planned* come from the *Block plan*.
 
 Deliverables
 ------------
@@ -27,7 +27,7 @@ Deliverables
      - status
    * - GDS
      - the routed top with the four lanes merged in
-     - planned
+     - built by make bert-route, not yet recorded or signed off
    * - LEF abstract
      - outline, pins, and obstructions on the routing layers, with the
        keep-out left open on Metal1 to Metal5
@@ -89,16 +89,16 @@ The pins are on Metal3 at a pitch of 1.26 um. All four lanes use the same
 order at the same heights, because they are one layout. The order is
 matched to the PHY's lane and bit order at RTL freeze, and the *Pin order*
 is the reference from then on. ``phy_ca[39:0]`` is on the west edge north
-of lane 3 (y = 2,772.0 to 2,828.16 um), and ``clk`` is on the west edge in
-the channel between lane 1 and lane 2, at y = 1,385.76 um.
+of lane 3 (y = 2,772.0 to 2,821.14 um), and ``clk`` is on the west edge in
+the channel between lane 1 and lane 2, at y = 1,386.0 um.
 
 Every PHY output comes from a register and every PHY input goes to a
 register, with only the top's port buffer and wire between that register and
 the die pin. The budget outside the macro is 2.8 ns in each direction (with
 a minimum of 0), counted from the clock at the macro's registers. At
 placement, with ideal clocks, the top's worst setup slack is +0.62 ns in
-every mode (make placed-timing). Hold is repaired after the clock tree, which
-has not been built yet.
+every mode (make placed-timing). Hold is repaired after the clock tree, and
+no recorded run has reached that stage yet.
 
 Clocks
 ------
@@ -217,8 +217,8 @@ The test pins are on the north edge. Shift runs at 50 MHz on ``clk`` with
 both resets held high, and the scan pins have a budget of 8 ns outside the
 macro. Capture also runs at the shift clock, since no at-speed capture mode
 is timed. In test mode all registers run on ``clk`` and the reset pins act
-directly. At placement each lane chain (0 to 15) holds 1,595 or 1,596 flops
-and each top chain (16 to 19) 489 or 490. The cell order is given in the
+directly. At placement each lane chain (0 to 15) holds 1,594 or 1,595 flops
+and each top chain (16 to 19) 523 or 524. The cell order is given in the
 scan description after routing. SRAM contents are not kept through scan
 test.
 

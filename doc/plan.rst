@@ -7,7 +7,7 @@ compares what the PHY captures with the expected stream, counts errors per
 bit and delay tap, and trains the read delays. It is built in IHP SG13G2 at
 125 MHz as one hardened lane partition, placed four times (one per byte
 lane), under a top level that holds the shared control. The design holds
-about 109,300 cells (synthesis, make synth) and 22 SRAMs.
+about 109,700 cells (synthesis, make synth) and 22 SRAMs.
 
 Each lane compares 64 bits per core cycle, and the channel 256 bits per
 cycle, or 32 Gb/s. What is seen at the pins and registers is defined in the
@@ -615,12 +615,12 @@ build, as make check-floorplan measures them.
    * - die
      - 2,300.4 x 3,036 um
    * - lane
-     - 2,204.64 x 684.18 um, origins at x = 20.16 um and y = 4.8, 694.08,
-       1,393.44 and 2,082.72 um
+     - 2,204.64 x 684.18 um, origins at x = 20.16 um and y = 5.04, 694.26,
+       1,393.56 and 2,082.78 um, on the 0.42 um Metal3 track grid
    * - lane utilization
-     - 61.41% at the floorplan, against 62% +/- 1 point
+     - 61.42% at the floorplan, against 62% +/- 1 point
    * - channels between lanes
-     - 5.1, 15.2 and 5.1 um from the south, ``clk`` in the middle one
+     - 5.04, 15.12 and 5.04 um from the south, ``clk`` in the middle one
    * - west strip for the top's port buffers
      - 20.16 um, 15.36 um of it in rows
    * - spine east of the lanes
@@ -646,13 +646,13 @@ Keep-out
 The monitor's keep-out is a 250 um square on the west edge, centred a third
 of the die height from the south edge (3,036 / 3 = 1,012 um). It blocks
 cells and Metal1 to Metal5, and only power straps on TopMetal1 and
-TopMetal2 cross it. It falls on lane 1 from 192.92 to 442.92 um above the
+TopMetal2 cross it. It falls on lane 1 from 192.74 to 442.74 um above the
 lane's south edge. The top is to block its own signal routing on TopMetal1
 and TopMetal2 over the square as well (planned, not yet in the floorplan
 script).
 
 Each lane carries the same blockage at the same place (x = 0 to 250 um, y =
-192.92 to 442.92 um in lane coordinates, cells and Metal1 to Metal5), since
+192.74 to 442.74 um in lane coordinates, cells and Metal1 to Metal5), since
 the four lanes are one layout. That costs three unused squares (0.19 mm2),
 against about 0.6 mm2 for moving lane 1 east of the keep-out, and it keeps
 all four lanes' PHY routes alike (R10). Each lane's PHY pins sit above and
@@ -717,10 +717,9 @@ the sweep scheduler. Its width comes from the nets that cross its north end
      - about 150, sized for 155
 
 These nets run north on Metal2 and Metal4. At 60% use of both layers, 155
-nets need 54 um on the 0.42 um track grid that placement used, or 62 um at
-the 0.48 um pitch that the kit's technology LEF gives these layers. The
-spine has 70.8 um of rows, and the rest holds the bus registers' rows and
-the power straps.
+nets need 62 um at the 0.48 um pitch of their vertical tracks (54 um on the
+0.42 um grid that the first placement used). The spine has 70.8 um of rows,
+and the rest holds the bus registers' rows and the power straps.
 
 Clock tree and power
 --------------------
@@ -735,7 +734,6 @@ Clock tree and power
 - Each lane builds a tree of its own. SRAM clock pins hang on the register
   tree, not on a separate macro tree, at or slightly ahead of the flops
   around them.
-- Neither level's clock tree has been built yet.
 - Lane grid: Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins
   (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 straps as the lane's
   supply pins. None of Metal1 to Metal5 lies inside the blockage. Lane
@@ -759,8 +757,8 @@ of their level's mean length, and none ends on a synchronizer stage. The
 RTL declares the scan ports, ties ``scan_out`` to 0 and leaves ``scan_in``
 and ``scan_en`` unread, and the layout replaces that with the chains, with
 ``scan_out`` gated by ``test_mode``. ``scan_en`` is buffered as a tree with
-at most 8 loads a net. At placement (make lane-place and make bert-place)
-each lane chain holds 1,595 or 1,596 flops and each top chain 489 or 490.
+at most 8 loads a net. At placement each lane chain holds 1,594 or 1,595
+flops and each top chain 523 or 524 (make check-floorplan).
 
 ``test_mode`` changes three things:
 
@@ -891,7 +889,7 @@ after the clock tree, so placed timing still shows about -0.5 ns.
 A lane has 284 driven SRAM input pins (140 on the pattern SRAM and 36 on
 each map bank). We count 350, which is about 700 cells and 8,300 um2 a lane
 (planned). The synthesized area does not hold them, and they will add about
-0.6 points to the lane's 61.41%.
+0.6 points to the lane's 61.42%.
 
 Die area
 ~~~~~~~~
@@ -908,14 +906,14 @@ lane is 179 rows of 3.78 um (676.62 um) with one row of margin above and
 below, and 1.92 um at each side for pin access, so it is 684.18 um high.
 The core width of 2,200.8 um was sized from an earlier netlist of 499,057
 um2 of standard cells. The current one, 491,205 um2 (synthesis, make
-synth), fills it to 61.41% at the floorplan, within the point allowed.
+synth), fills it to 61.42% at the floorplan, within the point allowed.
 
 The die then follows from the lane column, the spine and the band:
 
 .. code-block:: text
 
    W = 20.16 + 2,204.64 + 70.8 + 4.8                       = 2,300.4 um
-   H = 4.8 + 4 x 684.18 + 5.1 + 15.18 + 5.1 + 269.1        = 3,036 um
+   H = 5.04 + 4 x 684.18 + 5.04 + 15.12 + 5.04 + 269.04    = 3,036 um
 
 which is 6.98 mm2. The height keeps the die within 7 mm2 at this width, and
 the north band takes what is left above lane 3. Each 1,000 cells more per
@@ -934,11 +932,11 @@ made these changes.
   7.08 mm2.
 - ``RET_LAT`` spans 0 to 7 instead of 0 to 15. The expected delay line has
   8 stages instead of 16, which saves about 650 flops a lane.
-- The chip came out at about 109,300 cells (25,650 a lane and 6,693 at the
-  top with the lanes and SRAMs as macros, synthesis, make synth), below the
-  130,000 planned. The top has 6,700 cells instead of the planned 18,000.
-  The cell count is an estimate and the outline a hard limit, so the count
-  gives way.
+- The chip came out at about 109,700 cells (25,650 a lane and 7,099 at the
+  top, standard cells only, synthesis, make synth), below the 130,000
+  planned. The top has 7,100 cells instead of the planned 18,000. The cell
+  count is an estimate and the outline a hard limit, so the count gives
+  way.
 - The first sketch (2,300 x 3,000 um with an 80 um spine and a 280 um band)
   did not fit the real lane. An 80 um spine left a band of 224 um, and
   global routing overflowed on about 6,800 edges, so we narrowed the spine,
@@ -1076,7 +1074,8 @@ that decided something.
      - passes, and fails on the fault case in ``tests/cases``
    * - floorplan
      - make check-floorplan
-     - lane utilization 61.41%, channels 5.1, 15.2 and 5.1 um
+     - all checks pass at both levels. Lane utilization 61.42%, channels
+       5.04, 15.12 and 5.04 um
    * - placed timing, setup
      - make placed-timing
      - WNS +0.63 ns (lane) and +0.62 ns (top) in every mode
@@ -1084,6 +1083,7 @@ that decided something.
      - make placed-timing
      - about -0.5 ns, not repaired before the clock tree
 
-The clock trees, routing, GDS, the whole sign-off run, flat timing across
-the levels, IR drop, coverage and the scan shift simulation have not been
-run yet.
+Placement is the last layout stage with a record in ``runs/``. The clock
+trees, routing and GDS of both levels (make bert-route) have none yet, and
+the whole sign-off run, flat timing across the levels, IR drop, coverage
+and the scan shift simulation have not been run.
