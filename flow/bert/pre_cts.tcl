@@ -64,9 +64,13 @@ buffer_chain clk_trunk $root_net $tap sg13g2_buf_16 $points
 
 # LANE BRANCHES
 # Each lane's clk pin, in the middle of its east edge, gets a branch of its
-# own up or down the spine. Every branch has four buffers, so the lanes are
-# clocked alike. The register tree below comes out later by about the
-# lanes' own insertion delay (1.0 ns at the slow corner).
+# own up or down the spine. Every branch has two buffers, so the lanes are
+# clocked alike, and the register tree's root below has two as well. The
+# lanes' registers then come within 0.15 ns of the top's, with the lane's
+# insertion delay of about 0.97 ns at the slow corner. With four buffers a
+# branch and one at the root they came 0.4 ns late.
+set branch_stages 2
+set root_stages 2
 set branch_x [expr { $tap_x + [ord::microns_to_dbu 6.0] }]
 set lane_pins {}
 foreach lane $lanes {
@@ -78,8 +82,8 @@ foreach lane $lanes pin $lane_pins {
   set box [$pin getBBox]
   set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set points {}
-  for { set stage 1 } { $stage <= 4 } { incr stage } {
-    lappend points [list $branch_x [expr { $tap_y + ($pin_y - $tap_y) * $stage / 4 }]]
+  for { set stage 1 } { $stage <= $branch_stages } { incr stage } {
+    lappend points [list $branch_x [expr { $tap_y + ($pin_y - $tap_y) * $stage / $branch_stages }]]
   }
   set branch [clock_net "[$lane getName]_clk"]
   $pin connect $branch
@@ -110,6 +114,9 @@ foreach iterm [$root_net getITerms] {
     $iterm connect $registers
   }
 }
-buffer_chain clk_registers_root $tap $registers sg13g2_buf_16 \
-  [list [list $tap_x [expr { $tap_y + $row_height }]]]
+set points {}
+for { set stage 1 } { $stage <= $root_stages } { incr stage } {
+  lappend points [list $tap_x [expr { $tap_y + $stage * $row_height }]]
+}
+buffer_chain clk_registers_root $tap $registers sg13g2_buf_16 $points
 utl::info FLW 971 "Clock trunk of $stages buffers to the spine, four lane branches and the register tree's root."
