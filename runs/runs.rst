@@ -54,3 +54,53 @@ Runs
      -
      - 871,390 / 6.98 mm2 die
      - placement.rst
+   * - lane tree to global route, 50 um corridor, reserves 0.65, 0.5, 0.15
+     - lane
+     - global route
+     - +0.53 (estimate)
+     - 0.00
+     - +0.10 (after the tree)
+     - 242 edges over the reduced capacity, none over the tracks
+     -
+     - 1,013,151
+     - lane_route.rst
+   * - lane to GDS, 100 um corridor, reserves 0.3, 0.2, 0.1
+     - lane
+     - 6_final
+     - +0.58
+     - 0.00
+     - +0.09
+     - 4 edges over the reduced capacity, none over the tracks
+     - 0
+     - 1,014,011
+     - lane_route.rst
+   * - top tree by the builder alone
+     - bert
+     - clock tree (CTS-0900)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route.rst
+   * - top to GDS, control clock gate on a leaf
+     - bert
+     - 6_final
+     - +0.49
+     - 0.00
+     - -0.357 (shift)
+     - 4 edges over the reduced capacity, none over the tracks
+     - 0
+     - 6,448,844
+     - top_route.rst
+   * - top to GDS, gate moved up, two buffers a lane branch
+     - bert
+     - 6_final
+     - +0.55
+     - 0.00
+     - +0.06
+     - 7 edges over the reduced capacity, none over the tracks
+     - 0
+     - 6,449,620
+     - top_route.rst
