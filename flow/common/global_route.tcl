@@ -1,6 +1,6 @@
 # GLOBAL ROUTE CAPACITY
 # Every wire from the logic south and north of the keep-out turns round its
-# east corners. With reserves of 0.65 on Metal2 and 0.5 on Metal3, 235 gcell
+# east corners. With reserves of 0.65 on Metal2 and 0.5 on Metal3, 242 gcell
 # edges there overflowed, all with free tracks, so the reserves are lower.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
