@@ -44,12 +44,16 @@ bert-route:
 flow: bert-place
 
 # PROJECT CHECKS
-.PHONY: check-floorplan xcheck xcheck-fault placed-timing check-timing-fault
+.PHONY: check-floorplan xcheck xcheck-fault placed-timing check-timing-fault check-floorplan-fault
 placed-timing:
 	$(call flow_make,lane) mode_timing
 	$(call flow_make,bert) mode_timing
 	python3 scripts/check_timing.py lane
 	python3 scripts/check_timing.py bert
+
+# The floorplan check must fail on settings that move the keep-out and raise the top layer.
+check-floorplan-fault:
+	! openroad -python -exit scripts/check_floorplan.py lane --config tests/cases/lane_wrong_settings.mk
 
 # The timing check must fail on reports with a negative setup slack.
 check-timing-fault:

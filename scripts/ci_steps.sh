@@ -43,6 +43,11 @@ step placed-timing make placed-timing
 step equivalence make equiv
 step xcheck make xcheck
 
+# Each of the project's own checks must reject its bad input.
+step xcheck-fault make xcheck-fault
+step check-floorplan-fault make check-floorplan-fault
+step check-timing-fault make check-timing-fault
+
 wait $function_lane $function_bert
 for level in lane bert; do
     if [ "$(cat build/ci/function-$level.rc)" = 0 ] && verdict build/ci/function-$level.log; then
