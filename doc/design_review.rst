@@ -54,10 +54,9 @@ cover and its result, or planned where nothing has been run.
        the spine carries about 155 nets and is sized from that count.
      - global route of the top with no overflow in the spine, and the
        channel-width script
-     - channels of 5.04, 15.12 and 5.04 um (make check-floorplan) and a
-       70.8 um spine at the floorplan. A trial global route of the placed
-       top overflowed on 10 edges (``runs/placement.rst``). The flow's own
-       global route has no run record yet
+     - passes (make bert-route): 7 edges of the top's global route over
+       the reduced capacity and none over the tracks. Channels of 5.04,
+       15.12 and 5.04 um (make check-floorplan)
    * - R4
      - With base codes 20 and 100, offsets -100 to +107 held the second DQ
        at code 127 for 81 dwells. One map word collected all 81 and the
@@ -78,9 +77,8 @@ cover and its result, or planned where nothing has been run.
        synchronizers and the lane's reset register are bypassed.
      - scan shift simulation of all 20 chains (0101 and walking one), and
        sign-off timing in the shift mode
-     - placed timing in shift passes, +0.63 ns in the lane and +0.62 ns at
-       the top (make placed-timing). Shift simulation and sign-off timing
-       planned
+     - placed and routed timing in shift pass (make placed-timing, make
+       bert-route). Shift simulation and sign-off timing planned
    * - R6
      - A core reset lost an accepted map read and RVALID never rose. A
        control reset followed by a status read returned the old map word.
@@ -142,8 +140,8 @@ cover and its result, or planned where nothing has been run.
      - The spine is sized from its net count at about 60% of the Metal2 and
        Metal4 tracks.
      - global route of the top, and the channel-width script
-     - spine of 70.8 um of rows at the floorplan, where 155 nets need 62
-       um. The flow's own global route of the top has no run record yet
+     - passes (make bert-route): spine of 70.8 um of rows, where 155 nets
+       need 62 um, and no global route edge over the tracks
    * - R12
      - The 512x64 data and mask pins need 1.05 to 1.11 ns of hold at the
        slow corner, about 1.15 ns with the uncertainty, which a flop and one
@@ -153,8 +151,9 @@ cover and its result, or planned where nothing has been run.
        SRAM inputs a lane and counted in its area.
      - sign-off timing (hold at both corners in every mode), and the cell
        count after hold repair in ``runs/``
-     - planned. Hold is not repaired before the clock tree, about -0.5 ns
-       at placement
+     - routed hold +0.09 ns (lane) and +0.06 ns (top) at both corners in
+       every mode, with 384 hold buffers in the lane (make bert-route).
+       Sign-off timing planned
    * - S1
      - A dwell counted in cycles could fall between the reads of a sparse
        program. It compared no word, scored no error, and counted as a

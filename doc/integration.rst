@@ -9,12 +9,12 @@ the 7 mm2 limit. It is fixed at RTL freeze.
 
 What each pin does is defined in the *Interface specification*, and where
 each pin sits in the *Pin order*. These notes cover what the chip team needs
-to place, connect, time and test the macro. Both levels have been
-synthesized and placed, with the scan chains stitched, and their placed
-timing has been checked (make placed-timing). The clock trees, routing and
-GDS (make bert-route) have no run record yet, and the sign-off run, flat
-timing across the levels and IR drop have not been run. A measured figure
-names its run, and figures marked *planned* come from the *Block plan*.
+to place, connect, time and test the macro. Both levels have been taken
+through GDS (make bert-route), and the routed top meets setup and hold in
+every mode at both corners. The sign-off run, the kit's DRC and LVS decks,
+flat timing across the levels and IR drop have not been run. A measured
+figure names its run, and figures marked *planned* come from the *Block
+plan*.
 
 Deliverables
 ------------
@@ -27,7 +27,7 @@ Deliverables
      - status
    * - GDS
      - the routed top with the four lanes merged in
-     - built by make bert-route, not yet recorded or signed off
+     - built by make bert-route (``runs/top_route.rst``), not signed off
    * - LEF abstract
      - outline, pins, and obstructions on the routing layers, with the
        keep-out left open on Metal1 to Metal5
@@ -40,15 +40,15 @@ Deliverables
    * - netlist
      - the final Verilog of ``bert`` and of ``lane``, with the scan chains
        stitched
-     - placed netlists of both levels, proved equivalent to the RTL (make
-       equiv). Final netlists planned
+     - routed netlists of both levels, proved equivalent to the RTL (make
+       bert-route). Final netlists after sign-off
    * - SPEF
      - parasitics of the routed top and of the routed lane, for flat timing
        across both levels
      - planned
    * - SDC
      - one set per mode (func, mbist, shift), as used at sign-off
-     - written and used for placed timing
+     - written, and used for placed and routed timing
    * - pin order
      - each pin with its edge, layer and position, in the PHY's lane and
        bit order
@@ -95,10 +95,10 @@ the channel between lane 1 and lane 2, at y = 1,386.0 um.
 Every PHY output comes from a register and every PHY input goes to a
 register, with only the top's port buffer and wire between that register and
 the die pin. The budget outside the macro is 2.8 ns in each direction (with
-a minimum of 0), counted from the clock at the macro's registers. At
-placement, with ideal clocks, the top's worst setup slack is +0.62 ns in
-every mode (make placed-timing). Hold is repaired after the clock tree, and
-no recorded run has reached that stage yet.
+a minimum of 0), counted from the clock at the macro's registers. On the
+routed top the worst slack over every mode and both corners is +0.55 ns for
+setup and +0.06 ns for hold (make bert-route). It is timed with the lane's
+timing views, and flat timing across both levels has not been run yet.
 
 Clocks
 ------

@@ -724,16 +724,24 @@ and the rest holds the bus registers' rows and the power straps.
 Clock tree and power
 --------------------
 
-- The top's tree runs from ``clk``, on the west edge in the channel between
-  lane 1 and lane 2 (y = 1,385.76 um), into the spine. It branches to each
-  lane's ``clk`` pin (at the middle of its east edge), the north band and
-  the top SRAMs, and is balanced against the insertion delay that the lane's
-  timing view gives.
-- The control clock gate sits near the root of the north band's branch, and
-  ``ctrl_clk`` leaves it for the north edge through a buffered path.
-- Each lane builds a tree of its own. SRAM clock pins hang on the register
-  tree, not on a separate macro tree, at or slightly ahead of the flops
-  around them.
+- The top's clock enters at ``clk``, on the west edge in the channel
+  between lane 1 and lane 2 (y = 1,386.0 um). A trunk of eight buffers runs
+  along that channel to a tap in the spine. From the tap, a branch of two
+  buffers runs to each lane's ``clk`` pin (at the middle of its east edge),
+  and two buffers to the root of the top's register tree. The buffer counts
+  bring the lanes' registers within 0.1 ns of the top's at the slow corner,
+  with the insertion delay that the lane's timing view gives. The flow's own
+  script builds the trunk and branches, because the tree builder stopped on
+  the top's whole clock (``runs/top_route.rst``).
+- The control clock gate's clock pin is moved up the register tree to the
+  latest net that brings the control registers no later than the others,
+  and ``ctrl_clk`` leaves the gate for the north edge through a buffered
+  path.
+- Each lane builds a tree of its own, with clusters of at most 8 sinks and
+  700 um between buffers: 8 levels, 1.11 to 1.18 ns of latency and 71 ps of
+  skew at the slow corner (``runs/lane_route.rst``). Each SRAM clock pin is
+  driven by a copy of the leaf buffer that clocks most of its output flops,
+  so the SRAM clock arrives with those flops or slightly ahead.
 - Lane grid: Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins
   (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 straps as the lane's
   supply pins. None of Metal1 to Metal5 lies inside the blockage. Lane
@@ -873,6 +881,11 @@ path is the pattern SRAM read into its output flops. In the lane, paths out
 of the SRAMs keep at least +0.5 ns and paths into them at least +5 ns, and
 the program SRAM's read path at the top keeps +0.53 ns.
 
+After routing (make bert-route, with the flow's extraction), the setup WNS
+is +0.58 ns in the lane and +0.55 ns at the top at the slow corner, and the
+lane's SRAM output paths keep +0.58 ns (``runs/lane_route.rst``,
+``runs/top_route.rst``).
+
 Hold into the SRAMs
 ~~~~~~~~~~~~~~~~~~~
 
@@ -880,16 +893,18 @@ The macros need about 1.05 to 1.11 ns of hold on data and mask at the slow
 corner, and up to 1.38 ns on the address at the slowest slews in the table.
 With the 50 ps uncertainty the target is about 1.15 ns on data. A flop's
 clock-to-output (0.49 ns) and the wrapper mux (0.37 ns), derated by 5%, give
-0.82 ns, and one buffer more gives only 1.10 ns (R12). We therefore plan a
-buffer and a delay cell (``sg13g2_dlygate4sd3_1``, about 0.82 ns) on each
+0.82 ns, and one buffer more gives only 1.10 ns (R12). We therefore planned
+a buffer and a delay cell (``sg13g2_dlygate4sd3_1``, about 0.82 ns) on each
 driven SRAM input, which gives about 1.9 ns. At the fast corner the same
 path gives about 0.86 ns against at most 0.64 ns. Hold is repaired only
 after the clock tree, so placed timing still shows about -0.5 ns.
 
 A lane has 284 driven SRAM input pins (140 on the pattern SRAM and 36 on
-each map bank). We count 350, which is about 700 cells and 8,300 um2 a lane
-(planned). The synthesized area does not hold them, and they will add about
-0.6 points to the lane's 61.42%.
+each map bank), and we had counted on about 700 cells for them. Hold repair
+behind the tree, at both corners with a margin of 0.1 ns, inserted 317
+buffers in the lane and global routing another 67 (``runs/lane_route.rst``).
+The routed lane has 31,058 cells and 1,014,011 um2 of cells and macros, 68%
+of its core, and its worst hold slack is +0.09 ns.
 
 Die area
 ~~~~~~~~
@@ -1082,8 +1097,19 @@ that decided something.
    * - placed timing, hold
      - make placed-timing
      - about -0.5 ns, not repaired before the clock tree
+   * - routed timing
+     - make bert-route
+     - setup +0.58 ns (lane) and +0.55 ns (top), hold +0.09 ns (lane) and
+       +0.06 ns (top), over every mode and both corners
+   * - routing
+     - make bert-route
+     - global route with 4 (lane) and 7 (top) edges over the reduced
+       capacity and none over the tracks, detailed routing with no
+       violation at both levels
+   * - equivalence of the routed netlists with the RTL
+     - make bert-route
+     - proved at both levels
 
-Placement is the last layout stage with a record in ``runs/``. The clock
-trees, routing and GDS of both levels (make bert-route) have none yet, and
-the whole sign-off run, flat timing across the levels, IR drop, coverage
-and the scan shift simulation have not been run.
+The whole sign-off run, the kit's DRC and LVS decks, flat timing across the
+levels, IR drop, coverage and the scan shift simulation have not been run
+yet.
