@@ -60,7 +60,7 @@ Deliverables
    * - scan description
      - the 20 chains with their ports, lengths and cell order, and the
        shift conditions (below)
-     - ports, lengths and shift conditions below. Cell order after routing
+     - ports, lengths and shift conditions below. Cell order to follow
 
 The Makefile is to build all of these from a clean checkout. The SRAM macros
 are the kit's, and the fast-corner views use the kit's SRAM tables at 1.32 V
@@ -169,10 +169,10 @@ With the outline of 3,036 um that is x = 0 to 250 um and y = 887 to 1,137
 um. The macro has no cells and no Metal1 to Metal5 shapes inside the square,
 and its TopMetal1 and TopMetal2 power straps are to be the only shapes that
 cross it. The floorplan blocks cells and Metal1 to Metal5 there now, and the
-block on the top's signal routing over it is planned.
-The abstract leaves the square open on Metal1 to Metal5, and the monitor and
-its wiring may use those layers there. The square moves with the die height
-and is fixed at RTL freeze.
+block on the top's signal routing over it is planned. The abstract leaves
+the square open on Metal1 to Metal5, and the monitor and its wiring may use
+those layers there. The square moves with the die height and is fixed at
+RTL freeze.
 
 The PHY pins of lane 1 sit above and below the square at the same heights as
 those of the other lanes.
@@ -218,9 +218,9 @@ both resets held high, and the scan pins have a budget of 8 ns outside the
 macro. Capture also runs at the shift clock, since no at-speed capture mode
 is timed. In test mode all registers run on ``clk`` and the reset pins act
 directly. At placement each lane chain (0 to 15) holds 1,594 or 1,595 flops
-and each top chain (16 to 19) 523 or 524. The cell order is given in the
-scan description after routing. SRAM contents are not kept through scan
-test.
+and each top chain (16 to 19) 523 or 524. The scan description with the
+cell order of each chain is still to be written. SRAM contents are not kept
+through scan test.
 
 Memory BIST
 -----------
