@@ -3,8 +3,8 @@ design = "designs/bert.json"
 
 [files]
 synth = "build/bert/synth/synth.v"
-def = "build/bert/final/bert.def"
-gds = "build/bert/final/bert.gds"
+def = "build/bert/results/ihp-sg13g2/bert/base/6_final.def"
+gds = "build/bert/results/ihp-sg13g2/bert/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -18,7 +18,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "lane"
 lef = "build/lane/views/lane.lef"
-gds = "build/lane/final/lane.gds"
+gds = "build/lane/results/ihp-sg13g2/lane/base/6_final.gds"
 lib = { slow = "build/lane/views/lane_slow.lib", typical = "build/lane/views/lane_typ.lib", fast = "build/lane/views/lane_fast.lib" }
 
 # MODES

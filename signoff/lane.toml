@@ -3,8 +3,8 @@ design = "designs/lane.json"
 
 [files]
 synth = "build/lane/synth/synth.v"
-def = "build/lane/final/lane.def"
-gds = "build/lane/final/lane.gds"
+def = "build/lane/results/ihp-sg13g2/lane/base/6_final.def"
+gds = "build/lane/results/ihp-sg13g2/lane/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
