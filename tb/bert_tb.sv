@@ -477,6 +477,7 @@ module bert_tb;
     logic [31:0] req_expected_data = 32'd0;
     logic [31:0] req_mask = 32'd0;
     string       req_what = "";
+    bit          req_any_response = 1'b0;
     logic [1:0]  req_response = 2'b00;
     logic [31:0] req_read_data = 32'd0;
 
@@ -491,7 +492,9 @@ module bert_tb;
             end else begin
                 axi_read(req_address, data, response);
             end
-            if (response !== req_expected)
+            if (req_any_response)
+                ;
+            else if (response !== req_expected)
                 fail($sformatf("%s: %s 0x%04h answered %b, expected %b", req_what, req_is_write ? "write to" : "read of",
                                req_address, response, req_expected));
             else if (!req_is_write && response === RESP_OKAY)
@@ -531,6 +534,15 @@ module bert_tb;
                                input string what);
         access(1'b0, address, 32'd0, 4'h0, expected, 32'd0, 32'd0, what);
         data = req_read_data;
+    endtask
+
+    // A read whose response the caller judges.
+    task automatic read_any(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+        req_any_response = 1'b1;
+        access(1'b0, address, 32'd0, 4'h0, RESP_OKAY, 32'd0, 32'd0, "read");
+        req_any_response = 1'b0;
+        data = req_read_data;
+        response = req_response;
     endtask
 
     task automatic rd(input logic [15:0] address, output logic [31:0] data);
@@ -720,6 +732,8 @@ module bert_tb;
     real core_release_time = -1.0;
     int  ctrl_stretches = 0;
     int  ctrl_rises = 0;
+    real phase_reference = -1.0;
+    bit  phase_pending = 1'b0;
 
     always @(posedge ctrl_clk) begin : ctrl_clock_rise
         real gap;
@@ -734,6 +748,17 @@ module bert_tb;
             end else if (gap > 2.01 * period_ns || gap < 1.99 * period_ns) begin
                 fail($sformatf("ctrl_clk rising edges %.2f ns apart", gap));
             end
+        end
+        // The phase is judged some cycles after the release, once the enable has been cleared.
+        if (phase_pending && $realtime - core_rise_time > 8.0 * period_ns) begin
+            phase_pending = 1'b0;
+            gap = $realtime - core_rise_time;
+            gap = gap - 2.0 * period_ns * $floor(gap / (2.0 * period_ns));
+            if (checks_on && !test_mode && phase_reference < 0.0)
+                phase_reference = gap;
+            else if (checks_on && !test_mode && (gap > phase_reference + 0.01 || gap < phase_reference - 0.01))
+                fail($sformatf("ctrl_clk rises %.2f ns into its period after rst_n rose, %.2f ns after an earlier core reset",
+                               gap, phase_reference));
         end
         ctrl_last_rise = $realtime;
         ctrl_rises++;
@@ -1061,10 +1086,14 @@ module bert_tb;
         end
     endtask
 
+    int core_rise_cycle = 0;
+
     task automatic core_reset_end();
         rst_n = 1'b1;
         core_rise_time = $realtime;
         core_release_time = $realtime;
+        core_rise_cycle = cycle;
+        phase_pending = 1'b1;
     endtask
 
     task automatic core_reset_pulse(input int length);
@@ -1757,16 +1786,18 @@ module bert_tb;
 
         // equal latencies: write and read bursts back to back on the bus
         set_write_latency(8);
-        set_read_latency(8, 0, 3, 7, 5);
+        set_read_latency(8, 7, 3, 0, 5);
         patterns_program(1'b0);
         patterns_burst_run("bursts, pattern mode", 32'h0, 32'h0, 1'b1);
+        set_read_latency(8, 2, 7, 6, 1);
         patterns_burst_run("bursts, PRBS mode", CTRL_WR_PRBS | CTRL_EXP_PRBS, CTRL_WR_PRBS | CTRL_EXP_PRBS, 1'b1);
 
         // write latency two longer: two idle slots before each read burst
         set_write_latency(10);
-        set_read_latency(8, 1, 0, 2, 4);
+        set_read_latency(8, 4, 6, 7, 2);
         patterns_program(1'b1);
         patterns_burst_run("turnaround, pattern mode", 32'h0, 32'h0, 1'b1);
+        set_read_latency(8, 5, 1, 3, 7);
         phy.clear_injections();
         phy.add_injection(2, 9, 64'h8000_0000_0000_0101);
         patterns_burst_run("turnaround, PRBS mode", CTRL_WR_PRBS | CTRL_EXP_PRBS, CTRL_WR_PRBS | CTRL_EXP_PRBS, 1'b1);
@@ -1776,6 +1807,8 @@ module bert_tb;
         patterns_burst_run("mixed sources", CTRL_WR_PRBS, CTRL_EXP_PRBS, 1'b0);
         if (model_errors[0] == 0 || model_errors[1] == 0)
             fail("mixed sources gave no errors in the model");
+        set_read_latency(8, 6, 7, 1, 3);
+        patterns_burst_run("mixed sources, swapped", CTRL_EXP_PRBS, CTRL_WR_PRBS, 1'b0);
 
         // 256 PRBS words written once, read back in three passes
         failures_before = failures;
@@ -1961,6 +1994,15 @@ module bert_tb;
         end
     endtask
 
+    // Word address 0, then 1, 2, 4 and up, then the last word.
+    function automatic int walk_index(input int i, input int top);
+        if (i == 0)
+            return 0;
+        if ((1 << (i - 1)) > top)
+            return top;
+        return 1 << (i - 1);
+    endfunction
+
     task automatic run_ctrlport();
         int failures_before;
         logic [31:0] value;
@@ -2051,6 +2093,44 @@ module bert_tb;
             rd_check(RESULTS_BASE + 16'(4 * i), 32'h9000_0000 + 32'(i), 32'hFFFFFFFF, "results word");
         end
         group_done("SRAM words", failures_before);
+
+        // walking word addresses in every SRAM, written first and read back after
+        failures_before = failures;
+        for (int i = 0; i <= 10; i++) begin
+            queue_program(walk_index(i, 511), {32'h2000_0000 + 32'(i), 32'h1000_0000 + 32'(i)});
+            if (i < 10)
+                queue_write(RESULTS_BASE + 16'(4 * walk_index(i, 255)), 32'h3000_0000 + 32'(i));
+            for (int k = 0; k < 4; k++) begin
+                queue_write(lane_address(k, PATTERN_OFFSET + 16'(8 * walk_index(i, 511))), 32'h4000_0000 + 32'(16 * k + i));
+                queue_write(lane_address(k, PATTERN_OFFSET + 16'(8 * walk_index(i, 511) + 4)),
+                            32'h5000_0000 + 32'(16 * k + i));
+            end
+        end
+        write_batch_run();
+        for (int i = 0; i <= 10; i++) begin
+            rd_check(PROGRAM_BASE + 16'(8 * walk_index(i, 511)), 32'h1000_0000 + 32'(i), 32'hFFFFFFFF,
+                     $sformatf("program word %0d", walk_index(i, 511)));
+            rd_check(PROGRAM_BASE + 16'(8 * walk_index(i, 511) + 4), 32'h2000_0000 + 32'(i), 32'hFFFFFFFF,
+                     $sformatf("program word %0d", walk_index(i, 511)));
+            if (i < 10)
+                rd_check(RESULTS_BASE + 16'(4 * walk_index(i, 255)), 32'h3000_0000 + 32'(i), 32'hFFFFFFFF,
+                         $sformatf("results word %0d", walk_index(i, 255)));
+            for (int k = 0; k < 4; k++) begin
+                lane_check(k, PATTERN_OFFSET + 16'(8 * walk_index(i, 511)), 32'h4000_0000 + 32'(16 * k + i),
+                           32'hFFFFFFFF, $sformatf("pattern word %0d", walk_index(i, 511)));
+                lane_check(k, PATTERN_OFFSET + 16'(8 * walk_index(i, 511) + 4), 32'h5000_0000 + 32'(16 * k + i),
+                           32'hFFFFFFFF, $sformatf("pattern word %0d", walk_index(i, 511)));
+            end
+        end
+        for (int k = 1; k < 4; k++)
+            foreach (lane_registers[i])
+                if (lane_registers[i].kind == KIND_RW) begin
+                    lane_wr(k, lane_registers[i].offset, 32'hA5A5A5A5 ^ 32'(k * 32'h01010101));
+                    lane_check(k, lane_registers[i].offset, (32'hA5A5A5A5 ^ 32'(k * 32'h01010101)) & lane_registers[i].mask,
+                               32'hFFFFFFFF, lane_registers[i].name);
+                    lane_wr(k, lane_registers[i].offset, lane_registers[i].reset_value);
+                end
+        group_done("SRAM address decode, lane registers", failures_before);
 
         // a write and a read in one cycle, and a held write response
         failures_before = failures;
@@ -2145,6 +2225,30 @@ module bert_tb;
         rd_check(REG_RESULTS_STATUS, 32'h2, 32'h7, "RESULTS_STATUS after the copy");
         lane_check(3, LANE_WF_THRESHOLD, 32'h0, 32'hFFFFFFFF, "WF_THRESHOLD after a write during the copy");
         seq_stop("busy windows");
+
+        // the pattern SRAM stays busy until the last slots have passed the lanes
+        all_lanes_wr(LANE_CTRL, CTRL_WR_PRBS | CTRL_EXP_PRBS);
+        set_write_latency(31);
+        set_read_latency(31, 7, 7, 7, 7);
+        queue_program(100, slot_word(CMD_WRITE, 1'b0, 1'b0, 5, 1'b0, 1'b0, 0, 100));
+        queue_program(101, slot_word(CMD_READ, 1'b0, 1'b0, 5, 1'b0, 1'b0, 0, 101));
+        seq_setup(100, 101, 100, 101, 0);
+        seq_start();
+        wait_cycles(60);
+        stop_requested = 1'b1;
+        stop_deadline = 32'h7FFFFFFF;
+        wr(REG_SEQ_CTRL, 32'h2);
+        stop_deadline = cycle + 1;
+        read_any(lane_address(2, PATTERN_OFFSET + 16'(8 * 9)), value, response);
+        rd(REG_SEQ_STATUS, value);
+        $display("pattern SRAM access right after STOP answered %b, RUNNING then %b", response, value[0]);
+        if (response === RESP_OKAY && value[0] === 1'b1)
+            fail("the pattern SRAM answered OKAY while SEQ_STATUS.RUNNING was still set");
+        if (response !== RESP_OKAY && response !== RESP_SLVERR)
+            fail($sformatf("pattern SRAM after STOP answered %b", response));
+        seq_wait_end(100, "STOP with latencies of 31");
+        set_write_latency(8);
+        set_read_latency(8, 0, 0, 0, 0);
         rd_check(PROGRAM_BASE + 16'(8 * 5), 32'hCAFEF00D, 32'hFFFFFFFF, "program word after a refused write");
         lane_check(1, PATTERN_OFFSET + 16'(8 * 9), 32'h7777_8888, 32'hFFFFFFFF, "pattern word after a refused write");
         group_done("busy SRAM windows", failures_before);
@@ -2170,6 +2274,14 @@ module bert_tb;
             for (int i = 1; i < 8; i++)
                 check_map_words(k, indices[i], 1, "direct access");
         end
+        for (int i = 0; i <= 10; i++)
+            for (int k = 0; k < 4; k++)
+                queue_write(lane_address(k, MAP_OFFSET + 16'(4 * walk_index(i, 511))),
+                            {16'(k * 4096 + i + 256), 16'(k * 4096 + i + 512)});
+        write_batch_run();
+        for (int i = 0; i <= 10; i++)
+            for (int k = 0; k < 4; k++)
+                check_map_words(k, walk_index(i, 511), 1, "walking address");
         map_clear();
         for (int k = 0; k < 4; k++)
             for (int i = 0; i < 8; i++)
@@ -2254,6 +2366,33 @@ module bert_tb;
         end
         group_done("out-of-range DQs", failures_before);
 
+        // one dwell long enough to saturate the dwell count
+        failures_before = failures;
+        map_clear();
+        reset_eyes();
+        set_bases(64);
+        for (int k = 0; k < 4; k++)
+            for (int d = 0; d < 8; d++)
+                phy.eye_low[8 * k + d] = 65 + d;
+        lane_wr(1, LANE_WF_THRESHOLD, 32'd8300);
+        lane_wr(2, LANE_WF_THRESHOLD, 32'd30000);
+        lane_wr(3, LANE_WF_THRESHOLD, 32'd60000);
+        load_endless_reads(0, 64, 0);
+        seq_start();
+        sweep_setup(1'b0, 1'b0, 0, 0, 0, 8300, 16, 15);
+        sweep_start();
+        sweep_wait(12000, value);
+        expect_value("SWEEP_STATUS after a long dwell", value, 32'h2, 32'h7);
+        seq_stop("long dwell");
+        sweep_predict(-1, 8300, 1'b1);
+        check_windows("long dwell");
+        for (int k = 0; k < 4; k++) begin
+            lane_check(k, LANE_DWELL_WORDS, 32'd8300, 32'hFFFF, "DWELL_WORDS after a long dwell");
+            for (int q = 0; q < 4; q++)
+                check_map_words(k, 128 * q + 64, 1, "long dwell");
+        end
+        group_done("long dwell", failures_before);
+
         // refused and combined requests
         failures_before = failures;
         wr(REG_SWEEP_CTRL, 32'h1);
@@ -2282,8 +2421,25 @@ module bert_tb;
     endtask
 
     // RUN: TRAINING
+    // Beats per word that differ between a constant captured byte, late by some beats,
+    // and a constant expected byte taken at alignment a.
+    function automatic int constant_mismatches(input logic [7:0] data, input logic [7:0] expected, input int late,
+                                               input int alignment);
+        int count;
+        count = 0;
+        for (int j = 0; j < 8; j++)
+            if (data[((j - late) % 8 + 8) % 8] != expected[((j - alignment) % 8 + 8) % 8])
+                count++;
+        return count;
+    endfunction
+
+    logic [7:0] tie_bytes [0:7] = '{8'h00, 8'h4B, 8'h55, 8'h33, 8'h0F, 8'h01, 8'hFE, 8'h96};
+    logic [7:0] pattern_bytes [0:3][0:7];
+    logic [7:0] data_bytes [0:3][0:7];
+
     task automatic run_training();
         int failures_before;
+        logic [63:0] word;
         logic [31:0] value;
         int first_steps;
         int second_steps;
@@ -2383,29 +2539,76 @@ module bert_tb;
             lane_check(k, LANE_DWELL_WORDS, 32'd2, 32'hFFFF, "DWELL_WORDS with sparse reads");
         group_done("sparse reads", failures_before);
 
-        // alignment search with skewed DQs, then COPY
+        // alignment search with skewed DQs, the true alignment in every candidate position
         failures_before = failures;
         reset_eyes();
         set_bases(64);
         set_slips(0);
-        for (int k = 0; k < 4; k++)
-            for (int d = 0; d < 8; d++) begin
-                late_skew[k][d] = (7 * d + 13 * k + 5) % 64;
-                phy.late_beats[8 * k + d] = late_skew[k][d];
-            end
-        for (int k = 0; k < 4; k++)
-            phy.eye_low[8 * k + (k + 1) % 8] = 65;
         load_endless_reads(0, 64, 0);
-        seq_start();
-        sweep_setup(1'b1, 1'b0, 0, 0, 0, 16, 16, 8 + 3 + 4);
-        sweep_start();
-        sweep_wait(4000, value);
-        expect_value("SWEEP_STATUS after the search", value, 32'h2, 32'h7);
-        rd_check(REG_SWEEP_POSITION, 32'(groups << 16), 32'hFFFF00FF, "SWEEP_POSITION after the search");
-        seq_stop("alignment search");
-        sweep_predict(-1, 16, 1'b0);
-        check_alignments("search");
+        for (int shift = 0; shift < candidates; shift++) begin
+            for (int k = 0; k < 4; k++)
+                for (int d = 0; d < 8; d++) begin
+                    late_skew[k][d] = (7 * d + 13 * k + 5 + shift) % 64;
+                    phy.late_beats[8 * k + d] = late_skew[k][d];
+                    phy.eye_low[8 * k + d] = (d == (k + shift) % 8) ? 0 : 65;
+                end
+            seq_start();
+            sweep_setup(1'b1, 1'b0, 0, 0, 0, 16, 16, 8 + 3 + 4);
+            sweep_start();
+            sweep_wait(4000, value);
+            expect_value("SWEEP_STATUS after the search", value, 32'h2, 32'h7);
+            rd_check(REG_SWEEP_POSITION, 32'(groups << 16), 32'hFFFF00FF, "SWEEP_POSITION after the search");
+            seq_stop("alignment search");
+            sweep_predict(-1, 16, 1'b0);
+            check_alignments($sformatf("search %0d", shift));
+        end
         check_windows("after a search");
+        group_done("alignment search", failures_before);
+
+        // constant words: every alignment scores high, or several tie
+        failures_before = failures;
+        reset_eyes();
+        for (int k = 0; k < 4; k++) begin
+            lane_wr(k, LANE_CTRL, CTRL_COMPARE);
+            lane_wr(k, LANE_PAT_FIRST, 32'd0);
+            lane_wr(k, LANE_PAT_LAST, 32'd0);
+        end
+        queue_program(0, slot_word(CMD_READ, 1'b0, 1'b0, 40, 1'b0, 1'b0, 0, 0));
+        queue_program(1, slot_word(CMD_READ, 1'b0, 1'b0, 40, 1'b0, 1'b0, 63, 1));
+        seq_setup(0, 1, 1, 1, 0);
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int k = 0; k < 4; k++) begin
+                for (int d = 0; d < 8; d++) begin
+                    pattern_bytes[k][d] = (pass == 0) ? 8'hFF : tie_bytes[(d + k) % 8];
+                    data_bytes[k][d] = (pass == 0) ? 8'h00 : tie_bytes[(d + k) % 8];
+                    late_skew[k][d] = (pass == 0) ? 0 : (11 * d + 5 * k + 3) % 64;
+                    phy.late_beats[8 * k + d] = late_skew[k][d];
+                    word[8 * d +: 8] = data_bytes[k][d];
+                end
+                phy.memory[k][40] = word;
+                for (int d = 0; d < 8; d++)
+                    word[8 * d +: 8] = pattern_bytes[k][d];
+                pattern_load(k, 0, word);
+            end
+            seq_start();
+            sweep_setup(1'b1, 1'b0, 0, 0, 0, (pass == 0) ? 520 : 16, 16, 8 + 3 + 4);
+            sweep_start();
+            sweep_wait(20000, value);
+            expect_value("SWEEP_STATUS after the search", value, 32'h2, 32'h7);
+            seq_stop("constant words");
+            for (int k = 0; k < 4; k++)
+                for (int d = 0; d < 8; d++) begin
+                    align_model[k][d] = new();
+                    for (int a = 0; a < 64; a++)
+                        align_model[k][d].offer(a, ((pass == 0) ? 520 : 16) *
+                                                constant_mismatches(data_bytes[k][d], pattern_bytes[k][d], late_skew[k][d], a));
+                end
+            check_alignments((pass == 0) ? "every alignment high" : "tied alignments");
+        end
+        group_done("constant-word searches", failures_before);
+
+        // results copy
+        failures_before = failures;
         wr(REG_RESULTS_CTRL, 32'h1);
         polls = 0;
         value = 32'h1;
@@ -2422,11 +2625,12 @@ module bert_tb;
                          $sformatf("results word %0d", 16 * k + 8 + d));
             end
         rd_check(RESULTS_BASE + 16'(4 * 64), 32'h5A00_0000, 32'hFF000000, "results word 64 untouched");
-        group_done("alignment search and COPY", failures_before);
+        group_done("COPY", failures_before);
 
         // aborted sweeps keep the dwells that ended
         failures_before = failures;
         reset_eyes();
+        all_lanes_wr(LANE_CTRL, CTRL_EXP_PRBS | CTRL_COMPARE);
         for (int k = 0; k < 4; k++)
             for (int d = 0; d < 8; d++) begin
                 phy.eye_low[8 * k + d] = 50 + d;
@@ -2541,18 +2745,32 @@ module bert_tb;
         end
         group_done("strobe loop latency, settling", failures_before);
 
-        // hunting with no holdoff and a longer PHY latency
+        // hunting with no hold-off and a longer PHY latency, then long hold-offs
         failures_before = failures;
-        strobe_quiet(2);
-        lane_wr(2, LANE_DQS_HOLDOFF, 32'd0);
-        phy.strobe_latency[2] = 4;
-        strobe_release(2);
-        wait_cycles(80);
-        strobe_quiet(2);
-        lane_wr(2, LANE_DQS_HOLDOFF, 32'd5);
-        strobe_release(2);
-        wait_cycles(60);
-        group_done("holdoff 0 and 5", failures_before);
+        for (int h = 0; h < 3; h++) begin
+            for (int k = 0; k < 4; k++)
+                strobe_quiet(k);
+            for (int k = 0; k < 4; k++) begin
+                lane_wr(k, LANE_DQS_HOLDOFF, 32'(h == 0 ? 0 : (h == 1 ? 5 + k : 15 - k)));
+                lane_wr(k, LANE_DQS_CODE, 32'(edges[k] + (k % 2 == 0 ? 9 : -9)));
+                phy.strobe_latency[k] = (h == 0) ? 4 : 2;
+            end
+            wait_cycles(8);
+            for (int k = 0; k < 4; k++) begin
+                strobe_arm(k);
+                phy.strobe_force[k] = -1;
+            end
+            wait_cycles(h == 0 ? 100 : 200);
+        end
+        for (int k = 0; k < 4; k++) begin
+            strobe_quiet(k);
+            lane_wr(k, LANE_DQS_HOLDOFF, 32'd2);
+            phy.strobe_latency[k] = 2;
+        end
+        for (int k = 0; k < 4; k++)
+            strobe_release(k);
+        wait_cycles(40);
+        group_done("hold-off 0, 5 to 8 and 12 to 15", failures_before);
 
         // samples that do not toggle
         failures_before = failures;
@@ -2683,6 +2901,8 @@ module bert_tb;
 
     task automatic run_mbist();
         int failures_before;
+        int inject_macro [0:3];
+        logic [31:0] inject_address [0:3];
         logic [31:0] value;
         logic [31:0] bist_cycles;
         int measured;
@@ -2748,42 +2968,34 @@ module bert_tb;
         bist_check_cleared();
         group_done("clean BIST run", failures_before);
 
-        // injected faults: program SRAM, a map bank, a pattern SRAM
+        // injected faults in every lane and in both top macros, each set run twice
         failures_before = failures;
-        wr(REG_BIST_INJECT, 32'h01A5_0001);
-        lane_wr(1, LANE_BIST_INJECT, 32'h0000_5A05);
-        lane_wr(3, LANE_BIST_INJECT, 32'h0001_C301);
-        bist_run(measured, value);
-        expect_value("BIST_STATUS with faults", value, 32'h6, 32'hF);
-        rd_check(REG_BIST_FAIL, 32'h1A, 32'h3F, "BIST_FAIL with faults");
-        rd_check(REG_BIST_ADDR_PROG, 32'h8000_01A5, 32'h800001FF, "BIST_ADDR_PROG with a fault");
-        rd_check(REG_BIST_ADDR_RES, 32'h0, 32'h80000000, "BIST_ADDR_RES without a fault");
-        lane_check(0, LANE_BIST_RESULT, 32'h100, 32'hFFFFFFFF, "BIST_RESULT of a clean lane");
-        lane_check(1, LANE_BIST_RESULT, 32'h104, 32'hFFFFFFFF, "BIST_RESULT with map bank 1 failing");
-        lane_check(1, LANE_BIST_ADDR + 16'(4 * 2), 32'h8000_005A, 32'h800001FF, "BIST_ADDR[2] with a fault");
-        lane_check(1, LANE_BIST_ADDR + 16'(4 * 1), 32'h0, 32'h80000000, "BIST_ADDR[1] without a fault");
-        lane_check(3, LANE_BIST_RESULT, 32'h101, 32'hFFFFFFFF, "BIST_RESULT with the pattern SRAM failing");
-        lane_check(3, LANE_BIST_ADDR, 32'h8000_01C3, 32'h800001FF, "BIST_ADDR[0] with a fault");
-        group_done("injected faults", failures_before);
-
-        // the results SRAM and the last map bank
-        failures_before = failures;
-        wr(REG_BIST_INJECT, 32'h00EE_0003);
-        lane_wr(1, LANE_BIST_INJECT, 32'h0);
-        lane_wr(3, LANE_BIST_INJECT, 32'h0);
-        lane_wr(0, LANE_BIST_INJECT, 32'h0000_FF09);
-        bist_run(measured, value);
-        expect_value("BIST_STATUS with faults", value, 32'h6, 32'hF);
-        rd_check(REG_BIST_FAIL, 32'h21, 32'h3F, "BIST_FAIL with faults");
-        rd_check(REG_BIST_ADDR_RES, 32'h8000_00EE, 32'h800000FF, "BIST_ADDR_RES with a fault");
-        rd_check(REG_BIST_ADDR_PROG, 32'h0, 32'h80000000, "BIST_ADDR_PROG without a fault");
-        lane_check(0, LANE_BIST_RESULT, 32'h110, 32'hFFFFFFFF, "BIST_RESULT with map bank 3 failing");
-        lane_check(0, LANE_BIST_ADDR + 16'(4 * 4), 32'h8000_00FF, 32'h800001FF, "BIST_ADDR[4] with a fault");
-        lane_check(1, LANE_BIST_RESULT, 32'h100, 32'hFFFFFFFF, "BIST_RESULT cleared by a new run");
-        lane_check(1, LANE_BIST_ADDR + 16'(4 * 2), 32'h0, 32'h80000000, "BIST_ADDR[2] cleared by a new run");
+        for (int pass = 0; pass < 3; pass++) begin
+            wr(REG_BIST_INJECT, (pass == 0) ? 32'h01A5_0001 : ((pass == 1) ? 32'h00EE_0003 : 32'h0));
+            for (int k = 0; k < 4; k++) begin
+                inject_macro[k] = (pass < 2) ? k + 1 : (k + 3) % 5;
+                inject_address[k] = (inject_macro[k] == 0) ? 32'h1C3 - 32'(k) : 32'(8'h11 + 8'(pass * 64 + 45 * k));
+                lane_wr(k, LANE_BIST_INJECT, 32'(inject_address[k] << 8) | 32'(inject_macro[k] << 1) | 32'h1);
+            end
+            bist_run(measured, value);
+            expect_value($sformatf("BIST_STATUS with faults, set %0d", pass), value, 32'h6, 32'hF);
+            rd_check(REG_BIST_FAIL, (pass == 0) ? 32'h1F : ((pass == 1) ? 32'h2F : 32'h0F), 32'h3F,
+                     $sformatf("BIST_FAIL, set %0d", pass));
+            rd_check(REG_BIST_ADDR_PROG, (pass == 0) ? 32'h8000_01A5 : 32'h0, (pass == 0) ? 32'h800001FF : 32'h80000000,
+                     $sformatf("BIST_ADDR_PROG, set %0d", pass));
+            rd_check(REG_BIST_ADDR_RES, (pass == 1) ? 32'h8000_00EE : 32'h0, (pass == 1) ? 32'h800000FF : 32'h80000000,
+                     $sformatf("BIST_ADDR_RES, set %0d", pass));
+            for (int k = 0; k < 4; k++) begin
+                lane_check(k, LANE_BIST_RESULT, 32'h100 | 32'(1 << inject_macro[k]), 32'hFFFFFFFF,
+                           $sformatf("BIST_RESULT, set %0d", pass));
+                for (int m = 0; m < 5; m++)
+                    lane_check(k, LANE_BIST_ADDR + 16'(4 * m), (m == inject_macro[k]) ? (32'h8000_0000 | inject_address[k]) : 32'h0,
+                               (m == inject_macro[k]) ? 32'h800001FF : 32'h80000000, $sformatf("BIST_ADDR[%0d], set %0d", m, pass));
+            end
+        end
         wr(REG_BIST_INJECT, 32'h0);
-        lane_wr(0, LANE_BIST_INJECT, 32'h0);
-        group_done("results SRAM and map bank 3", failures_before);
+        all_lanes_wr(LANE_BIST_INJECT, 32'h0);
+        group_done("injected faults", failures_before);
 
         // BIST START refused by a map clear, then the sequencer works again
         failures_before = failures;
@@ -2863,6 +3075,11 @@ module bert_tb;
         logic [31:0] value;
         int dwells;
         int step_cycles;
+        int okay_count;
+        int slverr_count;
+
+        okay_count = 0;
+        slverr_count = 0;
 
         // core reset alone in mid-traffic
         failures_before = failures;
@@ -2936,6 +3153,10 @@ module bert_tb;
             else if (data !== new_value && data !== old_value)
                 fail($sformatf("write across a core reset after %0d cycles left 0x%08h", i, data));
             sh_program[9][31:0] = data;
+            if (response === RESP_SLVERR)
+                slverr_count++;
+            else
+                okay_count++;
         end
         for (int i = 0; i < sweep_points; i++) begin
             lane_wr(2, LANE_DQ_BASE + 16'(4 * 3), 32'h33);
@@ -2945,13 +3166,19 @@ module bert_tb;
             finish_read(data, response, abandoned);
             if (abandoned)
                 fail($sformatf("read with a core reset after %0d cycles got no answer", i));
-            else if (read_accept_cycle > cycle - 20 && $realtime - core_rise_time > 0.0 &&
-                     read_accept_ctrl > 0 && response === RESP_OKAY && data === 32'd64)
-                ;
-            else if (!((response === RESP_OKAY && data === 32'h33) || (response === RESP_SLVERR && data === 32'h0)))
+            else if (read_accept_cycle >= core_rise_cycle) begin
+                if (response !== RESP_OKAY || data !== 32'd64)
+                    fail($sformatf("read accepted after a core reset answered %b with 0x%08h", response, data));
+            end else if (!((response === RESP_OKAY && data === 32'h33) || (response === RESP_SLVERR && data === 32'h0)))
                 fail($sformatf("read with a core reset after %0d cycles answered %b with 0x%08h", i, response, data));
+            if (response === RESP_SLVERR)
+                slverr_count++;
+            else
+                okay_count++;
             wait_core_reset_end();
         end
+        if (!short_form && (okay_count < 2 || slverr_count < 2))
+            fail($sformatf("the core reset sweep gave %0d OKAY and %0d SLVERR answers", okay_count, slverr_count));
         group_done("core reset across a transfer", failures_before);
 
         // control reset in each cycle of a write and of a read
@@ -3138,7 +3365,7 @@ module bert_tb;
         test_name = requested;
         case (test_name)
             "workload":      watchdog_limit = 20000;
-            "mbist":         watchdog_limit = 40000;
+            "mbist":         watchdog_limit = 60000;
             "strobe":        watchdog_limit = 20000;
             "map":           watchdog_limit = 40000;
             "training":      watchdog_limit = 80000;
