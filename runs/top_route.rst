@@ -101,6 +101,9 @@ and each gate that a lane drives, 1,284 in all, because the lane's abstract
 has no antenna values. Global routing left 7 to 9 edges over the reduced
 capacity, all with free tracks. Detailed routing ended with no violation,
 and the router's antenna pass added two bridges on one net and two diodes.
+The stricter copy of the kit's antenna deck, which also counts a driver
+that only a higher metal joins, found no marker in the top's GDS (14
+minutes on one thread).
 
 Results
 -------
@@ -134,8 +137,7 @@ The routed top has 12,025 cells of its own (no fill) in about 216,500 um2,
 besides the four lanes and two SRAMs. The routed netlist is proved equal to
 the RTL with ``scan_en`` and ``test_mode`` held at 0.
 
-Not checked here: the kit's DRC and LVS decks, the stricter antenna deck on
-the top's GDS, IR drop, flat timing across both levels and sign-off's own
+Not checked here: the kit's DRC and LVS decks, IR drop, flat timing across both levels and sign-off's own
 extraction. The top is timed by the lane's Liberty views, so the lane's
 inner paths and the real skew between the levels are only as good as those
 views.
