@@ -121,12 +121,12 @@ proc scan_stitch { chain_bits test_port avoid_last report } {
     # Replace the RTL's tie on scan_out by a gate on test_mode
     set bterm [find_bterm "scan_out\[$bit\]"]
     set tied [$bterm getNet]
-    set out_net [odb::dbNet_create $block "scan_chain_out\[$bit\]"]
+    set out_net [odb::dbNet_create $block "scan_chain_out_$bit"]
     if { $tied ne "NULL" } {
       $bterm disconnect
     }
     $bterm connect $out_net
-    set gate [odb::dbInst_create $block $gate_master "scan_out_gate\[$bit\]"]
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$bit"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $test_net
     [$gate findITerm X] connect $out_net
