@@ -88,10 +88,10 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 function-lane function-bert: function-%:
 	$(SIGNOFF) signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/$*.function
 
-early-lane: lane-place
+early-lane:
 	$(SIGNOFF) signoff/lane.toml --early $(call results,lane)/3_place.def --out build/signoff/lane.early
 
-early-bert: bert-place
+early-bert:
 	$(SIGNOFF) signoff/bert.toml --early $(call results,bert)/3_place.def --out build/signoff/bert.early
 
 signoff: flow

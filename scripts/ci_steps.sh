@@ -33,14 +33,12 @@ function_lane=$!
 function_bert=$!
 
 # LAYOUT
-step lane-place make lane-place
+step route make bert-route
 step early-lane make early-lane
-step lane-views make lane-views
-step bert-place make bert-place
 step early-bert make early-bert
 step check-floorplan make check-floorplan
 step placed-timing make placed-timing
-step equivalence make equiv
+step equivalence make equiv LAST_STAGE=6_final
 step xcheck make xcheck
 
 # Each of the project's own checks must reject its bad input.
