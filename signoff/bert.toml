@@ -1,5 +1,6 @@
 include = "signoff/bert.limits.toml"
 design = "designs/bert.json"
+patience = 2
 
 [files]
 synth = "build/bert/synth/synth.v"
@@ -40,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# DECKS
+# Over 10,000 cells the extra rules are left out, as at a release; the lane's own run checks them.
+[decks]
+extra_rules = false
