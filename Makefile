@@ -43,6 +43,14 @@ bert-route:
 
 flow: bert-place
 
+# PICTURES
+# The committed layout pictures are scaled down from the flow's own images of the final stage.
+.PHONY: pictures
+pictures:
+	mkdir -p doc/images
+	convert build/bert/final.png -resize 560x -colors 64 doc/images/bert_final.png
+	convert build/lane/final.png -resize 900x -colors 64 doc/images/lane_final.png
+
 # PROJECT CHECKS
 .PHONY: check-floorplan xcheck xcheck-fault placed-timing check-timing-fault check-floorplan-fault
 placed-timing:
