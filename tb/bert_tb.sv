@@ -536,7 +536,14 @@ module bert_tb;
         data = req_read_data;
     endtask
 
-    // A read whose response the caller judges.
+    // A write and a read whose response the caller judges.
+    task automatic write_any(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response);
+        req_any_response = 1'b1;
+        access(1'b1, address, data, 4'hF, RESP_OKAY, 32'd0, 32'd0, "write");
+        req_any_response = 1'b0;
+        response = req_response;
+    endtask
+
     task automatic read_any(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
         req_any_response = 1'b1;
         access(1'b0, address, 32'd0, 4'h0, RESP_OKAY, 32'd0, 32'd0, "read");
@@ -2257,6 +2264,7 @@ module bert_tb;
     // RUN: ERROR MAP
     task automatic run_map();
         int failures_before;
+        logic [1:0] response;
         logic [31:0] value;
         int indices [0:7];
         int step_cycles;
@@ -2323,6 +2331,24 @@ module bert_tb;
             lane_check(k, LANE_DWELL_WORDS, 32'd2, 32'hFFFF, "DWELL_WORDS with SWEEP_DWELL 1");
             check_map_words(k, 128 * k + 64, 1, "dwells of SWEEP_DWELL 1");
         end
+
+        // map writes right after a STOP, while dwell updates may still be in flight
+        for (int i = 0; i < 6; i++) begin
+            sweep_setup(1'b1, 1'b0, 0, 0, 0, 2, 0, 0);
+            sweep_start();
+            wait_cycles(20 + 7 * i);
+            wr(REG_SWEEP_CTRL, 32'h2);
+            response = RESP_SLVERR;
+            for (int attempt = 0; attempt < 10 && response === RESP_SLVERR; attempt++)
+                write_any(lane_address(i % 4, MAP_OFFSET + 16'(4 * (128 * (i % 4) + 4 + 16 * (i / 4)))),
+                          32'h0ACE_0000 + 32'(i), response);
+            if (response !== RESP_OKAY)
+                fail($sformatf("map write after STOP answered %b", response));
+            lane_check(i % 4, MAP_OFFSET + 16'(4 * (128 * (i % 4) + 4 + 16 * (i / 4))), 32'h0ACE_0000 + 32'(i),
+                       32'hFFFFFFFF, "map word written right after STOP");
+            lane_check(i % 4, MAP_OFFSET + 16'(4 * (128 * (i % 4) + 16 * (i / 4))), 32'h0, 32'hFFFFFFFF,
+                       "map word beside one written right after STOP");
+        end
         seq_stop("back-to-back dwells");
         group_done("back-to-back dwells, saturation", failures_before);
 
@@ -2343,6 +2369,7 @@ module bert_tb;
             end
         end
         lane_wr(1, LANE_WF_THRESHOLD, 32'd4);
+        set_read_latency(8, 2, 3, 0, 1);
         load_endless_reads(0, 64, 0);
         seq_start();
         sweep_setup(1'b0, 1'b0, -20, 15, 0, 4, 16, 24);
@@ -2469,7 +2496,7 @@ module bert_tb;
         lane_wr(2, LANE_WF_THRESHOLD, 32'd24);
         lane_wr(3, LANE_WF_THRESHOLD, 32'hFFFF);
         setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h600DF00D);
-        set_read_latency(8, 0, 1, 2, 3);
+        set_read_latency(8, 3, 0, 1, 2);
         for (int i = 0; i <= 64; i++)
             wr(RESULTS_BASE + 16'(4 * i), 32'h5A00_0000 + 32'(i));
         load_endless_reads(0, 64, 0);
@@ -2526,6 +2553,7 @@ module bert_tb;
             lane_wr(k, LANE_CTRL, CTRL_EXP_PRBS | CTRL_COMPARE);
             lane_wr(k, LANE_WF_THRESHOLD, 32'(k == 3 ? 65535 : (k == 2 ? 6 : 2 * k)));
         end
+        set_read_latency(8, 2, 3, 0, 1);
         load_endless_reads(0, 4, 12);
         seq_start();
         sweep_setup(1'b0, 1'b0, -30, 30, 0, 2, 14, 20);
@@ -2541,6 +2569,7 @@ module bert_tb;
 
         // alignment search with skewed DQs, the true alignment in every candidate position
         failures_before = failures;
+        set_read_latency(8, 1, 2, 3, 0);
         reset_eyes();
         set_bases(64);
         set_slips(0);
@@ -2921,8 +2950,13 @@ module bert_tb;
                 lane_wr(k, MAP_OFFSET + 16'(4 * map_probe[i]), 32'h0101_0101 * (i + 1));
         group_done("BIST refused while busy", failures_before);
 
-        // clean run, with accesses while it runs
+        // clean run, with injections that name no macro or are not enabled, and accesses while it runs
         failures_before = failures;
+        wr(REG_BIST_INJECT, 32'h0010_0002);
+        lane_wr(0, LANE_BIST_INJECT, 32'h0000_110B);
+        lane_wr(1, LANE_BIST_INJECT, 32'h0000_120D);
+        lane_wr(2, LANE_BIST_INJECT, 32'h0000_130F);
+        lane_wr(3, LANE_BIST_INJECT, 32'h0000_1404);
         wr(REG_BIST_CTRL, 32'h1);
         measured = cycle;
         rd_check(REG_BIST_STATUS, 32'h1, 32'hF, "BIST_STATUS after START");
