@@ -52,12 +52,25 @@ pictures:
 	convert build/lane/final.png -resize 900x -colors 64 doc/images/lane_final.png
 
 # PROJECT CHECKS
-.PHONY: check-floorplan xcheck xcheck-fault placed-timing check-timing-fault check-floorplan-fault
+.PHONY: flat-timing check-floorplan xcheck xcheck-fault placed-timing check-timing-fault check-floorplan-fault
 placed-timing:
 	$(call flow_make,lane) mode_timing
 	$(call flow_make,bert) mode_timing
 	python3 scripts/check_timing.py lane
 	python3 scripts/check_timing.py bert
+
+# Flat timing of the top with the lanes' routed netlists and parasitics, from both levels' sign-off
+# runs, in every mode at the slow and fast corners.
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p build/flat
+	for mode in func mbist shift; do \
+	  for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner SIGNOFF_DIR=build/signoff REPORT=build/flat/timing_flat_$${mode}_$$corner.rpt \
+	      $(OPENROAD_EXE) -exit scripts/flat_timing.tcl > build/flat/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	python3 scripts/check_timing.py bert --stage flat --reports build/flat --hold
 
 # The floorplan check must fail on settings that move the keep-out and raise the top layer.
 check-floorplan-fault:

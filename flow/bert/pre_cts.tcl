@@ -14,7 +14,7 @@ proc buffer_chain { name from to master points } {
   for { set index 0 } { $index < $count } { incr index } {
     lassign [lindex $points $index] x y
     set y [expr { $core_y0 + $row_height * round(double($y - $core_y0) / $row_height) }]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_$index"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_buffer_$index"]
     $buffer setLocation [expr { $site * ($x / $site) }] $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
@@ -109,7 +109,7 @@ if { [llength $gates] != 1 } {
 # below it (CTS_ARGS names its net and the control clock gate's output).
 set registers [clock_net clk_registers]
 foreach iterm [$root_net getITerms] {
-  if { [[$iterm getInst] getName] ne "clk_trunk_0" } {
+  if { [[$iterm getInst] getName] ne "clk_trunk_buffer_0" } {
     $iterm disconnect
     $iterm connect $registers
   }

@@ -1,0 +1,58 @@
+# Flat timing of the top with every lane instance's own netlist and parasitics.
+# Environment: MODE (func, mbist, shift), CORNER (slow, fast), SIGNOFF_DIR (the sign-off runs'
+# output folders, one per level), REPORT.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set lane_dir $::env(SIGNOFF_DIR)/lane
+set top_dir $::env(SIGNOFF_DIR)/bert
+
+# LIBRARIES
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+}
+
+# NETLISTS
+# The lane's routed netlist defines the module that the top instantiates four times.
+read_verilog $lane_dir/layout/final.v
+read_verilog $top_dir/layout/final.v
+link_design bert
+
+# PARASITICS
+set spef_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+read_spef $top_dir/parasitics/$spef_corner.spef
+foreach lane [get_cells -filter "ref_name == lane" *] {
+    read_spef -path [get_full_name $lane] $lane_dir/parasitics/$spef_corner.spef
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc constraints/bert/$mode.sdc
+set_propagated_clock [all_clocks]
+
+set report [open $::env(REPORT) w]
+puts $report "mode $mode corner $corner stage flat"
+puts $report "setup_wns [sta::worst_slack -max]"
+puts $report "setup_tns [sta::total_negative_slack -max]"
+puts $report "hold_wns [sta::worst_slack -min]"
+puts $report "hold_tns [sta::total_negative_slack -min]"
+
+# SRAM PATHS
+proc worst_through {pins} {
+    set worst 1e30
+    foreach path [find_timing_paths -through $pins -path_delay max -group_path_count 1] {
+        set worst [expr { min($worst, [get_property $path slack]) }]
+    }
+    return $worst
+}
+set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+puts $report "srams [llength $srams]"
+puts $report "sram_output_wns [worst_through [get_pins -of_objects $srams -filter "direction == output"]]"
+puts $report "sram_input_wns [worst_through [get_pins -of_objects $srams -filter "direction == input && name !~ *CLK"]]"
+close $report
+report_checks -path_delay max -group_path_count 5 -format end >> $::env(REPORT)
+report_checks -path_delay max -digits 3 >> $::env(REPORT)
+report_checks -path_delay min -digits 3 >> $::env(REPORT)
