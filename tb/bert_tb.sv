@@ -2332,22 +2332,23 @@ module bert_tb;
             check_map_words(k, 128 * k + 64, 1, "dwells of SWEEP_DWELL 1");
         end
 
-        // map writes right after a STOP, while dwell updates may still be in flight
+        // map writes offered all through short searches: the first one let in can meet dwell
+        // updates still in flight, and must wait for them
         for (int i = 0; i < 6; i++) begin
-            sweep_setup(1'b1, 1'b0, 0, 0, 0, 2, 0, 0);
+            sweep_setup(1'b1, 1'b0, 0, 0, 0, 2 + i, 0, 0);
             sweep_start();
-            wait_cycles(20 + 7 * i);
-            wr(REG_SWEEP_CTRL, 32'h2);
             response = RESP_SLVERR;
-            for (int attempt = 0; attempt < 10 && response === RESP_SLVERR; attempt++)
+            for (int attempt = 0; attempt < 200 && response === RESP_SLVERR; attempt++)
                 write_any(lane_address(i % 4, MAP_OFFSET + 16'(4 * (128 * (i % 4) + 4 + 16 * (i / 4)))),
                           32'h0ACE_0000 + 32'(i), response);
             if (response !== RESP_OKAY)
-                fail($sformatf("map write after STOP answered %b", response));
+                fail($sformatf("map write after a search answered %b", response));
             lane_check(i % 4, MAP_OFFSET + 16'(4 * (128 * (i % 4) + 4 + 16 * (i / 4))), 32'h0ACE_0000 + 32'(i),
-                       32'hFFFFFFFF, "map word written right after STOP");
+                       32'hFFFFFFFF, "map word written as a search ended");
             lane_check(i % 4, MAP_OFFSET + 16'(4 * (128 * (i % 4) + 16 * (i / 4))), 32'h0, 32'hFFFFFFFF,
-                       "map word beside one written right after STOP");
+                       "map word beside one written as a search ended");
+            rd(REG_SWEEP_STATUS, value);
+            expect_value("SWEEP_STATUS after a short search", value, 32'h2, 32'h7);
         end
         seq_stop("back-to-back dwells");
         group_done("back-to-back dwells, saturation", failures_before);
@@ -2369,7 +2370,7 @@ module bert_tb;
             end
         end
         lane_wr(1, LANE_WF_THRESHOLD, 32'd4);
-        set_read_latency(8, 2, 3, 0, 1);
+        set_read_latency(8, 5, 6, 7, 4);
         load_endless_reads(0, 64, 0);
         seq_start();
         sweep_setup(1'b0, 1'b0, -20, 15, 0, 4, 16, 24);
@@ -2404,9 +2405,10 @@ module bert_tb;
         lane_wr(1, LANE_WF_THRESHOLD, 32'd8300);
         lane_wr(2, LANE_WF_THRESHOLD, 32'd30000);
         lane_wr(3, LANE_WF_THRESHOLD, 32'd60000);
+        set_read_latency(8, 4, 5, 6, 7);
         load_endless_reads(0, 64, 0);
         seq_start();
-        sweep_setup(1'b0, 1'b0, 0, 0, 0, 8300, 16, 15);
+        sweep_setup(1'b0, 1'b0, 0, 0, 0, 8300, 16, 20);
         sweep_start();
         sweep_wait(12000, value);
         expect_value("SWEEP_STATUS after a long dwell", value, 32'h2, 32'h7);
@@ -2496,7 +2498,7 @@ module bert_tb;
         lane_wr(2, LANE_WF_THRESHOLD, 32'd24);
         lane_wr(3, LANE_WF_THRESHOLD, 32'hFFFF);
         setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h600DF00D);
-        set_read_latency(8, 3, 0, 1, 2);
+        set_read_latency(8, 6, 7, 4, 5);
         for (int i = 0; i <= 64; i++)
             wr(RESULTS_BASE + 16'(4 * i), 32'h5A00_0000 + 32'(i));
         load_endless_reads(0, 64, 0);
@@ -2553,7 +2555,7 @@ module bert_tb;
             lane_wr(k, LANE_CTRL, CTRL_EXP_PRBS | CTRL_COMPARE);
             lane_wr(k, LANE_WF_THRESHOLD, 32'(k == 3 ? 65535 : (k == 2 ? 6 : 2 * k)));
         end
-        set_read_latency(8, 2, 3, 0, 1);
+        set_read_latency(8, 7, 4, 5, 6);
         load_endless_reads(0, 4, 12);
         seq_start();
         sweep_setup(1'b0, 1'b0, -30, 30, 0, 2, 14, 20);
