@@ -1623,10 +1623,10 @@ module bert_tb;
         logic [31:0] value;
         int slots_before;
 
-        // lanes 0 and 1 write PRBS, lanes 2 and 3 play the pattern SRAM
+        // lanes 0 and 1 write PRBS (lane 0 from the all-zero seed), lanes 2 and 3 play the pattern SRAM
         failures_before = failures;
         for (int k = 0; k < 4; k++) begin
-            lane_wr(k, LANE_PRBS_SEED, 32'h1357_9BDF + 32'(k * 977));
+            lane_wr(k, LANE_PRBS_SEED, (k == 0) ? 32'h0 : 32'h1357_9BDF + 32'(k * 977));
             lane_wr(k, LANE_PAT_FIRST, 32'(10 + k));
             lane_wr(k, LANE_PAT_LAST, 32'(13 + k));
             for (int i = 10 + k; i <= 13 + k; i++)
