@@ -46,3 +46,25 @@ reason = "scan chains are stitched after the first global placement"
 # Over 10,000 cells the extra rules are left out, as at a release; the lane's own run checks them.
 [decks]
 extra_rules = false
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the control port is word addressed, so address bits 1 and 0 are ignored as the interface specification states"
+
+# CROSSINGS
+# Both reset pins are asynchronous and enter synchronizers that take assertion and release at a clock edge.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_reset.stage1"]
+modes = ["func", "mbist"]
+reason = "core reset pin, synchronized on clk for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_clock_reset.u_ctrl_reset.stage1"]
+modes = ["func", "mbist"]
+reason = "control reset pin, synchronized on the control clock for assertion and release"
