@@ -41,7 +41,7 @@ bert-route:
 	python3 scripts/check_timing.py lane --stage 6_final --hold
 	python3 scripts/check_timing.py bert --stage 6_final --hold
 
-flow: bert-place
+flow: bert-route
 
 # PICTURES
 # The committed layout pictures are scaled down from the flow's own images of the final stage.
@@ -148,9 +148,13 @@ early-lane:
 early-bert:
 	$(SIGNOFF) signoff/bert.toml --early $(call results,bert)/3_place.def --out build/signoff/bert.early
 
-signoff: flow
+# Every level from a clean build to GDS, the whole sign-off run of each, then the project's own
+# checks that the sign-off command does not make.
+signoff:
+	$(MAKE) bert-route
 	$(SIGNOFF) signoff/lane.toml -j $(JOBS)
 	$(SIGNOFF) signoff/bert.toml -j $(JOBS)
+	$(MAKE) flat-timing scan-sim xcheck check-floorplan
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -749,7 +749,12 @@ Test pins
      - in, out
      - chain c: 4k to 4k + 3 in lane k, 16 to 19 at the top
 
-``scan_out`` is 0 while ``test_mode`` is 0.
+``scan_out`` is 0 while ``test_mode`` is 0. In shift (``test_mode`` = 1,
+``scan_en`` = 1) both resets must be held high, because test mode bypasses
+their synchronizers. Chain 4k + c is chain c of lane k and holds no top
+flop. A bit entered on ``scan_in`` in one cycle leaves a chain of length L
+on ``scan_out`` L cycles later; the chain lengths are those of the layout's
+chain files, within 10% of their level's mean.
 
 Lane ports
 ----------
