@@ -49,7 +49,7 @@ def main():
         if args.hold:
             checks.append(("hold", float(figures["hold_wns"])))
         for kind, slack in checks:
-            key = f"{args.level}:{args.stage}_{kind}"
+            key = f"{args.level}_{args.stage}_{kind}"
             if slack >= 0.0:
                 print(f"PASS {args.level} {mode} {corner} {kind} WNS {slack:.3f} ns")
             elif any(fnmatch.fnmatch(key, pattern) for pattern in listed):
@@ -65,7 +65,7 @@ def main():
             else:
                 for kind in ("sram_output_wns", "sram_input_wns"):
                     slack = float(sram[kind])
-                    key = f"{args.level}:{args.stage}_{kind}"
+                    key = f"{args.level}_{args.stage}_{kind}"
                     if slack >= SRAM_SLACK:
                         print(f"PASS {args.level} {mode} {corner} {kind} {slack:.3f} ns (at least {SRAM_SLACK})")
                     elif any(fnmatch.fnmatch(key, pattern) for pattern in listed):

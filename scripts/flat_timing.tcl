@@ -10,9 +10,15 @@ set top_dir $::env(SIGNOFF_DIR)/bert
 # LIBRARIES
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# The layout flow's own copies of the libraries come first, as the levels were built with them.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+read_liberty $platform/sg13g2_stdcell_$cell_corner.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+    set lib $platform/${macro}_$sram_corner.lib
+    if {![file exists $lib]} {
+        set lib $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+    }
+    read_liberty $lib
 }
 
 # NETLISTS
@@ -32,6 +38,13 @@ foreach lane [get_cells -filter "ref_name == lane" *] {
 set ::clock_tree_built 1
 read_sdc constraints/bert/$mode.sdc
 set_propagated_clock [all_clocks]
+
+# The constraints set port loads after the parasitics were read, which the timer only takes in
+# once the parasitics are read again.
+read_spef $top_dir/parasitics/$spef_corner.spef
+foreach lane [get_cells -filter "ref_name == lane" *] {
+    read_spef -path [get_full_name $lane] $lane_dir/parasitics/$spef_corner.spef
+}
 
 set report [open $::env(REPORT) w]
 puts $report "mode $mode corner $corner stage flat"

@@ -1,0 +1,36 @@
+name,figure,value
+bert,bench_channel_bits_per_cycle,256
+bert,bench_cycles,3372
+bert,bench_lane_bits_per_cycle,64
+bert,bench_mbist_cycles,5142
+bert,bench_strobe_loop_cycles,3
+bert,cell_area_um2,216547
+bert,core_area_um2,6.93531e+06
+bert,die_area_um2,6.98401e+06
+bert,excepted_endpoints,24
+bert,exceptions,12
+bert,hold_slack_ns,0.042053
+bert,max_delays_ns,8
+bert,period_ns,8
+bert,power_mw,222.368
+bert,setup_slack_ns,0.537869
+bert,synth_cells,7099
+bert,timed_endpoints,20822
+bert,wire_length_um,1.34966e+06
+lane,bench_channel_bits_per_cycle,256
+lane,bench_cycles,3372
+lane,bench_lane_bits_per_cycle,64
+lane,bench_mbist_cycles,5142
+lane,bench_strobe_loop_cycles,3
+lane,cell_area_um2,633826
+lane,core_area_um2,1.48911e+06
+lane,die_area_um2,1.50837e+06
+lane,excepted_endpoints,0
+lane,exceptions,9
+lane,hold_slack_ns,0.062121
+lane,period_ns,8
+lane,power_mw,51.7128
+lane,setup_slack_ns,0.494029
+lane,synth_cells,25650
+lane,timed_endpoints,52250
+lane,wire_length_um,2.29361e+06
