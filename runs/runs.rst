@@ -104,3 +104,13 @@ Runs
      - 0
      - 6,449,620
      - top_route.rst
+   * - first sign-off runs and flat timing
+     - lane / bert
+     - sign-off
+     - +0.494 / +0.538; flat +0.493
+     - 0 / 0
+     - +0.062 / +0.042; flat -0.034 (shift, port)
+     - none over the tracks
+     - 0 / 0
+     - 1,013,011 / 6,984,000 die
+     - signoff_first.rst
