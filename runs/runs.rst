@@ -112,5 +112,5 @@ Runs
      - +0.062 / +0.042; flat -0.034 (shift, port)
      - none over the tracks
      - 0 / 0
-     - 1,013,011 / 6,984,000 die
+     - 1,014,011 / 6,984,000 die
      - signoff_first.rst

@@ -66,22 +66,25 @@ mutants, and ``levels``, which waits for the lane's own PASS.
      - 0.229
    * - clock slew at typical (ps)
      - 54
-     - not read
+     - 61
    * - router violations, DRC markers
      - 0, 0
      - 0, 0
    * - line and branch coverage (%)
      - 99.1, 98.5
-     - above 90
+     - 99.4, 98.4
    * - power on the workload (mW)
      - 51.7
      - 222.4
    * - static IR drop (%)
      - 0.11
-     - within 1.0
+     - 0.65
    * - synthesized cells
      - 25,650
      - 7,099
+   * - mutants caught, all and control draws
+     - 25 of 30, 15 of 20
+     - 26 of 30, 19 of 20
 
 The lane's IR drop is fed from its TopMetal1 supply pins, as a block's run
 takes it; the top's drop comes on top of it at the chip level.
