@@ -11,8 +11,9 @@ What each pin does is defined in the *Interface specification*, and where
 each pin sits in the *Pin order*. These notes cover what the chip team needs
 to place, connect, time and test the macro. Both levels have been taken
 through GDS (make bert-route), and the routed top meets setup and hold in
-every mode at both corners. The sign-off run, the kit's DRC and LVS decks,
-flat timing across the levels and IR drop have not been run. A measured
+every mode at both corners. The whole sign-off run of each level (with the kit's DRC
+and LVS decks and IR drop) and flat timing across the levels have been run;
+their figures are in the run records named in the README. A measured
 figure names its run, and figures marked *planned* come from the *Block
 plan*.
 
@@ -98,7 +99,9 @@ the die pin. The budget outside the macro is 2.8 ns in each direction (with
 a minimum of 0), counted from the clock at the macro's registers. On the
 routed top the worst slack over every mode and both corners is +0.55 ns for
 setup and +0.06 ns for hold (make bert-route). It is timed with the lane's
-timing views, and flat timing across both levels has not been run yet.
+timing views here; flat timing with the four routed lanes (make flat-timing)
+meets setup and hold in func and mbist at both corners and misses shift hold
+by 0.034 ns on one control-port output at the fast corner, a listed open item.
 
 Clocks
 ------

@@ -842,8 +842,8 @@ and the wire between a top register and a lane pin is about as long for lane
 their paths inside the lane (pin to the first flop, the last flop to the pin
 through the ``test_mode`` gate) take well under 1 ns, so the 9.75 ns left
 inside the lane is ample and the top keeps 2 ns for the walk to lane 0.
-Flat timing across both levels will check all of this. It has not been run
-yet.
+Flat timing across both levels (make flat-timing) checks this; in shift mode
+its setup slack is +8.2 ns at the slow corner.
 
 SRAM paths
 ~~~~~~~~~~
@@ -1110,6 +1110,6 @@ that decided something.
      - make bert-route
      - proved at both levels
 
-The whole sign-off run, the kit's DRC and LVS decks, flat timing across the
-levels, IR drop, coverage and the scan shift simulation have not been run
-yet.
+The whole sign-off run of each level, flat timing across the levels and the
+scan shift simulation have since been run; their results are in the run
+record of the first sign-off runs and in the README.
