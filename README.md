@@ -69,15 +69,24 @@ Open (listed in `signoff/pending`):
   lanes' registers; the top's own run meets that budget.
 - The lane's final sign-off run with the latest bench, and the top's run
   after it for the `levels` check.
-- Not started: the RTL freeze declaration, the scan and BIST descriptions for
+- Not started: the scan and BIST descriptions for
   the test team, the top's own LEF and Liberty views, and an assertion for the
   guard cycles around each change of the BIST select (the guard is built into
   the BIST controller and covered only by the mbist bench run).
 
+## RTL freeze
+
+The RTL is frozen at commit ca10e94, the last one that changed `rtl/`. The
+pin order of both levels, in the PHY's lane and bit order on the west edge
+and on the north edge, is in `doc/pin_order.rst`; the die is
+2,300.4 x 3,036 um (6.98 mm2), derived in `doc/plan.rst` from the lanes at
+62% utilization. A later RTL change needs a reason from a report, a review or
+a failing test.
+
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
-command's function checks (`lock`, `design`, `bench`, `mutants`) at both
+command's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) at both
 levels, the layout flow at full size through detailed routing and GDS at
 both levels with routed timing in every mode, `signoff run --early` on each
 placed DEF, the floorplan and scan check, equivalence of the routed netlists
