@@ -131,3 +131,10 @@ the output port s_axi_rdata[4]: a flat session takes the mean clock arrival
 over the lanes' registers as well, which moves the top's port reference
 0.26 ns later. It stands in signoff/pending. Whether any register-to-register
 path misses hold flat in shift mode was not separated from the port paths.
+
+Second lane run
+---------------
+
+With the bench's directed tests in (commit ef7a625) the lane's whole run
+gave SIGNOFF PASS: 30 checks passed, mutants 26 of 30 and 15 of 20, and every
+other figure as in the first run (setup +0.494 ns, hold +0.062 ns).

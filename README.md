@@ -15,9 +15,8 @@ its strobe delay on the sampled strobe edge. The design holds 22 SRAMs.
 ![The top level after routing: four lanes in a column on the west edge, the north band with the program and results SRAMs, the spine on the east edge](doc/images/bert_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had
-a whole sign-off run: the lane passes every check, the top passes every check
-of its own and waits on the lane's final PASS, and flat timing across the
-levels has one listed miss (below).
+a whole sign-off run: the lane gives SIGNOFF PASS, the top passes every check
+of its own, and flat timing across the levels has one listed miss (below).
 
 ## Targets and results
 
@@ -43,7 +42,7 @@ Figures come from the sign-off runs at commits 0ef2cff (top) and ef7a625
 | static IR drop | 3% a rail (2% lane, 1% top) | 0.11% (lane), 0.65% (top) | sign-off `ir` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | coverage | 90% of lines and branches | 99.1% and 98.5% (lane), 99.4% and 98.4% (top) | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 and 15 of 20 (lane, first run), 26 of 30 and 19 of 20 (top) | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | both bars met: lane 26 of 30 and 15 of 20, top 26 of 30 and 19 of 20 | sign-off `mutants` |
 | equivalence | routed netlist equal to the RTL | proved at both levels | `make equiv`, sign-off `equiv`, `rtl` |
 
 ## Status
@@ -67,8 +66,6 @@ Open (listed in `signoff/pending`):
 - Flat shift-mode hold on the output s_axi_rdata[4] at the fast corner
   (-0.034 ns), caused by the flat session's mean clock arrival including the
   lanes' registers; the top's own run meets that budget.
-- The lane's final sign-off run with the latest bench, and the top's run
-  after it for the `levels` check.
 - Not started: the scan and BIST descriptions for
   the test team, the top's own LEF and Liberty views, and an assertion for the
   guard cycles around each change of the BIST select (the guard is built into
