@@ -90,3 +90,10 @@ $(foreach level,lane bert,$(eval $(call layout_equiv,$(level))))
 equiv: equiv-layout-lane equiv-layout-bert
 
 .PHONY: equiv equiv-layout-lane equiv-layout-bert
+
+# Every tool that the build and CI call must be installed; a missing one stops the run.
+.PHONY: check-tools
+check-tools:
+	for tool in $(SYNTH_EXE) $(OPENROAD_EXE) $(SIM_EXE) $(EQUIV_EXE) $(SIGNOFF_EXE) openroad verilator klayout convert python3; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
