@@ -138,3 +138,7 @@ Second lane run
 With the bench's directed tests in (commit ef7a625) the lane's whole run
 gave SIGNOFF PASS: 30 checks passed, mutants 26 of 30 and 15 of 20, and every
 other figure as in the first run (setup +0.494 ns, hold +0.062 ns).
+
+The top's run after it (commit f900c2f) gave SIGNOFF PASS: 31 checks passed,
+``levels`` among them, with the lane's passing run in place. Its figures are
+those of the first top run.

@@ -14,14 +14,16 @@ its strobe delay on the sampled strobe edge. The design holds 22 SRAMs.
 
 ![The top level after routing: four lanes in a column on the west edge, the north band with the program and results SRAMs, the spine on the east edge](doc/images/bert_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had
-a whole sign-off run: the lane gives SIGNOFF PASS, the top passes every check
-of its own, and flat timing across the levels has one listed miss (below).
+The design is **not signed off**. Both levels are routed to GDS, and the
+sign-off command gives SIGNOFF PASS at both levels (lane at commit ef7a625,
+top at commit f900c2f), but flat timing across the levels, one of the
+project's own checks, has one listed miss (below), and `make signoff` has not
+yet been run end to end from a clean checkout in one go.
 
 ## Targets and results
 
-Figures come from the sign-off runs at commits 0ef2cff (top) and ef7a625
-(lane, flat timing), whose records are in `runs/`.
+Figures come from the sign-off runs at commits ef7a625 (lane, flat timing)
+and f900c2f (top), whose records are in `runs/`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
