@@ -75,3 +75,8 @@ max = 30000
 [[goal]]
 figure = "bench_strobe_loop_cycles"
 max = 4
+
+# Outline at RTL freeze: lanes at 62% utilization, 2,300.4 x 3,036 um
+[[goal]]
+figure = "die_area_um2"
+max = 6985000

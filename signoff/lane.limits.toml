@@ -28,3 +28,8 @@ min = 64
 [[goal]]
 figure = "bench_strobe_loop_cycles"
 max = 4
+
+# Partition outline at RTL freeze: 62% utilization, 2,204.64 x 684.18 um
+[[goal]]
+figure = "die_area_um2"
+max = 1509000
