@@ -63,31 +63,35 @@ set tap [clock_net clk_tap]
 buffer_chain clk_trunk $root_net $tap sg13g2_buf_16 $points
 
 # LANE BRANCHES
-# Each lane's clk pin, in the middle of its east edge, gets a branch of its
-# own up or down the spine. Every branch has two buffers, so the lanes are
-# clocked alike, and the register tree's root below has two as well. The
-# lanes' registers then come within 0.15 ns of the top's, with the lane's
-# insertion delay of about 0.97 ns at the slow corner. With four buffers a
-# branch and one at the root they came 0.4 ns late.
-set branch_stages 2
-set root_stages 2
+# The lanes' clk pins, in the middle of their east edges, hang on an H-tree
+# in the spine: from the tap a buffer halfway and one at each pair's
+# boundary, then one at each pin, so that every lane sees 1,040 um of wire
+# and three buffers. With one branch a lane the outer lanes came 0.09 ns
+# (slow) and 0.04 ns (fast) after the inner ones.
 set branch_x [expr { $tap_x + [ord::microns_to_dbu 6.0] }]
 set lane_pins {}
+set pin_ys {}
 foreach lane $lanes {
   set pin [$lane findITerm clk]
+  set box [$pin getBBox]
   lappend lane_pins $pin
+  lappend pin_ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
   $pin disconnect
 }
-foreach lane $lanes pin $lane_pins {
-  set box [$pin getBBox]
-  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set points {}
-  for { set stage 1 } { $stage <= $branch_stages } { incr stage } {
-    lappend points [list $branch_x [expr { $tap_y + ($pin_y - $tap_y) * $stage / $branch_stages }]]
+foreach half {south north} first {0 2} {
+  set low_y [lindex $pin_ys $first]
+  set high_y [lindex $pin_ys [expr { $first + 1 }]]
+  set pair_y [expr { ($low_y + $high_y) / 2 }]
+  set pair [clock_net "clk_${half}_pair"]
+  buffer_chain "clk_$half" $tap $pair sg13g2_buf_16 \
+    [list [list $branch_x [expr { ($tap_y + $pair_y) / 2 }]] [list $branch_x $pair_y]]
+  foreach index [list $first [expr { $first + 1 }]] {
+    set lane [lindex $lanes $index]
+    set branch [clock_net "[$lane getName]_clk"]
+    [lindex $lane_pins $index] connect $branch
+    buffer_chain "[$lane getName]_clk_branch" $pair $branch sg13g2_buf_8 \
+      [list [list $branch_x [lindex $pin_ys $index]]]
   }
-  set branch [clock_net "[$lane getName]_clk"]
-  $pin connect $branch
-  buffer_chain "[$lane getName]_clk_branch" $tap $branch sg13g2_buf_8 $points
 }
 
 # CONTROL CLOCK GATE
@@ -105,8 +109,12 @@ if { [llength $gates] != 1 } {
 [[[lindex $gates 0] findITerm GCLK] getNet] rename clk_ctrl_gated
 
 # TOP REGISTERS
-# The rest of clk hangs on one buffer at the tap, and the tree is built
-# below it (CTS_ARGS names its net and the control clock gate's output).
+# The rest of clk hangs on a root with the lanes' length of wire, run up the
+# spine and back to the tap, and the tree is built below it (CTS_ARGS names
+# its net and the control clock gate's output). The tree below the tap and
+# the lane's own tree have much the same share of wire, so the top's
+# registers and the lanes' then move alike from corner to corner. With the
+# root ending 700 um north instead, the top's tree came 0.08 ns shorter.
 set registers [clock_net clk_registers]
 foreach iterm [$root_net getITerms] {
   if { [[$iterm getInst] getName] ne "clk_trunk_buffer_0" } {
@@ -114,9 +122,10 @@ foreach iterm [$root_net getITerms] {
     $iterm connect $registers
   }
 }
-set points {}
-for { set stage 1 } { $stage <= $root_stages } { incr stage } {
-  lappend points [list $tap_x [expr { $tap_y + $stage * $row_height }]]
-}
-buffer_chain clk_registers_root $tap $registers sg13g2_buf_16 $points
-utl::info FLW 971 "Clock trunk of $stages buffers to the spine, four lane branches and the register tree's root."
+set lane_path [expr { [lindex $pin_ys 3] - $tap_y }]
+set root_turn [clock_net clk_registers_turn]
+buffer_chain clk_registers_root $tap $root_turn sg13g2_buf_16 \
+  [list [list $tap_x [expr { $tap_y + $lane_path / 4 }]] [list $tap_x [expr { $tap_y + $lane_path / 2 }]]]
+buffer_chain clk_registers_return $root_turn $registers sg13g2_buf_8 \
+  [list [list $tap_x [expr { $tap_y + 2 * $row_height }]]]
+utl::info FLW 971 "Clock trunk of $stages buffers to the spine, an H-tree to the lanes and the register tree's root."
