@@ -76,9 +76,12 @@ flat-timing:
 check-floorplan-fault:
 	! openroad -python -exit scripts/check_floorplan.py lane --config tests/cases/lane_wrong_settings.mk
 
-# The timing check must fail on reports with a negative setup slack.
+# The timing check must fail on reports with a negative setup slack, and on flat reports that lack
+# the violators by class and one lane's clock arrivals.
 check-timing-fault:
 	! python3 scripts/check_timing.py lane --reports tests/cases/timing_negative
+	! python3 scripts/check_timing.py bert --stage flat --hold --reports tests/cases/flat_without_classes > build/flat_fault.log
+	grep "violator classes or clock arrivals missing" build/flat_fault.log
 
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py lane

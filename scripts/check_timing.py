@@ -20,6 +20,33 @@ def pending_keys(path):
     return keys
 
 
+CLASSES = ["inside_lane", "top_to_lane", "lane_to_top", "inside_top", "lane_to_lane", "input_ports", "output_ports"]
+
+
+def flat_classes(path, text, arrivals_shown):
+    """Prints the flat report's violators by class and the clock arrivals by level."""
+    classes = re.findall(r"^class (setup|hold) (\S+) count (\d+) worst (\S+)$", text, re.M)
+    arrivals = re.findall(r"^arrival (\S+) (late|early) count (\d+) mean (\S+) min (\S+) max (\S+)$", text, re.M)
+    violators = re.findall(r"^violator (setup|hold) (\S+) (\S+) (\S+) (\S+)$", text, re.M)
+    found = {(check, name) for check, name, _, _ in classes}
+    wanted = {(check, name) for check in ("setup", "hold") for name in CLASSES}
+    levels = {level for level, _, _, _, _, _ in arrivals}
+    if found != wanted or levels != {"top", "u_lane0", "u_lane1", "u_lane2", "u_lane3"}:
+        print(f"FAIL {path}: violator classes or clock arrivals missing")
+        return 1
+    counted = sum(int(count) for _, _, count, _ in classes)
+    if counted != len(violators):
+        print(f"FAIL {path}: {counted} violators counted by class, {len(violators)} listed")
+        return 1
+    for check, name, count, worst in classes:
+        if int(count):
+            print(f"  {check} {name}: {count} endpoints, worst {float(worst):.3f} ns")
+    for level, kind, count, mean, low, high in arrivals:
+        if kind == "late" and arrivals_shown:
+            print(f"  clock arrival {level}: mean {mean}, min {low}, max {high} ns ({count} registers)")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
@@ -73,6 +100,8 @@ def main():
                     else:
                         print(f"FAIL {args.level} {mode} {corner} {kind} {slack:.3f} ns (at least {SRAM_SLACK})")
                         failures += 1
+        if args.stage == "flat":
+            failures += flat_classes(path, text, mode == "func")
         if not args.hold:
             print(f"NOTE {args.level} {mode} {corner} hold WNS {float(figures['hold_wns']):.3f} ns is not judged before the clock tree")
     return 1 if failures else 0

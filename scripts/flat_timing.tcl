@@ -65,6 +65,89 @@ set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
 puts $report "srams [llength $srams]"
 puts $report "sram_output_wns [worst_through [get_pins -of_objects $srams -filter "direction == output"]]"
 puts $report "sram_input_wns [worst_through [get_pins -of_objects $srams -filter "direction == input && name !~ *CLK"]]"
+
+# CLOCK ARRIVALS
+# Late and early arrival at every register's clock pin, by level: the top and each lane.
+proc level_of {name} {
+    if {[regexp {^(u_lane[0-9]+)/} $name -> lane]} {
+        return $lane
+    }
+    return top
+}
+set arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+    set level [level_of [get_full_name $pin]]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+        continue
+    }
+    dict lappend arrivals $level [list $late $early]
+}
+foreach level [lsort [dict keys $arrivals]] {
+    set values [dict get $arrivals $level]
+    foreach kind {late early} index {0 1} {
+        set list [lmap value $values {lindex $value $index}]
+        set sum 0.0
+        foreach value $list {
+            set sum [expr {$sum + $value}]
+        }
+        set mean [expr {$sum / [llength $list]}]
+        puts $report [format "arrival %s %s count %d mean %.3f min %.3f max %.3f" $level $kind \
+            [llength $list] $mean [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+    }
+}
+
+# VIOLATORS BY CLASS
+# Every endpoint with negative slack, classed by where its worst path starts and ends.
+proc path_class {start end} {
+    set start_level [level_of $start]
+    set end_level [level_of $end]
+    if {[string first / $start] < 0} {
+        return input_ports
+    }
+    if {[string first / $end] < 0} {
+        return output_ports
+    }
+    if {$start_level eq "top" && $end_level eq "top"} {
+        return inside_top
+    }
+    if {$start_level eq "top"} {
+        return top_to_lane
+    }
+    if {$end_level eq "top"} {
+        return lane_to_top
+    }
+    if {$start_level eq $end_level} {
+        return inside_lane
+    }
+    return lane_to_lane
+}
+set classes {inside_lane top_to_lane lane_to_top inside_top lane_to_lane input_ports output_ports}
+foreach check {setup hold} delay {max min} {
+    set count [dict create]
+    set worst [dict create]
+    foreach class $classes {
+        dict set count $class 0
+        dict set worst $class 0.0
+    }
+    set lines {}
+    foreach path [find_timing_paths -path_delay $delay -slack_max 0.0 -group_path_count 1000000 \
+            -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        set class [path_class $start $end]
+        dict incr count $class
+        dict set worst $class [expr {min([dict get $worst $class], $slack)}]
+        lappend lines [format "violator %s %s %.3f %s %s" $check $class $slack $start $end]
+    }
+    foreach class $classes {
+        puts $report [format "class %s %s count %d worst %.3f" $check $class \
+            [dict get $count $class] [dict get $worst $class]]
+    }
+    puts $report [join $lines \n]
+}
 close $report
 report_checks -path_delay max -group_path_count 5 -format end >> $::env(REPORT)
 report_checks -path_delay max -digits 3 >> $::env(REPORT)
