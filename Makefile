@@ -152,12 +152,19 @@ early-bert:
 	$(SIGNOFF) signoff/bert.toml --early $(call results,bert)/3_place.def --out build/signoff/bert.early
 
 # Every level from a clean build to GDS, the whole sign-off run of each, then the project's own
-# checks that the sign-off command does not make.
+# checks that the sign-off command does not make. Every step runs even when one before it fails,
+# and the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) bert-route
-	$(SIGNOFF) signoff/lane.toml -j $(JOBS)
-	$(SIGNOFF) signoff/bert.toml -j $(JOBS)
-	$(MAKE) flat-timing scan-sim xcheck check-floorplan
+	status=0; \
+	for level in lane bert; do \
+	    $(SIGNOFF) signoff/$$level.toml -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	for check in flat-timing scan-sim xcheck check-floorplan; do \
+	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
