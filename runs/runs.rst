@@ -114,3 +114,13 @@ Runs
      - 0 / 0
      - 1,014,011 / 6,984,000 die
      - signoff_first.rst
+   * - top clock H-tree and matched register root, flat by class
+     - bert
+     - 6_final, sign-off slack, flat
+     - +0.253 (top); flat +0.493
+     - 0
+     - +0.073 (top); flat +0.014 (shift, port), no violator
+     - 6 edges over the reduced capacity, none over the tracks
+     - 0
+     - 6,984,014 die
+     - flat_closure.rst
