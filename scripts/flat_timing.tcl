@@ -98,6 +98,11 @@ foreach level [lsort [dict keys $arrivals]] {
     }
 }
 
+# The forwarded control clock at its pin, against which the control port's budgets count
+set forwarded [get_ports ctrl_clk]
+puts $report [format "clock_port ctrl_clk late %.3f early %.3f" \
+    [get_property $forwarded arrival_max_rise] [get_property $forwarded arrival_min_rise]]
+
 # VIOLATORS BY CLASS
 # Every endpoint with negative slack, classed by where its worst path starts and ends.
 proc path_class {start end} {
