@@ -49,7 +49,9 @@ if {$mode eq "func"} {
 # ELECTRICAL
 set_max_fanout 8 [current_design]
 set_load 0.020 [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+if {![info exists drivers] || $drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
