@@ -1,0 +1,126 @@
+# HAND-OFF VIEWS
+# The views of bert for the chip, from the routed builds of both levels and their sign-off runs.
+HANDOFF = build/handoff
+HANDOFF_WORK = build/handoff.work
+PYTHON_EXE ?= python3
+KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_REF = $(KIT_REF)/sg13g2_sram
+
+# The keep-out comes from the top's floorplan settings.
+KEEPOUT = $(shell sed -n 's/^export KEEPOUT_AREA = //p' flow/bert/config.mk)
+KEEPOUT_OPEN = Metal1 Metal2 Metal3 Metal4 Metal5
+
+CELL_CORNER_slow = slow_1p08V_125C
+CELL_CORNER_typ = typ_1p20V_25C
+CELL_CORNER_fast = fast_1p32V_m40C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+HANDOFF_CORNERS = slow typ fast
+corner_libs = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+  $(foreach macro,$(MACROS_bert),$(SRAM_REF)/lib/$(macro)_$(SRAM_CORNER_$(1)).lib) \
+  build/lane/views/lane_$(1).lib
+
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-manifest
+
+# The manifest comes last, once every view and check is written.
+handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef \
+    handoff-sdc handoff-sta handoff-scan
+	$(MAKE) handoff-manifest
+
+# GDS
+# The flow's final GDS of the top is merged already. Each macro in it is compared with its own
+# layout, and the file is handed off unchanged.
+SRAM_COUNT_RM_IHPSG13_1P_512x64_c2_bm_bist = 5
+SRAM_COUNT_RM_IHPSG13_1P_256x32_c2_bm_bist = 1
+SRAM_COUNT_RM_IHPSG13_2P_256x16_c2_bm_bist = 16
+GDS_MACROS = lane=$(call results,lane)/6_final.gds:4 \
+  $(foreach macro,$(MACROS_bert),$(macro)=$(SRAM_REF)/gds/$(macro).gds:$(SRAM_COUNT_$(macro)))
+KIT_EMPTY_CELLS = ^RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+
+handoff-gds:
+	rm -rf $(HANDOFF)/gds
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/reports
+	$(PYTHON_EXE) handoff/gds.py $(call results,bert)/6_final.gds $(HANDOFF)/gds/bert.gds --top bert \
+	    $(foreach macro,$(GDS_MACROS),--macro $(macro)) --allow-empty '$(KIT_EMPTY_CELLS)' \
+	    | tee $(HANDOFF)/reports/gds.rpt
+
+# LEF
+# The abstract obstructs every layer that the top uses, but for Metal1 to Metal5 over the keep-out.
+handoff-lef:
+	rm -rf $(HANDOFF)/lef
+	mkdir -p $(HANDOFF)/lef $(HANDOFF_WORK)
+	ODB=$(call results,bert)/6_final.odb OUT=$(HANDOFF_WORK)/bert_full.lef \
+	    $(OPENROAD_EXE) -exit handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1
+	python3 handoff/keepout_lef.py $(HANDOFF_WORK)/bert_full.lef $(HANDOFF)/lef/bert.lef \
+	    --keepout $(KEEPOUT) --layers $(KEEPOUT_OPEN)
+	cp build/lane/views/lane.lef $(HANDOFF)/lef/lane.lef
+
+# LIBERTY
+# One session a corner, from the functional constraints without driving cells and the sign-off
+# run's parasitics of that corner.
+handoff-lib: $(addprefix handoff-lib-,$(HANDOFF_CORNERS))
+
+handoff-lib-%:
+	mkdir -p $(HANDOFF)/lib $(HANDOFF_WORK)
+	rm -f $(HANDOFF)/lib/bert_$*.lib $(HANDOFF)/lib/lane_$*.lib
+	CORNER=$* DESIGN=bert LIBS="$(call corner_libs,$*)" ODB=$(call results,bert)/6_final.odb \
+	SDC=constraints/bert/views.sdc SPEF=build/signoff/bert/parasitics/$(CELL_CORNER_$*).spef \
+	OUT=$(HANDOFF)/lib/bert_$*.lib \
+	    $(OPENROAD_EXE) -threads 1 -exit handoff/timing_model.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
+	cp build/lane/views/lane_$*.lib $(HANDOFF)/lib/
+
+# NETLISTS
+handoff-netlist:
+	rm -rf $(HANDOFF)/netlist
+	mkdir -p $(HANDOFF)/netlist $(HANDOFF_WORK)
+	for level in lane bert; do \
+	  ODB=build/$$level/results/ihp-sg13g2/$$level/base/6_final.odb \
+	  OUT=$(HANDOFF)/netlist/$$level.v OUT_PG=$(HANDOFF)/netlist/$${level}_pg.v \
+	    $(OPENROAD_EXE) -exit handoff/netlist.tcl > $(HANDOFF_WORK)/netlist_$$level.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/netlist_$$level.log; exit 1; }; \
+	done
+
+# PARASITICS
+# The sign-off runs' own extraction of each corner, taken only if the runs read the layouts that
+# are handed off.
+SPEF_CORNERS = $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(CELL_CORNER_$(corner)))
+SIGNOFF_INPUTS_lane = $(call results,lane)/6_final.def $(call results,lane)/6_final.gds
+SIGNOFF_INPUTS_bert = $(call results,bert)/6_final.def $(call results,bert)/6_final.gds \
+  $(call results,lane)/6_final.gds build/lane/views/lane.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),build/lane/views/lane_$(corner).lib)
+
+handoff-spef:
+	rm -rf $(HANDOFF)/spef
+	mkdir -p $(HANDOFF)/spef $(HANDOFF)/reports
+	python3 handoff/spef.py lane --signoff build/signoff/lane --out $(HANDOFF)/spef $(SPEF_CORNERS) \
+	    $(addprefix --input ,$(SIGNOFF_INPUTS_lane)) | tee $(HANDOFF)/reports/spef.rpt
+	python3 handoff/spef.py bert --signoff build/signoff/bert --out $(HANDOFF)/spef $(SPEF_CORNERS) \
+	    $(addprefix --input ,$(SIGNOFF_INPUTS_bert)) | tee -a $(HANDOFF)/reports/spef.rpt
+
+# MANIFEST
+HANDOFF_OWN = gds/bert.gds lef/bert.lef lef/lane.lef \
+  $(foreach level,bert lane,$(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef)) \
+  netlist/bert.v netlist/lane.v netlist/bert_pg.v netlist/lane_pg.v \
+  reports/gds.rpt reports/spef.rpt
+HANDOFF_OTHERS = sdc/bert_func.sdc sdc/bert_mbist.sdc sdc/bert_shift.sdc scan/bert.stil
+
+handoff-manifest:
+	python3 handoff/manifest.py $(HANDOFF) --require $(HANDOFF_OWN) --expect $(HANDOFF_OTHERS)
+
+# STAND-ALONE CONSTRAINTS AND SCAN
+# Built by their own make files. Where these are not in the tree, the targets build nothing and the
+# manifest lists their files as not built.
+-include handoff/sdc.mk
+-include handoff/scan.mk
+ifeq ($(wildcard handoff/sdc.mk),)
+.PHONY: handoff-sdc handoff-sta
+handoff-sdc handoff-sta:
+	@echo "$@: handoff/sdc.mk is not in this tree, nothing built"
+endif
+ifeq ($(wildcard handoff/scan.mk),)
+.PHONY: handoff-scan
+handoff-scan:
+	@echo "$@: handoff/scan.mk is not in this tree, nothing built"
+endif

@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(*words):
+    return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder")
+    parser.add_argument("--require", nargs="*", default=[], help="files that must be in the set")
+    parser.add_argument("--expect", nargs="*", default=[], help="files of the set that other targets build")
+    arguments = parser.parse_args()
+    name = os.path.join(arguments.folder, "MANIFEST")
+
+    missing = [path for path in arguments.require if not os.path.isfile(os.path.join(arguments.folder, path))]
+    if missing:
+        for path in missing:
+            print(f"FAIL missing {path}")
+        return 1
+
+    commit = git("rev-parse", "HEAD")
+    changed = git("status", "--porcelain", "--untracked-files=normal")
+    files = []
+    for root, _, names in os.walk(arguments.folder):
+        for entry in names:
+            path = os.path.join(root, entry)
+            if path != name:
+                files.append(os.path.relpath(path, arguments.folder))
+
+    lines = [f"commit {commit}{' (tree dirty)' if changed else ''}"]
+    if changed:
+        lines += [f"  {line}" for line in changed.splitlines()]
+    lines.append("")
+    lines.append(f"{'bytes':>12}  {'sha256':64}  file")
+    for path in sorted(files):
+        full = os.path.join(arguments.folder, path)
+        lines.append(f"{os.path.getsize(full):>12}  {sha256(full)}  {path}")
+    absent = [path for path in arguments.expect if not os.path.isfile(os.path.join(arguments.folder, path))]
+    if absent:
+        lines.append("")
+        lines += [f"not built: {path}" for path in absent]
+    with open(name, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"{name}: {len(files)} files, commit {commit[:12]}{' dirty' if changed else ''}"
+          + (f", {len(absent)} expected files not built" if absent else ""))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
