@@ -4,11 +4,13 @@ HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff.work
 PYTHON_EXE ?= python3
 KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF = $(KIT_PLATFORM)/lef/sg13g2_tech.lef
 SRAM_REF = $(KIT_REF)/sg13g2_sram
 
 # The keep-out comes from the top's floorplan settings.
 KEEPOUT = $(shell sed -n 's/^export KEEPOUT_AREA = //p' flow/bert/config.mk)
 KEEPOUT_OPEN = Metal1 Metal2 Metal3 Metal4 Metal5
+KEEPOUT_GDS = 126 133 134 189 # TopMetal1, TopVia2, TopMetal2, prBoundary
 
 CELL_CORNER_slow = slow_1p08V_125C
 CELL_CORNER_typ = typ_1p20V_25C
@@ -21,11 +23,12 @@ corner_libs = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
   $(foreach macro,$(MACROS_bert),$(SRAM_REF)/lib/$(macro)_$(SRAM_CORNER_$(1)).lib) \
   build/lane/views/lane_$(1).lib
 
-.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-manifest
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef \
+  handoff-pin-order handoff-views-check handoff-readback handoff-manifest
 
 # The manifest comes last, once every view and check is written.
 handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef \
-    handoff-sdc handoff-sta handoff-scan
+    handoff-pin-order handoff-views-check handoff-readback handoff-sdc handoff-sta handoff-scan
 	$(MAKE) handoff-manifest
 
 # GDS
@@ -99,11 +102,44 @@ handoff-spef:
 	python3 handoff/spef.py bert --signoff build/signoff/bert --out $(HANDOFF)/spef $(SPEF_CORNERS) \
 	    $(addprefix --input ,$(SIGNOFF_INPUTS_bert)) | tee -a $(HANDOFF)/reports/spef.rpt
 
+# CHECKS
+handoff-pin-order: handoff-lef
+	mkdir -p $(HANDOFF)/reports
+	python3 handoff/check_pin_order.py doc/pin_order.rst --lef lane=$(HANDOFF)/lef/lane.lef \
+	    --lef top=$(HANDOFF)/lef/bert.lef | tee $(HANDOFF)/reports/pin_order.rpt
+
+handoff-views-check: handoff-lef handoff-lib
+	mkdir -p $(HANDOFF)/reports
+	python3 handoff/check_views.py \
+	    $(foreach level,lane bert,--level $(HANDOFF)/lef/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(level)_$(corner).lib)) \
+	    | tee $(HANDOFF)/reports/views.rpt
+
+# The abstract as the chip reads it and the GDS, against the routed DEF. The lane's GDS is the one
+# merged into the top.
+def_lefs = $(TECH_LEF) $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS_$(1)),$(SRAM_REF)/lef/$(macro).lef) $(if $(filter bert,$(1)),build/lane/views/lane.lef)
+READBACK_GDS_lane = $(call results,lane)/6_final.gds
+READBACK_GDS_bert = $(HANDOFF)/gds/bert.gds
+KEEPOUT_ARGS_bert = --keepout $(KEEPOUT) --open-layers $(KEEPOUT_OPEN) --keepout-gds $(KEEPOUT_GDS)
+read_lef = TECH_LEF=$(TECH_LEF) LEF=$(1) OUT=$(2) openroad -no_init -exit handoff/read_lef.tcl > $(2).log 2>&1
+read_gds = $(PYTHON_EXE) handoff/read_gds.py $(1) $(2) --map $(KIT_PLATFORM)/sg13g2.map $(if $(3),--keepout $(KEEPOUT))
+readback = $(PYTHON_EXE) handoff/readback.py --lef $(2) --def $(HANDOFF_WORK)/def_$(1).txt --gds $(3) $(KEEPOUT_ARGS_$(1))
+
+handoff-readback: handoff-readback-lane handoff-readback-bert
+
+handoff-readback-%: handoff-lef handoff-gds
+	mkdir -p $(HANDOFF)/reports $(HANDOFF_WORK)
+	LEFS="$(call def_lefs,$*)" DEF=$(call results,$*)/6_final.def OUT=$(HANDOFF_WORK)/def_$*.txt \
+	    openroad -no_init -exit handoff/read_def.tcl > $(HANDOFF_WORK)/def_$*.log 2>&1
+	$(call read_lef,$(HANDOFF)/lef/$*.lef,$(HANDOFF_WORK)/lef_$*.txt)
+	$(call read_gds,$(READBACK_GDS_$*),$(HANDOFF_WORK)/gds_$*.txt,$(KEEPOUT_ARGS_$*))
+	$(call readback,$*,$(HANDOFF_WORK)/lef_$*.txt,$(HANDOFF_WORK)/gds_$*.txt) | tee $(HANDOFF)/reports/readback_$*.rpt
+
 # MANIFEST
 HANDOFF_OWN = gds/bert.gds lef/bert.lef lef/lane.lef \
   $(foreach level,bert lane,$(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef)) \
   netlist/bert.v netlist/lane.v netlist/bert_pg.v netlist/lane_pg.v \
-  reports/gds.rpt reports/spef.rpt
+  reports/gds.rpt reports/spef.rpt reports/pin_order.rpt reports/views.rpt reports/readback_lane.rpt reports/readback_bert.rpt
 HANDOFF_OTHERS = sdc/bert_func.sdc sdc/bert_mbist.sdc sdc/bert_shift.sdc scan/bert.stil
 
 handoff-manifest:
