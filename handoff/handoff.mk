@@ -2,6 +2,7 @@
 # The views of bert for the chip, from the routed builds of both levels and their sign-off runs.
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff.work
+HANDOFF_FAULT = build/handoff.fault
 PYTHON_EXE ?= python3
 KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF = $(KIT_PLATFORM)/lef/sg13g2_tech.lef
@@ -24,7 +25,7 @@ corner_libs = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
   build/lane/views/lane_$(1).lib
 
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef \
-  handoff-pin-order handoff-views-check handoff-readback handoff-manifest
+  handoff-pin-order handoff-views-check handoff-readback handoff-manifest handoff-fault
 
 # The manifest comes last, once every view and check is written.
 handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef \
@@ -144,6 +145,56 @@ HANDOFF_OTHERS = sdc/bert_func.sdc sdc/bert_mbist.sdc sdc/bert_shift.sdc scan/be
 
 handoff-manifest:
 	python3 handoff/manifest.py $(HANDOFF) --require $(HANDOFF_OWN) --expect $(HANDOFF_OTHERS)
+
+# FAULTS
+# Each check must reject a bad input, made from the built set by a change in tests/cases/handoff:
+# the pin order two pins exchanged and a pin on the wrong layer, the read-back a LEF pin moved, a
+# LEF of the wrong size, a LEF obstruction in the keep-out, a GDS of the wrong size and a GDS pin
+# moved, the merge check an SRAM changed and a second top cell (on that SRAM alone, to save time),
+# the views check a fast view copied from the slow one, and the parasitics a sign-off report of
+# another layout.
+HANDOFF_CASES = tests/cases/handoff
+fault_lef = python3 handoff/mutate.py lef $(HANDOFF)/lef/bert.lef $(HANDOFF_CASES)/$(1).txt $(HANDOFF_FAULT)/$(1).lef
+fault_gds = $(PYTHON_EXE) handoff/mutate.py gds $(HANDOFF)/gds/bert.gds $(HANDOFF_CASES)/$(1).txt $(HANDOFF_FAULT)/$(1).gds
+expect_fail = if $(2) > $(HANDOFF_FAULT)/$(1).rpt 2>&1; then echo "passed on $(1)"; exit 1; fi; \
+  grep -F -e '$(3)' $(HANDOFF_FAULT)/$(1).rpt
+pin_order_fault = $(call fault_lef,$(1)); \
+  $(call expect_fail,$(1),python3 handoff/check_pin_order.py doc/pin_order.rst --lef top=$(HANDOFF_FAULT)/$(1).lef,$(2))
+lef_fault = $(call fault_lef,$(1)); $(call read_lef,$(HANDOFF_FAULT)/$(1).lef,$(HANDOFF_FAULT)/$(1).txt); \
+  $(call expect_fail,$(1),$(call readback,bert,$(HANDOFF_FAULT)/$(1).txt,$(HANDOFF_WORK)/gds_bert.txt),$(2))
+gds_fault = $(call fault_gds,$(1)); $(call read_gds,$(HANDOFF_FAULT)/$(1).gds,$(HANDOFF_FAULT)/$(1).txt,keepout); \
+  $(call expect_fail,$(1),$(call readback,bert,$(HANDOFF_WORK)/lef_bert.txt,$(HANDOFF_FAULT)/$(1).txt),$(2))
+
+handoff-fault:
+	test -f $(HANDOFF)/MANIFEST -a -f $(HANDOFF_WORK)/def_bert.txt || { echo "no hand-off set: make handoff first"; exit 1; }
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)
+	$(call pin_order_fault,lef_pins_exchanged,FAIL top west edge order differs at position 3)
+	$(call pin_order_fault,lef_pin_layer,FAIL top s_axi_rdata[0]: on Metal3)
+	$(call lef_fault,lef_pin_moved,FAIL pin s_axi_wdata[5]: Metal4 shapes differ between the LEF and the DEF)
+	$(call lef_fault,lef_wrong_size,FAIL DEF die)
+	$(call lef_fault,lef_keepout_blocked,FAIL LEF obstruction on Metal4 inside the keep-out)
+	$(call gds_fault,gds_wrong_size,FAIL GDS bbox)
+	$(call gds_fault,gds_pin_moved,FAIL pin phy_rd_data[100]: Metal3 shapes differ between the LEF and the GDS)
+
+	$(call fault_gds,gds_merge_broken)
+	$(call expect_fail,gds_merge_broken,$(PYTHON_EXE) handoff/gds.py $(HANDOFF_FAULT)/gds_merge_broken.gds \
+	    $(HANDOFF_FAULT)/unused.gds --top bert --macro $(filter RM_IHPSG13_1P_256x32%,$(GDS_MACROS)) \
+	    --allow-empty '$(KIT_EMPTY_CELLS)',differs from)
+	grep -F "expected bert alone" $(HANDOFF_FAULT)/gds_merge_broken.rpt
+
+	mkdir -p $(HANDOFF_FAULT)/lib
+	cp $(HANDOFF)/lib/bert_slow.lib $(HANDOFF_FAULT)/lib/bert_fast.lib
+	$(call expect_fail,views_fast_from_slow,python3 handoff/check_views.py --level $(HANDOFF)/lef/bert.lef \
+	    $(HANDOFF)/lib/bert_slow.lib $(HANDOFF)/lib/bert_typ.lib $(HANDOFF_FAULT)/lib/bert_fast.lib,not rising from fast to slow)
+
+	mkdir -p $(HANDOFF_FAULT)/signoff_bert
+	cp $(HANDOFF_CASES)/signoff_report_changed.json $(HANDOFF_FAULT)/signoff_bert/report.json
+	ln -s $(CURDIR)/build/signoff/bert/parasitics $(HANDOFF_FAULT)/signoff_bert/parasitics
+	mkdir -p $(HANDOFF_FAULT)/spef
+	$(call expect_fail,spef_other_layout,python3 handoff/spef.py bert --signoff $(HANDOFF_FAULT)/signoff_bert \
+	    --out $(HANDOFF_FAULT)/spef $(SPEF_CORNERS) --input $(call results,bert)/6_final.def,changed since the sign-off run)
+	test -z "$$(ls $(HANDOFF_FAULT)/spef)"
 
 # STAND-ALONE CONSTRAINTS AND SCAN
 # Built by their own make files. Where these are not in the tree, the targets build nothing and the
