@@ -32,12 +32,12 @@ Deliverables
    * - LEF abstract
      - outline, pins, and obstructions on the routing layers, with the
        keep-out left open on Metal1 to Metal5
-     - planned
+     - built and read back by make handoff (*Hand-off views*)
    * - Liberty
      - timing views of ``bert`` at the slow (1.08 V, 125 °C), typical
        (1.2 V, 25 °C) and fast (1.32 V, -40 °C) corners, each written in a
        session of its own
-     - planned
+     - functional mode, built by make handoff (*Hand-off views*)
    * - netlist
      - the final Verilog of ``bert`` and of ``lane``, with the scan chains
        stitched
@@ -46,7 +46,8 @@ Deliverables
    * - SPEF
      - parasitics of the routed top and of the routed lane, for flat timing
        across both levels
-     - planned
+     - the sign-off runs' extraction at each corner, collected by make
+       handoff (*Hand-off views*)
    * - SDC
      - one set per mode (func, mbist, shift), as used at sign-off
      - written, and used for placed and routed timing

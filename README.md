@@ -59,6 +59,9 @@ Closed:
 - Constraints by mode, synthesis, floorplan, power grid, scan, placement,
   clock trees, hold repair, routing, fill and GDS at both levels, the lane's
   abstract and timing views from its routed layout.
+- The hand-off views of `bert` (`doc/handoff.rst`): merged GDS, abstract with
+  the keep-out open, Liberty at three corners, netlists, parasitics and a
+  manifest, each read back or checked by `make handoff`.
 - The project's own checks, each seen to reject a bad input in
   `tests/cases/`: floorplan and scan targets, placed and routed timing with
   SRAM path slack, flat timing, scan shift simulation, four-state reset check.
@@ -69,7 +72,7 @@ Open (listed in `signoff/pending`):
   (-0.034 ns), caused by the flat session's mean clock arrival including the
   lanes' registers; the top's own run meets that budget.
 - Not started: the scan and BIST descriptions for
-  the test team, the top's own LEF and Liberty views, and an assertion for the
+  the test team, and an assertion for the
   guard cycles around each change of the BIST select (the guard is built into
   the BIST controller and covered only by the mbist bench run).
 
@@ -106,6 +109,8 @@ Other targets:
 | `make equiv` | placed netlists against the RTL |
 | `make xcheck` | four-state simulation: no output unknown after reset |
 | `make signoff` | everything from a clean build, both whole sign-off runs and the own checks |
+| `make handoff` | the hand-off views in `build/handoff/`, their checks and manifest, from the routed builds and sign-off runs |
+| `make handoff-fault` | each hand-off check on its bad input from `tests/cases/handoff/` |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 flow scripts at `$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, OpenROAD,
