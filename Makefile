@@ -172,3 +172,5 @@ ci:
 
 clean:
 	rm -rf build/*
+
+include handoff/handoff.mk

@@ -1,0 +1,213 @@
+# HAND-OFF VIEWS
+# The views of bert for the chip, from the routed builds of both levels and their sign-off runs.
+HANDOFF = build/handoff
+HANDOFF_WORK = build/handoff.work
+HANDOFF_FAULT = build/handoff.fault
+PYTHON_EXE ?= python3
+KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF = $(KIT_PLATFORM)/lef/sg13g2_tech.lef
+SRAM_REF = $(KIT_REF)/sg13g2_sram
+
+# The keep-out comes from the top's floorplan settings.
+KEEPOUT = $(shell sed -n 's/^export KEEPOUT_AREA = //p' flow/bert/config.mk)
+KEEPOUT_OPEN = Metal1 Metal2 Metal3 Metal4 Metal5
+KEEPOUT_GDS = 126 133 134 189 # TopMetal1, TopVia2, TopMetal2, prBoundary
+
+CELL_CORNER_slow = slow_1p08V_125C
+CELL_CORNER_typ = typ_1p20V_25C
+CELL_CORNER_fast = fast_1p32V_m40C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+HANDOFF_CORNERS = slow typ fast
+corner_libs = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+  $(foreach macro,$(MACROS_bert),$(SRAM_REF)/lib/$(macro)_$(SRAM_CORNER_$(1)).lib) \
+  build/lane/views/lane_$(1).lib
+
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef \
+  handoff-pin-order handoff-views-check handoff-readback handoff-manifest handoff-fault
+
+# The manifest comes last, once every view and check is written.
+handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef \
+    handoff-pin-order handoff-views-check handoff-readback handoff-sdc handoff-sta handoff-scan
+	$(MAKE) handoff-manifest
+
+# GDS
+# The flow's final GDS of the top is merged already. Each macro in it is compared with its own
+# layout, and the file is handed off unchanged.
+SRAM_COUNT_RM_IHPSG13_1P_512x64_c2_bm_bist = 5
+SRAM_COUNT_RM_IHPSG13_1P_256x32_c2_bm_bist = 1
+SRAM_COUNT_RM_IHPSG13_2P_256x16_c2_bm_bist = 16
+GDS_MACROS = lane=$(call results,lane)/6_final.gds:4 \
+  $(foreach macro,$(MACROS_bert),$(macro)=$(SRAM_REF)/gds/$(macro).gds:$(SRAM_COUNT_$(macro)))
+KIT_EMPTY_CELLS = ^RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+
+handoff-gds:
+	rm -rf $(HANDOFF)/gds
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/reports
+	$(PYTHON_EXE) handoff/gds.py $(call results,bert)/6_final.gds $(HANDOFF)/gds/bert.gds --top bert \
+	    $(foreach macro,$(GDS_MACROS),--macro $(macro)) --allow-empty '$(KIT_EMPTY_CELLS)' \
+	    | tee $(HANDOFF)/reports/gds.rpt
+
+# LEF
+# The abstract obstructs every layer that the top uses, but for Metal1 to Metal5 over the keep-out.
+handoff-lef:
+	rm -rf $(HANDOFF)/lef
+	mkdir -p $(HANDOFF)/lef $(HANDOFF_WORK)
+	ODB=$(call results,bert)/6_final.odb OUT=$(HANDOFF_WORK)/bert_full.lef \
+	    $(OPENROAD_EXE) -exit handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1
+	python3 handoff/keepout_lef.py $(HANDOFF_WORK)/bert_full.lef $(HANDOFF)/lef/bert.lef \
+	    --keepout $(KEEPOUT) --layers $(KEEPOUT_OPEN)
+	cp build/lane/views/lane.lef $(HANDOFF)/lef/lane.lef
+
+# LIBERTY
+# One session a corner, from the functional constraints without driving cells and the sign-off
+# run's parasitics of that corner.
+handoff-lib: $(addprefix handoff-lib-,$(HANDOFF_CORNERS))
+
+handoff-lib-%:
+	mkdir -p $(HANDOFF)/lib $(HANDOFF_WORK)
+	rm -f $(HANDOFF)/lib/bert_$*.lib $(HANDOFF)/lib/lane_$*.lib
+	CORNER=$* DESIGN=bert LIBS="$(call corner_libs,$*)" ODB=$(call results,bert)/6_final.odb \
+	SDC=constraints/bert/views.sdc SPEF=build/signoff/bert/parasitics/$(CELL_CORNER_$*).spef \
+	OUT=$(HANDOFF)/lib/bert_$*.lib \
+	    $(OPENROAD_EXE) -threads 1 -exit handoff/timing_model.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
+	cp build/lane/views/lane_$*.lib $(HANDOFF)/lib/
+
+# NETLISTS
+handoff-netlist:
+	rm -rf $(HANDOFF)/netlist
+	mkdir -p $(HANDOFF)/netlist $(HANDOFF_WORK)
+	for level in lane bert; do \
+	  ODB=build/$$level/results/ihp-sg13g2/$$level/base/6_final.odb \
+	  OUT=$(HANDOFF)/netlist/$$level.v OUT_PG=$(HANDOFF)/netlist/$${level}_pg.v \
+	    $(OPENROAD_EXE) -exit handoff/netlist.tcl > $(HANDOFF_WORK)/netlist_$$level.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/netlist_$$level.log; exit 1; }; \
+	done
+
+# PARASITICS
+# The sign-off runs' own extraction of each corner, taken only if the runs read the layouts that
+# are handed off.
+SPEF_CORNERS = $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(CELL_CORNER_$(corner)))
+SIGNOFF_INPUTS_lane = $(call results,lane)/6_final.def $(call results,lane)/6_final.gds
+SIGNOFF_INPUTS_bert = $(call results,bert)/6_final.def $(call results,bert)/6_final.gds \
+  $(call results,lane)/6_final.gds build/lane/views/lane.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),build/lane/views/lane_$(corner).lib)
+
+handoff-spef:
+	rm -rf $(HANDOFF)/spef
+	mkdir -p $(HANDOFF)/spef $(HANDOFF)/reports
+	python3 handoff/spef.py lane --signoff build/signoff/lane --out $(HANDOFF)/spef $(SPEF_CORNERS) \
+	    $(addprefix --input ,$(SIGNOFF_INPUTS_lane)) | tee $(HANDOFF)/reports/spef.rpt
+	python3 handoff/spef.py bert --signoff build/signoff/bert --out $(HANDOFF)/spef $(SPEF_CORNERS) \
+	    $(addprefix --input ,$(SIGNOFF_INPUTS_bert)) | tee -a $(HANDOFF)/reports/spef.rpt
+
+# CHECKS
+handoff-pin-order: handoff-lef
+	mkdir -p $(HANDOFF)/reports
+	python3 handoff/check_pin_order.py doc/pin_order.rst --lef lane=$(HANDOFF)/lef/lane.lef \
+	    --lef top=$(HANDOFF)/lef/bert.lef | tee $(HANDOFF)/reports/pin_order.rpt
+
+handoff-views-check: handoff-lef handoff-lib
+	mkdir -p $(HANDOFF)/reports
+	python3 handoff/check_views.py \
+	    $(foreach level,lane bert,--level $(HANDOFF)/lef/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(level)_$(corner).lib)) \
+	    | tee $(HANDOFF)/reports/views.rpt
+
+# The abstract as the chip reads it and the GDS, against the routed DEF. The lane's GDS is the one
+# merged into the top.
+def_lefs = $(TECH_LEF) $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS_$(1)),$(SRAM_REF)/lef/$(macro).lef) $(if $(filter bert,$(1)),build/lane/views/lane.lef)
+READBACK_GDS_lane = $(call results,lane)/6_final.gds
+READBACK_GDS_bert = $(HANDOFF)/gds/bert.gds
+KEEPOUT_ARGS_bert = --keepout $(KEEPOUT) --open-layers $(KEEPOUT_OPEN) --keepout-gds $(KEEPOUT_GDS)
+read_lef = TECH_LEF=$(TECH_LEF) LEF=$(1) OUT=$(2) openroad -no_init -exit handoff/read_lef.tcl > $(2).log 2>&1
+read_gds = $(PYTHON_EXE) handoff/read_gds.py $(1) $(2) --map $(KIT_PLATFORM)/sg13g2.map $(if $(3),--keepout $(KEEPOUT))
+readback = $(PYTHON_EXE) handoff/readback.py --lef $(2) --def $(HANDOFF_WORK)/def_$(1).txt --gds $(3) $(KEEPOUT_ARGS_$(1))
+
+handoff-readback: handoff-readback-lane handoff-readback-bert
+
+handoff-readback-%: handoff-lef handoff-gds
+	mkdir -p $(HANDOFF)/reports $(HANDOFF_WORK)
+	LEFS="$(call def_lefs,$*)" DEF=$(call results,$*)/6_final.def OUT=$(HANDOFF_WORK)/def_$*.txt \
+	    openroad -no_init -exit handoff/read_def.tcl > $(HANDOFF_WORK)/def_$*.log 2>&1
+	$(call read_lef,$(HANDOFF)/lef/$*.lef,$(HANDOFF_WORK)/lef_$*.txt)
+	$(call read_gds,$(READBACK_GDS_$*),$(HANDOFF_WORK)/gds_$*.txt,$(KEEPOUT_ARGS_$*))
+	$(call readback,$*,$(HANDOFF_WORK)/lef_$*.txt,$(HANDOFF_WORK)/gds_$*.txt) | tee $(HANDOFF)/reports/readback_$*.rpt
+
+# MANIFEST
+HANDOFF_OWN = gds/bert.gds lef/bert.lef lef/lane.lef \
+  $(foreach level,bert lane,$(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef)) \
+  netlist/bert.v netlist/lane.v netlist/bert_pg.v netlist/lane_pg.v \
+  reports/gds.rpt reports/spef.rpt reports/pin_order.rpt reports/views.rpt reports/readback_lane.rpt reports/readback_bert.rpt
+HANDOFF_OTHERS = sdc/bert_func.sdc sdc/bert_mbist.sdc sdc/bert_shift.sdc scan/bert.stil
+
+handoff-manifest:
+	python3 handoff/manifest.py $(HANDOFF) --require $(HANDOFF_OWN) --expect $(HANDOFF_OTHERS)
+
+# FAULTS
+# Each check must reject a bad input, made from the built set by a change in tests/cases/handoff:
+# the pin order two pins exchanged and a pin on the wrong layer, the read-back a LEF pin moved, a
+# LEF of the wrong size, a LEF obstruction in the keep-out, a GDS of the wrong size and a GDS pin
+# moved, the merge check an SRAM changed and a second top cell (on that SRAM alone, to save time),
+# the views check a fast view copied from the slow one, and the parasitics a sign-off report of
+# another layout.
+HANDOFF_CASES = tests/cases/handoff
+fault_lef = python3 handoff/mutate.py lef $(HANDOFF)/lef/bert.lef $(HANDOFF_CASES)/$(1).txt $(HANDOFF_FAULT)/$(1).lef
+fault_gds = $(PYTHON_EXE) handoff/mutate.py gds $(HANDOFF)/gds/bert.gds $(HANDOFF_CASES)/$(1).txt $(HANDOFF_FAULT)/$(1).gds
+expect_fail = if $(2) > $(HANDOFF_FAULT)/$(1).rpt 2>&1; then echo "passed on $(1)"; exit 1; fi; \
+  grep -F -e '$(3)' $(HANDOFF_FAULT)/$(1).rpt
+pin_order_fault = $(call fault_lef,$(1)); \
+  $(call expect_fail,$(1),python3 handoff/check_pin_order.py doc/pin_order.rst --lef top=$(HANDOFF_FAULT)/$(1).lef,$(2))
+lef_fault = $(call fault_lef,$(1)); $(call read_lef,$(HANDOFF_FAULT)/$(1).lef,$(HANDOFF_FAULT)/$(1).txt); \
+  $(call expect_fail,$(1),$(call readback,bert,$(HANDOFF_FAULT)/$(1).txt,$(HANDOFF_WORK)/gds_bert.txt),$(2))
+gds_fault = $(call fault_gds,$(1)); $(call read_gds,$(HANDOFF_FAULT)/$(1).gds,$(HANDOFF_FAULT)/$(1).txt,keepout); \
+  $(call expect_fail,$(1),$(call readback,bert,$(HANDOFF_WORK)/lef_bert.txt,$(HANDOFF_FAULT)/$(1).txt),$(2))
+
+handoff-fault:
+	test -f $(HANDOFF)/MANIFEST -a -f $(HANDOFF_WORK)/def_bert.txt || { echo "no hand-off set: make handoff first"; exit 1; }
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)
+	$(call pin_order_fault,lef_pins_exchanged,FAIL top west edge order differs at position 3)
+	$(call pin_order_fault,lef_pin_layer,FAIL top s_axi_rdata[0]: on Metal3)
+	$(call lef_fault,lef_pin_moved,FAIL pin s_axi_wdata[5]: Metal4 shapes differ between the LEF and the DEF)
+	$(call lef_fault,lef_wrong_size,FAIL DEF die)
+	$(call lef_fault,lef_keepout_blocked,FAIL LEF obstruction on Metal4 inside the keep-out)
+	$(call gds_fault,gds_wrong_size,FAIL GDS bbox)
+	$(call gds_fault,gds_pin_moved,FAIL pin phy_rd_data[100]: Metal3 shapes differ between the LEF and the GDS)
+
+	$(call fault_gds,gds_merge_broken)
+	$(call expect_fail,gds_merge_broken,$(PYTHON_EXE) handoff/gds.py $(HANDOFF_FAULT)/gds_merge_broken.gds \
+	    $(HANDOFF_FAULT)/unused.gds --top bert --macro $(filter RM_IHPSG13_1P_256x32%,$(GDS_MACROS)) \
+	    --allow-empty '$(KIT_EMPTY_CELLS)',differs from)
+	grep -F "expected bert alone" $(HANDOFF_FAULT)/gds_merge_broken.rpt
+
+	mkdir -p $(HANDOFF_FAULT)/lib
+	cp $(HANDOFF)/lib/bert_slow.lib $(HANDOFF_FAULT)/lib/bert_fast.lib
+	$(call expect_fail,views_fast_from_slow,python3 handoff/check_views.py --level $(HANDOFF)/lef/bert.lef \
+	    $(HANDOFF)/lib/bert_slow.lib $(HANDOFF)/lib/bert_typ.lib $(HANDOFF_FAULT)/lib/bert_fast.lib,not rising from fast to slow)
+
+	mkdir -p $(HANDOFF_FAULT)/signoff_bert
+	cp $(HANDOFF_CASES)/signoff_report_changed.json $(HANDOFF_FAULT)/signoff_bert/report.json
+	ln -s $(CURDIR)/build/signoff/bert/parasitics $(HANDOFF_FAULT)/signoff_bert/parasitics
+	mkdir -p $(HANDOFF_FAULT)/spef
+	$(call expect_fail,spef_other_layout,python3 handoff/spef.py bert --signoff $(HANDOFF_FAULT)/signoff_bert \
+	    --out $(HANDOFF_FAULT)/spef $(SPEF_CORNERS) --input $(call results,bert)/6_final.def,changed since the sign-off run)
+	test -z "$$(ls $(HANDOFF_FAULT)/spef)"
+
+# STAND-ALONE CONSTRAINTS AND SCAN
+# Built by their own make files. Where these are not in the tree, the targets build nothing and the
+# manifest lists their files as not built.
+-include handoff/sdc.mk
+-include handoff/scan.mk
+ifeq ($(wildcard handoff/sdc.mk),)
+.PHONY: handoff-sdc handoff-sta
+handoff-sdc handoff-sta:
+	@echo "$@: handoff/sdc.mk is not in this tree, nothing built"
+endif
+ifeq ($(wildcard handoff/scan.mk),)
+.PHONY: handoff-scan
+handoff-scan:
+	@echo "$@: handoff/scan.mk is not in this tree, nothing built"
+endif
