@@ -62,6 +62,11 @@ equiv-synth-lane equiv-synth-bert: equiv-synth-%: build/%/eqcheck_synth.yaml
 # SIGN-OFF
 SIGNOFF = $(SIGNOFF_EXE) run
 
+# TIMING MESSAGES
+# A session that links the design from Liberty alone, as flat timing and the SDC read-back do, is
+# warned once that it can only be timed. Every other warning of a read-back fails it.
+STA_EXPECTED_WARNINGS = LPN-0068
+
 # PICTURES AND GDS
 # Pictures come from OpenROAD's save_image off screen; the flow merges the GDS with KLayout.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
