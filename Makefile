@@ -162,3 +162,5 @@ ci:
 
 clean:
 	rm -rf build/*
+
+-include handoff/sdc.mk
