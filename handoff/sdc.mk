@@ -9,9 +9,11 @@ SDC_HELPER = /opt/signoff/sdc.tcl
 REFERENCE_TOLERANCE_PS ?= 5
 READ_BACK_TOLERANCE_PS ?= 10
 
-# The references are resolved on the same data as flat timing.
+# The references are resolved on the same data as flat timing, the read-back runs on the handoff views.
 flat_design_inputs = TOP_NETLIST=build/signoff/bert/layout/final.v LANE_NETLIST=build/signoff/lane/layout/final.v \
     TOP_SPEF=build/signoff/bert/parasitics/@EXTRACTION@.spef LANE_SPEF=build/signoff/lane/parasitics/@EXTRACTION@.spef
+handoff_inputs = TOP_NETLIST=$(HANDOFF)/netlist/bert.v LANE_NETLIST=$(HANDOFF)/netlist/lane.v \
+    TOP_SPEF=$(HANDOFF)/spef/bert_@CORNER@.spef LANE_SPEF=$(HANDOFF)/spef/lane_@CORNER@.spef
 
 # $(call write_sdc,MODE,CORNERS,OUTPUT,LOG)
 write_sdc = MODE=$(1) CORNERS="$(2)" SDC=constraints/bert/$(1).sdc OUTPUT=$(3) HELPER=$(SDC_HELPER) \
@@ -44,3 +46,62 @@ $(HANDOFF)/reports/sdc_references.rpt: $(wildcard constraints/bert/*.sdc) $(SDC_
 	mv $(HANDOFF)/reports/sdc_references.tmp $@
 	ls $(HANDOFF)/sdc
 	cat $@
+
+# READ-BACK
+# Every mode and corner is timed under the stand-alone SDC and compared with the last flat-timing run.
+READ_BACK_DIR = $(HANDOFF)/reports/read_back
+READ_BACK_FAULT_DIR = build/handoff_fault
+HANDOFF_VIEWS = $(HANDOFF)/netlist/bert.v $(HANDOFF)/netlist/lane.v \
+    $(foreach level,bert lane,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef))
+
+# $(call read_back,MODE,CORNER,SDC,FOLDER)
+read_back = status=0; \
+    MODE=$(1) CORNERS=$(2) SDC=$(3) REPORT=$(4)/read_back_$(1)_$(2).rpt $(handoff_inputs) \
+    $(OPENROAD_EXE) -exit handoff/read_back.tcl > $(4)/read_back_$(1)_$(2).log 2>&1 || status=$$?; \
+    echo "exit status $$status" >> $(4)/read_back_$(1)_$(2).log
+
+# $(call compare_timing,MODES,CORNERS,FOLDER)
+compare_timing = python3 handoff/compare_timing.py --flat build/flat --read-back $(3) --modes $(1) --corners $(2) \
+    --tolerance-ps $(READ_BACK_TOLERANCE_PS) --expected-warnings $(STA_EXPECTED_WARNINGS) --output $(3)/compare.rpt
+
+# The views come from handoff-views where that target exists, else they must be in place.
+ifneq ($(shell grep -lsE '^handoff-views *:' Makefile $(wildcard handoff/*.mk)),)
+handoff-sta handoff-sta-fault: handoff-views
+else
+handoff-sta handoff-sta-fault: $(HANDOFF_VIEWS)
+endif
+
+.PHONY: handoff-sta handoff-sta-fault
+handoff-sta: handoff-sdc
+	rm -rf $(READ_BACK_DIR)
+	mkdir -p $(READ_BACK_DIR)
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        sdc=$(HANDOFF)/sdc/bert_$${mode}_$$corner.sdc; \
+	        [ -f $$sdc ] || sdc=$(HANDOFF)/sdc/bert_$$mode.sdc; \
+	        $(call read_back,$${mode},$${corner},$$sdc,$(READ_BACK_DIR)); \
+	    done; \
+	done
+	$(call compare_timing,$(HANDOFF_MODES),$(HANDOFF_CORNERS),$(READ_BACK_DIR))
+
+# The read-back must reject a copy of the functional SDC with each fault of tests/cases, for the reason
+# that the case names on its line "# expect:".
+HANDOFF_FAULTS = drop_clock unmatched_port ideal_clocks
+
+handoff-sta-fault: handoff-sdc
+	rm -rf $(READ_BACK_FAULT_DIR)
+	sdc=$(HANDOFF)/sdc/bert_func_slow.sdc; \
+	[ -f $$sdc ] || sdc=$(HANDOFF)/sdc/bert_func.sdc; \
+	for case in $(HANDOFF_FAULTS); do \
+	    folder=$(READ_BACK_FAULT_DIR)/$$case; \
+	    mkdir -p $$folder; \
+	    sed -f tests/cases/sdc_$$case.sed $$sdc > $$folder/bert_func.sdc; \
+	    if cmp -s $$sdc $$folder/bert_func.sdc; then echo "the fault $$case changes nothing"; exit 1; fi; \
+	    $(call read_back,func,slow,$$folder/bert_func.sdc,$$folder); \
+	    if $(call compare_timing,func,slow,$$folder) > $$folder/compare.log; then \
+	        echo "the read-back passed with the fault $$case"; exit 1; fi; \
+	    grep "^FAIL" $$folder/compare.log; \
+	    reason=$$(sed -n 's/^# expect: //p' tests/cases/sdc_$$case.sed); \
+	    [ -n "$$reason" ] && grep -qF "$$reason" $$folder/compare.log \
+	        || { echo "the read-back failed with the fault $$case, but not for its reason"; exit 1; }; \
+	done
