@@ -174,3 +174,4 @@ clean:
 	rm -rf build/*
 
 include handoff/handoff.mk
+include handoff/sdc.mk
