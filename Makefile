@@ -1,5 +1,6 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 
