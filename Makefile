@@ -176,3 +176,4 @@ clean:
 
 include handoff/handoff.mk
 include handoff/sdc.mk
+-include handoff/scan.mk

@@ -195,19 +195,3 @@ handoff-fault:
 	$(call expect_fail,spef_other_layout,python3 handoff/spef.py bert --signoff $(HANDOFF_FAULT)/signoff_bert \
 	    --out $(HANDOFF_FAULT)/spef $(SPEF_CORNERS) --input $(call results,bert)/6_final.def,changed since the sign-off run)
 	test -z "$$(ls $(HANDOFF_FAULT)/spef)"
-
-# STAND-ALONE CONSTRAINTS AND SCAN
-# Built by their own make files. Where these are not in the tree, the targets build nothing and the
-# manifest lists their files as not built.
--include handoff/sdc.mk
--include handoff/scan.mk
-ifeq ($(wildcard handoff/sdc.mk),)
-.PHONY: handoff-sdc handoff-sta
-handoff-sdc handoff-sta:
-	@echo "$@: handoff/sdc.mk is not in this tree, nothing built"
-endif
-ifeq ($(wildcard handoff/scan.mk),)
-.PHONY: handoff-scan
-handoff-scan:
-	@echo "$@: handoff/scan.mk is not in this tree, nothing built"
-endif

@@ -1,7 +1,6 @@
 # HANDOFF CONSTRAINTS
-HANDOFF = build/handoff
 HANDOFF_MODES = func mbist shift
-HANDOFF_CORNERS = slow fast
+TIMING_CORNERS = slow fast
 SDC_HELPER = /opt/signoff/sdc.tcl
 
 # One file serves both corners while its reference pins lie this close to the mean arrival at each,
@@ -31,11 +30,11 @@ $(HANDOFF)/reports/sdc_references.rpt: $(wildcard constraints/bert/*.sdc) $(SDC_
 	rm -f $(HANDOFF)/sdc/bert_*.sdc $(HANDOFF)/reports/sdc_*.log $@ $(HANDOFF)/reports/sdc_references.tmp
 	for mode in $(HANDOFF_MODES); do \
 	    status=0; \
-	    $(call write_sdc,$$mode,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/bert_$$mode.sdc,$(HANDOFF)/reports/sdc_$$mode.log) \
+	    $(call write_sdc,$$mode,$(TIMING_CORNERS),$(HANDOFF)/sdc/bert_$$mode.sdc,$(HANDOFF)/reports/sdc_$$mode.log) \
 	        || status=$$?; \
 	    if [ $$status = 3 ]; then \
 	        rm -f $(HANDOFF)/sdc/bert_$$mode.sdc; \
-	        for corner in $(HANDOFF_CORNERS); do \
+	        for corner in $(TIMING_CORNERS); do \
 	            $(call write_sdc,$$mode,$$corner,$(HANDOFF)/sdc/bert_$${mode}_$$corner.sdc,$(HANDOFF)/reports/sdc_$${mode}_$$corner.log) \
 	                || { tail -20 $(HANDOFF)/reports/sdc_$${mode}_$$corner.log; exit 1; }; \
 	        done; \
@@ -51,8 +50,6 @@ $(HANDOFF)/reports/sdc_references.rpt: $(wildcard constraints/bert/*.sdc) $(SDC_
 # Every mode and corner is timed under the stand-alone SDC and compared with the last flat-timing run.
 READ_BACK_DIR = $(HANDOFF)/reports/read_back
 READ_BACK_FAULT_DIR = build/handoff_fault
-HANDOFF_VIEWS = $(HANDOFF)/netlist/bert.v $(HANDOFF)/netlist/lane.v \
-    $(foreach level,bert lane,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef))
 
 # $(call read_back,MODE,CORNER,SDC,FOLDER)
 read_back = status=0; \
@@ -64,25 +61,20 @@ read_back = status=0; \
 compare_timing = python3 handoff/compare_timing.py --flat build/flat --read-back $(3) --modes $(1) --corners $(2) \
     --tolerance-ps $(READ_BACK_TOLERANCE_PS) --expected-warnings $(STA_EXPECTED_WARNINGS) --output $(3)/compare.rpt
 
-# The views come from handoff-views where that target exists, else they must be in place.
-ifneq ($(shell grep -lsE '^handoff-views *:' Makefile $(wildcard handoff/*.mk)),)
-handoff-sta handoff-sta-fault: handoff-views
-else
-handoff-sta handoff-sta-fault: $(HANDOFF_VIEWS)
-endif
+handoff-sta handoff-sta-fault: handoff-netlist handoff-spef
 
 .PHONY: handoff-sta handoff-sta-fault
 handoff-sta: handoff-sdc
 	rm -rf $(READ_BACK_DIR)
 	mkdir -p $(READ_BACK_DIR)
 	for mode in $(HANDOFF_MODES); do \
-	    for corner in $(HANDOFF_CORNERS); do \
+	    for corner in $(TIMING_CORNERS); do \
 	        sdc=$(HANDOFF)/sdc/bert_$${mode}_$$corner.sdc; \
 	        [ -f $$sdc ] || sdc=$(HANDOFF)/sdc/bert_$$mode.sdc; \
 	        $(call read_back,$${mode},$${corner},$$sdc,$(READ_BACK_DIR)); \
 	    done; \
 	done
-	$(call compare_timing,$(HANDOFF_MODES),$(HANDOFF_CORNERS),$(READ_BACK_DIR))
+	$(call compare_timing,$(HANDOFF_MODES),$(TIMING_CORNERS),$(READ_BACK_DIR))
 
 # The read-back must reject a copy of the functional SDC with each fault of tests/cases, for the reason
 # that the case names on its line "# expect:".
