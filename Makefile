@@ -135,6 +135,8 @@ scan-sim-fault:
 	    grep "SCAN FAIL" build/scan_fault/$$case.log; \
 	done
 
+-include handoff/scan.mk
+
 # SIGN-OFF
 # Each level's function checks get their own folder, since a run empties it.
 .PHONY: function-lane function-bert early-lane early-bert
