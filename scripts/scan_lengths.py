@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Chain lengths, balance and chain ends from the layout flow's chain files, as plusargs for the scan testbench."""
+"""Chain lengths, balance and chain ends from the layout flow's chain files."""
 import argparse
 import re
 import sys
@@ -58,7 +58,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lane_chains")
     parser.add_argument("top_chains")
-    parser.add_argument("--plusargs", help="file for the testbench's expected lengths")
     args = parser.parse_args()
 
     lane = read_chains(args.lane_chains)
@@ -80,12 +79,6 @@ def main():
         chains = lane if number < 4 * LANES else top
         source = chains[number % 4 if number < 4 * LANES else number]
         print(f"chain {number:2d} {expected[number]:5d} ends on {source['flops'][-1]}")
-
-    if args.plusargs:
-        with open(args.plusargs, "w") as out:
-            for number in sorted(expected):
-                out.write(f"+length{number}={expected[number]}\n")
-            out.write(f"+chain_file_errors={len(errors)}\n")
 
     for error in errors:
         print("FAIL " + error)

@@ -1,4 +1,4 @@
-// Shift test of every scan chain of the routed top against the lengths of the layout flow's chain files.
+// Shift test of every scan chain of the routed top against the pins and lengths of the scan description.
 `timescale 1ns/1ps
 module scan_tb;
 
@@ -64,7 +64,9 @@ module scan_tb;
     );
 
     // CHAIN STATE
-    integer length [0:CHAINS-1];     // from the chain files
+    integer length [0:CHAINS-1];     // from the scan description
+    integer in_bit [0:CHAINS-1];
+    integer out_bit [0:CHAINS-1];
     integer measured [0:CHAINS-1];   // walking one latency
     integer mismatches [0:CHAINS-1];
     reg [CHAINS-1:0] history [0:HISTORY-1];
@@ -72,7 +74,9 @@ module scan_tb;
     integer longest = 0;
     integer chain;
     integer failures = 0;
-    integer file_errors;
+    integer described;
+    reg [CHAINS-1:0] ins_seen = {CHAINS{1'b0}};
+    reg [CHAINS-1:0] outs_seen = {CHAINS{1'b0}};
 
     // One shift cycle: scan_out is sampled and scan_in changed at the falling edge, so the word
     // driven in cycle n leaves a chain of length L in cycle n + L.
@@ -82,10 +86,10 @@ module scan_tb;
             @(negedge clk);
             for (index = 0; index < CHAINS; index = index + 1) begin
                 if (cycle >= length[index]) begin
-                    if (scan_out[index] !== history[cycle - length[index]][index]) begin
+                    if (scan_out[out_bit[index]] !== history[cycle - length[index]][in_bit[index]]) begin
                         if (mismatches[index] < 3)
                             $display("chain %0d cycle %0d: scan_out %b, expected %b", index, cycle,
-                                     scan_out[index], history[cycle - length[index]][index]);
+                                     scan_out[out_bit[index]], history[cycle - length[index]][in_bit[index]]);
                         mismatches[index] = mismatches[index] + 1;
                     end
                 end
@@ -100,19 +104,34 @@ module scan_tb;
     integer step;
 
     initial begin
-        if (!$value$plusargs("chain_file_errors=%d", file_errors)) begin
-            $display("no +chain_file_errors given");
-            failures = failures + 1;
-        end else if (file_errors != 0) begin
-            $display("%0d errors in the chain files", file_errors);
+        if (!$value$plusargs("chains=%d", described) || described != CHAINS) begin
+            $display("the scan description must give %0d chains", CHAINS);
             failures = failures + 1;
         end
         for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-            if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) begin
-                $display("no +length%0d given", chain);
+            if (!$value$plusargs($sformatf("chain%0d_length=%%d", chain), length[chain])
+                || !$value$plusargs($sformatf("chain%0d_in=%%d", chain), in_bit[chain])
+                || !$value$plusargs($sformatf("chain%0d_out=%%d", chain), out_bit[chain])) begin
+                $display("chain %0d: pins or length missing", chain);
                 length[chain] = 0;
+                in_bit[chain] = chain;
+                out_bit[chain] = chain;
                 failures = failures + 1;
             end
+
+            // Every scan pin must belong to exactly one chain.
+            if (in_bit[chain] < 0 || in_bit[chain] >= CHAINS || out_bit[chain] < 0 || out_bit[chain] >= CHAINS) begin
+                $display("chain %0d: scan_in[%0d] or scan_out[%0d] does not exist", chain, in_bit[chain], out_bit[chain]);
+                in_bit[chain] = chain;
+                out_bit[chain] = chain;
+                failures = failures + 1;
+            end else if (ins_seen[in_bit[chain]] || outs_seen[out_bit[chain]]) begin
+                $display("chain %0d: scan_in[%0d] or scan_out[%0d] also in another chain", chain, in_bit[chain],
+                         out_bit[chain]);
+                failures = failures + 1;
+            end
+            ins_seen[in_bit[chain]] = 1'b1;
+            outs_seen[out_bit[chain]] = 1'b1;
             if (length[chain] > longest)
                 longest = length[chain];
             measured[chain] = -1;
@@ -134,7 +153,7 @@ module scan_tb;
         for (step = 0; step < longest + 16; step = step + 1) begin
             shift({CHAINS{1'b0}});
             for (chain = 0; chain < CHAINS; chain = chain + 1)
-                if (measured[chain] < 0 && scan_out[chain] === 1'b1)
+                if (measured[chain] < 0 && scan_out[out_bit[chain]] === 1'b1)
                     measured[chain] = cycle - 1 - start;
         end
 
@@ -153,8 +172,8 @@ module scan_tb;
 
         // RESULT
         for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-            $display("chain %2d  length %5d  walking one %5d  mismatches %0d", chain, length[chain],
-                     measured[chain], mismatches[chain]);
+            $display("chain %2d  scan_in[%0d] to scan_out[%0d]  length %5d  walking one %5d  mismatches %0d", chain,
+                     in_bit[chain], out_bit[chain], length[chain], measured[chain], mismatches[chain]);
             if (measured[chain] != length[chain] || mismatches[chain] != 0 || length[chain] == 0)
                 failures = failures + 1;
         end
