@@ -10,10 +10,44 @@ scan_stil = python3 handoff/scan_stil.py --liberty $(STDCELL_TYP_LIB) \
     --lane-netlist $(1) --top-netlist $(call results,bert)/6_final.v \
     --lane-chains $(call results,lane)/scan_chains.txt --top-chains $(call results,bert)/scan_chains.txt
 
-.PHONY: handoff-scan
+.PHONY: handoff-scan handoff-scan-fault
 handoff-scan: $(STIL)
 
 $(STIL): $(STIL_SOURCES) $(STIL_INPUTS)
 	mkdir -p $(@D) build/handoff/reports
 	$(call scan_stil,$(call results,lane)/6_final.v) --output $@ --check $@ | tee build/handoff/reports/scan_stil.log \
 	    || { rm -f $@; exit 1; }
+
+# The trace must disagree with the chain files on a lane netlist with two scan inputs exchanged, and
+# fail one with a plain flop and a scan flop on no chain added. The check must reject a STIL file with a cell dropped, a cell moved and two scan outputs exchanged, and
+# the shift test the two of them that change what a chain's pins see.
+STIL_FAULTS = cell_dropped cell_moved outputs_exchanged
+STIL_SIM_FAULTS = cell_dropped outputs_exchanged
+
+handoff-scan-fault: handoff-scan
+	rm -rf build/handoff_fault
+	mkdir -p build/handoff_fault
+	python3 scripts/scan_swap.py $(call results,lane)/scan_chains.txt $(call results,lane)/6_final.v \
+	    tests/cases/scan_swap_same_position.txt build/handoff_fault/lane_swapped.v
+	if $(call scan_stil,build/handoff_fault/lane_swapped.v) > build/handoff_fault/swapped_trace.log; then \
+	    echo "the trace agreed with the chain files on a lane netlist with two scan inputs exchanged"; exit 1; fi
+	grep "FAIL chain 0: cell 800" build/handoff_fault/swapped_trace.log
+	sed '/^endmodule/e cat tests/cases/lane_extra_flops.v' $(call results,lane)/6_final.v > build/handoff_fault/lane_extra.v
+	if $(call scan_stil,build/handoff_fault/lane_extra.v) > build/handoff_fault/extra_trace.log; then \
+	    echo "the trace passed a lane netlist with a plain flop and a scan flop on no chain"; exit 1; fi
+	grep "FAIL lane: extra_scan_flop is on no chain" build/handoff_fault/extra_trace.log
+	grep "FAIL lane: extra_plain_flop .* is not a scan flop" build/handoff_fault/extra_trace.log
+	$(call scan_files,$(call results,lane)/6_final.v) > build/handoff_fault/files.f
+	for case in $(STIL_FAULTS); do \
+	    python3 scripts/stil_fault.py $(STIL) tests/cases/stil_$$case.txt build/handoff_fault/$$case.stil; \
+	    if $(call scan_stil,$(call results,lane)/6_final.v) --check build/handoff_fault/$$case.stil > build/handoff_fault/$${case}_check.log; then \
+	        echo "the STIL check passed on $$case"; exit 1; fi; \
+	    grep "FAIL build/handoff_fault/$$case.stil" build/handoff_fault/$${case}_check.log; \
+	done
+	for case in $(STIL_SIM_FAULTS); do \
+	    python3 handoff/stil_chains.py build/handoff_fault/$$case.stil --plusargs build/handoff_fault/$$case.f; \
+	    if $(SCAN_SIM) -f build/handoff_fault/files.f -f build/handoff_fault/$$case.f > build/handoff_fault/$${case}_sim.log 2>&1 \
+	        && grep -q "SCAN PASS" build/handoff_fault/$${case}_sim.log; then \
+	        echo "the scan test passed on $$case"; exit 1; fi; \
+	    grep "SCAN FAIL" build/handoff_fault/$${case}_sim.log; \
+	done

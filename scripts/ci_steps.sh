@@ -47,6 +47,7 @@ step xcheck-fault make xcheck-fault
 step check-floorplan-fault make check-floorplan-fault
 step check-timing-fault make check-timing-fault
 step scan-sim-fault make scan-sim-fault
+step handoff-scan-fault make handoff-scan-fault
 
 wait $function_lane $function_bert
 for level in lane bert; do
