@@ -2959,6 +2959,9 @@ module bert_tb;
         lane_wr(1, LANE_BIST_INJECT, 32'h0000_120D);
         lane_wr(2, LANE_BIST_INJECT, 32'h0000_130F);
         lane_wr(3, LANE_BIST_INJECT, 32'h0000_1404);
+        rd_check(REG_SEQ_STATUS, 32'h0, 32'h1, "sequencer idle before BIST");
+        rd_check(REG_SWEEP_STATUS, 32'h0, 32'h11, "sweep and map clear idle before BIST");
+        rd_check(REG_RESULTS_STATUS, 32'h0, 32'h1, "results copy idle before BIST");
         wr(REG_BIST_CTRL, 32'h1);
         measured = cycle;
         rd_check(REG_BIST_STATUS, 32'h1, 32'hF, "BIST_STATUS after START");
@@ -3013,6 +3016,9 @@ module bert_tb;
                 inject_address[k] = (inject_macro[k] == 0) ? 32'h1C3 - 32'(k) : 32'(8'h11 + 8'(pass * 64 + 45 * k));
                 lane_wr(k, LANE_BIST_INJECT, 32'(inject_address[k] << 8) | 32'(inject_macro[k] << 1) | 32'h1);
             end
+            rd_check(REG_SEQ_STATUS, 32'h0, 32'h1, "sequencer idle before BIST");
+            rd_check(REG_SWEEP_STATUS, 32'h0, 32'h11, "sweep and map clear idle before BIST");
+            rd_check(REG_RESULTS_STATUS, 32'h0, 32'h1, "results copy idle before BIST");
             bist_run(measured, value);
             expect_value($sformatf("BIST_STATUS with faults, set %0d", pass), value, 32'h6, 32'hF);
             rd_check(REG_BIST_FAIL, (pass == 0) ? 32'h1F : ((pass == 1) ? 32'h2F : 32'h0F), 32'h3F,
