@@ -19,7 +19,8 @@ $(STIL): $(STIL_SOURCES) $(STIL_INPUTS)
 	    || { rm -f $@; exit 1; }
 
 # The trace must disagree with the chain files on a lane netlist with two scan inputs exchanged, and
-# fail one with a plain flop and a scan flop on no chain added. The check must reject a STIL file with a cell dropped, a cell moved and two scan outputs exchanged, and
+# fail one with a plain flop and a scan flop on no chain added and one with a scan-out gate replaced
+# by a buffer. The check must reject a STIL file with a cell dropped, a cell moved and two scan outputs exchanged, and
 # the shift test the two of them that change what a chain's pins see.
 STIL_FAULTS = cell_dropped cell_moved outputs_exchanged
 STIL_SIM_FAULTS = cell_dropped outputs_exchanged
@@ -37,6 +38,10 @@ handoff-scan-fault: handoff-scan
 	    echo "the trace passed a lane netlist with a plain flop and a scan flop on no chain"; exit 1; fi
 	grep "FAIL lane: extra_scan_flop is on no chain" build/handoff_fault/extra_trace.log
 	grep "FAIL lane: extra_plain_flop .* is not a scan flop" build/handoff_fault/extra_trace.log
+	sed -f tests/cases/lane_ungated_scan_out.sed $(call results,lane)/6_final.v > build/handoff_fault/lane_ungated.v
+	if $(call scan_stil,build/handoff_fault/lane_ungated.v) > build/handoff_fault/ungated_trace.log; then \
+	    echo "the trace passed a lane netlist with an ungated scan output"; exit 1; fi
+	grep "FAIL chain 4: 0 scan-out gates" build/handoff_fault/ungated_trace.log
 	$(call scan_files,$(call results,lane)/6_final.v) > build/handoff_fault/files.f
 	for case in $(STIL_FAULTS); do \
 	    python3 scripts/stil_fault.py $(STIL) tests/cases/stil_$$case.txt build/handoff_fault/$$case.stil; \

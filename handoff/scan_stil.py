@@ -191,6 +191,8 @@ def cross_check(traced, lane_chains, top_chains):
         label = f"chain {number}"
         if chain["scan_out"] != f"scan_out[{number}]":
             errors.append(f"{label}: from {chain['scan_in']} to {chain['scan_out']}")
+        if len(chain["gates"]) != 1:
+            errors.append(f"{label}: {len(chain['gates'])} scan-out gates on test_mode, expected 1")
         if number < LANES * LANE_CHAINS:
             lane, local = divmod(number, LANE_CHAINS)
             expected_crossing = [(f"u_lane{lane}", local, local)]
