@@ -3021,6 +3021,7 @@ module bert_tb;
             rd_check(REG_RESULTS_STATUS, 32'h0, 32'h1, "results copy idle before BIST");
             bist_run(measured, value);
             expect_value($sformatf("BIST_STATUS with faults, set %0d", pass), value, 32'h6, 32'hF);
+            rd_check(REG_BIST_CYCLES, bist_cycles, 32'hFFFFFFFF, $sformatf("BIST_CYCLES with faults, set %0d", pass));
             rd_check(REG_BIST_FAIL, (pass == 0) ? 32'h1F : ((pass == 1) ? 32'h2F : 32'h0F), 32'h3F,
                      $sformatf("BIST_FAIL, set %0d", pass));
             rd_check(REG_BIST_ADDR_PROG, (pass == 0) ? 32'h8000_01A5 : 32'h0, (pass == 0) ? 32'h800001FF : 32'h80000000,
