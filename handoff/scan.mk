@@ -20,8 +20,8 @@ $(STIL): $(STIL_SOURCES) $(STIL_INPUTS)
 
 # The trace must disagree with the chain files on a lane netlist with two scan inputs exchanged, and
 # fail one with a plain flop and a scan flop on no chain added and one with a scan-out gate replaced
-# by a buffer. The check must reject a STIL file with a cell dropped, a cell moved and two scan outputs exchanged, and
-# the shift test the two of them that change what a chain's pins see.
+# by a buffer. The check must reject a STIL file with a cell dropped, a cell moved and two scan
+# outputs exchanged, and the shift test the two of them that change what a chain's pins see.
 STIL_FAULTS = cell_dropped cell_moved outputs_exchanged
 STIL_SIM_FAULTS = cell_dropped outputs_exchanged
 
