@@ -61,7 +61,8 @@ Deliverables
    * - scan description
      - the 20 chains with their ports, lengths and cell order, and the
        shift conditions (below)
-     - ports, lengths and shift conditions below. Cell order to follow
+     - STIL file from the routed netlists (make handoff-scan), described
+       in the *Test notes*
 
 The Makefile is to build all of these from a clean checkout. The SRAM macros
 are the kit's, and the fast-corner views use the kit's SRAM tables at 1.32 V
@@ -221,9 +222,10 @@ both resets held high, and the scan pins have a budget of 8 ns outside the
 macro. Capture also runs at the shift clock, since no at-speed capture mode
 is timed. In test mode all registers run on ``clk`` and the reset pins act
 directly. At placement each lane chain (0 to 15) holds 1,594 or 1,595 flops
-and each top chain (16 to 19) 523 or 524. The scan description with the
-cell order of each chain is still to be written. SRAM contents are not kept
-through scan test.
+and each top chain (16 to 19) 523 or 524, and the routed chains hold the
+same counts. The *Test notes* describe the chains, the shift and capture
+conditions and the STIL file with the cell order of each chain. SRAM
+contents are not kept through scan test.
 
 Memory BIST
 -----------
@@ -247,4 +249,5 @@ In a lane, macro 0 is the pattern SRAM and macros 1 to 4 are map banks 0
 to 3. The test is March C-, 10 operations per word. All SRAMs hold 0 after a
 run, so any pattern or program must be loaded again. ``BIST_INJECT`` (top
 0x0B8, lane 0x0D8) makes one macro fail at a chosen address, which checks
-the fail path on the tester.
+the fail path on the tester. The register sequence for the tester, with
+addresses and expected values, is in the *Test notes*.

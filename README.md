@@ -59,17 +59,21 @@ Closed:
 - Constraints by mode, synthesis, floorplan, power grid, scan, placement,
   clock trees, hold repair, routing, fill and GDS at both levels, the lane's
   abstract and timing views from its routed layout.
+- Test notes (`doc/test.rst`): the scan chains, shift protocol and memory
+  BIST register sequence for the test team, and the STIL scan description
+  traced from the routed netlists (`make handoff-scan`), which the scan
+  shift simulation reads.
 - The project's own checks, each seen to reject a bad input in
   `tests/cases/`: floorplan and scan targets, placed and routed timing with
-  SRAM path slack, flat timing, scan shift simulation, four-state reset check.
+  SRAM path slack, flat timing, scan shift simulation, STIL scan description,
+  four-state reset check.
 
 Open (listed in `signoff/pending`):
 
 - Flat shift-mode hold on the output s_axi_rdata[4] at the fast corner
   (-0.034 ns), caused by the flat session's mean clock arrival including the
   lanes' registers; the top's own run meets that budget.
-- Not started: the scan and BIST descriptions for
-  the test team, the top's own LEF and Liberty views, and an assertion for the
+- Not started: the top's own LEF and Liberty views, and an assertion for the
   guard cycles around each change of the BIST select (the guard is built into
   the BIST controller and covered only by the mbist bench run).
 
@@ -100,7 +104,8 @@ Other targets:
 | `make bert-route` | synthesis and layout of the lane, its views, then the top, to GDS, with routed timing |
 | `make bert-place` | the same to placement |
 | `make flat-timing` | the top with the four routed lanes, every mode and corner, from the sign-off runs |
-| `make scan-sim` | shift through all 20 chains of the routed netlists |
+| `make handoff-scan` | the STIL scan description `build/handoff/scan/bert.stil`, traced from the routed netlists |
+| `make scan-sim` | shift through all 20 chains of the routed netlists, at the STIL file's pins and lengths |
 | `make placed-timing` | every mode at the slow and fast corners on the placed databases |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, routing layers |
 | `make equiv` | placed netlists against the RTL |
