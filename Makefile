@@ -157,7 +157,7 @@ early-bert:
 	$(SIGNOFF) signoff/bert.toml --early $(call results,bert)/3_place.def --out build/signoff/bert.early
 
 # Every level from a clean build to GDS, the whole sign-off run of each, then the project's own
-# checks that the sign-off command does not make. Every step runs even when one before it fails,
+# checks that the sign-off command does not make and the hand-off set with its read-backs. Every step runs even when one before it fails,
 # and the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
@@ -166,7 +166,7 @@ signoff:
 	for level in lane bert; do \
 	    $(SIGNOFF) signoff/$$level.toml -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for check in flat-timing scan-sim xcheck check-floorplan; do \
+	for check in flat-timing scan-sim xcheck check-floorplan handoff handoff-fault handoff-sta-fault; do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
