@@ -4,18 +4,18 @@ Integration notes
 japonica-BERT is delivered to the chip as one hard macro, ``bert``, that
 holds the four lane partitions and the shared top logic. Its long west edge
 faces the PHY, and the control port and the test pins come in on the north
-edge. The outline is 2,300.4 x 3,036 um (6.98 mm2, top floorplan), within
-the 7 mm2 limit. It is fixed at RTL freeze.
+edge. The outline is a rectangle of 2,300.4 x 3,036 um (6.98 mm2) in the
+north orientation (R0), with the origin at the south-west corner. It is
+fixed at RTL freeze, and the locked goal on the die area (at most
+6,985,000 um2) holds it.
 
 What each pin does is defined in the *Interface specification*, and where
 each pin sits in the *Pin order*. These notes cover what the chip team needs
-to place, connect, time and test the macro. Both levels have been taken
-through GDS (make bert-route), and the routed top meets setup and hold in
-every mode at both corners. The whole sign-off run of each level (with the kit's DRC
-and LVS decks and IR drop) and flat timing across the levels have been run;
-their figures are in the run records named in the README. A measured
-figure names its run, and figures marked *planned* come from the *Block
-plan*.
+to place, connect, time and test the macro. Unless another run is named, a
+figure comes from the first ``make signoff`` from a clean checkout, at commit
+838f34e (``runs/signoff_clean.rst``), where both levels gave SIGNOFF PASS and
+flat timing across the levels met setup and hold in every mode at both
+corners.
 
 Deliverables
 ------------
@@ -28,7 +28,8 @@ Deliverables
      - status
    * - GDS
      - the routed top with the four lanes merged in
-     - built by make bert-route (``runs/top_route.rst``), not signed off
+     - built by make bert-route, signed off at 838f34e, handed over by make
+       handoff (*Hand-off views*)
    * - LEF abstract
      - outline, pins, and obstructions on the routing layers, with the
        keep-out left open on Metal1 to Metal5
@@ -41,16 +42,18 @@ Deliverables
    * - netlist
      - the final Verilog of ``bert`` and of ``lane``, with the scan chains
        stitched
-     - routed netlists of both levels, proved equivalent to the RTL (make
-       bert-route). Final netlists after sign-off
+     - routed netlists of both levels with and without supply pins, proved
+       equivalent to the RTL, handed over by make handoff
    * - SPEF
      - parasitics of the routed top and of the routed lane, for flat timing
        across both levels
      - the sign-off runs' extraction at each corner, collected by make
        handoff (*Hand-off views*)
    * - SDC
-     - one set per mode (func, mbist, shift), as used at sign-off
-     - written, and used for placed and routed timing
+     - one file per mode (func, mbist, shift) that stands alone, with the
+       port references written out as register clock pins
+     - built and read back against flat timing by make handoff (*Hand-off
+       views*)
    * - pin order
      - each pin with its edge, layer and position, in the PHY's lane and
        bit order
@@ -65,7 +68,8 @@ Deliverables
      - STIL file from the routed netlists (make handoff-scan), described
        in the *Test notes*
 
-The Makefile is to build all of these from a clean checkout. The SRAM macros
+``make signoff`` builds all of these from a clean checkout, and ``make
+handoff`` alone rebuilds the set from finished sign-off runs. The SRAM macros
 are the kit's, and the fast-corner views use the kit's SRAM tables at 1.32 V
 and -55 °C, which are the nearest the kit has to the cells' -40 °C.
 
@@ -98,12 +102,12 @@ the channel between lane 1 and lane 2, at y = 1,386.0 um.
 Every PHY output comes from a register and every PHY input goes to a
 register, with only the top's port buffer and wire between that register and
 the die pin. The budget outside the macro is 2.8 ns in each direction (with
-a minimum of 0), counted from the clock at the macro's registers. On the
-routed top the worst slack over every mode and both corners is +0.55 ns for
-setup and +0.06 ns for hold (make bert-route). It is timed with the lane's
-timing views here; flat timing with the four routed lanes (make flat-timing)
-meets setup and hold in func and mbist at both corners and misses shift hold
-by 0.034 ns on one control-port output at the fast corner, a listed open item.
+a minimum of 0), counted from the mean clock arrival at the macro's
+registers (below). At sign-off the worst port slack over every mode and
+corner is +2.09 ns for setup at the outputs and +0.09 ns for hold at the
+fast corner. Flat timing with the four routed lanes gives the same budgets
+their worst slack of +0.014 ns for hold (shift, fast, control port) and no
+violating endpoint.
 
 Clocks
 ------
@@ -125,12 +129,53 @@ Clocks
      - control clock, high for 4 ns of every 16 ns. Its rising edges fall on
        every second rising edge of ``clk``.
 
+``clk`` enters on the west edge between lanes 1 and 2 and runs on a trunk of
+eight buffers to the spine. An H-tree there feeds the four lanes' clock pins
+through equal lengths of wire, and the top's registers hang on a root of the
+same length, so that the registers of both levels see the same insertion
+delay at every corner. The chip's clock must reach the ``clk`` pin with a
+slew the macro's first buffer can take (the sign-off limit of 150 ps at the
+typical corner applies inside).
+
+.. list-table:: Insertion delay from ``clk`` to the registers, ns
+   :header-rows: 1
+
+   * - corner
+     - top registers, sign-off mean
+     - flat, top registers (late, mean)
+     - flat, lane registers (late, mean)
+   * - slow (1.08 V, 125 °C)
+     - 2.515
+     - 2.634
+     - 2.645 to 2.658
+   * - typical (1.2 V, 25 °C)
+     - 1.655
+     - not run
+     - not run
+   * - fast (1.32 V, -40 °C)
+     - 1.179
+     - 1.234
+     - 1.239 to 1.248
+
+The sign-off figure is the mean of the early and late arrivals at the top's
+own registers. The flat columns are late arrivals from ``make flat-timing``
+on the same layouts. The chip balances its clock to the macro with these
+figures; the port budgets do not depend on them, because every budget counts
+from the registers' mean arrival. The stand-alone SDC of the hand-off set
+writes that reference out as one register clock pin per mode (*Hand-off
+views*), so a chip STA needs neither the project's Tcl nor the sign-off
+command's helper.
+
 The control port runs on ``ctrl_clk``, which the macro forwards from its
 internal control clock. The chip must clock the control port's master from
 ``ctrl_clk`` as it leaves the macro, because the control port has no clock
 input of its own and no synchronizer. The ``s_axi_*`` budgets are 7.2 ns
 outside the macro in each direction, counted from ``ctrl_clk`` at its pin,
-so the chip's wiring and the master's logic must fit in that.
+so the chip's wiring and the master's logic must fit in that. In flat timing
+``ctrl_clk`` leaves its pin 2.681 ns after a ``clk`` edge at the slow corner
+(late arrival), 0.047 ns after the top registers' mean, and 1.223 ns after
+it at the fast corner, 0.011 ns before the mean (run of the flat script at
+commit 3f72d5f on the layouts of 838f34e).
 
 ``ctrl_clk`` keeps running through either reset and through both. Its phase
 is set once in the first core cycle after a core reset ends, which can
@@ -172,12 +217,12 @@ The chip's temperature and process monitor sits in a 250 um square on the
 macro's west edge, centred a third of the die height above the south edge.
 With the outline of 3,036 um that is x = 0 to 250 um and y = 887 to 1,137
 um. The macro has no cells and no Metal1 to Metal5 shapes inside the square,
-and its TopMetal1 and TopMetal2 power straps are to be the only shapes that
-cross it. The floorplan blocks cells and Metal1 to Metal5 there now, and the
-block on the top's signal routing over it is planned. The abstract leaves
-the square open on Metal1 to Metal5, and the monitor and its wiring may use
-those layers there. The square moves with the die height and is fixed at
-RTL freeze.
+and its TopMetal1 and TopMetal2 power straps are the only shapes that cross
+it. The floorplans of the top and of lane 1 block cells there, and the top
+blocks Metal1 to Metal5 for its own routing. The abstract leaves the square
+out of the macro's outline by an OVERLAP obstruction and has no Metal1 to
+Metal5 obstruction inside it, so the monitor and its wiring may use those
+layers there. The square is fixed at RTL freeze.
 
 The PHY pins of lane 1 sit above and below the square at the same heights as
 those of the other lanes.
@@ -185,14 +230,38 @@ those of the other lanes.
 Power
 -----
 
-The macro has one supply, ``VDD``, and one ground, ``VSS``, as straps on
-TopMetal2 across the die. The SRAMs' array supply is joined to ``VDD``
-inside. The supply is nominally 1.2 V and the macro is timed at 1.08 V and
-1.32 V. Inside the macro the static IR drop is to be held to 3% of the
-supply per rail, measured from the TopMetal2 pins (2% in a lane and 1% at
-the top). It has not been analysed yet. The chip's drop up to those pins is
-outside that budget. The power figure will come from the workload run's
-activity at sign-off and is not known yet.
+The macro has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
+the straps of the top's grid on TopMetal2, 2.2 um wide, running east to west
+across the whole die, VDD and VSS alternating with a pitch of 75.6 um for
+each net (120 shapes of VDD and 135 of VSS in the sign-off run). The chip
+connects its own grid to these straps from above or at their ends. Under
+them TopMetal1 straps feed the top's rails and land on the lanes' TopMetal1
+supply pins, and Metal5 straps cross the SRAMs' supply pins. The SRAMs'
+array supply is joined to ``VDD`` inside.
+
+The supply is nominally 1.2 V and the macro is timed at 1.08 V and 1.32 V.
+Of the 3% static IR drop allowed per rail, 2% is the lane's share and 1% the
+top's, measured from the TopMetal2 pins with ideal supplies there. The
+sign-off runs give 0.11% in a lane and 0.65% at the top. The chip's drop up
+to the pins is outside that budget. With the workload run's activity at the
+typical corner the sign-off runs give 222.5 mW for the top, 206.9 mW of it
+in its six SRAMs, and 51.7 mW for each lane. These are estimates. The
+SRAM figures rest on the kit's views, and the lane's own run shows almost no
+power in its SRAMs, so the macro's total is not stated here.
+
+Antennas
+--------
+
+Every input pin of the macro drives one port buffer and every output is
+driven by one, within about 20 um of the pin. The abstract gives each pin
+the gate area behind it (``ANTENNAGATEAREA``), the diffusion area of its
+driver (``ANTENNADIFFAREA``) and the metal inside the macro
+(``ANTENNAPARTIALMETALAREA``), so that the chip's router can count the
+antenna ratio of its own wire into the pin and add a diode where the ratio
+needs one. The macro puts no diode at its own pins. Inside, the top places a
+diode beside each lane input and beside each gate that a lane drives,
+because the lane's abstract has no antenna values, and the sign-off's
+antenna check is clean at both levels.
 
 Test pins
 ---------
@@ -252,3 +321,26 @@ run, so any pattern or program must be loaded again. ``BIST_INJECT`` (top
 0x0B8, lane 0x0D8) makes one macro fail at a chosen address, which checks
 the fail path on the tester. The register sequence for the tester, with
 addresses and expected values, is in the *Test notes*.
+
+Known limits
+------------
+
+No timing, power-grid or layout target is missed at sign-off, and
+``signoff/pending`` lists nothing. These limits stand:
+
+- The Liberty views of ``bert`` cover the functional mode only. Memory BIST
+  and scan shift are timed in the stand-alone SDC with the netlists and
+  SPEF, not with a view.
+- The lane's timing view is written with the test pins free, so its
+  ``rst_n`` setup arc includes the reset bypass to every register, about
+  2 ns more than the functional path. The top's worst setup slack at
+  sign-off (+0.253 ns) is on that arc; flat, the same path has +2.4 ns.
+- For hold at an output with a reference pin, the layout tool's timer
+  takes the reference's late arrival and the sign-off's timer its early
+  arrival. Flat timing uses the first: the control port's output hold in
+  shift mode at the fast corner is +0.014 ns there and +0.086 ns at
+  sign-off. A chip STA with the stand-alone SDC should expect the figure
+  of its own timer's convention.
+- Flat timing was run at the slow and fast corners only.
+- The STIL scan description has been read only by the project's own
+  reader and the scan shift simulation.
