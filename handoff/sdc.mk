@@ -23,24 +23,19 @@ write_sdc = MODE=$(1) CORNERS="$(2)" SDC=constraints/bert/$(1).sdc OUTPUT=$(3) H
 .PHONY: handoff-sdc
 handoff-sdc: $(HANDOFF)/reports/sdc_references.rpt
 
-# Exit status 3 means that no pin holds the mean at both corners, and each corner gets a file of its own.
+# One file a mode and corner, each with the reference pin that the helper picks at that corner alone,
+# as flat timing does. A pin shared by both corners, even within 0.4 ps of the mean at each, moved a
+# setup slack by 17 ps at the fast corner, since the pessimism removed on the common clock path
+# depends on the pin.
 $(HANDOFF)/reports/sdc_references.rpt: $(wildcard constraints/bert/*.sdc) $(SDC_HELPER) handoff/write_sdc.tcl \
         handoff/flat_design.tcl $(wildcard build/signoff/*/layout/final.v build/signoff/*/parasitics/*.spef)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/reports
 	rm -f $(HANDOFF)/sdc/bert_*.sdc $(HANDOFF)/reports/sdc_*.log $@ $(HANDOFF)/reports/sdc_references.tmp
 	for mode in $(HANDOFF_MODES); do \
-	    status=0; \
-	    $(call write_sdc,$$mode,$(TIMING_CORNERS),$(HANDOFF)/sdc/bert_$$mode.sdc,$(HANDOFF)/reports/sdc_$$mode.log) \
-	        || status=$$?; \
-	    if [ $$status = 3 ]; then \
-	        rm -f $(HANDOFF)/sdc/bert_$$mode.sdc; \
-	        for corner in $(TIMING_CORNERS); do \
-	            $(call write_sdc,$$mode,$$corner,$(HANDOFF)/sdc/bert_$${mode}_$$corner.sdc,$(HANDOFF)/reports/sdc_$${mode}_$$corner.log) \
-	                || { tail -20 $(HANDOFF)/reports/sdc_$${mode}_$$corner.log; exit 1; }; \
-	        done; \
-	    elif [ $$status != 0 ]; then \
-	        tail -20 $(HANDOFF)/reports/sdc_$$mode.log; exit 1; \
-	    fi; \
+	    for corner in $(TIMING_CORNERS); do \
+	        $(call write_sdc,$$mode,$$corner,$(HANDOFF)/sdc/bert_$${mode}_$$corner.sdc,$(HANDOFF)/reports/sdc_$${mode}_$$corner.log) \
+	            || { tail -20 $(HANDOFF)/reports/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
 	done
 	mv $(HANDOFF)/reports/sdc_references.tmp $@
 	ls $(HANDOFF)/sdc
