@@ -27,7 +27,7 @@ handoff-sdc: $(HANDOFF)/reports/sdc_references.rpt
 # as flat timing does. A pin shared by both corners, even within 0.4 ps of the mean at each, moved a
 # setup slack by 17 ps at the fast corner, since the pessimism removed on the common clock path
 # depends on the pin.
-$(HANDOFF)/reports/sdc_references.rpt: $(wildcard constraints/bert/*.sdc) $(SDC_HELPER) handoff/write_sdc.tcl \
+$(HANDOFF)/reports/sdc_references.rpt: $(wildcard constraints/bert/*.sdc) $(SDC_HELPER) handoff/write_sdc.tcl handoff/sdc.mk \
         handoff/flat_design.tcl $(wildcard build/signoff/*/layout/final.v build/signoff/*/parasitics/*.spef)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/reports
 	rm -f $(HANDOFF)/sdc/bert_*.sdc $(HANDOFF)/reports/sdc_*.log $@ $(HANDOFF)/reports/sdc_references.tmp
