@@ -2392,6 +2392,13 @@ module bert_tb;
             check_map_words(k, 128 + 98, 4, "DQ 1 start of sweep");
             check_map_words(k, 128 + 125, 3, "top of the range");
         end
+
+        // every counter of lane 0, and the lower eye edges of the other lanes, so that an update
+        // sent to another tap or DQ is seen
+        check_map_words(0, 0, 512, "whole map after the sweep");
+        for (int k = 1; k < 4; k++)
+            for (int q = 0; q < 4; q++)
+                check_map_words(k, 128 * q + 40, 8, "lower eye edges");
         group_done("out-of-range DQs", failures_before);
 
         // one dwell long enough to saturate the dwell count
@@ -2584,17 +2591,45 @@ module bert_tb;
                     phy.eye_low[8 * k + d] = (d == (k + shift) % 8) ? 0 : 65;
                 end
             seq_start();
-            sweep_setup(1'b1, 1'b0, 0, 0, 0, 16, 16, 8 + 3 + 4);
+            sweep_setup(1'b1, 1'b0, 0, 0, 0, 15 + shift, 16, 8 + 3 + 4);
             sweep_start();
             sweep_wait(4000, value);
             expect_value("SWEEP_STATUS after the search", value, 32'h2, 32'h7);
             rd_check(REG_SWEEP_POSITION, 32'(groups << 16), 32'hFFFF00FF, "SWEEP_POSITION after the search");
             seq_stop("alignment search");
-            sweep_predict(-1, 16, 1'b0);
+            sweep_predict(-1, 15 + shift, 1'b0);
             check_alignments($sformatf("search %0d", shift));
         end
         check_windows("after a search");
         group_done("alignment search", failures_before);
+
+        // every read slot meets a write slot, so no dwell compares a word and neither a search
+        // nor a delay sweep has a result
+        failures_before = failures;
+        word = slot_word(CMD_WRITE, 1'b0, 1'b0, 80, 1'b0, 1'b0, 0, 0);
+        word[41] = 1'b1;
+        queue_program(0, word);
+        seq_setup(0, 0, 0, 0, 0);
+        set_write_latency(8);
+        seq_start();
+        sweep_setup(1'b1, 1'b0, 0, 0, 0, 4, 4, 15);
+        sweep_start();
+        sweep_wait(4000, value);
+        expect_value("SWEEP_STATUS after a search with every read lost", value, 32'h2, 32'h7);
+        for (int k = 0; k < 4; k++) begin
+            for (int d = 0; d < 8; d++)
+                lane_check(k, LANE_ALIGN + 16'(4 * d), 32'h0, 32'hFFFFFFFF, $sformatf("ALIGN[%0d] with every read lost", d));
+            lane_check(k, LANE_DWELL_WORDS, 32'h0, 32'hFFFF, "DWELL_WORDS with every read lost");
+        end
+        sweep_setup(1'b0, 1'b0, -2, 2, 0, 4, 4, 15);
+        sweep_start();
+        sweep_wait(4000, value);
+        expect_value("SWEEP_STATUS after a delay sweep with every read lost", value, 32'h2, 32'h7);
+        seq_stop("reads lost to writes");
+        for (int k = 0; k < 4; k++)
+            for (int d = 0; d < 8; d++)
+                lane_check(k, LANE_WINDOW + 16'(4 * d), 32'h0, 32'hFFFFFFFF, $sformatf("WINDOW[%0d] with every read lost", d));
+        group_done("reads lost to writes", failures_before);
 
         // constant words: every alignment scores high, or several tie
         failures_before = failures;
@@ -3033,6 +3068,36 @@ module bert_tb;
         all_lanes_wr(LANE_BIST_INJECT, 32'h0);
         group_done("injected faults", failures_before);
 
+        // fail state during a run: every injected address is first read in the second element,
+        // within 900 cycles of START, and a map bank's last element begins 2304 cycles after it
+        failures_before = failures;
+        wr(REG_BIST_INJECT, 32'h0040_0001);
+        for (int k = 0; k < 4; k++) begin
+            inject_macro[k] = (k + 4) % 5;
+            inject_address[k] = (inject_macro[k] == 0) ? 32'h0A0 + 32'(k) : 32'h30 + 32'(16 * k);
+            lane_wr(k, LANE_BIST_INJECT, 32'(inject_address[k] << 8) | 32'(inject_macro[k] << 1) | 32'h1);
+        end
+        wr(REG_BIST_CTRL, 32'h1);
+        measured = cycle;
+        wait_cycles(1200);
+        for (int k = 0; k < 4; k++) begin
+            lane_check(k, LANE_BIST_RESULT, 32'(1 << inject_macro[k]), 32'h1FF, "BIST_RESULT during the run");
+            lane_check(k, LANE_BIST_ADDR + 16'(4 * inject_macro[k]), 32'h8000_0000 | inject_address[k], 32'h800001FF,
+                       "BIST_ADDR of the injected macro during the run");
+        end
+        rd_check(REG_BIST_FAIL, 32'h1F, 32'h3F, "BIST_FAIL during the run");
+        rd_check(REG_BIST_ADDR_PROG, 32'h8000_0040, 32'h800001FF, "BIST_ADDR_PROG during the run");
+        rd_check(REG_BIST_STATUS, 32'h1, 32'hF, "BIST_STATUS during the run");
+        if (cycle - measured > 2100)
+            fail($sformatf("the fail state was read until %0d cycles into the run", cycle - measured));
+        value = 32'h1;
+        while (value[0] !== 1'b0 && cycle - measured < 40000)
+            rd(REG_BIST_STATUS, value);
+        expect_value("BIST_STATUS after the run with faults", value, 32'h6, 32'hF);
+        wr(REG_BIST_INJECT, 32'h0);
+        all_lanes_wr(LANE_BIST_INJECT, 32'h0);
+        group_done("fail state during a run", failures_before);
+
         // BIST START refused by a map clear, then the sequencer works again
         failures_before = failures;
         wr(REG_SWEEP_CTRL, 32'h4);
@@ -3113,6 +3178,7 @@ module bert_tb;
         int step_cycles;
         int okay_count;
         int slverr_count;
+        int ready_seen;
 
         okay_count = 0;
         slverr_count = 0;
@@ -3303,6 +3369,21 @@ module bert_tb;
             #(period_ns / 4.0);
             if (phy_dqs_delay[6:0] !== 7'd64 || phy_ca !== 40'd0)
                 fail($sformatf("rst_n in test mode left phy_dqs_delay at %0d", phy_dqs_delay[6:0]));
+
+            // a read offered while rst_n holds the core in reset is not accepted, and is withdrawn
+            @(negedge ctrl_clk);
+            m_araddr = REG_ID;
+            m_arvalid = 1'b1;
+            ready_seen = 0;
+            repeat (8) begin
+                @(posedge ctrl_clk);
+                if (s_axi_arready !== 1'b0)
+                    ready_seen++;
+            end
+            @(negedge ctrl_clk);
+            m_arvalid = 1'b0;
+            if (ready_seen != 0)
+                fail($sformatf("s_axi_arready was not 0 in %0d control cycles with rst_n low in test mode", ready_seen));
             wait_cycles(4);
             rst_n = 1'b1;
             wait_cycles(4);
@@ -3403,7 +3484,7 @@ module bert_tb;
             "workload":      watchdog_limit = 20000;
             "mbist":         watchdog_limit = 60000;
             "strobe":        watchdog_limit = 20000;
-            "map":           watchdog_limit = 40000;
+            "map":           watchdog_limit = 60000;
             "training":      watchdog_limit = 80000;
             "patterns":      watchdog_limit = 40000;
             "ctrlport":      watchdog_limit = 60000;
