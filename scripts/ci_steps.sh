@@ -40,10 +40,12 @@ step check-floorplan make check-floorplan
 step placed-timing make placed-timing
 step equivalence make equiv LAST_STAGE=6_final
 step xcheck make xcheck
+step guard make guard
 step scan-sim make scan-sim
 
 # Each of the project's own checks must reject its bad input.
 step xcheck-fault make xcheck-fault
+step guard-fault make guard-fault
 step check-floorplan-fault make check-floorplan-fault
 step check-timing-fault make check-timing-fault
 step scan-sim-fault make scan-sim-fault
