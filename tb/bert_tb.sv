@@ -2592,13 +2592,13 @@ module bert_tb;
                     phy.eye_low[8 * k + d] = (d == (k + shift) % 8) ? 0 : 65;
                 end
             seq_start();
-            sweep_setup(1'b1, 1'b0, 0, 0, 0, 15 + shift, 16, 8 + 3 + 4);
+            sweep_setup(1'b1, 1'b0, 0, 0, 0, 17 + shift, 16, 8 + 3 + 4);
             sweep_start();
             sweep_wait(4000, value);
             expect_value("SWEEP_STATUS after the search", value, 32'h2, 32'h7);
             rd_check(REG_SWEEP_POSITION, 32'(groups << 16), 32'hFFFF00FF, "SWEEP_POSITION after the search");
             seq_stop("alignment search");
-            sweep_predict(-1, 15 + shift, 1'b0);
+            sweep_predict(-1, 17 + shift, 1'b0);
             check_alignments($sformatf("search %0d", shift));
         end
         check_windows("after a search");
