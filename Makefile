@@ -104,6 +104,8 @@ xcheck-fault:
 
 # BIST SELECT GUARD
 # The mbist run with the guard bound to every SRAM wrapper, in the simulator: all 22 must be bound.
+# The sign-off's design check refuses a bench that binds into the design, so the guard runs here
+# and not in the sign-off's bench runs.
 GUARD_SIM = $(SIM) -DFUNCTIONAL --top bert_tb +test=mbist
 guard_files = { grep -v xcheck_tb.sv tb/xcheck.f; cat tb/bench.f; } | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(1)rtl/|'
 
@@ -113,6 +115,7 @@ guard:
 	$(call guard_files,) > build/guard/files.f
 	$(GUARD_SIM) -f build/guard/files.f > build/guard/mbist.log 2>&1 || { tail -30 build/guard/mbist.log; exit 1; }
 	grep "^GUARD 22 SRAM wrappers in 22 owning units" build/guard/mbist.log
+	! grep "BENCH FAIL" build/guard/mbist.log
 	grep -q "^BENCH PASS" build/guard/mbist.log
 
 # The guard must fail on a copy of the RTL whose top macros are enabled 3 cycles after the select
@@ -124,10 +127,11 @@ guard-fault:
 	cd build/guard_fault && patch -s -p1 < $(CURDIR)/tests/cases/guard_three_cycles.patch
 	$(call guard_files,build/guard_fault/) > build/guard_fault/files.f
 	if $(GUARD_SIM) -f build/guard_fault/files.f > build/guard_fault/mbist.log 2>&1 \
-	    && grep -q "BENCH PASS" build/guard_fault/mbist.log; then \
+	    && ! grep -q "BENCH FAIL" build/guard_fault/mbist.log; then \
 	    echo "the BIST select guard passed on a faulty copy"; exit 1; fi
 	grep "BIST guard: .* enabled 3 cycles after" build/guard_fault/mbist.log
 	! grep "^CHECK .*FAILED" build/guard_fault/mbist.log
+	grep -q "^BENCH PASS" build/guard_fault/mbist.log
 
 # Shift test of every chain of the routed top against the chain files' lengths, after their own checks.
 .PHONY: scan-sim scan-sim-fault

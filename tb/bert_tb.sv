@@ -1164,7 +1164,6 @@ module bert_tb;
         s_axi_aresetn = 1'b1;
         wait_cycles(16);
         checks_on = 1'b1;
-        bist_guard_pkg::armed = 1'b1;
     endtask
 
     task automatic read_config();
@@ -3404,68 +3403,6 @@ module bert_tb;
         end
     endtask
 
-    // BIST SELECT GUARD
-    // A core reset may end a BIST run in any cycle, so the guard rests from rst_n low
-    // until 8 cycles after it rises.
-    int guard_release = 0;
-
-    always @(posedge clk) begin : guard_pause
-        if (rst_n !== 1'b1)
-            guard_release = cycle + 8;
-        bist_guard_pkg::paused = rst_n !== 1'b1 || cycle < guard_release;
-    end
-
-    task automatic guard_report();
-        int changes;
-        int idle_before;
-        int idle_after;
-        int held_before;
-        int held_after;
-        int wrappers;
-        int owners;
-        changes = 0;
-        idle_before = bist_guard_pkg::QUIET_LIMIT;
-        idle_after = bist_guard_pkg::QUIET_LIMIT;
-        held_before = bist_guard_pkg::QUIET_LIMIT;
-        held_after = bist_guard_pkg::QUIET_LIMIT;
-        wrappers = bist_guard_pkg::wrapper_count;
-        owners = bist_guard_pkg::owner_count;
-        for (int i = 0; i < wrappers && i < bist_guard_pkg::SCOPES; i++) begin
-            changes += bist_guard_pkg::wrapper_changes[i];
-            idle_before = (bist_guard_pkg::idle_before[i] < idle_before) ? bist_guard_pkg::idle_before[i] : idle_before;
-            idle_after = (bist_guard_pkg::idle_after[i] < idle_after) ? bist_guard_pkg::idle_after[i] : idle_after;
-            held_before = (bist_guard_pkg::held_before[i] < held_before) ? bist_guard_pkg::held_before[i] : held_before;
-            held_after = (bist_guard_pkg::held_after[i] < held_after) ? bist_guard_pkg::held_after[i] : held_after;
-        end
-        for (int i = 0; i < bist_guard_pkg::violation_count && i < 16; i++)
-            fail({"BIST guard: ", bist_guard_pkg::violation_text[i]});
-        if (bist_guard_pkg::violation_count > 16)
-            fail($sformatf("BIST guard: %0d more violations", bist_guard_pkg::violation_count - 16));
-        $display("GUARD %0d SRAM wrappers in %0d owning units, %0d select changes, idle %0d cycles before and %0d after, address held %0d and %0d",
-                 wrappers, owners, changes, idle_before, idle_after, held_before, held_after);
-        if (test_name != "mbist")
-            return;
-
-        // every wrapper of an RTL unit is guarded and sees the select change
-        if (wrappers > bist_guard_pkg::SCOPES || owners > bist_guard_pkg::SCOPES)
-            fail($sformatf("BIST guard: %0d wrappers and %0d units are more than the guard keeps", wrappers, owners));
-        if (wrappers == 0 && owners == 0)
-            $display("GUARD no SRAM wrapper is simulated as RTL, so none was checked");
-        for (int i = 0; i < owners && i < bist_guard_pkg::SCOPES; i++)
-            if (bist_guard_pkg::wrappers_below(bist_guard_pkg::owner_path[i]) != 1)
-                fail($sformatf("BIST guard: %s has %0d guarded SRAM wrappers, expected 1", bist_guard_pkg::owner_path[i],
-                               bist_guard_pkg::wrappers_below(bist_guard_pkg::owner_path[i])));
-        for (int i = 0; i < wrappers && i < bist_guard_pkg::SCOPES; i++) begin
-            $display("GUARD %s: %0d select changes, idle %0d cycles before and %0d after, address held %0d and %0d",
-                     bist_guard_pkg::wrapper_path[i], bist_guard_pkg::wrapper_changes[i], bist_guard_pkg::idle_before[i],
-                     bist_guard_pkg::idle_after[i], bist_guard_pkg::held_before[i], bist_guard_pkg::held_after[i]);
-            if (!bist_guard_pkg::owned(bist_guard_pkg::wrapper_path[i]))
-                fail($sformatf("BIST guard: %s lies in no unit known to own an SRAM", bist_guard_pkg::wrapper_path[i]));
-            if (bist_guard_pkg::wrapper_changes[i] == 0)
-                fail($sformatf("BIST guard: %s saw no change of the BIST select", bist_guard_pkg::wrapper_path[i]));
-        end
-    endtask
-
     // MAIN
     // Each run is a process of its own, which keeps the simulator's code for one process small.
     int watchdog_limit = 200000;
@@ -3577,7 +3514,6 @@ module bert_tb;
         wait (run_finished == 1'b1);
         wait_cycles(40);
         $display("run %s: %0d cycles, longest response wait %0d control cycles", test_name, cycle, mon_longest_wait);
-        guard_report();
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin

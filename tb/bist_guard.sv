@@ -5,11 +5,11 @@ package bist_guard_pkg;
     localparam int QUIET_LIMIT = 16;
     localparam int SCOPES = 64;
 
-    // ARMING
-    // The bench arms the guard after the power-up reset, and pauses it around each core reset
-    // because a reset may end a BIST run in any cycle.
-    bit    armed = 1'b0;
-    bit    paused = 1'b0;
+    // PAUSE
+    // A core reset may end a BIST run in any cycle, so select changes are not judged from rst_n
+    // low until 8 cycles after it rises, nor before the first reset has ended.
+    bit    paused = 1'b1;
+    string test_name = "";
 
     // WRAPPERS AND OWNING UNITS
     // Per wrapper, the fewest idle cycles seen before and after a select change, and the fewest
@@ -24,9 +24,7 @@ package bist_guard_pkg;
     int    owner_count = 0;
     string owner_path [0:SCOPES-1];
 
-    // VIOLATIONS
     int    violation_count = 0;
-    string violation_text [0:15];
 
     function automatic string parent_of(input string path);
         for (int i = path.len() - 1; i > 0; i--)
@@ -58,7 +56,7 @@ package bist_guard_pkg;
 
     function automatic void violation(input string text);
         if (violation_count < 16)
-            violation_text[violation_count] = text;
+            $display("BENCH FAIL %s: BIST guard: %s", test_name, text);
         violation_count++;
     endfunction
 
@@ -147,7 +145,7 @@ module bist_guard (
         end
 
         // THE CHANGE
-        if (armed && !paused && (bist_sel === 1'b0 || bist_sel === 1'b1) && (last_sel === 1'b0 || last_sel === 1'b1) &&
+        if (!paused && (bist_sel === 1'b0 || bist_sel === 1'b1) && (last_sel === 1'b0 || last_sel === 1'b1) &&
             bist_sel !== last_sel) begin
             if (idle_count >= 0)
                 record_after(index, idle_count, held_count, change_time);
@@ -186,9 +184,98 @@ module bist_guard_owner;
     initial enrol_owner(parent_of($sformatf("%m")));
 endmodule
 
+// Pause, verdict and report, once for the design, at the top's clock and reset pins. The
+// verdict comes at the end of the run, after the bench's own.
+module bist_guard_report (
+    input logic clk,
+    input logic rst_n
+);
+    import bist_guard_pkg::*;
+
+    int high_cycles = 0;
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+    end
+
+    always @(negedge rst_n) begin
+        high_cycles = 0;
+        paused = 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1)
+            high_cycles = 0;
+        else if (high_cycles < 8)
+            high_cycles++;
+        paused = high_cycles < 8;
+    end
+
+    final begin
+        int changes;
+        int idle_least [0:1];
+        int held_least [0:1];
+        int failures;
+        changes = 0;
+        idle_least = '{QUIET_LIMIT, QUIET_LIMIT};
+        held_least = '{QUIET_LIMIT, QUIET_LIMIT};
+        failures = violation_count;
+        for (int i = 0; i < wrapper_count && i < SCOPES; i++) begin
+            changes += wrapper_changes[i];
+            idle_least[0] = (idle_before[i] < idle_least[0]) ? idle_before[i] : idle_least[0];
+            idle_least[1] = (idle_after[i] < idle_least[1]) ? idle_after[i] : idle_least[1];
+            held_least[0] = (held_before[i] < held_least[0]) ? held_before[i] : held_least[0];
+            held_least[1] = (held_after[i] < held_least[1]) ? held_after[i] : held_least[1];
+        end
+        $display("GUARD %0d SRAM wrappers in %0d owning units, %0d select changes, idle %0d cycles before and %0d after, address held %0d and %0d",
+                 wrapper_count, owner_count, changes, idle_least[0], idle_least[1], held_least[0], held_least[1]);
+
+        // in the mbist run every wrapper of a unit is guarded and sees the select change
+        if (test_name == "mbist") begin
+            if (wrapper_count > SCOPES || owner_count > SCOPES) begin
+                $display("BENCH FAIL %s: BIST guard: %0d wrappers and %0d units are more than it keeps", test_name,
+                         wrapper_count, owner_count);
+                failures++;
+            end
+            for (int i = 0; i < owner_count && i < SCOPES; i++)
+                if (wrappers_below(owner_path[i]) != 1) begin
+                    $display("BENCH FAIL %s: BIST guard: %s has %0d guarded SRAM wrappers, expected 1", test_name,
+                             owner_path[i], wrappers_below(owner_path[i]));
+                    failures++;
+                end
+            for (int i = 0; i < wrapper_count && i < SCOPES; i++) begin
+                $display("GUARD %s: %0d select changes, idle %0d cycles before and %0d after, address held %0d and %0d",
+                         wrapper_path[i], wrapper_changes[i], idle_before[i], idle_after[i], held_before[i], held_after[i]);
+                if (!owned(wrapper_path[i])) begin
+                    $display("BENCH FAIL %s: BIST guard: %s lies in no unit known to own an SRAM", test_name, wrapper_path[i]);
+                    failures++;
+                end
+                if (wrapper_changes[i] == 0) begin
+                    $display("BENCH FAIL %s: BIST guard: %s saw no change of the BIST select", test_name, wrapper_path[i]);
+                    failures++;
+                end
+            end
+            if (wrapper_count == 0) begin
+                $display("BENCH FAIL %s: BIST guard: no SRAM wrapper is bound", test_name);
+                failures++;
+            end
+        end
+        if (failures != 0) begin
+            $display("BENCH FAIL %s: BIST guard: %0d failed checks", test_name, failures);
+            $error("BIST guard failed");
+        end
+    end
+endmodule
+
 // BINDINGS
 // The wrappers' mux outputs drive the macro pins directly. The units that own a wrapper are
-// bound too, so that a wrapper left without its guard is found wherever the units are RTL.
+// bound too, so that a wrapper left without its guard is found.
+bind bert bist_guard_report u_bist_guard_report (
+    .clk(clk),
+    .rst_n(rst_n)
+);
+
 bind sram_1p bist_guard u_bist_guard (
     .clk(clk),
     .bist_sel(bist_sel),
