@@ -208,7 +208,10 @@ cover and its result, or planned where nothing has been run.
        a unit runs, and no SRAM enabled in the 4 cycles before and after
        each change of the BIST select.
      - bench run "mbist", and an assertion in the SRAM wrappers
-     - passes (bench run mbist). The wrapper assertion is not written yet
+     - passes (bench run mbist; make guard, the mbist run with the guard
+       bound to all 22 SRAM wrappers). The guard fails on a copy whose top
+       macros are enabled 3 cycles after the select rises (make
+       guard-fault)
    * - S7
      - With a short hold, the scheduler's next group reached the lanes at
        once, while a dwell's last read strobes were still in the
@@ -221,3 +224,69 @@ cover and its result, or planned where nothing has been run.
      - bench run "map" (alignment search with dwells of 2 read slots and
        no settle or hold)
      - passes (bench run map)
+
+BIST select guard
+-----------------
+
+The guard of S6 is a checker bound to every SRAM wrapper beside the
+testbench. At each change of the wrapper's BIST select it counts the cycles
+before and after in which every enable at the macro was low, and fails the run
+when either count is below 4. It also counts the cycles in which the macro's
+address held, and reports that count without judging it, because the
+*Interface specification* (section Memory BIST) forbids only an enabled SRAM
+around the change. In the mbist run every unit that owns an SRAM must have a
+guarded wrapper, and every wrapper must see the select change. A core reset may
+end a BIST run in any cycle, so the guard rests from ``rst_n`` low until 8
+cycles after it rises. Its verdict follows the bench's own at the end of the
+run.
+
+The guard runs in make guard and in CI, and not in the sign-off's bench runs:
+the sign-off's design check refuses a bench that binds into the design. It was
+also seen to fail when the binding of the two-port wrappers was left out (16
+units without a guarded wrapper) and on a copy whose results SRAM never sees
+the select.
+
+In make guard at commit bea31c0 all 22 wrappers were bound and each saw 10
+changes of the select, from 5 BIST runs. The fewest idle cycles per wrapper
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrappers
+     - idle before
+     - idle after
+     - address held before
+     - address held after
+   * - program SRAM (1)
+     - 11
+     - 6
+     - 2
+     - 6
+   * - results SRAM (1)
+     - 16 or more
+     - 6
+     - 2
+     - 6
+   * - pattern SRAMs (4)
+     - 9
+     - 8
+     - 9
+     - 8
+   * - map banks (16)
+     - 16 or more
+     - 8
+     - 16 or more
+     - 8
+
+The address of the program and results SRAMs moves 2 cycles before the select
+rises. Both follow the control port's command address while their unit is
+idle, and the BIST START write is such a command. Both macros are disabled
+then.
+
+make guard-fault runs the same test on a copy of the RTL in which the
+controller starts the engines in the first cycle of the select instead of the
+fourth. The two top macros are then enabled 3 cycles after the select rises,
+and the guard fails the run on both at each of the 5 rises while every other
+check of the run passes. The lanes still see 5 idle cycles after the rise,
+because their start passes two more registers.

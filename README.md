@@ -44,7 +44,8 @@ and f900c2f (top), whose records are in `runs/`.
 | static IR drop | 3% a rail (2% lane, 1% top) | 0.11% (lane), 0.65% (top) | sign-off `ir` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | coverage | 90% of lines and branches | 99.1% and 98.5% (lane), 99.4% and 98.4% (top) | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | both bars met: lane 26 of 30 and 15 of 20, top 26 of 30 and 19 of 20 | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | both bars met: lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20 (function checks at commit bea31c0, survivors in `doc/mutants.rst`) | sign-off `mutants` |
+| BIST select guard | no SRAM enabled 4 cycles before and after each change | all 22 wrappers bound, at least 6 idle cycles (commit bea31c0) | `make guard` |
 | equivalence | routed netlist equal to the RTL | proved at both levels | `make equiv`, sign-off `equiv`, `rtl` |
 
 ## Status
@@ -61,7 +62,8 @@ Closed:
   abstract and timing views from its routed layout.
 - The project's own checks, each seen to reject a bad input in
   `tests/cases/`: floorplan and scan targets, placed and routed timing with
-  SRAM path slack, flat timing, scan shift simulation, four-state reset check.
+  SRAM path slack, flat timing, scan shift simulation, four-state reset check,
+  BIST select guard at every SRAM wrapper.
 
 Open (listed in `signoff/pending`):
 
@@ -69,9 +71,7 @@ Open (listed in `signoff/pending`):
   (-0.034 ns), caused by the flat session's mean clock arrival including the
   lanes' registers; the top's own run meets that budget.
 - Not started: the scan and BIST descriptions for
-  the test team, the top's own LEF and Liberty views, and an assertion for the
-  guard cycles around each change of the BIST select (the guard is built into
-  the BIST controller and covered only by the mbist bench run).
+  the test team, and the top's own LEF and Liberty views.
 
 ## RTL freeze
 
@@ -89,8 +89,8 @@ command's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) at 
 levels, the layout flow at full size through detailed routing and GDS at
 both levels with routed timing in every mode, `signoff run --early` on each
 placed DEF, the floorplan and scan check, equivalence of the routed netlists
-with the RTL, the scan shift simulation, the four-state reset check, and each
-own check on its bad input. It ends with a line
+with the RTL, the scan shift simulation, the four-state reset check, the BIST
+select guard, and each own check on its bad input. It ends with a line
 `N passed, N failed`.
 
 Other targets:
@@ -105,6 +105,7 @@ Other targets:
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, routing layers |
 | `make equiv` | placed netlists against the RTL |
 | `make xcheck` | four-state simulation: no output unknown after reset |
+| `make guard` | the mbist bench run with the BIST select guard at all 22 SRAM wrappers |
 | `make signoff` | everything from a clean build, both whole sign-off runs and the own checks |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
