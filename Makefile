@@ -121,6 +121,9 @@ guard:
 	grep "^GUARD 22 SRAM wrappers in 22 owning units" build/guard/mbist.log
 	! grep "BENCH FAIL" build/guard/mbist.log
 	grep -q "^BENCH PASS" build/guard/mbist.log
+	if grep "^GUARD ADDRESS" build/guard/mbist.log; then \
+	    grep -q "^bist_guard_address " signoff/pending || { echo "address moves inside the guard are not listed"; exit 1; }; \
+	    echo "OPEN address moves inside the guard, listed as bist_guard_address"; fi
 
 # The guard must fail on a copy of the RTL whose top macros are enabled 3 cycles after the select
 # rises, and nothing else in the run may fail.

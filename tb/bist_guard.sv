@@ -261,6 +261,16 @@ module bist_guard_report (
                 failures++;
             end
         end
+        // Address moves inside the window at a disabled macro are reported apart from the enables,
+        // so that make guard can hold them to the pending list.
+        for (int i = 0; i < wrapper_count && i < SCOPES; i++) begin
+            if (held_before[i] < GUARD_CYCLES)
+                $display("GUARD ADDRESS %s: the address moved %0d cycles before a select change", wrapper_path[i],
+                         held_before[i]);
+            if (held_after[i] < GUARD_CYCLES)
+                $display("GUARD ADDRESS %s: the address moved %0d cycles after a select change", wrapper_path[i],
+                         held_after[i]);
+        end
         if (failures != 0) begin
             $display("BENCH FAIL %s: BIST guard: %0d failed checks", test_name, failures);
             $error("BIST guard failed");
