@@ -232,9 +232,10 @@ The guard of S6 is a checker bound to every SRAM wrapper beside the
 testbench. At each change of the wrapper's BIST select it counts the cycles
 before and after in which every enable at the macro was low, and fails the run
 when either count is below 4. It also counts the cycles in which the macro's
-address held, and reports that count without judging it, because the
-*Interface specification* (section Memory BIST) forbids only an enabled SRAM
-around the change. In the mbist run every unit that owns an SRAM must have a
+address held. An address that moves inside the window is reported on a line
+of its own and does not fail the bench run, because the *Interface
+specification* (section Memory BIST) forbids only an enabled SRAM around the
+change; make guard then fails unless the move is on the pending list. In the mbist run every unit that owns an SRAM must have a
 guarded wrapper, and every wrapper must see the select change. A core reset may
 end a BIST run in any cycle, so the guard rests from ``rst_n`` low until 8
 cycles after it rises. Its verdict follows the bench's own at the end of the
@@ -282,7 +283,10 @@ were:
 The address of the program and results SRAMs moves 2 cycles before the select
 rises. Both follow the control port's command address while their unit is
 idle, and the BIST START write is such a command. Both macros are disabled
-then.
+then, so no access is made at the moved address, but the guard asked for no
+address change in the window either. This stands as a listed miss
+(``bist_guard_address`` in ``signoff/pending``) and the frozen RTL is left
+as it is.
 
 make guard-fault runs the same test on a copy of the RTL in which the
 controller starts the engines in the first cycle of the select instead of the
@@ -290,3 +294,54 @@ fourth. The two top macros are then enabled 3 cycles after the select rises,
 and the guard fails the run on both at each of the 5 rises while every other
 check of the run passes. The lanes still see 5 idle cycles after the rise,
 because their start passes two more registers.
+
+Closure items
+-------------
+
+These items were raised against the signed-off layouts of both levels and
+are closed or listed here with their runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 25 10
+
+   * - id
+     - item
+     - fix, or reason for none
+     - run
+     - status
+   * - C1
+     - Flat timing missed hold by 0.034 ns on 33 control-port outputs in
+       shift mode at the fast corner. The lanes' registers were clocked
+       0.08 to 0.19 ns (slow) and 0.05 to 0.09 ns (fast) after the top's,
+       because each lane had a branch of its own, 340 or 1,030 um long,
+       and every branch took longer than the top's root.
+     - An H-tree feeds the lanes through equal wire, and the top's register
+       tree hangs on a root of the same length. The register arrivals of
+       both levels now agree within 0.024 ns at both corners.
+     - ``runs/flat_closure.rst``, ``runs/signoff_clean.rst``
+     - closed, flat hold +0.014 ns, no violating endpoint
+   * - C2
+     - The outline at RTL freeze became a locked goal on the die area of
+       each level.
+     - none needed
+     - sign-off ``goals`` in both runs of ``runs/signoff_clean.rst``
+     - met, 1,508,371 and 6,984,014 um2
+   * - C3
+     - ``make signoff`` had never run end to end from a clean checkout.
+     - Every step now runs after a failure, and ``--record`` can be passed.
+     - ``runs/signoff_clean.rst`` (commit 838f34e, 48.6 minutes)
+     - passes, SIGNOFF PASS at both levels
+   * - C4
+     - Mutants survived the bench (lane 4 of 30 and 5 of 20, top 4 of 30
+       and 1 of 20).
+     - New bench checks for five survivors; the other nine are equivalent
+       or out of reach from the chip's pins (``doc/mutants.rst``).
+     - sign-off ``mutants`` at commit bea31c0
+     - lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20
+   * - C5
+     - The guard around each change of the BIST select had no assertion.
+     - The guard checker above, at all 22 wrappers.
+     - make guard, make guard-fault
+     - enables held off at least 6 cycles; address moves at two disabled
+       macros listed as ``bist_guard_address``
