@@ -6,8 +6,9 @@ four lane partitions and the 22 SRAMs inside it. ``make handoff`` writes its
 views into ``build/handoff/`` from the routed builds of both levels
 (``6_final`` of the layout flow) and from the last whole sign-off run of each
 level, checks them, and ends with a manifest. Nothing of the set is
-committed. The figures below are from the run at commit 6f19999, on a clean
-tree.
+committed. ``make signoff`` runs it after the sign-off runs and flat
+timing. The figures below are from the run at commit a2bf91e on the layouts
+of the clean ``make signoff`` at commit 838f34e.
 
 Contents
 --------
@@ -55,9 +56,9 @@ Contents
      -
 
 Both netlists leave out the fill cells, which have no signal pin. Antenna
-diodes and tie cells stay in. Where ``handoff/sdc.mk`` or ``handoff/scan.mk``
-is not in the tree, their targets build nothing and the manifest lists the
-files as not built.
+diodes and tie cells stay in. The stand-alone SDC and its read-back are
+described in *Stand-alone constraints*, and the STIL scan description in the
+*Test notes*.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -166,12 +167,13 @@ the lane origins and the bit mapping in the *Pin order*, and checks the
 ranges that the top's table gives. A change of wording there that the check
 cannot read fails it.
 
-At commit 6f19999 every check passed. The top's LEF, DEF and GDS agree on
+At commit a2bf91e, on the layouts of the clean ``make signoff`` at commit
+838f34e, every check passed. The top's LEF, DEF and GDS agree on
 1,002 pins and the lane's on 323. In the keep-out the GDS holds shapes on
 TopMetal1, TopVia2 and TopMetal2 only. A one-off look at the nets of the
 routed DEF found no signal wire there on any layer, so only supply straps
 cross it. The clock-to-output medians of
-the top's views are 3.40, 2.18 and 1.50 ns at the slow, typical and fast
+the top's views are 3.81, 2.45 and 1.68 ns at the slow, typical and fast
 corners, and the lane's 1.71, 1.11 and 0.77 ns.
 
 Fault cases
