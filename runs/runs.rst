@@ -124,3 +124,13 @@ Runs
      - 0
      - 6,984,014 die
      - flat_closure.rst
+   * - first make signoff from a clean checkout (838f34e)
+     - lane / bert
+     - sign-off, flat, own checks
+     - +0.494 / +0.253; flat +0.493
+     - 0 / 0
+     - +0.062 / +0.073; flat +0.014
+     - none over the tracks
+     - 0 / 0
+     - 1,508,371 / 6,984,014 die
+     - signoff_clean.rst
