@@ -2606,6 +2606,14 @@ module bert_tb;
         // every read slot meets a write slot, so no dwell compares a word and neither a search
         // nor a delay sweep has a result
         failures_before = failures;
+
+        // The writes play pattern word 0, which is loaded here: a netlist run with random initial
+        // state starts the SRAMs with random words.
+        for (int k = 0; k < 4; k++) begin
+            lane_wr(k, LANE_PAT_FIRST, 32'd0);
+            lane_wr(k, LANE_PAT_LAST, 32'd0);
+            pattern_load(k, 0, 64'h0);
+        end
         word = slot_word(CMD_WRITE, 1'b0, 1'b0, 80, 1'b0, 1'b0, 0, 0);
         word[41] = 1'b1;
         queue_program(0, word);
