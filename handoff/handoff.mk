@@ -140,11 +140,11 @@ handoff-readback-%: handoff-lef handoff-gds
 HANDOFF_OWN = gds/bert.gds lef/bert.lef lef/lane.lef \
   $(foreach level,bert lane,$(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef)) \
   netlist/bert.v netlist/lane.v netlist/bert_pg.v netlist/lane_pg.v \
-  reports/gds.rpt reports/spef.rpt reports/pin_order.rpt reports/views.rpt reports/readback_lane.rpt reports/readback_bert.rpt
-HANDOFF_OTHERS = sdc/bert_func.sdc sdc/bert_mbist.sdc sdc/bert_shift.sdc scan/bert.stil
+  reports/gds.rpt reports/spef.rpt reports/pin_order.rpt reports/views.rpt reports/readback_lane.rpt reports/readback_bert.rpt \
+  $(foreach mode,func mbist shift,$(foreach corner,slow fast,sdc/bert_$(mode)_$(corner).sdc)) scan/bert.stil
 
 handoff-manifest:
-	python3 handoff/manifest.py $(HANDOFF) --require $(HANDOFF_OWN) --expect $(HANDOFF_OTHERS)
+	python3 handoff/manifest.py $(HANDOFF) --require $(HANDOFF_OWN)
 
 # FAULTS
 # Each check must reject a bad input, made from the built set by a change in tests/cases/handoff:
