@@ -330,14 +330,16 @@ are closed or listed here with their runs.
    * - C3
      - ``make signoff`` had never run end to end from a clean checkout.
      - Every step now runs after a failure, and ``--record`` can be passed.
-     - ``runs/signoff_clean.rst`` (commit 838f34e, 48.6 minutes)
-     - passes, SIGNOFF PASS at both levels
+     - ``runs/signoff_clean.rst`` (commit 838f34e, 48.6 minutes),
+       ``runs/release.rst`` (commit 3acb456, 43.6 minutes, with the hand-off
+       set and the release runs)
+     - passes, SIGNOFF PASS at both levels in both runs
    * - C4
      - Mutants survived the bench (lane 4 of 30 and 5 of 20, top 4 of 30
        and 1 of 20).
      - New bench checks for five survivors; the other nine are equivalent
        or out of reach from the chip's pins (``doc/mutants.rst``).
-     - sign-off ``mutants`` at commit bea31c0
+     - sign-off ``mutants`` at commit bea31c0 and in the release run
      - lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20
    * - C5
      - The guard around each change of the BIST select had no assertion.

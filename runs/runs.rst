@@ -134,3 +134,13 @@ Runs
      - 0 / 0
      - 1,508,371 / 6,984,014 die
      - signoff_clean.rst
+   * - release 1.0 (3acb456)
+     - lane / bert
+     - sign-off, release, flat, own checks, hand-off
+     - +0.494 / +0.253; flat +0.493
+     - 0 / 0
+     - +0.062 / +0.073; flat +0.014
+     - none over the tracks
+     - 0 / 0
+     - 1,508,371 / 6,984,014 die
+     - release.rst

@@ -14,69 +14,112 @@ its strobe delay on the sampled strobe edge. The design holds 22 SRAMs.
 
 ![The top level after routing: four lanes in a column on the west edge, the north band with the program and results SRAMs, the spine on the east edge](doc/images/bert_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS, and the
-sign-off command gives SIGNOFF PASS at both levels (lane at commit ef7a625,
-top at commit f900c2f), but flat timing across the levels, one of the
-project's own checks, has one listed miss (below), and `make signoff` has not
-yet been run end to end from a clean checkout in one go.
+This is **release 1.0**, at commit 3acb456. One `make signoff` from a clean
+checkout of that commit gave SIGNOFF PASS at both levels, and the release
+runs (`signoff run --release`) gave SIGNOFF PASS at both levels too. Flat
+timing across the levels, the scan shift simulation, the four-state reset
+check, the floorplan check and every hand-off read-back passed in the same
+run. One item of the project's own checks stays listed in
+`signoff/pending`: the BIST select guard sees two SRAM addresses move while
+their macros are disabled (below).
 
 ## Targets and results
 
-Figures come from the sign-off runs at commits ef7a625 (lane, flat timing)
-and f900c2f (top), whose records are in `runs/`.
+Figures come from the release run at commit 3acb456 (`runs/release.rst`): one
+`make signoff` from a clean checkout, which builds both levels to GDS, runs
+the whole sign-off run of each level, flat timing, the own checks and the
+hand-off set, followed by `signoff run --release` at both levels. Bench
+figures are the sign-off `bench` check's.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 125 MHz | setup slack +0.494 ns (lane), +0.538 ns (top), +0.493 ns flat | sign-off `slack`, `make flat-timing` |
+| die area (locked goal) | lane at most 1,509,000 um2, top at most 6,985,000 um2 | 1,508,371 um2 (2,204.64 x 684.18 um), 6,984,014 um2 (2,300.4 x 3,036 um, 1.32:1) | sign-off `goals` |
+| core clock, slow corner with OCV | 125 MHz | setup slack +0.494 ns (lane), +0.253 ns (top), +0.493 ns flat | sign-off `slack`, `make flat-timing` |
 | control clock, scan shift | 62.5 MHz, 50 MHz | met in func, mbist and shift at every corner | sign-off `slack` |
-| hold, also at the fast corner | 50 ps uncertainty | +0.062 ns (lane), +0.042 ns (top); flat -0.034 ns in shift on one output port, listed | sign-off `slack`, `make flat-timing` |
+| hold, also at the fast corner | 50 ps uncertainty | +0.062 ns (lane), +0.073 ns (top), +0.014 ns flat (shift, output port); no violating endpoint in any class | sign-off `slack`, `make flat-timing` |
 | lane throughput | 64 bits per cycle | 64 | bench run workload |
 | channel throughput | 256 bits per cycle (32 Gb/s) | 256 | bench run workload |
 | strobe loop | at most 4 cycles pin to pin | 3 | bench run strobe |
 | memory BIST | all 22 SRAMs in at most 30,000 cycles | 5,142 cycles | bench run mbist |
 | alignment candidates | 3 to 9 a lane | 3 | `runs/first_synthesis.rst` |
-| cells | about 130,000 | 109,700 synthesized (4 x 25,650 lane, 7,099 top) | synthesis |
-| die | within 7 mm2, about 1.3:1 | 2,300.4 x 3,036 um, 6.98 mm2, 1.32:1 | floorplan |
+| cells | about 130,000 | 109,700 synthesized (4 x 25,650 lane, 7,099 top) | sign-off `size` |
 | partition utilization | 62% at the floorplan | 61.4% (68.1% after scan, tree and repair) | `make check-floorplan`, sign-off `placement` |
 | channels between lanes | at most 40 um | 5.04, 15.12 and 5.04 um | `make check-floorplan` |
-| SRAM path setup slack | at least 0.3 ns | +0.55 ns (outputs), +5.2 ns (inputs) routed; +0.48 ns flat | `make placed-timing` on the final stage, `make flat-timing` |
-| scan chains | 20, each within 10% of its level's mean | lane 1,594 to 1,595, top 523 to 524; all 20 shift correctly | `make scan-sim` |
+| SRAM path setup slack | at least 0.3 ns | +0.542 ns (outputs), +4.036 ns (inputs), flat | `make flat-timing` |
+| scan chains | 20, each within 10% of its level's mean | lane 1,594 to 1,595, top 523 to 524; all 20 shift correctly | `make handoff-scan`, `make scan-sim` |
 | static IR drop | 3% a rail (2% lane, 1% top) | 0.11% (lane), 0.65% (top) | sign-off `ir` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | coverage | 90% of lines and branches | 99.1% and 98.5% (lane), 99.4% and 98.4% (top) | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | both bars met: lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20 (function checks at commit bea31c0, survivors in `doc/mutants.rst`) | sign-off `mutants` |
-| BIST select guard | no SRAM enabled 4 cycles before and after each change | all 22 wrappers bound, at least 6 idle cycles (commit bea31c0) | `make guard` |
-| equivalence | routed netlist equal to the RTL | proved at both levels | `make equiv`, sign-off `equiv`, `rtl` |
+| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20 (survivors in `doc/mutants.rst`) | sign-off `mutants` |
+| BIST select guard | no SRAM enabled 4 cycles before and after each change | all 22 wrappers, at least 6 idle cycles; address moves at two disabled macros listed | `make guard` |
+| equivalence | routed netlist equal to the RTL | proved at both levels | sign-off `equiv`, `rtl` |
 
 ## Status
 
 Closed:
 
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
-  (`doc/design_review.rst`), integration notes (`doc/integration.rst`) and pin
-  order (`doc/pin_order.rst`).
+  with the closure items (`doc/design_review.rst`), integration notes
+  (`doc/integration.rst`) and pin order (`doc/pin_order.rst`).
 - RTL of both levels at full size with the review's cases built in; the
-  self-checking testbench with ten runs and a reference model.
+  self-checking testbench with ten runs and a reference model, with new
+  checks for the mutants that survived (`doc/mutants.rst`).
 - Constraints by mode, synthesis, floorplan, power grid, scan, placement,
   clock trees, hold repair, routing, fill and GDS at both levels, the lane's
   abstract and timing views from its routed layout.
-- The hand-off views of `bert` (`doc/handoff.rst`): merged GDS, abstract with
-  the keep-out open, Liberty at three corners, netlists, parasitics and a
-  manifest, each read back or checked by `make handoff`.
+- Flat timing across the levels, closed at the top's clock tree: the lanes
+  and the top's registers now see the same insertion delay at both corners
+  (`runs/flat_closure.rst`), and no endpoint of any class fails.
+- `make signoff` from a clean checkout (`runs/signoff_clean.rst`,
+  `runs/release.rst`).
+- The hand-off set of `bert` (`doc/handoff.rst`, `doc/handoff_sdc.rst`):
+  merged GDS, abstract with the keep-out open, Liberty at three corners,
+  netlists with and without supply pins, parasitics, stand-alone SDC, STIL
+  scan description and a manifest, each read back or checked by `make
+  handoff`.
 - Test notes (`doc/test.rst`): the scan chains, shift protocol and memory
-  BIST register sequence for the test team, and the STIL scan description
-  traced from the routed netlists (`make handoff-scan`), which the scan
-  shift simulation reads.
+  BIST register sequence for the test team.
 - The project's own checks, each seen to reject a bad input in
-  `tests/cases/`: floorplan and scan targets, placed and routed timing with
-  SRAM path slack, flat timing, scan shift simulation, STIL scan description,
-  four-state reset check, BIST select guard at every SRAM wrapper.
+  `tests/cases/`: floorplan and scan targets, placed, routed and flat timing
+  with the violators by class, scan shift simulation, STIL scan description,
+  four-state reset check, BIST select guard at every SRAM wrapper, and the
+  hand-off read-backs.
 
 Open (listed in `signoff/pending`):
 
-- Flat shift-mode hold on the output s_axi_rdata[4] at the fast corner
-  (-0.034 ns), caused by the flat session's mean clock arrival including the
-  lanes' registers; the top's own run meets that budget.
+- The BIST select guard finds the addresses of the program and results
+  SRAMs moving 2 cycles before the select rises, while both macros are
+  disabled (`bist_guard_address`). The frozen RTL lets them follow the
+  control port's command address while idle.
+
+Known limits, with their figures, are in the integration notes (section
+Known limits): Liberty of the functional mode only, the lane view's
+pessimistic `rst_n` arc, the two timers' treatment of a reference pin for
+output hold, flat timing at the slow and fast corners only, and a STIL file
+read by the project's own tools only.
+
+## Release 1.0
+
+Release 1.0 is commit 3acb456 (`runs/release.rst`). Its sign-off figures are
+the table above. The hand-off set built in that run holds the merged GDS, the
+LEF abstract, Liberty of `bert` and `lane` at the slow, typical and fast
+corners, both levels' netlists with and without supply pins, their SPEF at
+each corner, the stand-alone SDC of each mode at the slow and fast corners,
+the STIL scan description, the read-back reports and a manifest of the 53
+files with their sha256 and the commit. The chip team reads
+`doc/integration.rst`, `doc/handoff.rst`, `doc/handoff_sdc.rst` and
+`doc/test.rst` with it.
+
+To build the hand-off set from a clean checkout, with the machine's tools in
+place (below):
+
+    make signoff JOBS=8
+
+This takes about 50 minutes on 8 threads. It leaves the set in
+`build/handoff/` with `build/handoff/MANIFEST`, which names the commit that
+built it and each file's sha256. Once the two sign-off runs and flat timing
+are in `build/`, `make handoff` alone rebuilds the set and its read-backs in
+about five minutes.
 
 ## RTL freeze
 
@@ -90,13 +133,16 @@ a failing test.
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
-command's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) at both
-levels, the layout flow at full size through detailed routing and GDS at
-both levels with routed timing in every mode, `signoff run --early` on each
-placed DEF, the floorplan and scan check, equivalence of the routed netlists
-with the RTL, the scan shift simulation, the four-state reset check, the BIST
-select guard, and each own check on its bad input. It ends with a line
-`N passed, N failed`.
+command's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`)
+at both levels, the layout flow at full size through detailed routing and GDS
+at both levels with routed timing in every mode, `signoff run --early` on
+each placed DEF, the floorplan and scan check, equivalence of the routed
+netlists with the RTL, the STIL scan description and the scan shift
+simulation, the four-state reset check, the BIST select guard, and each own
+check on its bad input. It ends with a line `N passed, N failed`; a dry run
+on a clean clone of commit 8714118 gave 17 passed, 0 failed in 13 minutes.
+The whole sign-off runs, flat timing and the hand-off set are left to `make
+signoff`, which takes about 45 minutes.
 
 Other targets:
 
@@ -112,9 +158,11 @@ Other targets:
 | `make equiv` | placed netlists against the RTL |
 | `make xcheck` | four-state simulation: no output unknown after reset |
 | `make guard` | the mbist bench run with the BIST select guard at all 22 SRAM wrappers |
-| `make signoff` | everything from a clean build, both whole sign-off runs and the own checks |
+| `make signoff` | everything from a clean build: both whole sign-off runs, flat timing, the own checks and the hand-off set |
 | `make handoff` | the hand-off views in `build/handoff/`, their checks and manifest, from the routed builds and sign-off runs |
 | `make handoff-fault` | each hand-off check on its bad input from `tests/cases/handoff/` |
+| `make handoff-sdc`, `make handoff-sta` | the stand-alone SDC of each mode and corner, and its timing read-back against flat timing |
+| `make handoff-sta-fault` | the read-back on SDC files with a clock dropped, a port misspelt and ideal clocks |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 flow scripts at `$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, OpenROAD,
