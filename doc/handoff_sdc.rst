@@ -4,8 +4,8 @@ Stand-alone constraints
 The chip's timing run takes ``bert`` as a hard block, with one SDC file for
 each mode (func, mbist, shift). Our own constraints count every port budget
 from the mean clock arrival at the registers, and they find that arrival at
-read time with the sign-off command's SDC helper. The chip has neither the
-helper nor our Tcl variables, so ``make handoff-sdc`` writes
+read time with ``at_mean_arrival``, a procedure of the sign-off command's
+``sdc.tcl``. The chip has neither that file nor our Tcl variables, so ``make handoff-sdc`` writes
 ``build/handoff/sdc/bert_MODE_CORNER.sdc`` for each mode at the slow and
 fast corners, with every such reference already resolved to a register
 clock pin. The budgets themselves are those of the
@@ -35,7 +35,7 @@ clock pin. The budgets themselves are those of the
      - 8.0 ns maximum delay, no hold check
      - ``clk_core`` and ``ctrl_clk``, without latency
 
-Only the first and third rows use the helper. The control port already
+Only the first and third rows use ``at_mean_arrival``. The control port already
 counts from the forwarded clock ``ctrl_clk``, a generated clock on the
 output port, which needs no resolving.
 
@@ -47,13 +47,13 @@ same data as ``make flat-timing``: the routed top linked with the lane's
 routed netlist, each of the four lane instances with its own parasitics, and
 the layout flow's cell and SRAM Liberty. It reads the mode's SDC with the
 clock tree marked as built, reads the parasitics again (the SDC sets port
-loads), and then asks the helper for the reference pin once more, so the pin
+loads), and then asks ``at_mean_arrival`` for the reference pin once more, so the pin
 is the one that flat timing takes at that corner.
 
 The same SDC is then evaluated a second time in a bare Tcl interpreter, in
 which every SDC command is recorded rather than run. Object queries are
 written back as queries (``get_ports`` patterns of one command are merged),
-the helper's ``source`` line is dropped, and the reference becomes
+the ``source`` line of ``sdc.tcl`` is dropped, and the reference becomes
 ``-reference_pin [get_pins {...}]`` with the brackets of the instance name
 escaped. Each command keeps the comment paragraph above it in the source
 and its trailing comment, so the written reasons of the case analysis, the
@@ -74,7 +74,7 @@ Port references
 
 Run at commit a2bf91e on the layouts of the clean ``make signoff`` at commit
 838f34e. Times are the midpoint of early and late clock arrival, as the
-helper takes them.
+procedure takes them.
 
 .. list-table::
    :header-rows: 1

@@ -162,9 +162,9 @@ own registers. The flat columns are late arrivals from ``make flat-timing``
 on the same layouts. The chip balances its clock to the macro with these
 figures; the port budgets do not depend on them, because every budget counts
 from the registers' mean arrival. The stand-alone SDC of the hand-off set
-writes that reference out as one register clock pin per mode (*Hand-off
+writes that reference out as one register clock pin per mode and corner (*Hand-off
 views*), so a chip STA needs neither the project's Tcl nor the sign-off
-command's helper.
+command's ``sdc.tcl``.
 
 The control port runs on ``ctrl_clk``, which the macro forwards from its
 internal control clock. The chip must clock the control port's master from

@@ -1,7 +1,7 @@
 # HANDOFF CONSTRAINTS
 HANDOFF_MODES = func mbist shift
 TIMING_CORNERS = slow fast
-SDC_HELPER = /opt/signoff/sdc.tcl
+ARRIVAL_PROCS = /opt/signoff/sdc.tcl
 
 # One file serves both corners while its reference pins lie this close to the mean arrival at each,
 # and closer where paths fail (write_sdc.tcl). The read-back holds slacks to their own tolerance.
@@ -15,7 +15,7 @@ handoff_inputs = TOP_NETLIST=$(HANDOFF)/netlist/bert.v LANE_NETLIST=$(HANDOFF)/n
     TOP_SPEF=$(HANDOFF)/spef/bert_@CORNER@.spef LANE_SPEF=$(HANDOFF)/spef/lane_@CORNER@.spef
 
 # $(call write_sdc,MODE,CORNERS,OUTPUT,LOG)
-write_sdc = MODE=$(1) CORNERS="$(2)" SDC=constraints/bert/$(1).sdc OUTPUT=$(3) HELPER=$(SDC_HELPER) \
+write_sdc = MODE=$(1) CORNERS="$(2)" SDC=constraints/bert/$(1).sdc OUTPUT=$(3) ARRIVAL_PROCS=$(ARRIVAL_PROCS) \
     FIGURES=$(HANDOFF)/reports/sdc_references.tmp COMMIT=$$(git describe --always --dirty) \
     TOLERANCE_PS=$(REFERENCE_TOLERANCE_PS) READ_BACK_TOLERANCE_PS=$(READ_BACK_TOLERANCE_PS) \
     $(flat_design_inputs) $(OPENROAD_EXE) -exit handoff/write_sdc.tcl > $(4) 2>&1
@@ -23,11 +23,11 @@ write_sdc = MODE=$(1) CORNERS="$(2)" SDC=constraints/bert/$(1).sdc OUTPUT=$(3) H
 .PHONY: handoff-sdc
 handoff-sdc: $(HANDOFF)/reports/sdc_references.rpt
 
-# One file a mode and corner, each with the reference pin that the helper picks at that corner alone,
+# One file a mode and corner, each with the reference pin that at_mean_arrival picks at that corner alone,
 # as flat timing does. A pin shared by both corners, even within 0.4 ps of the mean at each, moved a
 # setup slack by 17 ps at the fast corner, since the pessimism removed on the common clock path
 # depends on the pin.
-$(HANDOFF)/reports/sdc_references.rpt: $(wildcard constraints/bert/*.sdc) $(SDC_HELPER) handoff/write_sdc.tcl handoff/sdc.mk \
+$(HANDOFF)/reports/sdc_references.rpt: $(wildcard constraints/bert/*.sdc) $(ARRIVAL_PROCS) handoff/write_sdc.tcl handoff/sdc.mk \
         handoff/flat_design.tcl $(wildcard build/signoff/*/layout/final.v build/signoff/*/parasitics/*.spef)
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/reports
 	rm -f $(HANDOFF)/sdc/bert_*.sdc $(HANDOFF)/reports/sdc_*.log $@ $(HANDOFF)/reports/sdc_references.tmp

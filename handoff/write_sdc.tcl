@@ -1,10 +1,10 @@
 # Stand-alone constraints of one mode, with every port reference resolved on the routed top and lanes.
 # Environment: MODE, CORNERS (one corner, or "slow fast" for one file at both), SDC, OUTPUT, FIGURES,
-# COMMIT, TOLERANCE_PS, READ_BACK_TOLERANCE_PS, HELPER, and the design inputs of flat_design.tcl.
+# COMMIT, TOLERANCE_PS, READ_BACK_TOLERANCE_PS, ARRIVAL_PROCS, and the design inputs of flat_design.tcl.
 # Exit status 3: no register pin is close enough to the mean arrival at every corner.
 set mode $::env(MODE)
 set source_sdc $::env(SDC)
-set helper [file normalize $::env(HELPER)]
+set procs [file normalize $::env(ARRIVAL_PROCS)]
 
 if {[catch {
 
@@ -55,7 +55,7 @@ proc reference {frame clock} {
 set recorder [interp create]
 interp alias $recorder ::record {} record
 interp alias $recorder ::reference {} reference
-$recorder eval [list set helper $helper]
+$recorder eval [list set procs $procs]
 $recorder eval {
     proc unknown {args} {
         ::record [info frame -1] {*}$args
@@ -68,7 +68,7 @@ $recorder eval {
     }
     rename source ::tcl_source
     proc source {args} {
-        if {[file normalize [lindex $args end]] eq $::helper} {
+        if {[file normalize [lindex $args end]] eq $::procs} {
             return
         }
         uplevel 1 [list ::tcl_source {*}$args]
@@ -77,7 +77,7 @@ $recorder eval {
 $recorder eval [list source $source_sdc]
 
 # REFERENCES
-# The helper's choice is taken again with the parasitics in place, for every corner of the session.
+# The choice of at_mean_arrival is taken again with the parasitics in place, for every corner of the session.
 proc arrival {pin clock corner} {
     set scene [expr {[llength $::corners] > 1 ? [list -scene $corner] : {}}]
     with_output_to_variable text { report_arrival {*}$scene -digits 6 $pin }

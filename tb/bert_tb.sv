@@ -580,7 +580,7 @@ module bert_tb;
             lane_wr(k, offset, data);
     endtask
 
-    // Writes gathered into one batch, so that a helper has a single access in its body.
+    // Writes gathered into one batch, so that a task has a single access in its body.
     typedef struct {
         logic [15:0] address;
         logic [31:0] data;
