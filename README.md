@@ -139,8 +139,9 @@ at both levels with routed timing in every mode, `signoff run --early` on
 each placed DEF, the floorplan and scan check, equivalence of the routed
 netlists with the RTL, the STIL scan description and the scan shift
 simulation, the four-state reset check, the BIST select guard, and each own
-check on its bad input. It ends with a line `N passed, N failed`; a dry run
-on a clean clone of commit 8714118 gave 17 passed, 0 failed in 13 minutes.
+check on its bad input. It ends with a line `N passed, N failed`; dry runs
+on clean clones of commits 8714118 and 5ec626e gave 17 passed, 0 failed in
+13 minutes.
 The whole sign-off runs, flat timing and the hand-off set are left to `make
 signoff`, which takes about 45 minutes.
 
