@@ -325,8 +325,11 @@ addresses and expected values, is in the *Test notes*.
 Known limits
 ------------
 
-No timing, power-grid or layout target is missed at sign-off, and
-``signoff/pending`` lists nothing. These limits stand:
+No timing, power-grid or layout target is missed at sign-off. The one row
+of ``signoff/pending`` is the BIST select guard's finding that the program
+and results SRAMs' addresses move 2 cycles before the select rises, while
+both macros are disabled (*Design review*, section BIST select guard). These
+limits stand:
 
 - The Liberty views of ``bert`` cover the functional mode only. Memory BIST
   and scan shift are timed in the stand-alone SDC with the netlists and
