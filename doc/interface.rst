@@ -682,8 +682,14 @@ Memory BIST
 
 ``BIST_CTRL.START`` runs a March C- test (10 operations per word) on all 22
 SRAMs at once: five per lane and the two at the top. A two-port bank is
-written through port B and read through port A. No SRAM is enabled in the
-4 cycles before and after each change of the BIST select. Every SRAM holds 0
+written through port B and read through port A. No chip select, write
+enable or address at any of the 22 macros changes in the 4 cycles before or
+the 4 cycles after a change of the BIST select. The select switches the
+macro's input muxes between the functional and the BIST inputs, and a macro
+whose inputs move in that window is exposed to the muxes' glitches at its next
+enabled edge; so the units hold their enables low and their addresses still
+in that window, and an address moves only with a request of its unit or of
+the control port. Every SRAM holds 0
 in every bit after a run. ``BIST_CYCLES`` gives the run's length, at most
 30,000 cycles. A core reset during a run leaves the SRAMs partly written. Each macro reports pass or fail and the first failing address.
 The sequencer counts as running until the last write and read slots of its
