@@ -2,11 +2,16 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DEFAULT_GOAL := all
 
-include tools/tools.mk
-
-# Where the stock flow leaves each level's stages.
-results = build/$(1)/results/ihp-sg13g2/$(1)/base
+# Where the stock flow leaves each level's stages. The top of release 1.1 is the ECO layout
+# (eco/eco.mk) on release 1.0's routed top, which the base variant holds.
+VARIANT_lane = base
+VARIANT_bert = eco
+SYNTH_DIR_lane = build/lane/synth
+SYNTH_DIR_bert = build/eco/synth
+results = build/$(1)/results/ihp-sg13g2/$(1)/$(VARIANT_$(1))
 JOBS ?= 7
+
+include tools/tools.mk
 
 .PHONY: all synth lane-place lane-views bert-place flow signoff ci clean
 all: flow
@@ -42,7 +47,10 @@ bert-route:
 	python3 scripts/check_timing.py lane --stage 6_final --hold
 	python3 scripts/check_timing.py bert --stage 6_final --hold
 
-flow: bert-route
+# Release 1.0's layouts from the frozen RTL and flow, then the ECO on its routed top.
+flow:
+	$(MAKE) bert-route
+	$(MAKE) eco
 
 # PICTURES
 # The committed layout pictures are scaled down from the flow's own images of the final stage.
@@ -181,6 +189,7 @@ include handoff/scan.mk
 # Each level's function checks get their own folder, since a run empties it.
 .PHONY: function-lane function-bert early-lane early-bert
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+function-bert: eco-rtl
 function-lane function-bert: function-%:
 	$(SIGNOFF) signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/$*.function
 
@@ -188,14 +197,14 @@ early-lane:
 	$(SIGNOFF) signoff/lane.toml --early $(call results,lane)/3_place.def --out build/signoff/lane.early
 
 early-bert:
-	$(SIGNOFF) signoff/bert.toml --early $(call results,bert)/3_place.def --out build/signoff/bert.early
+	$(SIGNOFF) signoff/bert.toml --early $(BASE_RESULTS)/3_place.def --out build/signoff/bert.early
 
 # Every level from a clean build to GDS, the whole sign-off run of each, then the project's own
 # checks that the sign-off command does not make and the hand-off set with its read-backs. Every step runs even when one before it fails,
 # and the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) bert-route
+	$(MAKE) flow
 	status=0; \
 	for level in lane bert; do \
 	    $(SIGNOFF) signoff/$$level.toml -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
@@ -214,3 +223,4 @@ clean:
 
 include handoff/handoff.mk
 include handoff/sdc.mk
+include eco/eco.mk

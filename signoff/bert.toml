@@ -1,11 +1,11 @@
 include = "signoff/bert.limits.toml"
-design = "designs/bert.json"
+design = "designs/bert_eco.json"
 patience = 2
 
 [files]
-synth = "build/bert/synth/synth.v"
-def = "build/bert/results/ihp-sg13g2/bert/base/6_final.def"
-gds = "build/bert/results/ihp-sg13g2/bert/base/6_final.gds"
+synth = "build/eco/synth/synth.v"
+def = "build/bert/results/ihp-sg13g2/bert/eco/6_final.def"
+gds = "build/bert/results/ihp-sg13g2/bert/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -21,6 +21,15 @@ name = "lane"
 lef = "build/lane/views/lane.lef"
 gds = "build/lane/results/ihp-sg13g2/lane/base/6_final.gds"
 lib = { slow = "build/lane/views/lane_slow.lib", typical = "build/lane/views/lane_typ.lib", fast = "build/lane/views/lane_fast.lib" }
+
+# ECO
+# Release 1.1 is a functional ECO on the routed top of release 1.0 (eco/eco.mk): the program and
+# results SRAMs' address registers hold their value while no control request comes. The start is
+# 1.0's routed top, which make builds from the frozen RTL and flow (the base variant).
+[frozen]
+start = "build/bert/results/ihp-sg13g2/bert/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 changes only the next-state logic of the program and results SRAMs' address registers, so that both addresses hold through the BIST select guard; no register is added, so the clock tree stays"
 
 # MODES
 [[mode]]

@@ -48,3 +48,12 @@ mode_timing:
 	      > $(LOG_DIR)/timing_$(TIMING_STAGE)_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done
+
+# One step of the functional ECO on the routed top (eco/eco.tcl), with
+# FLOW_VARIANT=eco. Its patch and reports lie in ECO_DIR.
+export ECO_DIR ?= $(WORK_HOME)/eco
+.PHONY: eco_step
+eco_step:
+	mkdir -p $(LOG_DIR) $(ECO_DIR)
+	ECO_STEP=$(ECO_STEP) $(OPENROAD_CMD) $(REPO_DIR)/eco/eco.tcl \
+	  > $(LOG_DIR)/eco_$(ECO_STEP).log 2>&1 || { tail -30 $(LOG_DIR)/eco_$(ECO_STEP).log; exit 1; }

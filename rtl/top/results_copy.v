@@ -150,10 +150,7 @@ module results_copy (
             sram_men <= host_req;
             sram_wen <= host_req && host_write;
             sram_ren <= host_req && !host_write;
-            // The address moves only with a request, so that it holds around the BIST select.
-            if (host_req) begin
-                sram_addr <= host_addr;
-            end
+            sram_addr <= host_addr;
             sram_din <= host_wdata;
         end
     end
