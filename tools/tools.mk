@@ -79,13 +79,14 @@ write_netlist = ODB=$(1) OUT=$(2) $(OPENROAD_EXE) -exit tools/write_netlist.tcl
 comma := ,
 
 define layout_equiv
-build/$(1)/layout_eq/layout.v: build/$(1)/results/ihp-sg13g2/$(1)/base/$$(LAST_STAGE).odb tools/write_netlist.tcl
+build/$(1)/layout_eq/layout.v: $$(call results,$(1))/$$(LAST_STAGE).odb tools/write_netlist.tcl
 	mkdir -p $$(@D)
 	$$(call write_netlist,$$<,$$@) > $$(@D)/write.log 2>&1
-	cp build/$(1)/synth/ref.v build/$(1)/synth/ref.v.boxes $$(@D)/
+	rm -rf $$(@D)/stages
+	cp -r $$(SYNTH_DIR_$(1))/ref.v $$(SYNTH_DIR_$(1))/ref.v.boxes $$(SYNTH_DIR_$(1))/stages $$(@D)/
 
 build/$(1)/eqcheck_layout.yaml: tools/eqcheck.yaml.in build/$(1)/layout_eq/layout.v
-	$$(call eqcheck_job,$(1),layout_eq,layout.v,scan_en: 0$$(comma) test_mode: 0) | sed "s|'layout_eq/stages'|'synth/stages'|" > $$@
+	$$(call eqcheck_job,$(1),layout_eq,layout.v,scan_en: 0$$(comma) test_mode: 0) > $$@
 
 equiv-layout-$(1): build/$(1)/eqcheck_layout.yaml
 	cd "$$$$(realpath build/$(1))" && $$(EQUIV) eqcheck_layout.yaml
