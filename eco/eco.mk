@@ -50,7 +50,7 @@ eco-layout: eco-start $(ECO_BUILD)/synth/synth.v
 	    --tcl $(ECO_BUILD)/patch.tcl --report $(ECO_BUILD)/derive.rpt > /dev/null
 	for step in $(ECO_STEPS); do $(eco_flow) eco_step ECO_STEP=$$step || exit 1; done
 	$(eco_flow) do-6_report do-gds > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
-	$(eco_flow) images
+	$(eco_flow) images IMAGE_STAGES=6_final
 	python3 eco/check_frozen.py signoff/bert.toml $(ECO_BUILD)/removed_cells.txt
 	python3 eco/check_start.py eco/release_1.0.sha256 build | tee $(ECO_BUILD)/lanes_after.log
 

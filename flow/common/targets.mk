@@ -19,9 +19,10 @@ views:
 IMAGE_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # The routed layout is drawn once it exists, as final.png.
+IMAGE_STAGES ?= 2_floorplan 3_place 6_final
 .PHONY: images
 images:
-	for stage in 2_floorplan 3_place 6_final; do \
+	for stage in $(IMAGE_STAGES); do \
 	  image=$$stage; \
 	  if [ $$stage = 6_final ]; then \
 	    [ -f $(RESULTS_DIR)/6_final.def ] || continue; \
