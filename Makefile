@@ -69,17 +69,27 @@ placed-timing:
 	python3 scripts/check_timing.py bert
 
 # Flat timing of the top with the lanes' routed netlists and parasitics, from both levels' sign-off
-# runs, in every mode at the slow and fast corners.
+# runs, in every mode at the slow, typical and fast corners. FLAT_SIGNOFF and FLAT_DIR time
+# other sign-off runs, such as release 1.0's.
+FLAT_SIGNOFF ?= build/signoff
+FLAT_DIR ?= build/flat
+FLAT_CORNERS = slow typ fast
 .PHONY: flat-timing
 flat-timing:
-	mkdir -p build/flat
+	rm -rf $(FLAT_DIR)
+	mkdir -p $(FLAT_DIR)
 	for mode in func mbist shift; do \
-	  for corner in slow fast; do \
-	    MODE=$$mode CORNER=$$corner SIGNOFF_DIR=build/signoff REPORT=build/flat/timing_flat_$${mode}_$$corner.rpt \
-	      $(OPENROAD_EXE) -exit scripts/flat_timing.tcl > build/flat/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  for corner in $(FLAT_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(FLAT_SIGNOFF) REPORT=$(FLAT_DIR)/timing_flat_$${mode}_$$corner.rpt \
+	      $(OPENROAD_EXE) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done
-	python3 scripts/check_timing.py bert --stage flat --reports build/flat --hold
+	python3 scripts/check_timing.py bert --stage flat --reports $(FLAT_DIR) --hold --corners "$(FLAT_CORNERS)"
+
+# Worst slack and violators of every class after the ECO against release 1.0's flat timing.
+.PHONY: flat-compare
+flat-compare:
+	python3 scripts/flat_compare.py runs/flat_release_1.0.txt build/flat --rst build/flat/compare.rst | tee build/flat/compare.log
 
 # The floorplan check must fail on settings that move the keep-out and raise the top layer.
 check-floorplan-fault:
@@ -91,6 +101,8 @@ check-timing-fault:
 	! python3 scripts/check_timing.py lane --reports tests/cases/timing_negative
 	! python3 scripts/check_timing.py bert --stage flat --hold --reports tests/cases/flat_without_classes > build/flat_fault.log
 	grep "violator classes or clock arrivals missing" build/flat_fault.log
+	! python3 scripts/flat_compare.py runs/flat_release_1.0.txt tests/cases/flat_violator.txt > build/flat_compare_fault.log
+	grep "FAIL 1 classes have violators after" build/flat_compare_fault.log
 
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py lane
@@ -209,7 +221,7 @@ signoff:
 	for level in lane bert; do \
 	    $(SIGNOFF) signoff/$$level.toml -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for check in flat-timing scan-sim xcheck check-floorplan handoff handoff-fault handoff-sta-fault; do \
+	for check in flat-timing flat-compare scan-sim xcheck check-floorplan eco-fault handoff handoff-fault handoff-sta-fault; do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status

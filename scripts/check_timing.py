@@ -53,13 +53,18 @@ def main():
     parser.add_argument("--stage", default="3_place")
     parser.add_argument("--reports", default=None)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--corners", default="slow fast", help="corners with a report of each mode")
     parser.add_argument("--hold", action="store_true", help="judge hold too (behind a built clock tree)")
     args = parser.parse_args()
 
     reports = args.reports or f"build/{args.level}/reports/ihp-sg13g2/{args.level}/base"
+    corners = args.corners.split()
+    expected = [os.path.join(reports, f"timing_{args.stage}_{mode}_{corner}.rpt")
+                for mode in ("func", "mbist", "shift") for corner in corners]
     files = sorted(glob.glob(os.path.join(reports, f"timing_{args.stage}_*_*.rpt")))
-    if len(files) != 6:
-        print(f"FAIL {args.level}: expected 6 timing reports (3 modes x 2 corners) in {reports}, found {len(files)}")
+    if sorted(expected) != files:
+        print(f"FAIL {args.level}: expected {len(expected)} timing reports (3 modes x {' '.join(corners)}) "
+              f"in {reports}, found {len(files)}")
         return 1
     listed = pending_keys(args.pending)
     failures = 0

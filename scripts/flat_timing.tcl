@@ -1,5 +1,5 @@
 # Flat timing of the top with every lane instance's own netlist and parasitics.
-# Environment: MODE (func, mbist, shift), CORNER (slow, fast), SIGNOFF_DIR (the sign-off runs'
+# Environment: MODE (func, mbist, shift), CORNER (slow, typ, fast), SIGNOFF_DIR (the sign-off runs'
 # output folders, one per level), REPORT.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(CORNER)
@@ -8,8 +8,8 @@ set lane_dir $::env(SIGNOFF_DIR)/lane
 set top_dir $::env(SIGNOFF_DIR)/bert
 
 # LIBRARIES
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 # The layout flow's own copies of the libraries come first, as the levels were built with them.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 read_liberty $platform/sg13g2_stdcell_$cell_corner.lib
@@ -28,7 +28,7 @@ read_verilog $top_dir/layout/final.v
 link_design bert
 
 # PARASITICS
-set spef_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set spef_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 read_spef $top_dir/parasitics/$spef_corner.spef
 foreach lane [get_cells -filter "ref_name == lane" *] {
     read_spef -path [get_full_name $lane] $lane_dir/parasitics/$spef_corner.spef
@@ -152,6 +152,26 @@ foreach check {setup hold} delay {max min} {
             [dict get $count $class] [dict get $worst $class]]
     }
     puts $report [join $lines \n]
+}
+# WORST SLACK BY CLASS
+# The worst endpoint of each class, met or not, among those within the window below; a class
+# with none there is given as above it.
+foreach check {setup hold} delay {max min} window {1.0 0.3} {
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay $delay -slack_max $window -group_path_count 1000000 \
+            -endpoint_path_count 1 -sort_by_slack] {
+        set class [path_class [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        if {![dict exists $worst $class]} {
+            dict set worst $class [get_property $path slack]
+        }
+    }
+    foreach class $classes {
+        if {[dict exists $worst $class]} {
+            puts $report [format "class_worst %s %s %.3f" $check $class [dict get $worst $class]]
+        } else {
+            puts $report [format "class_worst %s %s above %.3f" $check $class $window]
+        }
+    }
 }
 close $report
 report_checks -path_delay max -group_path_count 5 -format end >> $::env(REPORT)
