@@ -61,11 +61,13 @@ eco-timing:
 
 eco: eco-layout eco-timing
 
-# The start check must fail on a build whose lane views were written from the placed lane.
+# The start check must fail on a build whose lane view at the slow corner has one line more.
 eco-fault:
 	rm -rf build/eco_fault
-	mkdir -p build/eco_fault/lane/views
-	cp build/lane/views/* build/eco_fault/lane/views/
-	sed -i '0,/cell_rise/s/cell_rise/cell_rise /' build/eco_fault/lane/views/lane_slow.lib
+	for file in $$(sed -n 's/^[0-9a-f]\{64\} //p' eco/release_1.0.sha256); do \
+	    mkdir -p build/eco_fault/$$(dirname $$file); ln -s $(CURDIR)/build/$$file build/eco_fault/$$file; done
+	rm build/eco_fault/lane/views/lane_slow.lib
+	{ cat build/lane/views/lane_slow.lib; echo "/* edited */"; } > build/eco_fault/lane/views/lane_slow.lib
 	! python3 eco/check_start.py eco/release_1.0.sha256 build/eco_fault > build/eco_fault/start.log
 	grep "FAIL     lane/views/lane_slow.lib differs" build/eco_fault/start.log
+	grep "FAIL 1 of 13 files differ" build/eco_fault/start.log
