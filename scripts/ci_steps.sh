@@ -26,14 +26,16 @@ verdict() {
 }
 
 # FUNCTION
-# The bench and mutant checks of both levels run beside the layout steps.
+# The bench and mutant checks of both levels run beside the layout steps. The ECO's RTL copy is
+# made first, since both read it.
+step eco-rtl make eco-rtl
 ( make function-lane JOBS=4 > build/ci/function-lane.log 2>&1; echo $? > build/ci/function-lane.rc ) &
 function_lane=$!
 ( make function-bert JOBS=4 > build/ci/function-bert.log 2>&1; echo $? > build/ci/function-bert.rc ) &
 function_bert=$!
 
 # LAYOUT
-step route make bert-route
+step route make flow
 step early-lane make early-lane
 step early-bert make early-bert
 step check-floorplan make check-floorplan
@@ -48,6 +50,7 @@ step xcheck-fault make xcheck-fault
 step guard-fault make guard-fault
 step check-floorplan-fault make check-floorplan-fault
 step check-timing-fault make check-timing-fault
+step eco-fault make eco-fault
 step scan-sim-fault make scan-sim-fault
 step handoff-scan-fault make handoff-scan-fault
 
