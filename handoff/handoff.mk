@@ -79,8 +79,9 @@ handoff-lib-%:
 handoff-netlist:
 	rm -rf $(HANDOFF)/netlist
 	mkdir -p $(HANDOFF)/netlist $(HANDOFF_WORK)
-	for level in lane bert; do \
-	  ODB=build/$$level/results/ihp-sg13g2/$$level/base/6_final.odb \
+	for level in lane:$(VARIANT_lane) bert:$(VARIANT_bert); do \
+	  variant=$${level#*:}; level=$${level%:*}; \
+	  ODB=build/$$level/results/ihp-sg13g2/$$level/$$variant/6_final.odb \
 	  OUT=$(HANDOFF)/netlist/$$level.v OUT_PG=$(HANDOFF)/netlist/$${level}_pg.v \
 	    $(OPENROAD_EXE) -exit handoff/netlist.tcl > $(HANDOFF_WORK)/netlist_$$level.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/netlist_$$level.log; exit 1; }; \
