@@ -18,12 +18,19 @@ import sys
 from netlist import Netlist
 
 
-def liberty_pins(path):
-    """Returns {cell: {pin: direction}}, the set of sequential cells and the tie cells."""
+def liberty_pins(paths):
+    """Returns {cell: {pin: direction}}, the set of sequential cells, the tie cells and the
+    output functions, from several Liberty files."""
     cells = {}
     sequential = set()
     ties = {}
     functions = {}
+    for path in paths:
+        read_liberty(path, cells, sequential, ties, functions)
+    return cells, sequential, ties, functions
+
+
+def read_liberty(path, cells, sequential, ties, functions):
     cell = pin = None
     depth = 0
     cell_depth = pin_depth = None
@@ -34,13 +41,16 @@ def liberty_pins(path):
             cell = m.group(1)
             cells[cell] = {}
             cell_depth = depth
-        m = re.match(r"pin\s*\(\s*\"?([\w]+)\"?\s*\)", stripped)
+        m = re.match(r"(pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", stripped)
         if m and cell is not None:
-            pin = m.group(1)
-            pin_depth = depth
+            # A bus's bits take the bus's direction, under its name.
+            name = re.sub(r"\[\d+\]$", "", m.group(2))
+            if pin is None:
+                pin = name
+                pin_depth = depth
         m = re.match(r"direction\s*:\s*\"?(\w+)\"?", stripped)
         if m and cell is not None and pin is not None:
-            cells[cell][pin] = m.group(1)
+            cells[cell].setdefault(pin, m.group(1))
         if re.match(r"(ff|latch|clock_gating_integrated_cell|statetable)\b", stripped) and cell:
             sequential.add(cell)
         m = re.match(r"function\s*:\s*\"([^\"]*)\"", stripped)
@@ -53,7 +63,6 @@ def liberty_pins(path):
             pin = None
         if cell is not None and depth <= cell_depth:
             cell = None
-    return cells, sequential, ties, functions
 
 
 def python_expression(function):
@@ -104,8 +113,13 @@ class Cones:
         return None  # a macro: its directions come from the macro list
 
     def combinational(self, instance):
+        """A cell whose every output has a Liberty function and that holds no state; macros and
+        timing views have none."""
         cell = self.n.instances[instance][0]
-        return cell in self.pins and cell not in self.sequential and cell not in self.ties
+        if cell not in self.pins or cell in self.sequential or cell in self.ties:
+            return False
+        outputs = [pin for pin, direction in self.pins[cell].items() if direction == "output"]
+        return bool(outputs) and all((cell, pin) in self.functions for pin in outputs)
 
     def resolve(self, bit):
         seen = 0
@@ -308,11 +322,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("old")
     parser.add_argument("new")
-    parser.add_argument("liberty")
+    parser.add_argument("liberty", nargs="+", help="the cells' Liberty, then the macros' and views'")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--tcl", help="the patch as calls of the layout's ECO step")
-    parser.add_argument("--layout-instances", help="instance and master names of the layout the patch goes into")
+    parser.add_argument("--layout", help="netlist of the layout the patch goes into, whose logic it may read")
     parser.add_argument("--patterns", type=int, default=16384, help="random patterns a sink is simulated with")
     args = parser.parse_args()
 
@@ -326,9 +340,23 @@ def main():
     # A sink has changed where its cone gives other values in the new netlist. Structure is not
     # compared, since synthesis restructures logic far from a change; the final netlist's proof
     # against the new netlist (sign-off equiv) is what shows that the unchanged sinks are equal.
+    # The patterns come in eight sets, the same for every variable, in which a bit is 1 with
+    # probability 1/2, 1/2, 1/4, 3/4, 1/16, 15/16, 1/256 and 255/256, so that wide compares and
+    # decodes see both values too.
     width = args.patterns
+    segment = width // 8
     def patterns(key):
-        return int.from_bytes(hashlib.shake_256(key.encode()).digest(width // 8), "little")
+        stream = hashlib.shake_256(key.encode()).digest(segment // 8 * 8 * 8)
+        words = [int.from_bytes(stream[i * segment // 8:(i + 1) * segment // 8], "little") for i in range(64)]
+        value = 0
+        for index, (ands, invert) in enumerate([(1, 0), (1, 0), (2, 0), (2, 1), (4, 0), (4, 1), (8, 0), (8, 1)]):
+            bits = (1 << segment) - 1
+            for word in words[index * 8:index * 8 + ands]:
+                bits &= word
+            if invert:
+                bits ^= (1 << segment) - 1
+            value |= bits << (index * segment)
+        return value
     changed = sorted(k for k in set(old_sinks) & set(new_sinks)
                      if old.value(old_sinks[k], patterns, width) != new.value(new_sinks[k], patterns, width))
 
@@ -349,29 +377,28 @@ def main():
         say("FAIL no sink changed: the netlists are the same function")
         sys.exit(1)
 
-    # Logic of the old netlist that the layout still holds, by its values: the patch reads such a
-    # net where the new cone has one with the same values, instead of copying its cone. Nets that
-    # are nearly constant over the patterns are not matched, since their values tell little.
+    # Logic that the layout holds, by its values: the patch reads such a net where the new cone
+    # has one with the same values, instead of copying its cone. The layout's own netlist is
+    # simulated, since its repair may have rebuilt logic under the old names. Nets that are nearly
+    # constant over the patterns are not matched, since their values tell little. The stage's
+    # equivalence check proves the result.
     reuse = {}
-    if args.layout_instances:
-        placed = {}
-        for line in open(args.layout_instances):
-            name, master = line.split()[:2]
-            placed[name.replace("\\[", "[").replace("\\]", "]")] = master
+    if args.layout:
+        layout = Cones(Netlist(args.layout), lib)
         floor = args.patterns // 256
-        for name, (cell, conns) in sorted(old.n.instances.items()):
-            if not old.combinational(name) or BUFFER.match(cell) or name not in placed:
+        for name, (cell, conns) in sorted(layout.n.instances.items()):
+            if not layout.combinational(name) or name.startswith("clk") or "clk" in cell:
                 continue
             for pin, bits in conns.items():
-                if old.direction(cell, pin) != "output" or not bits:
+                if layout.direction(cell, pin) != "output" or not bits:
                     continue
-                values = old.value(bits[0], patterns, width)
+                values = layout.value(bits[0], patterns, width)
                 if floor <= bin(values).count("1") <= width - floor:
                     reuse.setdefault(values, {"kind": "inst", "inst": name, "pin": pin})
     cells = set()
     boundary = set()
     for key in changed:
-        c, b = new.cone(new_sinks[key], reuse if args.layout_instances else None)
+        c, b = new.cone(new_sinks[key], reuse if args.layout else None)
         cells |= c
         boundary |= b
     say("changed sinks: %d" % len(changed))

@@ -43,16 +43,15 @@ eco-layout: eco-start $(ECO_BUILD)/synth/synth.v
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
 	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
-	ODB=$(ECO_RESULTS)/eco_0_start.odb OUT=$(ECO_BUILD)/start_instances.txt \
-	    $(OPENROAD_EXE) -exit eco/instances.tcl > $(ECO_BUILD)/instances.log 2>&1
-	python3 eco/derive.py build/bert/synth/synth.v $(ECO_BUILD)/synth/synth.v $(STDCELL_SLOW_LIB) \
-	    --layout-instances $(ECO_BUILD)/start_instances.txt --patch $(ECO_BUILD)/patch.json \
+	python3 eco/derive.py build/bert/synth/synth.v $(ECO_BUILD)/synth/synth.v $(call slow_libs,bert) \
+	    --layout $(BASE_RESULTS)/6_final.v --patch $(ECO_BUILD)/patch.json \
 	    --tcl $(ECO_BUILD)/patch.tcl --report $(ECO_BUILD)/derive.rpt > /dev/null
 	for step in $(ECO_STEPS); do $(eco_flow) eco_step ECO_STEP=$$step || exit 1; done
 	$(eco_flow) do-6_report do-gds > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
 	$(eco_flow) images IMAGE_STAGES=6_final
 	python3 eco/check_frozen.py signoff/bert.toml $(ECO_BUILD)/removed_cells.txt
 	python3 eco/check_start.py eco/release_1.0.sha256 build | tee $(ECO_BUILD)/lanes_after.log
+	$(MAKE) equiv-layout-bert LAST_STAGE=6_final
 
 # Routed timing of the ECO layout in every mode, as for the base.
 eco-timing:

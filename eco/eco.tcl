@@ -180,12 +180,64 @@ if { $step eq "netlist" } {
     set net [source_net $kind $a $b]
     $iterm disconnect
     $iterm connect $net
+    lappend ::sources [$net getName]
     lappend ::sinks [list $inst $pin [expr { $old eq "NULL" ? "" : [$old getName] }] [$net getName]]
   }
 
   source $eco_dir/patch.tcl
   say "cells added by the patch: [llength $::new_cells]"
   say "sinks rewired: [llength $::sinks]"
+
+  # FANOUT
+  # The library allows a fanout of 8. A net that the patch's loads take past it hands groups of
+  # loads, the patch's first, to buffers of its own.
+  set max_fanout 8
+  set buffers 0
+  set patch_pins {}
+  foreach name $::new_cells {
+    foreach iterm [[find_inst $name] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend patch_pins $iterm
+      }
+    }
+  }
+  foreach sink $::sinks {
+    lappend patch_pins [[find_inst [lindex $sink 0]] findITerm [lindex $sink 1]]
+  }
+  foreach name [lsort -unique $::sources] {
+    set net [$block findNet $name]
+    set patch_loads {}
+    set other_loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || [is_diode [$iterm getInst]] } {
+        continue
+      }
+      if { [lsearch -exact $patch_pins $iterm] >= 0 } {
+        lappend patch_loads $iterm
+      } else {
+        lappend other_loads $iterm
+      }
+    }
+    set loads [concat $patch_loads $other_loads]
+    while { [llength $loads] > $max_fanout } {
+      set group [lrange $loads 0 [expr { $max_fanout - 1 }]]
+      set loads [lrange $loads $max_fanout end]
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco_fanout_$buffers]
+      set branch [odb::dbNet_create $block eco_net_fanout_$buffers]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      lappend loads [$buffer findITerm A]
+      lappend ::new_cells [$buffer getName]
+      lappend ::sources [$branch getName]
+      say "  fanout buffer eco_fanout_$buffers on $name for [llength $group] loads"
+      incr buffers
+    }
+  }
+  say "fanout buffers added: $buffers"
 
   # Dead logic: from the sinks' old nets back, a net without a load (a diode is none) loses its
   # driver if that is logic, and the sweep goes on through the driver's inputs.
