@@ -114,6 +114,9 @@ xcheck-fault:
 	    echo "the four-state check passed on a faulty copy"; exit 1; fi
 	grep "XCHECK FAIL" build/xcheck_fault/xcheck.log
 
+# The guard simulates the ECO's RTL, the patched copy under build/eco.
+ECO_RTL_PREFIX = $(ECO_BUILD)/
+
 # BIST SELECT GUARD
 # The mbist run with the guard bound to every SRAM wrapper, in the simulator: all 22 must be bound.
 # The sign-off's design check refuses a bench that binds into the design, so the guard runs here
@@ -122,31 +125,44 @@ GUARD_SIM = $(SIM) -DFUNCTIONAL --top bert_tb +test=mbist
 guard_files = { grep -v xcheck_tb.sv tb/xcheck.f; cat tb/bench.f; } | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(1)rtl/|'
 
 .PHONY: guard guard-fault
-guard:
+guard: eco-rtl
 	mkdir -p build/guard
-	$(call guard_files,) > build/guard/files.f
+	$(call guard_files,$(ECO_RTL_PREFIX)) > build/guard/files.f
 	$(GUARD_SIM) -f build/guard/files.f > build/guard/mbist.log 2>&1 || { tail -30 build/guard/mbist.log; exit 1; }
 	grep "^GUARD 22 SRAM wrappers in 22 owning units" build/guard/mbist.log
 	! grep "BENCH FAIL" build/guard/mbist.log
 	grep -q "^BENCH PASS" build/guard/mbist.log
-	if grep "^GUARD ADDRESS" build/guard/mbist.log; then \
-	    grep -q "^bist_guard_address " signoff/pending || { echo "address moves inside the guard are not listed"; exit 1; }; \
-	    echo "OPEN address moves inside the guard, listed as bist_guard_address"; fi
 
-# The guard must fail on a copy of the RTL whose top macros are enabled 3 cycles after the select
-# rises, and nothing else in the run may fail.
-guard-fault:
+# The guard must fail on a copy of the ECO's RTL whose top macros are enabled 3 cycles after the
+# select rises, and on the frozen RTL of release 1.0, whose program and results SRAM addresses
+# move 2 cycles before it rises. In both runs nothing else may fail.
+guard_case = if $(GUARD_SIM) -f build/guard_fault/$(1)/files.f > build/guard_fault/$(1)/mbist.log 2>&1 \
+	    && ! grep -q "BENCH FAIL" build/guard_fault/$(1)/mbist.log; then \
+	    echo "the BIST select guard passed in case $(1)"; exit 1; fi
+guard_other_failures = grep "BENCH FAIL" build/guard_fault/$(1)/mbist.log | grep -v -e "BIST guard: [0-9]* failed checks" $(2)
+
+guard-fault: eco-rtl
 	rm -rf build/guard_fault
-	mkdir -p build/guard_fault
-	cp -r rtl build/guard_fault/rtl
-	cd build/guard_fault && patch -s -p1 < $(CURDIR)/tests/cases/guard_three_cycles.patch
-	$(call guard_files,build/guard_fault/) > build/guard_fault/files.f
-	if $(GUARD_SIM) -f build/guard_fault/files.f > build/guard_fault/mbist.log 2>&1 \
-	    && ! grep -q "BENCH FAIL" build/guard_fault/mbist.log; then \
-	    echo "the BIST select guard passed on a faulty copy"; exit 1; fi
-	grep "BIST guard: .* enabled 3 cycles after" build/guard_fault/mbist.log
-	! grep "^CHECK .*FAILED" build/guard_fault/mbist.log
-	grep -q "^BENCH PASS" build/guard_fault/mbist.log
+	mkdir -p build/guard_fault/three_cycles build/guard_fault/address
+
+# enabled 3 cycles after
+	cp -r $(ECO_BUILD)/rtl build/guard_fault/three_cycles/rtl
+	cd build/guard_fault/three_cycles && patch -s -p1 < $(CURDIR)/tests/cases/guard_three_cycles.patch
+	$(call guard_files,build/guard_fault/three_cycles/) > build/guard_fault/three_cycles/files.f
+	$(call guard_case,three_cycles)
+	grep "BIST guard: .* enabled 3 cycles after" build/guard_fault/three_cycles/mbist.log
+	! grep "^CHECK .*FAILED" build/guard_fault/three_cycles/mbist.log
+	grep -q "^BENCH PASS" build/guard_fault/three_cycles/mbist.log
+
+# address moves on the frozen RTL
+	$(call guard_files,) > build/guard_fault/address/files.f
+	$(call guard_case,address)
+	grep -m 1 "BIST guard: bert_tb.dut.u_sequencer.u_program: the address moved" build/guard_fault/address/mbist.log
+	grep -m 1 "BIST guard: bert_tb.dut.u_results.u_results: the address moved" build/guard_fault/address/mbist.log
+	! $(call guard_other_failures,address,-e "u_sequencer.u_program: the address moved" -e "u_results.u_results: the address moved")
+	grep "^GUARD 22 SRAM wrappers in 22 owning units" build/guard_fault/address/mbist.log
+	! grep "^CHECK .*FAILED" build/guard_fault/address/mbist.log
+	grep -q "^BENCH PASS" build/guard_fault/address/mbist.log
 
 # Shift test of every chain of the routed top against the pins and lengths of the STIL scan description,
 # after the chain files' own checks.

@@ -71,6 +71,9 @@ package bist_guard_pkg;
         if (idle < GUARD_CYCLES)
             violation($sformatf("%s: the macro was enabled %0d cycles before the BIST select changed at %0.1f ns",
                                 wrapper_path[index], idle, at));
+        else if (held < GUARD_CYCLES)
+            violation($sformatf("%s: the address moved %0d cycles before the BIST select changed at %0.1f ns",
+                                wrapper_path[index], held, at));
     endfunction
 
     function automatic void record_after(input int index, input int idle, input int held, input realtime at);
@@ -83,6 +86,9 @@ package bist_guard_pkg;
         if (idle < GUARD_CYCLES)
             violation($sformatf("%s: the macro was enabled %0d cycles after the BIST select changed at %0.1f ns",
                                 wrapper_path[index], idle, at));
+        else if (held < GUARD_CYCLES)
+            violation($sformatf("%s: the address moved %0d cycles after the BIST select changed at %0.1f ns",
+                                wrapper_path[index], held, at));
     endfunction
 
     function automatic int wrappers_below(input string owner);
@@ -260,16 +266,6 @@ module bist_guard_report (
                 $display("BENCH FAIL %s: BIST guard: no SRAM wrapper is bound", test_name);
                 failures++;
             end
-        end
-        // Address moves inside the window at a disabled macro are reported apart from the enables,
-        // so that make guard can hold them to the pending list.
-        for (int i = 0; i < wrapper_count && i < SCOPES; i++) begin
-            if (held_before[i] < GUARD_CYCLES)
-                $display("GUARD ADDRESS %s: the address moved %0d cycles before a select change", wrapper_path[i],
-                         held_before[i]);
-            if (held_after[i] < GUARD_CYCLES)
-                $display("GUARD ADDRESS %s: the address moved %0d cycles after a select change", wrapper_path[i],
-                         held_after[i]);
         end
         if (failures != 0) begin
             $display("BENCH FAIL %s: BIST guard: %0d failed checks", test_name, failures);
