@@ -96,26 +96,26 @@ check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py lane
 	openroad -python -exit scripts/check_floorplan.py bert
 
-xcheck:
+# The four-state check and the guard simulate the ECO's RTL, the patched copy under build/eco.
+ECO_RTL_PREFIX = $(ECO_BUILD)/
+
+xcheck: eco-rtl
 	mkdir -p build/xcheck
-	sed 's|$${PDK_ROOT}|$(PDK_ROOT)|' tb/xcheck.f > build/xcheck/files.f
+	sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(ECO_RTL_PREFIX)rtl/|' tb/xcheck.f > build/xcheck/files.f
 	$(SIM) -DFUNCTIONAL --top xcheck_tb -f build/xcheck/files.f > build/xcheck/xcheck.log 2>&1 || { tail -20 build/xcheck/xcheck.log; exit 1; }
 	grep -q "XCHECK PASS" build/xcheck/xcheck.log
 
-# The four-state check must fail on a copy of the RTL with a deliberate fault.
-xcheck-fault:
+# The four-state check must fail on a copy of the ECO's RTL with a deliberate fault.
+xcheck-fault: eco-rtl
 	rm -rf build/xcheck_fault
 	mkdir -p build/xcheck_fault
-	cp -r rtl build/xcheck_fault/rtl
+	cp -r $(ECO_BUILD)/rtl build/xcheck_fault/rtl
 	cd build/xcheck_fault && patch -s -p1 < $(CURDIR)/tests/cases/xcheck_enable_never_cleared.patch
 	sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|build/xcheck_fault/rtl/|' tb/xcheck.f > build/xcheck_fault/files.f
 	if $(SIM) -DFUNCTIONAL --top xcheck_tb -f build/xcheck_fault/files.f > build/xcheck_fault/xcheck.log 2>&1 \
 	    && grep -q "XCHECK PASS" build/xcheck_fault/xcheck.log; then \
 	    echo "the four-state check passed on a faulty copy"; exit 1; fi
 	grep "XCHECK FAIL" build/xcheck_fault/xcheck.log
-
-# The guard simulates the ECO's RTL, the patched copy under build/eco.
-ECO_RTL_PREFIX = $(ECO_BUILD)/
 
 # BIST SELECT GUARD
 # The mbist run with the guard bound to every SRAM wrapper, in the simulator: all 22 must be bound.
