@@ -253,3 +253,121 @@ The coverage report agrees: the lane's SLVERR branches in ``lane_regs`` and
 
 Lane mutants 7 and 19 would need a lane-level bench that drives the lane bus
 in ways the top never does. That bench is not written.
+
+Release 1.1, top level
+----------------------
+
+Release 1.1 changes only the program and results SRAMs' address registers,
+which now load the command address only with a request. We ran the top's
+function checks of the sign-off command (``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants``, 4 jobs) on the ECO's RTL, the patched copy that
+``make eco-rtl`` writes, at commit 9fc3e2e. All five checks passed. The bench
+is that of release 1.0, and none of the 55 drawn mutants fell in the two
+changed registers.
+
+.. list-table:: Function checks of the top
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (release run at 3acb456)
+     - release 1.1 (9fc3e2e)
+   * - bench runs passed
+     - 10 of 10
+     - 10 of 10, 2.35 s of simulation in all
+   * - lines covered
+     - 99.4%
+     - 99.4% (1605 of 1615)
+   * - branches covered
+     - 98.4%
+     - 98.4% (607 of 617)
+   * - mutants, all (bar 85%)
+     - 27 of 30
+     - 27 of 30
+   * - mutants, control (bar 70%)
+     - 19 of 20
+     - 19 of 20
+
+The check replaced five drawn mutants that its proof showed to change no
+output (numbers 9, 20 and 21 of the full draw, 94 and 102 of the control
+draw). Four survived. We analysed each again from its place and change in the
+ECO's RTL. None can be caught from the chip's pins, so the bench is
+unchanged.
+
+.. list-table:: Survivors of release 1.1
+   :header-rows: 1
+   :widths: 5 7 18 22 48
+
+   * - number
+     - draw
+     - place
+     - change
+     - outcome
+   * - 0
+     - all
+     - ``rtl/lane/lane_map_bank.v:127``, lane 0 bank 3
+     - ``wr_data`` has no reset
+     - Equivalent at the pins. After a reset the macro takes ``wr_data``
+       only with ``wr_en``, and the update's adder takes it only through
+       ``match1``, ``match2`` or ``match3``. ``match2`` and ``match3``
+       follow a write, which loads ``wr_data``. ``match1`` follows an update
+       in the write stage, which loads ``wr_data`` in the same cycle unless
+       ``bist_active`` is high. An update that meets ``bist_active`` there
+       is dropped, because ``bist_active`` stays high for at least 16
+       cycles, and a core reset that cuts it short reaches the lane one
+       cycle later and clears ``wr_en`` before the write. Only the
+       write-data pin of port B differs, while the port is disabled.
+   * - 14
+     - all
+     - ``rtl/lane/lane_map.v:132``, lane 0
+     - ``access_word[2]`` loads 0 in ``ACCESS_IDLE`` when no request comes,
+       instead of holding
+     - Not observable at the pins. Every request loads all nine bits, so
+       ``ACCESS_WAIT`` and ``ACCESS_READ`` use the right word, and the read
+       result is chosen by bit 8 alone. Bits 7 to 0 also drive the read address
+       of all four banks in every cycle without an update, so the mutant
+       moves bit 2 of that address two cycles after an access ends, while
+       the read port is disabled. The macro ignores its address then. Such
+       a move breaks the *Interface specification* (section Memory BIST)
+       only within 4 cycles of a change of the BIST select, which the BIST
+       select guard watches outside the sign-off's bench. Unlike the release
+       1.0 note above, we do not count this mutant as equivalent, because
+       the register reaches a macro pin.
+   * - 22
+     - all
+     - ``rtl/top/bert.v:513``
+     - ``bus_err`` stuck at 0: a lane's SLVERR is lost
+     - Not reachable. A lane answers SLVERR only for a pattern or map access
+       while ``bist_active`` is high, or for a map access while its map
+       clear is pending or running. The bridge refuses both itself. It
+       sends a pattern access only while ``bist_busy`` is low, and a map
+       access only while ``bist_busy``, ``map_clear_busy`` and
+       ``sweep_running`` are low. ``bist_busy`` rises with ``bist_active``
+       and falls 4 cycles after it, and ``map_clear_busy`` falls one cycle
+       after the lanes' clear ends. A sent request passes three registers
+       before a lane sees it, and neither a BIST run nor a map clear can
+       start meanwhile, since both need a command through the bridge, which
+       handles one transfer at a time. The results copy reads lane
+       registers only.
+   * - 109
+     - control
+     - ``rtl/common/march_engine.v:69``, lane 3 bank 2
+     - ``start`` inverted as the condition that clears ``injected`` while
+       the engine is idle
+     - Equivalent at the pins. The mutant clears ``injected`` in every idle
+       cycle without a start and holds it at a start. ``injected`` is read
+       only while the engine runs. Between the end of one run and the next
+       start the controller passes at least 4 cycles in each of
+       ``FINISH``, ``FALL`` and ``RISE``, all without a start, so
+       ``injected`` is 0 at every start, as in the written RTL. After a
+       reset it is 0 either way.
+
+To check the reach of mutant 14 we rebuilt it by hand in a copy of the ECO's
+RTL, with a probe that prints each move of bit 2 and each change of
+``bist_active`` in the lanes. The copy passed make guard's mbist run, and in
+nine runs of the bench in the simulator (all except ``resets_random``) the
+closest move came 182 cycles before a change of the select. For mutant 22 the
+same kind of probe showed ``map_clear_busy`` falling one cycle after the
+lanes' clear in the map and ctrlport runs. The coverage report agrees with
+the analysis of mutant 22: ``lane_regs.v:199``, ``lane_map.v:133`` and the
+SLVERR arm of ``control_bridge.v:208`` are among the points that no run
+reaches. Neither probe is kept.
