@@ -263,7 +263,9 @@ function checks of the sign-off command (``lock``, ``design``, ``bench``,
 ``coverage`` and ``mutants``, 4 jobs) on the ECO's RTL, the patched copy that
 ``make eco-rtl`` writes, at commit 9fc3e2e. All five checks passed. The bench
 is that of release 1.0, and none of the 55 drawn mutants fell in the two
-changed registers.
+changed registers. A rerun of the same checks with ``make function-bert JOBS=4`` at
+commit 163d7e5 gave the same figures and survivors, with 3.19 s of
+simulation over the ten runs.
 
 .. list-table:: Function checks of the top
    :header-rows: 1
