@@ -185,6 +185,37 @@ scan-sim-fault: handoff-scan
 
 include handoff/scan.mk
 
+# STRICT ANTENNA CHECK
+# The kit's antenna deck, changed at run time so that a diode counts only on the metal levels that
+# join it to the gate, on the top's merged GDS with the lanes' layout in it. The sign-off's own check
+# reads the lane as an abstract without antenna values, and the kit's deck credits a diode that only
+# a higher metal joins, so neither sees a lane input whose diode comes too late.
+# Each edit of the deck must have taken, or the deck would still credit such a diode. The deck
+# resolves a relative report path against the GDS's folder, so both paths are absolute.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(call results,bert)/6_final.gds
+ANTENNA_DIR ?= build/antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_TIMEOUT ?= 3600
+ANTENNA_ACCEPTED = signoff/antenna_accepted.txt
+
+.PHONY: antenna-strict
+antenna-strict:
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	test -f $(ANTENNA_GDS) || { echo "no GDS $(ANTENNA_GDS)"; exit 1; }
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	! grep -q 'area(d) > 0.16 ? 1 : 0' $(ANTENNA_DIR)/strict.drc
+	grep -q '{ "d" => diode, var =>' $(ANTENNA_DIR)/strict.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DIR)/strict.drc
+	grep -q "^ *script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_DIR)/strict.drc
+	timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=bert \
+	    -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/klayout.log 2>&1 \
+	    || { tail -20 $(ANTENNA_DIR)/klayout.log; echo "the strict antenna deck did not finish"; exit 1; }
+	$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_DIR)/antenna.lyrdb --gds $(ANTENNA_GDS) \
+	    --accepted $(ANTENNA_ACCEPTED) --report $(ANTENNA_DIR)/antenna_strict.rpt
+
 # SIGN-OFF
 # Each level's function checks get their own folder, since a run empties it.
 .PHONY: function-lane function-bert early-lane early-bert
@@ -209,7 +240,7 @@ signoff:
 	for level in lane bert; do \
 	    $(SIGNOFF) signoff/$$level.toml -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for check in flat-timing scan-sim xcheck check-floorplan handoff handoff-fault handoff-sta-fault; do \
+	for check in flat-timing scan-sim xcheck check-floorplan antenna-strict handoff handoff-fault handoff-sta-fault; do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
