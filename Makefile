@@ -216,6 +216,34 @@ antenna-strict:
 	$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_DIR)/antenna.lyrdb --gds $(ANTENNA_GDS) \
 	    --accepted $(ANTENNA_ACCEPTED) --report $(ANTENNA_DIR)/antenna_strict.rpt
 
+# The report must fail on a missing database, one without rule categories, a value it cannot read,
+# an item not accepted and an accepted ratio above 220, and pass an item accepted at its ratio. A file
+# that is no GDS must stop the deck.
+ANTENNA_CASES = tests/cases/antenna_strict
+antenna_report = $(PYTHON_EXE) scripts/antenna_strict.py $(1) --report build/antenna_cases/$(2).rpt $(3) \
+    > build/antenna_cases/$(2).log 2>&1
+
+.PHONY: antenna-strict-report-fault
+antenna-strict-report-fault:
+	rm -rf build/antenna_cases
+	mkdir -p build/antenna_cases
+	! $(call antenna_report,build/antenna_cases/missing.lyrdb,missing)
+	grep "FAIL: no report database" build/antenna_cases/missing.rpt
+	! $(call antenna_report,$(ANTENNA_CASES)/no_categories.lyrdb,no_categories)
+	grep "has no rule category" build/antenna_cases/no_categories.rpt
+	sed 's/\[#has_diode\] float: 0/has_diode 0/' $(ANTENNA_CASES)/one_item.lyrdb > build/antenna_cases/unreadable.lyrdb
+	! $(call antenna_report,build/antenna_cases/unreadable.lyrdb,unreadable)
+	grep "unknown value 'has_diode 0'" build/antenna_cases/unreadable.rpt
+	! $(call antenna_report,$(ANTENNA_CASES)/one_item.lyrdb,not_accepted)
+	grep "^FAIL Ant.b_Metal4 bert (100.50, 50.50) ratio 214.6$$" build/antenna_cases/not_accepted.rpt
+	! $(call antenna_report,$(ANTENNA_CASES)/one_item.lyrdb,above_limit,--accepted $(ANTENNA_CASES)/accepted_above_limit.txt)
+	grep "ratio 230 above the accepted limit of 220" build/antenna_cases/above_limit.rpt
+	$(call antenna_report,$(ANTENNA_CASES)/one_item.lyrdb,accepted,--accepted $(ANTENNA_CASES)/accepted.txt)
+	grep "^ACCEPTED Ant.b_Metal4 bert (100.50, 50.50) ratio 214.6: ratio of the test item" build/antenna_cases/accepted.rpt
+	! $(MAKE) antenna-strict ANTENNA_GDS=$(ANTENNA_CASES)/accepted.txt ANTENNA_DIR=build/antenna_cases/not_gds \
+	    > build/antenna_cases/not_gds.log 2>&1
+	grep "^the strict antenna deck did not finish" build/antenna_cases/not_gds.log
+
 # SIGN-OFF
 # Each level's function checks get their own folder, since a run empties it.
 .PHONY: function-lane function-bert early-lane early-bert

@@ -50,6 +50,7 @@ step check-floorplan-fault make check-floorplan-fault
 step check-timing-fault make check-timing-fault
 step scan-sim-fault make scan-sim-fault
 step handoff-scan-fault make handoff-scan-fault
+step antenna-strict-report-fault make antenna-strict-report-fault
 
 wait $function_lane $function_bert
 for level in lane bert; do
