@@ -199,7 +199,7 @@ ANTENNA_THREADS ?= 4
 ANTENNA_TIMEOUT ?= 3600
 ANTENNA_ACCEPTED = signoff/antenna_accepted.txt
 
-.PHONY: antenna-strict
+.PHONY: antenna-strict antenna-strict-fault
 antenna-strict:
 	rm -rf $(ANTENNA_DIR)
 	mkdir -p $(ANTENNA_DIR)
@@ -243,6 +243,20 @@ antenna-strict-report-fault:
 	! $(MAKE) antenna-strict ANTENNA_GDS=$(ANTENNA_CASES)/accepted.txt ANTENNA_DIR=build/antenna_cases/not_gds \
 	    > build/antenna_cases/not_gds.log 2>&1
 	grep "^the strict antenna deck did not finish" build/antenna_cases/not_gds.log
+
+# The check must fail on a copy of the GDS without the diode of one lane input, and only on gates
+# of that lane.
+ANTENNA_FAULT_CASE = tests/cases/antenna_lane_input.txt
+ANTENNA_FAULT_LANE = $(firstword $(shell grep -v '^\#' $(ANTENNA_FAULT_CASE)))
+antenna-strict-fault:
+	rm -rf build/antenna_fault
+	mkdir -p build/antenna_fault
+	$(PYTHON_EXE) scripts/antenna_remove_diodes.py $(ANTENNA_GDS) $(ANTENNA_FAULT_CASE) build/antenna_fault/bert.gds
+	if $(MAKE) antenna-strict ANTENNA_GDS=build/antenna_fault/bert.gds ANTENNA_DIR=build/antenna_fault/check \
+	    > build/antenna_fault/check.log 2>&1; then \
+	    echo "the strict antenna check passed without the diode of a lane input"; exit 1; fi
+	grep "^FAIL Ant.b_Metal[0-9] bert .* in $(ANTENNA_FAULT_LANE) (lane) / " build/antenna_fault/check/antenna_strict.rpt
+	! grep "^FAIL" build/antenna_fault/check/antenna_strict.rpt | grep -v " in $(ANTENNA_FAULT_LANE) (lane) / "
 
 # SIGN-OFF
 # Each level's function checks get their own folder, since a run empties it.
