@@ -213,6 +213,79 @@ scan-sim-fault: handoff-scan
 
 include handoff/scan.mk
 
+# STRICT ANTENNA CHECK
+# The kit's antenna deck, changed at run time so that a diode counts only on the metal levels that
+# join it to the gate, on the top's merged GDS with the lanes' layout in it. The sign-off's own check
+# reads the lane as an abstract without antenna values, and the kit's deck credits a diode that only
+# a higher metal joins, so neither sees a lane input whose diode comes too late.
+# Each edit of the deck must have taken, or the deck would still credit such a diode. The deck
+# resolves a relative report path against the GDS's folder, so both paths are absolute.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(call results,bert)/6_final.gds
+ANTENNA_DIR ?= build/antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_TIMEOUT ?= 3600
+ANTENNA_ACCEPTED = signoff/antenna_accepted.txt
+
+.PHONY: antenna-strict antenna-strict-fault
+antenna-strict:
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	test -f $(ANTENNA_GDS) || { echo "no GDS $(ANTENNA_GDS)"; exit 1; }
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	! grep -q 'area(d) > 0.16 ? 1 : 0' $(ANTENNA_DIR)/strict.drc
+	grep -q '{ "d" => diode, var =>' $(ANTENNA_DIR)/strict.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DIR)/strict.drc
+	grep -q "^ *script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_DIR)/strict.drc
+	timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=bert \
+	    -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/klayout.log 2>&1 \
+	    || { tail -20 $(ANTENNA_DIR)/klayout.log; echo "the strict antenna deck did not finish"; exit 1; }
+	$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_DIR)/antenna.lyrdb --gds $(ANTENNA_GDS) \
+	    --accepted $(ANTENNA_ACCEPTED) --report $(ANTENNA_DIR)/antenna_strict.rpt
+
+# The report must fail on a missing database, one without rule categories, a value it cannot read,
+# an item not accepted and an accepted ratio above 220, and pass an item accepted at its ratio. A file
+# that is no GDS must stop the deck.
+ANTENNA_CASES = tests/cases/antenna_strict
+antenna_report = $(PYTHON_EXE) scripts/antenna_strict.py $(1) --report build/antenna_cases/$(2).rpt $(3) \
+    > build/antenna_cases/$(2).log 2>&1
+
+.PHONY: antenna-strict-report-fault
+antenna-strict-report-fault:
+	rm -rf build/antenna_cases
+	mkdir -p build/antenna_cases
+	! $(call antenna_report,build/antenna_cases/missing.lyrdb,missing)
+	grep "FAIL: no report database" build/antenna_cases/missing.rpt
+	! $(call antenna_report,$(ANTENNA_CASES)/no_categories.lyrdb,no_categories)
+	grep "has no rule category" build/antenna_cases/no_categories.rpt
+	sed 's/\[#has_diode\] float: 0/has_diode 0/' $(ANTENNA_CASES)/one_item.lyrdb > build/antenna_cases/unreadable.lyrdb
+	! $(call antenna_report,build/antenna_cases/unreadable.lyrdb,unreadable)
+	grep "unknown value 'has_diode 0'" build/antenna_cases/unreadable.rpt
+	! $(call antenna_report,$(ANTENNA_CASES)/one_item.lyrdb,not_accepted)
+	grep "^FAIL Ant.b_Metal4 bert (100.50, 50.50) ratio 214.6$$" build/antenna_cases/not_accepted.rpt
+	! $(call antenna_report,$(ANTENNA_CASES)/one_item.lyrdb,above_limit,--accepted $(ANTENNA_CASES)/accepted_above_limit.txt)
+	grep "ratio 230 above the accepted limit of 220" build/antenna_cases/above_limit.rpt
+	$(call antenna_report,$(ANTENNA_CASES)/one_item.lyrdb,accepted,--accepted $(ANTENNA_CASES)/accepted.txt)
+	grep "^ACCEPTED Ant.b_Metal4 bert (100.50, 50.50) ratio 214.6: ratio of the test item" build/antenna_cases/accepted.rpt
+	! $(MAKE) antenna-strict ANTENNA_GDS=$(ANTENNA_CASES)/accepted.txt ANTENNA_DIR=build/antenna_cases/not_gds \
+	    > build/antenna_cases/not_gds.log 2>&1
+	grep "^the strict antenna deck did not finish" build/antenna_cases/not_gds.log
+
+# The check must fail on a copy of the GDS without the diode of one lane input, and only on gates
+# of that lane.
+ANTENNA_FAULT_CASE = tests/cases/antenna_lane_input.txt
+ANTENNA_FAULT_LANE = $(firstword $(shell grep -v '^\#' $(ANTENNA_FAULT_CASE)))
+antenna-strict-fault:
+	rm -rf build/antenna_fault
+	mkdir -p build/antenna_fault
+	$(PYTHON_EXE) scripts/antenna_remove_diodes.py $(ANTENNA_GDS) $(ANTENNA_FAULT_CASE) build/antenna_fault/bert.gds
+	if $(MAKE) antenna-strict ANTENNA_GDS=build/antenna_fault/bert.gds ANTENNA_DIR=build/antenna_fault/check \
+	    > build/antenna_fault/check.log 2>&1; then \
+	    echo "the strict antenna check passed without the diode of a lane input"; exit 1; fi
+	grep "^FAIL Ant.b_Metal[0-9] bert .* in $(ANTENNA_FAULT_LANE) (lane) / " build/antenna_fault/check/antenna_strict.rpt
+	! grep "^FAIL" build/antenna_fault/check/antenna_strict.rpt | grep -v " in $(ANTENNA_FAULT_LANE) (lane) / "
+
 # SIGN-OFF
 # Each level's function checks get their own folder, since a run empties it.
 .PHONY: function-lane function-bert early-lane early-bert
@@ -227,18 +300,30 @@ early-lane:
 early-bert:
 	$(SIGNOFF) signoff/bert.toml --early $(BASE_RESULTS)/3_place.def --out build/signoff/bert.early
 
-# Every level from a clean build to GDS, the whole sign-off run of each, then the project's own
-# checks that the sign-off command does not make and the hand-off set with its read-backs. Every step runs even when one before it fails,
-# and the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Every level from a clean build to GDS (release 1.0's layouts and the ECO on its top), the whole
+# sign-off run of each, then the project's own checks that the sign-off command does not make and
+# the hand-off set with its read-backs. The two strict antenna runs, about 12 minutes on one core
+# each, go beside the sign-off runs. Every step runs even when one before it fails, and the target
+# fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
+BESIDE = antenna-strict antenna-strict-fault
 signoff:
 	$(MAKE) flow
+	mkdir -p build/beside
 	status=0; \
+	for check in $(BESIDE); do \
+	    ( $(MAKE) $$check > build/beside/$$check.log 2>&1; echo $$? > build/beside/$$check.rc ) & \
+	done; \
 	for level in lane bert; do \
 	    $(SIGNOFF) signoff/$$level.toml -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	for check in flat-timing flat-compare scan-sim xcheck check-floorplan eco-fault handoff handoff-fault handoff-sta-fault; do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	wait; \
+	for check in $(BESIDE); do \
+	    tail -5 build/beside/$$check.log; \
+	    [ "$$(cat build/beside/$$check.rc 2>/dev/null)" = 0 ] || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
 
