@@ -232,10 +232,12 @@ The guard of S6 is a checker bound to every SRAM wrapper beside the
 testbench. At each change of the wrapper's BIST select it counts the cycles
 before and after in which every enable at the macro was low, and fails the run
 when either count is below 4. It also counts the cycles in which the macro's
-address held. An address that moves inside the window is reported on a line
-of its own and does not fail the bench run, because the *Interface
-specification* (section Memory BIST) forbids only an enabled SRAM around the
-change; make guard then fails unless the move is on the pending list. In the mbist run every unit that owns an SRAM must have a
+address held. Up to release 1.0 an address that moved inside the window was
+reported on a line of its own and did not fail the run, since the
+*Interface specification* (section Memory BIST) then forbade only an enabled
+SRAM around the change. From release 1.1 the specification states the whole
+rule, and an address move inside the window fails the run as an enable does.
+In the mbist run every unit that owns an SRAM must have a
 guarded wrapper, and every wrapper must see the select change. A core reset may
 end a BIST run in any cycle, so the guard rests from ``rst_n`` low until 8
 cycles after it rises. Its verdict follows the bench's own at the end of the
@@ -285,8 +287,10 @@ rises. Both follow the control port's command address while their unit is
 idle, and the BIST START write is such a command. Both macros are disabled
 then, so no access is made at the moved address, but the guard asked for no
 address change in the window either. This stands as a listed miss
-(``bist_guard_address`` in ``signoff/pending``) and the frozen RTL is left
-as it is.
+(``bist_guard_address`` in ``signoff/pending``) and the frozen RTL was left
+as it is. Release 1.1 closes it (F1 below): with the ECO's RTL, make guard
+gives 11 and 6 cycles at the program SRAM and 16 and 6 at the results SRAM,
+and the frozen RTL is now one of the guard's fault cases.
 
 make guard-fault runs the same test on a copy of the RTL in which the
 controller starts the engines in the first cycle of the select instead of the
@@ -347,3 +351,27 @@ are closed or listed here with their runs.
      - make guard, make guard-fault
      - enables held off at least 6 cycles; address moves at two disabled
        macros listed as ``bist_guard_address``
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 25 10
+
+   * - id
+     - change
+     - reason
+     - run
+     - status
+   * - F1
+     - The program and results SRAMs' address registers load the command
+       address only with a request (``eco/address_hold.patch``), carried into
+       1.0's routed top by the ECO of ``doc/eco.rst``. The lanes are
+       unchanged.
+     - make guard at release commit 3acb456 saw both addresses move 2 cycles
+       before the BIST select rose (``bist_guard_address``). The *Interface
+       specification* (section Memory BIST) now holds addresses too.
+     - make guard and make guard-fault, the ECO stage, the sign-off runs of
+       release 1.1 (``runs/release_1_1.rst``)
+     - closed, pending list empty

@@ -325,11 +325,12 @@ addresses and expected values, is in the *Test notes*.
 Known limits
 ------------
 
-No timing, power-grid or layout target is missed at sign-off. The one row
-of ``signoff/pending`` is the BIST select guard's finding that the program
-and results SRAMs' addresses move 2 cycles before the select rises, while
-both macros are disabled (*Design review*, section BIST select guard). These
-limits stand:
+No timing, power-grid or layout target is missed at sign-off, and
+``signoff/pending`` is empty. Release 1.1 is an ECO on 1.0's routed top
+(*Release 1.1 ECO*): the program and results SRAMs' addresses now hold
+through the BIST select guard, 76 cells were added and 55 removed, and no
+cell of 1.0 moved. The lanes, their abstract and timing views are 1.0's,
+byte for byte. These limits stand:
 
 - The Liberty views of ``bert`` cover the functional mode only. Memory BIST
   and scan shift are timed in the stand-alone SDC with the netlists and
@@ -337,13 +338,23 @@ limits stand:
 - The lane's timing view is written with the test pins free, so its
   ``rst_n`` setup arc includes the reset bypass to every register, about
   2 ns more than the functional path. The top's worst setup slack at
-  sign-off (+0.253 ns) is on that arc; flat, the same path has +2.4 ns.
+  sign-off (+0.255 ns in release 1.1) is on that arc; flat, the same path
+  has +2.4 ns.
 - For hold at an output with a reference pin, the layout tool's timer
   takes the reference's late arrival and the sign-off's timer its early
   arrival. Flat timing uses the first: the control port's output hold in
-  shift mode at the fast corner is +0.014 ns there and +0.086 ns at
-  sign-off. A chip STA with the stand-alone SDC should expect the figure
+  shift mode at the fast corner is +0.015 ns there (release 1.1) and
+  +0.086 ns at the sign-off of release 1.0. A chip STA with the stand-alone SDC should expect the figure
   of its own timer's convention.
-- Flat timing was run at the slow and fast corners only.
+- Flat timing runs at the slow, typical and fast corners. The typical
+  corner's SRAM views are the kit's typical ones, as at the other corners.
+- The strict antenna check of the merged GDS (the kit's deck, changed to
+  credit a diode only on the metal levels that join it) finds no item. It
+  runs on the top's GDS with the lanes in it, beside the sign-off's own
+  ``antenna`` check, which reads the lane as an abstract without antenna
+  values.
+- One fanout buffer of the ECO took original loads of
+  ``u_sequencer.running``, so the path to ``u_sequencer.done`` has one
+  buffer more and its flat setup slack went from +0.496 to +0.402 ns.
 - The STIL scan description has been read only by the project's own
   reader and the scan shift simulation.

@@ -509,8 +509,8 @@ Guard cycles and cycle count
 
 The BIST select (``bist_active``) switches the SRAM wrappers between their
 functional and BIST sides. Its paths through the wrapper muxes are timed in
-no mode, so the controller keeps every SRAM disabled for 4 cycles on each
-side of every change of the select:
+no mode, so the controller keeps every SRAM disabled, and every SRAM address
+still, for 4 cycles on each side of every change of the select:
 
 #. START raises the select.
 #. 4 cycles later the controller starts the engines.
@@ -521,9 +521,11 @@ The 512-word macros take 5,120 cycles. The three waits of 4 cycles and the
 registers between the controller, the lanes and the engines' compare
 pipelines add 22, for 5,142 cycles (41.1 us) from START to DONE in the
 bench's mbist run, against the limit of 30,000. The guard is built into the
-controller. The bench's mbist run exercises it, but neither the bench nor
-the design checks it, and the assertion planned for the SRAM wrappers has
-not been written.
+controller, and from release 1.1 the program and results SRAMs' addresses
+move only with a control request, so no BIST START write moves them. A
+checker bound to every SRAM wrapper holds the mbist run to the rule (make
+guard): every enable stays low and every address still for at least 6 cycles
+on each side of each of the 220 select changes.
 
 Checking the fail path
 ~~~~~~~~~~~~~~~~~~~~~~
