@@ -190,7 +190,7 @@ handoff-fault:
 	    $(HANDOFF)/lib/bert_slow.lib $(HANDOFF)/lib/bert_typ.lib $(HANDOFF_FAULT)/lib/bert_fast.lib,not rising from fast to slow)
 
 	mkdir -p $(HANDOFF_FAULT)/signoff_bert
-	cp $(HANDOFF_CASES)/signoff_report_changed.json $(HANDOFF_FAULT)/signoff_bert/report.json
+	sed 's|@DEF@|$(call results,bert)/6_final.def|' $(HANDOFF_CASES)/signoff_report_changed.json > $(HANDOFF_FAULT)/signoff_bert/report.json
 	ln -s $(CURDIR)/build/signoff/bert/parasitics $(HANDOFF_FAULT)/signoff_bert/parasitics
 	mkdir -p $(HANDOFF_FAULT)/spef
 	$(call expect_fail,spef_other_layout,python3 handoff/spef.py bert --signoff $(HANDOFF_FAULT)/signoff_bert \
