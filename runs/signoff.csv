@@ -4,7 +4,7 @@ bert,bench_cycles,3372
 bert,bench_lane_bits_per_cycle,64
 bert,bench_mbist_cycles,5142
 bert,bench_strobe_loop_cycles,3
-bert,cell_area_um2,223712
+bert,cell_area_um2,223892
 bert,core_area_um2,6.93531e+06
 bert,die_area_um2,6.98401e+06
 bert,excepted_endpoints,24
@@ -12,11 +12,11 @@ bert,exceptions,12
 bert,hold_slack_ns,0.072511
 bert,max_delays_ns,8
 bert,period_ns,8
-bert,power_mw,222.472
-bert,setup_slack_ns,0.253435
-bert,synth_cells,7099
+bert,power_mw,222.477
+bert,setup_slack_ns,0.254505
+bert,synth_cells,7138
 bert,timed_endpoints,20822
-bert,wire_length_um,1.38318e+06
+bert,wire_length_um,1.39047e+06
 lane,bench_channel_bits_per_cycle,256
 lane,bench_cycles,3372
 lane,bench_lane_bits_per_cycle,64
