@@ -144,3 +144,23 @@ Runs
      - 0 / 0
      - 1,508,371 / 6,984,014 die
      - release.rst
+   * - ECO on 1.0's top, first sign-off (852cb6b)
+     - bert
+     - ECO, sign-off
+     - +0.257 (top)
+     - 0
+     - +0.073 (top)
+     - none over the tracks
+     - 0
+     - 6,984,014 die
+     - eco.rst (failed equiv, rtl, gatesim, fanout)
+   * - ECO on 1.0's top, second sign-off (9cf2190)
+     - bert
+     - ECO, sign-off, flat
+     - +0.255 (top); flat +0.402 (top's own paths), +0.493
+     - 0
+     - +0.073 (top); flat +0.015 (shift, port), no violator
+     - none over the tracks
+     - 0
+     - 6,984,014 die
+     - eco.rst (levels, drc, lvs, record failed on a rewritten lane report)
