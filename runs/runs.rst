@@ -164,3 +164,13 @@ Runs
      - 0
      - 6,984,014 die
      - eco.rst (levels, drc, lvs, record failed on a rewritten lane report)
+   * - release 1.1, make signoff from a clean checkout (edab102)
+     - lane / bert
+     - ECO, sign-off, flat, own checks, hand-off
+     - +0.494 / +0.255; flat +0.493
+     - 0 / 0
+     - +0.062 / +0.073; flat +0.015
+     - none over the tracks
+     - 0 / 0
+     - 1,508,371 / 6,984,014 die
+     - release_1_1.rst
