@@ -56,10 +56,10 @@ empty build folder and an empty home folder:
      - failed in the run at edab102: the case of a changed sign-off report
        named 1.0's layout path, so the SPEF check refused it as not an input
        instead of as changed. Fixed in 4ac1f39; passes on the same build
-   * - lane, release run
-     - not finished when this record was committed
-   * - bert, release run
-     - not finished when this record was committed
+   * - lane, release run at 1f7b51f
+     - SIGNOFF PASS, 30 checks passed, record among them
+   * - bert, release run at 1f7b51f
+     - SIGNOFF PASS, 32 checks passed, record, levels and frozen among them
 
 .. list-table:: ECO figures of the top's sign-off run
    :header-rows: 1

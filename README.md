@@ -14,27 +14,29 @@ its strobe delay on the sampled strobe edge. The design holds 22 SRAMs.
 
 ![The top level after routing: four lanes in a column on the west edge, the north band with the program and results SRAMs, the spine on the east edge](doc/images/bert_final.png)
 
-This is **release 1.1**: release 1.0's routed top with one functional ECO,
-which holds the program and results SRAM addresses through the BIST select
-guard (`doc/eco.rst`). The lanes are 1.0's, unchanged, and `signoff/pending`
-is empty. One `make signoff` from a clean checkout of commit edab102 (empty
-build and home folders, 2,497 s) gave SIGNOFF PASS at `lane` (29 checks) and
-`bert` (31 checks, `frozen` among them). Flat timing at three corners, the
-comparison with 1.0 by class, the scan shift simulation from the regenerated
-STIL file, the four-state check, the floorplan check, the ECO start check,
-the strict antenna check and its fault case, and the hand-off set with its
-read-backs passed in the same run. One step failed there, `make
+This is **release 1.1**, commit 1f7b51f: release 1.0's routed top with one
+functional ECO, which holds the program and results SRAM addresses through
+the BIST select guard (`doc/eco.rst`). The lanes are 1.0's, unchanged, and
+`signoff/pending` is empty. One `make signoff` from a clean checkout of
+commit edab102 (empty build and home folders, 2,497 s) gave SIGNOFF PASS at
+`lane` (29 checks) and `bert` (31 checks, `frozen` among them), and on that
+build, brought to commit 1f7b51f (which changed only a hand-off fault case,
+the record and notes), `signoff run --release` gave SIGNOFF PASS at `lane`
+(30 checks) and `bert` (32 checks). Flat timing at three corners with the
+comparison against 1.0 by class, the scan shift simulation from the
+regenerated STIL file, the four-state check, the floorplan check, the ECO
+start check, the strict antenna check and its fault case, and the hand-off
+set with its read-backs passed. One step of the edab102 run failed, `make
 handoff-fault`: its SPEF case named 1.0's layout path, so the check refused
 it for another reason than the one the case looks for. The case was fixed in
-commit 4ac1f39 and passes on that run's build. **Not yet done:** the release
-runs (`signoff run --release`) of 1.1 have not been run, so release 1.1 is
-not yet signed off as a release; release 1.0 (commit 3acb456) is.
+commit 4ac1f39, and the hand-off set and its fault cases were run again at
+1f7b51f and passed (`runs/release_1_1.rst`).
 
 ## Targets and results
 
-Figures come from the `make signoff` run of commit edab102 from a clean
-checkout (`runs/eco.rst` for the runs before it, `doc/eco.rst` for the ECO's
-own figures). Bench figures are the sign-off `bench` check's.
+Figures come from the release run of 1.1 (`runs/release_1_1.rst`): `make
+signoff` of commit edab102 from a clean checkout and the release runs at
+1f7b51f on its build (`doc/eco.rst` for the ECO's own figures). Bench figures are the sign-off `bench` check's.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -105,9 +107,7 @@ Closed:
   it. It finds no item in 1.0's or 1.1's GDS, and fails with a ratio of 420
   when the diode of one lane input is removed.
 
-Open:
-
-- The release runs of 1.1 (`signoff run --release` at both levels).
+Open: nothing is listed in `signoff/pending`.
 
 Known limits, with their figures, are in the integration notes (section
 Known limits): Liberty of the functional mode only, the lane view's
