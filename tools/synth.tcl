@@ -58,8 +58,9 @@ if {$file_list ne ""} {
 }
 
 # The top takes the hardened lane as a macro: its timing views once they exist, else a black box.
-set lane_lib build/lane/views/lane_slow.lib
-set lane_lef build/lane/views/lane.lef
+set lane_views [expr {[info exists env(LANE_VIEWS)] ? $env(LANE_VIEWS) : "build/lane/views"}]
+set lane_lib $lane_views/lane_slow.lib
+set lane_lef $lane_views/lane.lef
 if {$level eq "bert" && [file exists $lane_lib]} {
     read_liberty $lane_lib
     if {[file exists $lane_lef]} {

@@ -11,32 +11,40 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_SLOW_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACROS_lane = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 MACROS_bert = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
-VIEWS_bert = $(realpath build/lane/views/lane_slow.lib)
+VIEWS_bert = $(realpath $(LANE_VIEWS)/lane_slow.lib)
 slow_libs = $(STDCELL_SLOW_LIB) $(foreach macro,$(MACROS_$(1)),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) $(VIEWS_$(1))
 
 # SYNTHESIS
-# The file list comes from designs/LEVEL.json where it exists, else the script takes every file
-# of rtl/common and rtl/lane (and rtl/top for the top).
+# The file list comes from designs/NAME.json where it exists, else the script takes every file
+# of rtl/common and rtl/lane (and rtl/top for the top). NAME is the level with the grade's suffix
+# (lane, bert, lane_1066, bert_1066): the grade's synthesis takes SPEED_GRADE and the lane views of
+# its own grade.
 SYNTH_SOURCES = tools/synth.tcl $(wildcard rtl/*/*.v) $(wildcard constraints/*/*.sdc) $(wildcard designs/*.json)
 SYNTH = $(SYNTH_EXE) tools/synth.tcl
+synth_level = $(firstword $(subst _, ,$(1)))
+synth_env = SPEED_GRADE=$(if $(findstring _1066,$(1)),1066,1000) LANE_VIEWS=build/lane$(if $(findstring _1066,$(1)),_1066,)/views
 
 build/%/synth/synth.v: $(SYNTH_SOURCES)
 	mkdir -p $(@D)
 	if [ -f designs/$*.json ]; then \
 	    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$*.json > $(@D)/files.txt; \
-	    $(SYNTH) $* $(@D) $(@D)/files.txt > $(@D)/synth.log 2>&1; \
+	    $(call synth_env,$*) $(SYNTH) $(call synth_level,$*) $(@D) $(@D)/files.txt > $(@D)/synth.log 2>&1; \
 	else \
-	    $(SYNTH) $* $(@D) > $(@D)/synth.log 2>&1; \
+	    $(call synth_env,$*) $(SYNTH) $(call synth_level,$*) $(@D) > $(@D)/synth.log 2>&1; \
 	fi
 
 .PRECIOUS: build/%/synth/synth.v
 
-# The top reads the lane's timing views once they exist.
+# The top reads the lane's timing views once they exist; the grade's levels read release 1.1's RTL,
+# the ECO's patched copy.
 build/bert/synth/synth.v: $(wildcard build/lane/views/lane_slow.lib)
+build/bert_1066/synth/synth.v: $(wildcard build/lane_1066/views/lane_slow.lib)
+build/lane_1066/synth/synth.v build/bert_1066/synth/synth.v: build/eco/rtl/.patched
 
 # PLACE AND ROUTE
 # $(call flow_make,LEVEL) TARGETS runs the stock flow on flow/LEVEL/config.mk.
-flow_make = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(OPENROAD_EXE)
+flow_make = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(OPENROAD_EXE) \
+    $(if $(SUFFIX),SPEED_GRADE=$(GRADE))
 
 # SIMULATION
 SIM = $(SIM_EXE) sim
