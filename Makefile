@@ -2,13 +2,34 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 .DEFAULT_GOAL := all
 
+# SPEED GRADES
+# GRADE=1066 makes the 1,066 MT/s grade (core clock 7.5 ns): its folders and sign-off runs carry the
+# suffix _1066 (build/lane_1066, build/bert_1066, lane_1066, bert_1066), and its synthesis, flow and
+# constraints take SPEED_GRADE=1066. Without it every target is the 1,000 MT/s grade's, release 1.1.
+GRADE ?= 1000
+ifeq ($(filter $(GRADE),1000 1066),)
+$(error GRADE must be 1000 or 1066, not '$(GRADE)')
+endif
+SUFFIX = $(if $(filter 1066,$(GRADE)),_1066,)
+PERIOD = $(if $(filter 1066,$(GRADE)),7.5,8.0)
+# The constraints read SPEED_GRADE from the environment: only the grade's own steps may set it.
+unexport SPEED_GRADE
+grade_env = $(if $(SUFFIX),SPEED_GRADE=$(GRADE))
+
 # Where the stock flow leaves each level's stages. The top of release 1.1 is the ECO layout
-# (eco/eco.mk) on release 1.0's routed top, which the base variant holds.
+# (eco/eco.mk) on release 1.0's routed top, which the base variant holds; the grade's top is a
+# layout of its own.
 VARIANT_lane = base
-VARIANT_bert = eco
-SYNTH_DIR_lane = build/lane/synth
-SYNTH_DIR_bert = build/eco/synth
-results = build/$(1)/results/ihp-sg13g2/$(1)/$(VARIANT_$(1))
+VARIANT_bert = $(if $(SUFFIX),base,eco)
+SYNTH_DIR_lane = build/lane$(SUFFIX)/synth
+SYNTH_DIR_bert = $(if $(SUFFIX),build/bert$(SUFFIX)/synth,build/eco/synth)
+results = build/$(1)$(SUFFIX)/results/ihp-sg13g2/$(1)/$(VARIANT_$(1))
+# The stock flow's own reports (the base variant: the ECO writes its own).
+flow_reports = build/$(1)$(SUFFIX)/reports/ihp-sg13g2/$(1)/base
+LANE_VIEWS = build/lane$(SUFFIX)/views
+# The netlists that the flow lays out: at 1,000 MT/s release 1.0's, from the frozen RTL.
+FLOW_SYNTH_lane = build/lane$(SUFFIX)/synth/synth.v
+FLOW_SYNTH_bert = build/bert$(SUFFIX)/synth/synth.v
 JOBS ?= 7
 
 include tools/tools.mk
@@ -17,12 +38,12 @@ include tools/tools.mk
 all: flow
 
 # SYNTHESIS
-synth: build/lane/synth/synth.v build/bert/synth/synth.v
+synth: $(FLOW_SYNTH_lane) $(FLOW_SYNTH_bert)
 
 # LANE
 # The lane is laid out first, because the top reads its abstract and timing views.
 LANE_STAGE ?= place
-lane-place: build/lane/synth/synth.v
+lane-place: $(FLOW_SYNTH_lane)
 	$(call flow_make,lane) $(LANE_STAGE)
 	$(call flow_make,lane) images
 
@@ -31,9 +52,9 @@ lane-views: lane-place
 
 # TOP
 BERT_STAGE ?= place
-build/bert/synth/synth.v: | lane-views
+$(FLOW_SYNTH_bert): | lane-views
 
-bert-place: lane-views build/bert/synth/synth.v
+bert-place: lane-views $(FLOW_SYNTH_bert)
 	$(call flow_make,bert) $(BERT_STAGE)
 	$(call flow_make,bert) images
 
@@ -44,35 +65,40 @@ bert-route:
 	$(MAKE) bert-place LANE_STAGE=finish BERT_STAGE=finish ABSTRACT_SOURCE=6_final
 	$(call flow_make,lane) mode_timing TIMING_STAGE=6_final
 	$(call flow_make,bert) mode_timing TIMING_STAGE=6_final
-	python3 scripts/check_timing.py lane --stage 6_final --hold
-	python3 scripts/check_timing.py bert --stage 6_final --hold
+	python3 scripts/check_timing.py lane --stage 6_final --hold --reports $(call flow_reports,lane)
+	python3 scripts/check_timing.py bert --stage 6_final --hold --reports $(call flow_reports,bert)
 
-# Release 1.0's layouts from the frozen RTL and flow, then the ECO on its routed top.
+# Release 1.0's layouts from the frozen RTL and flow, then the ECO on its routed top; with
+# GRADE=1066 the grade's layouts of both levels.
 flow:
+ifeq ($(GRADE),1066)
+	$(MAKE) bert-route
+else
 	$(MAKE) bert-route
 	$(MAKE) eco
+endif
 
 # PICTURES
 # The committed layout pictures are scaled down from the flow's own images of the final stage.
 .PHONY: pictures
 pictures:
 	mkdir -p doc/images
-	convert build/bert/final.png -resize 560x -colors 64 doc/images/bert_final.png
-	convert build/lane/final.png -resize 900x -colors 64 doc/images/lane_final.png
+	convert build/bert$(SUFFIX)/final.png -resize 560x -colors 64 doc/images/bert$(SUFFIX)_final.png
+	convert build/lane$(SUFFIX)/final.png -resize 900x -colors 64 doc/images/lane$(SUFFIX)_final.png
 
 # PROJECT CHECKS
 .PHONY: flat-timing check-floorplan xcheck xcheck-fault placed-timing check-timing-fault check-floorplan-fault
 placed-timing:
 	$(call flow_make,lane) mode_timing
 	$(call flow_make,bert) mode_timing
-	python3 scripts/check_timing.py lane
-	python3 scripts/check_timing.py bert
+	python3 scripts/check_timing.py lane --reports $(call flow_reports,lane)
+	python3 scripts/check_timing.py bert --reports $(call flow_reports,bert)
 
 # Flat timing of the top with the lanes' routed netlists and parasitics, from both levels' sign-off
 # runs, in every mode at the slow, typical and fast corners. FLAT_SIGNOFF and FLAT_DIR time
 # other sign-off runs, such as release 1.0's.
 FLAT_SIGNOFF ?= build/signoff
-FLAT_DIR ?= build/flat
+FLAT_DIR ?= build/flat$(SUFFIX)
 FLAT_CORNERS = slow typ fast
 .PHONY: flat-timing
 flat-timing:
@@ -80,16 +106,19 @@ flat-timing:
 	mkdir -p $(FLAT_DIR)
 	for mode in func mbist shift; do \
 	  for corner in $(FLAT_CORNERS); do \
-	    MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(FLAT_SIGNOFF) REPORT=$(FLAT_DIR)/timing_flat_$${mode}_$$corner.rpt \
+	    MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(FLAT_SIGNOFF) LANE_RUN=lane$(SUFFIX) TOP_RUN=bert$(SUFFIX) \
+	    SPEED_GRADE=$(GRADE) REPORT=$(FLAT_DIR)/timing_flat_$${mode}_$$corner.rpt \
 	      $(OPENROAD_EXE) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done
 	python3 scripts/check_timing.py bert --stage flat --reports $(FLAT_DIR) --hold --corners "$(FLAT_CORNERS)"
 
-# Worst slack and violators of every class after the ECO against release 1.0's flat timing.
+# Worst slack and violators of every class: release 1.1 (the ECO) against release 1.0's flat timing,
+# and the 1,066 MT/s grade against release 1.1's.
+FLAT_BEFORE = $(if $(SUFFIX),runs/flat_release_1.1.txt,runs/flat_release_1.0.txt)
 .PHONY: flat-compare
 flat-compare:
-	python3 scripts/flat_compare.py runs/flat_release_1.0.txt build/flat --rst build/flat/compare.rst | tee build/flat/compare.log
+	python3 scripts/flat_compare.py $(FLAT_BEFORE) $(FLAT_DIR) --rst $(FLAT_DIR)/compare.rst | tee $(FLAT_DIR)/compare.log
 
 # The floorplan check must fail on settings that move the keep-out and raise the top layer.
 check-floorplan-fault:
@@ -105,8 +134,8 @@ check-timing-fault:
 	grep "FAIL 1 classes have violators after" build/flat_compare_fault.log
 
 check-floorplan:
-	openroad -python -exit scripts/check_floorplan.py lane
-	openroad -python -exit scripts/check_floorplan.py bert
+	$(grade_env) openroad -python -exit scripts/check_floorplan.py lane
+	$(grade_env) openroad -python -exit scripts/check_floorplan.py bert
 
 # The four-state check and the guard simulate the ECO's RTL, the patched copy under build/eco.
 ECO_RTL_PREFIX = $(ECO_BUILD)/
@@ -133,7 +162,7 @@ xcheck-fault: eco-rtl
 # The mbist run with the guard bound to every SRAM wrapper, in the simulator: all 22 must be bound.
 # The sign-off's design check refuses a bench that binds into the design, so the guard runs here
 # and not in the sign-off's bench runs.
-GUARD_SIM = $(SIM) -DFUNCTIONAL --top bert_tb +test=mbist
+GUARD_SIM = $(SIM) -DFUNCTIONAL --top bert_tb +test=mbist +period_ns=$(PERIOD)
 guard_files = { grep -v xcheck_tb.sv tb/xcheck.f; cat tb/bench.f; } | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(1)rtl/|'
 
 .PHONY: guard guard-fault
@@ -222,7 +251,7 @@ include handoff/scan.mk
 # resolves a relative report path against the GDS's folder, so both paths are absolute.
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS ?= $(call results,bert)/6_final.gds
-ANTENNA_DIR ?= build/antenna
+ANTENNA_DIR ?= build/antenna$(SUFFIX)
 ANTENNA_THREADS ?= 4
 ANTENNA_TIMEOUT ?= 3600
 ANTENNA_ACCEPTED = signoff/antenna_accepted.txt
@@ -288,17 +317,19 @@ antenna-strict-fault:
 
 # SIGN-OFF
 # Each level's function checks get their own folder, since a run empties it.
-.PHONY: function-lane function-bert early-lane early-bert
+.PHONY: function-lane function-bert function-lane_1066 function-bert_1066 early-lane early-bert
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-function-bert: eco-rtl
-function-lane function-bert: function-%:
+function-bert function-lane_1066 function-bert_1066: eco-rtl
+function-lane function-bert function-lane_1066 function-bert_1066: function-%:
 	$(SIGNOFF) signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/$*.function
 
+# The placed layout's constraints and taps; GRADE=1066 checks the grade's.
 early-lane:
-	$(SIGNOFF) signoff/lane.toml --early $(call results,lane)/3_place.def --out build/signoff/lane.early
+	$(SIGNOFF) signoff/lane$(SUFFIX).toml --early $(call results,lane)/3_place.def --out build/signoff/lane$(SUFFIX).early
 
 early-bert:
-	$(SIGNOFF) signoff/bert.toml --early $(BASE_RESULTS)/3_place.def --out build/signoff/bert.early
+	$(SIGNOFF) signoff/bert$(SUFFIX).toml --early $(if $(SUFFIX),$(call results,bert),$(BASE_RESULTS))/3_place.def \
+	    --out build/signoff/bert$(SUFFIX).early
 
 # Every level from a clean build to GDS (release 1.0's layouts and the ECO on its top), the whole
 # sign-off run of each, then the project's own checks that the sign-off command does not make and

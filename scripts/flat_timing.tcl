@@ -1,11 +1,12 @@
 # Flat timing of the top with every lane instance's own netlist and parasitics.
-# Environment: MODE (func, mbist, shift), CORNER (slow, typ, fast), SIGNOFF_DIR (the sign-off runs'
-# output folders, one per level), REPORT.
+# Environment: MODE (func, mbist, shift), CORNER (slow, typ, fast), SIGNOFF_DIR (the folder of the
+# sign-off runs' output folders), LANE_RUN and TOP_RUN (their names there: lane and bert, or the speed
+# grade's lane_1066 and bert_1066), REPORT; SPEED_GRADE reaches the constraints.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set lane_dir $::env(SIGNOFF_DIR)/lane
-set top_dir $::env(SIGNOFF_DIR)/bert
+set lane_dir $::env(SIGNOFF_DIR)/$::env(LANE_RUN)
+set top_dir $::env(SIGNOFF_DIR)/$::env(TOP_RUN)
 
 # LIBRARIES
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]

@@ -1,3 +1,10 @@
+# SPEED GRADE
+# The core period is the one value in which the speed grades differ: 8.0 ns at 1,000 MT/s and 7.5 ns
+# at 1,066 MT/s. The grade's flow, synthesis and sign-off configuration name the grade in SPEED_GRADE
+# (an environment variable); without it the constraints are the 1,000 MT/s grade's.
+set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1000}]
+set core_period [dict get {1000 8.0 1066 7.5} $speed_grade]
+
 # CLOCKS
 set ctrl_gate u_clock_reset.u_ctrl_gate.u_cell
 if {$mode eq "shift"} {
@@ -5,11 +12,12 @@ if {$mode eq "shift"} {
     create_clock -name clk_scan -period 20.0 [get_ports clk]
     set clock clk_scan
 } else {
-    create_clock -name clk_core -period 8.0 [get_ports clk]
+    create_clock -name clk_core -period $core_period [get_ports clk]
     set clock clk_core
 
-    # The gate passes every other pulse of clk, so clk_ctrl is high for 4 ns of every 16. Its cell has
-    # no arc from GATE to GCLK, so the latency is traced through CLK alone and no divider master is needed.
+    # The gate passes every other pulse of clk, so clk_ctrl is high for half a core period in every two
+    # (4 ns of 16 at 1,000 MT/s, 3.75 of 15 at 1,066 MT/s). Its cell has no arc from GATE to GCLK, so
+    # the latency is traced through CLK alone and no divider master is needed.
     create_generated_clock -name clk_ctrl -source [get_ports clk] -master_clock clk_core \
         -edges {1 2 5} [get_pins $ctrl_gate/GCLK]
 }
@@ -101,7 +109,7 @@ if {$mode eq "shift"} {
 if {$mode ne "shift"} {
     set_input_delay -clock clk_core 0.0 [get_ports rst_n]
     set_input_delay -clock ctrl_clk 0.0 [get_ports s_axi_aresetn]
-    set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
     set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
 }
 

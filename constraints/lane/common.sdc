@@ -1,9 +1,16 @@
+# SPEED GRADE
+# The core period is the one value in which the speed grades differ: 8.0 ns at 1,000 MT/s and 7.5 ns
+# at 1,066 MT/s. The grade's flow, synthesis and sign-off configuration name the grade in SPEED_GRADE
+# (an environment variable); without it the constraints are the 1,000 MT/s grade's.
+set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1000}]
+set core_period [dict get {1000 8.0 1066 7.5} $speed_grade]
+
 # CLOCKS
 if {$mode eq "shift"} {
     create_clock -name clk_scan -period 20.0 [get_ports clk]
     set clock clk_scan
 } else {
-    create_clock -name clk_core -period 8.0 [get_ports clk]
+    create_clock -name clk_core -period $core_period [get_ports clk]
     set clock clk_core
 }
 set_clock_uncertainty -setup 0.25 [get_clocks $clock]
@@ -67,9 +74,10 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 3.2 $phy_outputs
     set_output_delay {*}$outside -min 0.0 $phy_outputs
 
-    # Lane-bus pins are registered on both sides. Of the 7.75 ns that a period leaves after
-    # uncertainty, 4.0 ns go to the top's register, spine wires and repeaters (about 2.2 ns for a
-    # broadcast over the 2.6 mm column) and 3.75 ns to the lane's pin buffer and register. The
+    # Lane-bus pins are registered on both sides. Of what a period leaves after uncertainty (7.75 ns
+    # at 1,000 MT/s, 7.25 ns at 1,066 MT/s), 4.0 ns go to the top's register, spine wires and
+    # repeaters (about 2.2 ns for a broadcast over the 2.6 mm column) and the rest (3.75 or 3.25 ns)
+    # to the lane's pin buffer and register. The
     # synchronized reset from the top into the lane's reset register is such a signal too. The scan
     # pins take the same budget for the unused scan inputs of the chain heads.
     set_input_delay {*}$outside -max 4.0 [concat $reset_input $bus_inputs $scan_inputs]

@@ -7,6 +7,19 @@ COMMON_FLOW := $(REPO_DIR)/flow/common
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LANE_VIEWS ?= $(REPO_DIR)/build/lane/views
 
+# SPEED GRADE
+# SPEED_GRADE=1066 builds the 1,066 MT/s grade (core clock 7.5 ns; the constraints take the period
+# from SPEED_GRADE) in folders of its own, from the grade's synthesis, with the lane of the same grade.
+# Settings that only the grade takes are set here and under GRADE SETTINGS below; the 1,000 MT/s
+# grade's build reads none of them.
+export SPEED_GRADE ?= 1000
+ifeq ($(SPEED_GRADE),1066)
+export WORK_HOME = $(REPO_DIR)/build/bert_1066
+export SYNTH_NETLIST_FILES = $(REPO_DIR)/build/bert_1066/synth/synth.v
+LANE_VIEWS = $(REPO_DIR)/build/lane_1066/views
+LANE_GDS = $(REPO_DIR)/build/lane_1066/results/ihp-sg13g2/lane/base/6_final.gds
+endif
+
 export WORK_HOME ?= $(REPO_DIR)/build/bert
 export NUM_CORES = 4
 

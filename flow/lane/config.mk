@@ -6,6 +6,17 @@ LANE_FLOW := $(REPO_DIR)/flow/lane
 COMMON_FLOW := $(REPO_DIR)/flow/common
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# SPEED GRADE
+# SPEED_GRADE=1066 builds the 1,066 MT/s grade (core clock 7.5 ns; the constraints take the period
+# from SPEED_GRADE) in folders of its own, from the grade's synthesis.
+# Settings that only the grade takes are set here and under GRADE SETTINGS below; the 1,000 MT/s
+# grade's build reads none of them.
+export SPEED_GRADE ?= 1000
+ifeq ($(SPEED_GRADE),1066)
+export WORK_HOME = $(REPO_DIR)/build/lane_1066
+export SYNTH_NETLIST_FILES = $(REPO_DIR)/build/lane_1066/synth/synth.v
+endif
+
 export WORK_HOME ?= $(REPO_DIR)/build/lane
 export NUM_CORES = 4
 

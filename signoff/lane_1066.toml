@@ -1,0 +1,78 @@
+# The 1,066 MT/s speed grade of the lane: core clock 7.5 ns, on release 1.1's RTL.
+include = "signoff/lane_1066.limits.toml"
+design = "designs/lane_1066.json"
+
+[files]
+synth = "build/lane_1066/synth/synth.v"
+def = "build/lane_1066/results/ihp-sg13g2/lane/base/6_final.def"
+gds = "build/lane_1066/results/ihp-sg13g2/lane/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# The lane is tested where it stands, so the top's results SRAM is in its bench.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# SPEED GRADE
+# The 1,066 MT/s grade is a drop-in for the chip: a new layout at 7.5 ns whose ports, pins, pin order
+# and outline equal those of the 1,000 MT/s grade's routed lane (release 1.0's, kept by release 1.1).
+[frozen]
+start = "build/lane/results/ihp-sg13g2/lane/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1,066 MT/s grade is a drop-in for the chip: the same outline, pins and pin order as the 1,000 MT/s grade, only the clock rates change"
+
+# MODES
+# The constraints take the grade's core period from SPEED_GRADE.
+[[mode]]
+name = "func"
+sdc = ["constraints/lane/func.sdc"]
+vars = { SPEED_GRADE = "1066" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lane/mbist.sdc"]
+vars = { SPEED_GRADE = "1066" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane/shift.sdc"]
+vars = { SPEED_GRADE = "1066" }
+
+# PORT BUDGETS
+# PHY pins of the lane get the top's 2.8 ns plus the top's wire and port buffer.
+[[timing.port]]
+name = "phy_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Lane-bus pins are registered on both sides, so the period is shared with the top's register and the spine.
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Scan pins of the lane get the top's 8 ns plus the buffered walk from the north edge to lane 0.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# TEST
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
