@@ -80,24 +80,25 @@ STA_EXPECTED_WARNINGS = LPN-0068
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # The last netlist of the layout flow against the RTL's reference, in functional mode: the scan
-# enable and test mode held at 0, so that the stitched chains and scan-out gates drop out.
+# enable and test mode held at 0, so that the stitched chains and scan-out gates drop out. It runs
+# in the level's build folder of the current grade.
 LAST_STAGE ?= 3_place
 write_netlist = ODB=$(1) OUT=$(2) $(OPENROAD_EXE) -exit tools/write_netlist.tcl
 
 comma := ,
 
 define layout_equiv
-build/$(1)/layout_eq/layout.v: $$(call results,$(1))/$$(LAST_STAGE).odb tools/write_netlist.tcl
+build/$(1)$(SUFFIX)/layout_eq/layout.v: $$(call results,$(1))/$$(LAST_STAGE).odb tools/write_netlist.tcl
 	mkdir -p $$(@D)
 	$$(call write_netlist,$$<,$$@) > $$(@D)/write.log 2>&1
 	rm -rf $$(@D)/stages
 	cp -r $$(SYNTH_DIR_$(1))/ref.v $$(SYNTH_DIR_$(1))/ref.v.boxes $$(SYNTH_DIR_$(1))/stages $$(@D)/
 
-build/$(1)/eqcheck_layout.yaml: tools/eqcheck.yaml.in build/$(1)/layout_eq/layout.v
+build/$(1)$(SUFFIX)/eqcheck_layout.yaml: tools/eqcheck.yaml.in build/$(1)$(SUFFIX)/layout_eq/layout.v
 	$$(call eqcheck_job,$(1),layout_eq,layout.v,scan_en: 0$$(comma) test_mode: 0) > $$@
 
-equiv-layout-$(1): build/$(1)/eqcheck_layout.yaml
-	cd "$$$$(realpath build/$(1))" && $$(EQUIV) eqcheck_layout.yaml
+equiv-layout-$(1): build/$(1)$(SUFFIX)/eqcheck_layout.yaml
+	cd "$$$$(realpath build/$(1)$(SUFFIX))" && $$(EQUIV) eqcheck_layout.yaml
 endef
 $(foreach level,lane bert,$(eval $(call layout_equiv,$(level))))
 
