@@ -167,12 +167,12 @@ guard_files = { grep -v xcheck_tb.sv tb/xcheck.f; cat tb/bench.f; } | sed -e 's|
 
 .PHONY: guard guard-fault
 guard: eco-rtl
-	mkdir -p build/guard
-	$(call guard_files,$(ECO_RTL_PREFIX)) > build/guard/files.f
-	$(GUARD_SIM) -f build/guard/files.f > build/guard/mbist.log 2>&1 || { tail -30 build/guard/mbist.log; exit 1; }
-	grep "^GUARD 22 SRAM wrappers in 22 owning units" build/guard/mbist.log
-	! grep "BENCH FAIL" build/guard/mbist.log
-	grep -q "^BENCH PASS" build/guard/mbist.log
+	mkdir -p build/guard$(SUFFIX)
+	$(call guard_files,$(ECO_RTL_PREFIX)) > build/guard$(SUFFIX)/files.f
+	$(GUARD_SIM) -f build/guard$(SUFFIX)/files.f > build/guard$(SUFFIX)/mbist.log 2>&1 || { tail -30 build/guard$(SUFFIX)/mbist.log; exit 1; }
+	grep "^GUARD 22 SRAM wrappers in 22 owning units" build/guard$(SUFFIX)/mbist.log
+	! grep "BENCH FAIL" build/guard$(SUFFIX)/mbist.log
+	grep -q "^BENCH PASS" build/guard$(SUFFIX)/mbist.log
 
 # The guard must fail on a copy of the ECO's RTL whose top macros are enabled 3 cycles after the
 # select rises, and on the frozen RTL of release 1.0, whose program and results SRAM addresses
@@ -306,14 +306,14 @@ antenna-strict-report-fault:
 ANTENNA_FAULT_CASE = tests/cases/antenna_lane_input.txt
 ANTENNA_FAULT_LANE = $(firstword $(shell grep -v '^\#' $(ANTENNA_FAULT_CASE)))
 antenna-strict-fault:
-	rm -rf build/antenna_fault
-	mkdir -p build/antenna_fault
-	$(PYTHON_EXE) scripts/antenna_remove_diodes.py $(ANTENNA_GDS) $(ANTENNA_FAULT_CASE) build/antenna_fault/bert.gds
-	if $(MAKE) antenna-strict ANTENNA_GDS=build/antenna_fault/bert.gds ANTENNA_DIR=build/antenna_fault/check \
-	    > build/antenna_fault/check.log 2>&1; then \
+	rm -rf build/antenna_fault$(SUFFIX)
+	mkdir -p build/antenna_fault$(SUFFIX)
+	$(PYTHON_EXE) scripts/antenna_remove_diodes.py $(ANTENNA_GDS) $(ANTENNA_FAULT_CASE) build/antenna_fault$(SUFFIX)/bert.gds
+	if $(MAKE) antenna-strict ANTENNA_GDS=build/antenna_fault$(SUFFIX)/bert.gds ANTENNA_DIR=build/antenna_fault$(SUFFIX)/check \
+	    > build/antenna_fault$(SUFFIX)/check.log 2>&1; then \
 	    echo "the strict antenna check passed without the diode of a lane input"; exit 1; fi
-	grep "^FAIL Ant.b_Metal[0-9] bert .* in $(ANTENNA_FAULT_LANE) (lane) / " build/antenna_fault/check/antenna_strict.rpt
-	! grep "^FAIL" build/antenna_fault/check/antenna_strict.rpt | grep -v " in $(ANTENNA_FAULT_LANE) (lane) / "
+	grep "^FAIL Ant.b_Metal[0-9] bert .* in $(ANTENNA_FAULT_LANE) (lane) / " build/antenna_fault$(SUFFIX)/check/antenna_strict.rpt
+	! grep "^FAIL" build/antenna_fault$(SUFFIX)/check/antenna_strict.rpt | grep -v " in $(ANTENNA_FAULT_LANE) (lane) / "
 
 # SIGN-OFF
 # Each level's function checks get their own folder, since a run empties it.
@@ -331,30 +331,51 @@ early-bert:
 	$(SIGNOFF) signoff/bert$(SUFFIX).toml --early $(if $(SUFFIX),$(call results,bert),$(BASE_RESULTS))/3_place.def \
 	    --out build/signoff/bert$(SUFFIX).early
 
-# Every level from a clean build to GDS (release 1.0's layouts and the ECO on its top), the whole
-# sign-off run of each, then the project's own checks that the sign-off command does not make and
-# the hand-off set with its read-backs. The two strict antenna runs, about 12 minutes on one core
-# each, go beside the sign-off runs. Every step runs even when one before it fails, and the target
-# fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Every level of both grades from a clean build to GDS (release 1.0's layouts with the ECO on its top,
+# which is release 1.1, and the 1,066 MT/s grade's own layouts), the whole sign-off run of each
+# configuration, then each grade's own checks that the sign-off command does not make and its
+# hand-off set with the read-backs. The grades' sign-off runs go side by side, as do their own checks,
+# and the strict antenna runs (about 12 minutes on one core each) go beside them. Every step runs even
+# when one before it fails, and the target fails if any did; build/beside holds each step's log.
+# SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the sign-off runs of 1.1 and of the grade (--record
+# renews their rows of runs/signoff.csv).
 SIGNOFF_ARGS ?=
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_JOBS ?= 6
 BESIDE = antenna-strict antenna-strict-fault
+GRADE_CHECKS = flat-timing flat-compare scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
+CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault
+CHECKS_1066 = $(GRADE_CHECKS)
+
+beside_run = ( $(1) > build/beside/$(2).log 2>&1; echo $$? > build/beside/$(2).rc )
+beside_verdict = tail -3 build/beside/$(1).log; [ "$$(cat build/beside/$(1).rc 2>/dev/null)" = 0 ] || { echo "FAIL $(1)"; status=1; }
+
 signoff:
 	$(MAKE) flow
+	$(MAKE) GRADE=1066 flow
+	rm -rf build/beside
 	mkdir -p build/beside
 	status=0; \
 	for check in $(BESIDE); do \
-	    ( $(MAKE) $$check > build/beside/$$check.log 2>&1; echo $$? > build/beside/$$check.rc ) & \
+	    $(call beside_run,$(MAKE) $$check,1000_$$check) & \
+	    $(call beside_run,$(MAKE) GRADE=1066 $$check,1066_$$check) & \
 	done; \
-	for level in lane bert; do \
-	    $(SIGNOFF) signoff/$$level.toml -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(call beside_run,for name in lane bert; do $(SIGNOFF) signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || exit 1; done,1000_signoff) & \
+	$(call beside_run,for name in lane_1066 bert_1066; do $(SIGNOFF) signoff/$$name.toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS) || exit 1; done,1066_signoff) & \
+	wait; \
+	for grade in 1000 1066; do \
+	    $(call beside_verdict,$${grade}_signoff); \
 	done; \
-	for check in flat-timing flat-compare scan-sim xcheck check-floorplan eco-fault handoff handoff-fault handoff-sta-fault; do \
-	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	for grade in 1000 1066; do \
+	    ( for check in $$( [ $$grade = 1000 ] && echo $(CHECKS_1000) || echo $(CHECKS_1066) ); do \
+	        $(call beside_run,$(MAKE) GRADE=$$grade $$check,$${grade}_$$check); \
+	    done ) & \
 	done; \
 	wait; \
-	for check in $(BESIDE); do \
-	    tail -5 build/beside/$$check.log; \
-	    [ "$$(cat build/beside/$$check.rc 2>/dev/null)" = 0 ] || { echo "FAIL $$check"; status=1; }; \
+	for grade in 1000 1066; do \
+	    for check in $(BESIDE) $$( [ $$grade = 1000 ] && echo $(CHECKS_1000) || echo $(CHECKS_1066) ); do \
+	        $(call beside_verdict,$${grade}_$$check); \
+	    done; \
 	done; \
 	exit $$status
 

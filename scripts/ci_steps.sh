@@ -29,10 +29,10 @@ verdict() {
 # The bench and mutant checks of both levels run beside the layout steps. The ECO's RTL copy is
 # made first, since both read it.
 step eco-rtl make eco-rtl
-( make function-lane JOBS=4 > build/ci/function-lane.log 2>&1; echo $? > build/ci/function-lane.rc ) &
-function_lane=$!
-( make function-bert JOBS=4 > build/ci/function-bert.log 2>&1; echo $? > build/ci/function-bert.rc ) &
-function_bert=$!
+NAMES="lane bert lane_1066 bert_1066"
+for name in $NAMES; do
+    ( make function-$name JOBS=3 > build/ci/function-$name.log 2>&1; echo $? > build/ci/function-$name.rc ) &
+done
 
 # LAYOUT
 step route make flow
@@ -45,6 +45,16 @@ step xcheck make xcheck
 step guard make guard
 step scan-sim make scan-sim
 
+# The 1,066 MT/s grade's layouts and checks, as for release 1.1.
+step route-1066 make GRADE=1066 flow
+step early-lane-1066 make GRADE=1066 early-lane
+step early-bert-1066 make GRADE=1066 early-bert
+step check-floorplan-1066 make GRADE=1066 check-floorplan
+step placed-timing-1066 make GRADE=1066 placed-timing
+step equivalence-1066 make GRADE=1066 equiv LAST_STAGE=6_final
+step guard-1066 make GRADE=1066 guard
+step scan-sim-1066 make GRADE=1066 scan-sim
+
 # Each of the project's own checks must reject its bad input.
 step xcheck-fault make xcheck-fault
 step guard-fault make guard-fault
@@ -55,16 +65,16 @@ step scan-sim-fault make scan-sim-fault
 step handoff-scan-fault make handoff-scan-fault
 step antenna-strict-report-fault make antenna-strict-report-fault
 
-wait $function_lane $function_bert
-for level in lane bert; do
-    if [ "$(cat build/ci/function-$level.rc)" = 0 ] && verdict build/ci/function-$level.log; then
+wait
+for name in $NAMES; do
+    if [ "$(cat build/ci/function-$name.rc)" = 0 ] && verdict build/ci/function-$name.log; then
         passed=$((passed + 1))
-        echo "PASS function-$level"
+        echo "PASS function-$name"
     else
         failed=$((failed + 1))
-        echo "FAIL function-$level"
+        echo "FAIL function-$name"
     fi
-    tail -25 build/ci/function-$level.log
+    tail -25 build/ci/function-$name.log
 done
 
 echo "$passed passed, $failed failed"

@@ -103,6 +103,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# GRADE SETTINGS
+# At 1,066 MT/s the 512x64 read leaves about +0.05 ns with the SRAMs
+# clocked level with their output flops, so the SRAMs hang at least two
+# clock cells higher up the tree.
+ifeq ($(SPEED_GRADE),1066)
+export SRAM_CLOCK_LEAD_CELLS = 2
+endif
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING

@@ -1,5 +1,11 @@
 # SRAM CLOCKS
-hang_sram_clocks 8
+# SRAM_CLOCK_LEAD_CELLS, set only by the 1,066 MT/s grade, clocks the SRAMs
+# ahead of their output flops.
+if { [info exists ::env(SRAM_CLOCK_LEAD_CELLS)] } {
+  hang_sram_clocks_ahead 8 $::env(SRAM_CLOCK_LEAD_CELLS)
+} else {
+  hang_sram_clocks 8
+}
 estimate_parasitics -placement
 
 # PORT BUDGETS

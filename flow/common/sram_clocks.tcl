@@ -91,3 +91,67 @@ proc hang_sram_clocks { max_fanout } {
     utl::info FLW 963 "SRAM $name clocked from [$target getName] ([sink_count $target] sinks)."
   }
 }
+
+# SRAM CLOCK LEAD
+# At 1,066 MT/s the 512x64 read leaves too little of the period for the
+# 0.3 ns that every SRAM path must keep, so each SRAM is clocked ahead of
+# its output flops: from the first tree net at least the given number of
+# clock cells above their leaf that has the leaf's polarity and room under
+# the fanout limit. The walk stays on the tree builder's own nets.
+proc clock_net_input { net } {
+  set output [$net getFirstOutput]
+  if { $output eq "NULL" } {
+    return ""
+  }
+  set driver [$output getInst]
+  set master [[$driver getMaster] getName]
+  if { ![regexp {^sg13g2_(buf|inv)_} $master] } {
+    return ""
+  }
+  set input [[$driver findITerm A] getNet]
+  if { ![string match clknet_* [$input getName]] } {
+    return ""
+  }
+  return [list $input [string match sg13g2_inv_* $master]]
+}
+
+proc hang_sram_clocks_ahead { max_fanout cells } {
+  set block [ord::get_db_block]
+  dict for {name pins} $::sram_clocks {
+    set sram [$block findInst $name]
+    set counts {}
+    foreach iterm [$sram getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach flop [output_flops $iterm] {
+        dict incr counts [[[$flop findITerm CLK] getNet] getName]
+      }
+    }
+    if { ![dict size $counts] } {
+      utl::error FLW 961 "SRAM $name drives no output flops."
+    }
+    set leaf [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]]
+
+    set net $leaf
+    set passed 0
+    set inverted 0
+    set target ""
+    while { [set step [clock_net_input $net]] ne "" } {
+      lassign $step net inverting
+      incr passed
+      set inverted [expr { $inverted ^ $inverting }]
+      if { $passed >= $cells && !$inverted && [sink_count $net] + [llength $pins] <= $max_fanout } {
+        set target $net
+        break
+      }
+    }
+    if { $target eq "" } {
+      utl::error FLW 964 "No tree net $cells or more cells above the output flops of SRAM $name has room."
+    }
+    foreach pin $pins {
+      [$sram findITerm $pin] connect $target
+    }
+    utl::info FLW 965 "SRAM $name clocked from [$target getName], $passed cells above its output flops' leaf [$leaf getName] ([sink_count $target] sinks)."
+  }
+}

@@ -90,6 +90,14 @@ export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 
+# GRADE SETTINGS
+# At 1,066 MT/s the 512x64 read leaves about +0.05 ns with the SRAMs
+# clocked level with their output flops, so the SRAMs hang at least two
+# clock cells higher up the tree.
+ifeq ($(SPEED_GRADE),1066)
+export SRAM_CLOCK_LEAD_CELLS = 2
+endif
+
 # The SRAMs' data and mask inputs need up to 1.1 ns of hold at the slow
 # corner, and a margin of 0.1 ns covers them at both corners.
 export HOLD_SLACK_MARGIN = 0.1
