@@ -106,10 +106,12 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # GRADE SETTINGS
 # At 1,066 MT/s the 512x64 read leaves about +0.05 ns with the SRAMs
-# clocked level with their output flops, so the SRAMs hang at least two
-# clock cells higher up the tree.
+# clocked level with their output flops. The top's registers sit 2.3 ns
+# down the tree, whose unshared part takes more of the derates than in the
+# lane: two cells of lead gave the program SRAM +0.27 ns, so the SRAMs
+# hang at least four cells up.
 ifeq ($(SPEED_GRADE),1066)
-export SRAM_CLOCK_LEAD_CELLS = 2
+export SRAM_CLOCK_LEAD_CELLS = 4
 endif
 export HOLD_SLACK_MARGIN = 0.1
 
