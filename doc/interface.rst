@@ -8,8 +8,9 @@ that the hardened lane partition shows to the top. A testbench written from
 this note alone must be able to check the design.
 
 Numbers are decimal unless written in hexadecimal (``0x``). A cycle is a core
-cycle of ``clk`` (8 ns) unless it is called a control cycle (16 ns). A
-register field written ``[a:b]`` holds bits a down to b.
+cycle of ``clk`` (8 ns) unless it is called a control cycle (16 ns). The
+1,066 MT/s grade runs these clocks at 7.5 ns and 15 ns (see Speed grade
+1,066 MT/s). A register field written ``[a:b]`` holds bits a down to b.
 
 Clocks
 ------
@@ -882,3 +883,186 @@ sends each slot's strobe ``SEQ_WR_LAT`` - 6 or ``SEQ_RD_LAT`` - 6 cycles
 after the command is on ``phy_ca``. A lane
 answers each request addressed to it with exactly one ``cfg_ack``, within 16
 cycles, or after the map drain for a map access.
+
+Speed grade 1,066 MT/s
+----------------------
+
+The block is also built as a 1,066 MT/s grade for DDR3-1066 devices. The PHY
+serializes eight beats per core cycle in both grades, so the higher rate
+needs ``clk`` at 133.3 MHz. The grade is a drop-in for the chip. Outline,
+pins, pin order, keep-out and function are those of the 1,000 MT/s grade,
+and only the clock rates change. The levels of the 1,000 MT/s grade (release
+1.1) are signed off as ``lane`` and ``bert``, those of the 1,066 MT/s grade
+as ``lane_1066`` and ``bert_1066``.
+
+.. list-table:: Clocks of the two grades
+   :header-rows: 1
+
+   * - clock or figure
+     - modes
+     - 1,000 MT/s
+     - 1,066 MT/s
+   * - ``clk_core``, at ``clk``
+     - func, mbist
+     - 8 ns (125 MHz)
+     - 7.5 ns (133.3 MHz)
+   * - ``clk_ctrl`` and ``ctrl_clk``
+     - func, mbist
+     - 16 ns, high for 4 ns
+     - 15 ns, high for 3.75 ns
+   * - ``clk_scan``, at ``clk``
+     - shift
+     - 20 ns (50 MHz)
+     - 20 ns (50 MHz)
+   * - longest maximum delay (``rst_n`` and ``s_axi_aresetn`` into their
+       synchronizers)
+     - func, mbist
+     - 8 ns
+     - 7.5 ns
+   * - channel throughput, 32 DQ (256 bits a core cycle)
+     - func
+     - 32 Gb/s
+     - 34.1 Gb/s
+
+Every rule of this specification that counts cycles holds in both grades.
+A time in ns that stands for a core or control period follows the grade.
+In the 1,066 MT/s grade, for example, the phase setting of ``ctrl_clk`` can
+stretch one low period by 7.5 ns, and the shortest core reset of 16 cycles
+lasts 120 ns.
+
+These stay as at 1,000 MT/s:
+
+- the RTL of release 1.1 (release 1.0's with the address hold at the
+  program and results SRAMs), with ``CANDIDATES`` = 3, and with it every
+  register, field and cycle count of this specification
+- the 22 SRAMs
+- the modes func, mbist and shift, and the case analysis that holds each
+- 0.25 ns setup and 0.05 ns hold uncertainty, 5% OCV derating on cells and
+  nets, and the slow, typical and fast corners
+- the budgets outside the block: 2.8 ns on the PHY pins, which is the PHY's
+  own figure and does not scale with the clock, 7.2 ns on the control port
+  from ``ctrl_clk`` at its pin, and 8 ns of the 20 ns shift period on the
+  scan pins
+- at least 0.3 ns of setup slack on every functional path into or out of an
+  SRAM
+- a strobe loop of at most 4 cycles from pin to pin, memory BIST within
+  30,000 cycles, and 20 scan chains each within 10% of its level's mean
+- static IR drop of at most 3% per rail, 2% inside a lane and 1% at the top
+- the die of 2,300.4 x 3,036 um, the lane of 2,204.64 x 684.18 um, and the
+  pins of both levels as the *Pin order* gives them
+- the testbench, which runs at the grade's own clock period.
+
+Margins at 7.5 ns
+~~~~~~~~~~~~~~~~~
+
+We derive the grade's margins from release 1.1's sign-off runs and flat
+timing at the slow corner (``runs/release_1_1.rst`` and the runs' setup
+reports) by taking 0.5 ns off each setup slack of a path timed in one core
+period. Hold slack does not depend on the period.
+
+.. list-table:: Setup slack at the slow corner
+   :header-rows: 1
+
+   * - path
+     - release 1.1, 8 ns
+     - 7.5 ns
+     - closed by
+   * - lane: ``PRBS_SEED`` into an expected-stream PRBS generator, the
+       lane's worst path
+     - +0.494 ns
+     - about 0
+     - synthesis and layout at 7.5 ns
+   * - lane: pattern SRAM (512x64) read into its output flops
+     - +0.575 ns
+     - +0.075 ns
+     - the SRAM's clock ahead of its flops' (below)
+   * - flat: worst path out of an SRAM
+     - +0.542 ns
+     - +0.042 ns
+     - as above
+   * - flat: worst path into an SRAM
+     - +4.005 ns
+     - +3.5 ns, at least +3.2 ns with the SRAM's clock ahead
+     - none needed
+   * - top: core reset synchronizer to a lane's ``rst_n``, the top's worst
+       path
+     - +0.255 ns
+     - -0.245 ns
+     - the lane view without the scan reset bypass (*Block plan*, section
+       Speed grade 1,066 MT/s)
+   * - top: ``u_sequencer.running`` to ``u_sequencer.done``, and the
+       control bridge into a lane-port register
+     - +0.403 and +0.464 ns
+     - -0.097 and -0.036 ns
+     - synthesis and layout at 7.5 ns
+
+The 512x64 read
+~~~~~~~~~~~~~~~
+
+The kit's slow Liberty of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` gives the
+access from ``A_CLK`` to ``A_DOUT`` as 6.42 to 6.73 ns for a rising output,
+over clock slews of 8 to 595 ps and loads of 0.8 to 64 fF, and as 6.31 to
+6.59 ns for a falling one. At the pattern SRAM's clock slew and load in
+release 1.1's lane (70 ps and 11 fF) it is 6.47 ns, or 6.79 ns with the
+late derate. With the output flop's setup of 0.33 ns in the same run, the
+path leaves
+
+.. code-block:: text
+
+   7.5 - 0.25 - 6.79 - 0.33 = +0.13 ns
+
+before wire and clock skew. The clock paths to the macro and to the flop
+are each about 1.06 ns long, and their derates cost another 0.06 ns once
+the common part is credited. The wire costs under 1 ps, which gives the
++0.075 ns in the table. At the table's worst entry the same sum comes to
+-0.14 ns, so the clock slew at the macro and the load on its outputs must
+stay close to release 1.1's.
+
+To keep 0.3 ns, the macro's clock must arrive about 0.23 ns before the
+clock of its output flops in the lane, and about 0.26 ns before it for the
+worst SRAM output path of flat timing. The same shift takes 0.23 to 0.26 ns
+from the paths into the macros, which keep at least 3.2 ns, and adds as much
+to their hold margin.
+
+The 256x16 and 256x32 reads take 5.07 to 5.39 ns and 5.13 to 5.44 ns
+(rising output, slow Liberty) and keep more than 1.2 ns:
+
+.. code-block:: text
+
+   256x16:  7.5 - 0.25 - 5.2 x 1.05 - 0.33 = +1.46 ns   (+1.26 ns at 5.39 ns)
+   256x32:  7.5 - 0.25 - 5.3 x 1.05 - 0.33 = +1.36 ns   (+1.21 ns at 5.44 ns)
+
+Budgets at 7.5 ns
+~~~~~~~~~~~~~~~~~
+
+The PHY's 2.8 ns stays at the die pins. A lane's PHY pins take it plus
+0.4 ns for the top's port buffer and wire, 3.2 ns as at 1,000 MT/s, and the
+lane keeps what the shorter period leaves. The lane bus keeps 4.0 ns for the
+top's register, spine wires and repeaters, and the lane's share shrinks to
+what is left of the period after uncertainty (7.25 ns).
+
+.. list-table:: Lane port budgets at the slow corner
+   :header-rows: 1
+
+   * - ports
+     - outside the lane
+     - inside the lane, 1,000 MT/s
+     - inside the lane, 1,066 MT/s
+   * - PHY inputs and outputs
+     - 3.2 ns (2.8 + 0.4)
+     - 8 - 3.2 - 0.25 = 4.55 ns
+     - 7.5 - 3.2 - 0.25 = 4.05 ns
+   * - lane-bus inputs and outputs, and ``rst_n``
+     - 4.0 ns
+     - 8 - 0.25 - 4.0 = 3.75 ns
+     - 7.5 - 0.25 - 4.0 = 3.25 ns
+   * - ``scan_in`` and ``scan_out`` (shift)
+     - 10 ns
+     - 9.75 ns
+     - 9.75 ns
+
+The control port has 15 - 7.2 - 0.25 = 7.55 ns inside the block, and
+release 1.1's worst control-port path (+7.773 ns at 16 ns) comes to about
++6.8 ns. The control clock gate passes a high phase of 3.75 ns. The reset
+pins' maximum delay of 7.5 ns leaves release 1.1's worst reset-pin path
+(``s_axi_aresetn``, +4.698 ns) at about +4.2 ns.
