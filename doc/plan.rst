@@ -1113,3 +1113,138 @@ that decided something.
 The whole sign-off run of each level, flat timing across the levels and the
 scan shift simulation have since been run; their results are in the run
 record of the first sign-off runs and in the README.
+
+Speed grade 1,066 MT/s
+----------------------
+
+The 1,066 MT/s grade is a new synthesis and layout of both levels at a core
+period of 7.5 ns, from release 1.1's RTL and on the same floorplan scripts.
+It is not an ECO of release 1.1. Outline, pins and pin order are those of
+the 1,000 MT/s grade. Its clocks, what it keeps from release 1.1 and its
+margins at 7.5 ns are derived in the *Interface specification*, section
+Speed grade 1,066 MT/s.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+- ``make GRADE=1066`` with the usual targets builds the grade into folders
+  of its own: ``build/lane_1066`` and ``build/bert_1066`` for the layouts,
+  ``build/flat_1066`` for flat timing, and the sign-off runs ``lane_1066``
+  and ``bert_1066`` (``signoff/lane_1066.toml`` and
+  ``signoff/bert_1066.toml``, with limits of their own). Without ``GRADE``
+  every target builds the 1,000 MT/s grade, release 1.1, as before.
+- Each level has one SDC per mode (``func.sdc``, ``mbist.sdc``,
+  ``shift.sdc``, and the flow's and views' files) for both grades. Each
+  takes the core period from the single value that ``SPEED_GRADE`` selects
+  (8.0 ns, or 7.5 ns for 1066), and the control clock, the reset pins'
+  maximum delay and the lane-bus share follow from it. The grade's
+  synthesis, flow and sign-off modes set ``SPEED_GRADE``, and the top-level
+  make passes it to no other step. The grades therefore cannot drift apart
+  by a copied constraint.
+- The grade's top reads the lane of its own grade. The lane's views and GDS
+  reach the top's synthesis and flow through variables (``LANE_VIEWS``,
+  ``LANE_GDS``), and the top's sign-off configuration names the grade's
+  lane views and GDS.
+- The grade's top is a layout of its own (the flow's base variant in
+  ``build/bert_1066``), built by the same floorplan, power-grid, clock and
+  repair scripts as the 1,000 MT/s grade.
+- Both sign-off configurations of the grade keep the ports, pins, pin order
+  and outline of the 1,000 MT/s grade's routed layouts (the lane's, and the
+  ECO layout of the top), so a grade that stops being a drop-in fails its
+  sign-off.
+- The grade's flat timing is compared with release 1.1's
+  (``runs/flat_release_1.1.txt``).
+
+The synthesis at 7.5 ns may grow the lane. At the floorplan the lane holds
+491,205 um2 of standard cells and 380,185 um2 of macros at 61.42%, and the
+floorplan check allows 63%, so
+
+.. code-block:: text
+
+   871,390 x (63 / 61.42 - 1) = 22,400 um2
+
+of standard cells can be added, 4.6% of the lane's (estimate). The static IR
+drop scales with the switching rate. Release 1.1's sign-off runs gave 0.106%
+in the lane and 0.646% at the top, which become about 0.11% and 0.69% at
+7.5 ns against the 2% and 1% shares (estimate).
+
+Changes that only the grade takes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where
+     - why
+   * - the lane's timing views leave out the scan reset bypass leg of the
+       lane's reset mux
+     - the lane's views constraints, for every grade but 1000
+     - the top's reset path to each lane misses by about 0.25 ns at 7.5 ns
+       on a leg that no mode of the top uses
+   * - each SRAM's clock arrives 0.23 to 0.26 ns ahead of its output flops'
+     - the grade's clock tree settings (planned)
+     - the 512x64 read keeps only about +0.075 ns at 7.5 ns, against the
+       0.3 ns needed
+   * - settings of synthesis and layout for 7.5 ns
+     - the grade's part of each level's configuration (the synthesis
+       target in place, the layout's settings planned)
+     - the 1,000 MT/s grade is built at 8 ns
+
+Each of these stays out of the 1,000 MT/s build, because the files that it
+would change (the lane's views, the clock hooks, the flow's settings) feed
+the layouts that the ECO's start check compares with release 1.0 (see
+below).
+
+The lane's reset mux (in ``lane_reset``) passes the lane's reset register to
+every lane register's reset pin in functional use, and ``rst_n`` itself
+under ``test_mode``, which is the scan reset bypass of R5. The lane's views
+are written with the test pins free, so that one view per corner serves all
+three modes at the top. Their ``rst_n`` arc therefore counts the bypass
+through the whole reset tree. In release 1.1 the top's worst path ends at
+that arc, at +0.255 ns with 2.11 ns of the view's setup in it. No mode of
+the top uses the leg, because func and mbist hold ``test_mode`` at 0 and
+shift holds ``rst_n`` high. The grade's views constraints therefore disable
+the one timing arc from the bypass input to the output of that one mux, with
+the reason beside it. The ``rst_n`` arc is then the reset register's own,
+and the top times it with no waiver.
+
+The test pins stay free in the views. Each lane ``scan_out`` is an AND of
+the last flop of its chain and ``test_mode``, so a view written with
+``test_mode`` held at 0 would have no ``scan_out`` arc. The top, which
+times all three modes with one view per corner, would then leave
+``scan_out[15:0]`` untimed in shift without a warning (the *Design review*,
+section Speed grade 1,066 MT/s, S2).
+
+Each SRAM clock pin is now driven by a copy of the leaf buffer that clocks
+most of the macro's output flops. For the grade it is to be driven from
+earlier in the lane's tree, so that the macro's clock arrives 0.23 to
+0.26 ns before that of its flops (planned). The paths into the macros lose
+as much and keep at least 3.2 ns, and their hold margin grows by as much.
+
+The 1,000 MT/s build stays as released
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is rebuilt as release 1.0's layouts and the ECO on its top
+(*Release 1.1 ECO*). The ECO's start check compares 13 built files with
+release 1.0's by hash: the lane's abstract and three timing views, the
+top's synthesized netlist, and both levels' routed database, DEF, netlist
+and GDS. A change to a shared file is therefore allowed only where the
+1,000 MT/s build's outputs stay byte for byte, and the start check in the
+same run shows it. The grade's folders keep it from overwriting what the
+check reads.
+
+The cover is one ``make signoff`` from a clean checkout that builds both
+grades, with the ECO's start check passing and the 1,000 MT/s sign-off
+figures within the record (planned). The target builds the 1,000 MT/s grade
+alone so far.
+
+Results so far
+~~~~~~~~~~~~~~
+
+A first routed layout of ``lane_1066``, made before any change of the SRAM
+clock and timed in every mode by the layout flow's timer, met setup with
++0.053 ns at the slow corner and hold with +0.067 ns at the fast corner.
+Its worst setup path is an SRAM output, which misses the 0.3 ns that the
+SRAM path check needs. That layout is not yet in the run record, and no
+sign-off run of either level of the grade has been made.
