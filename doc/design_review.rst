@@ -375,3 +375,55 @@ Changes after the freeze
      - make guard and make guard-fault, the ECO stage, the sign-off runs of
        release 1.1 (``runs/release_1_1.rst``)
      - closed, pending list empty
+
+Speed grade 1,066 MT/s
+----------------------
+
+These rows come from the review of the 1,066 MT/s grade's plan against the
+grade's locked limits and against release 1.1's records, constraints, flow
+hooks and SRAM Liberty. They are numbered within this section, apart from
+the S rows of the main table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - S1
+     - Release 1.1 could no longer be rebuilt beside the grade. It is
+       rebuilt as release 1.0's layouts and the ECO, and the ECO's start
+       check compares 13 built files with release 1.0's by hash (the lane's
+       abstract and three views, the top's synthesized netlist, and both
+       levels' routed database, DEF, netlist and GDS). The plan cut the
+       lane view's reset arc in the shared views constraints, moved the
+       SRAMs' clock arrival in the shared clock hooks, and built the grade
+       into ``build/lane`` and ``build/bert``. Each of the three changed
+       what the 1,000 MT/s build reads or overwrote what the check reads.
+     - serious
+     - The grade builds in folders of its own, and the lane's views, GDS
+       and report reach the grade's top through variables. A change that
+       only the grade needs applies only under the grade's setting. A
+       shared file changes only where the 1,000 MT/s build's outputs stay
+       byte for byte, which the start check shows in the same run.
+     - one ``make signoff`` from a clean checkout that builds both grades,
+       with the ECO's start check passing and the 1,000 MT/s sign-off
+       figures within the record
+     - planned
+   * - S2
+     - A lane view written with ``test_mode`` held at 0, the plain fix for
+       the pessimistic ``rst_n`` arc, has no ``scan_out`` arc, because each
+       lane ``scan_out`` is an AND of the last chain flop and
+       ``test_mode``. The top times all three modes with one view per
+       corner, so it would leave ``scan_out[15:0]`` untimed in shift, and
+       no warning would say so.
+     - serious
+     - The views' constraints cut only the scan bypass leg of the lane's
+       reset mux, with the reason beside it, and leave the test pins free.
+     - the top's shift mode at sign-off times every ``scan_out`` pin (no
+       unconstrained endpoint), and flat timing in shift agrees with it
+     - planned
