@@ -7,8 +7,16 @@ views into ``build/handoff/`` from the routed builds of both levels
 (``6_final`` of the layout flow) and from the last whole sign-off run of each
 level, checks them, and ends with a manifest. Nothing of the set is
 committed. ``make signoff`` runs it after the sign-off runs and flat
-timing. The figures below are from the run at commit a2bf91e on the layouts
-of the clean ``make signoff`` at commit 838f34e.
+timing. The set is the 1,000 MT/s grade's, and none has been built yet for
+the 1,066 MT/s grade.
+
+The figures below are from release 1.1 unless they say otherwise. Its set
+was rebuilt at commit 1f7b51f on the build of release 1.1's ``make
+signoff`` at commit edab102, which holds release 1.0's lanes and the ECO
+layout of the top (``runs/release_1_1.rst``). The stand-alone SDC and the
+scan description were kept from the run at edab102, because nothing they are
+made from had changed. The manifest lists 53 files and a clean tree at
+commit 1f7b51f.
 
 Contents
 --------
@@ -22,7 +30,8 @@ Contents
    * - ``gds/bert.gds``
      - the routed top with the lanes and the SRAMs merged, one top cell
        ``bert``
-     - the layout flow's final GDS of the top, unchanged
+     - the final GDS of the top (in release 1.1 the ECO layout's),
+       unchanged
    * - ``lef/bert.lef``
      - outline, 1,002 pins as routed, obstructions, the keep-out left open
      - ``write_abstract_lef`` on the top's routed database
@@ -88,8 +97,9 @@ Building the set
 ----------------
 
 ``make handoff`` needs the routed builds and both sign-off runs in
-``build/`` (``make signoff``). It took 117 s with at most four threads, most
-of it in the GDS comparison. The steps are:
+``build/`` (``make signoff``). In release 1.0's run (commit a2bf91e) it took
+117 s with at most four threads, most of it in the GDS comparison. The
+release 1.1 run did not record its time. The steps are:
 
 - GDS. The flow's final GDS of the top already holds the lanes and the
   SRAMs, merged in by the flow's KLayout step. We compare each macro cell in
@@ -167,21 +177,26 @@ the lane origins and the bit mapping in the *Pin order*, and checks the
 ranges that the top's table gives. A change of wording there that the check
 cannot read fails it.
 
-At commit a2bf91e, on the layouts of the clean ``make signoff`` at commit
-838f34e, every check passed. The top's LEF, DEF and GDS agree on
-1,002 pins and the lane's on 323. In the keep-out the GDS holds shapes on
-TopMetal1, TopVia2 and TopMetal2 only. A one-off look at the nets of the
-routed DEF found no signal wire there on any layer, so only supply straps
-cross it. The clock-to-output medians of
-the top's views are 3.81, 2.45 and 1.68 ns at the slow, typical and fast
-corners, and the lane's 1.71, 1.11 and 0.77 ns.
+In release 1.1 (commit 1f7b51f) every check passed. The top's LEF, DEF and
+GDS agree on 1,002 pins and the lane's on 323. In the keep-out the GDS holds
+shapes on TopMetal1, TopVia2 and TopMetal2 only, besides the boundary. A
+one-off look at the nets of the routed DEF found no signal wire there on
+any layer, so only supply straps cross it. It was made on release 1.0's
+top, and again on the ECO layout of release 1.1 for this note, because the
+ECO rerouted 249 nets. The clock-to-output medians of the top's views are
+3.81, 2.45 and 1.68 ns at the slow, typical and fast corners, and the
+lane's 1.71, 1.11 and 0.77 ns.
 
 Fault cases
 -----------
 
-``make handoff-fault`` runs after ``make handoff`` (33 s). It makes each bad
-input from the built set by the change in ``tests/cases/handoff/`` and
-expects the check to fail with the message given in ``handoff/handoff.mk``.
+``make handoff-fault`` runs after ``make handoff`` (33 s in release 1.0's
+run, not timed in release 1.1's). It makes each bad input from the built set
+by the change in ``tests/cases/handoff/`` and expects the check to fail with
+the message given in ``handoff/handoff.mk``. In release 1.1 every case failed
+as expected at commit 1f7b51f. At commit edab102 the SPEF check had refused
+the changed sign-off report for the wrong reason, because the case named
+release 1.0's layout path, and commit 4ac1f39 fixed the case.
 
 .. list-table::
    :header-rows: 1
