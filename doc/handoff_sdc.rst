@@ -35,6 +35,10 @@ clock pin. The budgets themselves are those of the
      - 8.0 ns maximum delay, no hold check
      - ``clk_core`` and ``ctrl_clk``, without latency
 
+These are the 1,000 MT/s grade's files. The 1,066 MT/s grade keeps the same
+budgets, with 7.5 ns on the reset pins (*Interface specification*, section
+Speed grade 1,066 MT/s), and no files have been written for it yet.
+
 Only the first and third rows use ``at_mean_arrival``. The control port already
 counts from the forwarded clock ``ctrl_clk``, a generated clock on the
 output port, which needs no resolving.
@@ -63,18 +67,24 @@ sign-off sessions propagate every clock once the tree is built. The figures
 of every session go to ``build/handoff/reports/sdc_references.rpt``.
 
 We first wrote one file a mode, with the pin nearest the mean at both
-corners at once. Such a pin, within 0.4 ps of the mean at each corner, still
-moved the worst setup slack of shift mode at the fast corner by 16.6 ps
-(+10.2130 ns against +10.2296 ns flat), because the pessimism that the timer
+corners at once. On release 1.0's layouts such a pin, within 0.4 ps of the
+mean at each corner, still moved the worst setup slack of shift mode at the
+fast corner by 16.6 ps (+10.2130 ns against +10.2296 ns flat). That variant
+was not written again for release 1.1. The slack moves because the pessimism that the timer
 removes on the clock path shared by a port path and its reference depends on
 the pin. So each corner has a file of its own.
 
 Port references
 ---------------
 
-Run at commit a2bf91e on the layouts of the clean ``make signoff`` at commit
-838f34e. Times are the midpoint of early and late clock arrival, as the
-procedure takes them.
+The files of release 1.1 were written by its ``make signoff`` at commit
+edab102 and read back at commit 1f7b51f on the same build
+(``runs/release_1_1.rst``). Their headers name the commit edab102-dirty,
+since the run's record had already rewritten ``runs/signoff.csv``. Times
+are the midpoint of early and late clock arrival, as the procedure takes
+them. The ECO changed the top's registers, and two of the four reference
+pins differ from release 1.0's, while the means agree with release 1.0's to
+0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +98,7 @@ procedure takes them.
    * - ``bert_func_slow.sdc``, ``bert_mbist_slow.sdc``
      - ``clk_core``
      - slow
-     - ``u_lane0/u_stream.u_line.stage[7][0]$_DFF_PP0_/CLK``
+     - ``u_lane1/u_stream.tag_5[4]$_DFF_PP0_/CLK``
      - 2.5254
      - 0.0
    * - ``bert_func_fast.sdc``, ``bert_mbist_fast.sdc``
@@ -100,15 +110,15 @@ procedure takes them.
    * - ``bert_shift_slow.sdc``
      - ``clk_scan``
      - slow
-     - ``u_lane1/u_align.any_word$_DFFE_PP0P_/CLK``
+     - ``u_lane2/u_map.g_bank[1].u_bank.hist2_data[1]$_DFF_PP0_/CLK``
      - 2.5249
-     - 0.0
+     - +0.01
    * - ``bert_shift_fast.sdc``
      - ``clk_scan``
      - fast
      - ``u_lane1/u_map.next_odd_addr[24]$_DFF_PP0_/CLK``
      - 1.1846
-     - 0.0
+     - -0.01
 
 Read-back
 ---------
@@ -127,9 +137,9 @@ with them. ``handoff/compare_timing.py`` then fails the read-back on:
 - an unconstrained endpoint. The output port ``ctrl_clk`` is the source of
   the forwarded clock, not a data endpoint, and is left out, as at sign-off.
 
-Result of the run at commit a2bf91e (READ-BACK PASS): every setup and hold
-WNS and TNS equals the flat-timing report of the same mode and corner to
-0.1 ps.
+Result in release 1.1 at commit 1f7b51f (READ-BACK PASS): every setup and
+hold WNS and TNS equals the flat-timing report of the same mode and corner
+to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -140,27 +150,27 @@ WNS and TNS equals the flat-timing report of the same mode and corner to
      - hold WNS (ns)
    * - func
      - slow
-     - +0.4930
+     - +0.4023
      - +0.2363
    * - func
      - fast
-     - +3.5140
+     - +3.5133
      - +0.0786
    * - mbist
      - slow
-     - +0.4930
+     - +0.4023
      - +0.2145
    * - mbist
      - fast
-     - +3.5140
+     - +3.5133
      - +0.0709
    * - shift
      - slow
-     - +8.1949
+     - +8.1931
      - +0.2073
    * - shift
      - fast
-     - +10.2296
+     - +10.2292
      - +0.0145
 
 TNS is 0 in every case. No session logged a warning beyond the Liberty note,
@@ -184,7 +194,8 @@ for the reason named in the script:
      - warning: the port pattern matches nothing (and 256 unconstrained endpoints)
    * - ``sdc_ideal_clocks``
      - ``set_propagated_clock`` left out
-     - setup WNS +0.634 ns and hold WNS +0.273 ns against flat
+     - setup WNS +0.470 ns and hold WNS +0.271 ns against +0.402 and
+       +0.236 ns flat
 
 Not covered
 -----------
