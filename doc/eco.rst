@@ -77,9 +77,12 @@ frozen files (the base variant), and ``make eco`` then runs the stage:
    and the rest of the run is filled again. No cell of 1.0 moves.
 #. Repair step. The touched paths (through a new cell, or out of a changed
    register) are timed on placement estimates at the slow and fast corners.
-   They met with 2.33 ns of setup and 0.190 ns of hold, so nothing was
-   repaired. A miss would get a delay cell before a data pin, or a larger
-   drive on a new cell of the path.
+   In the release 1.1 run they met with 2.33 ns of setup and 0.190 ns of
+   hold, and the step added and resized no cell. The step also has a branch
+   for a miss, which puts a delay cell before a sink's data pin that misses
+   hold and gives a new cell on a path that misses setup the next larger
+   drive, for up to four rounds. That branch has never run, because no
+   touched path has missed, and no fault case drives it, so it is untested.
 #. Route step. The 149 touched nets lose their wires and are routed again,
    globally and in detail. The router's own check finds no violation and the
    wiring has no open.
