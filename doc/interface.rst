@@ -1037,9 +1037,10 @@ Budgets at 7.5 ns
 
 The PHY's 2.8 ns stays at the die pins. A lane's PHY pins take it plus
 0.4 ns for the top's port buffer and wire, 3.2 ns as at 1,000 MT/s, and the
-lane keeps what the shorter period leaves. The lane bus keeps 4.0 ns for the
-top's register, spine wires and repeaters, and the lane's share shrinks to
-what is left of the period after uncertainty (7.25 ns).
+lane keeps what the shorter period leaves. Of the 7.25 ns that the period
+leaves after uncertainty, the lane bus keeps 4.0 ns for the top's register,
+spine wires and repeaters, and the lane's pin buffer and register get the
+rest.
 
 .. list-table:: Lane port budgets at the slow corner
    :header-rows: 1

@@ -1179,7 +1179,7 @@ Changes that only the grade takes
      - why
    * - the lane's timing views leave out the scan reset bypass leg of the
        lane's reset mux
-     - the lane's views constraints, for every grade but 1000
+     - the constraints of the lane's views, for every grade but 1000
      - the top's reset path to each lane misses by about 0.25 ns at 7.5 ns
        on a leg that no mode of the top uses
    * - each SRAM's clock arrives 0.23 to 0.26 ns ahead of its output flops'
@@ -1191,10 +1191,10 @@ Changes that only the grade takes
        target in place, the layout's settings planned)
      - the 1,000 MT/s grade is built at 8 ns
 
-Each of these stays out of the 1,000 MT/s build, because the files that it
-would change (the lane's views, the clock hooks, the flow's settings) feed
-the layouts that the ECO's start check compares with release 1.0 (see
-below).
+Each of these stays out of the 1,000 MT/s build, because what it would
+change (the lane's views, the clock hooks, the flow's settings) is among the
+files that the ECO's start check compares with release 1.0, or is read to
+build them (see below).
 
 The lane's reset mux (in ``lane_reset``) passes the lane's reset register to
 every lane register's reset pin in functional use, and ``rst_n`` itself
@@ -1204,7 +1204,7 @@ three modes at the top. Their ``rst_n`` arc therefore counts the bypass
 through the whole reset tree. In release 1.1 the top's worst path ends at
 that arc, at +0.255 ns with 2.11 ns of the view's setup in it. No mode of
 the top uses the leg, because func and mbist hold ``test_mode`` at 0 and
-shift holds ``rst_n`` high. The grade's views constraints therefore disable
+shift holds ``rst_n`` high. For the grade the views' constraints therefore disable
 the one timing arc from the bypass input to the output of that one mux, with
 the reason beside it. The ``rst_n`` arc is then the reset register's own,
 and the top times it with no waiver.
@@ -1218,7 +1218,7 @@ section Speed grade 1,066 MT/s, S2).
 
 Each SRAM clock pin is now driven by a copy of the leaf buffer that clocks
 most of the macro's output flops. For the grade it is to be driven from
-earlier in the lane's tree, so that the macro's clock arrives 0.23 to
+earlier in its level's tree, so that the macro's clock arrives 0.23 to
 0.26 ns before that of its flops (planned). The paths into the macros lose
 as much and keep at least 3.2 ns, and their hold margin grows by as much.
 
@@ -1231,13 +1231,14 @@ release 1.0's by hash: the lane's abstract and three timing views, the
 top's synthesized netlist, and both levels' routed database, DEF, netlist
 and GDS. A change to a shared file is therefore allowed only where the
 1,000 MT/s build's outputs stay byte for byte, and the start check in the
-same run shows it. The grade's folders keep it from overwriting what the
-check reads.
+same run shows it. Building into folders of its own keeps the grade from
+overwriting what the check reads.
 
 The cover is one ``make signoff`` from a clean checkout that builds both
 grades, with the ECO's start check passing and the 1,000 MT/s sign-off
-figures within the record (planned). The target builds the 1,000 MT/s grade
-alone so far.
+figures within the record (planned, the *Design review*, section Speed
+grade 1,066 MT/s, S1). The target builds the 1,000 MT/s grade alone so
+far.
 
 Results so far
 ~~~~~~~~~~~~~~
