@@ -70,9 +70,9 @@ We first wrote one file a mode, with the pin nearest the mean at both
 corners at once. On release 1.0's layouts such a pin, within 0.4 ps of the
 mean at each corner, still moved the worst setup slack of shift mode at the
 fast corner by 16.6 ps (+10.2130 ns against +10.2296 ns flat). That variant
-was not written again for release 1.1. The slack moves because the pessimism that the timer
-removes on the clock path shared by a port path and its reference depends on
-the pin. So each corner has a file of its own.
+was not written again for release 1.1. The slack moves because the
+pessimism that the timer removes on the clock path shared by a port path
+and its reference depends on the pin. So each corner has a file of its own.
 
 Port references
 ---------------

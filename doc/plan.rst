@@ -1204,10 +1204,10 @@ three modes at the top. Their ``rst_n`` arc therefore counts the bypass
 through the whole reset tree. In release 1.1 the top's worst path ends at
 that arc, at +0.255 ns with 2.11 ns of the view's setup in it. No mode of
 the top uses the leg, because func and mbist hold ``test_mode`` at 0 and
-shift holds ``rst_n`` high. For the grade the views' constraints therefore disable
-the one timing arc from the bypass input to the output of that one mux, with
-the reason beside it. The ``rst_n`` arc is then the reset register's own,
-and the top times it with no waiver.
+shift holds ``rst_n`` high. For the grade the views' constraints therefore
+disable the one timing arc from the bypass input to the output of that one
+mux, with the reason beside it. The ``rst_n`` arc is then the reset
+register's own, and the top times it with no waiver.
 
 The test pins stay free in the views. Each lane ``scan_out`` is an AND of
 the last flop of its chain and ``test_mode``, so a view written with
