@@ -115,6 +115,14 @@ export SRAM_CLOCK_LEAD_CELLS = 4
 endif
 export HOLD_SLACK_MARGIN = 0.1
 
+# At 7.5 ns the sign-off's extraction, with wire capacitance 12% over the
+# flow's at the slow corner, read a register read path 0.51 ns slower than
+# the flow did (+0.33 ns in the flow, -0.18 ns at sign-off): the grade's
+# repair keeps 0.3 ns of setup margin.
+ifeq ($(SPEED_GRADE),1066)
+export SETUP_SLACK_MARGIN = 0.3
+endif
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
