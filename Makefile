@@ -206,38 +206,41 @@ guard-fault: eco-rtl
 	grep -q "^BENCH PASS" build/guard_fault/address/mbist.log
 
 # Shift test of every chain of the routed top against the pins and lengths of the STIL scan description,
-# after the chain files' own checks.
+# after the chain files' own checks. With GRADE=1066 it reads the grade's netlists, chain files and STIL
+# (build/handoff_1066/scan/bert.stil) and writes build/scan_1066 and build/scan_fault_1066.
 .PHONY: scan-sim scan-sim-fault
+SCAN_DIR = build/scan$(SUFFIX)
+SCAN_FAULT_DIR = build/scan_fault$(SUFFIX)
 SCAN_CHAINS = $(call results,lane)/scan_chains.txt $(call results,bert)/scan_chains.txt
 SCAN_SIM = $(SIM) -DFUNCTIONAL -nospecify --threads 4 --top scan_tb
 scan_files = sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|$${LANE_NETLIST}|'"$(1)"'|' -e 's|$${TOP_NETLIST}|$(call results,bert)/6_final.v|' tb/scan.f
 
 scan-sim: handoff-scan
-	mkdir -p build/scan
-	python3 scripts/scan_lengths.py $(SCAN_CHAINS) | tee build/scan/chains.log
-	python3 handoff/stil_chains.py $(STIL) --plusargs build/scan/chains.f | tee -a build/scan/chains.log
-	$(call scan_files,$(call results,lane)/6_final.v) > build/scan/files.f
-	$(SCAN_SIM) -f build/scan/files.f -f build/scan/chains.f > build/scan/scan.log 2>&1 || { tail -30 build/scan/scan.log; exit 1; }
-	grep -e "^chain .* walking one" -e "shift cycles" -e "SCAN PASS" build/scan/scan.log
-	grep -q "SCAN PASS" build/scan/scan.log
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_lengths.py $(SCAN_CHAINS) | tee $(SCAN_DIR)/chains.log
+	python3 handoff/stil_chains.py $(STIL) --plusargs $(SCAN_DIR)/chains.f | tee -a $(SCAN_DIR)/chains.log
+	$(call scan_files,$(call results,lane)/6_final.v) > $(SCAN_DIR)/files.f
+	$(SCAN_SIM) -f $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.f > $(SCAN_DIR)/scan.log 2>&1 || { tail -30 $(SCAN_DIR)/scan.log; exit 1; }
+	grep -e "^chain .* walking one" -e "shift cycles" -e "SCAN PASS" $(SCAN_DIR)/scan.log
+	grep -q "SCAN PASS" $(SCAN_DIR)/scan.log
 
 # The scan test must reject unbalanced chain files, a chain ending on a synchronizer, and lane netlists
 # with two scan inputs exchanged, at the same position of two chains and at different ones.
 scan-sim-fault: handoff-scan
-	rm -rf build/scan_fault
-	mkdir -p build/scan_fault
-	! python3 scripts/scan_lengths.py tests/cases/scan_chains_bad/lane.txt tests/cases/scan_chains_bad/top.txt > build/scan_fault/chains.log
-	grep "FAIL lane chain 3" build/scan_fault/chains.log
-	grep "FAIL bert chain 19 ends on the reset flop" build/scan_fault/chains.log
-	python3 handoff/stil_chains.py $(STIL) --plusargs build/scan_fault/chains.f > /dev/null
+	rm -rf $(SCAN_FAULT_DIR)
+	mkdir -p $(SCAN_FAULT_DIR)
+	! python3 scripts/scan_lengths.py tests/cases/scan_chains_bad/lane.txt tests/cases/scan_chains_bad/top.txt > $(SCAN_FAULT_DIR)/chains.log
+	grep "FAIL lane chain 3" $(SCAN_FAULT_DIR)/chains.log
+	grep "FAIL bert chain 19 ends on the reset flop" $(SCAN_FAULT_DIR)/chains.log
+	python3 handoff/stil_chains.py $(STIL) --plusargs $(SCAN_FAULT_DIR)/chains.f > /dev/null
 	for case in same_position lengths; do \
 	    python3 scripts/scan_swap.py $(call results,lane)/scan_chains.txt $(call results,lane)/6_final.v \
-	        tests/cases/scan_swap_$$case.txt build/scan_fault/lane_$$case.v; \
-	    $(call scan_files,build/scan_fault/lane_$$case.v) > build/scan_fault/files_$$case.f; \
-	    if $(SCAN_SIM) -f build/scan_fault/files_$$case.f -f build/scan_fault/chains.f > build/scan_fault/$$case.log 2>&1 \
-	        && grep -q "SCAN PASS" build/scan_fault/$$case.log; then \
+	        tests/cases/scan_swap_$$case.txt $(SCAN_FAULT_DIR)/lane_$$case.v; \
+	    $(call scan_files,$(SCAN_FAULT_DIR)/lane_$$case.v) > $(SCAN_FAULT_DIR)/files_$$case.f; \
+	    if $(SCAN_SIM) -f $(SCAN_FAULT_DIR)/files_$$case.f -f $(SCAN_FAULT_DIR)/chains.f > $(SCAN_FAULT_DIR)/$$case.log 2>&1 \
+	        && grep -q "SCAN PASS" $(SCAN_FAULT_DIR)/$$case.log; then \
 	        echo "the scan test passed on the lane netlist of $$case"; exit 1; fi; \
-	    grep "SCAN FAIL" build/scan_fault/$$case.log; \
+	    grep "SCAN FAIL" $(SCAN_FAULT_DIR)/$$case.log; \
 	done
 
 include handoff/scan.mk

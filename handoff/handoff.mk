@@ -1,8 +1,7 @@
 # HAND-OFF VIEWS
-# The views of bert for the chip, from the routed builds of both levels and their sign-off runs.
-HANDOFF = build/handoff
-HANDOFF_WORK = build/handoff.work
-HANDOFF_FAULT = build/handoff.fault
+# The views of bert for the chip, from the routed builds of both levels and their sign-off runs, in the
+# folders of the speed grade (handoff/grade.mk).
+include handoff/grade.mk
 PYTHON_EXE ?= python3
 KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF = $(KIT_PLATFORM)/lef/sg13g2_tech.lef
@@ -22,7 +21,7 @@ SRAM_CORNER_fast = fast_1p32V_m55C
 HANDOFF_CORNERS = slow typ fast
 corner_libs = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
   $(foreach macro,$(MACROS_bert),$(SRAM_REF)/lib/$(macro)_$(SRAM_CORNER_$(1)).lib) \
-  build/lane/views/lane_$(1).lib
+  $(LANE_VIEWS)/lane_$(1).lib
 
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef \
   handoff-pin-order handoff-views-check handoff-readback handoff-manifest handoff-fault
@@ -58,30 +57,30 @@ handoff-lef:
 	    $(OPENROAD_EXE) -exit handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1
 	python3 handoff/keepout_lef.py $(HANDOFF_WORK)/bert_full.lef $(HANDOFF)/lef/bert.lef \
 	    --keepout $(KEEPOUT) --layers $(KEEPOUT_OPEN)
-	cp build/lane/views/lane.lef $(HANDOFF)/lef/lane.lef
+	cp $(LANE_VIEWS)/lane.lef $(HANDOFF)/lef/lane.lef
 
 # LIBERTY
 # One session a corner, from the functional constraints without driving cells and the sign-off
-# run's parasitics of that corner.
+# run's parasitics of that corner. The constraints take the grade's core period from SPEED_GRADE.
 handoff-lib: $(addprefix handoff-lib-,$(HANDOFF_CORNERS))
 
 handoff-lib-%:
 	mkdir -p $(HANDOFF)/lib $(HANDOFF_WORK)
 	rm -f $(HANDOFF)/lib/bert_$*.lib $(HANDOFF)/lib/lane_$*.lib
-	CORNER=$* DESIGN=bert LIBS="$(call corner_libs,$*)" ODB=$(call results,bert)/6_final.odb \
-	SDC=constraints/bert/views.sdc SPEF=build/signoff/bert/parasitics/$(CELL_CORNER_$*).spef \
+	$(grade_env) CORNER=$* DESIGN=bert LIBS="$(call corner_libs,$*)" ODB=$(call results,bert)/6_final.odb \
+	SDC=constraints/bert/views.sdc SPEF=$(call signoff_run,bert)/parasitics/$(CELL_CORNER_$*).spef \
 	OUT=$(HANDOFF)/lib/bert_$*.lib \
 	    $(OPENROAD_EXE) -threads 1 -exit handoff/timing_model.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
-	cp build/lane/views/lane_$*.lib $(HANDOFF)/lib/
+	cp $(LANE_VIEWS)/lane_$*.lib $(HANDOFF)/lib/
 
 # NETLISTS
 handoff-netlist:
 	rm -rf $(HANDOFF)/netlist
 	mkdir -p $(HANDOFF)/netlist $(HANDOFF_WORK)
-	for level in lane:$(VARIANT_lane) bert:$(VARIANT_bert); do \
-	  variant=$${level#*:}; level=$${level%:*}; \
-	  ODB=build/$$level/results/ihp-sg13g2/$$level/$$variant/6_final.odb \
+	for level in lane:$(call results,lane) bert:$(call results,bert); do \
+	  results=$${level#*:}; level=$${level%%:*}; \
+	  ODB=$$results/6_final.odb \
 	  OUT=$(HANDOFF)/netlist/$$level.v OUT_PG=$(HANDOFF)/netlist/$${level}_pg.v \
 	    $(OPENROAD_EXE) -exit handoff/netlist.tcl > $(HANDOFF_WORK)/netlist_$$level.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/netlist_$$level.log; exit 1; }; \
@@ -93,15 +92,15 @@ handoff-netlist:
 SPEF_CORNERS = $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(CELL_CORNER_$(corner)))
 SIGNOFF_INPUTS_lane = $(call results,lane)/6_final.def $(call results,lane)/6_final.gds
 SIGNOFF_INPUTS_bert = $(call results,bert)/6_final.def $(call results,bert)/6_final.gds \
-  $(call results,lane)/6_final.gds build/lane/views/lane.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),build/lane/views/lane_$(corner).lib)
+  $(call results,lane)/6_final.gds $(LANE_VIEWS)/lane.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/lane_$(corner).lib)
 
 handoff-spef:
 	rm -rf $(HANDOFF)/spef
 	mkdir -p $(HANDOFF)/spef $(HANDOFF)/reports
-	python3 handoff/spef.py lane --signoff build/signoff/lane --out $(HANDOFF)/spef $(SPEF_CORNERS) \
+	python3 handoff/spef.py lane --signoff $(call signoff_run,lane) --out $(HANDOFF)/spef $(SPEF_CORNERS) \
 	    $(addprefix --input ,$(SIGNOFF_INPUTS_lane)) | tee $(HANDOFF)/reports/spef.rpt
-	python3 handoff/spef.py bert --signoff build/signoff/bert --out $(HANDOFF)/spef $(SPEF_CORNERS) \
+	python3 handoff/spef.py bert --signoff $(call signoff_run,bert) --out $(HANDOFF)/spef $(SPEF_CORNERS) \
 	    $(addprefix --input ,$(SIGNOFF_INPUTS_bert)) | tee -a $(HANDOFF)/reports/spef.rpt
 
 # CHECKS
@@ -119,7 +118,7 @@ handoff-views-check: handoff-lef handoff-lib
 # The abstract as the chip reads it and the GDS, against the routed DEF. The lane's GDS is the one
 # merged into the top.
 def_lefs = $(TECH_LEF) $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(foreach macro,$(MACROS_$(1)),$(SRAM_REF)/lef/$(macro).lef) $(if $(filter bert,$(1)),build/lane/views/lane.lef)
+  $(foreach macro,$(MACROS_$(1)),$(SRAM_REF)/lef/$(macro).lef) $(if $(filter bert,$(1)),$(LANE_VIEWS)/lane.lef)
 READBACK_GDS_lane = $(call results,lane)/6_final.gds
 READBACK_GDS_bert = $(HANDOFF)/gds/bert.gds
 KEEPOUT_ARGS_bert = --keepout $(KEEPOUT) --open-layers $(KEEPOUT_OPEN) --keepout-gds $(KEEPOUT_GDS)
@@ -144,8 +143,13 @@ HANDOFF_OWN = gds/bert.gds lef/bert.lef lef/lane.lef \
   reports/gds.rpt reports/spef.rpt reports/pin_order.rpt reports/views.rpt reports/readback_lane.rpt reports/readback_bert.rpt \
   $(foreach mode,func mbist shift,$(foreach corner,slow fast,sdc/bert_$(mode)_$(corner).sdc)) scan/bert.stil
 
+# The manifest names the grade, its clocks and the folders that the set was made from.
+HANDOFF_SOURCES = $(call results,lane) $(call results,bert) $(LANE_VIEWS) $(call signoff_run,lane) \
+  $(call signoff_run,bert) $(FLAT_DIR)
+
 handoff-manifest:
-	python3 handoff/manifest.py $(HANDOFF) --require $(HANDOFF_OWN)
+	python3 handoff/manifest.py $(HANDOFF) --require $(HANDOFF_OWN) --grade $(GRADE) --period $(PERIOD) \
+	    $(addprefix --source ,$(HANDOFF_SOURCES))
 
 # FAULTS
 # Each check must reject a bad input, made from the built set by a change in tests/cases/handoff:
@@ -191,7 +195,7 @@ handoff-fault:
 
 	mkdir -p $(HANDOFF_FAULT)/signoff_bert
 	sed 's|@DEF@|$(call results,bert)/6_final.def|' $(HANDOFF_CASES)/signoff_report_changed.json > $(HANDOFF_FAULT)/signoff_bert/report.json
-	ln -s $(CURDIR)/build/signoff/bert/parasitics $(HANDOFF_FAULT)/signoff_bert/parasitics
+	ln -s $(abspath $(call signoff_run,bert))/parasitics $(HANDOFF_FAULT)/signoff_bert/parasitics
 	mkdir -p $(HANDOFF_FAULT)/spef
 	$(call expect_fail,spef_other_layout,python3 handoff/spef.py bert --signoff $(HANDOFF_FAULT)/signoff_bert \
 	    --out $(HANDOFF_FAULT)/spef $(SPEF_CORNERS) --input $(call results,bert)/6_final.def,changed since the sign-off run)

@@ -23,6 +23,9 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--require", nargs="*", default=[], help="files that must be in the set")
     parser.add_argument("--expect", nargs="*", default=[], help="files of the set that other targets build")
+    parser.add_argument("--grade", type=int, required=True, help="speed grade in MT/s (1000 or 1066)")
+    parser.add_argument("--period", type=float, required=True, help="the grade's core clock period in ns")
+    parser.add_argument("--source", action="append", default=[], help="an input folder of the set, named in the manifest")
     arguments = parser.parse_args()
     name = os.path.join(arguments.folder, "MANIFEST")
 
@@ -44,6 +47,10 @@ def main():
     lines = [f"commit {commit}{' (tree dirty)' if changed else ''}"]
     if changed:
         lines += [f"  {line}" for line in changed.splitlines()]
+    # The set is one speed grade's: its clocks, and the builds and sign-off runs it was made from.
+    lines.append(f"grade {arguments.grade:,} MT/s (GRADE={arguments.grade}): core clock {arguments.period:g} ns, "
+                 f"control clock {2 * arguments.period:g} ns")
+    lines += [f"source {path}" for path in arguments.source]
     lines.append("")
     lines.append(f"{'bytes':>12}  {'sha256':64}  file")
     for path in sorted(files):
@@ -55,7 +62,7 @@ def main():
         lines += [f"not built: {path}" for path in absent]
     with open(name, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"{name}: {len(files)} files, commit {commit[:12]}{' dirty' if changed else ''}"
+    print(f"{name}: {len(files)} files, grade {arguments.grade}, commit {commit[:12]}{' dirty' if changed else ''}"
           + (f", {len(absent)} expected files not built" if absent else ""))
     return 0
 

@@ -1,7 +1,8 @@
 # SCAN DESCRIPTION
 # The chains are traced through both routed netlists from each scan_in pin and must agree with the
 # flow's chain files. The STIL file is then read back and checked against the trace.
-STIL = build/handoff/scan/bert.stil
+include handoff/grade.mk
+STIL = $(HANDOFF)/scan/bert.stil
 STIL_SOURCES = handoff/scan_stil.py handoff/stil_chains.py handoff/netlist.py handoff/liberty.py
 STIL_INPUTS = $(call results,lane)/6_final.v $(call results,bert)/6_final.v \
     $(call results,lane)/scan_chains.txt $(call results,bert)/scan_chains.txt
@@ -14,8 +15,8 @@ scan_stil = python3 handoff/scan_stil.py --liberty $(STDCELL_TYP_LIB) \
 handoff-scan: $(STIL)
 
 $(STIL): $(STIL_SOURCES) $(STIL_INPUTS)
-	mkdir -p $(@D) build/handoff/reports
-	$(call scan_stil,$(call results,lane)/6_final.v) --output $@ --check $@ | tee build/handoff/reports/scan_stil.log \
+	mkdir -p $(@D) $(HANDOFF)/reports
+	$(call scan_stil,$(call results,lane)/6_final.v) --output $@ --check $@ | tee $(HANDOFF)/reports/scan_stil.log \
 	    || { rm -f $@; exit 1; }
 
 # The trace must disagree with the chain files on a lane netlist with two scan inputs exchanged, and
@@ -23,36 +24,37 @@ $(STIL): $(STIL_SOURCES) $(STIL_INPUTS)
 # by a buffer. The check must reject a STIL file with a cell dropped, a cell moved and two scan
 # outputs exchanged, and the shift test the two of them that change what a chain's pins see.
 STIL_FAULTS = cell_dropped cell_moved outputs_exchanged
+STIL_FAULT_DIR = build/handoff_fault$(SUFFIX)
 STIL_SIM_FAULTS = cell_dropped outputs_exchanged
 
 handoff-scan-fault: handoff-scan
-	rm -rf build/handoff_fault
-	mkdir -p build/handoff_fault
+	rm -rf $(STIL_FAULT_DIR)
+	mkdir -p $(STIL_FAULT_DIR)
 	python3 scripts/scan_swap.py $(call results,lane)/scan_chains.txt $(call results,lane)/6_final.v \
-	    tests/cases/scan_swap_same_position.txt build/handoff_fault/lane_swapped.v
-	if $(call scan_stil,build/handoff_fault/lane_swapped.v) > build/handoff_fault/swapped_trace.log; then \
+	    tests/cases/scan_swap_same_position.txt $(STIL_FAULT_DIR)/lane_swapped.v
+	if $(call scan_stil,$(STIL_FAULT_DIR)/lane_swapped.v) > $(STIL_FAULT_DIR)/swapped_trace.log; then \
 	    echo "the trace agreed with the chain files on a lane netlist with two scan inputs exchanged"; exit 1; fi
-	grep "FAIL chain 0: cell 800" build/handoff_fault/swapped_trace.log
-	sed '/^endmodule/e cat tests/cases/lane_extra_flops.v' $(call results,lane)/6_final.v > build/handoff_fault/lane_extra.v
-	if $(call scan_stil,build/handoff_fault/lane_extra.v) > build/handoff_fault/extra_trace.log; then \
+	grep "FAIL chain 0: cell 800" $(STIL_FAULT_DIR)/swapped_trace.log
+	sed '/^endmodule/e cat tests/cases/lane_extra_flops.v' $(call results,lane)/6_final.v > $(STIL_FAULT_DIR)/lane_extra.v
+	if $(call scan_stil,$(STIL_FAULT_DIR)/lane_extra.v) > $(STIL_FAULT_DIR)/extra_trace.log; then \
 	    echo "the trace passed a lane netlist with a plain flop and a scan flop on no chain"; exit 1; fi
-	grep "FAIL lane: extra_scan_flop is on no chain" build/handoff_fault/extra_trace.log
-	grep "FAIL lane: extra_plain_flop .* is not a scan flop" build/handoff_fault/extra_trace.log
-	sed -f tests/cases/lane_ungated_scan_out.sed $(call results,lane)/6_final.v > build/handoff_fault/lane_ungated.v
-	if $(call scan_stil,build/handoff_fault/lane_ungated.v) > build/handoff_fault/ungated_trace.log; then \
+	grep "FAIL lane: extra_scan_flop is on no chain" $(STIL_FAULT_DIR)/extra_trace.log
+	grep "FAIL lane: extra_plain_flop .* is not a scan flop" $(STIL_FAULT_DIR)/extra_trace.log
+	sed -f tests/cases/lane_ungated_scan_out.sed $(call results,lane)/6_final.v > $(STIL_FAULT_DIR)/lane_ungated.v
+	if $(call scan_stil,$(STIL_FAULT_DIR)/lane_ungated.v) > $(STIL_FAULT_DIR)/ungated_trace.log; then \
 	    echo "the trace passed a lane netlist with an ungated scan output"; exit 1; fi
-	grep "FAIL chain 4: 0 scan-out gates" build/handoff_fault/ungated_trace.log
-	$(call scan_files,$(call results,lane)/6_final.v) > build/handoff_fault/files.f
+	grep "FAIL chain 4: 0 scan-out gates" $(STIL_FAULT_DIR)/ungated_trace.log
+	$(call scan_files,$(call results,lane)/6_final.v) > $(STIL_FAULT_DIR)/files.f
 	for case in $(STIL_FAULTS); do \
-	    python3 scripts/stil_fault.py $(STIL) tests/cases/stil_$$case.txt build/handoff_fault/$$case.stil; \
-	    if $(call scan_stil,$(call results,lane)/6_final.v) --check build/handoff_fault/$$case.stil > build/handoff_fault/$${case}_check.log; then \
+	    python3 scripts/stil_fault.py $(STIL) tests/cases/stil_$$case.txt $(STIL_FAULT_DIR)/$$case.stil; \
+	    if $(call scan_stil,$(call results,lane)/6_final.v) --check $(STIL_FAULT_DIR)/$$case.stil > $(STIL_FAULT_DIR)/$${case}_check.log; then \
 	        echo "the STIL check passed on $$case"; exit 1; fi; \
-	    grep "FAIL build/handoff_fault/$$case.stil" build/handoff_fault/$${case}_check.log; \
+	    grep "FAIL $(STIL_FAULT_DIR)/$$case.stil" $(STIL_FAULT_DIR)/$${case}_check.log; \
 	done
 	for case in $(STIL_SIM_FAULTS); do \
-	    python3 handoff/stil_chains.py build/handoff_fault/$$case.stil --plusargs build/handoff_fault/$$case.f; \
-	    if $(SCAN_SIM) -f build/handoff_fault/files.f -f build/handoff_fault/$$case.f > build/handoff_fault/$${case}_sim.log 2>&1 \
-	        && grep -q "SCAN PASS" build/handoff_fault/$${case}_sim.log; then \
+	    python3 handoff/stil_chains.py $(STIL_FAULT_DIR)/$$case.stil --plusargs $(STIL_FAULT_DIR)/$$case.f; \
+	    if $(SCAN_SIM) -f $(STIL_FAULT_DIR)/files.f -f $(STIL_FAULT_DIR)/$$case.f > $(STIL_FAULT_DIR)/$${case}_sim.log 2>&1 \
+	        && grep -q "SCAN PASS" $(STIL_FAULT_DIR)/$${case}_sim.log; then \
 	        echo "the scan test passed on $$case"; exit 1; fi; \
-	    grep "SCAN FAIL" build/handoff_fault/$${case}_sim.log; \
+	    grep "SCAN FAIL" $(STIL_FAULT_DIR)/$${case}_sim.log; \
 	done

@@ -8,14 +8,16 @@ ARRIVAL_PROCS = /opt/signoff/sdc.tcl
 REFERENCE_TOLERANCE_PS ?= 5
 READ_BACK_TOLERANCE_PS ?= 10
 
-# The references are resolved on the same data as flat timing, the read-back runs on the handoff views.
-flat_design_inputs = TOP_NETLIST=build/signoff/bert/layout/final.v LANE_NETLIST=build/signoff/lane/layout/final.v \
-    TOP_SPEF=build/signoff/bert/parasitics/@EXTRACTION@.spef LANE_SPEF=build/signoff/lane/parasitics/@EXTRACTION@.spef
+# The references are resolved on the same data as flat timing (the grade's sign-off runs), the read-back
+# runs on the handoff views.
+flat_design_inputs = TOP_NETLIST=$(call signoff_run,bert)/layout/final.v LANE_NETLIST=$(call signoff_run,lane)/layout/final.v \
+    TOP_SPEF=$(call signoff_run,bert)/parasitics/@EXTRACTION@.spef LANE_SPEF=$(call signoff_run,lane)/parasitics/@EXTRACTION@.spef
 handoff_inputs = TOP_NETLIST=$(HANDOFF)/netlist/bert.v LANE_NETLIST=$(HANDOFF)/netlist/lane.v \
     TOP_SPEF=$(HANDOFF)/spef/bert_@CORNER@.spef LANE_SPEF=$(HANDOFF)/spef/lane_@CORNER@.spef
 
 # $(call write_sdc,MODE,CORNERS,OUTPUT,LOG)
-write_sdc = MODE=$(1) CORNERS="$(2)" SDC=constraints/bert/$(1).sdc OUTPUT=$(3) ARRIVAL_PROCS=$(ARRIVAL_PROCS) \
+# The constraints take the grade's core period from SPEED_GRADE (grade_env), in the writer as in the read-back.
+write_sdc = $(grade_env) MODE=$(1) CORNERS="$(2)" SDC=constraints/bert/$(1).sdc OUTPUT=$(3) ARRIVAL_PROCS=$(ARRIVAL_PROCS) \
     FIGURES=$(HANDOFF)/reports/sdc_references.tmp COMMIT=$$(git describe --always --dirty) \
     TOLERANCE_PS=$(REFERENCE_TOLERANCE_PS) READ_BACK_TOLERANCE_PS=$(READ_BACK_TOLERANCE_PS) \
     $(flat_design_inputs) $(OPENROAD_EXE) -exit handoff/write_sdc.tcl > $(4) 2>&1
@@ -28,7 +30,8 @@ handoff-sdc: $(HANDOFF)/reports/sdc_references.rpt
 # setup slack by 17 ps at the fast corner, since the pessimism removed on the common clock path
 # depends on the pin.
 $(HANDOFF)/reports/sdc_references.rpt: $(wildcard constraints/bert/*.sdc) $(ARRIVAL_PROCS) handoff/write_sdc.tcl handoff/sdc.mk \
-        handoff/flat_design.tcl $(wildcard build/signoff/*/layout/final.v build/signoff/*/parasitics/*.spef)
+        handoff/flat_design.tcl $(wildcard $(foreach level,lane bert,$(call signoff_run,$(level))/layout/final.v \
+        $(call signoff_run,$(level))/parasitics/*.spef))
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/reports
 	rm -f $(HANDOFF)/sdc/bert_*.sdc $(HANDOFF)/reports/sdc_*.log $@ $(HANDOFF)/reports/sdc_references.tmp
 	for mode in $(HANDOFF_MODES); do \
@@ -42,18 +45,19 @@ $(HANDOFF)/reports/sdc_references.rpt: $(wildcard constraints/bert/*.sdc) $(ARRI
 	cat $@
 
 # READ-BACK
-# Every mode and corner is timed under the stand-alone SDC and compared with the last flat-timing run.
+# Every mode and corner is timed under the stand-alone SDC and compared with the grade's last flat-timing
+# run (FLAT_DIR: build/flat, or build/flat_1066 with GRADE=1066).
 READ_BACK_DIR = $(HANDOFF)/reports/read_back
-READ_BACK_FAULT_DIR = build/handoff_fault
+READ_BACK_FAULT_DIR = build/handoff_fault$(SUFFIX)
 
 # $(call read_back,MODE,CORNER,SDC,FOLDER)
 read_back = status=0; \
-    MODE=$(1) CORNERS=$(2) SDC=$(3) REPORT=$(4)/read_back_$(1)_$(2).rpt $(handoff_inputs) \
+    $(grade_env) MODE=$(1) CORNERS=$(2) SDC=$(3) REPORT=$(4)/read_back_$(1)_$(2).rpt $(handoff_inputs) \
     $(OPENROAD_EXE) -exit handoff/read_back.tcl > $(4)/read_back_$(1)_$(2).log 2>&1 || status=$$?; \
     echo "exit status $$status" >> $(4)/read_back_$(1)_$(2).log
 
 # $(call compare_timing,MODES,CORNERS,FOLDER)
-compare_timing = python3 handoff/compare_timing.py --flat build/flat --read-back $(3) --modes $(1) --corners $(2) \
+compare_timing = python3 handoff/compare_timing.py --flat $(FLAT_DIR) --read-back $(3) --modes $(1) --corners $(2) \
     --tolerance-ps $(READ_BACK_TOLERANCE_PS) --expected-warnings $(STA_EXPECTED_WARNINGS) --output $(3)/compare.rpt
 
 handoff-sta handoff-sta-fault: handoff-netlist handoff-spef
