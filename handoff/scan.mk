@@ -27,9 +27,10 @@ STIL_FAULTS = cell_dropped cell_moved outputs_exchanged
 STIL_FAULT_DIR = build/handoff_fault$(SUFFIX)
 STIL_SIM_FAULTS = cell_dropped outputs_exchanged
 
+# The folder is the read-back faults' too (sdc.mk), whose cases are folders: only files are removed.
 handoff-scan-fault: handoff-scan
-	rm -rf $(STIL_FAULT_DIR)
 	mkdir -p $(STIL_FAULT_DIR)
+	find $(STIL_FAULT_DIR) -maxdepth 1 -type f -delete
 	python3 scripts/scan_swap.py $(call results,lane)/scan_chains.txt $(call results,lane)/6_final.v \
 	    tests/cases/scan_swap_same_position.txt $(STIL_FAULT_DIR)/lane_swapped.v
 	if $(call scan_stil,$(STIL_FAULT_DIR)/lane_swapped.v) > $(STIL_FAULT_DIR)/swapped_trace.log; then \

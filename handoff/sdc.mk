@@ -79,8 +79,10 @@ handoff-sta: handoff-sdc
 # that the case names on its line "# expect:".
 HANDOFF_FAULTS = drop_clock unmatched_port ideal_clocks
 
+# The scan description's faults (scan.mk) share the folder, with files of their own at its top: each
+# target clears only what it writes, so that neither removes the other's results.
 handoff-sta-fault: handoff-sdc
-	rm -rf $(READ_BACK_FAULT_DIR)
+	rm -rf $(addprefix $(READ_BACK_FAULT_DIR)/,$(HANDOFF_FAULTS))
 	sdc=$(HANDOFF)/sdc/bert_func_slow.sdc; \
 	[ -f $$sdc ] || sdc=$(HANDOFF)/sdc/bert_func.sdc; \
 	for case in $(HANDOFF_FAULTS); do \
