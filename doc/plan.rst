@@ -1182,14 +1182,18 @@ Changes that only the grade takes
      - the constraints of the lane's views, for every grade but 1000
      - the top's reset path to each lane misses by about 0.25 ns at 7.5 ns
        on a leg that no mode of the top uses
-   * - each SRAM's clock arrives 0.23 to 0.26 ns ahead of its output flops'
-     - the grade's clock tree settings (planned)
+   * - each SRAM is clocked from higher up its level's tree than its
+       output flops
+     - ``SRAM_CLOCK_LEAD_CELLS`` in the grade's part of each level's
+       configuration (2 in the lane, 4 at the top), read by the clock
+       tree's hook
      - the 512x64 read keeps only about +0.075 ns at 7.5 ns, against the
        0.3 ns needed
-   * - settings of synthesis and layout for 7.5 ns
-     - the grade's part of each level's configuration (the synthesis
-       target in place, the layout's settings planned)
-     - the 1,000 MT/s grade is built at 8 ns
+   * - 0.3 ns of setup margin in the top's timing repair
+     - ``SETUP_SLACK_MARGIN`` in the grade's part of the top's
+       configuration
+     - the sign-off's extraction read a register read path 0.51 ns slower
+       than the flow did at 7.5 ns
 
 Each of these stays out of the 1,000 MT/s build, because what it would
 change (the lane's views, the clock hooks, the flow's settings) is among the
@@ -1216,11 +1220,15 @@ times all three modes with one view per corner, would then leave
 ``scan_out[15:0]`` untimed in shift without a warning (the *Design review*,
 section Speed grade 1,066 MT/s, S2).
 
-Each SRAM clock pin is now driven by a copy of the leaf buffer that clocks
-most of the macro's output flops. For the grade it is to be driven from
-earlier in its level's tree, so that the macro's clock arrives 0.23 to
-0.26 ns before that of its flops (planned). The paths into the macros lose
-as much and keep at least 3.2 ns, and their hold margin grows by as much.
+At 1,000 MT/s each SRAM clock pin is driven by a copy of the leaf buffer
+that clocks most of the macro's output flops. For the grade the clock
+tree's hook hangs the macro on the first tree net above that leaf which is
+at least ``SRAM_CLOCK_LEAD_CELLS`` clock cells up, has the leaf's polarity
+and has room under the fanout limit of 8. In the lane that is four cells up
+(six for map bank 0, whose first choice was full), at the top four. The
+macro's clock then arrives 0.62 to 0.65 ns before the mean of its flops'
+at the slow corner (0.92 ns at map bank 0). The paths into the macros lose
+as much and keep over 4 ns, and their hold margin grows by as much.
 
 The 1,000 MT/s build stays as released
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1236,16 +1244,12 @@ overwriting what the check reads.
 
 The cover is one ``make signoff`` from a clean checkout that builds both
 grades, with the ECO's start check passing and the 1,000 MT/s sign-off
-figures within the record (planned, the *Design review*, section Speed
-grade 1,066 MT/s, S1). The target builds the 1,000 MT/s grade alone so
-far.
+figures within the record (the *Design review*, section Speed grade
+1,066 MT/s, S1).
 
-Results so far
-~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-A first routed layout of ``lane_1066``, made before any change of the SRAM
-clock and timed in every mode by the layout flow's timer, met setup with
-+0.053 ns at the slow corner and hold with +0.067 ns at the fast corner.
-Its worst setup path is an SRAM output, which misses the 0.3 ns that the
-SRAM path check needs. That layout is not yet in the run record, and no
-sign-off run of either level of the grade has been made.
+The grade's closure, with each gap's figures before and after, is in the
+*Speed grade 1,066 MT/s* note (``doc/speed_grade.rst``), and its runs in
+``runs/speed_grade.rst``.

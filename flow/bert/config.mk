@@ -116,11 +116,12 @@ endif
 export HOLD_SLACK_MARGIN = 0.1
 
 # At 7.5 ns the sign-off's extraction, with wire capacitance 12% over the
-# flow's at the slow corner, read a register read path 0.51 ns slower than
-# the flow did (+0.33 ns in the flow, -0.18 ns at sign-off): the grade's
-# repair keeps 0.3 ns of setup margin.
+# flow's at the slow corner, read the top's register read paths up to
+# 0.62 ns slower than the flow did. The grade's repair estimates the slow
+# corner's wires with the same factor and keeps 0.3 ns of setup margin.
 ifeq ($(SPEED_GRADE),1066)
 export SETUP_SLACK_MARGIN = 0.3
+export SLOW_WIRE_CAP_SCALE = 1.12
 endif
 
 # ROUTING

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] wire_rc.tcl]
+
 # GLOBAL ROUTE CAPACITY
 # Every wire from the logic south and north of the keep-out turns round its
 # east corners. With reserves of 0.65 on Metal2 and 0.5 on Metal3, 242 gcell

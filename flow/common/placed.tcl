@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] wire_rc.tcl]
+
 # PLACED TIMING REPAIR
 # The stock flow repairs setup only after the tree. Repairing here already
 # gives the placed layout, and the views written from it, a slack that the

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] wire_rc.tcl]
+
 # SRAM CLOCKS
 # SRAM_CLOCK_LEAD_CELLS, set only by the 1,066 MT/s grade, clocks the SRAMs
 # ahead of their output flops.
