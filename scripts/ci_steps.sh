@@ -54,6 +54,8 @@ step placed-timing-1066 make GRADE=1066 placed-timing
 step equivalence-1066 make GRADE=1066 equiv LAST_STAGE=6_final
 step guard-1066 make GRADE=1066 guard
 step scan-sim-1066 make GRADE=1066 scan-sim
+step scan-sim-fault-1066 make GRADE=1066 scan-sim-fault
+step handoff-scan-fault-1066 make GRADE=1066 handoff-scan-fault
 
 # Each of the project's own checks must reject its bad input.
 step xcheck-fault make xcheck-fault
