@@ -338,14 +338,16 @@ early-bert:
 # which is release 1.1, and the 1,066 MT/s grade's own layouts), the whole sign-off run of each
 # configuration, then each grade's own checks that the sign-off command does not make and its
 # hand-off set with the read-backs. The grades' sign-off runs go side by side, as do their own checks,
-# and the strict antenna runs (about 12 minutes on one core each) go beside them. Every step runs even
+# and the strict antenna runs of both grades and the check's fault case (about 12 minutes each) go
+# beside them. Every step runs even
 # when one before it fails, and the target fails if any did; build/beside holds each step's log.
 # SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the sign-off runs of 1.1 and of the grade (--record
 # renews their rows of runs/signoff.csv).
 SIGNOFF_ARGS ?=
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-SIGNOFF_JOBS ?= 6
-BESIDE = antenna-strict antenna-strict-fault
+SIGNOFF_JOBS ?= 5
+BESIDE_1000 = antenna-strict antenna-strict-fault
+BESIDE_1066 = antenna-strict
 GRADE_CHECKS = flat-timing flat-compare scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
 CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault
 CHECKS_1066 = $(GRADE_CHECKS)
@@ -359,9 +361,11 @@ signoff:
 	rm -rf build/beside
 	mkdir -p build/beside
 	status=0; \
-	for check in $(BESIDE); do \
-	    $(call beside_run,$(MAKE) $$check,1000_$$check) & \
-	    $(call beside_run,$(MAKE) GRADE=1066 $$check,1066_$$check) & \
+	for check in $(BESIDE_1000); do \
+	    $(call beside_run,$(MAKE) $$check ANTENNA_THREADS=2,1000_$$check) & \
+	done; \
+	for check in $(BESIDE_1066); do \
+	    $(call beside_run,$(MAKE) GRADE=1066 $$check ANTENNA_THREADS=2,1066_$$check) & \
 	done; \
 	$(call beside_run,for name in lane bert; do $(SIGNOFF) signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || exit 1; done,1000_signoff) & \
 	$(call beside_run,for name in lane_1066 bert_1066; do $(SIGNOFF) signoff/$$name.toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS) || exit 1; done,1066_signoff) & \
@@ -376,7 +380,7 @@ signoff:
 	done; \
 	wait; \
 	for grade in 1000 1066; do \
-	    for check in $(BESIDE) $$( [ $$grade = 1000 ] && echo $(CHECKS_1000) || echo $(CHECKS_1066) ); do \
+	    for check in $$( [ $$grade = 1000 ] && echo $(BESIDE_1000) $(CHECKS_1000) || echo $(BESIDE_1066) $(CHECKS_1066) ); do \
 	        $(call beside_verdict,$${grade}_$$check); \
 	    done; \
 	done; \

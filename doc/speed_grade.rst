@@ -1,0 +1,139 @@
+Speed grade 1,066 MT/s
+======================
+
+The 1,066 MT/s grade is the same block for DDR3-1066 devices, built from one
+tree beside release 1.1. The PHY still serializes eight beats per core cycle,
+so the core clock ``clk_core`` runs at 7.5 ns (133.3 MHz) and the control
+clocks ``clk_ctrl`` and ``ctrl_clk`` at 15 ns. Scan shift stays at 20 ns. The
+chip sees the same outline, pins, pin order, keep-out and function, so the
+grade is a drop-in for the 1,000 MT/s grade. Its clocks, what it keeps and the
+derivation of its margins are in the *Interface specification* (section Speed
+grade 1,066 MT/s), how it is built in the *Block plan* (same section), and its
+review findings S1 and S2 in the *Design review* (same section).
+
+The grade is a new synthesis and layout of both levels at 7.5 ns on release
+1.1's RTL (``rtl/`` with ``eco/address_hold.patch``) and on the same floorplan
+scripts: macro places, keep-out blockage, pin placement and power grid. It is
+not an ECO of release 1.1.
+
+What changed
+------------
+
+- **Constraints.** Each level has one SDC per mode for both grades. The core
+  period is the one value that differs, chosen by ``SPEED_GRADE`` (8.0 ns
+  unless it is 1066). The control clocks, the reset pins' maximum delay and
+  the lane-bus share follow from it. The grade's synthesis, flow and sign-off
+  modes set ``SPEED_GRADE=1066``, and the top-level make keeps it from every
+  other step.
+- **Folders.** ``make GRADE=1066`` builds into ``build/lane_1066`` and
+  ``build/bert_1066`` and signs off as ``lane_1066`` and ``bert_1066``. The
+  lane's views and GDS reach the top's synthesis, flow and sign-off
+  configuration through ``LANE_VIEWS`` and ``LANE_GDS``. Flat timing, the
+  scan files and the hand-off set go to ``build/flat_1066``,
+  ``build/scan_1066`` and ``build/handoff_1066``.
+- **Lane view.** The views' constraints leave out the one timing arc of the
+  lane's reset mux from its scan bypass input to its output (grade only).
+  The test pins stay free, so ``scan_out`` keeps its arcs.
+- **SRAM clocks.** The clock tree's hook hangs each SRAM on the first tree
+  net at least ``SRAM_CLOCK_LEAD_CELLS`` cells above its output flops' leaf
+  that has the leaf's polarity and room under the fanout limit.
+- **Top repair.** The top's repair keeps 0.3 ns of setup margin and
+  estimates the slow corner's wires with the sign-off's capacitance factor
+  of 1.12 (``SETUP_SLACK_MARGIN``, ``SLOW_WIRE_CAP_SCALE``).
+- **Sign-off.** ``signoff/lane_1066.toml`` and ``signoff/bert_1066.toml``
+  include the locked limits of their names, pass ``SPEED_GRADE`` to every
+  mode, and hold the ports, pins, pin order and outline to the 1,000 MT/s
+  grade's routed layouts under ``[frozen]``.
+
+Nothing of the 1,000 MT/s build moves. Every shared file that changed
+(common SDC, views SDC, clock and route hooks, level configurations, the
+synthesis script and make files) takes its new branch only under the grade's
+setting. A clean build of commit 9987403 rebuilt release 1.0's layouts, and
+the ECO's start check found all 13 files equal to release 1.0's, after the
+ECO too.
+
+Settings that differ from release 1.1
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - lane
+     - top
+     - reason
+   * - ``SPEED_GRADE``
+     - 1066
+     - 1066
+     - core period 7.5 ns in synthesis, flow, views and sign-off
+   * - ``SRAM_CLOCK_LEAD_CELLS``
+     - 2
+     - 4
+     - the 512x64 read kept +0.053 ns in the lane with the SRAM level with
+       its flops; at the top two cells left the program SRAM at +0.269 ns,
+       because its registers sit 2.3 ns down the tree
+   * - ``SETUP_SLACK_MARGIN``
+     - 0 (as 1.1)
+     - 0.3 ns
+     - the top's register read paths read slower at sign-off than in the
+       flow
+   * - ``SLOW_WIRE_CAP_SCALE``
+     - unset (as 1.1)
+     - 1.12
+     - the sign-off extracts the slow corner with 1.12 times the rules'
+       capacitance, which cost 0.62 ns on the top's long register read
+       wires
+   * - lane view's scan reset bypass leg
+     - cut
+     - (reads the lane's view)
+     - the top's reset path to each lane has no room for a leg that no
+       mode of the top uses
+
+Every other setting, script and floorplan value is release 1.1's.
+
+Gaps and their closure
+----------------------
+
+The *Interface specification* derives the grade's gaps from release 1.1's
+figures. Each was closed at its cause. Figures are at the slow corner and
+come from the runs in ``runs/speed_grade.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap
+     - release 1.1 (8 ns)
+     - first grade layout (7.5 ns)
+     - grade
+     - fix
+   * - lane worst setup
+     - +0.494 ns (``u_regs.prbs_seed`` into a PRBS state)
+     - +0.053 ns (512x64 read)
+     - see the release run
+     - SRAM clock lead
+   * - SRAM outputs
+     - +0.575 ns (lane), +0.542 ns flat
+     - +0.053 ns (lane), +0.269 ns (top)
+     - see the release run
+     - SRAM clock lead
+   * - top ``rst_n`` arc into each lane
+     - +0.255 ns, with the view's setup of 2.11 ns
+     - not met without the cut (about -0.25 ns)
+     - see the release run
+     - lane view without the scan reset bypass leg
+   * - top register read paths
+     - +0.403 and +0.464 ns
+     - -0.181 ns at sign-off (+0.330 ns in the flow)
+     - see the release run
+     - repair margin and slow-corner wire capacitance
+
+Rebuilding either grade
+-----------------------
+
+``make flow`` builds release 1.1: release 1.0's layouts from the frozen RTL
+and flow, then the ECO on the top. ``make GRADE=1066 flow`` builds the
+grade's layouts of both levels, lane first. ``make signoff`` from a clean
+checkout builds both, runs the four sign-off configurations and each grade's
+own checks and hand-off set. Any other target takes ``GRADE=1066`` for the
+grade, for example ``make GRADE=1066 flat-timing`` or ``make GRADE=1066
+handoff``.
