@@ -413,7 +413,8 @@ the S rows of the main table.
      - one ``make signoff`` from a clean checkout that builds both grades,
        with the ECO's start check passing and the 1,000 MT/s sign-off
        figures within the record
-     - planned
+     - passes (release 1.2 run: start check of 13 files passed before and
+       after the ECO, ``record`` passed at ``lane`` and ``bert``)
    * - S2
      - A lane view written with ``test_mode`` held at 0, the plain fix for
        the pessimistic ``rst_n`` arc, has no ``scan_out`` arc, because each
@@ -426,4 +427,6 @@ the S rows of the main table.
        reset mux, with the reason beside it, and leave the test pins free.
      - the top's shift mode at sign-off times every ``scan_out`` pin (no
        unconstrained endpoint), and flat timing in shift agrees with it
-     - planned
+     - passes (release 1.2 run: ``constrained`` passed at ``bert_1066``,
+       all 16 lane ``scan_out`` pins timed in shift at +8.66 to
+       +10.36 ns, flat +8.49 ns at the worst, ``scan_out[1]``)

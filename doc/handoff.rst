@@ -7,8 +7,13 @@ views into ``build/handoff/`` from the routed builds of both levels
 (``6_final`` of the layout flow) and from the last whole sign-off run of each
 level, checks them, and ends with a manifest. Nothing of the set is
 committed. ``make signoff`` runs it after the sign-off runs and flat
-timing. The set is the 1,000 MT/s grade's, and none has been built yet for
-the 1,066 MT/s grade.
+timing. The 1,066 MT/s grade has a set of its own, written by ``make
+GRADE=1066 handoff`` into ``build/handoff_1066/`` from the grade's builds
+and sign-off runs (``lane_1066``, ``bert_1066``), with the same files and
+checks. Its stand-alone SDC clocks ``clk_core`` at 7.5 ns and the control
+clocks at 15 ns, and its manifest's ``grade`` line says so. Both sets were
+built in the release 1.2 run (``runs/release_1_2.rst``). The figures below
+are the 1,000 MT/s set's.
 
 The figures below are from release 1.1 unless they say otherwise. Its set
 was rebuilt at commit 1f7b51f on the build of release 1.1's ``make

@@ -6,7 +6,8 @@ each mode (func, mbist, shift). Our own constraints count every port budget
 from the mean clock arrival at the registers, and they find that arrival at
 read time with ``at_mean_arrival``, a procedure of the sign-off command's
 ``sdc.tcl``. The chip has neither that file nor our Tcl variables, so ``make handoff-sdc`` writes
-``build/handoff/sdc/bert_MODE_CORNER.sdc`` for each mode at the slow and
+``build/handoff/sdc/bert_MODE_CORNER.sdc`` (``build/handoff_1066/sdc`` for the
+1,066 MT/s grade) for each mode at the slow and
 fast corners, with every such reference already resolved to a register
 clock pin. The budgets themselves are those of the
 *Interface specification* and the *Integration notes*, unchanged:

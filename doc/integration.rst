@@ -73,6 +73,46 @@ handoff`` alone rebuilds the set from finished sign-off runs. The SRAM macros
 are the kit's, and the fast-corner views use the kit's SRAM tables at 1.32 V
 and -55 °C, which are the nearest the kit has to the cells' -40 °C.
 
+Speed grades
+------------
+
+The block comes in two speed grades with the same outline, pins, pin order,
+keep-out and function, so the chip takes either without a change of its
+floorplan or wiring. The 1,066 MT/s grade is a layout of its own at a core
+period of 7.5 ns (*Speed grade 1,066 MT/s*). Its sign-off runs hold it to the
+1,000 MT/s grade under ``[frozen]`` with ports, pins, pin order and outline
+kept: ``bert_1066`` against release 1.1's routed top and ``lane_1066``
+against the routed lane, and the check passed in the release run of 1.2
+(``runs/release_1_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``
+     - ``ctrl_clk``
+     - hand-off set
+     - sign-off runs
+   * - 1,000 MT/s (release 1.1)
+     - 125 MHz
+     - 62.5 MHz, high for 4 ns
+     - ``build/handoff`` (``make handoff``)
+     - ``lane``, ``bert``
+   * - 1,066 MT/s
+     - 133.3 MHz
+     - 66.7 MHz, high for 3.75 ns
+     - ``build/handoff_1066`` (``make GRADE=1066 handoff``)
+     - ``lane_1066``, ``bert_1066``
+
+Each set holds the same kinds of file. The manifest's ``grade`` line names
+the rate and the core and control periods, and its ``source`` lines the
+build folders it was made from. The GDS, netlists, SPEF, Liberty and
+stand-alone SDC differ between the grades and must not be mixed. Scan shift
+runs at 50 MHz in both. The port budgets of the chip (2.8 ns at the PHY
+pins, 7.2 ns on the control port, 8 ns on the test pins) do not change with
+the grade. Figures in the sections below are the 1,000 MT/s grade's unless
+a section gives both.
+
 PHY pins
 --------
 
@@ -245,7 +285,9 @@ top's, measured from the TopMetal2 pins with ideal supplies there. The
 sign-off runs give 0.11% in a lane and 0.65% at the top. The chip's drop up
 to the pins is outside that budget. With the workload run's activity at the
 typical corner the sign-off runs give 222.5 mW for the top, 206.9 mW of it
-in its six SRAMs, and 51.7 mW for each lane. These are estimates. The
+in its six SRAMs, and 51.7 mW for each lane. At 1,066 MT/s the release 1.2
+run gives 0.11% and 0.69% of drop, 233.9 mW for the top and 54.1 mW for each
+lane. These are estimates. The
 SRAM figures rest on the kit's views, and the lane's own run shows almost no
 power in its SRAMs, so the macro's total is not stated here.
 
@@ -335,11 +377,12 @@ byte for byte. These limits stand:
 - The Liberty views of ``bert`` cover the functional mode only. Memory BIST
   and scan shift are timed in the stand-alone SDC with the netlists and
   SPEF, not with a view.
-- The lane's timing view is written with the test pins free, so its
-  ``rst_n`` setup arc includes the reset bypass to every register, about
-  2 ns more than the functional path. The top's worst setup slack at
+- The 1,000 MT/s lane's timing view is written with the test pins free, so
+  its ``rst_n`` setup arc includes the reset bypass to every register,
+  about 2 ns more than the functional path. The top's worst setup slack at
   sign-off (+0.255 ns in release 1.1) is on that arc; flat, the same path
-  has +2.4 ns.
+  has +2.4 ns. The 1,066 MT/s grade's view leaves that one leg out, and
+  the top's path to a lane's ``rst_n`` has +2.208 ns there.
 - For hold at an output with a reference pin, the layout tool's timer
   takes the reference's late arrival and the sign-off's timer its early
   arrival. Flat timing uses the first: the control port's output hold in

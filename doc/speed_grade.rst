@@ -108,24 +108,88 @@ come from the runs in ``runs/speed_grade.rst``.
      - fix
    * - lane worst setup
      - +0.494 ns (``u_regs.prbs_seed`` into a PRBS state)
-     - +0.053 ns (512x64 read)
-     - see the release run
+     - +0.053 ns (512x64 read, flow)
+     - +0.301 ns (a register read, ``req_addr[0]`` to ``u_regs.cfg_rdata[0]``)
      - SRAM clock lead
    * - SRAM outputs
      - +0.575 ns (lane), +0.542 ns flat
-     - +0.053 ns (lane), +0.269 ns (top)
-     - see the release run
+     - +0.053 ns (lane), +0.269 ns (top), flow
+     - +0.589 ns (lane), +0.589 ns flat
      - SRAM clock lead
+   * - SRAM inputs
+     - +4.005 ns flat
+     - +5.177 ns (lane, flow)
+     - +4.020 ns flat
+     - none needed
    * - top ``rst_n`` arc into each lane
      - +0.255 ns, with the view's setup of 2.11 ns
-     - not met without the cut (about -0.25 ns)
-     - see the release run
+     - not built without the cut (about -0.25 ns derived)
+     - +2.208 ns at sign-off; the view's setup arc from ``rst_n`` is now
+       the reset register's own, at most -0.07 ns against 2.11 ns
      - lane view without the scan reset bypass leg
    * - top register read paths
      - +0.403 and +0.464 ns
      - -0.181 ns at sign-off (+0.330 ns in the flow)
-     - see the release run
+     - +0.433 ns (top's worst at sign-off)
      - repair margin and slow-corner wire capacitance
+   * - control port, 15 ns
+     - met
+     - met
+     - +5.0 ns inside, +6.9 ns at the outputs (flow)
+     - none needed
+   * - reset pins, 7.5 ns maximum delay
+     - +4.698 ns
+     - met
+     - +6.92 ns (flow)
+     - none needed
+
+The top's shift mode at sign-off times all 16 lane ``scan_out`` pins through
+the grade's views (setup +8.66 to +10.36 ns), and flat timing in shift gives
+the worst of them, ``scan_out[1]``, +8.49 ns (*Design review*, S2).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1,000 MT/s (release 1.1)
+     - 1,066 MT/s
+   * - cells synthesized, lane and top
+     - 25,650 and 7,138
+     - 25,763 and 7,117
+   * - lane utilization at the floorplan and after repair
+     - 61.4% and 68.1%
+     - 61.5% and 68.2%
+   * - setup slack, slow corner (lane, top, flat)
+     - +0.494, +0.255, +0.493 ns
+     - +0.301, +0.433, +0.299 ns
+   * - hold slack (lane, top, flat)
+     - +0.062, +0.073, +0.015 ns
+     - +0.061, +0.049, +0.023 ns
+   * - power on the workload, typical corner (lane, top)
+     - 51.7 and 222.5 mW
+     - 54.1 and 233.9 mW
+   * - static IR drop (lane, top)
+     - 0.106% and 0.646%
+     - 0.113% and 0.693%
+   * - coverage, lines and branches (lane, top)
+     - 99.1/98.5%, 99.4/98.4%
+     - the same
+   * - mutants (lane, top)
+     - 27 of 30 and 18 of 20, 27 of 30 and 19 of 20
+     - the same
+   * - scan chains (lane, top)
+     - 1,594 to 1,595, 523 to 524
+     - the same
+   * - strict antenna check of the merged GDS
+     - no item
+     - no item
+
+Grade figures are from the release 1.2 run of ``make signoff``
+(``runs/release_1_2.rst``), flow figures from ``runs/speed_grade.rst``.
+Power and IR drop are estimates: the SRAM figures rest on the kit's views.
 
 Rebuilding either grade
 -----------------------

@@ -155,7 +155,9 @@ There is no at-speed capture.
 The scan description
 ~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-scan`` writes ``build/handoff/scan/bert.stil`` (IEEE 1450).
+``make handoff-scan`` writes ``build/handoff/scan/bert.stil`` (IEEE 1450), and
+``make GRADE=1066 handoff-scan`` the 1,066 MT/s grade's in
+``build/handoff_1066/scan``.
 It holds:
 
 - every port of ``bert`` in ``Signals``, with the ``ScanIn`` and ``ScanOut``

@@ -174,3 +174,73 @@ Runs
      - 0 / 0
      - 1,508,371 / 6,984,014 die
      - release_1_1.rst
+   * - 1,066 MT/s lane 1, release 1.1's settings at 7.5 ns (73c80a9)
+     - lane_1066
+     - routed
+     - +0.053 (flow), SRAM read short of 0.3
+     - 0
+     - +0.067
+     - 1 gcell edge at global route
+     - 0
+     - 1,508,371 die
+     - speed_grade.rst
+   * - 1,066 MT/s lane 2, SRAMs two cells ahead (9987403)
+     - lane_1066
+     - routed, sign-off
+     - +0.561 (flow); +0.301 sign-off
+     - 0
+     - +0.061
+     - 1 gcell edge at global route
+     - 0
+     - 1,508,371 die
+     - speed_grade.rst
+   * - 1,066 MT/s top 1, SRAMs two cells ahead (9987403)
+     - bert_1066
+     - routed
+     - +0.269 (flow), SRAM read short of 0.3
+     - 0
+     - +0.036
+     - 4 gcell edges at global route
+     - 0
+     - 6,984,014 die
+     - speed_grade.rst
+   * - 1,066 MT/s top 2, SRAMs four cells ahead
+     - bert_1066
+     - routed, sign-off
+     - +0.330 (flow); -0.181 sign-off, 1 endpoint
+     - -0.181
+     - +0.096 (flow)
+     - 4 gcell edges at global route
+     - 0
+     - 6,984,014 die
+     - speed_grade.rst
+   * - 1,066 MT/s top 3, 0.3 ns repair margin (69c3139)
+     - bert_1066
+     - routed, sign-off
+     - +0.558 (flow); -0.059 sign-off, 1 endpoint
+     - -0.059
+     - +0.024 (flow)
+     - 10 gcell edges at global route
+     - 0
+     - 6,984,014 die
+     - speed_grade.rst
+   * - 1,066 MT/s top 4, slow-corner wire capacitance in the repair
+     - bert_1066
+     - routed, sign-off, flat
+     - +0.666 (flow); +0.433 sign-off; flat +0.299
+     - 0
+     - +0.049; flat +0.023
+     - 14 gcell edges at global route
+     - 0
+     - 6,984,014 die
+     - speed_grade.rst
+   * - release 1.2, make signoff from a clean checkout (5a41502)
+     - lane / bert / lane_1066 / bert_1066
+     - both grades to GDS, four sign-off runs, flat, own checks, hand-off
+     - +0.494 / +0.255 / +0.301 / +0.433; flat +0.402 and +0.299
+     - 0
+     - +0.062 / +0.073 / +0.061 / +0.049; flat +0.015 and +0.023
+     - as above
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades
+     - release_1_2.rst

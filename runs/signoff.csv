@@ -17,6 +17,24 @@ bert,setup_slack_ns,0.254505
 bert,synth_cells,7138
 bert,timed_endpoints,20822
 bert,wire_length_um,1.39047e+06
+bert_1066,bench_channel_bits_per_cycle,256
+bert_1066,bench_cycles,3372
+bert_1066,bench_lane_bits_per_cycle,64
+bert_1066,bench_mbist_cycles,5142
+bert_1066,bench_strobe_loop_cycles,3
+bert_1066,cell_area_um2,219067
+bert_1066,core_area_um2,6.93531e+06
+bert_1066,die_area_um2,6.98401e+06
+bert_1066,excepted_endpoints,24
+bert_1066,exceptions,12
+bert_1066,hold_slack_ns,0.049112
+bert_1066,max_delays_ns,7.5
+bert_1066,period_ns,7.5
+bert_1066,power_mw,233.884
+bert_1066,setup_slack_ns,0.432789
+bert_1066,synth_cells,7117
+bert_1066,timed_endpoints,20822
+bert_1066,wire_length_um,1.36329e+06
 lane,bench_channel_bits_per_cycle,256
 lane,bench_cycles,3372
 lane,bench_lane_bits_per_cycle,64
@@ -34,3 +52,20 @@ lane,setup_slack_ns,0.494029
 lane,synth_cells,25650
 lane,timed_endpoints,52250
 lane,wire_length_um,2.29361e+06
+lane_1066,bench_channel_bits_per_cycle,256
+lane_1066,bench_cycles,3372
+lane_1066,bench_lane_bits_per_cycle,64
+lane_1066,bench_mbist_cycles,5142
+lane_1066,bench_strobe_loop_cycles,3
+lane_1066,cell_area_um2,635617
+lane_1066,core_area_um2,1.48911e+06
+lane_1066,die_area_um2,1.50837e+06
+lane_1066,excepted_endpoints,0
+lane_1066,exceptions,9
+lane_1066,hold_slack_ns,0.06107
+lane_1066,period_ns,7.5
+lane_1066,power_mw,54.1138
+lane_1066,setup_slack_ns,0.301006
+lane_1066,synth_cells,25763
+lane_1066,timed_endpoints,52250
+lane_1066,wire_length_um,2.21039e+06

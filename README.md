@@ -14,54 +14,62 @@ its strobe delay on the sampled strobe edge. The design holds 22 SRAMs.
 
 ![The top level after routing: four lanes in a column on the west edge, the north band with the program and results SRAMs, the spine on the east edge](doc/images/bert_final.png)
 
-This is **release 1.1**, commit 1f7b51f: release 1.0's routed top with one
-functional ECO, which holds the program and results SRAM addresses through
-the BIST select guard (`doc/eco.rst`). The lanes are 1.0's, unchanged, and
-`signoff/pending` is empty. One `make signoff` from a clean checkout of
-commit edab102 (empty build and home folders, 2,497 s) gave SIGNOFF PASS at
-`lane` (29 checks) and `bert` (31 checks, `frozen` among them), and on that
-build, brought to commit 1f7b51f (which changed only a hand-off fault case,
-the record and notes), `signoff run --release` gave SIGNOFF PASS at `lane`
-(30 checks) and `bert` (32 checks). Flat timing at three corners with the
-comparison against 1.0 by class, the scan shift simulation from the
-regenerated STIL file, the four-state check, the floorplan check, the ECO
-start check, the strict antenna check and its fault case, and the hand-off
-set with its read-backs passed. One step of the edab102 run failed, `make
-handoff-fault`: its SPEF case named 1.0's layout path, so the check refused
-it for another reason than the one the case looks for. The case was fixed in
-commit 4ac1f39, and the hand-off set and its fault cases were run again at
-1f7b51f and passed (`runs/release_1_1.rst`).
+This is **release 1.2**: two speed grades of the block, built and signed off
+from one tree. The 1,000 MT/s grade is release 1.1 as released (release
+1.0's routed layouts with one functional ECO on the top, `doc/eco.rst`), and
+the 1,066 MT/s grade is a new synthesis and layout of both levels at a core
+clock of 7.5 ns (133.3 MHz) on the same floorplan scripts, a drop-in with the
+same outline, pins and pin order (`doc/speed_grade.rst`). `signoff/pending`
+is empty.
+
+One `make signoff` from a clean checkout of commit 5a41502 (empty build and
+home folders, 3,089 s) built both grades and gave SIGNOFF PASS at `lane` (30
+checks), `bert` (32), `lane_1066` (30) and `bert_1066` (31, `frozen` among
+them). Every own check of both grades passed in the same run: flat timing at
+three corners with the comparison by class, scan shift simulation, BIST
+select guard, floorplan check, strict antenna check, four-state check, the
+ECO's start check and both hand-off sets with their read-backs
+(`runs/release_1_2.rst`). The release runs (`signoff run --release`) of all
+four configurations are still to run, on that build at the commit that
+records the grade's figures.
+
+![The 1,066 MT/s top after routing: the same floorplan as release 1.1](doc/images/bert_1066_final.png)
 
 ## Targets and results
 
-Figures come from the release run of 1.1 (`runs/release_1_1.rst`): `make
-signoff` of commit edab102 from a clean checkout and the release runs at
-1f7b51f on its build (`doc/eco.rst` for the ECO's own figures). Bench figures are the sign-off `bench` check's.
+Figures come from the release 1.2 run of `make signoff` (commit 5a41502,
+`runs/release_1_2.rst`). Bench figures are the sign-off `bench` check's,
+and the bench runs at each grade's own period.
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| die area (locked goal) | lane at most 1,509,000 um2, top at most 6,985,000 um2 | 1,508,371 um2 (2,204.64 x 684.18 um), 6,984,014 um2 (2,300.4 x 3,036 um, 1.32:1) | sign-off `goals` |
-| core clock, slow corner with OCV | 125 MHz | setup slack +0.494 ns (lane), +0.255 ns (top), +0.493 ns flat | sign-off `slack`, `make flat-timing` |
-| control clock, scan shift | 62.5 MHz, 50 MHz | met in func, mbist and shift at every corner | sign-off `slack` |
-| hold, also at the fast corner | 50 ps uncertainty | +0.062 ns (lane), +0.073 ns (top), +0.015 ns flat (shift, output port); no violating endpoint in any class, mode or corner | sign-off `slack`, `make flat-timing` |
-| lane throughput | 64 bits per cycle | 64 | bench run workload |
-| channel throughput | 256 bits per cycle (32 Gb/s) | 256 | bench run workload |
-| strobe loop | at most 4 cycles pin to pin | 3 | bench run strobe |
-| memory BIST | all 22 SRAMs in at most 30,000 cycles | 5,142 cycles | bench run mbist |
-| alignment candidates | 3 to 9 a lane | 3 | `runs/first_synthesis.rst` |
-| cells | about 130,000 | 109,738 synthesized (4 x 25,650 lane, 7,138 top) | sign-off `size` |
-| partition utilization | 62% at the floorplan | 61.4% (68.1% after scan, tree and repair) | `make check-floorplan`, sign-off `placement` |
-| channels between lanes | at most 40 um | 5.04, 15.12 and 5.04 um | `make check-floorplan` |
-| SRAM path setup slack | at least 0.3 ns | +0.542 ns (outputs), +4.005 ns (inputs), flat | `make flat-timing` |
-| scan chains | 20, each within 10% of its level's mean | lane 1,594 to 1,595, top 523 to 524; all 20 shift correctly | `make handoff-scan`, `make scan-sim` |
-| static IR drop | 3% a rail (2% lane, 1% top) | 0.11% (lane), 0.65% (top) | sign-off `ir` |
-| DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
-| coverage | 90% of lines and branches | 99.1% and 98.5% (lane), 99.4% and 98.4% (top) | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20 (survivors in `doc/mutants.rst`) | sign-off `mutants` |
-| BIST select guard | no enable or address change 4 cycles before and after each change | all 22 wrappers, enables and addresses held at least 6 cycles | `make guard` |
-| equivalence | routed netlist equal to the RTL | proved at both levels, the top against the ECO's RTL and netlist | sign-off `equiv`, `rtl` |
-| ECO | no 1.0 cell moved, lanes unchanged | 76 cells added, 55 removed, 0 resized, 0 moved, 249 nets rerouted; lanes equal 1.0 by hash | sign-off `frozen`, `make eco` |
-| antennas across the lane edge | clean in the merged GDS | no item in the strict deck | `make antenna-strict` |
+| target | specification | 1,000 MT/s (release 1.1) | 1,066 MT/s | run |
+| --- | --- | --- | --- | --- |
+| die area (locked goal) | lane at most 1,509,000 um2, top at most 6,985,000 um2 | 1,508,371 um2 (2,204.64 x 684.18 um), 6,984,014 um2 (2,300.4 x 3,036 um) | the same outline, pins and pin order (sign-off `frozen` against 1.1) | sign-off `goals`, `frozen` |
+| core clock, slow corner with OCV | 125 MHz and 133.3 MHz | setup slack +0.494 ns (lane), +0.255 ns (top), +0.402 ns flat | +0.301 ns (lane), +0.433 ns (top), +0.299 ns flat | sign-off `slack`, `make flat-timing` |
+| control clock, scan shift | 62.5 and 66.7 MHz, 50 MHz | met in func, mbist and shift at every corner | met in func, mbist and shift at every corner | sign-off `slack` |
+| hold, also at the fast corner | 50 ps uncertainty | +0.062 ns (lane), +0.073 ns (top), +0.015 ns flat | +0.061 ns (lane), +0.049 ns (top), +0.023 ns flat | sign-off `slack`, `make flat-timing` |
+| lane throughput | 64 bits per cycle | 64 | 64 | bench run workload |
+| channel throughput | 256 bits per cycle | 256 (32 Gb/s) | 256 (34.1 Gb/s) | bench run workload |
+| strobe loop | at most 4 cycles pin to pin | 3 | 3 | bench run strobe |
+| memory BIST | all 22 SRAMs in at most 30,000 cycles | 5,142 cycles | 5,142 cycles | bench run mbist |
+| alignment candidates | 3 to 9 a lane | 3 | 3 | `runs/first_synthesis.rst` |
+| cells | about 130,000 | 109,738 synthesized (4 x 25,650 lane, 7,138 top) | 110,169 (4 x 25,763 lane, 7,117 top) | sign-off `size` |
+| partition utilization | 62% at the floorplan | 61.4% (68.1% after scan, tree and repair) | 61.5% (68.2%) | `make check-floorplan`, sign-off `placement` |
+| channels between lanes | at most 40 um | 5.04, 15.12 and 5.04 um | the same | `make check-floorplan` |
+| SRAM path setup slack | at least 0.3 ns | +0.542 ns (outputs), +4.005 ns (inputs), flat | +0.589 ns (outputs), +4.020 ns (inputs), flat | `make flat-timing` |
+| scan chains | 20, each within 10% of its level's mean | lane 1,594 to 1,595, top 523 to 524; all 20 shift correctly | the same lengths; all 20 shift correctly | `make check-floorplan`, `make scan-sim` |
+| static IR drop | 3% a rail (2% lane, 1% top) | 0.11% (lane), 0.65% (top) | 0.11% (lane), 0.69% (top) | sign-off `ir` |
+| power, workload, typical corner | | 51.7 mW a lane, 222.5 mW top (estimates) | 54.1 mW a lane, 233.9 mW top (estimates) | sign-off `power` |
+| DRC, LVS, antennas | clean | clean at both levels | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
+| coverage | 90% of lines and branches | 99.1% and 98.5% (lane), 99.4% and 98.4% (top) | the same | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | the same | sign-off `mutants` |
+| BIST select guard | no enable or address change 4 cycles before and after each change | all 22 wrappers, held at least 6 cycles | the same, at 7.5 ns | `make guard` |
+| equivalence | routed netlist equal to the RTL | proved at both levels | proved at both levels | sign-off `equiv`, `rtl` |
+| antennas across the lane edge | clean in the merged GDS | no item in the strict deck | no item in the strict deck | `make antenna-strict` |
+
+Release 1.1's ECO figures (76 cells added, 55 removed, none moved, the lanes
+equal to 1.0's by hash) are in `doc/eco.rst`. The 1,066 MT/s grade's gaps at
+7.5 ns, their causes and the settings that differ from 1.1 are in
+`doc/speed_grade.rst` and `runs/speed_grade.rst`.
 
 ## Status
 
@@ -104,44 +112,60 @@ Closed:
   the sign-off's own `antenna` check: the sign-off reads the lane as an
   abstract without antenna values, the strict check reads the lanes' layout
   in the merged GDS and credits a diode only on the metal levels that join
-  it. It finds no item in 1.0's or 1.1's GDS, and fails with a ratio of 420
-  when the diode of one lane input is removed.
+  it. It finds no item in 1.0's, 1.1's or the 1,066 MT/s grade's GDS, and
+  fails with a ratio of 420 when the diode of one lane input is removed.
+- The 1,066 MT/s grade (`doc/speed_grade.rst`): one SDC per level and mode
+  with the core period chosen by `SPEED_GRADE`, the grade's own build folders
+  and sign-off configurations (`lane_1066`, `bert_1066`, with `[frozen]`
+  ports, pins, pin order and outline), the lane view without the scan reset
+  bypass leg, the SRAMs clocked ahead of their output flops, and the top's
+  repair with the sign-off's slow-corner wire capacitance. Release 1.0's
+  layouts stay byte for byte as released, which the ECO's start check shows
+  in every `make signoff`. Each grade has its own flat timing with the
+  comparison against the grade before it, scan shift simulation, guard run,
+  floorplan check, strict antenna check and hand-off set.
 
 Open: nothing is listed in `signoff/pending`.
 
 Known limits, with their figures, are in the integration notes (section
-Known limits): Liberty of the functional mode only, the lane view's
-pessimistic `rst_n` arc, the two timers' treatment of a reference pin for
-output hold, and a STIL file read by the project's own tools only.
+Known limits): Liberty of the functional mode only, the 1,000 MT/s lane
+view's pessimistic `rst_n` arc (the grade's view leaves out the bypass leg),
+the two timers' treatment of a reference pin for output hold, and a STIL file
+read by the project's own tools only. The repair step of the release 1.1 ECO
+for a missed path has never run, since no touched path missed (`doc/eco.rst`).
 
-## Release 1.0
+## Releases and hand-off sets
 
-Release 1.0 is commit 3acb456 (`runs/release.rst`). It stays buildable from
-that commit (`git checkout 3acb456`, then `make signoff`), and this tree's
-base variant is the same layout, which `make eco` checks file by file. The hand-off set built in that run holds the merged GDS, the
-LEF abstract, Liberty of `bert` and `lane` at the slow, typical and fast
-corners, both levels' netlists with and without supply pins, their SPEF at
-each corner, the stand-alone SDC of each mode at the slow and fast corners,
-the STIL scan description, the read-back reports and a manifest of the 53
-files with their sha256 and the commit. The chip team reads
-`doc/integration.rst`, `doc/handoff.rst`, `doc/handoff_sdc.rst` and
-`doc/test.rst` with it.
+Release 1.0 is commit 3acb456 (`runs/release.rst`) and release 1.1 commit
+1f7b51f (`runs/release_1_1.rst`). This tree builds release 1.1 as released:
+`make flow` builds release 1.0's layouts from the frozen RTL and flow, which
+the ECO's start check compares file by file with 1.0's, and the ECO on the
+top. `make GRADE=1066 flow` builds the 1,066 MT/s grade.
 
-To build the hand-off set from a clean checkout, with the machine's tools in
-place (below):
+Each grade has a hand-off set of its own: `build/handoff` for 1,000 MT/s and
+`build/handoff_1066` for 1,066 MT/s, each with the merged GDS, the LEF
+abstract, Liberty of `bert` and `lane` at the slow, typical and fast corners,
+both levels' netlists with and without supply pins, their SPEF at each
+corner, the stand-alone SDC of each mode at the slow and fast corners (at
+8 and 16 ns, or 7.5 and 15 ns), the STIL scan description, the read-back
+reports and a manifest with each file's sha256, the commit and the grade.
+The chip team reads `doc/integration.rst` (section Speed grades),
+`doc/handoff.rst`, `doc/handoff_sdc.rst` and `doc/test.rst` with it.
 
-    make signoff JOBS=8
+To build both sets from a clean checkout, with the machine's tools in place
+(below):
 
-This takes about 50 minutes on 8 threads. It leaves the set in
-`build/handoff/` with `build/handoff/MANIFEST`, which names the commit that
-built it and each file's sha256. Once the two sign-off runs and flat timing
-are in `build/`, `make handoff` alone rebuilds the set and its read-backs in
-about five minutes.
+    make signoff
+
+Once the sign-off runs and flat timing of a grade are in `build/`, `make
+handoff` (or `make GRADE=1066 handoff`) alone rebuilds its set and
+read-backs in about five minutes.
 
 ## RTL freeze
 
 The RTL is frozen at commit ca10e94, the last one that changed `rtl/`; the
-one change after the freeze is the ECO patch in `eco/` (review table, F1). The
+one change after the freeze is the ECO patch in `eco/` (review table, F1),
+which the 1,066 MT/s grade builds on too. The
 pin order of both levels, in the PHY's lane and bit order on the west edge
 and on the north edge, is in `doc/pin_order.rst`; the die is
 2,300.4 x 3,036 um (6.98 mm2), derived in `doc/plan.rst` from the lanes at
@@ -152,25 +176,25 @@ a failing test.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`)
-at both levels, the layout flow at full size through detailed routing and GDS
+of all four configurations (`lane`, `bert`, `lane_1066`, `bert_1066`), and
+for each grade the layout flow at full size through detailed routing and GDS
 at both levels with routed timing in every mode, `signoff run --early` on
 each placed DEF, the floorplan and scan check, equivalence of the routed
 netlists with the RTL, the STIL scan description and the scan shift
-simulation, the four-state reset check, the BIST select guard, and each own
-check on its bad input. It ends with a line `N passed, N failed`; a dry run
-on a clean clone of commit 7701789 (with the ECO) gave 20 passed, 0 failed in
-12 minutes.
-The whole sign-off runs, flat timing and the hand-off set are left to `make
-signoff`, which takes about 45 minutes.
+simulation, and the BIST select guard; then the four-state reset check and
+each own check on its bad input. It ends with a line `N passed, N failed`.
+The whole sign-off runs, flat timing, the strict antenna check and the
+hand-off sets of both grades are left to `make signoff`.
 
 Other targets:
 
 | target | what it does |
 | --- | --- |
 | `make flow` | release 1.0's layouts of both levels from the frozen RTL, then the ECO on the top (`make eco`) |
+| `make GRADE=1066 TARGET` | the 1,066 MT/s grade's own build of the target, in `build/lane_1066`, `build/bert_1066` and folders ending in `_1066` |
 | `make bert-route` | synthesis and layout of the lane, its views, then the top, to GDS, with routed timing (1.0's layouts) |
 | `make eco` | the release 1.1 ECO on 1.0's routed top, its start check, equivalence proof and routed timing |
-| `make flat-compare` | worst slack and violators of every flat timing class against release 1.0's |
+| `make flat-compare` | worst slack and violators of every flat timing class against release 1.0's (with `GRADE=1066`, against release 1.1's) |
 | `make antenna-strict` | the kit's antenna deck, crediting a diode only where its metal joins, on the merged GDS |
 | `make bert-place` | the same to placement |
 | `make flat-timing` | the top with the four routed lanes, every mode and corner, from the sign-off runs |
@@ -181,7 +205,7 @@ Other targets:
 | `make equiv` | placed netlists against the RTL |
 | `make xcheck` | four-state simulation: no output unknown after reset |
 | `make guard` | the mbist bench run with the BIST select guard at all 22 SRAM wrappers |
-| `make signoff` | everything from a clean build: both whole sign-off runs, flat timing, the own checks and the hand-off set |
+| `make signoff` | everything from a clean build for both grades: the four whole sign-off runs, flat timing, the own checks and both hand-off sets |
 | `make handoff` | the hand-off views in `build/handoff/`, their checks and manifest, from the routed builds and sign-off runs |
 | `make handoff-fault` | each hand-off check on its bad input from `tests/cases/handoff/` |
 | `make handoff-sdc`, `make handoff-sta` | the stand-alone SDC of each mode and corner, and its timing read-back against flat timing |
@@ -207,6 +231,7 @@ a clean checkout.
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | the project's own checks and the CI steps |
 | `eco/` | the release 1.1 ECO: RTL patch, derivation, layout steps, start and frozen checks, 1.0's reference hashes |
+| `handoff/` | the hand-off set of each grade and its read-backs |
 | `tests/cases/` | inputs that the project's checks must reject |
 | `doc/` | specification, plan, review, integration notes |
 | `runs/` | run table and records |
