@@ -50,7 +50,8 @@ Nothing of the 1,000 MT/s build moves. Every shared file that changed
 synthesis script and make files) takes its new branch only under the grade's
 setting. A clean build of commit 9987403 rebuilt release 1.0's layouts, and
 the ECO's start check found all 13 files equal to release 1.0's, after the
-ECO too.
+ECO too. The release 1.2 run repeated this in the same ``make signoff`` that
+built and signed off the grade (``runs/release_1_2.rst``).
 
 Settings that differ from release 1.1
 -------------------------------------
@@ -89,7 +90,10 @@ Settings that differ from release 1.1
      - the top's reset path to each lane has no room for a leg that no
        mode of the top uses
 
-Every other setting, script and floorplan value is release 1.1's.
+Every other setting, script and floorplan value is release 1.1's. No RTL
+change was needed: every gap closed at placement, clock arrival, repair or
+the lane's view, so the grade runs the RTL of release 1.1 and the locked
+testbench unchanged, at its own period.
 
 Gaps and their closure
 ----------------------
