@@ -14,9 +14,15 @@ empty build folder and an empty home folder:
    (51.5 minutes) and ended with exit status 0. ``runs/signoff.csv`` came
    out with rows for ``lane_1066`` and ``bert_1066`` and with those of
    ``lane`` and ``bert`` unchanged.
-#. The release runs, ``signoff run signoff/NAME.toml --release`` for each of
-   the four configurations, each into a folder of its own, follow on the
-   same build at the commit that records the grade's rows (below).
+#. The clone was brought to commit d9f437c, which differs from 5a41502 in
+   the recorded rows, the layout pictures and notes only. On the same build,
+   ``make handoff handoff-fault handoff-sta-fault`` ran for each grade (exit
+   status 0, manifests of 53 files at commit d9f437c, with lines ``grade
+   1,000 MT/s (GRADE=1000): core clock 8 ns, control clock 16 ns`` and
+   ``grade 1,066 MT/s (GRADE=1066): core clock 7.5 ns,
+   control clock 15 ns``), and ``signoff run signoff/NAME.toml --release
+   -j 3`` for each of the four configurations, side by side, each into a
+   folder of its own.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +85,30 @@ The grade's figures at sign-off:
 The layouts, and with them every figure, equal those of the closure runs in
 ``runs/speed_grade.rst``: the flow reached the same routed slacks (lane
 +0.561 ns, top +0.666 ns) in the clean clone.
+
+Release runs at d9f437c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - wall time
+   * - ``lane``
+     - SIGNOFF PASS, 30 checks (frozen, rebuilt, levels, faults not
+       applicable)
+     - 1,117 s
+   * - ``bert``
+     - SIGNOFF PASS, 32 checks, ``frozen``, ``levels`` and ``record`` among
+       them
+     - 1,449 s
+   * - ``lane_1066``
+     - SIGNOFF PASS, 31 checks, ``frozen`` and ``record`` among them
+     - 1,115 s
+   * - ``bert_1066``
+     - SIGNOFF PASS, 32 checks, ``frozen``, ``levels`` and ``record`` among
+       them
+     - 1,388 s
+
+Not run in this release: the CI dry run of the final commit is recorded in
+the README; nothing else of the release steps was left out.

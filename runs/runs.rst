@@ -244,3 +244,13 @@ Runs
      - 0
      - 1,508,371 / 6,984,014 die at both grades
      - release_1_2.rst
+   * - release 1.2, release runs at d9f437c on the same build
+     - lane / bert / lane_1066 / bert_1066
+     - sign-off --release
+     - +0.494 / +0.255 / +0.301 / +0.433
+     - 0
+     - +0.062 / +0.073 / +0.061 / +0.049
+     - as above
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades
+     - release_1_2.rst

@@ -14,7 +14,7 @@ its strobe delay on the sampled strobe edge. The design holds 22 SRAMs.
 
 ![The top level after routing: four lanes in a column on the west edge, the north band with the program and results SRAMs, the spine on the east edge](doc/images/bert_final.png)
 
-This is **release 1.2**: two speed grades of the block, built and signed off
+This is **release 1.2**, commit d9f437c: two speed grades of the block, built and signed off
 from one tree. The 1,000 MT/s grade is release 1.1 as released (release
 1.0's routed layouts with one functional ECO on the top, `doc/eco.rst`), and
 the 1,066 MT/s grade is a new synthesis and layout of both levels at a core
@@ -29,16 +29,19 @@ them). Every own check of both grades passed in the same run: flat timing at
 three corners with the comparison by class, scan shift simulation, BIST
 select guard, floorplan check, strict antenna check, four-state check, the
 ECO's start check and both hand-off sets with their read-backs
-(`runs/release_1_2.rst`). The release runs (`signoff run --release`) of all
-four configurations are still to run, on that build at the commit that
-records the grade's figures.
+(`runs/release_1_2.rst`). On that build, brought to commit d9f437c (which
+added the grade's recorded sign-off rows and notes only), `signoff run
+--release` gave SIGNOFF PASS at `lane` (30 checks), `bert` (32), `lane_1066`
+(31) and `bert_1066` (32, `frozen`, `levels` and `record` among them), and
+both hand-off sets were rebuilt with their read-backs and fault cases at
+that commit.
 
 ![The 1,066 MT/s top after routing: the same floorplan as release 1.1](doc/images/bert_1066_final.png)
 
 ## Targets and results
 
-Figures come from the release 1.2 run of `make signoff` (commit 5a41502,
-`runs/release_1_2.rst`). Bench figures are the sign-off `bench` check's,
+Figures come from the release 1.2 run (`make signoff` of commit 5a41502 and
+the release runs at d9f437c on its build, `runs/release_1_2.rst`). Bench figures are the sign-off `bench` check's,
 and the bench runs at each grade's own period.
 
 | target | specification | 1,000 MT/s (release 1.1) | 1,066 MT/s | run |
