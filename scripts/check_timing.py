@@ -55,6 +55,9 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--corners", default="slow fast", help="corners with a report of each mode")
     parser.add_argument("--hold", action="store_true", help="judge hold too (behind a built clock tree)")
+    parser.add_argument("--sram-lead", action="store_true",
+                        help="the clock tree clocks the SRAMs ahead of their output flops, so before the tree "
+                        "the SRAM output margin is noted and not judged")
     args = parser.parse_args()
 
     reports = args.reports or f"build/{args.level}/reports/ihp-sg13g2/{args.level}/base"
@@ -100,6 +103,9 @@ def main():
                     key = f"{args.level}_{args.stage}_{kind}"
                     if slack >= SRAM_SLACK:
                         print(f"PASS {args.level} {mode} {corner} {kind} {slack:.3f} ns (at least {SRAM_SLACK})")
+                    elif kind == "sram_output_wns" and args.sram_lead and not args.hold:
+                        print(f"NOTE {args.level} {mode} {corner} {kind} {slack:.3f} ns is not judged before "
+                              f"the clock tree, which clocks the SRAMs ahead of their output flops")
                     elif any(fnmatch.fnmatch(key, pattern) for pattern in listed):
                         print(f"OPEN {args.level} {mode} {corner} {kind} {slack:.3f} ns (listed as {key})")
                     else:

@@ -186,6 +186,10 @@ each placed DEF, the floorplan and scan check, equivalence of the routed
 netlists with the RTL, the STIL scan description and the scan shift
 simulation, and the BIST select guard; then the four-state reset check and
 each own check on its bad input. It ends with a line `N passed, N failed`.
+On the grade's placed layouts the SRAM output margin is noted and not judged,
+since the grade's SRAMs gain their lead over the output flops only in the
+clock tree (+0.138 ns in the lane before it); the routed timing in the same
+CI run and the sign-off judge it (at least 0.3 ns).
 The whole sign-off runs, flat timing, the strict antenna check and the
 hand-off sets of both grades are left to `make signoff`.
 
