@@ -189,7 +189,9 @@ each own check on its bad input. It ends with a line `N passed, N failed`.
 On the grade's placed layouts the SRAM output margin is noted and not judged,
 since the grade's SRAMs gain their lead over the output flops only in the
 clock tree (+0.138 ns in the lane before it); the routed timing in the same
-CI run and the sign-off judge it (at least 0.3 ns).
+CI run and the sign-off judge it (at least 0.3 ns). A dry run on a clean
+clone of commit 8084e97 gave 32 passed, 0 failed in 15 minutes; the one at
+59d12c0 had failed that placed step (`runs/release_1_2.rst`).
 The whole sign-off runs, flat timing, the strict antenna check and the
 hand-off sets of both grades are left to `make signoff`.
 
