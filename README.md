@@ -34,7 +34,8 @@ added the grade's recorded sign-off rows and notes only), `signoff run
 --release` gave SIGNOFF PASS at `lane` (30 checks), `bert` (32), `lane_1066`
 (31) and `bert_1066` (32, `frozen`, `levels` and `record` among them), and
 both hand-off sets were rebuilt with their read-backs and fault cases at
-that commit.
+that commit. The commits after d9f437c change only the placed timing check
+of the grade in CI (below) and notes.
 
 ![The 1,066 MT/s top after routing: the same floorplan as release 1.1](doc/images/bert_1066_final.png)
 
