@@ -88,14 +88,13 @@ pictures:
 
 # PROJECT CHECKS
 .PHONY: flat-timing check-floorplan xcheck xcheck-fault placed-timing check-timing-fault check-floorplan-fault
-# The grade's SRAMs gain their lead over the output flops only in the clock tree, so on the placed
-# layout the SRAM output margin is noted there and judged on the routed layout (bert-route) and flat.
-PLACED_TIMING_ARGS = $(if $(SUFFIX),--sram-lead)
+# The grade's constraints plan the SRAM lead that the tree builds, so the placed SRAM output margin
+# is judged at both grades.
 placed-timing:
 	$(call flow_make,lane) mode_timing
 	$(call flow_make,bert) mode_timing
-	python3 scripts/check_timing.py lane --reports $(call flow_reports,lane) $(PLACED_TIMING_ARGS)
-	python3 scripts/check_timing.py bert --reports $(call flow_reports,bert) $(PLACED_TIMING_ARGS)
+	python3 scripts/check_timing.py lane --reports $(call flow_reports,lane)
+	python3 scripts/check_timing.py bert --reports $(call flow_reports,bert)
 
 # Flat timing of the top with the lanes' routed netlists and parasitics, from both levels' sign-off
 # runs, in every mode at the slow, typical and fast corners. FLAT_SIGNOFF and FLAT_DIR time

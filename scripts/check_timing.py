@@ -20,7 +20,8 @@ def pending_keys(path):
     return keys
 
 
-CLASSES = ["inside_lane", "top_to_lane", "lane_to_top", "inside_top", "lane_to_lane", "input_ports", "output_ports"]
+CLASSES = ["inside_lane", "top_to_lane", "lane_to_top", "inside_top", "lane_to_lane", "input_ports", "output_ports",
+           "clock_gates"]
 
 
 def flat_classes(path, text, arrivals_shown):
@@ -33,6 +34,18 @@ def flat_classes(path, text, arrivals_shown):
     levels = {level for level, _, _, _, _, _ in arrivals}
     if found != wanted or levels != {"top", "u_lane0", "u_lane1", "u_lane2", "u_lane3"}:
         print(f"FAIL {path}: violator classes or clock arrivals missing")
+        return 1
+    gates = dict(re.findall(r"^(gates|gate_setup_wns|gate_hold_wns) (\S+)$", text, re.M))
+    if len(gates) != 3 or int(gates["gates"]) == 0:
+        print(f"FAIL {path}: no clock gate enable figures")
+        return 1
+    failures = 0
+    for kind in ("gate_setup_wns", "gate_hold_wns"):
+        slack = float(gates[kind])
+        verdict = "PASS" if slack >= 0.0 else "FAIL"
+        failures += verdict == "FAIL"
+        print(f"{verdict} {path}: {kind} {slack:.3f} ns at {gates['gates']} clock gates")
+    if failures:
         return 1
     counted = sum(int(count) for _, _, count, _ in classes)
     if counted != len(violators):
@@ -55,9 +68,6 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--corners", default="slow fast", help="corners with a report of each mode")
     parser.add_argument("--hold", action="store_true", help="judge hold too (behind a built clock tree)")
-    parser.add_argument("--sram-lead", action="store_true",
-                        help="the clock tree clocks the SRAMs ahead of their output flops, so before the tree "
-                        "the SRAM output margin is noted and not judged")
     args = parser.parse_args()
 
     reports = args.reports or f"build/{args.level}/reports/ihp-sg13g2/{args.level}/base"
@@ -103,9 +113,6 @@ def main():
                     key = f"{args.level}_{args.stage}_{kind}"
                     if slack >= SRAM_SLACK:
                         print(f"PASS {args.level} {mode} {corner} {kind} {slack:.3f} ns (at least {SRAM_SLACK})")
-                    elif kind == "sram_output_wns" and args.sram_lead and not args.hold:
-                        print(f"NOTE {args.level} {mode} {corner} {kind} {slack:.3f} ns is not judged before "
-                              f"the clock tree, which clocks the SRAMs ahead of their output flops")
                     elif any(fnmatch.fnmatch(key, pattern) for pattern in listed):
                         print(f"OPEN {args.level} {mode} {corner} {kind} {slack:.3f} ns (listed as {key})")
                     else:

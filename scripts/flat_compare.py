@@ -13,9 +13,11 @@ import re
 import sys
 
 CLASSES = ["inside_lane", "top_to_lane", "lane_to_top", "inside_top", "lane_to_lane", "input_ports", "output_ports"]
+# Classes that reports from before their time lack: compared where both sides have them.
+LATER_CLASSES = ["clock_gates"]
 
 
-KEPT = re.compile(r"^(mode |setup_wns |hold_wns |class |class_worst )")
+KEPT = re.compile(r"^(mode |setup_wns |hold_wns |gates |gate_setup_wns |gate_hold_wns |class |class_worst )")
 
 
 def report_text(where, name):
@@ -78,8 +80,10 @@ def main():
             before_wns, before = read(args.before, name)
             after_wns, after = read(args.after, name)
             for check in ("setup", "hold"):
-                for cls in CLASSES:
-                    b_count, b_worst = before[(check, cls)]
+                for cls in CLASSES + LATER_CLASSES:
+                    if (check, cls) not in after:
+                        raise SystemExit(f"FAIL {args.after}: {name} lacks the class {check} {cls}")
+                    b_count, b_worst = before.get((check, cls), ("-", "-"))
                     a_count, a_worst = after[(check, cls)]
                     rows.append((mode, corner, check, cls, b_worst, a_worst, b_count, a_count))
                     print(f"{mode:5} {corner:4} {check:5} {cls:12} worst {b_worst:>11} -> {a_worst:>11} ns, "

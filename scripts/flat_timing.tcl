@@ -67,6 +67,22 @@ puts $report "srams [llength $srams]"
 puts $report "sram_output_wns [worst_through [get_pins -of_objects $srams -filter "direction == output"]]"
 puts $report "sram_input_wns [worst_through [get_pins -of_objects $srams -filter "direction == input && name !~ *CLK"]]"
 
+# CLOCK GATE ENABLES
+# A gate's clock comes ahead of its registers by the subtree below it, so its enable has that much
+# less of the cycle.
+proc worst_to {pins delay} {
+    set worst 1e30
+    foreach path [find_timing_paths -to $pins -path_delay $delay -group_path_count 1] {
+        set worst [expr { min($worst, [get_property $path slack]) }]
+    }
+    return $worst
+}
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set gate_enables [get_pins -of_objects $gates -filter "lib_pin_name == GATE"]
+puts $report "gates [llength $gates]"
+puts $report "gate_setup_wns [worst_to $gate_enables max]"
+puts $report "gate_hold_wns [worst_to $gate_enables min]"
+
 # CLOCK ARRIVALS
 # Late and early arrival at every register's clock pin, by level: the top and each lane.
 proc level_of {name} {
@@ -107,6 +123,9 @@ puts $report [format "clock_port ctrl_clk late %.3f early %.3f" \
 # VIOLATORS BY CLASS
 # Every endpoint with negative slack, classed by where its worst path starts and ends.
 proc path_class {start end} {
+    if {[string match */GATE $end] && [get_property [get_cells -of_objects [sta::find_pin $end]] ref_name] eq "sg13g2_slgcp_1"} {
+        return clock_gates
+    }
     set start_level [level_of $start]
     set end_level [level_of $end]
     if {[string first / $start] < 0} {
@@ -129,7 +148,7 @@ proc path_class {start end} {
     }
     return lane_to_lane
 }
-set classes {inside_lane top_to_lane lane_to_top inside_top lane_to_lane input_ports output_ports}
+set classes {inside_lane top_to_lane lane_to_top inside_top lane_to_lane input_ports output_ports clock_gates}
 foreach check {setup hold} delay {max min} {
     set count [dict create]
     set worst [dict create]

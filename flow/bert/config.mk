@@ -124,6 +124,13 @@ export SETUP_SLACK_MARGIN = 0.3
 export SLOW_WIRE_CAP_SCALE = 1.12
 endif
 
+# The SRAM lead and the clock gates' earlier clock, planned into the
+# constraints before the tree as in the lane.
+ifeq ($(SPEED_GRADE),1066)
+export PLANNED_SRAM_LEAD = 0.5
+export PLANNED_GATE_LEAD = 0.55
+endif
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2

@@ -7,6 +7,7 @@ add_keepout {*}$::env(KEEPOUT_AREA)
 # SCAN FLOPS
 # Only the top's own flops, the lanes carry their chains inside
 scan_swap_flops scan_en
+scan_open_clock_gates scan_en
 
 # SRAM OUTPUT FLOPS
 # After the swap, which rebuilds every flop

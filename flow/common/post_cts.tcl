@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] wire_rc.tcl]
 
+# GATED TREES
+source [file join [file dirname [info script]] clock_gates.tcl]
+buffer_gated_clocks sg13g2_buf_4
+
 # SRAM CLOCKS
 # SRAM_CLOCK_LEAD_CELLS, set only by the 1,066 MT/s grade, clocks the SRAMs
 # ahead of their output flops.
@@ -21,6 +25,10 @@ estimate_parasitics -placement
 # SETUP AND HOLD
 repair_timing_helper
 detailed_placement
+if { [info exists ::env(SRAM_CLOCK_LEAD_CELLS)] } {
+  estimate_parasitics -placement
+  report_sram_leads $::env(REPORTS_DIR)/sram_lead.rpt
+}
 check_placement -verbose
 report_tns
 report_wns

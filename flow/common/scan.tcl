@@ -57,6 +57,40 @@ proc scan_swap_flops { enable_port } {
   return [llength $flops]
 }
 
+# CLOCK GATES
+# Synthesis ties the test enable of the clock gates that it infers low. It joins
+# the scan enable here, so that every gate is open in shift.
+proc scan_open_clock_gates { enable_port } {
+  set block [ord::get_db_block]
+  set enable_net [port_net $enable_port]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match clockgate* [$inst getName]] } {
+      lappend gates $inst
+    }
+  }
+  set count 0
+  foreach inst $gates {
+    set iterm [$inst findITerm SCE]
+    set net [$iterm getNet]
+    if { $net ne "NULL" } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      $iterm disconnect
+      if { [llength [$net getITerms]] == 1 } {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+      }
+    }
+    $iterm connect $enable_net
+    incr count
+  }
+  utl::info FLW 914 "Joined the test enable of $count clock gates to $enable_port."
+  return $count
+}
+
 # SCAN STITCH
 # The placed scan flops are split into horizontal strips of equal count, one
 # a chain from south to north. A chain runs west through the lower half of

@@ -155,3 +155,31 @@ proc hang_sram_clocks_ahead { max_fanout cells } {
     utl::info FLW 965 "SRAM $name clocked from [$target getName], $passed cells above its output flops' leaf [$leaf getName] ([sink_count $target] sinks)."
   }
 }
+
+# SRAM LEAD REPORT
+# Each SRAM's clock arrival against the mean arrival of its output flops'
+# clock pins, at the slow corner, with the clocks propagated.
+proc report_sram_leads { file } {
+  set block [ord::get_db_block]
+  set report [open $file w]
+  puts $report "sram clock_arrival flops flop_arrival lead"
+  foreach name [dict keys $::sram_clocks] {
+    set sram [$block findInst $name]
+    set flops {}
+    foreach iterm [$sram getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend flops {*}[output_flops $iterm]
+      }
+    }
+    set sum 0.0
+    foreach flop [lsort -unique $flops] {
+      set sum [expr { $sum + [get_property [sta::find_pin "[$flop getName]/CLK"] arrival_max_rise] }]
+    }
+    set mean [expr { $sum / [llength [lsort -unique $flops]] }]
+    set pin [lindex [dict get $::sram_clocks $name] 0]
+    set arrival [get_property [sta::find_pin "$name/$pin"] arrival_max_rise]
+    puts $report [format "%s %.3f %d %.3f %.3f" $name $arrival [llength [lsort -unique $flops]] $mean [expr { $mean - $arrival }]]
+    utl::info FLW 968 [format "SRAM %s leads its %d output flops by %.3f ns." $name [llength [lsort -unique $flops]] [expr { $mean - $arrival }]]
+  }
+  close $report
+}

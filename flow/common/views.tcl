@@ -3,6 +3,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+# The views carry the built tree's arrivals, never the planned ones.
+unset -nocomplain ::env(PLANNED_SRAM_LEAD) ::env(PLANNED_GATE_LEAD)
 read_sdc $::env(VIEWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -95,7 +95,19 @@ export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 # clocked level with their output flops, so the SRAMs hang at least two
 # clock cells higher up the tree.
 ifeq ($(SPEED_GRADE),1066)
-export SRAM_CLOCK_LEAD_CELLS = 2
+export SRAM_CLOCK_LEAD_CELLS = 4
+endif
+
+# The tree's SRAM lead (0.62 ns and more at the slow corner) and the
+# clock gates' earlier clock (up to 0.52 ns before their registers) are
+# planned into the constraints before the tree, so that placement and the
+# placed timing see them, at a little less than the tree gives the SRAMs
+# and a little more than it gives the gates. The lane's repair estimates
+# the slow corner's wires with the sign-off's factor, as the top's does.
+ifeq ($(SPEED_GRADE),1066)
+export PLANNED_SRAM_LEAD = 0.5
+export PLANNED_GATE_LEAD = 0.55
+export SLOW_WIRE_CAP_SCALE = 1.12
 endif
 
 # The SRAMs' data and mask inputs need up to 1.1 ns of hold at the slow
