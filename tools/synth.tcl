@@ -91,10 +91,39 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# CLOCK GATES
+# The 1,066 MT/s grade turns register enables into the kit's scan clock gates; CLOCK_GATING names the
+# file of registers that keep their clock (SRAM read data, whose SRAMs are clocked ahead of them).
+# The mode ports are constants in function, which synthesis reads as untimed, and every enable
+# behind the reset bypass mux would then keep its multiplexer, so they are timed here.
+set gating [info exists env(CLOCK_GATING)]
+if {$gating} {
+    set channel [open $env(CLOCK_GATING)]
+    set ungated {}
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} {
+            lappend ungated $line
+        }
+    }
+    close $channel
+    if {![llength $ungated]} {
+        error "$env(CLOCK_GATING) names no register"
+    }
+    set_input_delay 0.0 -clock clk_core [get_ports {test_mode scan_en}]
+    if {$level eq "lane"} {
+        set_input_delay 0.0 -clock clk_core [get_ports bist_active]
+    }
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits $env(CLOCK_GATE_MIN_BITS) -except $ungated
+}
+
 # SYNTHESIS
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 write_register_record $out_dir/registers.tsv
+if {$gating} {
+    write_hints $out_dir/hints
+}
 
 # EQUIVALENCE REFERENCE
 write_reference -findings $out_dir/ref.findings $out_dir/ref.v

@@ -22,7 +22,14 @@ slow_libs = $(STDCELL_SLOW_LIB) $(foreach macro,$(MACROS_$(1)),$(KIT_REF)/sg13g2
 SYNTH_SOURCES = tools/synth.tcl $(wildcard rtl/*/*.v) $(wildcard constraints/*/*.sdc) $(wildcard designs/*.json)
 SYNTH = $(SYNTH_EXE) tools/synth.tcl
 synth_level = $(firstword $(subst _, ,$(1)))
-synth_env = SPEED_GRADE=$(if $(findstring _1066,$(1)),1066,1000) LANE_VIEWS=build/lane$(if $(findstring _1066,$(1)),_1066,)/views
+synth_env = SPEED_GRADE=$(if $(findstring _1066,$(1)),1066,1000) LANE_VIEWS=build/lane$(if $(findstring _1066,$(1)),_1066,)/views \
+    $(if $(findstring _1066,$(1)),CLOCK_GATING=$(call ungated_registers,$(call synth_level,$(1))) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS))
+
+# CLOCK GATES
+# The grade's synthesis gates every enable of CLOCK_GATE_MIN_BITS registers or more, except the
+# registers that power/ungated_LEVEL.txt names. A name there that matches no register fails the run.
+ungated_registers = power/ungated_$(1).txt
+CLOCK_GATE_MIN_BITS = 4
 
 build/%/synth/synth.v: $(SYNTH_SOURCES)
 	mkdir -p $(@D)
@@ -32,6 +39,7 @@ build/%/synth/synth.v: $(SYNTH_SOURCES)
 	else \
 	    $(call synth_env,$*) $(SYNTH) $(call synth_level,$*) $(@D) > $(@D)/synth.log 2>&1; \
 	fi
+	if grep -n 'SEQ-012' $(@D)/synth.log; then echo "an ungated register name matches nothing"; exit 1; fi
 
 .PRECIOUS: build/%/synth/synth.v
 
@@ -40,6 +48,8 @@ build/%/synth/synth.v: $(SYNTH_SOURCES)
 build/bert/synth/synth.v: $(wildcard build/lane/views/lane_slow.lib)
 build/bert_1066/synth/synth.v: $(wildcard build/lane_1066/views/lane_slow.lib)
 build/lane_1066/synth/synth.v build/bert_1066/synth/synth.v: build/eco/rtl/.patched
+build/lane_1066/synth/synth.v: $(call ungated_registers,lane)
+build/bert_1066/synth/synth.v: $(call ungated_registers,bert)
 
 # PLACE AND ROUTE
 # $(call flow_make,LEVEL) TARGETS runs the stock flow on flow/LEVEL/config.mk.
