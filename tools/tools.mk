@@ -66,7 +66,8 @@ SIM_VERILATE = $(SIM_EXE) verilate
 # runs in the real folder of build/LEVEL with the inputs one folder below.
 eqcheck_job = sed -e 's|@DIR@|$(2)|g' -e 's|@NETLIST@|$(3)|' -e 's|@TOP@|$(1)|g' \
     -e "s|@LIBS@|$(foreach lib,$(call slow_libs,$(1)),'$(lib)',)|" -e 's|,\]|]|' \
-    -e 's|@CONSTANTS@|$(4)|' tools/eqcheck.yaml.in
+    -e 's|@CONSTANTS@|$(4)|' -e 's|@HINTS@|$(if $(5),hints,stages)|' \
+    -e 's|@GATES@|$(if $(5),clock_gates: as_enables)|' tools/eqcheck.yaml.in
 EQUIV = $(EQUIV_EXE) --config
 
 build/%/eqcheck_synth.yaml: tools/eqcheck.yaml.in build/%/synth/synth.v
@@ -102,10 +103,14 @@ build/$(1)$(SUFFIX)/layout_eq/layout.v: $$(call results,$(1))/$$(LAST_STAGE).odb
 	mkdir -p $$(@D)
 	$$(call write_netlist,$$<,$$@) > $$(@D)/write.log 2>&1
 	rm -rf $$(@D)/stages
+	rm -rf $$(@D)/hints
 	cp -r $$(SYNTH_DIR_$(1))/ref.v $$(SYNTH_DIR_$(1))/ref.v.boxes $$(SYNTH_DIR_$(1))/stages $$(@D)/
+	$$(if $$(SUFFIX),cp -r $$(SYNTH_DIR_$(1))/hints $$(@D)/)
 
+# The grade's netlists hold inferred clock gates: the job takes synthesis's hints, which cover the
+# stages and the gates.
 build/$(1)$(SUFFIX)/eqcheck_layout.yaml: tools/eqcheck.yaml.in build/$(1)$(SUFFIX)/layout_eq/layout.v
-	$$(call eqcheck_job,$(1),layout_eq,layout.v,scan_en: 0$$(comma) test_mode: 0) > $$@
+	$$(call eqcheck_job,$(1),layout_eq,layout.v,scan_en: 0$$(comma) test_mode: 0,$$(SUFFIX)) > $$@
 
 equiv-layout-$(1): build/$(1)$(SUFFIX)/eqcheck_layout.yaml
 	cd "$$$$(realpath build/$(1)$(SUFFIX))" && $$(EQUIV) eqcheck_layout.yaml
