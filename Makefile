@@ -116,8 +116,8 @@ flat-timing:
 	python3 scripts/check_timing.py bert --stage flat --reports $(FLAT_DIR) --hold --corners "$(FLAT_CORNERS)"
 
 # Worst slack and violators of every class: release 1.1 (the ECO) against release 1.0's flat timing,
-# and the 1,066 MT/s grade against release 1.1's.
-FLAT_BEFORE = $(if $(SUFFIX),runs/flat_release_1.1.txt,runs/flat_release_1.0.txt)
+# and the 1,066 MT/s grade's power revision against release 1.2's, the grade as first signed off.
+FLAT_BEFORE = $(if $(SUFFIX),runs/flat_release_1.2.txt,runs/flat_release_1.0.txt)
 .PHONY: flat-compare
 flat-compare:
 	python3 scripts/flat_compare.py $(FLAT_BEFORE) $(FLAT_DIR) --rst $(FLAT_DIR)/compare.rst | tee $(FLAT_DIR)/compare.log
