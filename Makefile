@@ -399,3 +399,4 @@ clean:
 include handoff/handoff.mk
 include handoff/sdc.mk
 include eco/eco.mk
+include power/power.mk

@@ -1,23 +1,23 @@
 {
   "top": "lane",
   "files": [
-    "build/eco/rtl/common/march_engine.v",
-    "build/eco/rtl/common/sram_1p.v",
-    "build/eco/rtl/common/sram_2p.v",
-    "build/eco/rtl/lane/lane.v",
-    "build/eco/rtl/lane/lane_align.v",
-    "build/eco/rtl/lane/lane_bist.v",
-    "build/eco/rtl/lane/lane_compare.v",
-    "build/eco/rtl/lane/lane_delay_line.v",
-    "build/eco/rtl/lane/lane_dq_delay.v",
-    "build/eco/rtl/lane/lane_map.v",
-    "build/eco/rtl/lane/lane_map_bank.v",
-    "build/eco/rtl/lane/lane_prbs.v",
-    "build/eco/rtl/lane/lane_regs.v",
-    "build/eco/rtl/lane/lane_reset.v",
-    "build/eco/rtl/lane/lane_stream.v",
-    "build/eco/rtl/lane/lane_strobe.v",
-    "build/eco/rtl/lane/lane_window.v"
+    "build/power/rtl/common/march_engine.v",
+    "build/power/rtl/common/sram_1p.v",
+    "build/power/rtl/common/sram_2p.v",
+    "build/power/rtl/lane/lane.v",
+    "build/power/rtl/lane/lane_align.v",
+    "build/power/rtl/lane/lane_bist.v",
+    "build/power/rtl/lane/lane_compare.v",
+    "build/power/rtl/lane/lane_delay_line.v",
+    "build/power/rtl/lane/lane_dq_delay.v",
+    "build/power/rtl/lane/lane_map.v",
+    "build/power/rtl/lane/lane_map_bank.v",
+    "build/power/rtl/lane/lane_prbs.v",
+    "build/power/rtl/lane/lane_regs.v",
+    "build/power/rtl/lane/lane_reset.v",
+    "build/power/rtl/lane/lane_stream.v",
+    "build/power/rtl/lane/lane_strobe.v",
+    "build/power/rtl/lane/lane_window.v"
   ],
   "inc": [],
   "clocks": [
@@ -35,19 +35,19 @@
   "bench": {
     "top": "bert_tb",
     "files": [
-      "build/eco/rtl/common/clock_gate.v",
-      "build/eco/rtl/common/reset_sync.v",
-      "build/eco/rtl/top/bert.v",
-      "build/eco/rtl/top/clock_reset.v",
-      "build/eco/rtl/top/control_bridge.v",
-      "build/eco/rtl/top/control_slave.v",
-      "build/eco/rtl/top/lane_port.v",
-      "build/eco/rtl/top/mbist_control.v",
-      "build/eco/rtl/top/results_copy.v",
-      "build/eco/rtl/top/sequencer.v",
-      "build/eco/rtl/top/slot_delay.v",
-      "build/eco/rtl/top/sweep_scheduler.v",
-      "build/eco/rtl/top/top_registers.v",
+      "build/power/rtl/common/clock_gate.v",
+      "build/power/rtl/common/reset_sync.v",
+      "build/power/rtl/top/bert.v",
+      "build/power/rtl/top/clock_reset.v",
+      "build/power/rtl/top/control_bridge.v",
+      "build/power/rtl/top/control_slave.v",
+      "build/power/rtl/top/lane_port.v",
+      "build/power/rtl/top/mbist_control.v",
+      "build/power/rtl/top/results_copy.v",
+      "build/power/rtl/top/sequencer.v",
+      "build/power/rtl/top/slot_delay.v",
+      "build/power/rtl/top/sweep_scheduler.v",
+      "build/power/rtl/top/top_registers.v",
       "tb/bert_model.sv",
       "tb/phy_model.sv",
       "tb/bert_tb.sv"
