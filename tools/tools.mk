@@ -35,11 +35,11 @@ build/%/synth/synth.v: $(SYNTH_SOURCES)
 
 .PRECIOUS: build/%/synth/synth.v
 
-# The top reads the lane's timing views once they exist; the grade's levels read release 1.1's RTL,
-# the ECO's patched copy.
+# The top reads the lane's timing views once they exist; the grade's levels read release 1.1's RTL
+# with the power revision's enables (power/power.mk).
 build/bert/synth/synth.v: $(wildcard build/lane/views/lane_slow.lib)
 build/bert_1066/synth/synth.v: $(wildcard build/lane_1066/views/lane_slow.lib)
-build/lane_1066/synth/synth.v build/bert_1066/synth/synth.v: build/eco/rtl/.patched
+build/lane_1066/synth/synth.v build/bert_1066/synth/synth.v: build/power/rtl/.patched
 
 # PLACE AND ROUTE
 # $(call flow_make,LEVEL) TARGETS runs the stock flow on flow/LEVEL/config.mk.
