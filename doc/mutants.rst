@@ -373,3 +373,133 @@ lanes' clear in the map and ctrlport runs. The coverage report agrees with
 the analysis of mutant 22: ``lane_regs.v:199``, ``lane_map.v:133`` and the
 SLVERR arm of ``control_bridge.v:208`` are among the points that no run
 reaches. Neither probe is kept.
+
+Power revision of the 1,066 MT/s grade
+--------------------------------------
+
+The power revision adds register enables for clock gating to the grade's
+RTL (see the *Design review*, section Power revision of the 1,066 MT/s
+grade). We ran the sign-off command's ``bench``, ``coverage`` and
+``mutants`` checks of both grade levels on the patched copy that
+``make power-rtl`` writes, with the bench of release 1.2 unchanged. All
+passed.
+
+.. list-table:: Function checks of the power revision
+   :header-rows: 1
+
+   * - figure
+     - lane_1066, release 1.2
+     - lane_1066, power revision
+     - bert_1066, power revision
+   * - bench runs passed
+     - 10 of 10
+     - 10 of 10
+     - 10 of 10
+   * - lines covered
+     - 99.1% (875 of 883)
+     - 98.8% (951 of 963)
+     - 99.2% (1687 of 1701)
+   * - branches covered
+     - 98.5% (325 of 330)
+     - 98.6% (410 of 416)
+     - 98.5% (700 of 711)
+   * - mutants, all (bar 85%)
+     - 27 of 30
+     - 27 of 30
+     - 27 of 30
+   * - mutants, control (bar 70%)
+     - 18 of 20
+     - 19 of 20
+     - 19 of 20
+
+The one branch that the revision leaves unreached is the ``bist_active``
+arm of the pattern SRAM's enables in ``lane_stream``. Those enables load
+only around a fetch or a control access, and neither comes while BIST holds
+the macros, so the arm is reached only when a run or an access meets a
+rising select.
+
+The edits moved the draw of some mutants. Two mutants hold a new enable at
+1, the load of stage 5 of the expected delay line (lane 13) and the update
+pipeline's enable in a map bank (bert 109), and the proof replaced both as
+changing no output. The bench caught the six that hold a new enable at 0
+or invert it (lane 20, 95, 102, 105 and 108, bert 108). No enable mutant
+survived. Four mutants survived at each level.
+
+.. list-table:: Survivors of the power revision
+   :header-rows: 1
+   :widths: 5 5 7 18 22 43
+
+   * - level
+     - number
+     - draw
+     - place
+     - change
+     - outcome
+   * - lane
+     - 4
+     - all
+     - ``rtl/lane/lane_map_bank.v:161``, bank 2
+     - ``hist1_data[3]`` inverted on its way into ``hist2_data``
+     - Not reached by the bench. ``hist2_data`` is added to an update
+       only through ``match3``, when an update reads the word that the
+       write port wrote two cycles before and not the one it wrote in the
+       cycle before. The mutant sits on the line that the revision gave the
+       write history's enable, so it is new to the draw, but it changes
+       the data path, not the enable.
+   * - lane
+     - 5
+     - all
+     - ``rtl/lane/lane_map.v:142``
+     - ``access_word`` loads the request address in every cycle of
+       ``ACCESS_IDLE``, not only with a request
+     - Not observable at the pins, as release 1.1's survivor 14. Every
+       request loads the word, so ``ACCESS_WAIT`` and ``ACCESS_READ`` use
+       the right one. In ``ACCESS_IDLE`` the word reaches only the banks'
+       read address, in the cycle that clears ``rd_en``, while the read
+       port is disabled.
+   * - lane
+     - 6
+     - all
+     - ``rtl/common/march_engine.v:57``, engine of map bank 1
+     - ``!injected`` stuck at 1 in ``op_inject``
+     - The mutant and reason of release 1.0's survivor 6.
+   * - lane
+     - 104
+     - control
+     - ``rtl/lane/lane_map.v:142``
+     - held value of ``access_is_write`` in ``ACCESS_IDLE`` stuck at 1
+     - Equivalent, as release 1.0's survivor 102. The register is read only
+       in ``ACCESS_WAIT``, and every change to ``ACCESS_WAIT`` loads it
+       from the request.
+   * - bert
+     - 0
+     - all
+     - ``rtl/lane/lane_map_bank.v:130``, lane 0 bank 3
+     - ``wr_data`` has no reset
+     - The mutant and reason of release 1.1's survivor 0.
+   * - bert
+     - 14
+     - all
+     - ``rtl/lane/lane_map.v:142``, lane 0
+     - ``access_word[2]`` loads 0 in ``ACCESS_IDLE`` when no request comes
+     - The mutant of release 1.1's survivor 14. With the revision the
+       banks' read address loads only for an update, a control access or
+       the cycle that clears ``rd_en``, so the mutant moves that address
+       less often than before, and only while the read port is disabled.
+   * - bert
+     - 23
+     - all
+     - ``rtl/top/bert.v:513``
+     - ``bus_err`` stuck at 0: a lane's SLVERR is lost
+     - The mutant and reason of release 1.1's survivor 22.
+   * - bert
+     - 112
+     - control
+     - ``rtl/common/march_engine.v:69``, lane 3 bank 2
+     - ``start`` inverted as the condition that clears ``injected`` while
+       the engine is idle
+     - The mutant and reason of release 1.1's survivor 109.
+
+The runs were ``--only bench`` and ``--only coverage,mutants`` with 2 jobs
+at each level, on the RTL of commit 082d654. The netlist runs of the
+revision come with its synthesis.
