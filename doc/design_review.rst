@@ -430,3 +430,244 @@ the S rows of the main table.
      - passes (release 1.2 run: ``constrained`` passed at ``bert_1066``,
        all 16 lane ``scan_out`` pins timed in shift at +8.66 to
        +10.36 ns, flat +8.49 ns at the worst, ``scan_out[1]``)
+
+Power revision of the 1,066 MT/s grade
+--------------------------------------
+
+The power revision gives the grade clock gates on the register groups that
+load in every cycle but hold nothing new. Synthesis turns each register
+enable of the RTL into one of the kit's clock gates (``sg13g2_slgcp_1``,
+with ``scan_en`` as its test enable), so the RTL side is an enable on each
+such group. The enables are in ``power/clock_enables.patch`` on release
+1.1's RTL with the ECO's patch, and ``make power-rtl`` writes the patched
+copy to ``build/power/rtl``, which the grade's synthesis and sign-off read.
+
+Release 1.2's sign-off power run of the lane on the workload gave 54.1 mW,
+of which 40.4 mW went to the clock pins of the 6,377 scan flops. Only 1,540
+of them changed on that run. Of the 4,837 that never changed, 1,960 already
+loaded under an enable and 2,877 loaded in every cycle.
+
+Every new enable is exact. A register outside a valid word or slot holds
+zeros, so a stage loads only when a valid bit enters it or leaves it, and a
+closed stage holds the value it would have loaded. Registers that are read
+only with a dwell's end word load with that word's end tag. The SRAM
+clocks and the control clock gate are unchanged, and every gated register
+keeps its asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 20 10
+
+   * - id
+     - finding
+     - fix
+     - covered by
+     - status
+   * - P1
+     - A gate that follows a unit's mode cuts the control port's SRAM
+       access and the map clear. A control write to a map word then never
+       gets its ``access_done``, ``cfg_ack`` never comes, and the bridge
+       waits for a core reset. Switching the map off in a sweep would
+       freeze the update pipeline's valid bits at 1.
+     - The map's read port opens for an update, for a control access from
+       its request until it is answered (``access_state`` not idle), and
+       for one more cycle to clear its enable. The update and write
+       history stages open for their own valid bits. The map clear writes
+       through the write port, whose registers already load under their
+       own enable. The map enable reaches only the request valid bits,
+       which load in the cycle of every dwell end and in the two after
+       it, so they clear whatever the enable does. The pattern SRAM's enables open for a
+       fetch slot, a pending access or a set ``sram_men``.
+     - bench runs ctrlport, map and resets
+     - passes on the RTL, netlists not run
+   * - P2
+     - The stream group is idle only on lane 0, whose return latency is 0
+       in the bench. Lanes 1 to 3 run at 1, 2 and 3, and a read that lost
+       to a write keeps its dwell tags with an empty word.
+     - Each stage of the expected delay line carries its read's slot bit
+       (a stage is now 82 bits) and loads when a slot enters or leaves it.
+       The dwell tags of the slot pipeline and of the compare stages load
+       with the slot bits of their stage (``rd_2`` to ``rd_5``, and
+       ``slot_1`` to ``slot_4`` in the compare).
+     - bench runs workload and training
+     - passes on the RTL, netlists not run
+   * - P3
+     - The clock tree puts each SRAM's clock ahead of the flops that
+       capture its read data, so a clock gate in front of those flops
+       would undo the lead.
+     - The 256 capture flops of each lane and the 192 of the top get no
+       enable, and ``power/ungated.txt`` lists them so that synthesis keeps
+       them off any gate. The March engines' ``rdata_q`` moved to a block
+       of its own for that.
+     - sign-off timing of the grade's netlists
+     - not run
+   * - P5
+     - There is no compare or training mode signal, and a training flag
+       rebuilt from the dwell marks runs 8 to 16 cycles ahead of the dwell
+       logic, so a gate that closes on the last mark cuts off the last
+       dwell.
+     - No enable reads a unit's mode or a training flag. The dwell sums
+       load on a marked word, an end word or a sweep clear of the compare's
+       own stage, and the alignment's search flag, group base and
+       candidate tree load with the end tag of their own word.
+     - bench runs training, map and workload
+     - passes on the RTL, netlists not run
+
+The enables are ORs of registers, one or two gates ahead of a clock gate.
+Two take the stage select of their data mux as well: a stage of the
+expected delay line compares the return latency with its index, and a stage
+of the top's slot delay compares the insert position with its index. Both
+selects come from configuration registers that do not change during a run.
+
+The groups and their enables are listed below, with their flops in release
+1.2's netlists. The reason gives when each group holds still. The figures
+of idle flops come from the workload run of the lane (lane 0), and the
+reasons hold on all four lanes.
+
+.. list-table:: Gated groups of each lane
+   :header-rows: 1
+   :widths: 26 7 30 37
+
+   * - register group
+     - flops
+     - enable
+     - reason
+   * - expected delay line, stages 0 to 7
+     - 656
+     - slot bit entering or leaving the stage
+     - Stages beyond the lane's return latency never hold a slot (1 to 7
+       on lane 0, 2 to 7 on lane 1, and so on). The others hold still
+       between reads.
+   * - dwell tags, ``tag_2`` to ``tag_5``
+     - 64
+     - ``rd_slot || rd_2``, then ``rd_k-1 || rd_k``
+     - zero outside read slots, idle between reads and in write bursts
+   * - compare tags, ``exp_tag_1``, ``exp_tag_2``, ``tag_3``, ``tag_4``
+     - 54
+     - ``exp_slot || slot_1``, then ``slot_k-1 || slot_k``
+     - as the dwell tags
+   * - write data, ``phy_wr_data``, ``phy_wr_en``
+     - 65
+     - ``wr_5 || phy_wr_en``
+     - zero outside write slots, idle on every read-only run
+   * - pattern SRAM enables
+     - 3
+     - ``wr_2 || rd_2 || access_pending || sram_men``
+     - at 0 without a fetch or control access, idle on PRBS runs
+   * - pattern read data, ``access_rdata``
+     - 32
+     - ``read_wait[2] || access_done``
+     - zero outside a control response
+   * - error bits, ``errors_3``
+     - 64
+     - ``exp_valid_2 || valid_3``
+     - zero outside compared words
+   * - error counts, ``count_4``, ``dwell_inc_4``, ``marked_4``
+     - 65
+     - ``valid_3 || valid_4``
+     - zero outside compared words
+   * - error total, ``total_5``
+     - 7
+     - ``valid_4 || valid_5``
+     - zero outside compared words
+   * - dwell sums, ``dwell_sum``, ``word_sum``
+     - 144
+     - ``marked_4 || end_4 || sweep_clear``
+     - move only on dwell words and at the end word
+   * - map requests, even and next odd
+     - 200
+     - ``dwell_end || drain_pending``
+     - set only in the cycle after a dwell end
+   * - map requests, odd
+     - 100
+     - ``drain_pending || odd_valid != 0``
+     - set only two cycles after a dwell end
+   * - map read data, ``access_rdata``
+     - 32
+     - ``access_state[1] || access_done``
+     - zero outside a control response
+   * - map bank read port, four banks
+     - 104
+     - ``update_valid || access_busy || rd_en``
+     - idle between dwell ends and control accesses
+   * - map bank update pipeline, four banks
+     - 212
+     - ``u0_valid || u1_valid || u2_valid``
+     - idle between dwell ends
+   * - map bank write history, four banks
+     - 164
+     - ``wr_en || hist1_valid``
+     - idle without an update, a control write or a map clear
+   * - candidate counts, ``count_4``
+     - 96
+     - ``marked_3``
+     - read only by the score of a marked word
+   * - alignment search flag and group base, three stages
+     - 30
+     - ``dwell_end``, ``end_3``, ``end_4``
+     - read only at a dwell's end word
+   * - alignment candidate tree and its base
+     - 158
+     - ``end_5``
+     - read only by the update after an end word
+   * - March engines, pattern SRAM and four map banks
+     - 316
+     - ``running || mem_read || check_1 || check_2``
+     - idle outside BIST runs
+   * - register response, ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
+     - 34
+     - ``cfg_req || cfg_ack || pat_done || map_done``
+     - zero outside a response
+   * - window pass bits and taps
+     - 64
+     - ``dwell_end``
+     - read only by the step after a dwell end
+
+The lane gains 13 flops: the slot bit of each delay stage, ``rd_5`` in the
+stream and ``slot_1`` to ``slot_4`` in the compare. Of the 2,877 flops that
+loaded in every cycle without changing, 2,492 are now in a gated group. The
+other 385 are the 256 SRAM read captures, the lane's input registers, the
+DQ delay codes (which follow the sweep offset), and single control bits
+such as ``wr_2`` to ``wr_5``, ``dwell_end`` and ``access_done``, where a
+clock gate would cost as much as it saves.
+
+.. list-table:: Gated groups of the top
+   :header-rows: 1
+   :widths: 26 7 30 37
+
+   * - register group
+     - flops
+     - enable
+     - reason
+   * - read slot delay, 24 stages
+     - 216
+     - insert at the stage, or a slot strobe in this or the next stage
+     - Only stages at and below the insert position ever hold a slot, and
+       each holds still between slots.
+   * - write slot delay, 24 stages
+     - 48
+     - as the read slot delay
+     - as the read slot delay
+   * - lane bus request fields, four ports
+     - 184
+     - ``cfg_req_in``
+     - read by the lanes only with a request
+   * - lane bus response, four ports
+     - 132
+     - ``cfg_ack || cfg_ack_out``
+     - zero outside an acknowledge
+   * - March engines, program and results SRAMs
+     - 173
+     - ``running || mem_read || check_1 || check_2``
+     - idle outside BIST runs
+
+On the revision's RTL, the sign-off bench passes all ten runs at both
+levels with release 1.2's figures (3,372 workload cycles, 5,142 BIST
+cycles), and coverage and mutants meet their bars. The *Mutant survivors*
+(section Power revision of the 1,066 MT/s grade) lists the figures and the
+survivors. The four-state check passes on the revision's copy
+(``make xcheck ECO_RTL_PREFIX=build/power/``), and so does the BIST select
+guard (``make guard GRADE=1066 ECO_RTL_PREFIX=build/power/``): all 22 SRAM
+wrappers idle at least 9 cycles before and 6 after each of the 220 select
+changes, with their addresses held as long. Scan and the netlist runs
+follow the revision's synthesis.
