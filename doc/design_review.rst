@@ -476,8 +476,9 @@ keeps its asynchronous reset.
        through the write port, whose registers already load under their
        own enable. The map enable reaches only the request valid bits,
        which load in the cycle of every dwell end and in the two after
-       it, so they clear whatever the enable does. The pattern SRAM's enables open for a
-       fetch slot, a pending access or a set ``sram_men``.
+       it, so they clear whatever the enable does. The pattern SRAM's
+       enables open for a fetch slot, a pending access or a set
+       ``sram_men``.
      - bench runs ctrlport, map and resets
      - passes on the RTL, netlists not run
    * - P2
