@@ -71,7 +71,7 @@ def read_netlist(path):
     body = re.search(r"\bmodule\s+\w+.*?;(.*)\bendmodule", text, re.S)
     if not body:
         raise Unreadable(f"{path}: no module")
-    statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+    statement = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*$", re.S)
     connection = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
     cells = {}
     for text in body[1].split(";"):

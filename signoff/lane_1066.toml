@@ -1,5 +1,5 @@
 # The 1,066 MT/s speed grade of the lane: core clock 7.5 ns, on release 1.1's RTL.
-include = "signoff/lane_1066.limits.toml"
+include = ["signoff/lane_1066.limits.toml", "signoff/power/lane_1066.${power_scenario}.toml"]
 design = "designs/lane_1066.json"
 
 [files]
@@ -76,3 +76,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# POWER
+[vars]
+power_scenario = "compare"
