@@ -1,6 +1,6 @@
 # The 1,066 MT/s speed grade of the top: core clock 7.5 ns, control clock 15 ns, on release 1.1's RTL,
 # with the lanes of the same grade.
-include = "signoff/bert_1066.limits.toml"
+include = ["signoff/bert_1066.limits.toml", "signoff/power/bert_1066.${power_scenario}.toml"]
 design = "designs/bert_1066.json"
 patience = 2
 
@@ -82,3 +82,17 @@ from = ["s_axi_aresetn"]
 to = ["u_clock_reset.u_ctrl_reset.stage1"]
 modes = ["func", "mbist"]
 reason = "control reset pin, synchronized on the control clock for assertion and release"
+
+# POWER
+# -D power_scenario=compare, sweep or mbist takes the workload run, window, mode and the lanes' power of
+# [power] from signoff/power/bert_1066.SCENARIO.toml. The scenario is included, not set here, because
+# [vars] reach strings only and a window or a lane's power is a number that no later file may change.
+# The default is the sweep, the highest power at release 1.2 (289.57 mW against 233.88 on the
+# workload and 254.73 in BIST), since static IR drop is judged at that power.
+[vars]
+power_scenario = "sweep"
+
+# The sweep's power is to come down by 15% from release 1.2's 289.57 mW (run build/so/bert_sweep).
+[[goal]]
+figure = "power_mw"
+max = 246.13

@@ -78,5 +78,15 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 # POWER
+# -D power_scenario=compare, sweep or mbist takes the workload run, window and mode of [power] from
+# signoff/power/lane_1066.SCENARIO.toml. The scenario is included, not set here, because [vars] reach
+# strings only and a window is a number that no later file may change. The default is the sweep, the
+# highest power at release 1.2 (67.83 mW against 54.11 on the workload and 57.34 in BIST), since
+# static IR drop is judged at that power.
 [vars]
-power_scenario = "compare"
+power_scenario = "sweep"
+
+# The sweep's power is to come down by 15% from release 1.2's 67.83 mW (run build/so/lane_sweep).
+[[goal]]
+figure = "power_mw"
+max = 57.65

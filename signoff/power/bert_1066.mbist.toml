@@ -1,0 +1,8 @@
+# The mbist run's clean BIST pass, all 22 SRAMs marching, in the lane's window.
+[power]
+workload = "test=mbist"
+mode = "mbist"
+from_ns = 20306.25
+to_ns = 58833.75
+# Each lane counts at lane_1066's mbist scenario: power_mw 57.341 of the run build/so/lane_mbist.
+macro_mw.lane = 57.341

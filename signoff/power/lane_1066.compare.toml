@@ -1,0 +1,3 @@
+[power]
+workload = "test=workload"
+mode = "func"
