@@ -187,6 +187,7 @@ def main():
     parser.add_argument("runs", nargs="+", metavar="NAME=FOLDER", help="a sign-off run folder and its column name")
     parser.add_argument("--idle", help="idle flops by group, lane and scenario (power_idle.py's table)")
     parser.add_argument("--rst", help="also write the tables as reStructuredText")
+    parser.add_argument("--rst-min-flops", type=int, default=1, help="groups of fewer flops share one row there")
     args = parser.parse_args()
     try:
         runs = {}
@@ -202,7 +203,7 @@ def main():
     write(runs, idle, sys.stdout, "text")
     if args.rst:
         with open(args.rst, "w") as out:
-            write(runs, idle, out, "rst")
+            write(runs, idle, out, "rst", args.rst_min_flops)
     return 0
 
 
@@ -225,7 +226,7 @@ def read_idle(path):
 
 
 # OUTPUT
-def write(runs, idle, out, style):
+def write(runs, idle, out, style, min_flops=1):
     names = list(runs)
     units = sorted({unit for by_unit, _ in runs.values() for unit in by_unit},
                    key=lambda unit: -max(runs[name][0].get(unit, 0) for name in names))
@@ -234,16 +235,23 @@ def write(runs, idle, out, style):
     table(out, style, "Power by unit (mW)", ["unit"] + names, rows)
 
     first = runs[names[0]][1]
+    idle_order = names + sorted({name for scenarios in idle.values() for name in scenarios} - set(names))
     order = sorted(first, key=lambda group: -max(runs[name][1].get(group, {}).get("watts", 0) for name in names))
+    small = [group for group in order if first[group]["flops"] < min_flops]
+    order = [group for group in order if first[group]["flops"] >= min_flops]
     rows = []
     for group in order:
         rows.append([group, str(first[group]["flops"])]
                     + [f"{runs[name][1].get(group, {}).get('watts', 0) * 1e3:.3f}" for name in names]
                     + [", ".join(name for name in names if not runs[name][1].get(group, {}).get("toggles", True)) or "-"]
-                    + ([", ".join(sorted(idle.get(group, ()))) or "-"] if idle else [])
+                    + ([", ".join(name for name in idle_order if name in idle.get(group, ())) or "-"] if idle else [])
                     + ["enable" if first[group]["enable"] else "every cycle"])
     heading = (["group", "flops"] + [f"{name} mW" for name in names] + ["still on lane 0 in"]
                + (["idle on all four lanes in"] if idle else []) + ["loads"])
+    if small:
+        rows.append([f"{len(small)} smaller groups", str(sum(first[group]["flops"] for group in small))]
+                    + [f"{sum(runs[name][1].get(group, {}).get('watts', 0) for group in small) * 1e3:.3f}" for name in names]
+                    + [""] * (len(heading) - 2 - len(names)))
     table(out, style, "Power by register group", heading, rows)
 
 
