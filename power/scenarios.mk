@@ -16,10 +16,10 @@ power-runs:
 	done
 
 # IDLE REGISTERS
-# The bench is built as the sign-off builds it, with the lane's sign-off models and a probe bound
-# into it, so the windows and traces fall on the sign-off's own times.
+# The bench is built as the sign-off builds it, with the SRAM models of the sign-off's own bench run
+# and a probe bound into it, so the windows and traces fall on the sign-off's own times.
 POWER_TRACE = build/power_trace
-POWER_MODELS ?= $(POWER_RUNS)/lane_compare/activity/models.sv
+POWER_MODELS ?= $(POWER_RUNS)/lane_bench/bench/models.sv
 POWER_INSTANCES ?= $(POWER_RUNS)/lane_compare/power/instances.tsv
 POWER_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bert_1066.json"))["files"]))')
 POWER_WINDOWS = compare=$(POWER_TRACE)/workload.vcd:258.75:31170 \
@@ -27,6 +27,7 @@ POWER_WINDOWS = compare=$(POWER_TRACE)/workload.vcd:258.75:31170 \
     mbist=$(POWER_TRACE)/mbist.vcd:20306.25:58833.75
 
 power-idle:
+	$(SIGNOFF) signoff/lane_1066.toml --only bench --out $(POWER_RUNS)/lane_bench > $(POWER_RUNS)/lane_bench.log 2>&1
 	test -f $(POWER_MODELS) || { echo "no sign-off models $(POWER_MODELS)"; exit 1; }
 	rm -rf $(POWER_TRACE)
 	mkdir -p $(POWER_TRACE)
@@ -45,7 +46,7 @@ power-idle:
 	    +power_vcd_from_ns=48000 > $(POWER_TRACE)/map.log 2>&1
 	$(POWER_TRACE)/obj/bench +verilator+seed+1 +test=mbist +period_ns=7.5 +power_vcd=$(POWER_TRACE)/mbist.vcd \
 	    +power_vcd_from_ns=20000 > $(POWER_TRACE)/mbist.log 2>&1
-	for run in workload map mbist; do tail -3 $(POWER_TRACE)/$$run.log | grep -q "^BENCH PASS" || { echo "FAIL $$run"; exit 1; }; done
+	for run in workload map mbist; do grep -q "^BENCH PASS" $(POWER_TRACE)/$$run.log && ! grep -q "BENCH FAIL" $(POWER_TRACE)/$$run.log || { echo "FAIL $$run"; exit 1; }; done
 	grep "^POWER sweep_running [01] 4[89]" $(POWER_TRACE)/map.log
 	grep -m 2 "^POWER bist_active" $(POWER_TRACE)/mbist.log | tail -1
 	python3 scripts/power_idle.py $(POWER_INSTANCES) $(POWER_WINDOWS) --out $(POWER_TRACE)/idle.tsv
