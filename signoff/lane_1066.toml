@@ -1,5 +1,5 @@
 # The 1,066 MT/s speed grade of the lane: core clock 7.5 ns, on release 1.1's RTL.
-include = "signoff/lane_1066.limits.toml"
+include = ["signoff/lane_1066.limits.toml", "signoff/power/lane_1066.${power_scenario}.toml"]
 design = "designs/lane_1066.json"
 
 [files]
@@ -76,3 +76,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# POWER
+# -D power_scenario=compare, sweep or mbist takes the workload run, window and mode of [power] from
+# signoff/power/lane_1066.SCENARIO.toml. The scenario is included, not set here, because [vars] reach
+# strings only and a window is a number that no later file may change. The default is the sweep, the
+# highest power at release 1.2 (67.83 mW against 54.11 on the workload and 57.34 in BIST), since
+# static IR drop is judged at that power.
+[vars]
+power_scenario = "sweep"
+
+# The sweep's power is to come down by 15% from release 1.2's 67.83 mW (run build/so/lane_sweep).
+[[goal]]
+figure = "power_mw"
+max = 57.65
