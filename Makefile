@@ -139,14 +139,18 @@ check-floorplan:
 	$(grade_env) openroad -python -exit scripts/check_floorplan.py lane
 	$(grade_env) openroad -python -exit scripts/check_floorplan.py bert
 
-# The four-state check and the guard simulate the ECO's RTL, the patched copy under build/eco.
+# The four-state check and the guard simulate the grade's RTL: the ECO's patched copy under
+# build/eco, and for the 1,066 MT/s grade the power revision's copy under build/power.
 ECO_RTL_PREFIX = $(ECO_BUILD)/
+GRADE_RTL_PREFIX = $(if $(SUFFIX),$(POWER_BUILD)/,$(ECO_RTL_PREFIX))
+.PHONY: grade-rtl
+grade-rtl: $(if $(SUFFIX),power-rtl,eco-rtl)
 
-xcheck: eco-rtl
-	mkdir -p build/xcheck
-	sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(ECO_RTL_PREFIX)rtl/|' tb/xcheck.f > build/xcheck/files.f
-	$(SIM) -DFUNCTIONAL --top xcheck_tb -f build/xcheck/files.f > build/xcheck/xcheck.log 2>&1 || { tail -20 build/xcheck/xcheck.log; exit 1; }
-	grep -q "XCHECK PASS" build/xcheck/xcheck.log
+xcheck: grade-rtl
+	mkdir -p build/xcheck$(SUFFIX)
+	sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(GRADE_RTL_PREFIX)rtl/|' tb/xcheck.f > build/xcheck$(SUFFIX)/files.f
+	$(SIM) -DFUNCTIONAL --top xcheck_tb -f build/xcheck$(SUFFIX)/files.f > build/xcheck$(SUFFIX)/xcheck.log 2>&1 || { tail -20 build/xcheck$(SUFFIX)/xcheck.log; exit 1; }
+	grep -q "XCHECK PASS" build/xcheck$(SUFFIX)/xcheck.log
 
 # The four-state check must fail on a copy of the ECO's RTL with a deliberate fault.
 xcheck-fault: eco-rtl
@@ -168,9 +172,9 @@ GUARD_SIM = $(SIM) -DFUNCTIONAL --top bert_tb +test=mbist +period_ns=$(PERIOD)
 guard_files = { grep -v xcheck_tb.sv tb/xcheck.f; cat tb/bench.f; } | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(1)rtl/|'
 
 .PHONY: guard guard-fault
-guard: eco-rtl
+guard: grade-rtl
 	mkdir -p build/guard$(SUFFIX)
-	$(call guard_files,$(ECO_RTL_PREFIX)) > build/guard$(SUFFIX)/files.f
+	$(call guard_files,$(GRADE_RTL_PREFIX)) > build/guard$(SUFFIX)/files.f
 	$(GUARD_SIM) -f build/guard$(SUFFIX)/files.f > build/guard$(SUFFIX)/mbist.log 2>&1 || { tail -30 build/guard$(SUFFIX)/mbist.log; exit 1; }
 	grep "^GUARD 22 SRAM wrappers in 22 owning units" build/guard$(SUFFIX)/mbist.log
 	! grep "BENCH FAIL" build/guard$(SUFFIX)/mbist.log
@@ -324,7 +328,8 @@ antenna-strict-fault:
 # Each level's function checks get their own folder, since a run empties it.
 .PHONY: function-lane function-bert function-lane_1066 function-bert_1066 early-lane early-bert
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-function-bert function-lane_1066 function-bert_1066: eco-rtl
+function-bert: eco-rtl
+function-lane_1066 function-bert_1066: power-rtl
 function-lane function-bert function-lane_1066 function-bert_1066: function-%:
 	$(SIGNOFF) signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/$*.function
 
@@ -340,8 +345,8 @@ early-bert:
 # which is release 1.1, and the 1,066 MT/s grade's own layouts), the whole sign-off run of each
 # configuration, then each grade's own checks that the sign-off command does not make and its
 # hand-off set with the read-backs. The grades' sign-off runs go side by side, as do their own checks,
-# and the strict antenna runs of both grades and the check's fault case (about 12 minutes each) go
-# beside them. Every step runs even
+# and the strict antenna runs of both grades and the check's fault case (about 12 minutes each) and
+# the grade's power scenarios go beside them. Every step runs even
 # when one before it fails, and the target fails if any did; build/beside holds each step's log.
 # SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the sign-off runs of 1.1 and of the grade (--record
 # renews their rows of runs/signoff.csv).
@@ -349,10 +354,10 @@ SIGNOFF_ARGS ?=
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 5
 BESIDE_1000 = antenna-strict antenna-strict-fault
-BESIDE_1066 = antenna-strict
+BESIDE_1066 = antenna-strict power-check
 GRADE_CHECKS = flat-timing flat-compare scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
 CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault
-CHECKS_1066 = $(GRADE_CHECKS)
+CHECKS_1066 = $(GRADE_CHECKS) xcheck
 
 beside_run = ( $(1) > build/beside/$(2).log 2>&1; echo $$? > build/beside/$(2).rc )
 beside_verdict = tail -3 build/beside/$(1).log; [ "$$(cat build/beside/$(1).rc 2>/dev/null)" = 0 ] || { echo "FAIL $(1)"; status=1; }
@@ -399,3 +404,4 @@ include handoff/handoff.mk
 include handoff/sdc.mk
 include eco/eco.mk
 include power/power.mk
+include power/scenarios.mk

@@ -3,17 +3,38 @@
 # (build/so/LEVEL_SCENARIO). The lane runs first, since the top's scenario files carry its figures.
 POWER_SCENARIOS = compare sweep mbist
 POWER_RUNS = build/so
-POWER_CHECKS = power,ir,goals
+POWER_CHECKS = power,ir
 
-.PHONY: power-runs power-idle power-table power-table-fault
-power-runs:
-	for level in lane bert; do \
-	    for scenario in $(POWER_SCENARIOS); do \
-	        $(SIGNOFF) signoff/$${level}_1066.toml -D power_scenario=$$scenario --only $(POWER_CHECKS) \
-	            --out $(POWER_RUNS)/$${level}_$$scenario > $(POWER_RUNS)/$${level}_$$scenario.log 2>&1 || exit 1; \
-	        grep -E "^SIGNOFF (PASS|PARTIAL|OPEN|FAIL)" $(POWER_RUNS)/$${level}_$$scenario.log; \
-	    done; \
+# One level's scenarios side by side, each to its own log; a run that fails or gives no verdict stops.
+power_level = for scenario in $(POWER_SCENARIOS); do \
+	    ( $(SIGNOFF) signoff/$(1)_1066.toml -D power_scenario=$$scenario --only $(POWER_CHECKS) \
+	        --out $(POWER_RUNS)/$(1)_$$scenario > $(POWER_RUNS)/$(1)_$$scenario.log 2>&1; \
+	      echo $$? > $(POWER_RUNS)/$(1)_$$scenario.rc ) & \
+	done; wait; \
+	for scenario in $(POWER_SCENARIOS); do \
+	    grep -E "^SIGNOFF (PASS|PARTIAL|OPEN|FAIL)" $(POWER_RUNS)/$(1)_$$scenario.log || exit 1; \
+	    [ "$$(cat $(POWER_RUNS)/$(1)_$$scenario.rc)" = 0 ] || exit 1; \
 	done
+
+.PHONY: power-runs power-idle power-table power-table-fault power-check power-check-fault
+power-runs:
+	mkdir -p $(POWER_RUNS)
+	$(call power_level,lane)
+	$(call power_level,bert)
+
+# REVISION
+# The revision's runs of every scenario against power/targets.txt, and each top scenario's lane
+# figure against the lane's run of the same scenario.
+POWER_REVISION_RUNS = build/power_1066
+power-check:
+	$(MAKE) power-runs POWER_RUNS=$(POWER_REVISION_RUNS)
+	python3 scripts/check_power.py $(POWER_REVISION_RUNS) | tee $(POWER_REVISION_RUNS)/check.log
+
+# The check must fail on a lane above its compare target.
+power-check-fault:
+	! python3 scripts/check_power.py tests/cases/power_over --targets tests/cases/power_over/targets.txt \
+	    > build/power_check_fault.log
+	grep "^FAIL lane compare 41.200 mW (at most 37.9)" build/power_check_fault.log
 
 # IDLE REGISTERS
 # The bench is built as the sign-off builds it, with the SRAM models of the sign-off's own bench run

@@ -97,14 +97,16 @@ foreach half {south north} first {0 2} {
 # CONTROL CLOCK GATE
 # Port buffering leaves the gate's output on a net of a made-up name, so it
 # is named here for CTS_ARGS.
+# The gates that synthesis inferred (clockgate*) are not the control clock's.
 set gates {}
 foreach iterm [$root_net getITerms] {
-  if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" } {
-    lappend gates [$iterm getInst]
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match clockgate* [$inst getName]] } {
+    lappend gates $inst
   }
 }
 if { [llength $gates] != 1 } {
-  utl::error FLW 972 "Expected one clock gate on clk, found [llength $gates]."
+  utl::error FLW 972 "Expected one control clock gate on clk, found [llength $gates]."
 }
 [[[lindex $gates 0] findITerm GCLK] getNet] rename clk_ctrl_gated
 
@@ -129,3 +131,12 @@ buffer_chain clk_registers_root $tap $root_turn sg13g2_buf_16 \
 buffer_chain clk_registers_return $root_turn $registers sg13g2_buf_8 \
   [list [list $tap_x [expr { $tap_y + 2 * $row_height }]]]
 utl::info FLW 971 "Clock trunk of $stages buffers to the spine, an H-tree to the lanes and the register tree's root."
+
+# INFERRED CLOCK GATES
+# The tree is built on named nets, and a net behind a gate gets no tree of
+# its own. Each gate gets its buffer before the tree is built, so that the
+# tree builder counts the time behind the gate when it balances the tree.
+source [file join [file dirname [info script]] .. common clock_gates.tcl]
+if { [llength [inferred_clock_gates]] } {
+  buffer_gated_clocks sg13g2_buf_4
+}

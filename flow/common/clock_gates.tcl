@@ -1,3 +1,14 @@
+# INFERRED GATES
+proc inferred_clock_gates { } {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match clockgate* [$inst getName]] } {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 # GATED TREES
 # The tree builder leaves a clock gate of a few registers with no tree of
 # its own, which the sign-off's clock check refuses, and the kit's gate has
@@ -5,12 +16,7 @@
 # drives its registers.
 proc buffer_gated_clocks { buffer } {
   set block [ord::get_db_block]
-  set gates {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match clockgate* [$inst getName]] } {
-      lappend gates $inst
-    }
-  }
+  set gates [inferred_clock_gates]
   set count 0
   foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
@@ -33,3 +39,4 @@ proc buffer_gated_clocks { buffer } {
   utl::info FLW 967 "Buffered the gated trees of $count of [llength $gates] clock gates."
   return $count
 }
+

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 
 # GATED TREES
 source [file join [file dirname [info script]] clock_gates.tcl]
-buffer_gated_clocks sg13g2_buf_4
+if { [llength [inferred_clock_gates]] } {
+  buffer_gated_clocks sg13g2_buf_4
+}
 
 # SRAM CLOCKS
 # SRAM_CLOCK_LEAD_CELLS, set only by the 1,066 MT/s grade, clocks the SRAMs

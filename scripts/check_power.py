@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Power of each level and scenario from its sign-off run against power/targets.txt."""
+import argparse
+import json
+import os
+import re
+import sys
+
+
+def targets(path):
+    rows = []
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 4:
+            raise SystemExit(f"FAIL {path}:{number}: 4 fields expected")
+        level, scenario, before, most = fields
+        rows.append((level, scenario, float(before), float(most)))
+    if not rows:
+        raise SystemExit(f"FAIL {path} names no target")
+    return rows
+
+
+def figure(run, name):
+    path = os.path.join(run, "report.json")
+    if not os.path.exists(path):
+        raise SystemExit(f"FAIL no report {path}")
+    value = json.load(open(path)).get("figures", {}).get(name)
+    if value is None:
+        raise SystemExit(f"FAIL {path} has no figure {name}")
+    return float(value)
+
+
+def lane_power_of(config):
+    text = open(config).read()
+    found = re.findall(r"^macro_mw\.lane\s*=\s*(\S+)", text, re.M)
+    if len(found) != 1:
+        raise SystemExit(f"FAIL {config} gives no single macro_mw.lane")
+    return float(found[0])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", help="folder of the runs LEVEL_SCENARIO")
+    parser.add_argument("--targets", default="power/targets.txt")
+    parser.add_argument("--scenarios", default="signoff/power")
+    args = parser.parse_args()
+
+    failures = 0
+    for level, scenario, before, most in targets(args.targets):
+        run = os.path.join(args.runs, f"{level}_{scenario}")
+        power = figure(run, "power_mw")
+        drop = figure(run, "ir_drop_pct")
+        cut = 100.0 * (before - power) / before
+        verdict = "PASS" if power <= most else "FAIL"
+        failures += verdict == "FAIL"
+        print(f"{verdict} {level} {scenario} {power:.3f} mW (at most {most}), {cut:.1f}% below release 1.2's "
+              f"{before}, IR drop {drop:.3f}%")
+        if level == "bert":
+            lane = figure(os.path.join(args.runs, f"lane_{scenario}"), "power_mw")
+            stated = lane_power_of(os.path.join(args.scenarios, f"bert_1066.{scenario}.toml"))
+            verdict = "PASS" if abs(stated - lane) <= 0.01 else "FAIL"
+            failures += verdict == "FAIL"
+            print(f"{verdict} bert {scenario} counts each lane at {stated} mW, the lane's run gave {lane:.3f}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
