@@ -135,6 +135,17 @@ check-timing-fault:
 	! python3 scripts/flat_compare.py runs/flat_release_1.0.txt tests/cases/flat_violator.txt > build/flat_compare_fault.log
 	grep "FAIL 1 classes have violators after" build/flat_compare_fault.log
 
+# The flat check must fail on this grade's flat reports without the clock gate enable figures.
+check-timing-gates-fault:
+	rm -rf build/flat_gates_fault$(SUFFIX)
+	mkdir -p build/flat_gates_fault$(SUFFIX)
+	for report in $(FLAT_DIR)/timing_flat_*.rpt; do \
+	    grep -v -E '^(gates|gate_setup_wns|gate_hold_wns) ' $$report > build/flat_gates_fault$(SUFFIX)/$$(basename $$report); \
+	done
+	! python3 scripts/check_timing.py bert --stage flat --hold --reports build/flat_gates_fault$(SUFFIX) \
+	    --corners "$(FLAT_CORNERS)" > build/flat_gates_fault$(SUFFIX)/check.log
+	grep "no clock gate enable figures" build/flat_gates_fault$(SUFFIX)/check.log
+
 check-floorplan:
 	$(grade_env) openroad -python -exit scripts/check_floorplan.py lane
 	$(grade_env) openroad -python -exit scripts/check_floorplan.py bert
@@ -355,7 +366,7 @@ GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 5
 BESIDE_1000 = antenna-strict antenna-strict-fault
 BESIDE_1066 = antenna-strict power-check
-GRADE_CHECKS = flat-timing flat-compare scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
+GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
 CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault
 CHECKS_1066 = $(GRADE_CHECKS) xcheck
 

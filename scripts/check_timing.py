@@ -35,6 +35,10 @@ def flat_classes(path, text, arrivals_shown):
     if found != wanted or levels != {"top", "u_lane0", "u_lane1", "u_lane2", "u_lane3"}:
         print(f"FAIL {path}: violator classes or clock arrivals missing")
         return 1
+    counted = sum(int(count) for _, _, count, _ in classes)
+    if counted != len(violators):
+        print(f"FAIL {path}: {counted} violators counted by class, {len(violators)} listed")
+        return 1
     gates = dict(re.findall(r"^(gates|gate_setup_wns|gate_hold_wns) (\S+)$", text, re.M))
     if len(gates) != 3 or int(gates["gates"]) == 0:
         print(f"FAIL {path}: no clock gate enable figures")
@@ -46,10 +50,6 @@ def flat_classes(path, text, arrivals_shown):
         failures += verdict == "FAIL"
         print(f"{verdict} {path}: {kind} {slack:.3f} ns at {gates['gates']} clock gates")
     if failures:
-        return 1
-    counted = sum(int(count) for _, _, count, _ in classes)
-    if counted != len(violators):
-        print(f"FAIL {path}: {counted} violators counted by class, {len(violators)} listed")
         return 1
     for check, name, count, worst in classes:
         if int(count):

@@ -26,9 +26,10 @@ verdict() {
 }
 
 # FUNCTION
-# The bench and mutant checks of both levels run beside the layout steps. The ECO's RTL copy is
-# made first, since both read it.
+# The bench and mutant checks of both levels run beside the layout steps. The ECO's RTL copy and
+# the power revision's, made from it, come first, since the grades read them.
 step eco-rtl make eco-rtl
+step power-rtl make power-rtl
 NAMES="lane bert lane_1066 bert_1066"
 for name in $NAMES; do
     ( make function-$name JOBS=3 > build/ci/function-$name.log 2>&1; echo $? > build/ci/function-$name.rc ) &
@@ -45,7 +46,7 @@ step xcheck make xcheck
 step guard make guard
 step scan-sim make scan-sim
 
-# The 1,066 MT/s grade's layouts and checks, as for release 1.1.
+# The 1,066 MT/s grade's power revision: layouts and checks, as for release 1.1.
 step route-1066 make GRADE=1066 flow
 step early-lane-1066 make GRADE=1066 early-lane
 step early-bert-1066 make GRADE=1066 early-bert
@@ -53,6 +54,7 @@ step check-floorplan-1066 make GRADE=1066 check-floorplan
 step placed-timing-1066 make GRADE=1066 placed-timing
 step equivalence-1066 make GRADE=1066 equiv LAST_STAGE=6_final
 step guard-1066 make GRADE=1066 guard
+step xcheck-1066 make GRADE=1066 xcheck
 step scan-sim-1066 make GRADE=1066 scan-sim
 step scan-sim-fault-1066 make GRADE=1066 scan-sim-fault
 step handoff-scan-fault-1066 make GRADE=1066 handoff-scan-fault
@@ -66,6 +68,8 @@ step eco-fault make eco-fault
 step scan-sim-fault make scan-sim-fault
 step handoff-scan-fault make handoff-scan-fault
 step antenna-strict-report-fault make antenna-strict-report-fault
+step power-table-fault make power-table-fault
+step power-check-fault make power-check-fault
 
 wait
 for name in $NAMES; do
