@@ -2328,6 +2328,52 @@ revision.
 Clock gating
 ------------
 
+The revision stops the clock of every register group that has nothing new
+to load, so that an idle flip-flop no longer pays for its clock pin.
+
+- Synthesis turns every register enable of four bits or more into the kit's
+  scan clock gate ``sg13g2_slgcp_1``. The gate's clock pin costs about
+  0.015 pJ a cycle (2.0 uW at 133.3 MHz, typical Liberty), against about
+  5.7 uW for an idle scan flop's clock pin. Its 30.8 um2 replace an enable
+  multiplexer or AND-OR cell of 10.8 to 18.1 um2 on every bit, so from four
+  bits on a gate costs no area and saves power whenever it is closed. Each
+  gate drives at most six registers, so a wide group gets several gates,
+  each placed beside its registers.
+- Groups that loaded every cycle got an enable in the RTL from the valid or
+  tag bits that travel with their data, or from a control-port access or map
+  clear in flight (``power/clock_enables.patch`` on release 1.1's RTL, in
+  the design review's section of the same name). No enable follows a unit's
+  mode.
+- The flip-flops that capture an SRAM's read data, functional and BIST (256
+  a lane and 192 in the top), stay on the free-running clock, since the
+  clock tree hangs every SRAM ahead of them (``power/ungated_lane.txt``,
+  ``power/ungated_bert.txt``). SRAM clocks and the control clock gate are
+  unchanged.
+- Each gate's test enable is ``scan_en``, joined after the scan flops are
+  swapped, so every gate is open in shift. In capture and in mbist the
+  gates act as in function.
+- The gate has one drive strength. Where the tree builder leaves a gate's
+  registers on the gate itself (12 of the lane's gates, and every gate of the
+  top, whose tree is built from named nets), a clock buffer goes in behind
+  the gate. In the top it goes in before the tree is built, so the tree
+  builder counts the time behind the gate when it balances the tree.
+
+.. list-table:: Clock gates of the revision
+   :header-rows: 1
+
+   * - level
+     - gates
+     - gated registers
+     - registers
+   * - lane
+     - 871
+     - 4,872
+     - 6,388
+   * - top
+     - 270
+     - 1,438
+     - 2,094
+
 Revision
 --------
 
