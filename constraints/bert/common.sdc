@@ -127,6 +127,14 @@ if {$mode eq "flow"} {
     # test_mode and scan_en are constant in every sign-off mode, where case analysis holds them, so
     # their paths to the scan-out gates, reset bypasses and scan selects are never timed there.
     set_false_path -from [get_ports {test_mode scan_en}]
+
+    # In shift the control port counts from the registers' mean clock arrival, and behind the
+    # 1,066 MT/s grade's gated tree the control domain's registers come up to 0.1 ns after it, which
+    # the flow's repair never saw against ctrl_clk. There the flow holds the control inputs against
+    # that arrival as well.
+    if {$speed_grade ne "1000"} {
+        set_input_delay {*}$outside -min 0.0 -add_delay $control_inputs
+    }
 }
 
 # PLANNED CLOCK ARRIVALS
