@@ -61,6 +61,36 @@ if {![info exists drivers] || $drivers} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 
+# PLANNED CLOCK ARRIVALS
+# Before the tree is built, placement and the placed timing see the arrivals that the tree gives the
+# 1,066 MT/s grade: the SRAMs ahead of their output flops by the lead that the tree hook builds, and
+# the clock gates ahead of their registers by the subtree below each gate. The grade's flow sets both
+# leads. A latency on a pin also moves every clock pin behind it, so the gated registers are put back
+# at zero. Behind the tree all of it is taken back, since a latency left on a pin would make the
+# clock ideal from there on, and that happens ahead of the port budgets, which count from the
+# registers' mean arrival.
+if {[info exists ::env(PLANNED_SRAM_LEAD)]} {
+    set sram_clock_pins {}
+    foreach sram [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] {
+        foreach name {A_CLK B_CLK} {
+            lappend sram_clock_pins {*}[get_pins -quiet -of_objects $sram -filter "lib_pin_name == $name"]
+        }
+    }
+    set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" clockgate*]
+    set gate_clock_pins [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"]
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        set gated_clock_pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects \
+            [get_pins -quiet -of_objects $gates -filter "lib_pin_name == GCLK"]] -filter "direction == input"]
+        set_clock_latency -$::env(PLANNED_SRAM_LEAD) $sram_clock_pins
+        if {[llength $gates]} {
+            set_clock_latency -$::env(PLANNED_GATE_LEAD) $gate_clock_pins
+            set_clock_latency 0.0 $gated_clock_pins
+        }
+    } else {
+        unset_clock_latency [concat $sram_clock_pins $gate_clock_pins [all_registers -edge_triggered -clock_pins]]
+    }
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
@@ -134,34 +164,5 @@ if {$mode eq "flow"} {
     # that arrival as well.
     if {$speed_grade ne "1000"} {
         set_input_delay {*}$outside -min 0.0 -add_delay $control_inputs
-    }
-}
-
-# PLANNED CLOCK ARRIVALS
-# Before the tree is built, placement and the placed timing see the arrivals that the tree gives the
-# 1,066 MT/s grade: the SRAMs ahead of their output flops by the lead that the tree hook builds, and
-# the clock gates ahead of their registers by the subtree below each gate. The grade's flow sets both
-# leads. A latency on a pin also moves every clock pin behind it, so the gated registers are put back
-# at zero. Behind the tree all of it is taken back, since a latency left on a pin would make the
-# clock ideal from there on.
-if {[info exists ::env(PLANNED_SRAM_LEAD)]} {
-    set sram_clock_pins {}
-    foreach sram [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] {
-        foreach name {A_CLK B_CLK} {
-            lappend sram_clock_pins {*}[get_pins -quiet -of_objects $sram -filter "lib_pin_name == $name"]
-        }
-    }
-    set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" clockgate*]
-    set gate_clock_pins [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"]
-    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-        set gated_clock_pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects \
-            [get_pins -quiet -of_objects $gates -filter "lib_pin_name == GCLK"]] -filter "direction == input"]
-        set_clock_latency -$::env(PLANNED_SRAM_LEAD) $sram_clock_pins
-        if {[llength $gates]} {
-            set_clock_latency -$::env(PLANNED_GATE_LEAD) $gate_clock_pins
-            set_clock_latency 0.0 $gated_clock_pins
-        }
-    } else {
-        unset_clock_latency [concat $sram_clock_pins $gate_clock_pins [all_registers -edge_triggered -clock_pins]]
     }
 }
