@@ -138,5 +138,6 @@ utl::info FLW 971 "Clock trunk of $stages buffers to the spine, an H-tree to the
 # tree builder counts the time behind the gate when it balances the tree.
 source [file join [file dirname [info script]] .. common clock_gates.tcl]
 if { [llength [inferred_clock_gates]] } {
+  split_spread_gates 300
   buffer_gated_clocks sg13g2_buf_4
 }
