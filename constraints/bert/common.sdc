@@ -165,4 +165,11 @@ if {$mode eq "flow"} {
     if {$speed_grade ne "1000"} {
         set_input_delay {*}$outside -min 0.0 -add_delay $control_inputs
     }
+
+    # Flat timing counts the scan inputs from the mean clock arrival of every register, the lanes'
+    # among them, which at 1,066 MT/s lies 0.12 ns before the top's own behind its gated tree, and the
+    # top's chain heads missed hold there by up to 0.16 ns. The flow keeps 0.25 ns more on them.
+    if {$speed_grade ne "1000"} {
+        set_input_delay {*}$outside -min -0.25 $scan_inputs
+    }
 }
