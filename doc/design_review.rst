@@ -502,6 +502,19 @@ keeps its asynchronous reset.
        of its own for that.
      - sign-off timing of the grade's netlists
      - not run
+   * - P4
+     - The power targets did not add up: a lane at 37.9 mW with the top's
+       own 17.5 mW unchanged gives 169.1 mW at the top, over its 163.7 mW,
+       and an idle flop costs 5.8 uW, not 6.3 uW. The top's sign-off adds
+       each lane at the lane's own last sign-off power, so every top
+       scenario would carry four lanes at the lane's default scenario.
+     - The top's own registers are gated too (270 gates). Each top scenario
+       states the lane's figure of the same scenario (``macro_mw.lane`` in
+       ``signoff/power/bert_1066.SCENARIO.toml``), and the power check
+       compares that figure with the lane's run.
+     - scenario table of both levels at release 1.2 and at the revision
+       (power note), ``make GRADE=1066 power-check``
+     - @P4@
    * - P5
      - There is no compare or training mode signal, and a training flag
        rebuilt from the dwell marks runs 8 to 16 cycles ahead of the dwell
@@ -667,8 +680,8 @@ levels with release 1.2's figures (3,372 workload cycles, 5,142 BIST
 cycles), and coverage and mutants meet their bars. The *Mutant survivors*
 (section Power revision of the 1,066 MT/s grade) lists the figures and the
 survivors. The four-state check passes on the revision's copy
-(``make xcheck ECO_RTL_PREFIX=build/power/``), and so does the BIST select
-guard (``make guard GRADE=1066 ECO_RTL_PREFIX=build/power/``): all 22 SRAM
+(``make GRADE=1066 xcheck``), and so does the BIST select guard (``make
+GRADE=1066 guard``): all 22 SRAM
 wrappers idle at least 9 cycles before and 6 after each of the 220 select
 changes, with their addresses held as long. Scan and the netlist runs
 follow the revision's synthesis.

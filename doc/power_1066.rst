@@ -2377,4 +2377,196 @@ to load, so that an idle flip-flop no longer pays for its clock pin.
 Revision
 --------
 
-The revision's figures are added here once its layouts are signed off.
+The revision's figures come from the release 1.3 run (``make signoff`` of a
+clean checkout, scenario runs in ``build/power_1066`` made by ``make
+GRADE=1066 power-check`` beside the sign-off). Each top scenario counts the
+four lanes at the lane's figure of the same scenario. The sweep is still the
+highest power at both levels, so it stays the scenario of the configurations
+and of the static IR drop.
+
+.. list-table:: Power (mW) and static IR drop of the revision, typical corner
+   :header-rows: 1
+
+   * - level, scenario
+     - release 1.2
+     - revision
+     - change
+     - clock
+     - sequential
+     - IR drop
+   * - lane, compare
+     - 54.11
+     - 26.90
+     - -50.3%
+     - 10.37
+     - 15.31
+     - 0.093%
+   * - lane, sweep
+     - 67.83
+     - 51.76
+     - -23.7%
+     - 13.60
+     - 27.47
+     - 0.110%
+   * - lane, mbist
+     - 57.34
+     - 28.94
+     - -49.5%
+     - 9.75
+     - 9.73
+     - 0.073%
+   * - top, compare
+     - 233.88
+     - 117.25
+     - -49.9%
+     - 5.60
+     - 3.84
+     - 0.692%
+   * - top, sweep
+     - 289.57
+     - 217.35
+     - -24.9%
+     - 5.68
+     - 4.12
+     - 0.693%
+   * - top, mbist
+     - 254.73
+     - 135.83
+     - -46.7%
+     - 6.43
+     - 4.65
+     - 0.692%
+
+The targets are met with room: 30% less on the compare workload (lane at
+most 37.9 mW, top at most 163.7 mW), 15% less in the sweep, and no scenario
+above release 1.2 (``power/targets.txt``, ``scripts/check_power.py``). The
+top's own logic, the top's figure less its four lanes, came down from
+17.4 mW to 9.6 mW on the compare workload (at most 12.1 mW) and from 18.3 to
+10.3 mW in the sweep. Static IR drop stays at 0.11% in the lane and 0.69% at
+the top, within the split of 2% and 1%.
+
+.. list-table:: Power of the lane by unit before and after (mW)
+   :header-rows: 1
+
+   * - unit
+     - compare, 1.2
+     - compare
+     - sweep, 1.2
+     - sweep
+     - mbist, 1.2
+     - mbist
+   * - u_stream
+     - 10.107
+     - 3.629
+     - 11.138
+     - 5.562
+     - 16.495
+     - 8.425
+   * - u_align
+     - 11.340
+     - 6.149
+     - 14.352
+     - 10.987
+     - 8.681
+     - 3.804
+   * - u_map
+     - 5.932
+     - 0.445
+     - 13.989
+     - 12.313
+     - 7.100
+     - 1.602
+   * - clock tree
+     - 11.887
+     - 8.410
+     - 11.887
+     - 10.560
+     - 11.887
+     - 7.960
+   * - u_compare
+     - 7.149
+     - 4.562
+     - 8.362
+     - 6.755
+     - 5.680
+     - 2.212
+   * - u_bist
+     - 3.462
+     - 0.878
+     - 3.667
+     - 1.032
+     - 3.193
+     - 2.085
+   * - u_window
+     - 2.152
+     - 0.046
+     - 2.150
+     - 0.206
+     - 2.153
+     - 0.046
+   * - u_regs
+     - 1.221
+     - 0.036
+     - 1.248
+     - 0.046
+     - 1.215
+     - 0.021
+   * - lane registers
+     - 0.406
+     - 0.406
+     - 0.429
+     - 0.425
+     - 0.410
+     - 0.411
+   * - u_dq_delay
+     - 0.325
+     - 0.320
+     - 0.329
+     - 0.322
+     - 0.323
+     - 0.324
+   * - other logic
+     - 0.005
+     - 1.962
+     - 0.143
+     - 3.485
+     - 0.072
+     - 1.986
+   * - u_strobe
+     - 0.122
+     - 0.053
+     - 0.126
+     - 0.058
+     - 0.126
+     - 0.057
+   * - u_reset
+     - 0.006
+     - 0.006
+     - 0.006
+     - 0.006
+     - 0.006
+     - 0.006
+   * - total
+     - 54.114
+     - 26.903
+     - 67.826
+     - 51.755
+     - 57.341
+     - 28.939
+
+The gates and the buffers behind them count as other logic, which is why
+that row grew. The map's update pipeline now draws power only in the sweep,
+and the expected stream, the BIST engines, the window and the register
+block hold still where they have nothing to load. The alignment history and
+the compare's capture registers still load every cycle in every scenario:
+they take a new word of read data each cycle while the lane runs, so they
+are not idle and got no enable.
+
+Timing classes of the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate's clock pin sees the clock ahead of its registers by the subtree
+below it (up to 0.58 ns in the top and 0.52 ns in the lane, release run), so its enable
+has that much less of the cycle. The enables are checked as a class of the
+flat timing of their own (``clock_gates``) at the slow, typical and fast
+corners, and the figures are in ``runs/release_1_3.rst``.

@@ -11,6 +11,12 @@ derivation of its margins are in the *Interface specification* (section Speed
 grade 1,066 MT/s), how it is built in the *Block plan* (same section), and its
 review findings S1 and S2 in the *Design review* (same section).
 
+Release 1.3 replaced the grade's layouts by its power revision, with clock
+gates on the idle registers and the same clocks, outline, pins and function
+(``doc/power_1066.rst``, ``runs/power_revision.rst``). The notes below are
+release 1.2's, whose settings the revision keeps unless the revision's run
+record names them.
+
 The grade is a new synthesis and layout of both levels at 7.5 ns on release
 1.1's RTL (``rtl/`` with ``eco/address_hold.patch``) and on the same floorplan
 scripts: macro places, keep-out blockage, pin placement and power grid. It is

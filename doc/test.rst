@@ -152,6 +152,27 @@ shift clock tree, so its setup paths are the functional ones with 20 ns
 instead of 8 ns, and its hold checks are those of the func and shift modes.
 There is no at-speed capture.
 
+Clock gates of the 1,066 MT/s grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1,066 MT/s grade's registers sit behind clock gates of the kit's
+``sg13g2_slgcp_1`` (871 in each lane and 270 in the top, besides the control
+clock gate), whose test enable is ``scan_en``.
+
+- With ``scan_en`` = 1 every gate is open, so every flop shifts on every
+  edge of ``clk``, gated or not.
+- In capture (``scan_en`` = 0) each gate passes the clock only while its
+  enable is 1, as in function, so a gated flop captures only when the values
+  shifted into the flops that drive its enable open the gate. A pattern
+  generator reads the gates from the routed netlist like any other cell. The
+  enable logic and the gates' enable pins are tested in capture like other
+  logic.
+- The gate's latch is no scan cell and is on no chain.
+
+A lane of this grade holds 6,388 flops, in four chains of 1,597, and the top
+2,094 in four chains of 523 or 524. A full load or unload takes 1,597 shift
+cycles.
+
 The scan description
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -189,7 +210,7 @@ pin. It fails where:
 - a chain differs from the layout flow's chain file in any cell or position,
   or lane chain c does not reach ``scan_in[4k+c]`` and ``scan_out[4k+c]``
 - a scan flop is on no chain, or a flop or latch of either level is not a
-  scan flop (the control clock gate aside).
+  scan flop (clock gates aside).
 
 It then reads the written file back and compares every chain with the
 trace. ``make scan-sim`` takes the pins and lengths it simulates from the

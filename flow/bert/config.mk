@@ -126,8 +126,8 @@ endif
 
 # The SRAM lead and the clock gates' earlier clock, planned into the
 # constraints before the tree as in the lane. The top's tree puts some
-# gates up to 0.95 ns ahead of their registers, more than the plan's
-# 0.55 ns, and the flat timing's gate class judges the result.
+# gates up to 0.58 ns ahead of their registers, a little more than the
+# plan's 0.55 ns, and the flat timing's gate class judges the result.
 ifeq ($(SPEED_GRADE),1066)
 export PLANNED_SRAM_LEAD = 0.5
 export PLANNED_GATE_LEAD = 0.55
