@@ -22,19 +22,19 @@ bert_1066,bench_cycles,3372
 bert_1066,bench_lane_bits_per_cycle,64
 bert_1066,bench_mbist_cycles,5142
 bert_1066,bench_strobe_loop_cycles,3
-bert_1066,cell_area_um2,219067
+bert_1066,cell_area_um2,230559
 bert_1066,core_area_um2,6.93531e+06
 bert_1066,die_area_um2,6.98401e+06
 bert_1066,excepted_endpoints,24
 bert_1066,exceptions,12
-bert_1066,hold_slack_ns,0.049112
+bert_1066,hold_slack_ns,0.076723
 bert_1066,max_delays_ns,7.5
 bert_1066,period_ns,7.5
-bert_1066,power_mw,233.884
-bert_1066,setup_slack_ns,0.432789
-bert_1066,synth_cells,7117
-bert_1066,timed_endpoints,20822
-bert_1066,wire_length_um,1.36329e+06
+bert_1066,power_mw,217.345
+bert_1066,setup_slack_ns,0.6349
+bert_1066,synth_cells,6151
+bert_1066,timed_endpoints,21770
+bert_1066,wire_length_um,1.40708e+06
 lane,bench_channel_bits_per_cycle,256
 lane,bench_cycles,3372
 lane,bench_lane_bits_per_cycle,64
@@ -57,15 +57,15 @@ lane_1066,bench_cycles,3372
 lane_1066,bench_lane_bits_per_cycle,64
 lane_1066,bench_mbist_cycles,5142
 lane_1066,bench_strobe_loop_cycles,3
-lane_1066,cell_area_um2,635617
+lane_1066,cell_area_um2,652585
 lane_1066,core_area_um2,1.48911e+06
 lane_1066,die_area_um2,1.50837e+06
 lane_1066,excepted_endpoints,0
 lane_1066,exceptions,9
-lane_1066,hold_slack_ns,0.06107
+lane_1066,hold_slack_ns,0.034981
 lane_1066,period_ns,7.5
-lane_1066,power_mw,54.1138
-lane_1066,setup_slack_ns,0.301006
-lane_1066,synth_cells,25763
-lane_1066,timed_endpoints,52250
-lane_1066,wire_length_um,2.21039e+06
+lane_1066,power_mw,51.755
+lane_1066,setup_slack_ns,0.549559
+lane_1066,synth_cells,23769
+lane_1066,timed_endpoints,54030
+lane_1066,wire_length_um,2.22287e+06
