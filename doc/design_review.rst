@@ -480,7 +480,8 @@ keeps its asynchronous reset.
        enables open for a fetch slot, a pending access or a set
        ``sram_men``.
      - bench runs ctrlport, map and resets
-     - passes on the RTL, netlists not run
+     - passes on the RTL and on both levels' netlists (sign-off ``bench``
+       and ``gatesim`` of ``lane_1066`` and ``bert_1066``, release 1.3 run)
    * - P2
      - The stream group is idle only on lane 0, whose return latency is 0
        in the bench. Lanes 1 to 3 run at 1, 2 and 3, and a read that lost
@@ -491,7 +492,8 @@ keeps its asynchronous reset.
        with the slot bits of their stage (``rd_2`` to ``rd_5``, and
        ``slot_1`` to ``slot_4`` in the compare).
      - bench runs workload and training
-     - passes on the RTL, netlists not run
+     - passes on the RTL and the netlists, all four lanes in the top's
+       runs (release 1.3 run)
    * - P3
      - The clock tree puts each SRAM's clock ahead of the flops that
        capture its read data, so a clock gate in front of those flops
@@ -500,8 +502,9 @@ keeps its asynchronous reset.
        enable, and ``power/ungated_lane.txt`` and ``power/ungated_bert.txt`` list them so that synthesis keeps
        them off any gate. The March engines' ``rdata_q`` moved to a block
        of its own for that.
-     - sign-off timing of the grade's netlists
-     - not run
+     - the clock tree step's SRAM lead report and the flat SRAM classes
+     - passes: leads 0.56 to 0.90 ns (lane) and 0.57 to 0.66 ns (top),
+       flat SRAM outputs +0.548 ns (release 1.3 run)
    * - P4
      - The power targets did not add up: a lane at 37.9 mW with the top's
        own 17.5 mW unchanged gives 169.1 mW at the top, over its 163.7 mW,
@@ -514,7 +517,8 @@ keeps its asynchronous reset.
        compares that figure with the lane's run.
      - scenario table of both levels at release 1.2 and at the revision
        (power note), ``make GRADE=1066 power-check``
-     - @P4@
+     - passes: lane 50.3% and top 49.9% below release 1.2 on compare
+       (release 1.3 run)
    * - P5
      - There is no compare or training mode signal, and a training flag
        rebuilt from the dwell marks runs 8 to 16 cycles ahead of the dwell
@@ -525,7 +529,7 @@ keeps its asynchronous reset.
        own stage, and the alignment's search flag, group base and
        candidate tree load with the end tag of their own word.
      - bench runs training, map and workload
-     - passes on the RTL, netlists not run
+     - passes on the RTL and the netlists (release 1.3 run)
 
 The enables are ORs of registers, one or two gates ahead of a clock gate.
 Two take the stage select of their data mux as well: a stage of the

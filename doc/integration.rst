@@ -285,9 +285,30 @@ top's, measured from the TopMetal2 pins with ideal supplies there. The
 sign-off runs give 0.11% in a lane and 0.65% at the top. The chip's drop up
 to the pins is outside that budget. With the workload run's activity at the
 typical corner the sign-off runs give 222.5 mW for the top, 206.9 mW of it
-in its six SRAMs, and 51.7 mW for each lane. At 1,066 MT/s the release 1.2
-run gives 0.11% and 0.69% of drop, 233.9 mW for the top and 54.1 mW for each
-lane. These are estimates. The
+in its six SRAMs, and 51.7 mW for each lane. These are estimates.
+
+At 1,066 MT/s, release 1.3 gates the clocks of idle registers. For the
+chip's power budget, each scenario of the bench gives, at the typical
+corner (the top's figure includes its four lanes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - lane
+     - top
+   * - compare: PRBS compare on all lanes, map off
+     - 26.9 mW
+     - 117.2 mW
+   * - sweep: two-cycle dwells with the map counting, the peak
+     - 51.8 mW
+     - 217.3 mW
+   * - mbist: all 22 SRAMs marching
+     - 28.9 mW
+     - 135.8 mW
+
+Static IR drop at the sweep is 0.11% in a lane and 0.69% at the top
+(``runs/release_1_3.rst``). These too are estimates. The
 SRAM figures rest on the kit's views, and the lane's own run shows almost no
 power in its SRAMs, so the macro's total is not stated here.
 
@@ -335,7 +356,9 @@ macro. Capture also runs at the shift clock, since no at-speed capture mode
 is timed. In test mode all registers run on ``clk`` and the reset pins act
 directly. At placement each lane chain (0 to 15) holds 1,594 or 1,595 flops
 and each top chain (16 to 19) 523 or 524, and the routed chains hold the
-same counts. The *Test notes* describe the chains, the shift and capture
+same counts; at 1,066 MT/s each lane chain holds 1,597 flops. In that grade
+``scan_en`` also opens every clock gate, so every flop shifts, and in capture
+the gates act as in function. The *Test notes* describe the chains, the shift and capture
 conditions and the STIL file with the cell order of each chain. SRAM
 contents are not kept through scan test.
 

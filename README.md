@@ -14,59 +14,57 @@ its strobe delay on the sampled strobe edge. The design holds 22 SRAMs.
 
 ![The top level after routing: four lanes in a column on the west edge, the north band with the program and results SRAMs, the spine on the east edge](doc/images/bert_final.png)
 
-This is **release 1.2**, commit d9f437c: two speed grades of the block, built and signed off
-from one tree. The 1,000 MT/s grade is release 1.1 as released (release
-1.0's routed layouts with one functional ECO on the top, `doc/eco.rst`), and
-the 1,066 MT/s grade is a new synthesis and layout of both levels at a core
-clock of 7.5 ns (133.3 MHz) on the same floorplan scripts, a drop-in with the
-same outline, pins and pin order (`doc/speed_grade.rst`). `signoff/pending`
-is empty.
+This is **release 1.3**, commit 4c297e3: two speed grades of the block, built
+from one tree. The 1,000 MT/s grade is release 1.1 as released (release 1.0's
+routed layouts with one functional ECO on the top, `doc/eco.rst`). The
+1,066 MT/s grade (core clock 7.5 ns, `doc/speed_grade.rst`) is now its power
+revision: the register enables of both levels are the kit's scan clock gates,
+with new enables on the groups that loaded every cycle without holding
+anything new, on the same outline, pins, pin order and clocks
+(`doc/power_1066.rst`, `runs/power_revision.rst`). It draws half of release
+1.2's power on the compare workload. `signoff/pending` is empty.
 
-One `make signoff` from a clean checkout of commit 5a41502 (empty build and
-home folders, 3,089 s) built both grades and gave SIGNOFF PASS at `lane` (30
-checks), `bert` (32), `lane_1066` (30) and `bert_1066` (31, `frozen` among
-them). Every own check of both grades passed in the same run: flat timing at
-three corners with the comparison by class, scan shift simulation, BIST
-select guard, floorplan check, strict antenna check, four-state check, the
-ECO's start check and both hand-off sets with their read-backs
-(`runs/release_1_2.rst`). On that build, brought to commit d9f437c (which
-added the grade's recorded sign-off rows and notes only), `signoff run
---release` gave SIGNOFF PASS at `lane` (30 checks), `bert` (32), `lane_1066`
-(31) and `bert_1066` (32, `frozen`, `levels` and `record` among them), and
-both hand-off sets were rebuilt with their read-backs and fault cases at
-that commit. The commits after d9f437c change only the placed timing check
-of the grade in CI (below) and notes.
+One `make signoff` from a clean checkout of commit 40e57ef (empty build and
+home folders, 3,654 s) built both grades and gave SIGNOFF PASS at `lane` (30
+checks), `bert` (32), `lane_1066` (30) and `bert_1066` (31), with every own
+check of release 1.1 and the grade's power targets, flat timing, scan shift,
+guard, floorplan and strict antenna checks passing. It ended with exit status
+2, because the grade's hand-off set failed its timing read-back in the mbist
+mode (2,640 unconstrained endpoints, cause not found, see Open below). The
+release runs of `signoff run --release` on that build at 4c297e3 are in
+`runs/release_1_3.rst`.
 
-![The 1,066 MT/s top after routing: the same floorplan as release 1.1](doc/images/bert_1066_final.png)
+![The 1,066 MT/s top of release 1.3 after routing: the same floorplan as release 1.1](doc/images/bert_1066_final.png)
 
 ## Targets and results
 
-Figures come from the release 1.2 run (`make signoff` of commit 5a41502 and
-the release runs at d9f437c on its build, `runs/release_1_2.rst`). Bench figures are the sign-off `bench` check's,
-and the bench runs at each grade's own period.
+Figures come from the release 1.3 run (`make signoff` of commit 40e57ef,
+`runs/release_1_3.rst`); the 1,000 MT/s column is release 1.1's, which that
+run repeated. Bench figures are the sign-off `bench` check's, and the bench
+runs at each grade's own period.
 
-| target | specification | 1,000 MT/s (release 1.1) | 1,066 MT/s | run |
+| target | specification | 1,000 MT/s (release 1.1) | 1,066 MT/s (release 1.3) | run |
 | --- | --- | --- | --- | --- |
 | die area (locked goal) | lane at most 1,509,000 um2, top at most 6,985,000 um2 | 1,508,371 um2 (2,204.64 x 684.18 um), 6,984,014 um2 (2,300.4 x 3,036 um) | the same outline, pins and pin order (sign-off `frozen` against 1.1) | sign-off `goals`, `frozen` |
-| core clock, slow corner with OCV | 125 MHz and 133.3 MHz | setup slack +0.494 ns (lane), +0.255 ns (top), +0.402 ns flat | +0.301 ns (lane), +0.433 ns (top), +0.299 ns flat | sign-off `slack`, `make flat-timing` |
+| core clock, slow corner with OCV | 125 MHz and 133.3 MHz | setup slack +0.494 ns (lane), +0.255 ns (top), +0.402 ns flat | +0.550 ns (lane), +0.635 ns (top), +0.548 ns flat | sign-off `slack`, `make flat-timing` |
 | control clock, scan shift | 62.5 and 66.7 MHz, 50 MHz | met in func, mbist and shift at every corner | met in func, mbist and shift at every corner | sign-off `slack` |
-| hold, also at the fast corner | 50 ps uncertainty | +0.062 ns (lane), +0.073 ns (top), +0.015 ns flat | +0.061 ns (lane), +0.049 ns (top), +0.023 ns flat | sign-off `slack`, `make flat-timing` |
+| hold, also at the fast corner | 50 ps uncertainty | +0.062 ns (lane), +0.073 ns (top), +0.015 ns flat | +0.035 ns (lane), +0.077 ns (top), +0.064 ns flat | sign-off `slack`, `make flat-timing` |
 | lane throughput | 64 bits per cycle | 64 | 64 | bench run workload |
 | channel throughput | 256 bits per cycle | 256 (32 Gb/s) | 256 (34.1 Gb/s) | bench run workload |
 | strobe loop | at most 4 cycles pin to pin | 3 | 3 | bench run strobe |
 | memory BIST | all 22 SRAMs in at most 30,000 cycles | 5,142 cycles | 5,142 cycles | bench run mbist |
 | alignment candidates | 3 to 9 a lane | 3 | 3 | `runs/first_synthesis.rst` |
-| cells | about 130,000 | 109,738 synthesized (4 x 25,650 lane, 7,138 top) | 110,169 (4 x 25,763 lane, 7,117 top) | sign-off `size` |
-| partition utilization | 62% at the floorplan | 61.4% (68.1% after scan, tree and repair) | 61.5% (68.2%) | `make check-floorplan`, sign-off `placement` |
+| cells | about 130,000 | 109,738 synthesized (4 x 25,650 lane, 7,138 top) | 101,227 (4 x 23,769 lane, 6,151 top), with 871 and 316 clock gates | sign-off `size` |
+| partition utilization | 62% at the floorplan | 61.4% (68.1% after scan, tree and repair) | 61.6% | `make check-floorplan`, sign-off `placement` |
 | channels between lanes | at most 40 um | 5.04, 15.12 and 5.04 um | the same | `make check-floorplan` |
-| SRAM path setup slack | at least 0.3 ns | +0.542 ns (outputs), +4.005 ns (inputs), flat | +0.589 ns (outputs), +4.020 ns (inputs), flat | `make flat-timing` |
-| scan chains | 20, each within 10% of its level's mean | lane 1,594 to 1,595, top 523 to 524; all 20 shift correctly | the same lengths; all 20 shift correctly | `make check-floorplan`, `make scan-sim` |
-| static IR drop | 3% a rail (2% lane, 1% top) | 0.11% (lane), 0.65% (top) | 0.11% (lane), 0.69% (top) | sign-off `ir` |
-| power, workload, typical corner | | 51.7 mW a lane, 222.5 mW top (estimates) | 54.1 mW a lane, 233.9 mW top (estimates) | sign-off `power` |
+| SRAM path setup slack | at least 0.3 ns | +0.542 ns (outputs), +4.005 ns (inputs), flat | +0.548 ns (outputs), +4.173 ns (inputs), flat; gate enables +0.887 ns | `make flat-timing` |
+| scan chains | 20, each within 10% of its level's mean | lane 1,594 to 1,595, top 523 to 524; all 20 shift correctly | lane 1,597, top 523 to 524; all 20 shift correctly through the gated flops | `make check-floorplan`, `make scan-sim` |
+| static IR drop | 3% a rail (2% lane, 1% top) | 0.11% (lane), 0.65% (top) | 0.11% (lane), 0.69% (top), at the sweep | sign-off `ir` |
+| power, typical corner, by scenario | 1,066 MT/s: 30% less than release 1.2 on compare, 15% in the sweep, no scenario more | 51.7 mW a lane, 222.5 mW top (estimates) | compare 26.9 mW a lane, 117.2 mW top (at most 37.9 and 163.7); sweep 51.8 and 217.3 mW (at most 57.65 and 246.13); mbist 28.9 and 135.8 mW (release 1.2: 54.1/233.9, 67.8/289.6, 57.3/254.7) | sign-off `power`, `make GRADE=1066 power-check` |
 | DRC, LVS, antennas | clean | clean at both levels | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
-| coverage | 90% of lines and branches | 99.1% and 98.5% (lane), 99.4% and 98.4% (top) | the same | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | the same | sign-off `mutants` |
-| BIST select guard | no enable or address change 4 cycles before and after each change | all 22 wrappers, held at least 6 cycles | the same, at 7.5 ns | `make guard` |
+| coverage | 90% of lines and branches | 99.1% and 98.5% (lane), 99.4% and 98.4% (top) | 98.8% and 98.6% (lane), 99.2% and 98.5% (top), on the revision's RTL | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | lane and top 27 of 30 and 19 of 20 | sign-off `mutants` |
+| BIST select guard | no enable or address change 4 cycles before and after each change | all 22 wrappers, held at least 6 cycles | the same on the revision's RTL, at 7.5 ns | `make guard` |
 | equivalence | routed netlist equal to the RTL | proved at both levels | proved at both levels | sign-off `equiv`, `rtl` |
 | antennas across the lane edge | clean in the merged GDS | no item in the strict deck | no item in the strict deck | `make antenna-strict` |
 
@@ -129,7 +127,33 @@ Closed:
   comparison against the grade before it, scan shift simulation, guard run,
   floorplan check, strict antenna check and hand-off set.
 
-Open: nothing is listed in `signoff/pending`.
+- Release 1.3, the power revision of the 1,066 MT/s grade
+  (`doc/power_1066.rst`, `runs/power_revision.rst`): release 1.2's power in
+  three scenarios of the locked bench (compare, sweep, mbist) with the
+  idle registers of all four lanes, the register enables of
+  `power/clock_enables.patch` on release 1.1's RTL (`rtl/` stays frozen), the
+  kit's scan clock gates inferred in synthesis with `scan_en` as their test
+  enable and the SRAM read-data flops left ungated, gated trees buffered and
+  balanced, the SRAM lead and the gates' earlier clock planned into the
+  placement constraints (the placed check judges the SRAM outputs again),
+  one slow-corner wire model at both levels, the gates' enables as a flat
+  timing class, and the power targets checked by `make GRADE=1066
+  power-check` at both levels. The sign-off configurations choose the
+  scenario with `-D power_scenario=` and judge the sweep, the highest power,
+  with a goal 15% below release 1.2's.
+
+Open: nothing is listed in `signoff/pending`. Open outside the sign-off:
+
+- The 1,066 MT/s hand-off set is not complete in release 1.3: its timing
+  read-back of the mbist mode finds 2,640 unconstrained endpoints behind
+  clock gates that pass no clock in that session, while the sign-off's
+  `constrained` check and flat timing of the same mode pass. The cause was
+  not found (`runs/release_1_3.rst`). Release 1.2's set is the last complete
+  one of the grade. The make recipe stops a grade's later own checks after
+  one fails, so `handoff-fault` of the grade did not run either.
+- The design review's finding P3 rests on the ungated SRAM read-data lists;
+  the clock tree step reports each SRAM's lead, and a gated read-data flop
+  would stop it (`doc/design_review.rst`).
 
 Known limits, with their figures, are in the integration notes (section
 Known limits): Liberty of the functional mode only, the 1,000 MT/s lane
@@ -140,8 +164,15 @@ for a missed path has never run, since no touched path missed (`doc/eco.rst`).
 
 ## Releases and hand-off sets
 
-Release 1.0 is commit 3acb456 (`runs/release.rst`) and release 1.1 commit
-1f7b51f (`runs/release_1_1.rst`). This tree builds release 1.1 as released:
+Release 1.0 is commit 3acb456 (`runs/release.rst`), release 1.1 commit
+1f7b51f (`runs/release_1_1.rst`), release 1.2 commit d9f437c
+(`runs/release_1_2.rst`) and release 1.3 commit 4c297e3
+(`runs/release_1_3.rst`). Release 1.2's layouts of the 1,066 MT/s grade are
+rebuilt from its own commit, in a checkout of their own:
+
+    git worktree add ../japonica-bert-1.2 d9f437c
+    cd ../japonica-bert-1.2 && make signoff
+ This tree builds release 1.1 as released:
 `make flow` builds release 1.0's layouts from the frozen RTL and flow, which
 the ECO's start check compares file by file with 1.0's, and the ECO on the
 top. `make GRADE=1066 flow` builds the 1,066 MT/s grade.
@@ -169,7 +200,8 @@ read-backs in about five minutes.
 
 The RTL is frozen at commit ca10e94, the last one that changed `rtl/`; the
 one change after the freeze is the ECO patch in `eco/` (review table, F1),
-which the 1,066 MT/s grade builds on too. The
+which the 1,066 MT/s grade builds on too, with the power revision's enable
+patch in `power/` applied on top in the grade's build only. The
 pin order of both levels, in the PHY's lane and bit order on the west edge
 and on the north edge, is in `doc/pin_order.rst`; the die is
 2,300.4 x 3,036 um (6.98 mm2), derived in `doc/plan.rst` from the lanes at
@@ -187,12 +219,14 @@ each placed DEF, the floorplan and scan check, equivalence of the routed
 netlists with the RTL, the STIL scan description and the scan shift
 simulation, and the BIST select guard; then the four-state reset check and
 each own check on its bad input. It ends with a line `N passed, N failed`.
-On the grade's placed layouts the SRAM output margin is noted and not judged,
-since the grade's SRAMs gain their lead over the output flops only in the
-clock tree (+0.138 ns in the lane before it); the routed timing in the same
-CI run and the sign-off judge it (at least 0.3 ns). A dry run on a clean
-clone of commit 8084e97 gave 32 passed, 0 failed in 15 minutes; the one at
-59d12c0 had failed that placed step (`runs/release_1_2.rst`).
+The grade's function checks and layouts are the power revision's, from the
+patched RTL copy (`make power-rtl`); its four-state check and the fault
+cases of the power table and power check run too. The placed check judges
+the SRAM output margin at both grades, since the grade's constraints plan
+the SRAM lead before the tree. A dry run on a clean clone of commit 1e67b01
+gave 36 passed, 0 failed in 953 s; one at 5246146 had failed the grade's
+routed timing on 5 ps of output hold, fixed in 5af8ba9
+(`runs/power_revision.rst`).
 The whole sign-off runs, flat timing, the strict antenna check and the
 hand-off sets of both grades are left to `make signoff`.
 
@@ -204,7 +238,9 @@ Other targets:
 | `make GRADE=1066 TARGET` | the 1,066 MT/s grade's own build of the target, in `build/lane_1066`, `build/bert_1066` and folders ending in `_1066` |
 | `make bert-route` | synthesis and layout of the lane, its views, then the top, to GDS, with routed timing (1.0's layouts) |
 | `make eco` | the release 1.1 ECO on 1.0's routed top, its start check, equivalence proof and routed timing |
-| `make flat-compare` | worst slack and violators of every flat timing class against release 1.0's (with `GRADE=1066`, against release 1.1's) |
+| `make flat-compare` | worst slack and violators of every flat timing class against release 1.0's (with `GRADE=1066`, against release 1.2's) |
+| `make GRADE=1066 power-check` | the grade's three power scenarios at both levels, each a sign-off run of `power` and `ir`, against `power/targets.txt` |
+| `make power-rtl` | the power revision's RTL copy in `build/power/rtl` |
 | `make antenna-strict` | the kit's antenna deck, crediting a diode only where its metal joins, on the merged GDS |
 | `make bert-place` | the same to placement |
 | `make flat-timing` | the top with the four routed lanes, every mode and corner, from the sign-off runs |
@@ -241,6 +277,7 @@ a clean checkout.
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `scripts/` | the project's own checks and the CI steps |
 | `eco/` | the release 1.1 ECO: RTL patch, derivation, layout steps, start and frozen checks, 1.0's reference hashes |
+| `power/` | the power revision: RTL enable patch, ungated register lists, power scenarios and targets |
 | `handoff/` | the hand-off set of each grade and its read-backs |
 | `tests/cases/` | inputs that the project's checks must reject |
 | `doc/` | specification, plan, review, integration notes |
