@@ -254,3 +254,33 @@ Runs
      - 0
      - 1,508,371 / 6,984,014 die at both grades
      - release_1_2.rst
+   * - power revision, first gated lane on release 1.1's RTL (eb43e5c)
+     - lane_1066
+     - GDS, sign-off
+     - +0.566 (sign-off)
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 1,508,371 die
+     - power_revision.rst
+   * - power revision, revision's RTL, project build (5af8ba9)
+     - lane_1066 / bert_1066
+     - GDS
+     - +0.563 / +0.692 (flow)
+     - 0
+     - +0.070 / +0.055 (flow)
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die
+     - power_revision.rst
+   * - release 1.3, make signoff from a clean checkout (40e57ef)
+     - lane / bert / lane_1066 / bert_1066
+     - both grades to GDS, four sign-off runs, flat, own checks, hand-off
+     - +0.494 / +0.255 / +0.550 / +0.635; grade flat +0.548
+     - 0
+     - +0.062 / +0.073 / +0.035 / +0.077; grade flat +0.064
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades
+     - release_1_3.rst
