@@ -259,7 +259,7 @@ Runs
      - GDS, sign-off
      - +0.566 (sign-off)
      - 0
-     - +0.099
+     - +0.061
      - 0
      - 0
      - 1,508,371 die
