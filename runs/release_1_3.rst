@@ -64,7 +64,27 @@ Release runs
 
 On the same build, brought to 4c297e3, ``signoff run --release`` ran at all
 four configurations, each into its own folder (``build/signoff/NAME.release``).
-Their verdicts are in the table of the README and in the runs table.
+All four gave SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - wall time
+   * - ``lane``
+     - SIGNOFF PASS, 30 checks
+     - 1,163 s
+   * - ``bert``
+     - SIGNOFF PASS, 32 checks
+     - 1,470 s
+   * - ``lane_1066``
+     - SIGNOFF PASS, 31 checks (``record`` among them)
+     - 1,368 s
+   * - ``bert_1066``
+     - SIGNOFF PASS, 32 checks (``frozen``, ``levels`` and ``record`` among
+       them)
+     - 1,565 s
 
 Figures
 -------

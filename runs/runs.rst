@@ -284,3 +284,13 @@ Runs
      - 0
      - 1,508,371 / 6,984,014 die at both grades
      - release_1_3.rst
+   * - release 1.3, release runs at 4c297e3 on the same build
+     - lane / bert / lane_1066 / bert_1066
+     - sign-off --release, all SIGNOFF PASS
+     - +0.494 / +0.255 / +0.550 / +0.635
+     - 0
+     - +0.062 / +0.073 / +0.035 / +0.077
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades
+     - release_1_3.rst

@@ -31,8 +31,10 @@ check of release 1.1 and the grade's power targets, flat timing, scan shift,
 guard, floorplan and strict antenna checks passing. It ended with exit status
 2, because the grade's hand-off set failed its timing read-back in the mbist
 mode (2,640 unconstrained endpoints, cause not found, see Open below). The
-release runs of `signoff run --release` on that build at 4c297e3 are in
-`runs/release_1_3.rst`.
+`signoff run --release` on that build at 4c297e3 (which adds the grade's
+recorded sign-off rows) gave SIGNOFF PASS at `lane` (30 checks), `bert` (32),
+`lane_1066` (31) and `bert_1066` (32, `frozen`, `levels` and `record` among
+them), `runs/release_1_3.rst`. The commits after 4c297e3 change notes only.
 
 ![The 1,066 MT/s top of release 1.3 after routing: the same floorplan as release 1.1](doc/images/bert_1066_final.png)
 
