@@ -87,7 +87,8 @@ pictures:
 	convert build/lane$(SUFFIX)/final.png -resize 900x -colors 64 doc/images/lane$(SUFFIX)_final.png
 
 # PROJECT CHECKS
-.PHONY: flat-timing check-floorplan xcheck xcheck-fault placed-timing check-timing-fault check-floorplan-fault
+.PHONY: flat-timing check-floorplan xcheck xcheck-fault placed-timing check-timing-fault check-floorplan-fault \
+    check-timing-gates-fault check-timing-endpoints-fault
 # The grade's constraints plan the SRAM lead that the tree builds, so the placed SRAM output margin
 # is judged at both grades.
 placed-timing:
@@ -134,6 +135,25 @@ check-timing-fault:
 	grep "violator classes or clock arrivals missing" build/flat_fault.log
 	! python3 scripts/flat_compare.py runs/flat_release_1.0.txt tests/cases/flat_violator.txt > build/flat_compare_fault.log
 	grep "FAIL 1 classes have violators after" build/flat_compare_fault.log
+
+# The flat check must fail on this grade's flat reports with an unconstrained endpoint, and with
+# endpoints on held clocks in the functional mode.
+check-timing-endpoints-fault:
+	rm -rf build/flat_endpoints_fault$(SUFFIX)
+	mkdir -p build/flat_endpoints_fault$(SUFFIX)/unconstrained build/flat_endpoints_fault$(SUFFIX)/held
+	cp $(FLAT_DIR)/timing_flat_*.rpt build/flat_endpoints_fault$(SUFFIX)/unconstrained
+	cp $(FLAT_DIR)/timing_flat_*.rpt build/flat_endpoints_fault$(SUFFIX)/held
+	sed -i 's/^unconstrained 0 *$$/unconstrained 1 u_lane2\/fault_case_reg\/D/' \
+	    build/flat_endpoints_fault$(SUFFIX)/unconstrained/timing_flat_shift_fast.rpt
+	sed -i 's/^held_clock 0$$/held_clock 12/' build/flat_endpoints_fault$(SUFFIX)/held/timing_flat_func_slow.rpt
+	! cmp -s $(FLAT_DIR)/timing_flat_shift_fast.rpt build/flat_endpoints_fault$(SUFFIX)/unconstrained/timing_flat_shift_fast.rpt
+	! cmp -s $(FLAT_DIR)/timing_flat_func_slow.rpt build/flat_endpoints_fault$(SUFFIX)/held/timing_flat_func_slow.rpt
+	! python3 scripts/check_timing.py bert --stage flat --hold --reports build/flat_endpoints_fault$(SUFFIX)/unconstrained \
+	    --corners "$(FLAT_CORNERS)" > build/flat_endpoints_fault$(SUFFIX)/unconstrained.log
+	grep "1 unconstrained endpoints" build/flat_endpoints_fault$(SUFFIX)/unconstrained.log
+	! python3 scripts/check_timing.py bert --stage flat --hold --reports build/flat_endpoints_fault$(SUFFIX)/held \
+	    --corners "$(FLAT_CORNERS)" > build/flat_endpoints_fault$(SUFFIX)/held.log
+	grep "12 endpoints on held clocks in mode func" build/flat_endpoints_fault$(SUFFIX)/held.log
 
 # The flat check must fail on this grade's flat reports without the clock gate enable figures.
 check-timing-gates-fault:
@@ -366,7 +386,7 @@ GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 5
 BESIDE_1000 = antenna-strict antenna-strict-fault
 BESIDE_1066 = antenna-strict power-check
-GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
+GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-endpoints-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
 CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault
 CHECKS_1066 = $(GRADE_CHECKS) xcheck
 

@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 READ_BACK_KEYS = ["setup_wns", "setup_tns", "hold_wns", "hold_tns"]
+HELD_KEYS = ["held_clock", "held_data", "held_gates"]
 
 
 def values(path, keys):
@@ -60,6 +61,7 @@ def main():
     tolerance = arguments.tolerance_ps * 1e-3
 
     rows = []
+    held_rows = []
     faults = []
     for mode in arguments.modes:
         for corner in arguments.corners:
@@ -87,6 +89,20 @@ def main():
                     faults.append(f"{case}: no {key} in {report}")
             if read_back.get("unconstrained", 0) != 0:
                 faults.append(f"{case}: {int(read_back['unconstrained'])} unconstrained endpoints")
+            # Endpoints on clocks that the mode holds by a clock gate: as many as flat timing finds.
+            try:
+                flat_held = values(flat_report, HELD_KEYS)
+                read_back_held = values(report, HELD_KEYS)
+            except ValueError as error:
+                faults.append(f"{case}: {error}")
+                flat_held, read_back_held = {}, {}
+            for key in HELD_KEYS:
+                if key not in flat_held or key not in read_back_held:
+                    faults.append(f"{case}: no {key} in {flat_report if key not in flat_held else report}")
+                elif flat_held[key] != read_back_held[key]:
+                    faults.append(f"{case}: {key} {int(read_back_held[key])} against {int(flat_held[key])} flat")
+                else:
+                    held_rows.append((case, key, int(flat_held[key]), int(read_back_held[key])))
 
             for key in READ_BACK_KEYS:
                 if key not in read_back:
@@ -106,6 +122,11 @@ def main():
         flat_text = f"{flat_value:10.4f}" if flat_value is not None else f"{'-':>10}"
         delta_text = f"{delta * 1e3:+9.1f}" if delta is not None else f"{'-':>9}"
         lines.append(f"{case:<14}{key:<11}{flat_text}{read_back_value:14.4f}{delta_text}  {verdict}")
+    lines.append("")
+    lines.append("Endpoints on clocks that the mode holds by a clock gate (counts)")
+    lines.append(f"{'mode corner':<14}{'value':<11}{'flat':>10}{'read-back':>14}")
+    for case, key, flat_value, read_back_value in held_rows:
+        lines.append(f"{case:<14}{key:<11}{flat_value:10d}{read_back_value:14d}")
     lines.append("")
     lines.extend(f"FAIL {fault}" for fault in faults)
     lines.append("READ-BACK FAIL" if faults else "READ-BACK PASS")

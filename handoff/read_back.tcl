@@ -16,30 +16,11 @@ puts "read-back: constraints read"
 read_parasitics
 
 # UNCONSTRAINED ENDPOINTS
-# A forwarded clock's output port is the source of its clock, not a data endpoint, so it is left out.
-with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
-set sources {}
-foreach clock [all_clocks] {
-    foreach pin [get_property $clock sources] {
-        lappend sources [get_full_name $pin]
-    }
-}
-set count 0
-set listed {}
-foreach line [split [string trim $text] "\n"] {
-    if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} [string trim $line] -> count]} {
-        continue
-    } elseif {[regexp {^\s+(\S+)\s*$} $line -> name]} {
-        lappend listed $name
-    } elseif {[string trim $line] ne ""} {
-        error "unread line of the endpoint check: $line"
-    }
-}
-if {$count != [llength $listed]} {
-    error "the endpoint check counts $count and lists [llength $listed]"
-}
-set endpoints [lmap name $listed { expr {$name in $sources ? [continue] : $name} }]
-set clock_ports [lmap name $listed { expr {$name in $sources ? $name : [continue]} }]
+# A forwarded clock's output port is the source of its clock, not a data endpoint, so it is left out;
+# endpoints on clocks that the mode holds by a clock gate are counted apart (scripts/unconstrained.tcl).
+source [file join [file dirname [info script]] .. tools sta_compat.tcl]
+source [file join [file dirname [info script]] .. scripts unconstrained.tcl]
+set endpoints [endpoint_figures]
 
 set report [open $::env(REPORT) w]
 puts $report "mode $mode corner $corner stage read-back sdc $::env(SDC)"
@@ -47,8 +28,7 @@ puts $report "setup_wns [sta::worst_slack -max]"
 puts $report "setup_tns [sta::total_negative_slack -max]"
 puts $report "hold_wns [sta::worst_slack -min]"
 puts $report "hold_tns [sta::total_negative_slack -min]"
-puts $report "unconstrained [llength $endpoints] [lrange $endpoints 0 19]"
-puts $report "clock_sources_left_out [llength $clock_ports] $clock_ports"
+put_endpoint_figures $report $endpoints
 close $report
 report_checks -path_delay max -digits 3 >> $::env(REPORT)
 report_checks -path_delay min -digits 3 >> $::env(REPORT)

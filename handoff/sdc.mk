@@ -77,7 +77,8 @@ handoff-sta: handoff-sdc
 
 # The read-back must reject a copy of the functional SDC with each fault of tests/cases, for the reason
 # that the case names on its line "# expect:".
-HANDOFF_FAULTS = drop_clock unmatched_port ideal_clocks
+# The grade's gates add a case whose BIST select, held in the functional mode, stops their clocks.
+HANDOFF_FAULTS = drop_clock unmatched_port ideal_clocks $(if $(SUFFIX),held_clocks)
 
 # The scan description's faults (scan.mk) share the folder, with files of their own at its top: each
 # target clears only what it writes, so that neither removes the other's results.

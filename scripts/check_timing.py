@@ -60,6 +60,28 @@ def flat_classes(path, text, arrivals_shown):
     return 0
 
 
+def flat_endpoints(path, text, mode):
+    """Judges the flat report's endpoints without a clock: none unconstrained, and held clocks in the
+    memory BIST mode only, where the BIST select holds the gates of the units that BIST stops."""
+    figures = dict(re.findall(r"^(unconstrained|held_clock|held_data|held_gates) (\d+)\b", text, re.M))
+    if len(figures) != 4:
+        print(f"FAIL {path}: no endpoint figures (unconstrained, held_clock, held_data, held_gates)")
+        return 1
+    counts = {key: int(value) for key, value in figures.items()}
+    held = counts["held_clock"] + counts["held_data"]
+    failures = 0
+    if counts["unconstrained"]:
+        print(f"FAIL {path}: {counts['unconstrained']} unconstrained endpoints")
+        failures += 1
+    if held and mode != "mbist":
+        print(f"FAIL {path}: {held} endpoints on held clocks in mode {mode}")
+        failures += 1
+    if not failures:
+        print(f"PASS {path}: no unconstrained endpoint; {counts['held_clock']} on clocks held by "
+              f"{counts['held_gates']} gates and {counts['held_data']} fed only from them")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
@@ -120,6 +142,7 @@ def main():
                         failures += 1
         if args.stage == "flat":
             failures += flat_classes(path, text, mode == "func")
+            failures += flat_endpoints(path, text, mode)
         if not args.hold:
             print(f"NOTE {args.level} {mode} {corner} hold WNS {float(figures['hold_wns']):.3f} ns is not judged before the clock tree")
     return 1 if failures else 0

@@ -47,12 +47,20 @@ foreach lane [get_cells -filter "ref_name == lane" *] {
     read_spef -path [get_full_name $lane] $lane_dir/parasitics/$spef_corner.spef
 }
 
+# ENDPOINTS WITHOUT A CLOCK
+# Unconstrained endpoints, and those on clocks that the mode holds by a clock gate, counted apart
+# (scripts/unconstrained.tcl), as the hand-off read-back counts them.
+source tools/sta_compat.tcl
+source scripts/unconstrained.tcl
+set endpoints [endpoint_figures]
+
 set report [open $::env(REPORT) w]
 puts $report "mode $mode corner $corner stage flat"
 puts $report "setup_wns [sta::worst_slack -max]"
 puts $report "setup_tns [sta::total_negative_slack -max]"
 puts $report "hold_wns [sta::worst_slack -min]"
 puts $report "hold_tns [sta::total_negative_slack -min]"
+put_endpoint_figures $report $endpoints
 
 # SRAM PATHS
 proc worst_through {pins} {
