@@ -390,7 +390,8 @@ GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-en
 CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault
 CHECKS_1066 = $(GRADE_CHECKS) xcheck
 
-beside_run = ( $(1) > build/beside/$(2).log 2>&1; echo $$? > build/beside/$(2).rc )
+# The step's status is written even when it fails: the recipe's shell stops at a failing command.
+beside_run = ( status=0; $(1) > build/beside/$(2).log 2>&1 || status=$$?; echo $$status > build/beside/$(2).rc )
 beside_verdict = tail -3 build/beside/$(1).log; [ "$$(cat build/beside/$(1).rc 2>/dev/null)" = 0 ] || { echo "FAIL $(1)"; status=1; }
 
 signoff:
