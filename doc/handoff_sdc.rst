@@ -36,9 +36,11 @@ clock pin. The budgets themselves are those of the
      - 8.0 ns maximum delay, no hold check
      - ``clk_core`` and ``ctrl_clk``, without latency
 
-These are the 1,000 MT/s grade's files. The 1,066 MT/s grade keeps the same
-budgets, with 7.5 ns on the reset pins (*Interface specification*, section
-Speed grade 1,066 MT/s), and no files have been written for it yet.
+The 1,066 MT/s grade keeps the same budgets, with 7.5 ns on the reset pins
+(*Interface specification*, section Speed grade 1,066 MT/s); its files are
+written by ``make GRADE=1066 handoff-sdc`` from the grade's own sign-off
+runs. The figures below are the 1,000 MT/s grade's unless a row says
+otherwise.
 
 Only the first and third rows use ``at_mean_arrival``. The control port already
 counts from the forwarded clock ``ctrl_clk``, a generated clock on the
@@ -137,6 +139,39 @@ with them. ``handoff/compare_timing.py`` then fails the read-back on:
   design is linked from Liberty alone
 - an unconstrained endpoint. The output port ``ctrl_clk`` is the source of
   the forwarded clock, not a data endpoint, and is left out, as at sign-off.
+- a count of endpoints on held clocks (below) other than flat timing's in
+  the same mode and corner.
+
+Endpoints on held clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the 1,066 MT/s grade's power revision on, a mode's case analysis can
+hold a clock gate shut. In the mbist mode, the BIST select register
+(``u_mbist.bist_active``, held at 1) and ``scan_en`` (held at 0) make the
+enable and the test enable of 39 gates a lane constant 0: the gates of the
+map banks' and the pattern SRAM's functional access registers
+(``u_map.access_*``, ``u_map.g_bank*``, ``u_stream.access_*``,
+``u_stream.sram_*``, 224 registers a lane), which the memory BIST keeps off
+the SRAMs. Such a gate passes no edge, so these registers do not clock in
+that mode, and the timer leaves their data and scan inputs without a clock.
+The chip's timing run of the mbist files will list these endpoints as
+unconstrained; they are not timing holes.
+
+``scripts/unconstrained.tcl``, which flat timing and the read-back both
+run, splits the timer's unconstrained endpoints into:
+
+- ``held_clock``: the register's clock pin is constant in the mode, and its
+  tree leads back through one-input cells to a kit clock gate
+  (``sg13g2_slgcp_1``) whose output is constant while its clock input
+  carries a clock;
+- ``held_data``: every startpoint behind the endpoint is such a register or
+  an input port that the mode holds constant (in the grade, the scan inputs
+  of registers whose chain neighbour is held);
+- ``unconstrained``: everything else, which fails both checks.
+
+The flat check fails on endpoints on held clocks in the func and shift
+modes, where no gate may be held; the read-back must find exactly flat
+timing's counts (``held_clock``, ``held_data``, ``held_gates``).
 
 Result in release 1.1 at commit 1f7b51f (READ-BACK PASS): every setup and
 hold WNS and TNS equals the flat-timing report of the same mode and corner
@@ -197,6 +232,10 @@ for the reason named in the script:
      - ``set_propagated_clock`` left out
      - setup WNS +0.470 ns and hold WNS +0.271 ns against +0.402 and
        +0.236 ns flat
+   * - ``sdc_held_clocks`` (1,066 MT/s grade only)
+     - the BIST select held at 1 in the func file
+     - held_clock 1,792, held_data 848 and held_gates 156 against 0 flat
+       (trial on release 1.3's hand-off set at commit 808e246)
 
 Not covered
 -----------

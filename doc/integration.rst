@@ -412,6 +412,15 @@ byte for byte. These limits stand:
   shift mode at the fast corner is +0.015 ns there (release 1.1) and
   +0.086 ns at the sign-off of release 1.0. A chip STA with the stand-alone SDC should expect the figure
   of its own timer's convention.
+- In the 1,066 MT/s grade's mbist files, the memory BIST select (held at 1)
+  and ``scan_en`` (held at 0) hold 39 clock gates a lane shut: those of the
+  map banks' and the pattern SRAM's functional access registers, 224 a
+  lane, which the BIST keeps off the SRAMs. These registers do not clock in
+  that mode, and a chip timing run lists 2,640 endpoints of the four lanes
+  as unconstrained (1,792 on those registers, 848 scan inputs fed only from
+  them). They are expected; flat timing and the hand-off read-back count
+  them apart and find no other (*Stand-alone constraints*, section
+  Endpoints on held clocks).
 - Flat timing runs at the slow, typical and fast corners. The typical
   corner's SRAM views are the kit's typical ones, as at the other corners.
 - The strict antenna check of the merged GDS (the kit's deck, changed to

@@ -2570,3 +2570,10 @@ below it (up to 0.58 ns in the top and 0.52 ns in the lane, release run), so its
 has that much less of the cycle. The enables are checked as a class of the
 flat timing of their own (``clock_gates``) at the slow, typical and fast
 corners, and the figures are in ``runs/release_1_3.rst``.
+
+In the mbist mode, the BIST select and ``scan_en`` hold 39 gates a lane
+shut (the functional access registers of the map banks and the pattern
+SRAM, which the BIST keeps off the SRAMs), so their 224 registers a lane
+do not clock there. Flat timing and the hand-off read-back count their
+endpoints apart from unconstrained ones (*Stand-alone constraints*, section
+Endpoints on held clocks); no gate is held in the func or shift mode.

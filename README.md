@@ -257,7 +257,8 @@ Other targets:
 | `make handoff` | the hand-off views in `build/handoff/`, their checks and manifest, from the routed builds and sign-off runs |
 | `make handoff-fault` | each hand-off check on its bad input from `tests/cases/handoff/` |
 | `make handoff-sdc`, `make handoff-sta` | the stand-alone SDC of each mode and corner, and its timing read-back against flat timing |
-| `make handoff-sta-fault` | the read-back on SDC files with a clock dropped, a port misspelt and ideal clocks |
+| `make handoff-sta-fault` | the read-back on SDC files with a clock dropped, a port misspelt and ideal clocks (and, in the 1,066 MT/s grade, the BIST select held in func) |
+| `make check-timing-endpoints-fault` | the flat check on flat reports with an unconstrained endpoint and with endpoints on held clocks in func |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 flow scripts at `$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, OpenROAD,
