@@ -274,9 +274,10 @@ Runs
      - 0
      - 1,508,371 / 6,984,014 die
      - power_revision.rst
-   * - release 1.3, make signoff from a clean checkout (40e57ef)
+   * - release 1.3, first make signoff from a clean checkout (40e57ef)
      - lane / bert / lane_1066 / bert_1066
-     - both grades to GDS, four sign-off runs, flat, own checks, hand-off
+     - both grades to GDS, four sign-off runs, flat, own checks, hand-off;
+       exit 2 on the grade's mbist read-back (endpoints on held clocks)
      - +0.494 / +0.255 / +0.550 / +0.635; grade flat +0.548
      - 0
      - +0.062 / +0.073 / +0.035 / +0.077; grade flat +0.064
@@ -284,7 +285,28 @@ Runs
      - 0
      - 1,508,371 / 6,984,014 die at both grades
      - release_1_3.rst
-   * - release 1.3, release runs at 4c297e3 on the same build
+   * - release 1.3, release runs at 4c297e3 on that build
+     - lane / bert / lane_1066 / bert_1066
+     - sign-off --release, all SIGNOFF PASS
+     - +0.494 / +0.255 / +0.550 / +0.635
+     - 0
+     - +0.062 / +0.073 / +0.035 / +0.077
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades
+     - release_1_3.rst
+   * - release 1.3, make signoff from a clean checkout (4c407af)
+     - lane / bert / lane_1066 / bert_1066
+     - both grades to GDS, four sign-off runs, flat, own checks, both
+       hand-off sets; exit 0
+     - +0.494 / +0.255 / +0.550 / +0.635; grade flat +0.548
+     - 0
+     - +0.062 / +0.073 / +0.035 / +0.077; grade flat +0.064
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades
+     - release_1_3.rst
+   * - release 1.3, release runs at 4c407af on the same build
      - lane / bert / lane_1066 / bert_1066
      - sign-off --release, all SIGNOFF PASS
      - +0.494 / +0.255 / +0.550 / +0.635

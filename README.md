@@ -14,7 +14,7 @@ its strobe delay on the sampled strobe edge. The design holds 22 SRAMs.
 
 ![The top level after routing: four lanes in a column on the west edge, the north band with the program and results SRAMs, the spine on the east edge](doc/images/bert_final.png)
 
-This is **release 1.3**, commit 4c297e3: two speed grades of the block, built
+This is **release 1.3**, commit 4c407af: two speed grades of the block, built
 from one tree. The 1,000 MT/s grade is release 1.1 as released (release 1.0's
 routed layouts with one functional ECO on the top, `doc/eco.rst`). The
 1,066 MT/s grade (core clock 7.5 ns, `doc/speed_grade.rst`) is now its power
@@ -24,23 +24,22 @@ anything new, on the same outline, pins, pin order and clocks
 (`doc/power_1066.rst`, `runs/power_revision.rst`). It draws half of release
 1.2's power on the compare workload. `signoff/pending` is empty.
 
-One `make signoff` from a clean checkout of commit 40e57ef (empty build and
-home folders, 3,654 s) built both grades and gave SIGNOFF PASS at `lane` (30
-checks), `bert` (32), `lane_1066` (30) and `bert_1066` (31), with every own
-check of release 1.1 and the grade's power targets, flat timing, scan shift,
-guard, floorplan and strict antenna checks passing. It ended with exit status
-2, because the grade's hand-off set failed its timing read-back in the mbist
-mode (2,640 unconstrained endpoints, cause not found, see Open below). The
-`signoff run --release` on that build at 4c297e3 (which adds the grade's
-recorded sign-off rows) gave SIGNOFF PASS at `lane` (30 checks), `bert` (32),
-`lane_1066` (31) and `bert_1066` (32, `frozen`, `levels` and `record` among
-them), `runs/release_1_3.rst`. The commits after 4c297e3 change notes only.
+One `make signoff` from a clean checkout of commit 4c407af (empty build and
+home folders, 3,364 s, exit status 0) built both grades and gave SIGNOFF PASS
+at `lane` (30 checks), `bert` (32), `lane_1066` (30) and `bert_1066` (31),
+with every own check of both grades passing: the grade's power targets,
+flat timing, scan shift, guard, floorplan, strict antenna and four-state
+checks, and both hand-off sets with their read-backs and fault cases.
+`signoff run --release` on that build at 4c407af gave SIGNOFF PASS at `lane`
+(30 checks), `bert` (32), `lane_1066` (31) and `bert_1066` (32, `frozen`,
+`levels` and `record` among them), `runs/release_1_3.rst`. The commits after
+4c407af change notes only.
 
 ![The 1,066 MT/s top of release 1.3 after routing: the same floorplan as release 1.1](doc/images/bert_1066_final.png)
 
 ## Targets and results
 
-Figures come from the release 1.3 run (`make signoff` of commit 40e57ef,
+Figures come from the release 1.3 run (`make signoff` of commit 4c407af,
 `runs/release_1_3.rst`); the 1,000 MT/s column is release 1.1's, which that
 run repeated. Bench figures are the sign-off `bench` check's, and the bench
 runs at each grade's own period.
@@ -142,33 +141,35 @@ Closed:
   timing class, and the power targets checked by `make GRADE=1066
   power-check` at both levels. The sign-off configurations choose the
   scenario with `-D power_scenario=` and judge the sweep, the highest power,
-  with a goal 15% below release 1.2's.
+  with a goal 15% below release 1.2's. The grade's hand-off set is rebuilt;
+  in its mbist files the BIST select holds 39 gates a lane shut (the map
+  banks' and pattern SRAM's functional access registers), whose 2,640
+  endpoints flat timing and the read-back count apart from unconstrained
+  ones (`doc/handoff_sdc.rst`, section Endpoints on held clocks).
 
 Open: nothing is listed in `signoff/pending`. Open outside the sign-off:
 
-- The 1,066 MT/s hand-off set is not complete in release 1.3: its timing
-  read-back of the mbist mode finds 2,640 unconstrained endpoints behind
-  clock gates that pass no clock in that session, while the sign-off's
-  `constrained` check and flat timing of the same mode pass. The cause was
-  not found (`runs/release_1_3.rst`). Release 1.2's set is the last complete
-  one of the grade. The make recipe stops a grade's later own checks after
-  one fails, so `handoff-fault` of the grade did not run either.
 - The design review's finding P3 rests on the ungated SRAM read-data lists;
   the clock tree step reports each SRAM's lead, and a gated read-data flop
   would stop it (`doc/design_review.rst`).
+- The top's tree gives its gates up to 0.58 ns of lead over their
+  registers, a little over the 0.55 ns planned in the placement
+  constraints; the flat timing class of the gate enables judges the result
+  (setup +0.887 ns, hold +0.214 ns), `doc/power_1066.rst`.
 
 Known limits, with their figures, are in the integration notes (section
 Known limits): Liberty of the functional mode only, the 1,000 MT/s lane
 view's pessimistic `rst_n` arc (the grade's view leaves out the bypass leg),
-the two timers' treatment of a reference pin for output hold, and a STIL file
-read by the project's own tools only. The repair step of the release 1.1 ECO
+the two timers' treatment of a reference pin for output hold, the grade's
+mbist endpoints on held clocks, which a chip timing run lists as
+unconstrained, and a STIL file read by the project's own tools only. The repair step of the release 1.1 ECO
 for a missed path has never run, since no touched path missed (`doc/eco.rst`).
 
 ## Releases and hand-off sets
 
 Release 1.0 is commit 3acb456 (`runs/release.rst`), release 1.1 commit
 1f7b51f (`runs/release_1_1.rst`), release 1.2 commit d9f437c
-(`runs/release_1_2.rst`) and release 1.3 commit 4c297e3
+(`runs/release_1_2.rst`) and release 1.3 commit 4c407af
 (`runs/release_1_3.rst`). Release 1.2's layouts of the 1,066 MT/s grade are
 rebuilt from its own commit, in a checkout of their own:
 
