@@ -81,7 +81,26 @@ when the step fails (4c407af), so later checks still run.
 In this run, every mode and corner of the grade's read-back equals flat
 timing to 0.1 ps, with no unconstrained endpoint; in mbist both find 1,792
 endpoints on clocks held by 156 gates and 848 fed only from them, in func
-and shift none.
+and shift none. Excerpt of ``build/handoff_1066/reports/read_back/compare.rpt``
+(mbist rows):
+
+.. code-block:: text
+
+   mode corner   value         flat ns  read-back ns  diff ps  verdict
+   mbist slow    setup_wns      0.5483        0.5483     +0.0  ok
+   mbist slow    hold_wns       0.2648        0.2648     +0.0  ok
+   mbist fast    setup_wns      3.1698        3.1698     +0.0  ok
+   mbist fast    hold_wns       0.0788        0.0788     +0.0  ok
+
+   Endpoints on clocks that the mode holds by a clock gate (counts)
+   mode corner   value            flat     read-back
+   mbist slow    held_clock       1792          1792
+   mbist slow    held_data         848           848
+   mbist slow    held_gates        156           156
+   mbist fast    held_clock       1792          1792
+   mbist fast    held_data         848           848
+   mbist fast    held_gates        156           156
+   READ-BACK PASS
 
 Release runs
 ------------
