@@ -12,8 +12,12 @@ GRADE=1066 handoff`` into ``build/handoff_1066/`` from the grade's builds
 and sign-off runs (``lane_1066``, ``bert_1066``), with the same files and
 checks. Its stand-alone SDC clocks ``clk_core`` at 7.5 ns and the control
 clocks at 15 ns, and its manifest's ``grade`` line says so. Both sets were
-built in the release 1.2 run (``runs/release_1_2.rst``). The figures below
-are the 1,000 MT/s set's.
+built in the release 1.2 run (``runs/release_1_2.rst``) and again in the
+release 1.3 run at commit 4c407af (``runs/release_1_3.rst``, 53 files each),
+where the grade's set is the power revision's; its mbist files hold gates
+shut whose registers do not clock in that mode (*Stand-alone constraints*,
+section Endpoints on held clocks). The figures below are the 1,000 MT/s
+set's.
 
 The figures below are from release 1.1 unless they say otherwise. Its set
 was rebuilt at commit 1f7b51f on the build of release 1.1's ``make
