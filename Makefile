@@ -76,7 +76,27 @@ ifeq ($(GRADE),1066)
 else
 	$(MAKE) bert-route
 	$(MAKE) eco
+	$(MAKE) release-1.1-check
 endif
+
+# RELEASE 1.1 HASHES
+# Release 1.1's routed top (the ECO variant: database, DEF, netlist and GDS with its time stamps
+# zeroed) must equal the release 1.3 run's build, which rebuilt it as released, so the 1,000 MT/s
+# grade cannot move unseen. The check must fail on a build whose routed netlist has one line more.
+RELEASE_1_1 = runs/release_1.1.sha256
+.PHONY: release-1.1-check release-1.1-fault
+release-1.1-check:
+	python3 scripts/check_hashes.py $(RELEASE_1_1) build | tee build/release_1.1_check.log
+
+release-1.1-fault:
+	rm -rf build/release_1.1_fault
+	for file in $$(sed -n 's/^[0-9a-f]\{64\} //p' $(RELEASE_1_1)); do \
+	    mkdir -p build/release_1.1_fault/$$(dirname $$file); ln -s $(CURDIR)/build/$$file build/release_1.1_fault/$$file; done
+	rm build/release_1.1_fault/$(ECO_RESULTS:build/%=%)/6_final.v
+	{ cat $(ECO_RESULTS)/6_final.v; echo "// edited"; } > build/release_1.1_fault/$(ECO_RESULTS:build/%=%)/6_final.v
+	! python3 scripts/check_hashes.py $(RELEASE_1_1) build/release_1.1_fault > build/release_1.1_fault/check.log
+	grep "FAIL     bert/results/ihp-sg13g2/bert/eco/6_final.v differs from release 1.1" build/release_1.1_fault/check.log
+	grep "FAIL 1 of 4 files differ from release 1.1" build/release_1.1_fault/check.log
 
 # PICTURES
 # The committed layout pictures are scaled down from the flow's own images of the final stage.
@@ -387,7 +407,7 @@ SIGNOFF_JOBS ?= 5
 BESIDE_1000 = antenna-strict antenna-strict-fault
 BESIDE_1066 = antenna-strict power-check
 GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-endpoints-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
-CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault
+CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault
 CHECKS_1066 = $(GRADE_CHECKS) xcheck
 
 # The step's status is written even when it fails: the recipe's shell stops at a failing command.

@@ -65,6 +65,7 @@ step guard-fault make guard-fault
 step check-floorplan-fault make check-floorplan-fault
 step check-timing-fault make check-timing-fault
 step eco-fault make eco-fault
+step release-1.1-fault make release-1.1-fault
 step scan-sim-fault make scan-sim-fault
 step handoff-scan-fault make handoff-scan-fault
 step antenna-strict-report-fault make antenna-strict-report-fault
