@@ -2358,6 +2358,24 @@ to load, so that an idle flip-flop no longer pays for its clock pin.
   the gate. In the top it goes in before the tree is built, so the tree
   builder counts the time behind the gate when it balances the tree.
 
+Without a bound of its own, synthesis sizes a gate's group by the single
+drive of the kit's gate cell, so it puts three to six registers on a gate
+and splits a wider group. The 871 gates of the lane take 26,900 um2 and
+serve 172 distinct enables (the top's 270 serve 75). We ran the lane's
+synthesis again with the bound raised to 64 registers: it gave 683 gates of
+up to eight registers, since the kit's fanout limit then binds where no
+buffer stands behind a gate, and 5,700 um2 (0.7%) less cell area, at a
+worst slack in synthesis of +0.029 ns against +0.008 ns.
+
+One gate an enable, with a buffer tree behind it, would need 172 gates in
+the lane and about 610 clock buffers behind them. That saves about
+21,500 um2 of gates for about 5,500 um2 of buffers, and 1.4 mW on the
+free-running clock (699 gate clock pins at 2.0 uW). Each gate then takes
+the clock one or two buffers earlier, which comes off its enable's cycle,
+and the tree builder has to balance 172 gated subtrees of up to 64
+registers against the free-running branches. No layout of it has been run,
+so the spare-cell revision keeps the gates as they are.
+
 .. list-table:: Clock gates of the revision
    :header-rows: 1
 
