@@ -97,6 +97,9 @@ proc scan_open_clock_gates { enable_port } {
 # its strip and back east through the upper half, so that it starts and ends
 # on the east side. No chain ends on a flop that matches avoid_last. The
 # report lists each chain's flops from scan_in to scan_out.
+# Spare flops (spare_*) stay off the chains, so that a rerun or a later ECO
+# leaves them free. Their count goes to the log only, as the chain file of
+# the 1,000 MT/s grade must not change.
 proc scan_stitch { chain_bits test_port avoid_last report } {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -104,13 +107,19 @@ proc scan_stitch { chain_bits test_port avoid_last report } {
   set test_net [port_net $test_port]
 
   set flops {}
+  set spares 0
   foreach inst [$block getInsts] {
     if { [string match sg13g2_sdfrbp* [[$inst getMaster] getName]] } {
+      if { [string match spare_* [$inst getName]] } {
+        incr spares
+        continue
+      }
       set box [$inst getBBox]
       lappend flops [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] \
         [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     }
   }
+  utl::info FLW 913 "Left $spares spare flops off the scan chains."
   set flops [lsort -integer -index 2 $flops]
   set chains [llength $chain_bits]
   set total [llength $flops]
