@@ -20,6 +20,9 @@ CHAINS = {"lane": [0, 1, 2, 3], "bert": [16, 17, 18, 19]}
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PASSING_CELLS = re.compile(r"^sg13g2_(buf|inv|dly)\w*$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
+SPARE = re.compile(r"^\\?spare_")
+ENABLE_GATE = re.compile(r"^\\?clockgate")
+SPARE_TIES = {"D": "sg13g2_tielo", "SCD": "sg13g2_tielo", "SCE": "sg13g2_tielo", "RESET_B": "sg13g2_tiehi"}
 ROTATED = {"R90", "R270", "MXR90", "MYR90"}
 
 failures = []
@@ -99,7 +102,7 @@ def netlist_masters(path):
     with open(path) as netlist:
         for line in netlist:
             match = pattern.match(line)
-            if match:
+            if match and not SPARE.match(match.group(2)):
                 masters[match.group(1)] = masters.get(match.group(1), 0) + 1
     return masters
 
@@ -121,6 +124,9 @@ def check_utilization(level, db, netlist, name):
         else:
             cells += area * number
             count += number
+    # Spares go in at global placement, after the floorplan, so they are counted from the placed database.
+    spares = [i for i in level.block.getInsts() if SPARE.match(i.getName())]
+    spare_area = sum(level.um(i.getMaster().getWidth()) * level.um(i.getMaster().getHeight()) for i in spares)
     core = level.box(level.block.getCoreArea())
     blocked = []
     for blockage in level.block.getBlockages():
@@ -131,15 +137,16 @@ def check_utilization(level, db, netlist, name):
         if clipped[0] < clipped[2] and clipped[1] < clipped[3]:
             blocked.append(clipped)
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
-    utilization = 100.0 * (cells + macros) / free
-    summary = ("utilization %.2f%% (%d cells %.0f um2, macros %.0f um2, core less blockages %.0f um2)"
-               % (utilization, count, cells, macros, free))
+    utilization = 100.0 * (cells + spare_area + macros) / free
+    spare_text = ", %d spare cells %.0f um2" % (len(spares), spare_area) if spares else ""
+    summary = ("utilization %.2f%% (%d cells %.0f um2%s, macros %.0f um2, core less blockages %.0f um2)"
+               % (utilization, count, cells, spare_text, macros, free))
     if name == "lane":
         check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
               summary + ", target %.0f%% +/- %.0f" % (UTILIZATION, UTILIZATION_TOLERANCE))
     else:
-        density = 100.0 * cells / (free - macros)
-        print("INFO cells take %.1f%% of the top's free core (%d cells %.0f um2)" % (density, count, cells))
+        density = 100.0 * (cells + spare_area) / (free - macros)
+        print("INFO cells take %.1f%% of the top's free core (%d cells %.0f um2%s)" % (density, count, cells, spare_text))
 
 
 # KEEP-OUT
@@ -392,11 +399,57 @@ def buffered_names(level, port_name):
     return names
 
 
+def clock_root(level, iterm):
+    """The port behind a clock pin through buffers, inverters and clock gates, and the enable gates passed."""
+    gates = []
+    net = iterm.getNet()
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        if net.getBTerms():
+            return net.getBTerms()[0].getName(), gates
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if len(drivers) != 1:
+            return None, gates
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if master == "sg13g2_slgcp_1":
+            if ENABLE_GATE.match(inst.getName()):
+                gates.append(inst.getName())
+            net = inst.findITerm("CLK").getNet()
+        elif PASSING_CELLS.match(master):
+            inputs = [i for i in inst.getITerms() if i.isInputSignal()]
+            net = inputs[0].getNet() if len(inputs) == 1 else None
+        else:
+            return None, gates
+    return None, gates
+
+
+def check_spares(level, spares):
+    """Each spare flop's scan, data and reset pins on ties of the planned value, its clock on the clock
+    port behind no enable gate."""
+    wrong = []
+    for inst in spares:
+        for pin, tie in SPARE_TIES.items():
+            net = inst.findITerm(pin).getNet()
+            drivers = [i.getInst().getMaster().getName() for i in net.getITerms() if i.isOutputSignal()] \
+                if net is not None else []
+            if drivers != [tie]:
+                wrong.append("%s %s not on a %s" % (inst.getName(), pin, tie))
+        root, gates = clock_root(level, inst.findITerm("CLK"))
+        if root != "clk" or gates:
+            wrong.append("%s CLK %s" % (inst.getName(), "behind %s" % gates[0] if gates else "not from clk"))
+    check(not wrong, "spare flops tied off and clocked from clk (%s)" % ("; ".join(wrong[:5]) or "all %d" % len(spares)))
+
+
 def check_scan(level, name):
     test_nets = buffered_names(level, "test_mode")
+    spares = [i for i in level.block.getInsts() if SCAN_FLOP.match(i.getMaster().getName()) and SPARE.match(i.getName())]
     lengths = {}
+    spares_chained = []
     for index in CHAINS[name]:
         flops, problem = trace_chain(level, index, test_nets)
+        spares_chained += ["%s on chain %d" % (f.getName(), index) for f in flops if SPARE.match(f.getName())]
         if check(problem is None, "scan chain %d %s" % (index, problem or "is stitched, %d flops" % len(flops))):
             lengths[index] = len(flops)
             last = flops[-1].getName()
@@ -410,9 +463,16 @@ def check_scan(level, name):
               % (CHAIN_BALANCE * 100, mean, ", ".join(str(lengths[i]) for i in sorted(lengths)), spread * 100))
     flops = [i for i in level.block.getInsts() if SCAN_FLOP.match(i.getMaster().getName())]
     plain = [i for i in level.block.getInsts() if re.match(r"^sg13g2_dfrbp", i.getMaster().getName())]
-    chained = sum(lengths.values())
-    check(not plain and chained == len(flops),
-          "every flop is a scan flop on a chain (%d of %d on chains, %d plain)" % (chained, len(flops), len(plain)))
+    chained = sum(lengths.values()) - len(spares_chained)
+    if spares:
+        check(not plain and chained == len(flops) - len(spares),
+              "every flop but the %d spare flops is a scan flop on a chain (%d of %d on chains, %d plain)"
+              % (len(spares), chained, len(flops) - len(spares), len(plain)))
+        check(not spares_chained, "no spare flop on a chain (%s)" % ("; ".join(spares_chained[:5]) or "none"))
+        check_spares(level, spares)
+    else:
+        check(not plain and chained == len(flops),
+              "every flop is a scan flop on a chain (%d of %d on chains, %d plain)" % (chained, len(flops), len(plain)))
 
     if name == "bert":
         for lane in range(4):
