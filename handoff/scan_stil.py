@@ -14,6 +14,8 @@ LANES = 4
 LANE_CHAINS = 4
 TOP_CHAINS = [16, 17, 18, 19]
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
+SPARE = re.compile(r"^spare_")
+SPARE_TIES = {"D": "sg13g2_tielo", "SCD": "sg13g2_tielo", "SCE": "sg13g2_tielo", "RESET_B": "sg13g2_tiehi"}
 
 
 class TraceError(Exception):
@@ -121,6 +123,8 @@ def trace_chain(top, lane, bit):
 
         if stop[0] == "cell":
             instance = stop[1]
+            if SPARE.match(instance):
+                raise TraceError(f"{prefix}{instance}: spare flop on the chain from scan_in[{bit}]")
             if level.source(level.net(instance, "SCE")) != ("scan_en", False):
                 raise TraceError(f"{prefix}{instance}: scan enable not driven from scan_en")
             if prefix + instance in passed:
@@ -209,19 +213,36 @@ def cross_check(traced, lane_chains, top_chains):
 
 
 def coverage(level, traced, prefix_of):
-    """Scan flops of a level left off every traced chain, and sequential cells that are not scan flops."""
+    """Scan flops of a level left off every traced chain, and sequential cells that are not scan flops.
+    Returns the errors and the level's spare flops, which the trace keeps off the chains."""
     on_chains = set()
     for chain in traced:
         for cell in chain["cells"]:
             on_chains.add(prefix_of(cell))
     errors = []
+    spares = []
     for instance, (master, _) in level.module.instances.items():
         view = level.cells.get(master)
-        if SCAN_FLOP.match(master):
+        if SCAN_FLOP.match(master) and SPARE.match(instance):
+            errors += spare_ties(level, instance)
+            spares.append(instance)
+        elif SCAN_FLOP.match(master):
             if instance not in on_chains:
                 errors.append(f"{level.module.name}: {instance} is on no chain")
         elif view is not None and view.sequential and not view.clock_gate:
             errors.append(f"{level.module.name}: {instance} ({master}) is not a scan flop")
+    return errors, sorted(spares)
+
+
+def spare_ties(level, instance):
+    """A spare flop holds its value in shift: its scan, data and reset pins come from ties."""
+    errors = []
+    for pin, tie in SPARE_TIES.items():
+        net = level.net(instance, pin)
+        drivers = [level.master(other) for other, other_pin, _ in level.module.connections.get(net, [])
+                   if level.direction(other, other_pin) == "output"]
+        if drivers != [tie]:
+            errors.append(f"{level.module.name}: spare flop {instance} {pin} not on a {tie}")
     return errors
 
 
@@ -241,7 +262,12 @@ def commit():
         return "unknown"
 
 
-def write_stil(path, top, traced, sources):
+def spare_names(lane_spares, top_spares):
+    """Every spare flop of the top with its four lanes, by full name."""
+    return [f"u_lane{lane}/{name}" for lane in range(LANES) for name in lane_spares] + top_spares
+
+
+def write_stil(path, top, traced, spares, sources):
     inputs = top.module.port_bits("input")
     outputs = top.module.port_bits("output")
     scan_ins = [chain["scan_in"] for chain in traced]
@@ -250,6 +276,8 @@ def write_stil(path, top, traced, sources):
     for source in sources:
         lines.append(f'    Source "{source} sha256 {digest(source)}";')
     lines += [f"    Ann {{* written by handoff/scan_stil.py at commit {commit()} *}}", "}", ""]
+    if spares:
+        lines += ["UserKeywords SpareCells;", ""]
 
     # SIGNALS
     lines.append("Signals {")
@@ -279,6 +307,13 @@ def write_stil(path, top, traced, sources):
         lines += ["        ;", "    }"]
     lines += ["}", ""]
 
+    # SPARE FLOPS
+    # They are on no chain, tied off, so that every scan flop of the design is either listed here or on a chain.
+    if spares:
+        lines += ["SpareCells {", f"    Count {len(spares)};", "    Cells"]
+        lines += [f"        {quoted(cell)}" for cell in spares]
+        lines += ["    ;", "}", ""]
+
     # SHIFT TIMING
     # Inputs change 8 ns after each rising edge of clk and outputs are strobed 18 ns after it, 2 ns
     # before the next one, which keeps both within the 8 ns budgets of the shift constraints.
@@ -307,13 +342,15 @@ def write_stil(path, top, traced, sources):
     os.replace(temporary, path)
 
 
-def check_stil(path, traced):
-    """Disagreements between a STIL file's chains and the traced ones."""
+def check_stil(path, traced, spares):
+    """Disagreements between a STIL file's chains and spare flops and the traced ones."""
     try:
-        chains, problems = read_stil(path)
+        chains, problems, written_spares = read_stil(path)
     except (ValueError, OSError) as problem:
         return [f"{path}: {problem}"]
     errors = [f"{path}: {problem}" for problem in problems]
+    if (written_spares or []) != spares:
+        errors.append(f"{path}: {len(written_spares or [])} spare flops, {len(spares)} traced")
     if len(chains) != len(traced):
         errors.append(f"{path}: {len(chains)} chains, {len(traced)} traced")
     for number, (written, chain) in enumerate(zip(chains, traced)):
@@ -350,8 +387,10 @@ def main():
         traced = [trace_chain(top, lane, bit) for bit in range(LANES * LANE_CHAINS + len(TOP_CHAINS))]
         errors = cross_check(traced, read_chain_file(args.lane_chains), read_chain_file(args.top_chains))
 
-        errors += coverage(lane, traced[:LANE_CHAINS], lambda cell: cell.split("/", 1)[1])
-        errors += coverage(top, traced[LANES * LANE_CHAINS:], lambda cell: cell)
+        lane_errors, lane_spares = coverage(lane, traced[:LANE_CHAINS], lambda cell: cell.split("/", 1)[1])
+        top_errors, top_spares = coverage(top, traced[LANES * LANE_CHAINS:], lambda cell: cell)
+        errors += lane_errors + top_errors
+        spares = spare_names(lane_spares, top_spares)
     except (TraceError, ValueError, OSError, KeyError) as problem:
         print(f"FAIL {problem}")
         return 1
@@ -359,13 +398,15 @@ def main():
     for number, chain in enumerate(traced):
         print(f"chain {number:2d}  {chain['scan_in']:>12} to {chain['scan_out']:<13} {len(chain['cells']):5d} cells"
               f"  through {', '.join(chain['gates'])}")
+    if spares:
+        print(f"spare flops on no chain: {len(lane_spares)} a lane, {len(top_spares)} in the top, {len(spares)} in all")
 
     if args.output and not errors:
-        write_stil(args.output, top, traced,
+        write_stil(args.output, top, traced, spares,
                    [args.lane_netlist, args.top_netlist, args.lane_chains, args.top_chains])
         print(f"wrote {args.output}")
     for path in args.check:
-        found = check_stil(path, traced)
+        found = check_stil(path, traced, spares)
         print(f"{path}: {'agrees with the netlists' if not found else f'{len(found)} disagreements'}")
         errors += found
 

@@ -5,6 +5,7 @@ import sys
 
 TOKEN = re.compile(r"""\s+|//[^\n]*|/\*.*?\*/|Ann\s*\{\*.*?\*\}|("[^"]*")|('[^']*')|([\w.\[\]:+-]+)|(.)""", re.S)
 PIN = re.compile(r"^scan_(in|out)\[(\d+)\]$")
+SPARE = re.compile(r"(^|/)spare_")
 
 
 def tokens(text):
@@ -45,8 +46,38 @@ def parse_block(items, position):
     return statements, position
 
 
+def read_spares(statements, problems):
+    """The spare flops of the SpareCells block, or None without one."""
+    blocks = [children for words, children in statements if words[:1] == ["SpareCells"]]
+    if not blocks:
+        return None
+    declared = any(words[:2] == ["UserKeywords", "SpareCells"] for words, _ in statements)
+    if not declared:
+        problems.append("SpareCells is not declared by UserKeywords")
+    if len(blocks) > 1 or blocks[0] is None:
+        problems.append("SpareCells not given once as a block")
+        return []
+    count = None
+    cells = None
+    for statement, _ in blocks[0]:
+        keyword, values = statement[0], statement[1:]
+        if keyword == "Count" and len(values) == 1 and values[0].isdigit():
+            count = int(values[0])
+        elif keyword == "Cells":
+            cells = values
+        else:
+            problems.append(f"SpareCells: statement {keyword} not understood")
+    if count is None or cells is None:
+        problems.append("SpareCells: no Count or no Cells")
+        return cells or []
+    if count != len(cells):
+        problems.append(f"SpareCells: Count {count}, {len(cells)} cells listed")
+    return cells
+
+
 def read_stil(path):
-    """Chains of a STIL file in the order written, and the problems found in them."""
+    """Chains of a STIL file in the order written, the problems found in them, and the spare flops that
+    the file states apart (None where it states none)."""
     items = list(tokens(open(path).read()))
     statements, position = parse_block(items, 0)
     if position != len(items):
@@ -88,7 +119,8 @@ def read_stil(path):
                     problems.append(f"{chain['name']}: statement {keyword} not understood")
             chains.append(chain)
 
-    used = {}
+    spares = read_spares(statements, problems)
+    used = {spare: "SpareCells" for spare in spares or []}
     for chain in chains:
         name = chain["name"]
         for key in ("length", "scan_in", "scan_out", "cells"):
@@ -106,12 +138,14 @@ def read_stil(path):
                 problems.append(f"{name}: {pin} also used by {used[pin]}")
             used[pin] = name
         for cell in chain["cells"] or []:
+            if SPARE.search(cell):
+                problems.append(f"{name}: spare flop {cell} on the chain")
             if cell in used:
                 problems.append(f"{name}: cell {cell} also in {used[cell]}")
             used[cell] = name
     if not chains:
         problems.append("no scan chain")
-    return chains, problems
+    return chains, problems, spares
 
 
 def main():
@@ -121,7 +155,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        chains, problems = read_stil(args.stil)
+        chains, problems, spares = read_stil(args.stil)
     except (ValueError, OSError) as error:
         print(f"FAIL {error}")
         return 1
@@ -137,6 +171,8 @@ def main():
                   f"+chain{number}_length={chain['length']}"]
         print(f"{chain['name']:8} {chain['scan_in']:>12} to {chain['scan_out']:<13} {chain['length']:5d}")
 
+    if spares:
+        print(f"{len(spares)} spare flops on no chain")
     for problem in problems:
         print(f"FAIL {args.stil}: {problem}")
     if problems:

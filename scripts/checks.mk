@@ -16,7 +16,7 @@ check-floorplan-spare-fault:
 	mkdir -p $(SPARE_FAULT_DIR)/floorplan
 
 # spare flop in a chain
-	$(grade_env) openroad -python -exit scripts/spare_fault.py lane tests/cases/floorplan_spare_in_chain.txt \
+	$(grade_env) openroad -python -exit scripts/spare_fault.py lane tests/cases/spare_in_chain.txt \
 	    $(SPARE_FAULT_DEF) $(SPARE_FAULT_DIR)/floorplan/in_chain.def --chains $(SPARE_FAULT_CHAINS) \
 	    > $(SPARE_FAULT_DIR)/floorplan/in_chain_make.log 2>&1 || { tail -5 $(SPARE_FAULT_DIR)/floorplan/in_chain_make.log; exit 1; }
 	! $(call floorplan_fault,$(SPARE_FAULT_DIR)/floorplan/in_chain.def,$(SPARE_FAULT_DIR)/floorplan/in_chain.log)
@@ -30,3 +30,53 @@ check-floorplan-spare-fault:
 	! $(call floorplan_fault,$(SPARE_FAULT_DIR)/floorplan/gated.def,$(SPARE_FAULT_DIR)/floorplan/gated.log)
 	grep "^FAIL spare flops tied off .* CLK behind clockgate" $(SPARE_FAULT_DIR)/floorplan/gated.log
 	[ $$(grep -c "^FAIL" $(SPARE_FAULT_DIR)/floorplan/gated.log) = 1 ]
+
+# The chain check, the trace and the STIL check must fail on the grade's lane netlist and chain file
+# with a spare flop stitched into chain 0, the trace on one with a spare flop's scan enable on scan_en,
+# and the STIL check and the shift test on a STIL file that lists a spare flop in chain 0.
+SPARE_LANE_NETLIST ?= $(call results,lane)/6_final.v
+SPARE_LANE_CHAINS ?= $(call results,lane)/scan_chains.txt
+SPARE_TOP_CHAINS ?= $(call results,bert)/scan_chains.txt
+spare_trace = python3 handoff/scan_stil.py --liberty $(STDCELL_TYP_LIB) --lane-netlist $(1) \
+    --top-netlist $(call results,bert)/6_final.v --lane-chains $(2) --top-chains $(SPARE_TOP_CHAINS)
+
+.PHONY: scan-spare-fault
+scan-spare-fault:
+	rm -rf $(SPARE_FAULT_DIR)/scan
+	mkdir -p $(SPARE_FAULT_DIR)/scan
+	python3 scripts/spare_netlist_fault.py $(SPARE_LANE_NETLIST) $(SPARE_LANE_CHAINS) tests/cases/spare_in_chain.txt \
+	    $(SPARE_FAULT_DIR)/scan/lane_in_chain.v $(SPARE_FAULT_DIR)/scan/lane_in_chain.txt
+	python3 scripts/spare_netlist_fault.py $(SPARE_LANE_NETLIST) $(SPARE_LANE_CHAINS) tests/cases/spare_scan_enable.txt \
+	    $(SPARE_FAULT_DIR)/scan/lane_enable.v $(SPARE_FAULT_DIR)/scan/lane_enable.txt
+
+# spare flop in a chain
+	! python3 scripts/scan_lengths.py $(SPARE_FAULT_DIR)/scan/lane_in_chain.txt $(SPARE_TOP_CHAINS) \
+	    > $(SPARE_FAULT_DIR)/scan/lengths.log
+	grep "^FAIL lane chain 0 holds the spare flop spare_" $(SPARE_FAULT_DIR)/scan/lengths.log
+	! $(call spare_trace,$(SPARE_FAULT_DIR)/scan/lane_in_chain.v,$(SPARE_FAULT_DIR)/scan/lane_in_chain.txt) \
+	    > $(SPARE_FAULT_DIR)/scan/in_chain_trace.log
+	grep "^FAIL u_lane0/spare_.*: spare flop on the chain from scan_in\[0\]" $(SPARE_FAULT_DIR)/scan/in_chain_trace.log
+
+# spare flop enabled from scan_en
+	! $(call spare_trace,$(SPARE_FAULT_DIR)/scan/lane_enable.v,$(SPARE_FAULT_DIR)/scan/lane_enable.txt) \
+	    > $(SPARE_FAULT_DIR)/scan/enable_trace.log
+	grep "^FAIL lane: spare flop spare_.* SCE not on a sg13g2_tielo" $(SPARE_FAULT_DIR)/scan/enable_trace.log
+
+# STIL file with a spare flop in a chain
+	python3 scripts/stil_fault.py $(STIL) tests/cases/stil_spare_in_chain.txt $(SPARE_FAULT_DIR)/scan/spare_in_chain.stil
+	! python3 handoff/stil_chains.py $(SPARE_FAULT_DIR)/scan/spare_in_chain.stil --plusargs $(SPARE_FAULT_DIR)/scan/spare_in_chain.f \
+	    > $(SPARE_FAULT_DIR)/scan/stil_chains.log
+	grep "FAIL .*: chain0: spare flop u_lane0/spare_.* on the chain" $(SPARE_FAULT_DIR)/scan/stil_chains.log
+	! $(call spare_trace,$(SPARE_LANE_NETLIST),$(SPARE_LANE_CHAINS)) --check $(SPARE_FAULT_DIR)/scan/spare_in_chain.stil \
+	    > $(SPARE_FAULT_DIR)/scan/stil_check.log
+	grep "FAIL .*spare_in_chain.stil: [0-9]* spare flops, [0-9]* traced" $(SPARE_FAULT_DIR)/scan/stil_check.log
+
+# shift test of the lane netlist with a spare flop in chain 0, at the STIL file's lengths
+	python3 handoff/stil_chains.py $(STIL) --plusargs $(SPARE_FAULT_DIR)/scan/chains.f > /dev/null
+	$(call scan_files,$(SPARE_FAULT_DIR)/scan/lane_in_chain.v) > $(SPARE_FAULT_DIR)/scan/files.f
+	if $(SCAN_SIM) -f $(SPARE_FAULT_DIR)/scan/files.f -f $(SPARE_FAULT_DIR)/scan/chains.f > $(SPARE_FAULT_DIR)/scan/sim.log 2>&1 \
+	    && grep -q "SCAN PASS" $(SPARE_FAULT_DIR)/scan/sim.log; then \
+	    echo "the scan test passed with a spare flop in chain 0"; exit 1; fi
+	grep "^chain  0 .* mismatches [1-9]" $(SPARE_FAULT_DIR)/scan/sim.log
+	grep "SCAN FAIL" $(SPARE_FAULT_DIR)/scan/sim.log
+

@@ -13,6 +13,9 @@ FORBIDDEN_ENDS = {
     "bert": [r"^u_clock_reset\..*stage[12]\b"],
 }
 
+# Spare flops stay off the chains, free for a later ECO.
+SPARE = re.compile(r"^spare_")
+
 
 def read_chains(path):
     chains = {}
@@ -38,6 +41,8 @@ def check_level(level, chains, expected_ids):
         if chain["stated"] != len(chain["flops"]):
             errors.append(f"{level} chain {number}: stated length {chain['stated']}, {len(chain['flops'])} flops listed")
         for flop in chain["flops"]:
+            if SPARE.match(flop):
+                errors.append(f"{level} chain {number} holds the spare flop {flop}")
             if flop in seen:
                 errors.append(f"{level}: {flop} in chains {seen[flop]} and {number}")
             seen[flop] = number

@@ -31,7 +31,8 @@ def chain_blocks(lines):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stil")
-    parser.add_argument("case", help="one line: 'drop CHAIN POSITION', 'move CHAIN FROM TO' or 'exchange_out CHAIN CHAIN'")
+    parser.add_argument("case", help="one line: 'drop CHAIN POSITION', 'move CHAIN FROM TO', 'exchange_out CHAIN CHAIN' "
+                        "or 'spare CHAIN POSITION'")
     parser.add_argument("output")
     args = parser.parse_args()
 
@@ -59,6 +60,19 @@ def main():
     elif action == "exchange_out":
         other = blocks[numbers[0]]
         lines[block["out"]], lines[other["out"]] = lines[other["out"]], lines[block["out"]]
+    elif action == "spare":
+        # The first spare flop leaves the SpareCells block for the chain, at the position given
+        count = next((number for number, line in enumerate(lines) if re.match(r"^\s*Count \d+;$", line)), None)
+        if count is None:
+            print(f"{args.stil}: no spare flops")
+            return 1
+        cell = lines.pop(count + 2)
+        lines[count] = re.sub(r"\d+", lambda found: str(int(found.group()) - 1), lines[count])
+        if count < block["first"]:
+            print(f"{args.stil}: spare flops stated before the chains")
+            return 1
+        lines.insert(block["first"] + int(numbers[0]) - 1, " " * 4 + cell)
+        lines[block["length"]] = re.sub(r"\d+", lambda found: str(int(found.group()) + 1), lines[block["length"]])
     else:
         print(f"{args.case}: unknown edit {action}")
         return 1
