@@ -6,6 +6,7 @@ from pathlib import Path
 
 READ_BACK_KEYS = ["setup_wns", "setup_tns", "hold_wns", "hold_tns"]
 HELD_KEYS = ["held_clock", "held_data", "held_gates"]
+SPARE_KEYS = ["spare", "spare_cells"]
 
 
 def values(path, keys):
@@ -62,6 +63,7 @@ def main():
 
     rows = []
     held_rows = []
+    spare_rows = []
     faults = []
     for mode in arguments.modes:
         for corner in arguments.corners:
@@ -103,6 +105,20 @@ def main():
                     faults.append(f"{case}: {key} {int(read_back_held[key])} against {int(flat_held[key])} flat")
                 else:
                     held_rows.append((case, key, int(flat_held[key]), int(read_back_held[key])))
+            # Endpoints on spare cells: as many as flat timing finds, on as many spare cells.
+            try:
+                flat_spare = values(flat_report, SPARE_KEYS)
+                read_back_spare = values(report, SPARE_KEYS)
+            except ValueError as error:
+                faults.append(f"{case}: {error}")
+                flat_spare, read_back_spare = {}, {}
+            for key in SPARE_KEYS:
+                if key not in flat_spare or key not in read_back_spare:
+                    faults.append(f"{case}: no {key} in {flat_report if key not in flat_spare else report}")
+                elif flat_spare[key] != read_back_spare[key]:
+                    faults.append(f"{case}: {key} {int(read_back_spare[key])} against {int(flat_spare[key])} flat")
+                else:
+                    spare_rows.append((case, key, int(flat_spare[key]), int(read_back_spare[key])))
 
             for key in READ_BACK_KEYS:
                 if key not in read_back:
@@ -128,6 +144,13 @@ def main():
     for case, key, flat_value, read_back_value in held_rows:
         lines.append(f"{case:<14}{key:<11}{flat_value:10d}{read_back_value:14d}")
     lines.append("")
+    # The 1,000 MT/s grade has no spare cell, and its report keeps to the tables above.
+    if any(flat_value or read_back_value for _, key, flat_value, read_back_value in spare_rows if key == "spare_cells"):
+        lines.append("Endpoints on spare cells (counts)")
+        lines.append(f"{'mode corner':<14}{'value':<12}{'flat':>9}{'read-back':>14}")
+        for case, key, flat_value, read_back_value in spare_rows:
+            lines.append(f"{case:<14}{key:<12}{flat_value:9d}{read_back_value:14d}")
+        lines.append("")
     lines.extend(f"FAIL {fault}" for fault in faults)
     lines.append("READ-BACK FAIL" if faults else "READ-BACK PASS")
     arguments.output.write_text("\n".join(lines) + "\n")

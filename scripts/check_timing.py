@@ -61,11 +61,12 @@ def flat_classes(path, text, arrivals_shown):
 
 
 def flat_endpoints(path, text, mode):
-    """Judges the flat report's endpoints without a clock: none unconstrained, and held clocks in the
-    memory BIST mode only, where the BIST select holds the gates of the units that BIST stops."""
-    figures = dict(re.findall(r"^(unconstrained|held_clock|held_data|held_gates) (\d+)\b", text, re.M))
-    if len(figures) != 4:
-        print(f"FAIL {path}: no endpoint figures (unconstrained, held_clock, held_data, held_gates)")
+    """Judges the flat report's endpoints without a clock: none unconstrained, held clocks in the
+    memory BIST mode only, where the BIST select holds the gates of the units that BIST stops, and
+    endpoints on spare cells only where the design has spare cells."""
+    figures = dict(re.findall(r"^(unconstrained|held_clock|held_data|held_gates|spare|spare_cells) (\d+)\b", text, re.M))
+    if len(figures) != 6:
+        print(f"FAIL {path}: no endpoint figures (unconstrained, held_clock, held_data, held_gates, spare, spare_cells)")
         return 1
     counts = {key: int(value) for key, value in figures.items()}
     held = counts["held_clock"] + counts["held_data"]
@@ -76,9 +77,14 @@ def flat_endpoints(path, text, mode):
     if held and mode != "mbist":
         print(f"FAIL {path}: {held} endpoints on held clocks in mode {mode}")
         failures += 1
+    if counts["spare"] and not counts["spare_cells"]:
+        print(f"FAIL {path}: {counts['spare']} spare endpoints where the netlist has no spare cell")
+        failures += 1
     if not failures:
+        spares = (f"; {counts['spare']} on or behind {counts['spare_cells']} spare cells"
+                  if counts["spare_cells"] else "")
         print(f"PASS {path}: no unconstrained endpoint; {counts['held_clock']} on clocks held by "
-              f"{counts['held_gates']} gates and {counts['held_data']} fed only from them")
+              f"{counts['held_gates']} gates and {counts['held_data']} fed only from them{spares}")
     return failures
 
 

@@ -80,3 +80,43 @@ scan-spare-fault:
 	grep "^chain  0 .* mismatches [1-9]" $(SPARE_FAULT_DIR)/scan/sim.log
 	grep "SCAN FAIL" $(SPARE_FAULT_DIR)/scan/sim.log
 
+# The flat check must fail on this grade's flat reports with spare endpoints and no spare cell, and on
+# ones with spare endpoints and an unconstrained endpoint beside them; the read-back comparison on a
+# read-back report whose spare count differs from flat timing's.
+SPARE_TIMING_DIR = $(SPARE_FAULT_DIR)/timing
+
+.PHONY: check-timing-spare-fault handoff-sta-spare-fault
+check-timing-spare-fault:
+	rm -rf $(SPARE_TIMING_DIR)
+	mkdir -p $(SPARE_TIMING_DIR)/no_cells $(SPARE_TIMING_DIR)/unconstrained
+	cp $(FLAT_DIR)/timing_flat_*.rpt $(SPARE_TIMING_DIR)/no_cells
+	cp $(FLAT_DIR)/timing_flat_*.rpt $(SPARE_TIMING_DIR)/unconstrained
+	sed -i -e 's/^spare [0-9]*.*$$/spare 3 u_lane1\/spare_c00_flop\/D u_lane2\/spare_c00_flop\/D u_lane3\/spare_c00_flop\/D/' \
+	    -e 's/^spare_cells [0-9]*$$/spare_cells 0/' $(SPARE_TIMING_DIR)/no_cells/timing_flat_func_slow.rpt
+	sed -i -e 's/^unconstrained 0 *$$/unconstrained 1 u_lane2\/fault_case_reg\/D/' \
+	    -e 's/^spare 0 *$$/spare 4 u_lane0\/spare_c00_flop\/SCD u_lane1\/spare_c00_flop\/SCD u_lane2\/spare_c00_flop\/SCD u_lane3\/spare_c00_flop\/SCD/' \
+	    -e 's/^spare_cells 0$$/spare_cells 256/' $(SPARE_TIMING_DIR)/unconstrained/timing_flat_shift_fast.rpt
+	grep -q "^spare 3 " $(SPARE_TIMING_DIR)/no_cells/timing_flat_func_slow.rpt
+	grep -q "^spare_cells 0$$" $(SPARE_TIMING_DIR)/no_cells/timing_flat_func_slow.rpt
+	grep -q "^unconstrained 1 " $(SPARE_TIMING_DIR)/unconstrained/timing_flat_shift_fast.rpt
+	! grep -q -e "^spare 0 *$$" -e "^spare_cells 0$$" $(SPARE_TIMING_DIR)/unconstrained/timing_flat_shift_fast.rpt
+	! python3 scripts/check_timing.py bert --stage flat --hold --reports $(SPARE_TIMING_DIR)/no_cells \
+	    --corners "$(FLAT_CORNERS)" > $(SPARE_TIMING_DIR)/no_cells.log
+	grep "FAIL .*timing_flat_func_slow.rpt: 3 spare endpoints where the netlist has no spare cell" $(SPARE_TIMING_DIR)/no_cells.log
+	[ $$(grep -c "^FAIL" $(SPARE_TIMING_DIR)/no_cells.log) = 1 ]
+	! python3 scripts/check_timing.py bert --stage flat --hold --reports $(SPARE_TIMING_DIR)/unconstrained \
+	    --corners "$(FLAT_CORNERS)" > $(SPARE_TIMING_DIR)/unconstrained.log
+	grep "FAIL .*timing_flat_shift_fast.rpt: 1 unconstrained endpoints" $(SPARE_TIMING_DIR)/unconstrained.log
+	[ $$(grep -c "^FAIL" $(SPARE_TIMING_DIR)/unconstrained.log) = 1 ]
+
+handoff-sta-spare-fault:
+	rm -rf $(SPARE_TIMING_DIR)/read_back
+	mkdir -p $(SPARE_TIMING_DIR)/read_back
+	cp $(READ_BACK_DIR)/read_back_func_slow.rpt $(READ_BACK_DIR)/read_back_func_slow.log $(SPARE_TIMING_DIR)/read_back
+	awk '$$1 == "spare" { $$2 = $$2 + 1 } { print }' $(READ_BACK_DIR)/read_back_func_slow.rpt \
+	    > $(SPARE_TIMING_DIR)/read_back/read_back_func_slow.rpt
+	! cmp -s $(READ_BACK_DIR)/read_back_func_slow.rpt $(SPARE_TIMING_DIR)/read_back/read_back_func_slow.rpt
+	if $(call compare_timing,func,slow,$(SPARE_TIMING_DIR)/read_back) > $(SPARE_TIMING_DIR)/read_back/compare.log; then \
+	    echo "the read-back passed with a spare count that differs from flat timing's"; exit 1; fi
+	grep "^FAIL func slow: spare [0-9]* against [0-9]* flat" $(SPARE_TIMING_DIR)/read_back/compare.log
+	[ $$(grep -c "^FAIL" $(SPARE_TIMING_DIR)/read_back/compare.log) = 1 ]
