@@ -407,8 +407,8 @@ SIGNOFF_JOBS ?= 5
 BESIDE_1000 = antenna-strict antenna-strict-fault
 BESIDE_1066 = antenna-strict power-check
 GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-endpoints-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
-CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault
-CHECKS_1066 = $(GRADE_CHECKS) xcheck
+CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault check-timing-spare-fault handoff-sta-spare-fault
+CHECKS_1066 = $(GRADE_CHECKS) xcheck check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault scan-spare-fault
 
 # The step's status is written even when it fails: the recipe's shell stops at a failing command.
 beside_run = ( status=0; $(1) > build/beside/$(2).log 2>&1 || status=$$?; echo $$status > build/beside/$(2).rc )
@@ -457,3 +457,4 @@ include handoff/sdc.mk
 include eco/eco.mk
 include power/power.mk
 include power/scenarios.mk
+include scripts/checks.mk

@@ -57,6 +57,8 @@ step guard-1066 make GRADE=1066 guard
 step xcheck-1066 make GRADE=1066 xcheck
 step scan-sim-1066 make GRADE=1066 scan-sim
 step scan-sim-fault-1066 make GRADE=1066 scan-sim-fault
+step check-floorplan-spare-fault-1066 make GRADE=1066 check-floorplan-spare-fault
+step scan-spare-fault-1066 make GRADE=1066 scan-spare-fault
 step handoff-scan-fault-1066 make GRADE=1066 handoff-scan-fault
 
 # Each of the project's own checks must reject its bad input.
