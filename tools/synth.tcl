@@ -91,6 +91,15 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# METAL REVISION
+# The 1,066 MT/s top's revision ties and their read gates stay under their names, so that a
+# metal-only change finds each bit's tie on its gate's A1. Other builds have none of them.
+set revision_cells [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_tie* || ref_name == sg13g2_mux2_1" u_registers.u_revision_*]
+puts "revision cells kept: [llength $revision_cells]"
+if {[llength $revision_cells]} {
+    set_dont_touch $revision_cells
+}
+
 # CLOCK GATES
 # The 1,066 MT/s grade turns register enables into the kit's scan clock gates; CLOCK_GATING names the
 # file of registers that keep their clock (SRAM read data, whose SRAMs are clocked ahead of them).
