@@ -127,3 +127,11 @@ check-tools:
 	for tool in $(SYNTH_EXE) $(OPENROAD_EXE) $(SIM_EXE) $(EQUIV_EXE) $(SIGNOFF_EXE) openroad verilator klayout convert python3; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# REVISION TEST
+# The metal revision's test of spare/revision.mk. A netlist's flip-flops start from given values
+# (0, 1 or random:SEED), since from unknowns the control port's handshake never settles there.
+REVISION_SIM_RTL = $(SIM) -DFUNCTIONAL --top revision_tb
+REVISION_SIM_GATES = $(SIM) -DFUNCTIONAL -nospecify --threads 4 --top revision_tb
+REVISION_SIM_BENCH = $(SIM) -DFUNCTIONAL --top bert_tb +period_ns=7.5
+revision_start = -initreg $(1)
