@@ -4,7 +4,7 @@
 # gates and leaves the flops of power/ungated_lane.txt and power/ungated_bert.txt on the
 # free-running clock.
 POWER_BUILD = build/power
-POWER_PATCHES = power/clock_enables.patch
+POWER_PATCHES = power/clock_enables.patch spare/revision.patch
 
 .PHONY: power-rtl
 
