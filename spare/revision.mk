@@ -1,13 +1,112 @@
 # METAL REVISION
-# The top's revision register of the 1,066 MT/s grade, from spare/revision.patch.
+# The top's revision register of the 1,066 MT/s grade, from spare/revision.patch. REVISION is the
+# revision that the test and the check expect.
+REVISION ?= 0
+REVISION_DIR = build/revision
+REVISION_FAULT_DIR = build/revision_fault
 REVISION_MODELS = spare/models/sg13g2_tielo.v spare/models/sg13g2_tiehi.v spare/models/sg13g2_mux2_1.v
+REVISION_SYNTH = build/bert_1066/synth/synth.v
+REVISION_RESULTS = build/bert_1066/results/ihp-sg13g2/bert/base
+REVISION_ROUTED_TOP ?= $(REVISION_RESULTS)/6_final.v
+REVISION_ROUTED_DEF ?= $(REVISION_RESULTS)/6_final.def
+REVISION_ROUTED_LANE ?= build/lane_1066/results/ihp-sg13g2/lane/base/6_final.v
+REVISION_STARTS = 0 1 random:1 random:2
 
 # The grade's RTL instantiates kit cells, whose models the four-state check and the guard read here.
 ifeq ($(GRADE),1066)
 xcheck guard: SIM += $(REVISION_MODELS)
 endif
 
-.PHONY: revision-offset
+.PHONY: revision-sim revision-sim-synth revision-sim-routed revision-sim-fault revision-check \
+    revision-check-routed revision-check-fault revision-offset
+
+# FILE LISTS
+revision_rtl_files = grep -v xcheck_tb.sv tb/xcheck.f | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(POWER_BUILD)/rtl/|'; \
+    printf '%s\n' $(REVISION_MODELS) spare/revision_tb.sv
+revision_kit_files = grep PDK_ROOT tb/scan.f | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|'
+revision_lane_rtl = grep -E '^rtl/(common|lane)/' tb/xcheck.f | sed -e 's|^rtl/|$(POWER_BUILD)/rtl/|'
+revision_gate_files = { $(revision_kit_files); $(2); echo $(1); echo spare/revision_tb.sv; }
+
+# One run of the test, which must end with REVISION PASS: $(call revision_run,COMMAND,FILES,LOG).
+revision_run = $(1) +period_ns=7.5 +revision=$(REVISION) -f $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+    if grep "REVISION FAIL" $(3); then exit 1; fi; grep "^REVISION PASS" $(3)
+
+# A netlist is run from every start of REVISION_STARTS.
+revision_gates = for start in $(REVISION_STARTS); do \
+	    $(call revision_run,$(REVISION_SIM_GATES) $(call revision_start,$$start),$(1),$(2)_$${start/:/_}.log); \
+	done
+
+# TEST
+revision-sim: power-rtl
+	mkdir -p $(REVISION_DIR)
+	{ $(revision_rtl_files); } > $(REVISION_DIR)/rtl.f
+	$(call revision_run,$(REVISION_SIM_RTL),$(REVISION_DIR)/rtl.f,$(REVISION_DIR)/rtl.log)
+
+# The synthesized top with the lanes' RTL.
+revision-sim-synth: power-rtl
+	test -f $(REVISION_SYNTH) || { echo "no netlist $(REVISION_SYNTH)"; exit 1; }
+	mkdir -p $(REVISION_DIR)
+	$(call revision_gate_files,$(REVISION_SYNTH),$(revision_lane_rtl)) > $(REVISION_DIR)/synth.f
+	$(call revision_gates,$(REVISION_DIR)/synth.f,$(REVISION_DIR)/synth)
+
+# The routed top with the routed lanes, as the scan test reads them.
+revision-sim-routed:
+	for netlist in $(REVISION_ROUTED_TOP) $(REVISION_ROUTED_LANE); do \
+	    test -f $$netlist || { echo "no netlist $$netlist"; exit 1; }; \
+	done
+	mkdir -p $(REVISION_DIR)
+	$(call revision_gate_files,$(REVISION_ROUTED_TOP),echo $(REVISION_ROUTED_LANE)) > $(REVISION_DIR)/routed.f
+	$(call revision_gates,$(REVISION_DIR)/routed.f,$(REVISION_DIR)/routed)
+
+# The test must fail on a copy of the synthesized netlist with bit 5 flipped, from every start.
+REVISION_FAULT_NETLIST ?= $(REVISION_SYNTH)
+revision-sim-fault: power-rtl
+	rm -rf $(REVISION_FAULT_DIR)/sim
+	mkdir -p $(REVISION_FAULT_DIR)/sim
+	sed -f tests/cases/revision_flipped_bit.sed $(REVISION_FAULT_NETLIST) > $(REVISION_FAULT_DIR)/sim/flipped.v
+	grep -A1 'sg13g2_tiehi \\u_registers.u_revision_tie_5 ' $(REVISION_FAULT_DIR)/sim/flipped.v | grep -q 'L_HI('
+	$(call revision_gate_files,$(REVISION_FAULT_DIR)/sim/flipped.v,$(revision_lane_rtl)) > $(REVISION_FAULT_DIR)/sim/files.f
+	for start in $(REVISION_STARTS); do \
+	    log=$(REVISION_FAULT_DIR)/sim/flipped_$${start/:/_}.log; \
+	    if $(REVISION_SIM_GATES) $(call revision_start,$$start) +period_ns=7.5 +revision=0 \
+	        -f $(REVISION_FAULT_DIR)/sim/files.f > $$log 2>&1 && ! grep -q "REVISION FAIL" $$log; then \
+	        echo "the revision test passed on a netlist with bit 5 flipped (start $$start)"; exit 1; fi; \
+	    grep "REVISION FAIL METAL_REVISION at 0x00c0 is 0x00000020, expected 0x00000000" $$log; \
+	done
+
+# CHECK
+revision-check:
+	mkdir -p $(REVISION_DIR)
+	python3 spare/check_revision.py --netlist $(REVISION_SYNTH) --revision $(REVISION) | tee $(REVISION_DIR)/check_synth.log
+
+revision-check-routed:
+	mkdir -p $(REVISION_DIR)
+	python3 spare/check_revision.py --netlist $(REVISION_ROUTED_TOP) --def $(REVISION_ROUTED_DEF) --revision $(REVISION) \
+	    | tee $(REVISION_DIR)/check_routed.log
+
+# The check must fail on the synthesized netlist with bit 3 folded into the read logic, on a missing
+# file and an unreadable DEF line, and on a small layout whose twin stands 7 um away or drives its
+# tie's net; it must pass that layout as it is.
+revision_check_case = if python3 spare/check_revision.py $(1) > $(REVISION_FAULT_DIR)/check/$(2).log; then \
+    echo "the revision check passed in case $(2)"; exit 1; fi; grep $(3) $(REVISION_FAULT_DIR)/check/$(2).log
+
+revision-check-fault:
+	rm -rf $(REVISION_FAULT_DIR)/check
+	mkdir -p $(REVISION_FAULT_DIR)/check
+	sed -f tests/cases/revision_folded_bit.sed $(REVISION_SYNTH) > $(REVISION_FAULT_DIR)/check/folded.v
+	! grep -q 'u_revision_tie_3 ' $(REVISION_FAULT_DIR)/check/folded.v
+	$(call revision_check_case,--netlist $(REVISION_FAULT_DIR)/check/folded.v,folded,"FAIL netlist: bit 3: A1 of u_registers.u_revision_read_3 is on no net")
+	$(call revision_check_case,--netlist $(REVISION_FAULT_DIR)/check/none.v,missing,"REVISION CHECK FAIL: the check could not run")
+	sed 's/^\( *- u_registers.u_revision_twin_2 sg13g2_tiehi\) +/\1 PLACED +/' tests/cases/revision_routed.def \
+	    > $(REVISION_FAULT_DIR)/check/unreadable.def
+	$(call revision_check_case,--def $(REVISION_FAULT_DIR)/check/unreadable.def,unreadable,"REVISION CHECK FAIL: the check could not run")
+	python3 spare/check_revision.py --def tests/cases/revision_routed.def > $(REVISION_FAULT_DIR)/check/routed.log
+	for case in far driving; do \
+	    sed -f tests/cases/revision_twin_$$case.sed tests/cases/revision_routed.def > $(REVISION_FAULT_DIR)/check/twin_$$case.def; \
+	    if cmp -s tests/cases/revision_routed.def $(REVISION_FAULT_DIR)/check/twin_$$case.def; then exit 1; fi; \
+	done
+	$(call revision_check_case,--def $(REVISION_FAULT_DIR)/check/twin_far.def,twin_far,"FAIL layout: bit 3: twin 7.00 um from its tie")
+	$(call revision_check_case,--def $(REVISION_FAULT_DIR)/check/twin_driving.def,twin_driving,"FAIL layout: bit 6: A1 of u_registers.u_revision_read_6 is driven by 2 revision ties")
 
 # OFFSET
 # Every run of the sign-off's bench, with a probe that logs each accepted read, must leave the
