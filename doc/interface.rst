@@ -378,6 +378,11 @@ unless stated.
      - ``BIST_INJECT``
      - RW
      - [0] enable; [1] macro (0 program, 1 results); [24:16] address
+   * - 0x0C0
+     - ``METAL_REVISION``
+     - RO
+     - [7:0] REVISION, the revision of the metal layers (1,066 MT/s grade
+       only, see Metal revision); 0 in release 1.4
 
 Lane registers
 --------------
@@ -702,6 +707,19 @@ compare the first read of the given address against an expected value with
 bit 0 inverted, so that macro fails at that address; this checks the fail
 path.
 
+Metal revision
+--------------
+
+``METAL_REVISION.REVISION`` tells software which metal revision of the
+block it runs on. Each bit comes from a tie cell on the base layers, read
+through a gate of its own, and a tie of the other value stands beside it
+unconnected. A fix made in metal layers only therefore also sets the
+revision, by moving one connection for each bit that changes. Release 1.4
+reads 0.
+
+The register is part of the 1,066 MT/s grade from release 1.4. At
+1,000 MT/s offset 0x0C0 holds no register and reads 0.
+
 PHY pins
 --------
 
@@ -934,7 +952,8 @@ These stay as at 1,000 MT/s:
 
 - the RTL of release 1.1 (release 1.0's with the address hold at the
   program and results SRAMs), with ``CANDIDATES`` = 3, and with it every
-  register, field and cycle count of this specification
+  register, field and cycle count of this specification but
+  ``METAL_REVISION``, which the 1,066 MT/s grade alone has
 - the 22 SRAMs
 - the modes func, mbist and shift, and the case analysis that holds each
 - 0.25 ns setup and 0.05 ns hold uncertainty, 5% OCV derating on cells and
