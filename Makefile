@@ -456,5 +456,6 @@ include handoff/handoff.mk
 include handoff/sdc.mk
 include eco/eco.mk
 include power/power.mk
+include spare/revision.mk
 include power/scenarios.mk
 include scripts/checks.mk
