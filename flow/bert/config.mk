@@ -133,6 +133,15 @@ export PLANNED_SRAM_LEAD = 0.5
 export PLANNED_GATE_LEAD = 0.55
 endif
 
+# Spare cells for metal-only fixes (spare/spares.tcl) over the logic of the
+# north band and the spine, in grid squares of at least SPARE_MIN_CELLS
+# placed cells.
+ifeq ($(SPEED_GRADE),1066)
+export SPARE_CELLS = $(REPO_DIR)/spare/spares.tcl
+export SPARE_PITCH = 150
+export SPARE_MIN_CELLS = 20
+endif
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2

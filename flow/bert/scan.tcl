@@ -6,3 +6,10 @@ global_placement -density $::env(PLACE_DENSITY)
 # The top's chains are 16 to 19; the lanes' chains reach their pins by wire
 scan_stitch {16 17 18 19} test_mode {*stage1* *stage2*} \
   $::env(RESULTS_DIR)/scan_chains.txt
+
+# SPARE CELLS
+# Only the 1,066 MT/s grade sets SPARE_CELLS.
+if { [info exists ::env(SPARE_CELLS)] } {
+  source $::env(SPARE_CELLS)
+  spare_cells_top $::env(SPARE_PITCH)
+}

@@ -110,6 +110,13 @@ export PLANNED_GATE_LEAD = 0.55
 export SLOW_WIRE_CAP_SCALE = 1.12
 endif
 
+# Spare cells for metal-only fixes (spare/spares.tcl) go in once the chains
+# are stitched, on a grid over the standard-cell area.
+ifeq ($(SPEED_GRADE),1066)
+export SPARE_CELLS = $(REPO_DIR)/spare/spares.tcl
+export SPARE_PITCH = 145
+endif
+
 # The SRAMs' data and mask inputs need up to 1.1 ns of hold at the slow
 # corner, and a margin of 0.1 ns covers them at both corners.
 export HOLD_SLACK_MARGIN = 0.1
