@@ -120,3 +120,55 @@ set ports [llength [$block getBTerms]]
 if { $placed != $ports } {
   utl::error FLW 943 "Placed $placed of $ports top pins."
 }
+
+# REVISION TIES
+# Each revision bit is a tie that drives a read gate in the register block.
+# Tie, read gate and their net are held from the tie repair that follows,
+# which would put a new tie beside the gate in place of the netlist's. Each
+# tie gets a twin of the other value, output open, so that a metal fix
+# moves the gate's input from one to the other. Tie and twin stand side by
+# side under the control port's pins, a pair every 12 um, and the placer
+# puts each read gate beside them.
+if { [info exists ::env(SPARE_CELLS)] && [$block findInst u_registers.u_revision_tie_0] ne "NULL" } {
+  set db [ord::get_db]
+  set row_height [ord::microns_to_dbu 3.78]
+  set site [ord::microns_to_dbu 0.48]
+  set core [$block getCoreArea]
+  set pairs {}
+  for { set bit 0 } { [set tie [$block findInst u_registers.u_revision_tie_$bit]] ne "NULL" } { incr bit } {
+    set read [$block findInst u_registers.u_revision_read_$bit]
+    if { $read eq "NULL" } {
+      utl::error FLW 944 "Revision tie $bit drives no read gate u_registers.u_revision_read_$bit."
+    }
+    set value [expr { [[$tie getMaster] getName] eq "sg13g2_tiehi" ? "lo" : "hi" }]
+    set twin [odb::dbInst_create $block [$db findMaster sg13g2_tie$value] u_registers.u_revision_twin_$bit]
+    lappend pairs [list $tie $twin $read]
+  }
+
+  set middle [ord::microns_to_dbu [expr { ($west_end + $east_end) / 2 }]]
+  set pair_pitch [ord::microns_to_dbu 12.0]
+  set x [expr { $middle - [llength $pairs] * $pair_pitch / 2 }]
+  set y [expr { [$core yMin] + (([$core yMax] - [ord::microns_to_dbu 20.0] - [$core yMin]) / $row_height) * $row_height }]
+  set orient R0
+  foreach row [$block getRows] {
+    if { [[$row getBBox] yMin] == $y } {
+      set orient [$row getOrient]
+    }
+  }
+  foreach pair $pairs {
+    lassign $pair tie twin read
+    set left [expr { [$core xMin] + (($x - [$core xMin]) / $site) * $site }]
+    foreach inst [list $tie $twin] {
+      $inst setOrient $orient
+      $inst setLocation $left $y
+      $inst setPlacementStatus FIRM
+      set left [expr { $left + [[$inst getMaster] getWidth] }]
+    }
+    foreach inst [list $tie $twin $read] {
+      $inst setDoNotTouch 1
+    }
+    [[$tie findITerm [expr { [[$tie getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO" }]] getNet] setDoNotTouch 1
+    set x [expr { $x + $pair_pitch }]
+  }
+  utl::info FLW 945 "Held [llength $pairs] revision ties and their read gates, each tie with a twin beside it."
+}
