@@ -444,7 +444,9 @@ proc spare_cells_lane { pitch } {
 
 # TOP
 # Clusters only in the north band above the lanes and in the spine east of
-# them, at grid points whose square holds placed logic. Each cluster is
+# them: at every grid point of the spine, whose lane port registers run its
+# whole length, and at the grid points of the band whose square holds
+# placed logic. Each cluster is
 # named for the module with the most cells in its square. The control port,
 # the sequencer, the sweep scheduler and the BIST control each take the
 # nearest grid cluster if none is theirs.
@@ -556,7 +558,9 @@ proc spare_cells_top { pitch } {
   foreach point [spare_grid $pitch] {
     lassign $point x y
     set key [list [expr { ($x - [$core xMin]) / $step }] [expr { ($y - [$core yMin]) / $step }]]
-    if { ![dict exists $totals $key] || [dict get $totals $key] < $::env(SPARE_MIN_CELLS) } {
+    set spine [expr { $y < $::spare_band_y && $x + $step / 2 >= $::spare_spine_x }]
+    set cells [expr { [dict exists $totals $key] ? [dict get $totals $key] : 0 }]
+    if { !$spine && $cells < $::env(SPARE_MIN_CELLS) } {
       continue
     }
     if { [spare_spot $x $y $width $limit spare_top_area] eq "" } {

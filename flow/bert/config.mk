@@ -133,8 +133,8 @@ export PLANNED_SRAM_LEAD = 0.5
 export PLANNED_GATE_LEAD = 0.55
 endif
 
-# Spare cells for metal-only fixes (spare/spares.tcl) over the logic of the
-# north band and the spine, in grid squares of at least SPARE_MIN_CELLS
+# Spare cells for metal-only fixes (spare/spares.tcl) along the spine and
+# over the north band's logic, in grid squares of at least SPARE_MIN_CELLS
 # placed cells.
 ifeq ($(SPEED_GRADE),1066)
 export SPARE_CELLS = $(REPO_DIR)/spare/spares.tcl
