@@ -127,8 +127,10 @@ if { $placed != $ports } {
 # which would put a new tie beside the gate in place of the netlist's. Each
 # tie gets a twin of the other value, output open, so that a metal fix
 # moves the gate's input from one to the other. Tie and twin stand side by
-# side under the control port's pins, a pair every 12 um, and the placer
-# puts each read gate beside them.
+# side in the control port's region, a pair every 12 um halfway down the
+# band between the SRAMs, where the read data registers go, and the placer
+# puts each read gate beside them. Under the control port's pins the gates
+# stood 144 to 172 um from their ties.
 if { [info exists ::env(SPARE_CELLS)] && [$block findInst u_registers.u_revision_tie_0] ne "NULL" } {
   set db [ord::get_db]
   set row_height [ord::microns_to_dbu 3.78]
@@ -148,7 +150,8 @@ if { [info exists ::env(SPARE_CELLS)] && [$block findInst u_registers.u_revision
   set middle [ord::microns_to_dbu [expr { ($west_end + $east_end) / 2 }]]
   set pair_pitch [ord::microns_to_dbu 12.0]
   set x [expr { $middle - [llength $pairs] * $pair_pitch / 2 }]
-  set y [expr { [$core yMin] + (([$core yMax] - [ord::microns_to_dbu 20.0] - [$core yMin]) / $row_height) * $row_height }]
+  set band_middle [ord::microns_to_dbu [expr { ($lane3_top + $core_y1) / 2 }]]
+  set y [expr { [$core yMin] + (($band_middle - [$core yMin]) / $row_height) * $row_height }]
   set orient R0
   foreach row [$block getRows] {
     if { [[$row getBBox] yMin] == $y } {
