@@ -354,7 +354,10 @@ def check(args):
     inside = numpy.zeros(len(points), dtype=bool)
     for x0, y0, x1, y1 in areas:
         inside |= ((points[:, 0] >= x0) & (points[:, 0] < x1) & (points[:, 1] >= y0) & (points[:, 1] < y1))
+    logic_area = sum(masters[components[name]["master"]]["size"][0] * masters[components[name]["master"]]["size"][1]
+                     for name in cells)
     lines.append("")
+    lines.append(f"logic cells {len(cells)}, {logic_area:.0f} um2, spares {100 * area / logic_area:.2f}% of it")
     lines.append(f"cells {len(cells)}, {int(inside.sum())} in the served areas")
     lines.append("kind largest_distance_um farthest_cell all_cells_um farthest_of_all")
     for kind in sorted(kinds):
@@ -373,7 +376,7 @@ def check(args):
         failures.append(f"{len(ties)} revision ties in the layout, expected {args.revision_bits}")
     if ties:
         lines.append("")
-        lines.append("revision_tie master read_gate twin twin_master distance_um")
+        lines.append("revision_tie master read_gate twin twin_master twin_distance_um read_distance_um")
     for tie in ties:
         bit = tie.rsplit("_", 1)[1]
         read = f"u_registers.u_revision_read_{bit}"
@@ -397,7 +400,8 @@ def check(args):
         distance = math.dist(layout.centre(tie), layout.centre(twin))
         if distance > 5.0:
             failures.append(f"twin {twin} stands {distance:.2f} um from its tie, more than 5")
-        lines.append(f"{tie} {master} {read} {twin} {twin_master} {distance:.2f}")
+        read_distance = math.dist(layout.centre(tie), layout.centre(read)) if read in components else math.inf
+        lines.append(f"{tie} {master} {read} {twin} {twin_master} {distance:.2f} {read_distance:.2f}")
 
     lines.append("")
     for failure in failures:
