@@ -14,6 +14,7 @@ TIE_MASTERS = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv)_")
 CLOCK_GATE = "sg13g2_slgcp_1"
 CONTROL_GATE = "u_clock_reset.u_ctrl_gate.u_cell"
+CLOCK_PORT = "clk"
 NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap|antenna)")
 SPARE_NAME = re.compile(r"^spare_(c\d+)_([a-z0-9]+?)(_\d+)?$")
 
@@ -203,8 +204,9 @@ class Layout:
 def trace_clock(layout, net):
     path = []
     for _ in range(64):
-        if any(inst == "PIN" for inst, _ in layout.nets[net]):
-            return path, "port"
+        ports = [pin for inst, pin in layout.nets[net] if inst == "PIN"]
+        if ports:
+            return path, f"port {ports[0]}"
         driver = layout.driver(net)
         if driver is None:
             return path, "no driver"
@@ -329,8 +331,8 @@ def check(args):
         sinks = len(layout.sinks(net))
         gates = [inst for inst, master, _ in path if master == CLOCK_GATE]
         lines.append(f"{name} {net} {leaf} {sinks} {len(path)} {','.join(gates) or '-'}")
-        if end != "port":
-            failures.append(f"the clock of {name} does not reach the clock port: {end}")
+        if end != f"port {CLOCK_PORT}":
+            failures.append(f"the clock of {name} does not reach port {CLOCK_PORT}: {end}")
         if not path or not CLOCK_CELL.match(path[0][1]):
             failures.append(f"{name} is not on a clock buffer leaf (driver {leaf})")
         if sinks > TIE_FANOUT:
