@@ -6,7 +6,8 @@ after tape-out can be mended by a change of the metal layers alone. The spares
 stand in clusters over the standard-cell area, placed and held before the
 flow's own placement, and every spare input is tied. A fix reconnects the
 inputs and the open output of the spares it needs. The 1,000 MT/s grade has no
-spares, and its build does not run the insertion.
+spares. Its build does not run the insertion, and its netlists, views and
+routed layouts stay equal to release 1.3's byte for byte.
 
 Cluster
 -------
@@ -145,8 +146,7 @@ taken in x and y from cell middle to cell middle, over the lane's whole core
 and over the top's band and spine. The top's west strip of port buffers has
 no cluster within 2.3 mm.
 
-The spares cost no timing. Both levels meet 7.5 ns in every mode at both
-corners after routing, as without spares:
+Both levels still meet 7.5 ns in every mode at both corners after routing:
 
 .. list-table:: Routed worst slack over the three modes (ns)
    :header-rows: 1
