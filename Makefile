@@ -457,5 +457,6 @@ include handoff/sdc.mk
 include eco/eco.mk
 include power/power.mk
 include spare/revision.mk
+include spare/spare.mk
 include power/scenarios.mk
 include scripts/checks.mk

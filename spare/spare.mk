@@ -25,20 +25,20 @@ spare-report:
 
 # The report must fail on a copy of the lane's routed layout with one spare moved, on a plan with
 # a line it cannot read and on a missing layout.
-SPARE_FAULT_DIR = $(SPARE_DIR)/fault
+SPARE_REPORT_FAULT_DIR = $(SPARE_DIR)/fault
 spare-report-fault:
-	rm -rf $(SPARE_FAULT_DIR)
-	mkdir -p $(SPARE_FAULT_DIR)
-	sed -f tests/cases/spare_moved.sed $(call results,lane)/6_final.def > $(SPARE_FAULT_DIR)/moved.def
-	! cmp -s $(call results,lane)/6_final.def $(SPARE_FAULT_DIR)/moved.def
-	! $(call spare_report,lane,$(SPARE_FAULT_DIR)/moved.rpt,$(SPARE_FAULT_DIR)/moved.def) > /dev/null
-	grep "^FAIL spare_c05_nand2 stands at (21.92, " $(SPARE_FAULT_DIR)/moved.rpt
-	test "$$(grep -c '^FAIL' $(SPARE_FAULT_DIR)/moved.rpt)" = 2
-	sed 's/^\(spare spare_c05_nand2 [^ ]* [^ ]*\) /\1,/' $(call results,lane)/spare_plan.txt > $(SPARE_FAULT_DIR)/unreadable_plan.txt
-	! $(call spare_report,lane,$(SPARE_FAULT_DIR)/unreadable.rpt,,$(SPARE_FAULT_DIR)/unreadable_plan.txt) > /dev/null
-	grep "^FAIL unreadable line .* spare spare_c05_nand2" $(SPARE_FAULT_DIR)/unreadable.rpt
-	! $(call spare_report,lane,$(SPARE_FAULT_DIR)/missing.rpt,$(SPARE_FAULT_DIR)/missing.def) > /dev/null
-	grep "^FAIL cannot read DEF" $(SPARE_FAULT_DIR)/missing.rpt
+	rm -rf $(SPARE_REPORT_FAULT_DIR)
+	mkdir -p $(SPARE_REPORT_FAULT_DIR)
+	sed -f tests/cases/spare_moved.sed $(call results,lane)/6_final.def > $(SPARE_REPORT_FAULT_DIR)/moved.def
+	! cmp -s $(call results,lane)/6_final.def $(SPARE_REPORT_FAULT_DIR)/moved.def
+	! $(call spare_report,lane,$(SPARE_REPORT_FAULT_DIR)/moved.rpt,$(SPARE_REPORT_FAULT_DIR)/moved.def) > /dev/null
+	grep "^FAIL spare_c05_nand2 stands at (21.92, " $(SPARE_REPORT_FAULT_DIR)/moved.rpt
+	test "$$(grep -c '^FAIL' $(SPARE_REPORT_FAULT_DIR)/moved.rpt)" = 2
+	sed 's/^\(spare spare_c05_nand2 [^ ]* [^ ]*\) /\1,/' $(call results,lane)/spare_plan.txt > $(SPARE_REPORT_FAULT_DIR)/unreadable_plan.txt
+	! $(call spare_report,lane,$(SPARE_REPORT_FAULT_DIR)/unreadable.rpt,,$(SPARE_REPORT_FAULT_DIR)/unreadable_plan.txt) > /dev/null
+	grep "^FAIL unreadable line .* spare spare_c05_nand2" $(SPARE_REPORT_FAULT_DIR)/unreadable.rpt
+	! $(call spare_report,lane,$(SPARE_REPORT_FAULT_DIR)/missing.rpt,$(SPARE_REPORT_FAULT_DIR)/missing.def) > /dev/null
+	grep "^FAIL cannot read DEF" $(SPARE_REPORT_FAULT_DIR)/missing.rpt
 
 # PICTURES
 # Each level's routed layout with its spares highlighted, as build/LEVEL/spares.png, scaled down into
