@@ -30,11 +30,15 @@ power-check:
 	$(MAKE) power-runs POWER_RUNS=$(POWER_REVISION_RUNS)
 	python3 scripts/check_power.py $(POWER_REVISION_RUNS) | tee $(POWER_REVISION_RUNS)/check.log
 
-# The check must fail on a lane above its compare target.
+# The check must fail on a lane above its compare target, and on one more than 2% above release 1.3.
 power-check-fault:
 	! python3 scripts/check_power.py tests/cases/power_over --targets tests/cases/power_over/targets.txt \
 	    > build/power_check_fault.log
 	grep "^FAIL lane compare 41.200 mW (at most 37.9)" build/power_check_fault.log
+	! python3 scripts/check_power.py tests/cases/power_over --targets tests/cases/power_over/targets_growth.txt \
+	    > build/power_check_fault.log
+	grep "^FAIL lane compare +3.00% against release 1.3's 40.0 mW (at most +2.0%)" build/power_check_fault.log
+	[ $$(grep -c "^FAIL" build/power_check_fault.log) = 1 ]
 
 # IDLE REGISTERS
 # The bench is built as the sign-off builds it, with the SRAM models of the sign-off's own bench run

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Power of each level and scenario from its sign-off run against power/targets.txt."""
+"""Power of each level and scenario from its sign-off run against power/targets.txt.
+
+A target line holds the level, the scenario, release 1.2's power, the most allowed and, where a
+revision must stay near release 1.3, release 1.3's power, which the run may exceed by --growth percent.
+"""
 import argparse
 import json
 import os
@@ -14,10 +18,11 @@ def targets(path):
         if not line or line.startswith("#"):
             continue
         fields = line.split()
-        if len(fields) != 4:
-            raise SystemExit(f"FAIL {path}:{number}: 4 fields expected")
-        level, scenario, before, most = fields
-        rows.append((level, scenario, float(before), float(most)))
+        if len(fields) not in (4, 5):
+            raise SystemExit(f"FAIL {path}:{number}: 4 or 5 fields expected")
+        level, scenario, before, most = fields[:4]
+        previous = float(fields[4]) if len(fields) == 5 else None
+        rows.append((level, scenario, float(before), float(most), previous))
     if not rows:
         raise SystemExit(f"FAIL {path} names no target")
     return rows
@@ -46,10 +51,11 @@ def main():
     parser.add_argument("runs", help="folder of the runs LEVEL_SCENARIO")
     parser.add_argument("--targets", default="power/targets.txt")
     parser.add_argument("--scenarios", default="signoff/power")
+    parser.add_argument("--growth", type=float, default=2.0, help="percent above release 1.3 allowed")
     args = parser.parse_args()
 
     failures = 0
-    for level, scenario, before, most in targets(args.targets):
+    for level, scenario, before, most, previous in targets(args.targets):
         run = os.path.join(args.runs, f"{level}_{scenario}")
         power = figure(run, "power_mw")
         drop = figure(run, "ir_drop_pct")
@@ -58,6 +64,12 @@ def main():
         failures += verdict == "FAIL"
         print(f"{verdict} {level} {scenario} {power:.3f} mW (at most {most}), {cut:.1f}% below release 1.2's "
               f"{before}, IR drop {drop:.3f}%")
+        if previous is not None:
+            growth = 100.0 * (power - previous) / previous
+            verdict = "PASS" if growth <= args.growth else "FAIL"
+            failures += verdict == "FAIL"
+            print(f"{verdict} {level} {scenario} {growth:+.2f}% against release 1.3's {previous} mW "
+                  f"(at most {args.growth:+.1f}%)")
         if level == "bert":
             lane = figure(os.path.join(args.runs, f"lane_{scenario}"), "power_mw")
             stated = lane_power_of(os.path.join(args.scenarios, f"bert_1066.{scenario}.toml"))
