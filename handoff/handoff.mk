@@ -28,8 +28,18 @@ corner_libs = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
 
 # The manifest comes last, once every view and check is written.
 handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef \
-    handoff-pin-order handoff-views-check handoff-readback handoff-sdc handoff-sta handoff-scan
+    handoff-pin-order handoff-views-check handoff-readback handoff-sdc handoff-sta handoff-scan \
+    $(if $(SUFFIX),handoff-spares)
 	$(MAKE) handoff-manifest
+
+# SPARE CELLS
+# The 1,066 MT/s grade hands off each level's spare report, which a metal fix on the chip starts from.
+.PHONY: handoff-spares
+handoff-spares:
+	rm -rf $(HANDOFF)/spares
+	mkdir -p $(HANDOFF)/spares
+	$(MAKE) spare-report SPARE_DIR=$(HANDOFF)/spares
+	rm $(HANDOFF)/spares/lane.log $(HANDOFF)/spares/bert.log
 
 # GDS
 # The flow's final GDS of the top is merged already. Each macro in it is compared with its own
@@ -141,7 +151,8 @@ HANDOFF_OWN = gds/bert.gds lef/bert.lef lef/lane.lef \
   $(foreach level,bert lane,$(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef)) \
   netlist/bert.v netlist/lane.v netlist/bert_pg.v netlist/lane_pg.v \
   reports/gds.rpt reports/spef.rpt reports/pin_order.rpt reports/views.rpt reports/readback_lane.rpt reports/readback_bert.rpt \
-  $(foreach mode,func mbist shift,$(foreach corner,slow fast,sdc/bert_$(mode)_$(corner).sdc)) scan/bert.stil
+  $(foreach mode,func mbist shift,$(foreach corner,slow fast,sdc/bert_$(mode)_$(corner).sdc)) scan/bert.stil \
+  $(if $(SUFFIX),spares/lane_spares.rpt spares/bert_spares.rpt)
 
 # The manifest names the grade, its clocks and the folders that the set was made from.
 HANDOFF_SOURCES = $(call results,lane) $(call results,bert) $(LANE_VIEWS) $(call signoff_run,lane) \
