@@ -61,6 +61,13 @@ step check-floorplan-spare-fault-1066 make GRADE=1066 check-floorplan-spare-faul
 step scan-spare-fault-1066 make GRADE=1066 scan-spare-fault
 step handoff-scan-fault-1066 make GRADE=1066 handoff-scan-fault
 
+# Spare cells and the revision register of the grade: the spare report, the register's check after
+# synthesis and routing, its test on the RTL and both netlists, and the bench's unread offset.
+step spare-report-1066 make GRADE=1066 spare-report
+step revision-check-1066 make GRADE=1066 revision-check revision-check-routed
+step revision-sim-1066 make GRADE=1066 revision-sim revision-sim-synth revision-sim-routed
+step revision-offset-1066 make GRADE=1066 revision-offset
+
 # Each of the project's own checks must reject its bad input.
 step xcheck-fault make xcheck-fault
 step guard-fault make guard-fault
@@ -73,6 +80,9 @@ step handoff-scan-fault make handoff-scan-fault
 step antenna-strict-report-fault make antenna-strict-report-fault
 step power-table-fault make power-table-fault
 step power-check-fault make power-check-fault
+step spare-report-fault-1066 make GRADE=1066 spare-report-fault
+step revision-check-fault-1066 make GRADE=1066 revision-check-fault
+step revision-sim-fault-1066 make GRADE=1066 revision-sim-fault
 
 wait
 for name in $NAMES; do
