@@ -1,0 +1,119 @@
+# METAL-ONLY ECO OF THE 1,066 MT/S GRADE
+# METAL_ECO names the change; its level and patch are set below.
+include tools/metal.mk
+
+METAL_ECO ?= rev1
+METAL_LEVEL_rev1 = bert
+METAL_PATCH_rev1 = metal/revision_1.patch
+METAL_LEVEL_lane_status = lane
+METAL_PATCH_lane_status = tests/cases/metal_lane_status.patch
+METAL_LEVEL_route_trial = lane
+
+METAL_LEVEL = $(METAL_LEVEL_$(METAL_ECO))
+METAL_PATCH = $(METAL_PATCH_$(METAL_ECO))
+METAL_DIR = build/metal/$(METAL_ECO)
+METAL_WORK ?= build/$(METAL_LEVEL)_1066
+METAL_VARIANT = metal_$(METAL_ECO)
+METAL_BASE = $(METAL_WORK)/results/ihp-sg13g2/$(METAL_LEVEL)/base
+METAL_RESULTS = $(METAL_WORK)/results/ihp-sg13g2/$(METAL_LEVEL)/$(METAL_VARIANT)
+METAL_REPORTS = $(METAL_WORK)/reports/ihp-sg13g2/$(METAL_LEVEL)/$(METAL_VARIANT)
+metal_flow = $(call flow_make,$(METAL_LEVEL)) -f $(CURDIR)/metal/flow.mk SPEED_GRADE=1066 \
+    WORK_HOME=$(abspath $(METAL_WORK)) FLOW_VARIANT=$(METAL_VARIANT) METAL_DIR=$(abspath $(METAL_DIR))
+metal_libs = $(call slow_libs,$(METAL_LEVEL))
+METAL_DERIVE = python3 metal/derive.py
+METAL_STAGE_FILES = metal/metal.tcl metal/flow.mk
+
+.PHONY: metal metal-rtl metal-synth metal-derive metal-map metal-connect metal-route metal-fill metal-gds metal-timing
+
+# RTL
+# The grade's RTL copy with the ECO's patch.
+metal-rtl: $(METAL_DIR)/rtl/.patched
+
+$(METAL_DIR)/rtl/.patched: $(POWER_BUILD)/rtl/.patched $(METAL_PATCH)
+	test -n "$(METAL_LEVEL)" || { echo "unknown METAL_ECO '$(METAL_ECO)'"; exit 1; }
+	rm -rf $(METAL_DIR)/rtl
+	mkdir -p $(METAL_DIR)
+	cp -r $(POWER_BUILD)/rtl $(METAL_DIR)/rtl
+	rm $(METAL_DIR)/rtl/.patched
+	patch -p1 --fuzz=0 -d $(METAL_DIR) < $(METAL_PATCH)
+	touch $@
+
+# SYNTHESIS
+# The grade's synthesis of the patched copy, with the grade's clock gates and the lane views: the
+# sign-off's files.synth, which equiv proves the routed ECO equal to.
+metal-synth: $(METAL_DIR)/synth/synth.v
+
+$(METAL_DIR)/synth/synth.v: $(METAL_DIR)/rtl/.patched $(SYNTH_SOURCES)
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(f.replace("$(POWER_BUILD)/", "$(METAL_DIR)/") for f in json.load(open(sys.argv[1]))["files"]))' \
+	    designs/$(METAL_LEVEL)_1066.json > $(@D)/files.txt
+	$(call synth_env,$(METAL_LEVEL)_1066) $(SYNTH) $(METAL_LEVEL) $(@D) $(@D)/files.txt > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+
+# DERIVATION
+# The changed sinks and the patch's logic against the routed netlist, that logic built again from the
+# spare kinds alone, and the patch checked on the layout's netlist against the new one.
+metal-derive: $(METAL_DIR)/patch.json
+
+$(METAL_DIR)/patch.json: $(METAL_DIR)/synth/synth.v $(METAL_BASE)/6_final.v metal/derive.py $(METAL_CELL_KINDS)
+	$(METAL_DERIVE) logic $(metal_libs) --layout $(METAL_BASE)/6_final.v --new $(METAL_DIR)/synth/synth.v \
+	    --logic $(METAL_DIR)/logic.v --logic-json $(METAL_DIR)/logic.json --report $(METAL_DIR)/derive.rpt
+	$(call metal_synth,$(METAL_DIR)/logic.v,$(METAL_DIR)/logic_spares.v)
+	$(METAL_DERIVE) patch $(metal_libs) --logic-json $(METAL_DIR)/logic.json --mapped $(METAL_DIR)/logic_spares.v \
+	    --kinds $(METAL_CELL_KINDS) --patch $@ --report $(METAL_DIR)/patch.rpt
+
+# MAPPING
+# Each new cell and register onto the free spare of its kind nearest the pins it joins; the start's
+# database copied into the ECO's variant.
+metal-map: $(METAL_RESULTS)/metal_1_map.odb
+
+$(METAL_DIR)/connect.tcl: $(METAL_DIR)/patch.json $(METAL_BASE)/6_final.def metal/map.py
+	python3 metal/map.py $< $(METAL_BASE)/6_final.v $(METAL_BASE)/6_final.def $(STDCELL_SLOW_LIB) \
+	    --tcl $@ --report $(METAL_DIR)/map.rpt
+
+$(METAL_RESULTS)/metal_0_start.odb: $(METAL_BASE)/6_final.odb
+	mkdir -p $(@D)
+	cp $(METAL_BASE)/6_final.sdc $(@D)/metal_0_start.sdc
+	cp $(METAL_BASE)/scan_chains.txt $(@D)/scan_chains.txt
+	cp $< $@
+
+$(METAL_RESULTS)/metal_1_map.odb: $(METAL_RESULTS)/metal_0_start.odb $(METAL_DIR)/connect.tcl $(METAL_STAGE_FILES)
+	$(metal_flow) metal_stage METAL_STAGE=map
+
+# LAYOUT STAGES
+metal-connect: $(METAL_RESULTS)/metal_2_connect.odb
+metal-route: $(METAL_RESULTS)/metal_3_route.odb
+metal-fill: $(METAL_RESULTS)/6_1_fill.odb
+
+$(METAL_RESULTS)/metal_2_connect.odb: $(METAL_RESULTS)/metal_1_map.odb
+	$(metal_flow) metal_stage METAL_STAGE=connect
+
+$(METAL_RESULTS)/metal_3_route.odb: $(METAL_RESULTS)/metal_2_connect.odb
+	$(metal_flow) metal_stage METAL_STAGE=route
+
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/metal_3_route.odb
+	$(metal_flow) metal_stage METAL_STAGE=fill
+
+# GDS
+# The flow's final report (6_final.odb, DEF, netlist, parasitics) and GDS merge in the ECO's variant.
+metal-gds: $(METAL_RESULTS)/6_final.gds
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
+	$(metal_flow) do-6_report do-gds > $(METAL_DIR)/finish.log 2>&1 || { tail -20 $(METAL_DIR)/finish.log; exit 1; }
+
+# Routed timing of every mode, as for the base.
+metal-timing: $(METAL_RESULTS)/6_final.gds
+	$(metal_flow) mode_timing TIMING_STAGE=6_final
+	python3 scripts/check_timing.py $(METAL_LEVEL) --stage 6_final --hold --reports $(METAL_REPORTS)
+
+metal: metal-timing
+
+# ROUTE TRIAL
+# One tie load moved to the next tie of the same value, on a routed lane with or without spares
+# (METAL_WORK), through the layout stages: the stages' checks and the router on a change of wires
+# that alters no function.
+.PHONY: metal-route-trial
+metal-route-trial:
+	mkdir -p build/metal/route_trial
+	cp tests/cases/metal_route_trial.tcl build/metal/route_trial/connect.tcl
+	$(MAKE) metal-gds METAL_ECO=route_trial -o build/metal/route_trial/connect.tcl
