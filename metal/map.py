@@ -5,7 +5,6 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from derive import liberty_pins  # noqa: E402
 from netlist import Netlist  # noqa: E402
 
@@ -19,30 +18,29 @@ def def_places(path):
     places = {}
     ports = {}
     section = None
-    port = None
-    text = open(path).read()
-    for statement in text.split(";"):
-        words = statement.split()
+    statement = []
+    for line in open(path):
+        words = line.split()
         if not words:
             continue
-        if words[0] in ("COMPONENTS", "PINS") and len(words) == 2:
-            section = words[0]
+        if section is None:
+            if words[0] in ("COMPONENTS", "PINS"):
+                section = words[0]
             continue
         if words[0] == "END":
             section = None
             continue
-        if words[0] == "-" and section == "COMPONENTS":
-            name = words[1].replace("\\", "")
+        statement += words
+        if statement[-1] != ";":
+            continue
+        if statement[0] == "-":
+            name = statement[1].replace("\\", "")
             for key in ("PLACED", "FIXED", "FIRM", "COVER"):
-                if key in words:
-                    i = words.index(key)
-                    places[name] = (int(words[i + 2]), int(words[i + 3]))
-        elif section == "PINS":
-            if words[0] == "-":
-                port = words[1].replace("\\", "")
-            if port and ("PLACED" in words or "FIXED" in words):
-                i = words.index("PLACED" if "PLACED" in words else "FIXED")
-                ports[port] = (int(words[i + 2]), int(words[i + 3]))
+                if key in statement:
+                    i = statement.index(key)
+                    (places if section == "COMPONENTS" else ports)[name] = (int(statement[i + 2]), int(statement[i + 3]))
+                    break
+        statement = []
     return places, ports
 
 
@@ -76,16 +74,20 @@ class Layout:
                             self.pins[cell].items()))
 
     def clock_root(self, inst):
+        """The port or cell that clocks a flop through buffers and inverters, and whether the edge is
+        inverted on the way."""
         bit = self.net(inst, "CLK")
+        inverted = False
         for _ in range(200):
             if bit in self.n.ports or bit not in self.drivers:
-                return bit
+                return bit, inverted
             driver, pin = self.drivers[bit]
             cell, conns = self.n.instances[driver]
-            if not re.match(r"sg13g2_buf_\d+$", cell):
-                return driver
+            if not re.match(r"sg13g2_(buf|inv)_\d+$", cell):
+                return driver, inverted
+            inverted ^= cell.startswith("sg13g2_inv")
             bit = conns["A"][0]
-        return None
+        return None, inverted
 
 
 def distance(a, b):
@@ -219,7 +221,7 @@ def main():
         if item["flop"]:
             candidates = [s for k, names in free.items() for s in names
                           if FLOP.match(layout.n.instances[s][0]) and s not in used]
-            candidates = [s for s in candidates if layout.clock_root(s) == item["clock"]]
+            candidates = [s for s in candidates if layout.clock_root(s) == (item["clock"], False)]
         else:
             candidates = [s for s in free.get(layout.kind(item["cell"]), []) if s not in used]
         if not candidates:
@@ -245,17 +247,29 @@ def main():
     calls = []
     wire = []
 
-    def tie_for(value, place):
-        candidates = [t for t in ties[value]
-                      if layout.fanout(layout.net(t, "L_LO" if value == "0" else "L_HI")) + added.get(t, 0) < MAX_FANOUT]
-        tie = min(candidates, key=lambda t: (distance(places[t], place), t))
+    # A tie for a constant: the twin of the pin's present tie where the layout has one (the tie of
+    # the other value placed beside it, named with twin for tie), else for a spare's pin a tie of its
+    # own cluster, else the nearest tie that is no spare, each with room under the fanout limit.
+    def tie_for(value, place, pin_inst, present):
+        pin = "L_LO" if value == "0" else "L_HI"
+        room = [t for t in ties[value] if layout.fanout(layout.net(t, pin)) + added.get(t, 0) < MAX_FANOUT]
+        driver = layout.drivers.get(present, ("", ""))[0] if present else ""
+        twin = re.sub(r"_tie_(\d+)$", r"_twin_\1", driver)
+        cluster = re.match(r"(spare_c\d+)_", pin_inst)
+        if twin != driver and twin in room:
+            tie = twin
+        else:
+            own = [t for t in room if cluster and t.startswith(cluster.group(1) + "_")]
+            plain = [t for t in room if not t.startswith("spare_")]
+            tie = min(own or plain or room, key=lambda t: (distance(places[t], place), t))
         added[tie] = added.get(tie, 0) + 1
-        return tie, "L_LO" if value == "0" else "L_HI"
+        return tie, pin
 
-    def driver(source, place):
+    def driver(source, place, pin_inst, present):
         kind = source["kind"]
         if kind == "const":
-            return ("inst",) + tie_for(source["value"], place)
+            return ("inst",) + tie_for(source["value"], place, pin_inst, present)
+
         if kind == "port":
             return ("port", source["name"], "-")
         if kind == "net":
@@ -271,7 +285,7 @@ def main():
                     layout.n.instances[layout.drivers[present][0]][0] in layout.ties and \
                     layout.ties[layout.n.instances[layout.drivers[present][0]][0]] == source["value"]:
                 continue
-            kind, inst, out = driver(source, places[spare])
+            kind, inst, out = driver(source, places[spare], spare, present)
             calls.append("metal_connect {%s} %s %s {%s} %s" % (escape(spare), pin, kind, escape(inst), out))
             wire.append(places[spare])
         if item["flop"]:
@@ -284,7 +298,8 @@ def main():
                     say("FAIL %s/%s is not tied to %s" % (spare, pin, value))
                     sys.exit(1)
     for edit in patch["edits"]:
-        kind, inst, out = driver(edit["source"], places[edit["inst"]])
+        kind, inst, out = driver(edit["source"], places[edit["inst"]], edit["inst"],
+                                 layout.net(edit["inst"], edit["pin"]))
         calls.append("metal_connect {%s} %s %s {%s} %s" % (escape(edit["inst"]), edit["pin"], kind, escape(inst), out))
     with open(args.tcl, "w") as out:
         for call in calls:
