@@ -19,7 +19,8 @@ METAL_RESULTS = $(METAL_WORK)/results/ihp-sg13g2/$(METAL_LEVEL)/$(METAL_VARIANT)
 METAL_REPORTS = $(METAL_WORK)/reports/ihp-sg13g2/$(METAL_LEVEL)/$(METAL_VARIANT)
 metal_flow = $(call flow_make,$(METAL_LEVEL)) -f $(CURDIR)/metal/flow.mk SPEED_GRADE=1066 \
     WORK_HOME=$(abspath $(METAL_WORK)) FLOW_VARIANT=$(METAL_VARIANT) METAL_DIR=$(abspath $(METAL_DIR))
-metal_libs = $(call slow_libs,$(METAL_LEVEL))
+metal_libs = $(STDCELL_SLOW_LIB) $(foreach macro,$(MACROS_$(METAL_LEVEL)),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+    $(if $(filter bert,$(METAL_LEVEL)),build/lane_1066/views/lane_slow.lib)
 METAL_DERIVE = python3 metal/derive.py
 METAL_STAGE_FILES = metal/metal.tcl metal/flow.mk
 
@@ -117,3 +118,41 @@ metal-route-trial:
 	mkdir -p build/metal/route_trial
 	cp tests/cases/metal_route_trial.tcl build/metal/route_trial/connect.tcl
 	$(MAKE) metal-gds METAL_ECO=route_trial -o build/metal/route_trial/connect.tcl
+
+# FAULT CASES
+# The derivation's check must fail on patch logic with one gate of another kind, the map stage on
+# spares that the ECO has used already (the ECO run twice on one layout), and the connect stage on a
+# start whose cell list has one cell moved. They read the lane ECO's build (METAL_ECO=lane_status).
+METAL_FAULT_DIR = build/metal/fault
+METAL_FAULT_VARIANT = metal_fault
+metal_fault_flow = $(call flow_make,lane) -f $(CURDIR)/metal/flow.mk SPEED_GRADE=1066 \
+    WORK_HOME=$(abspath build/lane_1066) FLOW_VARIANT=$(METAL_FAULT_VARIANT) METAL_DIR=$(abspath $(METAL_FAULT_DIR))
+METAL_FAULT_RESULTS = build/lane_1066/results/ihp-sg13g2/lane/$(METAL_FAULT_VARIANT)
+
+.PHONY: metal-fault
+metal-fault:
+	test -f build/metal/lane_status/patch.json || { echo "run make metal METAL_ECO=lane_status first"; exit 1; }
+	rm -rf $(METAL_FAULT_DIR) $(METAL_FAULT_RESULTS)
+	mkdir -p $(METAL_FAULT_DIR) $(METAL_FAULT_RESULTS)
+
+# a gate of another kind in the patch logic
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' build/metal/lane_status/logic_spares.v > $(METAL_FAULT_DIR)/logic_spares.v
+	! cmp -s build/metal/lane_status/logic_spares.v $(METAL_FAULT_DIR)/logic_spares.v
+	! $(METAL_DERIVE) patch $(STDCELL_SLOW_LIB) $(foreach macro,$(MACROS_lane),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+	    --logic-json build/metal/lane_status/logic.json --mapped $(METAL_FAULT_DIR)/logic_spares.v \
+	    --kinds $(METAL_CELL_KINDS) --patch $(METAL_FAULT_DIR)/patch.json --report $(METAL_FAULT_DIR)/patch.rpt > /dev/null
+	grep "^FAIL the patched layout differs at " $(METAL_FAULT_DIR)/patch.rpt
+
+# the ECO's spares in use
+	cp build/metal/lane_status/connect.tcl $(METAL_FAULT_DIR)/connect.tcl
+	cp build/lane_1066/results/ihp-sg13g2/lane/metal_lane_status/6_1_fill.odb $(METAL_FAULT_RESULTS)/metal_0_start.odb
+	cp build/lane_1066/results/ihp-sg13g2/lane/metal_lane_status/metal_0_start.sdc $(METAL_FAULT_RESULTS)/metal_0_start.sdc
+	! $(metal_fault_flow) metal_stage METAL_STAGE=map > $(METAL_FAULT_DIR)/map.log 2>&1
+	grep "is in use: its output drives" $(METAL_FAULT_DIR)/map.log
+
+# a cell moved in the start's list
+	cp build/lane_1066/results/ihp-sg13g2/lane/metal_lane_status/metal_1_map.odb $(METAL_FAULT_RESULTS)/metal_1_map.odb
+	sed '1s/^\(\S* \S*\) \([0-9]*\)/\1 1\2/' build/metal/lane_status/start_cells.txt > $(METAL_FAULT_DIR)/start_cells.txt
+	! cmp -s build/metal/lane_status/start_cells.txt $(METAL_FAULT_DIR)/start_cells.txt
+	! $(metal_fault_flow) metal_stage METAL_STAGE=connect > $(METAL_FAULT_DIR)/connect.log 2>&1
+	grep "a cell differs from the start" $(METAL_FAULT_DIR)/connect.log
