@@ -105,8 +105,8 @@ class Design:
         raise ValueError("clock path of %s/%s does not end" % (name, pin))
 
     def gate_key(self, name):
-        """A clock gate goes by the first register that it clocks, since gates are numbered anew by
-        each synthesis and copied by the layout."""
+        """A clock gate that synthesis made goes by the first register that it clocks (spares aside),
+        since such gates are numbered anew by each synthesis and copied by the layout."""
         conns = self.n.instances[name][1]
         stack = [self.cones.resolve(conns["GCLK"][0])]
         registers = []
@@ -122,7 +122,7 @@ class Design:
                     for out in inst_conns:
                         if self.cones.direction(cell, out) == "output":
                             stack.append(self.cones.resolve(inst_conns[out][0]))
-                elif (cell, pin) in self.clocks:
+                elif (cell, pin) in self.clocks and not inst.startswith("spare_"):
                     registers.append(register_name(inst))
         return "GATE<%s>" % (min(registers) if registers else name)
 
@@ -139,7 +139,7 @@ class Design:
             cell = self.cell(name)
             if (cell, re.sub(r"\[\d+\]$", "", pin)) in self.clocks:
                 continue
-            if self.is_gate(name):
+            if self.is_gate(name) and SYNTHESIZED.search(name):
                 key = self.gate_key(name) + "/" + pin
             result[key] = (name, pin, bit)
         return result
@@ -204,7 +204,10 @@ class Derivation:
             short = register_name(inst)
             if short not in self.layout.cones.canonical:
                 raise ValueError("%s of the new netlist is not in the layout" % inst)
-            return {"kind": "net", "drivers": [[self.layout.cones.canonical[short], pin]]}
+            # Buffered copies of a register's output serve too, where the register's own net is full.
+            drivers = [[self.layout.cones.canonical[short], pin]]
+            drivers += [d for d in self.reuse.get(new.value(bit), []) if d != drivers[0]][:7]
+            return {"kind": "net", "drivers": drivers}
         if self.is_named(inst):
             return {"kind": "net", "drivers": [[inst, pin]]}
         values = new.value(bit)

@@ -273,7 +273,14 @@ def main():
         if kind == "port":
             return ("port", source["name"], "-")
         if kind == "net":
-            inst, pin = min(source["drivers"], key=lambda d: (distance(places.get(d[0], place), place), d[0]))
+            room = [d for d in source["drivers"]
+                    if layout.fanout(layout.net(*d)) + added.get(tuple(d), 0) < MAX_FANOUT]
+            if not room:
+                say("FAIL every driver of the values for %s has %d loads: %s" %
+                    (pin_inst, MAX_FANOUT, ", ".join("/".join(d) for d in source["drivers"])))
+                sys.exit(1)
+            inst, pin = min(room, key=lambda d: (distance(places.get(d[0], place), place), d[0]))
+            added[(inst, pin)] = added.get((inst, pin), 0) + 1
             return ("inst", inst, pin)
         return ("inst", assigned[source["name"]], source["pin"])
 
@@ -308,7 +315,7 @@ def main():
     say("connections: %d" % len(calls))
     for call in calls:
         say("  " + call)
-    ties_used = sorted(t for t in added)
+    ties_used = sorted(t for t in added if isinstance(t, str))
     say("ties given new loads: %d (%s)" % (len(ties_used), ", ".join(ties_used)))
 
 

@@ -8,6 +8,8 @@ METAL_PATCH_rev1 = metal/revision_1.patch
 METAL_LEVEL_lane_status = lane
 METAL_PATCH_lane_status = tests/cases/metal_lane_status.patch
 METAL_LEVEL_route_trial = lane
+METAL_CONFIG_rev1 = bert_1066_rev1
+METAL_CONFIG_lane_status = lane_1066_status
 
 METAL_LEVEL = $(METAL_LEVEL_$(METAL_ECO))
 METAL_PATCH = $(METAL_PATCH_$(METAL_ECO))
@@ -70,7 +72,7 @@ metal-map: $(METAL_RESULTS)/metal_1_map.odb
 
 $(METAL_DIR)/connect.tcl: $(METAL_DIR)/patch.json $(METAL_BASE)/6_final.def metal/map.py
 	python3 metal/map.py $< $(METAL_BASE)/6_final.v $(METAL_BASE)/6_final.def $(STDCELL_SLOW_LIB) \
-	    --tcl $@ --report $(METAL_DIR)/map.rpt
+	    --tcl $@ --report $(METAL_DIR)/mapping.rpt
 
 $(METAL_RESULTS)/metal_0_start.odb: $(METAL_BASE)/6_final.odb
 	mkdir -p $(@D)
@@ -108,6 +110,33 @@ metal-timing: $(METAL_RESULTS)/6_final.gds
 	python3 scripts/check_timing.py $(METAL_LEVEL) --stage 6_final --hold --reports $(METAL_REPORTS)
 
 metal: metal-timing
+
+# FLAT TIMING
+# The top ECO's flat timing as make flat-timing gives the grade's, with the grade's lane sign-off run
+# (build/signoff/lane_1066) and the ECO's own top run in place of the grade's.
+METAL_FLAT_RUNS = $(METAL_DIR)/flat_runs
+.PHONY: metal-flat
+metal-flat:
+	test -d build/signoff/lane_1066 -a -d build/signoff/$(METAL_CONFIG_$(METAL_ECO)) \
+	    || { echo "the lane's and the ECO's sign-off runs must exist"; exit 1; }
+	rm -rf $(METAL_FLAT_RUNS)
+	mkdir -p $(METAL_FLAT_RUNS)
+	ln -s $(CURDIR)/build/signoff/lane_1066 $(METAL_FLAT_RUNS)/lane_1066
+	ln -s $(CURDIR)/build/signoff/$(METAL_CONFIG_$(METAL_ECO)) $(METAL_FLAT_RUNS)/bert_1066
+	$(MAKE) GRADE=1066 flat-timing FLAT_SIGNOFF=$(METAL_FLAT_RUNS) FLAT_DIR=$(METAL_DIR)/flat
+
+# REHEARSALS
+# The top's revision 1 must pass its whole sign-off and flat timing; the lane's test change every
+# item of logic, timing, layout and decks (its bench is left out, since the change alters function).
+.PHONY: metal-rehearsal-top metal-rehearsal-lane
+metal-rehearsal-top:
+	$(MAKE) metal METAL_ECO=rev1
+	$(SIGNOFF) signoff/bert_1066_rev1.toml -j 4 --out build/signoff/bert_1066_rev1
+	$(MAKE) metal-flat METAL_ECO=rev1
+
+metal-rehearsal-lane:
+	$(MAKE) metal METAL_ECO=lane_status
+	$(SIGNOFF) signoff/lane_1066_status.toml --only logic,timing,layout,decks -j 4 --out build/signoff/lane_1066_status
 
 # ROUTE TRIAL
 # One tie load moved to the next tie of the same value, on a routed lane with or without spares
