@@ -1,0 +1,97 @@
+Metal-only ECO rehearsals
+=========================
+
+Two changes were carried through the metal-only flow onto the 1,066 MT/s grade's
+routed layouts with spares (47 clusters in the lane, 39 in the top), each in a
+variant of its own beside the level's base. Release 1.3's routed lane, which has
+no spares, took a trial first: one tie load moved to the next tie of the same
+value rerouted 2 nets, with no router or antenna violation and slack unchanged
+(``make metal-route-trial``).
+
+Slack before is the level's base layout, after is the ECO's, both from sign-off
+runs of this build (slow corner with OCV for setup, worst of all corners for
+hold) and from the flow's own routed timing at the route stage (flow
+constraints, both corners).
+
+Top: revision 1
+---------------
+
+``make metal-rehearsal-top`` with ``metal/revision_1.patch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - changed sinks after the named cells' inputs are moved
+     - 0
+   * - pins moved
+     - 1: ``u_registers.u_revision_read_0/A1`` from its tie's net to the twin
+       ``u_registers.u_revision_twin_0``
+   * - spare cells used
+     - none
+   * - nets rerouted
+     - 2 (the tie's net and the twin's new net)
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0 (route stage's cell list, sign-off ``frozen``)
+   * - setup slack, before and after (sign-off)
+     - +0.563 ns, +0.563 ns
+   * - hold slack, before and after (sign-off)
+     - +0.068 ns, +0.068 ns
+   * - worst slack at the route stage, before and after (flow)
+     - setup +0.708 ns, +0.708 ns; hold +0.041 ns, +0.041 ns
+   * - wall time of ``make metal METAL_ECO=rev1``, RTL to routed timing
+     - 24 s
+
+The revision check of the top (``spare/check_revision.py``) reads revision 1
+from the ECO's routed netlist and DEF, with each twin 1.92 um from its tie, and
+fails when it expects revision 0.
+
+Lane: registered status bit (test change, never released)
+---------------------------------------------------------
+
+``make metal-rehearsal-lane`` with ``tests/cases/metal_lane_status.patch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - changed sinks
+     - 1 (``u_regs.cfg_rdata[2]/D``), and the new register ``u_regs.inject_status``
+   * - patch logic
+     - 22 cells from the spare kinds, 2 of them left out for layout nets of the
+       same values
+   * - spare cells used
+     - 21: 1 ``sdfrbp_1`` (``spare_c26_flop``), 9 ``nor2_1``, 6 ``nand2_1``,
+       1 ``inv_2``, 1 ``inv_4``, 1 ``a21oi_1``, 1 ``o21ai_1``, 1 ``xor2_1``, in
+       11 clusters (c07, c08, c12, c13, c14, c16, c25, c26, c27, c42, c43), the
+       farthest 332.5 um from its target
+   * - pins moved
+     - 42
+   * - nets rerouted
+     - 58 touched (sign-off ``frozen``: 59)
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - setup slack, before and after (sign-off)
+     - +0.639 ns, +0.234 ns (the status bit's read path, ``req_addr[2]`` to
+       ``u_regs.cfg_rdata[2]``)
+   * - hold slack, before and after (sign-off)
+     - +0.060 ns, +0.061 ns
+   * - worst slack at the route stage, before and after (flow)
+     - setup +0.634 ns, +0.536 ns; hold +0.075 ns, +0.075 ns; through the moved
+       pins setup +0.536 ns, hold +0.290 ns
+   * - wall time of ``make metal METAL_ECO=lane_status``, RTL to routed timing
+     - 54 s
+   * - sign-off ``--only logic,timing,layout,decks``
+     - 23 checks passed, in 21 min 38 s beside the top's sign-off
+
+The flow's timing read the status bit's read path 0.30 ns better than sign-off
+did. The path runs through eight spare gates in eleven clusters, and its wires
+weigh more under sign-off's maximum RC.
+
+The first sign-off of the lane rehearsal failed ``electrical``. One source of
+the patch was a buffer output that already drove 8 pins, and the ECO gave it a
+ninth. The mapping now takes, among the drivers of a source's values, the
+nearest with room under 8 loads, buffered copies of a register's output
+among them.
