@@ -150,10 +150,8 @@ class Derivation:
         self.layout = layout
         self.new = new
         self.limit = limit
-        self.cells = {}
         self.registers = {}
         self.reuse = {}
-        self.named = set()
         self.floor = layout.width // 256
         self.whole = False
         self.added = 0

@@ -40,8 +40,13 @@ Top: revision 1
      - +0.068 ns, +0.068 ns
    * - worst slack at the route stage, before and after (flow)
      - setup +0.708 ns, +0.708 ns; hold +0.041 ns, +0.041 ns
+   * - flat timing (``make metal-flat``), 3 modes at 3 corners, before and after
+     - equal in every mode and corner: setup +0.563 ns (func and mbist, slow),
+       hold +0.068 ns (shift, fast); no class has a violator
    * - wall time of ``make metal METAL_ECO=rev1``, RTL to routed timing
      - 24 s
+   * - wall time of the flat timing
+     - 1 min 30 s
 
 The revision check of the top (``spare/check_revision.py``) reads revision 1
 from the ECO's routed netlist and DEF, with each twin 1.92 um from its tie, and
