@@ -462,3 +462,4 @@ include spare/revision.mk
 include spare/spare.mk
 include power/scenarios.mk
 include scripts/checks.mk
+include metal/metal.mk
