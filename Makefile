@@ -396,8 +396,8 @@ early-bert:
 # which is release 1.1, and the 1,066 MT/s grade's own layouts), the whole sign-off run of each
 # configuration, then each grade's own checks that the sign-off command does not make and its
 # hand-off set with the read-backs. The grades' sign-off runs go side by side, as do their own checks,
-# and the strict antenna runs of both grades and the check's fault case (about 12 minutes each) and
-# the grade's power scenarios go beside them. Every step runs even
+# and the strict antenna runs of both grades and the check's fault case (about 12 minutes each), the
+# grade's power scenarios and its two metal-only ECO rehearsals go beside them. Every step runs even
 # when one before it fails, and the target fails if any did; build/beside holds each step's log.
 # SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the sign-off runs of 1.1 and of the grade (--record
 # renews their rows of runs/signoff.csv).
@@ -405,12 +405,12 @@ SIGNOFF_ARGS ?=
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 5
 BESIDE_1000 = antenna-strict antenna-strict-fault
-BESIDE_1066 = antenna-strict power-check
+BESIDE_1066 = antenna-strict power-check metal-rehearsal-lane metal-rehearsal-top-signoff
 GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-endpoints-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
 CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault check-timing-spare-fault handoff-sta-spare-fault
 CHECKS_1066 = $(GRADE_CHECKS) xcheck check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault scan-spare-fault \
     spare-report spare-report-fault revision-check revision-check-routed revision-check-fault revision-sim revision-sim-synth \
-    revision-sim-routed revision-sim-fault revision-offset
+    revision-sim-routed revision-sim-fault revision-offset metal-rehearsal-top-flat metal-fault
 
 # The step's status is written even when it fails: the recipe's shell stops at a failing command.
 beside_run = ( status=0; $(1) > build/beside/$(2).log 2>&1 || status=$$?; echo $$status > build/beside/$(2).rc )

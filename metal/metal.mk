@@ -128,10 +128,17 @@ metal-flat:
 # REHEARSALS
 # The top's revision 1 must pass its whole sign-off and flat timing; the lane's test change every
 # item of logic, timing, layout and decks (its bench is left out, since the change alters function).
-.PHONY: metal-rehearsal-top metal-rehearsal-lane
-metal-rehearsal-top:
+# make signoff runs the top's layout and sign-off beside the grade's sign-off, and its flat timing
+# once the lane's sign-off run is there.
+.PHONY: metal-rehearsal-top metal-rehearsal-top-signoff metal-rehearsal-top-flat metal-rehearsal-lane
+metal-rehearsal-top: metal-rehearsal-top-signoff
+	$(MAKE) metal-rehearsal-top-flat
+
+metal-rehearsal-top-signoff:
 	$(MAKE) metal METAL_ECO=rev1
 	$(SIGNOFF) signoff/bert_1066_rev1.toml -j 4 --out build/signoff/bert_1066_rev1
+
+metal-rehearsal-top-flat:
 	$(MAKE) metal-flat METAL_ECO=rev1
 
 metal-rehearsal-lane:
