@@ -410,7 +410,7 @@ GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-en
 CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault check-timing-spare-fault handoff-sta-spare-fault
 CHECKS_1066 = $(GRADE_CHECKS) xcheck check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault scan-spare-fault \
     spare-report spare-report-fault revision-check revision-check-routed revision-check-fault revision-sim revision-sim-synth \
-    revision-sim-routed revision-sim-fault revision-offset metal-rehearsal-top-flat metal-fault
+    revision-sim-routed revision-sim-fault revision-offset metal-rehearsal-top-flat metal-rehearsal-top-revision metal-fault
 
 # The step's status is written even when it fails: the recipe's shell stops at a failing command.
 beside_run = ( status=0; $(1) > build/beside/$(2).log 2>&1 || status=$$?; echo $$status > build/beside/$(2).rc )

@@ -141,6 +141,13 @@ metal-rehearsal-top-signoff:
 metal-rehearsal-top-flat:
 	$(MAKE) metal-flat METAL_ECO=rev1
 
+# The revision register of the top rehearsal's routed layout reads 1: its check and its test.
+METAL_REV1_RESULTS = build/bert_1066/results/ihp-sg13g2/bert/metal_rev1
+.PHONY: metal-rehearsal-top-revision
+metal-rehearsal-top-revision:
+	$(MAKE) GRADE=1066 revision-check-routed revision-sim-routed REVISION=1 REVISION_DIR=build/metal/rev1/revision \
+	    REVISION_ROUTED_TOP=$(METAL_REV1_RESULTS)/6_final.v REVISION_ROUTED_DEF=$(METAL_REV1_RESULTS)/6_final.def
+
 metal-rehearsal-lane:
 	$(MAKE) metal METAL_ECO=lane_status
 	$(SIGNOFF) signoff/lane_1066_status.toml --only logic,timing,layout,decks -j 4 --out build/signoff/lane_1066_status

@@ -68,6 +68,11 @@ step revision-check-1066 make GRADE=1066 revision-check revision-check-routed
 step revision-sim-1066 make GRADE=1066 revision-sim revision-sim-synth revision-sim-routed
 step revision-offset-1066 make GRADE=1066 revision-offset
 
+# The metal-only ECO flow through detailed routing: the top's revision 1 and the lane's test change.
+step metal-rev1 make metal METAL_ECO=rev1
+step metal-lane-status make metal METAL_ECO=lane_status
+step revision-rev1 make metal-rehearsal-top-revision
+
 # Each of the project's own checks must reject its bad input.
 step xcheck-fault make xcheck-fault
 step guard-fault make guard-fault
@@ -83,6 +88,7 @@ step power-check-fault make power-check-fault
 step spare-report-fault-1066 make GRADE=1066 spare-report-fault
 step revision-check-fault-1066 make GRADE=1066 revision-check-fault
 step revision-sim-fault-1066 make GRADE=1066 revision-sim-fault
+step metal-fault make metal-fault
 
 wait
 for name in $NAMES; do
