@@ -113,6 +113,53 @@ pins, 7.2 ns on the control port, 8 ns on the test pins) do not change with
 the grade. Figures in the sections below are the 1,000 MT/s grade's unless
 a section gives both.
 
+Spare cells and metal revision
+------------------------------
+
+From release 1.4 the 1,066 MT/s grade carries spare cells in both levels,
+so that a fault found on the chip can be mended in the metal layers alone
+(*Spare cells*, *Metal-only ECO of the 1,066 MT/s grade*). They add no pin
+and no function, and the chip sees them only in these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - spare flops
+     - area
+   * - lane (each of four)
+     - 47
+     - 752
+     - 47
+     - 10,318 um2
+   * - top
+     - 39
+     - 624
+     - 39
+     - 8,562 um2
+   * - block
+     - 227
+     - 3,632
+     - 227
+     - 49,834 um2
+
+Each spare flop is a clock sink of the free-running tree and is in no scan
+chain; the STIL file lists the 227 apart from the chains. Every spare input
+is tied, so the timer reads the spares as constants: flat timing and the
+hand-off read-back count spare endpoints apart from unconstrained ones, and
+find none in any mode or corner. The grade's hand-off set holds each level's
+spare report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``) with
+the place of every spare and the clock leaf of every spare flop, which a
+metal fix on the chip starts from.
+
+The top's ``METAL_REVISION`` register (offset 0x0C0, *Interface
+specification*) reads the block's metal revision. Release 1.4 reads 0, and
+each later metal-only revision sets it by moving one connection a bit. The
+1,000 MT/s grade has neither spares nor the register, and reads 0 at that
+offset as at any empty one.
+
 PHY pins
 --------
 
