@@ -397,7 +397,7 @@ early-bert:
 # configuration, then each grade's own checks that the sign-off command does not make and its
 # hand-off set with the read-backs. The grades' sign-off runs go side by side, as do their own checks,
 # and the strict antenna runs of both grades and the check's fault case (about 12 minutes each), the
-# grade's power scenarios and its two metal-only ECO rehearsals go beside them. Every step runs even
+# grade's power scenarios and the lane's metal-only ECO rehearsal go beside them. Every step runs even
 # when one before it fails, and the target fails if any did; build/beside holds each step's log.
 # SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the sign-off runs of 1.1 and of the grade (--record
 # renews their rows of runs/signoff.csv).
@@ -405,12 +405,15 @@ SIGNOFF_ARGS ?=
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 5
 BESIDE_1000 = antenna-strict antenna-strict-fault
-BESIDE_1066 = antenna-strict power-check metal-rehearsal-lane metal-rehearsal-top-signoff
+BESIDE_1066 = antenna-strict power-check metal-rehearsal-lane
 GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-endpoints-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
 CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault check-timing-spare-fault handoff-sta-spare-fault
 CHECKS_1066 = $(GRADE_CHECKS) xcheck check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault scan-spare-fault \
     spare-report spare-report-fault revision-check revision-check-routed revision-check-fault revision-sim revision-sim-synth \
-    revision-sim-routed revision-sim-fault revision-offset metal-rehearsal-top-flat metal-rehearsal-top-revision metal-fault
+    revision-sim-routed revision-sim-fault revision-offset metal-fault
+# The top's metal-only ECO rehearsal reads the grade's lane sign-off run, so it follows it, beside the
+# grade's own checks.
+REHEARSAL_1066 = metal-rehearsal-top-signoff metal-rehearsal-top-flat metal-rehearsal-top-revision
 
 # The step's status is written even when it fails: the recipe's shell stops at a failing command.
 beside_run = ( status=0; $(1) > build/beside/$(2).log 2>&1 || status=$$?; echo $$status > build/beside/$(2).rc )
@@ -434,16 +437,15 @@ signoff:
 	for grade in 1000 1066; do \
 	    $(call beside_verdict,$${grade}_signoff); \
 	done; \
-	for grade in 1000 1066; do \
-	    ( for check in $$( [ $$grade = 1000 ] && echo $(CHECKS_1000) || echo $(CHECKS_1066) ); do \
-	        $(call beside_run,$(MAKE) GRADE=$$grade $$check,$${grade}_$$check); \
-	    done ) & \
-	done; \
+	( for check in $(CHECKS_1000); do $(call beside_run,$(MAKE) GRADE=1000 $$check,1000_$$check); done ) & \
+	( for check in $(CHECKS_1066); do $(call beside_run,$(MAKE) GRADE=1066 $$check,1066_$$check); done ) & \
+	( for check in $(REHEARSAL_1066); do $(call beside_run,$(MAKE) GRADE=1066 $$check,1066_$$check); done ) & \
 	wait; \
-	for grade in 1000 1066; do \
-	    for check in $$( [ $$grade = 1000 ] && echo $(BESIDE_1000) $(CHECKS_1000) || echo $(BESIDE_1066) $(CHECKS_1066) ); do \
-	        $(call beside_verdict,$${grade}_$$check); \
-	    done; \
+	for check in $(BESIDE_1000) $(CHECKS_1000); do \
+	    $(call beside_verdict,1000_$$check); \
+	done; \
+	for check in $(BESIDE_1066) $(CHECKS_1066) $(REHEARSAL_1066); do \
+	    $(call beside_verdict,1066_$$check); \
 	done; \
 	exit $$status
 

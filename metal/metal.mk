@@ -128,15 +128,15 @@ metal-flat:
 # REHEARSALS
 # The top's revision 1 must pass its whole sign-off and flat timing; the lane's test change every
 # item of logic, timing, layout and decks (its bench is left out, since the change alters function).
-# make signoff runs the top's layout and sign-off beside the grade's sign-off, and its flat timing
-# once the lane's sign-off run is there.
+# The top's sign-off takes the lane as checked only with the grade's whole lane run in build/signoff,
+# so make signoff runs it after that run; GRADE_SIGNOFF_ARGS renews its record as the grade's.
 .PHONY: metal-rehearsal-top metal-rehearsal-top-signoff metal-rehearsal-top-flat metal-rehearsal-lane
 metal-rehearsal-top: metal-rehearsal-top-signoff
 	$(MAKE) metal-rehearsal-top-flat
 
 metal-rehearsal-top-signoff:
 	$(MAKE) metal METAL_ECO=rev1
-	$(SIGNOFF) signoff/bert_1066_rev1.toml -j 4 --out build/signoff/bert_1066_rev1
+	$(SIGNOFF) signoff/bert_1066_rev1.toml -j 4 $(GRADE_SIGNOFF_ARGS) --out build/signoff/bert_1066_rev1
 
 metal-rehearsal-top-flat:
 	$(MAKE) metal-flat METAL_ECO=rev1
