@@ -22,19 +22,19 @@ bert_1066,bench_cycles,3372
 bert_1066,bench_lane_bits_per_cycle,64
 bert_1066,bench_mbist_cycles,5142
 bert_1066,bench_strobe_loop_cycles,3
-bert_1066,cell_area_um2,230559
+bert_1066,cell_area_um2,238927
 bert_1066,core_area_um2,6.93531e+06
 bert_1066,die_area_um2,6.98401e+06
 bert_1066,excepted_endpoints,24
 bert_1066,exceptions,12
-bert_1066,hold_slack_ns,0.076723
+bert_1066,hold_slack_ns,0.068
 bert_1066,max_delays_ns,7.5
 bert_1066,period_ns,7.5
-bert_1066,power_mw,217.345
-bert_1066,setup_slack_ns,0.6349
-bert_1066,synth_cells,6151
-bert_1066,timed_endpoints,21770
-bert_1066,wire_length_um,1.40708e+06
+bert_1066,power_mw,219.354
+bert_1066,setup_slack_ns,0.562824
+bert_1066,synth_cells,6178
+bert_1066,timed_endpoints,21782
+bert_1066,wire_length_um,1.36741e+06
 lane,bench_channel_bits_per_cycle,256
 lane,bench_cycles,3372
 lane,bench_lane_bits_per_cycle,64
