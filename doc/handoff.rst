@@ -65,6 +65,12 @@ Contents
    * - ``sdc/``, ``scan/``
      - stand-alone constraints by mode and the scan chain description
      - ``make handoff-sdc`` and ``make handoff-scan``
+   * - ``spares/{lane,bert}_spares.rpt``
+     - the 1,066 MT/s grade only, from release 1.4: each level's spare
+       cells by kind and cluster, each spare flop's clock leaf, the largest
+       distance from the logic to each kind, and the revision ties and
+       their twins
+     - ``make spare-report`` on each level's routed DEF and spare plan
    * - ``reports/``
      - the reports of the checks below
      -
