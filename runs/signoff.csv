@@ -57,15 +57,15 @@ lane_1066,bench_cycles,3372
 lane_1066,bench_lane_bits_per_cycle,64
 lane_1066,bench_mbist_cycles,5142
 lane_1066,bench_strobe_loop_cycles,3
-lane_1066,cell_area_um2,652585
+lane_1066,cell_area_um2,664268
 lane_1066,core_area_um2,1.48911e+06
 lane_1066,die_area_um2,1.50837e+06
 lane_1066,excepted_endpoints,0
 lane_1066,exceptions,9
-lane_1066,hold_slack_ns,0.034981
+lane_1066,hold_slack_ns,0.05988
 lane_1066,period_ns,7.5
-lane_1066,power_mw,51.755
-lane_1066,setup_slack_ns,0.549559
+lane_1066,power_mw,52.2915
+lane_1066,setup_slack_ns,0.639173
 lane_1066,synth_cells,23769
 lane_1066,timed_endpoints,54030
-lane_1066,wire_length_um,2.22287e+06
+lane_1066,wire_length_um,2.23845e+06
