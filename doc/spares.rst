@@ -147,7 +147,12 @@ taken in x and y from cell middle to cell middle, over the lane's whole core
 and over the top's band and spine. The top's west strip of port buffers has
 no cluster within 2.3 mm.
 
-Both levels still meet 7.5 ns in every mode at both corners after routing:
+Both levels still meet 7.5 ns in every mode at both corners after routing.
+The table gives the flow's routed timing (its own constraints, slow and fast
+corners) in the release 1.4 run, and in a build of the same commit's flow
+with the insertion turned off, made beside it to see what the spares cost.
+The sign-off runs of release 1.4 give +0.639 and +0.060 ns at the lane and
++0.563 and +0.068 ns at the top.
 
 .. list-table:: Routed worst slack over the three modes (ns)
    :header-rows: 1
@@ -230,3 +235,50 @@ distance from the logic to each kind. It fails when:
 with one spare moved, on a plan with a line it cannot read and on a missing
 layout. ``make spare-pictures`` draws each level's routed layout with its
 spares highlighted.
+
+Power
+-----
+
+Spare gates have their inputs tied and draw leakage only. Each spare flop's
+clock pin toggles every cycle, about 5.7 uW, and the tree has a few more
+leaf buffers for them. The power check holds every scenario within 2% of
+release 1.3 (``make GRADE=1066 power-check``, with release 1.3's figures in
+``power/targets.txt``). Each top scenario counts its lanes at the lane's
+figure of the same scenario.
+
+.. list-table:: Power at the typical corner (mW), release 1.4 run
+   :header-rows: 1
+
+   * - level, scenario
+     - release 1.3
+     - release 1.4
+     - change
+   * - lane, compare
+     - 26.903
+     - 27.416
+     - +1.91%
+   * - lane, sweep
+     - 51.755
+     - 52.291
+     - +1.04%
+   * - lane, mbist
+     - 28.939
+     - 29.406
+     - +1.61%
+   * - top, compare
+     - 117.248
+     - 119.177
+     - +1.65%
+   * - top, sweep
+     - 217.345
+     - 219.354
+     - +0.92%
+   * - top, mbist
+     - 135.832
+     - 137.658
+     - +1.34%
+
+The compare workload leaves most registers idle, so the spare flops' clock
+pins weigh most there. The top's own part is almost unchanged, and its
+change is the four lanes'.
+
