@@ -689,3 +689,105 @@ GRADE=1066 guard``): all 22 SRAM
 wrappers idle at least 9 cycles before and 6 after each of the 220 select
 changes, with their addresses held as long. Scan and the netlist runs
 follow the revision's synthesis.
+
+Spare cells and metal-only ECO of the 1,066 MT/s grade
+------------------------------------------------------
+
+Release 1.4 puts spare cells and a metal-programmable revision register on
+the base layers of both levels of the grade, and builds the metal-only ECO
+flow that will carry its next fix (*Spare cells*, *Metal-only ECO of the
+1,066 MT/s grade*). These rows come from the review of that plan against
+release 1.3's flow hooks, scan stitching, floorplan and scan checks, the ECO
+of release 1.1, the clock gating note, the register map and the locked
+bench's reads of empty offsets. M1 is the RTL change, a patch on release
+1.1's RTL in the grade's build beside the clock enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 20 10
+
+   * - id
+     - finding
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The stitcher chains every placed scan flop, so spare flops put in
+       before it join the chains with a dead clock, and spare flops put in
+       after it fail the floorplan check's "every flop on a chain" and the
+       scan description's coverage.
+     - Spares go in after the stitch under the prefix ``spare_``. The
+       stitcher leaves the prefix off the chains and logs its count; the
+       floorplan check, the chain check, the STIL writer and its trace count
+       spare flops apart (the STIL file lists them in a block of their own),
+       and fail on a spare flop in a chain.
+     - ``make GRADE=1066 check-floorplan scan-sim``, and the fault cases
+       ``check-floorplan-spare-fault`` and ``scan-spare-fault``
+     - passes (release 1.4 run: all 6,388 lane and 2,094 top flops on
+       chains, the 47 and 39 spare flops on none, 227 listed apart in the
+       STIL file; both fault cases fail as expected)
+   * - E2
+     - In the lane 4,872 of 6,388 registers are behind clock gates and the
+       free-running leaves hold eight sinks, the kit's fanout limit, so a
+       spare flop cannot be clocked by a metal change alone.
+     - Each spare flop's clock pin is a sink of the free-running tree of its
+       region, built with the tree, with D, SCD and SCE tied low and RESET_B
+       tied high. A used spare flop needs only D and Q rewired. One flop a
+       cluster, since its clock pin costs about 5.7 uW.
+     - the spare report (each spare flop's leaf and its path to ``clk``),
+       ``make GRADE=1066 power-check`` (within 2% of release 1.3), the lane
+       rehearsal, which uses a spare flop
+     - passes (release 1.4 run: every spare flop on a free-running leaf of
+       at most 8 sinks, one top flop on the control clock in its region;
+       power at most 1.9% over release 1.3; the lane rehearsal used
+       ``spare_c26_flop`` with only D and Q rewired)
+   * - E3
+     - The floorplan's tie repair replaces a tie that drives loads by new
+       ones under other names, and synthesis folds a tie's constant into
+       the logic that reads it, so a revision bit's metal connection might
+       not exist in the base. At revision 0 nothing shows it.
+     - Each bit's kit tie drives A1 of a kit read multiplexer, both kept by
+       name through synthesis. The top's floorplan hook, which runs before
+       the tie repair, holds them and places a tie of the other value beside
+       each bit's tie.
+     - ``make GRADE=1066 revision-check revision-check-routed`` with
+       ``revision-check-fault`` (a bit folded), the revision test on the RTL
+       and both netlists with ``revision-sim-fault`` (a bit flipped), the top
+       rehearsal
+     - passes (release 1.4 run: each bit's tie alone on its read gate
+       after synthesis and routing, each twin 1.92 um away; the top
+       rehearsal moved bit 0 to its twin and reads 1)
+   * - E4
+     - Release 1.1's ECO outputs are hashed nowhere, so a metal flow built on
+       release 1.1's ECO scripts could move the released top unseen.
+     - The metal flow lives in ``metal/``, which release 1.1's ECO does not
+       read. Release 1.1's routed top (database, DEF, netlist, GDS with its
+       time stamps zeroed) is compared with its reference hashes in every
+       1,000 MT/s build.
+     - ``make release-1.1-check`` after every ``make flow``, with
+       ``release-1.1-fault`` (a netlist line added)
+     - passes (release 1.4 run: all 4 files equal; the fault case fails
+       on the edited netlist)
+   * - E5
+     - A 100 um grid gives about 97 clusters (4.2%) and 63.1% utilization
+       at the floorplan, over the check's 63%, and clusters added for dense
+       regions push it further.
+     - About 2% of the lane's cell area: 47 clusters on a grid of about
+       145 um, with the nearest grid clusters moved to the register block,
+       the compare and the map control. The top, which has no utilization
+       bound, takes clusters over its band and spine at about 150 um.
+     - ``make GRADE=1066 check-floorplan`` (spares counted in the
+       utilization), the spare report
+     - passes (release 1.4 run: 47 lane clusters, 62.32% at the
+       floorplan; 39 top clusters)
+   * - M1
+     - A fix made in metal alone could change nothing that software reads,
+       so the chip could not tell its metal revision.
+     - ``spare/revision.patch`` adds ``METAL_REVISION`` (RO, top offset
+       0x0C0, REVISION[7:0]) to the top's registers, each bit a kit tie on a
+       kit read multiplexer. The locked bench never reads 0x0C0.
+     - ``make GRADE=1066 revision-sim revision-offset``, the sign-off
+       ``bench``, ``coverage`` and ``mutants`` of ``bert_1066``
+     - passes (release 1.4 run: bench, coverage 99.2% and 98.5%, mutants
+       27 of 30 and 19 of 20 at ``bert_1066``; no bench run reads 0x0C0,
+       and the test reads 0 on the RTL and both netlists)

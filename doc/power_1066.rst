@@ -2361,8 +2361,9 @@ to load, so that an idle flip-flop no longer pays for its clock pin.
 Without a bound of its own, synthesis sizes a gate's group by the single
 drive of the kit's gate cell, so it puts three to six registers on a gate
 and splits a wider group. The 871 gates of the lane take 26,900 um2 and
-serve 172 distinct enables (the top's 270 serve 75). We ran the lane's
-synthesis again with the bound raised to 64 registers: it gave 683 gates of
+serve 172 distinct enables (the top's 270 serve 74). We ran the lane's
+synthesis again with the bound raised to 64 registers
+(``runs/clock_gate_bound.rst``): it gave 683 gates of
 up to eight registers, since the kit's fanout limit then binds where no
 buffer stands behind a gate, and 5,700 um2 (0.7%) less cell area, at a
 worst slack in synthesis of +0.029 ns against +0.008 ns.

@@ -100,3 +100,35 @@ the patch was a buffer output that already drove 8 pins, and the ECO gave it a
 ninth. The mapping now takes, among the drivers of a source's values, the
 nearest with room under 8 loads, buffered copies of a register's output
 among them.
+
+Release 1.4 run
+---------------
+
+Both rehearsals ran again in the release 1.4 ``make signoff`` (clean clone of
+c2e02b6, ``runs/release_1_4.rst``), on the layouts that the run built, and
+gave the same figures as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rehearsal
+     - sign-off
+     - spares used, nets
+     - setup, hold (sign-off)
+   * - top, revision 1
+     - SIGNOFF PASS, 31 checks, ``frozen`` (``base_layers``, ports, pins,
+       pin order, outline: 0 changes) and ``levels`` among them; flat timing
+       passes in every mode and corner, and the revision check and test
+       read 1
+     - none; 2 nets rerouted
+     - +0.563 ns, +0.068 ns
+   * - lane, test change
+     - all 23 checks of logic, timing, layout and decks pass
+     - 21 (1 flop, 20 gates of 6 kinds); 58 nets routed again (sign-off
+       ``nets_rerouted`` 59)
+     - +0.234 ns, +0.061 ns
+
+The top's sign-off gives ``cells_added`` 1 with ``base_layers`` at 0
+changes: in the start's netlist the twin of bit 0 has no connection, and in
+the rehearsal's it drives the read gate.
+
