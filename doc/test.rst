@@ -173,6 +173,14 @@ A lane of this grade holds 6,388 flops, in four chains of 1,597, and the top
 2,094 in four chains of 523 or 524. A full load or unload takes 1,597 shift
 cycles.
 
+From release 1.4 the grade also holds spare scan flops (``spare_*``), 47 in
+each lane and 39 in the top, for later metal fixes. They are on no chain and
+behind no clock gate, with D, SCD and SCE tied low and RESET_B tied high, so
+they hold no pattern data and capture 0 on every edge. The STIL file lists
+them in a ``SpareCells`` block of its own (a ``UserKeywords`` extension,
+which other readers skip), and a pattern generator treats them as constant
+cells.
+
 The scan description
 ~~~~~~~~~~~~~~~~~~~~
 
