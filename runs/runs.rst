@@ -316,3 +316,45 @@ Runs
      - 0
      - 1,508,371 / 6,984,014 die at both grades
      - release_1_3.rst
+   * - lane synthesis with the clock gate bound at 64 (experiment)
+     - lane_1066
+     - synthesis
+     - +0.029 (estimate)
+     -
+     -
+     -
+     -
+     - 868,051
+     - clock_gate_bound.rst
+   * - metal-only ECO rehearsals on the grade's layouts with spares
+     - bert_1066_rev1 / lane_1066_status
+     - metal stages, sign-off (whole at the top; logic, timing, layout and
+       decks at the lane)
+     - +0.563 / +0.234
+     - 0
+     - +0.068 / +0.061
+     - 0
+     - 0
+     - no cell added, removed, moved or resized
+     - metal_rehearsals.rst
+   * - release 1.4, make signoff from a clean checkout (c2e02b6)
+     - lane / bert / lane_1066 / bert_1066 / bert_1066_rev1
+     - both grades to GDS, five sign-off runs and the lane rehearsal's,
+       flat, own checks, both hand-off sets; exit 0
+     - +0.494 / +0.255 / +0.639 / +0.563 / +0.563; grade flat +0.563
+     - 0
+     - +0.062 / +0.073 / +0.060 / +0.068 / +0.068; grade flat +0.068
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades
+     - release_1_4.rst
+   * - release 1.4, release runs at 33c11fe on the same build
+     - lane / bert / lane_1066 / bert_1066
+     - sign-off --release, all SIGNOFF PASS
+     - +0.494 / +0.255 / +0.639 / +0.563
+     - 0
+     - +0.062 / +0.073 / +0.060 / +0.068
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades
+     - release_1_4.rst

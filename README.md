@@ -14,54 +14,63 @@ its strobe delay on the sampled strobe edge. The design holds 22 SRAMs.
 
 ![The top level after routing: four lanes in a column on the west edge, the north band with the program and results SRAMs, the spine on the east edge](doc/images/bert_final.png)
 
-This is **release 1.3**, commit 4c407af: two speed grades of the block, built
-from one tree. The 1,000 MT/s grade is release 1.1 as released (release 1.0's
-routed layouts with one functional ECO on the top, `doc/eco.rst`). The
-1,066 MT/s grade (core clock 7.5 ns, `doc/speed_grade.rst`) is now its power
-revision: the register enables of both levels are the kit's scan clock gates,
-with new enables on the groups that loaded every cycle without holding
-anything new, on the same outline, pins, pin order and clocks
-(`doc/power_1066.rst`, `runs/power_revision.rst`). It draws half of release
-1.2's power on the compare workload. `signoff/pending` is empty.
+This is **release 1.4**, commit 33c11fe: two speed grades of the block,
+built from one tree. The 1,000 MT/s grade is release 1.1 as released (release
+1.0's routed layouts with one functional ECO on the top, `doc/eco.rst`). The
+1,066 MT/s grade (core clock 7.5 ns, `doc/speed_grade.rst`) is now its
+spare-cell revision: release 1.3's power revision (`doc/power_1066.rst`) with
+spare cells on the base layers of both levels (`doc/spares.rst`), a
+metal-programmable revision register in the top (`METAL_REVISION`, which
+reads 0), and a scripted metal-only ECO flow, rehearsed on both levels
+(`doc/metal_eco.rst`, `runs/metal_rehearsals.rst`). It is a drop-in for
+release 1.3, with the same outline, pins, pin order, clocks and targets.
+`signoff/pending` is empty.
 
-One `make signoff` from a clean checkout of commit 4c407af (empty build and
-home folders, 3,364 s, exit status 0) built both grades and gave SIGNOFF PASS
-at `lane` (30 checks), `bert` (32), `lane_1066` (30) and `bert_1066` (31),
-with every own check of both grades passing: the grade's power targets,
-flat timing, scan shift, guard, floorplan, strict antenna and four-state
-checks, and both hand-off sets with their read-backs and fault cases.
-`signoff run --release` on that build at 4c407af gave SIGNOFF PASS at `lane`
-(30 checks), `bert` (32), `lane_1066` (31) and `bert_1066` (32, `frozen`,
-`levels` and `record` among them), `runs/release_1_3.rst`. The commits after
-4c407af change notes only.
+One `make signoff GRADE_SIGNOFF_ARGS=--record` from a clean checkout of
+commit c2e02b6 (empty build and home folders, 4,587 s, exit status 0) built
+both grades and both rehearsals, and gave SIGNOFF PASS at `lane` (30 checks),
+`bert` (32), `lane_1066` (30), `bert_1066` (31) and the top rehearsal
+`bert_1066_rev1` (31, `frozen` with `base_layers` among them); the lane
+rehearsal passed all 23 checks of its run, and every own check of both
+grades passed (51 steps). Commit 33c11fe adds the top rehearsal's recorded
+rows and notes only, and `signoff run --release` on that build at 33c11fe
+gave SIGNOFF PASS at `lane` (30 checks), `bert` (32), `lane_1066` (31) and
+`bert_1066` (32, `frozen`, `levels` and `record` among them),
+`runs/release_1_4.rst`. The commits after 33c11fe change notes only.
 
-![The 1,066 MT/s top of release 1.3 after routing: the same floorplan as release 1.1](doc/images/bert_1066_final.png)
+![The 1,066 MT/s top of release 1.4 after routing](doc/images/bert_1066_final.png)
+
+![The 1,066 MT/s lane of release 1.4 with its 47 spare clusters highlighted](doc/images/lane_1066_spares.png)
 
 ## Targets and results
 
-Figures come from the release 1.3 run (`make signoff` of commit 4c407af,
-`runs/release_1_3.rst`); the 1,000 MT/s column is release 1.1's, which that
+Figures come from the release 1.4 run (`make signoff` of commit c2e02b6,
+`runs/release_1_4.rst`); the 1,000 MT/s column is release 1.1's, which that
 run repeated. Bench figures are the sign-off `bench` check's, and the bench
 runs at each grade's own period.
 
-| target | specification | 1,000 MT/s (release 1.1) | 1,066 MT/s (release 1.3) | run |
+| target | specification | 1,000 MT/s (release 1.1) | 1,066 MT/s (release 1.4) | run |
 | --- | --- | --- | --- | --- |
 | die area (locked goal) | lane at most 1,509,000 um2, top at most 6,985,000 um2 | 1,508,371 um2 (2,204.64 x 684.18 um), 6,984,014 um2 (2,300.4 x 3,036 um) | the same outline, pins and pin order (sign-off `frozen` against 1.1) | sign-off `goals`, `frozen` |
-| core clock, slow corner with OCV | 125 MHz and 133.3 MHz | setup slack +0.494 ns (lane), +0.255 ns (top), +0.402 ns flat | +0.550 ns (lane), +0.635 ns (top), +0.548 ns flat | sign-off `slack`, `make flat-timing` |
+| core clock, slow corner with OCV | 125 MHz and 133.3 MHz | setup slack +0.494 ns (lane), +0.255 ns (top), +0.402 ns flat | +0.639 ns (lane), +0.563 ns (top), +0.563 ns flat | sign-off `slack`, `make flat-timing` |
 | control clock, scan shift | 62.5 and 66.7 MHz, 50 MHz | met in func, mbist and shift at every corner | met in func, mbist and shift at every corner | sign-off `slack` |
-| hold, also at the fast corner | 50 ps uncertainty | +0.062 ns (lane), +0.073 ns (top), +0.015 ns flat | +0.035 ns (lane), +0.077 ns (top), +0.064 ns flat | sign-off `slack`, `make flat-timing` |
+| hold, also at the fast corner | 50 ps uncertainty | +0.062 ns (lane), +0.073 ns (top), +0.015 ns flat | +0.060 ns (lane), +0.068 ns (top), +0.068 ns flat | sign-off `slack`, `make flat-timing` |
 | lane throughput | 64 bits per cycle | 64 | 64 | bench run workload |
 | channel throughput | 256 bits per cycle | 256 (32 Gb/s) | 256 (34.1 Gb/s) | bench run workload |
 | strobe loop | at most 4 cycles pin to pin | 3 | 3 | bench run strobe |
 | memory BIST | all 22 SRAMs in at most 30,000 cycles | 5,142 cycles | 5,142 cycles | bench run mbist |
 | alignment candidates | 3 to 9 a lane | 3 | 3 | `runs/first_synthesis.rst` |
-| cells | about 130,000 | 109,738 synthesized (4 x 25,650 lane, 7,138 top) | 101,227 (4 x 23,769 lane, 6,151 top), with 871 and 316 clock gates | sign-off `size` |
-| partition utilization | 62% at the floorplan | 61.4% (68.1% after scan, tree and repair) | 61.6% | `make check-floorplan`, sign-off `placement` |
+| cells | about 130,000 | 109,738 synthesized (4 x 25,650 lane, 7,138 top) | 101,254 synthesized (4 x 23,769 lane, 6,178 top) with 871 and 271 clock gates, and 3,632 spare cells | sign-off `size`, spare report |
+| partition utilization | 62% at the floorplan | 61.4% (68.1% after scan, tree and repair) | 62.32% with the spares (61.59% without) | `make check-floorplan`, sign-off `placement` |
 | channels between lanes | at most 40 um | 5.04, 15.12 and 5.04 um | the same | `make check-floorplan` |
-| SRAM path setup slack | at least 0.3 ns | +0.542 ns (outputs), +4.005 ns (inputs), flat | +0.548 ns (outputs), +4.173 ns (inputs), flat; gate enables +0.887 ns | `make flat-timing` |
-| scan chains | 20, each within 10% of its level's mean | lane 1,594 to 1,595, top 523 to 524; all 20 shift correctly | lane 1,597, top 523 to 524; all 20 shift correctly through the gated flops | `make check-floorplan`, `make scan-sim` |
-| static IR drop | 3% a rail (2% lane, 1% top) | 0.11% (lane), 0.65% (top) | 0.11% (lane), 0.69% (top), at the sweep | sign-off `ir` |
-| power, typical corner, by scenario | 1,066 MT/s: 30% less than release 1.2 on compare, 15% in the sweep, no scenario more | 51.7 mW a lane, 222.5 mW top (estimates) | compare 26.9 mW a lane, 117.2 mW top (at most 37.9 and 163.7); sweep 51.8 and 217.3 mW (at most 57.65 and 246.13); mbist 28.9 and 135.8 mW (release 1.2: 54.1/233.9, 67.8/289.6, 57.3/254.7) | sign-off `power`, `make GRADE=1066 power-check` |
+| SRAM path setup slack | at least 0.3 ns | +0.542 ns (outputs), +4.005 ns (inputs), flat | +0.638 ns (outputs), +4.234 ns (inputs), flat; gate enables +0.563 ns | `make flat-timing` |
+| scan chains | 20, each within 10% of its level's mean | lane 1,594 to 1,595, top 523 to 524; all 20 shift correctly | lane 1,597, top 523 to 524; all 20 shift correctly through the gated flops; 227 spare flops on no chain | `make check-floorplan`, `make scan-sim` |
+| static IR drop | 3% a rail (2% lane, 1% top) | 0.11% (lane), 0.65% (top) | 0.13% (lane), 0.67% (top), at the sweep | sign-off `ir` |
+| power, typical corner, by scenario | 1,066 MT/s: 30% less than release 1.2 on compare, 15% in the sweep, no scenario more; within 2% of release 1.3 | 51.7 mW a lane, 222.5 mW top (estimates) | compare 27.4 mW a lane, 119.2 mW top (at most 37.9 and 163.7); sweep 52.3 and 219.4 mW (at most 57.65 and 246.13); mbist 29.4 and 137.7 mW (release 1.2: 54.1/233.9, 67.8/289.6, 57.3/254.7); against release 1.3 lane +1.9%, +1.0%, +1.6% and top +1.6%, +0.9%, +1.3% | sign-off `power`, `make GRADE=1066 power-check` |
+| spare cells | about 2% of the lane's cell area, a cluster of the common fix cells with one scan flop on the free-running tree | none | lane 47 clusters (752 cells, 10,318 um2), top 39 (624 cells, 8,562 um2); every spare in its planned place, inputs tied, flops clocked from `clk` | `make GRADE=1066 spare-report` |
+| revision register | read-only, set by one metal connection a bit | none | `METAL_REVISION` at 0x0C0 reads 0; each bit's tie on its read gate, the twin 1.92 um away | `make GRADE=1066 revision-check revision-check-routed revision-sim-routed` |
+| metal-only ECO, top | revision 0 to 1 on the routed top, whole sign-off | - | SIGNOFF PASS (31 checks, `frozen` with `base_layers` at 0 changes); bit 0 moved onto its twin, 2 nets rerouted, no spare used; setup +0.563 and hold +0.068 ns before and after; flat timing passes; the revision check and test read 1 | `make metal-rehearsal-top` |
+| metal-only ECO, lane | a test change with a spare flop and three gate kinds, logic, timing, layout and decks | - | all 23 checks pass; 1 spare flop and 20 spare gates of 6 kinds in 11 clusters, 58 nets routed again; setup +0.639 to +0.234 ns, hold +0.060 to +0.061 ns | `make metal-rehearsal-lane` |
 | DRC, LVS, antennas | clean | clean at both levels | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | coverage | 90% of lines and branches | 99.1% and 98.5% (lane), 99.4% and 98.4% (top) | 98.8% and 98.6% (lane), 99.2% and 98.5% (top), on the revision's RTL | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | lane and top 27 of 30 and 19 of 20 | sign-off `mutants` |
@@ -147,6 +156,26 @@ Closed:
   endpoints flat timing and the read-back count apart from unconstrained
   ones (`doc/handoff_sdc.rst`, section Endpoints on held clocks).
 
+- Release 1.4, the spare-cell revision of the 1,066 MT/s grade
+  (`doc/spares.rst`, `doc/metal_eco.rst`, the design review's section of
+  the same name, E1 to E5 and M1): spare clusters in both levels, inserted
+  after the scan stitch, held in their planned places and checked against
+  the plan in the routed layout (`make spare-report`); the stitcher, the
+  floorplan check, the STIL scan description, the chain checks, flat timing
+  and the hand-off read-back count the spares apart, each with a fault case;
+  `METAL_REVISION` in the top, its ties kept through synthesis and held from
+  the floorplan's tie repair with a twin beside each, checked after
+  synthesis and routing and read by a test of its own on the RTL and both
+  netlists; release 1.1's routed top added to the reference hashes that every
+  build checks (`make release-1.1-check`); and the metal-only ECO flow in
+  `metal/` (derivation from an RTL patch, mapping onto the nearest spares,
+  connection, incremental routing with every cell fixed, fill and GDS, each
+  stage saved), rehearsed on the top (revision 0 to 1) and on the lane (a
+  test change that is never released), each with a sign-off configuration of
+  its own whose `[frozen]` keeps `base_layers`, ports, pins, pin order and
+  outline. The power check also holds every scenario within 2% of release
+  1.3.
+
 Open: nothing is listed in `signoff/pending`. Open outside the sign-off:
 
 - The design review's finding P3 rests on the ungated SRAM read-data lists;
@@ -155,7 +184,22 @@ Open: nothing is listed in `signoff/pending`. Open outside the sign-off:
 - The top's tree gives its gates up to 0.58 ns of lead over their
   registers, a little over the 0.55 ns planned in the placement
   constraints; the flat timing class of the gate enables judges the result
-  (setup +0.887 ns, hold +0.214 ns), `doc/power_1066.rst`.
+  (setup +0.563 ns, hold +0.217 ns in the release 1.4 run),
+  `doc/power_1066.rst`.
+- A clock gate drives three to six registers; one gate an enable with a
+  tree behind it would save gate area and clock power, but no layout of it
+  has been run (`doc/power_1066.rst`, section Clock gating).
+- The lane rehearsal's test change spread over 11 clusters, the farthest
+  spare 332 um from its target, and its read path lost 0.405 ns of setup
+  slack at sign-off (+0.234 ns left), 0.30 ns more than the flow's own
+  timing showed: a metal fix is judged at sign-off, and a wide change can
+  need many spares (`runs/metal_rehearsals.rst`).
+- The top's west strip of port and hold buffers has no spare cluster within
+  2.3 mm, since clusters stay out of the lane channels and lane rows
+  (`doc/spares.rst`).
+- The spare flops' clock pins count in the clock arrival means of flat
+  timing and the port budgets' mean arrivals; the tree balances them with
+  the other registers.
 
 Known limits, with their figures, are in the integration notes (section
 Known limits): Liberty of the functional mode only, the 1,000 MT/s lane
@@ -169,16 +213,22 @@ for a missed path has never run, since no touched path missed (`doc/eco.rst`).
 
 Release 1.0 is commit 3acb456 (`runs/release.rst`), release 1.1 commit
 1f7b51f (`runs/release_1_1.rst`), release 1.2 commit d9f437c
-(`runs/release_1_2.rst`) and release 1.3 commit 4c407af
-(`runs/release_1_3.rst`). Release 1.2's layouts of the 1,066 MT/s grade are
-rebuilt from its own commit, in a checkout of their own:
+(`runs/release_1_2.rst`), release 1.3 commit 4c407af
+(`runs/release_1_3.rst`) and release 1.4 commit 33c11fe
+(`runs/release_1_4.rst`). Release 1.4 replaces release 1.3's layouts of
+the 1,066 MT/s grade in this tree under the same names (`lane_1066`,
+`bert_1066`). The layouts of release 1.2 or 1.3 are rebuilt from their own
+commits, each in a checkout of its own with an empty `build/`, for example
+release 1.3's:
 
-    git worktree add ../japonica-bert-1.2 d9f437c
-    cd ../japonica-bert-1.2 && make signoff
- This tree builds release 1.1 as released:
-`make flow` builds release 1.0's layouts from the frozen RTL and flow, which
-the ECO's start check compares file by file with 1.0's, and the ECO on the
-top. `make GRADE=1066 flow` builds the 1,066 MT/s grade.
+    git worktree add ../japonica-bert-1.3 4c407af
+    cd ../japonica-bert-1.3 && make signoff
+
+This tree builds release 1.1 as released: `make flow` builds release 1.0's
+layouts from the frozen RTL and flow, which the ECO's start check compares
+file by file with 1.0's, and the ECO on the top, whose routed files the
+release 1.1 check then compares with their reference hashes. `make GRADE=1066
+flow` builds the 1,066 MT/s grade of release 1.4.
 
 Each grade has a hand-off set of its own: `build/handoff` for 1,000 MT/s and
 `build/handoff_1066` for 1,066 MT/s, each with the merged GDS, the LEF
@@ -187,7 +237,7 @@ both levels' netlists with and without supply pins, their SPEF at each
 corner, the stand-alone SDC of each mode at the slow and fast corners (at
 8 and 16 ns, or 7.5 and 15 ns), the STIL scan description, the read-back
 reports and a manifest with each file's sha256, the commit and the grade.
-The chip team reads `doc/integration.rst` (section Speed grades),
+The 1,066 MT/s set holds each level's spare report too. The chip team reads `doc/integration.rst` (section Speed grades),
 `doc/handoff.rst`, `doc/handoff_sdc.rst` and `doc/test.rst` with it.
 
 To build both sets from a clean checkout, with the machine's tools in place
@@ -204,7 +254,8 @@ read-backs in about five minutes.
 The RTL is frozen at commit ca10e94, the last one that changed `rtl/`; the
 one change after the freeze is the ECO patch in `eco/` (review table, F1),
 which the 1,066 MT/s grade builds on too, with the power revision's enable
-patch in `power/` applied on top in the grade's build only. The
+patch in `power/` and the revision register's patch in `spare/` (review
+table, M1) applied on top in the grade's build only. The
 pin order of both levels, in the PHY's lane and bit order on the west edge
 and on the north edge, is in `doc/pin_order.rst`; the die is
 2,300.4 x 3,036 um (6.98 mm2), derived in `doc/plan.rst` from the lanes at
@@ -222,16 +273,17 @@ each placed DEF, the floorplan and scan check, equivalence of the routed
 netlists with the RTL, the STIL scan description and the scan shift
 simulation, and the BIST select guard; then the four-state reset check and
 each own check on its bad input. It ends with a line `N passed, N failed`.
-The grade's function checks and layouts are the power revision's, from the
-patched RTL copy (`make power-rtl`); its four-state check and the fault
-cases of the power table and power check run too. The placed check judges
-the SRAM output margin at both grades, since the grade's constraints plan
-the SRAM lead before the tree. A dry run on a clean clone of commit 1e67b01
-gave 36 passed, 0 failed in 953 s; one at 5246146 had failed the grade's
-routed timing on 5 ps of output hold, fixed in 5af8ba9
-(`runs/power_revision.rst`).
-The whole sign-off runs, flat timing, the strict antenna check and the
-hand-off sets of both grades are left to `make signoff`.
+The grade's function checks and layouts are release 1.4's, from the patched
+RTL copy (`make power-rtl`), with the spares in both levels: CI also runs
+the spare report, the revision register's checks and test on the RTL and
+both netlists, the bench's reads of its offset, both metal-only ECOs
+through detailed routing (`make metal METAL_ECO=rev1`, `lane_status`) with
+the rehearsal top's revision check and test, release 1.1's hash check, and
+the fault cases of each. A dry run on a clean clone of commit 3732d2e gave
+50 passed, 0 failed in 1,133 s.
+The whole sign-off runs, flat timing, the strict antenna check, the power
+scenarios, the hand-off sets of both grades and the rehearsals' sign-off runs
+are left to `make signoff`.
 
 Other targets:
 
@@ -260,6 +312,15 @@ Other targets:
 | `make handoff-sdc`, `make handoff-sta` | the stand-alone SDC of each mode and corner, and its timing read-back against flat timing |
 | `make handoff-sta-fault` | the read-back on SDC files with a clock dropped, a port misspelt and ideal clocks (and, in the 1,066 MT/s grade, the BIST select held in func) |
 | `make check-timing-endpoints-fault` | the flat check on flat reports with an unconstrained endpoint and with endpoints on held clocks in func |
+| `make GRADE=1066 spare-report` | each level's spare report from its routed DEF and spare plan; `spare-report-fault` on a moved spare, an unreadable plan and a missing layout |
+| `make GRADE=1066 spare-pictures` | each level's routed layout with its spares highlighted, into `doc/images` |
+| `make GRADE=1066 revision-check`, `revision-check-routed` | each revision bit's tie on its read gate, after synthesis and after routing with its twin; `revision-check-fault` on a folded bit and bad inputs |
+| `make GRADE=1066 revision-sim`, `revision-sim-synth`, `revision-sim-routed` | `METAL_REVISION` read through the control port on the RTL and both netlists (`REVISION=N` for another revision); `revision-sim-fault` on a flipped bit |
+| `make GRADE=1066 revision-offset` | every bench run with a probe of its reads: none at the register's offset |
+| `make metal METAL_ECO=NAME` | the metal-only ECO NAME (`rev1`, `lane_status`) through its stages on the grade's routed layout |
+| `make metal-rehearsal-top`, `make metal-rehearsal-lane` | the two rehearsals with their sign-off runs (and the top's flat timing); `metal-fault` on the flow's bad inputs |
+| `make release-1.1-check` | release 1.1's routed top against its reference hashes; `release-1.1-fault` on a changed netlist |
+| `make check-floorplan-spare-fault`, `scan-spare-fault`, `check-timing-spare-fault`, `handoff-sta-spare-fault` | the checks that count spares apart, on a spare flop in a chain, a spare clocked behind a gate, spare endpoints without spares and a read-back spare count off flat's |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 flow scripts at `$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, OpenROAD,
@@ -282,6 +343,8 @@ a clean checkout.
 | `scripts/` | the project's own checks and the CI steps |
 | `eco/` | the release 1.1 ECO: RTL patch, derivation, layout steps, start and frozen checks, 1.0's reference hashes |
 | `power/` | the power revision: RTL enable patch, ungated register lists, power scenarios and targets |
+| `spare/` | spare insertion, spare report and pictures, the revision register's patch, models, check and test |
+| `metal/` | the metal-only ECO flow of the 1,066 MT/s grade and the top rehearsal's patch |
 | `handoff/` | the hand-off set of each grade and its read-backs |
 | `tests/cases/` | inputs that the project's checks must reject |
 | `doc/` | specification, plan, review, integration notes |
