@@ -165,8 +165,9 @@ Open after the release
 ----------------------
 
 - The lane rehearsal's read path lost 0.405 ns of setup slack at sign-off
-  (+0.234 ns left), 0.30 ns more than the flow's own timing read: its eight
-  spare gates stand in eleven clusters, up to 332 um from their targets. A
+  (+0.234 ns left), 0.30 ns more than the flow's own timing read: the path
+  runs through eight spare gates, and the change's 21 spares stand in
+  eleven clusters, up to 332 um from their targets. A
   metal fix is judged at sign-off, and a wide change takes many spares.
 - The top rehearsal's ``cells_added`` figure is 1 with ``base_layers`` at 0
   changes, since the twin of bit 0 has no connection in the start's netlist.
