@@ -279,8 +279,8 @@ the spare report, the revision register's checks and test on the RTL and
 both netlists, the bench's reads of its offset, both metal-only ECOs
 through detailed routing (`make metal METAL_ECO=rev1`, `lane_status`) with
 the rehearsal top's revision check and test, release 1.1's hash check, and
-the fault cases of each. A dry run on a clean clone of commit 3732d2e gave
-50 passed, 0 failed in 1,133 s.
+the fault cases of each. Dry runs on clean clones of commits 3732d2e and
+8a8e0ce gave 50 passed, 0 failed in 1,133 s and 1,055 s.
 The whole sign-off runs, flat timing, the strict antenna check, the power
 scenarios, the hand-off sets of both grades and the rehearsals' sign-off runs
 are left to `make signoff`.
