@@ -411,9 +411,8 @@ CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault check-timing-sp
 CHECKS_1066 = $(GRADE_CHECKS) xcheck check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault scan-spare-fault \
     spare-report spare-report-fault revision-check revision-check-routed revision-check-fault revision-sim revision-sim-synth \
     revision-sim-routed revision-sim-fault revision-offset metal-fault
-# The top's metal-only ECO rehearsal reads the grade's lane sign-off run, so it follows it, beside the
-# grade's own checks.
-REHEARSAL_1066 = metal-rehearsal-top-signoff metal-rehearsal-top-flat metal-rehearsal-top-revision
+# The identification ECO's revision checks, beside the grade's own checks.
+REHEARSAL_1066 = metal-ident-revision
 
 # The step's status is written even when it fails: the recipe's shell stops at a failing command.
 beside_run = ( status=0; $(1) > build/beside/$(2).log 2>&1 || status=$$?; echo $$status > build/beside/$(2).rc )

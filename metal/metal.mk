@@ -1,18 +1,18 @@
 # METAL-ONLY ECO OF THE 1,066 MT/S GRADE
-# METAL_ECO names the change; its level and patch are set below.
+# METAL_ECO names the change; its level and patches, applied in order, are set below.
 include tools/metal.mk
 
-METAL_ECO ?= rev1
-METAL_LEVEL_rev1 = bert
-METAL_PATCH_rev1 = metal/revision_1.patch
+METAL_ECO ?= ident
+METAL_LEVEL_ident = bert
+METAL_PATCHES_ident = metal/revision_1.patch metal/identification.patch
 METAL_LEVEL_lane_status = lane
-METAL_PATCH_lane_status = tests/cases/metal_lane_status.patch
+METAL_PATCHES_lane_status = tests/cases/metal_lane_status.patch
 METAL_LEVEL_route_trial = lane
-METAL_CONFIG_rev1 = bert_1066_rev1
+METAL_CONFIG_ident = bert_1066
 METAL_CONFIG_lane_status = lane_1066_status
 
 METAL_LEVEL = $(METAL_LEVEL_$(METAL_ECO))
-METAL_PATCH = $(METAL_PATCH_$(METAL_ECO))
+METAL_PATCHES = $(METAL_PATCHES_$(METAL_ECO))
 METAL_DIR = build/metal/$(METAL_ECO)
 METAL_WORK ?= build/$(METAL_LEVEL)_1066
 METAL_VARIANT = metal_$(METAL_ECO)
@@ -29,16 +29,16 @@ METAL_STAGE_FILES = metal/metal.tcl metal/flow.mk
 .PHONY: metal metal-rtl metal-synth metal-derive metal-map metal-connect metal-route metal-fill metal-gds metal-timing
 
 # RTL
-# The grade's RTL copy with the ECO's patch.
+# The grade's RTL copy with the ECO's patches in order.
 metal-rtl: $(METAL_DIR)/rtl/.patched
 
-$(METAL_DIR)/rtl/.patched: $(POWER_BUILD)/rtl/.patched $(METAL_PATCH)
+$(METAL_DIR)/rtl/.patched: $(POWER_BUILD)/rtl/.patched $(METAL_PATCHES)
 	test -n "$(METAL_LEVEL)" || { echo "unknown METAL_ECO '$(METAL_ECO)'"; exit 1; }
 	rm -rf $(METAL_DIR)/rtl
 	mkdir -p $(METAL_DIR)
 	cp -r $(POWER_BUILD)/rtl $(METAL_DIR)/rtl
 	rm $(METAL_DIR)/rtl/.patched
-	patch -p1 --fuzz=0 -d $(METAL_DIR) < $(METAL_PATCH)
+	for patch in $(METAL_PATCHES); do patch -p1 --fuzz=0 -d $(METAL_DIR) < $$patch; done
 	touch $@
 
 # SYNTHESIS
@@ -125,29 +125,22 @@ metal-flat:
 	ln -s $(CURDIR)/build/signoff/$(METAL_CONFIG_$(METAL_ECO)) $(METAL_FLAT_RUNS)/bert_1066
 	$(MAKE) GRADE=1066 flat-timing FLAT_SIGNOFF=$(METAL_FLAT_RUNS) FLAT_DIR=$(METAL_DIR)/flat
 
-# REHEARSALS
-# The top's revision 1 must pass its whole sign-off and flat timing; the lane's test change every
-# item of logic, timing, layout and decks (its bench is left out, since the change alters function).
-# The top's sign-off takes the lane as checked only with the grade's whole lane run in build/signoff,
-# so make signoff runs it after that run; GRADE_SIGNOFF_ARGS renews its record as the grade's.
-.PHONY: metal-rehearsal-top metal-rehearsal-top-signoff metal-rehearsal-top-flat metal-rehearsal-lane
-metal-rehearsal-top: metal-rehearsal-top-signoff
-	$(MAKE) metal-rehearsal-top-flat
+# IDENTIFICATION
+# The released top of the grade: the identification and metal revision 1 on release 1.4's routed top.
+# The revision register of its routed layout reads metal revision 1: its check and its test.
+METAL_IDENT_RESULTS = build/bert_1066/results/ihp-sg13g2/bert/metal_ident
+.PHONY: metal-ident metal-ident-revision
+metal-ident:
+	$(MAKE) metal METAL_ECO=ident
 
-metal-rehearsal-top-signoff:
-	$(MAKE) metal METAL_ECO=rev1
-	$(SIGNOFF) signoff/bert_1066_rev1.toml -j 4 $(GRADE_SIGNOFF_ARGS) --out build/signoff/bert_1066_rev1
+metal-ident-revision:
+	$(MAKE) GRADE=1066 revision-check-routed revision-sim-routed REVISION=1 REVISION_DIR=build/metal/ident/revision \
+	    REVISION_ROUTED_TOP=$(METAL_IDENT_RESULTS)/6_final.v REVISION_ROUTED_DEF=$(METAL_IDENT_RESULTS)/6_final.def
 
-metal-rehearsal-top-flat:
-	$(MAKE) metal-flat METAL_ECO=rev1
-
-# The revision register of the top rehearsal's routed layout reads 1: its check and its test.
-METAL_REV1_RESULTS = build/bert_1066/results/ihp-sg13g2/bert/metal_rev1
-.PHONY: metal-rehearsal-top-revision
-metal-rehearsal-top-revision:
-	$(MAKE) GRADE=1066 revision-check-routed revision-sim-routed REVISION=1 REVISION_DIR=build/metal/rev1/revision \
-	    REVISION_ROUTED_TOP=$(METAL_REV1_RESULTS)/6_final.v REVISION_ROUTED_DEF=$(METAL_REV1_RESULTS)/6_final.def
-
+# LANE TEST CHANGE
+# Never released: every item of logic, timing, layout and decks must pass (its bench is left out,
+# since the change alters function).
+.PHONY: metal-rehearsal-lane
 metal-rehearsal-lane:
 	$(MAKE) metal METAL_ECO=lane_status
 	$(SIGNOFF) signoff/lane_1066_status.toml --only logic,timing,layout,decks -j 4 --out build/signoff/lane_1066_status
