@@ -73,6 +73,7 @@ bert-route:
 flow:
 ifeq ($(GRADE),1066)
 	$(MAKE) bert-route
+	$(MAKE) release-1.4-check
 else
 	$(MAKE) bert-route
 	$(MAKE) eco
@@ -97,6 +98,26 @@ release-1.1-fault:
 	! python3 scripts/check_hashes.py $(RELEASE_1_1) build/release_1.1_fault > build/release_1.1_fault/check.log
 	grep "FAIL     bert/results/ihp-sg13g2/bert/eco/6_final.v differs from release 1.1" build/release_1.1_fault/check.log
 	grep "FAIL 1 of 4 files differ from release 1.1" build/release_1.1_fault/check.log
+
+# RELEASE 1.4 HASHES
+# Release 1.4's routed lane and top are the grade's base, which later revisions change in metal only:
+# database, DEF, netlist, SDC, scan chain list and GDS (time stamps zeroed) must equal the release 1.4
+# run's. The check must fail on a build whose top scan chain list has one line more.
+RELEASE_1_4 = runs/release_1.4.sha256
+RELEASE_1_4_FAULT_FILE = bert_1066/results/ihp-sg13g2/bert/base/scan_chains.txt
+.PHONY: release-1.4-check release-1.4-fault
+release-1.4-check:
+	python3 scripts/check_hashes.py $(RELEASE_1_4) build | tee build/release_1.4_check.log
+
+release-1.4-fault:
+	rm -rf build/release_1.4_fault
+	for file in $$(sed -n 's/^[0-9a-f]\{64\} //p' $(RELEASE_1_4)); do \
+	    mkdir -p build/release_1.4_fault/$$(dirname $$file); ln -s $(CURDIR)/build/$$file build/release_1.4_fault/$$file; done
+	rm build/release_1.4_fault/$(RELEASE_1_4_FAULT_FILE)
+	{ cat build/$(RELEASE_1_4_FAULT_FILE); echo "# edited"; } > build/release_1.4_fault/$(RELEASE_1_4_FAULT_FILE)
+	! python3 scripts/check_hashes.py $(RELEASE_1_4) build/release_1.4_fault > build/release_1.4_fault/check.log
+	grep "FAIL     $(RELEASE_1_4_FAULT_FILE) differs from release 1.4" build/release_1.4_fault/check.log
+	grep "FAIL 1 of 12 files differ from release 1.4" build/release_1.4_fault/check.log
 
 # PICTURES
 # The committed layout pictures are scaled down from the flow's own images of the final stage.
