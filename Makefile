@@ -24,6 +24,11 @@ VARIANT_bert = $(if $(SUFFIX),base,eco)
 SYNTH_DIR_lane = build/lane$(SUFFIX)/synth
 SYNTH_DIR_bert = $(if $(SUFFIX),build/bert$(SUFFIX)/synth,build/eco/synth)
 results = build/$(1)$(SUFFIX)/results/ihp-sg13g2/$(1)/$(VARIANT_$(1))
+# The released layout of each level: at 1,066 MT/s the top is metal revision 1, the identification's
+# metal-only ECO on release 1.4's routed top (metal/metal.mk), which the sign-off, flat timing, power,
+# the revision checks, the strict antenna check and the hand-off read. The floorplan, scan, STIL and
+# spare placement checks read the base, which the ECO cannot change.
+released = $(if $(and $(SUFFIX),$(filter bert,$(1))),$(METAL_IDENT_RESULTS),$(call results,$(1)))
 # The stock flow's own reports (the base variant: the ECO writes its own).
 flow_reports = build/$(1)$(SUFFIX)/reports/ihp-sg13g2/$(1)/base
 LANE_VIEWS = build/lane$(SUFFIX)/views
@@ -331,7 +336,7 @@ include handoff/scan.mk
 # Each edit of the deck must have taken, or the deck would still credit such a diode. The deck
 # resolves a relative report path against the GDS's folder, so both paths are absolute.
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_GDS ?= $(call results,bert)/6_final.gds
+ANTENNA_GDS ?= $(call released,bert)/6_final.gds
 ANTENNA_DIR ?= build/antenna$(SUFFIX)
 ANTENNA_THREADS ?= 4
 ANTENNA_TIMEOUT ?= 3600
@@ -414,11 +419,12 @@ early-bert:
 	    --out build/signoff/bert$(SUFFIX).early
 
 # Every level of both grades from a clean build to GDS (release 1.0's layouts with the ECO on its top,
-# which is release 1.1, and the 1,066 MT/s grade's own layouts), the whole sign-off run of each
+# which is release 1.1, release 1.4's layouts of the 1,066 MT/s grade, checked against their hashes,
+# and the identification's metal-only ECO on that top), the whole sign-off run of each
 # configuration, then each grade's own checks that the sign-off command does not make and its
 # hand-off set with the read-backs. The grades' sign-off runs go side by side, as do their own checks,
 # and the strict antenna runs of both grades and the check's fault case (about 12 minutes each), the
-# grade's power scenarios and the lane's metal-only ECO rehearsal go beside them. Every step runs even
+# grade's power scenarios and the lane's metal-only test change go beside them. Every step runs even
 # when one before it fails, and the target fails if any did; build/beside holds each step's log.
 # SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the sign-off runs of 1.1 and of the grade (--record
 # renews their rows of runs/signoff.csv).
@@ -429,7 +435,7 @@ BESIDE_1000 = antenna-strict antenna-strict-fault
 BESIDE_1066 = antenna-strict power-check metal-rehearsal-lane
 GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-endpoints-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
 CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault check-timing-spare-fault handoff-sta-spare-fault
-CHECKS_1066 = $(GRADE_CHECKS) xcheck check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault scan-spare-fault \
+CHECKS_1066 = $(GRADE_CHECKS) xcheck release-1.4-fault check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault scan-spare-fault \
     spare-report spare-report-fault revision-check revision-check-routed revision-check-fault revision-sim revision-sim-synth \
     revision-sim-routed revision-sim-fault revision-offset metal-fault
 # The identification ECO's revision checks, beside the grade's own checks.
@@ -442,6 +448,7 @@ beside_verdict = tail -3 build/beside/$(1).log; [ "$$(cat build/beside/$(1).rc 2
 signoff:
 	$(MAKE) flow
 	$(MAKE) GRADE=1066 flow
+	$(MAKE) metal-ident
 	rm -rf build/beside
 	mkdir -p build/beside
 	status=0; \

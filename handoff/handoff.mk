@@ -54,7 +54,7 @@ KIT_EMPTY_CELLS = ^RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE
 handoff-gds:
 	rm -rf $(HANDOFF)/gds
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/reports
-	$(PYTHON_EXE) handoff/gds.py $(call results,bert)/6_final.gds $(HANDOFF)/gds/bert.gds --top bert \
+	$(PYTHON_EXE) handoff/gds.py $(call released,bert)/6_final.gds $(HANDOFF)/gds/bert.gds --top bert \
 	    $(foreach macro,$(GDS_MACROS),--macro $(macro)) --allow-empty '$(KIT_EMPTY_CELLS)' \
 	    | tee $(HANDOFF)/reports/gds.rpt
 
@@ -63,7 +63,7 @@ handoff-gds:
 handoff-lef:
 	rm -rf $(HANDOFF)/lef
 	mkdir -p $(HANDOFF)/lef $(HANDOFF_WORK)
-	ODB=$(call results,bert)/6_final.odb OUT=$(HANDOFF_WORK)/bert_full.lef \
+	ODB=$(call released,bert)/6_final.odb OUT=$(HANDOFF_WORK)/bert_full.lef \
 	    $(OPENROAD_EXE) -exit handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1
 	python3 handoff/keepout_lef.py $(HANDOFF_WORK)/bert_full.lef $(HANDOFF)/lef/bert.lef \
 	    --keepout $(KEEPOUT) --layers $(KEEPOUT_OPEN)
@@ -77,7 +77,7 @@ handoff-lib: $(addprefix handoff-lib-,$(HANDOFF_CORNERS))
 handoff-lib-%:
 	mkdir -p $(HANDOFF)/lib $(HANDOFF_WORK)
 	rm -f $(HANDOFF)/lib/bert_$*.lib $(HANDOFF)/lib/lane_$*.lib
-	$(grade_env) CORNER=$* DESIGN=bert LIBS="$(call corner_libs,$*)" ODB=$(call results,bert)/6_final.odb \
+	$(grade_env) CORNER=$* DESIGN=bert LIBS="$(call corner_libs,$*)" ODB=$(call released,bert)/6_final.odb \
 	SDC=constraints/bert/views.sdc SPEF=$(call signoff_run,bert)/parasitics/$(CELL_CORNER_$*).spef \
 	OUT=$(HANDOFF)/lib/bert_$*.lib \
 	    $(OPENROAD_EXE) -threads 1 -exit handoff/timing_model.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
@@ -88,7 +88,7 @@ handoff-lib-%:
 handoff-netlist:
 	rm -rf $(HANDOFF)/netlist
 	mkdir -p $(HANDOFF)/netlist $(HANDOFF_WORK)
-	for level in lane:$(call results,lane) bert:$(call results,bert); do \
+	for level in lane:$(call results,lane) bert:$(call released,bert); do \
 	  results=$${level#*:}; level=$${level%%:*}; \
 	  ODB=$$results/6_final.odb \
 	  OUT=$(HANDOFF)/netlist/$$level.v OUT_PG=$(HANDOFF)/netlist/$${level}_pg.v \
@@ -101,7 +101,7 @@ handoff-netlist:
 # are handed off.
 SPEF_CORNERS = $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(CELL_CORNER_$(corner)))
 SIGNOFF_INPUTS_lane = $(call results,lane)/6_final.def $(call results,lane)/6_final.gds
-SIGNOFF_INPUTS_bert = $(call results,bert)/6_final.def $(call results,bert)/6_final.gds \
+SIGNOFF_INPUTS_bert = $(call released,bert)/6_final.def $(call released,bert)/6_final.gds \
   $(call results,lane)/6_final.gds $(LANE_VIEWS)/lane.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/lane_$(corner).lib)
 
@@ -140,7 +140,7 @@ handoff-readback: handoff-readback-lane handoff-readback-bert
 
 handoff-readback-%: handoff-lef handoff-gds
 	mkdir -p $(HANDOFF)/reports $(HANDOFF_WORK)
-	LEFS="$(call def_lefs,$*)" DEF=$(call results,$*)/6_final.def OUT=$(HANDOFF_WORK)/def_$*.txt \
+	LEFS="$(call def_lefs,$*)" DEF=$(call released,$*)/6_final.def OUT=$(HANDOFF_WORK)/def_$*.txt \
 	    openroad -no_init -exit handoff/read_def.tcl > $(HANDOFF_WORK)/def_$*.log 2>&1
 	$(call read_lef,$(HANDOFF)/lef/$*.lef,$(HANDOFF_WORK)/lef_$*.txt)
 	$(call read_gds,$(READBACK_GDS_$*),$(HANDOFF_WORK)/gds_$*.txt,$(KEEPOUT_ARGS_$*))
@@ -155,7 +155,7 @@ HANDOFF_OWN = gds/bert.gds lef/bert.lef lef/lane.lef \
   $(if $(SUFFIX),spares/lane_spares.rpt spares/bert_spares.rpt)
 
 # The manifest names the grade, its clocks and the folders that the set was made from.
-HANDOFF_SOURCES = $(call results,lane) $(call results,bert) $(LANE_VIEWS) $(call signoff_run,lane) \
+HANDOFF_SOURCES = $(call results,lane) $(call released,bert) $(LANE_VIEWS) $(call signoff_run,lane) \
   $(call signoff_run,bert) $(FLAT_DIR)
 
 handoff-manifest:
@@ -205,9 +205,9 @@ handoff-fault:
 	    $(HANDOFF)/lib/bert_slow.lib $(HANDOFF)/lib/bert_typ.lib $(HANDOFF_FAULT)/lib/bert_fast.lib,not rising from fast to slow)
 
 	mkdir -p $(HANDOFF_FAULT)/signoff_bert
-	sed 's|@DEF@|$(call results,bert)/6_final.def|' $(HANDOFF_CASES)/signoff_report_changed.json > $(HANDOFF_FAULT)/signoff_bert/report.json
+	sed 's|@DEF@|$(call released,bert)/6_final.def|' $(HANDOFF_CASES)/signoff_report_changed.json > $(HANDOFF_FAULT)/signoff_bert/report.json
 	ln -s $(abspath $(call signoff_run,bert))/parasitics $(HANDOFF_FAULT)/signoff_bert/parasitics
 	mkdir -p $(HANDOFF_FAULT)/spef
 	$(call expect_fail,spef_other_layout,python3 handoff/spef.py bert --signoff $(HANDOFF_FAULT)/signoff_bert \
-	    --out $(HANDOFF_FAULT)/spef $(SPEF_CORNERS) --input $(call results,bert)/6_final.def,changed since the sign-off run)
+	    --out $(HANDOFF_FAULT)/spef $(SPEF_CORNERS) --input $(call released,bert)/6_final.def,changed since the sign-off run)
 	test -z "$$(ls $(HANDOFF_FAULT)/spef)"
