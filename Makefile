@@ -406,7 +406,8 @@ antenna-strict-fault:
 .PHONY: function-lane function-bert function-lane_1066 function-bert_1066 early-lane early-bert
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function-bert: eco-rtl
-function-lane_1066 function-bert_1066: power-rtl
+function-lane_1066: power-rtl
+function-bert_1066: metal-rtl
 function-lane function-bert function-lane_1066 function-bert_1066: function-%:
 	$(SIGNOFF) signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/$*.function
 

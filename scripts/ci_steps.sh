@@ -30,6 +30,7 @@ verdict() {
 # the power revision's, made from it, come first, since the grades read them.
 step eco-rtl make eco-rtl
 step power-rtl make power-rtl
+step metal-rtl make metal-rtl
 NAMES="lane bert lane_1066 bert_1066"
 for name in $NAMES; do
     ( make function-$name JOBS=3 > build/ci/function-$name.log 2>&1; echo $? > build/ci/function-$name.rc ) &
@@ -68,10 +69,11 @@ step revision-check-1066 make GRADE=1066 revision-check revision-check-routed
 step revision-sim-1066 make GRADE=1066 revision-sim revision-sim-synth revision-sim-routed
 step revision-offset-1066 make GRADE=1066 revision-offset
 
-# The metal-only ECO flow through detailed routing: the top's revision 1 and the lane's test change.
-step metal-rev1 make metal METAL_ECO=rev1
+# The released top of the grade, the identification's metal-only ECO on release 1.4's routed top,
+# through detailed routing with its checks, and the lane's test change.
+step metal-ident make metal METAL_ECO=ident
+step revision-ident make metal-ident-revision
 step metal-lane-status make metal METAL_ECO=lane_status
-step revision-rev1 make metal-rehearsal-top-revision
 
 # Each of the project's own checks must reject its bad input.
 step xcheck-fault make xcheck-fault
@@ -80,6 +82,7 @@ step check-floorplan-fault make check-floorplan-fault
 step check-timing-fault make check-timing-fault
 step eco-fault make eco-fault
 step release-1.1-fault make release-1.1-fault
+step release-1.4-fault make release-1.4-fault
 step scan-sim-fault make scan-sim-fault
 step handoff-scan-fault make handoff-scan-fault
 step antenna-strict-report-fault make antenna-strict-report-fault
