@@ -35,24 +35,6 @@ bert_1066,setup_slack_ns,0.562824
 bert_1066,synth_cells,6178
 bert_1066,timed_endpoints,21782
 bert_1066,wire_length_um,1.36741e+06
-bert_1066_rev1,bench_channel_bits_per_cycle,256
-bert_1066_rev1,bench_cycles,3372
-bert_1066_rev1,bench_lane_bits_per_cycle,64
-bert_1066_rev1,bench_mbist_cycles,5142
-bert_1066_rev1,bench_strobe_loop_cycles,3
-bert_1066_rev1,cell_area_um2,238927
-bert_1066_rev1,core_area_um2,6.93531e+06
-bert_1066_rev1,die_area_um2,6.98401e+06
-bert_1066_rev1,excepted_endpoints,24
-bert_1066_rev1,exceptions,12
-bert_1066_rev1,hold_slack_ns,0.068
-bert_1066_rev1,max_delays_ns,7.5
-bert_1066_rev1,period_ns,7.5
-bert_1066_rev1,power_mw,219.355
-bert_1066_rev1,setup_slack_ns,0.562824
-bert_1066_rev1,synth_cells,6178
-bert_1066_rev1,timed_endpoints,21782
-bert_1066_rev1,wire_length_um,1.36741e+06
 lane,bench_channel_bits_per_cycle,256
 lane,bench_cycles,3372
 lane,bench_lane_bits_per_cycle,64
