@@ -127,3 +127,88 @@ revision-offset: power-rtl
 	cat $(REVISION_OFFSET_DIR)/*.log | grep "^PROBE read" | sort | uniq -c > $(REVISION_OFFSET_DIR)/reads.txt
 	grep " 0x00bc$$" $(REVISION_OFFSET_DIR)/reads.txt
 	! grep " 0x00c[0-3]$$" $(REVISION_OFFSET_DIR)/reads.txt
+
+# IDENTIFICATION
+# The released top reads its identification above metal revision 1 at 0x0C0 (IDENTIFICATION_WORD, in
+# hex), on the ECO's RTL copy, its synthesis, its routed netlist and the hand-off set's netlists. The
+# 1,000 MT/s grade has no identification and reads 0 there.
+IDENTIFICATION_WORD ?= 4a422101
+IDENTIFICATION_DIR = build/identification
+IDENTIFICATION_FAULT_DIR = build/identification_fault
+IDENTIFICATION_ECO = build/metal/ident
+IDENTIFICATION_SYNTH ?= $(IDENTIFICATION_ECO)/synth/synth.v
+IDENTIFICATION_ROUTED_TOP ?= build/bert_1066/results/ihp-sg13g2/bert/metal_ident/6_final.v
+IDENTIFICATION_ROUTED_LANE ?= build/lane_1066/results/ihp-sg13g2/lane/base/6_final.v
+IDENTIFICATION_HANDOFF ?= build/handoff_1066/netlist
+IDENTIFICATION_HANDOFF_TOP ?= $(IDENTIFICATION_HANDOFF)/bert.v
+IDENTIFICATION_HANDOFF_LANE ?= $(IDENTIFICATION_HANDOFF)/lane.v
+
+.PHONY: identification-rtl identification-sim identification-sim-synth identification-sim-routed \
+    identification-sim-handoff identification-sim-fault identification-sim-1000
+
+identification_rtl_files = grep -v xcheck_tb.sv tb/xcheck.f | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(1)rtl/|'; \
+    printf '%s\n' $(REVISION_MODELS) spare/revision_tb.sv
+identification_lane_rtl = grep -E '^rtl/(common|lane)/' tb/xcheck.f | sed -e 's|^rtl/|$(IDENTIFICATION_ECO)/rtl/|'
+identification_run = $(1) +period_ns=7.5 +word=$(IDENTIFICATION_WORD) -f $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+    if grep "REVISION FAIL" $(3); then exit 1; fi; grep "^REVISION PASS identification" $(3)
+identification_gates = for start in $(REVISION_STARTS); do \
+	    $(call identification_run,$(REVISION_SIM_GATES) $(call revision_start,$$start),$(1),$(2)_$${start/:/_}.log); \
+	done
+identification_netlists = for netlist in $(1); do test -f $$netlist || { echo "no netlist $$netlist"; exit 1; }; done
+
+identification-rtl:
+	$(MAKE) metal-rtl METAL_ECO=ident
+
+identification-sim: identification-rtl
+	mkdir -p $(IDENTIFICATION_DIR)
+	{ $(call identification_rtl_files,$(IDENTIFICATION_ECO)/); } > $(IDENTIFICATION_DIR)/rtl.f
+	$(call identification_run,$(REVISION_SIM_RTL),$(IDENTIFICATION_DIR)/rtl.f,$(IDENTIFICATION_DIR)/rtl.log)
+
+# The ECO's synthesized top with the lanes' RTL.
+identification-sim-synth: identification-rtl
+	$(call identification_netlists,$(IDENTIFICATION_SYNTH))
+	mkdir -p $(IDENTIFICATION_DIR)
+	$(call revision_gate_files,$(IDENTIFICATION_SYNTH),$(identification_lane_rtl)) > $(IDENTIFICATION_DIR)/synth.f
+	$(call identification_gates,$(IDENTIFICATION_DIR)/synth.f,$(IDENTIFICATION_DIR)/synth)
+
+# The ECO's routed top with release 1.4's routed lanes.
+identification-sim-routed:
+	$(call identification_netlists,$(IDENTIFICATION_ROUTED_TOP) $(IDENTIFICATION_ROUTED_LANE))
+	mkdir -p $(IDENTIFICATION_DIR)
+	$(call revision_gate_files,$(IDENTIFICATION_ROUTED_TOP),echo $(IDENTIFICATION_ROUTED_LANE)) > $(IDENTIFICATION_DIR)/routed.f
+	$(call identification_gates,$(IDENTIFICATION_DIR)/routed.f,$(IDENTIFICATION_DIR)/routed)
+
+# The hand-off set's netlists of both levels, without supply pins.
+identification-sim-handoff:
+	$(call identification_netlists,$(IDENTIFICATION_HANDOFF_TOP) $(IDENTIFICATION_HANDOFF_LANE))
+	mkdir -p $(IDENTIFICATION_DIR)
+	$(call revision_gate_files,$(IDENTIFICATION_HANDOFF_TOP),echo $(IDENTIFICATION_HANDOFF_LANE)) > $(IDENTIFICATION_DIR)/handoff.f
+	$(call identification_gates,$(IDENTIFICATION_DIR)/handoff.f,$(IDENTIFICATION_DIR)/handoff)
+
+# The test must fail from every start on a copy of the synthesized netlist whose bit 13 (the speed
+# grade's code 2) is held at 0.
+IDENTIFICATION_FAULT_NETLIST ?= $(IDENTIFICATION_SYNTH)
+identification-sim-fault: identification-rtl
+	$(call identification_netlists,$(IDENTIFICATION_FAULT_NETLIST))
+	rm -rf $(IDENTIFICATION_FAULT_DIR)
+	mkdir -p $(IDENTIFICATION_FAULT_DIR)
+	sed -f tests/cases/identification_flipped_bit.sed $(IDENTIFICATION_FAULT_NETLIST) > $(IDENTIFICATION_FAULT_DIR)/flipped.v
+	test "$$(diff $(IDENTIFICATION_FAULT_NETLIST) $(IDENTIFICATION_FAULT_DIR)/flipped.v | grep -c '^>')" = 1
+	grep -q "\.D(1'b0)" $(IDENTIFICATION_FAULT_DIR)/flipped.v
+	$(call revision_gate_files,$(IDENTIFICATION_FAULT_DIR)/flipped.v,$(identification_lane_rtl)) > $(IDENTIFICATION_FAULT_DIR)/files.f
+	for start in $(REVISION_STARTS); do \
+	    log=$(IDENTIFICATION_FAULT_DIR)/flipped_$${start/:/_}.log; \
+	    if $(REVISION_SIM_GATES) $(call revision_start,$$start) +period_ns=7.5 +word=$(IDENTIFICATION_WORD) \
+	        -f $(IDENTIFICATION_FAULT_DIR)/files.f > $$log 2>&1 && ! grep -q "REVISION FAIL" $$log; then \
+	        echo "the identification test passed on a netlist with bit 13 flipped (start $$start)"; exit 1; fi; \
+	    grep "REVISION FAIL identification at 0x00c0 is 0x4a420101, expected 0x4a422101" $$log; \
+	done
+
+# The 1,000 MT/s grade's RTL (release 1.1) keeps its hole at 0x0C0.
+identification-sim-1000: eco-rtl
+	mkdir -p $(IDENTIFICATION_DIR)
+	{ $(call identification_rtl_files,$(ECO_BUILD)/); } > $(IDENTIFICATION_DIR)/rtl_1000.f
+	$(REVISION_SIM_RTL) +period_ns=8 +word=00000000 -f $(IDENTIFICATION_DIR)/rtl_1000.f > $(IDENTIFICATION_DIR)/rtl_1000.log 2>&1 \
+	    || { tail -20 $(IDENTIFICATION_DIR)/rtl_1000.log; exit 1; }
+	if grep "REVISION FAIL" $(IDENTIFICATION_DIR)/rtl_1000.log; then exit 1; fi
+	grep "^REVISION PASS identification 0x00000000: none" $(IDENTIFICATION_DIR)/rtl_1000.log

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Reads the metal revision through the control port and compares it with +revision.
+// Reads the word at 0x0C0 through the control port and compares it with +revision or +word.
 module revision_tb;
 
     localparam logic [15:0] ID_OFFSET = 16'h0000;
@@ -9,6 +9,8 @@ module revision_tb;
     // CLOCK, RESETS AND PINS
     real         period_ns = 7.5;
     int          revision = 0;
+    logic [31:0] word;           // expected at 0x0C0
+    bit          whole_word;     // identification given by +word
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
     logic        s_axi_aresetn = 1'b0;
@@ -179,10 +181,15 @@ module revision_tb;
     // MAIN
     initial begin : main
         logic [1:0] response;
+        string register;
         if (!$value$plusargs("revision=%d", revision))
             revision = 0;
         if (revision < 0 || revision > 255)
             fail($sformatf("+revision=%0d does not fit 8 bits", revision));
+        whole_word = $value$plusargs("word=%h", word);
+        if (!whole_word)
+            word = 32'(revision);
+        register = whole_word ? "identification" : "METAL_REVISION";
 
         // The control reset is held until ctrl_clk runs, which it does once the core reset has ended.
         repeat (20) @(posedge clk);
@@ -192,20 +199,25 @@ module revision_tb;
         repeat (20) @(posedge clk);
 
         read_check(ID_OFFSET, ID_VALUE, "ID");
-        read_check(REVISION_OFFSET, 32'(revision), "METAL_REVISION");
+        read_check(REVISION_OFFSET, word, register);
 
         // read only, and decoded at its own offset
-        axi_write(REVISION_OFFSET, ~32'(revision), response);
+        axi_write(REVISION_OFFSET, ~word, response);
         if (response !== 2'b00)
-            fail($sformatf("write to METAL_REVISION answered %b", response));
-        read_check(REVISION_OFFSET, 32'(revision), "METAL_REVISION after a write");
+            fail($sformatf("write to %s answered %b", register, response));
+        read_check(REVISION_OFFSET, word, {register, " after a write"});
         read_check(REVISION_OFFSET - 16'h4, 32'd0, "empty offset below");
         read_check(REVISION_OFFSET + 16'h4, 32'd0, "empty offset above");
 
-        if (failures == 0)
-            $display("REVISION PASS revision %0d", revision);
+        if (failures != 0)
+            $display("REVISION FAIL %0d failed checks, expected %s 0x%08h", failures, register, word);
+        else if (whole_word && word[31:8] == 24'd0)
+            $display("REVISION PASS identification 0x%08h: none, metal revision %0d", word, word[7:0]);
+        else if (whole_word)
+            $display("REVISION PASS identification 0x%08h: product 0x%04h, speed grade %0d, base revision %0d, metal revision %0d",
+                     word, word[31:16], word[15:12], word[11:8], word[7:0]);
         else
-            $display("REVISION FAIL %0d failed checks, expected revision %0d", failures, revision);
+            $display("REVISION PASS revision %0d", revision);
         $finish;
     end
 

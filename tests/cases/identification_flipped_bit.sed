@@ -1,0 +1,9 @@
+# Bit 13 of the identification, the speed grade's code 2, held at 0: the word reads 0x4A420101.
+/\\u_registers\.reg_rdata\[13\]\$_DFF/{
+:flop
+/);/!{
+N
+b flop
+}
+s/\.D([^)]*)/.D(1'b0)/
+}
