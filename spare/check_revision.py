@@ -311,21 +311,21 @@ def check_bit(design, bit, twins_needed):
     problems = []
     read = read_name(bit)
     if read not in design.cells:
-        return [f"bit {bit}: no read gate {read}"], None
+        return [f"bit {bit}: no read gate {read}"], None, None
     if not design.cells[read].startswith("sg13g2_mux2_"):
         problems.append(f"bit {bit}: {read} is a {design.cells[read]}, not a sg13g2_mux2")
 
     # tie on A1
     a1 = design.pin_net(read, "A1")
     if a1 is None:
-        return problems + [f"bit {bit}: A1 of {read} is on no net (a constant or open)"], None
+        return problems + [f"bit {bit}: A1 of {read} is on no net (a constant or open)"], None, None
     loads = design.nets.get(a1, [])
     pair = [name for name in (tie_name(bit), twin_name(bit)) if name in design.cells]
     drivers = [(name, pin) for name, pin in loads
                if name in pair and TIE_OUTPUT.get(design.cells[name]) == pin]
     if len(drivers) != 1:
         return problems + [f"bit {bit}: A1 of {read} is driven by {len(drivers)} revision ties ({a1}: "
-                           f"{' '.join(f'{n}/{p}' for n, p in loads)})"], None
+                           f"{' '.join(f'{n}/{p}' for n, p in loads)})"], None, None
     tie = drivers[0][0]
     others = [f"{name}/{pin}" for name, pin in loads if (name, pin) not in (drivers[0], (read, "A1"))]
     if others:
@@ -351,7 +351,7 @@ def check_bit(design, bit, twins_needed):
                 net = design.pin_net(spare, pin)
                 if net is not None and [c for c in design.nets.get(net, []) if c[0] != spare]:
                     problems.append(f"bit {bit}: twin {spare} drives {net}")
-    return problems, value
+    return problems, value, tie
 
 
 def reaches_register(design, net, bit):
@@ -372,16 +372,39 @@ def reaches_register(design, net, bit):
     return False
 
 
-def check_design(label, design, revision, twins_needed):
+def role(bit, name):
+    return f"its {'tie' if name == tie_name(bit) else 'twin'} {name}"
+
+
+# With twins, as in a layout, each tie keeps the base layers' value, and a bit that a metal revision
+# changed reads its twin.
+def check_base(design, bit, base, revision, driver):
+    problems = []
+    base_value = base >> bit & 1
+    tie = tie_name(bit)
+    if TIE_VALUE.get(design.cells.get(tie)) != base_value:
+        problems.append(f"bit {bit}: {tie} is a {design.cells.get(tie, 'missing cell')}, "
+                        f"the base layers give {base_value}")
+    expected = tie if revision >> bit & 1 == base_value else twin_name(bit)
+    if driver != expected:
+        problems.append(f"bit {bit}: A1 of {read_name(bit)} is on {role(bit, driver)}, "
+                        f"revision {revision} needs {role(bit, expected)}")
+    return problems
+
+
+def check_design(label, design, revision, twins_needed, base):
     problems = []
     value = 0
+    twins = twins_needed or any(twin_name(bit) in design.cells for bit in range(BITS))
     for bit in range(BITS):
-        found, bit_value = check_bit(design, bit, twins_needed)
+        found, bit_value, driver = check_bit(design, bit, twins_needed)
+        if driver is not None and twins:
+            found += check_base(design, bit, base, revision, driver)
         problems += [f"{label}: {problem}" for problem in found]
         if bit_value is not None:
             value |= bit_value << bit
             if not found:
-                print(f"ok {label} bit {bit}: value {bit_value}")
+                print(f"ok {label} bit {bit}: value {bit_value} from {role(bit, driver)}")
     if not problems and value != revision:
         problems.append(f"{label}: the ties give revision {value}, expected {revision}")
     return problems
@@ -409,20 +432,21 @@ def main():
     parser.add_argument("--def", dest="def_file", help="routed DEF of the top")
     parser.add_argument("--top", default="bert")
     parser.add_argument("--revision", type=int, default=0)
+    parser.add_argument("--base-revision", type=int, default=0, help="revision of the base layers' ties")
     args = parser.parse_args()
     if not args.netlist and not args.def_file:
         parser.error("give --netlist, --def or both")
-    if not 0 <= args.revision < 1 << BITS:
-        parser.error(f"--revision must fit {BITS} bits")
+    if not 0 <= args.revision < 1 << BITS or not 0 <= args.base_revision < 1 << BITS:
+        parser.error(f"--revision and --base-revision must fit {BITS} bits")
 
     problems = []
     try:
         if args.netlist:
             problems += check_design("netlist", Netlist(args.netlist, args.top), args.revision,
-                                     twins_needed=bool(args.def_file))
+                                     bool(args.def_file), args.base_revision)
         if args.def_file:
             layout = Layout(args.def_file)
-            problems += check_design("layout", layout, args.revision, twins_needed=True)
+            problems += check_design("layout", layout, args.revision, True, args.base_revision)
             problems += check_twins(layout)
     except (OSError, Unreadable) as error:
         print(f"FAIL {error}")

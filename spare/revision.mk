@@ -18,7 +18,7 @@ xcheck guard: SIM += $(REVISION_MODELS)
 endif
 
 .PHONY: revision-sim revision-sim-synth revision-sim-routed revision-sim-fault revision-check \
-    revision-check-routed revision-check-fault revision-offset
+    revision-check-routed revision-check-fault revision-check-ident-fault revision-offset
 
 # FILE LISTS
 revision_rtl_files = grep -v xcheck_tb.sv tb/xcheck.f | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(POWER_BUILD)/rtl/|'; \
@@ -107,6 +107,23 @@ revision-check-fault:
 	done
 	$(call revision_check_case,--def $(REVISION_FAULT_DIR)/check/twin_far.def,twin_far,"FAIL layout: bit 3: twin 7.00 um from its tie")
 	$(call revision_check_case,--def $(REVISION_FAULT_DIR)/check/twin_driving.def,twin_driving,"FAIL layout: bit 6: A1 of u_registers.u_revision_read_6 is driven by 2 revision ties")
+
+# The check of the identification ECO's routed layout (metal revision 1 on release 1.4's base) must
+# pass it as it is and fail on it with bit 0's read gate left on its tie and with bit 0's twin moved.
+REVISION_IDENT ?= 1
+REVISION_IDENT_DEF ?= build/bert_1066/results/ihp-sg13g2/bert/metal_ident/6_final.def
+revision-check-ident-fault:
+	test -f $(REVISION_IDENT_DEF) || { echo "no layout $(REVISION_IDENT_DEF)"; exit 1; }
+	rm -rf $(REVISION_FAULT_DIR)/check/ident
+	mkdir -p $(REVISION_FAULT_DIR)/check/ident
+	python3 spare/check_revision.py --def $(REVISION_IDENT_DEF) --revision $(REVISION_IDENT) > $(REVISION_FAULT_DIR)/check/ident/as_is.log \
+	    || { cat $(REVISION_FAULT_DIR)/check/ident/as_is.log; exit 1; }
+	for case in bit0_on_tie twin0_far; do \
+	    sed -f tests/cases/revision_$$case.sed $(REVISION_IDENT_DEF) > $(REVISION_FAULT_DIR)/check/ident/$$case.def; \
+	    if cmp -s $(REVISION_IDENT_DEF) $(REVISION_FAULT_DIR)/check/ident/$$case.def; then echo "case $$case changed nothing"; exit 1; fi; \
+	done
+	$(call revision_check_case,--def $(REVISION_FAULT_DIR)/check/ident/bit0_on_tie.def --revision $(REVISION_IDENT),ident/bit0_on_tie,"FAIL layout: bit 0: A1 of u_registers.u_revision_read_0 is on its tie u_registers.u_revision_tie_0")
+	$(call revision_check_case,--def $(REVISION_FAULT_DIR)/check/ident/twin0_far.def --revision $(REVISION_IDENT),ident/twin0_far,"FAIL layout: bit 0: twin 11.92 um from its tie")
 
 # OFFSET
 # Every run of the sign-off's bench, with a probe that logs each accepted read, must leave the
