@@ -163,6 +163,50 @@ def read_chains(path):
     return flops
 
 
+# METAL ECO MAPPING
+CONNECT = re.compile(r"^metal_connect \{(\S+)\} (\S+) (inst|port) \{(\S+)\} (\S+)$")
+USED = re.compile(r"^  (\S+) \((\S+)\) on (\S+) \((\S+)\), ([0-9.]+) um from its target$")
+
+
+def read_connect(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read connections {path}: {error}")
+    calls = []
+    for number, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        match = CONNECT.match(line)
+        if not match:
+            raise InputError(f"unreadable line {number} of connections {path}: {line}")
+        inst, pin, kind, driver, driver_pin = match.groups()
+        calls.append((unescape(inst), pin, kind, unescape(driver), driver_pin))
+    return calls
+
+
+# Only the list of used spares is read from the mapping report: a line of its own for each.
+def read_mapping(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read mapping {path}: {error}")
+    heads = [number for number, line in enumerate(lines) if re.match(r"^spares used: \d+$", line)]
+    if len(heads) != 1:
+        raise InputError(f"mapping {path} has {len(heads)} lines 'spares used: N', not one")
+    count = int(lines[heads[0]].split()[-1])
+    used = {}
+    for number in range(heads[0] + 1, heads[0] + 1 + count):
+        match = USED.match(lines[number]) if number < len(lines) else None
+        if not match:
+            raise InputError(f"unreadable line {number + 1} of mapping {path}: "
+                             f"{lines[number] if number < len(lines) else 'end of file'}")
+        cell, cell_master, spare, spare_master, distance = match.groups()
+        used[unescape(spare)] = {"cell": unescape(cell), "cell_master": cell_master,
+                                 "master": spare_master, "distance": float(distance)}
+    return used
+
+
 class Layout:
     def __init__(self, components, nets, pin_net, masters):
         self.components = components
@@ -233,6 +277,91 @@ def kind_of(name):
     return cluster, kind
 
 
+def eco_section(args, layout, plan, used, calls, failures, moved_twins):
+    lines = []
+    components, nets, pin_net = layout.components, layout.nets, layout.pin_net
+
+    # USED SPARES
+    for name, entry in sorted(used.items()):
+        if name not in plan:
+            failures.append(f"the mapping uses {name}, which is no planned spare")
+        elif components[name]["master"] != entry["master"]:
+            failures.append(f"the mapping takes {name} for a {entry['master']}, the layout has a "
+                            f"{components[name]['master']}")
+    used_plan = sorted(name for name in used if name in plan)
+    by_kind = defaultdict(list)
+    by_cluster = defaultdict(list)
+    for name in used_plan:
+        cluster, kind = kind_of(name)
+        by_kind[kind].append(name)
+        by_cluster[cluster].append(name)
+    lines.append("")
+    lines.append(f"used by the ECO {len(used_plan)} spares in {len(by_cluster)} clusters")
+    lines.append("used_kind count")
+    for kind in sorted(by_kind):
+        lines.append(f"{kind} {len(by_kind[kind])}")
+    lines.append("used_cluster count spares")
+    for cluster in sorted(by_cluster):
+        lines.append(f"{cluster} {len(by_cluster[cluster])} {','.join(by_cluster[cluster])}")
+    lines.append("used_spare kind cluster cell distance_um")
+    for name in used_plan:
+        cluster, kind = kind_of(name)
+        lines.append(f"{name} {kind} {cluster} {used[name]['cell']} {used[name]['distance']:.1f}")
+
+    # CONNECTIONS
+    # Every call of the mapping must hold in the layout: the pin on the net of its source.
+    driven = set()
+    for inst, pin, kind, driver, driver_pin in calls:
+        net = pin_net.get((inst, pin))
+        source = ("PIN", driver) if kind == "port" else (driver, driver_pin)
+        if inst not in components:
+            failures.append(f"the mapping connects {inst}/{pin}, which is not in the layout")
+        elif net is None or source not in nets[net]:
+            failures.append(f"{inst}/{pin} is on {net or 'no net'}, the mapping puts it on {driver}/{driver_pin}")
+        if inst.startswith("spare_") and inst not in used:
+            failures.append(f"the mapping connects {inst}/{pin}, but lists {inst} as no used spare")
+        if driver in used:
+            driven.add(driver)
+        twin = re.match(r"^u_registers\.u_revision_twin_(\d+)$", driver)
+        if twin and inst == f"u_registers.u_revision_read_{twin.group(1)}" and pin == "A1":
+            moved_twins.append(driver)
+
+    # Inputs of a used spare that the mapping leaves out stay on a tie of the spare's own cluster.
+    for name in used_plan:
+        cluster = plan[name]["cluster"]
+        master = layout.masters.get(components[name]["master"])
+        if master is None:
+            raise InputError(f"no LEF view of {components[name]['master']}")
+        listed = {pin for inst, pin, _, _, _ in calls if inst == name}
+        outputs = 0
+        for pin, view in master["pins"].items():
+            if view["use"] in ("POWER", "GROUND") or pin in listed:
+                continue
+            net = pin_net.get((name, pin))
+            if view["direction"] == "OUTPUT":
+                outputs += 1 if net is not None and len(nets[net]) > 1 else 0
+                continue
+            if view["use"] == "CLOCK" or pin == "CLK":
+                continue
+            driver = layout.driver(net) if net else None
+            if driver is None or layout.master(driver[0]) not in TIE_MASTERS \
+                    or not driver[0].startswith(f"spare_{cluster}_tie"):
+                failures.append(f"input {name}/{pin} of a used spare is on {net}, neither the mapping's "
+                                f"source nor a tie of cluster {cluster}")
+        if not outputs:
+            failures.append(f"used spare {name} drives no net")
+    for name in used_plan:
+        if name not in driven:
+            failures.append(f"the mapping takes no output of used spare {name}")
+
+    lines.append("moved_twin read_gate")
+    for twin in moved_twins:
+        lines.append(f"{twin} u_registers.u_revision_read_{twin.rsplit('_', 1)[1]}")
+    if not moved_twins:
+        lines.append("none")
+    return lines
+
+
 def check(args):
     failures = []
     lines = []
@@ -243,6 +372,9 @@ def check(args):
     clusters, plan, areas = read_plan(args.plan)
     chains = read_chains(args.chains) if args.chains else None
     layout = Layout(components, nets, pin_net, masters)
+    eco = args.connect is not None
+    calls = read_connect(args.connect) if eco else []
+    used = read_mapping(args.mapping) if eco else {}
 
     # PLAN AGAINST LAYOUT
     spares = {name for name in components if name.startswith("spare_")}
@@ -276,6 +408,15 @@ def check(args):
                for name in plan)
     lines.append(f"level {args.level}")
     lines.append(f"spares {len(plan)} in {len(clusters)} clusters, {area:.1f} um2")
+
+    # METAL ECO
+    # The spares that the mapping used, checked against the layout's connections; the others stay free.
+    moved_twins = []
+    if eco:
+        lines += eco_section(args, layout, plan, used, calls, failures, moved_twins)
+        kinds = {kind: [name for name in names if name not in used] for kind, names in kinds.items()}
+        lines.append("")
+        lines.append(f"free spares {sum(len(names) for names in kinds.values())}")
     lines.append("")
     lines.append("kind count")
     for kind in sorted(kinds):
@@ -288,7 +429,7 @@ def check(args):
         lines.append(f"{cluster} {place['x']:.2f} {place['y']:.2f} {place['region'].replace(' ', '_')} {place['clock']}")
 
     # TIES
-    for name in sorted(spares & set(plan)):
+    for name in sorted(spares & set(plan) - set(used)):
         cluster = plan[name]["cluster"]
         master = masters.get(components[name]["master"])
         if master is None:
@@ -320,7 +461,7 @@ def check(args):
     # SPARE FLOPS
     lines.append("")
     lines.append("flop clock_net leaf leaf_sinks cells_to_port gate")
-    for name in kinds.get("flop", []):
+    for name in sorted(set(kinds.get("flop", [])) | {name for name in used if kind_of(name)[1] == "flop"}):
         cluster = plan[name]["cluster"]
         net = pin_net.get((name, "CLK"))
         if net is None:
@@ -361,8 +502,11 @@ def check(args):
     lines.append("")
     lines.append(f"logic cells {len(cells)}, {logic_area:.0f} um2, spares {100 * area / logic_area:.2f}% of it")
     lines.append(f"cells {len(cells)}, {int(inside.sum())} in the served areas")
-    lines.append("kind largest_distance_um farthest_cell all_cells_um farthest_of_all")
+    lines.append(f"{'free spares: ' if eco else ''}kind largest_distance_um farthest_cell all_cells_um farthest_of_all")
     for kind in sorted(kinds):
+        if not kinds[kind]:
+            failures.append(f"no free spare of kind {kind} is left")
+            continue
         spots = numpy.array([layout.centre(name) for name in kinds[kind]])
         nearest = numpy.full(len(points), numpy.inf)
         for spot in spots:
@@ -378,7 +522,8 @@ def check(args):
         failures.append(f"{len(ties)} revision ties in the layout, expected {args.revision_bits}")
     if ties:
         lines.append("")
-        lines.append("revision_tie master read_gate twin twin_master twin_distance_um read_distance_um")
+        lines.append("revision_tie master read_gate twin twin_master twin_distance_um read_distance_um"
+                     f"{' read_from' if eco else ''}")
     for tie in ties:
         bit = tie.rsplit("_", 1)[1]
         read = f"u_registers.u_revision_read_{bit}"
@@ -388,8 +533,6 @@ def check(args):
         if master not in TIE_MASTERS:
             failures.append(f"revision tie {tie} is a {master}")
             continue
-        if net is None or (read, "A1") not in nets[net]:
-            failures.append(f"revision tie {tie} does not drive {read}/A1")
         if twin not in components:
             failures.append(f"revision tie {tie} has no twin {twin}")
             continue
@@ -397,19 +540,29 @@ def check(args):
         if twin_master not in TIE_MASTERS or twin_master == master:
             failures.append(f"twin {twin} is a {twin_master}, not the other tie value")
         twin_net = pin_net.get((twin, TIE_MASTERS.get(twin_master, "")))
-        if twin_net is not None and len(nets[twin_net]) > 1:
-            failures.append(f"twin {twin} drives net {twin_net}")
+        driving, open_cell = (twin, tie) if twin in moved_twins else (tie, twin)
+        driving_net = twin_net if driving == twin else net
+        open_net = net if driving == twin else twin_net
+        if driving_net is None or (read, "A1") not in nets[driving_net]:
+            failures.append(f"revision {'twin' if driving == twin else 'tie'} {driving} does not drive {read}/A1")
+        elif len(nets[driving_net]) > 2:
+            failures.append(f"{driving} drives more than {read}/A1 on {driving_net}")
+        if open_net is not None and len(nets[open_net]) > 1:
+            failures.append(f"{'tie' if open_cell == tie else 'twin'} {open_cell} drives net {open_net}")
         distance = math.dist(layout.centre(tie), layout.centre(twin))
         if distance > 5.0:
             failures.append(f"twin {twin} stands {distance:.2f} um from its tie, more than 5")
         read_distance = math.dist(layout.centre(tie), layout.centre(read)) if read in components else math.inf
-        lines.append(f"{tie} {master} {read} {twin} {twin_master} {distance:.2f} {read_distance:.2f}")
+        lines.append(f"{tie} {master} {read} {twin} {twin_master} {distance:.2f} {read_distance:.2f}"
+                     f"{(' twin' if twin in moved_twins else ' tie') if args.connect else ''}")
 
     lines.append("")
     for failure in failures:
         lines.append(f"FAIL {failure}")
     lines.append(f"{'FAIL' if failures else 'PASS'} {args.level} spares: {len(plan)} planned, "
-                 f"{len(spares & set(plan))} in place, {len(failures)} failures")
+                 f"{len(spares & set(plan))} in place, "
+                 f"{f'{len(used)} used by the ECO, {len(moved_twins)} twins moved, ' if eco else ''}"
+                 f"{len(failures)} failures")
     return lines, not failures
 
 
@@ -422,7 +575,11 @@ def main():
     parser.add_argument("--level", default="lane")
     parser.add_argument("--revision-bits", type=int)
     parser.add_argument("--report")
+    parser.add_argument("--connect", help="a metal ECO's connections (connect.tcl)")
+    parser.add_argument("--mapping", help="a metal ECO's mapping report (mapping.rpt)")
     args = parser.parse_args()
+    if (args.connect is None) != (args.mapping is None):
+        parser.error("--connect and --mapping go together")
     try:
         lines, passed = check(args)
     except InputError as error:
