@@ -154,11 +154,40 @@ spare report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``) with
 the place of every spare and the clock leaf of every spare flop, which a
 metal fix on the chip starts from.
 
-The top's ``METAL_REVISION`` register (offset 0x0C0, *Interface
-specification*) reads the block's metal revision. Release 1.4 reads 0, and
-each later metal-only revision sets it by moving one connection a bit. The
-1,000 MT/s grade has neither spares nor the register, and reads 0 at that
-offset as at any empty one.
+The 1,000 MT/s grade has no spares.
+
+Identification
+--------------
+
+The top of the 1,066 MT/s grade reads its identification at offset 0x0C0
+of the control port (``IDENTIFICATION``, *Interface specification*, section
+Identification). Release 1.5 reads 0x4A422101.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - release 1.5
+   * - [31:16]
+     - product code
+     - 0x4A42
+   * - [15:12]
+     - speed grade (2 for 1,066 MT/s, 1 kept for 1,000 MT/s)
+     - 2
+   * - [11:8]
+     - base-layer revision (1 for release 1.4's base layers)
+     - 1
+   * - [7:0]
+     - metal revision
+     - 1
+
+Chip software should read the whole word. A block that reads 0 there has no
+identification: the 1,000 MT/s grade, which has no register at that offset,
+or the 1,066 MT/s grade before release 1.5. ``ID`` at 0x000 is the same in
+every grade and release. Each later metal-only revision changes the metal
+revision alone, by one connection a bit, and keeps the other fields. The
+register adds no pin and no timing path at the chip's boundary.
 
 PHY pins
 --------

@@ -379,10 +379,11 @@ unless stated.
      - RW
      - [0] enable; [1] macro (0 program, 1 results); [24:16] address
    * - 0x0C0
-     - ``METAL_REVISION``
+     - ``IDENTIFICATION``
      - RO
-     - [7:0] REVISION, the revision of the metal layers (1,066 MT/s grade
-       only, see Metal revision); 0 in release 1.4
+     - [31:16] PRODUCT; [15:12] SPEED_GRADE; [11:8] BASE_REVISION; [7:0]
+       METAL_REVISION (1,066 MT/s grade only, see Identification);
+       0x4A422101 in release 1.5
 
 Lane registers
 --------------
@@ -707,18 +708,57 @@ compare the first read of the given address against an expected value with
 bit 0 inverted, so that macro fails at that address; this checks the fail
 path.
 
-Metal revision
+Identification
 --------------
 
-``METAL_REVISION.REVISION`` tells software which metal revision of the
-block it runs on. Each bit comes from a tie cell on the base layers, read
-through a gate of its own, and a tie of the other value stands beside it
-unconnected. A fix made in metal layers only therefore also sets the
-revision, by moving one connection for each bit that changes. Release 1.4
-reads 0.
+``IDENTIFICATION`` tells software which block, speed grade and revision of
+the layers it runs on. Release 1.5 of the 1,066 MT/s grade reads
+0x4A422101.
 
-The register is part of the 1,066 MT/s grade from release 1.4. At
-1,000 MT/s offset 0x0C0 holds no register and reads 0.
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - release 1.5
+     - meaning
+   * - [31:16]
+     - ``PRODUCT``
+     - 0x4A42
+     - the block
+   * - [15:12]
+     - ``SPEED_GRADE``
+     - 2
+     - 1,066 MT/s (code 1 stands for 1,000 MT/s)
+   * - [11:8]
+     - ``BASE_REVISION``
+     - 1
+     - revision of the base layers, 1 for those of release 1.4
+   * - [7:0]
+     - ``METAL_REVISION``
+     - 1
+     - revision of the metal layers on that base
+
+Each bit of ``METAL_REVISION`` comes from a tie cell on the base layers,
+read through a gate of its own, and a tie of the other value stands beside
+it unconnected. A fix made in the metal layers alone sets the metal revision
+by moving one connection for each bit that changes. The fields above bit 8
+are ORed into the read data at this offset, by gates that the metal-only
+change of release 1.5 built from spare cells. A new base layer set would
+give them from its RTL and start the metal revision again at 0.
+
+Software tells the blocks apart by the whole word:
+
+- 0 is a block without identification. The 1,000 MT/s grade has no register
+  at 0x0C0 and reads 0 there, as at any empty offset. The 1,066 MT/s grade
+  reads 0 there before release 1.5: releases 1.2 and 1.3 have no register,
+  and release 1.4 has the metal revision alone, at 0.
+- With ``PRODUCT`` = 0x4A42 the other three fields are valid. Code 1 of
+  ``SPEED_GRADE`` is kept for the 1,000 MT/s grade, which has no register
+  today.
+
+``ID`` at 0x000 reads 0x4A425254 in every grade and release, so it cannot
+tell them apart.
 
 PHY pins
 --------
@@ -953,7 +993,7 @@ These stay as at 1,000 MT/s:
 - the RTL of release 1.1 (release 1.0's with the address hold at the
   program and results SRAMs), with ``CANDIDATES`` = 3, and with it every
   register, field and cycle count of this specification but
-  ``METAL_REVISION``, which the 1,066 MT/s grade alone has
+  ``IDENTIFICATION``, which the 1,066 MT/s grade alone has
 - the 22 SRAMs
 - the modes func, mbist and shift, and the case analysis that holds each
 - 0.25 ns setup and 0.05 ns hold uncertainty, 5% OCV derating on cells and
