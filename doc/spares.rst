@@ -199,7 +199,8 @@ tied inputs keep them as they are.
 Revision register
 -----------------
 
-The top's revision register (``METAL_REVISION``) has a tie and a read gate
+The top's metal revision (``METAL_REVISION``, bits [7:0] of the
+identification at 0x0C0) has a tie and a read gate
 for each of its 8 bits, ``u_registers.u_revision_tie_<i>`` on A1 of
 ``u_registers.u_revision_read_<i>``. At the floorplan, before the flow's tie
 repair, the top's flow marks both and their net don't-touch, and adds a twin
@@ -210,6 +211,26 @@ placer puts each read gate near them. A bit is changed by moving the read
 gate's A1 from the tie to its twin. The tie repair inserted as many ties as
 in the build without the register (497 low and 46 high), and each tie still
 drove its gate under its name after it.
+
+Release 1.4's base reads metal revision 0, every tie a tielo. Release 1.5
+reads 1: bit 0's read gate is on its twin, and the other bits stay on their
+ties. The fields above bit 8 (product code 0x4A42, speed grade 2, base
+revision 1) are ORed into the read data under the register's select by
+spare gates of the same metal change.
+
+The identification is read as one word through the control port by
+``make GRADE=1066 identification-sim`` on the ECO's RTL copy, and by
+``identification-sim-synth``, ``identification-sim-routed`` and
+``identification-sim-handoff`` on its synthesized netlist, its routed top
+(with release 1.4's routed lanes) and the hand-off set's netlists, each
+netlist from four starts of its registers (all 0, all 1 and two random).
+Each expects 0x4A422101 (``IDENTIFICATION_WORD``), and
+``IDENTIFICATION_HANDOFF`` names the hand-off set's netlist folder.
+``identification-sim-fault`` runs the test on the synthesized netlist with
+bit 13 held at 0 and must see it fail from every start with the word
+0x4A420101. ``identification-sim-1000`` reads 0 at the offset on the
+1,000 MT/s grade's RTL. The bench's own runs never read 0x0C0
+(``make GRADE=1066 revision-offset``).
 
 Checks
 ------
@@ -235,6 +256,36 @@ distance from the logic to each kind. It fails when:
 with one spare moved, on a plan with a line it cannot read and on a missing
 layout. ``make spare-pictures`` draws each level's routed layout with its
 spares highlighted.
+
+``make GRADE=1066 spare-report-ident`` reports the released top, the
+identification's metal-only ECO, against the base's plan, chains and places.
+It reads the ECO's connections and mapping (``connect.tcl`` and
+``mapping.rpt`` in ``build/metal/ident``), lists the spares that the ECO
+used by kind and by cluster, each with the cell it carries and its distance
+from its target, and the moved twin, and gives the counts and the largest
+distances of the free spares apart. Besides the checks above, which the
+free spares keep, it fails when:
+
+- a pin of the mapping is not on the net of the source that the mapping
+  gives it, or a used spare drives no net
+- an input of a used spare that the mapping leaves out is not on a tie of
+  its own cluster
+- a moved twin does not drive its read gate alone, or its tie drives a net
+- no free spare of a kind is left
+
+``SPARE_ECO`` and ``SPARE_ECO_LEVEL`` name another ECO, for example the
+lane's test change. ``make GRADE=1066 spare-report-ident-fault`` shows the
+report failing on the ECO's layout with bit 0's read gate left on its tie,
+with a free spare's output on a net and on connections with a line it
+cannot read.
+
+``make GRADE=1066 metal-ident-revision`` checks the ECO's routed top with
+``check_revision.py`` for revision 1. With twins in the layout, each tie
+must keep the base's value and a bit that the metal revision changed must
+read its twin, so bit 0 reads ``u_registers.u_revision_twin_0`` and bits 1
+to 7 their ties. ``make GRADE=1066 revision-check-ident-fault`` shows the
+check failing on the ECO's layout with bit 0 left on its tie and with its
+twin placed 10 um away.
 
 Power
 -----
