@@ -126,14 +126,15 @@ revision-check-ident-fault:
 	$(call revision_check_case,--def $(REVISION_FAULT_DIR)/check/ident/twin0_far.def --revision $(REVISION_IDENT),ident/twin0_far,"FAIL layout: bit 0: twin 11.92 um from its tie")
 
 # OFFSET
-# Every run of the sign-off's bench, with a probe that logs each accepted read, must leave the
-# register's offset unread. The hole below it is read, which shows that the probe logs.
+# Every run of the sign-off's bench on the released top's RTL, with a probe that logs each accepted
+# read, must leave the register's offset unread. The hole below it is read, which shows that the
+# probe logs.
 REVISION_OFFSET_DIR = build/revision_offset
-revision_plusargs = python3 -c 'import json; print("\n".join(json.load(open("designs/bert_1066.json"))["bench"]["plusargs"]))'
-revision-offset: power-rtl
+revision_plusargs = python3 -c 'import json; print("\n".join(json.load(open("designs/bert_1066_ident.json"))["bench"]["plusargs"]))'
+revision-offset: identification-rtl
 	rm -rf $(REVISION_OFFSET_DIR)
 	mkdir -p $(REVISION_OFFSET_DIR)
-	{ $(call guard_files,$(POWER_BUILD)/); printf '%s\n' $(REVISION_MODELS) spare/read_probe.sv; } > $(REVISION_OFFSET_DIR)/files.f
+	{ $(call guard_files,$(IDENTIFICATION_ECO)/); printf '%s\n' $(REVISION_MODELS) spare/read_probe.sv; } > $(REVISION_OFFSET_DIR)/files.f
 	$(revision_plusargs) | while read -r plusargs; do \
 	    name=$$(echo $$plusargs | sed 's/^+test=//; s/ .*//'); \
 	    $(REVISION_SIM_BENCH) $$plusargs -f $(REVISION_OFFSET_DIR)/files.f > $(REVISION_OFFSET_DIR)/$$name.log 2>&1 \
@@ -161,7 +162,7 @@ IDENTIFICATION_HANDOFF_TOP ?= $(IDENTIFICATION_HANDOFF)/bert.v
 IDENTIFICATION_HANDOFF_LANE ?= $(IDENTIFICATION_HANDOFF)/lane.v
 
 .PHONY: identification-rtl identification-sim identification-sim-synth identification-sim-routed \
-    identification-sim-handoff identification-sim-fault identification-sim-1000
+    identification-check-routed identification-sim-handoff identification-sim-fault identification-sim-1000
 
 identification_rtl_files = grep -v xcheck_tb.sv tb/xcheck.f | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(1)rtl/|'; \
     printf '%s\n' $(REVISION_MODELS) spare/revision_tb.sv
@@ -194,6 +195,11 @@ identification-sim-routed:
 	mkdir -p $(IDENTIFICATION_DIR)
 	$(call revision_gate_files,$(IDENTIFICATION_ROUTED_TOP),echo $(IDENTIFICATION_ROUTED_LANE)) > $(IDENTIFICATION_DIR)/routed.f
 	$(call identification_gates,$(IDENTIFICATION_DIR)/routed.f,$(IDENTIFICATION_DIR)/routed)
+
+# The revision check of the ECO's routed top and its DEF, for metal revision 1.
+identification-check-routed:
+	$(MAKE) GRADE=1066 revision-check-routed REVISION=$(REVISION_IDENT) REVISION_DIR=$(IDENTIFICATION_DIR) \
+	    REVISION_ROUTED_TOP=$(IDENTIFICATION_ROUTED_TOP) REVISION_ROUTED_DEF=$(REVISION_IDENT_DEF)
 
 # The hand-off set's netlists of both levels, without supply pins.
 identification-sim-handoff:
