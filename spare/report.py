@@ -277,7 +277,7 @@ def kind_of(name):
     return cluster, kind
 
 
-def eco_section(args, layout, plan, used, calls, failures, moved_twins):
+def eco_section(layout, plan, used, calls, failures, moved_twins):
     lines = []
     components, nets, pin_net = layout.components, layout.nets, layout.pin_net
 
@@ -285,10 +285,10 @@ def eco_section(args, layout, plan, used, calls, failures, moved_twins):
     for name, entry in sorted(used.items()):
         if name not in plan:
             failures.append(f"the mapping uses {name}, which is no planned spare")
-        elif components[name]["master"] != entry["master"]:
+        elif name in components and components[name]["master"] != entry["master"]:
             failures.append(f"the mapping takes {name} for a {entry['master']}, the layout has a "
                             f"{components[name]['master']}")
-    used_plan = sorted(name for name in used if name in plan)
+    used_plan = sorted(name for name in used if name in plan and name in components)
     by_kind = defaultdict(list)
     by_cluster = defaultdict(list)
     for name in used_plan:
@@ -413,7 +413,7 @@ def check(args):
     # The spares that the mapping used, checked against the layout's connections; the others stay free.
     moved_twins = []
     if eco:
-        lines += eco_section(args, layout, plan, used, calls, failures, moved_twins)
+        lines += eco_section(layout, plan, used, calls, failures, moved_twins)
         kinds = {kind: [name for name in names if name not in used] for kind, names in kinds.items()}
         lines.append("")
         lines.append(f"free spares {sum(len(names) for names in kinds.values())}")
