@@ -113,8 +113,8 @@ pins, 7.2 ns on the control port, 8 ns on the test pins) do not change with
 the grade. Figures in the sections below are the 1,000 MT/s grade's unless
 a section gives both.
 
-Spare cells and metal revision
-------------------------------
+Spare cells
+-----------
 
 From release 1.4 the 1,066 MT/s grade carries spare cells in both levels,
 so that a fault found on the chip can be mended in the metal layers alone
@@ -152,9 +152,7 @@ hand-off read-back count spare endpoints apart from unconstrained ones, and
 find none in any mode or corner. The grade's hand-off set holds each level's
 spare report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``) with
 the place of every spare and the clock leaf of every spare flop, which a
-metal fix on the chip starts from.
-
-The 1,000 MT/s grade has no spares.
+metal fix on the chip starts from. The 1,000 MT/s grade has no spares.
 
 Identification
 --------------
