@@ -503,3 +503,45 @@ survived. Four mutants survived at each level.
 The runs were ``--only bench`` and ``--only coverage,mutants`` with 2 jobs
 at each level, on the RTL of commit 082d654. The netlist runs of the
 revision come with its synthesis.
+
+Identification of the 1,066 MT/s grade
+--------------------------------------
+
+Release 1.5 signs off the top's RTL copy with metal revision 1 and the
+identification ORed in at 0x0C0 (the identification ECO's copy in
+``build/metal/ident/rtl``). We ran the sign-off command's ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` checks of ``bert_1066``
+on it with 4 jobs, at commit 5451f05 with the bench unchanged. All passed.
+
+.. list-table:: Function checks of the identification
+   :header-rows: 1
+
+   * - figure
+     - bert_1066, power revision
+     - bert_1066, identification
+   * - bench runs passed
+     - 10 of 10
+     - 10 of 10
+   * - lines covered
+     - 99.2% (1687 of 1701)
+     - 99.2% (1688 of 1702)
+   * - branches covered
+     - 98.5% (700 of 711)
+     - 98.5% (702 of 713)
+   * - mutants, all (bar 85%)
+     - 27 of 30
+     - 27 of 30
+   * - mutants, control (bar 70%)
+     - 19 of 20
+     - 19 of 20
+
+The draw is the power revision's, shifted by the patch's lines. No mutant
+fell on the identification's own logic. The one on ``reg_rdata``, whose
+assignment the patch changed, drops its reset and was proved equivalent
+again (number 10, the power revision's 9). The four survivors are the power
+revision's (bert 0, 14, 23 and 112) with the same reasons.
+
+The bench never reads 0x0C0 (``make GRADE=1066 revision-offset``), so a
+later draw that hits the identification's terms would leave a survivor that
+only the identification test catches (``make GRADE=1066
+identification-sim``, *Spare cells*, section Revision register).
