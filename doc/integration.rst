@@ -113,8 +113,8 @@ pins, 7.2 ns on the control port, 8 ns on the test pins) do not change with
 the grade. Figures in the sections below are the 1,000 MT/s grade's unless
 a section gives both.
 
-Spare cells and metal revision
-------------------------------
+Spare cells
+-----------
 
 From release 1.4 the 1,066 MT/s grade carries spare cells in both levels,
 so that a fault found on the chip can be mended in the metal layers alone
@@ -152,13 +152,40 @@ hand-off read-back count spare endpoints apart from unconstrained ones, and
 find none in any mode or corner. The grade's hand-off set holds each level's
 spare report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``) with
 the place of every spare and the clock leaf of every spare flop, which a
-metal fix on the chip starts from.
+metal fix on the chip starts from. The 1,000 MT/s grade has no spares.
 
-The top's ``METAL_REVISION`` register (offset 0x0C0, *Interface
-specification*) reads the block's metal revision. Release 1.4 reads 0, and
-each later metal-only revision sets it by moving one connection a bit. The
-1,000 MT/s grade has neither spares nor the register, and reads 0 at that
-offset as at any empty one.
+Identification
+--------------
+
+The top of the 1,066 MT/s grade reads its identification at offset 0x0C0
+of the control port (``IDENTIFICATION``, *Interface specification*, section
+Identification). Release 1.5 reads 0x4A422101.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - release 1.5
+   * - [31:16]
+     - product code
+     - 0x4A42
+   * - [15:12]
+     - speed grade (2 for 1,066 MT/s, 1 kept for 1,000 MT/s)
+     - 2
+   * - [11:8]
+     - base-layer revision (1 for release 1.4's base layers)
+     - 1
+   * - [7:0]
+     - metal revision
+     - 1
+
+Chip software should read the whole word. A block that reads 0 there has no
+identification: the 1,000 MT/s grade, which has no register at that offset,
+or the 1,066 MT/s grade before release 1.5. ``ID`` at 0x000 is the same in
+every grade and release. Each later metal-only revision changes the metal
+revision alone, by one connection a bit, and keeps the other fields. The
+register adds no pin and no timing path at the chip's boundary.
 
 PHY pins
 --------
