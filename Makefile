@@ -436,9 +436,10 @@ BESIDE_1000 = antenna-strict antenna-strict-fault
 BESIDE_1066 = antenna-strict power-check metal-rehearsal-lane
 GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-endpoints-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
 CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault check-timing-spare-fault handoff-sta-spare-fault
-CHECKS_1066 = $(GRADE_CHECKS) xcheck release-1.4-fault check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault scan-spare-fault \
-    spare-report spare-report-fault revision-check revision-check-routed revision-check-fault revision-sim revision-sim-synth \
-    revision-sim-routed revision-sim-fault revision-offset metal-fault
+CHECKS_1066 = $(GRADE_CHECKS) xcheck release-1.4-fault check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault \
+    scan-spare-fault spare-report spare-report-fault spare-report-ident spare-report-ident-fault revision-check revision-check-fault \
+    revision-sim revision-sim-synth revision-sim-fault revision-offset identification-sim identification-sim-synth \
+    identification-sim-fault identification-sim-1000 identification-sim-handoff revision-check-ident-fault metal-fault
 # The identification ECO's revision checks, beside the grade's own checks.
 REHEARSAL_1066 = metal-ident-revision
 

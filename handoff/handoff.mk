@@ -33,13 +33,16 @@ handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef \
 	$(MAKE) handoff-manifest
 
 # SPARE CELLS
-# The 1,066 MT/s grade hands off each level's spare report, which a metal fix on the chip starts from.
+# The 1,066 MT/s grade hands off each level's spare report, which a metal fix on the chip starts from:
+# the base's placement of every spare, and the released top's report of the spares that the
+# identification used and those left free.
 .PHONY: handoff-spares
 handoff-spares:
 	rm -rf $(HANDOFF)/spares
 	mkdir -p $(HANDOFF)/spares
 	$(MAKE) spare-report SPARE_DIR=$(HANDOFF)/spares
-	rm $(HANDOFF)/spares/lane.log $(HANDOFF)/spares/bert.log
+	$(MAKE) spare-report-ident SPARE_DIR=$(HANDOFF)/spares
+	rm $(HANDOFF)/spares/lane.log $(HANDOFF)/spares/bert.log $(HANDOFF)/spares/bert_ident.log
 
 # GDS
 # The flow's final GDS of the top is merged already. Each macro in it is compared with its own
@@ -152,7 +155,7 @@ HANDOFF_OWN = gds/bert.gds lef/bert.lef lef/lane.lef \
   netlist/bert.v netlist/lane.v netlist/bert_pg.v netlist/lane_pg.v \
   reports/gds.rpt reports/spef.rpt reports/pin_order.rpt reports/views.rpt reports/readback_lane.rpt reports/readback_bert.rpt \
   $(foreach mode,func mbist shift,$(foreach corner,slow fast,sdc/bert_$(mode)_$(corner).sdc)) scan/bert.stil \
-  $(if $(SUFFIX),spares/lane_spares.rpt spares/bert_spares.rpt)
+  $(if $(SUFFIX),spares/lane_spares.rpt spares/bert_spares.rpt spares/bert_ident_spares.rpt)
 
 # The manifest names the grade, its clocks and the folders that the set was made from.
 HANDOFF_SOURCES = $(call results,lane) $(call released,bert) $(LANE_VIEWS) $(call signoff_run,lane) \

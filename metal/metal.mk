@@ -127,15 +127,14 @@ metal-flat:
 
 # IDENTIFICATION
 # The released top of the grade: the identification and metal revision 1 on release 1.4's routed top.
-# The revision register of its routed layout reads metal revision 1: its check and its test.
+# Its routed layout must read the whole word, and its revision register metal revision 1.
 METAL_IDENT_RESULTS = build/bert_1066/results/ihp-sg13g2/bert/metal_ident
 .PHONY: metal-ident metal-ident-revision
 metal-ident:
 	$(MAKE) metal METAL_ECO=ident
 
 metal-ident-revision:
-	$(MAKE) GRADE=1066 revision-check-routed revision-sim-routed REVISION=1 REVISION_DIR=build/metal/ident/revision \
-	    REVISION_ROUTED_TOP=$(METAL_IDENT_RESULTS)/6_final.v REVISION_ROUTED_DEF=$(METAL_IDENT_RESULTS)/6_final.def
+	$(MAKE) GRADE=1066 identification-check-routed identification-sim-routed
 
 # LANE TEST CHANGE
 # Never released: every item of logic, timing, layout and decks must pass (its bench is left out,
