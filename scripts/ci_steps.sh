@@ -73,6 +73,8 @@ step revision-offset-1066 make GRADE=1066 revision-offset
 # through detailed routing with its checks, and the lane's test change.
 step metal-ident make metal METAL_ECO=ident
 step revision-ident make metal-ident-revision
+step identification-sim make GRADE=1066 identification-sim identification-sim-synth identification-sim-1000
+step spare-report-ident make GRADE=1066 spare-report-ident
 step metal-lane-status make metal METAL_ECO=lane_status
 
 # Each of the project's own checks must reject its bad input.
@@ -92,6 +94,9 @@ step spare-report-fault-1066 make GRADE=1066 spare-report-fault
 step revision-check-fault-1066 make GRADE=1066 revision-check-fault
 step revision-sim-fault-1066 make GRADE=1066 revision-sim-fault
 step metal-fault make metal-fault
+step identification-sim-fault make GRADE=1066 identification-sim-fault
+step revision-check-ident-fault make GRADE=1066 revision-check-ident-fault
+step spare-report-ident-fault make GRADE=1066 spare-report-ident-fault
 
 wait
 for name in $NAMES; do
