@@ -87,35 +87,6 @@ proc stage_slack { label } {
     [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
-# Worst slack of the paths through the pins that the ECO moved; a pin on a constant has none.
-proc moved_slack { } {
-  set pins {}
-  foreach line [split [string trim [read [set channel [open $::metal_dir/connect.tcl]]]] \n] {
-    lassign $line - inst pin
-    set found [get_pins -quiet $inst/$pin]
-    if { $found eq "" } {
-      set found [get_pins -quiet "[string map {\\ {}} $inst]/$pin"]
-    }
-    lappend pins {*}$found
-  }
-  close $channel
-  foreach kind {max min} name {setup hold} {
-    set worst ""
-    foreach path [find_timing_paths -through $pins -path_delay $kind -group_path_count 1] {
-      set slack [get_property $path slack]
-      if { $worst eq "" || $slack < $worst } {
-        set worst $slack
-        set end [get_full_name [get_property $path endpoint]]
-      }
-    }
-    if { $worst eq "" } {
-      say "moved pins: no $name path (constants only)"
-    } else {
-      say [format "moved pins: worst %s slack %.3f ns at %s" $name $worst $end]
-    }
-  }
-}
-
 # STAGE MAP
 # The mapping chose spares from the start's netlist; here each must be in the database, of the kind
 # that the mapping read, with no load on its outputs.
@@ -272,8 +243,6 @@ if { $stage eq "route" } {
   if { $antennas != 0 } {
     error "antenna violations after the route: see $metal_dir/antennas.rpt"
   }
-  stage_slack "routed"
-  moved_slack
 }
 
 # STAGE FILL
