@@ -192,3 +192,4 @@ metal-fault:
 	! cmp -s build/metal/lane_status/start_cells.txt $(METAL_FAULT_DIR)/start_cells.txt
 	! $(metal_fault_flow) metal_stage METAL_STAGE=connect > $(METAL_FAULT_DIR)/connect.log 2>&1
 	grep "a cell differs from the start" $(METAL_FAULT_DIR)/connect.log
+include metal/timing.mk
