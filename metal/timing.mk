@@ -74,15 +74,18 @@ $(METAL_DIR)/timing_signoff_%.rpt: $(METAL_TIMING_SIGNOFF)/report.json $(METAL_D
 
 # COMPARISON
 # The worst slack through the moved pins, the flow's against the sign-off's: setup at the slow
-# corner and hold at the fast one, within METAL_TIMING_LIMIT.
-metal_timing_compare = python3 metal/timing_compare.py --limit $(METAL_TIMING_LIMIT) --run $(METAL_TIMING_SIGNOFF) \
+# corner and hold at the fast one, within METAL_TIMING_LIMIT. The run must have read the ECO's
+# routed DEF as it stands, and its figures must come out again in the session that reads it.
+metal_timing_compare = python3 metal/timing_compare.py --limit $(METAL_TIMING_LIMIT) --run $(2) \
+    --layout $(METAL_RESULTS)/6_final.def \
     --flow $(1)/timing_routed_slow.rpt $(1)/timing_routed_fast.rpt --signoff $(1)/timing_signoff_slow.rpt $(1)/timing_signoff_fast.rpt
 
 metal-timing-compare: metal-route-timing metal-timing-signoff
-	$(call metal_timing_compare,$(METAL_DIR)) | tee $(METAL_DIR)/timing_compare.rpt
+	$(call metal_timing_compare,$(METAL_DIR),$(METAL_TIMING_SIGNOFF)) | tee $(METAL_DIR)/timing_compare.rpt
 
 # The comparison must fail on a sign-off figure of -0.5 ns through the moved pins, on a line it
-# cannot read and on a missing report. It reads the reports of the last comparison.
+# cannot read, on a missing report and on a sign-off run of another layout. It reads the reports of
+# the last comparison.
 METAL_TIMING_FAULT = $(METAL_DIR)/timing_fault
 metal-timing-compare-fault:
 	test -f $(METAL_DIR)/timing_compare.rpt || { echo "run make metal-timing-compare METAL_ECO=$(METAL_ECO) first"; exit 1; }
@@ -93,15 +96,23 @@ metal-timing-compare-fault:
 	cp $(METAL_DIR)/timing_routed_*.rpt $(METAL_DIR)/timing_signoff_fast.rpt $(METAL_TIMING_FAULT)
 	sed -f tests/cases/metal_timing_far.sed $(METAL_DIR)/timing_signoff_slow.rpt > $(METAL_TIMING_FAULT)/timing_signoff_slow.rpt
 	! cmp -s $(METAL_DIR)/timing_signoff_slow.rpt $(METAL_TIMING_FAULT)/timing_signoff_slow.rpt
-	! $(call metal_timing_compare,$(METAL_TIMING_FAULT)) > $(METAL_TIMING_FAULT)/far.log
+	! $(call metal_timing_compare,$(METAL_TIMING_FAULT),$(METAL_TIMING_SIGNOFF)) > $(METAL_TIMING_FAULT)/far.log
 	grep "^FAIL setup through the moved pins: " $(METAL_TIMING_FAULT)/far.log
 
 # a line that the comparison cannot read
 	sed -f tests/cases/metal_timing_garbled.sed $(METAL_DIR)/timing_signoff_slow.rpt > $(METAL_TIMING_FAULT)/timing_signoff_slow.rpt
-	! $(call metal_timing_compare,$(METAL_TIMING_FAULT)) > $(METAL_TIMING_FAULT)/garbled.log
+	! $(call metal_timing_compare,$(METAL_TIMING_FAULT),$(METAL_TIMING_SIGNOFF)) > $(METAL_TIMING_FAULT)/garbled.log
 	grep "^FAIL .*timing_signoff_slow.rpt line [0-9]*: cannot read " $(METAL_TIMING_FAULT)/garbled.log
 
 # a missing report
 	rm $(METAL_TIMING_FAULT)/timing_signoff_slow.rpt
-	! $(call metal_timing_compare,$(METAL_TIMING_FAULT)) > $(METAL_TIMING_FAULT)/missing.log
+	! $(call metal_timing_compare,$(METAL_TIMING_FAULT),$(METAL_TIMING_SIGNOFF)) > $(METAL_TIMING_FAULT)/missing.log
 	grep "^FAIL .*timing_signoff_slow.rpt is missing" $(METAL_TIMING_FAULT)/missing.log
+
+# a sign-off run of another layout
+	cp $(METAL_DIR)/timing_signoff_slow.rpt $(METAL_TIMING_FAULT)
+	mkdir -p $(METAL_TIMING_FAULT)/run
+	sed -f tests/cases/metal_timing_stale.sed $(METAL_TIMING_SIGNOFF)/report.json > $(METAL_TIMING_FAULT)/run/report.json
+	! cmp -s $(METAL_TIMING_SIGNOFF)/report.json $(METAL_TIMING_FAULT)/run/report.json
+	! $(call metal_timing_compare,$(METAL_TIMING_FAULT),$(METAL_TIMING_FAULT)/run) > $(METAL_TIMING_FAULT)/stale.log
+	grep "^FAIL the sign-off run .* did not read .*6_final.def as it stands" $(METAL_TIMING_FAULT)/stale.log

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -53,16 +54,26 @@ def moved(figures, kind):
     return float(slack), f"{start} to {end}"
 
 
-def signoff_figures(run):
+def signoff_figures(run, layout):
     path = os.path.join(run, "report.json")
     if not os.path.isfile(path):
         raise Unreadable(f"{path} is missing")
     try:
-        figures = json.load(open(path))["figures"]
-        return {"slow": float(figures[f"setup_slack_func_{CORNERS['slow']}_ns"]),
-                "fast": float(figures[f"hold_slack_func_{CORNERS['fast']}_ns"])}
-    except (ValueError, KeyError, TypeError) as error:
-        raise Unreadable(f"{path}: no functional setup and hold slack ({error})")
+        report = json.load(open(path))
+        figures = report["figures"]
+        slacks = {"slow": float(figures[f"setup_slack_func_{CORNERS['slow']}_ns"]),
+                  "fast": float(figures[f"hold_slack_func_{CORNERS['fast']}_ns"])}
+        inputs = {os.path.normpath(name): digest for name, digest in report["inputs"].items()}
+    except (ValueError, KeyError, TypeError, AttributeError) as error:
+        raise Unreadable(f"{path}: no functional setup and hold slack or no inputs ({error})")
+
+    # The run must have read the ECO's layout as it stands.
+    if not os.path.isfile(layout):
+        raise Unreadable(f"{layout} is missing")
+    digest = hashlib.sha256(open(layout, "rb").read()).hexdigest()
+    if inputs.get(os.path.normpath(layout)) != digest:
+        raise Unreadable(f"the sign-off run {run} did not read {layout} as it stands: run it again")
+    return slacks
 
 
 def main():
@@ -70,13 +81,14 @@ def main():
     parser.add_argument("--flow", nargs=2, required=True, metavar=("SLOW", "FAST"))
     parser.add_argument("--signoff", nargs=2, required=True, metavar=("SLOW", "FAST"))
     parser.add_argument("--run", required=True, help="the sign-off run's folder")
+    parser.add_argument("--layout", required=True, help="the ECO's routed DEF, which the run must have read")
     parser.add_argument("--limit", type=float, required=True)
     args = parser.parse_args()
 
     try:
         flow = {corner: read_report(path, "flow", corner) for corner, path in zip(CORNERS, args.flow)}
         signoff = {corner: read_report(path, "signoff", corner) for corner, path in zip(CORNERS, args.signoff)}
-        run = signoff_figures(args.run)
+        run = signoff_figures(args.run, args.layout)
     except Unreadable as error:
         print(f"FAIL {error}")
         return 1
