@@ -157,6 +157,105 @@ Each ECO has a configuration of its own with the grade's locked limits
 ``files.synth`` is the patched RTL's netlist, so that ``equiv`` proves the
 routed ECO equal to it. ``signoff lock`` passes with both.
 
+Routed timing
+-------------
+
+After routing, ``make metal`` times the ECO's routed database
+(``metal_3_route.odb``) in two sessions of its own: one at the slow corner for
+setup and one at the fast corner for hold, each with that corner's libraries
+alone. Both read the level's functional constraints
+(``constraints/LEVEL/func.sdc`` with ``SPEED_GRADE=1066``, as the sign-off's
+``func`` mode reads them), with propagated clocks and on-chip variation. The
+parasitics are extracted as the sign-off extracts its own:
+
+- with the platform's extraction rules, which equal the kit's OpenRCX rules
+  that the sign-off reads;
+- with the technology LEF's via resistances (Cont 22, Via1 to Via4 20,
+  TopVia1 4 and TopVia2 2.2 ohms). The flow's database carries a tenth of
+  them from the platform's ``setRC.tcl``, so they are set again before
+  extracting;
+- with the wire capacitance at 1.12 of nominal for the slow corner and 0.88
+  for the fast one, given by the SPEF's capacitance unit, as in the sign-off's
+  parasitics.
+
+Until release 1.4 the route stage timed the layout in its own session, with
+every corner loaded, the start's flow constraints and nominal parasitics. On
+the lane's test change that read the paths through the moved pins 0.30 ns
+better than the sign-off did. The run record *Metal-only ECO rehearsals*
+(section *Routed timing against sign-off*) gives the figures and what each
+setting is worth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - report in ``build/metal/NAME``
+     - contents
+   * - ``timing_routed_slow.rpt``, ``timing_routed_fast.rpt``
+     - the corner's worst setup and hold slack, the number of moved pins, and
+       the worst setup and hold slack through them with start and end point
+   * - ``timing_routed_*.paths``
+     - the worst paths through the moved pins in full
+   * - ``timing_start_*.rpt``
+     - the same for the start's database (``make metal-start-timing``)
+   * - ``timing_signoff_*.rpt``
+     - the same, read from the ECO's sign-off run
+   * - ``timing_compare.rpt``
+     - the flow's figures beside the sign-off's
+
+``make metal-timing-compare METAL_ECO=NAME`` compares the flow with the ECO's
+sign-off run (``build/signoff/CONFIG`` with the configuration named in
+``metal/metal.mk``, or ``METAL_TIMING_SIGNOFF``). A session reads the run's
+layout from its DEF (``layout/final.def``, since the layout tool refuses the
+sign-off's database), its parasitics of the corner and its functional
+constraints as its timer held them (``timing/func/CORNER/effective.sdc``,
+whose loads are in fF). The check fails when:
+
+- the run did not read the ECO's routed DEF as it stands (the hash in its
+  ``report.json``);
+- the session does not give the run's worst functional setup slack at the slow
+  corner and hold slack at the fast corner again, to 0.6 ps;
+- a report is missing or has a line that the check cannot read, or the reports
+  count different numbers of moved pins;
+- the worst setup slack through the moved pins at the slow corner, or the worst
+  hold slack at the fast corner, differs from the sign-off's by more than
+  0.05 ns.
+
+``make metal-timing-compare-fault`` shows it failing on a sign-off figure of
+-0.5 ns, on an unreadable line, on a missing report and on a run whose DEF
+hash differs.
+
+What the timing reads at each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - lane
+     - top
+   * - constraints
+     - ``constraints/lane/func.sdc``
+     - ``constraints/bert/func.sdc``
+   * - libraries of the corner
+     - standard cells, ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
+       ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - those, ``RM_IHPSG13_1P_256x32_c2_bm_bist`` and the lane views
+       ``build/lane_1066/views/lane_slow.lib`` and ``lane_fast.lib``
+   * - LEFs for the sign-off's DEF
+     - technology, standard cells, the SRAMs
+     - those and ``build/lane_1066/views/lane.lef``
+   * - sign-off run
+     - ``build/signoff/lane_1066_status``
+     - ``build/signoff/bert_1066``
+   * - moved pins
+     - ``build/metal/NAME/connect.tcl``
+     - the same
+
+The layout tool's extraction, with the same rules, gives wires within 1% of
+the sign-off's on nets over 20 fF and on the nets that an ECO routes again, but
+up to 17% more capacitance on nets under 2 fF. Paths through spares, whose
+wires are long, therefore agree closely, and paths of short nets read a little
+worse than at sign-off: the worst path of the grade's top by 0.05 ns.
+
 Rehearsals
 ----------
 

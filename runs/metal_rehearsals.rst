@@ -132,3 +132,110 @@ The top's sign-off gives ``cells_added`` 1 with ``base_layers`` at 0
 changes: in the start's netlist the twin of bit 0 has no connection, and in
 the rehearsal's it drives the read gate.
 
+
+Routed timing against sign-off
+------------------------------
+
+The lane's test change was timed again with the route stage's new timing
+(``make metal-timing-compare METAL_ECO=lane_status`` and ``make
+metal-start-timing``, commit a70e26c) on the release 1.4 build: the routed
+database of ``metal_lane_status`` and the sign-off run
+``build/signoff/lane_1066_status`` of its routed DEF. The copied build made the
+ECO's RTL copy look older than the grade's, so the runs took ``-o
+metal/metal.tcl -o`` the variant's ``metal_1_map.odb``, which keeps release
+1.4's routed database as it was. All four sessions took 7 s with ``-j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route stage of release 1.4 (one session, every corner, flow constraints)
+     - flow, new stages
+     - sign-off
+   * - setup through the moved pins
+     - +0.536 ns
+     - +0.222 ns (slow corner)
+     - +0.234 ns (slow corner, run read again: +0.2336 ns)
+   * - hold through the moved pins
+     - +0.290 ns
+     - +0.338 ns (fast corner)
+     - +0.335 ns (fast corner)
+   * - worst setup of the layout
+     - +0.536 ns
+     - +0.222 ns
+     - +0.234 ns
+   * - worst hold of the layout
+     - +0.075 ns
+     - +0.054 ns (fast corner)
+     - +0.061 ns (fast corner)
+   * - worst setup and hold of the start, before the change
+     - +0.634 ns, +0.075 ns
+     - +0.641 ns, +0.052 ns
+     - +0.639 ns, +0.060 ns (``lane_1066``)
+
+Both the new flow and the sign-off find the worst setup path through the
+moved pins from ``req_addr[2]`` to ``u_regs.cfg_rdata[2]``, and the worst hold
+path from ``u_regs.inject_enable`` to ``spare_c26_flop/D``. The flow reads
+setup 0.011 ns worse and hold 0.004 ns better than the sign-off, and the
+comparison passes. ``make metal-timing-compare-fault`` failed the comparison as
+intended on all four inputs.
+
+Each setting of the old timing was put back alone into the new stage's slow
+session, on the same routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow session
+     - setup through the moved pins
+   * - new stage
+     - +0.222 ns
+   * - wire capacitance at nominal
+     - +0.652 ns
+   * - the flow database's via resistances (a tenth of the kit's)
+     - +0.263 ns
+   * - the start's flow constraints
+     - +0.222 ns
+   * - all three
+     - +0.536 ns, from the ``bist_active`` port, which the flow constraints
+       leave free and the functional constraints hold at 0
+
+The sign-off's maximum RC is thus most of the gap, since the path runs through
+eight spare gates joined by long wires between their clusters. Loading every
+corner in one session changed nothing for setup here, as all three settings
+together give the old figure exactly.
+
+On the grade's top, the stages ran on the rehearsal's routed top
+(``metal_rev1``, one pin moved onto a tie, so no path runs through it) and
+the sign-off run ``build/signoff/bert_1066`` of release 1.4's base. The flow
+read setup +0.511 ns and hold +0.084 ns, and the sign-off run, read again,
++0.563 ns and +0.083 ns (its own figures +0.5628 and +0.0832 ns). The
+comparison refused that run, since it read the base's DEF. With the sign-off's
+parasitics in place of its own extraction, the flow's session gave +0.563 ns,
+so the whole 0.05 ns lies in the extraction. The layout tool's extraction of the
+lane's test change, net by net against the sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets (sign-off capacitance)
+     - count
+     - capacitance, flow over sign-off
+   * - under 2 fF
+     - 9,313
+     - 1.165
+   * - 2 to 5 fF
+     - 6,531
+     - 1.083
+   * - 5 to 20 fF
+     - 12,084
+     - 1.050
+   * - 20 to 100 fF
+     - 2,955
+     - 1.005
+   * - over 100 fF
+     - 698
+     - 1.002
+   * - nets routed again (57 of 58 matched by name)
+     - 57
+     - 0.997
