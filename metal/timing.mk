@@ -94,13 +94,13 @@ metal-timing-compare-fault:
 
 # a sign-off figure far from the flow's
 	cp $(METAL_DIR)/timing_routed_*.rpt $(METAL_DIR)/timing_signoff_fast.rpt $(METAL_TIMING_FAULT)
-	sed -f tests/cases/metal_timing_far.sed $(METAL_DIR)/timing_signoff_slow.rpt > $(METAL_TIMING_FAULT)/timing_signoff_slow.rpt
+	sed -f tests/cases/eco_timing_far.sed $(METAL_DIR)/timing_signoff_slow.rpt > $(METAL_TIMING_FAULT)/timing_signoff_slow.rpt
 	! cmp -s $(METAL_DIR)/timing_signoff_slow.rpt $(METAL_TIMING_FAULT)/timing_signoff_slow.rpt
 	! $(call metal_timing_compare,$(METAL_TIMING_FAULT),$(METAL_TIMING_SIGNOFF)) > $(METAL_TIMING_FAULT)/far.log
 	grep "^FAIL setup through the moved pins: " $(METAL_TIMING_FAULT)/far.log
 
 # a line that the comparison cannot read
-	sed -f tests/cases/metal_timing_garbled.sed $(METAL_DIR)/timing_signoff_slow.rpt > $(METAL_TIMING_FAULT)/timing_signoff_slow.rpt
+	sed -f tests/cases/eco_timing_garbled.sed $(METAL_DIR)/timing_signoff_slow.rpt > $(METAL_TIMING_FAULT)/timing_signoff_slow.rpt
 	! $(call metal_timing_compare,$(METAL_TIMING_FAULT),$(METAL_TIMING_SIGNOFF)) > $(METAL_TIMING_FAULT)/garbled.log
 	grep "^FAIL .*timing_signoff_slow.rpt line [0-9]*: cannot read " $(METAL_TIMING_FAULT)/garbled.log
 
@@ -112,7 +112,7 @@ metal-timing-compare-fault:
 # a sign-off run of another layout
 	cp $(METAL_DIR)/timing_signoff_slow.rpt $(METAL_TIMING_FAULT)
 	mkdir -p $(METAL_TIMING_FAULT)/run
-	sed -f tests/cases/metal_timing_stale.sed $(METAL_TIMING_SIGNOFF)/report.json > $(METAL_TIMING_FAULT)/run/report.json
+	sed -f tests/cases/eco_timing_stale.sed $(METAL_TIMING_SIGNOFF)/report.json > $(METAL_TIMING_FAULT)/run/report.json
 	! cmp -s $(METAL_TIMING_SIGNOFF)/report.json $(METAL_TIMING_FAULT)/run/report.json
 	! $(call metal_timing_compare,$(METAL_TIMING_FAULT),$(METAL_TIMING_FAULT)/run) > $(METAL_TIMING_FAULT)/stale.log
 	grep "^FAIL the sign-off run .* did not read .*6_final.def as it stands" $(METAL_TIMING_FAULT)/stale.log
