@@ -253,8 +253,9 @@ What the timing reads at each level:
 The layout tool's extraction, with the same rules, gives wires within 1% of
 the sign-off's on nets over 20 fF and on the nets that an ECO routes again, but
 up to 17% more capacitance on nets under 2 fF. Paths through spares, whose
-wires are long, therefore agree closely, and paths of short nets read a little
-worse than at sign-off: the worst path of the grade's top by 0.05 ns.
+wires are long, agree closely on the lane, and paths of short nets read a little
+worse than at sign-off: the worst path of the grade's top by 0.05 ns, and a
+top trial's paths through three spare buffers by 0.045 ns.
 
 Rehearsals
 ----------

@@ -205,9 +205,54 @@ eight spare gates joined by long wires between their clusters. Loading every
 corner in one session changed nothing for setup here, as all three settings
 together give the old figure exactly.
 
-On the grade's top, the stages ran on the rehearsal's routed top
-(``metal_rev1``, one pin moved onto a tie, so no path runs through it) and
-the sign-off run ``build/signoff/bert_1066`` of release 1.4's base. The flow
+On the grade's top, three spare buffers were put into three register inputs
+(``tests/cases/eco_timing_top_trial.tcl``, the routing trial's form of a
+connect list), which changes wiring and delay but no function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register input
+     - spare buffer, from the pin's driver
+   * - ``u_control_bridge.resp_rdata[6]/D``
+     - ``spare_c27_buf2``, 169 um away
+   * - ``u_registers.reg_rdata[2]/D``
+     - ``spare_c26_buf2``, 201 um away
+   * - ``u_sequencer.u_read_delay.stage[8][5]/D``
+     - ``spare_c00_buf2``, 224 um away
+
+``make metal-gds metal-route-timing metal-timing-compare METAL_ECO=top_trial
+METAL_LEVEL_top_trial=bert -o build/metal/top_trial/connect.tcl`` at commit
+cc6bee3 routed 9 nets with no router or antenna violation. Its sign-off timing
+is a run of its own (``signoff run ... --only timing -j 4 --out
+build/signoff/bert_1066_trial``, 8 checks passed) with a copy of the
+``bert_1066`` configuration in the build folder that names
+``designs/bert_1066.json``, the base's synthesis and the trial's DEF and GDS,
+since no committed configuration signs off this trial. The comparison passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - through the 6 moved pins
+     - flow
+     - sign-off
+     - difference
+   * - setup, slow corner
+     - +0.836 ns (to ``u_registers.reg_rdata[2]``)
+     - +0.881 ns (to ``u_control_bridge.resp_rdata[6]``)
+     - -0.045 ns
+   * - hold, fast corner
+     - +0.311 ns
+     - +0.306 ns
+     - +0.005 ns
+
+These paths run through short nets besides the spares' wires, and the flow
+reads them nearly the whole 0.05 ns worse, so a top ECO can fail the
+comparison on the extraction alone.
+
+The stages also ran on the top rehearsal's routed top
+(``metal_rev1``, one pin moved onto a tie, so no path runs through it),
+against the sign-off run ``build/signoff/bert_1066`` of release 1.4's base. The flow
 read setup +0.511 ns and hold +0.084 ns, and the sign-off run, read again,
 +0.563 ns and +0.083 ns (its own figures +0.5628 and +0.0832 ns). The
 comparison refused that run, since it read the base's DEF. With the sign-off's
