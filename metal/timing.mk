@@ -1,8 +1,6 @@
 # ROUTED TIMING OF THE METAL-ONLY ECO
-# Read after metal/metal.mk's variables (METAL_LEVEL, METAL_DIR, METAL_RESULTS, METAL_CONFIG_<eco>).
-# The routed database is timed in the functional mode at the slow corner (setup) and the fast corner
-# (hold), one session each, with the sign-off's extraction, and the paths through the moved pins are
-# compared with the ECO's sign-off run.
+# This file must be read after metal/metal.mk has set METAL_LEVEL, METAL_DIR and METAL_RESULTS,
+# since the rules below name their files when make reads them.
 METAL_TIMING_CORNERS = slow fast
 METAL_TIMING_CELLS_slow = slow_1p08V_125C
 METAL_TIMING_CELLS_fast = fast_1p32V_m40C

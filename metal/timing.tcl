@@ -1,5 +1,5 @@
-# METAL_TIMING_SOURCE is flow (the ECO's routed database, extracted here) or signoff (a sign-off run's
-# database, parasitics and constraints as it read them). One corner a session.
+# INPUTS
+# A flow session extracts the ECO's database, and a sign-off session reads the run's own parasitics.
 foreach name {METAL_TIMING_SOURCE METAL_TIMING_DB METAL_TIMING_LIBS METAL_TIMING_SDC METAL_TIMING_SPEF
               METAL_TIMING_CORNER METAL_TIMING_PINS METAL_TIMING_REPORT} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
