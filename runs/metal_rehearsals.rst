@@ -140,10 +140,12 @@ The lane's test change was timed again with the route stage's new timing
 (``make metal-timing-compare METAL_ECO=lane_status`` and ``make
 metal-start-timing``, commit a70e26c) on the release 1.4 build: the routed
 database of ``metal_lane_status`` and the sign-off run
-``build/signoff/lane_1066_status`` of its routed DEF. The copied build made the
-ECO's RTL copy look older than the grade's, so the runs took ``-o
-metal/metal.tcl -o`` the variant's ``metal_1_map.odb``, which keeps release
-1.4's routed database as it was. All four sessions took 7 s with ``-j 4``.
+``build/signoff/lane_1066_status`` of its routed DEF. Make would have mapped,
+connected and routed the change again, since the map stage reads
+``metal/metal.tcl`` and the ECO's RTL copy in this build was older than the
+grade's. The runs therefore named ``metal/metal.tcl`` and the variant's
+``metal_1_map.odb`` as old (make's ``-o``), which keeps release 1.4's routed
+database as it was. All four sessions took 7 s with ``-j 4``.
 
 .. list-table::
    :header-rows: 1
