@@ -439,7 +439,8 @@ CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault check-timing-sp
 CHECKS_1066 = $(GRADE_CHECKS) xcheck release-1.4-fault check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault \
     scan-spare-fault spare-report spare-report-fault spare-report-ident spare-report-ident-fault revision-check revision-check-fault \
     revision-sim revision-sim-synth revision-sim-fault revision-offset identification-sim identification-sim-synth \
-    identification-sim-fault identification-sim-1000 identification-sim-handoff revision-check-ident-fault metal-fault
+    identification-sim-fault identification-sim-1000 identification-sim-handoff revision-check-ident-fault metal-fault \
+    metal-timing-compare-ident metal-timing-compare-lane
 # The identification ECO's revision checks, beside the grade's own checks.
 REHEARSAL_1066 = metal-ident-revision
 

@@ -192,3 +192,11 @@ metal-fault:
 	! $(metal_fault_flow) metal_stage METAL_STAGE=connect > $(METAL_FAULT_DIR)/connect.log 2>&1
 	grep "a cell differs from the start" $(METAL_FAULT_DIR)/connect.log
 include metal/timing.mk
+
+# The routed timing of both ECOs against their sign-off runs, after those runs.
+.PHONY: metal-timing-compare-ident metal-timing-compare-lane
+metal-timing-compare-ident:
+	$(MAKE) metal-timing-compare METAL_ECO=ident
+
+metal-timing-compare-lane:
+	$(MAKE) metal-timing-compare metal-timing-compare-fault METAL_ECO=lane_status
