@@ -162,9 +162,12 @@ class Derivation:
         return self.source(bit, cells)
 
     def index_layout(self):
-        """Nets of the layout by their values, so that the patch reads existing logic where it can."""
+        """Nets of the layout by their values, so that the patch reads existing logic where it can.
+        Terms of an OR or AND may be rare (an address decode), so every net goes into every."""
         self.reuse = {}
+        self.every = {}
         cones = self.layout.cones
+        mask = (1 << self.layout.width) - 1
         for name, (cell, conns) in sorted(self.layout.n.instances.items()):
             if name.startswith("spare_") or not cones.combinational(name) or "clk" in name or "clk" in cell:
                 continue
@@ -172,8 +175,28 @@ class Derivation:
                 if cones.direction(cell, pin) != "output" or not bits:
                     continue
                 values = self.layout.value(bits[0])
+                if values not in (0, mask):
+                    self.every.setdefault(values, []).append([name, pin])
                 if self.floor <= bin(values).count("1") <= self.layout.width - self.floor:
                     self.reuse.setdefault(values, []).append([name, pin])
+
+    def term(self, present, new):
+        """A layout net t with new = present | t (an OR term) or new = present & t (an AND term), and
+        every driver of its values: the narrowest such t for an OR, the widest for an AND."""
+        mask = (1 << self.layout.width) - 1
+        if present == new:
+            return None
+        if present & ~new & mask == 0:
+            kind, need, allow = "or", new & ~present, new
+        elif new & ~present & mask == 0:
+            kind, need, allow = "and", new, mask & ~(present & ~new)
+        else:
+            return None
+        found = [v for v in self.every if v & need == need and v & ~allow & mask == 0]
+        if not found:
+            return None
+        best = min(found, key=lambda v: bin(v).count("1") * (1 if kind == "or" else -1))
+        return kind, self.every[best]
 
     def is_named(self, name):
         """A kit cell that the RTL instantiates has the same name and master in both netlists."""
@@ -364,7 +387,8 @@ def main():
 
     # NEW REGISTERS
     # A register of the new netlist alone goes onto a spare flop, which is clocked by the free-running
-    # clock and has its reset tied high: the new register must be the same.
+    # clock. Its reset pin is moved from the tie to the register's reset net; a register that resets
+    # to 1 comes from synthesis as a reset flop with inverters at D and Q, which join the patch logic.
     failures = []
     for key in sorted(set(new_sinks) - set(layout_sinks)):
         name, pin, bit = new_sinks[key]
@@ -375,9 +399,10 @@ def main():
             continue
         cell, conns = new.n.instances[name]
         root, inversions = new.clock_root(name)
-        reset = new.value(conns["RESET_B"][0]) if "RESET_B" in conns else (1 << new.width) - 1
-        if reset != (1 << new.width) - 1:
-            failures.append("new register %s has a reset, and a spare flop's reset is tied high" % name)
+        if "SET_B" in conns and new.value(conns["SET_B"][0]) != (1 << new.width) - 1:
+            failures.append("new register %s has a set pin, and a spare flop has none" % name)
+        if "RESET_B" in conns and new.value(conns["RESET_B"][0]) == 0:
+            failures.append("new register %s is held in reset" % name)
         if root[0] != "port" or inversions:
             failures.append("new register %s is clocked by %s, not by a clock port" % (name, root[1]))
         derivation.registers[name] = {"name": name, "kind": cell, "clock": root[1], "inputs": {},
@@ -444,6 +469,20 @@ def main():
         # condition is built from the whole cone back to registers and ports, so that synthesis sees
         # how its inputs depend on each other; the patch step then reads layout nets for its parts
         # where their values agree.
+        # A sink whose new values are its present net's ORed or ANDed with a net that the layout
+        # has (the identification under its register's select) takes one gate on that net.
+        term = derivation.term(staged.value(old_bit), new.value(new_bit))
+        if term:
+            kind, drivers = term
+            present = layout_source(staged, old_bit)
+            term_source = {"kind": "net", "drivers": drivers}
+            edit["form"] = {"kind": kind, "present": present, "term": term_source}
+            edit["output"] = logic.output("%s %s %s" % (logic.word(present, cells, "", {}), "|" if kind == "or" else "&",
+                                                        logic.word(term_source, cells, "", {})), edit)
+            edits.append(edit)
+            say("  %s: present net %s %s/%s (%d drivers of its values)" % (
+                key, "ORed with" if kind == "or" else "ANDed with", drivers[0][0], drivers[0][1], len(drivers)))
+            continue
         derivation.whole = True
         derivation.limit = 20 * args.limit
         whole_cells = {}
@@ -488,7 +527,9 @@ def main():
         say("  %s: %s" % (key, form))
 
     # NEW REGISTERS' INPUTS
-    # A spare flop's clock and reset are already in place; only D is wired.
+    # A spare flop's clock is already in place; D is wired, and the reset pin where the register has a
+    # reset. The reset net's every buffered copy is offered, so that the mapping takes the nearest
+    # with room.
     for name, register in sorted(derivation.registers.items()):
         conns = new.n.instances[name][1]
         use = {"register": name, "pin": "D"}
@@ -496,7 +537,16 @@ def main():
         register["use"] = use
         register["inputs"]["CLK"] = {"kind": "port", "name": register["clock"]}
         if "RESET_B" in conns:
-            register["inputs"]["RESET_B"] = {"kind": "const", "value": "1"}
+            reset = derivation.cone(conns["RESET_B"][0], cells)
+            if reset["kind"] == "net":
+                copies = derivation.reuse.get(new.value(conns["RESET_B"][0]), [])
+                reset["drivers"] += [d for d in copies if d not in reset["drivers"]]
+            if reset["kind"] == "const" and reset["value"] == "1":
+                register["inputs"]["RESET_B"] = reset
+            else:
+                register["reset_use"] = {"register": name, "pin": "RESET_B"}
+                register["reset_use"]["output"] = logic.output(logic.word(reset, cells, "", {}),
+                                                               register["reset_use"])
 
     with open(args.logic, "w") as out:
         out.write(logic.text())
@@ -510,6 +560,8 @@ def main():
         say("  %s: %s/%s (%s)" % (edit["output"], edit["inst"], edit["pin"], edit["why"]))
     for name, register in sorted(derivation.registers.items()):
         say("  %s: %s/D" % (register["use"]["output"], name))
+        if "reset_use" in register:
+            say("  %s: %s/RESET_B" % (register["reset_use"]["output"], name))
 
 
 def reuse_cells(cells, edits, registers, present, reuse, lib, patterns, width):
@@ -557,7 +609,9 @@ def reuse_cells(cells, edits, registers, present, reuse, lib, patterns, width):
     for edit in edits:
         edit["source"] = walk(edit["source"])
     for register in registers.values():
-        register["inputs"]["D"] = walk(register["inputs"]["D"])
+        for pin in ("D", "RESET_B"):
+            if pin in register["inputs"]:
+                register["inputs"][pin] = walk(register["inputs"][pin])
     return kept
 
 
@@ -595,14 +649,32 @@ def mapped_patch(args, say):
                     cells[name]["inputs"][p] = source(bits[0])
         return {"kind": "cell", "name": name, "pin": pin}
 
+    # OR AND AND TERMS
+    # Each is one spare multiplexer with a tie on a data input (a | t is t ? 1 : a, and a & t is
+    # t ? a : 0), whatever synthesis made of it; the mapping may still split it where no
+    # multiplexer lies near.
+    def term_cell(edit):
+        form = edit["form"]
+        name = "metal_%s_%s_%s" % (form["kind"], clean(edit["inst"]), clean(edit["pin"]))
+        inputs = {"S": form["term"]}
+        if form["kind"] == "or":
+            inputs.update(A0=form["present"], A1={"kind": "const", "value": "1"})
+        else:
+            inputs.update(A0={"kind": "const", "value": "0"}, A1=form["present"])
+        cells[name] = {"name": name, "kind": "sg13g2_mux2_1", "output": ["X"], "inputs": inputs, "term": form["kind"]}
+        return {"kind": "cell", "name": name, "pin": "X"}
+
     edits = []
     for edit in logic["edits"]:
-        edits.append({"inst": edit["inst"], "pin": edit["pin"], "why": edit["why"], "source": source(edit["output"])})
+        edits.append({"inst": edit["inst"], "pin": edit["pin"], "why": edit["why"],
+                      "source": term_cell(edit) if "form" in edit else source(edit["output"])})
     registers = {}
     for register in logic["registers"]:
         register = dict(register)
         register["inputs"] = dict(register["inputs"])
         register["inputs"]["D"] = source(register["use"]["output"])
+        if "reset_use" in register:
+            register["inputs"]["RESET_B"] = source(register["reset_use"]["output"])
         registers[register["name"]] = register
 
     # REUSE
@@ -639,7 +711,9 @@ def mapped_patch(args, say):
         counts[cell["kind"]] = counts.get(cell["kind"], 0) + 1
     say("new registers: %d" % len(registers))
     for name, register in sorted(registers.items()):
-        say("  %s (%s, clock %s)" % (name, register["kind"], register["clock"]))
+        reset = register["inputs"].get("RESET_B", {"kind": "const", "value": "1"})
+        say("  %s (%s, clock %s, reset %s)" % (name, register["kind"], register["clock"],
+                                              "none" if reset["kind"] == "const" else describe(reset)))
     say("new cells: %d" % len(cells))
     for kind in sorted(counts):
         say("  %-20s %d" % (kind, counts[kind]))
@@ -650,6 +724,12 @@ def mapped_patch(args, say):
                "registers": sorted(registers.values(), key=lambda r: r["name"])},
               open(args.patch, "w"), indent=1, sort_keys=True)
     say("PASS the patched layout equals the new netlist at all %d shared sinks" % len(set(final_sinks) & set(new_sinks)))
+
+
+def describe(source):
+    if source["kind"] == "net":
+        return "%s/%s and %d more drivers" % (source["drivers"][0][0], source["drivers"][0][1], len(source["drivers"]) - 1)
+    return source.get("name", source.get("value"))
 
 
 def layout_source(design, bit):
