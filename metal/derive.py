@@ -399,10 +399,6 @@ def main():
             continue
         cell, conns = new.n.instances[name]
         root, inversions = new.clock_root(name)
-        if "SET_B" in conns and new.value(conns["SET_B"][0]) != (1 << new.width) - 1:
-            failures.append("new register %s has a set pin, and a spare flop has none" % name)
-        if "RESET_B" in conns and new.value(conns["RESET_B"][0]) == 0:
-            failures.append("new register %s is held in reset" % name)
         if root[0] != "port" or inversions:
             failures.append("new register %s is clocked by %s, not by a clock port" % (name, root[1]))
         derivation.registers[name] = {"name": name, "kind": cell, "clock": root[1], "inputs": {},

@@ -393,9 +393,9 @@ def main():
         while capacity - count < len(indices) - MAX_FANOUT * count:
             count += 1
             if capacity - count < 0:
-                say("FAIL the drivers of the values for %s have room for %d loads, and %d spare buffers "
-                    "would need %d of it: %s" % ("/".join(demands[indices[0]][:2]), capacity, count, count,
-                                                 ", ".join("/".join(d) for d in drivers)))
+                say("FAIL the drivers of the values for %s have room for %d loads, too few for %d new loads "
+                    "through spare buffers: %s" % ("/".join(demands[indices[0]][:2]), capacity, len(indices),
+                                                   ", ".join("/".join(d) for d in drivers)))
                 sys.exit(1)
         nearest = lambda i: min(distance(places.get(d[0], demands[i][3]), demands[i][3]) for d in drivers)
         order = sorted(indices, key=lambda i: (nearest(i), i))

@@ -8,6 +8,8 @@ METAL_PATCHES_ident = metal/revision_1.patch metal/identification.patch
 METAL_LEVEL_lane_status = lane
 METAL_PATCHES_lane_status = tests/cases/metal_lane_status.patch
 METAL_LEVEL_route_trial = lane
+METAL_LEVEL_ident_wide = bert
+METAL_PATCHES_ident_wide = metal/revision_1.patch tests/cases/metal_ident_wide.patch
 METAL_CONFIG_ident = bert_1066
 METAL_CONFIG_lane_status = lane_1066_status
 
@@ -109,7 +111,13 @@ metal-timing: $(METAL_RESULTS)/6_final.gds
 	$(metal_flow) mode_timing TIMING_STAGE=6_final
 	python3 scripts/check_timing.py $(METAL_LEVEL) --stage 6_final --hold --reports $(METAL_REPORTS)
 
-metal: metal-timing
+# The wire of the nets routed again, in the ECO's DEF and in the start's.
+.PHONY: metal-wires
+metal-wires: $(METAL_RESULTS)/6_final.gds
+	python3 metal/wires.py $(METAL_RESULTS)/6_final.def $(METAL_DIR)/touched_nets.txt --start $(METAL_BASE)/6_final.def \
+	    --report $(METAL_DIR)/wires.rpt | head -4
+
+metal: metal-timing metal-wires
 
 # FLAT TIMING
 # The top ECO's flat timing as make flat-timing gives the grade's, with the grade's lane sign-off run
@@ -159,11 +167,18 @@ metal-route-trial:
 # The derivation's check must fail on patch logic with one gate of another kind, the map stage on
 # spares that the ECO has used already (the ECO run twice on one layout), and the connect stage on a
 # start whose cell list has one cell moved. They read the lane ECO's build (METAL_ECO=lane_status).
+# The mapping of an identification with 24 OR terms on the top (METAL_ECO=ident_wide) must put
+# spare buffers on the select's net, and fail plainly where every spare buffer is in use and where
+# the select's drivers have no room left for a buffer.
 METAL_FAULT_DIR = build/metal/fault
 METAL_FAULT_VARIANT = metal_fault
 metal_fault_flow = $(call flow_make,lane) -f $(CURDIR)/metal/flow.mk SPEED_GRADE=1066 \
     WORK_HOME=$(abspath build/lane_1066) FLOW_VARIANT=$(METAL_FAULT_VARIANT) METAL_DIR=$(abspath $(METAL_FAULT_DIR))
 METAL_FAULT_RESULTS = build/lane_1066/results/ihp-sg13g2/lane/$(METAL_FAULT_VARIANT)
+
+METAL_IDENT_BASE = build/bert_1066/results/ihp-sg13g2/bert/base
+metal_fault_map = python3 metal/map.py $(1) $(2) $(METAL_IDENT_BASE)/6_final.def $(STDCELL_SLOW_LIB) \
+    --tcl $(METAL_FAULT_DIR)/$(3).tcl --report $(METAL_FAULT_DIR)/$(3).rpt
 
 .PHONY: metal-fault
 metal-fault:
@@ -192,3 +207,21 @@ metal-fault:
 	! cmp -s build/metal/lane_status/start_cells.txt $(METAL_FAULT_DIR)/start_cells.txt
 	! $(metal_fault_flow) metal_stage METAL_STAGE=connect > $(METAL_FAULT_DIR)/connect.log 2>&1
 	grep "a cell differs from the start" $(METAL_FAULT_DIR)/connect.log
+
+# more loads than the select's drivers have room for
+	$(MAKE) build/metal/ident_wide/connect.tcl METAL_ECO=ident_wide
+	grep "^spare buffers for the fanout limit: [1-9]" build/metal/ident_wide/mapping.rpt
+	grep "^  spare_c[0-9]*_buf[24] (sg13g2_buf_[24]) on the net of " build/metal/ident_wide/mapping.rpt
+
+# every spare buffer in use
+	sed 's/^\( sg13g2_buf_[24] spare_c[0-9]*_buf[24] (\.A([^)]*)\));/\1, .X(clk));/' \
+	    $(METAL_IDENT_BASE)/6_final.v > $(METAL_FAULT_DIR)/buffers_used.v
+	! cmp -s $(METAL_IDENT_BASE)/6_final.v $(METAL_FAULT_DIR)/buffers_used.v
+	! $(call metal_fault_map,build/metal/ident_wide/patch.json,$(METAL_FAULT_DIR)/buffers_used.v,buffers_used) > /dev/null
+	grep "^FAIL the drivers of the values for .* no spare buffer is free" $(METAL_FAULT_DIR)/buffers_used.rpt
+
+# the select's drivers full
+	sed 's/"\(_05610_\|fanout3748\)"/"fanout5166"/' build/metal/ident_wide/patch.json > $(METAL_FAULT_DIR)/select_full.json
+	! cmp -s build/metal/ident_wide/patch.json $(METAL_FAULT_DIR)/select_full.json
+	! $(call metal_fault_map,$(METAL_FAULT_DIR)/select_full.json,$(METAL_IDENT_BASE)/6_final.v,select_full) > /dev/null
+	grep "^FAIL the drivers of the values for .* have room for 0 loads" $(METAL_FAULT_DIR)/select_full.rpt
