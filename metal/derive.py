@@ -492,23 +492,28 @@ def main():
                         if source["kind"] == "register"}) if whole else []
         form = None
         if len(reads) == 1:
+            # A register that resets to 1 holds its value inverted, so its rest value is 1.
             register = reads[0]
             q_key = "B:%s/%s" % (register_name(register), "Q")
-            zero = pattern_source(args.patterns)
-
-            def held(key, register_key=q_key, base=zero):
-                return 0 if key == register_key else base(key)
-            cofactor = Design(new.n, lib, clocks, held, args.patterns)
-            if cofactor.value(new_bit) == staged.value(old_bit):
+            base = pattern_source(args.patterns)
+            mask = (1 << args.patterns) - 1
+            for rest in (0, mask):
+                def held(key, register_key=q_key, value=rest):
+                    return value if key == register_key else base(key)
+                cofactor = Design(new.n, lib, clocks, held, args.patterns)
+                if cofactor.value(new_bit) != staged.value(old_bit):
+                    continue
                 cells.update(whole_cells)
                 q_source = {"kind": "register", "name": register, "pin": "Q"}
                 q = logic.word(q_source, cells, "", {})
                 one = logic.word(whole, cells, "1", {source_key(q_source): "1'b1"})
                 nought = logic.word(whole, cells, "0", {source_key(q_source): "1'b0"})
                 present = logic.word(layout_source(staged, old_bit), cells, "", {})
-                edit["output"] = logic.output("%s ^ (%s & (%s ^ %s))" % (present, q, one, nought), edit)
-                form = "present net flipped where %s passes (%d cells back to registers)" % (
-                    register, len(whole_cells))
+                edit["output"] = logic.output("%s ^ (%s%s & (%s ^ %s))" % (present, "~" if rest else "", q, one, nought),
+                                              edit)
+                form = "present net flipped where %s passes (%d cells back to registers%s)" % (
+                    register, len(whole_cells), ", the register at rest at 1" if rest else "")
+                break
         if form is None:
             sink_cells = {}
             try:

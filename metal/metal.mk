@@ -10,6 +10,8 @@ METAL_PATCHES_lane_status = tests/cases/metal_lane_status.patch
 METAL_LEVEL_route_trial = lane
 METAL_LEVEL_ident_wide = bert
 METAL_PATCHES_ident_wide = metal/revision_1.patch tests/cases/metal_ident_wide.patch
+METAL_LEVEL_lane_set = lane
+METAL_PATCHES_lane_set = build/metal/fault/lane_set.patch
 METAL_CONFIG_ident = bert_1066
 METAL_CONFIG_lane_status = lane_1066_status
 
@@ -169,7 +171,8 @@ metal-route-trial:
 # start whose cell list has one cell moved. They read the lane ECO's build (METAL_ECO=lane_status).
 # The mapping of an identification with 24 OR terms on the top (METAL_ECO=ident_wide) must put
 # spare buffers on the select's net, and fail plainly where every spare buffer is in use and where
-# the select's drivers have no room left for a buffer.
+# the select's drivers have no room left for a buffer. The lane's test register made to reset to 1
+# (METAL_ECO=lane_set) must map with its value inverted and its reset wired.
 METAL_FAULT_DIR = build/metal/fault
 METAL_FAULT_VARIANT = metal_fault
 metal_fault_flow = $(call flow_make,lane) -f $(CURDIR)/metal/flow.mk SPEED_GRADE=1066 \
@@ -225,3 +228,10 @@ metal-fault:
 	! cmp -s build/metal/ident_wide/patch.json $(METAL_FAULT_DIR)/select_full.json
 	! $(call metal_fault_map,$(METAL_FAULT_DIR)/select_full.json,$(METAL_IDENT_BASE)/6_final.v,select_full) > /dev/null
 	grep "^FAIL the drivers of the values for .* have room for 0 loads" $(METAL_FAULT_DIR)/select_full.rpt
+
+# a new register that resets to 1
+	sed "s/inject_status <= 1'b0;/inject_status <= 1'b1;/" tests/cases/metal_lane_status.patch > $(METAL_FAULT_DIR)/lane_set.patch
+	! cmp -s tests/cases/metal_lane_status.patch $(METAL_FAULT_DIR)/lane_set.patch
+	$(MAKE) build/metal/lane_set/connect.tcl METAL_ECO=lane_set
+	grep "the register at rest at 1" build/metal/lane_set/derive.rpt
+	grep "^metal_connect {spare_c[0-9]*_flop} RESET_B inst " build/metal/lane_set/connect.tcl
