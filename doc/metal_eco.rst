@@ -7,7 +7,9 @@ can be made on the metal masks alone. The flow in ``metal/`` takes an RTL patch 
 the grade's RTL copy and carries it into one level's routed layout by wiring
 alone. Release 1.1's functional ECO (``eco/``) adds and removes cells and is
 not used here; ``metal/derive.py`` imports its netlist reader and cone
-simulator and changes nothing in it.
+simulator and changes nothing in it. Release 1.5's top is the first such
+change to be released. It adds the block's identification above the metal
+revision at 0x0C0, on release 1.4's base layers.
 
 What a metal change can do
 --------------------------
@@ -42,19 +44,31 @@ The spares of the grade:
 
 What it cannot do:
 
-- Add a register that has a reset, or one behind a clock gate. A spare flop
-  hangs on the free-running clock of its region with ``RESET_B`` tied high, so
-  only a register without reset on the ungated clock maps onto one. Such a
-  register is not in a scan chain.
+- Add a register behind a clock gate. A spare flop hangs on the free-running
+  clock of its region, so only a register on the ungated clock maps onto
+  one.
+- Put a new register on a scan chain. A spare flop keeps ``SCE`` and ``SCD``
+  on their ties, and the chains, the STIL file and the scan tests stay those
+  of the base. A register added in metal is on no scan chain, and the test
+  team must be told of each one.
 - Add logic of a kind that no spare has. The flow builds the fix's logic from
   the spare kinds alone, so any function can be made, but a wide one takes
   many spares.
 - Repair timing with buffers or larger cells, or cure an antenna with a
   diode. The router cures antennas by changing layers only.
-- Drive a pin from a net that already has 8 loads, the kit's and the
-  sign-off's fanout limit. A buffered copy of the net with room is taken
-  instead where the layout has one.
 - Change the cell that drives an output port.
+
+A new register may have the asynchronous reset of its region. The spare
+flop's ``RESET_B`` then leaves its tiehi for the nearest driver of the
+register's reset net, or of a buffered copy of it, with room under 8 loads,
+the kit's and the sign-off's fanout limit. Synthesis builds a register that
+resets to 1 as a reset flop with its data inverted at D and Q, and those
+inversions become part of the fix's logic.
+
+A pin is never given a ninth load. The mapping takes, among the drivers of a
+source's values, the nearest with room. Where none has room enough for the
+fix's new loads, a free spare buffer takes one load on the net and drives up
+to 8 of the new loads, those farthest from the drivers.
 
 How the flow works
 ------------------
@@ -100,18 +114,24 @@ The derivation compares the two netlists as release 1.1's does: every input of
 a register, clock gate, macro or output port is a sink, and both netlists'
 cones are simulated from the cells' Liberty functions on 16,384 biased random
 patterns, with scan held off. It reads the routed netlist, not the base's
-synthesis, since that is the logic that the fix joins. Three rules give a small
+synthesis, since that is the logic that the fix joins. Four rules give a small
 fix:
 
 - A kit cell that the RTL instantiates keeps its name and master in both
   netlists. An input of such a cell whose values differ is moved, and logic
   behind it needs no change.
 - A register of the new netlist alone goes onto a spare flop.
-- A sink that one new register joins, and whose values with that register at 0
-  are its present net's, keeps its present net. The fix only flips it where
-  the register is 1 and its cone passes that on. The condition is built from
-  the cone back to registers and ports, so that synthesis sees how its inputs
-  depend on each other. Copying the cone alone would rebuild the read
+- A sink whose new values are its present net's ORed with the values of a
+  net that the layout has (the identification under its register's select)
+  takes one gate on those two nets. The flow searches every layout net for
+  the narrowest such term, and for an AND term the widest.
+- A sink that one new register joins, and whose values with that register at
+  its rest value are its present net's, keeps its present net. The fix only
+  flips it where the register leaves that value and its cone passes that on.
+  The rest value is 0, or 1 for a register that resets to 1, which synthesis
+  builds as a reset flop holding the value inverted. The condition is built
+  from the cone back to registers and ports, so that synthesis sees how its
+  inputs depend on each other. Copying the cone alone would rebuild the read
   multiplexer of the lane's register bit, 37 cells and more.
 
 That logic is then synthesized again with only the spare kinds allowed
@@ -126,13 +146,39 @@ next-state cones differed from the layout's and the comparison found changes
 everywhere. The flow therefore synthesizes the patched RTL as the grade does and
 restricts only the fix's own logic.
 
-The mapping takes flops first, then the cell with the most placed neighbours,
-each onto the free spare of its kind (same pins and functions, so ``inv_2`` and
-``inv_4`` serve alike) nearest to the mean place of the pins it joins. A spare
-flop must be clocked from the register's clock port through buffers and
-inverter pairs only. A constant goes to the twin of the pin's present tie where
-there is one, else to a tie of the spare's own cluster, else to the nearest tie
-that is no spare, each with room under 8 loads.
+An OR term is built as a spare ``mux2``, whatever synthesis makes of it, with
+the term on ``S``, the present net on ``A0`` and ``A1`` on its cluster's
+tiehi. An AND term has the present net on ``A1`` and ``A0`` left on its
+tielo.
+
+The mapping takes flops first, then the cell with the most placed neighbours.
+Each goes onto the free spare that costs least. The cost is the distance
+from the mean place of the pins it joins (in x and y), plus 5 um where a
+spare of another kind stands in, plus 30 um for each cluster that the ECO
+does not use yet. The last charge keeps chained gates in one cluster or its
+neighbours, since a cluster holds one NAND2 and one NOR2 but four gates that
+can serve as either:
+
+.. list-table:: Stand-ins
+   :header-rows: 1
+
+   * - cell of the fix
+     - spares that serve
+   * - ``nand2``
+     - ``nand2``, ``a21oi`` with ``B1`` low, ``o21ai`` with ``A2`` low
+   * - ``nor2``
+     - ``nor2``, ``o21ai`` with ``B1`` high, ``a21oi`` with ``A2`` high
+   * - ``inv``
+     - ``inv_2``, ``inv_4``, ``nand2`` or ``nor2`` with both inputs joined,
+       ``xnor2`` with ``B`` low
+
+An OR term may instead take a NOR2 (or a stand-in) and an inverter in one
+cluster, charged 10 um more than its distance, where no multiplexer lies as
+near. A spare flop must be clocked from the register's clock port through
+buffers and inverter pairs only. A constant goes to the twin of the pin's
+present tie where there is one, else to a tie of the spare's own cluster,
+else to the nearest tie that is no spare, each with room under 8 loads. A
+spare input that is to be low stays on its tielo.
 
 The connect stage cuts each pin from its net and joins it to its source's
 net. The database refuses to change a don't-touch instance or net, and spare
@@ -145,59 +191,95 @@ the router's check of the whole layout, no antenna violation, and wires on
 every touched net. The grade's flow has no metal fill (``USE_FILL`` unset), so
 the fill stage checks that the start has none and adds none. Every stage after
 mapping compares the list of cells, with master, place and orientation, to the
-start's, and stops at the first difference.
+start's, and stops at the first difference. After GDS, ``metal/wires.py``
+sums the routed wire of the touched nets in the ECO's DEF and in the start's
+(``wires.rpt``).
 
 Sign-off
 --------
 
-Each ECO has a configuration of its own with the grade's locked limits
-(``signoff/bert_1066_rev1.toml``, ``signoff/lane_1066_status.toml``). Its
-``[frozen]`` start is the level's routed DEF of release 1.4, with ``keep`` =
-``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and
-``files.synth`` is the patched RTL's netlist, so that ``equiv`` proves the
-routed ECO equal to it. ``signoff lock`` passes with both.
+Each ECO has a configuration of its own with the grade's locked limits. The
+identification is the grade's released top, so ``signoff/bert_1066.toml``
+signs it off, and the lane's test change has
+``signoff/lane_1066_status.toml``. The ``[frozen]`` start is the level's
+routed DEF of release 1.4, with ``keep`` = ``base_layers``, ``ports``,
+``pins``, ``pin_order`` and ``outline``, and ``files.synth`` is the patched
+RTL's netlist, so that ``equiv`` proves the routed ECO equal to it.
 
-Rehearsals
-----------
+ECOs
+----
 
-Two changes were carried through the flow on the grade's layouts with spares,
-``make metal-rehearsal-top`` and ``make metal-rehearsal-lane``. The run record
-*Metal-only ECO rehearsals* gives their timing and wall times.
+The run record *Metal-only ECO rehearsals* gives the timing, wire and wall
+times of each.
 
 .. list-table::
    :header-rows: 1
 
-   * - rehearsal
+   * - ECO
      - change
-     - cells used
+     - spares used
      - nets rerouted
-   * - top, ``metal/revision_1.patch``
-     - ``METAL_REVISION`` reads 1: bit 0's tie becomes ``sg13g2_tiehi``
-     - none; ``u_registers.u_revision_read_0/A1`` moves to
-       ``u_registers.u_revision_twin_0``
-     - 2
-   * - lane, ``tests/cases/metal_lane_status.patch`` (a test change that is
-       never released)
-     - a registered status bit, computed from three signals, read at bit 2 of
-       the lane's identification register
-     - 1 spare flop and 20 spare gates of 6 kinds
-     - 58
+   * - top, ``METAL_ECO=ident`` (released): ``metal/revision_1.patch``,
+       then ``metal/identification.patch``
+     - 0x0C0 reads 0x4A42_2101: seven OR terms of ``revision_select`` on
+       ``reg_rdata`` bits 8, 13, 17, 22, 25, 27 and 30, and bit 0's read
+       gate moved from its tie to its twin
+     - 11 in 3 clusters (c27, c28, c37): 3 ``mux2`` terms and 4 terms of a
+       NOR2 or stand-in with an inverter
+     - 32
+   * - lane, ``METAL_ECO=lane_status``, ``tests/cases/metal_lane_status.patch``
+       (a test change that is never released)
+     - a registered status bit with the lane's reset, computed from three
+       signals, read at bit 2 of the lane's identification register
+     - 1 spare flop and 19 gates in 5 clusters (c13, c14, c16, c25, c27)
+     - 56
+
+.. list-table:: Figures (run record *Metal-only ECO rehearsals*, section Release 1.5)
+   :header-rows: 1
+
+   * - ECO
+     - farthest spare
+     - wire of the rerouted nets
+     - setup, hold before
+     - setup, hold after
+   * - top, identification
+     - 132.6 um
+     - 2,603.7 um (923.7 um before)
+     - +0.708 ns, +0.041 ns (flow)
+     - +0.708 ns, +0.041 ns (flow); +2.098 ns and +0.351 ns through the
+       moved pins
+   * - lane, test change
+     - 179.4 um (release 1.4: 332.5 um)
+     - 11,946.0 um (release 1.4: 14,600.2 um)
+     - +0.639 ns, +0.060 ns (sign-off)
+     - +0.393 ns, +0.060 ns (sign-off); the read path +0.436 ns (release
+       1.4: +0.234 ns)
+
+The select of the identification (``revision_select``) drove 5 loads and its
+buffer 4, so the seven terms fill both to 8. Release 1.4's lane rehearsal took
+21 spares in 11 clusters, its farthest spare 332.5 um from its target, since
+the fix needed 15 NAND2 and NOR2 gates and each cluster has one of each.
+With the stand-ins and the cluster charge the same fix takes 5 clusters, the
+farthest spare 179.4 um from its target.
 
 Making the next fix
 -------------------
 
 #. Write the fix as a patch on the grade's RTL copy (``build/power/rtl``, made
-   by ``make GRADE=1066 power-rtl``) and add its name, level and patch to the
-   list at the top of ``metal/metal.mk``. A new register has no reset and no
-   enable, so that it maps onto a spare flop.
+   by ``make GRADE=1066 power-rtl``) and add its name, level and patches to
+   the list at the top of ``metal/metal.mk``. A new register sits on the
+   free-running clock, with or without the asynchronous reset of its
+   region.
 #. Copy a sign-off configuration of the same level, and point its ``design``,
    ``[files]`` and ``reason`` at the new name.
 #. Run ``make metal METAL_ECO=NAME``. ``build/metal/NAME/derive.rpt`` and
    ``patch.rpt`` list the moved pins, the new cells by kind and the check;
-   ``mapping.rpt`` lists each spare used and its distance from its target;
+   ``mapping.rpt`` lists the spares used by kind and cluster, each with its
+   distance from its target, and any spare buffer put on a source's net;
    the stage reports (``map.rpt`` to ``fill.rpt``) give the pins moved, nets
    rerouted, worst slack at the start and after routing, and the slack
-   through the moved pins.
+   through the moved pins; ``wires.rpt`` gives the wire of the nets routed
+   again.
 #. Run the configuration's sign-off into a folder of its own, and for the
    top the flat timing (``make metal-flat``). The top's sign-off takes the
    lane as checked only where a passing sign-off run of the lane's GDS lies
@@ -215,9 +297,23 @@ Limits
 
 - The cone comparison rests on random patterns. Sign-off's ``equiv`` is the
   proof.
+- The OR and AND terms are found among nets that the layout has. A term
+  that only an inverted net carries falls back to the sink's new cone.
+- The mapping weighs distance and clusters, not slack. A net that the fix
+  reads gets a longer wire and a load, and on the lane's test change that
+  took 0.107 ns more from a clock gate's enable path than release 1.4's
+  mapping did.
 - The flip form covers a sink that one new register joins. A change of
-  existing logic without a new register takes the sink's whole new cone
-  (at most 40 cells), which may copy much of the old logic.
-- ``make metal-fault`` shows the derivation's check failing on patch logic with
-  one gate of another kind, the mapping stage on spares already in use and the
-  cell check on a start with one cell moved.
+  existing logic without a new register or a term takes the sink's whole new
+  cone (at most 40 cells), which may copy much of the old logic.
+- The fix's logic is synthesized for area from the spare kinds, mostly as
+  NAND2 and NOR2 gates. The stand-ins spread those over four spares a
+  cluster, but a fix of 20 gates still takes about 5 clusters.
+- ``make metal-fault`` shows the derivation's check failing on patch logic
+  with one gate of another kind, the mapping stage on spares already in use
+  and the cell check on a start with one cell moved. On an identification
+  with 24 OR terms (``tests/cases/metal_ident_wide.patch``) it shows the
+  mapping putting 3 spare buffers on the select, and failing plainly when
+  every spare buffer is in use and when the select's drivers have no room
+  left for a buffer. It also maps the lane's test register made to reset to
+  1, with its value inverted and its reset wired.

@@ -132,3 +132,117 @@ The top's sign-off gives ``cells_added`` 1 with ``base_layers`` at 0
 changes: in the start's netlist the twin of bit 0 has no connection, and in
 the rehearsal's it drives the read gate.
 
+
+Release 1.5
+-----------
+
+Release 1.5's top is the identification ECO, and the lane's test change ran
+again with the flow's fixes and its register on the lane's reset. Both ECOs
+were made from empty ECO folders with ``make metal`` at commit 1f081f5 (the
+same connections and DEF as the first runs at cdfd57d), and the lane's
+sign-off ran with ``make metal-rehearsal-lane`` at cdfd57d. The release 1.4
+figures are that release's run. Its wire figures were read now from that
+run's routed DEF and list of touched nets, with ``metal/wires.py``.
+
+Top: identification (``METAL_ECO=ident``, released)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``metal/revision_1.patch`` and ``metal/identification.patch`` on release
+1.4's routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - derivation
+     - bit 0's read gate input moved (``u_registers.u_revision_read_0/A1``),
+       and 7 changed sinks, the D pins of ``u_registers.reg_rdata`` bits 8,
+       13, 17, 22, 25, 27 and 30, each its present net ORed with the select
+       (``_05610_/X`` and its buffer ``fanout3748/X``)
+   * - spares used
+     - 11 in 3 clusters: 3 ``mux2_1`` (c27, c28, c37), 2 ``nor2_1`` (c27,
+       c28), 2 ``inv_2`` (c27, c28), 1 ``inv_4``, 1 ``o21ai_1``, 1
+       ``a21oi_1``, 1 ``nand2_1`` (all c27); 3 terms are one multiplexer, 4
+       a NOR2 or stand-in with an inverter
+   * - farthest spare from its target
+     - 132.6 um
+   * - select loads, before and after
+     - ``_05610_`` 5 and 8, ``fanout3748`` 4 and 8; no spare buffer
+   * - pins moved
+     - 8 of existing cells (7 D pins and bit 0's ``A1``), and 24 spare pins
+   * - nets rerouted
+     - 32, with 2,603.7 um of wire (923.7 um in the start)
+   * - cells added, removed, moved
+     - 0, 0, 0 (route stage's cell list)
+   * - worst slack at the route stage, before and after (flow)
+     - setup +0.708 ns, +0.708 ns; hold +0.041 ns, +0.041 ns; through the
+       moved pins setup +2.098 ns, hold +0.351 ns
+   * - routed timing of every mode
+     - passes; func and mbist setup +0.708 ns at the slow corner, shift hold
+       +0.070 ns at the fast corner
+   * - wall time of ``make metal METAL_ECO=ident``, RTL to routed timing
+     - 29 s
+
+Lane: registered status bit with reset (test change, never released)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - new register
+     - ``spare_c26_flop``, ``RESET_B`` tied high
+     - ``spare_c25_flop``, ``RESET_B`` on ``fanout8034/X`` (the lane's
+       reset)
+   * - spare gates
+     - 20: 9 ``nor2_1``, 6 ``nand2_1``, 1 ``inv_2``, 1 ``inv_4``, 1
+       ``a21oi_1``, 1 ``o21ai_1``, 1 ``xor2_1``
+     - 19: 4 ``nor2_1``, 4 ``nand2_1``, 5 ``o21ai_1``, 4 ``a21oi_1``, 1
+       ``inv_2``, 1 ``xor2_1``
+   * - clusters
+     - 11 (c07, c08, c12, c13, c14, c16, c25, c26, c27, c42, c43)
+     - 5 (c13, c14, c16, c25, c27)
+   * - farthest spare from its target
+     - 332.5 um
+     - 179.4 um
+   * - nets rerouted (flow, sign-off ``nets_rerouted``)
+     - 58, 59
+     - 56, 58
+   * - wire of the rerouted nets
+     - 14,600.2 um (8,842.4 um in the start)
+     - 11,946.0 um (8,084.2 um in the start)
+   * - wire added
+     - 5,757.8 um
+     - 3,861.8 um
+   * - sign-off wire length of the lane (base 2,238,447 um)
+     - 2,244,205 um
+     - 2,242,309 um
+   * - setup slack (sign-off, base +0.639 ns)
+     - +0.234 ns, the read path ``req_addr[2]`` to ``u_regs.cfg_rdata[2]``
+     - +0.393 ns, the clock gate enable ``lane_id[0]`` to ``clockgate$_9``;
+       the read path (``req_addr[1]``) +0.436 ns
+   * - hold slack (sign-off, base +0.060 ns)
+     - +0.061 ns
+     - +0.060 ns
+   * - worst slack at the route stage, before and after (flow)
+     - setup +0.634 ns, +0.536 ns; hold +0.075 ns, +0.075 ns
+     - setup +0.634 ns, +0.576 ns; hold +0.075 ns, +0.074 ns
+   * - wall time of ``make metal METAL_ECO=lane_status``
+     - 54 s
+     - 47 s
+   * - sign-off ``--only logic,timing,layout,decks``
+     - 23 checks passed
+     - 23 checks passed (``frozen`` with 0 cells added, removed, resized
+       or moved), in 20 min 19 s
+
+The read path now loses 0.203 ns at sign-off, where it lost 0.405 ns. The
+flow's timing reads it 0.14 ns better than sign-off does (0.30 ns before).
+The fix still reads ``net8434`` (``remap8442``, an XNOR of ``lane_id[0]``
+and ``req_lane[0]``), whose value one of its gates needs, and that net grew
+from 6.8 um to 119.5 um to reach cluster c27. It lies on the enable of
+``clockgate$_9``, which is now the lane's worst setup path at +0.393 ns
+(+0.500 ns in release 1.4's rehearsal, beyond the ten worst paths in the
+base). The mapping weighs distance and clusters, not slack.
