@@ -197,6 +197,7 @@ def main():
                 elif other in targets:
                     points.append(targets[other])
             elif pin != "RESET_B":
+                # A reset net has copies all over the level, and the nearest is taken once placed.
                 points.extend(source_places(source)[:1])
         for kind, other in loads[name]:
             if kind == "inst" and other in places:

@@ -205,13 +205,17 @@ if { $stage eq "connect" } {
     with_touch $inst $net { $iterm connect $net }
     lappend ::touched [$net getName]
     incr ::connections
+    if { ![string match spare_* $name] } {
+      incr ::cell_pins
+    }
     say "  $name/$pin: [expr { $old eq "NULL" ? "open" : [$old getName] }] -> [$net getName]"
   }
   set connections 0
+  set cell_pins 0
   source $metal_dir/connect.tcl
   set touched [lsort -unique $touched]
   write_list touched_nets.txt $touched
-  say "pins moved: $connections"
+  say "pins moved: $connections ($cell_pins of existing cells, [expr { $connections - $cell_pins }] of spares)"
   say "nets touched: [llength $touched]"
 }
 
