@@ -245,9 +245,9 @@ times of each.
    * - top, identification
      - 132.6 um
      - 2,603.7 um (923.7 um before)
-     - +0.708 ns, +0.041 ns (flow)
-     - +0.708 ns, +0.041 ns (flow); +2.098 ns and +0.351 ns through the
-       moved pins
+     - +0.563 ns, +0.068 ns (sign-off)
+     - +0.563 ns, +0.068 ns (sign-off); +2.098 ns and +0.351 ns through
+       the moved pins (flow)
    * - lane, test change
      - 179.4 um (release 1.4: 332.5 um)
      - 11,946.0 um (release 1.4: 14,600.2 um)

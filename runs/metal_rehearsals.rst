@@ -138,9 +138,10 @@ Release 1.5
 
 Release 1.5's top is the identification ECO, and the lane's test change ran
 again with the flow's fixes and its register on the lane's reset. Both ECOs
-were made from empty ECO folders with ``make metal`` at commit 1f081f5 (the
-same connections and DEF as the first runs at cdfd57d), and the lane's
-sign-off ran with ``make metal-rehearsal-lane`` at cdfd57d. The release 1.4
+were made from empty ECO folders with ``make metal`` at commit 1f081f5, and
+gave the same connections and DEF as the first runs at cdfd57d and as the
+runs at b517696. The lane's sign-off ran with ``make metal-rehearsal-lane``
+at cdfd57d. The release 1.4
 figures are that release's run. Its wire figures were read now from that
 run's routed DEF and list of touched nets, with ``metal/wires.py``.
 
@@ -183,6 +184,17 @@ Top: identification (``METAL_ECO=ident``, released)
        +0.070 ns at the fast corner
    * - wall time of ``make metal METAL_ECO=ident``, RTL to routed timing
      - 29 s
+   * - sign-off ``signoff/bert_1066.toml --only logic,timing,layout,decks``
+     - 23 checks passed in 8 min 57 s (``equiv``, ``electrical`` with the
+       select and its buffer at 8 loads each, ``frozen`` and ``slack`` among
+       them), at 2d4ce54 into ``build/signoff/bert_1066_ident_metal``
+   * - setup and hold slack, before and after (sign-off)
+     - +0.563 ns and +0.068 ns, both unchanged
+   * - sign-off ``frozen`` figures
+     - ``cells_added`` 1 (the twin of bit 0, which had no connection in the
+       start), removed, resized and moved 0, ``nets_rerouted`` 33
+   * - sign-off wire length of the top
+     - 1,369,092 um (base 1,367,412 um)
 
 Lane: registered status bit with reset (test change, never released)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,6 +220,9 @@ Lane: registered status bit with reset (test change, never released)
    * - farthest spare from its target
      - 332.5 um
      - 179.4 um
+   * - pins moved
+     - 42
+     - 47 (1 of existing cells, 46 of spares)
    * - nets rerouted (flow, sign-off ``nets_rerouted``)
      - 58, 59
      - 56, 58
