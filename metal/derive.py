@@ -458,13 +458,6 @@ def main():
             sys.exit(1)
         new_bit = new_sinks[key][2]
         edit = {"inst": name, "pin": pin, "why": "sink"}
-        # A sink that one new register joins, and whose values with that register at 0 are its present
-        # net's, changes only where the register's value reaches it: the new values are the present
-        # net's, flipped where the register is 1 and its cone passes it on. Synthesis of that form
-        # keeps the old logic and builds only the condition, where the cone alone would copy it. The
-        # condition is built from the whole cone back to registers and ports, so that synthesis sees
-        # how its inputs depend on each other; the patch step then reads layout nets for its parts
-        # where their values agree.
         # A sink whose new values are its present net's ORed or ANDed with a net that the layout
         # has (the identification under its register's select) takes one gate on that net.
         term = derivation.term(staged.value(old_bit), new.value(new_bit))
@@ -479,6 +472,13 @@ def main():
             say("  %s: present net %s %s/%s (%d drivers of its values)" % (
                 key, "ORed with" if kind == "or" else "ANDed with", drivers[0][0], drivers[0][1], len(drivers)))
             continue
+        # A sink that one new register joins, and whose values with that register at rest are its
+        # present net's, changes only where the register's value reaches it: the new values are the
+        # present net's, flipped where the register leaves its rest value and its cone passes it on. Synthesis of that form
+        # keeps the old logic and builds only the condition, where the cone alone would copy it. The
+        # condition is built from the whole cone back to registers and ports, so that synthesis sees
+        # how its inputs depend on each other; the patch step then reads layout nets for its parts
+        # where their values agree.
         derivation.whole = True
         derivation.limit = 20 * args.limit
         whole_cells = {}
