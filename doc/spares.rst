@@ -74,8 +74,9 @@ The mix follows the fixes that a metal change can make in this design:
   the others.
 
 Every gate input and the flop's D, SCD and SCE go to a tielo, and RESET_B to
-the tiehi, so that the flop is out of reset and a fix that uses it rewires
-only D and Q. A tie drives 8 pins at most, the
+the tiehi, so that the flop is out of reset and a fix that uses it rewires D
+and Q, and RESET_B to the reset of the register that it becomes (*Metal-only
+ECO of the 1,066 MT/s grade*). A tie drives 8 pins at most, the
 fanout limit of the kit and the sign-off, which takes three tielo cells for
 the 24 low inputs. The ties have no free pin, and a fix that needs a constant
 takes one from the inputs it frees.

@@ -179,7 +179,10 @@ behind no clock gate, with D, SCD and SCE tied low and RESET_B tied high, so
 they hold no pattern data and capture 0 on every edge. The STIL file lists
 them in a ``SpareCells`` block of its own (a ``UserKeywords`` extension,
 which other readers skip), and a pattern generator treats them as constant
-cells.
+cells. A register added in metal takes a spare flop and stays on no chain,
+since a metal change cannot reorder the chains, so the scan patterns of such
+a revision cannot load or observe it. Release 1.5's identification adds no
+register, and its STIL file is the base's.
 
 The scan description
 ~~~~~~~~~~~~~~~~~~~~
