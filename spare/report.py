@@ -165,7 +165,9 @@ def read_chains(path):
 
 # METAL ECO MAPPING
 CONNECT = re.compile(r"^metal_connect \{(\S+)\} (\S+) (inst|port) \{(\S+)\} (\S+)$")
-USED = re.compile(r"^  (\S+) \((\S+)\) on (\S+) \((\S+)\), ([0-9.]+) um from its target$")
+USED = re.compile(r"^  (\S+) \((\S+)\) on (\S+) \((\S+)\)(?:, with (\S+) \((\S+)\) after it)?, "
+                  r"([0-9.]+) um from its target$")
+BUFFER = re.compile(r"^  (\S+) \((\S+)\) on the net of (\S+), driving (\d+) new loads$")
 
 
 def read_connect(path):
@@ -185,25 +187,45 @@ def read_connect(path):
     return calls
 
 
-# Only the list of used spares is read from the mapping report: a line of its own for each.
+# The used spares are read from the mapping report: the count, each placed cell's spares with its
+# distance, and the spare buffers put on full source nets.
 def read_mapping(path):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise InputError(f"cannot read mapping {path}: {error}")
-    heads = [number for number, line in enumerate(lines) if re.match(r"^spares used: \d+$", line)]
-    if len(heads) != 1:
-        raise InputError(f"mapping {path} has {len(heads)} lines 'spares used: N', not one")
-    count = int(lines[heads[0]].split()[-1])
+
+    def section(pattern, name):
+        heads = [number for number, line in enumerate(lines) if re.match(pattern, line)]
+        if len(heads) != 1:
+            raise InputError(f"mapping {path} has {len(heads)} lines '{name}', not one")
+        return heads[0], int(re.match(pattern, lines[heads[0]]).group(1))
+
+    def body(head, count, pattern):
+        matches = []
+        for number in range(head + 1, head + 1 + count):
+            match = pattern.match(lines[number]) if number < len(lines) else None
+            if not match:
+                raise InputError(f"unreadable line {number + 1} of mapping {path}: "
+                                 f"{lines[number] if number < len(lines) else 'end of file'}")
+            matches.append(match.groups())
+        return matches
+
+    _, total = section(r"^spares used: (\d+)(?: in \d+ clusters.*)?$", "spares used: N")
     used = {}
-    for number in range(heads[0] + 1, heads[0] + 1 + count):
-        match = USED.match(lines[number]) if number < len(lines) else None
-        if not match:
-            raise InputError(f"unreadable line {number + 1} of mapping {path}: "
-                             f"{lines[number] if number < len(lines) else 'end of file'}")
-        cell, cell_master, spare, spare_master, distance = match.groups()
+    head, count = section(r"^cells and registers placed: (\d+)$", "cells and registers placed: N")
+    for cell, cell_master, spare, spare_master, after, after_master, distance in body(head, count, USED):
         used[unescape(spare)] = {"cell": unescape(cell), "cell_master": cell_master,
                                  "master": spare_master, "distance": float(distance)}
+        if after:
+            used[unescape(after)] = {"cell": unescape(cell), "cell_master": cell_master,
+                                     "master": after_master, "distance": float(distance)}
+    head, count = section(r"^spare buffers for the fanout limit: (\d+)$", "spare buffers for the fanout limit: N")
+    for spare, spare_master, source, loads in body(head, count, BUFFER):
+        used[unescape(spare)] = {"cell": f"buffer:{unescape(source)}", "cell_master": spare_master,
+                                 "master": spare_master, "distance": 0.0}
+    if len(used) != total:
+        raise InputError(f"mapping {path} lists {len(used)} used spares, its count says {total}")
     return used
 
 
