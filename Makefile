@@ -440,9 +440,7 @@ CHECKS_1066 = $(GRADE_CHECKS) xcheck release-1.4-fault check-timing-spare-fault 
     scan-spare-fault spare-report spare-report-fault spare-report-ident spare-report-ident-fault revision-check revision-check-fault \
     revision-sim revision-sim-synth revision-sim-fault revision-offset identification-sim identification-sim-synth \
     identification-sim-fault identification-sim-1000 identification-sim-handoff revision-check-ident-fault metal-fault \
-    metal-timing-compare-ident metal-timing-compare-lane
-# The identification ECO's revision checks, beside the grade's own checks.
-REHEARSAL_1066 = metal-ident-revision
+    metal-ident-revision metal-timing-compare-ident metal-timing-compare-lane
 
 # The step's status is written even when it fails: the recipe's shell stops at a failing command.
 beside_run = ( status=0; $(1) > build/beside/$(2).log 2>&1 || status=$$?; echo $$status > build/beside/$(2).rc )
@@ -469,12 +467,11 @@ signoff:
 	done; \
 	( for check in $(CHECKS_1000); do $(call beside_run,$(MAKE) GRADE=1000 $$check,1000_$$check); done ) & \
 	( for check in $(CHECKS_1066); do $(call beside_run,$(MAKE) GRADE=1066 $$check,1066_$$check); done ) & \
-	( for check in $(REHEARSAL_1066); do $(call beside_run,$(MAKE) GRADE=1066 $$check,1066_$$check); done ) & \
 	wait; \
 	for check in $(BESIDE_1000) $(CHECKS_1000); do \
 	    $(call beside_verdict,1000_$$check); \
 	done; \
-	for check in $(BESIDE_1066) $(CHECKS_1066) $(REHEARSAL_1066); do \
+	for check in $(BESIDE_1066) $(CHECKS_1066); do \
 	    $(call beside_verdict,1066_$$check); \
 	done; \
 	exit $$status
