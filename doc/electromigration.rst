@@ -1,0 +1,269 @@
+Current density of the supply grids
+===================================
+
+Each level carries VDD and VSS on a grid of its own. In the lane, Metal1
+rails of 0.44 um join TopMetal1 straps of 2.2 um at a pitch of 75.6 um
+through stacked vias (five cuts on each of Via1 to Via4, two on TopVia1),
+and Metal5 straps of 2.0 um cross the SRAMs' Metal4 supply pins. The top has
+the same rails under pairs of TopMetal1 straps, and TopMetal2 straps of
+2.2 um over the whole die, which are the macro's supply pins. TopVia2, one
+cut a via, joins TopMetal2 to the top's TopMetal1 and to the lanes' TopMetal1
+pins. We checked the DC current density of both nets at both levels of both
+grades against the kit's limits, with each grid drawing the highest current
+its own workload gives at the fast corner. All four grids pass, with the
+worst ratio of current to limit at 0.68.
+
+Limits
+------
+
+The limits are the ``DCCURRENTDENSITY AVERAGE`` values of the kit's
+technology LEF, read by the check from the kit's file at every run. The LEF
+gives them without a unit. We take the routing layers' values as mA per um of
+width and the cut layers' as mA a cut. Read as mA per um2 of cut, the limit
+of a Via1 cut would be 0.014 mA, and the layout could not meet it.
+
+.. list-table:: Limits of the kit's technology LEF
+   :header-rows: 1
+
+   * - layer
+     - limit
+   * - Metal1
+     - 1 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+   * - TopMetal1
+     - 15 mA/um
+   * - TopMetal2
+     - 16 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+   * - TopVia2
+     - 10 mA a cut
+
+Method
+------
+
+- Power. Each level has a power run of its own, a sign-off run of ``power``
+  alone on a configuration in ``em/`` that includes the level's sign-off
+  configuration and adds the fast corner with the kit's cell Liberty
+  (``sg13g2_stdcell_fast_1p32V_m40C``). The sign-off configurations and
+  their recorded figures do not change. The SRAMs take the kit's fast tables
+  at 1.32 V and -55 °C, and the 512 x 64 SRAM's copy in the flow's platform
+  differs from the kit's in one ``max_capacitance`` line. The run's instance
+  table gives each cell's and SRAM's power.
+- Solver. OpenROAD's power grid analysis (``analyze_power_grid -enable_em``)
+  reads the routed DEF, takes each instance's power from that table at the
+  Liberty's nominal 1.32 V, and writes the current of every resistor of the
+  net, one run a net. In a top, each lane draws the power of its own level's
+  run, spread by the solver over the lane's pins.
+- Mapping. A wire segment is judged at the widest shape of the net under
+  either of its ends, across the segment's direction, and a via at its cut
+  count, with the current shared evenly among the cuts. The solver takes the
+  cells' supply pins as shapes of the net, joined to the rail where they
+  overlap, so part of a rail's current runs through a pin's nodes. Those
+  segments are judged at the pin's width and listed apart as Metal1 at cell
+  pins.
+- Verdict. ``em/check.py`` gives each layer's worst ratio of current to limit
+  and where it lies, and fails on any ratio above 1, and on a missing file or
+  a line it cannot read.
+
+Feed
+----
+
+The top is fed at its TopMetal2 pins, which are the chip's feed: every node
+of the pins is an ideal source, as in the sign-off's IR drop. The straps then
+carry no current along their length in the model, so the check also judges
+each TopMetal2 strap as if the chip fed it at one end only, with the sum of
+its TopVia2 currents.
+
+A lane is fed where the top's grid drops onto it: at the TopVia2 landings of
+the top's TopMetal2 straps on the lane's TopMetal1 pins, 261 a net. The
+landings are read from the routed top of the same grade and moved into the
+lane's coordinates. The four lanes sit at different heights under the
+TopMetal2 pitch, so the lane runs once with each lane's landings and the
+worst of the four counts. The current out of each landing is judged against
+its TopVia2 cut, since the top's own run spreads a lane's current evenly over
+its pins.
+
+Workloads and corners
+---------------------
+
+Every grid is at the fast corner, with the cells at 1.32 V and -40 °C. The
+1,066 MT/s grade takes the sweep scenario of its sign-off, the highest power
+of its three scenarios at the typical corner (*Power of the 1,066 MT/s
+grade*, section Revision). The 1,000 MT/s grade has no clock gating and no
+power scenario in its sign-off configuration, so the grade's windows were
+scaled to 8 ns (the bench counts every step in clock cycles) and the lane was
+run in all three at the fast corner (``make em-workloads``). The sweep is
+again the highest.
+
+.. list-table:: Power of the 1,000 MT/s lane by scenario, fast corner
+   :header-rows: 1
+
+   * - scenario
+     - window at 8 ns
+     - lane
+   * - compare
+     - the whole workload run
+     - 64.46 mW
+   * - sweep
+     - 51,388 to 51,908 ns of the map run
+     - 80.97 mW
+   * - mbist
+     - 21,660 to 62,756 ns of the mbist run
+     - 67.65 mW
+
+The runs' lengths are the grade's scaled by 8/7.5 to the nanosecond (the map
+run 361,824 ns, the mbist run 269,216 ns), so the windows hold the same
+cycles. At the typical corner the same sweep gives 64.91 mW a lane and
+275.9 mW for the top (16.28 mW of its own), against 271.5 mW for release
+1.2's top in the sweep (289.57 mW at 7.5 ns) scaled to 8 ns. These runs took
+464 s side by side.
+
+.. list-table:: Grids and their power
+   :header-rows: 1
+
+   * - grid
+     - layout
+     - workload
+     - power at the fast corner
+   * - lane, 1,000 MT/s
+     - release 1.0's routed lane
+     - sweep at 8 ns
+     - 80.97 mW
+   * - top, 1,000 MT/s
+     - release 1.1's routed top (the ECO)
+     - sweep at 8 ns
+     - 344.12 mW (20.25 mW of its own)
+   * - lane, 1,066 MT/s
+     - release 1.4's routed lane
+     - sweep at 7.5 ns
+     - 64.95 mW
+   * - top, 1,066 MT/s
+     - release 1.4's routed top in the run below
+     - sweep at 7.5 ns
+     - 272.35 mW (12.56 mW of its own)
+
+Results
+-------
+
+The figures come from ``make em-check`` at commit f8954ab on an empty
+``build/em``, with ``EM_TOP_1066`` set to release 1.4's routed top (the
+``base`` variant), since release 1.5's ECO top was not yet built. The run
+took 600 s with four jobs, most of it in the two lanes' power runs. Each cell
+gives the worst ratio of current to limit over VDD, VSS and, in a lane, the
+four feeds.
+
+By default ``make em-check`` reads release 1.5's top, the ``metal_ident``
+variant with its design description and netlist (``EM_TOP_1066``,
+``EM_TOP_1066_DESIGN`` and ``EM_TOP_1066_SYNTH`` name another). A
+metal-only ECO keeps every cell and place, and the metal flow leaves the
+supply nets as they were (the top rehearsal's special nets equal the base's
+byte for byte), so only the ECO's activity can move the top's figures. That
+run has not been made here.
+
+.. list-table:: Worst ratio of current to limit by layer
+   :header-rows: 1
+
+   * - layer
+     - lane, 1,000
+     - top, 1,000
+     - lane, 1,066
+     - top, 1,066
+   * - Metal1 rails
+     - 0.565
+     - 0.196
+     - 0.544
+     - 0.181
+   * - Metal1 at cell pins
+     - 0.677
+     - 0.169
+     - 0.676
+     - 0.286
+   * - Via1 to Via4
+     - 0.078
+     - 0.047
+     - 0.063
+     - 0.040
+   * - Metal4 (SRAM pins)
+     - 0.022
+     - 0.001
+     - 0.021
+     - 0.001
+   * - Metal5
+     - 0.042
+     - 0.002
+     - 0.037
+     - 0.001
+   * - TopVia1
+     - 0.087
+     - 0.033
+     - 0.066
+     - 0.029
+   * - TopMetal1
+     - 0.107
+     - 0.007
+     - 0.087
+     - 0.005
+   * - TopMetal1 (lane pins in the top)
+     - 
+     - 0.020
+     - 
+     - 0.016
+   * - TopVia2
+     - 0.384 (landings)
+     - 0.036
+     - 0.319 (landings)
+     - 0.028
+   * - TopMetal2, fed over its pins
+     - 
+     - 0.000
+     - 
+     - 0.000
+   * - TopMetal2, each strap fed at one end
+     - 
+     - 0.298
+     - 
+     - 0.237
+
+The lanes' worst spots lie at the south-east corner of map bank 3's SRAM, on
+VSS. The TopMetal1 strap at x = 1,981.12 um takes the SRAM's current from
+its Metal5 straps, its landing at y = 541.54 um carries 3.84 mA in the
+1,000 MT/s lane (3.19 mA at 1,066 MT/s) through one TopVia2 cut, and the
+rails east of the strap (y = 480 to 503 um) carry up to 0.25 mA. In the tops
+the busiest TopMetal2 strap is VSS at y = 697.78 um, along the south edge
+of lane 1, with 10.5 mA (8.4 mA at 1,066 MT/s) if it were fed from one end. The
+1,066 MT/s grade's figures lie below the 1,000 MT/s grade's, since clock
+gating takes about a fifth off the lane's power.
+
+The report is ``build/em/em.rpt``. Each grid's solver runs are in
+``build/em/GRID``, and the power runs in ``build/em/power``.
+
+Fault cases
+-----------
+
+``make em-fault`` narrows the grade's VSS strap at x = 1,981.12 um from
+2.2 um to 0.02 um in a copy of the lane's DEF (``tests/cases/em_narrow_strap.txt``)
+and runs the same analysis with lane 0's landings. The check fails on
+TopMetal1 alone, at a ratio of 1.443 (0.433 mA). At 0.05 um the strap still
+passes at 0.681, because the current moves to the neighbouring straps through
+the rails as the strap narrows. The check also fails on a run folder without
+files, on a current file with a cut line and on a LEF without limits. The
+target took 38 s after the run above, whose lane power run it reads.
+
+What the figures cover
+----------------------
+
+The figures cover the average DC current of VDD and VSS at each grid's
+highest workload: the rails, straps and vias of both levels, the SRAMs'
+supply pins and the cells' supply pins as the solver models them. They leave
+out glitch power (the activity comes from a run without cell delays), the
+peak and RMS currents of a cycle, the cells' and SRAMs' internal metal, and
+the chip's grid above the TopMetal2 pins. A lane's power comes from its own
+run, which sees the activity of lane 0.
+
+Signal electromigration is not checked. The kit's technology LEF gives no AC
+current limits (peak or RMS) for signal nets, so there is no limit to judge
+a clock or data wire against.
