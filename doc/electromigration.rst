@@ -161,8 +161,12 @@ variant with its design description and netlist (``EM_TOP_1066``,
 ``EM_TOP_1066_DESIGN`` and ``EM_TOP_1066_SYNTH`` name another). A
 metal-only ECO keeps every cell and place, and the metal flow leaves the
 supply nets as they were (the top rehearsal's special nets equal the base's
-byte for byte), so only the ECO's activity can move the top's figures. That
-run has not been made here.
+byte for byte), so only the ECO's activity can move the top's figures. With
+``EM_TOP_1066`` naming release 1.4's top rehearsal (``metal_rev1``, a
+metal-only ECO on the same base, with the rehearsal's design description of
+release 1.4), the top drew 272.35 mW and every figure below came out the
+same to the digits shown (233 s, the other grids' runs kept). The run on
+release 1.5's top has not been made here.
 
 .. list-table:: Worst ratio of current to limit by layer
    :header-rows: 1

@@ -43,27 +43,36 @@ em_feeds_of = $(or $(EM_FEEDS_$(1)),$(1))
 .PHONY: em-check em-grids em-fault em-workloads
 
 # POWER RUNS
-# The fast corner must be the one the run measured, with the kit's cell Liberty.
+# The fast corner must be the one the run measured, with the kit's cell Liberty. A run follows the
+# layout that its grid names, so the grade's top runs again when EM_TOP_1066 names another variant.
 define em_power
-$(EM_BUILD)/power/$(1)/report.json: $(EM_DEF_$(1)) em/$(1).toml em/corners.toml $(EM_CONFIGS_$(1))
+$(EM_BUILD)/power/$(1)/report.json: $(EM_DEF_$(1)) em/$(1).toml em/corners.toml $(EM_CONFIGS_$(1)) $(EM_BUILD)/power/$(1).source
 	mkdir -p $(EM_BUILD)/power
 	$(SIGNOFF) em/$(1).toml $(EM_VARS_$(1)) --only power -j 1 --out $(EM_BUILD)/power/$(1) \
-	    > $(EM_BUILD)/power/$(1).log 2>&1 || { tail -20 $(EM_BUILD)/power/$(1).log; exit 1; }
-	grep -q "corner fast_1p32V_m40C" $$@ || { echo "the power run $(1) is not at the fast corner"; exit 1; }
-	grep -q "$(EM_FAST_LIB)" $(EM_BUILD)/power/$(1)/power/power.tcl || { echo "the power run $(1) read another cell Liberty"; exit 1; }
+	    > $(EM_BUILD)/power/$(1).log 2>&1 || { tail -20 $(EM_BUILD)/power/$(1).log; rm -f $$@; exit 1; }
+	grep -q "corner fast_1p32V_m40C" $$@ || { echo "the power run $(1) is not at the fast corner"; rm -f $$@; exit 1; }
+	grep -q "$(EM_FAST_LIB)" $(EM_BUILD)/power/$(1)/power/power.tcl \
+	    || { echo "the power run $(1) read another cell Liberty"; rm -f $$@; exit 1; }
 endef
 $(foreach grid,$(EM_GRIDS),$(eval $(call em_power,$(grid))))
+
+$(EM_BUILD)/power/%.source: em-force
+	mkdir -p $(@D)
+	echo "$(EM_DEF_$*) $(EM_VARS_$*)" | cmp -s - $@ || echo "$(EM_DEF_$*) $(EM_VARS_$*)" > $@
+
+.PHONY: em-force
+em-force:
 
 # LANE FEEDS
 # The top's vias onto each lane, in the lane's coordinates.
 define em_feed
-$(foreach lane,$(EM_LANES),$(EM_BUILD)/feed/$(1)/$(lane).feed) &: $(EM_DEF_$(EM_TOP_$(1))) em/feed.tcl
+$(foreach lane,$(EM_LANES),$(EM_BUILD)/feed/$(1)/$(lane).feed) &: $(EM_DEF_$(EM_TOP_$(1))) $(EM_BUILD)/power/$(EM_TOP_$(1)).source em/feed.tcl
 	rm -rf $(EM_BUILD)/feed/$(1)
 	mkdir -p $(EM_BUILD)/feed/$(1)
 	EM_LEFS="$(EM_LEFS) $(EM_VIEW_$(EM_TOP_$(1)))" EM_DEF=$(EM_DEF_$(EM_TOP_$(1))) EM_BLOCK=lane EM_CUT=TopVia2 \
 	    EM_OUT=$(EM_BUILD)/feed/$(1) timeout $(EM_TIMEOUT) openroad -exit em/feed.tcl > $(EM_BUILD)/feed/$(1)/feed.log 2>&1 \
-	    || { tail -5 $(EM_BUILD)/feed/$(1)/feed.log; exit 1; }
-	grep -q "^EM FINISHED" $(EM_BUILD)/feed/$(1)/feed.log
+	    || { tail -5 $(EM_BUILD)/feed/$(1)/feed.log; rm -f $(EM_BUILD)/feed/$(1)/*.feed; exit 1; }
+	grep -q "^EM FINISHED" $(EM_BUILD)/feed/$(1)/feed.log || { rm -f $(EM_BUILD)/feed/$(1)/*.feed; exit 1; }
 endef
 $(foreach grid,lane lane_1066,$(eval $(call em_feed,$(grid))))
 
