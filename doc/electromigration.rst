@@ -1,7 +1,7 @@
 Current density of the supply grids
 ===================================
 
-Each level carries VDD and VSS on a grid of its own. In the lane, Metal1
+Each level carries VDD and VSS on a separate grid. In the lane, Metal1
 rails of 0.44 um join TopMetal1 straps of 2.2 um at a pitch of 75.6 um
 through stacked vias (five cuts on each of Via1 to Via4, two on TopVia1),
 and Metal5 straps of 2.0 um cross the SRAMs' Metal4 supply pins. The top has
@@ -10,7 +10,7 @@ the same rails under pairs of TopMetal1 straps, and TopMetal2 straps of
 cut a via, joins TopMetal2 to the top's TopMetal1 and to the lanes' TopMetal1
 pins. We checked the DC current density of both nets at both levels of both
 grades against the kit's limits, with each grid drawing the highest current
-its own workload gives at the fast corner. All four grids pass, with the
+of its workloads at the fast corner. All four grids pass, with the
 worst ratio of current to limit at 0.68.
 
 Limits
@@ -45,7 +45,7 @@ of a Via1 cut would be 0.014 mA, and the layout could not meet it.
 Method
 ------
 
-- Power. Each level has a power run of its own, a sign-off run of ``power``
+- Power. Each level has a separate power run, a sign-off run of ``power``
   alone on a configuration in ``em/`` that includes the level's sign-off
   configuration and adds the fast corner with the kit's cell Liberty
   (``sg13g2_stdcell_fast_1p32V_m40C``). The sign-off configurations and
@@ -56,7 +56,7 @@ Method
 - Solver. OpenROAD's power grid analysis (``analyze_power_grid -enable_em``)
   reads the routed DEF, takes each instance's power from that table at the
   Liberty's nominal 1.32 V, and writes the current of every resistor of the
-  net, one run a net. In a top, each lane draws the power of its own level's
+  net, one run a net. In a top, each lane draws the power of the lane's
   run, spread by the solver over the lane's pins.
 - Mapping. A wire segment is judged at the widest shape of the net under
   either of its ends, across the segment's direction, and a via at its cut
@@ -84,7 +84,7 @@ landings are read from the routed top of the same grade and moved into the
 lane's coordinates. The four lanes sit at different heights under the
 TopMetal2 pitch, so the lane runs once with each lane's landings and the
 worst of the four counts. The current out of each landing is judged against
-its TopVia2 cut, since the top's own run spreads a lane's current evenly over
+its TopVia2 cut, since the top's run spreads a lane's current evenly over
 its pins.
 
 Workloads and corners
@@ -118,7 +118,7 @@ again the highest.
 The runs' lengths are the grade's scaled by 8/7.5 to the nanosecond (the map
 run 361,824 ns, the mbist run 269,216 ns), so the windows hold the same
 cycles. At the typical corner the same sweep gives 64.91 mW a lane and
-275.9 mW for the top (16.28 mW of its own), against 271.5 mW for release
+275.9 mW for the top (16.28 mW in the top's logic), against 271.5 mW for release
 1.2's top in the sweep (289.57 mW at 7.5 ns) scaled to 8 ns. These runs took
 464 s side by side.
 
@@ -136,7 +136,7 @@ cycles. At the typical corner the same sweep gives 64.91 mW a lane and
    * - top, 1,000 MT/s
      - release 1.1's routed top (the ECO)
      - sweep at 8 ns
-     - 344.12 mW (20.25 mW of its own)
+     - 344.12 mW (20.25 mW in the top's logic)
    * - lane, 1,066 MT/s
      - release 1.4's routed lane
      - sweep at 7.5 ns
@@ -144,7 +144,7 @@ cycles. At the typical corner the same sweep gives 64.91 mW a lane and
    * - top, 1,066 MT/s
      - release 1.4's routed top in the run below
      - sweep at 7.5 ns
-     - 272.35 mW (12.56 mW of its own)
+     - 272.35 mW (12.56 mW in the top's logic)
 
 Results
 -------
@@ -265,7 +265,7 @@ highest workload: the rails, straps and vias of both levels, the SRAMs'
 supply pins and the cells' supply pins as the solver models them. They leave
 out glitch power (the activity comes from a run without cell delays), the
 peak and RMS currents of a cycle, the cells' and SRAMs' internal metal, and
-the chip's grid above the TopMetal2 pins. A lane's power comes from its own
+the chip's grid above the TopMetal2 pins. A lane's power comes from the lane's
 run, which sees the activity of lane 0.
 
 Signal electromigration is not checked. The kit's technology LEF gives no AC
