@@ -425,7 +425,8 @@ early-bert:
 # configuration, then each grade's own checks that the sign-off command does not make and its
 # hand-off set with the read-backs. The grades' sign-off runs go side by side, as do their own checks,
 # and the strict antenna runs of both grades and the check's fault case (about 12 minutes each), the
-# grade's power scenarios and the lane's metal-only test change go beside them. Every step runs even
+# grade's power scenarios, the lane's metal-only test change and the current density check of both
+# grades' supply grids go beside them. Every step runs even
 # when one before it fails, and the target fails if any did; build/beside holds each step's log.
 # SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the sign-off runs of 1.1 and of the grade (--record
 # renews their rows of runs/signoff.csv).
@@ -433,14 +434,14 @@ SIGNOFF_ARGS ?=
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 5
 BESIDE_1000 = antenna-strict antenna-strict-fault
-BESIDE_1066 = antenna-strict power-check metal-rehearsal-lane
+BESIDE_1066 = antenna-strict power-check metal-rehearsal-lane em-check
 GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-endpoints-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
 CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault check-timing-spare-fault handoff-sta-spare-fault
 CHECKS_1066 = $(GRADE_CHECKS) xcheck release-1.4-fault check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault \
     scan-spare-fault spare-report spare-report-fault spare-report-ident spare-report-ident-fault revision-check revision-check-fault \
     revision-sim revision-sim-synth revision-sim-fault revision-offset identification-sim identification-sim-synth \
     identification-sim-fault identification-sim-1000 identification-sim-handoff revision-check-ident-fault metal-fault \
-    metal-ident-revision metal-timing-compare-ident metal-timing-compare-lane
+    metal-ident-revision metal-timing-compare-ident metal-timing-compare-lane em-fault
 
 # The step's status is written even when it fails: the recipe's shell stops at a failing command.
 beside_run = ( status=0; $(1) > build/beside/$(2).log 2>&1 || status=$$?; echo $$status > build/beside/$(2).rc )
@@ -492,3 +493,4 @@ include spare/spare.mk
 include power/scenarios.mk
 include scripts/checks.mk
 include metal/metal.mk
+include em/em.mk
