@@ -97,6 +97,7 @@ step metal-fault make metal-fault
 step identification-sim-fault make GRADE=1066 identification-sim-fault
 step revision-check-ident-fault make GRADE=1066 revision-check-ident-fault
 step spare-report-ident-fault make GRADE=1066 spare-report-ident-fault
+step em-fault make em-fault
 
 wait
 for name in $NAMES; do
