@@ -206,6 +206,32 @@ routed DEF of release 1.4, with ``keep`` = ``base_layers``, ``ports``,
 ``pins``, ``pin_order`` and ``outline``, and ``files.synth`` is the patched
 RTL's netlist, so that ``equiv`` proves the routed ECO equal to it.
 
+Which layout each check reads
+-----------------------------
+
+From release 1.5 the grade's top has two layouts in the build: the base,
+release 1.4's routed top (variant ``base``), and the released top, the
+identification's ECO on it (variant ``metal_ident``). A check of what the ECO
+can change reads the released top. A check of what it cannot change reads
+the base, which release 1.4's reference hashes hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - read by
+   * - released top (``metal_ident``)
+     - the sign-off ``bert_1066``, flat timing, the power scenarios and IR
+       drop, the current density check, the strict antenna check, the
+       revision check after routing and the identification test (the whole
+       word), the ECO's spare report, the hand-off set and its manifest
+   * - base (``base``)
+     - the floorplan check, scan shift simulation, the STIL scan
+       description, the spare placement report, the revision check after
+       synthesis, release 1.4's hash check and ``[frozen]``'s start
+
+The lane has one layout, release 1.4's, and every check reads it.
+
 Routed timing
 -------------
 
