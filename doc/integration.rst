@@ -154,6 +154,15 @@ spare report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``) with
 the place of every spare and the clock leaf of every spare flop, which a
 metal fix on the chip starts from. The 1,000 MT/s grade has no spares.
 
+Release 1.5's identification (next section) is the first metal fix. It uses
+11 spares of the top in 3 clusters beside the control port (c27, c28 and
+c37: 3 multiplexers, 2 NOR2, 2 inverters of drive 2, 1 of drive 4, 1 AOI21,
+1 OAI21 and 1 NAND2) and moves bit 0 of the metal revision onto its twin.
+The top has 613 spares left, every flop among them, and every lane keeps all
+752. The hand-off set adds the released top's spare report
+(``spares/bert_ident_spares.rpt``), which lists the used spares by kind and
+cluster apart from the free ones.
+
 Identification
 --------------
 
@@ -385,6 +394,18 @@ Static IR drop at the sweep is 0.11% in a lane and 0.69% at the top
 (``runs/release_1_3.rst``). These too are estimates. The
 SRAM figures rest on the kit's views, and the lane's own run shows almost no
 power in its SRAMs, so the macro's total is not stated here.
+
+The supply grids of both levels of both grades carry their highest DC current
+within the kit's limits (*Current density of the supply grids*, ``make
+em-check``). With the chip's feed over the whole TopMetal2 pins and each grid
+at its highest workload at the fast corner (1.32 V), the worst ratio of
+current to limit at 1,000 MT/s (344 mW for the top) is 0.68, on Metal1 in a
+lane (0.57 on the rails). The TopVia2 cut that lands on a lane carries 3.8 mA
+of its 10 mA (0.38), and the lane's TopMetal1 is at 0.11. At 1,066 MT/s
+(272 mW) the same figures are 0.68, 0.32 and 0.09. If the chip fed each
+TopMetal2 strap from one end only, the busiest strap would carry 10.5 mA
+(8.4 mA at 1,066 MT/s), 0.30 of its 35.2 mA limit. Signal nets are not
+checked for electromigration, since the kit's LEF gives no AC current limits.
 
 Antennas
 --------
