@@ -791,3 +791,90 @@ bench's reads of empty offsets. M1 is the RTL change, a patch on release
      - passes (release 1.4 run: bench, coverage 99.2% and 98.5%, mutants
        27 of 30 and 19 of 20 at ``bert_1066``; no bench run reads 0x0C0,
        and the test reads 0 on the RTL and both netlists)
+
+Identification in metal: metal revision 1 of the 1,066 MT/s grade
+-----------------------------------------------------------------
+
+Release 1.5 takes release 1.4's routed layouts as the grade's base and adds
+the block's identification to the top as a metal-only ECO, with three fixes
+to the metal flow and a current density check of the supply grids
+(``doc/metal_eco.rst``, ``doc/electromigration.rst``, *Interface
+specification*, section Identification). These rows come from the review of
+that plan against release 1.4's revision patch, the top's read path, the
+metal flow and its rehearsals, the sign-off configurations, the spare note
+and a routed top of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 20 10
+
+   * - id
+     - finding
+     - fix
+     - covered by
+     - status
+   * - I1
+     - Applied in the grade's patches, the identification would be
+       synthesized into the base: release 1.4's hashes fail and the
+       derivation finds no change.
+     - ``metal/identification.patch`` goes on the metal ECO's own RTL copy
+       after ``metal/revision_1.patch`` (``METAL_PATCHES_ident``). The base
+       is synthesized from ``designs/bert_1066.json`` as before, and
+       ``bert_1066`` signs off ``designs/bert_1066_ident.json`` with the
+       ECO's netlist.
+     - ``make release-1.4-check`` after every grade flow, with
+       ``release-1.4-fault``; the derivation report
+     - passes (release 1.5 run: all 12 files of the lane and top equal
+       release 1.4's; the derivation lists bit 0's move and the D pins of
+       ``reg_rdata`` bits 8, 13, 17, 22, 25, 27 and 30 alone)
+   * - I2
+     - The hand-off and the checks read the base, or reject the ECO.
+     - Each consumer reads a named layout (``doc/metal_eco.rst``, section
+       Which layout each check reads): the hand-off set, the antenna,
+       revision, identification and current density checks the released
+       top, the floorplan, scan and spare placement checks the base. The
+       spare report of the ECO counts used spares and the moved twin apart.
+     - ``make GRADE=1066 handoff`` with its manifest,
+       ``identification-sim-handoff``, ``spare-report-ident`` and its fault
+       case
+     - passes (release 1.5 run: the manifest names ``metal_ident``, the
+       hand-off netlists read 0x4A422101)
+   * - I3
+     - The select net has room for seven more loads, so an identification
+       with more 1 bits stops the mapping.
+     - Where a source has no room, the mapping puts a free spare buffer on
+       it and drives the new loads from that.
+     - sign-off ``electrical``, ``make metal-fault`` (24 OR terms, every
+       buffer in use, a full select)
+     - passes (release 1.5 run: the seven terms fill the select and its
+       buffer to 8 loads each, no spare buffer needed; the 24-term case
+       takes 3 spare buffers)
+   * - I4
+     - Electromigration judged at the sign-off's typical power would miss
+       21% of the current at 1.32 V and the ungated 1,000 MT/s grade's
+       peak, and the top has no stated feed.
+     - Power runs apart from the sign-off configurations, at the fast
+       corner with each grid's highest workload; the top fed at its
+       TopMetal2 pins, each strap also judged as fed from one end.
+     - ``make em-check`` on the four grids, ``make em-fault``
+     - passes (release 1.5 run: worst ratio 0.68, Metal1 at a lane's cell
+       pins; the narrowed strap fails at 1.44)
+   * - I5
+     - With one NAND2 and one NOR2 a cluster, a fix of 15 such gates needs
+       at least 9 clusters.
+     - The mapping lets spares stand in for each other's kinds (an AOI21 or
+       OAI21 for a NOR2 or NAND2 with a tie), charges for each cluster it
+       opens, and builds an OR term from one multiplexer with a tie.
+     - the lane's test change: clusters, farthest spare, sign-off slack
+     - passes (release 1.5 run: 20 spares in 5 clusters against 21 in 11,
+       farthest 179.4 um against 332.5 um, read path +0.436 ns against
+       +0.234 ns)
+
+Also noted, and done: a used spare flop's ``RESET_B`` goes to the nearest
+driver of its register's reset with room under the fanout limit, with
+inverters where the register resets to 1 (the lane's test register has the
+lane's reset); the route stage's timing is taken at the slow and the fast
+corner in sessions of their own with the functional constraints and the
+sign-off's extraction settings, and ``make metal-timing-compare`` holds it
+within 0.05 ns of the sign-off through the moved pins; release 1.4's
+reference hashes include the database, SDC and scan chain list.
