@@ -16,8 +16,12 @@ built in the release 1.2 run (``runs/release_1_2.rst``) and again in the
 release 1.3 run at commit 4c407af (``runs/release_1_3.rst``, 53 files each),
 where the grade's set is the power revision's; its mbist files hold gates
 shut whose registers do not clock in that mode (*Stand-alone constraints*,
-section Endpoints on held clocks). The figures below are the 1,000 MT/s
-set's.
+section Endpoints on held clocks). From release 1.5 the grade's set is
+written from the released top, the identification's metal-only ECO
+(``metal_ident``), with release 1.4's lane. Its manifest names that folder,
+and ``make GRADE=1066 identification-sim-handoff`` reads the identification
+from its netlists. Its STIL file is traced from the base, whose chains the
+ECO keeps. The figures below are the 1,000 MT/s set's.
 
 The figures below are from release 1.1 unless they say otherwise. Its set
 was rebuilt at commit 1f7b51f on the build of release 1.1's ``make
@@ -71,6 +75,12 @@ Contents
        distance from the logic to each kind, and the revision ties and
        their twins
      - ``make spare-report`` on each level's routed DEF and spare plan
+   * - ``spares/bert_ident_spares.rpt``
+     - the 1,066 MT/s grade only, from release 1.5: the spares that the
+       identification used, by kind and cluster, the moved twin, and the
+       free spares' counts and distances
+     - ``make GRADE=1066 spare-report-ident`` on the released top's DEF and
+       the ECO's mapping
    * - ``reports/``
      - the reports of the checks below
      -

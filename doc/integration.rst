@@ -370,7 +370,7 @@ to the pins is outside that budget. With the workload run's activity at the
 typical corner the sign-off runs give 222.5 mW for the top, 206.9 mW of it
 in its six SRAMs, and 51.7 mW for each lane. These are estimates.
 
-At 1,066 MT/s, release 1.3 gates the clocks of idle registers. For the
+At 1,066 MT/s, from release 1.3, the clocks of idle registers are gated. For the
 chip's power budget, each scenario of the bench gives, at the typical
 corner (the top's figure includes its four lanes):
 
@@ -381,17 +381,18 @@ corner (the top's figure includes its four lanes):
      - lane
      - top
    * - compare: PRBS compare on all lanes, map off
-     - 26.9 mW
-     - 117.2 mW
+     - 27.4 mW
+     - 119.2 mW
    * - sweep: two-cycle dwells with the map counting, the peak
-     - 51.8 mW
-     - 217.3 mW
+     - 52.3 mW
+     - 219.4 mW
    * - mbist: all 22 SRAMs marching
-     - 28.9 mW
-     - 135.8 mW
+     - 29.4 mW
+     - 137.7 mW
 
-Static IR drop at the sweep is 0.11% in a lane and 0.69% at the top
-(``runs/release_1_3.rst``). These too are estimates. The
+Static IR drop at the sweep is 0.13% in a lane and 0.67% at the top
+(release 1.5, ``runs/release_1_5.rst``). The spares add their leakage and the
+spare flops' clock pins, within 2% of release 1.3's figures. These too are estimates. The
 SRAM figures rest on the kit's views, and the lane's own run shows almost no
 power in its SRAMs, so the macro's total is not stated here.
 
