@@ -30,11 +30,11 @@ bert_1066,exceptions,12
 bert_1066,hold_slack_ns,0.068
 bert_1066,max_delays_ns,7.5
 bert_1066,period_ns,7.5
-bert_1066,power_mw,219.354
+bert_1066,power_mw,219.355
 bert_1066,setup_slack_ns,0.562824
-bert_1066,synth_cells,6178
+bert_1066,synth_cells,6200
 bert_1066,timed_endpoints,21782
-bert_1066,wire_length_um,1.36741e+06
+bert_1066,wire_length_um,1.36909e+06
 lane,bench_channel_bits_per_cycle,256
 lane,bench_cycles,3372
 lane,bench_lane_bits_per_cycle,64
