@@ -244,3 +244,17 @@ metal-timing-compare-ident:
 
 metal-timing-compare-lane:
 	$(MAKE) metal-timing-compare metal-timing-compare-fault METAL_ECO=lane_status
+
+# PICTURE
+# The released top around the control port: free spares, the ECO's used spares and the revision cells,
+# and the nets it routed again, scaled down into doc/images.
+METAL_PICTURE_AREA = 1330 2640 1730 2940
+.PHONY: metal-picture
+metal-picture:
+	LEF_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	    $(foreach macro,$(MACROS_bert),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) build/lane_1066/views/lane.lef" \
+	    DEF_FILE=$(METAL_IDENT_RESULTS)/6_final.def USED="$$(grep -oE 'spare_c[0-9]+_[a-z0-9]+' build/metal/ident/mapping.rpt | sort -u)" \
+	    NETS="$$(cat build/metal/ident/touched_nets.txt)" AREA="$(METAL_PICTURE_AREA)" IMAGE_FILE=$(CURDIR)/build/metal/ident/ident.png \
+	    $(PICTURE) metal/image.tcl > build/metal/ident/image.log 2>&1 || { tail -5 build/metal/ident/image.log; exit 1; }
+	mkdir -p doc/images
+	convert build/metal/ident/ident.png -resize 900x -colors 64 doc/images/bert_1066_ident.png
