@@ -165,8 +165,10 @@ byte for byte), so only the ECO's activity can move the top's figures. With
 ``EM_TOP_1066`` naming release 1.4's top rehearsal (``metal_rev1``, a
 metal-only ECO on the same base, with the rehearsal's design description of
 release 1.4), the top drew 272.35 mW and every figure below came out the
-same to the digits shown (233 s, the other grids' runs kept). The run on
-release 1.5's top has not been made here.
+same to the digits shown (233 s, the other grids' runs kept). The release 1.5
+run (``make signoff`` of a clean f2671de, ``runs/release_1_5.rst``) checked
+release 1.5's top, and every figure below came out the same again; the check
+took 1,042 s there, beside the sign-off runs.
 
 .. list-table:: Worst ratio of current to limit by layer
    :header-rows: 1
