@@ -358,3 +358,27 @@ Runs
      - 0
      - 1,508,371 / 6,984,014 die at both grades
      - release_1_4.rst
+   * - metal-only ECOs of release 1.5: the identification on the top, the
+       lane's test change with its reset
+     - bert_1066 / lane_1066_status
+     - metal stages, routed timing at both corners, sign-off (whole at the
+       top; logic, timing, layout and decks at the lane)
+     - +0.563 / +0.393
+     - 0
+     - +0.068 / +0.060
+     - 0
+     - 0
+     - no cell added, removed, moved or resized
+     - metal_rehearsals.rst
+   * - release 1.5, make signoff from a clean checkout (f2671de)
+     - lane / bert / lane_1066 / bert_1066 (the identification's ECO)
+     - both grades to GDS, release 1.4's base checked by hash, the
+       identification ECO, four sign-off runs and the lane test change's,
+       flat, current density, own checks, both hand-off sets; exit 0
+     - +0.494 / +0.255 / +0.639 / +0.563; grade flat +0.563
+     - 0
+     - +0.062 / +0.073 / +0.060 / +0.068; grade flat +0.068
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades
+     - release_1_5.rst

@@ -14,44 +14,51 @@ its strobe delay on the sampled strobe edge. The design holds 22 SRAMs.
 
 ![The top level after routing: four lanes in a column on the west edge, the north band with the program and results SRAMs, the spine on the east edge](doc/images/bert_final.png)
 
-This is **release 1.4**, commit 33c11fe: two speed grades of the block,
+This is **release 1.5**, commit d1d45ab: two speed grades of the block,
 built from one tree. The 1,000 MT/s grade is release 1.1 as released (release
 1.0's routed layouts with one functional ECO on the top, `doc/eco.rst`). The
-1,066 MT/s grade (core clock 7.5 ns, `doc/speed_grade.rst`) is now its
-spare-cell revision: release 1.3's power revision (`doc/power_1066.rst`) with
-spare cells on the base layers of both levels (`doc/spares.rst`), a
-metal-programmable revision register in the top (`METAL_REVISION`, which
-reads 0), and a scripted metal-only ECO flow, rehearsed on both levels
-(`doc/metal_eco.rst`, `runs/metal_rehearsals.rst`). It is a drop-in for
-release 1.3, with the same outline, pins, pin order, clocks and targets.
-`signoff/pending` is empty.
+1,066 MT/s grade (core clock 7.5 ns, `doc/speed_grade.rst`) is now metal
+revision 1: release 1.4's routed lane and top, with spare cells in both
+levels (`doc/spares.rst`), are the grade's base, checked against their
+reference hashes in every build, and the top carries the block's
+identification at offset 0x0C0 (0x4A422101: product code 0x4A42, speed grade
+2, base-layer revision 1, metal revision 1), added as a metal-only ECO on that
+base with 11 spare cells (`doc/metal_eco.rst`, *Interface specification*,
+section Identification). The metal flow now adds registers with their reset,
+builds a fix from the kinds that the nearby clusters hold, and takes its
+routed timing as the sign-off does; the supply grids of both levels of both
+grades are checked for DC current density (`doc/electromigration.rst`). The
+grade is a drop-in for release 1.4, with the same outline, pins, pin order,
+clocks, base layers and targets. `signoff/pending` is empty.
 
 One `make signoff GRADE_SIGNOFF_ARGS=--record` from a clean checkout of
-commit c2e02b6 (empty build and home folders, 4,587 s, exit status 0) built
-both grades and both rehearsals, and gave SIGNOFF PASS at `lane` (30 checks),
-`bert` (32), `lane_1066` (30), `bert_1066` (31) and the top rehearsal
-`bert_1066_rev1` (31, `frozen` with `base_layers` among them); the lane
-rehearsal passed all 23 checks of its run, and every own check of both
-grades passed (51 steps). Commit 33c11fe adds the top rehearsal's recorded
-rows and notes only, and `signoff run --release` on that build at 33c11fe
-gave SIGNOFF PASS at `lane` (30 checks), `bert` (32), `lane_1066` (31) and
-`bert_1066` (32, `frozen`, `levels` and `record` among them),
-`runs/release_1_4.rst`. The commits after 33c11fe change notes only.
+commit f2671de (empty build and home folders, 3,638 s, exit status 0) built
+release 1.1, release 1.4's base layouts of the grade and the identification's
+ECO, and gave SIGNOFF PASS at `lane` (30 checks), `bert` (32), `lane_1066`
+(30) and `bert_1066` (31, the ECO's top, `frozen` with `base_layers` against
+release 1.4's routed top among them); the lane's metal test change passed all
+23 checks of its run, and every own check of both grades passed (60 steps).
+Commit d1d45ab adds the renewed rows of `bert_1066` and notes only, and
+`signoff run --release` on that build at d1d45ab gave SIGNOFF PASS at all
+four configurations (`runs/release_1_5.rst`). The commits after d1d45ab
+change notes only.
 
-![The 1,066 MT/s top of release 1.4 after routing](doc/images/bert_1066_final.png)
+![The 1,066 MT/s top of release 1.5 around the control port: the spare clusters (green), the revision cells (yellow) and the nets that the identification routed again (cyan)](doc/images/bert_1066_ident.png)
+
+![The 1,066 MT/s top after routing: release 1.4's base layers, which release 1.5 keeps](doc/images/bert_1066_final.png)
 
 ![The 1,066 MT/s lane of release 1.4 with its 47 spare clusters highlighted](doc/images/lane_1066_spares.png)
 
 ## Targets and results
 
-Figures come from the release 1.4 run (`make signoff` of commit c2e02b6,
-`runs/release_1_4.rst`); the 1,000 MT/s column is release 1.1's, which that
+Figures come from the release 1.5 run (`make signoff` of commit f2671de,
+`runs/release_1_5.rst`); the 1,000 MT/s column is release 1.1's, which that
 run repeated. Bench figures are the sign-off `bench` check's, and the bench
 runs at each grade's own period.
 
-| target | specification | 1,000 MT/s (release 1.1) | 1,066 MT/s (release 1.4) | run |
+| target | specification | 1,000 MT/s (release 1.1) | 1,066 MT/s (release 1.5) | run |
 | --- | --- | --- | --- | --- |
-| die area (locked goal) | lane at most 1,509,000 um2, top at most 6,985,000 um2 | 1,508,371 um2 (2,204.64 x 684.18 um), 6,984,014 um2 (2,300.4 x 3,036 um) | the same outline, pins and pin order (sign-off `frozen` against 1.1) | sign-off `goals`, `frozen` |
+| die area (locked goal) | lane at most 1,509,000 um2, top at most 6,985,000 um2 | 1,508,371 um2 (2,204.64 x 684.18 um), 6,984,014 um2 (2,300.4 x 3,036 um) | the same outline, pins and pin order (sign-off `frozen` against release 1.4's routed top, which release 1.4 held to 1.1's) | sign-off `goals`, `frozen` |
 | core clock, slow corner with OCV | 125 MHz and 133.3 MHz | setup slack +0.494 ns (lane), +0.255 ns (top), +0.402 ns flat | +0.639 ns (lane), +0.563 ns (top), +0.563 ns flat | sign-off `slack`, `make flat-timing` |
 | control clock, scan shift | 62.5 and 66.7 MHz, 50 MHz | met in func, mbist and shift at every corner | met in func, mbist and shift at every corner | sign-off `slack` |
 | hold, also at the fast corner | 50 ps uncertainty | +0.062 ns (lane), +0.073 ns (top), +0.015 ns flat | +0.060 ns (lane), +0.068 ns (top), +0.068 ns flat | sign-off `slack`, `make flat-timing` |
@@ -60,19 +67,21 @@ runs at each grade's own period.
 | strobe loop | at most 4 cycles pin to pin | 3 | 3 | bench run strobe |
 | memory BIST | all 22 SRAMs in at most 30,000 cycles | 5,142 cycles | 5,142 cycles | bench run mbist |
 | alignment candidates | 3 to 9 a lane | 3 | 3 | `runs/first_synthesis.rst` |
-| cells | about 130,000 | 109,738 synthesized (4 x 25,650 lane, 7,138 top) | 101,254 synthesized (4 x 23,769 lane, 6,178 top) with 871 and 271 clock gates, and 3,632 spare cells | sign-off `size`, spare report |
+| cells | about 130,000 | 109,738 synthesized (4 x 25,650 lane, 7,138 top) | 101,254 synthesized for the base (4 x 23,769 lane, 6,178 top; the ECO's netlist 6,200) with 871 and 271 clock gates, and 3,632 spare cells; no cell added in metal | sign-off `size`, `frozen`, spare report |
 | partition utilization | 62% at the floorplan | 61.4% (68.1% after scan, tree and repair) | 62.32% with the spares (61.59% without) | `make check-floorplan`, sign-off `placement` |
 | channels between lanes | at most 40 um | 5.04, 15.12 and 5.04 um | the same | `make check-floorplan` |
 | SRAM path setup slack | at least 0.3 ns | +0.542 ns (outputs), +4.005 ns (inputs), flat | +0.638 ns (outputs), +4.234 ns (inputs), flat; gate enables +0.563 ns | `make flat-timing` |
 | scan chains | 20, each within 10% of its level's mean | lane 1,594 to 1,595, top 523 to 524; all 20 shift correctly | lane 1,597, top 523 to 524; all 20 shift correctly through the gated flops; 227 spare flops on no chain | `make check-floorplan`, `make scan-sim` |
 | static IR drop | 3% a rail (2% lane, 1% top) | 0.11% (lane), 0.65% (top) | 0.13% (lane), 0.67% (top), at the sweep | sign-off `ir` |
 | power, typical corner, by scenario | 1,066 MT/s: 30% less than release 1.2 on compare, 15% in the sweep, no scenario more; within 2% of release 1.3 | 51.7 mW a lane, 222.5 mW top (estimates) | compare 27.4 mW a lane, 119.2 mW top (at most 37.9 and 163.7); sweep 52.3 and 219.4 mW (at most 57.65 and 246.13); mbist 29.4 and 137.7 mW (release 1.2: 54.1/233.9, 67.8/289.6, 57.3/254.7); against release 1.3 lane +1.9%, +1.0%, +1.6% and top +1.6%, +0.9%, +1.3% | sign-off `power`, `make GRADE=1066 power-check` |
+| current density of the supply grids | DC limits of the kit's technology LEF, each layer, at the highest current | lane 0.68, top 0.20 (Metal1), TopVia2 onto a lane 0.38, at 81.0 and 344.1 mW (sweep, fast corner) | lane 0.68, top 0.29 (Metal1), TopVia2 onto a lane 0.32, at 65.0 and 272.4 mW (sweep, fast corner); the top fed at its TopMetal2 pins | `make em-check` |
 | spare cells | about 2% of the lane's cell area, a cluster of the common fix cells with one scan flop on the free-running tree | none | lane 47 clusters (752 cells, 10,318 um2), top 39 (624 cells, 8,562 um2); every spare in its planned place, inputs tied, flops clocked from `clk` | `make GRADE=1066 spare-report` |
-| revision register | read-only, set by one metal connection a bit | none | `METAL_REVISION` at 0x0C0 reads 0; each bit's tie on its read gate, the twin 1.92 um away | `make GRADE=1066 revision-check revision-check-routed revision-sim-routed` |
-| metal-only ECO, top | revision 0 to 1 on the routed top, whole sign-off | - | SIGNOFF PASS (31 checks, `frozen` with `base_layers` at 0 changes); bit 0 moved onto its twin, 2 nets rerouted, no spare used; setup +0.563 and hold +0.068 ns before and after; flat timing passes; the revision check and test read 1 | `make metal-rehearsal-top` |
-| metal-only ECO, lane | a test change with a spare flop and three gate kinds, logic, timing, layout and decks | - | all 23 checks pass; 1 spare flop and 20 spare gates of 6 kinds in 11 clusters, 58 nets routed again; setup +0.639 to +0.234 ns, hold +0.060 to +0.061 ns | `make metal-rehearsal-lane` |
+| identification | read-only at 0x0C0: product code, speed grade, base-layer and metal revision | none (0x0C0 reads 0) | 0x4A422101 read on the patched RTL, the synthesized, routed and hand-off netlists; metal revision 1 with bit 0 on its twin, each twin 1.92 um from its tie | `make GRADE=1066 identification-sim identification-sim-synth identification-sim-handoff`, `make metal-ident-revision` |
+| metal-only ECO, top (released) | the identification on release 1.4's routed top, whole sign-off | - | SIGNOFF PASS at `bert_1066` (31 checks, `frozen` with `base_layers`); 7 OR terms and bit 0's move, 11 spares in 3 clusters (farthest 132.6 um), the select and its buffer at 8 loads each, 32 pins moved, 32 nets rerouted, 0 cells added, removed or moved in the flow (`cells_added` 1 at sign-off, the twin's first connection); setup +0.563 and hold +0.068 ns before and after; flat timing passes | `make metal-ident`, sign-off `bert_1066` |
+| metal-only ECO, lane | a test change with a spare flop on the lane's reset, logic, timing, layout and decks | - | all 23 checks pass; 1 spare flop and 19 gates in 5 clusters (release 1.4: 21 spares in 11), farthest 179.4 um (332.5 um), 58 nets routed again; setup +0.639 to +0.393 ns, the read path +0.436 ns (release 1.4: +0.234 ns), hold +0.060 ns | `make metal-rehearsal-lane` |
+| ECO timing against sign-off | the route stage's slack through the moved pins within 0.05 ns of the sign-off's | - | top: setup +1.815 against +1.834 ns, hold +0.327 against +0.322 ns; lane test change: +0.405 against +0.436 ns, +0.278 against +0.274 ns | `make metal-timing-compare` |
 | DRC, LVS, antennas | clean | clean at both levels | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
-| coverage | 90% of lines and branches | 99.1% and 98.5% (lane), 99.4% and 98.4% (top) | 98.8% and 98.6% (lane), 99.2% and 98.5% (top), on the revision's RTL | sign-off `coverage` |
+| coverage | 90% of lines and branches | 99.1% and 98.5% (lane), 99.4% and 98.4% (top) | 98.8% and 98.6% (lane), 99.2% and 98.5% (top), on the identification's RTL | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | lane and top 27 of 30 and 19 of 20 | sign-off `mutants` |
 | BIST select guard | no enable or address change 4 cycles before and after each change | all 22 wrappers, held at least 6 cycles | the same on the revision's RTL, at 7.5 ns | `make guard` |
 | equivalence | routed netlist equal to the RTL | proved at both levels | proved at both levels | sign-off `equiv`, `rtl` |
@@ -176,6 +185,24 @@ Closed:
   outline. The power check also holds every scenario within 2% of release
   1.3.
 
+- Release 1.5, metal revision 1 of the 1,066 MT/s grade (`doc/metal_eco.rst`,
+  `doc/electromigration.rst`, the design review's section of the same name,
+  I1 to I5): release 1.4's routed lane and top are the grade's base, with
+  their database, DEF, netlist, SDC, scan chain list and GDS checked against
+  reference hashes after every grade build (`make release-1.4-check`); the
+  identification at 0x0C0 as a metal-only ECO on the base top, from
+  `metal/identification.patch` applied after `metal/revision_1.patch` to the
+  ECO's own RTL copy, signed off as `bert_1066` with `[frozen]` on release
+  1.4's routed top; each check reads a named layout, the released top or the
+  base; the identification read on the RTL, synthesized, routed and
+  hand-off netlists and the ECO's spare report; the metal flow's fixes
+  (a new register's reset, fixes built from the kinds of the nearby clusters,
+  spare buffers where a source is full, and routed timing at each corner in a
+  session of its own, compared with the sign-off's through the moved pins);
+  and the current density check of the supply grids of both levels of both
+  grades. The top rehearsal of release 1.4 (revision 0 to 1) is superseded by
+  the identification and retired with its configuration and recorded rows.
+
 Open: nothing is listed in `signoff/pending`. Open outside the sign-off:
 
 - The design review's finding P3 rests on the ungated SRAM read-data lists;
@@ -184,16 +211,30 @@ Open: nothing is listed in `signoff/pending`. Open outside the sign-off:
 - The top's tree gives its gates up to 0.58 ns of lead over their
   registers, a little over the 0.55 ns planned in the placement
   constraints; the flat timing class of the gate enables judges the result
-  (setup +0.563 ns, hold +0.217 ns in the release 1.4 run),
+  (setup +0.563 ns, hold +0.217 ns in the release 1.5 run),
   `doc/power_1066.rst`.
 - A clock gate drives three to six registers; one gate an enable with a
   tree behind it would save gate area and clock power, but no layout of it
   has been run (`doc/power_1066.rst`, section Clock gating).
-- The lane rehearsal's test change spread over 11 clusters, the farthest
-  spare 332 um from its target, and its read path lost 0.405 ns of setup
-  slack at sign-off (+0.234 ns left), 0.30 ns more than the flow's own
-  timing showed: a metal fix is judged at sign-off, and a wide change can
-  need many spares (`runs/metal_rehearsals.rst`).
+- The metal flow's mapping weighs distance and clusters, not slack: the
+  lane's test change reads a net that feeds a clock gate's enable, whose
+  path became the lane's worst at +0.393 ns (+0.500 ns in release 1.4's
+  rehearsal), and a change without a new register or an OR or AND term
+  takes the sink's whole new cone, at most 40 cells (`doc/metal_eco.rst`,
+  section Limits).
+- The route stage's extraction reads nets under 2 fF up to 17% heavier than
+  the sign-off's, so the top's worst path reads 0.05 ns worse in the flow
+  than at sign-off; through the moved pins the two agree within 0.031 ns
+  (`runs/metal_rehearsals.rst`). Only the functional mode is compared.
+- The current density check judges DC current at each grid's highest
+  workload. A lane's power comes from its own run, which sees lane 0's
+  activity; glitch power and peak or RMS currents are left out, and signal
+  nets are not checked, since the kit's LEF gives no AC limits
+  (`doc/electromigration.rst`).
+- A register added in metal is on no scan chain, since a metal change cannot
+  reorder the chains (`doc/test.rst`).
+- The top's sign-off gives `cells_added` 1 with `base_layers` at 0 changes:
+  in the base netlist the twin of bit 0 has no connection.
 - The top's west strip of port and hold buffers has no spare cluster within
   2.3 mm, since clusters stay out of the lane channels and lane rows
   (`doc/spares.rst`).
@@ -214,21 +255,30 @@ for a missed path has never run, since no touched path missed (`doc/eco.rst`).
 Release 1.0 is commit 3acb456 (`runs/release.rst`), release 1.1 commit
 1f7b51f (`runs/release_1_1.rst`), release 1.2 commit d9f437c
 (`runs/release_1_2.rst`), release 1.3 commit 4c407af
-(`runs/release_1_3.rst`) and release 1.4 commit 33c11fe
-(`runs/release_1_4.rst`). Release 1.4 replaces release 1.3's layouts of
-the 1,066 MT/s grade in this tree under the same names (`lane_1066`,
-`bert_1066`). The layouts of release 1.2 or 1.3 are rebuilt from their own
+(`runs/release_1_3.rst`), release 1.4 commit 33c11fe
+(`runs/release_1_4.rst`) and release 1.5 commit d1d45ab
+(`runs/release_1_5.rst`). Release 1.4 replaced release 1.3's layouts of the
+1,066 MT/s grade under the same names (`lane_1066`, `bert_1066`), and release
+1.5 keeps release 1.4's layouts as the grade's base and signs off the
+identification's ECO top as `bert_1066`. The layouts of release 1.2 or 1.3,
+and release 1.4 with its top at metal revision 0, are rebuilt from their own
 commits, each in a checkout of its own with an empty `build/`, for example
-release 1.3's:
+release 1.3's or 1.4's:
 
     git worktree add ../japonica-bert-1.3 4c407af
     cd ../japonica-bert-1.3 && make signoff
+    git worktree add ../japonica-bert-1.4 33c11fe
+    cd ../japonica-bert-1.4 && make signoff
 
-This tree builds release 1.1 as released: `make flow` builds release 1.0's
-layouts from the frozen RTL and flow, which the ECO's start check compares
-file by file with 1.0's, and the ECO on the top, whose routed files the
-release 1.1 check then compares with their reference hashes. `make GRADE=1066
-flow` builds the 1,066 MT/s grade of release 1.4.
+This tree also builds release 1.4's base layouts themselves: `make GRADE=1066
+flow` builds the grade's lane and top as release 1.4 released them, and the
+release 1.4 check compares their routed files with the reference hashes of
+that release's run (`runs/release_1.4.sha256`). `make metal-ident` then puts
+the identification on the top. It builds release 1.1 as released as well:
+`make flow` builds release 1.0's layouts from the frozen RTL and flow, which
+the ECO's start check compares file by file with 1.0's, and the ECO on the
+top, whose routed files the release 1.1 check then compares with their
+reference hashes.
 
 Each grade has a hand-off set of its own: `build/handoff` for 1,000 MT/s and
 `build/handoff_1066` for 1,066 MT/s, each with the merged GDS, the LEF
@@ -237,7 +287,9 @@ both levels' netlists with and without supply pins, their SPEF at each
 corner, the stand-alone SDC of each mode at the slow and fast corners (at
 8 and 16 ns, or 7.5 and 15 ns), the STIL scan description, the read-back
 reports and a manifest with each file's sha256, the commit and the grade.
-The 1,066 MT/s set holds each level's spare report too. The chip team reads `doc/integration.rst` (section Speed grades),
+The 1,066 MT/s set is written from the released top, the identification's
+ECO, and holds each level's spare report and the ECO's report of the spares
+it used. The chip team reads `doc/integration.rst` (section Speed grades),
 `doc/handoff.rst`, `doc/handoff_sdc.rst` and `doc/test.rst` with it.
 
 To build both sets from a clean checkout, with the machine's tools in place
@@ -255,7 +307,9 @@ The RTL is frozen at commit ca10e94, the last one that changed `rtl/`; the
 one change after the freeze is the ECO patch in `eco/` (review table, F1),
 which the 1,066 MT/s grade builds on too, with the power revision's enable
 patch in `power/` and the revision register's patch in `spare/` (review
-table, M1) applied on top in the grade's build only. The
+table, M1) applied on top in the grade's build only. The metal revision 1 and
+identification patches in `metal/` go on the metal ECO's own copy of that RTL
+only (review table, I1). The
 pin order of both levels, in the PHY's lane and bit order on the west edge
 and on the north edge, is in `doc/pin_order.rst`; the die is
 2,300.4 x 3,036 um (6.98 mm2), derived in `doc/plan.rst` from the lanes at
@@ -273,17 +327,25 @@ each placed DEF, the floorplan and scan check, equivalence of the routed
 netlists with the RTL, the STIL scan description and the scan shift
 simulation, and the BIST select guard; then the four-state reset check and
 each own check on its bad input. It ends with a line `N passed, N failed`.
-The grade's function checks and layouts are release 1.4's, from the patched
-RTL copy (`make power-rtl`), with the spares in both levels: CI also runs
-the spare report, the revision register's checks and test on the RTL and
-both netlists, the bench's reads of its offset, both metal-only ECOs
-through detailed routing (`make metal METAL_ECO=rev1`, `lane_status`) with
-the rehearsal top's revision check and test, release 1.1's hash check, and
-the fault cases of each. Dry runs on clean clones of commits 3732d2e and
-8a8e0ce gave 50 passed, 0 failed in 1,133 s and 1,055 s.
+The grade's function checks and layouts are release 1.5's: the base layouts
+of release 1.4 from the patched RTL copy (`make power-rtl`), checked against
+release 1.4's reference hashes, and the identification's metal-only ECO on
+the top (`make metal METAL_ECO=ident`) through detailed routing and routed
+timing at both corners, with its revision check and the identification test
+on the ECO's RTL, synthesized and routed netlists, the ECO's spare report,
+the lane's test change through detailed routing (`make metal
+METAL_ECO=lane_status`), the spare report and revision checks of the base,
+the bench's reads of the register's offset, release 1.1's and release 1.4's
+hash checks, and the fault cases of each, the current density check's among
+them. The fault case of the ECO timing comparison reads a sign-off run, so it
+runs in `make signoff` only. A dry run on a clean clone of d1d45ab, beside
+the four release runs, gave 58 passed, 0 failed in 1,658 s
+(`runs/release_1_5.rst`).
 The whole sign-off runs, flat timing, the strict antenna check, the power
-scenarios, the hand-off sets of both grades and the rehearsals' sign-off runs
-are left to `make signoff`.
+scenarios, the current density check of the four grids, the comparison of
+the ECOs' routed timing with their sign-off runs, the lane test change's
+sign-off run and the hand-off sets of both grades are left to `make
+signoff`.
 
 Other targets:
 
@@ -315,11 +377,16 @@ Other targets:
 | `make GRADE=1066 spare-report` | each level's spare report from its routed DEF and spare plan; `spare-report-fault` on a moved spare, an unreadable plan and a missing layout |
 | `make GRADE=1066 spare-pictures` | each level's routed layout with its spares highlighted, into `doc/images` |
 | `make GRADE=1066 revision-check`, `revision-check-routed` | each revision bit's tie on its read gate, after synthesis and after routing with its twin; `revision-check-fault` on a folded bit and bad inputs |
-| `make GRADE=1066 revision-sim`, `revision-sim-synth`, `revision-sim-routed` | `METAL_REVISION` read through the control port on the RTL and both netlists (`REVISION=N` for another revision); `revision-sim-fault` on a flipped bit |
+| `make GRADE=1066 revision-sim`, `revision-sim-synth`, `revision-sim-routed` | the base's `METAL_REVISION` read through the control port on the RTL and both netlists; `revision-sim-fault` on a flipped bit |
+| `make GRADE=1066 identification-sim`, `identification-sim-synth`, `identification-sim-handoff` | the whole identification word at 0x0C0 on the ECO's RTL, its synthesized netlist and the hand-off netlists; `identification-sim-fault` on a flipped bit, `identification-sim-1000` the 1,000 MT/s grade's hole |
 | `make GRADE=1066 revision-offset` | every bench run with a probe of its reads: none at the register's offset |
-| `make metal METAL_ECO=NAME` | the metal-only ECO NAME (`rev1`, `lane_status`) through its stages on the grade's routed layout |
-| `make metal-rehearsal-top`, `make metal-rehearsal-lane` | the two rehearsals with their sign-off runs (and the top's flat timing); `metal-fault` on the flow's bad inputs |
-| `make release-1.1-check` | release 1.1's routed top against its reference hashes; `release-1.1-fault` on a changed netlist |
+| `make metal METAL_ECO=NAME` | the metal-only ECO NAME (`ident`, `lane_status`) through its stages on the grade's routed layout, with its routed timing at both corners |
+| `make metal-ident`, `make metal-ident-revision` | the released top's ECO, and its revision check and identification test on the routed layout |
+| `make GRADE=1066 spare-report-ident` | the released top's spares used by the ECO, the moved twin and the free spares; `spare-report-ident-fault` on bad inputs |
+| `make metal-timing-compare METAL_ECO=NAME` | the ECO's routed timing through its moved pins against its sign-off run, within 0.05 ns; `metal-timing-compare-fault` on bad inputs |
+| `make metal-rehearsal-lane` | the lane's test change with its sign-off run of logic, timing, layout and decks; `metal-fault` on the flow's bad inputs |
+| `make release-1.1-check`, `make release-1.4-check` | release 1.1's routed top, and release 1.4's routed lane and top, against their reference hashes; `release-1.1-fault`, `release-1.4-fault` on a changed file |
+| `make em-check` | DC current density of the supply grids of both levels of both grades at their highest workload at the fast corner, against the kit's limits; `em-fault` on a narrowed strap and unreadable inputs |
 | `make check-floorplan-spare-fault`, `scan-spare-fault`, `check-timing-spare-fault`, `handoff-sta-spare-fault` | the checks that count spares apart, on a spare flop in a chain, a spare clocked behind a gate, spare endpoints without spares and a read-back spare count off flat's |
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
@@ -343,8 +410,9 @@ a clean checkout.
 | `scripts/` | the project's own checks and the CI steps |
 | `eco/` | the release 1.1 ECO: RTL patch, derivation, layout steps, start and frozen checks, 1.0's reference hashes |
 | `power/` | the power revision: RTL enable patch, ungated register lists, power scenarios and targets |
-| `spare/` | spare insertion, spare report and pictures, the revision register's patch, models, check and test |
-| `metal/` | the metal-only ECO flow of the 1,066 MT/s grade and the top rehearsal's patch |
+| `spare/` | spare insertion, spare report and pictures, the revision register's patch, models, check, revision and identification tests |
+| `metal/` | the metal-only ECO flow of the 1,066 MT/s grade, its routed timing, and the identification's patches |
+| `em/` | the current density check of the supply grids: power configurations, grid solver scripts, check |
 | `handoff/` | the hand-off set of each grade and its read-backs |
 | `tests/cases/` | inputs that the project's checks must reject |
 | `doc/` | specification, plan, review, integration notes |
