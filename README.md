@@ -41,7 +41,8 @@ release 1.4's routed top among them); the lane's metal test change passed all
 Commit d1d45ab adds the renewed rows of `bert_1066` and notes only, and
 `signoff run --release` on that build at d1d45ab gave SIGNOFF PASS at all
 four configurations (`runs/release_1_5.rst`). The commits after d1d45ab
-change notes only.
+change notes, and add the picture below with its make target (`make
+metal-picture`), which no other target reads.
 
 ![The 1,066 MT/s top of release 1.5 around the control port: the spare clusters (green), the revision cells (yellow) and the nets that the identification routed again (cyan)](doc/images/bert_1066_ident.png)
 
@@ -376,6 +377,7 @@ Other targets:
 | `make check-timing-endpoints-fault` | the flat check on flat reports with an unconstrained endpoint and with endpoints on held clocks in func |
 | `make GRADE=1066 spare-report` | each level's spare report from its routed DEF and spare plan; `spare-report-fault` on a moved spare, an unreadable plan and a missing layout |
 | `make GRADE=1066 spare-pictures` | each level's routed layout with its spares highlighted, into `doc/images` |
+| `make metal-picture` | the released top around the control port with the spares, the revision cells and the nets that the identification routed again, into `doc/images` |
 | `make GRADE=1066 revision-check`, `revision-check-routed` | each revision bit's tie on its read gate, after synthesis and after routing with its twin; `revision-check-fault` on a folded bit and bad inputs |
 | `make GRADE=1066 revision-sim`, `revision-sim-synth`, `revision-sim-routed` | the base's `METAL_REVISION` read through the control port on the RTL and both netlists; `revision-sim-fault` on a flipped bit |
 | `make GRADE=1066 identification-sim`, `identification-sim-synth`, `identification-sim-handoff` | the whole identification word at 0x0C0 on the ECO's RTL, its synthesized netlist and the hand-off netlists; `identification-sim-fault` on a flipped bit, `identification-sim-1000` the 1,000 MT/s grade's hole |
