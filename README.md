@@ -38,7 +38,8 @@ ECO, and gave SIGNOFF PASS at `lane` (30 checks), `bert` (32), `lane_1066`
 (30) and `bert_1066` (31, the ECO's top, `frozen` with `base_layers` against
 release 1.4's routed top among them); the lane's metal test change passed all
 23 checks of its run, and every own check of both grades passed (60 steps).
-Commit d1d45ab adds the renewed rows of `bert_1066` and notes only, and
+Commit d1d45ab differs from f2671de in the renewed rows of `bert_1066`
+and in notes only, and
 `signoff run --release` on that build at d1d45ab gave SIGNOFF PASS at all
 four configurations (`runs/release_1_5.rst`). The commits after d1d45ab
 change notes, and add the picture below with its make target (`make
