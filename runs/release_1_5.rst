@@ -143,7 +143,9 @@ CI dry run
 ----------
 
 ``.ci/run`` on a clean clone of d1d45ab, with an empty home folder and beside
-the four release runs: 58 passed, 0 failed, in 1,658 s.
+the four release runs: 58 passed, 0 failed, in 1,658 s. Again on a clean
+clone of 901be5c, which adds the picture's make target and notes, alone on
+the machine: 58 passed, 0 failed, in 1,306 s.
 
 Excerpts
 --------

@@ -340,9 +340,9 @@ METAL_ECO=lane_status`), the spare report and revision checks of the base,
 the bench's reads of the register's offset, release 1.1's and release 1.4's
 hash checks, and the fault cases of each, the current density check's among
 them. The fault case of the ECO timing comparison reads a sign-off run, so it
-runs in `make signoff` only. A dry run on a clean clone of d1d45ab, beside
-the four release runs, gave 58 passed, 0 failed in 1,658 s
-(`runs/release_1_5.rst`).
+runs in `make signoff` only. Dry runs on clean clones gave 58 passed, 0
+failed: at d1d45ab in 1,658 s, beside the four release runs, and at 901be5c
+in 1,306 s (`runs/release_1_5.rst`).
 The whole sign-off runs, flat timing, the strict antenna check, the power
 scenarios, the current density check of the four grids, the comparison of
 the ECOs' routed timing with their sign-off runs, the lane test change's
