@@ -113,11 +113,14 @@ metal-timing: $(METAL_RESULTS)/6_final.gds
 	$(metal_flow) mode_timing TIMING_STAGE=6_final
 	python3 scripts/check_timing.py $(METAL_LEVEL) --stage 6_final --hold --reports $(METAL_REPORTS)
 
-# The wire of the nets routed again, in the ECO's DEF and in the start's.
+# The wire of the nets routed again, in the ECO's DEF and in the start's. The script's output goes to
+# a file first: piped into head, the script may still be writing when head exits, and the broken pipe
+# then fails the step (the shell runs with pipefail).
 .PHONY: metal-wires
 metal-wires: $(METAL_RESULTS)/6_final.gds
 	python3 metal/wires.py $(METAL_RESULTS)/6_final.def $(METAL_DIR)/touched_nets.txt --start $(METAL_BASE)/6_final.def \
-	    --report $(METAL_DIR)/wires.rpt | head -4
+	    --report $(METAL_DIR)/wires.rpt > $(METAL_DIR)/wires.txt
+	head -4 $(METAL_DIR)/wires.txt
 
 metal: metal-timing metal-wires
 

@@ -64,7 +64,7 @@ revision-sim-fault: power-rtl
 	rm -rf $(REVISION_FAULT_DIR)/sim
 	mkdir -p $(REVISION_FAULT_DIR)/sim
 	sed -f tests/cases/revision_flipped_bit.sed $(REVISION_FAULT_NETLIST) > $(REVISION_FAULT_DIR)/sim/flipped.v
-	grep -A1 'sg13g2_tiehi \\u_registers.u_revision_tie_5 ' $(REVISION_FAULT_DIR)/sim/flipped.v | grep -q 'L_HI('
+	grep -A1 'sg13g2_tiehi \\u_registers.u_revision_tie_5 ' $(REVISION_FAULT_DIR)/sim/flipped.v | grep 'L_HI(' > /dev/null
 	$(call revision_gate_files,$(REVISION_FAULT_DIR)/sim/flipped.v,$(revision_lane_rtl)) > $(REVISION_FAULT_DIR)/sim/files.f
 	for start in $(REVISION_STARTS); do \
 	    log=$(REVISION_FAULT_DIR)/sim/flipped_$${start/:/_}.log; \
