@@ -168,7 +168,8 @@ release 1.4), the top drew 272.35 mW and every figure below came out the
 same to the digits shown (233 s, the other grids' runs kept). The release 1.5
 run (``make signoff`` of a clean f2671de, ``runs/release_1_5.rst``) checked
 release 1.5's top, and every figure below came out the same again; the check
-took 1,042 s there, beside the sign-off runs.
+took 1,042 s there, beside the sign-off runs. The run of the release commit
+de21f82 printed the same lines (1,243 s).
 
 .. list-table:: Worst ratio of current to limit by layer
    :header-rows: 1

@@ -6,10 +6,86 @@ routed lane and top are the grade's base, and the top gains the block's
 identification at 0x0C0 (0x4A422101) as a metal-only ECO on that base, with
 the metal flow's three fixes and a current density check of the supply
 grids. Release 1.1 is built as released beside it. The release commit is
-d1d45ab.
+de21f82.
 
-Make signoff
-------------
+A first release commit, d1d45ab, passed ``make signoff`` and the four
+release runs (sections *Make signoff* to *Excerpts* below), but the project's
+CI failed on the commits above it in two steps of the metal ECO, for a
+cause outside the design: a pipe into ``head``. Commit de21f82 fixes the two
+recipes, and the whole release run was repeated on it (section *Release
+commit de21f82*). Its figures equal the first run's.
+
+Release commit de21f82
+----------------------
+
+CI at 08aa025 (the head above d1d45ab) ended with exit status 2 after
+1,395 s: 56 steps passed and 2 failed. The part of CI's output on record
+shows ``FAIL metal-ident`` after 35 s, with the step's routed timing and its
+wire summary printed in full, so the ECO itself had run to the end; the
+second failed step is not in that part. The wire summary's recipe was
+``python3 metal/wires.py ... | head -4``, and the project's make runs its
+recipes with ``pipefail``. Where Python writes each line as it prints it (as
+it does with ``PYTHONUNBUFFERED`` set), ``head`` exits after four lines, the
+script's next write meets a closed pipe, and the script ends with
+``BrokenPipeError`` and status 1, which fails the step: five runs of the
+recipe so gave five failures on this machine. With Python's default
+buffering the summary leaves in one write before ``head`` exits, which is why
+``make signoff`` and both dry runs passed. The lane test change's step
+(``metal-lane-status``) runs the same recipe and fails the same way, so it is
+taken to be the second failure. The fix writes the summary to a file and
+prints its first four lines from there (``metal/metal.mk``); the revision
+fault case's ``grep ... | grep -q`` reads its input to the end now
+(``spare/revision.mk``), the one other pipe into a reader that may exit
+early. Nothing that a stage or a check reads changed.
+
+``make signoff GRADE_SIGNOFF_ARGS=--record`` on a clean clone of de21f82
+(empty ``build/`` and home folder): exit status 0 in 3,789 s, with SIGNOFF
+PASS at ``lane`` (30 checks), ``bert`` (32), ``lane_1066`` (30) and
+``bert_1066`` (31, the identification's ECO top); the lane test change's run
+passed all 23 checks; release 1.1's start check (13 files), release 1.1's
+hashes (4 of 4) and release 1.4's hashes (12 of 12) were equal; all 60
+own-check steps had status 0. ``record`` left ``runs/signoff.csv`` equal to
+the committed rows (the clone's tree stayed clean), so de21f82 is the release
+commit itself. The ECO's figures, the timing comparisons, flat timing, the
+power check, the spare report and the current density check printed the
+same lines as the first run at f2671de. The grade's hand-off set (56 files
+and its manifest) names commit de21f82 with a clean tree.
+
+``signoff run --release`` at de21f82 on the build of that run, with ``-j 3``
+each and the four side by side, each into a folder of its own
+(``build/signoff/NAME.release``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - wall time
+   * - ``lane``
+     - SIGNOFF PASS, 30 checks
+     - 959 s
+   * - ``bert``
+     - SIGNOFF PASS, 32 checks (``frozen``, ``levels`` and ``record`` of
+       release 1.1 among them)
+     - 1,296 s
+   * - ``lane_1066``
+     - SIGNOFF PASS, 31 checks (``lock``, ``record`` among them)
+     - 1,168 s
+   * - ``bert_1066``, the identification's ECO top
+     - SIGNOFF PASS, 32 checks (``frozen`` with ``base_layers``, ``levels``,
+       ``equiv``, ``gatesim`` and ``record`` among them)
+     - 1,429 s
+
+``record`` passed at all four, so every recorded figure (setup +0.563 ns,
+hold +0.068 ns and power 219.35 mW at ``bert_1066`` among them) equals the
+committed row. ``signoff/pending`` is empty.
+
+``.ci/run`` on a clean clone of de21f82 with an empty home folder and
+``PYTHONUNBUFFERED=1``, beside the ``make signoff`` run: 58 passed, 0
+failed, in 1,419 s.
+
+First release commit d1d45ab: make signoff
+------------------------------------------
 
 One ``make signoff GRADE_SIGNOFF_ARGS=--record`` ran on a clean clone of
 f2671de, with an empty ``build/`` and an empty home folder, in 3,638 s, and
@@ -108,8 +184,8 @@ otherwise. All 60 own-check steps of both grades had status 0 in
      - pass, on the base (scan, STIL, floorplan) and the released top
        (strict antenna of the merged GDS, no item)
 
-Release runs
-------------
+First release commit d1d45ab: release runs
+-------------------------------------------
 
 ``signoff run --release`` ran at d1d45ab on the build of that run, with
 ``-j 3`` each and the four side by side, each into a folder of its own
@@ -139,8 +215,8 @@ Release runs
 setup +0.639 and +0.563 ns, hold +0.060 and +0.068 ns at ``lane_1066`` and
 ``bert_1066``, and release 1.1's +0.494, +0.255, +0.062 and +0.073 ns.
 
-CI dry run
-----------
+First release commit d1d45ab: CI dry runs
+------------------------------------------
 
 ``.ci/run`` on a clean clone of d1d45ab, with an empty home folder and beside
 the four release runs: 58 passed, 0 failed, in 1,658 s. Again on a clean

@@ -382,3 +382,14 @@ Runs
      - 0
      - 1,508,371 / 6,984,014 die at both grades
      - release_1_5.rst
+   * - release 1.5, make signoff from a clean checkout of the release commit (de21f82)
+     - lane / bert / lane_1066 / bert_1066 (the identification's ECO)
+     - the same as the run at f2671de, after the fix of the metal ECO's wire
+       summary recipe (CI had failed on it); exit 0, the recorded rows unchanged
+     - +0.494 / +0.255 / +0.639 / +0.563; grade flat +0.563
+     - 0
+     - +0.062 / +0.073 / +0.060 / +0.068; grade flat +0.068
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades
+     - release_1_5.rst

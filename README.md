@@ -14,7 +14,7 @@ its strobe delay on the sampled strobe edge. The design holds 22 SRAMs.
 
 ![The top level after routing: four lanes in a column on the west edge, the north band with the program and results SRAMs, the spine on the east edge](doc/images/bert_final.png)
 
-This is **release 1.5**, commit d1d45ab: two speed grades of the block,
+This is **release 1.5**, commit de21f82: two speed grades of the block,
 built from one tree. The 1,000 MT/s grade is release 1.1 as released (release
 1.0's routed layouts with one functional ECO on the top, `doc/eco.rst`). The
 1,066 MT/s grade (core clock 7.5 ns, `doc/speed_grade.rst`) is now metal
@@ -32,18 +32,19 @@ grade is a drop-in for release 1.4, with the same outline, pins, pin order,
 clocks, base layers and targets. `signoff/pending` is empty.
 
 One `make signoff GRADE_SIGNOFF_ARGS=--record` from a clean checkout of
-commit f2671de (empty build and home folders, 3,638 s, exit status 0) built
+commit de21f82 (empty build and home folders, 3,789 s, exit status 0) built
 release 1.1, release 1.4's base layouts of the grade and the identification's
 ECO, and gave SIGNOFF PASS at `lane` (30 checks), `bert` (32), `lane_1066`
 (30) and `bert_1066` (31, the ECO's top, `frozen` with `base_layers` against
 release 1.4's routed top among them); the lane's metal test change passed all
 23 checks of its run, and every own check of both grades passed (60 steps).
-Commit d1d45ab differs from f2671de in the renewed rows of `bert_1066`
-and in notes only, and
-`signoff run --release` on that build at d1d45ab gave SIGNOFF PASS at all
-four configurations (`runs/release_1_5.rst`). The commits after d1d45ab
-change notes, and add the picture below with its make target (`make
-metal-picture`), which no other target reads.
+Its recorded rows equal the committed ones, and `signoff run --release` on
+that build at de21f82 gave SIGNOFF PASS at all four configurations
+(`runs/release_1_5.rst`). The commits after de21f82 change notes only.
+A first release commit, d1d45ab, passed the same runs, but CI failed above it
+in the metal ECO's wire summary, a pipe into `head` that breaks when Python
+writes unbuffered; de21f82 writes the summary to a file first, and the run
+was repeated on it with the same figures (`runs/release_1_5.rst`).
 
 ![The 1,066 MT/s top of release 1.5 around the control port: the spare clusters (green), the revision cells (yellow) and the nets that the identification routed again (cyan)](doc/images/bert_1066_ident.png)
 
@@ -53,7 +54,7 @@ metal-picture`), which no other target reads.
 
 ## Targets and results
 
-Figures come from the release 1.5 run (`make signoff` of commit f2671de,
+Figures come from the release 1.5 run (`make signoff` of commit de21f82,
 `runs/release_1_5.rst`); the 1,000 MT/s column is release 1.1's, which that
 run repeated. Bench figures are the sign-off `bench` check's, and the bench
 runs at each grade's own period.
@@ -258,7 +259,7 @@ Release 1.0 is commit 3acb456 (`runs/release.rst`), release 1.1 commit
 1f7b51f (`runs/release_1_1.rst`), release 1.2 commit d9f437c
 (`runs/release_1_2.rst`), release 1.3 commit 4c407af
 (`runs/release_1_3.rst`), release 1.4 commit 33c11fe
-(`runs/release_1_4.rst`) and release 1.5 commit d1d45ab
+(`runs/release_1_4.rst`) and release 1.5 commit de21f82
 (`runs/release_1_5.rst`). Release 1.4 replaced release 1.3's layouts of the
 1,066 MT/s grade under the same names (`lane_1066`, `bert_1066`), and release
 1.5 keeps release 1.4's layouts as the grade's base and signs off the
@@ -340,9 +341,9 @@ METAL_ECO=lane_status`), the spare report and revision checks of the base,
 the bench's reads of the register's offset, release 1.1's and release 1.4's
 hash checks, and the fault cases of each, the current density check's among
 them. The fault case of the ECO timing comparison reads a sign-off run, so it
-runs in `make signoff` only. Dry runs on clean clones gave 58 passed, 0
-failed: at d1d45ab in 1,658 s, beside the four release runs, and at 901be5c
-in 1,306 s (`runs/release_1_5.rst`).
+runs in `make signoff` only. A dry run on a clean clone of de21f82, with an
+empty home folder and Python unbuffered (`PYTHONUNBUFFERED=1`), gave 58
+passed, 0 failed in 1,419 s (`runs/release_1_5.rst`).
 The whole sign-off runs, flat timing, the strict antenna check, the power
 scenarios, the current density check of the four grids, the comparison of
 the ECOs' routed timing with their sign-off runs, the lane test change's
