@@ -82,7 +82,8 @@ committed row. ``signoff/pending`` is empty.
 
 ``.ci/run`` on a clean clone of de21f82 with an empty home folder and
 ``PYTHONUNBUFFERED=1``, beside the ``make signoff`` run: 58 passed, 0
-failed, in 1,419 s.
+failed, in 1,419 s. The same on a clean clone of 1dbf427, which adds these notes, alone on
+the machine: 58 passed, 0 failed, in 1,222 s.
 
 First release commit d1d45ab: make signoff
 ------------------------------------------
