@@ -124,6 +124,28 @@ release-1.4-fault:
 	grep "FAIL     $(RELEASE_1_4_FAULT_FILE) differs from release 1.4" build/release_1.4_fault/check.log
 	grep "FAIL 1 of 12 files differ from release 1.4" build/release_1.4_fault/check.log
 
+# RELEASE 1.5 HASHES
+# Release 1.5's released top (the identification's metal-only ECO: database, DEF, netlist and GDS with
+# its time stamps zeroed, and the ECO's synthesized netlist) and the grade's lane views (abstract and
+# Liberty at the slow, typical and fast corners) must equal the release 1.5 run's build, since later
+# products share the patches, hooks, spare insertion and views that make them. The check must fail on
+# a build whose fast lane view has one line more.
+RELEASE_1_5 = runs/release_1.5.sha256
+RELEASE_1_5_FAULT_FILE = lane_1066/views/lane_fast.lib
+.PHONY: release-1.5-check release-1.5-fault
+release-1.5-check:
+	python3 scripts/check_hashes.py $(RELEASE_1_5) build | tee build/release_1.5_check.log
+
+release-1.5-fault:
+	rm -rf build/release_1.5_fault
+	for file in $$(sed -n 's/^[0-9a-f]\{64\} //p' $(RELEASE_1_5)); do \
+	    mkdir -p build/release_1.5_fault/$$(dirname $$file); ln -s $(CURDIR)/build/$$file build/release_1.5_fault/$$file; done
+	rm build/release_1.5_fault/$(RELEASE_1_5_FAULT_FILE)
+	{ cat build/$(RELEASE_1_5_FAULT_FILE); echo "/* edited */"; } > build/release_1.5_fault/$(RELEASE_1_5_FAULT_FILE)
+	! python3 scripts/check_hashes.py $(RELEASE_1_5) build/release_1.5_fault > build/release_1.5_fault/check.log
+	grep "FAIL     $(RELEASE_1_5_FAULT_FILE) differs from release 1.5" build/release_1.5_fault/check.log
+	grep "FAIL 1 of 9 files differ from release 1.5" build/release_1.5_fault/check.log
+
 # PICTURES
 # The committed layout pictures are scaled down from the flow's own images of the final stage.
 .PHONY: pictures
@@ -437,7 +459,7 @@ BESIDE_1000 = antenna-strict antenna-strict-fault
 BESIDE_1066 = antenna-strict power-check metal-rehearsal-lane em-check
 GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-endpoints-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
 CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault check-timing-spare-fault handoff-sta-spare-fault
-CHECKS_1066 = $(GRADE_CHECKS) xcheck release-1.4-fault check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault \
+CHECKS_1066 = $(GRADE_CHECKS) xcheck release-1.4-fault release-1.5-fault check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault \
     scan-spare-fault spare-report spare-report-fault spare-report-ident spare-report-ident-fault revision-check revision-check-fault \
     revision-sim revision-sim-synth revision-sim-fault revision-offset identification-sim identification-sim-synth \
     identification-sim-fault identification-sim-1000 identification-sim-handoff revision-check-ident-fault metal-fault \
@@ -451,6 +473,7 @@ signoff:
 	$(MAKE) flow
 	$(MAKE) GRADE=1066 flow
 	$(MAKE) metal-ident
+	$(MAKE) release-1.5-check
 	rm -rf build/beside
 	mkdir -p build/beside
 	status=0; \

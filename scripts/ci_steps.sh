@@ -72,6 +72,7 @@ step revision-offset-1066 make GRADE=1066 revision-offset
 # The released top of the grade, the identification's metal-only ECO on release 1.4's routed top,
 # through detailed routing with its checks, and the lane's test change.
 step metal-ident make metal METAL_ECO=ident
+step release-1.5-check make release-1.5-check
 step revision-ident make metal-ident-revision
 step identification-sim make GRADE=1066 identification-sim identification-sim-synth identification-sim-1000
 step spare-report-ident make GRADE=1066 spare-report-ident
@@ -85,6 +86,7 @@ step check-timing-fault make check-timing-fault
 step eco-fault make eco-fault
 step release-1.1-fault make release-1.1-fault
 step release-1.4-fault make release-1.4-fault
+step release-1.5-fault make release-1.5-fault
 step scan-sim-fault make scan-sim-fault
 step handoff-scan-fault make handoff-scan-fault
 step antenna-strict-report-fault make antenna-strict-report-fault
