@@ -1,0 +1,13 @@
+# The mbist run's clean BIST pass, all 22 SRAMs marching, in the lane's window.
+[power]
+workload = "test=mbist"
+mode = "mbist"
+from_ns = 20306.25
+to_ns = 58833.75
+# Each of the two lanes counts at lane_1066's mbist scenario: power_mw 29.406 of the revision's run build/power_1066/lane_mbist.
+macro_mw.lane = 29.406
+
+# Two lanes of release 1.5 and the top's own 20.1 mW of release 1.5 in this scenario, with 2% to spare.
+[[goal]]
+figure = "power_mw"
+max = 80.5

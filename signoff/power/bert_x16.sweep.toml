@@ -1,0 +1,14 @@
+# The map run's first sweep, in the lane's window, which ends after the last map write-back of every lane.
+[power]
+workload = "test=map"
+mode = "func"
+from_ns = 48176.25
+to_ns = 48663.75
+# Each of the two lanes counts at lane_1066's sweep scenario: power_mw 52.291 of the revision's run build/power_1066/lane_sweep
+# (and of the lane's whole sign-off run, whose default scenario is the sweep).
+macro_mw.lane = 52.291
+
+# Two lanes of release 1.5 and the top's own 10.2 mW of release 1.5 in this scenario, with 2% to spare.
+[[goal]]
+figure = "power_mw"
+max = 117.1
