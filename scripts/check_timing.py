@@ -24,7 +24,7 @@ CLASSES = ["inside_lane", "top_to_lane", "lane_to_top", "inside_top", "lane_to_l
            "clock_gates"]
 
 
-def flat_classes(path, text, arrivals_shown):
+def flat_classes(path, text, arrivals_shown, lanes):
     """Prints the flat report's violators by class and the clock arrivals by level."""
     classes = re.findall(r"^class (setup|hold) (\S+) count (\d+) worst (\S+)$", text, re.M)
     arrivals = re.findall(r"^arrival (\S+) (late|early) count (\d+) mean (\S+) min (\S+) max (\S+)$", text, re.M)
@@ -32,7 +32,7 @@ def flat_classes(path, text, arrivals_shown):
     found = {(check, name) for check, name, _, _ in classes}
     wanted = {(check, name) for check in ("setup", "hold") for name in CLASSES}
     levels = {level for level, _, _, _, _, _ in arrivals}
-    if found != wanted or levels != {"top", "u_lane0", "u_lane1", "u_lane2", "u_lane3"}:
+    if found != wanted or levels != {"top"} | {f"u_lane{lane}" for lane in range(lanes)}:
         print(f"FAIL {path}: violator classes or clock arrivals missing")
         return 1
     counted = sum(int(count) for _, _, count, _ in classes)
@@ -96,6 +96,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--corners", default="slow fast", help="corners with a report of each mode")
     parser.add_argument("--hold", action="store_true", help="judge hold too (behind a built clock tree)")
+    parser.add_argument("--lanes", type=int, default=4, help="lane instances whose clock arrivals flat timing gives")
     args = parser.parse_args()
 
     reports = args.reports or f"build/{args.level}/reports/ihp-sg13g2/{args.level}/base"
@@ -147,7 +148,7 @@ def main():
                         print(f"FAIL {args.level} {mode} {corner} {kind} {slack:.3f} ns (at least {SRAM_SLACK})")
                         failures += 1
         if args.stage == "flat":
-            failures += flat_classes(path, text, mode == "func")
+            failures += flat_classes(path, text, mode == "func", args.lanes)
             failures += flat_endpoints(path, text, mode)
         if not args.hold:
             print(f"NOTE {args.level} {mode} {corner} hold WNS {float(figures['hold_wns']):.3f} ns is not judged before the clock tree")

@@ -1,7 +1,8 @@
 # Flat timing of the top with every lane instance's own netlist and parasitics.
 # Environment: MODE (func, mbist, shift), CORNER (slow, typ, fast), SIGNOFF_DIR (the folder of the
 # sign-off runs' output folders), LANE_RUN and TOP_RUN (their names there: lane and bert, or the speed
-# grade's lane_1066 and bert_1066), REPORT; SPEED_GRADE reaches the constraints.
+# grade's lane_1066 and bert_1066), REPORT; SPEED_GRADE reaches the constraints. TOP_MODULE names the
+# top (bert unless set, bert_x16 for the derivative).
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -23,10 +24,11 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist R
 }
 
 # NETLISTS
-# The lane's routed netlist defines the module that the top instantiates four times.
+# The lane's routed netlist defines the module that the top instantiates once for each lane.
+set top_module [expr {[info exists ::env(TOP_MODULE)] ? $::env(TOP_MODULE) : "bert"}]
 read_verilog $lane_dir/layout/final.v
 read_verilog $top_dir/layout/final.v
-link_design bert
+link_design $top_module
 
 # PARASITICS
 set spef_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
