@@ -171,18 +171,23 @@ placed-timing:
 FLAT_SIGNOFF ?= build/signoff
 FLAT_DIR ?= build/flat$(SUFFIX)
 FLAT_CORNERS = slow typ fast
+# The derivative's top (x16/checks.mk) sets its own run, module and lane count.
+FLAT_TOP_RUN ?= bert$(SUFFIX)
+FLAT_TOP_MODULE ?= bert
+FLAT_LANES ?= 4
 .PHONY: flat-timing
 flat-timing:
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)
 	for mode in func mbist shift; do \
 	  for corner in $(FLAT_CORNERS); do \
-	    MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(FLAT_SIGNOFF) LANE_RUN=lane$(SUFFIX) TOP_RUN=bert$(SUFFIX) \
-	    SPEED_GRADE=$(GRADE) REPORT=$(FLAT_DIR)/timing_flat_$${mode}_$$corner.rpt \
+	    MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(FLAT_SIGNOFF) LANE_RUN=lane$(SUFFIX) TOP_RUN=$(FLAT_TOP_RUN) \
+	    TOP_MODULE=$(FLAT_TOP_MODULE) SPEED_GRADE=$(GRADE) REPORT=$(FLAT_DIR)/timing_flat_$${mode}_$$corner.rpt \
 	      $(OPENROAD_EXE) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done
-	python3 scripts/check_timing.py bert --stage flat --reports $(FLAT_DIR) --hold --corners "$(FLAT_CORNERS)"
+	python3 scripts/check_timing.py bert --stage flat --reports $(FLAT_DIR) --hold --corners "$(FLAT_CORNERS)" \
+	    --lanes $(FLAT_LANES)
 
 # Worst slack and violators of every class: release 1.1 (the ECO) against release 1.0's flat timing,
 # and the 1,066 MT/s grade's power revision against release 1.2's, the grade as first signed off.
@@ -361,6 +366,7 @@ ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS ?= $(call released,bert)/6_final.gds
 ANTENNA_DIR ?= build/antenna$(SUFFIX)
 ANTENNA_THREADS ?= 4
+ANTENNA_TOP ?= bert
 ANTENNA_TIMEOUT ?= 3600
 ANTENNA_ACCEPTED = signoff/antenna_accepted.txt
 
@@ -375,11 +381,11 @@ antenna-strict:
 	grep -q '{ "d" => diode, var =>' $(ANTENNA_DIR)/strict.drc
 	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DIR)/strict.drc
 	grep -q "^ *script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_DIR)/strict.drc
-	timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=bert \
+	timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
 	    -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/klayout.log 2>&1 \
 	    || { tail -20 $(ANTENNA_DIR)/klayout.log; echo "the strict antenna deck did not finish"; exit 1; }
 	$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_DIR)/antenna.lyrdb --gds $(ANTENNA_GDS) \
-	    --accepted $(ANTENNA_ACCEPTED) --report $(ANTENNA_DIR)/antenna_strict.rpt
+	    --accepted $(ANTENNA_ACCEPTED) --report $(ANTENNA_DIR)/antenna_strict.rpt --top $(ANTENNA_TOP)
 
 # The report must fail on a missing database, one without rule categories, a value it cannot read,
 # an item not accepted and an accepted ratio above 220, and pass an item accepted at its ratio. A file

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Power of each level and scenario from its sign-off run against power/targets.txt.
 
-A target line holds the level, the scenario, release 1.2's power, the most allowed and, where a
-revision must stay near release 1.3, release 1.3's power, which the run may exceed by --growth percent.
+A target line holds the level, the scenario, release 1.2's power (- for a design that release 1.2 did
+not have), the most allowed and, where a revision must stay near release 1.3, release 1.3's power, which
+the run may exceed by --growth percent. A top's scenario file must count each lane at the power of the
+lane's run of the same scenario (in --lane-runs, by default the same folder).
 """
 import argparse
 import json
@@ -22,7 +24,7 @@ def targets(path):
             raise SystemExit(f"FAIL {path}:{number}: 4 or 5 fields expected")
         level, scenario, before, most = fields[:4]
         previous = float(fields[4]) if len(fields) == 5 else None
-        rows.append((level, scenario, float(before), float(most), previous))
+        rows.append((level, scenario, None if before == "-" else float(before), float(most), previous))
     if not rows:
         raise SystemExit(f"FAIL {path} names no target")
     return rows
@@ -52,6 +54,7 @@ def main():
     parser.add_argument("--targets", default="power/targets.txt")
     parser.add_argument("--scenarios", default="signoff/power")
     parser.add_argument("--growth", type=float, default=2.0, help="percent above release 1.3 allowed")
+    parser.add_argument("--lane-runs", help="folder of the lane's runs lane_SCENARIO")
     args = parser.parse_args()
 
     failures = 0
@@ -59,23 +62,27 @@ def main():
         run = os.path.join(args.runs, f"{level}_{scenario}")
         power = figure(run, "power_mw")
         drop = figure(run, "ir_drop_pct")
-        cut = 100.0 * (before - power) / before
         verdict = "PASS" if power <= most else "FAIL"
         failures += verdict == "FAIL"
-        print(f"{verdict} {level} {scenario} {power:.3f} mW (at most {most}), {cut:.1f}% below release 1.2's "
-              f"{before}, IR drop {drop:.3f}%")
+        if before is None:
+            print(f"{verdict} {level} {scenario} {power:.3f} mW (at most {most}), IR drop {drop:.3f}%")
+        else:
+            cut = 100.0 * (before - power) / before
+            print(f"{verdict} {level} {scenario} {power:.3f} mW (at most {most}), {cut:.1f}% below release 1.2's "
+                  f"{before}, IR drop {drop:.3f}%")
         if previous is not None:
             growth = 100.0 * (power - previous) / previous
             verdict = "PASS" if growth <= args.growth else "FAIL"
             failures += verdict == "FAIL"
             print(f"{verdict} {level} {scenario} {growth:+.2f}% against release 1.3's {previous} mW "
                   f"(at most {args.growth:+.1f}%)")
-        if level == "bert":
-            lane = figure(os.path.join(args.runs, f"lane_{scenario}"), "power_mw")
-            stated = lane_power_of(os.path.join(args.scenarios, f"bert_1066.{scenario}.toml"))
+        if level != "lane":
+            lane = figure(os.path.join(args.lane_runs or args.runs, f"lane_{scenario}"), "power_mw")
+            config = "bert_1066" if level == "bert" else level
+            stated = lane_power_of(os.path.join(args.scenarios, f"{config}.{scenario}.toml"))
             verdict = "PASS" if abs(stated - lane) <= 0.01 else "FAIL"
             failures += verdict == "FAIL"
-            print(f"{verdict} bert {scenario} counts each lane at {stated} mW, the lane's run gave {lane:.3f}")
+            print(f"{verdict} {level} {scenario} counts each lane at {stated} mW, the lane's run gave {lane:.3f}")
     return 1 if failures else 0
 
 
