@@ -18,9 +18,20 @@ Limits
 
 The limits are the ``DCCURRENTDENSITY AVERAGE`` values of the kit's
 technology LEF, read by the check from the kit's file at every run. The LEF
-gives them without a unit. We take the routing layers' values as mA per um of
-width and the cut layers' as mA a cut. Read as mA per um2 of cut, the limit
-of a Via1 cut would be 0.014 mA, and the layout could not meet it.
+states no unit for them. The kit's *SG13G2 Process Specification* (Rev. 1.2)
+lists the same values with their units in section 2.15, Maximum Current
+Densities. The metals' limits are in mA per um of width and those of Via1 to
+TopVia2 in mA a via. Each via layer has a single cut size in the kit's *SG13G2 Layout
+Rules* (Rev. 0.4, rules V1.a, Vn.a, TV1.a and TV2.a): 0.19 um for Via1 to
+Via4, 0.42 um for TopVia1 and 0.9 um for TopVia2. A via in the specification
+is therefore one cut, and the check divides a via's current by its cut
+count. The values hold for fewer than 0.01% failures in 11 years at 105 °C
+(the specification's measurement condition A.v).
+
+For wires narrower than 0.36 um on Metal1 and 0.3 um on Metal2 to Metal5,
+the specification gives a fixed current instead (0.36 mA and 0.6 mA). The
+check applies the width limit there as well. It is the lower of the two
+(0.26 mA against 0.36 mA for a cell pin of 0.26 um).
 
 .. list-table:: Limits of the kit's technology LEF
    :header-rows: 1
