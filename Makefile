@@ -6,34 +6,44 @@ SHELL = /bin/bash
 # GRADE=1066 makes the 1,066 MT/s grade (core clock 7.5 ns): its folders and sign-off runs carry the
 # suffix _1066 (build/lane_1066, build/bert_1066, lane_1066, bert_1066), and its synthesis, flow and
 # constraints take SPEED_GRADE=1066. Without it every target is the 1,000 MT/s grade's, release 1.1.
+# GRADE=x16 makes the 16-bit derivative: its top bert_x16 at the 1,066 MT/s grade's clocks over two of
+# that grade's lanes, in folders with the suffix _x16 (build/bert_x16, bert_x16); the lane's folders
+# and runs stay the grade's.
 GRADE ?= 1000
-ifeq ($(filter $(GRADE),1000 1066),)
-$(error GRADE must be 1000 or 1066, not '$(GRADE)')
+ifeq ($(filter $(GRADE),1000 1066 x16),)
+$(error GRADE must be 1000, 1066 or x16, not '$(GRADE)')
 endif
-SUFFIX = $(if $(filter 1066,$(GRADE)),_1066,)
-PERIOD = $(if $(filter 1066,$(GRADE)),7.5,8.0)
+SPEED = $(if $(filter 1000,$(GRADE)),1000,1066)
+SUFFIX = $(if $(filter 1000,$(GRADE)),,_$(GRADE))
+LANE_SUFFIX = $(if $(filter 1000,$(GRADE)),,_1066)
+TOP = $(if $(filter x16,$(GRADE)),bert_x16,bert)
+LANES = $(if $(filter x16,$(GRADE)),2,4)
+PERIOD = $(if $(filter 1000,$(GRADE)),8.0,7.5)
 # The constraints read SPEED_GRADE from the environment: only the grade's own steps may set it.
 unexport SPEED_GRADE
-grade_env = $(if $(SUFFIX),SPEED_GRADE=$(GRADE))
+grade_env = $(if $(SUFFIX),SPEED_GRADE=$(SPEED))
+# A level's folder suffix and its module: the lane is the grade's at x16 too.
+level_suffix = $(if $(filter lane,$(1)),$(LANE_SUFFIX),$(SUFFIX))
+level_module = $(if $(filter bert,$(1)),$(TOP),$(1))
 
 # Where the stock flow leaves each level's stages. The top of release 1.1 is the ECO layout
 # (eco/eco.mk) on release 1.0's routed top, which the base variant holds; the grade's top is a
 # layout of its own.
 VARIANT_lane = base
 VARIANT_bert = $(if $(SUFFIX),base,eco)
-SYNTH_DIR_lane = build/lane$(SUFFIX)/synth
+SYNTH_DIR_lane = build/lane$(LANE_SUFFIX)/synth
 SYNTH_DIR_bert = $(if $(SUFFIX),build/bert$(SUFFIX)/synth,build/eco/synth)
-results = build/$(1)$(SUFFIX)/results/ihp-sg13g2/$(1)/$(VARIANT_$(1))
+results = build/$(1)$(call level_suffix,$(1))/results/ihp-sg13g2/$(call level_module,$(1))/$(VARIANT_$(1))
 # The released layout of each level: at 1,066 MT/s the top is metal revision 1, the identification's
 # metal-only ECO on release 1.4's routed top (metal/metal.mk), which the sign-off, flat timing, power,
 # the revision checks, the strict antenna check and the hand-off read. The floorplan, scan, STIL and
 # spare placement checks read the base, which the ECO cannot change.
-released = $(if $(and $(SUFFIX),$(filter bert,$(1))),$(METAL_IDENT_RESULTS),$(call results,$(1)))
+released = $(if $(and $(filter 1066,$(GRADE)),$(filter bert,$(1))),$(METAL_IDENT_RESULTS),$(call results,$(1)))
 # The stock flow's own reports (the base variant: the ECO writes its own).
-flow_reports = build/$(1)$(SUFFIX)/reports/ihp-sg13g2/$(1)/base
-LANE_VIEWS = build/lane$(SUFFIX)/views
+flow_reports = build/$(1)$(call level_suffix,$(1))/reports/ihp-sg13g2/$(call level_module,$(1))/base
+LANE_VIEWS = build/lane$(LANE_SUFFIX)/views
 # The netlists that the flow lays out: at 1,000 MT/s release 1.0's, from the frozen RTL.
-FLOW_SYNTH_lane = build/lane$(SUFFIX)/synth/synth.v
+FLOW_SYNTH_lane = build/lane$(LANE_SUFFIX)/synth/synth.v
 FLOW_SYNTH_bert = build/bert$(SUFFIX)/synth/synth.v
 JOBS ?= 7
 
@@ -74,11 +84,14 @@ bert-route:
 	python3 scripts/check_timing.py bert --stage 6_final --hold --reports $(call flow_reports,bert)
 
 # Release 1.0's layouts from the frozen RTL and flow, then the ECO on its routed top; with
-# GRADE=1066 the grade's layouts of both levels.
+# GRADE=1066 the grade's layouts of both levels, and with GRADE=x16 the derivative's top on the
+# grade's routed lane, which it never lays out again.
 flow:
 ifeq ($(GRADE),1066)
 	$(MAKE) bert-route
 	$(MAKE) release-1.4-check
+else ifeq ($(GRADE),x16)
+	$(MAKE) x16-route
 else
 	$(MAKE) bert-route
 	$(MAKE) eco
@@ -171,18 +184,17 @@ placed-timing:
 FLAT_SIGNOFF ?= build/signoff
 FLAT_DIR ?= build/flat$(SUFFIX)
 FLAT_CORNERS = slow typ fast
-# The derivative's top (x16/checks.mk) sets its own run, module and lane count.
 FLAT_TOP_RUN ?= bert$(SUFFIX)
-FLAT_TOP_MODULE ?= bert
-FLAT_LANES ?= 4
+FLAT_TOP_MODULE ?= $(TOP)
+FLAT_LANES ?= $(LANES)
 .PHONY: flat-timing
 flat-timing:
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)
 	for mode in func mbist shift; do \
 	  for corner in $(FLAT_CORNERS); do \
-	    MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(FLAT_SIGNOFF) LANE_RUN=lane$(SUFFIX) TOP_RUN=$(FLAT_TOP_RUN) \
-	    TOP_MODULE=$(FLAT_TOP_MODULE) SPEED_GRADE=$(GRADE) REPORT=$(FLAT_DIR)/timing_flat_$${mode}_$$corner.rpt \
+	    MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(FLAT_SIGNOFF) LANE_RUN=lane$(LANE_SUFFIX) TOP_RUN=$(FLAT_TOP_RUN) \
+	    TOP_MODULE=$(FLAT_TOP_MODULE) SPEED_GRADE=$(SPEED) REPORT=$(FLAT_DIR)/timing_flat_$${mode}_$$corner.rpt \
 	      $(OPENROAD_EXE) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done
@@ -244,11 +256,12 @@ check-floorplan:
 	$(grade_env) openroad -python -exit scripts/check_floorplan.py bert
 
 # The four-state check and the guard simulate the grade's RTL: the ECO's patched copy under
-# build/eco, and for the 1,066 MT/s grade the power revision's copy under build/power.
+# build/eco, for the 1,066 MT/s grade the power revision's copy under build/power, and for the
+# derivative its own copy under build/x16.
 ECO_RTL_PREFIX = $(ECO_BUILD)/
-GRADE_RTL_PREFIX = $(if $(SUFFIX),$(POWER_BUILD)/,$(ECO_RTL_PREFIX))
+GRADE_RTL_PREFIX = $(if $(filter x16,$(GRADE)),build/x16/,$(if $(SUFFIX),$(POWER_BUILD)/,$(ECO_RTL_PREFIX)))
 .PHONY: grade-rtl
-grade-rtl: $(if $(SUFFIX),power-rtl,eco-rtl)
+grade-rtl: $(if $(filter x16,$(GRADE)),x16-rtl,$(if $(SUFFIX),power-rtl,eco-rtl))
 
 xcheck: grade-rtl
 	mkdir -p build/xcheck$(SUFFIX)
@@ -366,7 +379,7 @@ ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS ?= $(call released,bert)/6_final.gds
 ANTENNA_DIR ?= build/antenna$(SUFFIX)
 ANTENNA_THREADS ?= 4
-ANTENNA_TOP ?= bert
+ANTENNA_TOP ?= $(TOP)
 ANTENNA_TIMEOUT ?= 3600
 ANTENNA_ACCEPTED = signoff/antenna_accepted.txt
 
@@ -524,3 +537,4 @@ include scripts/checks.mk
 include metal/metal.mk
 include em/em.mk
 include x16/x16.mk
+include x16/checks.mk

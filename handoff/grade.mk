@@ -12,5 +12,5 @@ HANDOFF_WORK = $(HANDOFF).work
 HANDOFF_FAULT = $(HANDOFF).fault
 # $(call signoff_run,LEVEL): the folder of the level's sign-off run in the current grade.
 HANDOFF_SIGNOFF ?= build/signoff
-signoff_run = $(HANDOFF_SIGNOFF)/$(1)$(SUFFIX)
+signoff_run = $(HANDOFF_SIGNOFF)/$(1)$(call level_suffix,$(1))
 endif

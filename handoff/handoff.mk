@@ -8,7 +8,7 @@ TECH_LEF = $(KIT_PLATFORM)/lef/sg13g2_tech.lef
 SRAM_REF = $(KIT_REF)/sg13g2_sram
 
 # The keep-out comes from the top's floorplan settings.
-KEEPOUT = $(shell sed -n 's/^export KEEPOUT_AREA = //p' flow/bert/config.mk)
+KEEPOUT = $(shell sed -n 's/^export KEEPOUT_AREA = //p' flow/$(TOP)/config.mk)
 KEEPOUT_OPEN = Metal1 Metal2 Metal3 Metal4 Metal5
 KEEPOUT_GDS = 126 133 134 189 # TopMetal1, TopVia2, TopMetal2, prBoundary
 
