@@ -1,12 +1,12 @@
 # ELECTROMIGRATION OF THE SUPPLY GRIDS
-# DC current density on VDD and VSS of both levels of both grades, at each grid's highest power with the
-# fast corner's Liberty (1.32 V), against the DCCURRENTDENSITY limits of the kit's technology LEF. Each
-# level's power comes from a power run of its own configuration in em/, apart from the sign-off's
-# configurations, so no recorded figure moves. The top is fed over its TopMetal2 pins; each lane is fed
-# at the vias that the top's grid drops onto it, once for every lane's landings. The grade's top is
-# release 1.5's ECO layout, or another variant's results given in EM_TOP_1066.
+# DC current density on VDD and VSS of both levels of both grades and of the derivative's top, at each
+# grid's highest power with the fast corner's Liberty (1.32 V), against the DCCURRENTDENSITY limits of
+# the kit's technology LEF. Each level's power comes from a power run of its own configuration in em/,
+# apart from the sign-off's configurations, so no recorded figure moves. A top is fed over its TopMetal2
+# pins; each lane is fed at the vias that the top's grid drops onto it, once for every lane's landings.
+# The grade's top is release 1.5's ECO layout, or another variant's results given in EM_TOP_1066.
 EM_BUILD = build/em
-EM_GRIDS = lane bert lane_1066 bert_1066
+EM_GRIDS = lane bert lane_1066 bert_1066 bert_x16
 EM_NETS = VDD VSS
 EM_LANES = u_lane0 u_lane1 u_lane2 u_lane3
 EM_JOBS ?= 4
@@ -25,12 +25,15 @@ EM_DEF_lane = build/lane/results/ihp-sg13g2/lane/base/6_final.def
 EM_DEF_bert = build/bert/results/ihp-sg13g2/bert/eco/6_final.def
 EM_DEF_lane_1066 = build/lane_1066/results/ihp-sg13g2/lane/base/6_final.def
 EM_DEF_bert_1066 = $(EM_TOP_1066)/6_final.def
+EM_DEF_bert_x16 = build/bert_x16/results/ihp-sg13g2/bert_x16/base/6_final.def
 EM_VIEW_bert = build/lane/views/lane.lef
 EM_VIEW_bert_1066 = build/lane_1066/views/lane.lef
+EM_VIEW_bert_x16 = build/lane_1066/views/lane.lef
 EM_TOP_lane = bert
 EM_TOP_lane_1066 = bert_1066
 EM_LANE_bert = lane
 EM_LANE_bert_1066 = lane_1066
+EM_LANE_bert_x16 = lane_1066
 EM_CONFIGS_lane = em/sweep_8ns.toml
 EM_CONFIGS_bert = em/sweep_8ns.toml
 EM_VARS_bert_1066 = -D top_results=$(EM_TOP_1066) -D top_design=$(EM_TOP_1066_DESIGN) -D top_synth=$(EM_TOP_1066_SYNTH)
@@ -98,9 +101,10 @@ $(foreach grid,$(EM_GRIDS),$(foreach run,$(call em_runs,$(grid)),$(foreach net,$
 em-grids: $(foreach grid,$(EM_GRIDS),$(call em_currents,$(grid)))
 
 # CHECK
-# All four grids, one verdict: each layer's worst ratio of current to limit, and where.
+# All five grids, one verdict: each layer's worst ratio of current to limit, and where.
 em_check = python3 em/check.py --lef $(EM_KIT_LEF) $(foreach grid,$(EM_GRIDS),--grid $(grid) \
-    $(foreach run,$(call em_runs,$(grid)),$(EM_BUILD)/$(grid)/$(run))) --feed-layer bert=TopMetal2 --feed-layer bert_1066=TopMetal2
+    $(foreach run,$(call em_runs,$(grid)),$(EM_BUILD)/$(grid)/$(run))) --feed-layer bert=TopMetal2 --feed-layer bert_1066=TopMetal2 \
+    --feed-layer bert_x16=TopMetal2
 
 em-check:
 	start=$$(date +%s); \
