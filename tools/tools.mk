@@ -57,9 +57,10 @@ build/lane_1066/synth/synth.v: $(call ungated_registers,lane)
 build/bert_1066/synth/synth.v: $(call ungated_registers,bert)
 
 # PLACE AND ROUTE
-# $(call flow_make,LEVEL) TARGETS runs the stock flow on flow/LEVEL/config.mk.
-flow_make = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(OPENROAD_EXE) \
-    $(if $(SUFFIX),SPEED_GRADE=$(GRADE))
+# $(call flow_make,LEVEL) TARGETS runs the stock flow on flow/LEVEL/config.mk (flow/bert_x16 for the top
+# at GRADE=x16).
+flow_make = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(call level_module,$(1))/config.mk \
+    OPENROAD_EXE=$(OPENROAD_EXE) $(if $(SUFFIX),SPEED_GRADE=$(SPEED))
 
 # SIMULATION
 SIM = $(SIM_EXE) sim
