@@ -330,32 +330,55 @@ guard-fault: eco-rtl
 
 # Shift test of every chain of the routed top against the pins and lengths of the STIL scan description,
 # after the chain files' own checks. With GRADE=1066 it reads the grade's netlists, chain files and STIL
-# (build/handoff_1066/scan/bert.stil) and writes build/scan_1066 and build/scan_fault_1066.
+# (build/handoff_1066/scan/bert.stil) and writes build/scan_1066 and build/scan_fault_1066. With
+# GRADE=x16 it shifts the 12 chains of bert_x16 over two of the grade's lanes
+# (build/handoff_x16/scan/bert_x16.stil, build/scan_x16).
 .PHONY: scan-sim scan-sim-fault
 SCAN_DIR = build/scan$(SUFFIX)
 SCAN_FAULT_DIR = build/scan_fault$(SUFFIX)
 SCAN_CHAINS = $(call results,lane)/scan_chains.txt $(call results,bert)/scan_chains.txt
-SCAN_SIM = $(SIM) -DFUNCTIONAL -nospecify --threads 4 --top scan_tb
+
+# The derivative's top module and lane count reach the bench as defines and the chain scripts as
+# options. Both are left out at the 32-bit block's grades, whose defaults they are.
+TB_DEFINES = $(if $(filter x16,$(GRADE)),-DBERT_TOP=$(TOP) -DBERT_LANES=$(LANES))
+TOP_OPTIONS = $(if $(filter x16,$(GRADE)),--lanes $(LANES) --top $(TOP))
+SCAN_SIM = $(strip $(SIM) -DFUNCTIONAL -nospecify --threads 4 --top scan_tb $(TB_DEFINES))
+SCAN_LENGTHS = $(strip python3 scripts/scan_lengths.py $(TOP_OPTIONS))
+STIL_CHAINS = $(strip python3 handoff/stil_chains.py $(TOP_OPTIONS))
+
+# $(call test_case,PATH): the derivative's own copy of a case under tests/cases/x16, where its chain
+# numbers or sizes differ, else the case of tests/cases.
+test_case = $(or $(wildcard $(if $(filter x16,$(GRADE)),tests/cases/x16/$(1))),tests/cases/$(1))
 scan_files = sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|$${LANE_NETLIST}|'"$(1)"'|' -e 's|$${TOP_NETLIST}|$(call results,bert)/6_final.v|' tb/scan.f
 
 scan-sim: handoff-scan
 	mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_lengths.py $(SCAN_CHAINS) | tee $(SCAN_DIR)/chains.log
-	python3 handoff/stil_chains.py $(STIL) --plusargs $(SCAN_DIR)/chains.f | tee -a $(SCAN_DIR)/chains.log
+	$(SCAN_LENGTHS) $(SCAN_CHAINS) | tee $(SCAN_DIR)/chains.log
+	$(STIL_CHAINS) $(STIL) --plusargs $(SCAN_DIR)/chains.f | tee -a $(SCAN_DIR)/chains.log
 	$(call scan_files,$(call results,lane)/6_final.v) > $(SCAN_DIR)/files.f
 	$(SCAN_SIM) -f $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.f > $(SCAN_DIR)/scan.log 2>&1 || { tail -30 $(SCAN_DIR)/scan.log; exit 1; }
 	grep -e "^chain .* walking one" -e "shift cycles" -e "SCAN PASS" $(SCAN_DIR)/scan.log
 	grep -q "SCAN PASS" $(SCAN_DIR)/scan.log
 
 # The scan test must reject unbalanced chain files, a chain ending on a synchronizer, and lane netlists
-# with two scan inputs exchanged, at the same position of two chains and at different ones.
+# with two scan inputs exchanged, at the same position of two chains and at different ones. The
+# derivative's bad top chain file holds its own chains 8 to 11, and its scan description must be
+# refused where the 32-bit block's is expected.
+SCAN_LAST_CHAIN = $(if $(filter x16,$(GRADE)),11,19)
 scan-sim-fault: handoff-scan
 	rm -rf $(SCAN_FAULT_DIR)
 	mkdir -p $(SCAN_FAULT_DIR)
-	! python3 scripts/scan_lengths.py tests/cases/scan_chains_bad/lane.txt tests/cases/scan_chains_bad/top.txt > $(SCAN_FAULT_DIR)/chains.log
+	! $(SCAN_LENGTHS) tests/cases/scan_chains_bad/lane.txt $(call test_case,scan_chains_bad/top.txt) > $(SCAN_FAULT_DIR)/chains.log
 	grep "FAIL lane chain 3" $(SCAN_FAULT_DIR)/chains.log
-	grep "FAIL bert chain 19 ends on the reset flop" $(SCAN_FAULT_DIR)/chains.log
-	python3 handoff/stil_chains.py $(STIL) --plusargs $(SCAN_FAULT_DIR)/chains.f > /dev/null
+	grep "FAIL $(TOP) chain $(SCAN_LAST_CHAIN) ends on the reset flop" $(SCAN_FAULT_DIR)/chains.log
+ifeq ($(GRADE),x16)
+# the derivative's description read as the 32-bit block's
+	! python3 handoff/stil_chains.py $(STIL) --plusargs $(SCAN_FAULT_DIR)/other_top.f > $(SCAN_FAULT_DIR)/other_top.log
+	grep "expected 'bert scan chains' alone" $(SCAN_FAULT_DIR)/other_top.log
+	grep "12 chains, bert with 4 lanes has 20" $(SCAN_FAULT_DIR)/other_top.log
+	test ! -e $(SCAN_FAULT_DIR)/other_top.f
+endif
+	$(STIL_CHAINS) $(STIL) --plusargs $(SCAN_FAULT_DIR)/chains.f > /dev/null
 	for case in same_position lengths; do \
 	    python3 scripts/scan_swap.py $(call results,lane)/scan_chains.txt $(call results,lane)/6_final.v \
 	        tests/cases/scan_swap_$$case.txt $(SCAN_FAULT_DIR)/lane_$$case.v; \

@@ -1,13 +1,14 @@
 # SCAN DESCRIPTION
 # The chains are traced through both routed netlists from each scan_in pin and must agree with the
-# flow's chain files. The STIL file is then read back and checked against the trace.
+# flow's chain files. The STIL file is then read back and checked against the trace. It is named
+# after the top's module (bert.stil, bert_x16.stil).
 include handoff/grade.mk
-STIL = $(HANDOFF)/scan/bert.stil
+STIL = $(HANDOFF)/scan/$(TOP).stil
 STIL_SOURCES = handoff/scan_stil.py handoff/stil_chains.py handoff/netlist.py handoff/liberty.py
 STIL_INPUTS = $(call results,lane)/6_final.v $(call results,bert)/6_final.v \
     $(call results,lane)/scan_chains.txt $(call results,bert)/scan_chains.txt
 STDCELL_TYP_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-scan_stil = python3 handoff/scan_stil.py --liberty $(STDCELL_TYP_LIB) \
+scan_stil = $(strip python3 handoff/scan_stil.py $(TOP_OPTIONS)) --liberty $(STDCELL_TYP_LIB) \
     --lane-netlist $(1) --top-netlist $(call results,bert)/6_final.v \
     --lane-chains $(call results,lane)/scan_chains.txt --top-chains $(call results,bert)/scan_chains.txt
 
@@ -22,8 +23,10 @@ $(STIL): $(STIL_SOURCES) $(STIL_INPUTS)
 # The trace must disagree with the chain files on a lane netlist with two scan inputs exchanged, and
 # fail one with a plain flop and a scan flop on no chain added and one with a scan-out gate replaced
 # by a buffer. The check must reject a STIL file with a cell dropped, a cell moved and two scan
-# outputs exchanged, and the shift test the two of them that change what a chain's pins see.
+# outputs exchanged, and the shift test the two of them that change what a chain's pins see. The
+# derivative's cases move a cell of its own second top chain, chain 9.
 STIL_FAULTS = cell_dropped cell_moved outputs_exchanged
+STIL_CASES = $(if $(filter x16,$(GRADE)),tests/cases/x16,tests/cases)
 STIL_FAULT_DIR = build/handoff_fault$(SUFFIX)
 STIL_SIM_FAULTS = cell_dropped outputs_exchanged
 
@@ -47,13 +50,13 @@ handoff-scan-fault: handoff-scan
 	grep "FAIL chain 4: 0 scan-out gates" $(STIL_FAULT_DIR)/ungated_trace.log
 	$(call scan_files,$(call results,lane)/6_final.v) > $(STIL_FAULT_DIR)/files.f
 	for case in $(STIL_FAULTS); do \
-	    python3 scripts/stil_fault.py $(STIL) tests/cases/stil_$$case.txt $(STIL_FAULT_DIR)/$$case.stil; \
+	    python3 scripts/stil_fault.py $(STIL) $(STIL_CASES)/stil_$$case.txt $(STIL_FAULT_DIR)/$$case.stil; \
 	    if $(call scan_stil,$(call results,lane)/6_final.v) --check $(STIL_FAULT_DIR)/$$case.stil > $(STIL_FAULT_DIR)/$${case}_check.log; then \
 	        echo "the STIL check passed on $$case"; exit 1; fi; \
 	    grep "FAIL $(STIL_FAULT_DIR)/$$case.stil" $(STIL_FAULT_DIR)/$${case}_check.log; \
 	done
 	for case in $(STIL_SIM_FAULTS); do \
-	    python3 handoff/stil_chains.py $(STIL_FAULT_DIR)/$$case.stil --plusargs $(STIL_FAULT_DIR)/$$case.f; \
+	    $(STIL_CHAINS) $(STIL_FAULT_DIR)/$$case.stil --plusargs $(STIL_FAULT_DIR)/$$case.f; \
 	    if $(SCAN_SIM) -f $(STIL_FAULT_DIR)/files.f -f $(STIL_FAULT_DIR)/$$case.f > $(STIL_FAULT_DIR)/$${case}_sim.log 2>&1 \
 	        && grep -q "SCAN PASS" $(STIL_FAULT_DIR)/$${case}_sim.log; then \
 	        echo "the scan test passed on $$case"; exit 1; fi; \

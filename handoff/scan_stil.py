@@ -10,9 +10,8 @@ from liberty import read_cells
 from netlist import read_netlist
 from stil_chains import read_stil
 
-LANES = 4
 LANE_CHAINS = 4
-TOP_CHAINS = [16, 17, 18, 19]
+TOP_CHAINS = 4
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 SPARE = re.compile(r"^spare_")
 SPARE_TIES = {"D": "sg13g2_tielo", "SCD": "sg13g2_tielo", "SCE": "sg13g2_tielo", "RESET_B": "sg13g2_tiehi"}
@@ -177,9 +176,10 @@ def compare_cells(label, found, expected, errors):
             break
 
 
-def cross_check(traced, lane_chains, top_chains):
+def cross_check(traced, lane_chains, top_chains, lanes):
     """Disagreements between the traced chains and the flow's chain files."""
     errors = []
+    first_top = lanes * LANE_CHAINS
     for number, chain in lane_chains.items():
         if chain["stated"] != len(chain["cells"]):
             errors.append(f"lane chain file, chain {number}: stated {chain['stated']}, {len(chain['cells'])} listed")
@@ -188,7 +188,7 @@ def cross_check(traced, lane_chains, top_chains):
             errors.append(f"top chain file, chain {number}: stated {chain['stated']}, {len(chain['cells'])} listed")
     if sorted(lane_chains) != list(range(LANE_CHAINS)):
         errors.append(f"lane chain file holds chains {sorted(lane_chains)}")
-    if sorted(top_chains) != TOP_CHAINS:
+    if sorted(top_chains) != list(range(first_top, first_top + TOP_CHAINS)):
         errors.append(f"top chain file holds chains {sorted(top_chains)}")
 
     for number, chain in enumerate(traced):
@@ -197,7 +197,7 @@ def cross_check(traced, lane_chains, top_chains):
             errors.append(f"{label}: from {chain['scan_in']} to {chain['scan_out']}")
         if len(chain["gates"]) != 1:
             errors.append(f"{label}: {len(chain['gates'])} scan-out gates on test_mode, expected 1")
-        if number < LANES * LANE_CHAINS:
+        if number < first_top:
             lane, local = divmod(number, LANE_CHAINS)
             expected_crossing = [(f"u_lane{lane}", local, local)]
             if chain["crossings"] != expected_crossing:
@@ -262,9 +262,9 @@ def commit():
         return "unknown"
 
 
-def spare_names(lane_spares, top_spares):
-    """Every spare flop of the top with its four lanes, by full name."""
-    return [f"u_lane{lane}/{name}" for lane in range(LANES) for name in lane_spares] + top_spares
+def spare_names(lane_spares, top_spares, lanes):
+    """Every spare flop of the top and its lanes, by full name."""
+    return [f"u_lane{lane}/{name}" for lane in range(lanes) for name in lane_spares] + top_spares
 
 
 def write_stil(path, top, traced, spares, sources):
@@ -272,7 +272,7 @@ def write_stil(path, top, traced, spares, sources):
     outputs = top.module.port_bits("output")
     scan_ins = [chain["scan_in"] for chain in traced]
     scan_outs = [chain["scan_out"] for chain in traced]
-    lines = ["STIL 1.0;", "", "Header {", '    Title "bert scan chains";']
+    lines = ["STIL 1.0;", "", "Header {", f'    Title "{top.module.name} scan chains";']
     for source in sources:
         lines.append(f'    Source "{source} sha256 {digest(source)}";')
     lines += [f"    Ann {{* written by handoff/scan_stil.py at commit {commit()} *}}", "}", ""]
@@ -375,22 +375,25 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--output", help="STIL file to write")
     parser.add_argument("--check", nargs="*", default=[], help="STIL files to compare with the netlists")
+    parser.add_argument("--lanes", type=int, default=4, help="lane instances under the top")
+    parser.add_argument("--top", default="bert", help="the top's module")
     args = parser.parse_args()
+    first_top = args.lanes * LANE_CHAINS
 
     try:
         cells = read_cells(args.liberty)
         lane_module = read_netlist(args.lane_netlist)["lane"]
-        top_module = read_netlist(args.top_netlist)["bert"]
+        top_module = read_netlist(args.top_netlist)[args.top]
         lane = Level(lane_module, cells, {})
         top = Level(top_module, cells, {"lane": lane_module})
 
-        traced = [trace_chain(top, lane, bit) for bit in range(LANES * LANE_CHAINS + len(TOP_CHAINS))]
-        errors = cross_check(traced, read_chain_file(args.lane_chains), read_chain_file(args.top_chains))
+        traced = [trace_chain(top, lane, bit) for bit in range(first_top + TOP_CHAINS)]
+        errors = cross_check(traced, read_chain_file(args.lane_chains), read_chain_file(args.top_chains), args.lanes)
 
         lane_errors, lane_spares = coverage(lane, traced[:LANE_CHAINS], lambda cell: cell.split("/", 1)[1])
-        top_errors, top_spares = coverage(top, traced[LANES * LANE_CHAINS:], lambda cell: cell)
+        top_errors, top_spares = coverage(top, traced[first_top:], lambda cell: cell)
         errors += lane_errors + top_errors
-        spares = spare_names(lane_spares, top_spares)
+        spares = spare_names(lane_spares, top_spares, args.lanes)
     except (TraceError, ValueError, OSError, KeyError) as problem:
         print(f"FAIL {problem}")
         return 1

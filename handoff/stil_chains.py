@@ -75,9 +75,9 @@ def read_spares(statements, problems):
     return cells
 
 
-def read_stil(path):
+def read_stil(path, top=None):
     """Chains of a STIL file in the order written, the problems found in them, and the spare flops that
-    the file states apart (None where it states none)."""
+    the file states apart (None where it states none). With top, the header must name that module."""
     items = list(tokens(open(path).read()))
     statements, position = parse_block(items, 0)
     if position != len(items):
@@ -85,6 +85,11 @@ def read_stil(path):
     problems = []
     if not statements or statements[0][0][:1] != ["STIL"]:
         problems.append("no STIL version statement")
+    if top is not None:
+        titles = [" ".join(statement[1:]) for words, children in statements if words[:1] == ["Header"]
+                  for statement, _ in children or [] if statement[:1] == ["Title"]]
+        if titles != [f"{top} scan chains"]:
+            problems.append(f"header titles {titles}, expected '{top} scan chains' alone")
 
     signals = {}
     for words, children in statements:
@@ -152,13 +157,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stil")
     parser.add_argument("--plusargs", required=True, help="file for the scan testbench's chain pins and lengths")
+    parser.add_argument("--lanes", type=int, default=4, help="lane instances under the top")
+    parser.add_argument("--top", default="bert", help="the top's module")
     args = parser.parse_args()
 
     try:
-        chains, problems, spares = read_stil(args.stil)
+        chains, problems, spares = read_stil(args.stil, args.top)
     except (ValueError, OSError) as error:
         print(f"FAIL {error}")
         return 1
+    if len(chains) != 4 * args.lanes + 4:
+        problems.append(f"{len(chains)} chains, {args.top} with {args.lanes} lanes has {4 * args.lanes + 4}")
 
     lines = [f"+chains={len(chains)}"]
     for number, chain in enumerate(chains):
