@@ -14,6 +14,12 @@ def number(text):
     return float(text.replace(",", ""))
 
 
+def level_name(heading):
+    """A level's section is named by the module in its heading (``bert_x16``), else by the heading."""
+    module = re.search(r"``(\w+)``", heading)
+    return module.group(1) if module else heading.lower()
+
+
 def sections(lines):
     """(level, edge, body lines) for each edge subsection, from the title underlines."""
     level = edge = None
@@ -25,7 +31,7 @@ def sections(lines):
         if heading and edge:
             found.append((level, edge, body))
         if heading and underline.strip()[0] == "-":
-            level, edge = line.strip().lower(), None
+            level, edge = level_name(line.strip()), None
         elif heading:
             edge, body = line.strip().lower(), []
         elif edge is not None:
@@ -108,13 +114,17 @@ def supplies(body):
 
 
 def expected_pins(path):
-    """{level: {pin: (edge, position, layer, size)}} and {level: (supply names, layer)}."""
+    """{level: {pin: (edge, position, layer, size)}}, {level: (supply names, layer)} and {level: keep-outs}.
+    Every level but the lane is a top over lanes of that lane."""
     lines = open(path).read().split("\n")
-    pins = {"lane": {}, "top": {}}
+    pins = {}
     power = {}
     lane_groups = {}  # lane west pins by group: 'south' (DQ 0 to 3, strobe) and 'north' (DQ 4 to 7)
-    keepouts = []
-    top_west = []
+    keepouts = {}
+    top_west = {}
+    top_west_layer = {}
+    mapping = {}
+    scalar = {}
 
     def add(level, name, edge, position, layer):
         if name in pins[level]:
@@ -122,8 +132,9 @@ def expected_pins(path):
         pins[level][name] = (edge, position) + layer
 
     for level, edge, body in sections(lines):
-        if level not in pins:
+        if level is None:
             continue
+        pins.setdefault(level, {})
         edge = edge.split()[0]
         if supplies(body):
             power[level] = supplies(body)
@@ -143,8 +154,8 @@ def expected_pins(path):
                         for bit, position in zip(bits, spread(found.group(3), len(bits))):
                             add(level, f"{bus}[{bit}]", edge, position, layer)
                             lane_groups.setdefault("south" if dq < 4 else "north", []).append(f"{bus}[{bit}]")
-            elif level == "top" and edge == "west":
-                top_west += rows
+            elif level != "lane" and edge == "west":
+                top_west.setdefault(level, []).extend(rows)
             else:
                 for row in rows:
                     names = expand_names(row[0])
@@ -152,20 +163,28 @@ def expected_pins(path):
                         add(level, name, edge, position, layer)
                         if level == "lane" and edge == "west":
                             lane_groups.setdefault("south", []).append(name)
-        if level == "top" and edge == "west":
-            top_west_layer = layer
+        if level != "lane" and edge == "west":
+            top_west_layer[level] = layer
             text = " ".join(body)
-            mapping = {}
+            mapping[level] = {}
             for factor, first, second in re.findall(r"(\d+)k \+ i of ``(\w+)``(?: and ``(\w+)``)?", text):
-                mapping[first] = int(factor)
+                mapping[level][first] = int(factor)
                 if second:
-                    mapping[second] = int(factor)
-            scalar = re.findall(r"bit k of ``(\w+)``", text)
-            if not mapping or not scalar:
-                raise ValueError("top west edge: no lane to die bit mapping found")
+                    mapping[level][second] = int(factor)
+            scalar[level] = re.findall(r"bit k of ``(\w+)``", text)
+            if not mapping[level] or not scalar[level]:
+                raise ValueError(f"{level} west edge: no lane to die bit mapping found")
 
-    # The top's PHY pins follow from the lane's, moved by each lane's origin.
+    for level, rows in top_west.items():
+        keepouts[level] = top_phy_pins(level, rows, pins, lane_groups, mapping[level], scalar[level],
+                                       top_west_layer[level], add)
+    return pins, power, keepouts
+
+
+def top_phy_pins(level, top_west, pins, lane_groups, mapping, scalar, top_west_layer, add):
+    """The top's PHY pins follow from the lane's, moved by each lane's origin. Returns the keep-outs."""
     origins = {}
+    keepouts = []
     for row in top_west:
         label, where = row
         lane = re.match(r"lane (\d)(?: \(origin ([\d,.]+)\))?, DQ (\d) to (\d)", label)
@@ -186,7 +205,7 @@ def expected_pins(path):
                 else:
                     raise ValueError(f"lane pin {name} has no die bit")
                 position = pins["lane"][name][1] + origins[index]
-                add("top", top_name, "west", position, top_west_layer)
+                add(level, top_name, "west", position, top_west_layer)
                 members.append(position)
             first, last = spread(where, 2)
             if abs(min(members) - first) > TOLERANCE or abs(max(members) - last) > TOLERANCE:
@@ -196,8 +215,8 @@ def expected_pins(path):
         else:
             names = expand_names(label)
             for name, position in zip(names, spread(where, len(names))):
-                add("top", name, "west", position, top_west_layer)
-    return pins, power, keepouts
+                add(level, name, "west", position, top_west_layer)
+    return keepouts
 
 
 # LEF
@@ -290,7 +309,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("pin_order")
     parser.add_argument("--lef", action="append", required=True, metavar="LEVEL=FILE",
-                        help="level (lane or top) and its LEF")
+                        help="level (lane, top, or the module of another top's section) and its LEF")
     arguments = parser.parse_args()
 
     pins, power, keepouts = expected_pins(arguments.pin_order)
@@ -302,10 +321,13 @@ def main():
             print(f"FAIL {level}: {path} holds {len(macros)} macros")
             failed = True
             continue
+        if level not in pins:
+            print(f"FAIL {level}: no section in {arguments.pin_order}")
+            failed = True
+            continue
         macro = next(iter(macros.values()))
         report = []
-        errors = check_level(level, macro, pins[level], power.get(level),
-                             keepouts if level == "top" else [], report)
+        errors = check_level(level, macro, pins[level], power.get(level), keepouts.get(level, []), report)
         for line in report:
             print(line)
         for error in errors:

@@ -1,7 +1,7 @@
-# The top linked with its four lanes, each lane instance with its own parasitics, for the scenes named
+# The top linked with its lanes, each lane instance with its own parasitics, for the scenes named
 # in $corners. The netlists and parasitics come from the environment: TOP_NETLIST, LANE_NETLIST, and
 # TOP_SPEF and LANE_SPEF with @CORNER@ (slow, fast) or @EXTRACTION@ (the extraction corner's name)
-# in place of the corner.
+# in place of the corner. TOP_MODULE and LANE_COUNT name the top and its lanes (bert and 4 where unset).
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corners $::env(CORNERS)
@@ -32,13 +32,15 @@ foreach corner $corners {
 }
 
 # NETLISTS
-# The lane's netlist defines the module that the top instantiates four times.
+# The lane's netlist defines the module that the top instantiates once for each lane.
+set top_module [expr {[info exists ::env(TOP_MODULE)] ? $::env(TOP_MODULE) : "bert"}]
+set lane_count [expr {[info exists ::env(LANE_COUNT)] ? $::env(LANE_COUNT) : 4}]
 read_verilog $::env(LANE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design bert
+link_design $top_module
 set lanes [get_cells -filter "ref_name == lane" *]
-if {[llength $lanes] != 4} {
-    error "the top holds [llength $lanes] lane instances, not 4"
+if {[llength $lanes] != $lane_count} {
+    error "the top holds [llength $lanes] lane instances, not $lane_count"
 }
 
 # PARASITICS

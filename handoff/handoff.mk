@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
-# The views of bert for the chip, from the routed builds of both levels and their sign-off runs, in the
-# folders of the speed grade (handoff/grade.mk).
+# The views of the top for the chip, from the routed builds of both levels and their sign-off runs, in the
+# folders of the speed grade (handoff/grade.mk). The top's views are named after its module (bert, or
+# bert_x16 with GRADE=x16).
 include handoff/grade.mk
 PYTHON_EXE ?= python3
 KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -35,29 +36,35 @@ handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef \
 # SPARE CELLS
 # The 1,066 MT/s grade hands off each level's spare report, which a metal fix on the chip starts from:
 # the base's placement of every spare, and the released top's report of the spares that the
-# identification used and those left free.
+# identification used and those left free. The derivative has had no metal fix, so it hands off the
+# base's reports alone.
 .PHONY: handoff-spares
 handoff-spares:
 	rm -rf $(HANDOFF)/spares
 	mkdir -p $(HANDOFF)/spares
 	$(MAKE) spare-report SPARE_DIR=$(HANDOFF)/spares
+ifeq ($(GRADE),x16)
+	rm $(HANDOFF)/spares/lane.log $(HANDOFF)/spares/bert.log
+else
 	$(MAKE) spare-report-ident SPARE_DIR=$(HANDOFF)/spares
 	rm $(HANDOFF)/spares/lane.log $(HANDOFF)/spares/bert.log $(HANDOFF)/spares/bert_ident.log
+endif
 
 # GDS
 # The flow's final GDS of the top is merged already. Each macro in it is compared with its own
-# layout, and the file is handed off unchanged.
-SRAM_COUNT_RM_IHPSG13_1P_512x64_c2_bm_bist = 5
+# layout, and the file is handed off unchanged. A lane holds one program SRAM and four map banks, and
+# the top one program and one results SRAM.
+SRAM_COUNT_RM_IHPSG13_1P_512x64_c2_bm_bist = $(if $(filter x16,$(GRADE)),3,5)
 SRAM_COUNT_RM_IHPSG13_1P_256x32_c2_bm_bist = 1
-SRAM_COUNT_RM_IHPSG13_2P_256x16_c2_bm_bist = 16
-GDS_MACROS = lane=$(call results,lane)/6_final.gds:4 \
+SRAM_COUNT_RM_IHPSG13_2P_256x16_c2_bm_bist = $(if $(filter x16,$(GRADE)),8,16)
+GDS_MACROS = lane=$(call results,lane)/6_final.gds:$(LANES) \
   $(foreach macro,$(MACROS_bert),$(macro)=$(SRAM_REF)/gds/$(macro).gds:$(SRAM_COUNT_$(macro)))
 KIT_EMPTY_CELLS = ^RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
 
 handoff-gds:
 	rm -rf $(HANDOFF)/gds
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/reports
-	$(PYTHON_EXE) handoff/gds.py $(call released,bert)/6_final.gds $(HANDOFF)/gds/bert.gds --top bert \
+	$(PYTHON_EXE) handoff/gds.py $(call released,bert)/6_final.gds $(HANDOFF)/gds/$(TOP).gds --top $(TOP) \
 	    $(foreach macro,$(GDS_MACROS),--macro $(macro)) --allow-empty '$(KIT_EMPTY_CELLS)' \
 	    | tee $(HANDOFF)/reports/gds.rpt
 
@@ -66,9 +73,9 @@ handoff-gds:
 handoff-lef:
 	rm -rf $(HANDOFF)/lef
 	mkdir -p $(HANDOFF)/lef $(HANDOFF_WORK)
-	ODB=$(call released,bert)/6_final.odb OUT=$(HANDOFF_WORK)/bert_full.lef \
+	ODB=$(call released,bert)/6_final.odb OUT=$(HANDOFF_WORK)/$(TOP)_full.lef \
 	    $(OPENROAD_EXE) -exit handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1
-	python3 handoff/keepout_lef.py $(HANDOFF_WORK)/bert_full.lef $(HANDOFF)/lef/bert.lef \
+	python3 handoff/keepout_lef.py $(HANDOFF_WORK)/$(TOP)_full.lef $(HANDOFF)/lef/$(TOP).lef \
 	    --keepout $(KEEPOUT) --layers $(KEEPOUT_OPEN)
 	cp $(LANE_VIEWS)/lane.lef $(HANDOFF)/lef/lane.lef
 
@@ -79,10 +86,10 @@ handoff-lib: $(addprefix handoff-lib-,$(HANDOFF_CORNERS))
 
 handoff-lib-%:
 	mkdir -p $(HANDOFF)/lib $(HANDOFF_WORK)
-	rm -f $(HANDOFF)/lib/bert_$*.lib $(HANDOFF)/lib/lane_$*.lib
-	$(grade_env) CORNER=$* DESIGN=bert LIBS="$(call corner_libs,$*)" ODB=$(call released,bert)/6_final.odb \
+	rm -f $(HANDOFF)/lib/$(TOP)_$*.lib $(HANDOFF)/lib/lane_$*.lib
+	$(grade_env) CORNER=$* DESIGN=$(TOP) LIBS="$(call corner_libs,$*)" ODB=$(call released,bert)/6_final.odb \
 	SDC=constraints/bert/views.sdc SPEF=$(call signoff_run,bert)/parasitics/$(CELL_CORNER_$*).spef \
-	OUT=$(HANDOFF)/lib/bert_$*.lib \
+	OUT=$(HANDOFF)/lib/$(TOP)_$*.lib \
 	    $(OPENROAD_EXE) -threads 1 -exit handoff/timing_model.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
 	cp $(LANE_VIEWS)/lane_$*.lib $(HANDOFF)/lib/
@@ -91,7 +98,7 @@ handoff-lib-%:
 handoff-netlist:
 	rm -rf $(HANDOFF)/netlist
 	mkdir -p $(HANDOFF)/netlist $(HANDOFF_WORK)
-	for level in lane:$(call results,lane) bert:$(call released,bert); do \
+	for level in lane:$(call results,lane) $(TOP):$(call released,bert); do \
 	  results=$${level#*:}; level=$${level%%:*}; \
 	  ODB=$$results/6_final.odb \
 	  OUT=$(HANDOFF)/netlist/$$level.v OUT_PG=$(HANDOFF)/netlist/$${level}_pg.v \
@@ -113,19 +120,21 @@ handoff-spef:
 	mkdir -p $(HANDOFF)/spef $(HANDOFF)/reports
 	python3 handoff/spef.py lane --signoff $(call signoff_run,lane) --out $(HANDOFF)/spef $(SPEF_CORNERS) \
 	    $(addprefix --input ,$(SIGNOFF_INPUTS_lane)) | tee $(HANDOFF)/reports/spef.rpt
-	python3 handoff/spef.py bert --signoff $(call signoff_run,bert) --out $(HANDOFF)/spef $(SPEF_CORNERS) \
+	python3 handoff/spef.py $(TOP) --signoff $(call signoff_run,bert) --out $(HANDOFF)/spef $(SPEF_CORNERS) \
 	    $(addprefix --input ,$(SIGNOFF_INPUTS_bert)) | tee -a $(HANDOFF)/reports/spef.rpt
 
 # CHECKS
+# The pin order's section of the top is "Top" for bert and the module's name for bert_x16.
+PIN_ORDER_TOP = $(if $(filter x16,$(GRADE)),$(TOP),top)
 handoff-pin-order: handoff-lef
 	mkdir -p $(HANDOFF)/reports
 	python3 handoff/check_pin_order.py doc/pin_order.rst --lef lane=$(HANDOFF)/lef/lane.lef \
-	    --lef top=$(HANDOFF)/lef/bert.lef | tee $(HANDOFF)/reports/pin_order.rpt
+	    --lef $(PIN_ORDER_TOP)=$(HANDOFF)/lef/$(TOP).lef | tee $(HANDOFF)/reports/pin_order.rpt
 
 handoff-views-check: handoff-lef handoff-lib
 	mkdir -p $(HANDOFF)/reports
 	python3 handoff/check_views.py \
-	    $(foreach level,lane bert,--level $(HANDOFF)/lef/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(level)_$(corner).lib)) \
+	    $(foreach level,lane $(TOP),--level $(HANDOFF)/lef/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(level)_$(corner).lib)) \
 	    | tee $(HANDOFF)/reports/views.rpt
 
 # The abstract as the chip reads it and the GDS, against the routed DEF. The lane's GDS is the one
@@ -133,7 +142,7 @@ handoff-views-check: handoff-lef handoff-lib
 def_lefs = $(TECH_LEF) $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(MACROS_$(1)),$(SRAM_REF)/lef/$(macro).lef) $(if $(filter bert,$(1)),$(LANE_VIEWS)/lane.lef)
 READBACK_GDS_lane = $(call results,lane)/6_final.gds
-READBACK_GDS_bert = $(HANDOFF)/gds/bert.gds
+READBACK_GDS_bert = $(HANDOFF)/gds/$(TOP).gds
 KEEPOUT_ARGS_bert = --keepout $(KEEPOUT) --open-layers $(KEEPOUT_OPEN) --keepout-gds $(KEEPOUT_GDS)
 read_lef = TECH_LEF=$(TECH_LEF) LEF=$(1) OUT=$(2) openroad -no_init -exit handoff/read_lef.tcl > $(2).log 2>&1
 read_gds = $(PYTHON_EXE) handoff/read_gds.py $(1) $(2) --map $(KIT_PLATFORM)/sg13g2.map $(if $(3),--keepout $(KEEPOUT))
@@ -145,24 +154,26 @@ handoff-readback-%: handoff-lef handoff-gds
 	mkdir -p $(HANDOFF)/reports $(HANDOFF_WORK)
 	LEFS="$(call def_lefs,$*)" DEF=$(call released,$*)/6_final.def OUT=$(HANDOFF_WORK)/def_$*.txt \
 	    openroad -no_init -exit handoff/read_def.tcl > $(HANDOFF_WORK)/def_$*.log 2>&1
-	$(call read_lef,$(HANDOFF)/lef/$*.lef,$(HANDOFF_WORK)/lef_$*.txt)
+	$(call read_lef,$(HANDOFF)/lef/$(call level_module,$*).lef,$(HANDOFF_WORK)/lef_$*.txt)
 	$(call read_gds,$(READBACK_GDS_$*),$(HANDOFF_WORK)/gds_$*.txt,$(KEEPOUT_ARGS_$*))
 	$(call readback,$*,$(HANDOFF_WORK)/lef_$*.txt,$(HANDOFF_WORK)/gds_$*.txt) | tee $(HANDOFF)/reports/readback_$*.rpt
 
 # MANIFEST
-HANDOFF_OWN = gds/bert.gds lef/bert.lef lef/lane.lef \
-  $(foreach level,bert lane,$(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef)) \
-  netlist/bert.v netlist/lane.v netlist/bert_pg.v netlist/lane_pg.v \
+HANDOFF_OWN = gds/$(TOP).gds lef/$(TOP).lef lef/lane.lef \
+  $(foreach level,$(TOP) lane,$(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef)) \
+  netlist/$(TOP).v netlist/lane.v netlist/$(TOP)_pg.v netlist/lane_pg.v \
   reports/gds.rpt reports/spef.rpt reports/pin_order.rpt reports/views.rpt reports/readback_lane.rpt reports/readback_bert.rpt \
-  $(foreach mode,func mbist shift,$(foreach corner,slow fast,sdc/bert_$(mode)_$(corner).sdc)) scan/bert.stil \
-  $(if $(SUFFIX),spares/lane_spares.rpt spares/bert_spares.rpt spares/bert_ident_spares.rpt)
+  $(foreach mode,func mbist shift,$(foreach corner,slow fast,sdc/$(TOP)_$(mode)_$(corner).sdc)) scan/$(TOP).stil \
+  $(if $(SUFFIX),spares/lane_spares.rpt spares/bert_spares.rpt $(if $(filter 1066,$(GRADE)),spares/bert_ident_spares.rpt))
 
-# The manifest names the grade, its clocks and the folders that the set was made from.
+# The manifest names the grade, its clocks and the folders that the set was made from, and for the
+# derivative its speed grade, top module and lane count.
+MANIFEST_GRADE = $(strip --grade $(GRADE) $(if $(filter x16,$(GRADE)),--speed $(SPEED) --top $(TOP) --lanes $(LANES)))
 HANDOFF_SOURCES = $(call results,lane) $(call released,bert) $(LANE_VIEWS) $(call signoff_run,lane) \
   $(call signoff_run,bert) $(FLAT_DIR)
 
 handoff-manifest:
-	python3 handoff/manifest.py $(HANDOFF) --require $(HANDOFF_OWN) --grade $(GRADE) --period $(PERIOD) \
+	python3 handoff/manifest.py $(HANDOFF) --require $(HANDOFF_OWN) $(MANIFEST_GRADE) --period $(PERIOD) \
 	    $(addprefix --source ,$(HANDOFF_SOURCES))
 
 # FAULTS
@@ -171,14 +182,15 @@ handoff-manifest:
 # LEF of the wrong size, a LEF obstruction in the keep-out, a GDS of the wrong size and a GDS pin
 # moved, the merge check an SRAM changed and a second top cell (on that SRAM alone, to save time),
 # the views check a fast view copied from the slow one, and the parasitics a sign-off report of
-# another layout.
+# another layout. The derivative's cases of the wrong size are its own (tests/cases/x16/handoff), for
+# its die and top cell.
 HANDOFF_CASES = tests/cases/handoff
-fault_lef = python3 handoff/mutate.py lef $(HANDOFF)/lef/bert.lef $(HANDOFF_CASES)/$(1).txt $(HANDOFF_FAULT)/$(1).lef
-fault_gds = $(PYTHON_EXE) handoff/mutate.py gds $(HANDOFF)/gds/bert.gds $(HANDOFF_CASES)/$(1).txt $(HANDOFF_FAULT)/$(1).gds
+fault_lef = python3 handoff/mutate.py lef $(HANDOFF)/lef/$(TOP).lef $(call test_case,handoff/$(1).txt) $(HANDOFF_FAULT)/$(1).lef
+fault_gds = $(PYTHON_EXE) handoff/mutate.py gds $(HANDOFF)/gds/$(TOP).gds $(call test_case,handoff/$(1).txt) $(HANDOFF_FAULT)/$(1).gds
 expect_fail = if $(2) > $(HANDOFF_FAULT)/$(1).rpt 2>&1; then echo "passed on $(1)"; exit 1; fi; \
   grep -F -e '$(3)' $(HANDOFF_FAULT)/$(1).rpt
 pin_order_fault = $(call fault_lef,$(1)); \
-  $(call expect_fail,$(1),python3 handoff/check_pin_order.py doc/pin_order.rst --lef top=$(HANDOFF_FAULT)/$(1).lef,$(2))
+  $(call expect_fail,$(1),python3 handoff/check_pin_order.py doc/pin_order.rst --lef $(PIN_ORDER_TOP)=$(HANDOFF_FAULT)/$(1).lef,$(2))
 lef_fault = $(call fault_lef,$(1)); $(call read_lef,$(HANDOFF_FAULT)/$(1).lef,$(HANDOFF_FAULT)/$(1).txt); \
   $(call expect_fail,$(1),$(call readback,bert,$(HANDOFF_FAULT)/$(1).txt,$(HANDOFF_WORK)/gds_bert.txt),$(2))
 gds_fault = $(call fault_gds,$(1)); $(call read_gds,$(HANDOFF_FAULT)/$(1).gds,$(HANDOFF_FAULT)/$(1).txt,keepout); \
@@ -188,8 +200,8 @@ handoff-fault:
 	test -f $(HANDOFF)/MANIFEST -a -f $(HANDOFF_WORK)/def_bert.txt || { echo "no hand-off set: make handoff first"; exit 1; }
 	rm -rf $(HANDOFF_FAULT)
 	mkdir -p $(HANDOFF_FAULT)
-	$(call pin_order_fault,lef_pins_exchanged,FAIL top west edge order differs at position 3)
-	$(call pin_order_fault,lef_pin_layer,FAIL top s_axi_rdata[0]: on Metal3)
+	$(call pin_order_fault,lef_pins_exchanged,FAIL $(PIN_ORDER_TOP) west edge order differs at position 3)
+	$(call pin_order_fault,lef_pin_layer,FAIL $(PIN_ORDER_TOP) s_axi_rdata[0]: on Metal3)
 	$(call lef_fault,lef_pin_moved,FAIL pin s_axi_wdata[5]: Metal4 shapes differ between the LEF and the DEF)
 	$(call lef_fault,lef_wrong_size,FAIL DEF die)
 	$(call lef_fault,lef_keepout_blocked,FAIL LEF obstruction on Metal4 inside the keep-out)
@@ -198,19 +210,19 @@ handoff-fault:
 
 	$(call fault_gds,gds_merge_broken)
 	$(call expect_fail,gds_merge_broken,$(PYTHON_EXE) handoff/gds.py $(HANDOFF_FAULT)/gds_merge_broken.gds \
-	    $(HANDOFF_FAULT)/unused.gds --top bert --macro $(filter RM_IHPSG13_1P_256x32%,$(GDS_MACROS)) \
+	    $(HANDOFF_FAULT)/unused.gds --top $(TOP) --macro $(filter RM_IHPSG13_1P_256x32%,$(GDS_MACROS)) \
 	    --allow-empty '$(KIT_EMPTY_CELLS)',differs from)
-	grep -F "expected bert alone" $(HANDOFF_FAULT)/gds_merge_broken.rpt
+	grep -F "expected $(TOP) alone" $(HANDOFF_FAULT)/gds_merge_broken.rpt
 
 	mkdir -p $(HANDOFF_FAULT)/lib
-	cp $(HANDOFF)/lib/bert_slow.lib $(HANDOFF_FAULT)/lib/bert_fast.lib
-	$(call expect_fail,views_fast_from_slow,python3 handoff/check_views.py --level $(HANDOFF)/lef/bert.lef \
-	    $(HANDOFF)/lib/bert_slow.lib $(HANDOFF)/lib/bert_typ.lib $(HANDOFF_FAULT)/lib/bert_fast.lib,not rising from fast to slow)
+	cp $(HANDOFF)/lib/$(TOP)_slow.lib $(HANDOFF_FAULT)/lib/$(TOP)_fast.lib
+	$(call expect_fail,views_fast_from_slow,python3 handoff/check_views.py --level $(HANDOFF)/lef/$(TOP).lef \
+	    $(HANDOFF)/lib/$(TOP)_slow.lib $(HANDOFF)/lib/$(TOP)_typ.lib $(HANDOFF_FAULT)/lib/$(TOP)_fast.lib,not rising from fast to slow)
 
 	mkdir -p $(HANDOFF_FAULT)/signoff_bert
 	sed 's|@DEF@|$(call released,bert)/6_final.def|' $(HANDOFF_CASES)/signoff_report_changed.json > $(HANDOFF_FAULT)/signoff_bert/report.json
 	ln -s $(abspath $(call signoff_run,bert))/parasitics $(HANDOFF_FAULT)/signoff_bert/parasitics
 	mkdir -p $(HANDOFF_FAULT)/spef
-	$(call expect_fail,spef_other_layout,python3 handoff/spef.py bert --signoff $(HANDOFF_FAULT)/signoff_bert \
+	$(call expect_fail,spef_other_layout,python3 handoff/spef.py $(TOP) --signoff $(HANDOFF_FAULT)/signoff_bert \
 	    --out $(HANDOFF_FAULT)/spef $(SPEF_CORNERS) --input $(call released,bert)/6_final.def,changed since the sign-off run)
 	test -z "$$(ls $(HANDOFF_FAULT)/spef)"

@@ -23,11 +23,18 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--require", nargs="*", default=[], help="files that must be in the set")
     parser.add_argument("--expect", nargs="*", default=[], help="files of the set that other targets build")
-    parser.add_argument("--grade", type=int, required=True, help="speed grade in MT/s (1000 or 1066)")
+    parser.add_argument("--grade", required=True, help="speed grade in MT/s (1000 or 1066), or x16 for the 16-bit derivative")
     parser.add_argument("--period", type=float, required=True, help="the grade's core clock period in ns")
+    parser.add_argument("--speed", type=int, help="the derivative's speed grade in MT/s")
+    parser.add_argument("--top", help="the derivative's top module")
+    parser.add_argument("--lanes", type=int, help="the derivative's lane count")
     parser.add_argument("--source", action="append", default=[], help="an input folder of the set, named in the manifest")
     arguments = parser.parse_args()
     name = os.path.join(arguments.folder, "MANIFEST")
+    derivative = not arguments.grade.isdigit()
+    if derivative and None in (arguments.speed, arguments.top, arguments.lanes):
+        print(f"FAIL grade {arguments.grade} needs --speed, --top and --lanes")
+        return 1
 
     missing = [path for path in arguments.require if not os.path.isfile(os.path.join(arguments.folder, path))]
     if missing:
@@ -48,8 +55,12 @@ def main():
     if changed:
         lines += [f"  {line}" for line in changed.splitlines()]
     # The set is one speed grade's: its clocks, and the builds and sign-off runs it was made from.
-    lines.append(f"grade {arguments.grade:,} MT/s (GRADE={arguments.grade}): core clock {arguments.period:g} ns, "
-                 f"control clock {2 * arguments.period:g} ns")
+    clocks = f"core clock {arguments.period:g} ns, control clock {2 * arguments.period:g} ns"
+    if derivative:
+        lines.append(f"grade {arguments.grade} (GRADE={arguments.grade}): {arguments.top} with {arguments.lanes} lanes "
+                     f"at {arguments.speed:,} MT/s, {clocks}")
+    else:
+        lines.append(f"grade {int(arguments.grade):,} MT/s (GRADE={arguments.grade}): {clocks}")
     lines += [f"source {path}" for path in arguments.source]
     lines.append("")
     lines.append(f"{'bytes':>12}  {'sha256':64}  file")

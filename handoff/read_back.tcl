@@ -1,4 +1,4 @@
-# Times the top with its four lanes under a stand-alone SDC, at one corner, as the chip's timing run
+# Times the top with its lanes under a stand-alone SDC, at one corner, as the chip's timing run
 # reads the block. Environment: MODE, CORNERS (one corner), SDC, REPORT, and the design inputs of
 # flat_design.tcl.
 set mode $::env(MODE)

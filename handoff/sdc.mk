@@ -12,12 +12,16 @@ READ_BACK_TOLERANCE_PS ?= 10
 # runs on the handoff views.
 flat_design_inputs = TOP_NETLIST=$(call signoff_run,bert)/layout/final.v LANE_NETLIST=$(call signoff_run,lane)/layout/final.v \
     TOP_SPEF=$(call signoff_run,bert)/parasitics/@EXTRACTION@.spef LANE_SPEF=$(call signoff_run,lane)/parasitics/@EXTRACTION@.spef
-handoff_inputs = TOP_NETLIST=$(HANDOFF)/netlist/bert.v LANE_NETLIST=$(HANDOFF)/netlist/lane.v \
-    TOP_SPEF=$(HANDOFF)/spef/bert_@CORNER@.spef LANE_SPEF=$(HANDOFF)/spef/lane_@CORNER@.spef
+handoff_inputs = TOP_NETLIST=$(HANDOFF)/netlist/$(TOP).v LANE_NETLIST=$(HANDOFF)/netlist/lane.v \
+    TOP_SPEF=$(HANDOFF)/spef/$(TOP)_@CORNER@.spef LANE_SPEF=$(HANDOFF)/spef/lane_@CORNER@.spef
+
+# The derivative's top module and lane count reach the timing sessions as TOP_MODULE and LANE_COUNT,
+# whose defaults are the 32-bit block's.
+handoff_env = $(strip $(grade_env) $(if $(filter x16,$(GRADE)),TOP_MODULE=$(TOP) LANE_COUNT=$(LANES)))
 
 # $(call write_sdc,MODE,CORNERS,OUTPUT,LOG)
 # The constraints take the grade's core period from SPEED_GRADE (grade_env), in the writer as in the read-back.
-write_sdc = $(grade_env) MODE=$(1) CORNERS="$(2)" SDC=constraints/bert/$(1).sdc OUTPUT=$(3) ARRIVAL_PROCS=$(ARRIVAL_PROCS) \
+write_sdc = $(handoff_env) MODE=$(1) CORNERS="$(2)" SDC=constraints/bert/$(1).sdc OUTPUT=$(3) ARRIVAL_PROCS=$(ARRIVAL_PROCS) \
     FIGURES=$(HANDOFF)/reports/sdc_references.tmp COMMIT=$$(git describe --always --dirty) \
     TOLERANCE_PS=$(REFERENCE_TOLERANCE_PS) READ_BACK_TOLERANCE_PS=$(READ_BACK_TOLERANCE_PS) \
     $(flat_design_inputs) $(OPENROAD_EXE) -exit handoff/write_sdc.tcl > $(4) 2>&1
@@ -33,10 +37,10 @@ $(HANDOFF)/reports/sdc_references.rpt: $(wildcard constraints/bert/*.sdc) $(ARRI
         handoff/flat_design.tcl $(wildcard $(foreach level,lane bert,$(call signoff_run,$(level))/layout/final.v \
         $(call signoff_run,$(level))/parasitics/*.spef))
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF)/reports
-	rm -f $(HANDOFF)/sdc/bert_*.sdc $(HANDOFF)/reports/sdc_*.log $@ $(HANDOFF)/reports/sdc_references.tmp
+	rm -f $(HANDOFF)/sdc/$(TOP)_*.sdc $(HANDOFF)/reports/sdc_*.log $@ $(HANDOFF)/reports/sdc_references.tmp
 	for mode in $(HANDOFF_MODES); do \
 	    for corner in $(TIMING_CORNERS); do \
-	        $(call write_sdc,$$mode,$$corner,$(HANDOFF)/sdc/bert_$${mode}_$$corner.sdc,$(HANDOFF)/reports/sdc_$${mode}_$$corner.log) \
+	        $(call write_sdc,$$mode,$$corner,$(HANDOFF)/sdc/$(TOP)_$${mode}_$$corner.sdc,$(HANDOFF)/reports/sdc_$${mode}_$$corner.log) \
 	            || { tail -20 $(HANDOFF)/reports/sdc_$${mode}_$$corner.log; exit 1; }; \
 	    done; \
 	done
@@ -52,7 +56,7 @@ READ_BACK_FAULT_DIR = build/handoff_fault$(SUFFIX)
 
 # $(call read_back,MODE,CORNER,SDC,FOLDER)
 read_back = status=0; \
-    $(grade_env) MODE=$(1) CORNERS=$(2) SDC=$(3) REPORT=$(4)/read_back_$(1)_$(2).rpt $(handoff_inputs) \
+    $(handoff_env) MODE=$(1) CORNERS=$(2) SDC=$(3) REPORT=$(4)/read_back_$(1)_$(2).rpt $(handoff_inputs) \
     $(OPENROAD_EXE) -exit handoff/read_back.tcl > $(4)/read_back_$(1)_$(2).log 2>&1 || status=$$?; \
     echo "exit status $$status" >> $(4)/read_back_$(1)_$(2).log
 
@@ -68,8 +72,8 @@ handoff-sta: handoff-sdc
 	mkdir -p $(READ_BACK_DIR)
 	for mode in $(HANDOFF_MODES); do \
 	    for corner in $(TIMING_CORNERS); do \
-	        sdc=$(HANDOFF)/sdc/bert_$${mode}_$$corner.sdc; \
-	        [ -f $$sdc ] || sdc=$(HANDOFF)/sdc/bert_$$mode.sdc; \
+	        sdc=$(HANDOFF)/sdc/$(TOP)_$${mode}_$$corner.sdc; \
+	        [ -f $$sdc ] || sdc=$(HANDOFF)/sdc/$(TOP)_$$mode.sdc; \
 	        $(call read_back,$${mode},$${corner},$$sdc,$(READ_BACK_DIR)); \
 	    done; \
 	done
@@ -84,14 +88,14 @@ HANDOFF_FAULTS = drop_clock unmatched_port ideal_clocks $(if $(SUFFIX),held_cloc
 # target clears only what it writes, so that neither removes the other's results.
 handoff-sta-fault: handoff-sdc
 	rm -rf $(addprefix $(READ_BACK_FAULT_DIR)/,$(HANDOFF_FAULTS))
-	sdc=$(HANDOFF)/sdc/bert_func_slow.sdc; \
-	[ -f $$sdc ] || sdc=$(HANDOFF)/sdc/bert_func.sdc; \
+	sdc=$(HANDOFF)/sdc/$(TOP)_func_slow.sdc; \
+	[ -f $$sdc ] || sdc=$(HANDOFF)/sdc/$(TOP)_func.sdc; \
 	for case in $(HANDOFF_FAULTS); do \
 	    folder=$(READ_BACK_FAULT_DIR)/$$case; \
 	    mkdir -p $$folder; \
-	    sed -f tests/cases/sdc_$$case.sed $$sdc > $$folder/bert_func.sdc; \
-	    if cmp -s $$sdc $$folder/bert_func.sdc; then echo "the fault $$case changes nothing"; exit 1; fi; \
-	    $(call read_back,func,slow,$$folder/bert_func.sdc,$$folder); \
+	    sed -f tests/cases/sdc_$$case.sed $$sdc > $$folder/$(TOP)_func.sdc; \
+	    if cmp -s $$sdc $$folder/$(TOP)_func.sdc; then echo "the fault $$case changes nothing"; exit 1; fi; \
+	    $(call read_back,func,slow,$$folder/$(TOP)_func.sdc,$$folder); \
 	    if $(call compare_timing,func,slow,$$folder) > $$folder/compare.log; then \
 	        echo "the read-back passed with the fault $$case"; exit 1; fi; \
 	    grep "^FAIL" $$folder/compare.log; \
