@@ -231,3 +231,98 @@ East and south edges
 
 No signal pins. The supply pins ``VDD`` and ``VSS`` are the TopMetal2 straps
 across the die.
+
+16-bit channel top ``bert_x16``
+-------------------------------
+
+The derivative's pins are placed by ``flow/bert_x16/footprint.tcl`` on a die of
+2,300.4 x 1,663.86 um, and the positions below were read from its routed DEF.
+Its two lanes stand at the origins of lanes 0 and 1 of ``bert``, so their PHY
+pins, the keep-out and ``clk`` sit at the same heights as on ``bert``. The
+lane's own pins are those of the lane above.
+
+West edge
+~~~~~~~~~
+
+Every PHY pin of ``bert_x16`` is on Metal3, 0.8 x 0.2 um, at the height of the
+lane pin on its net, as on ``bert``. Lane k's pins carry bit 64k + i of
+``phy_wr_data`` and ``phy_rd_data`` for lane bit i, 56k + i of
+``phy_dq_delay``, 8k + i of ``phy_dqs_sample``, 7k + i of ``phy_dqs_delay``
+and bit k of ``phy_wr_en``.
+
+``clk`` sits in the 15.12 um channel above lane 1, at the channel's centre
+rounded to the 0.42 um grid. ``phy_ca`` starts 4.8 um above that channel, in
+the north band, rounded up to the grid, with a pitch of 1.26 um and bit 0
+southmost.
+
+.. list-table:: bert_x16 west edge, south to north
+   :header-rows: 1
+
+   * - pins
+     - y (um)
+   * - lane 0 (origin 5.04), DQ 0 to 3 and the strobe group
+     - 57.96 to 192.78
+   * - lane 0, DQ 4 to 7
+     - 452.76 to 567.42
+   * - lane 1 (origin 694.26), DQ 0 to 3 and the strobe group
+     - 747.18 to 882.00
+   * - keep-out, no pins
+     - 887 to 1,137
+   * - lane 1, DQ 4 to 7
+     - 1,141.98 to 1,256.64
+   * - ``clk``
+     - 1,386.00
+   * - ``phy_ca[0]`` to ``[39]``
+     - 1,398.60 to 1,447.74
+
+North edge
+~~~~~~~~~~
+
+The control port and the test pins are on Metal4, 0.2 x 0.8 um, in the order
+of ``bert``, spread evenly between the halos of the program SRAM (east side at
+x = 1,074.66 um) and the results SRAM (west side at x = 1,858.18 um). With
+143 pins the largest multiple of 0.48 um that fits is 5.28 um, and they run
+from x = 1,077.60 to 1,827.36 um, west to east.
+
+.. list-table:: bert_x16 north edge, west to east
+   :header-rows: 1
+
+   * - pins
+     - x (um)
+   * - ``s_axi_awaddr[0]`` to ``[15]``
+     - 1,077.60 to 1,156.80
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - 1,162.08, 1,167.36
+   * - ``s_axi_wdata[0]`` to ``[31]``
+     - 1,172.64 to 1,336.32
+   * - ``s_axi_wstrb[0]`` to ``[3]``
+     - 1,341.60 to 1,357.44
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - 1,362.72, 1,368.00
+   * - ``s_axi_bresp[0]``, ``[1]``
+     - 1,373.28, 1,378.56
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - 1,383.84, 1,389.12
+   * - ``s_axi_araddr[0]`` to ``[15]``
+     - 1,394.40 to 1,473.60
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - 1,478.88, 1,484.16
+   * - ``s_axi_rdata[0]`` to ``[31]``
+     - 1,489.44 to 1,653.12
+   * - ``s_axi_rresp[0]``, ``[1]``
+     - 1,658.40, 1,663.68
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - 1,668.96, 1,674.24
+   * - ``s_axi_aresetn``, ``ctrl_clk``, ``rst_n``, ``test_mode``,
+       ``scan_en``
+     - 1,679.52 to 1,700.64
+   * - ``scan_in[0]`` to ``[11]``
+     - 1,705.92 to 1,764.00
+   * - ``scan_out[0]`` to ``[11]``
+     - 1,769.28 to 1,827.36
+
+East and south edges
+~~~~~~~~~~~~~~~~~~~~
+
+No signal pins. The supply pins ``VDD`` and ``VSS`` are the TopMetal2 straps
+across the die.
