@@ -529,3 +529,164 @@ byte for byte. These limits stand:
   buffer more and its flat setup slack went from +0.496 to +0.402 ns.
 - The STIL scan description has been read only by the project's own
   reader and the scan shift simulation.
+
+16-bit channel ``bert_x16``
+---------------------------
+
+``bert_x16`` is the digital core of a second tester chip, for 16-bit
+channels with a PHY of two byte lanes. It is a hard macro of its own, made
+from the 1,066 MT/s grade: the grade's top functions over two of its routed
+lanes (release 1.4's lane, reused as it stands). The 32-bit block's grades
+do not change with it. Its ports, address map and registers are given in the
+*Interface specification*, section 16-bit channel. The hand-off set is
+``build/handoff_x16`` (``make GRADE=x16 handoff``). The top's views are
+named after the module (``gds/bert_x16.gds``, ``lef/bert_x16.lef``,
+``lib/bert_x16_slow.lib`` and so on), and the lane's are named as in the other
+sets.
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is 2,300.4 x 1,663.86 um (3.83 mm2) in R0, with the origin at
+the south-west corner. It keeps the 32-bit block's width and its lower part.
+``u_lane0`` and ``u_lane1`` stand at x = 20.16 um and y = 5.04 and 694.26
+um, where lanes 0 and 1 of ``bert`` stand. A 15.12 um channel above lane 1
+carries ``clk``, and the north band above it (269.04 um) holds the program
+and results SRAMs and the control logic. The spine runs east of the lanes.
+
+The monitor's keep-out keeps its coordinates, x = 0 to 250 um and y = 887 to
+1,137 um. On this die the square lies in front of lane 1's blockage, not a
+third of the way up. The rules of ``bert`` hold there, and in addition the
+top routes no signal on TopMetal1 or TopMetal2 over the square. The abstract
+leaves Metal1 to Metal5 open over it, and the read-back of the hand-off set
+finds only TopMetal1, TopVia2, TopMetal2 and the boundary layer inside it.
+
+Pins
+~~~~
+
+The ports keep the names of ``bert`` with two lanes' widths
+(``phy_wr_data[127:0]``, ``scan_in[11:0]`` and so on), and lane k owns the
+same bits as in the 32-bit block. The PHY pins of both lanes sit at the
+heights of lanes 0 and 1 of ``bert``, in the same order, so the two-lane PHY
+is the lower half of the four-lane one and is wired to the macro in the same
+way. ``clk`` stays at y = 1,386.0 um. ``phy_ca[39:0]`` moves to y = 1,398.60
+to 1,447.74 um, just above the clock channel. The control port and the test
+pins face north in the order of ``bert``, from x = 1,077.60 to 1,827.36 um
+at a pitch of 5.28 um. Every position is in the *Pin order*, section 16-bit
+channel top, which the hand-off set's pin order check reads.
+
+Clocks, resets and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the 1,066 MT/s grade's: ``clk`` at 133.3 MHz, ``ctrl_clk`` at
+66.7 MHz and high for 3.75 ns, scan shift at 50 MHz, the same resets with
+their minimum low times, and the same port budgets (2.8 ns at the PHY pins,
+7.2 ns on the control port, 8 ns on the test pins). The tree from ``clk``
+balances the top's registers against the insertion delay that the lane's
+timing views give, as on the grade's top. The insertion delays for the chip
+are listed with the other figures below.
+
+Identification
+~~~~~~~~~~~~~~
+
+``IDENTIFICATION`` at 0x0C0 reads 0x4A582100.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - ``bert_x16``
+   * - [31:16]
+     - product code
+     - 0x4A58
+   * - [15:12]
+     - speed grade
+     - 2
+   * - [11:8]
+     - base-layer revision
+     - 1
+   * - [7:0]
+     - metal revision
+     - 0
+
+The product code tells the derivative from the 32-bit block (0x4A42). The
+value comes from the RTL, and each metal revision bit is on a tie with a
+twin beside it, as on the grade's top, so a metal-only revision changes
+bits [7:0] alone.
+
+Test
+~~~~
+
+The macro has 12 scan chains. Chains 4k to 4k + 3 are in lane k and hold
+1,597 flops each, and chains 8 to 11 are the top's, with 470 or 471 flops.
+The STIL file (``scan/bert_x16.stil``) gives their cell order and lists the
+125 spare flops apart (47 a lane and 31 in the top). Shift and capture run
+as on ``bert``. Memory BIST tests the 12 SRAMs (five a lane and the top's
+two) from the control port, in at most 30,000 core cycles, with the register
+sequence of ``bert``. The fail bits of the absent lanes read 0.
+
+The top carries 496 spare cells in 31 clusters, and each lane its 752. No
+metal fix has used any of them, so the set holds the base's spare reports
+alone (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``).
+
+Power
+~~~~~
+
+The supply pins are the top's TopMetal2 straps of ``VDD`` and ``VSS``,
+2.2 um wide across the whole die, 22 of each net at a pitch of 75.6 um. The
+IR drop budget is shared as on ``bert`` (2% in a lane, 1% at the top), and
+each power scenario at the typical corner is held to two lanes of release
+1.5 plus the top's own figure of that scenario, with 2% to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - limit
+   * - compare
+     - 65.7 mW
+   * - sweep
+     - 117.1 mW
+   * - mbist
+     - 80.5 mW
+
+What the chip reuses
+~~~~~~~~~~~~~~~~~~~~
+
+- The lane is the 32-bit block's lane of the 1,066 MT/s grade. Its layout is
+  release 1.4's, and its abstract and timing views at three corners are
+  release 1.5's, byte for byte. The hand-off set's merge check finds the
+  lane's layout unchanged in the top.
+- The PHY pins of lanes 0 and 1, the keep-out square and ``clk`` sit where
+  they sit on ``bert``.
+- The control port, its register map, the BIST sequence and the scan shift
+  conditions are those of ``bert``. Lane windows 2 and 3 answer as holes.
+- The stand-alone SDC, the STIL file and the manifest have the form of the
+  other sets.
+
+The top's GDS, abstract, Liberty, netlists, SPEF and SDC are the
+derivative's own and must not be mixed with those of ``bert``.
+
+Figures from the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sign-off of ``bert_x16`` and ``lane_1066``
+     - not run yet
+   * - flat timing, worst setup and hold slack
+     - not run yet
+   * - insertion delay from ``clk``, slow and fast corners
+     - not run yet
+   * - power at compare, sweep and mbist
+     - not run yet
+   * - static IR drop at the top, sweep
+     - not run yet
+   * - current density, worst ratio to the limit
+     - not run yet
+   * - memory BIST cycles (bench run mbist)
+     - not run yet
