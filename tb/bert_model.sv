@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
+`ifndef BERT_LANES
+`define BERT_LANES 4
+`endif
 package bert_model_pkg;
+
+    // LANES
+    localparam int LANES = `BERT_LANES;
+    localparam int CHAINS = 4 * LANES + 4;
+    localparam logic [31:0] LANE_FAIL_BITS = 32'((1 << LANES) - 1);   // BIST_FAIL bits of the lanes
 
     // TOP REGISTERS
     localparam logic [15:0] REG_ID              = 16'h0000;
@@ -33,6 +41,7 @@ package bert_model_pkg;
     localparam logic [15:0] REG_BIST_ADDR_PROG  = 16'h00B0;
     localparam logic [15:0] REG_BIST_ADDR_RES   = 16'h00B4;
     localparam logic [15:0] REG_BIST_INJECT     = 16'h00B8;
+    localparam logic [15:0] REG_IDENTIFICATION  = 16'h00C0;
 
     // WINDOWS
     localparam logic [15:0] RESULTS_BASE        = 16'h0800;
@@ -77,6 +86,9 @@ package bert_model_pkg;
     localparam logic [1:0] RESP_DECERR          = 2'b11;
 
     localparam logic [31:0] ID_VALUE            = 32'h4A425254;
+
+    // Product 0x4A58, speed grade 2, base revision 1, metal revision 0.
+    localparam logic [31:0] TWO_LANE_IDENTIFICATION = 32'h4A582100;
 
     // PHY COMMAND CODING
     // The bench's own meaning of phy_ca: [39:36] command, [35] address from the

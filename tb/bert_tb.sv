@@ -1,34 +1,37 @@
 `timescale 1ns/1ps
+`ifndef BERT_TOP
+`define BERT_TOP bert
+`endif
 module bert_tb;
     import bert_model_pkg::*;
 
     // CLOCK, RESETS AND TEST PINS
-    real         period_ns = 8.0;
-    logic        clk = 1'b0;
-    logic        rst_n = 1'b0;
-    logic        s_axi_aresetn = 1'b0;
-    logic        test_mode = 1'b0;
-    logic        scan_en = 1'b0;
-    logic [19:0] scan_in = 20'd0;
+    real                period_ns = 8.0;
+    logic               clk = 1'b0;
+    logic               rst_n = 1'b0;
+    logic               s_axi_aresetn = 1'b0;
+    logic               test_mode = 1'b0;
+    logic               scan_en = 1'b0;
+    logic [CHAINS-1:0]  scan_in = '0;
 
     // DUT PINS
-    wire         ctrl_clk;
-    wire         s_axi_awready;
-    wire         s_axi_wready;
-    wire [1:0]   s_axi_bresp;
-    wire         s_axi_bvalid;
-    wire         s_axi_arready;
-    wire [31:0]  s_axi_rdata;
-    wire [1:0]   s_axi_rresp;
-    wire         s_axi_rvalid;
-    wire [255:0] phy_wr_data;
-    wire [3:0]   phy_wr_en;
-    wire [255:0] phy_rd_data;
-    wire [31:0]  phy_dqs_sample;
-    wire [223:0] phy_dq_delay;
-    wire [27:0]  phy_dqs_delay;
-    wire [39:0]  phy_ca;
-    wire [19:0]  scan_out;
+    wire                ctrl_clk;
+    wire                s_axi_awready;
+    wire                s_axi_wready;
+    wire [1:0]          s_axi_bresp;
+    wire                s_axi_bvalid;
+    wire                s_axi_arready;
+    wire [31:0]         s_axi_rdata;
+    wire [1:0]          s_axi_rresp;
+    wire                s_axi_rvalid;
+    wire [64*LANES-1:0] phy_wr_data;
+    wire [LANES-1:0]    phy_wr_en;
+    wire [64*LANES-1:0] phy_rd_data;
+    wire [8*LANES-1:0]  phy_dqs_sample;
+    wire [56*LANES-1:0] phy_dq_delay;
+    wire [7*LANES-1:0]  phy_dqs_delay;
+    wire [39:0]         phy_ca;
+    wire [CHAINS-1:0]   scan_out;
 
     // AXI MASTER OUTPUTS
     logic [15:0] m_awaddr = 16'd0;
@@ -41,7 +44,7 @@ module bert_tb;
     logic        m_arvalid = 1'b0;
     logic        m_rready = 1'b0;
 
-    bert dut (
+    `BERT_TOP dut (
         .clk(clk),
         .rst_n(rst_n),
         .ctrl_clk(ctrl_clk),
@@ -144,19 +147,19 @@ module bert_tb;
     int          sh_wr_lat;
     int          sh_rd_lat;
     logic [63:0] sh_program [0:511];
-    logic [31:0] sh_lane_ctrl [0:3];
-    int          sh_ret_lat [0:3];
-    int          sh_pat_first [0:3];
-    int          sh_pat_last [0:3];
-    logic [30:0] sh_seed [0:3];
-    int          sh_threshold [0:3];
-    int          sh_dqs_code [0:3];
-    int          sh_holdoff [0:3];
-    int          sh_base [0:3][0:7];
-    int          sh_slip [0:3][0:7];
-    logic [63:0] sh_pattern [0:3][0:511];
+    logic [31:0] sh_lane_ctrl [0:LANES-1];
+    int          sh_ret_lat [0:LANES-1];
+    int          sh_pat_first [0:LANES-1];
+    int          sh_pat_last [0:LANES-1];
+    logic [30:0] sh_seed [0:LANES-1];
+    int          sh_threshold [0:LANES-1];
+    int          sh_dqs_code [0:LANES-1];
+    int          sh_holdoff [0:LANES-1];
+    int          sh_base [0:LANES-1][0:7];
+    int          sh_slip [0:LANES-1][0:7];
+    logic [63:0] sh_pattern [0:LANES-1][0:511];
     logic [31:0] sh_results [0:255];
-    bert_map_model map_mirror [0:3];
+    bert_map_model map_mirror [0:LANES-1];
 
     function automatic void shadow_reset_core();
         sh_seq_first = 0;
@@ -166,7 +169,7 @@ module bert_tb;
         sh_seq_loop_count = 1;
         sh_wr_lat = 8;
         sh_rd_lat = 8;
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             sh_lane_ctrl[k] = 32'd0;
             sh_ret_lat[k] = 0;
             sh_pat_first[k] = 0;
@@ -206,7 +209,7 @@ module bert_tb;
                 sh_program[index][63:32] = data;
             else
                 sh_program[index][31:0] = data;
-        end else if (offset >= LANE_BASE) begin
+        end else if (offset >= LANE_BASE && (offset - LANE_BASE) / LANE_STRIDE < LANES) begin
             lane = (offset - LANE_BASE) / LANE_STRIDE;
             offset = (offset - LANE_BASE) % LANE_STRIDE;
             if (offset >= PATTERN_OFFSET) begin
@@ -239,11 +242,11 @@ module bert_tb;
     endfunction
 
     // Writes that move a PHY output pause its pin check until they have landed.
-    int lane_pause_until [0:3];
+    int lane_pause_until [0:LANES-1];
 
     function automatic int pause_lane_of(input logic [15:0] address);
         logic [15:0] offset;
-        if (address < LANE_BASE)
+        if (address < LANE_BASE || (address - LANE_BASE) / LANE_STRIDE >= LANES)
             return -1;
         offset = (address - LANE_BASE) % LANE_STRIDE;
         if (offset == LANE_DQS_CODE || offset == LANE_CTRL ||
@@ -562,6 +565,8 @@ module bert_tb;
         access(1'b0, address, 32'd0, 4'h0, RESP_OKAY, expected, mask, what);
     endtask
 
+    // A run that names lane 2 or 3 takes that number modulo the lane count, so that a two-lane top
+    // gets the same stimulus on its lanes 0 and 1.
     task automatic lane_wr(input int lane, input logic [15:0] offset, input logic [31:0] data);
         wr(lane_address(lane, offset), data);
     endtask
@@ -576,7 +581,7 @@ module bert_tb;
     endtask
 
     task automatic all_lanes_wr(input logic [15:0] offset, input logic [31:0] data);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             lane_wr(k, offset, data);
     endtask
 
@@ -790,7 +795,7 @@ module bert_tb;
     bert_sequencer_model seq_model;
     int          run_wr_lat = 8;
     int          run_rd_lat = 8;
-    int          run_ret_lat [0:3];
+    int          run_ret_lat [0:LANES-1];
     bit          run_first_write = 1'b0;
     bit          run_first_read = 1'b0;
     int          run_slots = 0;
@@ -803,19 +808,19 @@ module bert_tb;
     int          last_event_cycle = 0;
     int          run_writes = 0;
     int          run_reads = 0;
-    bert_stream  write_stream [0:3];
-    bert_stream  expect_stream [0:3];
+    bert_stream  write_stream [0:LANES-1];
+    bert_stream  expect_stream [0:LANES-1];
     bit          bus_write [0:63];
     bit          bus_write_restart [0:63];
     bit          bus_read [0:63];
     bit          bus_read_restart [0:63];
-    bit          compare_due [0:3][0:63];
-    logic [63:0] compare_word [0:3][0:63];
-    logic [63:0] captured [0:3][0:15];
-    longint      model_words [0:3];
-    longint      model_errors [0:3];
-    int          compare_count [0:3];
-    int          first_bad_word [0:3];
+    bit          compare_due [0:LANES-1][0:63];
+    logic [63:0] compare_word [0:LANES-1][0:63];
+    logic [63:0] captured [0:LANES-1][0:15];
+    longint      model_words [0:LANES-1];
+    longint      model_errors [0:LANES-1];
+    int          compare_count [0:LANES-1];
+    int          first_bad_word [0:LANES-1];
 
     // sweep tracking on phy_dq_delay
     bit          sweep_tracking = 1'b0;
@@ -825,16 +830,16 @@ module bert_tb;
     int          change_offset [0:299];
 
     // strobe loop
-    bert_strobe_model strobe_model [0:3];
-    bit          strobe_armed [0:3];
-    int          strobe_sample_change [0:3];
-    int          strobe_code_change [0:3];
-    int          strobe_min [0:3];
-    int          strobe_max [0:3];
-    logic [6:0]  last_dqs_code [0:3];
-    logic [7:0]  last_dqs_sample [0:3];
-    int          dqs_watch_value [0:3];
-    bit          dqs_watch_seen [0:3];
+    bert_strobe_model strobe_model [0:LANES-1];
+    bit          strobe_armed [0:LANES-1];
+    int          strobe_sample_change [0:LANES-1];
+    int          strobe_code_change [0:LANES-1];
+    int          strobe_min [0:LANES-1];
+    int          strobe_max [0:LANES-1];
+    logic [6:0]  last_dqs_code [0:LANES-1];
+    logic [7:0]  last_dqs_sample [0:LANES-1];
+    int          dqs_watch_value [0:LANES-1];
+    bit          dqs_watch_seen [0:LANES-1];
 
     function automatic void scoreboard_flush();
         seq_state = SEQ_IDLE;
@@ -844,10 +849,10 @@ module bert_tb;
             bus_write_restart[i] = 1'b0;
             bus_read[i] = 1'b0;
             bus_read_restart[i] = 1'b0;
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < LANES; k++)
                 compare_due[k][i] = 1'b0;
         end
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             strobe_armed[k] = 1'b0;
         sweep_tracking = 1'b0;
     endfunction
@@ -910,19 +915,19 @@ module bert_tb;
         cycle = cycle + 1;
         judge = checks_on && n >= blank_until && !test_mode;
 
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             captured[k][n % 16] = phy_rd_data[64 * k +: 64];
 
         // write data and read slots on the DQ bus
         if (bus_write[n % 64]) begin
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < LANES; k++) begin
                 expected = write_stream[k].next(bus_write_restart[n % 64]);
                 if (judge && (phy_wr_en[k] !== 1'b1 || phy_wr_data[64 * k +: 64] !== expected))
                     fail($sformatf("lane %0d write slot: phy_wr_en %b phy_wr_data %h, expected 1 %h",
                                    k, phy_wr_en[k], phy_wr_data[64 * k +: 64], expected));
             end
         end else if (judge) begin
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < LANES; k++)
                 if (phy_wr_en[k] !== 1'b0 || phy_wr_data[64 * k +: 64] !== 64'd0)
                     fail($sformatf("lane %0d outside write slots: phy_wr_en %b phy_wr_data %h",
                                    k, phy_wr_en[k], phy_wr_data[64 * k +: 64]));
@@ -930,10 +935,10 @@ module bert_tb;
         if (bus_read[n % 64]) begin
             if (bus_write[n % 64]) begin
                 collisions++;
-                for (int k = 0; k < 4; k++)
+                for (int k = 0; k < LANES; k++)
                     expected = expect_stream[k].next(bus_read_restart[n % 64]);
             end else begin
-                for (int k = 0; k < 4; k++) begin
+                for (int k = 0; k < LANES; k++) begin
                     compare_due[k][(n + run_ret_lat[k]) % 64] = 1'b1;
                     compare_word[k][(n + run_ret_lat[k]) % 64] = expect_stream[k].next(bus_read_restart[n % 64]);
                 end
@@ -943,7 +948,7 @@ module bert_tb;
         bus_read[n % 64] = 1'b0;
 
         // compares
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             if (compare_due[k][n % 64]) begin
                 compare_due[k][n % 64] = 1'b0;
                 got = slipped_word(k, n);
@@ -1003,7 +1008,7 @@ module bert_tb;
         if (judge) begin
             offset_found = 1'b0;
             offset_seen = 0;
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < LANES; k++) begin
                 if (n < lane_pause_until[k])
                     continue;
                 for (int d = 0; d < 8; d++) begin
@@ -1029,7 +1034,7 @@ module bert_tb;
                 sweep_changes++;
                 sweep_offset_now = offset_seen;
             end
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < LANES; k++) begin
                 if (n < lane_pause_until[k])
                     continue;
                 for (int d = 0; d < 8; d++) begin
@@ -1042,7 +1047,7 @@ module bert_tb;
         end
 
         // strobe loop
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             sample = phy_dqs_sample[8 * k +: 8];
             if (strobe_armed[k]) begin
                 wanted = strobe_model[k].step(n, sample, sh_lane_ctrl[k][4]);
@@ -1069,7 +1074,7 @@ module bert_tb;
             last_dqs_sample[k] = sample;
         end
 
-        if (checks_on && !test_mode && scan_out !== 20'd0)
+        if (checks_on && !test_mode && scan_out !== '0)
             fail($sformatf("scan_out is %h outside test mode", scan_out));
     end
 
@@ -1087,7 +1092,7 @@ module bert_tb;
         blank_until = cycle + 8;
         scoreboard_flush();
         shadow_reset_core();
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             model_stats_clear(k);
             lane_pause_until[k] = 0;
         end
@@ -1129,7 +1134,7 @@ module bert_tb;
 
     task automatic bench_init();
         shadow_reset_core();
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             map_mirror[k] = new();
             write_stream[k] = new();
             expect_stream[k] = new();
@@ -1178,13 +1183,17 @@ module bert_tb;
             fail($sformatf("CONFIG gives %0d candidates per lane", candidates));
         if (candidates == 0)
             candidates = 8;
-        expect_value("CONFIG lanes", value, 32'h40, 32'hF0);
+        expect_value("CONFIG lanes", value, 32'(LANES << 4), 32'hF0);
         if (groups != (64 + candidates - 1) / candidates)
             fail($sformatf("CONFIG gives %0d groups for %0d candidates", groups, candidates));
         expect_value("CONFIG reserved bits", value, 32'd0, 32'hFFFFE000);
         groups = (64 + candidates - 1) / candidates;
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             lane_check(k, LANE_ID, 32'(k) | 32'(candidates << 4), 32'hFFFFFFFF, "LANE_ID");
+
+        // The four-lane block's runs leave 0x0C0 unread, which the revision offset check relies on.
+        if (LANES == 2)
+            rd_check(REG_IDENTIFICATION, TWO_LANE_IDENTIFICATION, 32'hFFFFFFFF, "IDENTIFICATION");
         group_done("identity", failures_before);
     endtask
 
@@ -1229,7 +1238,7 @@ module bert_tb;
         seq_model.loop_last = sh_seq_loop_last;
         seq_model.loop_count = sh_seq_loop_count;
         seq_model.start();
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             write_stream[k] = make_stream(k, sh_lane_ctrl[k][0]);
             expect_stream[k] = make_stream(k, sh_lane_ctrl[k][1]);
             run_ret_lat[k] = sh_ret_lat[k];
@@ -1317,7 +1326,7 @@ module bert_tb;
 
     task automatic stat_clear_all();
         seq_drain();
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_wr(k, LANE_CMD, 32'h1);
             model_stats_clear(k);
         end
@@ -1334,7 +1343,7 @@ module bert_tb;
 
     // Lanes in PRBS mode, read from the fill region, one read a cycle for ever.
     task automatic setup_prbs_lanes(input logic [31:0] lane_ctrl, input int seed_base);
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_wr(k, LANE_PRBS_SEED, 32'(seed_base + 32'h01234567 * (k + 1)) & 32'h7FFFFFFF);
             phy.fill_seed[k] = sh_seed[k];
             lane_wr(k, LANE_CTRL, lane_ctrl);
@@ -1350,7 +1359,7 @@ module bert_tb;
         rets[2] = ret2;
         rets[3] = ret3;
         wr(REG_SEQ_RD_LAT, 32'(read_latency));
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_wr(k, LANE_RET_LAT, 32'(rets[k]));
             phy.read_latency[k] = read_latency + rets[k];
         end
@@ -1378,10 +1387,10 @@ module bert_tb;
     int sw_last;
     int sw_dwell;
     bit sw_search;
-    bert_window_model window_model [0:3][0:7];
-    bert_align_model align_model [0:3][0:7];
-    int late_skew [0:3][0:7];
-    bit wrong_slip [0:3][0:7];
+    bert_window_model window_model [0:LANES-1][0:7];
+    bert_align_model align_model [0:LANES-1][0:7];
+    int late_skew [0:LANES-1][0:7];
+    bit wrong_slip [0:LANES-1][0:7];
 
     task automatic sweep_setup(input bit search, input bit auto_copy, input int first, input int last,
                                input int group, input int dwell, input int settle, input int hold);
@@ -1479,14 +1488,14 @@ module bert_tb;
         total_steps = sw_search ? groups : (sw_last - sw_first + 1);
         if (steps < 0 || steps > total_steps)
             steps = total_steps;
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int d = 0; d < 8; d++) begin
                 window_model[k][d] = new();
                 align_model[k][d] = new();
             end
         for (int s = 0; s < steps; s++) begin
             offset = sw_search ? sw_first : sw_first + s;
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < LANES; k++)
                 for (int d = 0; d < 8; d++) begin
                     code = sh_base[k][d] + offset;
                     errors = dwell_words * per_word_errors(k, d, code);
@@ -1503,14 +1512,14 @@ module bert_tb;
     endfunction
 
     task automatic check_windows(input string what);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int d = 0; d < 8; d++)
                 lane_check(k, LANE_WINDOW + 16'(4 * d), window_model[k][d].result(), window_model[k][d].result_mask(),
                            $sformatf("%s WINDOW[%0d]", what, d));
     endtask
 
     task automatic check_alignments(input string what);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int d = 0; d < 8; d++)
                 lane_check(k, LANE_ALIGN + 16'(4 * d), align_model[k][d].result(), 32'hFFFFFFFF,
                            $sformatf("%s ALIGN[%0d]", what, d));
@@ -1538,12 +1547,12 @@ module bert_tb;
             fail("the map clear does not end");
         if (cycle - start > 260 + 60)
             fail($sformatf("the map clear took about %0d cycles", cycle - start));
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             map_mirror[k].clear();
     endtask
 
     task automatic reset_eyes();
-        for (int q = 0; q < 32; q++) begin
+        for (int q = 0; q < 8 * LANES; q++) begin
             phy.eye_low[q] = 0;
             phy.eye_high[q] = 127;
             phy.early_beats[q] = 0;
@@ -1554,14 +1563,14 @@ module bert_tb;
     endtask
 
     task automatic set_bases(input int value);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int d = 0; d < 8; d++)
                 if (sh_base[k][d] != value)
                     lane_wr(k, LANE_DQ_BASE + 16'(4 * d), 32'(value));
     endtask
 
     task automatic set_slips(input int value);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int d = 0; d < 8; d++)
                 if (sh_slip[k][d] != value)
                     lane_wr(k, LANE_SLIP + 16'(4 * d), 32'(value));
@@ -1587,7 +1596,7 @@ module bert_tb;
         start_cycle = cycle;
         seq_start();
         seq_wait_end(reads + 400, "workload");
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             check_stats(k, "workload");
             lane_rd(k, LANE_STAT_WORDS, words[k]);
             if (model_words[k] != reads)
@@ -1599,7 +1608,7 @@ module bert_tb;
         rd(REG_SEQ_SLOTS, slots);
         lowest = 32'h7FFFFFFF;
         channel = 0;
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             if (slots != 0 && 64 * int'(words[k]) / int'(slots) < lowest)
                 lowest = 64 * int'(words[k]) / int'(slots);
             if (slots != 0)
@@ -1612,7 +1621,7 @@ module bert_tb;
         $display("FIGURE cycles %0d", cycle - start_cycle);
         if (lowest < 64)
             fail($sformatf("lane throughput %0d bits a cycle", lowest));
-        if (channel < 256)
+        if (channel < 64 * LANES)
             fail($sformatf("channel throughput %0d bits a cycle", channel));
         group_done("sustained PRBS reads", failures_before);
     endtask
@@ -1623,15 +1632,16 @@ module bert_tb;
         logic [31:0] value;
         int slots_before;
 
-        // lanes 0 and 1 write PRBS (lane 0 from the all-zero seed), lanes 2 and 3 play the pattern SRAM
+        // the lower half of the lanes write PRBS (lane 0 from the all-zero seed), the upper half play the
+        // pattern SRAM
         failures_before = failures;
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_wr(k, LANE_PRBS_SEED, (k == 0) ? 32'h0 : 32'h1357_9BDF + 32'(k * 977));
             lane_wr(k, LANE_PAT_FIRST, 32'(10 + k));
             lane_wr(k, LANE_PAT_LAST, 32'(13 + k));
             for (int i = 10 + k; i <= 13 + k; i++)
                 pattern_load(k, i, random_word());
-            lane_wr(k, LANE_CTRL, (k < 2 ? (CTRL_WR_PRBS | CTRL_EXP_PRBS) : 32'h0) | CTRL_COMPARE);
+            lane_wr(k, LANE_CTRL, (k < LANES / 2 ? (CTRL_WR_PRBS | CTRL_EXP_PRBS) : 32'h0) | CTRL_COMPARE);
         end
         set_write_latency(11);
         set_read_latency(9, 2, 0, 5, 1);
@@ -1654,7 +1664,7 @@ module bert_tb;
         seq_wait_end(400, "loop program");
         if (run_slots != 3 + 1 + 3 * (2 + 1 + 4 + 3) + 5 + 1 + 1)
             fail($sformatf("loop program gave %0d slots", run_slots));
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             check_stats(k, "loop program");
         group_done("loops and repeats", failures_before);
 
@@ -1663,7 +1673,7 @@ module bert_tb;
         stat_clear_all();
         seq_start();
         seq_wait_end(400, "second run");
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             check_stats(k, "second run");
         group_done("restart at START", failures_before);
 
@@ -1760,16 +1770,16 @@ module bert_tb;
                                       input bit exact_zero);
         int failures_before;
         failures_before = failures;
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             lane_wr(k, LANE_CTRL, (k == 0 ? lane_ctrl0 : (k == 1 ? lane_ctrl1 : lane_ctrl0)) | CTRL_COMPARE);
         stat_clear_all();
         seq_start();
         seq_wait_end(600, what);
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             check_stats(k, what);
             if (model_words[k] != 52)
                 fail($sformatf("%s: lane %0d compared %0d words", what, k, model_words[k]));
-            if (exact_zero && model_errors[k] != 0 && k != 2)
+            if (exact_zero && model_errors[k] != 0 && k != 2 % LANES)
                 fail($sformatf("%s: lane %0d read back %0d wrong bits", what, k, model_errors[k]));
         end
         group_done(what, failures_before);
@@ -1780,15 +1790,15 @@ module bert_tb;
         logic [31:0] value;
 
         failures_before = failures;
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_wr(k, LANE_PRBS_SEED, 32'h2468ACE0 ^ 32'(k * 32'h01010101));
             lane_wr(k, LANE_PAT_FIRST, 32'd100);
             lane_wr(k, LANE_PAT_LAST, 32'd106);
             for (int i = 100; i <= 106; i++)
                 pattern_load(k, i, random_word());
         end
-        lane_wr(3, LANE_SLIP + 16'(4 * 6), 32'd5);
-        phy.early_beats[8 * 3 + 6] = 5;
+        lane_wr(3 % LANES, LANE_SLIP + 16'(4 * 6), 32'd5);
+        phy.early_beats[8 * (3 % LANES) + 6] = 5;
         group_done("pattern SRAM load", failures_before);
 
         // equal latencies: write and read bursts back to back on the bus
@@ -1806,10 +1816,11 @@ module bert_tb;
         patterns_burst_run("turnaround, pattern mode", 32'h0, 32'h0, 1'b1);
         set_read_latency(8, 5, 1, 3, 7);
         phy.clear_injections();
-        phy.add_injection(2, 9, 64'h8000_0000_0000_0101);
+        phy.add_injection(2 % LANES, 9, 64'h8000_0000_0000_0101);
         patterns_burst_run("turnaround, PRBS mode", CTRL_WR_PRBS | CTRL_EXP_PRBS, CTRL_WR_PRBS | CTRL_EXP_PRBS, 1'b1);
-        if (model_errors[2] != 3)
-            fail($sformatf("lane 2 counted %0d injected errors in the model, expected 3", model_errors[2]));
+        if (model_errors[2 % LANES] != 3)
+            fail($sformatf("lane %0d counted %0d injected errors in the model, expected 3", 2 % LANES,
+                           model_errors[2 % LANES]));
         phy.clear_injections();
         patterns_burst_run("mixed sources", CTRL_WR_PRBS, CTRL_EXP_PRBS, 1'b0);
         if (model_errors[0] == 0 || model_errors[1] == 0)
@@ -1821,7 +1832,7 @@ module bert_tb;
         failures_before = failures;
         set_write_latency(8);
         set_read_latency(8, 0, 1, 2, 3);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             lane_wr(k, LANE_CTRL, CTRL_WR_PRBS | CTRL_EXP_PRBS | CTRL_COMPARE);
         queue_program(0, slot_word(CMD_WRITE, 1'b1, 1'b1, 1000, 1'b0, 1'b0, 0, 0));
         queue_program(1, slot_word(CMD_WRITE, 1'b1, 1'b0, 0, 1'b0, 1'b0, 254, 1));
@@ -1833,7 +1844,7 @@ module bert_tb;
         stat_clear_all();
         seq_start();
         seq_wait_end(1400, "restart passes");
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             check_stats(k, "restart passes");
             if (model_words[k] != 768 || model_errors[k] != (k == 1 ? 6 : 0))
                 fail($sformatf("restart passes: lane %0d model has %0d words and %0d errors", k, model_words[k],
@@ -1858,7 +1869,7 @@ module bert_tb;
         seq_wait_end(200, "collision");
         if (collisions != 1)
             fail($sformatf("the collision program met %0d collisions in the model", collisions));
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             check_stats(k, "collision");
             if (model_words[k] != 2)
                 fail($sformatf("collision: lane %0d model compared %0d words", k, model_words[k]));
@@ -1905,7 +1916,7 @@ module bert_tb;
         top_registers.delete();
         top_registers.push_back(entry(REG_ID, KIND_RO, ID_VALUE, 32'hFFFFFFFF, "ID"));
         top_registers.push_back(entry(REG_CONFIG, KIND_RO,
-                                      32'(candidates) | 32'h40 | 32'(groups << 8), 32'hFFFFFFFF, "CONFIG"));
+                                      32'(candidates) | 32'(LANES << 4) | 32'(groups << 8), 32'hFFFFFFFF, "CONFIG"));
         top_registers.push_back(entry(REG_SEQ_CTRL, KIND_W1, 0, 0, "SEQ_CTRL"));
         top_registers.push_back(entry(REG_SEQ_STATUS, KIND_RO, 0, 0, "SEQ_STATUS"));
         top_registers.push_back(entry(REG_SEQ_FIRST, KIND_RW, 0, 32'h1FF, "SEQ_FIRST"));
@@ -2010,6 +2021,42 @@ module bert_tb;
         return 1 << (i - 1);
     endfunction
 
+    // Lane windows above the lane count answer DECERR and read 0, as every undecoded address does,
+    // and a write there must reach no lane that is present.
+    task automatic check_absent_lanes(input string what);
+        logic [31:0] value;
+        logic [15:0] offsets [$];
+        offsets = '{LANE_ID, LANE_CTRL, LANE_PRBS_SEED, LANE_WF_THRESHOLD, LANE_DQ_BASE, LANE_BIST_RESULT,
+                    LANE_BIST_ADDR, LANE_BIST_INJECT, 16'h07FC, MAP_OFFSET, MAP_OFFSET + 16'h07FC, PATTERN_OFFSET,
+                    PATTERN_OFFSET + 16'h0FFC};
+        for (int k = 0; k < LANES; k++) begin
+            lane_wr(k, LANE_PRBS_SEED, 32'h0135_7000 + 32'(k));
+            lane_wr(k, LANE_WF_THRESHOLD, 32'h0000_0700 + 32'(k));
+            lane_wr(k, MAP_OFFSET, 32'h0A0A_0000 + 32'(k));
+            pattern_load(k, 0, 64'h0B0B_0000_0C0C_0000 + 64'(k));
+            pattern_load(k, 511, 64'h0D0D_0000_0E0E_0000 + 64'(k));
+        end
+        for (int k = LANES; k < 4; k++)
+            foreach (offsets[i]) begin
+                write_expect(lane_address(k, offsets[i]), 32'hFFFF_FFFF, 4'hF, RESP_DECERR,
+                             $sformatf("%s: lane %0d offset 0x%04h", what, k, offsets[i]));
+                read_expect(lane_address(k, offsets[i]), RESP_DECERR, value,
+                            $sformatf("%s: lane %0d offset 0x%04h", what, k, offsets[i]));
+            end
+        for (int k = 0; k < LANES; k++) begin
+            lane_check(k, LANE_PRBS_SEED, 32'h0135_7000 + 32'(k), 32'hFFFFFFFF, {what, ": PRBS_SEED"});
+            lane_check(k, LANE_WF_THRESHOLD, 32'h0000_0700 + 32'(k), 32'hFFFFFFFF, {what, ": WF_THRESHOLD"});
+            lane_check(k, LANE_CTRL, sh_lane_ctrl[k], 32'hFFFFFFFF, {what, ": LANE_CTRL"});
+            lane_check(k, LANE_DQ_BASE, 32'(sh_base[k][0]), 32'hFFFFFFFF, {what, ": DQ_BASE[0]"});
+            lane_check(k, LANE_BIST_INJECT, 32'h0, 32'hFFFFFFFF, {what, ": BIST_INJECT"});
+            lane_check(k, MAP_OFFSET, 32'h0A0A_0000 + 32'(k), 32'hFFFFFFFF, {what, ": map word 0"});
+            lane_check(k, PATTERN_OFFSET, 32'h0C0C_0000 + 32'(k), 32'hFFFFFFFF, {what, ": pattern word 0"});
+            lane_check(k, PATTERN_OFFSET + 16'h0FFC, 32'h0D0D_0000, 32'hFFFFFFFF, {what, ": pattern word 511"});
+            lane_wr(k, LANE_PRBS_SEED, 32'h7FFFFFFF);
+            lane_wr(k, LANE_WF_THRESHOLD, 32'h0);
+        end
+    endtask
+
     task automatic run_ctrlport();
         int failures_before;
         logic [31:0] value;
@@ -2026,11 +2073,11 @@ module bert_tb;
         build_register_tables();
         check_register_set(top_registers, -1, 1'b0);
         check_register_set(lane_registers, 0, 1'b0);
-        for (int k = 1; k < 4; k++)
+        for (int k = 1; k < LANES; k++)
             check_register_set(lane_registers, k, 1'b1);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             lane_wr(k, LANE_PRBS_SEED, 32'h11111111 * (k + 1));
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             lane_check(k, LANE_PRBS_SEED, (32'h11111111 * (k + 1)) & 32'h7FFFFFFF, 32'hFFFFFFFF, "seed per lane");
         group_done("register reset and access", failures_before);
 
@@ -2044,8 +2091,8 @@ module bert_tb;
         end
         holes = '{16'h000C, 16'h0038, 16'h003C, 16'h00DC, 16'h0100, 16'h0400, 16'h07FC};
         foreach (holes[i]) begin
-            wr(lane_address(2, holes[i]), 32'hFFFFFFFF);
-            rd_check(lane_address(2, holes[i]), 32'h0, 32'hFFFFFFFF, $sformatf("empty lane offset 0x%04h", holes[i]));
+            wr(lane_address(2 % LANES, holes[i]), 32'hFFFFFFFF);
+            rd_check(lane_address(2 % LANES, holes[i]), 32'h0, 32'hFFFFFFFF, $sformatf("empty lane offset 0x%04h", holes[i]));
         end
         undecoded = '{16'h0400, 16'h07FC, 16'h0C00, 16'h0FFC, 16'h2000, 16'h4444, 16'h7FFC};
         foreach (undecoded[i]) begin
@@ -2058,6 +2105,12 @@ module bert_tb;
         rd_check(REG_SEQ_FIRST, 32'h155, 32'hFFFFFFFF, "SEQ_FIRST written at byte 2");
         group_done("holes and DECERR", failures_before);
 
+        if (LANES < 4) begin
+            failures_before = failures;
+            check_absent_lanes("absent lane");
+            group_done("absent lanes", failures_before);
+        end
+
         // partial strobes
         failures_before = failures;
         wr(REG_SEQ_LOOP_COUNT, 32'h1234);
@@ -2069,7 +2122,7 @@ module bert_tb;
                 write_expect(PROGRAM_BASE + 16'(8 * 5), 32'hDEADBEEF, 4'(s), RESP_SLVERR, $sformatf("strobe %h", s));
                 write_expect(lane_address(1, PATTERN_OFFSET + 16'(8 * 9 + 4)), 32'hDEADBEEF, 4'(s), RESP_SLVERR,
                              $sformatf("strobe %h", s));
-                write_expect(lane_address(3, LANE_WF_THRESHOLD), 32'h0000FFFF, 4'(s), RESP_SLVERR,
+                write_expect(lane_address(3 % LANES, LANE_WF_THRESHOLD), 32'h0000FFFF, 4'(s), RESP_SLVERR,
                              $sformatf("strobe %h", s));
             end
         end
@@ -2080,7 +2133,7 @@ module bert_tb;
         rd_check(PROGRAM_BASE + 16'(8 * 5), 32'h3333_4444, 32'hFFFFFFFF, "program word 5 after partial writes");
         rd_check(lane_address(1, PATTERN_OFFSET + 16'(8 * 9 + 4)), 32'h5555_6666, 32'hFFFFFFFF,
                  "pattern word 9 after partial writes");
-        lane_check(3, LANE_WF_THRESHOLD, 32'h0, 32'hFFFFFFFF, "WF_THRESHOLD after partial writes");
+        lane_check(3 % LANES, LANE_WF_THRESHOLD, 32'h0, 32'hFFFFFFFF, "WF_THRESHOLD after partial writes");
         group_done("partial strobes", failures_before);
 
         // halves of 64-bit words, and the results SRAM
@@ -2093,8 +2146,8 @@ module bert_tb;
         lane_check(1, PATTERN_OFFSET + 16'(8 * 9 + 4), 32'h0BADF00D, 32'hFFFFFFFF, "pattern high half written");
         program_load(511, 64'hFEDC_BA98_7654_3210);
         rd_check(PROGRAM_BASE + 16'hFFC, 32'hFEDC_BA98, 32'hFFFFFFFF, "program word 511 high half");
-        pattern_load(2, 511, 64'h0123_4567_89AB_CDEF);
-        lane_check(2, PATTERN_OFFSET + 16'hFF8, 32'h89AB_CDEF, 32'hFFFFFFFF, "pattern word 511 low half");
+        pattern_load(2 % LANES, 511, 64'h0123_4567_89AB_CDEF);
+        lane_check(2 % LANES, PATTERN_OFFSET + 16'hFF8, 32'h89AB_CDEF, 32'hFFFFFFFF, "pattern word 511 low half");
         for (int i = 0; i < 256; i += 85) begin
             wr(RESULTS_BASE + 16'(4 * i), 32'h9000_0000 + 32'(i));
             rd_check(RESULTS_BASE + 16'(4 * i), 32'h9000_0000 + 32'(i), 32'hFFFFFFFF, "results word");
@@ -2107,7 +2160,7 @@ module bert_tb;
             queue_program(walk_index(i, 511), {32'h2000_0000 + 32'(i), 32'h1000_0000 + 32'(i)});
             if (i < 10)
                 queue_write(RESULTS_BASE + 16'(4 * walk_index(i, 255)), 32'h3000_0000 + 32'(i));
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < LANES; k++) begin
                 queue_write(lane_address(k, PATTERN_OFFSET + 16'(8 * walk_index(i, 511))), 32'h4000_0000 + 32'(16 * k + i));
                 queue_write(lane_address(k, PATTERN_OFFSET + 16'(8 * walk_index(i, 511) + 4)),
                             32'h5000_0000 + 32'(16 * k + i));
@@ -2122,14 +2175,14 @@ module bert_tb;
             if (i < 10)
                 rd_check(RESULTS_BASE + 16'(4 * walk_index(i, 255)), 32'h3000_0000 + 32'(i), 32'hFFFFFFFF,
                          $sformatf("results word %0d", walk_index(i, 255)));
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < LANES; k++) begin
                 lane_check(k, PATTERN_OFFSET + 16'(8 * walk_index(i, 511)), 32'h4000_0000 + 32'(16 * k + i),
                            32'hFFFFFFFF, $sformatf("pattern word %0d", walk_index(i, 511)));
                 lane_check(k, PATTERN_OFFSET + 16'(8 * walk_index(i, 511) + 4), 32'h5000_0000 + 32'(16 * k + i),
                            32'hFFFFFFFF, $sformatf("pattern word %0d", walk_index(i, 511)));
             end
         end
-        for (int k = 1; k < 4; k++)
+        for (int k = 1; k < LANES; k++)
             foreach (lane_registers[i])
                 if (lane_registers[i].kind == KIND_RW) begin
                     lane_wr(k, lane_registers[i].offset, 32'hA5A5A5A5 ^ 32'(k * 32'h01010101));
@@ -2184,7 +2237,7 @@ module bert_tb;
             rd_check(REG_SWEEP_SETTLE, 32'(i * 37), 32'hFFFFFFFF, "SWEEP_SETTLE with handshake delays");
         end
         for (int i = 0; i < 6; i++)
-            lane_check(i % 4, LANE_ID, 32'(i % 4) | 32'(candidates << 4), 32'hFFFFFFFF, "LANE_ID with delays");
+            lane_check(i % LANES, LANE_ID, 32'(i % LANES) | 32'(candidates << 4), 32'hFFFFFFFF, "LANE_ID with delays");
         delay_max = 0;
         wr(REG_SWEEP_SETTLE, 32'd32);
         group_done("handshake delays", failures_before);
@@ -2192,7 +2245,7 @@ module bert_tb;
         // SRAM-backed windows while their owner runs
         failures_before = failures;
         setup_prbs_lanes(CTRL_EXP_PRBS, 32'h5EED);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             lane_wr(k, LANE_PAT_LAST, 32'd3);
         load_endless_reads(100, 3, 1);
         seq_start();
@@ -2202,17 +2255,17 @@ module bert_tb;
         read_expect(lane_address(1, PATTERN_OFFSET + 16'(8 * 9)), RESP_SLVERR, value, "pattern SRAM during a run");
         write_expect(lane_address(1, PATTERN_OFFSET + 16'(8 * 9)), 32'h0, 4'hF, RESP_SLVERR, "pattern SRAM during a run");
         map_clear();
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_wr(k, MAP_OFFSET + 16'(4 * 7), 32'h0007_0007 * (k + 1));
             lane_check(k, MAP_OFFSET + 16'(4 * 7), 32'h0007_0007 * (k + 1), 32'hFFFFFFFF, "map word with the sequencer on");
         end
         wr(REG_SWEEP_CTRL, 32'h4);
-        read_expect(lane_address(2, MAP_OFFSET + 16'(4 * 7)), RESP_SLVERR, value, "map during the map clear");
-        write_expect(lane_address(2, MAP_OFFSET + 16'(4 * 7)), 32'h5, 4'hF, RESP_SLVERR, "map during the map clear");
+        read_expect(lane_address(2 % LANES, MAP_OFFSET + 16'(4 * 7)), RESP_SLVERR, value, "map during the map clear");
+        write_expect(lane_address(2 % LANES, MAP_OFFSET + 16'(4 * 7)), 32'h5, 4'hF, RESP_SLVERR, "map during the map clear");
         wait_cycles(300);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             map_mirror[k].clear();
-        lane_check(2, MAP_OFFSET + 16'(4 * 7), 32'h0, 32'hFFFFFFFF, "map word after the map clear");
+        lane_check(2 % LANES, MAP_OFFSET + 16'(4 * 7), 32'h0, 32'hFFFFFFFF, "map word after the map clear");
         sweep_setup(1'b0, 1'b0, -2, 2, 0, 4, 4, 20);
         sweep_start();
         read_expect(lane_address(0, MAP_OFFSET + 16'(4 * 7)), RESP_SLVERR, value, "map during a sweep");
@@ -2222,15 +2275,15 @@ module bert_tb;
         lane_check(0, MAP_OFFSET + 16'(4 * 7), 32'h0, 32'hFFFFFFFF, "map word after a sweep without MAP");
         wr(REG_RESULTS_CTRL, 32'h1);
         read_expect(RESULTS_BASE, RESP_SLVERR, value, "results SRAM during the copy");
-        read_expect(lane_address(3, LANE_CTRL), RESP_SLVERR, value, "lane register during the copy");
-        write_expect(lane_address(3, LANE_WF_THRESHOLD), 32'h77, 4'hF, RESP_SLVERR, "lane register during the copy");
+        read_expect(lane_address(3 % LANES, LANE_CTRL), RESP_SLVERR, value, "lane register during the copy");
+        write_expect(lane_address(3 % LANES, LANE_WF_THRESHOLD), 32'h77, 4'hF, RESP_SLVERR, "lane register during the copy");
         write_expect(RESULTS_BASE + 16'h10, 32'h77, 4'hF, RESP_SLVERR, "results SRAM during the copy");
         rd(REG_RESULTS_STATUS, value);
         if (value[0] !== 1'b1)
             fail("RESULTS_STATUS.BUSY is not set during the copy");
         wait_cycles(600);
         rd_check(REG_RESULTS_STATUS, 32'h2, 32'h7, "RESULTS_STATUS after the copy");
-        lane_check(3, LANE_WF_THRESHOLD, 32'h0, 32'hFFFFFFFF, "WF_THRESHOLD after a write during the copy");
+        lane_check(3 % LANES, LANE_WF_THRESHOLD, 32'h0, 32'hFFFFFFFF, "WF_THRESHOLD after a write during the copy");
         seq_stop("busy windows");
 
         // the pattern SRAM stays busy until the last slots have passed the lanes
@@ -2246,7 +2299,7 @@ module bert_tb;
         stop_deadline = 32'h7FFFFFFF;
         wr(REG_SEQ_CTRL, 32'h2);
         stop_deadline = cycle + 1;
-        read_any(lane_address(2, PATTERN_OFFSET + 16'(8 * 9)), value, response);
+        read_any(lane_address(2 % LANES, PATTERN_OFFSET + 16'(8 * 9)), value, response);
         rd(REG_SEQ_STATUS, value);
         $display("pattern SRAM access right after STOP answered %b, RUNNING then %b", response, value[0]);
         if (response === RESP_OKAY && value[0] === 1'b1)
@@ -2274,24 +2327,24 @@ module bert_tb;
         failures_before = failures;
         map_clear();
         indices = '{0, 127, 128, 255, 256, 383, 384, 511};
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int i = 0; i < 8; i++)
                 lane_wr(k, MAP_OFFSET + 16'(4 * indices[i]), {16'(k * 4096 + i * 16 + 1), 16'(k * 4096 + i * 16 + 2)});
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             check_map_words(k, 0, 2, "direct access");
             for (int i = 1; i < 8; i++)
                 check_map_words(k, indices[i], 1, "direct access");
         end
         for (int i = 0; i <= 10; i++)
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < LANES; k++)
                 queue_write(lane_address(k, MAP_OFFSET + 16'(4 * walk_index(i, 511))),
                             {16'(k * 4096 + i + 256), 16'(k * 4096 + i + 512)});
         write_batch_run();
         for (int i = 0; i <= 10; i++)
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < LANES; k++)
                 check_map_words(k, walk_index(i, 511), 1, "walking address");
         map_clear();
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int i = 0; i < 8; i++)
                 check_map_words(k, indices[i], 1, "after MAP_CLEAR");
         group_done("map access and clear", failures_before);
@@ -2299,7 +2352,7 @@ module bert_tb;
         // back-to-back dwells of two reads on one map word
         failures_before = failures;
         reset_eyes();
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int d = 0; d < 8; d++)
                 phy.eye_low[8 * k + d] = 64 + (d + k) % 8;
         setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h3C3C3C3C);
@@ -2308,17 +2361,17 @@ module bert_tb;
         errors_at_64 = groups * 2 * 3;
         lane_wr(0, MAP_OFFSET + 16'(4 * (3 * 128 + 64)), {16'hFFF0, 16'(65535 - errors_at_64)});
         lane_wr(1, MAP_OFFSET + 16'(4 * (2 * 128 + 64)), {16'h1234, 16'(65535 - errors_at_64 - 1)});
-        lane_wr(2, MAP_OFFSET + 16'(4 * 64), 32'hFFFF_FFFF);
+        lane_wr(2 % LANES, MAP_OFFSET + 16'(4 * 64), 32'hFFFF_FFFF);
         seq_start();
         sweep_setup(1'b1, 1'b0, 0, 0, 0, 2, 0, 0);
         sweep_start();
         sweep_wait(4000, value);
         expect_value("SWEEP_STATUS after the search", value, 32'h2, 32'h7);
         sweep_predict(-1, 2, 1'b1);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int q = 0; q < 4; q++)
                 check_map_words(k, 128 * q + 63, 3, "back-to-back dwells");
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             lane_check(k, LANE_DWELL_WORDS, 32'd2, 32'hFFFF, "DWELL_WORDS");
         rd_check(REG_SWEEP_POSITION, 32'(groups << 16), 32'hFFFF00FF, "SWEEP_POSITION after the search");
 
@@ -2327,7 +2380,7 @@ module bert_tb;
         sweep_start();
         sweep_wait(4000, value);
         sweep_predict(-1, 2, 1'b1);
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_check(k, LANE_DWELL_WORDS, 32'd2, 32'hFFFF, "DWELL_WORDS with SWEEP_DWELL 1");
             check_map_words(k, 128 * k + 64, 1, "dwells of SWEEP_DWELL 1");
         end
@@ -2339,13 +2392,13 @@ module bert_tb;
             sweep_start();
             response = RESP_SLVERR;
             for (int attempt = 0; attempt < 200 && response === RESP_SLVERR; attempt++)
-                write_any(lane_address(i % 4, MAP_OFFSET + 16'(4 * (128 * (i % 4) + 4 + 16 * (i / 4)))),
+                write_any(lane_address(i % LANES, MAP_OFFSET + 16'(4 * (128 * (i % 4) + 4 + 16 * (i / 4)))),
                           32'h0ACE_0000 + 32'(i), response);
             if (response !== RESP_OKAY)
                 fail($sformatf("map write after a search answered %b", response));
-            lane_check(i % 4, MAP_OFFSET + 16'(4 * (128 * (i % 4) + 4 + 16 * (i / 4))), 32'h0ACE_0000 + 32'(i),
+            lane_check(i % LANES, MAP_OFFSET + 16'(4 * (128 * (i % 4) + 4 + 16 * (i / 4))), 32'h0ACE_0000 + 32'(i),
                        32'hFFFFFFFF, "map word written as a search ended");
-            lane_check(i % 4, MAP_OFFSET + 16'(4 * (128 * (i % 4) + 16 * (i / 4))), 32'h0, 32'hFFFFFFFF,
+            lane_check(i % LANES, MAP_OFFSET + 16'(4 * (128 * (i % 4) + 16 * (i / 4))), 32'h0, 32'hFFFFFFFF,
                        "map word beside one written as a search ended");
             rd(REG_SWEEP_STATUS, value);
             expect_value("SWEEP_STATUS after a short search", value, 32'h2, 32'h7);
@@ -2357,7 +2410,7 @@ module bert_tb;
         failures_before = failures;
         map_clear();
         reset_eyes();
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_wr(k, LANE_DQ_BASE, 32'd10);
             lane_wr(k, LANE_DQ_BASE + 4, 32'd120);
             phy.eye_low[8 * k] = 5;
@@ -2376,7 +2429,7 @@ module bert_tb;
         sweep_setup(1'b0, 1'b0, -20, 15, 0, 4, 16, 24);
         sweep_start();
         read_expect(lane_address(1, MAP_OFFSET + 16'(4 * 64)), RESP_SLVERR, value, "map read during a sweep");
-        write_expect(lane_address(2, MAP_OFFSET + 16'(4 * 65)), 32'h1, 4'hF, RESP_SLVERR, "map write during a sweep");
+        write_expect(lane_address(2 % LANES, MAP_OFFSET + 16'(4 * 65)), 32'h1, 4'hF, RESP_SLVERR, "map write during a sweep");
         wr(REG_SWEEP_CTRL, 32'h4);
         rd_check(REG_SWEEP_STATUS, 32'h9, 32'h1F, "SWEEP_STATUS after MAP_CLEAR during a sweep");
         sweep_wait(8000, value);
@@ -2386,7 +2439,7 @@ module bert_tb;
         seq_stop("base codes far apart");
         sweep_predict(-1, 4, 1'b1);
         check_windows("codes far apart");
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             check_map_words(k, 0, 3, "bottom of the range");
             check_map_words(k, 24, 3, "DQ 0 end of sweep");
             check_map_words(k, 128 + 98, 4, "DQ 1 start of sweep");
@@ -2396,7 +2449,7 @@ module bert_tb;
         // every counter of lane 0, and the lower eye edges of the other lanes, so that an update
         // sent to another tap or DQ is seen
         check_map_words(0, 0, 512, "whole map after the sweep");
-        for (int k = 1; k < 4; k++)
+        for (int k = 1; k < LANES; k++)
             for (int q = 0; q < 4; q++)
                 check_map_words(k, 128 * q + 40, 8, "lower eye edges");
         group_done("out-of-range DQs", failures_before);
@@ -2406,12 +2459,12 @@ module bert_tb;
         map_clear();
         reset_eyes();
         set_bases(64);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int d = 0; d < 8; d++)
                 phy.eye_low[8 * k + d] = 65 + d;
         lane_wr(1, LANE_WF_THRESHOLD, 32'd8300);
-        lane_wr(2, LANE_WF_THRESHOLD, 32'd30000);
-        lane_wr(3, LANE_WF_THRESHOLD, 32'd60000);
+        lane_wr(2 % LANES, LANE_WF_THRESHOLD, 32'd30000);
+        lane_wr(3 % LANES, LANE_WF_THRESHOLD, 32'd60000);
         set_read_latency(8, 4, 5, 6, 7);
         load_endless_reads(0, 64, 0);
         seq_start();
@@ -2422,7 +2475,7 @@ module bert_tb;
         seq_stop("long dwell");
         sweep_predict(-1, 8300, 1'b1);
         check_windows("long dwell");
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_check(k, LANE_DWELL_WORDS, 32'd8300, 32'hFFFF, "DWELL_WORDS after a long dwell");
             for (int q = 0; q < 4; q++)
                 check_map_words(k, 128 * q + 64, 1, "long dwell");
@@ -2439,9 +2492,9 @@ module bert_tb;
         rd(REG_SWEEP_STATUS, value);
         expect_value("MAP_CLEAR with START: sweep", value, 32'h8, 32'h9);
         wait_cycles(300);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             map_mirror[k].clear();
-        check_map_words(3, 125, 3, "map after MAP_CLEAR with START");
+        check_map_words(3 % LANES, 125, 3, "map after MAP_CLEAR with START");
         wr(REG_SWEEP_CTRL, 32'h3);
         rd_check(REG_SWEEP_STATUS, 32'h0, 32'h1, "START with STOP: sweep");
         sweep_setup(1'b0, 1'b0, -3, 3, 0, 4, 8, 16);
@@ -2452,7 +2505,7 @@ module bert_tb;
         seq_stop("refused requests");
         group_done("refused sweep requests", failures_before);
         set_bases(64);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             lane_wr(k, LANE_WF_THRESHOLD, 32'd0);
     endtask
 
@@ -2470,8 +2523,8 @@ module bert_tb;
     endfunction
 
     logic [7:0] tie_bytes [0:7] = '{8'h00, 8'h4B, 8'h55, 8'h33, 8'h0F, 8'h01, 8'hFE, 8'h96};
-    logic [7:0] pattern_bytes [0:3][0:7];
-    logic [7:0] data_bytes [0:3][0:7];
+    logic [7:0] pattern_bytes [0:LANES-1][0:7];
+    logic [7:0] data_bytes [0:LANES-1][0:7];
 
     task automatic run_training();
         int failures_before;
@@ -2486,7 +2539,7 @@ module bert_tb;
         failures_before = failures;
         reset_eyes();
         map_clear();
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             for (int d = 0; d < 8; d++) begin
                 lane_wr(k, LANE_DQ_BASE + 16'(4 * d), 32'(60 + 2 * d - k));
                 phy.eye_low[8 * k + d] = 30 + 3 * d + 2 * k;
@@ -2497,13 +2550,13 @@ module bert_tb;
             lane_wr(1, LANE_SLIP + 16'(4 * d), 32'(d));
             phy.early_beats[8 + d] = d;
         end
-        lane_wr(2, LANE_SLIP + 16'(4 * 5), 32'd12);
-        phy.early_beats[16 + 5] = 12;
+        lane_wr(2 % LANES, LANE_SLIP + 16'(4 * 5), 32'd12);
+        phy.early_beats[8 * (2 % LANES) + 5] = 12;
         phy.early_beats[2] = 3;
         wrong_slip[0][2] = 1'b1;
         lane_wr(1, LANE_WF_THRESHOLD, 32'd8);
-        lane_wr(2, LANE_WF_THRESHOLD, 32'd24);
-        lane_wr(3, LANE_WF_THRESHOLD, 32'hFFFF);
+        lane_wr(2 % LANES, LANE_WF_THRESHOLD, 32'd24);
+        lane_wr(3 % LANES, LANE_WF_THRESHOLD, 32'hFFFF);
         setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h600DF00D);
         set_read_latency(8, 6, 7, 4, 5);
         for (int i = 0; i <= 64; i++)
@@ -2528,12 +2581,12 @@ module bert_tb;
         expect_value("RESULTS_STATUS after AUTO_COPY", value, 32'h2, 32'h7);
         sweep_predict(-1, 8, 1'b1);
         check_windows("delay sweep");
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_check(k, LANE_DWELL_WORDS, 32'd8, 32'hFFFF, "DWELL_WORDS");
             check_map_words(k, 40, 2, "map after the delay sweep");
             check_map_words(k, 128 * 3 + 96, 2, "map after the delay sweep");
         end
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int d = 0; d < 8; d++) begin
                 rd_check(RESULTS_BASE + 16'(4 * (16 * k + d)), window_model[k][d].result(),
                          window_model[k][d].result_mask(), $sformatf("results word %0d", 16 * k + d));
@@ -2558,9 +2611,9 @@ module bert_tb;
 
         // sparse reads: a dwell counts read slots
         failures_before = failures;
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_wr(k, LANE_CTRL, CTRL_EXP_PRBS | CTRL_COMPARE);
-            lane_wr(k, LANE_WF_THRESHOLD, 32'(k == 3 ? 65535 : (k == 2 ? 6 : 2 * k)));
+            lane_wr(k, LANE_WF_THRESHOLD, 32'(k == LANES - 1 ? 65535 : (k == 2 ? 6 : 2 * k)));
         end
         set_read_latency(8, 7, 4, 5, 6);
         load_endless_reads(0, 4, 12);
@@ -2572,7 +2625,7 @@ module bert_tb;
         seq_stop("sparse reads");
         sweep_predict(-1, 2, 1'b0);
         check_windows("sparse reads");
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             lane_check(k, LANE_DWELL_WORDS, 32'd2, 32'hFFFF, "DWELL_WORDS with sparse reads");
         group_done("sparse reads", failures_before);
 
@@ -2584,7 +2637,7 @@ module bert_tb;
         set_slips(0);
         load_endless_reads(0, 64, 0);
         for (int shift = 0; shift < candidates; shift++) begin
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < LANES; k++)
                 for (int d = 0; d < 8; d++) begin
                     late_skew[k][d] = (7 * d + 13 * k + 5 + shift) % 64;
                     phy.late_beats[8 * k + d] = late_skew[k][d];
@@ -2609,7 +2662,7 @@ module bert_tb;
 
         // The writes play pattern word 0, which is loaded here: a netlist run with random initial
         // state starts the SRAMs with random words.
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_wr(k, LANE_PAT_FIRST, 32'd0);
             lane_wr(k, LANE_PAT_LAST, 32'd0);
             pattern_load(k, 0, 64'h0);
@@ -2624,7 +2677,7 @@ module bert_tb;
         sweep_start();
         sweep_wait(4000, value);
         expect_value("SWEEP_STATUS after a search with every read lost", value, 32'h2, 32'h7);
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             for (int d = 0; d < 8; d++)
                 lane_check(k, LANE_ALIGN + 16'(4 * d), 32'h0, 32'hFFFFFFFF, $sformatf("ALIGN[%0d] with every read lost", d));
             lane_check(k, LANE_DWELL_WORDS, 32'h0, 32'hFFFF, "DWELL_WORDS with every read lost");
@@ -2634,7 +2687,7 @@ module bert_tb;
         sweep_wait(4000, value);
         expect_value("SWEEP_STATUS after a delay sweep with every read lost", value, 32'h2, 32'h7);
         seq_stop("reads lost to writes");
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int d = 0; d < 8; d++)
                 lane_check(k, LANE_WINDOW + 16'(4 * d), 32'h0, 32'hFFFFFFFF, $sformatf("WINDOW[%0d] with every read lost", d));
         group_done("reads lost to writes", failures_before);
@@ -2642,7 +2695,7 @@ module bert_tb;
         // constant words: every alignment scores high, or several tie
         failures_before = failures;
         reset_eyes();
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_wr(k, LANE_CTRL, CTRL_COMPARE);
             lane_wr(k, LANE_PAT_FIRST, 32'd0);
             lane_wr(k, LANE_PAT_LAST, 32'd0);
@@ -2651,7 +2704,7 @@ module bert_tb;
         queue_program(1, slot_word(CMD_READ, 1'b0, 1'b0, 40, 1'b0, 1'b0, 63, 1));
         seq_setup(0, 1, 1, 1, 0);
         for (int pass = 0; pass < 2; pass++) begin
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < LANES; k++) begin
                 for (int d = 0; d < 8; d++) begin
                     pattern_bytes[k][d] = (pass == 0) ? 8'hFF : tie_bytes[(d + k) % 8];
                     data_bytes[k][d] = (pass == 0) ? 8'h00 : tie_bytes[(d + k) % 8];
@@ -2670,7 +2723,7 @@ module bert_tb;
             sweep_wait(20000, value);
             expect_value("SWEEP_STATUS after the search", value, 32'h2, 32'h7);
             seq_stop("constant words");
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < LANES; k++)
                 for (int d = 0; d < 8; d++) begin
                     align_model[k][d] = new();
                     for (int a = 0; a < 64; a++)
@@ -2691,7 +2744,7 @@ module bert_tb;
             polls++;
         end
         expect_value("RESULTS_STATUS after COPY", value, 32'h2, 32'h7);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int d = 0; d < 8; d++) begin
                 rd_check(RESULTS_BASE + 16'(4 * (16 * k + d)), 32'h0, 32'hFFFFFFFF,
                          $sformatf("results word %0d", 16 * k + d));
@@ -2705,7 +2758,7 @@ module bert_tb;
         failures_before = failures;
         reset_eyes();
         all_lanes_wr(LANE_CTRL, CTRL_EXP_PRBS | CTRL_COMPARE);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int d = 0; d < 8; d++) begin
                 phy.eye_low[8 * k + d] = 50 + d;
                 phy.eye_high[8 * k + d] = 75 - k;
@@ -2770,11 +2823,13 @@ module bert_tb;
         int failures_before;
         int latency;
         int edges [0:3];
+        int last;
         logic [31:0] value;
 
         failures_before = failures;
+        last = LANES - 1;
         edges = '{70, 50, 66, 90};
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             phy.strobe_force[k] = 0;
             phy.strobe_latency[k] = 2;
             phy.strobe_edge[k] = edges[k];
@@ -2782,27 +2837,27 @@ module bert_tb;
         setup_prbs_lanes(CTRL_EXP_PRBS, 32'h57AB);
         load_endless_reads(0, 64, 0);
         seq_start();
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             phy.strobe_force[k] = -1;
         wait_cycles(60);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             phy.strobe_force[k] = 0;
         group_done("no move with the loop off", failures_before);
 
         // loop latency and settling
         failures_before = failures;
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             lane_wr(k, LANE_CTRL, CTRL_EXP_PRBS | CTRL_STROBE);
         wait_cycles(10);
         @(negedge clk);
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             strobe_arm(k);
             phy.strobe_force[k] = -1;
         end
         wait_cycles(200);
         latency = strobe_code_change[0] - strobe_sample_change[0];
         $display("FIGURE strobe_loop_cycles %0d", latency);
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             if (strobe_code_change[k] - strobe_sample_change[k] != latency)
                 fail($sformatf("lane %0d strobe loop took %0d cycles", k, strobe_code_change[k] - strobe_sample_change[k]));
             strobe_min[k] = 127;
@@ -2811,7 +2866,7 @@ module bert_tb;
         if (latency > 4 || latency < 1)
             fail($sformatf("strobe loop took %0d cycles", latency));
         wait_cycles(60);
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             if (strobe_max[k] - strobe_min[k] > 1 || strobe_max[k] > edges[k] + 1 || strobe_min[k] < edges[k] - 1)
                 fail($sformatf("lane %0d strobe code moves between %0d and %0d around edge %0d", k, strobe_min[k],
                                strobe_max[k], edges[k]));
@@ -2822,51 +2877,51 @@ module bert_tb;
         // hunting with no hold-off and a longer PHY latency, then long hold-offs
         failures_before = failures;
         for (int h = 0; h < 3; h++) begin
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < LANES; k++)
                 strobe_quiet(k);
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < LANES; k++) begin
                 lane_wr(k, LANE_DQS_HOLDOFF, 32'(h == 0 ? 0 : (h == 1 ? 5 + k : 15 - k)));
                 lane_wr(k, LANE_DQS_CODE, 32'(edges[k] + (k % 2 == 0 ? 9 : -9)));
                 phy.strobe_latency[k] = (h == 0) ? 4 : 2;
             end
             wait_cycles(8);
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < LANES; k++) begin
                 strobe_arm(k);
                 phy.strobe_force[k] = -1;
             end
             wait_cycles(h == 0 ? 100 : 200);
         end
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             strobe_quiet(k);
             lane_wr(k, LANE_DQS_HOLDOFF, 32'd2);
             phy.strobe_latency[k] = 2;
         end
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             strobe_release(k);
         wait_cycles(40);
         group_done("hold-off 0, 5 to 8 and 12 to 15", failures_before);
 
         // samples that do not toggle
         failures_before = failures;
-        phy.strobe_force[3] = 8'hFF;
+        phy.strobe_force[last] = 8'hFF;
         wait_cycles(40);
-        phy.strobe_force[3] = 8'h00;
+        phy.strobe_force[last] = 8'h00;
         wait_cycles(20);
-        phy.strobe_force[3] = 8'hA5;
+        phy.strobe_force[last] = 8'hA5;
         wait_cycles(20);
-        phy.strobe_force[3] = 8'hAB;
+        phy.strobe_force[last] = 8'hAB;
         wait_cycles(30);
-        phy.strobe_force[3] = 8'h54;
+        phy.strobe_force[last] = 8'h54;
         wait_cycles(30);
-        phy.strobe_force[3] = 8'hA0;
+        phy.strobe_force[last] = 8'hA0;
         wait_cycles(20);
-        phy.strobe_force[3] = 8'h5F;
+        phy.strobe_force[last] = 8'h5F;
         wait_cycles(20);
-        phy.strobe_force[3] = 8'h7F;
+        phy.strobe_force[last] = 8'h7F;
         wait_cycles(20);
-        phy.strobe_force[3] = 8'hA1;
+        phy.strobe_force[last] = 8'hA1;
         wait_cycles(20);
-        phy.strobe_force[3] = -1;
+        phy.strobe_force[last] = -1;
         wait_cycles(40);
         group_done("no move without toggling", failures_before);
 
@@ -2891,29 +2946,29 @@ module bert_tb;
 
         // a control-port write against a move
         failures_before = failures;
-        strobe_quiet(3);
-        lane_wr(3, LANE_DQS_HOLDOFF, 32'd1);
-        lane_wr(3, LANE_DQS_CODE, 32'd120);
-        phy.strobe_edge[3] = -20;
+        strobe_quiet(last);
+        lane_wr(last, LANE_DQS_HOLDOFF, 32'd1);
+        lane_wr(last, LANE_DQS_CODE, 32'd120);
+        phy.strobe_edge[last] = -20;
         wait_cycles(6);
-        dqs_watch_value[3] = 200;
-        phy.strobe_force[3] = -1;
+        dqs_watch_value[last] = 200;
+        phy.strobe_force[last] = -1;
         for (int i = 0; i < 10; i++) begin
             wait_cycles(3 + i % 5);
-            dqs_watch_value[3] = 100 - 3 * i;
-            dqs_watch_seen[3] = 1'b0;
-            lane_wr(3, LANE_DQS_CODE, 32'(100 - 3 * i));
+            dqs_watch_value[last] = 100 - 3 * i;
+            dqs_watch_seen[last] = 1'b0;
+            lane_wr(last, LANE_DQS_CODE, 32'(100 - 3 * i));
             wait_cycles(2);
-            if (!dqs_watch_seen[3])
+            if (!dqs_watch_seen[last])
                 fail($sformatf("DQS_CODE write of %0d never reached phy_dqs_delay", 100 - 3 * i));
         end
-        phy.strobe_force[3] = 0;
+        phy.strobe_force[last] = 0;
         wait_cycles(12);
-        dqs_watch_value[3] = -1;
-        sh_dqs_code[3] = int'(last_dqs_code[3]);
+        dqs_watch_value[last] = -1;
+        sh_dqs_code[last] = int'(last_dqs_code[last]);
         group_done("write against a move", failures_before);
 
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             strobe_quiet(k);
         seq_stop("strobe");
     endtask
@@ -2926,7 +2981,7 @@ module bert_tb;
             program_load(255 * i + (i == 2 ? 1 : 0), 64'hA5A5_0000_0000_5A5A | 64'(i + 1));
         for (int i = 0; i < 3; i++)
             wr(RESULTS_BASE + 16'(4 * (127 * i + (i == 2 ? 1 : 0))), 32'hC3C3_0000 + 32'(i + 1));
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             pattern_load(k, 0, 64'h1111_0000_0000_1111 * (k + 1));
             pattern_load(k, 511, 64'h2222_0000_0000_2222 * (k + 1));
             for (int i = 0; i < 6; i++)
@@ -2941,7 +2996,7 @@ module bert_tb;
                      "program word after BIST");
             rd_check(RESULTS_BASE + 16'(4 * (127 * i + (i == 2 ? 1 : 0))), 32'h0, 32'hFFFFFFFF, "results word after BIST");
         end
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_check(k, PATTERN_OFFSET, 32'h0, 32'hFFFFFFFF, "pattern word 0 after BIST");
             lane_check(k, PATTERN_OFFSET + 16'hFFC, 32'h0, 32'hFFFFFFFF, "pattern word 511 after BIST");
             for (int i = 0; i < 6; i++)
@@ -2949,7 +3004,7 @@ module bert_tb;
         end
         for (int i = 0; i < 512; i++)
             sh_program[i] = 64'd0;
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             map_mirror[k].clear();
             for (int i = 0; i < 512; i++)
                 sh_pattern[k][i] = 64'd0;
@@ -2990,7 +3045,7 @@ module bert_tb;
         rd_check(REG_BIST_STATUS, 32'h8, 32'hF, "BIST START with the sequencer running");
         seq_stop("BIST refused");
         map_clear();
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             for (int i = 0; i < 6; i++)
                 lane_wr(k, MAP_OFFSET + 16'(4 * map_probe[i]), 32'h0101_0101 * (i + 1));
         group_done("BIST refused while busy", failures_before);
@@ -3000,8 +3055,8 @@ module bert_tb;
         wr(REG_BIST_INJECT, 32'h0010_0002);
         lane_wr(0, LANE_BIST_INJECT, 32'h0000_110B);
         lane_wr(1, LANE_BIST_INJECT, 32'h0000_120D);
-        lane_wr(2, LANE_BIST_INJECT, 32'h0000_130F);
-        lane_wr(3, LANE_BIST_INJECT, 32'h0000_1404);
+        lane_wr(2 % LANES, LANE_BIST_INJECT, 32'h0000_130F);
+        lane_wr(3 % LANES, LANE_BIST_INJECT, 32'h0000_1404);
         rd_check(REG_SEQ_STATUS, 32'h0, 32'h1, "sequencer idle before BIST");
         rd_check(REG_SWEEP_STATUS, 32'h0, 32'h11, "sweep and map clear idle before BIST");
         rd_check(REG_RESULTS_STATUS, 32'h0, 32'h1, "results copy idle before BIST");
@@ -3012,7 +3067,7 @@ module bert_tb;
         write_expect(PROGRAM_BASE + 16'h8, 32'h1, 4'hF, RESP_SLVERR, "program SRAM during BIST");
         read_expect(RESULTS_BASE, RESP_SLVERR, value, "results SRAM during BIST");
         write_expect(RESULTS_BASE + 16'h4, 32'h1, 4'hF, RESP_SLVERR, "results SRAM during BIST");
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             read_expect(lane_address(k, PATTERN_OFFSET), RESP_SLVERR, value, "pattern SRAM during BIST");
             write_expect(lane_address(k, PATTERN_OFFSET + 16'h8), 32'h1, 4'hF, RESP_SLVERR, "pattern SRAM during BIST");
             read_expect(lane_address(k, MAP_OFFSET), RESP_SLVERR, value, "map during BIST");
@@ -3042,7 +3097,7 @@ module bert_tb;
         rd_check(REG_BIST_FAIL, 32'h0, 32'hFFFFFFFF, "BIST_FAIL after a clean run");
         rd_check(REG_BIST_ADDR_PROG, 32'h0, 32'h80000000, "BIST_ADDR_PROG after a clean run");
         rd_check(REG_BIST_ADDR_RES, 32'h0, 32'h80000000, "BIST_ADDR_RES after a clean run");
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_check(k, LANE_BIST_RESULT, 32'h100, 32'hFFFFFFFF, "BIST_RESULT after a clean run");
             for (int m = 0; m < 5; m++)
                 lane_check(k, LANE_BIST_ADDR + 16'(4 * m), 32'h0, 32'h80000000, $sformatf("BIST_ADDR[%0d]", m));
@@ -3054,7 +3109,7 @@ module bert_tb;
         failures_before = failures;
         for (int pass = 0; pass < 3; pass++) begin
             wr(REG_BIST_INJECT, (pass == 0) ? 32'h01A5_0001 : ((pass == 1) ? 32'h00EE_0003 : 32'h0));
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < LANES; k++) begin
                 inject_macro[k] = (pass < 2) ? k + 1 : (k + 3) % 5;
                 inject_address[k] = (inject_macro[k] == 0) ? 32'h1C3 - 32'(k) : 32'(8'h11 + 8'(pass * 64 + 45 * k));
                 lane_wr(k, LANE_BIST_INJECT, 32'(inject_address[k] << 8) | 32'(inject_macro[k] << 1) | 32'h1);
@@ -3065,13 +3120,13 @@ module bert_tb;
             bist_run(measured, value);
             expect_value($sformatf("BIST_STATUS with faults, set %0d", pass), value, 32'h6, 32'hF);
             rd_check(REG_BIST_CYCLES, bist_cycles, 32'hFFFFFFFF, $sformatf("BIST_CYCLES with faults, set %0d", pass));
-            rd_check(REG_BIST_FAIL, (pass == 0) ? 32'h1F : ((pass == 1) ? 32'h2F : 32'h0F), 32'h3F,
+            rd_check(REG_BIST_FAIL, ((pass == 0) ? 32'h10 : ((pass == 1) ? 32'h20 : 32'h00)) | LANE_FAIL_BITS, 32'h3F,
                      $sformatf("BIST_FAIL, set %0d", pass));
             rd_check(REG_BIST_ADDR_PROG, (pass == 0) ? 32'h8000_01A5 : 32'h0, (pass == 0) ? 32'h800001FF : 32'h80000000,
                      $sformatf("BIST_ADDR_PROG, set %0d", pass));
             rd_check(REG_BIST_ADDR_RES, (pass == 1) ? 32'h8000_00EE : 32'h0, (pass == 1) ? 32'h800000FF : 32'h80000000,
                      $sformatf("BIST_ADDR_RES, set %0d", pass));
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < LANES; k++) begin
                 lane_check(k, LANE_BIST_RESULT, 32'h100 | 32'(1 << inject_macro[k]), 32'hFFFFFFFF,
                            $sformatf("BIST_RESULT, set %0d", pass));
                 for (int m = 0; m < 5; m++)
@@ -3083,11 +3138,22 @@ module bert_tb;
         all_lanes_wr(LANE_BIST_INJECT, 32'h0);
         group_done("injected faults", failures_before);
 
+        if (LANES < 4) begin
+            failures_before = failures;
+            for (int k = LANES; k < 4; k++) begin
+                read_expect(lane_address(k, LANE_BIST_RESULT), RESP_DECERR, value, "BIST_RESULT of an absent lane");
+                for (int m = 0; m < 5; m++)
+                    read_expect(lane_address(k, LANE_BIST_ADDR + 16'(4 * m)), RESP_DECERR, value,
+                                $sformatf("BIST_ADDR[%0d] of an absent lane", m));
+            end
+            group_done("absent lanes' BIST registers", failures_before);
+        end
+
         // fail state during a run: every injected address is first read in the second element,
         // within 900 cycles of START, and a map bank's last element begins 2304 cycles after it
         failures_before = failures;
         wr(REG_BIST_INJECT, 32'h0040_0001);
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             inject_macro[k] = (k + 4) % 5;
             inject_address[k] = (inject_macro[k] == 0) ? 32'h0A0 + 32'(k) : 32'h30 + 32'(16 * k);
             lane_wr(k, LANE_BIST_INJECT, 32'(inject_address[k] << 8) | 32'(inject_macro[k] << 1) | 32'h1);
@@ -3095,12 +3161,12 @@ module bert_tb;
         wr(REG_BIST_CTRL, 32'h1);
         measured = cycle;
         wait_cycles(1200);
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_check(k, LANE_BIST_RESULT, 32'(1 << inject_macro[k]), 32'h1FF, "BIST_RESULT during the run");
             lane_check(k, LANE_BIST_ADDR + 16'(4 * inject_macro[k]), 32'h8000_0000 | inject_address[k], 32'h800001FF,
                        "BIST_ADDR of the injected macro during the run");
         end
-        rd_check(REG_BIST_FAIL, 32'h1F, 32'h3F, "BIST_FAIL during the run");
+        rd_check(REG_BIST_FAIL, 32'h10 | LANE_FAIL_BITS, 32'h3F, "BIST_FAIL during the run");
         rd_check(REG_BIST_ADDR_PROG, 32'h8000_0040, 32'h800001FF, "BIST_ADDR_PROG during the run");
         rd_check(REG_BIST_STATUS, 32'h1, 32'hF, "BIST_STATUS during the run");
         if (cycle - measured > 2100)
@@ -3119,10 +3185,10 @@ module bert_tb;
         wr(REG_BIST_CTRL, 32'h1);
         rd_check(REG_BIST_STATUS, 32'h8, 32'h9, "BIST START during the map clear");
         wait_cycles(300);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             map_mirror[k].clear();
         load_endless_reads(300, 64, 0);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             lane_wr(k, LANE_CTRL, CTRL_EXP_PRBS);
         seq_start();
         wait_cycles(50);
@@ -3163,12 +3229,12 @@ module bert_tb;
         rd_check(REG_SEQ_SLOTS, 32'h0, 32'hFFFFFFFF, {what, ": SEQ_SLOTS"});
         rd_check(REG_SWEEP_DWELL, 32'd16, 32'hFFFFFFFF, {what, ": SWEEP_DWELL"});
         rd_check(REG_SEQ_LOOP_COUNT, 32'd1, 32'hFFFFFFFF, {what, ": SEQ_LOOP_COUNT"});
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_check(k, LANE_PRBS_SEED, 32'h7FFFFFFF, 32'hFFFFFFFF, {what, ": PRBS_SEED"});
             lane_check(k, LANE_CTRL, 32'h0, 32'hFFFFFFFF, {what, ": LANE_CTRL"});
             lane_check(k, LANE_STAT_WORDS, 32'h0, 32'hFFFFFFFF, {what, ": STAT_WORDS"});
         end
-        lane_check(2, LANE_DQ_BASE + 16'(4 * 3), 32'd64, 32'hFFFFFFFF, {what, ": DQ_BASE[3]"});
+        lane_check(2 % LANES, LANE_DQ_BASE + 16'(4 * 3), 32'd64, 32'hFFFFFFFF, {what, ": DQ_BASE[3]"});
     endtask
 
     task automatic wait_core_reset_end();
@@ -3233,7 +3299,7 @@ module bert_tb;
         sweep_check_steps(13, 1'b0, step_cycles);
         seq_stop("control reset in mid-traffic");
         sweep_predict(-1, 8, 1'b0);
-        for (int k = 0; k < 4; k += 3)
+        for (int k = 0; k < LANES; k += LANES - 1)
             for (int d = 0; d < 8; d += 3)
                 lane_check(k, LANE_WINDOW + 16'(4 * d), window_model[k][d].result(), window_model[k][d].result_mask(),
                            "WINDOW after a control reset");
@@ -3244,9 +3310,9 @@ module bert_tb;
         start = cycle;
         wr(PROGRAM_BASE + 16'(8 * 9), 32'h0);
         write_length = cycle - start;
-        lane_wr(2, LANE_DQ_BASE + 16'(4 * 3), 32'h33);
+        lane_wr(2 % LANES, LANE_DQ_BASE + 16'(4 * 3), 32'h33);
         start = cycle;
-        lane_check(2, LANE_DQ_BASE + 16'(4 * 3), 32'h33, 32'hFFFFFFFF, "DQ_BASE[3]");
+        lane_check(2 % LANES, LANE_DQ_BASE + 16'(4 * 3), 32'h33, 32'hFFFFFFFF, "DQ_BASE[3]");
         read_length = cycle - start;
         $display("transfer lengths: write %0d cycles, lane read %0d cycles", write_length, read_length);
         sweep_points = short_form ? 4 : write_length + 4;
@@ -3276,8 +3342,8 @@ module bert_tb;
                 okay_count++;
         end
         for (int i = 0; i < sweep_points; i++) begin
-            lane_wr(2, LANE_DQ_BASE + 16'(4 * 3), 32'h33);
-            start_read(lane_address(2, LANE_DQ_BASE + 16'(4 * 3)));
+            lane_wr(2 % LANES, LANE_DQ_BASE + 16'(4 * 3), 32'h33);
+            start_read(lane_address(2 % LANES, LANE_DQ_BASE + 16'(4 * 3)));
             wait_cycles(short_form ? 5 * i : i);
             core_reset_pulse(16);
             finish_read(data, response, abandoned);

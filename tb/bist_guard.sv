@@ -1,4 +1,8 @@
 `timescale 1ns/1ps
+`ifndef BERT_TOP
+`define BERT_TOP bert
+`endif
+`define BIST_GUARD_NAME(name) `"name`"
 package bist_guard_pkg;
 
     localparam int GUARD_CYCLES = 4;
@@ -23,6 +27,12 @@ package bist_guard_pkg;
     int    held_after [0:SCOPES-1];
     int    owner_count = 0;
     string owner_path [0:SCOPES-1];
+
+    // REPORT
+    // The report is bound to the top module that the bench names. A name that matches no module
+    // binds nothing and draws no error, so the wrappers' guards count the reports.
+    int    report_count = 0;
+    string report_scope = "";
 
     int    violation_count = 0;
 
@@ -100,6 +110,10 @@ package bist_guard_pkg;
         return found;
     endfunction
 
+    function automatic bit below(input string path, input string scope);
+        return path.len() > scope.len() + 1 && path.substr(0, scope.len()) == {scope, "."};
+    endfunction
+
     function automatic bit owned(input string wrapper);
         for (int i = 0; i < owner_count && i < SCOPES; i++)
             if (owner_path[i] == parent_of(wrapper))
@@ -131,6 +145,17 @@ module bist_guard (
     realtime     change_time = 0.0;
 
     initial index = enrol_wrapper(parent_of($sformatf("%m")));
+
+    final begin
+        string name;
+        if (index == 0 && report_count != 1) begin
+            if (!$value$plusargs("test=%s", name))
+                name = "workload";
+            $display("BENCH FAIL %s: BIST guard: %0d reports bound, expected one at the top (%s), so no select change was judged",
+                     name, report_count, `BIST_GUARD_NAME(`BERT_TOP));
+            $error("BIST guard failed");
+        end
+    end
 
     always @(posedge clk) begin
         bit idle;
@@ -203,6 +228,8 @@ module bist_guard_report (
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
+        report_count++;
+        report_scope = parent_of($sformatf("%m"));
     end
 
     always @(negedge rst_n) begin
@@ -253,6 +280,11 @@ module bist_guard_report (
             for (int i = 0; i < wrapper_count && i < SCOPES; i++) begin
                 $display("GUARD %s: %0d select changes, idle %0d cycles before and %0d after, address held %0d and %0d",
                          wrapper_path[i], wrapper_changes[i], idle_before[i], idle_after[i], held_before[i], held_after[i]);
+                if (!below(wrapper_path[i], report_scope)) begin
+                    $display("BENCH FAIL %s: BIST guard: %s lies outside %s, where the report is bound", test_name,
+                             wrapper_path[i], report_scope);
+                    failures++;
+                end
                 if (!owned(wrapper_path[i])) begin
                     $display("BENCH FAIL %s: BIST guard: %s lies in no unit known to own an SRAM", test_name, wrapper_path[i]);
                     failures++;
@@ -266,6 +298,10 @@ module bist_guard_report (
                 $display("BENCH FAIL %s: BIST guard: no SRAM wrapper is bound", test_name);
                 failures++;
             end
+            if (changes == 0) begin
+                $display("BENCH FAIL %s: BIST guard: no select change was seen", test_name);
+                failures++;
+            end
         end
         if (failures != 0) begin
             $display("BENCH FAIL %s: BIST guard: %0d failed checks", test_name, failures);
@@ -277,7 +313,7 @@ endmodule
 // BINDINGS
 // The wrappers' mux outputs drive the macro pins directly. The units that own a wrapper are
 // bound too, so that a wrapper left without its guard is found.
-bind bert bist_guard_report u_bist_guard_report (
+bind `BERT_TOP bist_guard_report u_bist_guard_report (
     .clk(clk),
     .rst_n(rst_n)
 );

@@ -1,28 +1,35 @@
 `timescale 1ns/1ps
-module phy_model (
-    input  logic         clk,
-    input  logic [39:0]  phy_ca,
-    input  logic [255:0] phy_wr_data,
-    input  logic [3:0]   phy_wr_en,
-    input  logic [223:0] phy_dq_delay,
-    input  logic [27:0]  phy_dqs_delay,
-    output logic [255:0] phy_rd_data,
-    output logic [31:0]  phy_dqs_sample
+`ifndef BERT_LANES
+`define BERT_LANES 4
+`endif
+module phy_model #(
+    parameter int LANES = `BERT_LANES
+) (
+    input  logic                  clk,
+    input  logic [39:0]           phy_ca,
+    input  logic [64*LANES-1:0]   phy_wr_data,
+    input  logic [LANES-1:0]      phy_wr_en,
+    input  logic [56*LANES-1:0]   phy_dq_delay,
+    input  logic [7*LANES-1:0]    phy_dqs_delay,
+    output logic [64*LANES-1:0]   phy_rd_data,
+    output logic [8*LANES-1:0]    phy_dqs_sample
 );
     import bert_model_pkg::*;
 
+    localparam int DQ_COUNT = 8 * LANES;
+
     // SETTINGS
     int         write_latency = 8;           // command to write data at the pins
-    int         read_latency [0:3];          // command to read data at the pins, per lane
-    int         eye_low [0:31];              // per DQ, index 8 lane + dq
-    int         eye_high [0:31];
-    int         early_beats [0:31];
-    int         late_beats [0:31];
+    int         read_latency [0:LANES-1];    // command to read data at the pins, per lane
+    int         eye_low [0:DQ_COUNT-1];      // per DQ, index 8 lane + dq
+    int         eye_high [0:DQ_COUNT-1];
+    int         early_beats [0:DQ_COUNT-1];
+    int         late_beats [0:DQ_COUNT-1];
     int         glitch_cycles = 2;           // a DQ returns inverted data this long after its code moves
-    int         strobe_edge [0:3];
-    int         strobe_latency [0:3];
-    int         strobe_force [0:3];          // -1 follows the strobe model, else the sample itself
-    logic [30:0] fill_seed [0:3];
+    int         strobe_edge [0:LANES-1];
+    int         strobe_latency [0:LANES-1];
+    int         strobe_force [0:LANES-1];    // -1 follows the strobe model, else the sample itself
+    logic [30:0] fill_seed [0:LANES-1];
     int         inject_count = 0;
     int         inject_lane [0:7];
     int         inject_address [0:7];
@@ -30,26 +37,26 @@ module phy_model (
 
     // STATE
     int          cycle = 0;
-    logic [63:0] memory [0:3][0:4095];
+    logic [63:0] memory [0:LANES-1][0:4095];
     int          write_pointer = 0;
     int          read_pointer = 0;
     bit          write_due [0:63];
     int          write_address [0:63];
-    bit          read_due [0:3][0:63];
-    int          read_address [0:3][0:63];
-    logic [63:0] tx_word [0:3][0:31];
-    bit          tx_valid [0:3][0:31];
-    int          dq_code [0:31][0:15];
-    int          dqs_code [0:3][0:15];
-    bert_stream  fill [0:3];
-    int          fill_index [0:3];
+    bit          read_due [0:LANES-1][0:63];
+    int          read_address [0:LANES-1][0:63];
+    logic [63:0] tx_word [0:LANES-1][0:31];
+    bit          tx_valid [0:LANES-1][0:31];
+    int          dq_code [0:DQ_COUNT-1][0:15];
+    int          dqs_code [0:LANES-1][0:15];
+    bert_stream  fill [0:LANES-1];
+    int          fill_index [0:LANES-1];
     int          writes_seen = 0;
     int          reads_seen = 0;
 
     initial begin
-        phy_rd_data = 256'd0;
-        phy_dqs_sample = 32'd0;
-        for (int k = 0; k < 4; k++) begin
+        phy_rd_data = '0;
+        phy_dqs_sample = '0;
+        for (int k = 0; k < LANES; k++) begin
             read_latency[k] = 8;
             strobe_edge[k] = 64;
             strobe_latency[k] = 2;
@@ -70,7 +77,7 @@ module phy_model (
             for (int i = 0; i < 16; i++)
                 dqs_code[k][i] = 64;
         end
-        for (int q = 0; q < 32; q++) begin
+        for (int q = 0; q < DQ_COUNT; q++) begin
             eye_low[q] = 0;
             eye_high[q] = 127;
             early_beats[q] = 0;
@@ -134,7 +141,7 @@ module phy_model (
 
     // Restart of the fill stream, so that a new run can read it from its start.
     function automatic void rewind_fill();
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < LANES; k++)
             fill_index[k] = -1;
     endfunction
 
@@ -176,7 +183,7 @@ module phy_model (
         n = cycle;
         cycle = cycle + 1;
 
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             for (int d = 0; d < 8; d++)
                 dq_code[8 * k + d][n % 16] = int'(phy_dq_delay[56 * k + 7 * d +: 7]);
             dqs_code[k][n % 16] = int'(phy_dqs_delay[7 * k +: 7]);
@@ -184,7 +191,7 @@ module phy_model (
 
         if (write_due[n % 64]) begin
             write_due[n % 64] = 1'b0;
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < LANES; k++)
                 if (phy_wr_en[k] === 1'b1 && write_address[n % 64] < int'(FILL_BASE))
                     memory[k][write_address[n % 64] % 4096] = phy_wr_data[64 * k +: 64];
         end
@@ -199,7 +206,7 @@ module phy_model (
         if (phy_ca[39:36] === CMD_READ) begin
             address = command_address(phy_ca, read_pointer);
             read_pointer = next_pointer(phy_ca, read_pointer);
-            for (int k = 0; k < 4; k++) begin
+            for (int k = 0; k < LANES; k++) begin
                 read_due[k][(n + read_latency[k]) % 64] = 1'b1;
                 read_address[k][(n + read_latency[k]) % 64] = address;
             end
@@ -208,7 +215,7 @@ module phy_model (
 
         // Words are formed three cycles ahead of the pins, with the codes of cycle n.
         due = n + 3;
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             tx_valid[k][due % 32] = read_due[k][due % 64];
             tx_word[k][due % 32] = 64'd0;
             if (read_due[k][due % 64]) begin
@@ -227,7 +234,7 @@ module phy_model (
         end
 
         drive = n + 1;
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < LANES; k++) begin
             lane_data = 64'd0;
             for (int d = 0; d < 8; d++) begin
                 for (int j = 0; j < 8; j++) begin

@@ -1,34 +1,41 @@
 // Shift test of every scan chain of the routed top against the pins and lengths of the scan description.
 `timescale 1ns/1ps
+`ifndef BERT_LANES
+`define BERT_LANES 4
+`endif
+`ifndef BERT_TOP
+`define BERT_TOP bert
+`endif
 module scan_tb;
 
-    localparam CHAINS = 20;
+    localparam LANES = `BERT_LANES;
+    localparam CHAINS = 4 * LANES + 4;
     localparam HISTORY = 32768;
 
     // STIMULUS
-    reg              clk = 1'b0;
-    reg  [CHAINS-1:0] scan_in = {CHAINS{1'b0}};
+    reg                 clk = 1'b0;
+    reg  [CHAINS-1:0]   scan_in = {CHAINS{1'b0}};
 
     // OUTPUTS
-    wire             ctrl_clk;
-    wire             s_axi_awready;
-    wire             s_axi_wready;
-    wire [1:0]       s_axi_bresp;
-    wire             s_axi_bvalid;
-    wire             s_axi_arready;
-    wire [31:0]      s_axi_rdata;
-    wire [1:0]       s_axi_rresp;
-    wire             s_axi_rvalid;
-    wire [255:0]     phy_wr_data;
-    wire [3:0]       phy_wr_en;
-    wire [223:0]     phy_dq_delay;
-    wire [27:0]      phy_dqs_delay;
-    wire [39:0]      phy_ca;
-    wire [CHAINS-1:0] scan_out;
+    wire                ctrl_clk;
+    wire                s_axi_awready;
+    wire                s_axi_wready;
+    wire [1:0]          s_axi_bresp;
+    wire                s_axi_bvalid;
+    wire                s_axi_arready;
+    wire [31:0]         s_axi_rdata;
+    wire [1:0]          s_axi_rresp;
+    wire                s_axi_rvalid;
+    wire [64*LANES-1:0] phy_wr_data;
+    wire [LANES-1:0]    phy_wr_en;
+    wire [56*LANES-1:0] phy_dq_delay;
+    wire [7*LANES-1:0]  phy_dqs_delay;
+    wire [39:0]         phy_ca;
+    wire [CHAINS-1:0]   scan_out;
 
     always #10 clk = ~clk;
 
-    bert dut (
+    `BERT_TOP dut (
         .clk(clk),
         .rst_n(1'b1),
         .ctrl_clk(ctrl_clk),
@@ -52,8 +59,8 @@ module scan_tb;
         .s_axi_rready(1'b0),
         .phy_wr_data(phy_wr_data),
         .phy_wr_en(phy_wr_en),
-        .phy_rd_data(256'd0),
-        .phy_dqs_sample(32'd0),
+        .phy_rd_data({64*LANES{1'b0}}),
+        .phy_dqs_sample({8*LANES{1'b0}}),
         .phy_dq_delay(phy_dq_delay),
         .phy_dqs_delay(phy_dqs_delay),
         .phy_ca(phy_ca),

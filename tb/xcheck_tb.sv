@@ -1,38 +1,47 @@
-// Four-state check that no output of bert is unknown once both resets have acted.
+// Four-state check that no output of the top is unknown once both resets have acted.
 `timescale 1ns/1ps
+`ifndef BERT_LANES
+`define BERT_LANES 4
+`endif
+`ifndef BERT_TOP
+`define BERT_TOP bert
+`endif
 module xcheck_tb;
 
+    localparam LANES = `BERT_LANES;
+    localparam CHAINS = 4 * LANES + 4;
+
     // STIMULUS
-    reg          clk = 1'b0;
-    reg          rst_n = 1'b0;
-    reg          s_axi_aresetn = 1'b0;
-    reg  [255:0] phy_rd_data = 256'd0;
-    reg  [31:0]  phy_dqs_sample = 32'd0;
-    reg  [19:0]  scan_in = 20'd0;
+    reg                 clk = 1'b0;
+    reg                 rst_n = 1'b0;
+    reg                 s_axi_aresetn = 1'b0;
+    reg  [64*LANES-1:0] phy_rd_data = {64*LANES{1'b0}};
+    reg  [8*LANES-1:0]  phy_dqs_sample = {8*LANES{1'b0}};
+    reg  [CHAINS-1:0]   scan_in = {CHAINS{1'b0}};
 
     // OUTPUTS
-    wire         ctrl_clk;
-    wire         s_axi_awready;
-    wire         s_axi_wready;
-    wire [1:0]   s_axi_bresp;
-    wire         s_axi_bvalid;
-    wire         s_axi_arready;
-    wire [31:0]  s_axi_rdata;
-    wire [1:0]   s_axi_rresp;
-    wire         s_axi_rvalid;
-    wire [255:0] phy_wr_data;
-    wire [3:0]   phy_wr_en;
-    wire [223:0] phy_dq_delay;
-    wire [27:0]  phy_dqs_delay;
-    wire [39:0]  phy_ca;
-    wire [19:0]  scan_out;
+    wire                ctrl_clk;
+    wire                s_axi_awready;
+    wire                s_axi_wready;
+    wire [1:0]          s_axi_bresp;
+    wire                s_axi_bvalid;
+    wire                s_axi_arready;
+    wire [31:0]         s_axi_rdata;
+    wire [1:0]          s_axi_rresp;
+    wire                s_axi_rvalid;
+    wire [64*LANES-1:0] phy_wr_data;
+    wire [LANES-1:0]    phy_wr_en;
+    wire [56*LANES-1:0] phy_dq_delay;
+    wire [7*LANES-1:0]  phy_dqs_delay;
+    wire [39:0]         phy_ca;
+    wire [CHAINS-1:0]   scan_out;
 
     integer cycle;
     integer unknown_cycles;
 
     always #4 clk = ~clk;
 
-    bert dut (
+    `BERT_TOP dut (
         .clk(clk),
         .rst_n(rst_n),
         .ctrl_clk(ctrl_clk),
