@@ -1,10 +1,14 @@
-# Usage, from the project root: gatesyn tools/synth.tcl lane|bert [OUT_DIR] [FILE_LIST]
-lassign $argv level out_dir file_list
+# Usage, from the project root: gatesyn tools/synth.tcl lane|bert [OUT_DIR] [FILE_LIST] [TOP]
+# TOP is the level's module, bert_x16 for the 16-bit channel's top.
+lassign $argv level out_dir file_list top
 if {$level ni {lane bert}} {
     error "level must be lane or bert, not '$level'"
 }
 if {$out_dir eq ""} {
     set out_dir build/$level/synth
+}
+if {$top eq ""} {
+    set top $level
 }
 file mkdir $out_dir
 set_thread_count 4
@@ -66,9 +70,9 @@ if {$level eq "bert" && [file exists $lane_lib]} {
     if {[file exists $lane_lef]} {
         read_lef $lane_lef
     }
-    read_rtl -top bert {*}$sources
+    read_rtl -top $top {*}$sources
 } elseif {$level eq "bert"} {
-    read_rtl -top bert -blackbox lane {*}$sources
+    read_rtl -top $top -blackbox lane {*}$sources
 } else {
     read_rtl -top lane {*}$sources
 }

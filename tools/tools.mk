@@ -12,18 +12,23 @@ STDCELL_SLOW_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.
 MACROS_lane = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 MACROS_bert = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 VIEWS_bert = $(realpath $(LANE_VIEWS)/lane_slow.lib)
+MACROS_bert_x16 = $(MACROS_bert)
+VIEWS_bert_x16 = $(realpath build/lane_1066/views/lane_slow.lib)
 slow_libs = $(STDCELL_SLOW_LIB) $(foreach macro,$(MACROS_$(1)),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) $(VIEWS_$(1))
 
 # SYNTHESIS
 # The file list comes from designs/NAME.json where it exists, else the script takes every file
 # of rtl/common and rtl/lane (and rtl/top for the top). NAME is the level with the grade's suffix
 # (lane, bert, lane_1066, bert_1066): the grade's synthesis takes SPEED_GRADE and the lane views of
-# its own grade.
+# its own grade. The 16-bit channel's top, bert_x16, is a top level of the 1,066 MT/s grade read with
+# its own module as the top.
 SYNTH_SOURCES = tools/synth.tcl $(wildcard rtl/*/*.v) $(wildcard constraints/*/*.sdc) $(wildcard designs/*.json)
 SYNTH = $(SYNTH_EXE) tools/synth.tcl
 synth_level = $(firstword $(subst _, ,$(1)))
-synth_env = SPEED_GRADE=$(if $(findstring _1066,$(1)),1066,1000) LANE_VIEWS=build/lane$(if $(findstring _1066,$(1)),_1066,)/views \
-    $(if $(findstring _1066,$(1)),CLOCK_GATING=$(call ungated_registers,$(call synth_level,$(1))) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS))
+synth_top = $(filter bert_x16,$(1))
+synth_1066 = $(or $(findstring _1066,$(1)),$(call synth_top,$(1)))
+synth_env = SPEED_GRADE=$(if $(call synth_1066,$(1)),1066,1000) LANE_VIEWS=build/lane$(if $(call synth_1066,$(1)),_1066,)/views \
+    $(if $(call synth_1066,$(1)),CLOCK_GATING=$(call ungated_registers,$(call synth_level,$(1))) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS))
 
 # CLOCK GATES
 # The grade's synthesis gates every enable of CLOCK_GATE_MIN_BITS registers or more, except the
@@ -35,7 +40,7 @@ build/%/synth/synth.v: $(SYNTH_SOURCES)
 	mkdir -p $(@D)
 	if [ -f designs/$*.json ]; then \
 	    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$*.json > $(@D)/files.txt; \
-	    $(call synth_env,$*) $(SYNTH) $(call synth_level,$*) $(@D) $(@D)/files.txt > $(@D)/synth.log 2>&1; \
+	    $(call synth_env,$*) $(SYNTH) $(call synth_level,$*) $(@D) $(@D)/files.txt $(call synth_top,$*) > $(@D)/synth.log 2>&1; \
 	else \
 	    $(call synth_env,$*) $(SYNTH) $(call synth_level,$*) $(@D) > $(@D)/synth.log 2>&1; \
 	fi
@@ -73,10 +78,14 @@ EQUIV = $(EQUIV_EXE) --config
 build/%/eqcheck_synth.yaml: tools/eqcheck.yaml.in build/%/synth/synth.v
 	$(call eqcheck_job,$*,synth,synth.v,) > $@
 
-equiv-synth-lane equiv-synth-bert: equiv-synth-%: build/%/eqcheck_synth.yaml
+# The 16-bit channel's top holds inferred clock gates, so its job takes synthesis's hints.
+build/bert_x16/eqcheck_synth.yaml: tools/eqcheck.yaml.in build/bert_x16/synth/synth.v
+	$(call eqcheck_job,bert_x16,synth,synth.v,,hints) > $@
+
+equiv-synth-lane equiv-synth-bert equiv-synth-bert_x16: equiv-synth-%: build/%/eqcheck_synth.yaml
 	cd "$$(realpath build/$*)" && $(EQUIV) eqcheck_synth.yaml
 
-.PHONY: equiv-synth-lane equiv-synth-bert
+.PHONY: equiv-synth-lane equiv-synth-bert equiv-synth-bert_x16
 
 # SIGN-OFF
 SIGNOFF = $(SIGNOFF_EXE) run
