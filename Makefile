@@ -517,3 +517,4 @@ include power/scenarios.mk
 include scripts/checks.mk
 include metal/metal.mk
 include em/em.mk
+include x16/x16.mk
