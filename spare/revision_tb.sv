@@ -1,6 +1,15 @@
 `timescale 1ns/1ps
 // Reads the word at 0x0C0 through the control port and compares it with +revision or +word.
+`ifndef BERT_TOP
+`define BERT_TOP bert
+`endif
+`ifndef BERT_LANES
+`define BERT_LANES 4
+`endif
+
 module revision_tb;
+
+    localparam int LANES = `BERT_LANES;
 
     localparam logic [15:0] ID_OFFSET = 16'h0000;
     localparam logic [15:0] REVISION_OFFSET = 16'h00C0;
@@ -33,14 +42,14 @@ module revision_tb;
     wire [31:0]  rdata;
     wire [1:0]   rresp;
     wire         rvalid;
-    wire [255:0] phy_wr_data;
-    wire [3:0]   phy_wr_en;
-    wire [223:0] phy_dq_delay;
-    wire [27:0]  phy_dqs_delay;
-    wire [39:0]  phy_ca;
-    wire [19:0]  scan_out;
+    wire [64*LANES-1:0] phy_wr_data;
+    wire [LANES-1:0]    phy_wr_en;
+    wire [56*LANES-1:0] phy_dq_delay;
+    wire [7*LANES-1:0]  phy_dqs_delay;
+    wire [39:0]         phy_ca;
+    wire [4*LANES+3:0]  scan_out;
 
-    bert dut (
+    `BERT_TOP dut (
         .clk(clk),
         .rst_n(rst_n),
         .ctrl_clk(ctrl_clk),
@@ -64,14 +73,14 @@ module revision_tb;
         .s_axi_rready(rready),
         .phy_wr_data(phy_wr_data),
         .phy_wr_en(phy_wr_en),
-        .phy_rd_data(256'd0),
-        .phy_dqs_sample(32'd0),
+        .phy_rd_data('0),
+        .phy_dqs_sample('0),
         .phy_dq_delay(phy_dq_delay),
         .phy_dqs_delay(phy_dqs_delay),
         .phy_ca(phy_ca),
         .test_mode(1'b0),
         .scan_en(1'b0),
-        .scan_in(20'd0),
+        .scan_in('0),
         .scan_out(scan_out)
     );
 

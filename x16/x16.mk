@@ -41,3 +41,57 @@ x16-rtl-fault: $(X16_BUILD)/rtl/.patched
 # The grade's settings: SPEED_GRADE=1066, the grade's lane views and the top's ungated registers,
 # which the derivative has under the same names.
 $(X16_SYNTH): $(X16_BUILD)/rtl/.patched $(wildcard build/lane_1066/views/lane_slow.lib) $(call ungated_registers,bert)
+
+# IDENTIFICATION
+# bert_x16 reads 0x4A582100 at 0x0C0 (metal revision 0 from its ties) on its RTL and on its synthesized
+# netlist, through the revision test of spare/revision.mk with the derivative's top and lane count.
+X16_WORD = 4a582100
+X16_DIR = build/x16/identification
+X16_FAULT_DIR = build/x16/identification_fault
+
+.PHONY: x16-identification-sim x16-identification-sim-synth x16-identification-sim-fault x16-revision-check
+
+x16-identification-sim x16-identification-sim-synth x16-identification-sim-fault: SIM += -DBERT_TOP=bert_x16 -DBERT_LANES=2
+x16-identification-sim x16-identification-sim-synth x16-identification-sim-fault: IDENTIFICATION_WORD = $(X16_WORD)
+
+# FILE LISTS
+x16_design_files = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/bert_x16.json
+x16_rtl_files = $(x16_design_files); grep -v -e '^rtl/' -e xcheck_tb.sv tb/xcheck.f | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|'; \
+    printf '%s\n' $(REVISION_MODELS) spare/revision_tb.sv
+x16_lane_rtl = $(x16_design_files) | grep -E '/rtl/(common|lane)/'
+
+# TEST
+x16-identification-sim: x16-rtl
+	mkdir -p $(X16_DIR)
+	{ $(x16_rtl_files); } > $(X16_DIR)/rtl.f
+	$(call identification_run,$(REVISION_SIM_RTL),$(X16_DIR)/rtl.f,$(X16_DIR)/rtl.log)
+
+# The synthesized top with the lanes' RTL, from every start.
+x16-identification-sim-synth: x16-rtl
+	$(call identification_netlists,$(X16_SYNTH))
+	mkdir -p $(X16_DIR)
+	$(call revision_gate_files,$(X16_SYNTH),$(x16_lane_rtl)) > $(X16_DIR)/synth.f
+	$(call identification_gates,$(X16_DIR)/synth.f,$(X16_DIR)/synth)
+
+# The test must fail from every start on a copy of the synthesized netlist whose bit 13 (the speed
+# grade's code 2) is held at 0.
+x16-identification-sim-fault: x16-rtl
+	$(call identification_netlists,$(X16_SYNTH))
+	rm -rf $(X16_FAULT_DIR)
+	mkdir -p $(X16_FAULT_DIR)
+	sed -f tests/cases/identification_flipped_bit.sed $(X16_SYNTH) > $(X16_FAULT_DIR)/flipped.v
+	test "$$(diff $(X16_SYNTH) $(X16_FAULT_DIR)/flipped.v | grep -c '^>')" = 1
+	$(call revision_gate_files,$(X16_FAULT_DIR)/flipped.v,$(x16_lane_rtl)) > $(X16_FAULT_DIR)/files.f
+	for start in $(REVISION_STARTS); do \
+	    log=$(X16_FAULT_DIR)/flipped_$${start/:/_}.log; \
+	    if $(REVISION_SIM_GATES) $(call revision_start,$$start) +period_ns=7.5 +word=$(X16_WORD) \
+	        -f $(X16_FAULT_DIR)/files.f > $$log 2>&1 && ! grep -q "REVISION FAIL" $$log; then \
+	        echo "the identification test passed on a netlist with bit 13 flipped (start $$start)"; exit 1; fi; \
+	    grep "REVISION FAIL identification at 0x00c0 is 0x4a580100, expected 0x4a582100" $$log; \
+	done
+
+# CHECK
+# Each metal revision bit's tie drives its read gate in the synthesized netlist.
+x16-revision-check:
+	mkdir -p $(X16_DIR)
+	python3 spare/check_revision.py --netlist $(X16_SYNTH) --top bert_x16 --revision 0 | tee $(X16_DIR)/check_synth.log
