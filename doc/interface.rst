@@ -1126,3 +1126,221 @@ release 1.1's worst control-port path (+7.773 ns at 16 ns) comes to about
 +6.8 ns. The control clock gate passes a high phase of 3.75 ns. The reset
 pins' maximum delay of 7.5 ns leaves release 1.1's worst reset-pin path
 (``s_axi_aresetn``, +4.698 ns) at about +4.2 ns.
+
+16-bit channel: ``bert_x16``
+----------------------------
+
+``bert_x16`` is the digital core of a second tester chip, which serves
+16-bit channels (x16 devices and half-width links) through a PHY of two byte
+lanes. It is the top of the 1,066 MT/s grade with two lanes: the sequencer
+with its program SRAM and ``phy_ca``, the sweep scheduler, the
+training-results SRAM, memory BIST and the control port are those of the
+32-bit block, and both lanes are the grade's hardened lane. The top is
+signed off as ``bert_x16`` and its lanes as ``lane_1066``. Clocks, modes,
+budgets and every cycle count are those of the 1,066 MT/s grade.
+
+Everything in this specification holds for ``bert_x16`` with the lane number
+k limited to 0 and 1. This section gives what differs.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - lane k bits (k = 0, 1)
+   * - ``clk``, ``rst_n``, ``s_axi_aresetn``
+     - in
+     - as the 32-bit block
+   * - ``ctrl_clk`` and the control port ``s_axi_*``
+     - out, in and out
+     - as the 32-bit block
+   * - ``phy_wr_data[127:0]``
+     - out
+     - [64k+63:64k]
+   * - ``phy_wr_en[1:0]``
+     - out
+     - [k]
+   * - ``phy_rd_data[127:0]``
+     - in
+     - [64k+63:64k]
+   * - ``phy_dqs_sample[15:0]``
+     - in
+     - [8k+7:8k]
+   * - ``phy_dq_delay[111:0]``
+     - out
+     - [56k+55:56k], DQ d of the lane at [56k+7d+6:56k+7d]
+   * - ``phy_dqs_delay[13:0]``
+     - out
+     - [7k+6:7k]
+   * - ``phy_ca[39:0]``
+     - out
+     - shared
+   * - ``test_mode``, ``scan_en``
+     - in
+     - as the 32-bit block
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - in, out
+     - chain c: 4k to 4k + 3 in lane k, 8 to 11 at the top
+
+Lane k owns the same bits of each bus as in the 32-bit block, so the two-lane
+PHY is the lower half of the four-lane one. The block has 12 scan chains,
+four in each lane and four at the top, under the rules of Test pins.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - contents
+   * - 0x0000 to 0x03FF
+     - top registers
+   * - 0x0800 to 0x0BFF
+     - training-results SRAM, 256 words of 32 bits
+   * - 0x1000 to 0x1FFF
+     - program SRAM, 512 words of 64 bits
+   * - 0x8000 to 0x9FFF
+     - lane 0
+   * - 0xA000 to 0xBFFF
+     - lane 1
+   * - 0xC000 to 0xFFFF
+     - no lane: DECERR
+
+The windows of lanes 2 and 3 are holes. A read or write there answers
+DECERR with read data 0 and changes nothing, as every other hole does. This
+holds at all times, also while the results copy or memory BIST runs and the
+windows of lanes 0 and 1 answer SLVERR under the busy rules.
+
+Registers
+~~~~~~~~~
+
+The top registers and the lane registers of lanes 0 and 1 are those of the
+32-bit block, with the values below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - in ``bert_x16``
+   * - 0x004
+     - ``CONFIG``
+     - [7:4] lanes reads 2
+   * - 0x0A8
+     - ``BIST_FAIL``
+     - [1:0] lane k has a failing macro; [3:2] read 0; [4] program SRAM;
+       [5] results SRAM
+   * - 0x0B0
+     - ``BIST_ADDR_PROG``
+     - as the 32-bit block
+   * - 0x0B4
+     - ``BIST_ADDR_RES``
+     - as the 32-bit block
+   * - 0x0C0
+     - ``IDENTIFICATION``
+     - 0x4A582100
+
+Results copy
+~~~~~~~~~~~~
+
+The copy writes ``WINDOW[d]`` of lane k to results word 16k + d and
+``ALIGN[d]`` to word 16k + 8 + d for lanes 0 and 1, 32 words in all, and
+then sets DONE. Words 32 to 63 are not written by the copy and keep what
+the control port last wrote there.
+
+Memory BIST
+~~~~~~~~~~~
+
+``BIST_CTRL.START`` runs the March C- test on the 12 SRAMs of the block at
+once: five in each lane and the two at the top. The run ends when both
+lanes and both top engines are done, and ``BIST_CYCLES`` stays at most
+30,000 cycles. Every rule of Memory BIST holds for the 12 macros.
+
+Each macro reports pass or fail and its first failing address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - pass or fail
+     - first failing address
+   * - pattern SRAM and map banks 0 to 3 of lane k (k = 0, 1)
+     - ``BIST_RESULT`` [4:0] of lane k, and ``BIST_FAIL`` [k]
+     - ``BIST_ADDR[m]`` of lane k
+   * - program SRAM
+     - ``BIST_FAIL`` [4]
+     - ``BIST_ADDR_PROG``
+   * - results SRAM
+     - ``BIST_FAIL`` [5]
+     - ``BIST_ADDR_RES``
+
+Bits 2 and 3 of ``BIST_FAIL`` stand for lanes that the block does not have.
+They read 0 in every state, and ``BIST_STATUS.FAIL`` does not depend on
+them. The top macros keep bits 4 and 5, so that software reads the same
+bit for the same macro in both blocks.
+
+Identification
+~~~~~~~~~~~~~~
+
+``IDENTIFICATION`` at 0x0C0 reads 0x4A582100.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+     - meaning
+   * - [31:16]
+     - ``PRODUCT``
+     - 0x4A58
+     - the 16-bit channel ("JX")
+   * - [15:12]
+     - ``SPEED_GRADE``
+     - 2
+     - 1,066 MT/s
+   * - [11:8]
+     - ``BASE_REVISION``
+     - 1
+     - the first base layers of this product
+   * - [7:0]
+     - ``METAL_REVISION``
+     - 0
+     - revision of the metal layers on that base
+
+The fields above bit 8 come from the RTL. Each bit of ``METAL_REVISION``
+comes from a tie cell read through a gate of its own, with a tie of the
+other value beside it, as in the 1,066 MT/s grade. All eight ties are low in
+this base. A later fix in the metal layers alone sets the metal revision by
+moving one connection for each bit that changes.
+
+Software tells the three blocks apart by the whole word at 0x0C0. ``ID`` at
+0x000 reads 0x4A425254 in all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - ``IDENTIFICATION``
+     - ``CONFIG`` [7:4]
+   * - 32-bit channel, 1,000 MT/s (release 1.1)
+     - 0 (no register)
+     - 4
+   * - 32-bit channel, 1,066 MT/s (release 1.5)
+     - 0x4A422101
+     - 4
+   * - 16-bit channel, ``bert_x16``
+     - 0x4A582100
+     - 2
+
+``PRODUCT`` tells the block: 0x4A42 for the 32-bit channel, 0x4A58 for the
+16-bit channel, and 0 for a block without identification.
+
+Throughput
+~~~~~~~~~~
+
+The two lanes compare 128 bits a core cycle, 17.1 Gb/s at 7.5 ns.
