@@ -393,3 +393,13 @@ Runs
      - 0
      - 1,508,371 / 6,984,014 die at both grades
      - release_1_5.rst
+   * - first synthesis of the 16-bit channel
+     - bert_x16
+     - synthesis
+     - +0.22 (estimate)
+     -
+     -
+     -
+     -
+     - 3,029,608 with both lanes
+     - x16_synthesis.rst
