@@ -102,7 +102,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # The last netlist of the layout flow against the RTL's reference, in functional mode: the scan
 # enable and test mode held at 0, so that the stitched chains and scan-out gates drop out. It runs
-# in the level's build folder of the current grade.
+# in the level's build folder of the current grade (the top's is bert_x16's at GRADE=x16).
 LAST_STAGE ?= 3_place
 write_netlist = ODB=$(1) OUT=$(2) $(OPENROAD_EXE) -exit tools/write_netlist.tcl
 
@@ -120,7 +120,7 @@ build/$(1)$(SUFFIX)/layout_eq/layout.v: $$(call results,$(1))/$$(LAST_STAGE).odb
 # The grade's netlists hold inferred clock gates: the job takes synthesis's hints, which cover the
 # stages and the gates.
 build/$(1)$(SUFFIX)/eqcheck_layout.yaml: tools/eqcheck.yaml.in build/$(1)$(SUFFIX)/layout_eq/layout.v
-	$$(call eqcheck_job,$(1),layout_eq,layout.v,scan_en: 0$$(comma) test_mode: 0,$$(SUFFIX)) > $$@
+	$$(call eqcheck_job,$$(call level_module,$(1)),layout_eq,layout.v,scan_en: 0$$(comma) test_mode: 0,$$(SUFFIX)) > $$@
 
 equiv-layout-$(1): build/$(1)$(SUFFIX)/eqcheck_layout.yaml
 	cd "$$$$(realpath build/$(1)$(SUFFIX))" && $$(EQUIV) eqcheck_layout.yaml
