@@ -2057,6 +2057,15 @@ module bert_tb;
         end
     endtask
 
+    // While a unit holds the lane windows, those of absent lanes still answer DECERR.
+    task automatic absent_lanes_busy(input string what);
+        logic [31:0] value;
+        for (int k = LANES; k < 4; k++) begin
+            read_expect(lane_address(k, LANE_CTRL), RESP_DECERR, value, $sformatf("lane %0d register %s", k, what));
+            write_expect(lane_address(k, PATTERN_OFFSET), 32'h1, 4'hF, RESP_DECERR, $sformatf("lane %0d pattern SRAM %s", k, what));
+        end
+    endtask
+
     task automatic run_ctrlport();
         int failures_before;
         logic [31:0] value;
@@ -2274,6 +2283,7 @@ module bert_tb;
         expect_value("SWEEP_STATUS after the sweep", value, 32'h2, 32'h1F);
         lane_check(0, MAP_OFFSET + 16'(4 * 7), 32'h0, 32'hFFFFFFFF, "map word after a sweep without MAP");
         wr(REG_RESULTS_CTRL, 32'h1);
+        absent_lanes_busy("during the copy");
         read_expect(RESULTS_BASE, RESP_SLVERR, value, "results SRAM during the copy");
         read_expect(lane_address(3 % LANES, LANE_CTRL), RESP_SLVERR, value, "lane register during the copy");
         write_expect(lane_address(3 % LANES, LANE_WF_THRESHOLD), 32'h77, 4'hF, RESP_SLVERR, "lane register during the copy");
@@ -2522,6 +2532,13 @@ module bert_tb;
         return count;
     endfunction
 
+    // The copy leaves the results words of absent lanes as the control port wrote them.
+    task automatic check_absent_results(input string what);
+        for (int i = 16 * LANES; i < 64; i++)
+            rd_check(RESULTS_BASE + 16'(4 * i), 32'h5A00_0000 + 32'(i), 32'hFFFFFFFF,
+                     $sformatf("%s: results word %0d of an absent lane", what, i));
+    endtask
+
     logic [7:0] tie_bytes [0:7] = '{8'h00, 8'h4B, 8'h55, 8'h33, 8'h0F, 8'h01, 8'hFE, 8'h96};
     logic [7:0] pattern_bytes [0:LANES-1][0:7];
     logic [7:0] data_bytes [0:LANES-1][0:7];
@@ -2534,6 +2551,7 @@ module bert_tb;
         int second_steps;
         int dwells;
         int polls;
+        int thresholds [0:3];
 
         // delay sweep with the eye model, AUTO_COPY
         failures_before = failures;
@@ -2554,9 +2572,12 @@ module bert_tb;
         phy.early_beats[8 * (2 % LANES) + 5] = 12;
         phy.early_beats[2] = 3;
         wrong_slip[0][2] = 1'b1;
-        lane_wr(1, LANE_WF_THRESHOLD, 32'd8);
-        lane_wr(2 % LANES, LANE_WF_THRESHOLD, 32'd24);
-        lane_wr(3 % LANES, LANE_WF_THRESHOLD, 32'hFFFF);
+
+        // Lane 0 keeps threshold 0, because the model counts its DQ 2 with the wrong slip as failing
+        // every tap, which holds only at that threshold.
+        thresholds = '{0, 8, 24, 65535};
+        for (int k = 1; k < LANES; k++)
+            lane_wr(k, LANE_WF_THRESHOLD, 32'(thresholds[k]));
         setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h600DF00D);
         set_read_latency(8, 6, 7, 4, 5);
         for (int i = 0; i <= 64; i++)
@@ -2593,6 +2614,7 @@ module bert_tb;
                 rd_check(RESULTS_BASE + 16'(4 * (16 * k + 8 + d)), 32'h0, 32'hFFFFFFFF,
                          $sformatf("results word %0d", 16 * k + 8 + d));
             end
+        check_absent_results("after AUTO_COPY");
         group_done("delay sweep and AUTO_COPY", failures_before);
 
         // step length follows settle, dwell and hold exactly
@@ -2752,6 +2774,7 @@ module bert_tb;
                          $sformatf("results word %0d", 16 * k + 8 + d));
             end
         rd_check(RESULTS_BASE + 16'(4 * 64), 32'h5A00_0000, 32'hFF000000, "results word 64 untouched");
+        check_absent_results("after COPY");
         group_done("COPY", failures_before);
 
         // aborted sweeps keep the dwells that ended
@@ -3063,6 +3086,7 @@ module bert_tb;
         wr(REG_BIST_CTRL, 32'h1);
         measured = cycle;
         rd_check(REG_BIST_STATUS, 32'h1, 32'hF, "BIST_STATUS after START");
+        absent_lanes_busy("during BIST");
         read_expect(PROGRAM_BASE, RESP_SLVERR, value, "program SRAM during BIST");
         write_expect(PROGRAM_BASE + 16'h8, 32'h1, 4'hF, RESP_SLVERR, "program SRAM during BIST");
         read_expect(RESULTS_BASE, RESP_SLVERR, value, "results SRAM during BIST");
