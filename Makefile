@@ -538,3 +538,4 @@ include metal/metal.mk
 include em/em.mk
 include x16/x16.mk
 include x16/checks.mk
+include tb/tb.mk
