@@ -3051,6 +3051,9 @@ module bert_tb;
             fail("BIST did not end");
     endtask
 
+    // Injections that name no macro (5, 6 and 7) or are not enabled, one a lane.
+    logic [31:0] idle_injections [0:3] = '{32'h0000_110B, 32'h0000_120D, 32'h0000_130F, 32'h0000_1404};
+
     task automatic run_mbist();
         int failures_before;
         int inject_macro [0:3];
@@ -3076,10 +3079,8 @@ module bert_tb;
         // clean run, with injections that name no macro or are not enabled, and accesses while it runs
         failures_before = failures;
         wr(REG_BIST_INJECT, 32'h0010_0002);
-        lane_wr(0, LANE_BIST_INJECT, 32'h0000_110B);
-        lane_wr(1, LANE_BIST_INJECT, 32'h0000_120D);
-        lane_wr(2 % LANES, LANE_BIST_INJECT, 32'h0000_130F);
-        lane_wr(3 % LANES, LANE_BIST_INJECT, 32'h0000_1404);
+        for (int k = 0; k < LANES; k++)
+            lane_wr(k, LANE_BIST_INJECT, idle_injections[k]);
         rd_check(REG_SEQ_STATUS, 32'h0, 32'h1, "sequencer idle before BIST");
         rd_check(REG_SWEEP_STATUS, 32'h0, 32'h11, "sweep and map clear idle before BIST");
         rd_check(REG_RESULTS_STATUS, 32'h0, 32'h1, "results copy idle before BIST");
