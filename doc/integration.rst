@@ -621,14 +621,15 @@ Test
 The macro has 12 scan chains. Chains 4k to 4k + 3 are in lane k and hold
 1,597 flops each, and chains 8 to 11 are the top's, with 470 or 471 flops.
 The STIL file (``scan/bert_x16.stil``) gives their cell order and lists the
-125 spare flops apart (47 a lane and 31 in the top). Shift and capture run
+spare flops apart, 47 a lane and one for each of the top's spare clusters.
+Shift and capture run
 as on ``bert``. Memory BIST tests the 12 SRAMs (five a lane and the top's
 two) from the control port, in at most 30,000 core cycles, with the register
 sequence of ``bert``. The fail bits of the absent lanes read 0.
 
-The top carries 496 spare cells in 31 clusters, and each lane its 752. No
-metal fix has used any of them, so the set holds the base's spare reports
-alone (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``).
+The top carries spare clusters as the grade's top does, and each lane its 752
+spare cells. No metal fix has used any of them, so the set holds the base's
+spare reports alone (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``).
 
 Power
 ~~~~~
@@ -689,4 +690,6 @@ Figures from the release run
    * - current density, worst ratio to the limit
      - not run yet
    * - memory BIST cycles (bench run mbist)
+     - not run yet
+   * - spare cells and clusters of the top
      - not run yet
