@@ -403,3 +403,13 @@ Runs
      -
      - 3,029,608 with both lanes
      - x16_synthesis.rst
+   * - first hand-off set of the 16-bit channel, on the layout of the sign-off run at d0af4d7
+     - bert_x16 with both lanes, flat
+     - hand-off views; parasitics refused (sign-off verdict FAIL)
+     - +0.590
+     - 0
+     - -0.121 (shift, slow, control port inputs)
+     -
+     -
+     - 3,827,544 die
+     - x16_handoff.rst
