@@ -52,8 +52,8 @@ endif
 
 # GDS
 # The flow's final GDS of the top is merged already. Each macro in it is compared with its own
-# layout, and the file is handed off unchanged. A lane holds one program SRAM and four map banks, and
-# the top one program and one results SRAM.
+# layout, and the file is handed off unchanged. A lane holds its pattern SRAM and four map banks, and
+# the top its program and results SRAMs.
 SRAM_COUNT_RM_IHPSG13_1P_512x64_c2_bm_bist = $(if $(filter x16,$(GRADE)),3,5)
 SRAM_COUNT_RM_IHPSG13_1P_256x32_c2_bm_bist = 1
 SRAM_COUNT_RM_IHPSG13_2P_256x16_c2_bm_bist = $(if $(filter x16,$(GRADE)),8,16)
