@@ -518,3 +518,4 @@ include scripts/checks.mk
 include metal/metal.mk
 include em/em.mk
 include x16/x16.mk
+include x16/flow.mk
