@@ -13,11 +13,14 @@ UTILIZATION_TOLERANCE = 1.0  # percentage points, at the floorplan
 KEEPOUT_SIZE = 250.0
 CHAIN_BALANCE = 0.10  # of the level's mean length
 SYNCHRONIZER_STAGES = ["*stage1*", "*stage2*"]
-MAX_ROUTING_LAYER = {"lane": "Metal5", "bert": "TopMetal2"}
+MAX_ROUTING_LAYER = {"lane": "Metal5", "bert": "TopMetal2", "bert_x16": "TopMetal2"}
 LANE_SUPPLY_LAYER = "TopMetal1"
 SCAN_ENABLE_FANOUT = 16
-CHAINS = {"lane": [0, 1, 2, 3], "bert": [16, 17, 18, 19]}
+CHAINS = {"lane": [0, 1, 2, 3], "bert": [16, 17, 18, 19], "bert_x16": [8, 9, 10, 11]}
+LANES = {"bert": 4, "bert_x16": 2}
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+# The derivative also keeps its own signals off the top metals over the keep-out.
+TOP_KEEPOUT_LAYERS = ["TopMetal1", "TopMetal2"]
 PASSING_CELLS = re.compile(r"^sg13g2_(buf|inv|dly)\w*$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
 SPARE = re.compile(r"^\\?spare_")
@@ -150,7 +153,7 @@ def check_utilization(level, db, netlist, name):
 
 
 # KEEP-OUT
-def check_keepout(level, keepout, tech):
+def check_keepout(level, keepout, tech, signal_layers=KEEPOUT_LAYERS):
     width = keepout[2] - keepout[0]
     height = keepout[3] - keepout[1]
     check(abs(width - KEEPOUT_SIZE) < 0.01 and abs(height - KEEPOUT_SIZE) < 0.01,
@@ -159,7 +162,7 @@ def check_keepout(level, keepout, tech):
 
     hard = [level.box(b.getBBox()) for b in level.block.getBlockages() if not b.isSoft()]
     check(any(covers(b, keepout) for b in hard), "keep-out has a hard placement blockage")
-    for layer in KEEPOUT_LAYERS:
+    for layer in signal_layers:
         shapes = [level.box(o.getBBox()) for o in level.block.getObstructions()
                   if o.getBBox().getTechLayer() is not None
                   and o.getBBox().getTechLayer().getName() == layer]
@@ -191,13 +194,14 @@ def check_keepout(level, keepout, tech):
                 if not decoder.next(shape):
                     break
                 layer = shape.getTechLayer()
-                if layer is not None and layer.getName() in KEEPOUT_LAYERS:
+                if layer is not None and layer.getName() in signal_layers:
                     rect = (level.um(shape.xMin()), level.um(shape.yMin()),
                             level.um(shape.xMax()), level.um(shape.yMax()))
                     if overlaps(rect, keepout):
                         intruders[net.getName()] = intruders.get(net.getName(), 0) + 1
-    check(not intruders, "no Metal1 to Metal5 shape in the keep-out (%s)"
-          % (", ".join("%s: %d" % item for item in sorted(intruders.items())) or "none"))
+    check(not intruders, "no %s to %s shape in the keep-out (%s)"
+          % (signal_layers[0], signal_layers[-1],
+             ", ".join("%s: %d" % item for item in sorted(intruders.items())) or "none"))
 
 
 # PINS
@@ -288,9 +292,9 @@ def check_macros(level, name):
                   "SRAM %s on the north edge at R0, pins south (%s)" % (inst.getName(), orient))
         elif master == "lane":
             check(orient == "R0", "lane %s at R0 (%s)" % (inst.getName(), orient))
-    if name == "bert":
+    if name in LANES:
         lanes = sorted((i for i in macros if i.getMaster().getName() == "lane"), key=lambda i: i.getName())
-        check(len(lanes) == 4, "four lanes (%d)" % len(lanes))
+        check(len(lanes) == LANES[name], "%s lanes (%d)" % ({4: "four", 2: "two"}[LANES[name]], len(lanes)))
         boxes = [level.box(i.getBBox()) for i in lanes]
         check(all(abs(b[0] - boxes[0][0]) < 0.01 for b in boxes), "lanes in one column")
         channels = [upper[1] - lower[3] for lower, upper in zip(boxes, boxes[1:])]
@@ -474,8 +478,8 @@ def check_scan(level, name):
         check(not plain and chained == len(flops),
               "every flop is a scan flop on a chain (%d of %d on chains, %d plain)" % (chained, len(flops), len(plain)))
 
-    if name == "bert":
-        for lane in range(4):
+    if name in LANES:
+        for lane in range(LANES[name]):
             inst = level.block.findInst("u_lane%d" % lane)
             for chain in range(4):
                 top = 4 * lane + chain
@@ -536,7 +540,7 @@ def main():
         description="Holds a placed level to its floorplan and scan targets. Run from the repository "
         "root as: openroad -python -exit scripts/check_floorplan.py LEVEL. The settings are the "
         "level's config.mk as make reads it, or a file that includes it and overrides some.")
-    parser.add_argument("level", choices=["lane", "bert"])
+    parser.add_argument("level", choices=["lane", "bert", "bert_x16"])
     parser.add_argument("--config")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--netlist")
@@ -576,6 +580,20 @@ def main():
                   "lane 1's blockage covers the die's keep-out (%.2f to %.2f against %.2f to %.2f um)"
                   % (shifted[1], shifted[3], keepout[1], keepout[3]))
 
+    elif name == "bert_x16":
+        # The reused lane fixes the keep-out: it must lie on lane 1's own blockage.
+        lane_values = settings(os.path.join("flow", "lane", "config.mk"), ["KEEPOUT_AREA"])
+        lane_keepout = numbers(lane_values["KEEPOUT_AREA"])
+        lane1 = level.block.findInst("u_lane1")
+        if check(lane1 is not None, "lane 1 is present"):
+            x, y = (level.um(v) for v in lane1.getLocation())
+            shifted = (lane_keepout[0] + x, lane_keepout[1] + y, lane_keepout[2] + x, lane_keepout[3] + y)
+            lane_box = level.box(lane1.getBBox())
+            overlap = (max(keepout[0], lane_box[0]), keepout[1], keepout[2], keepout[3])
+            check(covers(shifted, overlap) and abs(shifted[1] - keepout[1]) < 0.01 and abs(shifted[3] - keepout[3]) < 0.01,
+                  "lane 1's blockage covers the die's keep-out (%.2f to %.2f against %.2f to %.2f um)"
+                  % (shifted[1], shifted[3], keepout[1], keepout[3]))
+
     else:
         top_values = settings(os.path.join("flow", "bert", "config.mk"), ["KEEPOUT_AREA", "LANE_ORIGINS"])
         top_keepout = numbers(top_values["KEEPOUT_AREA"])
@@ -585,7 +603,8 @@ def main():
               % (top_keepout[1] - lane1_y, top_keepout[3] - lane1_y))
 
     check_utilization(level, db, netlist, name)
-    check_keepout(level, keepout, tech.getDB().getTech())
+    check_keepout(level, keepout, tech.getDB().getTech(),
+                  KEEPOUT_LAYERS + TOP_KEEPOUT_LAYERS if name == "bert_x16" else KEEPOUT_LAYERS)
     check_pins(level, name, keepout)
     check_macros(level, name)
     check_scan(level, name)
