@@ -153,7 +153,18 @@ def check_utilization(level, db, netlist, name):
 
 
 # KEEP-OUT
-def check_keepout(level, keepout, tech, signal_layers=KEEPOUT_LAYERS):
+def wire_shapes(wire):
+    """The segments and vias of a routed net's wire."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            yield shape.shape
+
+
+def check_keepout(level, keepout, tech, signal_layers=KEEPOUT_LAYERS, routed=False):
     width = keepout[2] - keepout[0]
     height = keepout[3] - keepout[1]
     check(abs(width - KEEPOUT_SIZE) < 0.01 and abs(height - KEEPOUT_SIZE) < 0.01,
@@ -162,11 +173,29 @@ def check_keepout(level, keepout, tech, signal_layers=KEEPOUT_LAYERS):
 
     hard = [level.box(b.getBBox()) for b in level.block.getBlockages() if not b.isSoft()]
     check(any(covers(b, keepout) for b in hard), "keep-out has a hard placement blockage")
-    for layer in signal_layers:
+    # The flow's last stage removes every routing obstruction, so a routed layout is judged by its
+    # wires alone.
+    for layer in KEEPOUT_LAYERS if not routed else []:
         shapes = [level.box(o.getBBox()) for o in level.block.getObstructions()
                   if o.getBBox().getTechLayer() is not None
                   and o.getBBox().getTechLayer().getName() == layer]
         check(any(covers(s, keepout) for s in shapes), "keep-out blocks %s" % layer)
+    # On the top metals the straps cross the keep-out and obstructions fill the gaps between them, a
+    # spacing away. Each shape is widened by the layer's spacing: what is then still open could take
+    # a wire.
+    for layer in [name for name in signal_layers if name not in KEEPOUT_LAYERS and not routed]:
+        spacing = level.um(tech.findLayer(layer).getSpacing())
+        shapes = [level.box(o.getBBox()) for o in level.block.getObstructions()
+                  if o.getBBox().getTechLayer() is not None
+                  and o.getBBox().getTechLayer().getName() == layer]
+        shapes += [level.box(wire) for net in level.block.getNets() if net.getSigType() in ("POWER", "GROUND")
+                   for swire in net.getSWires() for wire in swire.getWires()
+                   if not wire.isVia() and wire.getTechLayer().getName() == layer]
+        widened = [(r[0] - spacing, r[1] - spacing, r[2] + spacing, r[3] + spacing) for r in shapes]
+        clipped = [(max(r[0], keepout[0]), max(r[1], keepout[1]), min(r[2], keepout[2]), min(r[3], keepout[3]))
+                   for r in widened if overlaps(r, keepout)]
+        open_area = (keepout[2] - keepout[0]) * (keepout[3] - keepout[1]) - union_area(clipped)
+        check(open_area < 0.01, "keep-out blocks %s between the straps (%.2f um2 open)" % (layer, open_area))
 
     rows = [r for r in level.block.getRows() if overlaps(level.box(r.getBBox()), keepout)]
     check(not rows, "no row enters the keep-out (%d do)" % len(rows))
@@ -187,12 +216,7 @@ def check_keepout(level, keepout, tech, signal_layers=KEEPOUT_LAYERS):
                     intruders[net.getName()] = intruders.get(net.getName(), 0) + 1
         wire = net.getWire()
         if wire is not None and not net.getSigType() in ("POWER", "GROUND"):
-            decoder = odb.dbWireShapeItr()
-            decoder.begin(wire)
-            while True:
-                shape = odb.dbShape()
-                if not decoder.next(shape):
-                    break
+            for shape in wire_shapes(wire):
                 layer = shape.getTechLayer()
                 if layer is not None and layer.getName() in signal_layers:
                     rect = (level.um(shape.xMin()), level.um(shape.yMin()),
@@ -522,12 +546,7 @@ def check_layers(level, name, tech, max_layer):
         wire = net.getWire()
         if wire is None or net.getSigType() in ("POWER", "GROUND"):
             continue
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(wire)
-        while True:
-            shape = odb.dbShape()
-            if not decoder.next(shape):
-                break
+        for shape in wire_shapes(wire):
             layer = shape.getTechLayer()
             if layer is not None and layer.getRoutingLevel() > top:
                 high.add("%s on %s" % (net.getName(), layer.getName()))
@@ -544,6 +563,8 @@ def main():
     parser.add_argument("--config")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--netlist")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is the routed layout, whose routing obstructions the flow has removed")
     args = parser.parse_args()
     name = args.level
     config = args.config or os.path.join("flow", name, "config.mk")
@@ -604,7 +625,7 @@ def main():
 
     check_utilization(level, db, netlist, name)
     check_keepout(level, keepout, tech.getDB().getTech(),
-                  KEEPOUT_LAYERS + TOP_KEEPOUT_LAYERS if name == "bert_x16" else KEEPOUT_LAYERS)
+                  KEEPOUT_LAYERS + TOP_KEEPOUT_LAYERS if name == "bert_x16" else KEEPOUT_LAYERS, args.routed)
     check_pins(level, name, keepout)
     check_macros(level, name)
     check_scan(level, name)

@@ -16,11 +16,13 @@ x16-place: x16-lane $(X16_SYNTH)
 	$(call flow_make,bert_x16) $(X16_STAGE)
 	$(call flow_make,bert_x16) images
 
-# Through GDS, then the routed timing of every mode with hold.
+# Through GDS, then the routed timing of every mode with hold, and the routed layout's keep-out,
+# pins and chains.
 x16-route:
 	$(MAKE) x16-place X16_STAGE=finish
 	$(call flow_make,bert_x16) mode_timing TIMING_STAGE=6_final
 	python3 scripts/check_timing.py bert_x16 --stage 6_final --hold --reports $(X16_REPORTS)
+	$(MAKE) x16-check-routed
 
 # FLOORPLAN CHECKS
 # The placed layout against the derivative's floorplan and scan targets, and its lanes' PHY pins,
@@ -29,19 +31,31 @@ X16_CHECK_DEF ?= $(X16_RESULTS)/3_place.def
 X16_REFERENCE_DEF ?= build/bert_1066/results/ihp-sg13g2/bert/metal_ident/6_final.def
 X16_CHECK_DIR = build/x16_check
 
-.PHONY: x16-check-floorplan x16-check-floorplan-fault
+.PHONY: x16-check-floorplan x16-check-routed x16-check-floorplan-fault
 x16-check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py bert_x16 --def $(X16_CHECK_DEF)
 	python3 scripts/check_x16_pins.py $(X16_CHECK_DEF) $(X16_REFERENCE_DEF)
 
-# The floorplan check must fail on settings that move the keep-out off lane 1's blockage, and the pin
-# check on a layout with one of lane 1's PHY pins moved by one track.
+# The routed layout has lost the floorplan's routing obstructions, so its keep-out is judged by wires.
+x16-check-routed:
+	openroad -python -exit scripts/check_floorplan.py bert_x16 --routed --def $(X16_RESULTS)/6_final.def
+	python3 scripts/check_x16_pins.py $(X16_RESULTS)/6_final.def $(X16_REFERENCE_DEF)
+
+# The floorplan check must fail on settings that move the keep-out off lane 1's blockage and on a
+# routed layout with a signal wire over the keep-out, and the pin check on a layout with one of
+# lane 1's PHY pins moved by one track.
 x16-check-floorplan-fault:
 	rm -rf $(X16_CHECK_DIR)
 	mkdir -p $(X16_CHECK_DIR)
 	! openroad -python -exit scripts/check_floorplan.py bert_x16 --def $(X16_CHECK_DEF) \
 	    --config tests/cases/x16_keepout_moved.mk > $(X16_CHECK_DIR)/keepout_moved.log 2>&1
 	grep "^FAIL lane 1's blockage covers the die's keep-out" $(X16_CHECK_DIR)/keepout_moved.log
+	sed -f tests/cases/x16_wire_over_keepout.sed $(X16_RESULTS)/6_final.def > $(X16_CHECK_DIR)/wire_over_keepout.def
+	! cmp -s $(X16_RESULTS)/6_final.def $(X16_CHECK_DIR)/wire_over_keepout.def
+	! openroad -python -exit scripts/check_floorplan.py bert_x16 --routed --def $(X16_CHECK_DIR)/wire_over_keepout.def \
+	    > $(X16_CHECK_DIR)/wire_over_keepout.log 2>&1
+	grep "^FAIL no Metal1 to TopMetal2 shape in the keep-out (phy_rd_data\[100\]: 1)" $(X16_CHECK_DIR)/wire_over_keepout.log
+	test "$$(grep -c "^FAIL" $(X16_CHECK_DIR)/wire_over_keepout.log)" = 1
 	sed -f tests/cases/x16_pin_moved.sed $(X16_CHECK_DEF) > $(X16_CHECK_DIR)/pin_moved.def
 	! cmp -s $(X16_CHECK_DEF) $(X16_CHECK_DIR)/pin_moved.def
 	! python3 scripts/check_x16_pins.py $(X16_CHECK_DIR)/pin_moved.def $(X16_REFERENCE_DEF) > $(X16_CHECK_DIR)/pin_moved.log
