@@ -3,7 +3,6 @@
 # GDS are read, never made here, and a missing one stops the run.
 X16_RESULTS = build/bert_x16/results/ihp-sg13g2/bert_x16/base
 X16_REPORTS = build/bert_x16/reports/ihp-sg13g2/bert_x16/base
-X16_SYNTH = build/bert_x16/synth/synth.v
 X16_LANE_FILES = build/lane_1066/views/lane.lef build/lane_1066/views/lane_slow.lib build/lane_1066/views/lane_typ.lib \
     build/lane_1066/views/lane_fast.lib build/lane_1066/results/ihp-sg13g2/lane/base/6_final.gds
 X16_STAGE ?= place
@@ -37,9 +36,20 @@ x16-check-floorplan:
 	python3 scripts/check_x16_pins.py $(X16_CHECK_DEF) $(X16_REFERENCE_DEF)
 
 # The routed layout has lost the floorplan's routing obstructions, so its keep-out is judged by wires.
+# Its spares must stand as planned, and each revision tie must drive its read gate with its twin beside it.
+X16_SPARE_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) \
+    build/lane_1066/views/lane.lef
+
 x16-check-routed:
+	mkdir -p $(X16_CHECK_DIR)
 	openroad -python -exit scripts/check_floorplan.py bert_x16 --routed --def $(X16_RESULTS)/6_final.def
 	python3 scripts/check_x16_pins.py $(X16_RESULTS)/6_final.def $(X16_REFERENCE_DEF)
+	python3 spare/report.py $(X16_RESULTS)/6_final.def --plan $(X16_RESULTS)/spare_plan.txt \
+	    $(foreach lef,$(X16_SPARE_LEFS),--lef $(lef)) --chains $(X16_RESULTS)/scan_chains.txt --level bert --revision-bits 8 \
+	    --report $(X16_CHECK_DIR)/spares.rpt | tail -1
+	python3 spare/check_revision.py --netlist $(X16_RESULTS)/6_final.v --def $(X16_RESULTS)/6_final.def --top bert_x16 \
+	    --revision 0 | tail -1
 
 # The floorplan check must fail on settings that move the keep-out off lane 1's blockage and on a
 # routed layout with a signal wire over the keep-out, and the pin check on a layout with one of
