@@ -111,8 +111,10 @@ if { [llength $gates] != 1 } {
 # starts at the tap, between the band and the spine. The band's registers
 # lie much nearer the tap than on the 32-bit block, so their tree is
 # shallower: with one buffer on the way back, as there, the lanes' registers
-# came 0.18 to 0.25 ns after the top's at the slow corner. Three buffers
-# make up for it.
+# came 0.18 to 0.25 ns after the top's at the slow corner. With three, flat
+# timing still had them 0.04 ns after the top's at every corner, and the
+# control port's outputs, which count from the mean of all registers,
+# missed hold in shift by 8 ps. Four buffers make up for it.
 set registers [clock_net clk_registers]
 foreach iterm [$root_net getITerms] {
   if { [[$iterm getInst] getName] ne "clk_trunk_buffer_0" } {
@@ -126,7 +128,7 @@ buffer_chain clk_registers_root $tap $root_turn sg13g2_buf_16 \
   [list [list $tap_x [expr { $tap_y - $lane_path / 4 }]] [list $tap_x [expr { $tap_y - $lane_path / 2 }]]]
 set return_y [expr { $tap_y + 2 * $row_height }]
 buffer_chain clk_registers_return $root_turn $registers sg13g2_buf_8 \
-  [list [list $tap_x $return_y] [list $tap_x $return_y] [list $tap_x $return_y]]
+  [lrepeat 4 [list $tap_x $return_y]]
 utl::info FLW 971 "Clock trunk of $stages buffers to the spine, two lane branches and the register tree's root."
 
 # INFERRED CLOCK GATES
