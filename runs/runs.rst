@@ -403,3 +403,23 @@ Runs
      -
      - 3,029,608 with both lanes
      - x16_synthesis.rst
+   * - first route of the 16-bit channel's top (c619135)
+     - bert_x16
+     - 6_final
+     - +0.555 (flow, slow)
+     - 0
+     - +0.005 (flow, fast)
+     - 0
+     - 0 (9 not counted, straps against the keep-out's obstructions)
+     - 3,827,543 die
+     - x16_layout.rst
+   * - bert_x16, four buffers on the register root's way back (dd41971)
+     - bert_x16
+     - 6_final; sign-off slack, layout groups, DRC and LVS; flat
+     - +0.562 (flow) / +0.585 (sign-off and flat)
+     - 0
+     - +0.039 (flow) / +0.031 (sign-off and flat)
+     - 0
+     - 0
+     - 3,827,543 die, 202,541 cells
+     - x16_layout.rst
