@@ -15,12 +15,13 @@ x16-place: x16-lane $(X16_SYNTH)
 	$(call flow_make,bert_x16) $(X16_STAGE)
 	$(call flow_make,bert_x16) images
 
-# Through GDS, then the routed timing of every mode with hold, and the routed layout's keep-out,
-# pins and chains.
+# Through GDS, then the routed timing of every mode with hold, and the floorplan checks of the
+# placed and the routed layout.
 x16-route:
 	$(MAKE) x16-place X16_STAGE=finish
 	$(call flow_make,bert_x16) mode_timing TIMING_STAGE=6_final
 	python3 scripts/check_timing.py bert_x16 --stage 6_final --hold --reports $(X16_REPORTS)
+	$(MAKE) x16-check-floorplan
 	$(MAKE) x16-check-routed
 
 # FLOORPLAN CHECKS
