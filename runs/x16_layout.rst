@@ -296,7 +296,11 @@ The sign-off command's layout groups (placement, macros, grid, routing,
 antenna, clocks, sdc, constrained, exceptions, parasitics, corners), its
 early run on the placed DEF, its DRC (in 515 s, the extra rules included,
 since the top has fewer than 10,000 cells) and its LVS (382 s) passed on the
-same layout, with the lane and the kit's SRAMs as black boxes.
+same layout, with the lane and the kit's SRAMs as black boxes. We ran the
+strict antenna deck by hand on the merged GDS with both lanes in it (the make
+target names the 32-bit block's top cell): no item, in 10 minutes on 4
+threads. A second ``make x16-route`` from an empty build folder gave the same
+routed DEF, netlist and chain list, byte for byte.
 
 Not run or not judged here:
 
@@ -304,8 +308,8 @@ Not run or not judged here:
   ``u_lane1/scan_in[2]`` at the fast corner. It is timed in the flow's own
   mode, whose constraints keep 0.25 ns more hold on the scan inputs than any
   sign-off mode. In shift the same input has +0.031 ns or more.
-- Power, IR drop, the bench, equivalence of the routed netlist, the strict
-  antenna check of the merged GDS and the whole sign-off run.
+- Power, IR drop, the bench, equivalence of the routed netlist and the whole
+  sign-off run.
 - The revision read gates stand 6 to 192 um from their ties (34 to 92 um on
   the grade's top). A metal revision moves only the gate's input from tie to
   twin, so the distance costs wire but no new cell.
