@@ -67,7 +67,11 @@ lane-views: lane-place
 
 # TOP
 BERT_STAGE ?= place
+# The derivative reads the grade's lane as its build left it, so its synthesis never starts the lane's
+# flow, which would write the lane's views again from another stage.
+ifneq ($(GRADE),x16)
 $(FLOW_SYNTH_bert): | lane-views
+endif
 
 bert-place: lane-views $(FLOW_SYNTH_bert)
 	$(call flow_make,bert) $(BERT_STAGE)
