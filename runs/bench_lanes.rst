@@ -167,7 +167,10 @@ thresholds of the delay sweep and the BIST injections that name no macro).
      -
 
 The design check fails only because ``flow/bert_x16/config.mk`` is not in
-this clone yet. The interface specification and the RTL agreed everywhere
+this clone yet. The gate-level check (``--only gatesim``) passed every run on
+the first synthesized netlist of ``bert_x16`` (5,927 cells) from three random
+starts and from all ones. Its half on the routed netlist could not run,
+since no routed layout of the derivative is in this build. The interface specification and the RTL agreed everywhere
 the bench looks. To see that the bench fails on a wrong RTL, we ran the
 control port and mbist runs on four copies of the RTL, each with one fault.
 Every copy failed.
