@@ -543,3 +543,4 @@ include em/em.mk
 include x16/x16.mk
 include x16/checks.mk
 include x16/flow.mk
+include tb/tb.mk
