@@ -59,3 +59,21 @@ x16-power-check-fault:
 	! python3 scripts/check_power.py $(X16_POWER_RUNS) --targets x16/power_targets.txt \
 	    --lane-runs tests/cases/power_x16/lanes > build/power_x16_lanes_fault.log
 	grep "^FAIL bert_x16 compare counts each lane at 27.416 mW, the lane's run gave 30.000" build/power_x16_lanes_fault.log
+
+# POWER WINDOWS
+# The times of the map run's first sweep and the mbist run's BIST pass on the derivative, from the
+# bench with a probe bound into it. The sweep's window keeps the grade's span from lane 0's first
+# dwell (2 cycles after the sweep starts, 65 cycles long), the mbist window is the first time
+# bist_active is high; signoff/power/bert_x16.*.toml must give exactly these times.
+X16_WINDOWS = build/x16_windows
+x16-power-windows: x16-rtl
+	rm -rf $(X16_WINDOWS)
+	mkdir -p $(X16_WINDOWS)
+	{ $(x16_models); $(x16_rtl); $(call x16_bench,tb/bist_guard.sv); echo x16/window_probe.sv; } > $(X16_WINDOWS)/files.f
+	for run in map mbist; do \
+	    $(X16_SIM) --top bert_tb +test=$$run +period_ns=7.5 -f $(X16_WINDOWS)/files.f > $(X16_WINDOWS)/$$run.log 2>&1 \
+	        || { tail -20 $(X16_WINDOWS)/$$run.log; exit 1; }; \
+	    grep -q "^BENCH PASS" $(X16_WINDOWS)/$$run.log || { echo "the $$run run did not pass"; exit 1; }; \
+	done
+	python3 x16/windows.py $(X16_WINDOWS)/map.log $(X16_WINDOWS)/mbist.log --period 7.5 \
+	    --scenarios signoff/power/bert_x16 | tee $(X16_WINDOWS)/windows.txt

@@ -1,9 +1,9 @@
-# The mbist run's clean BIST pass, all 22 SRAMs marching, in the lane's window.
+# The mbist run's clean BIST pass, all 12 SRAMs marching: the first time bist_active is high (make x16-power-windows).
 [power]
 workload = "test=mbist"
 mode = "mbist"
-from_ns = 20306.25
-to_ns = 58833.75
+from_ns = 14021.25
+to_ns = 52548.75
 # Each of the two lanes counts at lane_1066's mbist scenario: power_mw 29.406 of the revision's run build/power_1066/lane_mbist.
 macro_mw.lane = 29.406
 

@@ -1,9 +1,9 @@
-# The map run's first sweep, in the lane's window, which ends after the last map write-back of every lane.
+# The map run's first sweep on the derivative: the grade's 65 cycles from lane 0's first dwell (make x16-power-windows).
 [power]
 workload = "test=map"
 mode = "func"
-from_ns = 48176.25
-to_ns = 48663.75
+from_ns = 28391.25
+to_ns = 28878.75
 # Each of the two lanes counts at lane_1066's sweep scenario: power_mw 52.291 of the revision's run build/power_1066/lane_sweep
 # (and of the lane's whole sign-off run, whose default scenario is the sweep).
 macro_mw.lane = 52.291
