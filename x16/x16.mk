@@ -43,8 +43,9 @@ x16-rtl-fault: $(X16_BUILD)/rtl/.patched
 $(X16_SYNTH): $(X16_BUILD)/rtl/.patched $(wildcard build/lane_1066/views/lane_slow.lib) $(call ungated_registers,bert)
 
 # IDENTIFICATION
-# bert_x16 reads 0x4A582100 at 0x0C0 (metal revision 0 from its ties) on its RTL and on its synthesized
-# netlist, through the revision test of spare/revision.mk with the derivative's top and lane count.
+# bert_x16 reads 0x4A582100 at 0x0C0 (metal revision 0 from its ties) on its RTL and on its synthesized,
+# routed and hand-off netlists, through the revision test of spare/revision.mk with the derivative's
+# top and lane count.
 X16_WORD = 4a582100
 X16_DIR = build/x16/identification
 X16_FAULT_DIR = build/x16/identification_fault
@@ -72,6 +73,26 @@ x16-identification-sim-synth: x16-rtl
 	mkdir -p $(X16_DIR)
 	$(call revision_gate_files,$(X16_SYNTH),$(x16_lane_rtl)) > $(X16_DIR)/synth.f
 	$(call identification_gates,$(X16_DIR)/synth.f,$(X16_DIR)/synth)
+
+# The routed top with the grade's routed lanes, and the hand-off netlists of both.
+X16_ROUTED_TOP = build/bert_x16/results/ihp-sg13g2/bert_x16/base/6_final.v
+X16_ROUTED_LANE = build/lane_1066/results/ihp-sg13g2/lane/base/6_final.v
+X16_HANDOFF_NETLISTS = build/handoff_x16/netlist
+x16-identification-sim-routed x16-identification-sim-handoff: SIM += -DBERT_TOP=bert_x16 -DBERT_LANES=2
+x16-identification-sim-routed x16-identification-sim-handoff: IDENTIFICATION_WORD = $(X16_WORD)
+.PHONY: x16-identification-sim-routed x16-identification-sim-handoff
+
+x16-identification-sim-routed:
+	$(call identification_netlists,$(X16_ROUTED_TOP) $(X16_ROUTED_LANE))
+	mkdir -p $(X16_DIR)
+	$(call revision_gate_files,$(X16_ROUTED_TOP),echo $(X16_ROUTED_LANE)) > $(X16_DIR)/routed.f
+	$(call identification_gates,$(X16_DIR)/routed.f,$(X16_DIR)/routed)
+
+x16-identification-sim-handoff:
+	$(call identification_netlists,$(X16_HANDOFF_NETLISTS)/bert_x16.v $(X16_HANDOFF_NETLISTS)/lane.v)
+	mkdir -p $(X16_DIR)
+	$(call revision_gate_files,$(X16_HANDOFF_NETLISTS)/bert_x16.v,echo $(X16_HANDOFF_NETLISTS)/lane.v) > $(X16_DIR)/handoff.f
+	$(call identification_gates,$(X16_DIR)/handoff.f,$(X16_DIR)/handoff)
 
 # The test must fail from every start on a copy of the synthesized netlist whose bit 13 (the speed
 # grade's code 2) is held at 0.
