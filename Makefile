@@ -466,15 +466,16 @@ early-bert:
 
 # Every level of both grades from a clean build to GDS (release 1.0's layouts with the ECO on its top,
 # which is release 1.1, release 1.4's layouts of the 1,066 MT/s grade, checked against their hashes,
-# and the identification's metal-only ECO on that top), the whole sign-off run of each
-# configuration, then each grade's own checks that the sign-off command does not make and its
-# hand-off set with the read-backs. The grades' sign-off runs go side by side, as do their own checks,
-# and the strict antenna runs of both grades and the check's fault case (about 12 minutes each), the
-# grade's power scenarios, the lane's metal-only test change and the current density check of both
-# grades' supply grids go beside them. Every step runs even
-# when one before it fails, and the target fails if any did; build/beside holds each step's log.
-# SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the sign-off runs of 1.1 and of the grade (--record
-# renews their rows of runs/signoff.csv).
+# the identification's metal-only ECO on that top, checked against release 1.5's, and the 16-bit
+# derivative's top on the grade's lane), the whole sign-off run of each configuration, then each
+# build's own checks that the sign-off command does not make and its hand-off set with the read-backs.
+# The grades' sign-off runs go side by side, the derivative's beside the grade's top once the grade's
+# lane has passed, as do their own checks, and the strict antenna runs and the check's fault case
+# (about 12 minutes each), the grade's power scenarios, the lane's metal-only test change and the
+# current density check of every supply grid go beside them. Every step runs even when one before it
+# fails, and the target fails if any did; build/beside holds each step's log.
+# SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the sign-off runs of 1.1 and of the grade and the derivative
+# (--record renews their rows of runs/signoff.csv).
 SIGNOFF_ARGS ?=
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 5
@@ -487,6 +488,10 @@ CHECKS_1066 = $(GRADE_CHECKS) xcheck release-1.4-fault release-1.5-fault check-t
     revision-sim revision-sim-synth revision-sim-fault revision-offset identification-sim identification-sim-synth \
     identification-sim-fault identification-sim-1000 identification-sim-handoff revision-check-ident-fault metal-fault \
     metal-ident-revision metal-timing-compare-ident metal-timing-compare-lane em-fault
+BESIDE_X16 = antenna-strict
+CHECKS_X16 = x16-flat-timing x16-flat-timing-fault x16-power-windows x16-power-check x16-power-check-fault \
+    x16-guard guard-unbound-fault x16-xcheck x16-rtl-fault x16-check-floorplan-fault x16-revision-check \
+    x16-identification-sim x16-identification-sim-synth x16-identification-sim-routed x16-identification-sim-fault
 
 # The step's status is written even when it fails: the recipe's shell stops at a failing command.
 beside_run = ( status=0; $(1) > build/beside/$(2).log 2>&1 || status=$$?; echo $$status > build/beside/$(2).rc )
@@ -497,6 +502,7 @@ signoff:
 	$(MAKE) GRADE=1066 flow
 	$(MAKE) metal-ident
 	$(MAKE) release-1.5-check
+	$(MAKE) GRADE=x16 flow
 	rm -rf build/beside
 	mkdir -p build/beside
 	status=0; \
@@ -506,20 +512,29 @@ signoff:
 	for check in $(BESIDE_1066); do \
 	    $(call beside_run,$(MAKE) GRADE=1066 $$check ANTENNA_THREADS=2,1066_$$check) & \
 	done; \
+	for check in $(BESIDE_X16); do \
+	    $(call beside_run,$(MAKE) GRADE=x16 $$check ANTENNA_THREADS=2,x16_$$check) & \
+	done; \
 	$(call beside_run,for name in lane bert; do $(SIGNOFF) signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || exit 1; done,1000_signoff) & \
-	$(call beside_run,for name in lane_1066 bert_1066; do $(SIGNOFF) signoff/$$name.toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS) || exit 1; done,1066_signoff) & \
+	$(call beside_run,( $(SIGNOFF) signoff/lane_1066.toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS) || exit 1; \
+	    $(call beside_run,$(SIGNOFF) signoff/bert_x16.toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS),x16_signoff) & \
+	    $(SIGNOFF) signoff/bert_1066.toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_ARGS); result=$$?; wait; exit $$result ),1066_signoff) & \
 	wait; \
-	for grade in 1000 1066; do \
+	for grade in 1000 1066 x16; do \
 	    $(call beside_verdict,$${grade}_signoff); \
 	done; \
 	( for check in $(CHECKS_1000); do $(call beside_run,$(MAKE) GRADE=1000 $$check,1000_$$check); done ) & \
 	( for check in $(CHECKS_1066); do $(call beside_run,$(MAKE) GRADE=1066 $$check,1066_$$check); done ) & \
+	( for check in $(CHECKS_X16); do $(call beside_run,$(MAKE) GRADE=x16 $$check,x16_$$check); done ) & \
 	wait; \
 	for check in $(BESIDE_1000) $(CHECKS_1000); do \
 	    $(call beside_verdict,1000_$$check); \
 	done; \
 	for check in $(BESIDE_1066) $(CHECKS_1066); do \
 	    $(call beside_verdict,1066_$$check); \
+	done; \
+	for check in $(BESIDE_X16) $(CHECKS_X16); do \
+	    $(call beside_verdict,x16_$$check); \
 	done; \
 	exit $$status
 

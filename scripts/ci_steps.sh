@@ -26,12 +26,14 @@ verdict() {
 }
 
 # FUNCTION
-# The bench and mutant checks of both levels run beside the layout steps. The ECO's RTL copy and
-# the power revision's, made from it, come first, since the grades read them.
+# The bench and mutant checks of every level run beside the layout steps. The ECO's RTL copy, the
+# power revision's made from it and the derivative's made from that come first, since the grades and
+# the derivative read them.
 step eco-rtl make eco-rtl
 step power-rtl make power-rtl
 step metal-rtl make metal-rtl
-NAMES="lane bert lane_1066 bert_1066"
+step x16-rtl make x16-rtl
+NAMES="lane bert lane_1066 bert_1066 bert_x16"
 for name in $NAMES; do
     ( make function-$name JOBS=3 > build/ci/function-$name.log 2>&1; echo $? > build/ci/function-$name.rc ) &
 done
@@ -78,6 +80,17 @@ step identification-sim make GRADE=1066 identification-sim identification-sim-sy
 step spare-report-ident make GRADE=1066 spare-report-ident
 step metal-lane-status make metal METAL_ECO=lane_status
 
+# The 16-bit derivative's top on the grade's routed lane, through detailed routing with its floorplan,
+# pin, spare and revision checks, and its own checks.
+step route-x16 make GRADE=x16 flow
+step release-1.5-check-after-x16 make release-1.5-check
+step early-bert-x16 make GRADE=x16 early-bert
+step equivalence-x16 make GRADE=x16 equiv-layout-bert LAST_STAGE=6_final
+step guard-x16 make x16-guard
+step xcheck-x16 make x16-xcheck
+step identification-x16 make x16-identification-sim x16-identification-sim-synth x16-identification-sim-routed x16-revision-check
+step power-windows-x16 make x16-power-windows
+
 # Each of the project's own checks must reject its bad input.
 step xcheck-fault make xcheck-fault
 step guard-fault make guard-fault
@@ -100,6 +113,10 @@ step identification-sim-fault make GRADE=1066 identification-sim-fault
 step revision-check-ident-fault make GRADE=1066 revision-check-ident-fault
 step spare-report-ident-fault make GRADE=1066 spare-report-ident-fault
 step em-fault make em-fault
+step x16-rtl-fault make x16-rtl-fault
+step guard-unbound-fault make guard-unbound-fault
+step x16-check-floorplan-fault make x16-check-floorplan-fault
+step x16-identification-sim-fault make x16-identification-sim-fault
 
 wait
 for name in $NAMES; do

@@ -12,7 +12,7 @@ X16_SCENARIOS = compare sweep mbist
 # Both lanes' routed netlists and parasitics under the top, every mode at three corners.
 x16-flat-timing:
 	test -d build/signoff/lane_1066 -a -d build/signoff/bert_x16 || { echo "the lane_1066 and bert_x16 sign-off runs must exist"; exit 1; }
-	$(MAKE) GRADE=1066 flat-timing FLAT_DIR=$(X16_FLAT_DIR) FLAT_TOP_RUN=bert_x16 FLAT_TOP_MODULE=bert_x16 FLAT_LANES=2
+	$(MAKE) GRADE=x16 flat-timing
 
 # The check must fail on the derivative's flat reports when it expects the 32-bit block's four lanes.
 x16-flat-timing-fault:
