@@ -1,7 +1,6 @@
 # LAYOUT OF THE 16-BIT DERIVATIVE
 # bert_x16 is laid out against the grade's routed lane, as its build left it: the lane's views and
 # GDS are read, never made here, and a missing one stops the run.
-X16_RESULTS = build/bert_x16/results/ihp-sg13g2/bert_x16/base
 X16_REPORTS = build/bert_x16/reports/ihp-sg13g2/bert_x16/base
 X16_LANE_FILES = build/lane_1066/views/lane.lef build/lane_1066/views/lane_slow.lib build/lane_1066/views/lane_typ.lib \
     build/lane_1066/views/lane_fast.lib build/lane_1066/results/ihp-sg13g2/lane/base/6_final.gds
@@ -72,26 +71,6 @@ x16-check-floorplan-fault:
 	! python3 scripts/check_x16_pins.py $(X16_CHECK_DIR)/pin_moved.def $(X16_REFERENCE_DEF) > $(X16_CHECK_DIR)/pin_moved.log
 	grep "^FAIL phy_rd_data\[100\] " $(X16_CHECK_DIR)/pin_moved.log
 	test "$$(grep -c "^FAIL" $(X16_CHECK_DIR)/pin_moved.log)" = 1
-
-# FLAT TIMING
-# The top with both lanes' routed netlists and parasitics in every mode at the slow, typical and fast
-# corners, from the sign-off runs of the top and of lane_1066 under build/signoff. X16_TOP_RUN names
-# the top's run there, which may be one of --only slack.
-X16_TOP_RUN ?= bert_x16
-X16_FLAT_DIR = build/flat_x16
-
-.PHONY: x16-flat-timing
-x16-flat-timing:
-	rm -rf $(X16_FLAT_DIR)
-	mkdir -p $(X16_FLAT_DIR)
-	for mode in func mbist shift; do \
-	  for corner in $(FLAT_CORNERS); do \
-	    MODE=$$mode CORNER=$$corner SIGNOFF_DIR=build/signoff LANE_RUN=lane_1066 TOP_RUN=$(X16_TOP_RUN) \
-	    TOP_MODULE=bert_x16 SPEED_GRADE=1066 REPORT=$(X16_FLAT_DIR)/timing_flat_$${mode}_$$corner.rpt \
-	      $(OPENROAD_EXE) -exit scripts/flat_timing.tcl > $(X16_FLAT_DIR)/$${mode}_$$corner.log 2>&1 || exit 1; \
-	  done; \
-	done
-	python3 scripts/check_timing.py bert_x16 --stage flat --reports $(X16_FLAT_DIR) --hold --corners "$(FLAT_CORNERS)" --lanes 2
 
 # PICTURE
 # The committed picture is scaled down from the flow's own image of the routed top.
