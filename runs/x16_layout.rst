@@ -191,7 +191,9 @@ Routed results
 The last layout (dd41971), timed by the flow (slow and fast corners, lanes by
 their views), by the sign-off command alone (``--only slack,electrical``, with
 5% OCV, lanes by their views) and flat with both lanes' routed netlists and
-parasitics (``make x16-flat-timing``), setup and hold worst slack in ns:
+parasitics (``make GRADE=1066 flat-timing`` with ``FLAT_TOP_RUN`` set to that
+sign-off run, ``FLAT_TOP_MODULE=bert_x16`` and ``FLAT_LANES=2``), setup and
+hold worst slack in ns:
 
 .. list-table::
    :header-rows: 1
@@ -296,10 +298,9 @@ The sign-off command's layout groups (placement, macros, grid, routing,
 antenna, clocks, sdc, constrained, exceptions, parasitics, corners), its
 early run on the placed DEF, its DRC (in 515 s, the extra rules included,
 since the top has fewer than 10,000 cells) and its LVS (382 s) passed on the
-same layout, with the lane and the kit's SRAMs as black boxes. We ran the
-strict antenna deck by hand on the merged GDS with both lanes in it (the make
-target names the 32-bit block's top cell): no item, in 10 minutes on 4
-threads. A second ``make x16-route`` from an empty build folder gave the same
+same layout, with the lane and the kit's SRAMs as black boxes. The strict
+antenna deck on the merged GDS with both lanes in it (``make
+x16-antenna-strict``) found no item in about 10 minutes on 4 threads. A second ``make x16-route`` from an empty build folder gave the same
 routed DEF, netlist and chain list, byte for byte.
 
 Not run or not judged here:
