@@ -66,8 +66,11 @@ lane-views: lane-place
 	$(call flow_make,lane) views
 
 # TOP
+# The derivative's top reads the grade's routed lane as it stands: its synthesis only needs the lane's
+# views to exist, since making them here would lay out the lane at placement and write its views
+# from that.
 BERT_STAGE ?= place
-$(FLOW_SYNTH_bert): | lane-views
+$(FLOW_SYNTH_bert): | $(if $(filter x16,$(GRADE)),x16-lane,lane-views)
 
 bert-place: lane-views $(FLOW_SYNTH_bert)
 	$(call flow_make,bert) $(BERT_STAGE)
