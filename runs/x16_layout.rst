@@ -303,6 +303,16 @@ antenna deck on the merged GDS with both lanes in it (``make
 x16-antenna-strict``) found no item in about 10 minutes on 4 threads. A second ``make x16-route`` from an empty build folder gave the same
 routed DEF, netlist and chain list, byte for byte.
 
+``make GRADE=x16 flow``, as first merged, ran the lane's flow to placement
+before the top's synthesis and wrote the lane's views from its placed
+database. The four views then differed from release 1.5's hashes, the top was
+synthesized against them (5,933 cells) and its global route overflowed
+(GRT-0116). The routed lane itself did not change. We wrote the views again
+from the routed lane (``views`` with ``ABSTRACT_SOURCE=6_final``, as the
+grade's build does), which gave release 1.5's hashes back, and the derivative's
+synthesis now only checks that the views exist. ``make GRADE=x16 flow`` then
+gave the same routed top as ``make x16-route``.
+
 Not run or not judged here:
 
 - The flow's final report reads hold at -0.005 ns on ``scan_in[6]`` into
