@@ -191,7 +191,9 @@ Routed results
 The last layout (dd41971), timed by the flow (slow and fast corners, lanes by
 their views), by the sign-off command alone (``--only slack,electrical``, with
 5% OCV, lanes by their views) and flat with both lanes' routed netlists and
-parasitics (``make x16-flat-timing``), setup and hold worst slack in ns:
+parasitics (``make GRADE=1066 flat-timing`` with ``FLAT_TOP_RUN`` set to that
+sign-off run, ``FLAT_TOP_MODULE=bert_x16`` and ``FLAT_LANES=2``), setup and
+hold worst slack in ns:
 
 .. list-table::
    :header-rows: 1
@@ -296,11 +298,20 @@ The sign-off command's layout groups (placement, macros, grid, routing,
 antenna, clocks, sdc, constrained, exceptions, parasitics, corners), its
 early run on the placed DEF, its DRC (in 515 s, the extra rules included,
 since the top has fewer than 10,000 cells) and its LVS (382 s) passed on the
-same layout, with the lane and the kit's SRAMs as black boxes. We ran the
-strict antenna deck by hand on the merged GDS with both lanes in it (the make
-target names the 32-bit block's top cell): no item, in 10 minutes on 4
-threads. A second ``make x16-route`` from an empty build folder gave the same
+same layout, with the lane and the kit's SRAMs as black boxes. The strict
+antenna deck on the merged GDS with both lanes in it (``make
+x16-antenna-strict``) found no item in about 10 minutes on 4 threads. A second ``make x16-route`` from an empty build folder gave the same
 routed DEF, netlist and chain list, byte for byte.
+
+``make GRADE=x16 flow``, as first merged, ran the lane's flow to placement
+before the top's synthesis and wrote the lane's views from its placed
+database. The four views then differed from release 1.5's hashes, the top was
+synthesized against them (5,933 cells) and its global route overflowed
+(GRT-0116). The routed lane itself did not change. We wrote the views again
+from the routed lane (``views`` with ``ABSTRACT_SOURCE=6_final``, as the
+grade's build does), which gave release 1.5's hashes back, and the derivative's
+synthesis now only checks that the views exist. ``make GRADE=x16 flow`` then
+gave the same routed top as ``make x16-route``.
 
 Not run or not judged here:
 
