@@ -114,7 +114,8 @@ if { [llength $gates] != 1 } {
 # came 0.18 to 0.25 ns after the top's at the slow corner. With three, flat
 # timing still had them 0.04 ns after the top's at every corner, and the
 # control port's outputs, which count from the mean of all registers,
-# missed hold in shift by 8 ps. Four buffers make up for it.
+# missed hold in shift by 8 ps. Four buffers make up for it on that netlist,
+# and post_cts.tcl balances what another netlist's tree leaves.
 set registers [clock_net clk_registers]
 foreach iterm [$root_net getITerms] {
   if { [[$iterm getInst] getName] ne "clk_trunk_buffer_0" } {
