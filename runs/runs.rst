@@ -433,3 +433,13 @@ Runs
      -
      - 3,827,544 die
      - x16_handoff.rst
+   * - hand-off set of the 16-bit channel, on the balanced layout (88be397)
+     - bert_x16 with both lanes, flat
+     - hand-off views; parasitics refused (sign-off verdict FAIL, record only)
+     - +0.598
+     - 0
+     - +0.008 (fast)
+     -
+     -
+     - 3,827,544 die
+     - x16_handoff.rst

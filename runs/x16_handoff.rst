@@ -84,6 +84,27 @@ own and without the manifest's guard. These runs are not a hand-off.
   the bad top chain file of chains 8 to 11, the moved cell in chain 9 and
   the derivative's STIL file refused as the 32-bit block's.
 
+Second layout
+-------------
+
+The layout was then balanced after the tree (88be397), and its own sign-off
+run passed every check but the record, which still had no row for
+``bert_x16``, so its verdict is again FAIL. On that layout and run:
+
+- scan description, shift simulation, merged GDS, abstract, read-back, pin
+  order, views and spare reports pass as before, with the same chain
+  lengths and spare counts;
+- flat timing passes in every mode and corner, worst setup +0.598 ns (func
+  and mbist, slow) and worst hold +0.008 ns (fast);
+- the parasitics are refused for the verdict alone, every input hash
+  agreeing with the run's;
+- by hand, as above, the read-back agrees with flat timing in all 24 slack
+  figures, the 11 fault cases of ``handoff-fault`` and the 4 of
+  ``handoff-sta-fault`` fail for their reasons.
+
+The set is complete once a sign-off run of this layout records its row and
+gives PASS or OPEN.
+
 The 32-bit block
 ----------------
 
