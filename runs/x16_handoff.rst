@@ -102,8 +102,13 @@ run passed every check but the record, which still had no row for
   figures, the 11 fault cases of ``handoff-fault`` and the 4 of
   ``handoff-sta-fault`` fail for their reasons.
 
-The set is complete once a sign-off run of this layout records its row and
-gives PASS or OPEN.
+A further sign-off run of the same layout recorded its row and gave PASS.
+From it, at commit 15f2379 on a clean tree, ``make x16-flat-timing`` passed
+with the same figures, and ``make GRADE=x16 handoff`` wrote the whole set
+(55 files, manifest with the ``grade x16`` line). The read-back of the
+stand-alone SDC agreed with flat timing in all 24 slack figures, and ``make
+GRADE=x16 handoff-fault handoff-sta-fault`` passed, each case failing for its
+reason.
 
 The 32-bit block
 ----------------
