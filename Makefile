@@ -511,7 +511,8 @@ CHECKS_1066 = $(GRADE_CHECKS) xcheck release-1.4-fault release-1.5-fault check-t
     identification-sim-fault identification-sim-1000 identification-sim-handoff revision-check-ident-fault metal-fault \
     metal-ident-revision metal-timing-compare-ident metal-timing-compare-lane em-fault
 BESIDE_X16 = antenna-strict
-CHECKS_X16 = x16-flat-timing x16-flat-timing-fault x16-power-windows x16-power-check x16-power-check-fault \
+CHECKS_X16 = x16-flat-timing x16-flat-timing-fault scan-sim scan-sim-fault handoff handoff-fault handoff-sta-fault \
+    handoff-scan-fault x16-identification-sim-handoff x16-power-windows x16-power-check x16-power-check-fault \
     x16-guard guard-unbound-fault x16-xcheck x16-rtl-fault x16-check-floorplan-fault x16-revision-check \
     x16-identification-sim x16-identification-sim-synth x16-identification-sim-routed x16-identification-sim-fault
 

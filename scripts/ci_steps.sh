@@ -90,6 +90,9 @@ step guard-x16 make x16-guard
 step xcheck-x16 make x16-xcheck
 step identification-x16 make x16-identification-sim x16-identification-sim-synth x16-identification-sim-routed x16-revision-check
 step power-windows-x16 make x16-power-windows
+step scan-sim-x16 make GRADE=x16 scan-sim
+step scan-sim-fault-x16 make GRADE=x16 scan-sim-fault
+step handoff-scan-fault-x16 make GRADE=x16 handoff-scan-fault
 
 # Each of the project's own checks must reject its bad input.
 step xcheck-fault make xcheck-fault
