@@ -243,6 +243,11 @@ end a BIST run in any cycle, so the guard rests from ``rst_n`` low until 8
 cycles after it rises. Its verdict follows the bench's own at the end of the
 run.
 
+The guard's report binds to the top module the bench names (``BERT_TOP``),
+and the run fails unless exactly one report stands above every wrapper, so a
+guard that is not bound to the design's top judges nothing and fails
+(``make guard-unbound-fault``).
+
 The guard runs in make guard and in CI, and not in the sign-off's bench runs:
 the sign-off's design check refuses a bench that binds into the design. It was
 also seen to fail when the binding of the two-port wrappers was left out (16
@@ -878,3 +883,78 @@ corner in sessions of their own with the functional constraints and the
 sign-off's extraction settings, and ``make metal-timing-compare`` holds it
 within 0.05 ns of the sign-off through the moved pins; release 1.4's
 reference hashes include the database, SDC and scan chain list.
+
+Derivative: the 16-bit channel, ``bert_x16``
+--------------------------------------------
+
+These rows come from the review of the derivative's plan against the
+released project: the floorplan and pin order notes, the test note, the
+top's RTL, the bench, the sign-off configurations, the reference hash lists,
+the Makefile and release 1.5's power figures. Figures are from the
+development build at 88be397 unless a release run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - D1
+     - Every part of the bench assumed a top named ``bert`` with four
+       lanes: the bench and reference model, the PHY model's 256-bit ports,
+       the scan and four-state benches with 20 chains, and the BIST select
+       guard bound to ``bert``. On ``bert_x16`` the guard was never bound,
+       and the mbist run gave BENCH PASS with no GUARD line.
+     - serious
+     - The bench takes ``BERT_TOP`` and ``BERT_LANES`` as defines whose
+       defaults (``bert``, 4) leave the 32-bit block's runs as they were.
+       The guard's report binds to ``BERT_TOP`` and the run fails unless
+       one report stands above every wrapper. The derivative's design file
+       sets ``bert_x16`` and 2.
+     - the bench logs of ``lane``, ``bert``, ``lane_1066`` and
+       ``bert_1066`` before and after (``runs/bench_lanes.rst``),
+       ``make guard-unbound-fault`` (report bound to ``bert``, to ``lane``
+       and left out), ``make x16-guard``, the derivative's scan shift at
+       12 chains and four-state check
+     - passes (the same runs, CHECK and FIGURE lines before and after;
+       ``bert_1066`` coverage 99.18% and 98.46%, mutants 27 of 30 and 19 of
+       20; ``bert_x16`` bench 10 of 10 runs, channel 128 bits a cycle,
+       BIST 5,142 cycles, guard at 12 wrappers with 120 select changes,
+       SCAN PASS through 12 chains)
+   * - D2
+     - 55% of release 1.5's top in mbist is 75.7 mW, but two lanes draw
+       58.8 mW there and the top's own logic 20.1 mW, which does not fall
+       with the lane count, so a cap scaled with the lanes cannot be met.
+     - serious
+     - Each scenario is held to two lanes of release 1.5 plus the top's
+       own figure of that scenario with 2% to spare: 65.7, 117.1 and
+       80.5 mW (``x16/power_targets.txt``). The windows are the
+       derivative's own (``make x16-power-windows``).
+     - ``make x16-power-check`` at the three scenarios, with its fault
+       case
+     - passes (compare 63.01, sweep 113.27, mbist 77.57 mW; IR drop at
+       most 0.49%)
+   * - D3
+     - Release 1.5's released top and the lane's views were in no
+       reference hash, though the derivative shares the patches, hooks,
+       spare insertion and views that make them.
+     - serious
+     - ``runs/release_1.5.sha256`` holds the identification ECO's routed
+       database, DEF, netlist and zeroed GDS, its synthesized netlist, and
+       the lane's abstract and Liberty at three corners. Every build checks
+       it after the ECO (``make release-1.5-check``), beside release 1.1's
+       and 1.4's checks.
+     - ``make signoff`` and CI run the three checks; ``make
+       release-1.5-fault`` fails on an edited fast lane view
+     - passes (9 of 9 files equal; the check also caught the lane's views
+       written again from a placed lane by the derivative's first make
+       rule, which is fixed)
+
+Also noted, and done: the floorplan check asserted the keep-out at a third of
+the die height. The derivative's check (``make x16-check-floorplan``) takes
+lane 1's blockage as the keep-out's place, and its fault case moves the
+keep-out 40 um south.

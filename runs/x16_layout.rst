@@ -324,3 +324,51 @@ Not run or not judged here:
 - The revision read gates stand 6 to 192 um from their ties (34 to 92 um on
   the grade's top). A metal revision moves only the gate's input from tie to
   twin, so the distance costs wire but no new cell.
+
+Final netlist and clock balance
+-------------------------------
+
+The runs above laid out the first synthesized netlist. The final RTL gives a
+netlist of the same logic with other net names (5,929 cells), and with the
+same settings its register tree came out two levels deeper (9 against 7,
+latency 1.22 to 1.35 ns against 0.98 to 1.10 ns in the flow). Flat timing of
+that layout (``make x16-flat-timing`` before 88be397) had the top's
+registers 0.44 ns after the lanes' at the slow corner (late means 3.295 and
+2.854 ns), and the control port's inputs missed hold in shift by 0.121 ns
+at the slow corner, 0.053 ns typical and 0.009 ns fast, since their budgets
+count from the mean arrival of every register. The sign-off's own timing,
+which sees the lanes through their views, passed the same layout.
+
+The four buffers on the root's way back had been chosen for one tree, so
+the balance now follows the built tree (``flow/bert_x16/post_cts.tcl``):
+after the tree the flow compares the top's registers' mean arrival with each
+lane's ``clk`` pin plus the lane's own mean insertion at the slow corner
+(1.291 ns, the figure ``clock_arrival_clk_core_func_slow`` of lane_1066's
+sign-off run), and puts ``sg13g2_buf_8`` stages onto both lane branches
+while the top is later by more than half a stage (0.08 ns), or onto the
+registers' return while it is earlier. On the final netlist the tree left
+the top +0.363 ns late, and four balance buffers brought it to -0.032 ns.
+
+.. list-table:: The balanced layout (88be397), development build
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - flat clock arrival, slow corner (top, lane 0, lane 1)
+     - 3.275, 3.239, 3.248 ns
+   * - flat timing, every mode and corner
+     - passes: setup +0.598 ns (func, slow), hold +0.008 ns (shift,
+       fast), SRAM outputs +0.598 ns, gate enables +0.871 and +0.217 ns
+   * - sign-off (``bert_x16``, whole run with ``--record``)
+     - SIGNOFF PASS, 30 checks: setup +0.598 ns, hold +0.031 ns, 207,918
+       um2 of cells, DRC and LVS clean, levels against lane_1066's run
+   * - power at the typical corner (``make x16-power-check``)
+     - compare 63.01, sweep 113.27, mbist 77.57 mW, IR drop at most 0.49%
+   * - current density at the sweep, fast corner (115.3 mW)
+     - worst ratio 0.240 (Metal1 at cell pins); TopMetal2 fed at one end
+       0.238; TopVia2 0.028
+
+The sign-off's DRC, LVS and ``levels`` failed in one run of the development
+build whose lane_1066 run had judged another copy of the lane's GDS (the
+lane's folder had been restored from another build). With the lane's run of
+the same file they passed, and a clean build runs both in the same tree.
