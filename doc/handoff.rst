@@ -159,6 +159,14 @@ release 1.1 run did not record its time. The steps are:
   at every corner. They are copied only if the run's report records the
   same sha256 for the layouts and the lane views that are handed off.
 
+The 16-bit derivative's set is built the same way with ``make GRADE=x16
+handoff`` into ``build/handoff_x16``, named after ``bert_x16``. Its GDS check
+counts 2 lanes and 3, 1 and 8 of the three SRAMs, its keep-out comes from
+``flow/bert_x16/config.mk``, its views are written with the derivative's top
+module and two lanes, and its spare report is the top's own, since no metal
+change has been made to it. The lane's views in it are the grade's, equal to
+release 1.5's by hash.
+
 Reading back
 ------------
 
