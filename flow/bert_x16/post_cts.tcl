@@ -1,11 +1,14 @@
 # REGISTERS AGAINST THE LANES
 # The lanes' registers sit LANE_CLOCK_INSERTION behind their clk pin, which the tree builder cannot
-# see. The registers' tree below the return chain comes out a few buffers deeper or shallower with
-# each netlist (0.4 ns apart at the slow corner between two netlists of the same RTL), and the port
-# budgets count from the mean arrival of every register, so a top later than its lanes misses hold
-# at the control port in flat timing. After the tree, buffers go onto both lane branches while the
-# top's registers are later than the lanes' by more than half a buffer, or onto the registers'
-# return while they are earlier.
+# see. The registers' tree below the return chain comes out deeper or shallower with the netlist
+# (0.29 ns apart at the slow corner between two syntheses of this top, one of them against the lane's
+# views of its placed stage), and the port budgets count
+# from the mean arrival of every register, which the lanes' registers dominate. A top that is late
+# misses hold at the control port's inputs, and one that is early at its outputs, which have less
+# room (14 ps short with the top 0.05 ns early in flat timing). After the tree, buffers go onto both
+# lane branches while the top's registers are later than the lanes' by more than a buffer, then onto
+# the registers' return while they are earlier, so the top ends level with the lanes or up to one
+# buffer later.
 proc mean_arrival { pins } {
   set sum 0.0
   foreach pin $pins {
@@ -54,20 +57,20 @@ foreach inst [$block getInsts] {
 set gap [register_lane_gap $lanes $insertion]
 utl::info FLW 985 "Top registers [format %+.3f $gap] ns against the lanes' after the tree."
 set added 0
-set later [expr { $gap > 0 }]
-while { abs($gap) > $step / 2 && ($gap > 0) == $later && $added < 12 } {
-  if { $later } {
-    foreach lane $lanes {
-      set pin [$lane findITerm clk]
-      set driver [[[$pin getNet] getFirstOutput] getInst]
-      lassign [$driver getLocation] x y
-      buffer_before $pin "[$lane getName]_clk_balance_buffer_$added" sg13g2_buf_8 $x $y
-    }
-  } else {
-    set first [[$block findInst clk_registers_return_buffer_0] findITerm A]
-    lassign [[$first getInst] getLocation] x y
-    buffer_before $first "clk_registers_balance_buffer_$added" sg13g2_buf_8 $x $y
+while { $gap > $step && $added < 12 } {
+  foreach lane $lanes {
+    set pin [$lane findITerm clk]
+    set driver [[[$pin getNet] getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    buffer_before $pin "[$lane getName]_clk_balance_buffer_$added" sg13g2_buf_8 $x $y
   }
+  incr added
+  set gap [register_lane_gap $lanes $insertion]
+}
+while { $gap < 0 && $added < 12 } {
+  set first [[$block findInst clk_registers_return_buffer_0] findITerm A]
+  lassign [[$first getInst] getLocation] x y
+  buffer_before $first "clk_registers_balance_buffer_$added" sg13g2_buf_8 $x $y
   incr added
   set gap [register_lane_gap $lanes $insertion]
 }
