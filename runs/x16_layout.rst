@@ -325,50 +325,38 @@ Not run or not judged here:
   the grade's top). A metal revision moves only the gate's input from tie to
   twin, so the distance costs wire but no new cell.
 
-Final netlist and clock balance
--------------------------------
+Clock balance after the tree
+----------------------------
 
-The runs above laid out the first synthesized netlist. The final RTL gives a
-netlist of the same logic with other net names (5,929 cells), and with the
-same settings its register tree came out two levels deeper (9 against 7,
-latency 1.22 to 1.35 ns against 0.98 to 1.10 ns in the flow). Flat timing of
-that layout (``make x16-flat-timing`` before 88be397) had the top's
-registers 0.44 ns after the lanes' at the slow corner (late means 3.295 and
-2.854 ns), and the control port's inputs missed hold in shift by 0.121 ns
-at the slow corner, 0.053 ns typical and 0.009 ns fast, since their budgets
-count from the mean arrival of every register. The sign-off's own timing,
-which sees the lanes through their views, passed the same layout.
+The four buffers on the root's way back suit one tree. In the development
+build the derivative's top had been synthesized while the lane's views were
+those of its placed stage (the first make rule's fault above; the views were
+restored, the netlist was not made again), a netlist of 5,929 cells whose
+register tree came out two levels deeper (9 against 7, latency 1.22 to
+1.35 ns against 0.98 to 1.10 ns in the flow). Flat timing of that layout had
+the top's registers 0.44 ns after the lanes' at the slow corner (late means
+3.295 and 2.854 ns), and the control port's inputs missed hold in shift by
+0.121 ns at the slow corner, 0.053 ns typical and 0.009 ns fast, since their
+budgets count from the mean arrival of every register. The sign-off's own
+timing, which sees the lanes through their views, passed the same layout.
 
-The four buffers on the root's way back had been chosen for one tree, so
-the balance now follows the built tree (``flow/bert_x16/post_cts.tcl``):
+The balance now follows the built tree (``flow/bert_x16/post_cts.tcl``):
 after the tree the flow compares the top's registers' mean arrival with each
 lane's ``clk`` pin plus the lane's own mean insertion at the slow corner
 (1.291 ns, the figure ``clock_arrival_clk_core_func_slow`` of lane_1066's
-sign-off run), and puts ``sg13g2_buf_8`` stages onto both lane branches
-while the top is later by more than half a stage (0.08 ns), or onto the
-registers' return while it is earlier. On the final netlist the tree left
-the top +0.363 ns late, and four balance buffers brought it to -0.032 ns.
+sign-off run). A first version aimed at level within half a stage. It put
+four buffers on the lane branches of the development netlist (+0.363 to
+-0.032 ns in the flow), and flat timing passed there (hold +0.008 ns). On
+the release netlist (5,923 cells, synthesized against the routed lane's
+views) it put one (+0.078 to -0.021 ns), which left the top 0.05 ns before
+the lanes in flat timing, and the outputs of the control port and
+``phy_ca`` missed hold at the fast corner by up to 14 ps (first release run
+at d411441, ``runs/release_1_6.rst``). Outputs have less room than inputs, so
+the balance now keeps the top level with the lanes or up to one stage
+(0.08 ns) later: buffers go onto the lane branches only while the top is
+more than a stage late, and onto the registers' return while it is early.
+The release netlist then takes no balance buffer, and flat timing reads the
+same clock arrivals as in the runs above (2.884 ns at the top, 2.823 and
+2.829 ns in the lanes, slow corner, development build at 33cf684).
 
-.. list-table:: The balanced layout (88be397), development build
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - flat clock arrival, slow corner (top, lane 0, lane 1)
-     - 3.275, 3.239, 3.248 ns
-   * - flat timing, every mode and corner
-     - passes: setup +0.598 ns (func, slow), hold +0.008 ns (shift,
-       fast), SRAM outputs +0.598 ns, gate enables +0.871 and +0.217 ns
-   * - sign-off (``bert_x16``, whole run with ``--record``)
-     - SIGNOFF PASS, 30 checks: setup +0.598 ns, hold +0.031 ns, 207,918
-       um2 of cells, DRC and LVS clean, levels against lane_1066's run
-   * - power at the typical corner (``make x16-power-check``)
-     - compare 63.01, sweep 113.27, mbist 77.57 mW, IR drop at most 0.49%
-   * - current density at the sweep, fast corner (115.3 mW)
-     - worst ratio 0.240 (Metal1 at cell pins); TopMetal2 fed at one end
-       0.238; TopVia2 0.028
-
-The sign-off's DRC, LVS and ``levels`` failed in one run of the development
-build whose lane_1066 run had judged another copy of the lane's GDS (the
-lane's folder had been restored from another build). With the lane's run of
-the same file they passed, and a clean build runs both in the same tree.
+The release run's figures of this layout are in ``runs/release_1_6.rst``.
