@@ -40,19 +40,19 @@ bert_x16,bench_cycles,3240
 bert_x16,bench_lane_bits_per_cycle,64
 bert_x16,bench_mbist_cycles,5142
 bert_x16,bench_strobe_loop_cycles,3
-bert_x16,cell_area_um2,207918
+bert_x16,cell_area_um2,202541
 bert_x16,core_area_um2,3.79234e+06
 bert_x16,die_area_um2,3.82754e+06
 bert_x16,excepted_endpoints,24
 bert_x16,exceptions,12
-bert_x16,hold_slack_ns,0.031374
+bert_x16,hold_slack_ns,0.030764
 bert_x16,max_delays_ns,7.5
 bert_x16,period_ns,7.5
-bert_x16,power_mw,113.266
-bert_x16,setup_slack_ns,0.598472
-bert_x16,synth_cells,5929
-bert_x16,timed_endpoints,18226
-bert_x16,wire_length_um,1.02516e+06
+bert_x16,power_mw,112.679
+bert_x16,setup_slack_ns,0.585151
+bert_x16,synth_cells,5923
+bert_x16,timed_endpoints,18190
+bert_x16,wire_length_um,944496
 lane,bench_channel_bits_per_cycle,256
 lane,bench_cycles,3372
 lane,bench_lane_bits_per_cycle,64
