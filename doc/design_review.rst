@@ -890,8 +890,8 @@ Derivative: the 16-bit channel, ``bert_x16``
 These rows come from the review of the derivative's plan against the
 released project: the floorplan and pin order notes, the test note, the
 top's RTL, the bench, the sign-off configurations, the reference hash lists,
-the Makefile and release 1.5's power figures. Figures are from the
-development build at 88be397 unless a release run is named.
+the Makefile and release 1.5's power figures. Figures are from the release
+1.6 run (``runs/release_1_6.rst``) unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -922,7 +922,8 @@ development build at 88be397 unless a release run is named.
        12 chains and four-state check
      - passes (the same runs, CHECK and FIGURE lines before and after;
        ``bert_1066`` coverage 99.18% and 98.46%, mutants 27 of 30 and 19 of
-       20; ``bert_x16`` bench 10 of 10 runs, channel 128 bits a cycle,
+       20 (``runs/bench_lanes.rst``); ``bert_x16`` bench 10 of 10 runs,
+       coverage 99.18% and 98.46%, mutants 27 of 30 and 16 of 20, channel 128 bits a cycle,
        BIST 5,142 cycles, guard at 12 wrappers with 120 select changes,
        SCAN PASS through 12 chains)
    * - D2
@@ -936,8 +937,8 @@ development build at 88be397 unless a release run is named.
        derivative's own (``make x16-power-windows``).
      - ``make x16-power-check`` at the three scenarios, with its fault
        case
-     - passes (compare 63.01, sweep 113.27, mbist 77.57 mW; IR drop at
-       most 0.49%)
+     - passes (compare 62.40, sweep 112.68, mbist 76.92 mW; IR drop at
+       most 0.48%)
    * - D3
      - Release 1.5's released top and the lane's views were in no
        reference hash, though the derivative shares the patches, hooks,

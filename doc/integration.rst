@@ -672,24 +672,28 @@ derivative's own and must not be mixed with those of ``bert``.
 Figures from the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+From the release 1.6 run (``make signoff`` of commit 33cf684).
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
    * - sign-off of ``bert_x16`` and ``lane_1066``
-     - not run yet
+     - SIGNOFF PASS at both (30 checks each) in the release 1.6 run
    * - flat timing, worst setup and hold slack
-     - not run yet
+     - setup +0.585 ns (func, slow), hold +0.031 ns (shift, fast)
    * - insertion delay from ``clk``, slow and fast corners
-     - not run yet
+     - mean register arrival 2.884 ns (top), 2.823 and 2.829 ns (lanes) at
+       the slow corner, 1.296, 1.294 and 1.299 ns at the fast corner
    * - power at compare, sweep and mbist
-     - not run yet
+     - 62.40, 112.68 and 76.92 mW (at most 65.7, 117.1 and 80.5)
    * - static IR drop at the top, sweep
-     - not run yet
+     - 0.473%
    * - current density, worst ratio to the limit
-     - not run yet
+     - 0.237 (a TopMetal2 strap fed at one end) at 114.6 mW, sweep, fast
+       corner
    * - memory BIST cycles (bench run mbist)
-     - not run yet
+     - 5,142
    * - spare cells and clusters of the top
-     - not run yet
+     - 496 cells in 31 clusters (6,806 um2)

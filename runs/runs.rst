@@ -443,3 +443,25 @@ Runs
      -
      - 3,827,544 die
      - x16_handoff.rst
+   * - release 1.6, first make signoff from a clean checkout (d411441)
+     - lane / bert / lane_1066 / bert_1066 / bert_x16
+     - every sign-off run passed; the derivative's flat timing missed output
+       hold at the fast corner (top 0.05 ns before its lanes); stopped
+     - bert_x16 +0.580, flat +0.585
+     - 0
+     - bert_x16 +0.031; flat -0.014 (fast)
+     - 0
+     - 0
+     - 3,827,543 die
+     - release_1_6.rst
+   * - release 1.6, make signoff from a clean checkout (33cf684), release commit d3da00b
+     - lane / bert / lane_1066 / bert_1066 / bert_x16
+     - every configuration SIGNOFF PASS, all 82 own-check steps passed,
+       exit 0 in 3,680 s
+     - +0.494 / +0.255 / +0.639 / +0.563 / +0.585; flat +0.402 / +0.563 / +0.585
+     - 0
+     - +0.062 / +0.073 / +0.060 / +0.068 / +0.031; flat +0.015 / +0.068 / +0.031
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades, 3,827,543 die (bert_x16)
+     - release_1_6.rst

@@ -14,37 +14,43 @@ its strobe delay on the sampled strobe edge. The design holds 22 SRAMs.
 
 ![The top level after routing: four lanes in a column on the west edge, the north band with the program and results SRAMs, the spine on the east edge](doc/images/bert_final.png)
 
-This is **release 1.5**, commit de21f82: two speed grades of the block,
-built from one tree. The 1,000 MT/s grade is release 1.1 as released (release
-1.0's routed layouts with one functional ECO on the top, `doc/eco.rst`). The
-1,066 MT/s grade (core clock 7.5 ns, `doc/speed_grade.rst`) is now metal
-revision 1: release 1.4's routed lane and top, with spare cells in both
-levels (`doc/spares.rst`), are the grade's base, checked against their
-reference hashes in every build, and the top carries the block's
-identification at offset 0x0C0 (0x4A422101: product code 0x4A42, speed grade
-2, base-layer revision 1, metal revision 1), added as a metal-only ECO on that
-base with 11 spare cells (`doc/metal_eco.rst`, *Interface specification*,
-section Identification). The metal flow now adds registers with their reset,
-builds a fix from the kinds that the nearby clusters hold, and takes its
-routed timing as the sign-off does; the supply grids of both levels of both
-grades are checked for DC current density (`doc/electromigration.rst`). The
-grade is a drop-in for release 1.4, with the same outline, pins, pin order,
-clocks, base layers and targets. `signoff/pending` is empty.
+This is **release 1.6**, commit d3da00b: two speed grades of the block and a
+16-bit channel derivative, built from one tree. The 1,000 MT/s grade is
+release 1.1 as released (release 1.0's routed layouts with one functional ECO
+on the top, `doc/eco.rst`). The 1,066 MT/s grade (core clock 7.5 ns,
+`doc/speed_grade.rst`) is release 1.5 as released: release 1.4's routed lane
+and top with spare cells (`doc/spares.rst`), and the block's identification
+at offset 0x0C0 (0x4A422101) as a metal-only ECO on that top
+(`doc/metal_eco.rst`). Release 1.5's released top and the grade's lane views
+now join the reference hashes that every build checks, beside release 1.1's
+and 1.4's.
+
+New in release 1.6 is `bert_x16`, the digital core of a second tester chip
+for 16-bit channels: the grade's top functions over two of the grade's
+hardened lanes, on a die of its own (2,300.4 x 1,663.86 um). The lane is
+release 1.4's routed lane reused as it stands, through its GDS, abstract and
+timing views, and no lane is laid out for the derivative. Its RTL is the
+grade's base RTL with a lane count, as a patch in its own build
+(`x16/bert_x16.patch`, *Interface specification*, section 16-bit channel),
+and it reads 0x4A582100 at 0x0C0 (product code 0x4A58, speed grade 2, base
+revision 1, metal revision 0). Lanes 0 and 1, their PHY pins, the monitor
+keep-out and `clk` stand where they stand on the 32-bit block; the top's
+registers are balanced against the lanes' insertion delay after the clock
+tree is built (`runs/x16_layout.rst`). The bench takes the top module and the
+lane count as defines, with the 32-bit block's runs unchanged
+(`runs/bench_lanes.rst`). `signoff/pending` is empty.
 
 One `make signoff GRADE_SIGNOFF_ARGS=--record` from a clean checkout of
-commit de21f82 (empty build and home folders, 3,789 s, exit status 0) built
-release 1.1, release 1.4's base layouts of the grade and the identification's
-ECO, and gave SIGNOFF PASS at `lane` (30 checks), `bert` (32), `lane_1066`
-(30) and `bert_1066` (31, the ECO's top, `frozen` with `base_layers` against
-release 1.4's routed top among them); the lane's metal test change passed all
-23 checks of its run, and every own check of both grades passed (60 steps).
-Its recorded rows equal the committed ones, and `signoff run --release` on
-that build at de21f82 gave SIGNOFF PASS at all four configurations
-(`runs/release_1_5.rst`). The commits after de21f82 change notes only.
-A first release commit, d1d45ab, passed the same runs, but CI failed above it
-in the metal ECO's wire summary, a pipe into `head` that breaks when Python
-writes unbuffered; de21f82 writes the summary to a file first, and the run
-was repeated on it with the same figures (`runs/release_1_5.rst`).
+commit 33cf684 (empty build and home folders, 3,680 s, exit status 0) built
+release 1.1, release 1.4's base layouts of the grade, release 1.5's
+identification ECO and the derivative's top, and gave SIGNOFF PASS at `lane`
+(30 checks), `bert` (32), `lane_1066` (30), `bert_1066` (31) and `bert_x16`
+(30); release 1.1's, 1.4's and 1.5's hash checks passed, and every own check
+of the grades and the derivative passed (82 steps). `signoff run
+--release` at d3da00b gave SIGNOFF PASS at all five configurations
+(`runs/release_1_6.rst`). The commits after d3da00b change notes only.
+
+![The 16-bit derivative bert_x16 after routing: two lanes at the 32-bit block's lane 0 and 1 origins, the north band above the clock channel, the spine on the east edge](doc/images/bert_x16_final.png)
 
 ![The 1,066 MT/s top of release 1.5 around the control port: the spare clusters (green), the revision cells (yellow) and the nets that the identification routed again (cyan)](doc/images/bert_1066_ident.png)
 
@@ -54,41 +60,41 @@ was repeated on it with the same figures (`runs/release_1_5.rst`).
 
 ## Targets and results
 
-Figures come from the release 1.5 run (`make signoff` of commit de21f82,
-`runs/release_1_5.rst`); the 1,000 MT/s column is release 1.1's, which that
-run repeated. Bench figures are the sign-off `bench` check's, and the bench
+Figures come from the release 1.6 run (`make signoff` of commit 33cf684,
+`runs/release_1_6.rst`); the 1,000 MT/s column is release 1.1's and the
+1,066 MT/s column release 1.5's, which that run repeated. Bench figures are the sign-off `bench` check's, and the bench
 runs at each grade's own period.
 
-| target | specification | 1,000 MT/s (release 1.1) | 1,066 MT/s (release 1.5) | run |
-| --- | --- | --- | --- | --- |
-| die area (locked goal) | lane at most 1,509,000 um2, top at most 6,985,000 um2 | 1,508,371 um2 (2,204.64 x 684.18 um), 6,984,014 um2 (2,300.4 x 3,036 um) | the same outline, pins and pin order (sign-off `frozen` against release 1.4's routed top, which release 1.4 held to 1.1's) | sign-off `goals`, `frozen` |
-| core clock, slow corner with OCV | 125 MHz and 133.3 MHz | setup slack +0.494 ns (lane), +0.255 ns (top), +0.402 ns flat | +0.639 ns (lane), +0.563 ns (top), +0.563 ns flat | sign-off `slack`, `make flat-timing` |
-| control clock, scan shift | 62.5 and 66.7 MHz, 50 MHz | met in func, mbist and shift at every corner | met in func, mbist and shift at every corner | sign-off `slack` |
-| hold, also at the fast corner | 50 ps uncertainty | +0.062 ns (lane), +0.073 ns (top), +0.015 ns flat | +0.060 ns (lane), +0.068 ns (top), +0.068 ns flat | sign-off `slack`, `make flat-timing` |
-| lane throughput | 64 bits per cycle | 64 | 64 | bench run workload |
-| channel throughput | 256 bits per cycle | 256 (32 Gb/s) | 256 (34.1 Gb/s) | bench run workload |
-| strobe loop | at most 4 cycles pin to pin | 3 | 3 | bench run strobe |
-| memory BIST | all 22 SRAMs in at most 30,000 cycles | 5,142 cycles | 5,142 cycles | bench run mbist |
-| alignment candidates | 3 to 9 a lane | 3 | 3 | `runs/first_synthesis.rst` |
-| cells | about 130,000 | 109,738 synthesized (4 x 25,650 lane, 7,138 top) | 101,254 synthesized for the base (4 x 23,769 lane, 6,178 top; the ECO's netlist 6,200) with 871 and 271 clock gates, and 3,632 spare cells; no cell added in metal | sign-off `size`, `frozen`, spare report |
-| partition utilization | 62% at the floorplan | 61.4% (68.1% after scan, tree and repair) | 62.32% with the spares (61.59% without) | `make check-floorplan`, sign-off `placement` |
-| channels between lanes | at most 40 um | 5.04, 15.12 and 5.04 um | the same | `make check-floorplan` |
-| SRAM path setup slack | at least 0.3 ns | +0.542 ns (outputs), +4.005 ns (inputs), flat | +0.638 ns (outputs), +4.234 ns (inputs), flat; gate enables +0.563 ns | `make flat-timing` |
-| scan chains | 20, each within 10% of its level's mean | lane 1,594 to 1,595, top 523 to 524; all 20 shift correctly | lane 1,597, top 523 to 524; all 20 shift correctly through the gated flops; 227 spare flops on no chain | `make check-floorplan`, `make scan-sim` |
-| static IR drop | 3% a rail (2% lane, 1% top) | 0.11% (lane), 0.65% (top) | 0.13% (lane), 0.67% (top), at the sweep | sign-off `ir` |
-| power, typical corner, by scenario | 1,066 MT/s: 30% less than release 1.2 on compare, 15% in the sweep, no scenario more; within 2% of release 1.3 | 51.7 mW a lane, 222.5 mW top (estimates) | compare 27.4 mW a lane, 119.2 mW top (at most 37.9 and 163.7); sweep 52.3 and 219.4 mW (at most 57.65 and 246.13); mbist 29.4 and 137.7 mW (release 1.2: 54.1/233.9, 67.8/289.6, 57.3/254.7); against release 1.3 lane +1.9%, +1.0%, +1.6% and top +1.6%, +0.9%, +1.3% | sign-off `power`, `make GRADE=1066 power-check` |
-| current density of the supply grids | DC limits of the kit's technology LEF, each layer, at the highest current | lane 0.68, top 0.20 (Metal1), TopVia2 onto a lane 0.38, at 81.0 and 344.1 mW (sweep, fast corner) | lane 0.68, top 0.29 (Metal1), TopVia2 onto a lane 0.32, at 65.0 and 272.4 mW (sweep, fast corner); the top fed at its TopMetal2 pins | `make em-check` |
-| spare cells | about 2% of the lane's cell area, a cluster of the common fix cells with one scan flop on the free-running tree | none | lane 47 clusters (752 cells, 10,318 um2), top 39 (624 cells, 8,562 um2); every spare in its planned place, inputs tied, flops clocked from `clk` | `make GRADE=1066 spare-report` |
-| identification | read-only at 0x0C0: product code, speed grade, base-layer and metal revision | none (0x0C0 reads 0) | 0x4A422101 read on the patched RTL, the synthesized, routed and hand-off netlists; metal revision 1 with bit 0 on its twin, each twin 1.92 um from its tie | `make GRADE=1066 identification-sim identification-sim-synth identification-sim-handoff`, `make metal-ident-revision` |
-| metal-only ECO, top (released) | the identification on release 1.4's routed top, whole sign-off | - | SIGNOFF PASS at `bert_1066` (31 checks, `frozen` with `base_layers`); 7 OR terms and bit 0's move, 11 spares in 3 clusters (farthest 132.6 um), the select and its buffer at 8 loads each, 32 pins moved, 32 nets rerouted, 0 cells added, removed or moved in the flow (`cells_added` 1 at sign-off, the twin's first connection); setup +0.563 and hold +0.068 ns before and after; flat timing passes | `make metal-ident`, sign-off `bert_1066` |
-| metal-only ECO, lane | a test change with a spare flop on the lane's reset, logic, timing, layout and decks | - | all 23 checks pass; 1 spare flop and 19 gates in 5 clusters (release 1.4: 21 spares in 11), farthest 179.4 um (332.5 um), 58 nets routed again; setup +0.639 to +0.393 ns, the read path +0.436 ns (release 1.4: +0.234 ns), hold +0.060 ns | `make metal-rehearsal-lane` |
-| ECO timing against sign-off | the route stage's slack through the moved pins within 0.05 ns of the sign-off's | - | top: setup +1.815 against +1.834 ns, hold +0.327 against +0.322 ns; lane test change: +0.405 against +0.436 ns, +0.278 against +0.274 ns | `make metal-timing-compare` |
-| DRC, LVS, antennas | clean | clean at both levels | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
-| coverage | 90% of lines and branches | 99.1% and 98.5% (lane), 99.4% and 98.4% (top) | 98.8% and 98.6% (lane), 99.2% and 98.5% (top), on the identification's RTL | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | lane and top 27 of 30 and 19 of 20 | sign-off `mutants` |
-| BIST select guard | no enable or address change 4 cycles before and after each change | all 22 wrappers, held at least 6 cycles | the same on the revision's RTL, at 7.5 ns | `make guard` |
-| equivalence | routed netlist equal to the RTL | proved at both levels | proved at both levels | sign-off `equiv`, `rtl` |
-| antennas across the lane edge | clean in the merged GDS | no item in the strict deck | no item in the strict deck | `make antenna-strict` |
+| target | specification | 1,000 MT/s (release 1.1) | 1,066 MT/s (release 1.5) | 16-bit derivative `bert_x16` (release 1.6) | run |
+| --- | --- | --- | --- | --- | --- |
+| die area (locked goal) | lane at most 1,509,000 um2, top at most 6,985,000 um2 | 1,508,371 um2 (2,204.64 x 684.18 um), 6,984,014 um2 (2,300.4 x 3,036 um) | the same outline, pins and pin order (sign-off `frozen` against release 1.4's routed top, which release 1.4 held to 1.1's) | 3,827,543 um2 (2,300.4 x 1,663.86 um), at most 3,830,000 um2 | sign-off `goals`, `frozen` |
+| core clock, slow corner with OCV | 125 MHz and 133.3 MHz | setup slack +0.494 ns (lane), +0.255 ns (top), +0.402 ns flat | +0.639 ns (lane), +0.563 ns (top), +0.563 ns flat | +0.585 ns (top), +0.585 ns flat | sign-off `slack`, `make flat-timing` |
+| control clock, scan shift | 62.5 and 66.7 MHz, 50 MHz | met in func, mbist and shift at every corner | met in func, mbist and shift at every corner | met in func, mbist and shift at every corner, flat too | sign-off `slack` |
+| hold, also at the fast corner | 50 ps uncertainty | +0.062 ns (lane), +0.073 ns (top), +0.015 ns flat | +0.060 ns (lane), +0.068 ns (top), +0.068 ns flat | +0.031 ns (top), +0.031 ns flat | sign-off `slack`, `make flat-timing` |
+| lane throughput | 64 bits per cycle | 64 | 64 | 64 | bench run workload |
+| channel throughput | 256 bits per cycle | 256 (32 Gb/s) | 256 (34.1 Gb/s) | 128 (17.1 Gb/s), the locked goal for two lanes | bench run workload |
+| strobe loop | at most 4 cycles pin to pin | 3 | 3 | 3 | bench run strobe |
+| memory BIST | all 22 SRAMs in at most 30,000 cycles | 5,142 cycles | 5,142 cycles | its 12 SRAMs in 5,142 cycles | bench run mbist |
+| alignment candidates | 3 to 9 a lane | 3 | 3 | 3 | `runs/first_synthesis.rst` |
+| cells | about 130,000 | 109,738 synthesized (4 x 25,650 lane, 7,138 top) | 101,254 synthesized for the base (4 x 23,769 lane, 6,178 top; the ECO's netlist 6,200) with 871 and 271 clock gates, and 3,632 spare cells; no cell added in metal | 5,923 synthesized for the top over 2 lanes of the grade, with 496 spare cells | sign-off `size`, `frozen`, spare report |
+| partition utilization | 62% at the floorplan | 61.4% (68.1% after scan, tree and repair) | 62.32% with the spares (61.59% without) | the grade's lane as it stands | `make check-floorplan`, sign-off `placement` |
+| channels between lanes | at most 40 um | 5.04, 15.12 and 5.04 um | the same | 5.04 um between the lanes, 15.12 um above lane 1 | `make check-floorplan` |
+| SRAM path setup slack | at least 0.3 ns | +0.542 ns (outputs), +4.005 ns (inputs), flat | +0.638 ns (outputs), +4.234 ns (inputs), flat; gate enables +0.563 ns | +0.585 ns (outputs), +4.234 ns (inputs), flat; gate enables +0.871 ns | `make flat-timing` |
+| scan chains | 20, each within 10% of its level's mean | lane 1,594 to 1,595, top 523 to 524; all 20 shift correctly | lane 1,597, top 523 to 524; all 20 shift correctly through the gated flops; 227 spare flops on no chain | 12: lane 1,597, top 470 to 471; all 12 shift correctly | `make check-floorplan`, `make scan-sim` |
+| static IR drop | 3% a rail (2% lane, 1% top) | 0.11% (lane), 0.65% (top) | 0.13% (lane), 0.67% (top), at the sweep | 0.47% (top), at the sweep | sign-off `ir` |
+| power, typical corner, by scenario | 1,066 MT/s: 30% less than release 1.2 on compare, 15% in the sweep, no scenario more; within 2% of release 1.3 | 51.7 mW a lane, 222.5 mW top (estimates) | compare 27.4 mW a lane, 119.2 mW top (at most 37.9 and 163.7); sweep 52.3 and 219.4 mW (at most 57.65 and 246.13); mbist 29.4 and 137.7 mW (release 1.2: 54.1/233.9, 67.8/289.6, 57.3/254.7); against release 1.3 lane +1.9%, +1.0%, +1.6% and top +1.6%, +0.9%, +1.3% | compare 62.4 mW, sweep 112.7 mW, mbist 76.9 mW (at most 65.7, 117.1 and 80.5: two lanes of release 1.5 and the top's own figure, 2% to spare) | sign-off `power`, `make GRADE=1066 power-check` |
+| current density of the supply grids | DC limits of the kit's technology LEF, each layer, at the highest current | lane 0.68, top 0.20 (Metal1), TopVia2 onto a lane 0.38, at 81.0 and 344.1 mW (sweep, fast corner) | lane 0.68, top 0.29 (Metal1), TopVia2 onto a lane 0.32, at 65.0 and 272.4 mW (sweep, fast corner); the top fed at its TopMetal2 pins | top 0.19 (Metal1 at cell pins), a TopMetal2 strap fed at one end 0.24, at 114.6 mW (sweep, fast corner) | `make em-check` |
+| spare cells | about 2% of the lane's cell area, a cluster of the common fix cells with one scan flop on the free-running tree | none | lane 47 clusters (752 cells, 10,318 um2), top 39 (624 cells, 8,562 um2); every spare in its planned place, inputs tied, flops clocked from `clk` | top 496 cells in 31 clusters (6,806 um2), every spare in its planned place | `make GRADE=1066 spare-report` |
+| identification | read-only at 0x0C0: product code, speed grade, base-layer and metal revision | none (0x0C0 reads 0) | 0x4A422101 read on the patched RTL, the synthesized, routed and hand-off netlists; metal revision 1 with bit 0 on its twin, each twin 1.92 um from its tie | 0x4A582100 from the RTL, read on the RTL, the synthesized, routed and hand-off netlists; metal revision 0 from its 8 ties, each twin 1.92 um away | `make GRADE=1066 identification-sim identification-sim-synth identification-sim-handoff`, `make metal-ident-revision` |
+| metal-only ECO, top (released) | the identification on release 1.4's routed top, whole sign-off | - | SIGNOFF PASS at `bert_1066` (31 checks, `frozen` with `base_layers`); 7 OR terms and bit 0's move, 11 spares in 3 clusters (farthest 132.6 um), the select and its buffer at 8 loads each, 32 pins moved, 32 nets rerouted, 0 cells added, removed or moved in the flow (`cells_added` 1 at sign-off, the twin's first connection); setup +0.563 and hold +0.068 ns before and after; flat timing passes | - | `make metal-ident`, sign-off `bert_1066` |
+| metal-only ECO, lane | a test change with a spare flop on the lane's reset, logic, timing, layout and decks | - | all 23 checks pass; 1 spare flop and 19 gates in 5 clusters (release 1.4: 21 spares in 11), farthest 179.4 um (332.5 um), 58 nets routed again; setup +0.639 to +0.393 ns, the read path +0.436 ns (release 1.4: +0.234 ns), hold +0.060 ns | - | `make metal-rehearsal-lane` |
+| ECO timing against sign-off | the route stage's slack through the moved pins within 0.05 ns of the sign-off's | - | top: setup +1.815 against +1.834 ns, hold +0.327 against +0.322 ns; lane test change: +0.405 against +0.436 ns, +0.278 against +0.274 ns | - | `make metal-timing-compare` |
+| DRC, LVS, antennas | clean | clean at both levels | clean at both levels | clean | sign-off `drc`, `lvs`, `antenna` |
+| coverage | 90% of lines and branches | 99.1% and 98.5% (lane), 99.4% and 98.4% (top) | 98.8% and 98.6% (lane), 99.2% and 98.5% (top), on the identification's RTL | 99.2% and 98.5% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | lane and top 27 of 30 and 19 of 20 | 27 of 30 and 16 of 20 | sign-off `mutants` |
+| BIST select guard | no enable or address change 4 cycles before and after each change | all 22 wrappers, held at least 6 cycles | the same on the revision's RTL, at 7.5 ns | all 12 wrappers, 120 select changes | `make guard` |
+| equivalence | routed netlist equal to the RTL | proved at both levels | proved at both levels | proved | sign-off `equiv`, `rtl` |
+| antennas across the lane edge | clean in the merged GDS | no item in the strict deck | no item in the strict deck | no item in the strict deck | `make antenna-strict` |
 
 Release 1.1's ECO figures (76 cells added, 55 removed, none moved, the lanes
 equal to 1.0's by hash) are in `doc/eco.rst`. The 1,066 MT/s grade's gaps at
@@ -206,6 +212,24 @@ Closed:
   grades. The top rehearsal of release 1.4 (revision 0 to 1) is superseded by
   the identification and retired with its configuration and recorded rows.
 
+- Release 1.6, the 16-bit channel derivative `bert_x16` (the design review's
+  section of the same name, D1 to D3; *Interface specification*, section
+  16-bit channel; `runs/x16_synthesis.rst`, `runs/x16_layout.rst`,
+  `runs/x16_handoff.rst`, `runs/bench_lanes.rst`): release 1.5's released
+  top and the grade's lane views in the reference hashes that every build
+  checks (`make release-1.5-check`); the derivative's RTL as a patch on the
+  grade's base RTL in its own build, with the lane RTL checked equal to the
+  grade's; the bench, reference model, PHY model, scan, four-state benches
+  and BIST select guard for any lane count and top, the 32-bit block's runs
+  unchanged; `GRADE=x16` for the derivative's build, flow, checks and
+  hand-off set; its floorplan on the 32-bit block's lower part with a
+  keep-out check on lane 1's blockage and a pin check against release 1.5's
+  routed top; the top's clock balanced against the lanes' insertion after
+  the tree; its power windows, scenarios and caps, its grid in the current
+  density check, its identification on four netlists, and its hand-off set
+  with integration notes and pin order. The current density note gives the
+  kit's process specification as the source of the cut-layer limits.
+
 Open: nothing is listed in `signoff/pending`. Open outside the sign-off:
 
 - The design review's finding P3 rests on the ungated SRAM read-data lists;
@@ -245,6 +269,24 @@ Open: nothing is listed in `signoff/pending`. Open outside the sign-off:
   timing and the port budgets' mean arrivals; the tree balances them with
   the other registers.
 
+- The testbench was unlocked for the derivative and is not in the lock
+  at release 1.6, which holds the five limits files only.
+- The derivative's flat hold margin is small at the fast corner (+0.031 ns
+  in shift in the release run). The clock balance rests
+  on the lane's mean insertion at the slow corner from lane_1066's own run
+  (1.291 ns) and on the flow's wire estimate, which read the top 0.03 ns
+  later than flat timing did in the first release run
+  (`runs/x16_layout.rst`).
+- The lanes under the derivative are not run again in the current density
+  check with the derivative's own landings; only its top grid is.
+- The derivative's revision read gates stand 6 to 192 um from their ties
+  (34 to 92 um on the grade's top), so a metal revision costs more wire
+  there.
+- The first records of the derivative's layout and hand-off set
+  (`runs/x16_layout.rst`, `runs/x16_handoff.rst`) include runs on a netlist
+  that had been synthesized against the lane's placed-stage views in a
+  development build; the release run is the figure of record.
+
 Known limits, with their figures, are in the integration notes (section
 Known limits): Liberty of the functional mode only, the 1,000 MT/s lane
 view's pessimistic `rst_n` arc (the grade's view leaves out the bypass leg),
@@ -259,8 +301,9 @@ Release 1.0 is commit 3acb456 (`runs/release.rst`), release 1.1 commit
 1f7b51f (`runs/release_1_1.rst`), release 1.2 commit d9f437c
 (`runs/release_1_2.rst`), release 1.3 commit 4c407af
 (`runs/release_1_3.rst`), release 1.4 commit 33c11fe
-(`runs/release_1_4.rst`) and release 1.5 commit de21f82
-(`runs/release_1_5.rst`). Release 1.4 replaced release 1.3's layouts of the
+(`runs/release_1_4.rst`), release 1.5 commit de21f82
+(`runs/release_1_5.rst`) and release 1.6 commit d3da00b
+(`runs/release_1_6.rst`). Release 1.4 replaced release 1.3's layouts of the
 1,066 MT/s grade under the same names (`lane_1066`, `bert_1066`), and release
 1.5 keeps release 1.4's layouts as the grade's base and signs off the
 identification's ECO top as `bert_1066`. The layouts of release 1.2 or 1.3,
@@ -277,7 +320,11 @@ This tree also builds release 1.4's base layouts themselves: `make GRADE=1066
 flow` builds the grade's lane and top as release 1.4 released them, and the
 release 1.4 check compares their routed files with the reference hashes of
 that release's run (`runs/release_1.4.sha256`). `make metal-ident` then puts
-the identification on the top. It builds release 1.1 as released as well:
+the identification on the top. Release 1.5's identification ECO is rebuilt as released too, and its routed
+files, synthesized netlist and the grade's lane views are compared with
+release 1.5's reference hashes (`runs/release_1.5.sha256`). `make GRADE=x16
+flow` then builds the derivative's top on the grade's routed lane. It builds
+release 1.1 as released as well:
 `make flow` builds release 1.0's layouts from the frozen RTL and flow, which
 the ECO's start check compares file by file with 1.0's, and the ECO on the
 top, whose routed files the release 1.1 check then compares with their
@@ -292,10 +339,13 @@ corner, the stand-alone SDC of each mode at the slow and fast corners (at
 reports and a manifest with each file's sha256, the commit and the grade.
 The 1,066 MT/s set is written from the released top, the identification's
 ECO, and holds each level's spare report and the ECO's report of the spares
-it used. The chip team reads `doc/integration.rst` (section Speed grades),
+it used. The derivative has its own set in `build/handoff_x16`
+(`make GRADE=x16 handoff`), named after `bert_x16`, with the grade's lane
+views and the top's spare report. The chip team reads `doc/integration.rst`
+(sections Speed grades and 16-bit channel),
 `doc/handoff.rst`, `doc/handoff_sdc.rst` and `doc/test.rst` with it.
 
-To build both sets from a clean checkout, with the machine's tools in place
+To build every set from a clean checkout, with the machine's tools in place
 (below):
 
     make signoff
@@ -312,7 +362,8 @@ which the 1,066 MT/s grade builds on too, with the power revision's enable
 patch in `power/` and the revision register's patch in `spare/` (review
 table, M1) applied on top in the grade's build only. The metal revision 1 and
 identification patches in `metal/` go on the metal ECO's own copy of that RTL
-only (review table, I1). The
+only (review table, I1), and the derivative's patch in `x16/` on its own
+copy of the grade's base RTL, which must leave the lane RTL as it is. The
 pin order of both levels, in the PHY's lane and bit order on the west edge
 and on the north edge, is in `doc/pin_order.rst`; the die is
 2,300.4 x 3,036 um (6.98 mm2), derived in `doc/plan.rst` from the lanes at
@@ -323,7 +374,8 @@ a failing test.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`)
-of all four configurations (`lane`, `bert`, `lane_1066`, `bert_1066`), and
+of all five configurations (`lane`, `bert`, `lane_1066`, `bert_1066`,
+`bert_x16`), and
 for each grade the layout flow at full size through detailed routing and GDS
 at both levels with routed timing in every mode, `signoff run --early` on
 each placed DEF, the floorplan and scan check, equivalence of the routed
@@ -340,15 +392,21 @@ the lane's test change through detailed routing (`make metal
 METAL_ECO=lane_status`), the spare report and revision checks of the base,
 the bench's reads of the register's offset, release 1.1's and release 1.4's
 hash checks, and the fault cases of each, the current density check's among
-them. The fault case of the ECO timing comparison reads a sign-off run, so it
-runs in `make signoff` only. A dry run on a clean clone of de21f82, with an
-empty home folder and Python unbuffered (`PYTHONUNBUFFERED=1`), gave 58
-passed, 0 failed in 1,419 s (`runs/release_1_5.rst`).
+them, and release 1.5's hash check. For the derivative it runs its
+top through detailed routing and GDS with the floorplan, pin, spare and
+revision checks, `signoff run --early`, equivalence of the routed netlist,
+the guard at its 12 wrappers, the four-state check, the identification on
+its RTL, synthesized and routed netlists, its power windows, the shift
+simulation of its 12 chains and the fault cases of each. The fault case of
+the ECO timing comparison reads a sign-off run, so it runs in `make signoff`
+only. A dry run on a clean clone of 33cf684, with an empty home folder and
+Python unbuffered (`PYTHONUNBUFFERED=1`), gave 77 passed, 0 failed in
+1,455 s (`runs/release_1_6.rst`).
 The whole sign-off runs, flat timing, the strict antenna check, the power
 scenarios, the current density check of the four grids, the comparison of
 the ECOs' routed timing with their sign-off runs, the lane test change's
-sign-off run and the hand-off sets of both grades are left to `make
-signoff`.
+sign-off run, the derivative's flat timing and power check and the hand-off
+sets are left to `make signoff`.
 
 Other targets:
 
@@ -356,6 +414,13 @@ Other targets:
 | --- | --- |
 | `make flow` | release 1.0's layouts of both levels from the frozen RTL, then the ECO on the top (`make eco`) |
 | `make GRADE=1066 TARGET` | the 1,066 MT/s grade's own build of the target, in `build/lane_1066`, `build/bert_1066` and folders ending in `_1066` |
+| `make GRADE=x16 TARGET` | the 16-bit derivative's build of the target (`flow`, `early-bert`, `scan-sim`, `handoff`, `flat-timing`, `antenna-strict`), in `build/bert_x16` and folders ending in `_x16`, over the grade's lane |
+| `make x16-rtl`, `make x16-route` | the derivative's RTL copy in `build/x16/rtl` (with `x16-rtl-fault`), and its top through GDS with routed timing and the floorplan, pin, spare and revision checks |
+| `make x16-check-floorplan` | the derivative's floorplan on lane 1's blockage and its pins against release 1.5's routed top; `x16-check-floorplan-fault` on a moved keep-out, a wire over it and a moved pin |
+| `make x16-flat-timing`, `x16-power-check`, `x16-power-windows` | the derivative flat with both lanes, its three power scenarios against their caps, and its power windows from its own bench runs; fault cases `x16-flat-timing-fault`, `x16-power-check-fault` |
+| `make x16-guard`, `x16-xcheck`, `guard-unbound-fault` | the guard at the derivative's 12 wrappers, its four-state check, and the guard failing when not bound to the top |
+| `make x16-identification-sim`, `-synth`, `-routed`, `-handoff`, `x16-revision-check` | 0x4A582100 at 0x0C0 on the derivative's four netlists and its ties; `x16-identification-sim-fault` on a flipped bit |
+| `make release-1.5-check` | release 1.5's released top, its synthesized netlist and the grade's lane views against their reference hashes; `release-1.5-fault` on a changed view |
 | `make bert-route` | synthesis and layout of the lane, its views, then the top, to GDS, with routed timing (1.0's layouts) |
 | `make eco` | the release 1.1 ECO on 1.0's routed top, its start check, equivalence proof and routed timing |
 | `make flat-compare` | worst slack and violators of every flat timing class against release 1.0's (with `GRADE=1066`, against release 1.2's) |
@@ -371,7 +436,7 @@ Other targets:
 | `make equiv` | placed netlists against the RTL |
 | `make xcheck` | four-state simulation: no output unknown after reset |
 | `make guard` | the mbist bench run with the BIST select guard at all 22 SRAM wrappers |
-| `make signoff` | everything from a clean build for both grades: the four whole sign-off runs, flat timing, the own checks and both hand-off sets |
+| `make signoff` | everything from a clean build for both grades and the derivative: the five whole sign-off runs, flat timing, the own checks and the three hand-off sets |
 | `make handoff` | the hand-off views in `build/handoff/`, their checks and manifest, from the routed builds and sign-off runs |
 | `make handoff-fault` | each hand-off check on its bad input from `tests/cases/handoff/` |
 | `make handoff-sdc`, `make handoff-sta` | the stand-alone SDC of each mode and corner, and its timing read-back against flat timing |
@@ -406,7 +471,7 @@ a clean checkout.
 | --- | --- |
 | `rtl/` | Verilog: `common/` wrappers (SRAMs, clock gate, reset synchronizer, March engine), `lane/`, `top/` |
 | `tb/` | testbench, reference model, PHY model, four-state check |
-| `designs/` | design descriptions of both levels for the sign-off |
+| `designs/` | design descriptions of every level and top for the sign-off |
 | `constraints/` | SDC of each level by mode |
 | `tools/` | synthesis script, make include, equivalence job |
 | `flow/` | layout configuration and hook scripts of each level |
@@ -415,6 +480,7 @@ a clean checkout.
 | `eco/` | the release 1.1 ECO: RTL patch, derivation, layout steps, start and frozen checks, 1.0's reference hashes |
 | `power/` | the power revision: RTL enable patch, ungated register lists, power scenarios and targets |
 | `spare/` | spare insertion, spare report and pictures, the revision register's patch, models, check, revision and identification tests |
+| `x16/` | the 16-bit derivative: RTL patch, its make includes, power targets and windows |
 | `metal/` | the metal-only ECO flow of the 1,066 MT/s grade, its routed timing, and the identification's patches |
 | `em/` | the current density check of the supply grids: power configurations, grid solver scripts, check |
 | `handoff/` | the hand-off set of each grade and its read-backs |
