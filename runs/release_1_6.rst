@@ -92,6 +92,46 @@ The derivative in the release run
    * - identification
      - 0x4A582100 on the RTL, synthesized, routed and hand-off netlists
 
+Release runs
+------------
+
+The hand-off sets of both grades and the derivative were written again on
+that build at d3da00b (``make handoff``, ``make GRADE=1066 handoff``, ``make
+GRADE=x16 handoff``), since the run had written them while ``record`` was
+changing the rows. All three passed, and their manifests name d3da00b with a
+clean tree (63, 66 and 65 lines).
+
+``signoff run --release`` at d3da00b on the build of that run, with ``-j 3``
+each and the five side by side, each into a folder of its own
+(``build/signoff/NAME.release``), while a CI dry run shared the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - wall time
+   * - ``lane``
+     - SIGNOFF PASS, 30 checks
+     - 1,645 s
+   * - ``bert``
+     - SIGNOFF PASS, 32 checks (``frozen``, ``levels`` and ``record`` of
+       release 1.1 among them)
+     - 1,963 s
+   * - ``lane_1066``
+     - SIGNOFF PASS, 31 checks
+     - 1,812 s
+   * - ``bert_1066``, the identification's ECO top
+     - SIGNOFF PASS, 32 checks (``frozen`` with ``base_layers`` among them)
+     - 1,999 s
+   * - ``bert_x16``
+     - SIGNOFF PASS, 31 checks (``levels``, ``lock`` and ``record`` among
+       them)
+     - 1,887 s
+
+``record`` passed at all five, so every recorded figure equals the make
+signoff run's.
+
 First release run
 -----------------
 
