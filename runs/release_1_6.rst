@@ -151,5 +151,7 @@ CI dry runs
 -----------
 
 On clean clones with an empty home folder and Python unbuffered
-(``PYTHONUNBUFFERED=1``): d411441 gave 77 passed, 0 failed in 1,506 s, and
-33cf684 77 passed, 0 failed in 1,455 s.
+(``PYTHONUNBUFFERED=1``): d411441 gave 77 passed, 0 failed in 1,506 s,
+33cf684 77 passed, 0 failed in 1,455 s, and d775068 (the release commit and
+notes above it, beside the five release runs) 77 passed, 0 failed in
+1,759 s.

@@ -399,9 +399,9 @@ the guard at its 12 wrappers, the four-state check, the identification on
 its RTL, synthesized and routed netlists, its power windows, the shift
 simulation of its 12 chains and the fault cases of each. The fault case of
 the ECO timing comparison reads a sign-off run, so it runs in `make signoff`
-only. A dry run on a clean clone of 33cf684, with an empty home folder and
-Python unbuffered (`PYTHONUNBUFFERED=1`), gave 77 passed, 0 failed in
-1,455 s (`runs/release_1_6.rst`).
+only. A dry run on a clean clone of d775068 (the release commit and notes),
+with an empty home folder and Python unbuffered (`PYTHONUNBUFFERED=1`), gave
+77 passed, 0 failed in 1,759 s (`runs/release_1_6.rst`).
 The whole sign-off runs, flat timing, the strict antenna check, the power
 scenarios, the current density check of the four grids, the comparison of
 the ECOs' routed timing with their sign-off runs, the lane test change's
