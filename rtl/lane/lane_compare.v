@@ -278,6 +278,10 @@ module lane_compare (
                 dwell_search <= tag_4[10];
                 dwell_has_words <= (word_sum != 16'h0000) || marked_4;
             end
+            // A sweep START clears the count, so a sweep whose dwells compare no word reads 0.
+            if (sweep_clear) begin
+                dwell_words <= 16'h0000;
+            end
         end
     end
 

@@ -140,7 +140,7 @@ module results_copy (
             sram_ren <= 1'b0;
             sram_addr <= 8'd0;
             sram_din <= 32'd0;
-        end else if (busy) begin
+        end else if (owns_bus) begin
             sram_men <= (state == COPY) && cfg_ack;
             sram_wen <= (state == COPY) && cfg_ack;
             sram_ren <= 1'b0;
@@ -150,7 +150,10 @@ module results_copy (
             sram_men <= host_req;
             sram_wen <= host_req && host_write;
             sram_ren <= host_req && !host_write;
-            sram_addr <= host_addr;
+            // The address moves only with a request, so that it holds around the BIST select.
+            if (host_req) begin
+                sram_addr <= host_addr;
+            end
             sram_din <= host_wdata;
         end
     end
@@ -164,6 +167,9 @@ module results_copy (
     end
 
     // CONTROL PORT READ PIPELINE
+    // The control port keeps the SRAM until the copy owns the bus: an access that the bridge decoded
+    // in the cycle in which an automatic copy was accepted is served first, while the copy waits in
+    // PENDING for the bridge.
     reg host_access;
     reg host_dout;
 
@@ -173,7 +179,7 @@ module results_copy (
             host_dout <= 1'b0;
             host_ack <= 1'b0;
         end else begin
-            host_access <= !busy && host_req;
+            host_access <= !owns_bus && host_req;
             host_dout <= host_access;
             host_ack <= host_dout;
         end

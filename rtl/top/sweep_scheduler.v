@@ -46,6 +46,8 @@ module sweep_scheduler #(
     localparam [4:0] LAST_GROUP = GROUP_COUNT[4:0] - 5'd1;
     // The drain after the last step, or after an abort, covers SEQ_RD_LAT, RET_LAT and the lane's
     // pipeline to its window and alignment results, so RUNNING ends after every lane has finished.
+    // The offset holds through the drain, since the slots of the last dwell are still on their way
+    // to the lanes and their words to the PHY's capture, and returns to 0 as RUNNING ends.
     localparam [5:0] DRAIN_CYCLES = 6'd63;
     localparam [8:0] MAP_CLEAR_CYCLES = 9'd260;
 
@@ -83,7 +85,9 @@ module sweep_scheduler #(
     wire [15:0] dwell_load;
 
     assign dwell_load = (dwell[15:1] == 15'd0) ? 16'd1 : dwell - 16'd1;
-    assign mark_dwell = issue_read && (state == DWELL);
+    // A slot issued in the cycle in which a stop acts carries no marks, so the dwell that it would
+    // have ended gives no result and is not counted in dwells.
+    assign mark_dwell = issue_read && (state == DWELL) && !abort;
     assign mark_end = mark_dwell && dwell_last;
 
     // STEP CHANGE
@@ -132,7 +136,6 @@ module sweep_scheduler #(
                 dwell_last <= 1'b0;
                 state <= (settle == 16'd0) ? DWELL : SETTLE;
             end else if (abort) begin
-                offset <= 8'd0;
                 aborting <= 1'b1;
                 if (state != DRAIN) begin
                     drain_left <= DRAIN_CYCLES;
@@ -145,7 +148,6 @@ module sweep_scheduler #(
                 dwell_left <= dwell_load;
                 dwell_last <= 1'b0;
                 if (last_step) begin
-                    offset <= 8'd0;
                     drain_left <= DRAIN_CYCLES;
                     state <= DRAIN;
                 end else begin
@@ -191,6 +193,7 @@ module sweep_scheduler #(
                     DRAIN: begin
                         drain_left <= drain_left - 6'd1;
                         if (drain_left == 6'd0) begin
+                            offset <= 8'd0;
                             running <= 1'b0;
                             search <= 1'b0;
                             done <= !aborting;
