@@ -5,7 +5,7 @@ SHELL = /bin/bash
 # SPEED GRADES
 # GRADE=1066 makes the 1,066 MT/s grade (core clock 7.5 ns): its folders and sign-off runs carry the
 # suffix _1066 (build/lane_1066, build/bert_1066, lane_1066, bert_1066), and its synthesis, flow and
-# constraints take SPEED_GRADE=1066. Without it every target is the 1,000 MT/s grade's, release 1.1.
+# constraints take SPEED_GRADE=1066. Without it every target is the 1,000 MT/s grade's.
 # GRADE=x16 makes the 16-bit derivative: its top bert_x16 at the 1,066 MT/s grade's clocks over two of
 # that grade's lanes, in folders with the suffix _x16 (build/bert_x16, bert_x16); the lane's folders
 # and runs stay the grade's.
@@ -26,23 +26,12 @@ grade_env = $(if $(SUFFIX),SPEED_GRADE=$(SPEED))
 level_suffix = $(if $(filter lane,$(1)),$(LANE_SUFFIX),$(SUFFIX))
 level_module = $(if $(filter bert,$(1)),$(TOP),$(1))
 
-# Where the stock flow leaves each level's stages. The top of release 1.1 is the ECO layout
-# (eco/eco.mk) on release 1.0's routed top, which the base variant holds; the grade's top is a
-# layout of its own.
-VARIANT_lane = base
-VARIANT_bert = $(if $(SUFFIX),base,eco)
+# Where the stock flow leaves each level's stages
 SYNTH_DIR_lane = build/lane$(LANE_SUFFIX)/synth
-SYNTH_DIR_bert = $(if $(SUFFIX),build/bert$(SUFFIX)/synth,build/eco/synth)
-results = build/$(1)$(call level_suffix,$(1))/results/ihp-sg13g2/$(call level_module,$(1))/$(VARIANT_$(1))
-# The released layout of each level: at 1,066 MT/s the top is metal revision 1, the identification's
-# metal-only ECO on release 1.4's routed top (metal/metal.mk), which the sign-off, flat timing, power,
-# the revision checks, the strict antenna check and the hand-off read. The floorplan, scan, STIL and
-# spare placement checks read the base, which the ECO cannot change.
-released = $(if $(and $(filter 1066,$(GRADE)),$(filter bert,$(1))),$(METAL_IDENT_RESULTS),$(call results,$(1)))
-# The stock flow's own reports (the base variant: the ECO writes its own).
+SYNTH_DIR_bert = build/bert$(SUFFIX)/synth
+results = build/$(1)$(call level_suffix,$(1))/results/ihp-sg13g2/$(call level_module,$(1))/base
 flow_reports = build/$(1)$(call level_suffix,$(1))/reports/ihp-sg13g2/$(call level_module,$(1))/base
 LANE_VIEWS = build/lane$(LANE_SUFFIX)/views
-# The netlists that the flow lays out: at 1,000 MT/s release 1.0's, from the frozen RTL.
 FLOW_SYNTH_lane = build/lane$(LANE_SUFFIX)/synth/synth.v
 FLOW_SYNTH_bert = build/bert$(SUFFIX)/synth/synth.v
 JOBS ?= 7
@@ -86,81 +75,14 @@ bert-route:
 	python3 scripts/check_timing.py lane --stage 6_final --hold --reports $(call flow_reports,lane)
 	python3 scripts/check_timing.py bert --stage 6_final --hold --reports $(call flow_reports,bert)
 
-# Release 1.0's layouts from the frozen RTL and flow, then the ECO on its routed top; with
-# GRADE=1066 the grade's layouts of both levels, and with GRADE=x16 the derivative's top on the
-# grade's routed lane, which it never lays out again.
+# Both levels of a grade from its RTL; with GRADE=x16 the derivative's top on the grade's routed
+# lane, which it never lays out again.
 flow:
-ifeq ($(GRADE),1066)
-	$(MAKE) bert-route
-	$(MAKE) release-1.4-check
-else ifeq ($(GRADE),x16)
+ifeq ($(GRADE),x16)
 	$(MAKE) x16-route
 else
 	$(MAKE) bert-route
-	$(MAKE) eco
-	$(MAKE) release-1.1-check
 endif
-
-# RELEASE 1.1 HASHES
-# Release 1.1's routed top (the ECO variant: database, DEF, netlist and GDS with its time stamps
-# zeroed) must equal the release 1.3 run's build, which rebuilt it as released, so the 1,000 MT/s
-# grade cannot move unseen. The check must fail on a build whose routed netlist has one line more.
-RELEASE_1_1 = runs/release_1.1.sha256
-.PHONY: release-1.1-check release-1.1-fault
-release-1.1-check:
-	python3 scripts/check_hashes.py $(RELEASE_1_1) build | tee build/release_1.1_check.log
-
-release-1.1-fault:
-	rm -rf build/release_1.1_fault
-	for file in $$(sed -n 's/^[0-9a-f]\{64\} //p' $(RELEASE_1_1)); do \
-	    mkdir -p build/release_1.1_fault/$$(dirname $$file); ln -s $(CURDIR)/build/$$file build/release_1.1_fault/$$file; done
-	rm build/release_1.1_fault/$(ECO_RESULTS:build/%=%)/6_final.v
-	{ cat $(ECO_RESULTS)/6_final.v; echo "// edited"; } > build/release_1.1_fault/$(ECO_RESULTS:build/%=%)/6_final.v
-	! python3 scripts/check_hashes.py $(RELEASE_1_1) build/release_1.1_fault > build/release_1.1_fault/check.log
-	grep "FAIL     bert/results/ihp-sg13g2/bert/eco/6_final.v differs from release 1.1" build/release_1.1_fault/check.log
-	grep "FAIL 1 of 4 files differ from release 1.1" build/release_1.1_fault/check.log
-
-# RELEASE 1.4 HASHES
-# Release 1.4's routed lane and top are the grade's base, which later revisions change in metal only:
-# database, DEF, netlist, SDC, scan chain list and GDS (time stamps zeroed) must equal the release 1.4
-# run's. The check must fail on a build whose top scan chain list has one line more.
-RELEASE_1_4 = runs/release_1.4.sha256
-RELEASE_1_4_FAULT_FILE = bert_1066/results/ihp-sg13g2/bert/base/scan_chains.txt
-.PHONY: release-1.4-check release-1.4-fault
-release-1.4-check:
-	python3 scripts/check_hashes.py $(RELEASE_1_4) build | tee build/release_1.4_check.log
-
-release-1.4-fault:
-	rm -rf build/release_1.4_fault
-	for file in $$(sed -n 's/^[0-9a-f]\{64\} //p' $(RELEASE_1_4)); do \
-	    mkdir -p build/release_1.4_fault/$$(dirname $$file); ln -s $(CURDIR)/build/$$file build/release_1.4_fault/$$file; done
-	rm build/release_1.4_fault/$(RELEASE_1_4_FAULT_FILE)
-	{ cat build/$(RELEASE_1_4_FAULT_FILE); echo "# edited"; } > build/release_1.4_fault/$(RELEASE_1_4_FAULT_FILE)
-	! python3 scripts/check_hashes.py $(RELEASE_1_4) build/release_1.4_fault > build/release_1.4_fault/check.log
-	grep "FAIL     $(RELEASE_1_4_FAULT_FILE) differs from release 1.4" build/release_1.4_fault/check.log
-	grep "FAIL 1 of 12 files differ from release 1.4" build/release_1.4_fault/check.log
-
-# RELEASE 1.5 HASHES
-# Release 1.5's released top (the identification's metal-only ECO: database, DEF, netlist and GDS with
-# its time stamps zeroed, and the ECO's synthesized netlist) and the grade's lane views (abstract and
-# Liberty at the slow, typical and fast corners) must equal the release 1.5 run's build, since later
-# products share the patches, hooks, spare insertion and views that make them. The check must fail on
-# a build whose fast lane view has one line more.
-RELEASE_1_5 = runs/release_1.5.sha256
-RELEASE_1_5_FAULT_FILE = lane_1066/views/lane_fast.lib
-.PHONY: release-1.5-check release-1.5-fault
-release-1.5-check:
-	python3 scripts/check_hashes.py $(RELEASE_1_5) build | tee build/release_1.5_check.log
-
-release-1.5-fault:
-	rm -rf build/release_1.5_fault
-	for file in $$(sed -n 's/^[0-9a-f]\{64\} //p' $(RELEASE_1_5)); do \
-	    mkdir -p build/release_1.5_fault/$$(dirname $$file); ln -s $(CURDIR)/build/$$file build/release_1.5_fault/$$file; done
-	rm build/release_1.5_fault/$(RELEASE_1_5_FAULT_FILE)
-	{ cat build/$(RELEASE_1_5_FAULT_FILE); echo "/* edited */"; } > build/release_1.5_fault/$(RELEASE_1_5_FAULT_FILE)
-	! python3 scripts/check_hashes.py $(RELEASE_1_5) build/release_1.5_fault > build/release_1.5_fault/check.log
-	grep "FAIL     $(RELEASE_1_5_FAULT_FILE) differs from release 1.5" build/release_1.5_fault/check.log
-	grep "FAIL 1 of 9 files differ from release 1.5" build/release_1.5_fault/check.log
 
 # PICTURES
 # The committed layout pictures are scaled down from the flow's own images of the final stage.
@@ -204,9 +126,9 @@ flat-timing:
 	python3 scripts/check_timing.py bert --stage flat --reports $(FLAT_DIR) --hold --corners "$(FLAT_CORNERS)" \
 	    --lanes $(FLAT_LANES)
 
-# Worst slack and violators of every class: release 1.1 (the ECO) against release 1.0's flat timing,
-# and the 1,066 MT/s grade's power revision against release 1.2's, the grade as first signed off.
-FLAT_BEFORE = $(if $(SUFFIX),runs/flat_release_1.2.txt,runs/flat_release_1.0.txt)
+# Worst slack and violators of every class: the 1,000 MT/s grade against release 1.1's flat timing,
+# and the 1,066 MT/s grade against release 1.2's, the grade as first signed off.
+FLAT_BEFORE = $(if $(SUFFIX),runs/flat_release_1.2.txt,runs/flat_release_1.1.txt)
 .PHONY: flat-compare
 flat-compare:
 	python3 scripts/flat_compare.py $(FLAT_BEFORE) $(FLAT_DIR) --rst $(FLAT_DIR)/compare.rst | tee $(FLAT_DIR)/compare.log
@@ -258,13 +180,11 @@ check-floorplan:
 	$(grade_env) openroad -python -exit scripts/check_floorplan.py lane
 	$(grade_env) openroad -python -exit scripts/check_floorplan.py bert
 
-# The four-state check and the guard simulate the grade's RTL: the ECO's patched copy under
-# build/eco, for the 1,066 MT/s grade the power revision's copy under build/power, and for the
-# derivative its own copy under build/x16.
-ECO_RTL_PREFIX = $(ECO_BUILD)/
-GRADE_RTL_PREFIX = $(if $(filter x16,$(GRADE)),build/x16/,$(if $(SUFFIX),$(POWER_BUILD)/,$(ECO_RTL_PREFIX)))
+# The four-state check and the guard simulate the grade's RTL: rtl/ itself, for the 1,066 MT/s grade
+# the patched copy under build/power, and for the derivative its own copy under build/x16.
+GRADE_RTL_PREFIX = $(if $(filter x16,$(GRADE)),build/x16/,$(if $(SUFFIX),$(POWER_BUILD)/))
 .PHONY: grade-rtl
-grade-rtl: $(if $(filter x16,$(GRADE)),x16-rtl,$(if $(SUFFIX),power-rtl,eco-rtl))
+grade-rtl: $(if $(filter x16,$(GRADE)),x16-rtl,$(if $(SUFFIX),power-rtl))
 
 xcheck: grade-rtl
 	mkdir -p build/xcheck$(SUFFIX)
@@ -272,11 +192,11 @@ xcheck: grade-rtl
 	$(SIM) -DFUNCTIONAL --top xcheck_tb -f build/xcheck$(SUFFIX)/files.f > build/xcheck$(SUFFIX)/xcheck.log 2>&1 || { tail -20 build/xcheck$(SUFFIX)/xcheck.log; exit 1; }
 	grep -q "XCHECK PASS" build/xcheck$(SUFFIX)/xcheck.log
 
-# The four-state check must fail on a copy of the ECO's RTL with a deliberate fault.
-xcheck-fault: eco-rtl
+# The four-state check must fail on a copy of the RTL with a deliberate fault.
+xcheck-fault:
 	rm -rf build/xcheck_fault
 	mkdir -p build/xcheck_fault
-	cp -r $(ECO_BUILD)/rtl build/xcheck_fault/rtl
+	cp -r rtl build/xcheck_fault/rtl
 	cd build/xcheck_fault && patch -s -p1 < $(CURDIR)/tests/cases/xcheck_enable_never_cleared.patch
 	sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|build/xcheck_fault/rtl/|' tb/xcheck.f > build/xcheck_fault/files.f
 	if $(SIM) -DFUNCTIONAL --top xcheck_tb -f build/xcheck_fault/files.f > build/xcheck_fault/xcheck.log 2>&1 \
@@ -300,20 +220,20 @@ guard: grade-rtl
 	! grep "BENCH FAIL" build/guard$(SUFFIX)/mbist.log
 	grep -q "^BENCH PASS" build/guard$(SUFFIX)/mbist.log
 
-# The guard must fail on a copy of the ECO's RTL whose top macros are enabled 3 cycles after the
-# select rises, and on the frozen RTL of release 1.0, whose program and results SRAM addresses
-# move 2 cycles before it rises. In both runs nothing else may fail.
+# The guard must fail on a copy of the RTL whose top macros are enabled 3 cycles after the select
+# rises, and on a copy without the address hold of the program and results SRAMs, whose addresses
+# then move 2 cycles before it rises. In both runs nothing else may fail.
 guard_case = if $(GUARD_SIM) -f build/guard_fault/$(1)/files.f > build/guard_fault/$(1)/mbist.log 2>&1 \
 	    && ! grep -q "BENCH FAIL" build/guard_fault/$(1)/mbist.log; then \
 	    echo "the BIST select guard passed in case $(1)"; exit 1; fi
 guard_other_failures = grep "BENCH FAIL" build/guard_fault/$(1)/mbist.log | grep -v -e "BIST guard: [0-9]* failed checks" $(2)
 
-guard-fault: eco-rtl
+guard-fault:
 	rm -rf build/guard_fault
 	mkdir -p build/guard_fault/three_cycles build/guard_fault/address
 
 # enabled 3 cycles after
-	cp -r $(ECO_BUILD)/rtl build/guard_fault/three_cycles/rtl
+	cp -r rtl build/guard_fault/three_cycles/rtl
 	cd build/guard_fault/three_cycles && patch -s -p1 < $(CURDIR)/tests/cases/guard_three_cycles.patch
 	$(call guard_files,build/guard_fault/three_cycles/) > build/guard_fault/three_cycles/files.f
 	$(call guard_case,three_cycles)
@@ -321,8 +241,10 @@ guard-fault: eco-rtl
 	! grep "^CHECK .*FAILED" build/guard_fault/three_cycles/mbist.log
 	grep -q "^BENCH PASS" build/guard_fault/three_cycles/mbist.log
 
-# address moves on the frozen RTL
-	$(call guard_files,) > build/guard_fault/address/files.f
+# address moves without the hold
+	cp -r rtl build/guard_fault/address/rtl
+	cd build/guard_fault/address && patch -s -p1 < $(CURDIR)/tests/cases/guard_address_moves.patch
+	$(call guard_files,build/guard_fault/address/) > build/guard_fault/address/files.f
 	$(call guard_case,address)
 	grep -m 1 "BIST guard: bert_tb.dut.u_sequencer.u_program: the address moved" build/guard_fault/address/mbist.log
 	grep -m 1 "BIST guard: bert_tb.dut.u_results.u_results: the address moved" build/guard_fault/address/mbist.log
@@ -402,7 +324,7 @@ include handoff/scan.mk
 # Each edit of the deck must have taken, or the deck would still credit such a diode. The deck
 # resolves a relative report path against the GDS's folder, so both paths are absolute.
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_GDS ?= $(call released,bert)/6_final.gds
+ANTENNA_GDS ?= $(call results,bert)/6_final.gds
 ANTENNA_DIR ?= build/antenna$(SUFFIX)
 ANTENNA_THREADS ?= 4
 ANTENNA_TOP ?= $(TOP)
@@ -472,9 +394,7 @@ antenna-strict-fault:
 # Each level's function checks get their own folder, since a run empties it.
 .PHONY: function-lane function-bert function-lane_1066 function-bert_1066 early-lane early-bert
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-function-bert: eco-rtl
-function-lane_1066: power-rtl
-function-bert_1066: metal-rtl
+function-lane_1066 function-bert_1066: power-rtl
 function-lane function-bert function-lane_1066 function-bert_1066: function-%:
 	$(SIGNOFF) signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out build/signoff/$*.function
 
@@ -483,33 +403,31 @@ early-lane:
 	$(SIGNOFF) signoff/lane$(SUFFIX).toml --early $(call results,lane)/3_place.def --out build/signoff/lane$(SUFFIX).early
 
 early-bert:
-	$(SIGNOFF) signoff/bert$(SUFFIX).toml --early $(if $(SUFFIX),$(call results,bert),$(BASE_RESULTS))/3_place.def \
+	$(SIGNOFF) signoff/bert$(SUFFIX).toml --early $(call results,bert)/3_place.def \
 	    --out build/signoff/bert$(SUFFIX).early
 
-# Every level of both grades from a clean build to GDS (release 1.0's layouts with the ECO on its top,
-# which is release 1.1, release 1.4's layouts of the 1,066 MT/s grade, checked against their hashes,
-# the identification's metal-only ECO on that top, checked against release 1.5's, and the 16-bit
-# derivative's top on the grade's lane), the whole sign-off run of each configuration, then each
-# build's own checks that the sign-off command does not make and its hand-off set with the read-backs.
+# Every level of both grades from a clean build to GDS, and the 16-bit derivative's top on the grade's
+# lane, the whole sign-off run of each configuration, then each build's own checks that the sign-off
+# command does not make and its hand-off set with the read-backs.
 # The grades' sign-off runs go side by side, the derivative's beside the grade's top once the grade's
 # lane has passed, as do their own checks, and the strict antenna runs and the check's fault case
-# (about 12 minutes each), the grade's power scenarios, the lane's metal-only test change and the
-# current density check of every supply grid go beside them. Every step runs even when one before it
+# (about 12 minutes each), the grade's power scenarios and the current density check of every supply
+# grid go beside them. Every step runs even when one before it
 # fails, and the target fails if any did; build/beside holds each step's log.
-# SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the sign-off runs of 1.1 and of the grade and the derivative
+# SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS go to the sign-off runs of the 1,000 MT/s grade and of the 1,066 MT/s
+# grade and the derivative
 # (--record renews their rows of runs/signoff.csv).
 SIGNOFF_ARGS ?=
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 5
 BESIDE_1000 = antenna-strict antenna-strict-fault
-BESIDE_1066 = antenna-strict power-check metal-rehearsal-lane em-check
+BESIDE_1066 = antenna-strict power-check em-check
 GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-endpoints-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
-CHECKS_1000 = $(GRADE_CHECKS) xcheck eco-fault release-1.1-fault check-timing-spare-fault handoff-sta-spare-fault
-CHECKS_1066 = $(GRADE_CHECKS) xcheck release-1.4-fault release-1.5-fault check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault \
-    scan-spare-fault spare-report spare-report-fault spare-report-ident spare-report-ident-fault revision-check revision-check-fault \
+CHECKS_1000 = $(GRADE_CHECKS) xcheck check-timing-spare-fault handoff-sta-spare-fault
+CHECKS_1066 = $(GRADE_CHECKS) xcheck check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault \
+    scan-spare-fault spare-report spare-report-fault revision-check revision-check-fault \
     revision-sim revision-sim-synth revision-sim-fault revision-offset identification-sim identification-sim-synth \
-    identification-sim-fault identification-sim-1000 identification-sim-handoff revision-check-ident-fault metal-fault \
-    metal-ident-revision metal-timing-compare-ident metal-timing-compare-lane em-fault
+    identification-sim-routed identification-sim-fault identification-sim-1000 identification-sim-handoff em-fault
 BESIDE_X16 = antenna-strict
 CHECKS_X16 = x16-flat-timing x16-flat-timing-fault scan-sim scan-sim-fault handoff handoff-fault handoff-sta-fault \
     handoff-scan-fault x16-identification-sim-handoff x16-power-windows x16-power-check x16-power-check-fault \
@@ -523,8 +441,6 @@ beside_verdict = tail -3 build/beside/$(1).log; [ "$$(cat build/beside/$(1).rc 2
 signoff:
 	$(MAKE) flow
 	$(MAKE) GRADE=1066 flow
-	$(MAKE) metal-ident
-	$(MAKE) release-1.5-check
 	$(MAKE) GRADE=x16 flow
 	rm -rf build/beside
 	mkdir -p build/beside
@@ -570,13 +486,11 @@ clean:
 
 include handoff/handoff.mk
 include handoff/sdc.mk
-include eco/eco.mk
 include power/power.mk
 include spare/revision.mk
 include spare/spare.mk
 include power/scenarios.mk
 include scripts/checks.mk
-include metal/metal.mk
 include em/em.mk
 include x16/x16.mk
 include x16/checks.mk

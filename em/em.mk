@@ -4,16 +4,12 @@
 # the kit's technology LEF. Each level's power comes from a power run of its own configuration in em/,
 # apart from the sign-off's configurations, so no recorded figure moves. A top is fed over its TopMetal2
 # pins; each lane is fed at the vias that the top's grid drops onto it, once for every lane's landings.
-# The grade's top is release 1.5's ECO layout, or another variant's results given in EM_TOP_1066.
 EM_BUILD = build/em
 EM_GRIDS = lane bert lane_1066 bert_1066 bert_x16
 EM_NETS = VDD VSS
 EM_LANES = u_lane0 u_lane1 u_lane2 u_lane3
 EM_JOBS ?= 4
 EM_TIMEOUT ?= 900
-EM_TOP_1066 ?= build/bert_1066/results/ihp-sg13g2/bert/metal_ident
-EM_TOP_1066_DESIGN ?= designs/bert_1066_ident.json
-EM_TOP_1066_SYNTH ?= build/metal/ident/synth/synth.v
 
 # Limits from the kit's technology LEF; the layouts are read with the flow's, which they were made with.
 EM_KIT_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -22,9 +18,9 @@ EM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/pla
     $(foreach macro,$(sort $(MACROS_lane) $(MACROS_bert)),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 
 EM_DEF_lane = build/lane/results/ihp-sg13g2/lane/base/6_final.def
-EM_DEF_bert = build/bert/results/ihp-sg13g2/bert/eco/6_final.def
+EM_DEF_bert = build/bert/results/ihp-sg13g2/bert/base/6_final.def
 EM_DEF_lane_1066 = build/lane_1066/results/ihp-sg13g2/lane/base/6_final.def
-EM_DEF_bert_1066 = $(EM_TOP_1066)/6_final.def
+EM_DEF_bert_1066 = build/bert_1066/results/ihp-sg13g2/bert/base/6_final.def
 EM_DEF_bert_x16 = build/bert_x16/results/ihp-sg13g2/bert_x16/base/6_final.def
 EM_VIEW_bert = build/lane/views/lane.lef
 EM_VIEW_bert_1066 = build/lane_1066/views/lane.lef
@@ -36,7 +32,6 @@ EM_LANE_bert_1066 = lane_1066
 EM_LANE_bert_x16 = lane_1066
 EM_CONFIGS_lane = em/sweep_8ns.toml
 EM_CONFIGS_bert = em/sweep_8ns.toml
-EM_VARS_bert_1066 = -D top_results=$(EM_TOP_1066) -D top_design=$(EM_TOP_1066_DESIGN) -D top_synth=$(EM_TOP_1066_SYNTH)
 em_runs = $(if $(EM_TOP_$(1)),$(EM_LANES),pins)
 em_currents = $(foreach run,$(call em_runs,$(1)),$(foreach net,$(EM_NETS),$(EM_BUILD)/$(1)/$(run)/$(net).current.csv))
 em_watts = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"] / 1e3)' $(1)
@@ -47,7 +42,7 @@ em_feeds_of = $(or $(EM_FEEDS_$(1)),$(1))
 
 # POWER RUNS
 # The fast corner must be the one the run measured, with the kit's cell Liberty. A run follows the
-# layout that its grid names, so the grade's top runs again when EM_TOP_1066 names another variant.
+# layout that its grid names.
 define em_power
 $(EM_BUILD)/power/$(1)/report.json: $(EM_DEF_$(1)) em/$(1).toml em/corners.toml $(EM_CONFIGS_$(1)) $(EM_BUILD)/power/$(1).source
 	mkdir -p $(EM_BUILD)/power

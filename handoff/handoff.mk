@@ -34,21 +34,14 @@ handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef \
 	$(MAKE) handoff-manifest
 
 # SPARE CELLS
-# The 1,066 MT/s grade hands off each level's spare report, which a metal fix on the chip starts from:
-# the base's placement of every spare, and the released top's report of the spares that the
-# identification used and those left free. The derivative has had no metal fix, so it hands off the
-# base's reports alone.
+# The 1,066 MT/s grade and the derivative hand off each level's spare report, the placement of every
+# spare, which a metal fix on the chip starts from.
 .PHONY: handoff-spares
 handoff-spares:
 	rm -rf $(HANDOFF)/spares
 	mkdir -p $(HANDOFF)/spares
 	$(MAKE) spare-report SPARE_DIR=$(HANDOFF)/spares
-ifeq ($(GRADE),x16)
 	rm $(HANDOFF)/spares/lane.log $(HANDOFF)/spares/bert.log
-else
-	$(MAKE) spare-report-ident SPARE_DIR=$(HANDOFF)/spares
-	rm $(HANDOFF)/spares/lane.log $(HANDOFF)/spares/bert.log $(HANDOFF)/spares/bert_ident.log
-endif
 
 # GDS
 # The flow's final GDS of the top is merged already. Each macro in it is compared with its own
@@ -64,7 +57,7 @@ KIT_EMPTY_CELLS = ^RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE
 handoff-gds:
 	rm -rf $(HANDOFF)/gds
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/reports
-	$(PYTHON_EXE) handoff/gds.py $(call released,bert)/6_final.gds $(HANDOFF)/gds/$(TOP).gds --top $(TOP) \
+	$(PYTHON_EXE) handoff/gds.py $(call results,bert)/6_final.gds $(HANDOFF)/gds/$(TOP).gds --top $(TOP) \
 	    $(foreach macro,$(GDS_MACROS),--macro $(macro)) --allow-empty '$(KIT_EMPTY_CELLS)' \
 	    | tee $(HANDOFF)/reports/gds.rpt
 
@@ -73,7 +66,7 @@ handoff-gds:
 handoff-lef:
 	rm -rf $(HANDOFF)/lef
 	mkdir -p $(HANDOFF)/lef $(HANDOFF_WORK)
-	ODB=$(call released,bert)/6_final.odb OUT=$(HANDOFF_WORK)/$(TOP)_full.lef \
+	ODB=$(call results,bert)/6_final.odb OUT=$(HANDOFF_WORK)/$(TOP)_full.lef \
 	    $(OPENROAD_EXE) -exit handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1
 	python3 handoff/keepout_lef.py $(HANDOFF_WORK)/$(TOP)_full.lef $(HANDOFF)/lef/$(TOP).lef \
 	    --keepout $(KEEPOUT) --layers $(KEEPOUT_OPEN)
@@ -87,7 +80,7 @@ handoff-lib: $(addprefix handoff-lib-,$(HANDOFF_CORNERS))
 handoff-lib-%:
 	mkdir -p $(HANDOFF)/lib $(HANDOFF_WORK)
 	rm -f $(HANDOFF)/lib/$(TOP)_$*.lib $(HANDOFF)/lib/lane_$*.lib
-	$(grade_env) CORNER=$* DESIGN=$(TOP) LIBS="$(call corner_libs,$*)" ODB=$(call released,bert)/6_final.odb \
+	$(grade_env) CORNER=$* DESIGN=$(TOP) LIBS="$(call corner_libs,$*)" ODB=$(call results,bert)/6_final.odb \
 	SDC=constraints/bert/views.sdc SPEF=$(call signoff_run,bert)/parasitics/$(CELL_CORNER_$*).spef \
 	OUT=$(HANDOFF)/lib/$(TOP)_$*.lib \
 	    $(OPENROAD_EXE) -threads 1 -exit handoff/timing_model.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
@@ -98,7 +91,7 @@ handoff-lib-%:
 handoff-netlist:
 	rm -rf $(HANDOFF)/netlist
 	mkdir -p $(HANDOFF)/netlist $(HANDOFF_WORK)
-	for level in lane:$(call results,lane) $(TOP):$(call released,bert); do \
+	for level in lane:$(call results,lane) $(TOP):$(call results,bert); do \
 	  results=$${level#*:}; level=$${level%%:*}; \
 	  ODB=$$results/6_final.odb \
 	  OUT=$(HANDOFF)/netlist/$$level.v OUT_PG=$(HANDOFF)/netlist/$${level}_pg.v \
@@ -111,7 +104,7 @@ handoff-netlist:
 # are handed off.
 SPEF_CORNERS = $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(CELL_CORNER_$(corner)))
 SIGNOFF_INPUTS_lane = $(call results,lane)/6_final.def $(call results,lane)/6_final.gds
-SIGNOFF_INPUTS_bert = $(call released,bert)/6_final.def $(call released,bert)/6_final.gds \
+SIGNOFF_INPUTS_bert = $(call results,bert)/6_final.def $(call results,bert)/6_final.gds \
   $(call results,lane)/6_final.gds $(LANE_VIEWS)/lane.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/lane_$(corner).lib)
 
@@ -152,7 +145,7 @@ handoff-readback: handoff-readback-lane handoff-readback-bert
 
 handoff-readback-%: handoff-lef handoff-gds
 	mkdir -p $(HANDOFF)/reports $(HANDOFF_WORK)
-	LEFS="$(call def_lefs,$*)" DEF=$(call released,$*)/6_final.def OUT=$(HANDOFF_WORK)/def_$*.txt \
+	LEFS="$(call def_lefs,$*)" DEF=$(call results,$*)/6_final.def OUT=$(HANDOFF_WORK)/def_$*.txt \
 	    openroad -no_init -exit handoff/read_def.tcl > $(HANDOFF_WORK)/def_$*.log 2>&1
 	$(call read_lef,$(HANDOFF)/lef/$(call level_module,$*).lef,$(HANDOFF_WORK)/lef_$*.txt)
 	$(call read_gds,$(READBACK_GDS_$*),$(HANDOFF_WORK)/gds_$*.txt,$(KEEPOUT_ARGS_$*))
@@ -164,12 +157,12 @@ HANDOFF_OWN = gds/$(TOP).gds lef/$(TOP).lef lef/lane.lef \
   netlist/$(TOP).v netlist/lane.v netlist/$(TOP)_pg.v netlist/lane_pg.v \
   reports/gds.rpt reports/spef.rpt reports/pin_order.rpt reports/views.rpt reports/readback_lane.rpt reports/readback_bert.rpt \
   $(foreach mode,func mbist shift,$(foreach corner,slow fast,sdc/$(TOP)_$(mode)_$(corner).sdc)) scan/$(TOP).stil \
-  $(if $(SUFFIX),spares/lane_spares.rpt spares/bert_spares.rpt $(if $(filter 1066,$(GRADE)),spares/bert_ident_spares.rpt))
+  $(if $(SUFFIX),spares/lane_spares.rpt spares/bert_spares.rpt)
 
 # The manifest names the grade, its clocks and the folders that the set was made from, and for the
 # derivative its speed grade, top module and lane count.
 MANIFEST_GRADE = $(strip --grade $(GRADE) $(if $(filter x16,$(GRADE)),--speed $(SPEED) --top $(TOP) --lanes $(LANES)))
-HANDOFF_SOURCES = $(call results,lane) $(call released,bert) $(LANE_VIEWS) $(call signoff_run,lane) \
+HANDOFF_SOURCES = $(call results,lane) $(call results,bert) $(LANE_VIEWS) $(call signoff_run,lane) \
   $(call signoff_run,bert) $(FLAT_DIR)
 
 handoff-manifest:
@@ -220,9 +213,9 @@ handoff-fault:
 	    $(HANDOFF)/lib/$(TOP)_slow.lib $(HANDOFF)/lib/$(TOP)_typ.lib $(HANDOFF_FAULT)/lib/$(TOP)_fast.lib,not rising from fast to slow)
 
 	mkdir -p $(HANDOFF_FAULT)/signoff_bert
-	sed 's|@DEF@|$(call released,bert)/6_final.def|' $(HANDOFF_CASES)/signoff_report_changed.json > $(HANDOFF_FAULT)/signoff_bert/report.json
+	sed 's|@DEF@|$(call results,bert)/6_final.def|' $(HANDOFF_CASES)/signoff_report_changed.json > $(HANDOFF_FAULT)/signoff_bert/report.json
 	ln -s $(abspath $(call signoff_run,bert))/parasitics $(HANDOFF_FAULT)/signoff_bert/parasitics
 	mkdir -p $(HANDOFF_FAULT)/spef
 	$(call expect_fail,spef_other_layout,python3 handoff/spef.py $(TOP) --signoff $(HANDOFF_FAULT)/signoff_bert \
-	    --out $(HANDOFF_FAULT)/spef $(SPEF_CORNERS) --input $(call released,bert)/6_final.def,changed since the sign-off run)
+	    --out $(HANDOFF_FAULT)/spef $(SPEF_CORNERS) --input $(call results,bert)/6_final.def,changed since the sign-off run)
 	test -z "$$(ls $(HANDOFF_FAULT)/spef)"

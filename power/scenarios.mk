@@ -59,7 +59,7 @@ power-idle:
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(POWER_TRACE)/obj --cc --main --exe \
 	    --prefix Vbench --top-module bert_tb -o bench --x-initial unique --x-assign unique --trace --trace-max-array 64 \
-	    -Ibuild/eco/rtl/common -Ibuild/eco/rtl/top -Itb -Ibuild/eco/rtl/lane \
+	    -I$(POWER_BUILD)/rtl/common -I$(POWER_BUILD)/rtl/top -Itb -I$(POWER_BUILD)/rtl/lane \
 	    $(POWER_MODELS) $(POWER_FILES) tb/bert_model.sv tb/phy_model.sv tb/bert_tb.sv power/trace_probe.sv \
 	    > $(POWER_TRACE)/build.log 2>&1
 	$(MAKE) -s -C $(POWER_TRACE)/obj -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> $(POWER_TRACE)/build.log 2>&1

@@ -26,12 +26,9 @@ verdict() {
 }
 
 # FUNCTION
-# The bench and mutant checks of every level run beside the layout steps. The ECO's RTL copy, the
-# power revision's made from it and the derivative's made from that come first, since the grades and
-# the derivative read them.
-step eco-rtl make eco-rtl
+# The bench and mutant checks of every level run beside the layout steps. The 1,066 MT/s grade's RTL
+# copy and the derivative's made from it come first, since the grade and the derivative read them.
 step power-rtl make power-rtl
-step metal-rtl make metal-rtl
 step x16-rtl make x16-rtl
 NAMES="lane bert lane_1066 bert_1066 bert_x16"
 for name in $NAMES; do
@@ -49,7 +46,7 @@ step xcheck make xcheck
 step guard make guard
 step scan-sim make scan-sim
 
-# The 1,066 MT/s grade's power revision: layouts and checks, as for release 1.1.
+# The 1,066 MT/s grade: layouts and checks, as for the 1,000 MT/s grade.
 step route-1066 make GRADE=1066 flow
 step early-lane-1066 make GRADE=1066 early-lane
 step early-bert-1066 make GRADE=1066 early-bert
@@ -68,22 +65,12 @@ step handoff-scan-fault-1066 make GRADE=1066 handoff-scan-fault
 # synthesis and routing, its test on the RTL and both netlists, and the bench's unread offset.
 step spare-report-1066 make GRADE=1066 spare-report
 step revision-check-1066 make GRADE=1066 revision-check revision-check-routed
-step revision-sim-1066 make GRADE=1066 revision-sim revision-sim-synth revision-sim-routed
+step identification-sim-1066 make GRADE=1066 identification-sim identification-sim-synth identification-sim-routed identification-sim-1000
 step revision-offset-1066 make GRADE=1066 revision-offset
-
-# The released top of the grade, the identification's metal-only ECO on release 1.4's routed top,
-# through detailed routing with its checks, and the lane's test change.
-step metal-ident make metal METAL_ECO=ident
-step release-1.5-check make release-1.5-check
-step revision-ident make metal-ident-revision
-step identification-sim make GRADE=1066 identification-sim identification-sim-synth identification-sim-1000
-step spare-report-ident make GRADE=1066 spare-report-ident
-step metal-lane-status make metal METAL_ECO=lane_status
 
 # The 16-bit derivative's top on the grade's routed lane, through detailed routing with its floorplan,
 # pin, spare and revision checks, and its own checks.
 step route-x16 make GRADE=x16 flow
-step release-1.5-check-after-x16 make release-1.5-check
 step early-bert-x16 make GRADE=x16 early-bert
 step equivalence-x16 make GRADE=x16 equiv-layout-bert LAST_STAGE=6_final
 step guard-x16 make x16-guard
@@ -99,10 +86,6 @@ step xcheck-fault make xcheck-fault
 step guard-fault make guard-fault
 step check-floorplan-fault make check-floorplan-fault
 step check-timing-fault make check-timing-fault
-step eco-fault make eco-fault
-step release-1.1-fault make release-1.1-fault
-step release-1.4-fault make release-1.4-fault
-step release-1.5-fault make release-1.5-fault
 step scan-sim-fault make scan-sim-fault
 step handoff-scan-fault make handoff-scan-fault
 step antenna-strict-report-fault make antenna-strict-report-fault
@@ -111,10 +94,7 @@ step power-check-fault make power-check-fault
 step spare-report-fault-1066 make GRADE=1066 spare-report-fault
 step revision-check-fault-1066 make GRADE=1066 revision-check-fault
 step revision-sim-fault-1066 make GRADE=1066 revision-sim-fault
-step metal-fault make metal-fault
 step identification-sim-fault make GRADE=1066 identification-sim-fault
-step revision-check-ident-fault make GRADE=1066 revision-check-ident-fault
-step spare-report-ident-fault make GRADE=1066 spare-report-ident-fault
 step em-fault make em-fault
 step x16-rtl-fault make x16-rtl-fault
 step guard-unbound-fault make guard-unbound-fault

@@ -1,14 +1,13 @@
 # The 1,066 MT/s speed grade of the top: core clock 7.5 ns, control clock 15 ns, with the lanes of the same
-# grade. The released top is metal revision 1, a metal-only ECO on release 1.4's routed top that adds the
-# block's identification at 0x0C0.
+# grade.
 include = ["signoff/bert_1066.limits.toml", "signoff/power/bert_1066.${power_scenario}.toml"]
-design = "designs/bert_1066_ident.json"
+design = "designs/bert_1066.json"
 patience = 2
 
 [files]
-synth = "build/metal/ident/synth/synth.v"
-def = "build/bert_1066/results/ihp-sg13g2/bert/metal_ident/6_final.def"
-gds = "build/bert_1066/results/ihp-sg13g2/bert/metal_ident/6_final.gds"
+synth = "build/bert_1066/synth/synth.v"
+def = "build/bert_1066/results/ihp-sg13g2/bert/base/6_final.def"
+gds = "build/bert_1066/results/ihp-sg13g2/bert/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -25,14 +24,11 @@ lef = "build/lane_1066/views/lane.lef"
 gds = "build/lane_1066/results/ihp-sg13g2/lane/base/6_final.gds"
 lib = { slow = "build/lane_1066/views/lane_slow.lib", typical = "build/lane_1066/views/lane_typ.lib", fast = "build/lane_1066/views/lane_fast.lib" }
 
-# METAL-ONLY ECO
-# The start is the grade's base, release 1.4's routed top: every cell, filler and diode in its place, and
-# the ports, pins, pin order and outline as they were, which release 1.4 kept from the 1,000 MT/s grade's
-# routed top. The metal and via layers alone may differ.
+# DROP-IN
 [frozen]
-start = "build/bert_1066/results/ihp-sg13g2/bert/base/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "metal revision 1 is a metal-only change on release 1.4's base layers: the identification's terms are built from spare cells and bit 0 of the metal revision is wired to the tie beside it, so cells, places and pins stay"
+start = "build/bert/results/ihp-sg13g2/bert/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1,066 MT/s grade is a drop-in for the chip: the same outline, pins and pin order as the 1,000 MT/s grade's top, only the clock rates change"
 
 # MODES
 # The constraints take the grade's core period from SPEED_GRADE.

@@ -17,48 +17,15 @@ ifeq ($(GRADE),1066)
 xcheck guard: SIM += $(REVISION_MODELS)
 endif
 
-.PHONY: revision-sim revision-sim-synth revision-sim-routed revision-sim-fault revision-check \
-    revision-check-routed revision-check-fault revision-check-ident-fault revision-offset
+.PHONY: revision-sim-fault revision-check revision-check-routed revision-check-fault revision-offset
 
 # FILE LISTS
-revision_rtl_files = grep -v xcheck_tb.sv tb/xcheck.f | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(POWER_BUILD)/rtl/|'; \
-    printf '%s\n' $(REVISION_MODELS) spare/revision_tb.sv
 revision_kit_files = grep PDK_ROOT tb/scan.f | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|'
 revision_lane_rtl = grep -E '^rtl/(common|lane)/' tb/xcheck.f | sed -e 's|^rtl/|$(POWER_BUILD)/rtl/|'
 revision_gate_files = { $(revision_kit_files); $(2); echo $(1); echo spare/revision_tb.sv; }
 
-# One run of the test, which must end with REVISION PASS: $(call revision_run,COMMAND,FILES,LOG).
-revision_run = $(1) +period_ns=7.5 +revision=$(REVISION) -f $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
-    if grep "REVISION FAIL" $(3); then exit 1; fi; grep "^REVISION PASS" $(3)
-
-# A netlist is run from every start of REVISION_STARTS.
-revision_gates = for start in $(REVISION_STARTS); do \
-	    $(call revision_run,$(REVISION_SIM_GATES) $(call revision_start,$$start),$(1),$(2)_$${start/:/_}.log); \
-	done
-
-# TEST
-revision-sim: power-rtl
-	mkdir -p $(REVISION_DIR)
-	{ $(revision_rtl_files); } > $(REVISION_DIR)/rtl.f
-	$(call revision_run,$(REVISION_SIM_RTL),$(REVISION_DIR)/rtl.f,$(REVISION_DIR)/rtl.log)
-
-# The synthesized top with the lanes' RTL.
-revision-sim-synth: power-rtl
-	test -f $(REVISION_SYNTH) || { echo "no netlist $(REVISION_SYNTH)"; exit 1; }
-	mkdir -p $(REVISION_DIR)
-	$(call revision_gate_files,$(REVISION_SYNTH),$(revision_lane_rtl)) > $(REVISION_DIR)/synth.f
-	$(call revision_gates,$(REVISION_DIR)/synth.f,$(REVISION_DIR)/synth)
-
-# The routed top with the routed lanes, as the scan test reads them.
-revision-sim-routed:
-	for netlist in $(REVISION_ROUTED_TOP) $(REVISION_ROUTED_LANE); do \
-	    test -f $$netlist || { echo "no netlist $$netlist"; exit 1; }; \
-	done
-	mkdir -p $(REVISION_DIR)
-	$(call revision_gate_files,$(REVISION_ROUTED_TOP),echo $(REVISION_ROUTED_LANE)) > $(REVISION_DIR)/routed.f
-	$(call revision_gates,$(REVISION_DIR)/routed.f,$(REVISION_DIR)/routed)
-
-# The test must fail on a copy of the synthesized netlist with bit 5 flipped, from every start.
+# The identification test must fail on a copy of the synthesized netlist with the tie of metal
+# revision bit 5 flipped, from every start.
 REVISION_FAULT_NETLIST ?= $(REVISION_SYNTH)
 revision-sim-fault: power-rtl
 	rm -rf $(REVISION_FAULT_DIR)/sim
@@ -68,10 +35,10 @@ revision-sim-fault: power-rtl
 	$(call revision_gate_files,$(REVISION_FAULT_DIR)/sim/flipped.v,$(revision_lane_rtl)) > $(REVISION_FAULT_DIR)/sim/files.f
 	for start in $(REVISION_STARTS); do \
 	    log=$(REVISION_FAULT_DIR)/sim/flipped_$${start/:/_}.log; \
-	    if $(REVISION_SIM_GATES) $(call revision_start,$$start) +period_ns=7.5 +revision=0 \
+	    if $(REVISION_SIM_GATES) $(call revision_start,$$start) +period_ns=7.5 +word=$(IDENTIFICATION_WORD) \
 	        -f $(REVISION_FAULT_DIR)/sim/files.f > $$log 2>&1 && ! grep -q "REVISION FAIL" $$log; then \
-	        echo "the revision test passed on a netlist with bit 5 flipped (start $$start)"; exit 1; fi; \
-	    grep "REVISION FAIL METAL_REVISION at 0x00c0 is 0x00000020, expected 0x00000000" $$log; \
+	        echo "the identification test passed on a netlist with bit 5 flipped (start $$start)"; exit 1; fi; \
+	    grep "REVISION FAIL identification at 0x00c0 is 0x4a422220, expected 0x4a422200" $$log; \
 	done
 
 # CHECK
@@ -108,65 +75,46 @@ revision-check-fault:
 	$(call revision_check_case,--def $(REVISION_FAULT_DIR)/check/twin_far.def,twin_far,"FAIL layout: bit 3: twin 7.00 um from its tie")
 	$(call revision_check_case,--def $(REVISION_FAULT_DIR)/check/twin_driving.def,twin_driving,"FAIL layout: bit 6: A1 of u_registers.u_revision_read_6 is driven by 2 revision ties")
 
-# The check of the identification ECO's routed layout (metal revision 1 on release 1.4's base) must
-# pass it as it is and fail on it with bit 0's read gate left on its tie and with bit 0's twin moved.
-REVISION_IDENT ?= 1
-REVISION_IDENT_DEF ?= build/bert_1066/results/ihp-sg13g2/bert/metal_ident/6_final.def
-revision-check-ident-fault:
-	test -f $(REVISION_IDENT_DEF) || { echo "no layout $(REVISION_IDENT_DEF)"; exit 1; }
-	rm -rf $(REVISION_FAULT_DIR)/check/ident
-	mkdir -p $(REVISION_FAULT_DIR)/check/ident
-	python3 spare/check_revision.py --def $(REVISION_IDENT_DEF) --revision $(REVISION_IDENT) > $(REVISION_FAULT_DIR)/check/ident/as_is.log \
-	    || { cat $(REVISION_FAULT_DIR)/check/ident/as_is.log; exit 1; }
-	for case in bit0_on_tie twin0_far; do \
-	    sed -f tests/cases/revision_$$case.sed $(REVISION_IDENT_DEF) > $(REVISION_FAULT_DIR)/check/ident/$$case.def; \
-	    if cmp -s $(REVISION_IDENT_DEF) $(REVISION_FAULT_DIR)/check/ident/$$case.def; then echo "case $$case changed nothing"; exit 1; fi; \
-	done
-	$(call revision_check_case,--def $(REVISION_FAULT_DIR)/check/ident/bit0_on_tie.def --revision $(REVISION_IDENT),ident/bit0_on_tie,"FAIL layout: bit 0: A1 of u_registers.u_revision_read_0 is on its tie u_registers.u_revision_tie_0")
-	$(call revision_check_case,--def $(REVISION_FAULT_DIR)/check/ident/twin0_far.def --revision $(REVISION_IDENT),ident/twin0_far,"FAIL layout: bit 0: twin 11.92 um from its tie")
-
 # OFFSET
-# Every run of the sign-off's bench on the released top's RTL, with a probe that logs each accepted
-# read, must leave the register's offset unread. The hole below it is read, which shows that the
-# probe logs.
+# Every run of the sign-off's bench on the grade's RTL, with a probe that logs each accepted read,
+# must leave the register's offset unread. The hole below it is read, which shows that the probe
+# logs.
 REVISION_OFFSET_DIR = build/revision_offset
-revision_plusargs = python3 -c 'import json; print("\n".join(json.load(open("designs/bert_1066_ident.json"))["bench"]["plusargs"]))'
-revision-offset: identification-rtl
+revision_plusargs = python3 -c 'import json; print("\n".join(json.load(open("designs/bert_1066.json"))["bench"]["plusargs"]))'
+revision-offset: power-rtl
 	rm -rf $(REVISION_OFFSET_DIR)
 	mkdir -p $(REVISION_OFFSET_DIR)
-	{ $(call guard_files,$(IDENTIFICATION_ECO)/); printf '%s\n' $(REVISION_MODELS) spare/read_probe.sv; } > $(REVISION_OFFSET_DIR)/files.f
+	{ $(call guard_files,$(POWER_BUILD)/); printf '%s\n' $(REVISION_MODELS) spare/read_probe.sv; } > $(REVISION_OFFSET_DIR)/files.f
 	$(revision_plusargs) | while read -r plusargs; do \
 	    name=$$(echo $$plusargs | sed 's/^+test=//; s/ .*//'); \
 	    $(REVISION_SIM_BENCH) $$plusargs -f $(REVISION_OFFSET_DIR)/files.f > $(REVISION_OFFSET_DIR)/$$name.log 2>&1 \
 	        || { tail -20 $(REVISION_OFFSET_DIR)/$$name.log; exit 1; }; \
 	    grep -q "^BENCH PASS" $(REVISION_OFFSET_DIR)/$$name.log || { echo "run $$name failed"; exit 1; }; \
 	done
-	test $$(ls $(REVISION_OFFSET_DIR)/*.log | wc -l) = 10
+	test $$(ls $(REVISION_OFFSET_DIR)/*.log | wc -l) = $$($(revision_plusargs) | wc -l)
 	cat $(REVISION_OFFSET_DIR)/*.log | grep "^PROBE read" | sort | uniq -c > $(REVISION_OFFSET_DIR)/reads.txt
 	grep " 0x00bc$$" $(REVISION_OFFSET_DIR)/reads.txt
 	! grep " 0x00c[0-3]$$" $(REVISION_OFFSET_DIR)/reads.txt
 
 # IDENTIFICATION
-# The released top reads its identification above metal revision 1 at 0x0C0 (IDENTIFICATION_WORD, in
-# hex), on the ECO's RTL copy, its synthesis, its routed netlist and the hand-off set's netlists. The
+# The grade's top reads its identification above metal revision 0 at 0x0C0 (IDENTIFICATION_WORD, in
+# hex), on the grade's RTL copy, its synthesis, its routed netlist and the hand-off set's netlists. The
 # 1,000 MT/s grade has no identification and reads 0 there.
-IDENTIFICATION_WORD ?= 4a422101
+IDENTIFICATION_WORD ?= 4a422200
 IDENTIFICATION_DIR = build/identification
 IDENTIFICATION_FAULT_DIR = build/identification_fault
-IDENTIFICATION_ECO = build/metal/ident
-IDENTIFICATION_SYNTH ?= $(IDENTIFICATION_ECO)/synth/synth.v
-IDENTIFICATION_ROUTED_TOP ?= build/bert_1066/results/ihp-sg13g2/bert/metal_ident/6_final.v
-IDENTIFICATION_ROUTED_LANE ?= build/lane_1066/results/ihp-sg13g2/lane/base/6_final.v
+IDENTIFICATION_SYNTH ?= $(REVISION_SYNTH)
+IDENTIFICATION_ROUTED_TOP ?= $(REVISION_ROUTED_TOP)
+IDENTIFICATION_ROUTED_LANE ?= $(REVISION_ROUTED_LANE)
 IDENTIFICATION_HANDOFF ?= build/handoff_1066/netlist
 IDENTIFICATION_HANDOFF_TOP ?= $(IDENTIFICATION_HANDOFF)/bert.v
 IDENTIFICATION_HANDOFF_LANE ?= $(IDENTIFICATION_HANDOFF)/lane.v
 
-.PHONY: identification-rtl identification-sim identification-sim-synth identification-sim-routed \
-    identification-check-routed identification-sim-handoff identification-sim-fault identification-sim-1000
+.PHONY: identification-sim identification-sim-synth identification-sim-routed identification-sim-handoff \
+    identification-sim-fault identification-sim-1000
 
 identification_rtl_files = grep -v xcheck_tb.sv tb/xcheck.f | sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^rtl/|$(1)rtl/|'; \
     printf '%s\n' $(REVISION_MODELS) spare/revision_tb.sv
-identification_lane_rtl = grep -E '^rtl/(common|lane)/' tb/xcheck.f | sed -e 's|^rtl/|$(IDENTIFICATION_ECO)/rtl/|'
 identification_run = $(1) +period_ns=7.5 +word=$(IDENTIFICATION_WORD) -f $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
     if grep "REVISION FAIL" $(3); then exit 1; fi; grep "^REVISION PASS identification" $(3)
 identification_gates = for start in $(REVISION_STARTS); do \
@@ -174,32 +122,24 @@ identification_gates = for start in $(REVISION_STARTS); do \
 	done
 identification_netlists = for netlist in $(1); do test -f $$netlist || { echo "no netlist $$netlist"; exit 1; }; done
 
-identification-rtl:
-	$(MAKE) metal-rtl METAL_ECO=ident
-
-identification-sim: identification-rtl
+identification-sim: power-rtl
 	mkdir -p $(IDENTIFICATION_DIR)
-	{ $(call identification_rtl_files,$(IDENTIFICATION_ECO)/); } > $(IDENTIFICATION_DIR)/rtl.f
+	{ $(call identification_rtl_files,$(POWER_BUILD)/); } > $(IDENTIFICATION_DIR)/rtl.f
 	$(call identification_run,$(REVISION_SIM_RTL),$(IDENTIFICATION_DIR)/rtl.f,$(IDENTIFICATION_DIR)/rtl.log)
 
-# The ECO's synthesized top with the lanes' RTL.
-identification-sim-synth: identification-rtl
+# The synthesized top with the lanes' RTL.
+identification-sim-synth: power-rtl
 	$(call identification_netlists,$(IDENTIFICATION_SYNTH))
 	mkdir -p $(IDENTIFICATION_DIR)
-	$(call revision_gate_files,$(IDENTIFICATION_SYNTH),$(identification_lane_rtl)) > $(IDENTIFICATION_DIR)/synth.f
+	$(call revision_gate_files,$(IDENTIFICATION_SYNTH),$(revision_lane_rtl)) > $(IDENTIFICATION_DIR)/synth.f
 	$(call identification_gates,$(IDENTIFICATION_DIR)/synth.f,$(IDENTIFICATION_DIR)/synth)
 
-# The ECO's routed top with release 1.4's routed lanes.
+# The routed top with the routed lanes, as the scan test reads them.
 identification-sim-routed:
 	$(call identification_netlists,$(IDENTIFICATION_ROUTED_TOP) $(IDENTIFICATION_ROUTED_LANE))
 	mkdir -p $(IDENTIFICATION_DIR)
 	$(call revision_gate_files,$(IDENTIFICATION_ROUTED_TOP),echo $(IDENTIFICATION_ROUTED_LANE)) > $(IDENTIFICATION_DIR)/routed.f
 	$(call identification_gates,$(IDENTIFICATION_DIR)/routed.f,$(IDENTIFICATION_DIR)/routed)
-
-# The revision check of the ECO's routed top and its DEF, for metal revision 1.
-identification-check-routed:
-	$(MAKE) GRADE=1066 revision-check-routed REVISION=$(REVISION_IDENT) REVISION_DIR=$(IDENTIFICATION_DIR) \
-	    REVISION_ROUTED_TOP=$(IDENTIFICATION_ROUTED_TOP) REVISION_ROUTED_DEF=$(REVISION_IDENT_DEF)
 
 # The hand-off set's netlists of both levels, without supply pins.
 identification-sim-handoff:
@@ -211,26 +151,26 @@ identification-sim-handoff:
 # The test must fail from every start on a copy of the synthesized netlist whose bit 13 (the speed
 # grade's code 2) is held at 0.
 IDENTIFICATION_FAULT_NETLIST ?= $(IDENTIFICATION_SYNTH)
-identification-sim-fault: identification-rtl
+identification-sim-fault: power-rtl
 	$(call identification_netlists,$(IDENTIFICATION_FAULT_NETLIST))
 	rm -rf $(IDENTIFICATION_FAULT_DIR)
 	mkdir -p $(IDENTIFICATION_FAULT_DIR)
 	sed -f tests/cases/identification_flipped_bit.sed $(IDENTIFICATION_FAULT_NETLIST) > $(IDENTIFICATION_FAULT_DIR)/flipped.v
 	test "$$(diff $(IDENTIFICATION_FAULT_NETLIST) $(IDENTIFICATION_FAULT_DIR)/flipped.v | grep -c '^>')" = 1
 	grep -q "\.D(1'b0)" $(IDENTIFICATION_FAULT_DIR)/flipped.v
-	$(call revision_gate_files,$(IDENTIFICATION_FAULT_DIR)/flipped.v,$(identification_lane_rtl)) > $(IDENTIFICATION_FAULT_DIR)/files.f
+	$(call revision_gate_files,$(IDENTIFICATION_FAULT_DIR)/flipped.v,$(revision_lane_rtl)) > $(IDENTIFICATION_FAULT_DIR)/files.f
 	for start in $(REVISION_STARTS); do \
 	    log=$(IDENTIFICATION_FAULT_DIR)/flipped_$${start/:/_}.log; \
 	    if $(REVISION_SIM_GATES) $(call revision_start,$$start) +period_ns=7.5 +word=$(IDENTIFICATION_WORD) \
 	        -f $(IDENTIFICATION_FAULT_DIR)/files.f > $$log 2>&1 && ! grep -q "REVISION FAIL" $$log; then \
 	        echo "the identification test passed on a netlist with bit 13 flipped (start $$start)"; exit 1; fi; \
-	    grep "REVISION FAIL identification at 0x00c0 is 0x4a420101, expected 0x4a422101" $$log; \
+	    grep "REVISION FAIL identification at 0x00c0 is 0x4a420200, expected 0x4a422200" $$log; \
 	done
 
-# The 1,000 MT/s grade's RTL (release 1.1) keeps its hole at 0x0C0.
-identification-sim-1000: eco-rtl
+# The 1,000 MT/s grade's RTL keeps its hole at 0x0C0.
+identification-sim-1000:
 	mkdir -p $(IDENTIFICATION_DIR)
-	{ $(call identification_rtl_files,$(ECO_BUILD)/); } > $(IDENTIFICATION_DIR)/rtl_1000.f
+	{ $(call identification_rtl_files,); } > $(IDENTIFICATION_DIR)/rtl_1000.f
 	$(REVISION_SIM_RTL) +period_ns=8 +word=00000000 -f $(IDENTIFICATION_DIR)/rtl_1000.f > $(IDENTIFICATION_DIR)/rtl_1000.log 2>&1 \
 	    || { tail -20 $(IDENTIFICATION_DIR)/rtl_1000.log; exit 1; }
 	if grep "REVISION FAIL" $(IDENTIFICATION_DIR)/rtl_1000.log; then exit 1; fi

@@ -25,9 +25,9 @@ x16-route:
 
 # FLOORPLAN CHECKS
 # The placed layout against the derivative's floorplan and scan targets, and its lanes' PHY pins,
-# the keep-out and clk against release 1.5's routed top.
+# the keep-out and clk against the grade's routed top.
 X16_CHECK_DEF ?= $(X16_RESULTS)/3_place.def
-X16_REFERENCE_DEF ?= build/bert_1066/results/ihp-sg13g2/bert/metal_ident/6_final.def
+X16_REFERENCE_DEF ?= build/bert_1066/results/ihp-sg13g2/bert/base/6_final.def
 X16_CHECK_DIR = build/x16_check
 
 .PHONY: x16-check-floorplan x16-check-routed x16-check-floorplan-fault

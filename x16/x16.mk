@@ -43,10 +43,10 @@ x16-rtl-fault: $(X16_BUILD)/rtl/.patched
 $(X16_SYNTH): $(X16_BUILD)/rtl/.patched $(wildcard build/lane_1066/views/lane_slow.lib) $(call ungated_registers,bert)
 
 # IDENTIFICATION
-# bert_x16 reads 0x4A582100 at 0x0C0 (metal revision 0 from its ties) on its RTL and on its synthesized,
+# bert_x16 reads 0x4A582200 at 0x0C0 (metal revision 0 from its ties) on its RTL and on its synthesized,
 # routed and hand-off netlists, through the revision test of spare/revision.mk with the derivative's
 # top and lane count.
-X16_WORD = 4a582100
+X16_WORD = 4a582200
 X16_DIR = build/x16/identification
 X16_FAULT_DIR = build/x16/identification_fault
 
@@ -108,7 +108,7 @@ x16-identification-sim-fault: x16-rtl
 	    if $(REVISION_SIM_GATES) $(call revision_start,$$start) +period_ns=7.5 +word=$(X16_WORD) \
 	        -f $(X16_FAULT_DIR)/files.f > $$log 2>&1 && ! grep -q "REVISION FAIL" $$log; then \
 	        echo "the identification test passed on a netlist with bit 13 flipped (start $$start)"; exit 1; fi; \
-	    grep "REVISION FAIL identification at 0x00c0 is 0x4a580100, expected 0x4a582100" $$log; \
+	    grep "REVISION FAIL identification at 0x00c0 is 0x4a580200, expected 0x4a582200" $$log; \
 	done
 
 # CHECK

@@ -1,4 +1,4 @@
-# Bit 13 of the identification, the speed grade's code 2, held at 0: the word reads 0x4A420101.
+# Bit 13 of the identification, the speed grade's code 2, held at 0.
 /\\u_registers\.reg_rdata\[13\]\$_DFF/{
 :flop
 /);/!{
