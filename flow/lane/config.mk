@@ -92,8 +92,9 @@ export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 
 # GRADE SETTINGS
 # At 1,066 MT/s the 512x64 read leaves about +0.05 ns with the SRAMs
-# clocked level with their output flops, so the SRAMs hang at least two
-# clock cells higher up the tree.
+# clocked level with their output flops, so the SRAMs hang at least four
+# clock cells higher up the tree. Two cells gave the pattern SRAM only
+# 0.14 ns of lead in the gated tree.
 ifeq ($(SPEED_GRADE),1066)
 export SRAM_CLOCK_LEAD_CELLS = 4
 endif
