@@ -14,8 +14,8 @@ review findings S1 and S2 in the *Design review* (same section).
 Release 1.3 replaced the grade's layouts by its power revision, with clock
 gates on the idle registers and the same clocks, outline, pins and function
 (``doc/power_1066.rst``, ``runs/power_revision.rst``). The notes below are
-release 1.2's, whose settings the revision keeps unless the revision's run
-record names them.
+release 1.2's, except the table of settings, which gives those that the
+released layouts are built with.
 
 The grade is a new synthesis and layout of both levels at 7.5 ns on release
 1.1's RTL (``rtl/`` with ``eco/address_hold.patch``) and on the same floorplan
@@ -74,32 +74,37 @@ Settings that differ from release 1.1
      - 1066
      - core period 7.5 ns in synthesis, flow, views and sign-off
    * - ``SRAM_CLOCK_LEAD_CELLS``
-     - 2
+     - 4
      - 4
      - the 512x64 read kept +0.053 ns in the lane with the SRAM level with
-       its flops; at the top two cells left the program SRAM at +0.269 ns,
-       because its registers sit 2.3 ns down the tree
+       its flops. Two cells gave the lane's pattern SRAM only 0.14 ns of
+       lead in the gated tree, and left the top's program SRAM at
+       +0.269 ns, because its registers sit 2.3 ns down the tree
    * - ``SETUP_SLACK_MARGIN``
      - 0 (as 1.1)
      - 0.3 ns
      - the top's register read paths read slower at sign-off than in the
        flow
    * - ``SLOW_WIRE_CAP_SCALE``
-     - unset (as 1.1)
+     - 1.12
      - 1.12
      - the sign-off extracts the slow corner with 1.12 times the rules'
        capacitance, which cost 0.62 ns on the top's long register read
-       wires
+       wires, and both levels repair with one wire model
    * - lane view's scan reset bypass leg
      - cut
      - (reads the lane's view)
      - the top's reset path to each lane has no room for a leg that no
        mode of the top uses
 
-Every other setting, script and floorplan value is release 1.1's. No RTL
-change was needed: every gap closed at placement, clock arrival, repair or
-the lane's view, so the grade runs the RTL of release 1.1 and the locked
-testbench unchanged, at its own period.
+Every other setting, script and floorplan value is release 1.1's, apart
+from those of the power revision (*Power revision of the 1,066 MT/s grade*,
+section Settings that differ from release 1.2) and the spare cells for
+metal-only fixes.
+
+No RTL change was needed: every gap closed at placement, clock arrival,
+repair or the lane's view, so the grade runs the RTL of release 1.1 and the
+locked testbench unchanged, at its own period.
 
 Gaps and their closure
 ----------------------
