@@ -127,13 +127,14 @@ data. There are no ``AxPROT`` signals.
 
 The slave handles one transfer at a time. A write is accepted when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high; ``s_axi_awready`` and
-``s_axi_wready`` are then high together for exactly one cycle. A read is
+``s_axi_wready`` are then high together for exactly one cycle. Each ready
+is high only in the cycle in which it accepts a transfer. A read is
 accepted with ``s_axi_arready``. When the slave is idle and a write and a
 read are presented in the same cycle, the write is accepted first. No new
 transfer is accepted until the response of the last one has been taken.
 
 Address bits [1:0] are ignored. A write whose ``s_axi_wstrb`` is not 0xF
-changes nothing and completes with SLVERR, at any address.
+changes nothing and completes with SLVERR, at any address, holes included.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -497,17 +498,21 @@ Outcome where requests meet
 - START of the sequencer, a sweep, the results copy or BIST, or a map
   clear, while that unit runs is ignored. A map clear and a sweep START in
   one write: the map clear is done and the START is refused. START and STOP in one write: STOP wins and
-  START is ignored.
+  START is ignored. A map clear and STOP in one write while a sweep runs:
+  the sweep stops and the map clear is refused.
 - A START is refused (its REFUSED bit is set, nothing starts) when memory
   BIST runs; a sweep START also when the sequencer is idle or the map clear
   runs; a BIST START when the sequencer, a sweep, the map clear or the
   results copy runs; a map clear when a sweep runs (with
   ``SWEEP_STATUS.REFUSED``). REFUSED is cleared by the next START that is
-  accepted.
+  accepted. An accepted map clear leaves ``SWEEP_STATUS.REFUSED`` as it
+  is.
 - A write slot and a read slot on the same DQ bus cycle: the write is
-  played, the read word is not compared or counted, and
-  ``SEQ_STATUS.COLLISION`` is set. The expected stream still steps for the
-  lost read slot, so later reads keep their place in the stream.
+  played and ``SEQ_STATUS.COLLISION`` is set. The read word is not
+  compared, counted or scored, and its cycle has no expected word (E_d is
+  0). The expected stream still steps for the lost read slot, so later
+  reads keep their place in the stream. Slots of a kind that is not played
+  or compared meet no other slot and set no ``COLLISION``.
 - The results copy and the control port share the lane bus: while the copy
   runs, control-port accesses to the lane windows and to the results SRAM
   complete with SLVERR.
@@ -548,18 +553,19 @@ bits of the slot issued in cycle t are on ``phy_ca`` in cycle t; ``phy_ca`` is
      - REPEAT
      - the word is issued REPEAT + 1 times in consecutive cycles
 
-Words run from ``SEQ_FIRST`` upwards. After the word at ``SEQ_LOOP_LAST``
-the run continues at ``SEQ_LOOP_FIRST`` until the body has run
-``SEQ_LOOP_COUNT`` times (for ever when it is 0), and then at the next word.
-The run ends after the word at ``SEQ_LAST`` (with its repeats), or at the end
-of the cycle in which STOP is written. Software keeps ``SEQ_FIRST`` <=
+Words run from ``SEQ_FIRST`` upwards. After the word at ``SEQ_LOOP_LAST`` the
+run continues at ``SEQ_LOOP_FIRST`` until the body has run ``SEQ_LOOP_COUNT``
+times (for ever when it is 0), and then at the next word. The run ends after
+the word at ``SEQ_LAST`` (with its repeats), or at the end of the cycle in
+which STOP is written. When ``SEQ_LOOP_LAST`` equals ``SEQ_LAST``, the loop
+runs its count before the run ends. Software keeps ``SEQ_FIRST`` <=
 ``SEQ_LOOP_FIRST`` <= ``SEQ_LOOP_LAST`` <= ``SEQ_LAST``. The first write slot
 and the first read slot of every run restart their stream as if their flags
-were set. Every repeat of a word carries the word's flags. With
-``SEQ_WR_LAT`` or ``SEQ_RD_LAT`` below 8 the slots of that kind are not
-played or compared. ``SEQ_STATUS.DONE`` is cleared by every START that is
-not ignored, a refused one included; the other DONE, FAIL and ABORTED bits
-are cleared only by a START that is accepted.
+were set. Every repeat of a word carries the word's flags. With ``SEQ_WR_LAT``
+or ``SEQ_RD_LAT`` below 8 the slots of that kind are not played or compared.
+``SEQ_STATUS.DONE`` is cleared by every START that is not ignored, a refused
+one included; the other DONE, FAIL and ABORTED bits are cleared only by a
+START that is accepted.
 
 A write slot issued in cycle t puts its data on ``phy_wr_data`` of every lane
 in cycle t + ``SEQ_WR_LAT``, with ``phy_wr_en`` high in that cycle alone.
@@ -576,7 +582,7 @@ Beat j (0 first) of DQ d travels in bit 8d + j of ``phy_wr_data`` and
 
 In pattern mode each stream has a pointer that starts at ``PAT_FIRST``,
 gives one word per slot, and steps from ``PAT_LAST`` back to ``PAT_FIRST``.
-A restart sets it to ``PAT_FIRST``.
+The pointer counts up modulo 512. A restart sets it to ``PAT_FIRST``.
 
 In PRBS mode each DQ has a PRBS-31 generator (x^31 + x^28 + 1) for each
 stream, stepped 8 times per slot of its stream. Its state s[30:0] gives the
@@ -625,7 +631,8 @@ the offset to ``SWEEP_FIRST`` and the group to ``SWEEP_GROUP`` (delay sweep)
 or 0 (search). Each step waits ``SWEEP_SETTLE`` cycles, then counts
 ``SWEEP_DWELL`` read slots as the dwell, then waits ``SWEEP_HOLD`` cycles.
 A delay sweep then steps the offset by +1 until it has done ``SWEEP_LAST``;
-a search steps the group from 0 to G - 1 at offset ``SWEEP_FIRST``. After the
+a search steps the group from 0 to G - 1 at offset ``SWEEP_FIRST``. The
+offset steps modulo 256, so 127 is followed by -128. After the
 last step the offset returns to 0 and DONE is set once every lane has
 finished the last dwell. If the sequencer stops or STOP is written, the
 sweep ends with ABORTED, and a dwell that had not ended gives no result.
@@ -655,10 +662,11 @@ Window finder
 -------------
 
 In a delay sweep, at each dwell end, DQ d passes at its tap when the dwell
-counted at least one word and DQ d's dwell error count is at most
-``WF_THRESHOLD``. A dwell that counted no word is no result for any DQ: it
-neither passes nor breaks a run. The finder keeps the longest run of passing
-taps in consecutive steps (the first one on a tie). ``WINDOW[d]`` gives the
+counted at least one word and DQ d's dwell error count, saturated to 16
+bits, is at most ``WF_THRESHOLD``. A dwell that counted no word is no result
+for any DQ: it neither passes nor breaks a run. The run's length counts its
+passing dwells. The finder keeps the longest run of passing taps in
+consecutive steps (the first one on a tie). ``WINDOW[d]`` gives the
 run's first tap, its length and its center, first + (length - 1) / 2 rounded
 down (all 0 while no tap has passed); valid is set once a dwell with at least one compared word has ended
 in range for DQ d.
@@ -675,7 +683,8 @@ clamped to 0 to 127. A sample on the pins in cycle c moves ``phy_dqs_delay``
 in cycle c + 3. After a move decided on the sample of cycle c, the samples of
 cycles c + 1 to c + 3 + ``DQS_HOLDOFF`` make no move. A decision at a
 clamped end counts as a move for the hold-off, and a write of ``DQS_CODE``
-does not restart it.
+does not restart it. Clearing STROBE stops new decisions. A move already
+decided still reaches ``phy_dqs_delay``.
 
 Results copy
 ------------
@@ -1210,10 +1219,11 @@ Address map
    * - 0xC000 to 0xFFFF
      - no lane: DECERR
 
-The windows of lanes 2 and 3 are holes. A read or write there answers
-DECERR with read data 0 and changes nothing, as every other hole does. This
-holds at all times, also while the results copy or memory BIST runs and the
-windows of lanes 0 and 1 answer SLVERR under the busy rules.
+The windows of lanes 2 and 3 are holes. A read, or a write with every
+strobe set, answers DECERR there with read data 0 and changes nothing, as
+every other hole does. This holds at all times, also while the results copy
+or memory BIST runs and the windows of lanes 0 and 1 answer SLVERR under the
+busy rules.
 
 Registers
 ~~~~~~~~~
