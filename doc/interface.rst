@@ -206,7 +206,10 @@ Busy rules for SRAM-backed windows
 
 An SRAM-backed access answers within the bound above while the owner of that
 SRAM is idle. While the owner runs, it completes at once with SLVERR and
-changes nothing.
+changes nothing. The bridge applies these rules when it decodes an access.
+An access to the results SRAM or a lane window that the bridge had already
+decoded and passed on when ``RESULTS_STATUS.BUSY`` rose is carried out, and
+answered with OKAY, before the copy takes the bus.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +447,8 @@ Offsets within the lane window. d is a DQ number, 0 to 7.
    * - 0x02C
      - ``DWELL_WORDS``
      - RO
-     - [15:0] words counted in the last completed dwell
+     - [15:0] words counted in the last completed dwell; cleared by a sweep
+       START
    * - 0x030
      - ``DQS_CODE``
      - RW
@@ -515,7 +519,7 @@ Outcome where requests meet
   or compared meet no other slot and set no ``COLLISION``.
 - The results copy and the control port share the lane bus: while the copy
   runs, control-port accesses to the lane windows and to the results SRAM
-  complete with SLVERR.
+  that the bridge decodes complete with SLVERR.
 
 Sequencer
 ---------
@@ -632,20 +636,32 @@ or 0 (search). Each step waits ``SWEEP_SETTLE`` cycles, then counts
 ``SWEEP_DWELL`` read slots as the dwell, then waits ``SWEEP_HOLD`` cycles.
 A delay sweep then steps the offset by +1 until it has done ``SWEEP_LAST``;
 a search steps the group from 0 to G - 1 at offset ``SWEEP_FIRST``. The
-offset steps modulo 256, so 127 is followed by -128. After the
-last step the offset returns to 0 and DONE is set once every lane has
-finished the last dwell. If the sequencer stops or STOP is written, the
-sweep ends with ABORTED, and a dwell that had not ended gives no result.
+offset steps modulo 256, so 127 is followed by -128. After the last step the
+sweep drains for 64 cycles at the last offset, so that every lane finishes
+the last dwell. At the end of the drain RUNNING clears, DONE is set and the
+offset returns to 0, all at one clock edge.
 
-The codes on ``phy_dq_delay`` change between ``SWEEP_HOLD`` and
+If STOP is written, or the sequencer's run ends before the drain, the sweep
+stops. The stop acts in the cycle in which STOP is written, or in the first
+cycle after the run has ended. The sweep then drains in the same way and
+ends with ABORTED, and a dwell that had not ended gives no result. At a
+stop, a dwell has ended if its last read slot was issued before the stop
+acted. Its words are still compared, it gives its result in every lane, and
+``SWEEP_POSITION`` counts it. A STOP written during the drain makes the
+sweep end with ABORTED, one cycle later.
+
+At each step the codes on ``phy_dq_delay`` change between ``SWEEP_HOLD`` and
 ``SWEEP_HOLD`` + 8 cycles after the last read slot of a dwell was issued.
-In a delay sweep, software sets ``SWEEP_HOLD`` to at least ``SEQ_RD_LAT`` +
-``RET_LAT`` + 4, so that the dwell's last words are captured and counted at
-the dwell's own offset. The group of a dwell travels with its read slots, so
-a search, whose offset stays fixed, can use a hold of 1 and dwells that end
-two cycles apart. A sweep START is refused unless the sequencer is issuing slots. On
-START the lanes also clear their dwell counts and scores, so a dwell cut
-short by an earlier abort leaves nothing behind.
+After the last step and after a stop they return to ``DQ_BASE`` 3 cycles after
+RUNNING clears. That is ``SWEEP_HOLD`` + 67 cycles after the last read slot of
+the last dwell was issued, or 68 cycles after the cycle in which the stop
+acted. In a delay sweep, software sets ``SWEEP_HOLD`` to at least
+``SEQ_RD_LAT`` + ``RET_LAT`` + 4, so that the dwell's last words are captured
+and counted at the dwell's own offset. The group of a dwell travels with its
+read slots, so a search, whose offset stays fixed, can use a hold of 1 and
+dwells that end two cycles apart. A sweep START is refused unless the
+sequencer is issuing slots. On START the lanes also clear their dwell counts
+and scores, so a dwell cut short by an earlier abort leaves nothing behind.
 
 Alignment candidates
 --------------------
