@@ -386,8 +386,7 @@ unless stated.
      - ``IDENTIFICATION``
      - RO
      - [31:16] PRODUCT; [15:12] SPEED_GRADE; [11:8] BASE_REVISION; [7:0]
-       METAL_REVISION (1,066 MT/s grade only, see Identification);
-       0x4A422101 in release 1.5
+       METAL_REVISION (1,066 MT/s grade only, see Identification)
 
 Lane registers
 --------------
@@ -737,15 +736,14 @@ Identification
 --------------
 
 ``IDENTIFICATION`` tells software which block, speed grade and revision of
-the layers it runs on. Release 1.5 of the 1,066 MT/s grade reads
-0x4A422101.
+the layers it runs on. The 1,066 MT/s grade reads 0x4A422200.
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - field
-     - release 1.5
+     - value
      - meaning
    * - [31:16]
      - ``PRODUCT``
@@ -757,30 +755,26 @@ the layers it runs on. Release 1.5 of the 1,066 MT/s grade reads
      - 1,066 MT/s (code 1 stands for 1,000 MT/s)
    * - [11:8]
      - ``BASE_REVISION``
-     - 1
-     - revision of the base layers, 1 for those of release 1.4
+     - 2
+     - revision of the base layers, 2 for those of release 1.7
    * - [7:0]
      - ``METAL_REVISION``
-     - 1
+     - 0
      - revision of the metal layers on that base
 
-Each bit of ``METAL_REVISION`` comes from a tie cell on the base layers,
-read through a gate of its own, and a tie of the other value stands beside
-it unconnected. A fix made in the metal layers alone sets the metal revision
-by moving one connection for each bit that changes. The fields above bit 8
-are ORed into the read data at this offset, by gates that the metal-only
-change of release 1.5 built from spare cells. A new base layer set would
-give them from its RTL and start the metal revision again at 0.
+The fields above bit 8 come from the RTL and are ORed into the read data at
+this offset. Each bit of ``METAL_REVISION`` comes from a tie cell on the
+base layers, read through a gate of its own, and a tie of the other value
+stands beside it unconnected. All eight ties are low in this base. A fix
+made in the metal layers alone sets the metal revision by moving one
+connection for each bit that changes.
 
 Software tells the blocks apart by the whole word:
 
 - 0 is a block without identification. The 1,000 MT/s grade has no register
-  at 0x0C0 and reads 0 there, as at any empty offset. The 1,066 MT/s grade
-  reads 0 there before release 1.5: releases 1.2 and 1.3 have no register,
-  and release 1.4 has the metal revision alone, at 0.
+  at 0x0C0 and reads 0 there, as at any empty offset.
 - With ``PRODUCT`` = 0x4A42 the other three fields are valid. Code 1 of
-  ``SPEED_GRADE`` is kept for the 1,000 MT/s grade, which has no register
-  today.
+  ``SPEED_GRADE`` is kept for the 1,000 MT/s grade, which has no register.
 
 ``ID`` at 0x000 reads 0x4A425254 in every grade and release, so it cannot
 tell them apart.
@@ -974,9 +968,9 @@ The block is also built as a 1,066 MT/s grade for DDR3-1066 devices. The PHY
 serializes eight beats per core cycle in both grades, so the higher rate
 needs ``clk`` at 133.3 MHz. The grade is a drop-in for the chip. Outline,
 pins, pin order, keep-out and function are those of the 1,000 MT/s grade,
-and only the clock rates change. The levels of the 1,000 MT/s grade (release
-1.1) are signed off as ``lane`` and ``bert``, those of the 1,066 MT/s grade
-as ``lane_1066`` and ``bert_1066``.
+and only the clock rates change. The levels of the 1,000 MT/s grade are
+signed off as ``lane`` and ``bert``, those of the 1,066 MT/s grade as
+``lane_1066`` and ``bert_1066``.
 
 .. list-table:: Clocks of the two grades
    :header-rows: 1
@@ -1015,10 +1009,10 @@ lasts 120 ns.
 
 These stay as at 1,000 MT/s:
 
-- the RTL of release 1.1 (release 1.0's with the address hold at the
-  program and results SRAMs), with ``CANDIDATES`` = 3, and with it every
-  register, field and cycle count of this specification but
-  ``IDENTIFICATION``, which the 1,066 MT/s grade alone has
+- the RTL, with ``CANDIDATES`` = 3, and with it every register, field and
+  cycle count of this specification but ``IDENTIFICATION``, which the
+  1,066 MT/s grade alone has. The grade adds the register enables of its
+  power revision, which change no function.
 - the 22 SRAMs
 - the modes func, mbist and shift, and the case analysis that holds each
 - 0.25 ns setup and 0.05 ns hold uncertainty, 5% OCV derating on cells and
@@ -1268,7 +1262,7 @@ The top registers and the lane registers of lanes 0 and 1 are those of the
      - as the 32-bit block
    * - 0x0C0
      - ``IDENTIFICATION``
-     - 0x4A582100
+     - 0x4A582200
 
 Results copy
 ~~~~~~~~~~~~
@@ -1312,7 +1306,7 @@ bit for the same macro in both blocks.
 Identification
 ~~~~~~~~~~~~~~
 
-``IDENTIFICATION`` at 0x0C0 reads 0x4A582100.
+``IDENTIFICATION`` at 0x0C0 reads 0x4A582200.
 
 .. list-table::
    :header-rows: 1
@@ -1331,18 +1325,15 @@ Identification
      - 1,066 MT/s
    * - [11:8]
      - ``BASE_REVISION``
-     - 1
-     - the first base layers of this product
+     - 2
+     - revision of the base layers, 2 for those of release 1.7
    * - [7:0]
      - ``METAL_REVISION``
      - 0
      - revision of the metal layers on that base
 
-The fields above bit 8 come from the RTL. Each bit of ``METAL_REVISION``
-comes from a tie cell read through a gate of its own, with a tie of the
-other value beside it, as in the 1,066 MT/s grade. All eight ties are low in
-this base. A later fix in the metal layers alone sets the metal revision by
-moving one connection for each bit that changes.
+The fields are made as in the 1,066 MT/s grade. Those above bit 8 come from
+the RTL, and all eight ties of ``METAL_REVISION`` are low in this base.
 
 Software tells the three blocks apart by the whole word at 0x0C0. ``ID`` at
 0x000 reads 0x4A425254 in all three.
@@ -1353,18 +1344,20 @@ Software tells the three blocks apart by the whole word at 0x0C0. ``ID`` at
    * - block
      - ``IDENTIFICATION``
      - ``CONFIG`` [7:4]
-   * - 32-bit channel, 1,000 MT/s (release 1.1)
+   * - 32-bit channel, 1,000 MT/s
      - 0 (no register)
      - 4
-   * - 32-bit channel, 1,066 MT/s (release 1.5)
-     - 0x4A422101
+   * - 32-bit channel, 1,066 MT/s
+     - 0x4A422200
      - 4
    * - 16-bit channel, ``bert_x16``
-     - 0x4A582100
+     - 0x4A582200
      - 2
 
 ``PRODUCT`` tells the block: 0x4A42 for the 32-bit channel, 0x4A58 for the
-16-bit channel, and 0 for a block without identification.
+16-bit channel, and 0 for a block without identification. Parts of earlier
+releases read 0x4A422101 (the 1,066 MT/s grade of release 1.5) and
+0x4A582100 (``bert_x16`` of release 1.6).
 
 Throughput
 ~~~~~~~~~~
