@@ -127,13 +127,14 @@ data. There are no ``AxPROT`` signals.
 
 The slave handles one transfer at a time. A write is accepted when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high; ``s_axi_awready`` and
-``s_axi_wready`` are then high together for exactly one cycle. A read is
+``s_axi_wready`` are then high together for exactly one cycle. Each ready
+is high only in the cycle in which it accepts a transfer. A read is
 accepted with ``s_axi_arready``. When the slave is idle and a write and a
 read are presented in the same cycle, the write is accepted first. No new
 transfer is accepted until the response of the last one has been taken.
 
 Address bits [1:0] are ignored. A write whose ``s_axi_wstrb`` is not 0xF
-changes nothing and completes with SLVERR, at any address.
+changes nothing and completes with SLVERR, at any address, holes included.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -205,7 +206,10 @@ Busy rules for SRAM-backed windows
 
 An SRAM-backed access answers within the bound above while the owner of that
 SRAM is idle. While the owner runs, it completes at once with SLVERR and
-changes nothing.
+changes nothing. The bridge applies these rules when it decodes an access.
+An access to the results SRAM or a lane window that the bridge had already
+decoded and passed on when ``RESULTS_STATUS.BUSY`` rose is carried out, and
+answered with OKAY, before the copy takes the bus.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +386,7 @@ unless stated.
      - ``IDENTIFICATION``
      - RO
      - [31:16] PRODUCT; [15:12] SPEED_GRADE; [11:8] BASE_REVISION; [7:0]
-       METAL_REVISION (1,066 MT/s grade only, see Identification);
-       0x4A422101 in release 1.5
+       METAL_REVISION (1,066 MT/s grade only, see Identification)
 
 Lane registers
 --------------
@@ -443,7 +446,8 @@ Offsets within the lane window. d is a DQ number, 0 to 7.
    * - 0x02C
      - ``DWELL_WORDS``
      - RO
-     - [15:0] words counted in the last completed dwell
+     - [15:0] words counted in the last completed dwell; cleared by a sweep
+       START
    * - 0x030
      - ``DQS_CODE``
      - RW
@@ -497,20 +501,24 @@ Outcome where requests meet
 - START of the sequencer, a sweep, the results copy or BIST, or a map
   clear, while that unit runs is ignored. A map clear and a sweep START in
   one write: the map clear is done and the START is refused. START and STOP in one write: STOP wins and
-  START is ignored.
+  START is ignored. A map clear and STOP in one write while a sweep runs:
+  the sweep stops and the map clear is refused.
 - A START is refused (its REFUSED bit is set, nothing starts) when memory
   BIST runs; a sweep START also when the sequencer is idle or the map clear
   runs; a BIST START when the sequencer, a sweep, the map clear or the
   results copy runs; a map clear when a sweep runs (with
   ``SWEEP_STATUS.REFUSED``). REFUSED is cleared by the next START that is
-  accepted.
+  accepted. An accepted map clear leaves ``SWEEP_STATUS.REFUSED`` as it
+  is.
 - A write slot and a read slot on the same DQ bus cycle: the write is
-  played, the read word is not compared or counted, and
-  ``SEQ_STATUS.COLLISION`` is set. The expected stream still steps for the
-  lost read slot, so later reads keep their place in the stream.
+  played and ``SEQ_STATUS.COLLISION`` is set. The read word is not
+  compared, counted or scored, and its cycle has no expected word (E_d is
+  0). The expected stream still steps for the lost read slot, so later
+  reads keep their place in the stream. Slots of a kind that is not played
+  or compared meet no other slot and set no ``COLLISION``.
 - The results copy and the control port share the lane bus: while the copy
   runs, control-port accesses to the lane windows and to the results SRAM
-  complete with SLVERR.
+  that the bridge decodes complete with SLVERR.
 
 Sequencer
 ---------
@@ -548,18 +556,19 @@ bits of the slot issued in cycle t are on ``phy_ca`` in cycle t; ``phy_ca`` is
      - REPEAT
      - the word is issued REPEAT + 1 times in consecutive cycles
 
-Words run from ``SEQ_FIRST`` upwards. After the word at ``SEQ_LOOP_LAST``
-the run continues at ``SEQ_LOOP_FIRST`` until the body has run
-``SEQ_LOOP_COUNT`` times (for ever when it is 0), and then at the next word.
-The run ends after the word at ``SEQ_LAST`` (with its repeats), or at the end
-of the cycle in which STOP is written. Software keeps ``SEQ_FIRST`` <=
+Words run from ``SEQ_FIRST`` upwards. After the word at ``SEQ_LOOP_LAST`` the
+run continues at ``SEQ_LOOP_FIRST`` until the body has run ``SEQ_LOOP_COUNT``
+times (for ever when it is 0), and then at the next word. The run ends after
+the word at ``SEQ_LAST`` (with its repeats), or at the end of the cycle in
+which STOP is written. When ``SEQ_LOOP_LAST`` equals ``SEQ_LAST``, the loop
+runs its count before the run ends. Software keeps ``SEQ_FIRST`` <=
 ``SEQ_LOOP_FIRST`` <= ``SEQ_LOOP_LAST`` <= ``SEQ_LAST``. The first write slot
 and the first read slot of every run restart their stream as if their flags
-were set. Every repeat of a word carries the word's flags. With
-``SEQ_WR_LAT`` or ``SEQ_RD_LAT`` below 8 the slots of that kind are not
-played or compared. ``SEQ_STATUS.DONE`` is cleared by every START that is
-not ignored, a refused one included; the other DONE, FAIL and ABORTED bits
-are cleared only by a START that is accepted.
+were set. Every repeat of a word carries the word's flags. With ``SEQ_WR_LAT``
+or ``SEQ_RD_LAT`` below 8 the slots of that kind are not played or compared.
+``SEQ_STATUS.DONE`` is cleared by every START that is not ignored, a refused
+one included; the other DONE, FAIL and ABORTED bits are cleared only by a
+START that is accepted.
 
 A write slot issued in cycle t puts its data on ``phy_wr_data`` of every lane
 in cycle t + ``SEQ_WR_LAT``, with ``phy_wr_en`` high in that cycle alone.
@@ -576,7 +585,7 @@ Beat j (0 first) of DQ d travels in bit 8d + j of ``phy_wr_data`` and
 
 In pattern mode each stream has a pointer that starts at ``PAT_FIRST``,
 gives one word per slot, and steps from ``PAT_LAST`` back to ``PAT_FIRST``.
-A restart sets it to ``PAT_FIRST``.
+The pointer counts up modulo 512. A restart sets it to ``PAT_FIRST``.
 
 In PRBS mode each DQ has a PRBS-31 generator (x^31 + x^28 + 1) for each
 stream, stepped 8 times per slot of its stream. Its state s[30:0] gives the
@@ -625,20 +634,33 @@ the offset to ``SWEEP_FIRST`` and the group to ``SWEEP_GROUP`` (delay sweep)
 or 0 (search). Each step waits ``SWEEP_SETTLE`` cycles, then counts
 ``SWEEP_DWELL`` read slots as the dwell, then waits ``SWEEP_HOLD`` cycles.
 A delay sweep then steps the offset by +1 until it has done ``SWEEP_LAST``;
-a search steps the group from 0 to G - 1 at offset ``SWEEP_FIRST``. After the
-last step the offset returns to 0 and DONE is set once every lane has
-finished the last dwell. If the sequencer stops or STOP is written, the
-sweep ends with ABORTED, and a dwell that had not ended gives no result.
+a search steps the group from 0 to G - 1 at offset ``SWEEP_FIRST``. The
+offset steps modulo 256, so 127 is followed by -128. After the last step the
+sweep drains for 64 cycles at the last offset, so that every lane finishes
+the last dwell. At the end of the drain RUNNING clears, DONE is set and the
+offset returns to 0, all at one clock edge.
 
-The codes on ``phy_dq_delay`` change between ``SWEEP_HOLD`` and
+If STOP is written, or the sequencer's run ends before the drain, the sweep
+stops. The stop acts in the cycle in which STOP is written, or in the first
+cycle after the run has ended. The sweep then drains in the same way and
+ends with ABORTED, and a dwell that had not ended gives no result. At a
+stop, a dwell has ended if its last read slot was issued before the stop
+acted. Its words are still compared, it gives its result in every lane, and
+``SWEEP_POSITION`` counts it. A STOP written during the drain makes the
+sweep end with ABORTED, one cycle later.
+
+At each step the codes on ``phy_dq_delay`` change between ``SWEEP_HOLD`` and
 ``SWEEP_HOLD`` + 8 cycles after the last read slot of a dwell was issued.
-In a delay sweep, software sets ``SWEEP_HOLD`` to at least ``SEQ_RD_LAT`` +
-``RET_LAT`` + 4, so that the dwell's last words are captured and counted at
-the dwell's own offset. The group of a dwell travels with its read slots, so
-a search, whose offset stays fixed, can use a hold of 1 and dwells that end
-two cycles apart. A sweep START is refused unless the sequencer is issuing slots. On
-START the lanes also clear their dwell counts and scores, so a dwell cut
-short by an earlier abort leaves nothing behind.
+After the last step and after a stop they return to ``DQ_BASE`` 3 cycles after
+RUNNING clears. That is ``SWEEP_HOLD`` + 67 cycles after the last read slot of
+the last dwell was issued, or 68 cycles after the cycle in which the stop
+acted. In a delay sweep, software sets ``SWEEP_HOLD`` to at least
+``SEQ_RD_LAT`` + ``RET_LAT`` + 4, so that the dwell's last words are captured
+and counted at the dwell's own offset. The group of a dwell travels with its
+read slots, so a search, whose offset stays fixed, can use a hold of 1 and
+dwells that end two cycles apart. A sweep START is refused unless the
+sequencer is issuing slots. On START the lanes also clear their dwell counts
+and scores, so a dwell cut short by an earlier abort leaves nothing behind.
 
 Alignment candidates
 --------------------
@@ -655,10 +677,11 @@ Window finder
 -------------
 
 In a delay sweep, at each dwell end, DQ d passes at its tap when the dwell
-counted at least one word and DQ d's dwell error count is at most
-``WF_THRESHOLD``. A dwell that counted no word is no result for any DQ: it
-neither passes nor breaks a run. The finder keeps the longest run of passing
-taps in consecutive steps (the first one on a tie). ``WINDOW[d]`` gives the
+counted at least one word and DQ d's dwell error count, saturated to 16
+bits, is at most ``WF_THRESHOLD``. A dwell that counted no word is no result
+for any DQ: it neither passes nor breaks a run. The run's length counts its
+passing dwells. The finder keeps the longest run of passing taps in
+consecutive steps (the first one on a tie). ``WINDOW[d]`` gives the
 run's first tap, its length and its center, first + (length - 1) / 2 rounded
 down (all 0 while no tap has passed); valid is set once a dwell with at least one compared word has ended
 in range for DQ d.
@@ -675,7 +698,8 @@ clamped to 0 to 127. A sample on the pins in cycle c moves ``phy_dqs_delay``
 in cycle c + 3. After a move decided on the sample of cycle c, the samples of
 cycles c + 1 to c + 3 + ``DQS_HOLDOFF`` make no move. A decision at a
 clamped end counts as a move for the hold-off, and a write of ``DQS_CODE``
-does not restart it.
+does not restart it. Clearing STROBE stops new decisions. A move already
+decided still reaches ``phy_dqs_delay``.
 
 Results copy
 ------------
@@ -712,15 +736,14 @@ Identification
 --------------
 
 ``IDENTIFICATION`` tells software which block, speed grade and revision of
-the layers it runs on. Release 1.5 of the 1,066 MT/s grade reads
-0x4A422101.
+the layers it runs on. The 1,066 MT/s grade reads 0x4A422200.
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - field
-     - release 1.5
+     - value
      - meaning
    * - [31:16]
      - ``PRODUCT``
@@ -732,30 +755,26 @@ the layers it runs on. Release 1.5 of the 1,066 MT/s grade reads
      - 1,066 MT/s (code 1 stands for 1,000 MT/s)
    * - [11:8]
      - ``BASE_REVISION``
-     - 1
-     - revision of the base layers, 1 for those of release 1.4
+     - 2
+     - revision of the base layers, 2 for those of release 1.7
    * - [7:0]
      - ``METAL_REVISION``
-     - 1
+     - 0
      - revision of the metal layers on that base
 
-Each bit of ``METAL_REVISION`` comes from a tie cell on the base layers,
-read through a gate of its own, and a tie of the other value stands beside
-it unconnected. A fix made in the metal layers alone sets the metal revision
-by moving one connection for each bit that changes. The fields above bit 8
-are ORed into the read data at this offset, by gates that the metal-only
-change of release 1.5 built from spare cells. A new base layer set would
-give them from its RTL and start the metal revision again at 0.
+The fields above bit 8 come from the RTL and are ORed into the read data at
+this offset. Each bit of ``METAL_REVISION`` comes from a tie cell on the
+base layers, read through a gate of its own, and a tie of the other value
+stands beside it unconnected. All eight ties are low in this base. A fix
+made in the metal layers alone sets the metal revision by moving one
+connection for each bit that changes.
 
 Software tells the blocks apart by the whole word:
 
 - 0 is a block without identification. The 1,000 MT/s grade has no register
-  at 0x0C0 and reads 0 there, as at any empty offset. The 1,066 MT/s grade
-  reads 0 there before release 1.5: releases 1.2 and 1.3 have no register,
-  and release 1.4 has the metal revision alone, at 0.
+  at 0x0C0 and reads 0 there, as at any empty offset.
 - With ``PRODUCT`` = 0x4A42 the other three fields are valid. Code 1 of
-  ``SPEED_GRADE`` is kept for the 1,000 MT/s grade, which has no register
-  today.
+  ``SPEED_GRADE`` is kept for the 1,000 MT/s grade, which has no register.
 
 ``ID`` at 0x000 reads 0x4A425254 in every grade and release, so it cannot
 tell them apart.
@@ -949,9 +968,9 @@ The block is also built as a 1,066 MT/s grade for DDR3-1066 devices. The PHY
 serializes eight beats per core cycle in both grades, so the higher rate
 needs ``clk`` at 133.3 MHz. The grade is a drop-in for the chip. Outline,
 pins, pin order, keep-out and function are those of the 1,000 MT/s grade,
-and only the clock rates change. The levels of the 1,000 MT/s grade (release
-1.1) are signed off as ``lane`` and ``bert``, those of the 1,066 MT/s grade
-as ``lane_1066`` and ``bert_1066``.
+and only the clock rates change. The levels of the 1,000 MT/s grade are
+signed off as ``lane`` and ``bert``, those of the 1,066 MT/s grade as
+``lane_1066`` and ``bert_1066``.
 
 .. list-table:: Clocks of the two grades
    :header-rows: 1
@@ -990,10 +1009,10 @@ lasts 120 ns.
 
 These stay as at 1,000 MT/s:
 
-- the RTL of release 1.1 (release 1.0's with the address hold at the
-  program and results SRAMs), with ``CANDIDATES`` = 3, and with it every
-  register, field and cycle count of this specification but
-  ``IDENTIFICATION``, which the 1,066 MT/s grade alone has
+- the RTL, with ``CANDIDATES`` = 3, and with it every register, field and
+  cycle count of this specification but ``IDENTIFICATION``, which the
+  1,066 MT/s grade alone has. The grade adds the register enables of its
+  power revision, which change no function.
 - the 22 SRAMs
 - the modes func, mbist and shift, and the case analysis that holds each
 - 0.25 ns setup and 0.05 ns hold uncertainty, 5% OCV derating on cells and
@@ -1210,10 +1229,11 @@ Address map
    * - 0xC000 to 0xFFFF
      - no lane: DECERR
 
-The windows of lanes 2 and 3 are holes. A read or write there answers
-DECERR with read data 0 and changes nothing, as every other hole does. This
-holds at all times, also while the results copy or memory BIST runs and the
-windows of lanes 0 and 1 answer SLVERR under the busy rules.
+The windows of lanes 2 and 3 are holes. A read, or a write with every
+strobe set, answers DECERR there with read data 0 and changes nothing, as
+every other hole does. This holds at all times, also while the results copy
+or memory BIST runs and the windows of lanes 0 and 1 answer SLVERR under the
+busy rules.
 
 Registers
 ~~~~~~~~~
@@ -1242,7 +1262,7 @@ The top registers and the lane registers of lanes 0 and 1 are those of the
      - as the 32-bit block
    * - 0x0C0
      - ``IDENTIFICATION``
-     - 0x4A582100
+     - 0x4A582200
 
 Results copy
 ~~~~~~~~~~~~
@@ -1286,7 +1306,7 @@ bit for the same macro in both blocks.
 Identification
 ~~~~~~~~~~~~~~
 
-``IDENTIFICATION`` at 0x0C0 reads 0x4A582100.
+``IDENTIFICATION`` at 0x0C0 reads 0x4A582200.
 
 .. list-table::
    :header-rows: 1
@@ -1305,18 +1325,15 @@ Identification
      - 1,066 MT/s
    * - [11:8]
      - ``BASE_REVISION``
-     - 1
-     - the first base layers of this product
+     - 2
+     - revision of the base layers, 2 for those of release 1.7
    * - [7:0]
      - ``METAL_REVISION``
      - 0
      - revision of the metal layers on that base
 
-The fields above bit 8 come from the RTL. Each bit of ``METAL_REVISION``
-comes from a tie cell read through a gate of its own, with a tie of the
-other value beside it, as in the 1,066 MT/s grade. All eight ties are low in
-this base. A later fix in the metal layers alone sets the metal revision by
-moving one connection for each bit that changes.
+The fields are made as in the 1,066 MT/s grade. Those above bit 8 come from
+the RTL, and all eight ties of ``METAL_REVISION`` are low in this base.
 
 Software tells the three blocks apart by the whole word at 0x0C0. ``ID`` at
 0x000 reads 0x4A425254 in all three.
@@ -1327,18 +1344,20 @@ Software tells the three blocks apart by the whole word at 0x0C0. ``ID`` at
    * - block
      - ``IDENTIFICATION``
      - ``CONFIG`` [7:4]
-   * - 32-bit channel, 1,000 MT/s (release 1.1)
+   * - 32-bit channel, 1,000 MT/s
      - 0 (no register)
      - 4
-   * - 32-bit channel, 1,066 MT/s (release 1.5)
-     - 0x4A422101
+   * - 32-bit channel, 1,066 MT/s
+     - 0x4A422200
      - 4
    * - 16-bit channel, ``bert_x16``
-     - 0x4A582100
+     - 0x4A582200
      - 2
 
 ``PRODUCT`` tells the block: 0x4A42 for the 32-bit channel, 0x4A58 for the
-16-bit channel, and 0 for a block without identification.
+16-bit channel, and 0 for a block without identification. Parts of earlier
+releases read 0x4A422101 (the 1,066 MT/s grade of release 1.5) and
+0x4A582100 (``bert_x16`` of release 1.6).
 
 Throughput
 ~~~~~~~~~~
