@@ -87,8 +87,8 @@ package bert_model_pkg;
 
     localparam logic [31:0] ID_VALUE            = 32'h4A425254;
 
-    // Product 0x4A58, speed grade 2, base revision 1, metal revision 0.
-    localparam logic [31:0] TWO_LANE_IDENTIFICATION = 32'h4A582100;
+    // Product 0x4A58, speed grade 2, base revision 2, metal revision 0.
+    localparam logic [31:0] TWO_LANE_IDENTIFICATION = 32'h4A582200;
 
     // PHY COMMAND CODING
     // The bench's own meaning of phy_ca: [39:36] command, [35] address from the
