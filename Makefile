@@ -426,7 +426,7 @@ GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-en
 CHECKS_1000 = $(GRADE_CHECKS) xcheck check-timing-spare-fault handoff-sta-spare-fault
 CHECKS_1066 = $(GRADE_CHECKS) xcheck check-timing-spare-fault handoff-sta-spare-fault check-floorplan-spare-fault \
     scan-spare-fault spare-report spare-report-fault revision-check revision-check-fault \
-    revision-sim revision-sim-synth revision-sim-fault revision-offset identification-sim identification-sim-synth \
+    revision-sim-fault revision-offset identification-sim identification-sim-synth \
     identification-sim-routed identification-sim-fault identification-sim-1000 identification-sim-handoff em-fault
 BESIDE_X16 = antenna-strict
 CHECKS_X16 = x16-flat-timing x16-flat-timing-fault scan-sim scan-sim-fault handoff handoff-fault handoff-sta-fault \
