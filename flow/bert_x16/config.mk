@@ -67,7 +67,7 @@ export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 
 # POWER GRID
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(X16_FLOW)/post_pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(X16_FLOW)/scan.tcl
