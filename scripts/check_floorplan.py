@@ -19,7 +19,7 @@ SCAN_ENABLE_FANOUT = 16
 CHAINS = {"lane": [0, 1, 2, 3], "bert": [16, 17, 18, 19], "bert_x16": [8, 9, 10, 11]}
 LANES = {"bert": 4, "bert_x16": 2}
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-# The derivative also keeps its own signals off the top metals over the keep-out.
+# A top also keeps its own signals off the top metals over the keep-out, where only its straps cross.
 TOP_KEEPOUT_LAYERS = ["TopMetal1", "TopMetal2"]
 PASSING_CELLS = re.compile(r"^sg13g2_(buf|inv|dly)\w*$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
@@ -164,6 +164,21 @@ def wire_shapes(wire):
             yield shape.shape
 
 
+def via_layers(via):
+    """Layer names of a via, its metals first and its cut last."""
+    layers = {box.getTechLayer().getName(): box.getTechLayer().getType()
+              for box in via.getBoxes() if box.getTechLayer() is not None}
+    return sorted(layers, key=lambda name: (layers[name] == "CUT", name))
+
+
+def shape_layers(shape):
+    """Layer names of a wire segment or a via."""
+    if shape.isVia():
+        via = shape.getTechVia() or shape.getVia()
+        return via_layers(via) if via else []
+    return [shape.getTechLayer().getName()] if shape.getTechLayer() else []
+
+
 def check_keepout(level, keepout, tech, signal_layers=KEEPOUT_LAYERS, routed=False):
     width = keepout[2] - keepout[0]
     height = keepout[3] - keepout[1]
@@ -203,26 +218,36 @@ def check_keepout(level, keepout, tech, signal_layers=KEEPOUT_LAYERS, routed=Fal
              if i.isPlaced() and not i.getMaster().isBlock() and overlaps(level.box(i.getBBox()), keepout)]
     check(not cells, "no cell lies in the keep-out (%d do%s)" % (len(cells), ", " + cells[0] if cells else ""))
 
+    # Supply nets may cross on the top metals only, signal nets not at all. A via counts on its cut.
     intruders = {}
+    listed = []
     for net in level.block.getNets():
+        supply = net.getSigType() in ("POWER", "GROUND")
+        judged = KEEPOUT_LAYERS if supply else signal_layers
+        found = []
         for swire in net.getSWires():
             for wire in swire.getWires():
                 if wire.isVia():
                     via = wire.getTechVia() or wire.getBlockVia()
-                    names = [via.getBottomLayer().getName(), via.getTopLayer().getName()] if via else []
+                    names = via_layers(via) if via else []
                 else:
                     names = [wire.getTechLayer().getName()] if wire.getTechLayer() else []
-                if any(n in KEEPOUT_LAYERS for n in names) and overlaps(level.box(wire), keepout):
-                    intruders[net.getName()] = intruders.get(net.getName(), 0) + 1
+                found.append((names, level.box(wire)))
         wire = net.getWire()
-        if wire is not None and not net.getSigType() in ("POWER", "GROUND"):
+        if wire is not None and not supply:
             for shape in wire_shapes(wire):
-                layer = shape.getTechLayer()
-                if layer is not None and layer.getName() in signal_layers:
-                    rect = (level.um(shape.xMin()), level.um(shape.yMin()),
-                            level.um(shape.xMax()), level.um(shape.yMax()))
-                    if overlaps(rect, keepout):
-                        intruders[net.getName()] = intruders.get(net.getName(), 0) + 1
+                rect = (level.um(shape.xMin()), level.um(shape.yMin()), level.um(shape.xMax()), level.um(shape.yMax()))
+                found.append((shape_layers(shape), rect))
+        for names, rect in found:
+            if any(n in judged for n in names) and overlaps(rect, keepout):
+                intruders[net.getName()] = intruders.get(net.getName(), 0) + 1
+                listed.append((names[-1], net.getName(), rect))
+    layers = {}
+    for layer, net_name, rect in listed:
+        layers[layer] = layers.get(layer, 0) + 1
+        print("INFO keep-out shape on %s of %s at (%.2f, %.2f) to (%.2f, %.2f)" % ((layer, net_name) + rect))
+    if listed:
+        print("INFO keep-out shapes by layer: %s" % ", ".join("%s %d" % item for item in sorted(layers.items())))
     check(not intruders, "no %s to %s shape in the keep-out (%s)"
           % (signal_layers[0], signal_layers[-1],
              ", ".join("%s: %d" % item for item in sorted(intruders.items())) or "none"))
@@ -625,7 +650,7 @@ def main():
 
     check_utilization(level, db, netlist, name)
     check_keepout(level, keepout, tech.getDB().getTech(),
-                  KEEPOUT_LAYERS + TOP_KEEPOUT_LAYERS if name == "bert_x16" else KEEPOUT_LAYERS, args.routed)
+                  KEEPOUT_LAYERS + TOP_KEEPOUT_LAYERS if name in LANES else KEEPOUT_LAYERS, args.routed)
     check_pins(level, name, keepout)
     check_macros(level, name)
     check_scan(level, name)

@@ -120,3 +120,42 @@ handoff-sta-spare-fault:
 	    echo "the read-back passed with a spare count that differs from flat timing's"; exit 1; fi
 	grep "^FAIL func slow: spare [0-9]* against [0-9]* flat" $(SPARE_TIMING_DIR)/read_back/compare.log
 	[ $$(grep -c "^FAIL" $(SPARE_TIMING_DIR)/read_back/compare.log) = 1 ]
+
+# KEEP-OUT ON THE TOP METALS
+# The released routed top of the grade against its floorplan. The flow's last stage removes the
+# routing obstructions, so its keep-out is judged by its wires and vias.
+KEEPOUT_CHECK_DIR = build/keepout_check$(SUFFIX)
+KEEPOUT_PLACED_DEF ?= build/bert$(SUFFIX)/results/ihp-sg13g2/bert/base/3_place.def
+KEEPOUT_ROUTED_DEF ?= $(call released,bert)/6_final.def
+
+# make signoff runs both targets in each grade's own checks.
+GRADE_CHECKS += check-floorplan-routed check-floorplan-keepout-fault
+
+.PHONY: check-floorplan-routed check-floorplan-keepout-fault
+check-floorplan-routed:
+	$(grade_env) openroad -python -exit scripts/check_floorplan.py bert --routed --def $(KEEPOUT_ROUTED_DEF)
+
+# The floorplan check must fail on the placed top without its obstructions on TopMetal1 and TopMetal2
+# over the keep-out, and on the released routed top with a signal wire on each top metal and a
+# TopVia2 between them inside the square.
+check-floorplan-keepout-fault:
+	rm -rf $(KEEPOUT_CHECK_DIR)
+	mkdir -p $(KEEPOUT_CHECK_DIR)
+
+# placed top open on the top metals
+	sed -f tests/cases/bert_keepout_open.sed $(KEEPOUT_PLACED_DEF) > $(KEEPOUT_CHECK_DIR)/keepout_open.def
+	! cmp -s $(KEEPOUT_PLACED_DEF) $(KEEPOUT_CHECK_DIR)/keepout_open.def
+	! $(grade_env) openroad -python -exit scripts/check_floorplan.py bert --def $(KEEPOUT_CHECK_DIR)/keepout_open.def \
+	    > $(KEEPOUT_CHECK_DIR)/keepout_open.log 2>&1
+	grep "^FAIL keep-out blocks TopMetal1 between the straps" $(KEEPOUT_CHECK_DIR)/keepout_open.log
+	grep "^FAIL keep-out blocks TopMetal2 between the straps" $(KEEPOUT_CHECK_DIR)/keepout_open.log
+	test "$$(grep -c "^FAIL" $(KEEPOUT_CHECK_DIR)/keepout_open.log)" = 2
+
+# routed top with a signal over the keep-out
+	sed -f tests/cases/bert_wire_over_keepout.sed $(KEEPOUT_ROUTED_DEF) > $(KEEPOUT_CHECK_DIR)/wire_over_keepout.def
+	! cmp -s $(KEEPOUT_ROUTED_DEF) $(KEEPOUT_CHECK_DIR)/wire_over_keepout.def
+	! $(grade_env) openroad -python -exit scripts/check_floorplan.py bert --routed --def $(KEEPOUT_CHECK_DIR)/wire_over_keepout.def \
+	    > $(KEEPOUT_CHECK_DIR)/wire_over_keepout.log 2>&1
+	grep "^FAIL no Metal1 to TopMetal2 shape in the keep-out (phy_rd_data\[100\]: 3)" $(KEEPOUT_CHECK_DIR)/wire_over_keepout.log
+	grep "^INFO keep-out shapes by layer: TopMetal1 1, TopMetal2 1, TopVia2 1$$" $(KEEPOUT_CHECK_DIR)/wire_over_keepout.log
+	test "$$(grep -c "^FAIL" $(KEEPOUT_CHECK_DIR)/wire_over_keepout.log)" = 1

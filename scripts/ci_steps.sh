@@ -43,6 +43,7 @@ step route make flow
 step early-lane make early-lane
 step early-bert make early-bert
 step check-floorplan make check-floorplan
+step check-floorplan-routed make check-floorplan-routed
 step placed-timing make placed-timing
 step equivalence make equiv LAST_STAGE=6_final
 step xcheck make xcheck
@@ -75,6 +76,7 @@ step revision-offset-1066 make GRADE=1066 revision-offset
 # through detailed routing with its checks, and the lane's test change.
 step metal-ident make metal METAL_ECO=ident
 step release-1.5-check make release-1.5-check
+step check-floorplan-routed-1066 make GRADE=1066 check-floorplan-routed
 step revision-ident make metal-ident-revision
 step identification-sim make GRADE=1066 identification-sim identification-sim-synth identification-sim-1000
 step spare-report-ident make GRADE=1066 spare-report-ident
@@ -98,6 +100,8 @@ step handoff-scan-fault-x16 make GRADE=x16 handoff-scan-fault
 step xcheck-fault make xcheck-fault
 step guard-fault make guard-fault
 step check-floorplan-fault make check-floorplan-fault
+step check-floorplan-keepout-fault make check-floorplan-keepout-fault
+step check-floorplan-keepout-fault-1066 make GRADE=1066 check-floorplan-keepout-fault
 step check-timing-fault make check-timing-fault
 step eco-fault make eco-fault
 step release-1.1-fault make release-1.1-fault
