@@ -193,9 +193,10 @@ mismatch, on a missing file or on a line it cannot read.
      - a different cell name or size, a pin whose shapes or layer differ
        between any two of them, a GDS pin without its label, and at the top
        a Metal1 to Metal5 obstruction or pin in the keep-out, an OVERLAP
-       outline other than the block less the keep-out, and a GDS shape in
-       the keep-out on any layer but TopMetal1, TopVia2, TopMetal2 and the
-       boundary
+       outline other than the block less the keep-out, a GDS shape in the
+       keep-out on any layer but TopMetal1, TopVia2, TopMetal2 and the
+       boundary, and one on those three layers that is not a supply strap
+       or a via between straps
    * - ``views.rpt``
      - both LEFs and all six Liberty views
      - pin names or directions that differ, a ``clk`` load above 0.1 pF,
@@ -209,6 +210,11 @@ edge's section, the die bits of the top's PHY pins from the lane's tables,
 the lane origins and the bit mapping in the *Pin order*, and checks the
 ranges that the top's table gives. A change of wording there that the check
 cannot read fails it.
+
+Inside the keep-out the read-back knows a TopMetal1 or TopMetal2 shape by
+the net that the flow wrote on it in the GDS. A via's shapes carry no net,
+so they count as the supply's only where they lie on the straps of ``VDD``
+or ``VSS``, and a TopVia2 cut only where straps of both metals cover it.
 
 In release 1.1 (commit 1f7b51f) every check passed. The top's LEF, DEF and
 GDS agree on 1,002 pins and the lane's on 323. In the keep-out the GDS holds

@@ -12,6 +12,8 @@ SRAM_REF = $(KIT_REF)/sg13g2_sram
 KEEPOUT = $(shell sed -n 's/^export KEEPOUT_AREA = //p' flow/$(TOP)/config.mk)
 KEEPOUT_OPEN = Metal1 Metal2 Metal3 Metal4 Metal5
 KEEPOUT_GDS = 126 133 134 189 # TopMetal1, TopVia2, TopMetal2, prBoundary
+# Only the supply straps may use these inside the keep-out (TopMetal1, TopVia2, TopMetal2).
+KEEPOUT_STRAPS = 126 133 134
 
 CELL_CORNER_slow = slow_1p08V_125C
 CELL_CORNER_typ = typ_1p20V_25C
@@ -143,9 +145,11 @@ def_lefs = $(TECH_LEF) $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(MACROS_$(1)),$(SRAM_REF)/lef/$(macro).lef) $(if $(filter bert,$(1)),$(LANE_VIEWS)/lane.lef)
 READBACK_GDS_lane = $(call results,lane)/6_final.gds
 READBACK_GDS_bert = $(HANDOFF)/gds/$(TOP).gds
-KEEPOUT_ARGS_bert = --keepout $(KEEPOUT) --open-layers $(KEEPOUT_OPEN) --keepout-gds $(KEEPOUT_GDS)
+KEEPOUT_ARGS_bert = --keepout $(KEEPOUT) --open-layers $(KEEPOUT_OPEN) --keepout-gds $(KEEPOUT_GDS) \
+  --strap-gds $(KEEPOUT_STRAPS)
 read_lef = TECH_LEF=$(TECH_LEF) LEF=$(1) OUT=$(2) openroad -no_init -exit handoff/read_lef.tcl > $(2).log 2>&1
-read_gds = $(PYTHON_EXE) handoff/read_gds.py $(1) $(2) --map $(KIT_PLATFORM)/sg13g2.map $(if $(3),--keepout $(KEEPOUT))
+read_gds = $(PYTHON_EXE) handoff/read_gds.py $(1) $(2) --map $(KIT_PLATFORM)/sg13g2.map \
+  $(if $(3),--keepout $(KEEPOUT) --nets $(KEEPOUT_STRAPS))
 readback = $(PYTHON_EXE) handoff/readback.py --lef $(2) --def $(HANDOFF_WORK)/def_$(1).txt --gds $(3) $(KEEPOUT_ARGS_$(1))
 
 handoff-readback: handoff-readback-lane handoff-readback-bert
@@ -179,8 +183,9 @@ handoff-manifest:
 # FAULTS
 # Each check must reject a bad input, made from the built set by a change in tests/cases/handoff:
 # the pin order two pins exchanged and a pin on the wrong layer, the read-back a LEF pin moved, a
-# LEF of the wrong size, a LEF obstruction in the keep-out, a GDS of the wrong size and a GDS pin
-# moved, the merge check an SRAM changed and a second top cell (on that SRAM alone, to save time),
+# LEF of the wrong size, a LEF obstruction in the keep-out, a GDS of the wrong size, a GDS pin moved
+# and a signal's TopMetal1 wire with a via's TopVia2 cut and TopMetal2 pad between the straps in the
+# keep-out, the merge check an SRAM changed and a second top cell (on that SRAM alone, to save time),
 # the views check a fast view copied from the slow one, and the parasitics a sign-off report of
 # another layout. The derivative's cases of the wrong size are its own (tests/cases/x16/handoff), for
 # its die and top cell.
@@ -207,6 +212,12 @@ handoff-fault:
 	$(call lef_fault,lef_keepout_blocked,FAIL LEF obstruction on Metal4 inside the keep-out)
 	$(call gds_fault,gds_wrong_size,FAIL GDS bbox)
 	$(call gds_fault,gds_pin_moved,FAIL pin phy_rd_data[100]: Metal3 shapes differ between the LEF and the GDS)
+	$(call gds_fault,gds_signal_in_keepout,FAIL GDS shapes off the supply inside the keep-out on 126/0: 1)
+	grep -F "on 126/0: 1 (phy_rd_data[100] at (90.180, 879.180) to (91.820, 1144.820))" $(HANDOFF_FAULT)/gds_signal_in_keepout.rpt
+	grep -F "FAIL GDS shapes off the supply inside the keep-out on 133/0: 1 (no net at (90.550, 1054.550)" \
+	    $(HANDOFF_FAULT)/gds_signal_in_keepout.rpt
+	grep -F "FAIL GDS shapes off the supply inside the keep-out on 134/0: 1 (no net at (90.050, 1054.050)" \
+	    $(HANDOFF_FAULT)/gds_signal_in_keepout.rpt
 
 	$(call fault_gds,gds_merge_broken)
 	$(call expect_fail,gds_merge_broken,$(PYTHON_EXE) handoff/gds.py $(HANDOFF_FAULT)/gds_merge_broken.gds \

@@ -60,11 +60,15 @@ def mutate_gds(layout, words):
     operation, arguments = words[0], words[1:]
     top = layout.top_cell()
     if operation == "box":
-        # box CELL LAYER/DATATYPE X0 Y0 X1 Y1, in um
+        # box CELL LAYER/DATATYPE X0 Y0 X1 Y1 [NET], in um, with the net as the flow writes it
         cell = layout.cell(arguments[0])
         layer, datatype = (int(value) for value in arguments[1].split("/"))
-        box = db.DBox(*(float(value) for value in arguments[2:6]))
-        cell.shapes(layout.layer(layer, datatype)).insert(box.to_itype(layout.dbu))
+        box = db.DBox(*(float(value) for value in arguments[2:6])).to_itype(layout.dbu)
+        shapes = cell.shapes(layout.layer(layer, datatype))
+        if len(arguments) > 6:
+            shapes.insert(box, layout.properties_id([[1, arguments[6]]]))
+        else:
+            shapes.insert(box)
     elif operation == "move-pin":
         # move-pin NAME DX DY: the pin shape and its label
         name = arguments[0]

@@ -29,6 +29,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--map", required=True, help="the kit's stream layer map")
     parser.add_argument("--keepout", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--nets", nargs="+", type=int, default=[],
+                        help="GDS layer numbers whose shapes inside the keep-out are listed with their nets")
     arguments = parser.parse_args()
 
     pin_layers, text_layers = layer_names(arguments.map)
@@ -70,7 +72,9 @@ def main():
                     lines.append(f"label {text.string} {text_layers[key]} {text.x:.3f} {text.y:.3f}")
 
     # KEEP-OUT
-    # Every layer's shapes that reach into the square, through the whole hierarchy.
+    # Every layer's shapes that reach into the square, through the whole hierarchy. On the layers of
+    # --nets each shape is listed with the net that the flow wrote on it, a label with its text, and
+    # a via's shapes, which carry no net, with "-".
     if arguments.keepout:
         square = db.DBox(*arguments.keepout).to_itype(unit)
         for index in layout.layer_indexes():
@@ -78,8 +82,13 @@ def main():
             count = 0
             shapes = top.begin_shapes_rec_touching(index, square)
             while not shapes.at_end():
-                if shapes.shape().bbox().transformed(shapes.trans()).overlaps(square):
+                shape = shapes.shape()
+                box = shape.bbox().transformed(shapes.trans())
+                if box.overlaps(square):
                     count += 1
+                    if info.layer in arguments.nets:
+                        net = shape.text_string if shape.is_text() else shape.property(1)
+                        lines.append(f"keepout-net {info.layer}/{info.datatype} {net or '-'} {microns(box)}")
                 shapes.next()
             if count:
                 lines.append(f"keepout {info.layer}/{info.datatype} {count}")

@@ -13,7 +13,7 @@ def dbu(value):
 
 def read_dump(path):
     """Lines of read_lef.tcl, read_def.tcl or read_gds.py."""
-    dump = {"cell": [], "pins": {}, "uses": {}, "obs": {}, "labels": [], "keepout": {}}
+    dump = {"cell": [], "pins": {}, "uses": {}, "obs": {}, "labels": [], "keepout": {}, "keepout_nets": []}
     for number, line in enumerate(open(path), 1):
         words = line.split()
         if not words:
@@ -37,6 +37,8 @@ def read_dump(path):
             dump["labels"].append((words[1], words[2], db.Point(dbu(words[3]), dbu(words[4]))))
         elif kind == "keepout":
             dump["keepout"][words[1]] = int(words[2])
+        elif kind == "keepout-net":
+            dump["keepout_nets"].append((words[1], words[2], db.Box(*(dbu(value) for value in words[3:7]))))
         else:
             raise ValueError(f"{path}:{number}: unread line {line.strip()!r}")
     return dump
@@ -67,6 +69,34 @@ def compare_pins(sources, errors, report):
     report.append(f"pins: {len(common)} in all of {', '.join(sources)}")
 
 
+def strap_shapes(gds, layers, supplies, errors):
+    """Shapes inside the keep-out on the strap layers (metal, cut, metal from the bottom up) that are
+    not the supply's. A shape is the supply's if it carries a supply net, or if it carries no net (a
+    via's) and lies on the supply's shapes of its metal, or of both metals around its cut."""
+    supply = {}
+    for layer, net, box in gds["keepout_nets"]:
+        if net in supplies:
+            supply.setdefault(int(layer.split("/")[0]), db.Region()).insert(box)
+    found = {}
+    for layer, net, box in gds["keepout_nets"]:
+        number = int(layer.split("/")[0])
+        if number not in layers or net in supplies:
+            continue
+        position = layers.index(number)
+        metals = layers[position - 1:position + 2:2] if position % 2 else [number]
+        if net == "-" and all((db.Region(box) - supply.get(metal, db.Region())).is_empty() for metal in metals):
+            continue
+        found.setdefault(layer, []).append((net, box.to_dtype(UNIT)))
+    for layer, shapes in sorted(found.items()):
+        names = [net if net != "-" else "no net" for net, _ in shapes]
+        where = ", ".join(f"{name} at ({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f})"
+                          for name, (_, box) in zip(names, shapes[:3]))
+        if len(shapes) > 3:
+            where += f", {len(shapes) - 3} more, nets {', '.join(sorted(set(names)))}"
+        errors.append(f"GDS shapes off the supply inside the keep-out on {layer}: {len(shapes)} ({where})")
+    return sum(len(shapes) for shapes in found.values())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, help="read_lef.tcl output")
@@ -77,6 +107,9 @@ def main():
                         help="routing layers that the abstract leaves open over the keep-out")
     parser.add_argument("--keepout-gds", nargs="+", type=int, default=[],
                         help="GDS layer numbers that may cross the keep-out")
+    parser.add_argument("--strap-gds", nargs="+", type=int, default=[],
+                        help="GDS layer numbers, metal, cut and metal from the bottom up, that only the "
+                        "supply may use inside the keep-out")
     arguments = parser.parse_args()
     if arguments.keepout and not (arguments.open_layers and arguments.keepout_gds):
         parser.error("a keep-out needs its open layers and the GDS layers that may cross it")
@@ -145,6 +178,18 @@ def main():
         if crossing:
             errors.append(f"GDS shapes inside the keep-out on layers {crossing}")
         report.append(f"keep-out {arguments.keepout}: GDS layers crossing it {sorted(gds['keepout'])}")
+        if arguments.strap_gds:
+            supplies = {name for name, use in def_["uses"].items() if use in ("POWER", "GROUND")}
+            listed = {layer for layer, _, _ in gds["keepout_nets"]}
+            unlisted = sorted(layer for layer in gds["keepout"]
+                              if int(layer.split("/")[0]) in arguments.strap_gds and layer not in listed)
+            if not supplies:
+                errors.append("the DEF has no supply pin")
+            if unlisted:
+                errors.append(f"GDS layers {unlisted} inside the keep-out without their shapes' nets")
+            signals = strap_shapes(gds, arguments.strap_gds, supplies, errors)
+            report.append(f"keep-out: {len(gds['keepout_nets']) - signals} shapes of the supply "
+                          f"({', '.join(sorted(supplies))}) and {signals} others on GDS layers {arguments.strap_gds}")
     else:
         report.append("keep-out: none at this level")
 
