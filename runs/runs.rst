@@ -465,3 +465,14 @@ Runs
      - 0
      - 1,508,371 / 6,984,014 die at both grades, 3,827,543 die (bert_x16)
      - release_1_6.rst
+   * - keep-out closed to signals on the top metals (c0dcbbd), and the released tops of release 1.1 and 1.5 judged
+     - bert
+     - GDS at 1,000 MT/s. No signal shape on TopMetal1, TopVia2 or TopMetal2
+       in the keep-out of the new layout or of either released top
+     - not judged
+     -
+     -
+     -
+     - 0
+     - 6,984,014 die
+     - keepout_top_metals.rst
