@@ -341,11 +341,14 @@ macro's west edge, centred a third of the die height above the south edge.
 With the outline of 3,036 um that is x = 0 to 250 um and y = 887 to 1,137
 um. The macro has no cells and no Metal1 to Metal5 shapes inside the square,
 and its TopMetal1 and TopMetal2 power straps are the only shapes that cross
-it. The floorplans of the top and of lane 1 block cells there, and the top
-blocks Metal1 to Metal5 for its own routing. The abstract leaves the square
-out of the macro's outline by an OVERLAP obstruction and has no Metal1 to
-Metal5 obstruction inside it, so the monitor and its wiring may use those
-layers there. The square is fixed at RTL freeze.
+it. The floorplans of the top and of lane 1 block cells there. The top
+blocks Metal1 to Metal5 for its own routing, and TopMetal1 and TopMetal2
+between the straps. The floorplan check of each layout and the read-back of
+the hand-off set fail on a signal shape inside the square on TopMetal1,
+TopVia2 or TopMetal2. The abstract leaves the square out of the macro's
+outline by an OVERLAP obstruction and has no Metal1 to Metal5 obstruction
+inside it, so the monitor and its wiring may use those layers there. The
+square is fixed at RTL freeze.
 
 The PHY pins of lane 1 sit above and below the square at the same heights as
 those of the other lanes.
@@ -556,10 +559,7 @@ and results SRAMs and the control logic. The spine runs east of the lanes.
 
 The monitor's keep-out keeps its coordinates, x = 0 to 250 um and y = 887 to
 1,137 um. On this die the square lies in front of lane 1's blockage, not a
-third of the way up. The rules of ``bert`` hold there, and in addition the
-top routes no signal on TopMetal1 or TopMetal2 over the square. The abstract
-leaves Metal1 to Metal5 open over it, and the read-back of the hand-off set
-finds only TopMetal1, TopVia2, TopMetal2 and the boundary layer inside it.
+third of the way up. The rules and checks of ``bert`` hold there.
 
 Pins
 ~~~~

@@ -645,11 +645,12 @@ Keep-out
 
 The monitor's keep-out is a 250 um square on the west edge, centred a third
 of the die height from the south edge (3,036 / 3 = 1,012 um). It blocks
-cells and Metal1 to Metal5, and only power straps on TopMetal1 and
-TopMetal2 cross it. It falls on lane 1 from 192.74 to 442.74 um above the
-lane's south edge. The top is to block its own signal routing on TopMetal1
-and TopMetal2 over the square as well (planned, not yet in the floorplan
-script).
+cells and Metal1 to Metal5, and only power straps on TopMetal1 and TopMetal2
+cross it. It falls on lane 1 from 192.74 to 442.74 um above the lane's south
+edge. The flow of each top closes TopMetal1 and TopMetal2 to its own signals
+over the square by obstructions between the straps. The floorplan check and
+the hand-off read-back reject a signal shape there on TopMetal1, TopVia2 or
+TopMetal2.
 
 Each lane carries the same blockage at the same place (x = 0 to 250 um, y =
 192.74 to 442.74 um in lane coordinates, cells and Metal1 to Metal5), since

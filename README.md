@@ -433,6 +433,7 @@ Other targets:
 | `make scan-sim` | shift through all 20 chains of the routed netlists, at the STIL file's pins and lengths |
 | `make placed-timing` | every mode at the slow and fast corners on the placed databases |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, routing layers |
+| `make check-floorplan-routed` | the released routed top's floorplan, its keep-out judged by its wires and vias on Metal1 to TopMetal2; `check-floorplan-keepout-fault` on a placed top open on the top metals over the keep-out and a routed one with a signal there |
 | `make equiv` | placed netlists against the RTL |
 | `make xcheck` | four-state simulation: no output unknown after reset |
 | `make guard` | the mbist bench run with the BIST select guard at all 22 SRAM wrappers |
