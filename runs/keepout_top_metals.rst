@@ -11,8 +11,8 @@ Released tops
 -------------
 
 Both tops were built by the flow at 806efbf and are equal to their releases
-by hash: the ECO's routed top for release 1.1 (4 files, ``make
-release-1.1-check``) and the identification's metal-only ECO for release 1.5
+by hash. Release 1.1's is the ECO's routed top (4 files, ``make
+release-1.1-check``), and release 1.5's the identification's metal-only ECO
 (9 files, ``check_hashes.py`` against release 1.5's reference). The floorplan
 check judged the routed DEF, and the hand-off read-back the merged GDS
 against the DEF.
@@ -39,20 +39,20 @@ against the DEF.
 No route was needed out of the square, since neither top has a signal
 there. Over the whole die the tops carry 767 / 392 / 220 (release 1.1) and
 860 / 361 / 198 (release 1.5) signal shapes on TopMetal1 / TopVia2 /
-TopMetal2. A one-off count over the DEFs found the nearest of them 1,490 and
-1,513 um from the square: a TopMetal2 wire of
-``scan_in[6]`` from (1,667.14, 1,597.00) to (2,227.74, 1,599.00) um in
-release 1.1, and of ``scan_out[4]`` from (1,762.90, 1,093.00) to
-(2,232.30, 1,095.00) um in release 1.5.
+TopMetal2. A one-off count over the DEFs found the nearest of them 1,490 um
+from the square in release 1.1, a TopMetal2 wire of ``scan_in[6]`` from
+(1,667.14, 1,597.00) to (2,227.74, 1,599.00) um, and 1,513 um away in
+release 1.5, a TopMetal2 wire of ``scan_out[4]`` from (1,762.90, 1,093.00)
+to (2,232.30, 1,095.00) um.
 
 The supply shapes in the square are the same in both GDS files:
 
-- TopMetal1 (126): the top's straps ``VSS`` at x = 8.70 to 10.90 um and
-  ``VDD`` at 12.70 to 14.90 um, lane 1's straps at x = 34.58, 72.38,
+- On TopMetal1 (126) the top's straps of ``VSS`` at x = 8.70 to 10.90 um
+  and of ``VDD`` at 12.70 to 14.90 um, lane 1's straps at x = 34.58, 72.38,
   110.18, 147.98, 185.78 and 223.58 um (2.2 um wide, with their pin shapes
   and two labels), and 28 via pads.
-- TopVia2 (133): 28 cuts, each on a lane strap and a TopMetal2 strap.
-- TopMetal2 (134): seven straps from y = 885.68 um every 37.8 um, ``VDD``
+- On TopVia2 (133) 28 cuts, each on a lane strap and a TopMetal2 strap.
+- On TopMetal2 (134) seven straps from y = 885.68 um every 37.8 um, ``VDD``
   and ``VSS`` alternating, with their pin shapes, and 28 via pads.
 
 Flow
@@ -110,9 +110,9 @@ Fault cases
    * - ``check-floorplan-keepout-fault``, routed
      - release 1.1's DEF with ``phy_rd_data[100]`` run over the square
        (``tests/cases/bert_wire_over_keepout.sed``)
-     - fails with ``phy_rd_data[100]: 3``: TopMetal1 (90.18, 879.18) to
-       (91.82, 1,144.82), TopVia2 (90.05, 1,054.05) to (91.95, 1,055.95),
-       TopMetal2 (90.00, 1,054.00) to (301.00, 1,056.00) um
+     - fails with ``phy_rd_data[100]: 3``, the shapes on TopMetal1 (90.18,
+       879.18) to (91.82, 1,144.82), TopVia2 (90.05, 1,054.05) to (91.95,
+       1,055.95) and TopMetal2 (90.00, 1,054.00) to (301.00, 1,056.00) um
    * - the same routed case by hand, 1,066 MT/s
      - release 1.5's DEF with the same change
      - the same 3 shapes, 1 failure
