@@ -40,6 +40,7 @@ step route make flow
 step early-lane make early-lane
 step early-bert make early-bert
 step check-floorplan make check-floorplan
+step check-floorplan-routed make check-floorplan-routed
 step placed-timing make placed-timing
 step equivalence make equiv LAST_STAGE=6_final
 step xcheck make xcheck
@@ -68,6 +69,9 @@ step revision-check-1066 make GRADE=1066 revision-check revision-check-routed
 step identification-sim-1066 make GRADE=1066 identification-sim identification-sim-synth identification-sim-routed identification-sim-1000
 step revision-offset-1066 make GRADE=1066 revision-offset
 
+# The grade's routed top with the keep-out closed on the top metals.
+step check-floorplan-routed-1066 make GRADE=1066 check-floorplan-routed
+
 # The 16-bit derivative's top on the grade's routed lane, through detailed routing with its floorplan,
 # pin, spare and revision checks, and its own checks.
 step route-x16 make GRADE=x16 flow
@@ -85,6 +89,8 @@ step handoff-scan-fault-x16 make GRADE=x16 handoff-scan-fault
 step xcheck-fault make xcheck-fault
 step guard-fault make guard-fault
 step check-floorplan-fault make check-floorplan-fault
+step check-floorplan-keepout-fault make check-floorplan-keepout-fault
+step check-floorplan-keepout-fault-1066 make GRADE=1066 check-floorplan-keepout-fault
 step check-timing-fault make check-timing-fault
 step scan-sim-fault make scan-sim-fault
 step handoff-scan-fault make handoff-scan-fault
