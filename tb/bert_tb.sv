@@ -1476,7 +1476,9 @@ module bert_tb;
     endtask
 
     function automatic int per_word_errors(input int lane, input int dq, input int code);
-        return eye_errors(clamp_code(code), phy.eye_low[8 * lane + dq], phy.eye_high[8 * lane + dq]);
+        int errors;
+        errors = eye_errors(clamp_code(code), phy.eye_low[8 * lane + dq], phy.eye_high[8 * lane + dq]);
+        return (errors < phy.error_floor[8 * lane + dq]) ? phy.error_floor[8 * lane + dq] : errors;
     endfunction
 
     // Expected results of a sweep's first steps, with a fixed number of words in every dwell.
@@ -1557,6 +1559,7 @@ module bert_tb;
             phy.eye_high[q] = 127;
             phy.early_beats[q] = 0;
             phy.late_beats[q] = 0;
+            phy.error_floor[q] = 0;
             late_skew[q / 8][q % 8] = 0;
             wrong_slip[q / 8][q % 8] = 1'b0;
         end

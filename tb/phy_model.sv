@@ -25,6 +25,7 @@ module phy_model #(
     int         eye_high [0:DQ_COUNT-1];
     int         early_beats [0:DQ_COUNT-1];
     int         late_beats [0:DQ_COUNT-1];
+    int         error_floor [0:DQ_COUNT-1];  // a word loses at least this many beats, at any code
     int         glitch_cycles = 2;           // a DQ returns inverted data this long after its code moves
     int         strobe_edge [0:LANES-1];
     int         strobe_latency [0:LANES-1];
@@ -82,6 +83,7 @@ module phy_model #(
             eye_high[q] = 127;
             early_beats[q] = 0;
             late_beats[q] = 0;
+            error_floor[q] = 0;
             for (int i = 0; i < 16; i++)
                 dq_code[q][i] = 64;
         end
@@ -223,6 +225,8 @@ module phy_model #(
                 word = fetch(k, read_address[k][due % 64]);
                 for (int d = 0; d < 8; d++) begin
                     errors = eye_errors(code_of(k, d, n), eye_low[8 * k + d], eye_high[8 * k + d]);
+                    if (errors < error_floor[8 * k + d])
+                        errors = error_floor[8 * k + d];
                     glitch = 1'b0;
                     for (int i = 1; i <= glitch_cycles; i++)
                         if (code_of(k, d, n - i) != code_of(k, d, n))
