@@ -72,7 +72,8 @@
       "+test=ctrlport",
       "+test=resets",
       "+test=resets_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=sequencer"
+      "+test=sequencer",
+      "+test=sweep_offset"
     ],
     "timescale": "1ns/1ps"
   },

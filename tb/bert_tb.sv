@@ -3512,6 +3512,183 @@ module bert_tb;
         end
     endtask
 
+    // RUN: SWEEP OFFSET
+    // DQ_BASE[d] from 0 to 100, a different code for every DQ of a lane.
+    task automatic spread_bases();
+        for (int k = 0; k < LANES; k++)
+            for (int d = 0; d < 8; d++)
+                lane_wr(k, LANE_DQ_BASE + 16'(4 * d), 32'((17 * d + 29 * k + 3) % 101));
+    endtask
+
+    task automatic map_count(input int lane, input int dq, input int tap, output int count);
+        logic [31:0] value;
+        lane_rd(lane, MAP_OFFSET + 16'(4 * (128 * (dq % 4) + tap)), value);
+        count = (dq < 4) ? int'(value[15:0]) : int'(value[31:16]);
+    endtask
+
+    // Map words of every DQ at its base code and at the taps of the last dwells and the next one.
+    task automatic check_stop_taps(input int lane, input int dwells, input int offset_first, input bit search,
+                                   input string what);
+        int taps [0:3];
+        for (int d = 0; d < 8; d++) begin
+            taps[0] = sh_base[lane][d];
+            taps[1] = sh_base[lane][d] + offset_first + (search ? 0 : dwells - 2);
+            taps[2] = sh_base[lane][d] + offset_first + (search ? 0 : dwells - 1);
+            taps[3] = sh_base[lane][d] + offset_first + (search ? 0 : dwells);
+            for (int i = 0; i < (search ? 2 : 4); i++)
+                if (taps[i] >= 0 && taps[i] <= 127)
+                    check_map_words(lane, 128 * (d % 4) + taps[i], 1, $sformatf("%s: DQ %0d tap %0d", what, d, taps[i]));
+        end
+    endtask
+
+    // A search's dwells end two cycles apart, and every word has two wrong beats in every DQ.
+    task automatic offset_search_map(input int read_latency, input int return_latency, input bit whole_map);
+        int failures_before;
+        logic [31:0] value;
+        int step_cycles;
+        int own;
+        int at_base;
+        string what;
+        failures_before = failures;
+        what = $sformatf("search map, SEQ_RD_LAT %0d, RET_LAT %0d", read_latency, return_latency);
+        set_read_latency(read_latency, return_latency, return_latency, return_latency, return_latency);
+        load_endless_reads(0, 64, 0);
+        seq_start();
+        map_clear();
+        sweep_setup(1'b1, 1'b0, 4, 0, 0, 2, 0, 1);
+        sweep_start();
+        sweep_wait(4000, value);
+        expect_value({what, ": SWEEP_STATUS"}, value, 32'h2, 32'h7);
+        sweep_check_steps(groups, 1'b0, step_cycles);
+        rd_check(REG_SWEEP_POSITION, 32'(groups << 16), 32'hFFFF00FF, {what, ": SWEEP_POSITION"});
+        seq_stop(what);
+        sweep_predict(-1, 2, 1'b1);
+        if (whole_map)
+            check_map_words(0, 0, 512, what);
+        for (int k = (whole_map ? 1 : 0); k < LANES; k++)
+            check_stop_taps(k, groups, 4, 1'b1, what);
+        map_count(0, 0, sh_base[0][0] + 4, own);
+        map_count(0, 0, sh_base[0][0], at_base);
+        $display("%s: lane 0 DQ 0 counts %0d at DQ_BASE + 4 and %0d at DQ_BASE, expected %0d and 0", what, own, at_base,
+                 4 * groups);
+        group_done(what, failures_before);
+    endtask
+
+    // STOPs at many points of a delay sweep or a search whose last words are still on their way.
+    // Lane 0 DQ 1 lies at code 121, so that every offset of the sweep puts it out of range.
+    task automatic offset_stops(input bit search, input int stops);
+        int failures_before;
+        int failures_stop;
+        logic [31:0] value;
+        int step_cycles;
+        int dwells;
+        int delay;
+        int misses;
+        string kind;
+        string what;
+        failures_before = failures;
+        misses = 0;
+        kind = "delay sweep";
+        if (search)
+            kind = "search";
+        reset_eyes();
+        lane_wr(0, LANE_DQ_BASE + 4, 32'd121);
+        for (int k = 0; k < LANES; k++) begin
+            lane_wr(k, LANE_WF_THRESHOLD, 32'd8);
+            for (int d = 0; d < 8; d++) begin
+                phy.error_floor[8 * k + d] = 2;
+                phy.eye_low[8 * k + d] = (k == 0 && d == 1) ? 0 : sh_base[k][d] + 10;
+            end
+        end
+        set_read_latency(24, 0, 1, 2, 3);
+        load_endless_reads(0, 64, 0);
+        for (int s = 0; s < stops; s++) begin
+            failures_stop = failures;
+            seq_start();
+            map_clear();
+            sweep_setup(search, 1'b0, 10, 40, 0, 4, search ? 0 : 4, search ? 1 : 24 + 3 + 4);
+            sweep_start();
+            delay = search ? 4 + 9 * s + next_random(9) : 40 + 23 * s + next_random(23);
+            what = $sformatf("%s stopped %0d cycles after START", kind, delay);
+            wait_cycles(delay);
+            wr(REG_SWEEP_CTRL, 32'h2);
+            sweep_wait(1000, value);
+            expect_value({what, ": SWEEP_STATUS"}, value, 32'h4, 32'h7);
+            rd(REG_SWEEP_POSITION, value);
+            dwells = int'(value[31:16]);
+            sweep_check_steps(dwells, 1'b1, step_cycles);
+            sweep_predict(dwells, 4, 1'b1);
+            if (!search)
+                check_windows(what);
+            check_stop_taps(0, dwells, 10, search, what);
+            if (LANES > 1)
+                check_stop_taps(LANES - 1, dwells, 10, search, what);
+            seq_stop("offset at a stop");
+            if (failures > failures_stop)
+                misses++;
+        end
+        for (int k = 0; k < LANES; k++)
+            lane_wr(k, LANE_WF_THRESHOLD, 32'd0);
+        $display("%s stops: %0d of %0d missed", kind, misses, stops);
+        group_done({"ended dwells of a stopped ", kind, " on their own tap"}, failures_before);
+    endtask
+
+    // The last group of a search holds the data's only alignment, and the PHY captures cleanly only
+    // within 3 taps of the search's codes.
+    task automatic offset_last_capture(input int read_latency, input int first, input int dwell, input int settle);
+        int failures_before;
+        logic [31:0] value;
+        string what;
+        failures_before = failures;
+        what = $sformatf("search capture, SEQ_RD_LAT %0d, SWEEP_FIRST %0d, dwell %0d, settle %0d", read_latency, first,
+                         dwell, settle);
+        reset_eyes();
+        for (int k = 0; k < LANES; k++)
+            for (int d = 0; d < 8; d++) begin
+                late_skew[k][d] = 63;
+                phy.late_beats[8 * k + d] = 63;
+                phy.eye_low[8 * k + d] = sh_base[k][d] + first - 3;
+                phy.eye_high[8 * k + d] = sh_base[k][d] + first + 3;
+            end
+        set_read_latency(read_latency, 0, 0, 0, 0);
+        load_endless_reads(0, 64, 0);
+        seq_start();
+        sweep_setup(1'b1, 1'b0, first, 0, 0, dwell, settle, 1);
+        sweep_start();
+        sweep_wait(8000, value);
+        expect_value({what, ": SWEEP_STATUS"}, value, 32'h2, 32'h7);
+        seq_stop(what);
+        sweep_predict(-1, dwell, 1'b0);
+        check_alignments(what);
+        lane_rd(0, LANE_ALIGN, value);
+        $display("%s: lane 0 ALIGN[0] 0x%08h, expected 0x%08h", what, value, align_model[0][0].result());
+        group_done(what, failures_before);
+    endtask
+
+    task automatic run_sweep_offset();
+        int failures_before;
+        failures_before = failures;
+        reset_eyes();
+        spread_bases();
+        set_slips(0);
+        for (int q = 0; q < 8 * LANES; q++)
+            phy.error_floor[q] = 2;
+        setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h0FF5E7A0);
+        group_done("lane set-up", failures_before);
+
+        offset_search_map(8, 0, 1'b1);
+        offset_search_map(31, 0, 1'b0);
+        offset_search_map(20, 7, 1'b0);
+        offset_stops(1'b0, 8);
+        offset_stops(1'b1, 6);
+
+        spread_bases();
+        all_lanes_wr(LANE_CTRL, CTRL_EXP_PRBS | CTRL_COMPARE);
+        offset_last_capture(16, 8, 8, 0);
+        offset_last_capture(31, 20, 40, 16);
+        offset_last_capture(16 + next_random(16), 8 + next_random(13), 8 + next_random(33), next_random(17));
+    endtask
+
     // MAIN
     // Each run is a process of its own, which keeps the simulator's code for one process small.
     int watchdog_limit = 200000;
@@ -3583,6 +3760,12 @@ module bert_tb;
         run_finished = 1'b1;
     end
 
+    initial begin : sweep_offset_process
+        wait (run_id == 10);
+        run_sweep_offset();
+        run_finished = 1'b1;
+    end
+
     initial begin : main
         string requested;
         bench_init();
@@ -3600,6 +3783,7 @@ module bert_tb;
             "resets":        watchdog_limit = 60000;
             "resets_random": watchdog_limit = 30000;
             "sequencer":     watchdog_limit = 30000;
+            "sweep_offset":  watchdog_limit = 200000;
             default:         watchdog_limit = 1000;
         endcase
         power_up_reset();
@@ -3615,6 +3799,7 @@ module bert_tb;
             "resets":        run_id = 7;
             "resets_random": run_id = 8;
             "sequencer":     run_id = 9;
+            "sweep_offset":  run_id = 10;
             default: begin
                 fail($sformatf("no run is named %s", test_name));
                 run_finished = 1'b1;
