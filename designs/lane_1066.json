@@ -67,7 +67,8 @@
       "+test=resets",
       "+test=resets_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=sequencer",
-      "+test=sweep_offset"
+      "+test=sweep_offset",
+      "+test=copy_race"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3689,6 +3689,154 @@ module bert_tb;
         offset_last_capture(16 + next_random(16), 8 + next_random(13), 8 + next_random(33), next_random(17));
     endtask
 
+    // RUN: RESULTS ACCESS AGAINST AN AUTOMATIC COPY
+    localparam int RACE_WORD = 200;
+    string race_names [0:2] = '{"results read", "results write", "lane register read"};
+
+    task automatic race_setup(input int settle);
+        reset_eyes();
+        setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE, 32'h0C0FFEE0);
+        set_read_latency(8, 0, 0, 0, 0);
+        load_endless_reads(0, 64, 0);
+        seq_start();
+        sweep_setup(1'b0, 1'b1, 0, 2, 0, 4, settle, 8 + 4);
+    endtask
+
+    task automatic race_copy_end(input string what);
+        logic [31:0] value;
+        int polls;
+        sweep_wait(2000, value);
+        expect_value({what, ": SWEEP_STATUS"}, value, 32'h2, 32'h7);
+        polls = 0;
+        value = 32'h1;
+        while (value[0] !== 1'b0 && polls < 60) begin
+            rd(REG_RESULTS_STATUS, value);
+            polls++;
+        end
+        expect_value({what, ": RESULTS_STATUS"}, value, 32'h2, 32'h7);
+    endtask
+
+    // Control cycles from a START's response to the presentation of the last SWEEP_STATUS read that
+    // found the sweep running, and of the first that found it ended.
+    task automatic race_calibrate(input int settle, output int last_running, output int first_ended);
+        logic [31:0] value;
+        int start;
+        int presented;
+        sweep_start();
+        start = ctrl_cycle;
+        last_running = 0;
+        first_ended = 0;
+        value = 32'h1;
+        while (value[0] === 1'b1 && ctrl_cycle - start < 1000) begin
+            presented = ctrl_cycle - start;
+            rd(REG_SWEEP_STATUS, value);
+            if (value[0] === 1'b1)
+                last_running = presented;
+            else
+                first_ended = presented;
+        end
+        race_copy_end($sformatf("calibration, SWEEP_SETTLE %0d", settle));
+    endtask
+
+    // One access of a kind (0 results read, 1 results write, 2 lane register read) presented a
+    // number of control cycles after a sweep START with AUTO_COPY.
+    task automatic race_trial(input int kind, input int distance, input int settle, inout int okay, inout int refused,
+                              inout int lost);
+        logic [15:0] address;
+        logic [31:0] marker;
+        logic [31:0] expected;
+        logic [1:0] response;
+        logic [31:0] data;
+        int start;
+        int waited;
+        bit answered;
+        string what;
+        address = (kind == 2) ? lane_address(LANES - 1, LANE_PRBS_SEED) : RESULTS_BASE + 16'(4 * RACE_WORD);
+        marker = 32'h5A00_0000 | 32'(settle << 16) | 32'(kind << 12) | 32'(distance);
+        what = $sformatf("%s %0d control cycles after START, SWEEP_SETTLE %0d", race_names[kind], distance, settle);
+        if (kind != 2)
+            wr(address, marker);
+        expected = (kind == 2) ? 32'(sh_seed[LANES - 1]) : marker;
+        sweep_start();
+        start = ctrl_cycle;
+        while (ctrl_cycle - start < distance)
+            @(negedge ctrl_clk);
+        if (kind == 1)
+            start_write(address, ~marker, 4'hF);
+        else
+            start_read(address);
+        waited = 0;
+        answered = 1'b0;
+        while (!answered && waited < 40) begin
+            @(negedge ctrl_clk);
+            waited++;
+            answered = (kind == 1) ? write_finished : read_finished;
+        end
+        if (!answered) begin
+            fail($sformatf("%s got no response in 40 control cycles", what));
+            lost++;
+
+            // Only a core reset frees the port, after which the set-up is made again.
+            core_reset_pulse(16);
+            wait_core_reset_end();
+            waited = 0;
+            while (!((kind == 1) ? write_finished : read_finished) && waited < 40) begin
+                @(negedge ctrl_clk);
+                waited++;
+            end
+            write_busy = 1'b0;
+            read_busy = 1'b0;
+            wait_cycles(8);
+            race_setup(settle);
+            return;
+        end
+        response = (kind == 1) ? got_bresp : got_rresp;
+        data = got_rdata;
+        if (response === RESP_OKAY)
+            okay++;
+        else if (response === RESP_SLVERR)
+            refused++;
+        else
+            fail($sformatf("%s answered %b", what, response));
+        if (kind != 1 && response === RESP_OKAY)
+            expect_value(what, data, expected, 32'hFFFFFFFF);
+        if (kind != 1 && response !== RESP_OKAY)
+            expect_value(what, data, 32'h0, 32'hFFFFFFFF);
+        race_copy_end(what);
+        if (kind == 1)
+            rd_check(address, (response === RESP_OKAY) ? ~marker : marker, 32'hFFFFFFFF, {what, ": results word"});
+    endtask
+
+    task automatic run_copy_race();
+        int failures_before;
+        int last_running;
+        int first_ended;
+        int okay;
+        int refused;
+        int lost;
+        for (int settle = 3; settle <= 4; settle++) begin
+            race_setup(settle);
+            race_calibrate(settle, last_running, first_ended);
+            $display("SWEEP_SETTLE %0d: the sweep ended between status reads presented %0d and %0d control cycles after START",
+                     settle, last_running, first_ended);
+            for (int kind = 0; kind < 3; kind++) begin
+                failures_before = failures;
+                okay = 0;
+                refused = 0;
+                lost = 0;
+                for (int distance = last_running - 3; distance <= first_ended + 3; distance++)
+                    race_trial(kind, distance, settle, okay, refused, lost);
+                $display("%s, SWEEP_SETTLE %0d, %0d to %0d control cycles after START: %0d OKAY, %0d SLVERR, %0d unanswered",
+                         race_names[kind], settle, last_running - 3, first_ended + 3, okay, refused, lost);
+                if (okay + lost == 0 || refused + lost == 0)
+                    fail($sformatf("%s: the accesses did not straddle the copy's start", race_names[kind]));
+                group_done($sformatf("%s against an automatic copy, SWEEP_SETTLE %0d", race_names[kind], settle),
+                           failures_before);
+            end
+            seq_stop("copy race");
+        end
+    endtask
+
     // MAIN
     // Each run is a process of its own, which keeps the simulator's code for one process small.
     int watchdog_limit = 200000;
@@ -3766,6 +3914,12 @@ module bert_tb;
         run_finished = 1'b1;
     end
 
+    initial begin : copy_race_process
+        wait (run_id == 11);
+        run_copy_race();
+        run_finished = 1'b1;
+    end
+
     initial begin : main
         string requested;
         bench_init();
@@ -3784,6 +3938,7 @@ module bert_tb;
             "resets_random": watchdog_limit = 30000;
             "sequencer":     watchdog_limit = 30000;
             "sweep_offset":  watchdog_limit = 200000;
+            "copy_race":     watchdog_limit = 200000;
             default:         watchdog_limit = 1000;
         endcase
         power_up_reset();
@@ -3800,6 +3955,7 @@ module bert_tb;
             "resets_random": run_id = 8;
             "sequencer":     run_id = 9;
             "sweep_offset":  run_id = 10;
+            "copy_race":     run_id = 11;
             default: begin
                 fail($sformatf("no run is named %s", test_name));
                 run_finished = 1'b1;
