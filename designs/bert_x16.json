@@ -78,7 +78,8 @@
       "+test=resets_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=sequencer",
       "+test=sweep_offset",
-      "+test=copy_race"
+      "+test=copy_race",
+      "+test=stop_marks"
     ],
     "timescale": "1ns/1ps"
   },

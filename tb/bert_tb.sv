@@ -3837,6 +3837,115 @@ module bert_tb;
         end
     endtask
 
+    // RUN: STOP MARKS
+    // A search at offset 0, so that a stop moves no code. DQ 0 to 3 of every lane see two wrong beats in
+    // every word and count into the map. DQ 4 to 7 see clean data, each at an alignment in another group.
+    task automatic run_stop_marks();
+        int failures_before;
+        int failures_stop;
+        logic [31:0] value;
+        logic [31:0] status;
+        logic [31:0] aligned;
+        int total [0:LANES-1][0:3];
+        int count;
+        int dwell;
+        int hold;
+        int delay;
+        int dwells;
+        int misses;
+        int stops;
+        int group;
+        int step_cycles;
+        bit by_sequencer;
+        string stopper;
+        string what;
+
+        failures_before = failures;
+        reset_eyes();
+        spread_bases();
+        set_slips(0);
+        for (int k = 0; k < LANES; k++)
+            for (int d = 0; d < 8; d++) begin
+                group = (7 * (4 * k + d - 4) + 1) % groups;
+                late_skew[k][d] = (d < 4) ? 0 : ((candidates * group + k % candidates > 63) ? 63 :
+                                                 candidates * group + k % candidates);
+                phy.late_beats[8 * k + d] = late_skew[k][d];
+                phy.error_floor[8 * k + d] = (d < 4) ? 2 : 0;
+            end
+        setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h51095109);
+        set_read_latency(8, 0, 0, 0, 0);
+        load_endless_reads(0, 64, 0);
+        map_clear();
+        for (int k = 0; k < LANES; k++)
+            for (int q = 0; q < 4; q++)
+                total[k][q] = 0;
+        seq_start();
+        group_done("lane set-up", failures_before);
+
+        failures_before = failures;
+        misses = 0;
+        stops = 48;
+        for (int s = 0; s < stops; s++) begin
+            failures_stop = failures;
+            dwell = 2 + s % 3;
+            hold = (s / 3) % 3;
+            by_sequencer = (s % 8 == 7);
+            sweep_setup(1'b1, 1'b0, 0, 0, 0, dwell, 0, hold);
+            sweep_start();
+            delay = next_random(16 * (dwell + hold));
+            stopper = "STOP";
+            if (by_sequencer)
+                stopper = "sequencer STOP";
+            what = $sformatf("%s %0d cycles after the START of a search with dwell %0d and hold %0d", stopper, delay,
+                             dwell, hold);
+            wait_cycles(delay);
+            if (by_sequencer)
+                seq_stop(what);
+            else
+                wr(REG_SWEEP_CTRL, 32'h2);
+            sweep_wait(1000, status);
+            rd(REG_SWEEP_POSITION, value);
+            dwells = int'(value[31:16]);
+            if (status[2:0] !== 3'b100 && !(status[2:0] === 3'b010 && dwells == groups))
+                fail($sformatf("%s: SWEEP_STATUS 0x%08h after %0d dwells", what, status, dwells));
+            sweep_check_steps(dwells, 1'b1, step_cycles);
+            for (int k = 0; k < LANES; k++)
+                for (int q = 0; q < 4; q++) begin
+                    map_count(k, q, sh_base[k][q], count);
+                    if (count - total[k][q] != 2 * dwell * dwells)
+                        fail($sformatf("%s: lane %0d DQ %0d map grew by %0d, SWEEP_POSITION counts %0d dwells of %0d errors",
+                                       what, k, q, count - total[k][q], dwells, 2 * dwell));
+                    total[k][q] = count;
+                end
+
+            // Over fewer than three words a wrong alignment may score 0 by chance, so only longer dwells
+            // are judged on their scores.
+            if (dwell >= 3)
+                for (int k = 0; k < LANES; k++)
+                    for (int d = 4; d < 8; d++) begin
+                        lane_rd(k, LANE_ALIGN + 16'(4 * d), value);
+                        aligned = 32'h8000_0000 | 32'(late_skew[k][d]);
+                        if (late_skew[k][d] / candidates < dwells && value !== aligned)
+                            fail($sformatf("%s: lane %0d ALIGN[%0d] is 0x%08h, expected 0x%08h after %0d dwells", what, k,
+                                           d, value, aligned, dwells));
+                        if (late_skew[k][d] / candidates >= dwells && dwells > 0 && (value === aligned || value[31] !== 1'b1))
+                            fail($sformatf("%s: lane %0d ALIGN[%0d] is 0x%08h, which group %0d gives, after %0d dwells",
+                                           what, k, d, value, late_skew[k][d] / candidates, dwells));
+                        if (dwells == 0)
+                            expect_value({what, ": ALIGN after no dwell"}, value, 32'h0, 32'hFFFFFFFF);
+                    end
+            if (failures > failures_stop)
+                misses++;
+            if (by_sequencer) begin
+                load_endless_reads(0, 64, 0);
+                seq_start();
+            end
+        end
+        seq_stop("stop marks");
+        $display("stops: %0d of %0d disagreed with SWEEP_POSITION", misses, stops);
+        group_done("map and scores against SWEEP_POSITION at a stop", failures_before);
+    endtask
+
     // MAIN
     // Each run is a process of its own, which keeps the simulator's code for one process small.
     int watchdog_limit = 200000;
@@ -3920,6 +4029,12 @@ module bert_tb;
         run_finished = 1'b1;
     end
 
+    initial begin : stop_marks_process
+        wait (run_id == 12);
+        run_stop_marks();
+        run_finished = 1'b1;
+    end
+
     initial begin : main
         string requested;
         bench_init();
@@ -3939,6 +4054,7 @@ module bert_tb;
             "sequencer":     watchdog_limit = 30000;
             "sweep_offset":  watchdog_limit = 200000;
             "copy_race":     watchdog_limit = 200000;
+            "stop_marks":    watchdog_limit = 200000;
             default:         watchdog_limit = 1000;
         endcase
         power_up_reset();
@@ -3956,6 +4072,7 @@ module bert_tb;
             "sequencer":     run_id = 9;
             "sweep_offset":  run_id = 10;
             "copy_race":     run_id = 11;
+            "stop_marks":    run_id = 12;
             default: begin
                 fail($sformatf("no run is named %s", test_name));
                 run_finished = 1'b1;
