@@ -79,7 +79,8 @@
       "+test=sequencer",
       "+test=sweep_offset",
       "+test=copy_race",
-      "+test=stop_marks"
+      "+test=stop_marks",
+      "+test=dwell_words"
     ],
     "timescale": "1ns/1ps"
   },

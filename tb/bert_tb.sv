@@ -3946,6 +3946,72 @@ module bert_tb;
         group_done("map and scores against SWEEP_POSITION at a stop", failures_before);
     endtask
 
+    // RUN: DWELL COUNT
+    task automatic run_dwell_words();
+        int failures_before;
+        logic [31:0] value;
+
+        failures_before = failures;
+        reset_eyes();
+        setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h0D3E1100);
+        set_read_latency(8, 0, 0, 0, 0);
+        load_endless_reads(0, 64, 0);
+        map_clear();
+        seq_start();
+        sweep_setup(1'b0, 1'b0, 0, 1, 0, 5, 4, 12);
+        sweep_start();
+        sweep_wait(2000, value);
+        expect_value("SWEEP_STATUS after dwells of 5", value, 32'h2, 32'h7);
+        seq_stop("dwells of 5");
+        sweep_predict(-1, 5, 1'b1);
+        for (int k = 0; k < LANES; k++)
+            lane_check(k, LANE_DWELL_WORDS, 32'd5, 32'hFFFF, "DWELL_WORDS after dwells of 5");
+        group_done("dwell count of a delay sweep", failures_before);
+
+        // with SEQ_RD_LAT 4 no read is compared, so no dwell end reaches a lane
+        failures_before = failures;
+        set_read_latency(4, 0, 0, 0, 0);
+        seq_start();
+        sweep_setup(1'b0, 1'b0, 0, 1, 0, 4, 2, 6);
+        sweep_start();
+        sweep_wait(2000, value);
+        expect_value("SWEEP_STATUS with SEQ_RD_LAT 4", value, 32'h2, 32'h7);
+        rd_check(REG_SWEEP_POSITION, 32'(2 << 16), 32'hFFFF00FF, "SWEEP_POSITION with SEQ_RD_LAT 4");
+        seq_stop("SEQ_RD_LAT 4");
+        for (int k = 0; k < LANES; k++) begin
+            lane_rd(k, LANE_DWELL_WORDS, value);
+            if (k == 0)
+                $display("DWELL_WORDS after a sweep with SEQ_RD_LAT 4: %0d", value[15:0]);
+            expect_value($sformatf("lane %0d DWELL_WORDS after a sweep with SEQ_RD_LAT 4", k), value, 32'h0, 32'hFFFF);
+            for (int d = 0; d < 8; d++)
+                lane_check(k, LANE_WINDOW + 16'(4 * d), 32'h0, 32'hFFFFFFFF, $sformatf("WINDOW[%0d] with SEQ_RD_LAT 4", d));
+            for (int q = 0; q < 4; q++)
+                check_map_words(k, 128 * q + 64, 2, "map after a sweep with SEQ_RD_LAT 4");
+        end
+        group_done("dwell count after dwells that compared no word", failures_before);
+
+        // a START clears the count, also when no dwell of the sweep ends
+        failures_before = failures;
+        set_read_latency(8, 0, 0, 0, 0);
+        seq_start();
+        sweep_setup(1'b0, 1'b0, 0, 1, 0, 6, 4, 12);
+        sweep_start();
+        sweep_wait(2000, value);
+        for (int k = 0; k < LANES; k++)
+            lane_check(k, LANE_DWELL_WORDS, 32'd6, 32'hFFFF, "DWELL_WORDS after dwells of 6");
+        sweep_setup(1'b0, 1'b0, 0, 1, 0, 6, 400, 12);
+        sweep_start();
+        wait_cycles(60);
+        wr(REG_SWEEP_CTRL, 32'h2);
+        sweep_wait(1000, value);
+        expect_value("SWEEP_STATUS after a STOP in the first settle", value, 32'h4, 32'h7);
+        rd_check(REG_SWEEP_POSITION, 32'h0, 32'hFFFF0000, "SWEEP_POSITION after a STOP in the first settle");
+        seq_stop("STOP in the first settle");
+        for (int k = 0; k < LANES; k++)
+            lane_check(k, LANE_DWELL_WORDS, 32'h0, 32'hFFFF, "DWELL_WORDS after a STOP in the first settle");
+        group_done("dwell count cleared by a sweep START", failures_before);
+    endtask
+
     // MAIN
     // Each run is a process of its own, which keeps the simulator's code for one process small.
     int watchdog_limit = 200000;
@@ -4035,6 +4101,12 @@ module bert_tb;
         run_finished = 1'b1;
     end
 
+    initial begin : dwell_words_process
+        wait (run_id == 13);
+        run_dwell_words();
+        run_finished = 1'b1;
+    end
+
     initial begin : main
         string requested;
         bench_init();
@@ -4055,6 +4127,7 @@ module bert_tb;
             "sweep_offset":  watchdog_limit = 200000;
             "copy_race":     watchdog_limit = 200000;
             "stop_marks":    watchdog_limit = 200000;
+            "dwell_words":   watchdog_limit = 20000;
             default:         watchdog_limit = 1000;
         endcase
         power_up_reset();
@@ -4073,6 +4146,7 @@ module bert_tb;
             "sweep_offset":  run_id = 10;
             "copy_race":     run_id = 11;
             "stop_marks":    run_id = 12;
+            "dwell_words":   run_id = 13;
             default: begin
                 fail($sformatf("no run is named %s", test_name));
                 run_finished = 1'b1;
