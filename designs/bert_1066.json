@@ -73,10 +73,8 @@
       "+test=resets",
       "+test=resets_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=sequencer",
-      "+test=sweep_offset",
-      "+test=copy_race",
-      "+test=stop_marks",
-      "+test=dwell_words"
+      "+test=dwell_ends",
+      "+test=copy_race"
     ],
     "timescale": "1ns/1ps"
   },

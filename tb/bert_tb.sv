@@ -3674,7 +3674,7 @@ module bert_tb;
         for (int q = 0; q < 8 * LANES; q++)
             phy.error_floor[q] = 2;
         setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h0FF5E7A0);
-        group_done("lane set-up", failures_before);
+        group_done("lanes for the sweep offset", failures_before);
 
         offset_search_map(8, 0, 1'b1);
         offset_search_map(31, 0, 1'b0);
@@ -3880,7 +3880,7 @@ module bert_tb;
             for (int q = 0; q < 4; q++)
                 total[k][q] = 0;
         seq_start();
-        group_done("lane set-up", failures_before);
+        group_done("lanes for the stops", failures_before);
 
         failures_before = failures;
         misses = 0;
@@ -3953,6 +3953,7 @@ module bert_tb;
 
         failures_before = failures;
         reset_eyes();
+        set_bases(64);
         setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h0D3E1100);
         set_read_latency(8, 0, 0, 0, 0);
         load_endless_reads(0, 64, 0);
@@ -4083,27 +4084,17 @@ module bert_tb;
         run_finished = 1'b1;
     end
 
-    initial begin : sweep_offset_process
+    initial begin : dwell_ends_process
         wait (run_id == 10);
+        run_dwell_words();
         run_sweep_offset();
+        run_stop_marks();
         run_finished = 1'b1;
     end
 
     initial begin : copy_race_process
         wait (run_id == 11);
         run_copy_race();
-        run_finished = 1'b1;
-    end
-
-    initial begin : stop_marks_process
-        wait (run_id == 12);
-        run_stop_marks();
-        run_finished = 1'b1;
-    end
-
-    initial begin : dwell_words_process
-        wait (run_id == 13);
-        run_dwell_words();
         run_finished = 1'b1;
     end
 
@@ -4124,10 +4115,8 @@ module bert_tb;
             "resets":        watchdog_limit = 60000;
             "resets_random": watchdog_limit = 30000;
             "sequencer":     watchdog_limit = 30000;
-            "sweep_offset":  watchdog_limit = 200000;
-            "copy_race":     watchdog_limit = 200000;
-            "stop_marks":    watchdog_limit = 200000;
-            "dwell_words":   watchdog_limit = 20000;
+            "dwell_ends":    watchdog_limit = 250000;
+            "copy_race":     watchdog_limit = 100000;
             default:         watchdog_limit = 1000;
         endcase
         power_up_reset();
@@ -4143,10 +4132,8 @@ module bert_tb;
             "resets":        run_id = 7;
             "resets_random": run_id = 8;
             "sequencer":     run_id = 9;
-            "sweep_offset":  run_id = 10;
+            "dwell_ends":    run_id = 10;
             "copy_race":     run_id = 11;
-            "stop_marks":    run_id = 12;
-            "dwell_words":   run_id = 13;
             default: begin
                 fail($sformatf("no run is named %s", test_name));
                 run_finished = 1'b1;
