@@ -72,7 +72,9 @@
       "+test=ctrlport",
       "+test=resets",
       "+test=resets_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=sequencer"
+      "+test=sequencer",
+      "+test=dwell_ends",
+      "+test=copy_race"
     ],
     "timescale": "1ns/1ps"
   },

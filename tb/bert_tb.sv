@@ -1476,7 +1476,9 @@ module bert_tb;
     endtask
 
     function automatic int per_word_errors(input int lane, input int dq, input int code);
-        return eye_errors(clamp_code(code), phy.eye_low[8 * lane + dq], phy.eye_high[8 * lane + dq]);
+        int errors;
+        errors = eye_errors(clamp_code(code), phy.eye_low[8 * lane + dq], phy.eye_high[8 * lane + dq]);
+        return (errors < phy.error_floor[8 * lane + dq]) ? phy.error_floor[8 * lane + dq] : errors;
     endfunction
 
     // Expected results of a sweep's first steps, with a fixed number of words in every dwell.
@@ -1557,6 +1559,7 @@ module bert_tb;
             phy.eye_high[q] = 127;
             phy.early_beats[q] = 0;
             phy.late_beats[q] = 0;
+            phy.error_floor[q] = 0;
             late_skew[q / 8][q % 8] = 0;
             wrong_slip[q / 8][q % 8] = 1'b0;
         end
@@ -3509,6 +3512,507 @@ module bert_tb;
         end
     endtask
 
+    // RUN: SWEEP OFFSET
+    // DQ_BASE[d] from 0 to 100, a different code for every DQ of a lane.
+    task automatic spread_bases();
+        for (int k = 0; k < LANES; k++)
+            for (int d = 0; d < 8; d++)
+                lane_wr(k, LANE_DQ_BASE + 16'(4 * d), 32'((17 * d + 29 * k + 3) % 101));
+    endtask
+
+    task automatic map_count(input int lane, input int dq, input int tap, output int count);
+        logic [31:0] value;
+        lane_rd(lane, MAP_OFFSET + 16'(4 * (128 * (dq % 4) + tap)), value);
+        count = (dq < 4) ? int'(value[15:0]) : int'(value[31:16]);
+    endtask
+
+    // Map words of every DQ at its base code and at the taps of the last dwells and the next one.
+    task automatic check_stop_taps(input int lane, input int dwells, input int offset_first, input bit search,
+                                   input string what);
+        int taps [0:3];
+        for (int d = 0; d < 8; d++) begin
+            taps[0] = sh_base[lane][d];
+            taps[1] = sh_base[lane][d] + offset_first + (search ? 0 : dwells - 2);
+            taps[2] = sh_base[lane][d] + offset_first + (search ? 0 : dwells - 1);
+            taps[3] = sh_base[lane][d] + offset_first + (search ? 0 : dwells);
+            for (int i = 0; i < (search ? 2 : 4); i++)
+                if (taps[i] >= 0 && taps[i] <= 127)
+                    check_map_words(lane, 128 * (d % 4) + taps[i], 1, $sformatf("%s: DQ %0d tap %0d", what, d, taps[i]));
+        end
+    endtask
+
+    // A search's dwells end two cycles apart, and every word has two wrong beats in every DQ.
+    task automatic offset_search_map(input int read_latency, input int return_latency, input bit whole_map);
+        int failures_before;
+        logic [31:0] value;
+        int step_cycles;
+        int own;
+        int at_base;
+        string what;
+        failures_before = failures;
+        what = $sformatf("search map, SEQ_RD_LAT %0d, RET_LAT %0d", read_latency, return_latency);
+        set_read_latency(read_latency, return_latency, return_latency, return_latency, return_latency);
+        load_endless_reads(0, 64, 0);
+        seq_start();
+        map_clear();
+        sweep_setup(1'b1, 1'b0, 4, 0, 0, 2, 0, 1);
+        sweep_start();
+        sweep_wait(4000, value);
+        expect_value({what, ": SWEEP_STATUS"}, value, 32'h2, 32'h7);
+        sweep_check_steps(groups, 1'b0, step_cycles);
+        rd_check(REG_SWEEP_POSITION, 32'(groups << 16), 32'hFFFF00FF, {what, ": SWEEP_POSITION"});
+        seq_stop(what);
+        sweep_predict(-1, 2, 1'b1);
+        if (whole_map)
+            check_map_words(0, 0, 512, what);
+        for (int k = (whole_map ? 1 : 0); k < LANES; k++)
+            check_stop_taps(k, groups, 4, 1'b1, what);
+        map_count(0, 0, sh_base[0][0] + 4, own);
+        map_count(0, 0, sh_base[0][0], at_base);
+        $display("%s: lane 0 DQ 0 counts %0d at DQ_BASE + 4 and %0d at DQ_BASE, expected %0d and 0", what, own, at_base,
+                 4 * groups);
+        group_done(what, failures_before);
+    endtask
+
+    // STOPs at many points of a delay sweep or a search whose last words are still on their way.
+    // Lane 0 DQ 1 lies at code 121, so that every offset of the sweep puts it out of range.
+    task automatic offset_stops(input bit search, input int stops);
+        int failures_before;
+        int failures_stop;
+        logic [31:0] value;
+        int step_cycles;
+        int dwells;
+        int delay;
+        int misses;
+        string kind;
+        string what;
+        failures_before = failures;
+        misses = 0;
+        kind = "delay sweep";
+        if (search)
+            kind = "search";
+        reset_eyes();
+        lane_wr(0, LANE_DQ_BASE + 4, 32'd121);
+        for (int k = 0; k < LANES; k++) begin
+            lane_wr(k, LANE_WF_THRESHOLD, 32'd8);
+            for (int d = 0; d < 8; d++) begin
+                phy.error_floor[8 * k + d] = 2;
+                phy.eye_low[8 * k + d] = (k == 0 && d == 1) ? 0 : sh_base[k][d] + 10;
+            end
+        end
+        set_read_latency(24, 0, 1, 2, 3);
+        load_endless_reads(0, 64, 0);
+        for (int s = 0; s < stops; s++) begin
+            failures_stop = failures;
+            seq_start();
+            map_clear();
+            sweep_setup(search, 1'b0, 10, 40, 0, 4, search ? 0 : 4, search ? 1 : 24 + 3 + 4);
+            sweep_start();
+            delay = search ? 4 + 9 * s + next_random(9) : 40 + 23 * s + next_random(23);
+            what = $sformatf("%s stopped %0d cycles after START", kind, delay);
+            wait_cycles(delay);
+            wr(REG_SWEEP_CTRL, 32'h2);
+            sweep_wait(1000, value);
+            expect_value({what, ": SWEEP_STATUS"}, value, 32'h4, 32'h7);
+            rd(REG_SWEEP_POSITION, value);
+            dwells = int'(value[31:16]);
+            sweep_check_steps(dwells, 1'b1, step_cycles);
+            sweep_predict(dwells, 4, 1'b1);
+            if (!search)
+                check_windows(what);
+            check_stop_taps(0, dwells, 10, search, what);
+            if (LANES > 1)
+                check_stop_taps(LANES - 1, dwells, 10, search, what);
+            seq_stop("offset at a stop");
+            if (failures > failures_stop)
+                misses++;
+        end
+        for (int k = 0; k < LANES; k++)
+            lane_wr(k, LANE_WF_THRESHOLD, 32'd0);
+        $display("%s stops: %0d of %0d missed", kind, misses, stops);
+        group_done({"ended dwells of a stopped ", kind, " on their own tap"}, failures_before);
+    endtask
+
+    // The last group of a search holds the data's only alignment, and the PHY captures cleanly only
+    // within 3 taps of the search's codes.
+    task automatic offset_last_capture(input int read_latency, input int first, input int dwell, input int settle);
+        int failures_before;
+        logic [31:0] value;
+        string what;
+        failures_before = failures;
+        what = $sformatf("search capture, SEQ_RD_LAT %0d, SWEEP_FIRST %0d, dwell %0d, settle %0d", read_latency, first,
+                         dwell, settle);
+        reset_eyes();
+        for (int k = 0; k < LANES; k++)
+            for (int d = 0; d < 8; d++) begin
+                late_skew[k][d] = 63;
+                phy.late_beats[8 * k + d] = 63;
+                phy.eye_low[8 * k + d] = sh_base[k][d] + first - 3;
+                phy.eye_high[8 * k + d] = sh_base[k][d] + first + 3;
+            end
+        set_read_latency(read_latency, 0, 0, 0, 0);
+        load_endless_reads(0, 64, 0);
+        seq_start();
+        sweep_setup(1'b1, 1'b0, first, 0, 0, dwell, settle, 1);
+        sweep_start();
+        sweep_wait(8000, value);
+        expect_value({what, ": SWEEP_STATUS"}, value, 32'h2, 32'h7);
+        seq_stop(what);
+        sweep_predict(-1, dwell, 1'b0);
+        check_alignments(what);
+        lane_rd(0, LANE_ALIGN, value);
+        $display("%s: lane 0 ALIGN[0] 0x%08h, expected 0x%08h", what, value, align_model[0][0].result());
+        group_done(what, failures_before);
+    endtask
+
+    task automatic run_sweep_offset();
+        int failures_before;
+        failures_before = failures;
+        reset_eyes();
+        spread_bases();
+        set_slips(0);
+        for (int q = 0; q < 8 * LANES; q++)
+            phy.error_floor[q] = 2;
+        setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h0FF5E7A0);
+        group_done("lanes for the sweep offset", failures_before);
+
+        offset_search_map(8, 0, 1'b1);
+        offset_search_map(31, 0, 1'b0);
+        offset_search_map(20, 7, 1'b0);
+        offset_stops(1'b0, 8);
+        offset_stops(1'b1, 6);
+
+        spread_bases();
+        all_lanes_wr(LANE_CTRL, CTRL_EXP_PRBS | CTRL_COMPARE);
+        offset_last_capture(16, 8, 8, 0);
+        offset_last_capture(31, 20, 40, 16);
+        offset_last_capture(16 + next_random(16), 8 + next_random(13), 8 + next_random(33), next_random(17));
+    endtask
+
+    // RUN: RESULTS ACCESS AGAINST AN AUTOMATIC COPY
+    localparam int RACE_WORD = 200;
+    string race_names [0:2] = '{"results read", "results write", "lane register read"};
+
+    task automatic race_setup(input int settle);
+        reset_eyes();
+        setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE, 32'h0C0FFEE0);
+        set_read_latency(8, 0, 0, 0, 0);
+        load_endless_reads(0, 64, 0);
+        seq_start();
+        sweep_setup(1'b0, 1'b1, 0, 2, 0, 4, settle, 8 + 4);
+    endtask
+
+    task automatic race_copy_end(input string what);
+        logic [31:0] value;
+        int polls;
+        sweep_wait(2000, value);
+        expect_value({what, ": SWEEP_STATUS"}, value, 32'h2, 32'h7);
+        polls = 0;
+        value = 32'h1;
+        while (value[0] !== 1'b0 && polls < 60) begin
+            rd(REG_RESULTS_STATUS, value);
+            polls++;
+        end
+        expect_value({what, ": RESULTS_STATUS"}, value, 32'h2, 32'h7);
+    endtask
+
+    // Control cycles from a START's response to the presentation of the last SWEEP_STATUS read that
+    // found the sweep running, and of the first that found it ended.
+    task automatic race_calibrate(input int settle, output int last_running, output int first_ended);
+        logic [31:0] value;
+        int start;
+        int presented;
+        sweep_start();
+        start = ctrl_cycle;
+        last_running = 0;
+        first_ended = 0;
+        value = 32'h1;
+        while (value[0] === 1'b1 && ctrl_cycle - start < 1000) begin
+            presented = ctrl_cycle - start;
+            rd(REG_SWEEP_STATUS, value);
+            if (value[0] === 1'b1)
+                last_running = presented;
+            else
+                first_ended = presented;
+        end
+        race_copy_end($sformatf("calibration, SWEEP_SETTLE %0d", settle));
+    endtask
+
+    // One access of a kind (0 results read, 1 results write, 2 lane register read) presented a
+    // number of control cycles after a sweep START with AUTO_COPY.
+    task automatic race_trial(input int kind, input int distance, input int settle, inout int okay, inout int refused,
+                              inout int lost);
+        logic [15:0] address;
+        logic [31:0] marker;
+        logic [31:0] expected;
+        logic [1:0] response;
+        logic [31:0] data;
+        int start;
+        int waited;
+        bit answered;
+        string what;
+        address = (kind == 2) ? lane_address(LANES - 1, LANE_PRBS_SEED) : RESULTS_BASE + 16'(4 * RACE_WORD);
+        marker = 32'h5A00_0000 | 32'(settle << 16) | 32'(kind << 12) | 32'(distance);
+        what = $sformatf("%s %0d control cycles after START, SWEEP_SETTLE %0d", race_names[kind], distance, settle);
+        if (kind != 2)
+            wr(address, marker);
+        expected = (kind == 2) ? 32'(sh_seed[LANES - 1]) : marker;
+        sweep_start();
+        start = ctrl_cycle;
+        while (ctrl_cycle - start < distance)
+            @(negedge ctrl_clk);
+        if (kind == 1)
+            start_write(address, ~marker, 4'hF);
+        else
+            start_read(address);
+        waited = 0;
+        answered = 1'b0;
+        while (!answered && waited < 40) begin
+            @(negedge ctrl_clk);
+            waited++;
+            answered = (kind == 1) ? write_finished : read_finished;
+        end
+        if (!answered) begin
+            fail($sformatf("%s got no response in 40 control cycles", what));
+            lost++;
+
+            // Only a core reset frees the port, after which the set-up is made again.
+            core_reset_pulse(16);
+            wait_core_reset_end();
+            waited = 0;
+            while (!((kind == 1) ? write_finished : read_finished) && waited < 40) begin
+                @(negedge ctrl_clk);
+                waited++;
+            end
+            write_busy = 1'b0;
+            read_busy = 1'b0;
+            wait_cycles(8);
+            race_setup(settle);
+            return;
+        end
+        response = (kind == 1) ? got_bresp : got_rresp;
+        data = got_rdata;
+        if (response === RESP_OKAY)
+            okay++;
+        else if (response === RESP_SLVERR)
+            refused++;
+        else
+            fail($sformatf("%s answered %b", what, response));
+        if (kind != 1 && response === RESP_OKAY)
+            expect_value(what, data, expected, 32'hFFFFFFFF);
+        if (kind != 1 && response !== RESP_OKAY)
+            expect_value(what, data, 32'h0, 32'hFFFFFFFF);
+        race_copy_end(what);
+        if (kind == 1)
+            rd_check(address, (response === RESP_OKAY) ? ~marker : marker, 32'hFFFFFFFF, {what, ": results word"});
+    endtask
+
+    task automatic run_copy_race();
+        int failures_before;
+        int last_running;
+        int first_ended;
+        int okay;
+        int refused;
+        int lost;
+        for (int settle = 3; settle <= 4; settle++) begin
+            race_setup(settle);
+            race_calibrate(settle, last_running, first_ended);
+            $display("SWEEP_SETTLE %0d: the sweep ended between status reads presented %0d and %0d control cycles after START",
+                     settle, last_running, first_ended);
+            for (int kind = 0; kind < 3; kind++) begin
+                failures_before = failures;
+                okay = 0;
+                refused = 0;
+                lost = 0;
+                for (int distance = last_running - 3; distance <= first_ended + 3; distance++)
+                    race_trial(kind, distance, settle, okay, refused, lost);
+                $display("%s, SWEEP_SETTLE %0d, %0d to %0d control cycles after START: %0d OKAY, %0d SLVERR, %0d unanswered",
+                         race_names[kind], settle, last_running - 3, first_ended + 3, okay, refused, lost);
+                if (okay + lost == 0 || refused + lost == 0)
+                    fail($sformatf("%s: the accesses did not straddle the copy's start", race_names[kind]));
+                group_done($sformatf("%s against an automatic copy, SWEEP_SETTLE %0d", race_names[kind], settle),
+                           failures_before);
+            end
+            seq_stop("copy race");
+        end
+    endtask
+
+    // RUN: STOP MARKS
+    // A search at offset 0, so that a stop moves no code. DQ 0 to 3 of every lane see two wrong beats in
+    // every word and count into the map. DQ 4 to 7 see clean data, each at an alignment in another group.
+    task automatic run_stop_marks();
+        int failures_before;
+        int failures_stop;
+        logic [31:0] value;
+        logic [31:0] status;
+        logic [31:0] aligned;
+        int total [0:LANES-1][0:3];
+        int count;
+        int dwell;
+        int hold;
+        int delay;
+        int dwells;
+        int misses;
+        int stops;
+        int group;
+        int step_cycles;
+        bit by_sequencer;
+        string stopper;
+        string what;
+
+        failures_before = failures;
+        reset_eyes();
+        spread_bases();
+        set_slips(0);
+        for (int k = 0; k < LANES; k++)
+            for (int d = 0; d < 8; d++) begin
+                group = (7 * (4 * k + d - 4) + 1) % groups;
+                late_skew[k][d] = (d < 4) ? 0 : ((candidates * group + k % candidates > 63) ? 63 :
+                                                 candidates * group + k % candidates);
+                phy.late_beats[8 * k + d] = late_skew[k][d];
+                phy.error_floor[8 * k + d] = (d < 4) ? 2 : 0;
+            end
+        setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h51095109);
+        set_read_latency(8, 0, 0, 0, 0);
+        load_endless_reads(0, 64, 0);
+        map_clear();
+        for (int k = 0; k < LANES; k++)
+            for (int q = 0; q < 4; q++)
+                total[k][q] = 0;
+        seq_start();
+        group_done("lanes for the stops", failures_before);
+
+        failures_before = failures;
+        misses = 0;
+        stops = 48;
+        for (int s = 0; s < stops; s++) begin
+            failures_stop = failures;
+            dwell = 2 + s % 3;
+            hold = (s / 3) % 3;
+            by_sequencer = (s % 8 == 7);
+            sweep_setup(1'b1, 1'b0, 0, 0, 0, dwell, 0, hold);
+            sweep_start();
+            delay = next_random(16 * (dwell + hold));
+            stopper = "STOP";
+            if (by_sequencer)
+                stopper = "sequencer STOP";
+            what = $sformatf("%s %0d cycles after the START of a search with dwell %0d and hold %0d", stopper, delay,
+                             dwell, hold);
+            wait_cycles(delay);
+            if (by_sequencer)
+                seq_stop(what);
+            else
+                wr(REG_SWEEP_CTRL, 32'h2);
+            sweep_wait(1000, status);
+            rd(REG_SWEEP_POSITION, value);
+            dwells = int'(value[31:16]);
+            if (status[2:0] !== 3'b100 && !(status[2:0] === 3'b010 && dwells == groups))
+                fail($sformatf("%s: SWEEP_STATUS 0x%08h after %0d dwells", what, status, dwells));
+            sweep_check_steps(dwells, 1'b1, step_cycles);
+            for (int k = 0; k < LANES; k++)
+                for (int q = 0; q < 4; q++) begin
+                    map_count(k, q, sh_base[k][q], count);
+                    if (count - total[k][q] != 2 * dwell * dwells)
+                        fail($sformatf("%s: lane %0d DQ %0d map grew by %0d, SWEEP_POSITION counts %0d dwells of %0d errors",
+                                       what, k, q, count - total[k][q], dwells, 2 * dwell));
+                    total[k][q] = count;
+                end
+
+            // Over fewer than three words a wrong alignment may score 0 by chance, so only longer dwells
+            // are judged on their scores.
+            if (dwell >= 3)
+                for (int k = 0; k < LANES; k++)
+                    for (int d = 4; d < 8; d++) begin
+                        lane_rd(k, LANE_ALIGN + 16'(4 * d), value);
+                        aligned = 32'h8000_0000 | 32'(late_skew[k][d]);
+                        if (late_skew[k][d] / candidates < dwells && value !== aligned)
+                            fail($sformatf("%s: lane %0d ALIGN[%0d] is 0x%08h, expected 0x%08h after %0d dwells", what, k,
+                                           d, value, aligned, dwells));
+                        if (late_skew[k][d] / candidates >= dwells && dwells > 0 && (value === aligned || value[31] !== 1'b1))
+                            fail($sformatf("%s: lane %0d ALIGN[%0d] is 0x%08h, which group %0d gives, after %0d dwells",
+                                           what, k, d, value, late_skew[k][d] / candidates, dwells));
+                        if (dwells == 0)
+                            expect_value({what, ": ALIGN after no dwell"}, value, 32'h0, 32'hFFFFFFFF);
+                    end
+            if (failures > failures_stop)
+                misses++;
+            if (by_sequencer) begin
+                load_endless_reads(0, 64, 0);
+                seq_start();
+            end
+        end
+        seq_stop("stop marks");
+        $display("stops: %0d of %0d disagreed with SWEEP_POSITION", misses, stops);
+        group_done("map and scores against SWEEP_POSITION at a stop", failures_before);
+    endtask
+
+    // RUN: DWELL COUNT
+    task automatic run_dwell_words();
+        int failures_before;
+        logic [31:0] value;
+
+        failures_before = failures;
+        reset_eyes();
+        set_bases(64);
+        setup_prbs_lanes(CTRL_EXP_PRBS | CTRL_COMPARE | CTRL_MAP, 32'h0D3E1100);
+        set_read_latency(8, 0, 0, 0, 0);
+        load_endless_reads(0, 64, 0);
+        map_clear();
+        seq_start();
+        sweep_setup(1'b0, 1'b0, 0, 1, 0, 5, 4, 12);
+        sweep_start();
+        sweep_wait(2000, value);
+        expect_value("SWEEP_STATUS after dwells of 5", value, 32'h2, 32'h7);
+        seq_stop("dwells of 5");
+        sweep_predict(-1, 5, 1'b1);
+        for (int k = 0; k < LANES; k++)
+            lane_check(k, LANE_DWELL_WORDS, 32'd5, 32'hFFFF, "DWELL_WORDS after dwells of 5");
+        group_done("dwell count of a delay sweep", failures_before);
+
+        // with SEQ_RD_LAT 4 no read is compared, so no dwell end reaches a lane
+        failures_before = failures;
+        set_read_latency(4, 0, 0, 0, 0);
+        seq_start();
+        sweep_setup(1'b0, 1'b0, 0, 1, 0, 4, 2, 6);
+        sweep_start();
+        sweep_wait(2000, value);
+        expect_value("SWEEP_STATUS with SEQ_RD_LAT 4", value, 32'h2, 32'h7);
+        rd_check(REG_SWEEP_POSITION, 32'(2 << 16), 32'hFFFF00FF, "SWEEP_POSITION with SEQ_RD_LAT 4");
+        seq_stop("SEQ_RD_LAT 4");
+        for (int k = 0; k < LANES; k++) begin
+            lane_rd(k, LANE_DWELL_WORDS, value);
+            if (k == 0)
+                $display("DWELL_WORDS after a sweep with SEQ_RD_LAT 4: %0d", value[15:0]);
+            expect_value($sformatf("lane %0d DWELL_WORDS after a sweep with SEQ_RD_LAT 4", k), value, 32'h0, 32'hFFFF);
+            for (int d = 0; d < 8; d++)
+                lane_check(k, LANE_WINDOW + 16'(4 * d), 32'h0, 32'hFFFFFFFF, $sformatf("WINDOW[%0d] with SEQ_RD_LAT 4", d));
+            for (int q = 0; q < 4; q++)
+                check_map_words(k, 128 * q + 64, 2, "map after a sweep with SEQ_RD_LAT 4");
+        end
+        group_done("dwell count after dwells that compared no word", failures_before);
+
+        // a START clears the count, also when no dwell of the sweep ends
+        failures_before = failures;
+        set_read_latency(8, 0, 0, 0, 0);
+        seq_start();
+        sweep_setup(1'b0, 1'b0, 0, 1, 0, 6, 4, 12);
+        sweep_start();
+        sweep_wait(2000, value);
+        for (int k = 0; k < LANES; k++)
+            lane_check(k, LANE_DWELL_WORDS, 32'd6, 32'hFFFF, "DWELL_WORDS after dwells of 6");
+        sweep_setup(1'b0, 1'b0, 0, 1, 0, 6, 400, 12);
+        sweep_start();
+        wait_cycles(60);
+        wr(REG_SWEEP_CTRL, 32'h2);
+        sweep_wait(1000, value);
+        expect_value("SWEEP_STATUS after a STOP in the first settle", value, 32'h4, 32'h7);
+        rd_check(REG_SWEEP_POSITION, 32'h0, 32'hFFFF0000, "SWEEP_POSITION after a STOP in the first settle");
+        seq_stop("STOP in the first settle");
+        for (int k = 0; k < LANES; k++)
+            lane_check(k, LANE_DWELL_WORDS, 32'h0, 32'hFFFF, "DWELL_WORDS after a STOP in the first settle");
+        group_done("dwell count cleared by a sweep START", failures_before);
+    endtask
+
     // MAIN
     // Each run is a process of its own, which keeps the simulator's code for one process small.
     int watchdog_limit = 200000;
@@ -3580,6 +4084,20 @@ module bert_tb;
         run_finished = 1'b1;
     end
 
+    initial begin : dwell_ends_process
+        wait (run_id == 10);
+        run_dwell_words();
+        run_sweep_offset();
+        run_stop_marks();
+        run_finished = 1'b1;
+    end
+
+    initial begin : copy_race_process
+        wait (run_id == 11);
+        run_copy_race();
+        run_finished = 1'b1;
+    end
+
     initial begin : main
         string requested;
         bench_init();
@@ -3597,6 +4115,8 @@ module bert_tb;
             "resets":        watchdog_limit = 60000;
             "resets_random": watchdog_limit = 30000;
             "sequencer":     watchdog_limit = 30000;
+            "dwell_ends":    watchdog_limit = 250000;
+            "copy_race":     watchdog_limit = 100000;
             default:         watchdog_limit = 1000;
         endcase
         power_up_reset();
@@ -3612,6 +4132,8 @@ module bert_tb;
             "resets":        run_id = 7;
             "resets_random": run_id = 8;
             "sequencer":     run_id = 9;
+            "dwell_ends":    run_id = 10;
+            "copy_race":     run_id = 11;
             default: begin
                 fail($sformatf("no run is named %s", test_name));
                 run_finished = 1'b1;
