@@ -12,10 +12,8 @@ fixed at RTL freeze, and the locked goal on the die area (at most
 What each pin does is defined in the *Interface specification*, and where
 each pin sits in the *Pin order*. These notes cover what the chip team needs
 to place, connect, time and test the macro. Unless another run is named, a
-figure comes from the first ``make signoff`` from a clean checkout, at commit
-838f34e (``runs/signoff_clean.rst``), where both levels gave SIGNOFF PASS and
-flat timing across the levels met setup and hold in every mode at both
-corners.
+figure comes from the release run, the ``make signoff`` of a clean checkout
+that lays out and signs off every product.
 
 Deliverables
 ------------
@@ -28,7 +26,7 @@ Deliverables
      - status
    * - GDS
      - the routed top with the four lanes merged in
-     - built by make bert-route, signed off at 838f34e, handed over by make
+     - built by make flow, signed off by make signoff, handed over by make
        handoff (*Hand-off views*)
    * - LEF abstract
      - outline, pins, and obstructions on the routing layers, with the
@@ -78,12 +76,13 @@ Speed grades
 
 The block comes in two speed grades with the same outline, pins, pin order,
 keep-out and function, so the chip takes either without a change of its
-floorplan or wiring. The 1,066 MT/s grade is a layout of its own at a core
-period of 7.5 ns (*Speed grade 1,066 MT/s*). Its sign-off runs hold it to the
-1,000 MT/s grade under ``[frozen]`` with ports, pins, pin order and outline
-kept: ``bert_1066`` against release 1.1's routed top and ``lane_1066``
-against the routed lane, and the check passed in the release run of 1.2
-(``runs/release_1_2.rst``).
+floorplan or wiring. Both grades are laid out from the same RTL. The
+1,066 MT/s grade adds its clock enables, its revision register and its
+identification, and is a layout of its own at a core period of 7.5 ns
+(*Speed grade 1,066 MT/s*). Its sign-off runs hold it to the 1,000 MT/s grade
+under ``[frozen]`` with ports, pins, pin order and outline kept:
+``bert_1066`` against the 1,000 MT/s grade's routed top and ``lane_1066``
+against its routed lane.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +92,7 @@ against the routed lane, and the check passed in the release run of 1.2
      - ``ctrl_clk``
      - hand-off set
      - sign-off runs
-   * - 1,000 MT/s (release 1.1)
+   * - 1,000 MT/s
      - 125 MHz
      - 62.5 MHz, high for 4 ns
      - ``build/handoff`` (``make handoff``)
@@ -116,8 +115,8 @@ a section gives both.
 Spare cells
 -----------
 
-From release 1.4 the 1,066 MT/s grade carries spare cells in both levels,
-so that a fault found on the chip can be mended in the metal layers alone
+The 1,066 MT/s grade carries spare cells in both levels, so that a fault
+found on the chip can be mended in the metal layers alone
 (*Spare cells*, *Metal-only ECO of the 1,066 MT/s grade*). They add no pin
 and no function, and the chip sees them only in these figures:
 
@@ -130,52 +129,45 @@ and no function, and the chip sees them only in these figures:
      - spare flops
      - area
    * - lane (each of four)
-     - 47
-     - 752
-     - 47
-     - 10,318 um2
+     - 47 FIGURE?
+     - 752 FIGURE?
+     - 47 FIGURE?
+     - 10,318 um2 FIGURE?
    * - top
-     - 39
-     - 624
-     - 39
-     - 8,562 um2
+     - 39 FIGURE?
+     - 624 FIGURE?
+     - 39 FIGURE?
+     - 8,562 um2 FIGURE?
    * - block
-     - 227
-     - 3,632
-     - 227
-     - 49,834 um2
+     - 227 FIGURE?
+     - 3,632 FIGURE?
+     - 227 FIGURE?
+     - 49,834 um2 FIGURE?
 
 Each spare flop is a clock sink of the free-running tree and is in no scan
-chain; the STIL file lists the 227 apart from the chains. Every spare input
+chain; the STIL file lists the 227 FIGURE? apart from the chains. Every spare input
 is tied, so the timer reads the spares as constants: flat timing and the
 hand-off read-back count spare endpoints apart from unconstrained ones, and
 find none in any mode or corner. The grade's hand-off set holds each level's
 spare report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``) with
 the place of every spare and the clock leaf of every spare flop, which a
-metal fix on the chip starts from. The 1,000 MT/s grade has no spares.
-
-Release 1.5's identification (next section) is the first metal fix. It uses
-11 spares of the top in 3 clusters beside the control port (c27, c28 and
-c37: 3 multiplexers, 2 NOR2, 2 inverters of drive 2, 1 of drive 4, 1 AOI21,
-1 OAI21 and 1 NAND2) and moves bit 0 of the metal revision onto its twin.
-The top has 613 spares left, every flop among them, and every lane keeps all
-752. The hand-off set adds the released top's spare report
-(``spares/bert_ident_spares.rpt``), which lists the used spares by kind and
-cluster apart from the free ones.
+metal fix on the chip starts from. No metal fix has used a spare, since the
+identification (next section) comes from the RTL, so every spare of both
+levels is free. The 1,000 MT/s grade has no spares.
 
 Identification
 --------------
 
 The top of the 1,066 MT/s grade reads its identification at offset 0x0C0
 of the control port (``IDENTIFICATION``, *Interface specification*, section
-Identification). Release 1.5 reads 0x4A422101.
+Identification). It reads 0x4A422200.
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - field
-     - release 1.5
+     - value
    * - [31:16]
      - product code
      - 0x4A42
@@ -183,18 +175,24 @@ Identification). Release 1.5 reads 0x4A422101.
      - speed grade (2 for 1,066 MT/s, 1 kept for 1,000 MT/s)
      - 2
    * - [11:8]
-     - base-layer revision (1 for release 1.4's base layers)
-     - 1
+     - base-layer revision (2 for release 1.7's base layers)
+     - 2
    * - [7:0]
      - metal revision
-     - 1
+     - 0
+
+The fields above bit 8 come from the RTL. Each bit of the metal revision
+comes from a tie cell on the base layers with a tie of the other value
+beside it, and all eight ties are low in this base. A later metal-only
+revision changes the metal revision alone, by one connection a bit, and
+keeps the other fields.
 
 Chip software should read the whole word. A block that reads 0 there has no
-identification: the 1,000 MT/s grade, which has no register at that offset,
-or the 1,066 MT/s grade before release 1.5. ``ID`` at 0x000 is the same in
-every grade and release. Each later metal-only revision changes the metal
-revision alone, by one connection a bit, and keeps the other fields. The
-register adds no pin and no timing path at the chip's boundary.
+identification, as the 1,000 MT/s grade, which has no register at that
+offset. Parts of earlier releases of the 1,066 MT/s grade read 0 (before
+release 1.5) or 0x4A422101 (release 1.5). ``ID`` at 0x000 is the same in
+every grade and release. The register adds no pin and no timing path at the
+chip's boundary.
 
 PHY pins
 --------
@@ -227,10 +225,10 @@ register, with only the top's port buffer and wire between that register and
 the die pin. The budget outside the macro is 2.8 ns in each direction (with
 a minimum of 0), counted from the mean clock arrival at the macro's
 registers (below). At sign-off the worst port slack over every mode and
-corner is +2.09 ns for setup at the outputs and +0.09 ns for hold at the
-fast corner. Flat timing with the four routed lanes gives the same budgets
-their worst slack of +0.014 ns for hold (shift, fast, control port) and no
-violating endpoint.
+corner is +2.09 ns FIGURE? for setup at the outputs and +0.09 ns FIGURE? for
+hold at the fast corner. Flat timing with the four routed lanes gives the same
+budgets their worst slack of +0.014 ns FIGURE? for hold (shift, fast, control
+port) and no violating endpoint.
 
 Clocks
 ------
@@ -268,17 +266,17 @@ typical corner applies inside).
      - flat, top registers (late, mean)
      - flat, lane registers (late, mean)
    * - slow (1.08 V, 125 °C)
-     - 2.515
-     - 2.634
-     - 2.645 to 2.658
+     - 2.515 FIGURE?
+     - 2.634 FIGURE?
+     - 2.645 FIGURE? to 2.658 FIGURE?
    * - typical (1.2 V, 25 °C)
-     - 1.655
-     - not run
-     - not run
+     - 1.655 FIGURE?
+     - FIGURE?
+     - FIGURE?
    * - fast (1.32 V, -40 °C)
-     - 1.179
-     - 1.234
-     - 1.239 to 1.248
+     - 1.179 FIGURE?
+     - 1.234 FIGURE?
+     - 1.239 FIGURE? to 1.248 FIGURE?
 
 The sign-off figure is the mean of the early and late arrivals at the top's
 own registers. The flat columns are late arrivals from ``make flat-timing``
@@ -295,10 +293,10 @@ internal control clock. The chip must clock the control port's master from
 input of its own and no synchronizer. The ``s_axi_*`` budgets are 7.2 ns
 outside the macro in each direction, counted from ``ctrl_clk`` at its pin,
 so the chip's wiring and the master's logic must fit in that. In flat timing
-``ctrl_clk`` leaves its pin 2.681 ns after a ``clk`` edge at the slow corner
-(late arrival), 0.047 ns after the top registers' mean, and 1.223 ns after
-it at the fast corner, 0.011 ns before the mean (run of the flat script at
-commit 3f72d5f on the layouts of 838f34e).
+``ctrl_clk`` leaves its pin 2.681 ns FIGURE? after a ``clk`` edge at the slow
+corner (late arrival), 0.047 ns FIGURE? after the top registers' mean, and
+1.223 ns FIGURE? after it at the fast corner, 0.011 ns FIGURE? before the
+mean.
 
 ``ctrl_clk`` keeps running through either reset and through both. Its phase
 is set once in the first core cycle after a core reset ends, which can
@@ -359,7 +357,8 @@ Power
 The macro has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 the straps of the top's grid on TopMetal2, 2.2 um wide, running east to west
 across the whole die, VDD and VSS alternating with a pitch of 75.6 um for
-each net (120 shapes of VDD and 135 of VSS in the sign-off run). The chip
+each net (120 FIGURE? shapes of VDD and 135 FIGURE? of VSS in the sign-off
+run). The chip
 connects its own grid to these straps from above or at their ends. Under
 them TopMetal1 straps feed the top's rails and land on the lanes' TopMetal1
 supply pins, and Metal5 straps cross the SRAMs' supply pins. The SRAMs'
@@ -368,14 +367,15 @@ array supply is joined to ``VDD`` inside.
 The supply is nominally 1.2 V and the macro is timed at 1.08 V and 1.32 V.
 Of the 3% static IR drop allowed per rail, 2% is the lane's share and 1% the
 top's, measured from the TopMetal2 pins with ideal supplies there. The
-sign-off runs give 0.11% in a lane and 0.65% at the top. The chip's drop up
-to the pins is outside that budget. With the workload run's activity at the
-typical corner the sign-off runs give 222.5 mW for the top, 206.9 mW of it
-in its six SRAMs, and 51.7 mW for each lane. These are estimates.
+sign-off runs give 0.11% FIGURE? in a lane and 0.65% FIGURE? at the top. The
+chip's drop up to the pins is outside that budget. With the workload run's
+activity at the typical corner the sign-off runs give 222.5 mW FIGURE? for the
+top, 206.9 mW FIGURE? of it in its six SRAMs, and 51.7 mW FIGURE? for each
+lane. These are estimates.
 
-At 1,066 MT/s, from release 1.3, the clocks of idle registers are gated. For the
-chip's power budget, each scenario of the bench gives, at the typical
-corner (the top's figure includes its four lanes):
+At 1,066 MT/s the clocks of idle registers are gated. For the chip's power
+budget, each scenario of the bench gives, at the typical corner (the top's
+figure includes its four lanes):
 
 .. list-table::
    :header-rows: 1
@@ -384,18 +384,19 @@ corner (the top's figure includes its four lanes):
      - lane
      - top
    * - compare: PRBS compare on all lanes, map off
-     - 27.4 mW
-     - 119.2 mW
+     - 27.4 mW FIGURE?
+     - 119.2 mW FIGURE?
    * - sweep: two-cycle dwells with the map counting, the peak
-     - 52.3 mW
-     - 219.4 mW
+     - 52.3 mW FIGURE?
+     - 219.4 mW FIGURE?
    * - mbist: all 22 SRAMs marching
-     - 29.4 mW
-     - 137.7 mW
+     - 29.4 mW FIGURE?
+     - 137.7 mW FIGURE?
 
-Static IR drop at the sweep is 0.13% in a lane and 0.67% at the top
-(release 1.5, ``runs/release_1_5.rst``). The spares add their leakage and the
-spare flops' clock pins, within 2% of release 1.3's figures. These too are estimates. The
+Static IR drop at the sweep is 0.13% FIGURE? in a lane and 0.67% FIGURE? at
+the top. The spares add their leakage and the spare flops' clock pins, and
+the power check holds every scenario within 2% of release 1.3's figures.
+These too are estimates. The
 SRAM figures rest on the kit's views, and the lane's own run shows almost no
 power in its SRAMs, so the macro's total is not stated here.
 
@@ -403,12 +404,13 @@ The supply grids of both levels of both grades carry their highest DC current
 within the kit's limits (*Current density of the supply grids*, ``make
 em-check``). With the chip's feed over the whole TopMetal2 pins and each grid
 at its highest workload at the fast corner (1.32 V), the worst ratio of
-current to limit at 1,000 MT/s (344 mW for the top) is 0.68, on Metal1 in a
-lane (0.57 on the rails). The TopVia2 cut that lands on a lane carries 3.8 mA
-of its 10 mA (0.38), and the lane's TopMetal1 is at 0.11. At 1,066 MT/s
-(272 mW) the same figures are 0.68, 0.32 and 0.09. If the chip fed each
-TopMetal2 strap from one end only, the busiest strap would carry 10.5 mA
-(8.4 mA at 1,066 MT/s), 0.30 of its 35.2 mA limit. Signal nets are not
+current to limit at 1,000 MT/s (344 mW FIGURE? for the top) is 0.68 FIGURE?,
+on Metal1 in a lane (0.57 FIGURE? on the rails). The TopVia2 cut that lands on
+a lane carries 3.8 mA FIGURE? of its 10 mA (0.38 FIGURE?), and the lane's
+TopMetal1 is at 0.11 FIGURE?. At 1,066 MT/s (272 mW FIGURE?) the same figures
+are 0.68 FIGURE?, 0.32 FIGURE? and 0.09 FIGURE?. If the chip fed each TopMetal2
+strap from one end only, the busiest strap would carry 10.5 mA FIGURE?
+(8.4 mA FIGURE? at 1,066 MT/s), 0.30 FIGURE? of its 35.2 mA limit. Signal nets are not
 checked for electromigration, since the kit's LEF gives no AC current limits.
 
 Antennas
@@ -453,9 +455,10 @@ The test pins are on the north edge. Shift runs at 50 MHz on ``clk`` with
 both resets held high, and the scan pins have a budget of 8 ns outside the
 macro. Capture also runs at the shift clock, since no at-speed capture mode
 is timed. In test mode all registers run on ``clk`` and the reset pins act
-directly. At placement each lane chain (0 to 15) holds 1,594 or 1,595 flops
-and each top chain (16 to 19) 523 or 524, and the routed chains hold the
-same counts; at 1,066 MT/s each lane chain holds 1,597 flops. In that grade
+directly. At placement each lane chain (0 to 15) holds 1,594 FIGURE? or
+1,595 FIGURE? flops and each top chain (16 to 19) 523 FIGURE? or 524 FIGURE?,
+and the routed chains hold the same counts; at 1,066 MT/s each lane chain
+holds 1,597 FIGURE? flops. In that grade
 ``scan_en`` also opens every clock gate, so every flop shifts, and in capture
 the gates act as in function. The *Test notes* describe the chains, the shift and capture
 conditions and the STIL file with the cell order of each chain. SRAM
@@ -489,35 +492,32 @@ addresses and expected values, is in the *Test notes*.
 Known limits
 ------------
 
-No timing, power-grid or layout target is missed at sign-off, and
-``signoff/pending`` is empty. Release 1.1 is an ECO on 1.0's routed top
-(*Release 1.1 ECO*): the program and results SRAMs' addresses now hold
-through the BIST select guard, 76 cells were added and 55 removed, and no
-cell of 1.0 moved. The lanes, their abstract and timing views are 1.0's,
-byte for byte. These limits stand:
+``signoff/pending`` is empty. Every level of both grades is laid out from
+the RTL, in which the program and results SRAMs' addresses hold through the
+BIST select guard. These limits stand:
 
 - The Liberty views of ``bert`` cover the functional mode only. Memory BIST
   and scan shift are timed in the stand-alone SDC with the netlists and
   SPEF, not with a view.
 - The 1,000 MT/s lane's timing view is written with the test pins free, so
   its ``rst_n`` setup arc includes the reset bypass to every register,
-  about 2 ns more than the functional path. The top's worst setup slack at
-  sign-off (+0.255 ns in release 1.1) is on that arc; flat, the same path
-  has +2.4 ns. The 1,066 MT/s grade's view leaves that one leg out, and
-  the top's path to a lane's ``rst_n`` has +2.208 ns there.
+  about 2 ns more than the functional path. In release 1.1 the top's worst
+  setup slack at sign-off (+0.255 ns) was on that arc, and flat timing gave
+  the same path +2.4 ns. The 1,066 MT/s grade's view leaves that one leg
+  out, and the top's path to a lane's ``rst_n`` has +2.208 ns FIGURE? there.
 - For hold at an output with a reference pin, the layout tool's timer
   takes the reference's late arrival and the sign-off's timer its early
-  arrival. Flat timing uses the first: the control port's output hold in
-  shift mode at the fast corner is +0.015 ns there (release 1.1) and
-  +0.086 ns at the sign-off of release 1.0. A chip STA with the stand-alone SDC should expect the figure
-  of its own timer's convention.
+  arrival. Flat timing uses the first. In release 1.1 the control port's
+  output hold in shift mode at the fast corner was +0.015 ns there, and
+  +0.086 ns at the sign-off of release 1.0. A chip STA with the stand-alone
+  SDC should expect the figure of its own timer's convention.
 - In the 1,066 MT/s grade's mbist files, the memory BIST select (held at 1)
-  and ``scan_en`` (held at 0) hold 39 clock gates a lane shut: those of the
-  map banks' and the pattern SRAM's functional access registers, 224 a
-  lane, which the BIST keeps off the SRAMs. These registers do not clock in
-  that mode, and a chip timing run lists 2,640 endpoints of the four lanes
-  as unconstrained (1,792 on those registers, 848 scan inputs fed only from
-  them). They are expected; flat timing and the hand-off read-back count
+  and ``scan_en`` (held at 0) hold 39 FIGURE? clock gates a lane shut: those
+  of the map banks' and the pattern SRAM's functional access registers,
+  224 FIGURE? a lane, which the BIST keeps off the SRAMs. These registers do
+  not clock in that mode, and a chip timing run lists 2,640 FIGURE? endpoints
+  of the four lanes as unconstrained (1,792 FIGURE? on those registers,
+  848 FIGURE? scan inputs fed only from them). They are expected; flat timing and the hand-off read-back count
   them apart and find no other (*Stand-alone constraints*, section
   Endpoints on held clocks).
 - Flat timing runs at the slow, typical and fast corners. The typical
@@ -527,9 +527,6 @@ byte for byte. These limits stand:
   runs on the top's GDS with the lanes in it, beside the sign-off's own
   ``antenna`` check, which reads the lane as an abstract without antenna
   values.
-- One fanout buffer of the ECO took original loads of
-  ``u_sequencer.running``, so the path to ``u_sequencer.done`` has one
-  buffer more and its flat setup slack went from +0.496 to +0.402 ns.
 - The STIL scan description has been read only by the project's own
   reader and the scan shift simulation.
 
@@ -539,7 +536,7 @@ byte for byte. These limits stand:
 ``bert_x16`` is the digital core of a second tester chip, for 16-bit
 channels with a PHY of two byte lanes. It is a hard macro of its own, made
 from the 1,066 MT/s grade: the grade's top functions over two of its routed
-lanes (release 1.4's lane, reused as it stands). The 32-bit block's grades
+lanes (the grade's lane, reused as it stands). The 32-bit block's grades
 do not change with it. Its ports, address map and registers are given in the
 *Interface specification*, section 16-bit channel. The hand-off set is
 ``build/handoff_x16`` (``make GRADE=x16 handoff``). The top's views are
@@ -589,7 +586,7 @@ are listed with the other figures below.
 Identification
 ~~~~~~~~~~~~~~
 
-``IDENTIFICATION`` at 0x0C0 reads 0x4A582100.
+``IDENTIFICATION`` at 0x0C0 reads 0x4A582200.
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +602,7 @@ Identification
      - 2
    * - [11:8]
      - base-layer revision
-     - 1
+     - 2
    * - [7:0]
      - metal revision
      - 0
@@ -619,7 +616,8 @@ Test
 ~~~~
 
 The macro has 12 scan chains. Chains 4k to 4k + 3 are in lane k and hold
-1,597 flops each, and chains 8 to 11 are the top's, with 470 or 471 flops.
+1,597 FIGURE? flops each, and chains 8 to 11 are the top's, with 470 FIGURE?
+or 471 FIGURE? flops.
 The STIL file (``scan/bert_x16.stil``) gives their cell order and lists the
 spare flops apart, 47 a lane and one for each of the top's spare clusters.
 Shift and capture run
@@ -627,9 +625,10 @@ as on ``bert``. Memory BIST tests the 12 SRAMs (five a lane and the top's
 two) from the control port, in at most 30,000 core cycles, with the register
 sequence of ``bert``. The fail bits of the absent lanes read 0.
 
-The top carries spare clusters as the grade's top does, and each lane its 752
-spare cells. No metal fix has used any of them, so the set holds the base's
-spare reports alone (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``).
+The top carries spare clusters as the grade's top does, and each lane its
+752 FIGURE? spare cells. No metal fix has used any of them. The set holds
+each level's spare report (``spares/lane_spares.rpt``,
+``spares/bert_spares.rpt``), as the grade's does.
 
 Power
 ~~~~~
@@ -655,10 +654,10 @@ each power scenario at the typical corner is held to two lanes of release
 What the chip reuses
 ~~~~~~~~~~~~~~~~~~~~
 
-- The lane is the 32-bit block's lane of the 1,066 MT/s grade. Its layout is
-  release 1.4's, and its abstract and timing views at three corners are
-  release 1.5's, byte for byte. The hand-off set's merge check finds the
-  lane's layout unchanged in the top.
+- The lane is the 32-bit block's lane of the 1,066 MT/s grade, with the
+  routed layout, abstract and timing views at three corners of the grade's
+  hand-off set. The hand-off set's merge check finds the lane's layout
+  unchanged in the top.
 - The PHY pins of lanes 0 and 1, the keep-out square and ``clk`` sit where
   they sit on ``bert``.
 - The control port, its register map, the BIST sequence and the scan shift
@@ -672,7 +671,7 @@ derivative's own and must not be mixed with those of ``bert``.
 Figures from the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the release 1.6 run (``make signoff`` of commit 33cf684).
+From the release run (``make signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -680,20 +679,23 @@ From the release 1.6 run (``make signoff`` of commit 33cf684).
    * - figure
      - value
    * - sign-off of ``bert_x16`` and ``lane_1066``
-     - SIGNOFF PASS at both (30 checks each) in the release 1.6 run
+     - SIGNOFF PASS at both (30 FIGURE? checks each)
    * - flat timing, worst setup and hold slack
-     - setup +0.585 ns (func, slow), hold +0.031 ns (shift, fast)
+     - setup +0.585 ns FIGURE? (func, slow), hold +0.031 ns FIGURE? (shift,
+       fast)
    * - insertion delay from ``clk``, slow and fast corners
-     - mean register arrival 2.884 ns (top), 2.823 and 2.829 ns (lanes) at
-       the slow corner, 1.296, 1.294 and 1.299 ns at the fast corner
+     - mean register arrival 2.884 ns FIGURE? (top), 2.823 FIGURE? and
+       2.829 ns FIGURE? (lanes) at the slow corner, 1.296 FIGURE?,
+       1.294 FIGURE? and 1.299 ns FIGURE? at the fast corner
    * - power at compare, sweep and mbist
-     - 62.40, 112.68 and 76.92 mW (at most 65.7, 117.1 and 80.5)
+     - 62.40 FIGURE?, 112.68 FIGURE? and 76.92 mW FIGURE? (at most 65.7,
+       117.1 and 80.5)
    * - static IR drop at the top, sweep
-     - 0.473%
+     - 0.473% FIGURE?
    * - current density, worst ratio to the limit
-     - 0.237 (a TopMetal2 strap fed at one end) at 114.6 mW, sweep, fast
-       corner
+     - 0.237 FIGURE? (a TopMetal2 strap fed at one end) at 114.6 mW FIGURE?,
+       sweep, fast corner
    * - memory BIST cycles (bench run mbist)
      - 5,142
    * - spare cells and clusters of the top
-     - 496 cells in 31 clusters (6,806 um2)
+     - 496 FIGURE? cells in 31 FIGURE? clusters (6,806 um2 FIGURE?)
