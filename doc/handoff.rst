@@ -10,26 +10,14 @@ committed. ``make signoff`` runs it after the sign-off runs and flat
 timing. The 1,066 MT/s grade has a set of its own, written by ``make
 GRADE=1066 handoff`` into ``build/handoff_1066/`` from the grade's builds
 and sign-off runs (``lane_1066``, ``bert_1066``), with the same files and
-checks. Its stand-alone SDC clocks ``clk_core`` at 7.5 ns and the control
-clocks at 15 ns, and its manifest's ``grade`` line says so. Both sets were
-built in the release 1.2 run (``runs/release_1_2.rst``) and again in the
-release 1.3 run at commit 4c407af (``runs/release_1_3.rst``, 53 files each),
-where the grade's set is the power revision's; its mbist files hold gates
-shut whose registers do not clock in that mode (*Stand-alone constraints*,
-section Endpoints on held clocks). From release 1.5 the grade's set is
-written from the released top, the identification's metal-only ECO
-(``metal_ident``), with release 1.4's lane. Its manifest names that folder,
-and ``make GRADE=1066 identification-sim-handoff`` reads the identification
-from its netlists. Its STIL file is traced from the base, whose chains the
-ECO keeps. The figures below are the 1,000 MT/s set's.
-
-The figures below are from release 1.1 unless they say otherwise. Its set
-was rebuilt at commit 1f7b51f on the build of release 1.1's ``make
-signoff`` at commit edab102, which holds release 1.0's lanes and the ECO
-layout of the top (``runs/release_1_1.rst``). The stand-alone SDC and the
-scan description were kept from the run at edab102, because nothing they are
-made from had changed. The manifest lists 53 files and a clean tree at
-commit 1f7b51f.
+checks and each level's spare report. Its stand-alone SDC clocks
+``clk_core`` at 7.5 ns and the control clocks at 15 ns, and its manifest's
+``grade`` line says so. Its mbist files hold gates shut whose registers do
+not clock in that mode (*Stand-alone constraints*, section Endpoints on held
+clocks), and ``make GRADE=1066 identification-sim-handoff`` reads the
+identification from its netlists. Every set is written from the routed
+layouts of its levels (the flow's ``base`` variant), which its manifest
+names. The figures below are the 1,000 MT/s set's, from the release run.
 
 Contents
 --------
@@ -43,8 +31,7 @@ Contents
    * - ``gds/bert.gds``
      - the routed top with the lanes and the SRAMs merged, one top cell
        ``bert``
-     - the final GDS of the top (in release 1.1 the ECO layout's),
-       unchanged
+     - the final GDS of the top, unchanged
    * - ``lef/bert.lef``
      - outline, 1,002 pins as routed, obstructions, the keep-out left open
      - ``write_abstract_lef`` on the top's routed database
@@ -70,17 +57,11 @@ Contents
      - stand-alone constraints by mode and the scan chain description
      - ``make handoff-sdc`` and ``make handoff-scan``
    * - ``spares/{lane,bert}_spares.rpt``
-     - the 1,066 MT/s grade only, from release 1.4: each level's spare
+     - the 1,066 MT/s grade and the derivative only: each level's spare
        cells by kind and cluster, each spare flop's clock leaf, the largest
        distance from the logic to each kind, and the revision ties and
        their twins
      - ``make spare-report`` on each level's routed DEF and spare plan
-   * - ``spares/bert_ident_spares.rpt``
-     - the 1,066 MT/s grade only, from release 1.5: the spares that the
-       identification used, by kind and cluster, the moved twin, and the
-       free spares' counts and distances
-     - ``make GRADE=1066 spare-report-ident`` on the released top's DEF and
-       the ECO's mapping
    * - ``reports/``
      - the reports of the checks below
      -
@@ -122,9 +103,8 @@ Building the set
 ----------------
 
 ``make handoff`` needs the routed builds and both sign-off runs in
-``build/`` (``make signoff``). In release 1.0's run (commit a2bf91e) it took
-117 s with at most four threads, most of it in the GDS comparison. The
-release 1.1 run did not record its time. The steps are:
+``build/`` (``make signoff``). In release 1.0's run it took 117 s with at
+most four threads, most of it in the GDS comparison. The steps are:
 
 - GDS. The flow's final GDS of the top already holds the lanes and the
   SRAMs, merged in by the flow's KLayout step. We compare each macro cell in
@@ -150,7 +130,7 @@ release 1.1 run did not record its time. The steps are:
   propagates the clocks, reads the sign-off run's parasitics of the corner
   and runs ``write_timing_model``. The model gives ``clk`` the load of the
   whole tree behind it, so that pin is set to the load of its own net
-  (0.018 to 0.020 pF).
+  (0.018 FIGURE? to 0.020 pF FIGURE?).
 - Netlists. ``write_verilog`` on each level's routed database, with and
   without ``-include_pwr_gnd``.
 - SPEF. We take the sign-off runs' parasitics rather than extract again.
@@ -163,9 +143,8 @@ The 16-bit derivative's set is built the same way with ``make GRADE=x16
 handoff`` into ``build/handoff_x16``, named after ``bert_x16``. Its GDS check
 counts 2 lanes and 3, 1 and 8 of the three SRAMs, its keep-out comes from
 ``flow/bert_x16/config.mk``, its views are written with the derivative's top
-module and two lanes, and its spare report is the top's own, since no metal
-change has been made to it. The lane's views in it are the grade's, equal to
-release 1.5's by hash.
+module and two lanes, and its spare reports are those of its lane and its
+top, as in the grade's set. The lane's views in it are the grade's.
 
 Reading back
 ------------
@@ -216,26 +195,19 @@ the net that the flow wrote on it in the GDS. A via's shapes carry no net,
 so they count as the supply's only where they lie on the straps of ``VDD``
 or ``VSS``, and a TopVia2 cut only where straps of both metals cover it.
 
-In release 1.1 (commit 1f7b51f) every check passed. The top's LEF, DEF and
-GDS agree on 1,002 pins and the lane's on 323. In the keep-out the GDS holds
-shapes on TopMetal1, TopVia2 and TopMetal2 only, besides the boundary. A
-one-off look at the nets of the routed DEF found no signal wire there on
-any layer, so only supply straps cross it. It was made on release 1.0's
-top, and again on the ECO layout of release 1.1 for this note, because the
-ECO rerouted 249 nets. The clock-to-output medians of the top's views are
-3.81, 2.45 and 1.68 ns at the slow, typical and fast corners, and the
-lane's 1.71, 1.11 and 0.77 ns.
+The top's LEF, DEF and GDS agree on 1,002 pins and the lane's on 323. In
+the keep-out the GDS holds shapes on TopMetal1, TopVia2 and TopMetal2 only,
+besides the boundary, and each of them is a supply strap or a via between
+straps. The clock-to-output medians of the top's views are 3.81 FIGURE?,
+2.45 FIGURE? and 1.68 ns FIGURE? at the slow, typical and fast corners, and
+the lane's 1.71 FIGURE?, 1.11 FIGURE? and 0.77 ns FIGURE?.
 
 Fault cases
 -----------
 
-``make handoff-fault`` runs after ``make handoff`` (33 s in release 1.0's
-run, not timed in release 1.1's). It makes each bad input from the built set
-by the change in ``tests/cases/handoff/`` and expects the check to fail with
-the message given in ``handoff/handoff.mk``. In release 1.1 every case failed
-as expected at commit 1f7b51f. At commit edab102 the SPEF check had refused
-the changed sign-off report for the wrong reason, because the case named
-release 1.0's layout path, and commit 4ac1f39 fixed the case.
+``make handoff-fault`` runs after ``make handoff``. It makes each bad input
+from the built set by the change in ``tests/cases/handoff/`` and expects the
+check to fail with the message given in ``handoff/handoff.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +236,10 @@ release 1.0's layout path, and commit 4ac1f39 fixed the case.
    * - ``gds_pin_moved``
      - read-back
      - ``phy_rd_data[100]`` and its label moved one pin pitch in the GDS
+   * - ``gds_signal_in_keepout``
+     - read-back
+     - a signal's TopMetal1 wire, with a TopVia2 cut and a TopMetal2 pad,
+       between the straps in the keep-out
    * - ``gds_merge_broken``
      - GDS
      - a shape added inside the results SRAM, and a second top cell
