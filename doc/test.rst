@@ -2,17 +2,16 @@ Test notes
 ==========
 
 japonica-BERT is tested in two parts. Scan covers the logic, and every one
-of the design's 27,602 flops is a mux-D scan flop (``sg13g2_sdfrbpq``) on one
-of 20 chains, 16 of them in the four lanes and 4 at the top. Memory BIST
+of the design's 27,602 FIGURE? flops is a mux-D scan flop (``sg13g2_sdfrbpq``)
+on one of 20 chains, 16 of them in the four lanes and 4 at the top. Memory BIST
 covers the 22 SRAMs, each with a March C- engine of its own, and is started
 and read from the control port. Scan runs with ``test_mode`` = 1. BIST runs
 in functional mode (``test_mode`` = 0, ``scan_en`` = 0) at 125 MHz.
 
-The chain figures come from the routed netlists of both levels, the same
-layouts that passed sign-off (lane at ef7a625, top at f900c2f), whose DEF
-checksums match those of the sign-off runs. We traced them and simulated
-the shift at commit d457ce9. The BIST figures come from the bench's mbist
-run at the same commit.
+The chain figures are the 1,000 MT/s grade's unless a section gives the
+other grade's. They come from the routed netlists of both levels in the
+release run, as ``make handoff-scan`` traces them and ``make scan-sim``
+shifts through them. The BIST figures come from the bench's mbist run.
 
 Scan
 ----
@@ -86,47 +85,48 @@ lanes, because they are one layout. The top wires chain c of lane k to
      - lane k (k = 0 to 3), chain 0
      - ``scan_in[4k]``
      - ``scan_out[4k]``
-     - 1,594
+     - 1,594 FIGURE?
    * - 4k + 1
      - lane k, chain 1
      - ``scan_in[4k+1]``
      - ``scan_out[4k+1]``
-     - 1,594
+     - 1,594 FIGURE?
    * - 4k + 2
      - lane k, chain 2
      - ``scan_in[4k+2]``
      - ``scan_out[4k+2]``
-     - 1,594
+     - 1,594 FIGURE?
    * - 4k + 3
      - lane k, chain 3
      - ``scan_in[4k+3]``
      - ``scan_out[4k+3]``
-     - 1,595
+     - 1,595 FIGURE?
    * - 16
      - top
      - ``scan_in[16]``
      - ``scan_out[16]``
-     - 523
+     - 523 FIGURE?
    * - 17
      - top
      - ``scan_in[17]``
      - ``scan_out[17]``
-     - 524
+     - 524 FIGURE?
    * - 18
      - top
      - ``scan_in[18]``
      - ``scan_out[18]``
-     - 523
+     - 523 FIGURE?
    * - 19
      - top
      - ``scan_in[19]``
      - ``scan_out[19]``
-     - 524
+     - 524 FIGURE?
 
-A lane holds 6,377 flops and the top 2,094, 27,602 in all. The chains were
-stitched by location after a first placement, and every chain is within 10%
-of its level's mean length. No chain ends on a reset synchronizer stage. A
-full load or unload takes 1,595 shift cycles, 31.9 us at 50 MHz.
+A lane holds 6,377 FIGURE? flops and the top 2,094 FIGURE?, 27,602 FIGURE? in
+all. The chains are stitched by location after a first placement, and every
+chain is within 10% of its level's mean length. No chain ends on a reset
+synchronizer stage. A full load or unload takes 1,595 FIGURE? shift cycles,
+31.9 us FIGURE? at 50 MHz.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -144,7 +144,7 @@ and an output is valid 12 ns after it. The scan description uses a 20 ns
 cycle in which inputs change at 0 ns, ``scan_out`` is strobed at 10 ns and
 ``clk`` rises at 12 ns. That meets both budgets for any insertion delay of
 the clock up to 6 ns. Flat timing of the shift mode gives an insertion
-delay of 2.0 to 2.5 ns at the slow corner.
+delay of 2.0 FIGURE? to 2.5 ns FIGURE? at the slow corner.
 
 Capture pulses ``clk`` with ``scan_en`` = 0 and ``test_mode`` still at 1.
 No mode is timed for capture itself. Capture runs at the shift clock on the
@@ -156,8 +156,8 @@ Clock gates of the 1,066 MT/s grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 1,066 MT/s grade's registers sit behind clock gates of the kit's
-``sg13g2_slgcp_1`` (871 in each lane and 270 in the top, besides the control
-clock gate), whose test enable is ``scan_en``.
+``sg13g2_slgcp_1`` (871 FIGURE? in each lane and 270 FIGURE? in the top,
+besides the control clock gate), whose test enable is ``scan_en``.
 
 - With ``scan_en`` = 1 every gate is open, so every flop shifts on every
   edge of ``clk``, gated or not.
@@ -169,20 +169,20 @@ clock gate), whose test enable is ``scan_en``.
   logic.
 - The gate's latch is no scan cell and is on no chain.
 
-A lane of this grade holds 6,388 flops, in four chains of 1,597, and the top
-2,094 in four chains of 523 or 524. A full load or unload takes 1,597 shift
-cycles.
+A lane of this grade holds 6,388 FIGURE? flops, in four chains of
+1,597 FIGURE?, and the top 2,094 FIGURE? in four chains of 523 FIGURE? or
+524 FIGURE?. A full load or unload takes 1,597 FIGURE? shift cycles.
 
-From release 1.4 the grade also holds spare scan flops (``spare_*``), 47 in
-each lane and 39 in the top, for later metal fixes. They are on no chain and
+The grade also holds spare scan flops (``spare_*``), 47 FIGURE? in each lane
+and 39 FIGURE? in the top, for later metal fixes. They are on no chain and
 behind no clock gate, with D, SCD and SCE tied low and RESET_B tied high, so
 they hold no pattern data and capture 0 on every edge. The STIL file lists
 them in a ``SpareCells`` block of its own (a ``UserKeywords`` extension,
 which other readers skip), and a pattern generator treats them as constant
 cells. A register added in metal takes a spare flop and stays on no chain,
 since a metal change cannot reorder the chains, so the scan patterns of such
-a revision cannot load or observe it. Release 1.5's identification adds no
-register, and its STIL file is the base's.
+a revision cannot load or observe it. The grade's identification comes from
+the RTL and adds no register.
 
 The scan description
 ~~~~~~~~~~~~~~~~~~~~
@@ -259,15 +259,15 @@ Checks run
 
    * - check
      - what it does
-     - result at d457ce9
+     - result
    * - ``make handoff-scan``
      - traces all 20 chains and writes and reads back the STIL file
-     - 20 chains, 27,602 cells, all agree with the chain files
+     - 20 chains, 27,602 FIGURE? cells, all agree with the chain files
    * - ``make scan-sim``
      - flush, walking one, alternating pattern and its inverse, and random
        data of each chain's own, through the routed netlists of both levels
-     - every chain passes at its STIL length, 0 mismatches in 12,794
-       shift cycles
+     - every chain passes at its STIL length, 0 mismatches in
+       12,794 FIGURE? shift cycles
    * - ``make scan-sim-fault``
      - chain files out of balance or ending on a synchronizer, and lane
        netlists with two scan inputs exchanged
@@ -555,8 +555,8 @@ The 512-word macros take 5,120 cycles. The three waits of 4 cycles and the
 registers between the controller, the lanes and the engines' compare
 pipelines add 22, for 5,142 cycles (41.1 us) from START to DONE in the
 bench's mbist run, against the limit of 30,000. The guard is built into the
-controller, and from release 1.1 the program and results SRAMs' addresses
-move only with a control request, so no BIST START write moves them. A
+controller, and the program and results SRAMs' addresses move only with a
+control request, so no BIST START write moves them. A
 checker bound to every SRAM wrapper holds the mbist run to the rule (make
 guard): every enable stays low and every address still for at least 6 cycles
 on each side of each of the 220 select changes.
@@ -565,8 +565,8 @@ on each side of each of the 220 select changes.
 ~~~~~~~~~~~~~~
 
 ``bert_x16`` has 12 chains: four in each lane as the lane carries them
-(``scan_in[4k+3:4k]``, 1,597 flops each) and the top's four on bits 8 to 11
-(470 or 471 flops). Its STIL description is ``bert_x16.stil`` in the
+(``scan_in[4k+3:4k]``, 1,597 FIGURE? flops each) and the top's four on bits 8
+to 11 (470 FIGURE? or 471 FIGURE? flops). Its STIL description is ``bert_x16.stil`` in the
 derivative's hand-off set, and ``make GRADE=x16 scan-sim`` shifts through all
 12 chains. Memory BIST runs its 12 macros, five in each lane and the top's
 two, in the same 5,142 cycles, since the 512-word macros set the length. The
@@ -604,7 +604,7 @@ Checks run
    :header-rows: 1
 
    * - check
-     - result at d457ce9
+     - result
    * - bench run mbist, in the simulator
      - passes, ``BIST_CYCLES`` 5,142 in the clean run and in the three runs
        with injected faults
