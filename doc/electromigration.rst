@@ -10,8 +10,8 @@ the same rails under pairs of TopMetal1 straps, and TopMetal2 straps of
 cut a via, joins TopMetal2 to the top's TopMetal1 and to the lanes' TopMetal1
 pins. We checked the DC current density of both nets at both levels of both
 grades against the kit's limits, with each grid drawing the highest current
-of its workloads at the fast corner. All four grids pass, with the
-worst ratio of current to limit at 0.68.
+of its workloads at the fast corner. All four grids pass, with the worst
+ratio of current to limit at 0.68 FIGURE?.
 
 Limits
 ------
@@ -118,20 +118,20 @@ again the highest.
      - lane
    * - compare
      - the whole workload run
-     - 64.46 mW
+     - 64.46 mW FIGURE?
    * - sweep
      - 51,388 to 51,908 ns of the map run
-     - 80.97 mW
+     - 80.97 mW FIGURE?
    * - mbist
      - 21,660 to 62,756 ns of the mbist run
-     - 67.65 mW
+     - 67.65 mW FIGURE?
 
 The runs' lengths are the grade's scaled by 8/7.5 to the nanosecond (the map
 run 361,824 ns, the mbist run 269,216 ns), so the windows hold the same
-cycles. At the typical corner the same sweep gives 64.91 mW a lane and
-275.9 mW for the top (16.28 mW in the top's logic), against 271.5 mW for release
-1.2's top in the sweep (289.57 mW at 7.5 ns) scaled to 8 ns. These runs took
-464 s side by side.
+cycles. At the typical corner the same sweep gives 64.91 mW FIGURE? a lane
+and 275.9 mW FIGURE? for the top (16.28 mW FIGURE? in the top's logic),
+against 271.5 mW for release 1.2's top in the sweep (289.57 mW at 7.5 ns)
+scaled to 8 ns. These runs take 464 s FIGURE? side by side.
 
 .. list-table:: Grids and their power
    :header-rows: 1
@@ -141,46 +141,30 @@ cycles. At the typical corner the same sweep gives 64.91 mW a lane and
      - workload
      - power at the fast corner
    * - lane, 1,000 MT/s
-     - release 1.0's routed lane
+     - the grade's routed lane
      - sweep at 8 ns
-     - 80.97 mW
+     - 80.97 mW FIGURE?
    * - top, 1,000 MT/s
-     - release 1.1's routed top (the ECO)
+     - the grade's routed top
      - sweep at 8 ns
-     - 344.12 mW (20.25 mW in the top's logic)
+     - 344.12 mW FIGURE? (20.25 mW FIGURE? in the top's logic)
    * - lane, 1,066 MT/s
-     - release 1.4's routed lane
+     - the grade's routed lane
      - sweep at 7.5 ns
-     - 64.95 mW
+     - 64.95 mW FIGURE?
    * - top, 1,066 MT/s
-     - release 1.4's routed top in the run below
+     - the grade's routed top
      - sweep at 7.5 ns
-     - 272.35 mW (12.56 mW in the top's logic)
+     - 272.35 mW FIGURE? (12.56 mW FIGURE? in the top's logic)
 
 Results
 -------
 
-The figures come from ``make em-check`` at commit f8954ab on an empty
-``build/em``, with ``EM_TOP_1066`` set to release 1.4's routed top (the
-``base`` variant), since release 1.5's ECO top was not yet built. The run
-took 600 s with four jobs, most of it in the two lanes' power runs. Each cell
-gives the worst ratio of current to limit over VDD, VSS and, in a lane, the
-four feeds.
-
-By default ``make em-check`` reads release 1.5's top, the ``metal_ident``
-variant with its design description and netlist (``EM_TOP_1066``,
-``EM_TOP_1066_DESIGN`` and ``EM_TOP_1066_SYNTH`` name another). A
-metal-only ECO keeps every cell and place, and the metal flow leaves the
-supply nets as they were (the top rehearsal's special nets equal the base's
-byte for byte), so only the ECO's activity can move the top's figures. With
-``EM_TOP_1066`` naming release 1.4's top rehearsal (``metal_rev1``, a
-metal-only ECO on the same base, with the rehearsal's design description of
-release 1.4), the top drew 272.35 mW and every figure below came out the
-same to the digits shown (233 s, the other grids' runs kept). The release 1.5
-run (``make signoff`` of a clean f2671de, ``runs/release_1_5.rst``) checked
-release 1.5's top, and every figure below came out the same again; the check
-took 1,042 s there, beside the sign-off runs. The run of the release commit
-de21f82 printed the same lines (1,243 s).
+``make em-check`` reads the routed layout of every level as the flow leaves
+it (the ``base`` variant) with the level's sign-off design description and
+netlist. The figures come from the release run, in which the check runs
+beside the sign-off runs and takes 1,042 s FIGURE?. Each cell gives the worst
+ratio of current to limit over VDD, VSS and, in a lane, the four feeds.
 
 .. list-table:: Worst ratio of current to limit by layer
    :header-rows: 1
@@ -191,68 +175,69 @@ de21f82 printed the same lines (1,243 s).
      - lane, 1,066
      - top, 1,066
    * - Metal1 rails
-     - 0.565
-     - 0.196
-     - 0.544
-     - 0.181
+     - 0.565 FIGURE?
+     - 0.196 FIGURE?
+     - 0.544 FIGURE?
+     - 0.181 FIGURE?
    * - Metal1 at cell pins
-     - 0.677
-     - 0.169
-     - 0.676
-     - 0.286
+     - 0.677 FIGURE?
+     - 0.169 FIGURE?
+     - 0.676 FIGURE?
+     - 0.286 FIGURE?
    * - Via1 to Via4
-     - 0.078
-     - 0.047
-     - 0.063
-     - 0.040
+     - 0.078 FIGURE?
+     - 0.047 FIGURE?
+     - 0.063 FIGURE?
+     - 0.040 FIGURE?
    * - Metal4 (SRAM pins)
-     - 0.022
-     - 0.001
-     - 0.021
-     - 0.001
+     - 0.022 FIGURE?
+     - 0.001 FIGURE?
+     - 0.021 FIGURE?
+     - 0.001 FIGURE?
    * - Metal5
-     - 0.042
-     - 0.002
-     - 0.037
-     - 0.001
+     - 0.042 FIGURE?
+     - 0.002 FIGURE?
+     - 0.037 FIGURE?
+     - 0.001 FIGURE?
    * - TopVia1
-     - 0.087
-     - 0.033
-     - 0.066
-     - 0.029
+     - 0.087 FIGURE?
+     - 0.033 FIGURE?
+     - 0.066 FIGURE?
+     - 0.029 FIGURE?
    * - TopMetal1
-     - 0.107
-     - 0.007
-     - 0.087
-     - 0.005
+     - 0.107 FIGURE?
+     - 0.007 FIGURE?
+     - 0.087 FIGURE?
+     - 0.005 FIGURE?
    * - TopMetal1 (lane pins in the top)
      - 
-     - 0.020
+     - 0.020 FIGURE?
      - 
-     - 0.016
+     - 0.016 FIGURE?
    * - TopVia2
-     - 0.384 (landings)
-     - 0.036
-     - 0.319 (landings)
-     - 0.028
+     - 0.384 FIGURE? (landings)
+     - 0.036 FIGURE?
+     - 0.319 FIGURE? (landings)
+     - 0.028 FIGURE?
    * - TopMetal2, fed over its pins
      - 
-     - 0.000
+     - 0.000 FIGURE?
      - 
-     - 0.000
+     - 0.000 FIGURE?
    * - TopMetal2, each strap fed at one end
      - 
-     - 0.298
+     - 0.298 FIGURE?
      - 
-     - 0.237
+     - 0.237 FIGURE?
 
 The lanes' worst spots lie at the south-east corner of map bank 3's SRAM, on
 VSS. The TopMetal1 strap at x = 1,981.12 um takes the SRAM's current from
-its Metal5 straps, its landing at y = 541.54 um carries 3.84 mA in the
-1,000 MT/s lane (3.19 mA at 1,066 MT/s) through one TopVia2 cut, and the
-rails east of the strap (y = 480 to 503 um) carry up to 0.25 mA. In the tops
-the busiest TopMetal2 strap is VSS at y = 697.78 um, along the south edge
-of lane 1, with 10.5 mA (8.4 mA at 1,066 MT/s) if it were fed from one end. The
+its Metal5 straps, its landing at y = 541.54 um carries 3.84 mA FIGURE? in
+the 1,000 MT/s lane (3.19 mA FIGURE? at 1,066 MT/s) through one TopVia2 cut,
+and the rails east of the strap (y = 480 to 503 um) carry up to
+0.25 mA FIGURE?. In the tops the busiest TopMetal2 strap is VSS at
+y = 697.78 um, along the south edge of lane 1, with 10.5 mA FIGURE?
+(8.4 mA FIGURE? at 1,066 MT/s) if it were fed from one end. The
 1,066 MT/s grade's figures lie below the 1,000 MT/s grade's, since clock
 gating takes about a fifth off the lane's power.
 
@@ -265,11 +250,12 @@ Fault cases
 ``make em-fault`` narrows the grade's VSS strap at x = 1,981.12 um from
 2.2 um to 0.02 um in a copy of the lane's DEF (``tests/cases/em_narrow_strap.txt``)
 and runs the same analysis with lane 0's landings. The check fails on
-TopMetal1 alone, at a ratio of 1.443 (0.433 mA). At 0.05 um the strap still
-passes at 0.681, because the current moves to the neighbouring straps through
-the rails as the strap narrows. The check also fails on a run folder without
-files, on a current file with a cut line and on a LEF without limits. The
-target took 38 s after the run above, whose lane power run it reads.
+TopMetal1 alone, at a ratio of 1.443 FIGURE? (0.433 mA FIGURE?). At 0.05 um
+the strap still passes at 0.681 FIGURE?, because the current moves to the
+neighbouring straps through the rails as the strap narrows. The check also
+fails on a run folder without files, on a current file with a cut line and on
+a LEF without limits. The target takes 38 s FIGURE? after the run above, whose
+lane power run it reads.
 
 What the figures cover
 ----------------------
