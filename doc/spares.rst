@@ -6,8 +6,7 @@ after tape-out can be mended by a change of the metal layers alone. The spares
 stand in clusters over the standard-cell area, placed and held before the
 flow's own placement, and every spare input is tied. A fix reconnects the
 inputs and the open output of the spares it needs. The 1,000 MT/s grade has no
-spares. Its build does not run the insertion, and its netlists, views and
-routed layouts stay equal to release 1.3's byte for byte.
+spares, and its build does not run the insertion.
 
 Cluster
 -------
@@ -104,7 +103,7 @@ would need a long new wire in the fix, with its own timing and routing risk.
 
 In the lane the core is cut into 15 by 5 tiles of 146.7 by 135.3 um. A tile
 whose middle lies over a macro, its halo, a bank channel or the keep-out gets
-no cluster, which leaves 47. The register block, the compare and the map
+no cluster, which leaves 47 FIGURE?. The register block, the compare and the map
 control (the map's cells outside its banks) each take the grid cluster
 nearest to the mean place of their cells, so that these get a cluster among
 their own logic without a cluster more.
@@ -125,34 +124,36 @@ without one takes the nearest cluster.
      - lane
      - top
    * - clusters
-     - 47
-     - 39
+     - 47 FIGURE?
+     - 39 FIGURE?
    * - spare cells
-     - 752
-     - 624
+     - 752 FIGURE?
+     - 624 FIGURE?
    * - spare area
-     - 10,318 um2
-     - 8,562 um2
+     - 10,318 um2 FIGURE?
+     - 8,562 um2 FIGURE?
    * - share of the routed standard-cell area
-     - 1.6%
-     - 3.8%
+     - 1.6% FIGURE?
+     - 3.8% FIGURE?
    * - largest distance from a logic cell to a spare of each kind
-     - 207 um
-     - 206 um
+     - 207 um FIGURE?
+     - 206 um FIGURE?
 
-The lane's 10,318 um2 are 2.1% of its synthesized cells (499,057 um2), and
-they raise its utilization at the floorplan from 61.6% to 62.3%, within the
-point that the floorplan allows around 62%. The top's logic is small and
+The lane's 10,318 um2 FIGURE? are 2.1% FIGURE? of its synthesized cells
+(499,057 um2 FIGURE?), and they raise its utilization at the floorplan from
+61.6% FIGURE? to 62.3% FIGURE?, within the point that the floorplan allows
+around 62%. The top's logic is small and
 spread along the band and the spine, so its share is higher. The distance is
 taken in x and y from cell middle to cell middle, over the lane's whole core
 and over the top's band and spine. The top's west strip of port buffers has
 no cluster within 2.3 mm.
 
-Both levels still meet 7.5 ns in every mode at both corners after routing.
-The table gives the flow's routed timing (its own constraints, slow and fast
+The spares' cost in timing was measured when they came in, in release 1.4.
+Both levels met 7.5 ns in every mode at both corners after routing. The
+table gives the flow's routed timing (its own constraints, slow and fast
 corners) in the release 1.4 run, and in a build of the same commit's flow
 with the insertion turned off, made beside it to see what the spares cost.
-The sign-off runs of release 1.4 give +0.639 and +0.060 ns at the lane and
+The sign-off runs of release 1.4 gave +0.639 and +0.060 ns at the lane and
 +0.563 and +0.068 ns at the top.
 
 .. list-table:: Routed worst slack over the three modes (ns)
@@ -213,25 +214,28 @@ gate's A1 from the tie to its twin. The tie repair inserted as many ties as
 in the build without the register (497 low and 46 high), and each tie still
 drove its gate under its name after it.
 
-Release 1.4's base reads metal revision 0, every tie a tielo. Release 1.5
-reads 1: bit 0's read gate is on its twin, and the other bits stay on their
-ties. The fields above bit 8 (product code 0x4A42, speed grade 2, base
-revision 1) are ORed into the read data under the register's select by
-spare gates of the same metal change.
+The released base reads metal revision 0, every tie a tielo. The fields
+above bit 8 (product code 0x4A42, speed grade 2, base revision 2) come from
+the grade's RTL (``spare/identification.patch``) and are ORed into the read
+data under the register's select, so the whole word reads 0x4A422200. No
+spare is used. Release 1.5's top read metal revision 1, a metal-only change
+on release 1.4's base that moved bit 0's read gate onto its twin and built
+the upper fields from spare gates.
 
 The identification is read as one word through the control port by
-``make GRADE=1066 identification-sim`` on the ECO's RTL copy, and by
+``make GRADE=1066 identification-sim`` on the grade's RTL copy, and by
 ``identification-sim-synth``, ``identification-sim-routed`` and
 ``identification-sim-handoff`` on its synthesized netlist, its routed top
-(with release 1.4's routed lanes) and the hand-off set's netlists, each
+(with the grade's routed lanes) and the hand-off set's netlists, each
 netlist from four starts of its registers (all 0, all 1 and two random).
-Each expects 0x4A422101 (``IDENTIFICATION_WORD``), and
+Each expects 0x4A422200 (``IDENTIFICATION_WORD``), and
 ``IDENTIFICATION_HANDOFF`` names the hand-off set's netlist folder.
 ``identification-sim-fault`` runs the test on the synthesized netlist with
 bit 13 held at 0 and must see it fail from every start with the word
-0x4A420101. ``identification-sim-1000`` reads 0 at the offset on the
-1,000 MT/s grade's RTL. The bench's own runs never read 0x0C0
-(``make GRADE=1066 revision-offset``).
+0x4A420200, and ``revision-sim-fault`` with the tie of metal revision bit 5
+flipped, with the word 0x4A422220. ``identification-sim-1000`` reads 0 at
+the offset on the 1,000 MT/s grade's RTL. The bench's own runs never read
+0x0C0 (``make GRADE=1066 revision-offset``).
 
 Checks
 ------
@@ -258,14 +262,17 @@ with one spare moved, on a plan with a line it cannot read and on a missing
 layout. ``make spare-pictures`` draws each level's routed layout with its
 spares highlighted.
 
-``make GRADE=1066 spare-report-ident`` reports the released top, the
-identification's metal-only ECO, against the base's plan, chains and places.
-It reads the ECO's connections and mapping (``connect.tcl`` and
-``mapping.rpt`` in ``build/metal/ident``), lists the spares that the ECO
-used by kind and by cluster, each with the cell it carries and its distance
-from its target, and the moved twin, and gives the counts and the largest
-distances of the free spares apart. Besides the checks above, which the
-free spares keep, it fails when:
+A metal-only ECO has a report of its own. No metal-only change is released,
+and the metal-only ECO flow runs at commit d3da00b (*Metal-only ECO of the
+1,066 MT/s grade*), so ``make signoff`` runs neither this report nor its
+fault case. ``make GRADE=1066 spare-report-ident`` reports an ECO's routed
+layout against the base's plan, chains and places. It reads the ECO's
+connections and mapping (``connect.tcl`` and ``mapping.rpt`` in
+``build/metal/NAME``), lists the spares that the ECO used by kind and by
+cluster, each with the cell it carries and its distance from its target, and
+the moved twin, and gives the counts and the largest distances of the free
+spares apart. Besides the checks above, which the free spares keep, it fails
+when:
 
 - a pin of the mapping is not on the net of the source that the mapping
   gives it, or a used spare drives no net
@@ -274,19 +281,17 @@ free spares keep, it fails when:
 - a moved twin does not drive its read gate alone, or its tie drives a net
 - no free spare of a kind is left
 
-``SPARE_ECO`` and ``SPARE_ECO_LEVEL`` name another ECO, for example the
-lane's test change. ``make GRADE=1066 spare-report-ident-fault`` shows the
-report failing on the ECO's layout with bit 0's read gate left on its tie,
-with a free spare's output on a net and on connections with a line it
-cannot read.
+``SPARE_ECO`` and ``SPARE_ECO_LEVEL`` name the ECO, ``ident`` on the top by
+default, or for example the lane's test change. ``make GRADE=1066
+spare-report-ident-fault`` shows the report failing on release 1.5's
+identification ECO with bit 0's read gate left on its tie, with a free
+spare's output on a net and on connections with a line it cannot read.
 
-``make GRADE=1066 metal-ident-revision`` checks the ECO's routed top with
-``check_revision.py`` for revision 1. With twins in the layout, each tie
-must keep the base's value and a bit that the metal revision changed must
-read its twin, so bit 0 reads ``u_registers.u_revision_twin_0`` and bits 1
-to 7 their ties. ``make GRADE=1066 revision-check-ident-fault`` shows the
-check failing on the ECO's layout with bit 0 left on its tie and with its
-twin placed 10 um away.
+The revision check of a metal-only revision (``check_revision.py`` with the
+revision's number) requires each tie to keep the base's value and each bit
+that the revision changed to read its twin. At commit d3da00b ``make
+GRADE=1066 metal-ident-revision`` checks release 1.5's ECO top for revision 1,
+bit 0 on ``u_registers.u_revision_twin_0`` and bits 1 to 7 on their ties.
 
 Power
 -----
