@@ -1,15 +1,24 @@
 Metal-only ECO of the 1,066 MT/s grade
 ======================================
 
-Release 1.4 of the 1,066 MT/s grade carries spare cells in both levels and a
-revision register whose bits are kit tie cells, so that a fix found after tape-out
-can be made on the metal masks alone. The flow in ``metal/`` takes an RTL patch on
+The 1,066 MT/s grade carries spare cells in both levels and a revision
+register whose bits are kit tie cells, so that a fix found after tape-out can
+be made on the metal masks alone. The flow in ``metal/`` takes an RTL patch on
 the grade's RTL copy and carries it into one level's routed layout by wiring
-alone. Release 1.1's functional ECO (``eco/``) adds and removes cells and is
-not used here; ``metal/derive.py`` imports its netlist reader and cone
-simulator and changes nothing in it. Release 1.5's top is the first such
-change to be released. It adds the block's identification above the metal
-revision at 0x0C0, on release 1.4's base layers.
+alone.
+
+At this release the flow is outside the build. Every product is laid out from
+its RTL, the grade's identification is part of its base, and no metal-only
+change is released, so neither ``make signoff`` nor CI runs the flow. It runs
+at commit d3da00b (release 1.6), where ``make metal`` includes it and its
+start is release 1.4's base, and the notes below describe it as it stands
+there. Release 1.5's top was the first metal-only change to be released. It
+added the block's identification above the metal revision at 0x0C0, on
+release 1.4's base layers.
+
+Release 1.1's functional ECO (``eco/``) adds and removes cells and is not
+used here. ``metal/derive.py`` imports its netlist reader and cone simulator
+and changes nothing in it.
 
 What a metal change can do
 --------------------------
@@ -198,10 +207,10 @@ sums the routed wire of the touched nets in the ECO's DEF and in the start's
 Sign-off
 --------
 
-Each ECO has a configuration of its own with the grade's locked limits. The
-identification is the grade's released top, so ``signoff/bert_1066.toml``
-signs it off, and the lane's test change has
-``signoff/lane_1066_status.toml``. The ``[frozen]`` start is the level's
+Each ECO has a configuration of its own with the grade's locked limits. At
+commit d3da00b the identification is the grade's released top, so that
+commit's ``signoff/bert_1066.toml`` signs it off, and the lane's test change
+has ``signoff/lane_1066_status.toml``. The ``[frozen]`` start is the level's
 routed DEF of release 1.4, with ``keep`` = ``base_layers``, ``ports``,
 ``pins``, ``pin_order`` and ``outline``, and ``files.synth`` is the patched
 RTL's netlist, so that ``equiv`` proves the routed ECO equal to it.
@@ -209,11 +218,12 @@ RTL's netlist, so that ``equiv`` proves the routed ECO equal to it.
 Which layout each check reads
 -----------------------------
 
-From release 1.5 the grade's top has two layouts in the build: the base,
-release 1.4's routed top (variant ``base``), and the released top, the
-identification's ECO on it (variant ``metal_ident``). A check of what the ECO
-can change reads the released top. A check of what it cannot change reads
-the base, which release 1.4's reference hashes hold.
+At commit d3da00b, as from release 1.5, the grade's top has two layouts in
+the build: the base, release 1.4's routed top (variant ``base``), and the
+released top, the identification's ECO on it (variant ``metal_ident``). A
+check of what the ECO can change reads the released top. A check of what it
+cannot change reads the base, which release 1.4's reference hashes hold. At
+this release the grade's top has the base alone, and every check reads it.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +240,8 @@ the base, which release 1.4's reference hashes hold.
        description, the spare placement report, the revision check after
        synthesis, release 1.4's hash check and ``[frozen]``'s start
 
-The lane has one layout, release 1.4's, and every check reads it.
+At d3da00b the lane has one layout, release 1.4's, and every check reads
+it.
 
 Routed timing
 -------------
@@ -345,8 +356,8 @@ times of each.
      - change
      - spares used
      - nets rerouted
-   * - top, ``METAL_ECO=ident`` (released): ``metal/revision_1.patch``,
-       then ``metal/identification.patch``
+   * - top, ``METAL_ECO=ident`` (released in release 1.5):
+       ``metal/revision_1.patch``, then ``metal/identification.patch``
      - 0x0C0 reads 0x4A42_2101: seven OR terms of ``revision_select`` on
        ``reg_rdata`` bits 8, 13, 17, 22, 25, 27 and 30, and bit 0's read
        gate moved from its tie to its twin
