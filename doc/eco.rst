@@ -2,9 +2,15 @@ Release 1.1 ECO
 ===============
 
 Release 1.1 is release 1.0's routed top with one functional change, carried in
-by a scripted ECO. The lanes are 1.0's, unchanged. The RTL in ``rtl/`` and the
-flow stay frozen at 1.0, so that make still builds 1.0's layouts, and the
-change lives in ``eco/``.
+by a scripted ECO. The lanes are 1.0's, unchanged.
+
+At this release the ECO is outside the build. Every product is laid out from
+its RTL, and ``rtl/`` holds the address hold of ``eco/address_hold.patch``,
+so neither ``make signoff`` nor CI runs the stage. Its scripts stay in
+``eco/`` and run at commit d3da00b (release 1.6), where ``make flow``
+includes them. There the RTL in ``rtl/`` and the flow are frozen at 1.0, so
+that make builds 1.0's layouts, and the change lives in ``eco/``. The notes
+below describe the stage as it stands at that commit.
 
 Reason
 ------
@@ -34,8 +40,9 @@ configuration (``designs/bert_eco.json``) read.
 With the change the guard passes at all 22 wrappers. The program SRAM's
 address holds 11 cycles before and 6 after each select change, the results
 SRAM's 16 and 6, and every enable stays low at least 6 cycles on each side.
-``make guard-fault`` fails on the frozen RTL (address moved 2 cycles before,
-at both top macros) and on the 3-cycle copy of the controller.
+At d3da00b ``make guard-fault`` fails on the frozen RTL (address moved 2
+cycles before, at both top macros) and on the 3-cycle copy of the
+controller.
 
 How the stage works
 -------------------
@@ -207,14 +214,14 @@ It is a touched path and meets with 0.402 ns. The ECO's own paths meet with
 Rerunning it
 ------------
 
-From a clean checkout, ``make flow`` builds 1.0's layouts and the ECO on them
-(about 6 minutes), and ``make signoff`` also runs both levels' sign-off, the
-own checks and the hand-off set. Once the base build exists, ``make eco``
-alone redoes the stage in about a minute. To change the ECO, edit
-``eco/address_hold.patch``, rerun ``make eco``, and if it removes other cells
-write them into the configuration with ``python3 eco/check_frozen.py
-signoff/bert.toml build/eco/removed_cells.txt --write``.
+From a clean checkout of commit d3da00b, ``make flow`` builds 1.0's layouts
+and the ECO on them (about 6 minutes), and ``make signoff`` also runs both
+levels' sign-off, the own checks and the hand-off set. Once the base build
+exists, ``make eco`` alone redoes the stage in about a minute. To change the
+ECO there, edit ``eco/address_hold.patch``, rerun ``make eco``, and if it
+removes other cells write them into the configuration with ``python3
+eco/check_frozen.py signoff/bert.toml build/eco/removed_cells.txt --write``.
 
 Release 1.0 stays buildable from its commit: ``git checkout 3acb456`` and
-``make signoff``. The base variant of this tree is the same layout, which the
-start check shows file by file.
+``make signoff``. The base variant of commit d3da00b is the same layout,
+which the start check shows file by file.
