@@ -2,10 +2,10 @@ Speed grade 1,066 MT/s
 ======================
 
 The 1,066 MT/s grade is the same block for DDR3-1066 devices, built from one
-tree beside release 1.1. The PHY still serializes eight beats per core cycle,
-so the core clock ``clk_core`` runs at 7.5 ns (133.3 MHz) and the control
-clocks ``clk_ctrl`` and ``ctrl_clk`` at 15 ns. Scan shift stays at 20 ns. The
-chip sees the same outline, pins, pin order, keep-out and function, so the
+tree beside the 1,000 MT/s grade. The PHY still serializes eight beats per
+core cycle, so the core clock ``clk_core`` runs at 7.5 ns (133.3 MHz) and the
+control clocks ``clk_ctrl`` and ``ctrl_clk`` at 15 ns. Scan shift stays at
+20 ns. The chip sees the same outline, pins, pin order, keep-out and function, so the
 grade is a drop-in for the 1,000 MT/s grade. Its clocks, what it keeps and the
 derivation of its margins are in the *Interface specification* (section Speed
 grade 1,066 MT/s), how it is built in the *Block plan* (same section), and its
@@ -13,14 +13,17 @@ review findings S1 and S2 in the *Design review* (same section).
 
 Release 1.3 replaced the grade's layouts by its power revision, with clock
 gates on the idle registers and the same clocks, outline, pins and function
-(``doc/power_1066.rst``, ``runs/power_revision.rst``). The notes below are
-release 1.2's, except the table of settings, which gives those that the
-released layouts are built with.
+(*Power of the 1,066 MT/s grade*). Release 1.4 added spare cells and the
+metal revision register, and the released layouts carry both. The notes
+below are release 1.2's, except this introduction and the table of settings,
+which give what the released layouts are built from and with.
 
-The grade is a new synthesis and layout of both levels at 7.5 ns on release
-1.1's RTL (``rtl/`` with ``eco/address_hold.patch``) and on the same floorplan
-scripts: macro places, keep-out blockage, pin placement and power grid. It is
-not an ECO of release 1.1.
+The grade is a synthesis and layout of both levels of its own at 7.5 ns, from
+the RTL in ``rtl/`` with the grade's patches (the clock enables, the revision
+register and the identification, ``power/clock_enables.patch``,
+``spare/revision.patch`` and ``spare/identification.patch``), and on the
+floorplan scripts of the 1,000 MT/s grade: macro places, keep-out blockage,
+pin placement and power grid. It is not an ECO of the 1,000 MT/s grade.
 
 What changed
 ------------
@@ -51,16 +54,16 @@ What changed
   mode, and hold the ports, pins, pin order and outline to the 1,000 MT/s
   grade's routed layouts under ``[frozen]``.
 
-Nothing of the 1,000 MT/s build moves. Every shared file that changed
-(common SDC, views SDC, clock and route hooks, level configurations, the
-synthesis script and make files) takes its new branch only under the grade's
-setting. A clean build of commit 9987403 rebuilt release 1.0's layouts, and
-the ECO's start check found all 13 files equal to release 1.0's, after the
-ECO too. The release 1.2 run repeated this in the same ``make signoff`` that
+In release 1.2 nothing of the 1,000 MT/s build moved. Every shared file that
+changed (common SDC, views SDC, clock and route hooks, level configurations,
+the synthesis script and make files) took its new branch only under the
+grade's setting, as it still does. A clean build of commit 9987403 rebuilt
+release 1.0's layouts, and the ECO's start check found all 13 files equal to
+release 1.0's, after the ECO too. The release 1.2 run repeated this in the same ``make signoff`` that
 built and signed off the grade (``runs/release_1_2.rst``).
 
-Settings that differ from release 1.1
--------------------------------------
+Settings that differ from the 1,000 MT/s grade
+----------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +84,7 @@ Settings that differ from release 1.1
        lead in the gated tree, and left the top's program SRAM at
        +0.269 ns, because its registers sit 2.3 ns down the tree
    * - ``SETUP_SLACK_MARGIN``
-     - 0 (as 1.1)
+     - 0 (as 1,000 MT/s)
      - 0.3 ns
      - the top's register read paths read slower at sign-off than in the
        flow
@@ -97,14 +100,14 @@ Settings that differ from release 1.1
      - the top's reset path to each lane has no room for a leg that no
        mode of the top uses
 
-Every other setting, script and floorplan value is release 1.1's, apart
-from those of the power revision (*Power revision of the 1,066 MT/s grade*,
+Every other setting, script and floorplan value is the 1,000 MT/s grade's,
+apart from those of the power revision (*Power revision of the 1,066 MT/s grade*,
 section Settings that differ from release 1.2) and the spare cells for
 metal-only fixes.
 
-No RTL change was needed: every gap closed at placement, clock arrival,
-repair or the lane's view, so the grade runs the RTL of release 1.1 and the
-locked testbench unchanged, at its own period.
+Release 1.2 needed no RTL change: every gap closed at placement, clock
+arrival, repair or the lane's view, so the grade ran the RTL of release 1.1
+and the locked testbench unchanged, at its own period.
 
 Gaps and their closure
 ----------------------
@@ -119,7 +122,7 @@ come from the runs in ``runs/speed_grade.rst``.
    * - gap
      - release 1.1 (8 ns)
      - first grade layout (7.5 ns)
-     - grade
+     - release 1.2
      - fix
    * - lane worst setup
      - +0.494 ns (``u_regs.prbs_seed`` into a PRBS state)
@@ -158,9 +161,10 @@ come from the runs in ``runs/speed_grade.rst``.
      - +6.92 ns (flow)
      - none needed
 
-The top's shift mode at sign-off times all 16 lane ``scan_out`` pins through
-the grade's views (setup +8.66 to +10.36 ns), and flat timing in shift gives
-the worst of them, ``scan_out[1]``, +8.49 ns (*Design review*, S2).
+In release 1.2 the top's shift mode at sign-off timed all 16 lane
+``scan_out`` pins through the grade's views (setup +8.66 to +10.36 ns), and
+flat timing in shift gave the worst of them, ``scan_out[1]``, +8.49 ns
+(*Design review*, S2).
 
 Figures
 -------
@@ -170,7 +174,7 @@ Figures
 
    * - figure
      - 1,000 MT/s (release 1.1)
-     - 1,066 MT/s
+     - 1,066 MT/s (release 1.2)
    * - cells synthesized, lane and top
      - 25,650 and 7,138
      - 25,763 and 7,117
@@ -209,10 +213,10 @@ Power and IR drop are estimates: the SRAM figures rest on the kit's views.
 Rebuilding either grade
 -----------------------
 
-``make flow`` builds release 1.1: release 1.0's layouts from the frozen RTL
-and flow, then the ECO on the top. ``make GRADE=1066 flow`` builds the
-grade's layouts of both levels, lane first. ``make signoff`` from a clean
-checkout builds both, runs the four sign-off configurations and each grade's
+``make flow`` builds the 1,000 MT/s grade's layouts of both levels from
+``rtl/``, and ``make GRADE=1066 flow`` the grade's from its RTL copy, lane
+first in both. ``make signoff`` from a clean checkout builds both grades and
+the derivative, runs the five sign-off configurations and each product's
 own checks and hand-off set. Any other target takes ``GRADE=1066`` for the
 grade, for example ``make GRADE=1066 flat-timing`` or ``make GRADE=1066
 handoff``.
