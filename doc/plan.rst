@@ -7,7 +7,7 @@ compares what the PHY captures with the expected stream, counts errors per
 bit and delay tap, and trains the read delays. It is built in IHP SG13G2 at
 125 MHz as one hardened lane partition, placed four times (one per byte
 lane), under a top level that holds the shared control. The design holds
-about 109,700 cells (synthesis, make synth) and 22 SRAMs.
+about 109,700 FIGURE? cells (synthesis, make synth) and 22 SRAMs.
 
 Each lane compares 64 bits per core cycle, and the channel 256 bits per
 cycle, or 32 Gb/s. What is seen at the pins and registers is defined in the
@@ -516,14 +516,21 @@ as the dwell, and then waits ``SWEEP_HOLD`` cycles. Dwells count read slots,
 not cycles, and a program with sparse reads still gives a full dwell (S1).
 The scheduler marks each counted read strobe with ``sweep_dwell`` and the
 last one with ``sweep_dwell_end``, in the same cycle as ``seq_rd_slot``.
-After the last dwell's hold the scheduler drains for 64 cycles and then
-sets DONE. The drain covers ``SEQ_RD_LAT`` + ``RET_LAT`` at their largest
-(31 + 7) and the lane pipeline.
+After the last dwell's hold the scheduler drains for 64 cycles at the last
+offset, since the last dwell's slots and words are still on their way, and
+then clears RUNNING, sets DONE and returns the offset to 0 at one edge. A
+stop drains in the same way and ends with ABORTED. A read slot issued in the
+cycle in which the stop acts carries no dwell marks. The drain covers
+``SEQ_RD_LAT`` + ``RET_LAT`` at their largest (31 + 7) and the lane
+pipeline.
 
 The results unit copies ``WINDOW[d]`` and ``ALIGN[d]`` of each lane into the
 256x32 results SRAM over the ``cfg_`` bus, 64 reads in all. While it runs it
 holds the lane bus, and control-port accesses to the lane windows and the
-results SRAM answer SLVERR.
+results SRAM that the bridge decodes answer SLVERR. The control port keeps
+the results SRAM until the copy owns the bus, so an access that the bridge
+had already decoded when the copy's BUSY rose is served, and answered OKAY,
+before the copy takes the bus.
 
 MBIST controller
 ~~~~~~~~~~~~~~~~
@@ -618,7 +625,7 @@ build, as make check-floorplan measures them.
      - 2,204.64 x 684.18 um, origins at x = 20.16 um and y = 5.04, 694.26,
        1,393.56 and 2,082.78 um, on the 0.42 um Metal3 track grid
    * - lane utilization
-     - 61.42% at the floorplan, against 62% +/- 1 point
+     - 61.42% FIGURE? at the floorplan, against 62% +/- 1 point
    * - channels between lanes
      - 5.04, 15.12 and 5.04 um from the south, ``clk`` in the middle one
    * - west strip for the top's port buffers
@@ -766,8 +773,9 @@ of their level's mean length, and none ends on a synchronizer stage. The
 RTL declares the scan ports, ties ``scan_out`` to 0 and leaves ``scan_in``
 and ``scan_en`` unread, and the layout replaces that with the chains, with
 ``scan_out`` gated by ``test_mode``. ``scan_en`` is buffered as a tree with
-at most 8 loads a net. At placement each lane chain holds 1,594 or 1,595
-flops and each top chain 523 or 524 (make check-floorplan).
+at most 8 loads a net. At placement each lane chain holds 1,594 FIGURE? or
+1,595 FIGURE? flops and each top chain 523 FIGURE? or 524 FIGURE? (make
+check-floorplan).
 
 ``test_mode`` changes three things:
 
@@ -921,8 +929,9 @@ and A_channels = 3 x 20 x 136.97 = 8,218 um2 for the bank channels. The
 lane is 179 rows of 3.78 um (676.62 um) with one row of margin above and
 below, and 1.92 um at each side for pin access, so it is 684.18 um high.
 The core width of 2,200.8 um was sized from an earlier netlist of 499,057
-um2 of standard cells. The current one, 491,205 um2 (synthesis, make
-synth), fills it to 61.42% at the floorplan, within the point allowed.
+um2 of standard cells. The current one, 491,205 um2 FIGURE? (synthesis, make
+synth), fills it to 61.42% FIGURE? at the floorplan, within the point
+allowed.
 
 The die then follows from the lane column, the spine and the band:
 
@@ -1118,12 +1127,13 @@ record of the first sign-off runs and in the README.
 Speed grade 1,066 MT/s
 ----------------------
 
-The 1,066 MT/s grade is a new synthesis and layout of both levels at a core
-period of 7.5 ns, from release 1.1's RTL and on the same floorplan scripts.
-It is not an ECO of release 1.1. Outline, pins and pin order are those of
-the 1,000 MT/s grade. Its clocks, what it keeps from release 1.1 and its
-margins at 7.5 ns are derived in the *Interface specification*, section
-Speed grade 1,066 MT/s.
+The 1,066 MT/s grade is a synthesis and layout of both levels of its own at
+a core period of 7.5 ns, from the RTL with the grade's clock enables,
+revision register and identification, and on the same floorplan scripts as
+the 1,000 MT/s grade. It is not an ECO of the 1,000 MT/s grade. Outline,
+pins and pin order are those of the 1,000 MT/s grade. Its clocks, what it
+keeps from the 1,000 MT/s grade and its margins at 7.5 ns are derived in the
+*Interface specification*, section Speed grade 1,066 MT/s.
 
 Building the grade
 ~~~~~~~~~~~~~~~~~~
@@ -1133,7 +1143,7 @@ Building the grade
   ``build/flat_1066`` for flat timing, and the sign-off runs ``lane_1066``
   and ``bert_1066`` (``signoff/lane_1066.toml`` and
   ``signoff/bert_1066.toml``, with limits of their own). Without ``GRADE``
-  every target builds the 1,000 MT/s grade, release 1.1, as before.
+  every target builds the 1,000 MT/s grade.
 - Each level has one SDC per mode (``func.sdc``, ``mbist.sdc``,
   ``shift.sdc``, and the flow's and views' files) for both grades. Each
   takes the core period from the single value that ``SPEED_GRADE`` selects
@@ -1150,11 +1160,11 @@ Building the grade
   ``build/bert_1066``), built by the same floorplan, power-grid, clock and
   repair scripts as the 1,000 MT/s grade.
 - Both sign-off configurations of the grade keep the ports, pins, pin order
-  and outline of the 1,000 MT/s grade's routed layouts (the lane's, and the
-  ECO layout of the top), so a grade that stops being a drop-in fails its
-  sign-off.
-- The grade's flat timing is compared with release 1.1's
-  (``runs/flat_release_1.1.txt``).
+  and outline of the 1,000 MT/s grade's routed lane and top, so a grade that
+  stops being a drop-in fails its sign-off.
+- ``make flat-compare`` compares the grade's flat timing with release 1.2's,
+  the grade as first signed off, and the 1,000 MT/s grade's with release
+  1.1's.
 
 The synthesis at 7.5 ns may grow the lane. At the floorplan the lane holds
 491,205 um2 of standard cells and 380,185 um2 of macros at 61.42%, and the
@@ -1186,7 +1196,7 @@ Changes that only the grade takes
    * - each SRAM is clocked from higher up its level's tree than its
        output flops
      - ``SRAM_CLOCK_LEAD_CELLS`` in the grade's part of each level's
-       configuration (2 in the lane, 4 at the top), read by the clock
+       configuration (4 in the lane and at the top), read by the clock
        tree's hook
      - the 512x64 read keeps only about +0.075 ns at 7.5 ns, against the
        0.3 ns needed
@@ -1196,17 +1206,15 @@ Changes that only the grade takes
      - the sign-off's extraction read a register read path 0.51 ns slower
        than the flow did at 7.5 ns
 
-Each of these stays out of the 1,000 MT/s build, because what it would
-change (the lane's views, the clock hooks, the flow's settings) is among the
-files that the ECO's start check compares with release 1.0, or is read to
-build them (see below).
+Each of these applies only under the grade's setting, so the 1,000 MT/s
+build reads none of them.
 
 The lane's reset mux (in ``lane_reset``) passes the lane's reset register to
 every lane register's reset pin in functional use, and ``rst_n`` itself
 under ``test_mode``, which is the scan reset bypass of R5. The lane's views
 are written with the test pins free, so that one view per corner serves all
 three modes at the top. Their ``rst_n`` arc therefore counts the bypass
-through the whole reset tree. In release 1.1 the top's worst path ends at
+through the whole reset tree. In release 1.1 the top's worst path ended at
 that arc, at +0.255 ns with 2.11 ns of the view's setup in it. No mode of
 the top uses the leg, because func and mbist hold ``test_mode`` at 0 and
 shift holds ``rst_n`` high. For the grade the views' constraints therefore
@@ -1231,22 +1239,19 @@ macro's clock then arrives 0.62 to 0.65 ns before the mean of its flops'
 at the slow corner (0.92 ns at map bank 0). The paths into the macros lose
 as much and keep over 4 ns, and their hold margin grows by as much.
 
-The 1,000 MT/s build stays as released
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The 1,000 MT/s build
+~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is rebuilt as release 1.0's layouts and the ECO on its top
-(*Release 1.1 ECO*). The ECO's start check compares 13 built files with
-release 1.0's by hash: the lane's abstract and three timing views, the
-top's synthesized netlist, and both levels' routed database, DEF, netlist
-and GDS. A change to a shared file is therefore allowed only where the
-1,000 MT/s build's outputs stay byte for byte, and the start check in the
-same run shows it. Building into folders of its own keeps the grade from
-overwriting what the check reads.
+The 1,000 MT/s grade is laid out from ``rtl/``, which holds release 1.1's
+address hold, with no ECO step. Release 1.1's ECO (*Release 1.1 ECO*) stays
+in ``eco/`` outside the build and runs at commit d3da00b, where its start
+check compares the 1,000 MT/s build with release 1.0's by hash. No layout of
+an earlier release is built, and no release's hash check runs. Building into
+folders of its own keeps the grade from overwriting what the 1,000 MT/s
+grade's checks read.
 
 The cover is one ``make signoff`` from a clean checkout that builds both
-grades, with the ECO's start check passing and the 1,000 MT/s sign-off
-figures within the record (the *Design review*, section Speed grade
-1,066 MT/s, S1).
+grades and the derivative and signs off all five configurations.
 
 Results
 ~~~~~~~
