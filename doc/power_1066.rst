@@ -2341,7 +2341,7 @@ to load, so that an idle flip-flop no longer pays for its clock pin.
   each placed beside its registers.
 - Groups that loaded every cycle got an enable in the RTL from the valid or
   tag bits that travel with their data, or from a control-port access or map
-  clear in flight (``power/clock_enables.patch`` on release 1.1's RTL, in
+  clear in flight (``power/clock_enables.patch`` on the RTL in ``rtl/``, in
   the design review's section of the same name). No enable follows a unit's
   mode.
 - The flip-flops that capture an SRAM's read data, functional and BIST (256
@@ -2375,7 +2375,7 @@ free-running clock (699 gate clock pins at 2.0 uW). Each gate then takes
 the clock one or two buffers earlier, which comes off its enable's cycle,
 and the tree builder has to balance 172 gated subtrees of up to 64
 registers against the free-running branches. No layout of it has been run,
-so the spare-cell revision keeps the gates as they are.
+so the gates stay as they are.
 
 .. list-table:: Clock gates of the revision
    :header-rows: 1
@@ -2585,14 +2585,14 @@ Timing classes of the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A gate's clock pin sees the clock ahead of its registers by the subtree
-below it (up to 0.58 ns in the top and 0.52 ns in the lane, release run), so its enable
-has that much less of the cycle. The enables are checked as a class of the
-flat timing of their own (``clock_gates``) at the slow, typical and fast
-corners, and the figures are in ``runs/release_1_3.rst``.
+below it (up to 0.58 ns FIGURE? in the top and 0.52 ns FIGURE? in the lane),
+so its enable has that much less of the cycle. The enables are checked as a
+class of the flat timing of their own (``clock_gates``) at the slow, typical
+and fast corners, and each release run records their figures.
 
-In the mbist mode, the BIST select and ``scan_en`` hold 39 gates a lane
-shut (the functional access registers of the map banks and the pattern
-SRAM, which the BIST keeps off the SRAMs), so their 224 registers a lane
-do not clock there. Flat timing and the hand-off read-back count their
+In the mbist mode, the BIST select and ``scan_en`` hold 39 FIGURE? gates a
+lane shut (the functional access registers of the map banks and the pattern
+SRAM, which the BIST keeps off the SRAMs), so their 224 FIGURE? registers a
+lane do not clock there. Flat timing and the hand-off read-back count their
 endpoints apart from unconstrained ones (*Stand-alone constraints*, section
 Endpoints on held clocks); no gate is held in the func or shift mode.
