@@ -8,8 +8,10 @@ order, the control port and the test pins face north, and the lane bus faces
 the top's spine on the lane's east edge. Positions are pin centres in um, in
 the level's own coordinates with the origin at its south-west corner. They
 belong to the current floorplans (lane 2,204.64 x 684.18 um, die 2,300.4 x
-3,036 um), and we checked them pin by pin against the placed layouts of both
-levels.
+3,036 um) and hold for both speed grades, since the sign-off of ``lane_1066``
+and ``bert_1066`` keeps the ports, pins, pin order and outline of the
+1,000 MT/s grade's routed lane and top. The pin order check of each hand-off
+set compares them pin by pin with the set's abstracts.
 
 Lane
 ----
