@@ -261,7 +261,7 @@ Release 1.1 changes only the program and results SRAMs' address registers,
 which now load the command address only with a request. We ran the top's
 function checks of the sign-off command (``lock``, ``design``, ``bench``,
 ``coverage`` and ``mutants``, 4 jobs) on the ECO's RTL, the patched copy that
-``make eco-rtl`` writes, at commit 9fc3e2e. All five checks passed. The bench
+``make eco-rtl`` wrote, at commit 9fc3e2e. All five checks passed. The bench
 is that of release 1.0, and none of the 55 drawn mutants fell in the two
 changed registers. A rerun of the same checks with ``make function-bert JOBS=4`` at
 commit 163d7e5 gave the same figures and survivors, with 3.19 s of
@@ -507,7 +507,7 @@ revision come with its synthesis.
 Identification of the 1,066 MT/s grade
 --------------------------------------
 
-Release 1.5 signs off the top's RTL copy with metal revision 1 and the
+Release 1.5 signed off the top's RTL copy with metal revision 1 and the
 identification ORed in at 0x0C0 (the identification ECO's copy in
 ``build/metal/ident/rtl``). We ran the sign-off command's ``lock``,
 ``design``, ``bench``, ``coverage`` and ``mutants`` checks of ``bert_1066``
@@ -540,6 +540,11 @@ fell on the identification's own logic. The one on ``reg_rdata``, whose
 assignment the patch changed, drops its reset and was proved equivalent
 again (number 10, the power revision's 9). The four survivors are the power
 revision's (bert 0, 14, 23 and 112) with the same reasons.
+
+At this release the identification is part of the grade's RTL copy
+(``build/power/rtl``, with metal revision 0), which the function checks of
+``lane_1066`` and ``bert_1066`` read, and the 1,000 MT/s grade's function
+checks read ``rtl/`` itself, address hold included.
 
 The bench never reads 0x0C0 (``make GRADE=1066 revision-offset``), so a
 later draw that hits the identification's terms would leave a survivor that
