@@ -12,6 +12,11 @@ corner of the settings, or a shortfall that the flow's repair meets once
 its cost is counted. The status gives what has been run of each row's
 cover and its result, or planned where nothing has been run.
 
+The rows of each release give its cover as it ran then. From release 1.7
+every product is laid out from its RTL, and the release 1.1 ECO, the
+metal-only ECO flow and the release hash checks that rows of releases 1.1 to
+1.6 name are outside the build. They run at commit d3da00b.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 20 7
@@ -287,15 +292,16 @@ were:
      - 16 or more
      - 8
 
-The address of the program and results SRAMs moves 2 cycles before the select
-rises. Both follow the control port's command address while their unit is
-idle, and the BIST START write is such a command. Both macros are disabled
-then, so no access is made at the moved address, but the guard asked for no
-address change in the window either. This stands as a listed miss
-(``bist_guard_address`` in ``signoff/pending``) and the frozen RTL was left
-as it is. Release 1.1 closes it (F1 below): with the ECO's RTL, make guard
-gives 11 and 6 cycles at the program SRAM and 16 and 6 at the results SRAM,
-and the frozen RTL is now one of the guard's fault cases.
+In release 1.0 the address of the program and results SRAMs moved 2 cycles
+before the select rose. Both followed the control port's command address
+while their unit was idle, and the BIST START write is such a command. Both
+macros were disabled then, so no access was made at the moved address, but
+the guard asked for no address change in the window either. This stood as a
+listed miss (``bist_guard_address`` in ``signoff/pending``) and the frozen
+RTL was left as it was. Release 1.1 closed it (F1 below): with the ECO's
+RTL, make guard gave 11 and 6 cycles at the program SRAM and 16 and 6 at
+the results SRAM. The address hold is now part of ``rtl/``, and a copy of
+``rtl/`` without it is one of the guard's fault cases.
 
 make guard-fault runs the same test on a copy of the RTL in which the
 controller starts the engines in the first cycle of the select instead of the
@@ -443,9 +449,10 @@ The power revision gives the grade clock gates on the register groups that
 load in every cycle but hold nothing new. Synthesis turns each register
 enable of the RTL into one of the kit's clock gates (``sg13g2_slgcp_1``,
 with ``scan_en`` as its test enable), so the RTL side is an enable on each
-such group. The enables are in ``power/clock_enables.patch`` on release
-1.1's RTL with the ECO's patch, and ``make power-rtl`` writes the patched
-copy to ``build/power/rtl``, which the grade's synthesis and sign-off read.
+such group. The enables are in ``power/clock_enables.patch`` on the RTL in
+``rtl/``, and ``make power-rtl`` writes the patched copy, with the revision
+register and the identification, to ``build/power/rtl``, which the grade's
+synthesis and sign-off read.
 
 Release 1.2's sign-off power run of the lane on the workload gave 54.1 mW,
 of which 40.4 mW went to the clock pins of the 6,377 scan flops. Only 1,540
@@ -698,13 +705,13 @@ follow the revision's synthesis.
 Spare cells and metal-only ECO of the 1,066 MT/s grade
 ------------------------------------------------------
 
-Release 1.4 puts spare cells and a metal-programmable revision register on
-the base layers of both levels of the grade, and builds the metal-only ECO
-flow that will carry its next fix (*Spare cells*, *Metal-only ECO of the
+Release 1.4 put spare cells and a metal-programmable revision register on
+the base layers of both levels of the grade, and built the metal-only ECO
+flow to carry its next fix (*Spare cells*, *Metal-only ECO of the
 1,066 MT/s grade*). These rows come from the review of that plan against
 release 1.3's flow hooks, scan stitching, floorplan and scan checks, the ECO
 of release 1.1, the clock gating note, the register map and the locked
-bench's reads of empty offsets. M1 is the RTL change, a patch on release
+bench's reads of empty offsets. M1 was the RTL change, a patch on release
 1.1's RTL in the grade's build beside the clock enables.
 
 .. list-table::
@@ -767,8 +774,8 @@ bench's reads of empty offsets. M1 is the RTL change, a patch on release
        release 1.1's ECO scripts could move the released top unseen.
      - The metal flow lives in ``metal/``, which release 1.1's ECO does not
        read. Release 1.1's routed top (database, DEF, netlist, GDS with its
-       time stamps zeroed) is compared with its reference hashes in every
-       1,000 MT/s build.
+       time stamps zeroed) was compared with its reference hashes in every
+       1,000 MT/s build up to release 1.6.
      - ``make release-1.1-check`` after every ``make flow``, with
        ``release-1.1-fault`` (a netlist line added)
      - passes (release 1.4 run: all 4 files equal; the fault case fails
@@ -800,7 +807,7 @@ bench's reads of empty offsets. M1 is the RTL change, a patch on release
 Identification in metal: metal revision 1 of the 1,066 MT/s grade
 -----------------------------------------------------------------
 
-Release 1.5 takes release 1.4's routed layouts as the grade's base and adds
+Release 1.5 took release 1.4's routed layouts as the grade's base and added
 the block's identification to the top as a metal-only ECO, with three fixes
 to the metal flow and a current density check of the supply grids
 (``doc/metal_eco.rst``, ``doc/electromigration.rst``, *Interface
@@ -824,8 +831,8 @@ and a routed top of release 1.4.
        derivation finds no change.
      - ``metal/identification.patch`` goes on the metal ECO's own RTL copy
        after ``metal/revision_1.patch`` (``METAL_PATCHES_ident``). The base
-       is synthesized from ``designs/bert_1066.json`` as before, and
-       ``bert_1066`` signs off ``designs/bert_1066_ident.json`` with the
+       was synthesized from ``designs/bert_1066.json`` as before, and
+       ``bert_1066`` signed off ``designs/bert_1066_ident.json`` with the
        ECO's netlist.
      - ``make release-1.4-check`` after every grade flow, with
        ``release-1.4-fault``; the derivation report
@@ -834,7 +841,7 @@ and a routed top of release 1.4.
        ``reg_rdata`` bits 8, 13, 17, 22, 25, 27 and 30 alone)
    * - I2
      - The hand-off and the checks read the base, or reject the ECO.
-     - Each consumer reads a named layout (``doc/metal_eco.rst``, section
+     - Each consumer read a named layout (``doc/metal_eco.rst``, section
        Which layout each check reads): the hand-off set, the antenna,
        revision, identification and current density checks the released
        top, the floorplan, scan and spare placement checks the base. The
@@ -946,11 +953,11 @@ the Makefile and release 1.5's power figures. Figures are from the release
      - serious
      - ``runs/release_1.5.sha256`` holds the identification ECO's routed
        database, DEF, netlist and zeroed GDS, its synthesized netlist, and
-       the lane's abstract and Liberty at three corners. Every build checks
-       it after the ECO (``make release-1.5-check``), beside release 1.1's
-       and 1.4's checks.
-     - ``make signoff`` and CI run the three checks; ``make
-       release-1.5-fault`` fails on an edited fast lane view
+       the lane's abstract and Liberty at three corners. Every build up to
+       release 1.6 checked it after the ECO (``make release-1.5-check``),
+       beside release 1.1's and 1.4's checks.
+     - ``make signoff`` and CI of release 1.6 ran the three checks; ``make
+       release-1.5-fault`` failed on an edited fast lane view
      - passes (9 of 9 files equal; the check also caught the lane's views
        written again from a placed lane by the derivative's first make
        rule, which is fixed)
