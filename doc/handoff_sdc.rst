@@ -141,16 +141,16 @@ with them. ``handoff/compare_timing.py`` then fails the read-back on:
 Endpoints on held clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the 1,066 MT/s grade's power revision on, a mode's case analysis can
-hold a clock gate shut. In the mbist mode, the BIST select register
+From the 1,066 MT/s grade's power revision on, a mode's case analysis can hold
+a clock gate shut. In the mbist mode, the BIST select register
 (``u_mbist.bist_active``, held at 1) and ``scan_en`` (held at 0) make the
 enable and the test enable of 39 FIGURE? gates a lane constant 0: the gates of
 the map banks' and the pattern SRAM's functional access registers
 (``u_map.access_*``, ``u_map.g_bank*``, ``u_stream.access_*``,
 ``u_stream.sram_*``, 224 FIGURE? registers a lane), which the memory BIST
-keeps off the SRAMs. Such a gate passes no edge, so these registers do not clock in
-that mode, and the timer leaves their data and scan inputs without a clock.
-The chip's timing run of the mbist files will list these endpoints as
+keeps off the SRAMs. Such a gate passes no edge, so these registers do not
+clock in that mode, and the timer leaves their data and scan inputs without a
+clock. The chip's timing run of the mbist files will list these endpoints as
 unconstrained; they are not timing holes.
 
 ``scripts/unconstrained.tcl``, which flat timing and the read-back both

@@ -145,13 +145,13 @@ and no function, and the chip sees them only in these figures:
      - 49,834 um2 FIGURE?
 
 Each spare flop is a clock sink of the free-running tree and is in no scan
-chain; the STIL file lists the 227 FIGURE? apart from the chains. Every spare input
-is tied, so the timer reads the spares as constants: flat timing and the
+chain; the STIL file lists the 227 FIGURE? apart from the chains. Every spare
+input is tied, so the timer reads the spares as constants: flat timing and the
 hand-off read-back count spare endpoints apart from unconstrained ones, and
 find none in any mode or corner. The grade's hand-off set holds each level's
-spare report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``) with
-the place of every spare and the clock leaf of every spare flop, which a
-metal fix on the chip starts from. No metal fix has used a spare, since the
+spare report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``) with the
+place of every spare and the clock leaf of every spare flop, which a metal fix
+on the chip starts from. No metal fix has used a spare, since the
 identification (next section) comes from the RTL, so every spare of both
 levels is free. The 1,000 MT/s grade has no spares.
 
@@ -408,10 +408,11 @@ current to limit at 1,000 MT/s (344 mW FIGURE? for the top) is 0.68 FIGURE?,
 on Metal1 in a lane (0.57 FIGURE? on the rails). The TopVia2 cut that lands on
 a lane carries 3.8 mA FIGURE? of its 10 mA (0.38 FIGURE?), and the lane's
 TopMetal1 is at 0.11 FIGURE?. At 1,066 MT/s (272 mW FIGURE?) the same figures
-are 0.68 FIGURE?, 0.32 FIGURE? and 0.09 FIGURE?. If the chip fed each TopMetal2
-strap from one end only, the busiest strap would carry 10.5 mA FIGURE?
-(8.4 mA FIGURE? at 1,066 MT/s), 0.30 FIGURE? of its 35.2 mA limit. Signal nets are not
-checked for electromigration, since the kit's LEF gives no AC current limits.
+are 0.68 FIGURE?, 0.32 FIGURE? and 0.09 FIGURE?. If the chip fed each
+TopMetal2 strap from one end only, the busiest strap would carry
+10.5 mA FIGURE? (8.4 mA FIGURE? at 1,066 MT/s), 0.30 FIGURE? of its 35.2 mA
+limit. Signal nets are not checked for electromigration, since the kit's LEF
+gives no AC current limits.
 
 Antennas
 --------
@@ -517,9 +518,9 @@ BIST select guard. These limits stand:
   224 FIGURE? a lane, which the BIST keeps off the SRAMs. These registers do
   not clock in that mode, and a chip timing run lists 2,640 FIGURE? endpoints
   of the four lanes as unconstrained (1,792 FIGURE? on those registers,
-  848 FIGURE? scan inputs fed only from them). They are expected; flat timing and the hand-off read-back count
-  them apart and find no other (*Stand-alone constraints*, section
-  Endpoints on held clocks).
+  848 FIGURE? scan inputs fed only from them). They are expected; flat timing
+  and the hand-off read-back count them apart and find no other (*Stand-alone
+  constraints*, section Endpoints on held clocks).
 - Flat timing runs at the slow, typical and fast corners. The typical
   corner's SRAM views are the kit's typical ones, as at the other corners.
 - The strict antenna check of the merged GDS (the kit's deck, changed to

@@ -5,11 +5,12 @@ The 1,066 MT/s grade is the same block for DDR3-1066 devices, built from one
 tree beside the 1,000 MT/s grade. The PHY still serializes eight beats per
 core cycle, so the core clock ``clk_core`` runs at 7.5 ns (133.3 MHz) and the
 control clocks ``clk_ctrl`` and ``ctrl_clk`` at 15 ns. Scan shift stays at
-20 ns. The chip sees the same outline, pins, pin order, keep-out and function, so the
-grade is a drop-in for the 1,000 MT/s grade. Its clocks, what it keeps and the
-derivation of its margins are in the *Interface specification* (section Speed
-grade 1,066 MT/s), how it is built in the *Block plan* (same section), and its
-review findings S1 and S2 in the *Design review* (same section).
+20 ns. The chip sees the same outline, pins, pin order, keep-out and function,
+so the grade is a drop-in for the 1,000 MT/s grade. Its clocks, what it keeps
+and the derivation of its margins are in the *Interface specification*
+(section Speed grade 1,066 MT/s), how it is built in the *Block plan* (same
+section), and its review findings S1 and S2 in the *Design review* (same
+section).
 
 Release 1.3 replaced the grade's layouts by its power revision, with clock
 gates on the idle registers and the same clocks, outline, pins and function
@@ -59,8 +60,9 @@ changed (common SDC, views SDC, clock and route hooks, level configurations,
 the synthesis script and make files) took its new branch only under the
 grade's setting, as it still does. A clean build of commit 9987403 rebuilt
 release 1.0's layouts, and the ECO's start check found all 13 files equal to
-release 1.0's, after the ECO too. The release 1.2 run repeated this in the same ``make signoff`` that
-built and signed off the grade (``runs/release_1_2.rst``).
+release 1.0's, after the ECO too. The release 1.2 run repeated this in the
+same ``make signoff`` that built and signed off the grade
+(``runs/release_1_2.rst``).
 
 Settings that differ from the 1,000 MT/s grade
 ----------------------------------------------
@@ -101,8 +103,8 @@ Settings that differ from the 1,000 MT/s grade
        mode of the top uses
 
 Every other setting, script and floorplan value is the 1,000 MT/s grade's,
-apart from those of the power revision (*Power revision of the 1,066 MT/s grade*,
-section Settings that differ from release 1.2) and the spare cells for
+apart from those of the power revision (*Power revision of the 1,066 MT/s
+grade*, section Settings that differ from release 1.2) and the spare cells for
 metal-only fixes.
 
 Release 1.2 needed no RTL change: every gap closed at placement, clock

@@ -566,13 +566,13 @@ on each side of each of the 220 select changes.
 
 ``bert_x16`` has 12 chains: four in each lane as the lane carries them
 (``scan_in[4k+3:4k]``, 1,597 FIGURE? flops each) and the top's four on bits 8
-to 11 (470 FIGURE? or 471 FIGURE? flops). Its STIL description is ``bert_x16.stil`` in the
-derivative's hand-off set, and ``make GRADE=x16 scan-sim`` shifts through all
-12 chains. Memory BIST runs its 12 macros, five in each lane and the top's
-two, in the same 5,142 cycles, since the 512-word macros set the length. The
-fail bits of lanes 2 and 3 read 0. A checker bound to every SRAM wrapper of
-``bert_x16`` holds the mbist run to the guard rule (``make x16-guard``, 12
-wrappers, 120 select changes).
+to 11 (470 FIGURE? or 471 FIGURE? flops). Its STIL description is
+``bert_x16.stil`` in the derivative's hand-off set, and ``make GRADE=x16
+scan-sim`` shifts through all 12 chains. Memory BIST runs its 12 macros, five
+in each lane and the top's two, in the same 5,142 cycles, since the 512-word
+macros set the length. The fail bits of lanes 2 and 3 read 0. A checker bound
+to every SRAM wrapper of ``bert_x16`` holds the mbist run to the guard rule
+(``make x16-guard``, 12 wrappers, 120 select changes).
 
 Checking the fail path
 ~~~~~~~~~~~~~~~~~~~~~~
