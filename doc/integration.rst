@@ -611,7 +611,7 @@ Identification
 The product code tells the derivative from the 32-bit block (0x4A42). The
 value comes from the RTL, and each metal revision bit is on a tie with a
 twin beside it, as on the grade's top, so a metal-only revision changes
-bits [7:0] alone.
+bits [7:0] alone. Parts of release 1.6 read 0x4A582100.
 
 Test
 ~~~~
