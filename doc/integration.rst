@@ -188,7 +188,7 @@ revision changes the metal revision alone, by one connection a bit, and
 keeps the other fields.
 
 Chip software should read the whole word. A block that reads 0 there has no
-identification, as the 1,000 MT/s grade, which has no register at that
+identification, such as the 1,000 MT/s grade, which has no register at that
 offset. Parts of earlier releases of the 1,066 MT/s grade read 0 (before
 release 1.5) or 0x4A422101 (release 1.5). ``ID`` at 0x000 is the same in
 every grade and release. The register adds no pin and no timing path at the
