@@ -776,8 +776,8 @@ bench's reads of empty offsets. M1 was the RTL change, a patch on release
        read. Release 1.1's routed top (database, DEF, netlist, GDS with its
        time stamps zeroed) was compared with its reference hashes in every
        1,000 MT/s build up to release 1.6.
-     - ``make release-1.1-check`` after every ``make flow``, with
-       ``release-1.1-fault`` (a netlist line added)
+     - ``make release-1.1-check`` after every ``make flow`` up to release
+       1.6, with ``release-1.1-fault`` (a netlist line added)
      - passes (release 1.4 run: all 4 files equal; the fault case fails
        on the edited netlist)
    * - E5
@@ -834,8 +834,8 @@ and a routed top of release 1.4.
        was synthesized from ``designs/bert_1066.json`` as before, and
        ``bert_1066`` signed off ``designs/bert_1066_ident.json`` with the
        ECO's netlist.
-     - ``make release-1.4-check`` after every grade flow, with
-       ``release-1.4-fault``; the derivation report
+     - ``make release-1.4-check`` after every grade flow up to release
+       1.6, with ``release-1.4-fault``; the derivation report
      - passes (release 1.5 run: all 12 files of the lane and top equal
        release 1.4's; the derivation lists bit 0's move and the D pins of
        ``reg_rdata`` bits 8, 13, 17, 22, 25, 27 and 30 alone)
