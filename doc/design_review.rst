@@ -406,9 +406,9 @@ the S rows of the main table.
      - covered by
      - status
    * - S1
-     - Release 1.1 could no longer be rebuilt beside the grade. It is
+     - Release 1.1 could no longer be rebuilt beside the grade. It was
        rebuilt as release 1.0's layouts and the ECO, and the ECO's start
-       check compares 13 built files with release 1.0's by hash (the lane's
+       check compared 13 built files with release 1.0's by hash (the lane's
        abstract and three views, the top's synthesized netlist, and both
        levels' routed database, DEF, netlist and GDS). The plan cut the
        lane view's reset arc in the shared views constraints, moved the
