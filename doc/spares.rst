@@ -103,8 +103,8 @@ would need a long new wire in the fix, with its own timing and routing risk.
 
 In the lane the core is cut into 15 by 5 tiles of 146.7 by 135.3 um. A tile
 whose middle lies over a macro, its halo, a bank channel or the keep-out gets
-no cluster, which leaves 47 FIGURE?. The register block, the compare and the map
-control (the map's cells outside its banks) each take the grid cluster
+no cluster, which leaves 47 FIGURE?. The register block, the compare and the
+map control (the map's cells outside its banks) each take the grid cluster
 nearest to the mean place of their cells, so that these get a cluster among
 their own logic without a cluster more.
 
