@@ -966,3 +966,90 @@ Also noted, and done: the floorplan check asserted the keep-out at a third of
 the die height. The derivative's check (``make x16-check-floorplan``) takes
 lane 1's blockage as the keep-out's place, and its fault case moves the
 keep-out 40 um south.
+
+Release 1.7: sweep, results copy and keep-out
+---------------------------------------------
+
+These rows are faults found in the RTL and the flow of all three products
+after release 1.6, each with a failing case. The RTL changes are in
+``rtl/``, so every product is laid out again from its RTL
+(``runs/release_1_7.rst``). The bench runs that cover them fail on the RTL
+before the change and pass after it (``runs/mend_tests.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - T1
+     - The scheduler set the offset to 0 at the last step and at once on a
+       stop, while the ended dwell's read strobes were still in the
+       sequencer's read delay line. The lanes take a slot's offset when its
+       strobe arrives, so the last dwell of a search was mapped and scored
+       at offset 0 (DQ 0 held 84 at its tap and 16 at ``DQ_BASE``), a
+       stopped sweep's last window step went to ``DQ_BASE``, and the PHY
+       captured the last group's words at the base codes (``ALIGN`` named
+       alignment 52 instead of 63). S7 had moved the group into the delay
+       line and left the offset behind.
+     - serious
+     - The offset holds through the drain, which covers ``SEQ_RD_LAT``,
+       ``RET_LAT`` and the lane's pipeline, and returns to 0 as RUNNING
+       clears. The codes are back at ``DQ_BASE`` 3 cycles later
+       (*Interface specification*, section Sweep).
+     - bench run ``dwell_ends`` (three searches at ``SEQ_RD_LAT`` 8, 31 and
+       20, eight stopped delay sweeps and six stopped searches, three
+       alignment searches)
+     - passes (88 and 0 on every DQ, no stop missed, ``ALIGN`` 0x8000003F)
+   * - T2
+     - The bridge applied the busy rule while ``copy_busy`` was still 0 in
+       the cycle in which the results copy accepted an automatic start, and
+       raised its request a cycle later. The SRAM served the control port
+       only while the copy was idle, so the request was dropped, the bridge
+       waited for an answer and the copy for the bridge. The control port
+       hung until a core reset.
+     - serious
+     - The results SRAM serves the control port until the copy owns the
+       bus, so the access is answered and the copy then leaves PENDING. The
+       automatic copy is the one start that no control write makes, so no
+       other unit can become busy while the bridge dispatches to it.
+     - bench run ``copy_race`` (results reads and writes and lane register
+       reads at every control cycle around the copy's start, at both
+       periods and lane counts)
+     - passes (every access answered within 16 control cycles)
+   * - T3
+     - A STOP in the cycle of a dwell's last read slot: the slot left with
+       its dwell marks, so every lane ended the dwell and gave its result,
+       while the abort took the place of the count in ``SWEEP_POSITION``.
+       17 of 48 stops with short dwells disagreed.
+     - serious
+     - A slot issued in the cycle in which a stop acts carries no marks, so
+       that dwell has not ended. A dwell whose last read slot was issued
+       before the stop acted gives its result and is counted.
+     - bench run ``dwell_ends`` (48 stops with dwells of 2 to 4)
+     - passes (0 of 48 disagree)
+   * - T4
+     - With a read latency below 8 no dwell end reaches a lane, and
+       ``DWELL_WORDS`` kept the count of the sweep before.
+     - minor
+     - A sweep START clears ``DWELL_WORDS`` in every lane.
+     - bench run ``dwell_ends``
+     - passes (0 after both cases)
+   * - T5
+     - The 32-bit top's flow opened TopMetal1 over the keep-out and put no
+       obstruction on TopMetal1 or TopMetal2 there, and only the
+       derivative's floorplan check judged the top metals over the square.
+     - serious
+     - The 32-bit top closes the square to signals on both top metals as
+       the derivative does (``flow/common/keepout.tcl``). The floorplan check
+       of ``bert`` and the hand-off read-back judge the top metals in every
+       build. Release 1.1's and release 1.5's routed tops had no signal shape
+       there (``runs/keepout_top_metals.rst``).
+     - ``make check-floorplan-routed``, ``make
+       check-floorplan-keepout-fault``, the hand-off read-back and its case
+       ``gds_signal_in_keepout``
+     - passes
