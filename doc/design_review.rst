@@ -386,6 +386,17 @@ Changes after the freeze
      - make guard and make guard-fault, the ECO stage, the sign-off runs of
        release 1.1 (``runs/release_1_1.rst``)
      - closed, pending list empty
+   * - F2
+     - The sweep offset holds through the drain, a slot issued as a stop
+       acts carries no dwell marks, the results SRAM serves the control
+       port until the copy owns the bus, and a sweep START clears
+       ``DWELL_WORDS``. The address hold of F1 is now part of ``rtl/``.
+     - the failing cases of T1 to T4 (bench runs ``dwell_ends`` and
+       ``copy_race`` on the RTL of release 1.6)
+     - the bench runs before and after (``runs/mend_tests.rst``), the
+       layouts of every product and their sign-off runs
+       (``runs/release_1_7.rst``)
+     - closed
 
 Speed grade 1,066 MT/s
 ----------------------
