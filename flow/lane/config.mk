@@ -70,6 +70,7 @@ export POST_PDN_TCL = $(COMMON_FLOW)/write_floorplan_def.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/port_buffers.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
