@@ -87,7 +87,11 @@ def main():
             chain, position = int(fields[1]), int(fields[2])
             flops = chains[chain]["flops"]
             before, after = flops[position - 1].replace("\\", ""), flops[position].replace("\\", "")
-            text = set_pin(text, spare, "SCD", pin_net(text, before, "Q").group(1).strip())
+            source = pin_net(text, before, "Q").group(1).strip()
+            # An escaped name ends at white space, so it keeps one before the closing parenthesis.
+            if source.startswith("\\"):
+                source += " "
+            text = set_pin(text, spare, "SCD", source)
             text = set_pin(text, after, "SCD", "spare_fault_q")
             text = set_pin(text, spare, "Q", "spare_fault_q")
             text = declare(text, "spare_fault_q")
