@@ -124,6 +124,16 @@ export SETUP_SLACK_MARGIN = 0.3
 export SLOW_WIRE_CAP_SCALE = 1.12
 endif
 
+# The lanes' mean register arrival behind their clk pin at the slow corner
+# (lane_1066's sign-off figure clock_arrival_clk_core_func_slow, 1.708 ns),
+# against which the top's registers are balanced after the tree, in steps of
+# about one sg13g2_buf_8. The top's fixed root left them 0.19 ns ahead of
+# this lane's, and phy_ca missed hold by 18 ps in flat timing.
+ifeq ($(SPEED_GRADE),1066)
+export LANE_CLOCK_INSERTION = 1.708
+export CLOCK_BALANCE_STEP = 0.08
+endif
+
 # The SRAM lead and the clock gates' earlier clock, planned into the
 # constraints before the tree as in the lane. The top's tree puts some
 # gates up to 0.58 ns ahead of their registers, a little more than the

@@ -1,3 +1,8 @@
+# REGISTERS AGAINST THE LANES
+if { [info exists ::env(LANE_CLOCK_INSERTION)] } {
+  source [file join [file dirname [info script]] .. common lane_balance.tcl]
+}
+
 # CONTROL CLOCK GATE
 # The tree builder balances no branch behind a gate, so the control clock
 # gate lands on a leaf and its registers come about 0.5 ns after the rest,
