@@ -129,31 +129,31 @@ and no function, and the chip sees them only in these figures:
      - spare flops
      - area
    * - lane (each of four)
-     - 47 FIGURE?
-     - 752 FIGURE?
-     - 47 FIGURE?
-     - 10,318 um2 FIGURE?
+     - 47
+     - 752
+     - 47
+     - 10,318 um2
    * - top
-     - 39 FIGURE?
-     - 624 FIGURE?
-     - 39 FIGURE?
-     - 8,562 um2 FIGURE?
+     - 40
+     - 640
+     - 40
+     - 8,782 um2
    * - block
-     - 227 FIGURE?
-     - 3,632 FIGURE?
-     - 227 FIGURE?
-     - 49,834 um2 FIGURE?
+     - 228
+     - 3,648
+     - 228
+     - 50,056 um2
 
 Each spare flop is a clock sink of the free-running tree and is in no scan
-chain; the STIL file lists the 227 FIGURE? apart from the chains. Every spare
-input is tied, so the timer reads the spares as constants: flat timing and the
-hand-off read-back count spare endpoints apart from unconstrained ones, and
-find none in any mode or corner. The grade's hand-off set holds each level's
-spare report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``) with the
-place of every spare and the clock leaf of every spare flop, which a metal fix
-on the chip starts from. No metal fix has used a spare, since the
-identification (next section) comes from the RTL, so every spare of both
-levels is free. The 1,000 MT/s grade has no spares.
+chain; the STIL file lists the 228 apart from the chains. Every spare input is
+tied, so the timer reads the spares as constants: flat timing and the hand-off
+read-back count spare endpoints apart from unconstrained ones, and find none
+in any mode or corner. The grade's hand-off set holds each level's spare
+report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``) with the place
+of every spare and the clock leaf of every spare flop, which a metal fix on
+the chip starts from. No metal fix has used a spare, since the identification
+(next section) comes from the RTL, so every spare of both levels is free. The
+1,000 MT/s grade has no spares.
 
 Identification
 --------------
