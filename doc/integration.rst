@@ -225,10 +225,10 @@ register, with only the top's port buffer and wire between that register and
 the die pin. The budget outside the macro is 2.8 ns in each direction (with
 a minimum of 0), counted from the mean clock arrival at the macro's
 registers (below). At sign-off the worst port slack over every mode and
-corner is +2.09 ns FIGURE? for setup at the outputs and +0.09 ns FIGURE? for
-hold at the fast corner. Flat timing with the four routed lanes gives the same
-budgets their worst slack of +0.014 ns FIGURE? for hold (shift, fast, control
-port) and no violating endpoint.
+corner is +1.63 ns for setup at the outputs and +0.09 ns for hold at the
+fast corner. Flat timing with the four routed lanes gives the same budgets
+their worst slack of +0.035 ns for hold (shift, fast, ``scan_in[18]``) and
+no violating endpoint.
 
 Clocks
 ------
@@ -266,17 +266,17 @@ typical corner applies inside).
      - flat, top registers (late, mean)
      - flat, lane registers (late, mean)
    * - slow (1.08 V, 125 °C)
-     - 2.515 FIGURE?
-     - 2.634 FIGURE?
-     - 2.645 FIGURE? to 2.658 FIGURE?
+     - 2.674
+     - 2.801
+     - 2.743 to 2.753
    * - typical (1.2 V, 25 °C)
-     - 1.655 FIGURE?
-     - FIGURE?
-     - FIGURE?
+     - 1.732
+     - 1.814
+     - 1.775 to 1.784
    * - fast (1.32 V, -40 °C)
-     - 1.179 FIGURE?
-     - 1.234 FIGURE?
-     - 1.239 FIGURE? to 1.248 FIGURE?
+     - 1.209
+     - 1.266
+     - 1.241 to 1.249
 
 The sign-off figure is the mean of the early and late arrivals at the top's
 own registers. The flat columns are late arrivals from ``make flat-timing``
@@ -291,12 +291,11 @@ The control port runs on ``ctrl_clk``, which the macro forwards from its
 internal control clock. The chip must clock the control port's master from
 ``ctrl_clk`` as it leaves the macro, because the control port has no clock
 input of its own and no synchronizer. The ``s_axi_*`` budgets are 7.2 ns
-outside the macro in each direction, counted from ``ctrl_clk`` at its pin,
-so the chip's wiring and the master's logic must fit in that. In flat timing
-``ctrl_clk`` leaves its pin 2.681 ns FIGURE? after a ``clk`` edge at the slow
-corner (late arrival), 0.047 ns FIGURE? after the top registers' mean, and
-1.223 ns FIGURE? after it at the fast corner, 0.011 ns FIGURE? before the
-mean.
+outside the macro in each direction, counted from ``ctrl_clk`` at its pin, so
+the chip's wiring and the master's logic must fit in that. In flat timing
+``ctrl_clk`` leaves its pin 2.875 ns after a ``clk`` edge at the slow corner
+(late arrival), 0.074 ns after the top registers' mean, and 1.265 ns after it
+at the fast corner, 0.001 ns before the mean.
 
 ``ctrl_clk`` keeps running through either reset and through both. Its phase
 is set once in the first core cycle after a core reset ends, which can
