@@ -356,21 +356,19 @@ Power
 The macro has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 the straps of the top's grid on TopMetal2, 2.2 um wide, running east to west
 across the whole die, VDD and VSS alternating with a pitch of 75.6 um for
-each net (120 FIGURE? shapes of VDD and 135 FIGURE? of VSS in the sign-off
-run). The chip
-connects its own grid to these straps from above or at their ends. Under
-them TopMetal1 straps feed the top's rails and land on the lanes' TopMetal1
-supply pins, and Metal5 straps cross the SRAMs' supply pins. The SRAMs'
-array supply is joined to ``VDD`` inside.
+each net (120 shapes of VDD and 135 of VSS in the sign-off run). The chip
+connects its own grid to these straps from above or at their ends. Under them
+TopMetal1 straps feed the top's rails and land on the lanes' TopMetal1 supply
+pins, and Metal5 straps cross the SRAMs' supply pins. The SRAMs' array supply
+is joined to ``VDD`` inside.
 
-The supply is nominally 1.2 V and the macro is timed at 1.08 V and 1.32 V.
-Of the 3% static IR drop allowed per rail, 2% is the lane's share and 1% the
+The supply is nominally 1.2 V and the macro is timed at 1.08 V and 1.32 V. Of
+the 3% static IR drop allowed per rail, 2% is the lane's share and 1% the
 top's, measured from the TopMetal2 pins with ideal supplies there. The
-sign-off runs give 0.11% FIGURE? in a lane and 0.65% FIGURE? at the top. The
-chip's drop up to the pins is outside that budget. With the workload run's
-activity at the typical corner the sign-off runs give 222.5 mW FIGURE? for the
-top, 206.9 mW FIGURE? of it in its six SRAMs, and 51.7 mW FIGURE? for each
-lane. These are estimates.
+sign-off runs give 0.13% in a lane and 0.64% at the top. The chip's drop up
+to the pins is outside that budget. With the workload run's activity at the
+typical corner the sign-off runs give 220.5 mW for the top, 204.9 mW of it in
+its four lanes, and 51.2 mW for each lane. These are estimates.
 
 At 1,066 MT/s the clocks of idle registers are gated. For the chip's power
 budget, each scenario of the bench gives, at the typical corner (the top's
@@ -383,35 +381,35 @@ figure includes its four lanes):
      - lane
      - top
    * - compare: PRBS compare on all lanes, map off
-     - 27.4 mW FIGURE?
-     - 119.2 mW FIGURE?
+     - 27.8 mW
+     - 120.8 mW
    * - sweep: two-cycle dwells with the map counting, the peak
-     - 52.3 mW FIGURE?
-     - 219.4 mW FIGURE?
+     - 52.8 mW
+     - 221.6 mW
    * - mbist: all 22 SRAMs marching
-     - 29.4 mW FIGURE?
-     - 137.7 mW FIGURE?
+     - 29.5 mW
+     - 138.0 mW
 
-Static IR drop at the sweep is 0.13% FIGURE? in a lane and 0.67% FIGURE? at
-the top. The spares add their leakage and the spare flops' clock pins, and
-the power check holds every scenario within 2% of release 1.3's figures.
-These too are estimates. The
+Static IR drop at the sweep is 0.17% in a lane and 0.69% at the top. The
+spares add their leakage and the spare flops' clock pins. The power check
+allows every scenario 2% above release 1.3's figures, and in the release 1.7
+run the lane's compare (+3.34%) and sweep (+2.10%) and the top's compare
+(+3.06%) exceed that, so the check fails there. These too are estimates. The
 SRAM figures rest on the kit's views, and the lane's own run shows almost no
 power in its SRAMs, so the macro's total is not stated here.
 
-The supply grids of both levels of both grades carry their highest DC current
-within the kit's limits (*Current density of the supply grids*, ``make
-em-check``). With the chip's feed over the whole TopMetal2 pins and each grid
-at its highest workload at the fast corner (1.32 V), the worst ratio of
-current to limit at 1,000 MT/s (344 mW FIGURE? for the top) is 0.68 FIGURE?,
-on Metal1 in a lane (0.57 FIGURE? on the rails). The TopVia2 cut that lands on
-a lane carries 3.8 mA FIGURE? of its 10 mA (0.38 FIGURE?), and the lane's
-TopMetal1 is at 0.11 FIGURE?. At 1,066 MT/s (272 mW FIGURE?) the same figures
-are 0.68 FIGURE?, 0.32 FIGURE? and 0.09 FIGURE?. If the chip fed each
-TopMetal2 strap from one end only, the busiest strap would carry
-10.5 mA FIGURE? (8.4 mA FIGURE? at 1,066 MT/s), 0.30 FIGURE? of its 35.2 mA
-limit. Signal nets are not checked for electromigration, since the kit's LEF
-gives no AC current limits.
+The supply grids of both levels of both grades carry their highest DC
+current within the kit's limits (*Current density of the supply grids*,
+``make em-check``). With the chip's feed over the whole TopMetal2 pins and
+each grid at its highest workload at the fast corner (1.32 V), the worst
+ratio of current to limit at 1,000 MT/s (338 mW for the top) is 0.73, on
+Metal1 in a lane (0.48 on the rails). The TopVia2 cut that lands on a lane
+carries 3.8 mA of its 10 mA (0.38), and the lane's TopMetal1 is at 0.11. At
+1,066 MT/s (275 mW) the same figures are 0.54, 0.32 and 0.09. If the chip
+fed each TopMetal2 strap from one end only, the busiest strap would carry
+10.3 mA (8.4 mA at 1,066 MT/s), 0.29 of its 35.2 mA limit. Signal nets are
+not checked for electromigration, since the kit's LEF gives no AC current
+limits.
 
 Antennas
 --------
