@@ -449,18 +449,17 @@ Test pins
      - out
      - chain c output, 0 while ``test_mode`` is 0
 
-The test pins are on the north edge. Shift runs at 50 MHz on ``clk`` with
-both resets held high, and the scan pins have a budget of 8 ns outside the
-macro. Capture also runs at the shift clock, since no at-speed capture mode
-is timed. In test mode all registers run on ``clk`` and the reset pins act
-directly. At placement each lane chain (0 to 15) holds 1,594 FIGURE? or
-1,595 FIGURE? flops and each top chain (16 to 19) 523 FIGURE? or 524 FIGURE?,
-and the routed chains hold the same counts; at 1,066 MT/s each lane chain
-holds 1,597 FIGURE? flops. In that grade
-``scan_en`` also opens every clock gate, so every flop shifts, and in capture
-the gates act as in function. The *Test notes* describe the chains, the shift and capture
-conditions and the STIL file with the cell order of each chain. SRAM
-contents are not kept through scan test.
+The test pins are on the north edge. Shift runs at 50 MHz on ``clk`` with both
+resets held high, and the scan pins have a budget of 8 ns outside the macro.
+Capture also runs at the shift clock, since no at-speed capture mode is timed.
+In test mode all registers run on ``clk`` and the reset pins act directly. At
+placement each lane chain (0 to 15) holds 1,594 or 1,595 flops and each top
+chain (16 to 19) 523 or 524, and the routed chains hold the same counts; at
+1,066 MT/s each lane chain holds 1,597 flops. In that grade ``scan_en`` also
+opens every clock gate, so every flop shifts, and in capture the gates act as
+in function. The *Test notes* describe the chains, the shift and capture
+conditions and the STIL file with the cell order of each chain. SRAM contents
+are not kept through scan test.
 
 Memory BIST
 -----------
@@ -502,7 +501,7 @@ BIST select guard. These limits stand:
   about 2 ns more than the functional path. In release 1.1 the top's worst
   setup slack at sign-off (+0.255 ns) was on that arc, and flat timing gave
   the same path +2.4 ns. The 1,066 MT/s grade's view leaves that one leg
-  out, and the top's path to a lane's ``rst_n`` has +2.208 ns FIGURE? there.
+  out, and the top's path to a lane's ``rst_n`` has +2.073 ns there.
 - For hold at an output with a reference pin, the layout tool's timer
   takes the reference's late arrival and the sign-off's timer its early
   arrival. Flat timing uses the first. In release 1.1 the control port's
@@ -510,14 +509,14 @@ BIST select guard. These limits stand:
   +0.086 ns at the sign-off of release 1.0. A chip STA with the stand-alone
   SDC should expect the figure of its own timer's convention.
 - In the 1,066 MT/s grade's mbist files, the memory BIST select (held at 1)
-  and ``scan_en`` (held at 0) hold 39 FIGURE? clock gates a lane shut: those
-  of the map banks' and the pattern SRAM's functional access registers,
-  224 FIGURE? a lane, which the BIST keeps off the SRAMs. These registers do
-  not clock in that mode, and a chip timing run lists 2,640 FIGURE? endpoints
-  of the four lanes as unconstrained (1,792 FIGURE? on those registers,
-  848 FIGURE? scan inputs fed only from them). They are expected; flat timing
-  and the hand-off read-back count them apart and find no other (*Stand-alone
-  constraints*, section Endpoints on held clocks).
+  and ``scan_en`` (held at 0) hold 39 clock gates a lane shut: those of the
+  map banks' and the pattern SRAM's functional access registers, 224 a lane,
+  which the BIST keeps off the SRAMs. These registers do not clock in that
+  mode, and a chip timing run lists 2,552 endpoints of the four lanes as
+  unconstrained (1,792 on those registers, 760 register inputs fed only from
+  them). They are expected; flat timing and the hand-off read-back count them
+  apart and find no other (*Stand-alone constraints*, section Endpoints on
+  held clocks).
 - Flat timing runs at the slow, typical and fast corners. The typical
   corner's SRAM views are the kit's typical ones, as at the other corners.
 - The strict antenna check of the merged GDS (the kit's deck, changed to
