@@ -612,20 +612,18 @@ bits [7:0] alone. Parts of release 1.6 read 0x4A582100.
 Test
 ~~~~
 
-The macro has 12 scan chains. Chains 4k to 4k + 3 are in lane k and hold
-1,597 FIGURE? flops each, and chains 8 to 11 are the top's, with 470 FIGURE?
-or 471 FIGURE? flops.
-The STIL file (``scan/bert_x16.stil``) gives their cell order and lists the
-spare flops apart, 47 a lane and one for each of the top's spare clusters.
-Shift and capture run
-as on ``bert``. Memory BIST tests the 12 SRAMs (five a lane and the top's
-two) from the control port, in at most 30,000 core cycles, with the register
-sequence of ``bert``. The fail bits of the absent lanes read 0.
+The macro has 12 scan chains. Chains 4k to 4k + 3 are in lane k and hold 1,597
+flops each, and chains 8 to 11 are the top's, with 470 or 471 flops. The STIL
+file (``scan/bert_x16.stil``) gives their cell order and lists the spare flops
+apart, 47 a lane and one for each of the top's spare clusters. Shift and
+capture run as on ``bert``. Memory BIST tests the 12 SRAMs (five a lane and
+the top's two) from the control port, in at most 30,000 core cycles, with the
+register sequence of ``bert``. The fail bits of the absent lanes read 0.
 
-The top carries spare clusters as the grade's top does, and each lane its
-752 FIGURE? spare cells. No metal fix has used any of them. The set holds
-each level's spare report (``spares/lane_spares.rpt``,
-``spares/bert_spares.rpt``), as the grade's does.
+The top carries spare clusters as the grade's top does, and each lane its 752
+spare cells. No metal fix has used any of them. The set holds each level's
+spare report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``), as the
+grade's does.
 
 Power
 ~~~~~
@@ -668,7 +666,7 @@ derivative's own and must not be mixed with those of ``bert``.
 Figures from the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the release run (``make signoff``).
+From the release 1.7 run (``make signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -676,23 +674,20 @@ From the release run (``make signoff``).
    * - figure
      - value
    * - sign-off of ``bert_x16`` and ``lane_1066``
-     - SIGNOFF PASS at both (30 FIGURE? checks each)
+     - SIGNOFF PASS at both (30 checks each)
    * - flat timing, worst setup and hold slack
-     - setup +0.585 ns FIGURE? (func, slow), hold +0.031 ns FIGURE? (shift,
-       fast)
+     - setup +0.656 ns (func, slow), hold +0.014 ns (shift, fast)
    * - insertion delay from ``clk``, slow and fast corners
-     - mean register arrival 2.884 ns FIGURE? (top), 2.823 FIGURE? and
-       2.829 ns FIGURE? (lanes) at the slow corner, 1.296 FIGURE?,
-       1.294 FIGURE? and 1.299 ns FIGURE? at the fast corner
+     - mean register arrival 3.222 ns (top), 3.268 and 3.262 ns (lanes) at
+       the slow corner, 1.444, 1.402 and 1.397 ns at the fast corner
    * - power at compare, sweep and mbist
-     - 62.40 FIGURE?, 112.68 FIGURE? and 76.92 mW FIGURE? (at most 65.7,
-       117.1 and 80.5)
+     - 63.61, 114.23 and 77.47 mW (at most 65.7, 117.1 and 80.5)
    * - static IR drop at the top, sweep
-     - 0.473% FIGURE?
+     - 0.196%
    * - current density, worst ratio to the limit
-     - 0.237 FIGURE? (a TopMetal2 strap fed at one end) at 114.6 mW FIGURE?,
-       sweep, fast corner
+     - 0.240 (a TopMetal2 strap fed at one end) at 141.7 mW, sweep, fast
+       corner
    * - memory BIST cycles (bench run mbist)
      - 5,142
    * - spare cells and clusters of the top
-     - 496 FIGURE? cells in 31 FIGURE? clusters (6,806 um2 FIGURE?)
+     - 480 cells in 30 clusters (6,586 um2)
