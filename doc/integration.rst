@@ -12,8 +12,8 @@ fixed at RTL freeze, and the locked goal on the die area (at most
 What each pin does is defined in the *Interface specification*, and where
 each pin sits in the *Pin order*. These notes cover what the chip team needs
 to place, connect, time and test the macro. Unless another run is named, a
-figure comes from the release run, the ``make signoff`` of a clean checkout
-that lays out and signs off every product.
+figure comes from the release 1.7 run, the ``make signoff`` of a clean
+checkout that lays out and signs off every product.
 
 Deliverables
 ------------
