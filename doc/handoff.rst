@@ -124,13 +124,13 @@ most four threads, most of it in the GDS comparison. The steps are:
   top's supply straps cross it. The supply pins ``VDD`` and ``VSS`` are the
   TopMetal2 straps.
 - Liberty. Each corner is written in a session of its own, because with
-  several corners loaded every view takes the slow corner's
-  clock-to-output and hides hold at the chip. The session reads the
-  functional constraints without driving cells (``constraints/bert/views.sdc``),
-  propagates the clocks, reads the sign-off run's parasitics of the corner
-  and runs ``write_timing_model``. The model gives ``clk`` the load of the
-  whole tree behind it, so that pin is set to the load of its own net
-  (0.018 FIGURE? to 0.020 pF FIGURE?).
+  several corners loaded every view takes the slow corner's clock-to-output
+  and hides hold at the chip. The session reads the functional constraints
+  without driving cells (``constraints/bert/views.sdc``), propagates the
+  clocks, reads the sign-off run's parasitics of the corner and runs
+  ``write_timing_model``. The model gives ``clk`` the load of the whole tree
+  behind it, so that pin is set to the load of its own net
+  (0.018 to 0.020 pF).
 - Netlists. ``write_verilog`` on each level's routed database, with and
   without ``-include_pwr_gnd``.
 - SPEF. We take the sign-off runs' parasitics rather than extract again.
@@ -195,12 +195,12 @@ the net that the flow wrote on it in the GDS. A via's shapes carry no net,
 so they count as the supply's only where they lie on the straps of ``VDD``
 or ``VSS``, and a TopVia2 cut only where straps of both metals cover it.
 
-The top's LEF, DEF and GDS agree on 1,002 pins and the lane's on 323. In
-the keep-out the GDS holds shapes on TopMetal1, TopVia2 and TopMetal2 only,
+The top's LEF, DEF and GDS agree on 1,002 pins and the lane's on 323. In the
+keep-out the GDS holds shapes on TopMetal1, TopVia2 and TopMetal2 only,
 besides the boundary, and each of them is a supply strap or a via between
-straps. The clock-to-output medians of the top's views are 3.81 FIGURE?,
-2.45 FIGURE? and 1.68 ns FIGURE? at the slow, typical and fast corners, and
-the lane's 1.71 FIGURE?, 1.11 FIGURE? and 0.77 ns FIGURE?.
+straps. The clock-to-output medians of the top's views are 3.67, 2.35 and
+1.62 ns at the slow, typical and fast corners, and the lane's 1.81, 1.16 and
+0.78 ns.
 
 Fault cases
 -----------
