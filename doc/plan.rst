@@ -7,7 +7,7 @@ compares what the PHY captures with the expected stream, counts errors per
 bit and delay tap, and trains the read delays. It is built in IHP SG13G2 at
 125 MHz as one hardened lane partition, placed four times (one per byte
 lane), under a top level that holds the shared control. The design holds
-about 109,700 FIGURE? cells (synthesis, make synth) and 22 SRAMs.
+about 109,700 cells (synthesis, make synth) and 22 SRAMs.
 
 Each lane compares 64 bits per core cycle, and the channel 256 bits per
 cycle, or 32 Gb/s. What is seen at the pins and registers is defined in the
@@ -625,7 +625,7 @@ build, as make check-floorplan measures them.
      - 2,204.64 x 684.18 um, origins at x = 20.16 um and y = 5.04, 694.26,
        1,393.56 and 2,082.78 um, on the 0.42 um Metal3 track grid
    * - lane utilization
-     - 61.42% FIGURE? at the floorplan, against 62% +/- 1 point
+     - 61.44% at the floorplan, against 62% +/- 1 point
    * - channels between lanes
      - 5.04, 15.12 and 5.04 um from the south, ``clk`` in the middle one
    * - west strip for the top's port buffers
@@ -769,13 +769,12 @@ Scan replaces all flops. There are 20 chains: four in each lane (ports
 connects lane k's chains straight to ``scan_in[4k+3:4k]`` and
 ``scan_out[4k+3:4k]``, and the top's chains to bits 19 to 16. Chains are
 stitched by location after a first global placement, balanced to within 10%
-of their level's mean length, and none ends on a synchronizer stage. The
-RTL declares the scan ports, ties ``scan_out`` to 0 and leaves ``scan_in``
-and ``scan_en`` unread, and the layout replaces that with the chains, with
+of their level's mean length, and none ends on a synchronizer stage. The RTL
+declares the scan ports, ties ``scan_out`` to 0 and leaves ``scan_in`` and
+``scan_en`` unread, and the layout replaces that with the chains, with
 ``scan_out`` gated by ``test_mode``. ``scan_en`` is buffered as a tree with
-at most 8 loads a net. At placement each lane chain holds 1,594 FIGURE? or
-1,595 FIGURE? flops and each top chain 523 FIGURE? or 524 FIGURE? (make
-check-floorplan).
+at most 8 loads a net. At placement each lane chain holds 1,594 or 1,595
+flops and each top chain 523 or 524 (make check-floorplan).
 
 ``test_mode`` changes three things:
 
@@ -925,13 +924,12 @@ The lane's core at 62% utilization is
    A_core = (A_cells + A_macros) / 0.62 + A_keepout + A_channels
 
 with A_macros = 150,102 + 4 x 57,521 = 380,185 um2, A_keepout = 62,500 um2
-and A_channels = 3 x 20 x 136.97 = 8,218 um2 for the bank channels. The
-lane is 179 rows of 3.78 um (676.62 um) with one row of margin above and
-below, and 1.92 um at each side for pin access, so it is 684.18 um high.
-The core width of 2,200.8 um was sized from an earlier netlist of 499,057
-um2 of standard cells. The current one, 491,205 um2 FIGURE? (synthesis, make
-synth), fills it to 61.42% FIGURE? at the floorplan, within the point
-allowed.
+and A_channels = 3 x 20 x 136.97 = 8,218 um2 for the bank channels. The lane
+is 179 rows of 3.78 um (676.62 um) with one row of margin above and below,
+and 1.92 um at each side for pin access, so it is 684.18 um high. The core
+width of 2,200.8 um was sized from an earlier netlist of 499,057 um2 of
+standard cells. The current one, 491,624 um2 (synthesis, make synth), fills
+it to 61.44% at the floorplan, within the point allowed.
 
 The die then follows from the lane column, the spine and the band:
 
