@@ -2585,10 +2585,10 @@ Timing classes of the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A gate's clock pin sees the clock ahead of its registers by the subtree
-below it (up to 0.58 ns FIGURE? in the top and 0.52 ns FIGURE? in the lane),
-so its enable has that much less of the cycle. The enables are checked as a
-class of the flat timing of their own (``clock_gates``) at the slow, typical
-and fast corners, and each release run records their figures.
+below it (up to 0.49 ns in the top and 0.52 ns in the lane), so its enable
+has that much less of the cycle. The enables are checked as a class of the
+flat timing of their own (``clock_gates``) at the slow, typical and fast
+corners, and each release run records their figures.
 
 In the mbist mode, the BIST select and ``scan_en`` hold 39 FIGURE? gates a
 lane shut (the functional access registers of the map banks and the pattern
