@@ -2590,9 +2590,9 @@ has that much less of the cycle. The enables are checked as a class of the
 flat timing of their own (``clock_gates``) at the slow, typical and fast
 corners, and each release run records their figures.
 
-In the mbist mode, the BIST select and ``scan_en`` hold 39 FIGURE? gates a
-lane shut (the functional access registers of the map banks and the pattern
-SRAM, which the BIST keeps off the SRAMs), so their 224 FIGURE? registers a
-lane do not clock there. Flat timing and the hand-off read-back count their
-endpoints apart from unconstrained ones (*Stand-alone constraints*, section
-Endpoints on held clocks); no gate is held in the func or shift mode.
+In the mbist mode, the BIST select and ``scan_en`` hold 39 gates a lane shut
+(the functional access registers of the map banks and the pattern SRAM,
+which the BIST keeps off the SRAMs), so their 224 registers a lane do not
+clock there. Flat timing and the hand-off read-back count their endpoints
+apart from unconstrained ones (*Stand-alone constraints*, section Endpoints
+on held clocks); no gate is held in the func or shift mode.
