@@ -12,8 +12,8 @@ fixed at RTL freeze, and the locked goal on the die area (at most
 What each pin does is defined in the *Interface specification*, and where
 each pin sits in the *Pin order*. These notes cover what the chip team needs
 to place, connect, time and test the macro. Unless another run is named, a
-figure comes from the release run, the ``make signoff`` of a clean checkout
-that lays out and signs off every product.
+figure comes from the release 1.7 run, the ``make signoff`` of a clean
+checkout that lays out and signs off every product.
 
 Deliverables
 ------------
@@ -129,31 +129,31 @@ and no function, and the chip sees them only in these figures:
      - spare flops
      - area
    * - lane (each of four)
-     - 47 FIGURE?
-     - 752 FIGURE?
-     - 47 FIGURE?
-     - 10,318 um2 FIGURE?
+     - 47
+     - 752
+     - 47
+     - 10,318 um2
    * - top
-     - 39 FIGURE?
-     - 624 FIGURE?
-     - 39 FIGURE?
-     - 8,562 um2 FIGURE?
+     - 40
+     - 640
+     - 40
+     - 8,782 um2
    * - block
-     - 227 FIGURE?
-     - 3,632 FIGURE?
-     - 227 FIGURE?
-     - 49,834 um2 FIGURE?
+     - 228
+     - 3,648
+     - 228
+     - 50,056 um2
 
 Each spare flop is a clock sink of the free-running tree and is in no scan
-chain; the STIL file lists the 227 FIGURE? apart from the chains. Every spare
-input is tied, so the timer reads the spares as constants: flat timing and the
-hand-off read-back count spare endpoints apart from unconstrained ones, and
-find none in any mode or corner. The grade's hand-off set holds each level's
-spare report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``) with the
-place of every spare and the clock leaf of every spare flop, which a metal fix
-on the chip starts from. No metal fix has used a spare, since the
-identification (next section) comes from the RTL, so every spare of both
-levels is free. The 1,000 MT/s grade has no spares.
+chain; the STIL file lists the 228 apart from the chains. Every spare input is
+tied, so the timer reads the spares as constants: flat timing and the hand-off
+read-back count spare endpoints apart from unconstrained ones, and find none
+in any mode or corner. The grade's hand-off set holds each level's spare
+report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``) with the place
+of every spare and the clock leaf of every spare flop, which a metal fix on
+the chip starts from. No metal fix has used a spare, since the identification
+(next section) comes from the RTL, so every spare of both levels is free. The
+1,000 MT/s grade has no spares.
 
 Identification
 --------------
@@ -225,10 +225,10 @@ register, with only the top's port buffer and wire between that register and
 the die pin. The budget outside the macro is 2.8 ns in each direction (with
 a minimum of 0), counted from the mean clock arrival at the macro's
 registers (below). At sign-off the worst port slack over every mode and
-corner is +2.09 ns FIGURE? for setup at the outputs and +0.09 ns FIGURE? for
-hold at the fast corner. Flat timing with the four routed lanes gives the same
-budgets their worst slack of +0.014 ns FIGURE? for hold (shift, fast, control
-port) and no violating endpoint.
+corner is +1.63 ns for setup at the outputs and +0.09 ns for hold at the
+fast corner. Flat timing with the four routed lanes gives the same budgets
+their worst slack of +0.035 ns for hold (shift, fast, ``scan_in[18]``) and
+no violating endpoint.
 
 Clocks
 ------
@@ -266,17 +266,17 @@ typical corner applies inside).
      - flat, top registers (late, mean)
      - flat, lane registers (late, mean)
    * - slow (1.08 V, 125 °C)
-     - 2.515 FIGURE?
-     - 2.634 FIGURE?
-     - 2.645 FIGURE? to 2.658 FIGURE?
+     - 2.674
+     - 2.801
+     - 2.743 to 2.753
    * - typical (1.2 V, 25 °C)
-     - 1.655 FIGURE?
-     - FIGURE?
-     - FIGURE?
+     - 1.732
+     - 1.814
+     - 1.775 to 1.784
    * - fast (1.32 V, -40 °C)
-     - 1.179 FIGURE?
-     - 1.234 FIGURE?
-     - 1.239 FIGURE? to 1.248 FIGURE?
+     - 1.209
+     - 1.266
+     - 1.241 to 1.249
 
 The sign-off figure is the mean of the early and late arrivals at the top's
 own registers. The flat columns are late arrivals from ``make flat-timing``
@@ -291,12 +291,11 @@ The control port runs on ``ctrl_clk``, which the macro forwards from its
 internal control clock. The chip must clock the control port's master from
 ``ctrl_clk`` as it leaves the macro, because the control port has no clock
 input of its own and no synchronizer. The ``s_axi_*`` budgets are 7.2 ns
-outside the macro in each direction, counted from ``ctrl_clk`` at its pin,
-so the chip's wiring and the master's logic must fit in that. In flat timing
-``ctrl_clk`` leaves its pin 2.681 ns FIGURE? after a ``clk`` edge at the slow
-corner (late arrival), 0.047 ns FIGURE? after the top registers' mean, and
-1.223 ns FIGURE? after it at the fast corner, 0.011 ns FIGURE? before the
-mean.
+outside the macro in each direction, counted from ``ctrl_clk`` at its pin, so
+the chip's wiring and the master's logic must fit in that. In flat timing
+``ctrl_clk`` leaves its pin 2.875 ns after a ``clk`` edge at the slow corner
+(late arrival), 0.074 ns after the top registers' mean, and 1.265 ns after it
+at the fast corner, 0.001 ns before the mean.
 
 ``ctrl_clk`` keeps running through either reset and through both. Its phase
 is set once in the first core cycle after a core reset ends, which can
@@ -357,21 +356,19 @@ Power
 The macro has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 the straps of the top's grid on TopMetal2, 2.2 um wide, running east to west
 across the whole die, VDD and VSS alternating with a pitch of 75.6 um for
-each net (120 FIGURE? shapes of VDD and 135 FIGURE? of VSS in the sign-off
-run). The chip
-connects its own grid to these straps from above or at their ends. Under
-them TopMetal1 straps feed the top's rails and land on the lanes' TopMetal1
-supply pins, and Metal5 straps cross the SRAMs' supply pins. The SRAMs'
-array supply is joined to ``VDD`` inside.
+each net (120 shapes of VDD and 135 of VSS in the sign-off run). The chip
+connects its own grid to these straps from above or at their ends. Under them
+TopMetal1 straps feed the top's rails and land on the lanes' TopMetal1 supply
+pins, and Metal5 straps cross the SRAMs' supply pins. The SRAMs' array supply
+is joined to ``VDD`` inside.
 
-The supply is nominally 1.2 V and the macro is timed at 1.08 V and 1.32 V.
-Of the 3% static IR drop allowed per rail, 2% is the lane's share and 1% the
+The supply is nominally 1.2 V and the macro is timed at 1.08 V and 1.32 V. Of
+the 3% static IR drop allowed per rail, 2% is the lane's share and 1% the
 top's, measured from the TopMetal2 pins with ideal supplies there. The
-sign-off runs give 0.11% FIGURE? in a lane and 0.65% FIGURE? at the top. The
-chip's drop up to the pins is outside that budget. With the workload run's
-activity at the typical corner the sign-off runs give 222.5 mW FIGURE? for the
-top, 206.9 mW FIGURE? of it in its six SRAMs, and 51.7 mW FIGURE? for each
-lane. These are estimates.
+sign-off runs give 0.13% in a lane and 0.64% at the top. The chip's drop up
+to the pins is outside that budget. With the workload run's activity at the
+typical corner the sign-off runs give 220.5 mW for the top, 204.9 mW of it in
+its four lanes, and 51.2 mW for each lane. These are estimates.
 
 At 1,066 MT/s the clocks of idle registers are gated. For the chip's power
 budget, each scenario of the bench gives, at the typical corner (the top's
@@ -384,35 +381,35 @@ figure includes its four lanes):
      - lane
      - top
    * - compare: PRBS compare on all lanes, map off
-     - 27.4 mW FIGURE?
-     - 119.2 mW FIGURE?
+     - 27.8 mW
+     - 120.8 mW
    * - sweep: two-cycle dwells with the map counting, the peak
-     - 52.3 mW FIGURE?
-     - 219.4 mW FIGURE?
+     - 52.8 mW
+     - 221.6 mW
    * - mbist: all 22 SRAMs marching
-     - 29.4 mW FIGURE?
-     - 137.7 mW FIGURE?
+     - 29.5 mW
+     - 138.0 mW
 
-Static IR drop at the sweep is 0.13% FIGURE? in a lane and 0.67% FIGURE? at
-the top. The spares add their leakage and the spare flops' clock pins, and
-the power check holds every scenario within 2% of release 1.3's figures.
-These too are estimates. The
+Static IR drop at the sweep is 0.17% in a lane and 0.69% at the top. The
+spares add their leakage and the spare flops' clock pins. The power check
+allows every scenario 2% above release 1.3's figures, and in the release 1.7
+run the lane's compare (+3.34%) and sweep (+2.10%) and the top's compare
+(+3.06%) exceed that, so the check fails there. These too are estimates. The
 SRAM figures rest on the kit's views, and the lane's own run shows almost no
 power in its SRAMs, so the macro's total is not stated here.
 
-The supply grids of both levels of both grades carry their highest DC current
-within the kit's limits (*Current density of the supply grids*, ``make
-em-check``). With the chip's feed over the whole TopMetal2 pins and each grid
-at its highest workload at the fast corner (1.32 V), the worst ratio of
-current to limit at 1,000 MT/s (344 mW FIGURE? for the top) is 0.68 FIGURE?,
-on Metal1 in a lane (0.57 FIGURE? on the rails). The TopVia2 cut that lands on
-a lane carries 3.8 mA FIGURE? of its 10 mA (0.38 FIGURE?), and the lane's
-TopMetal1 is at 0.11 FIGURE?. At 1,066 MT/s (272 mW FIGURE?) the same figures
-are 0.68 FIGURE?, 0.32 FIGURE? and 0.09 FIGURE?. If the chip fed each
-TopMetal2 strap from one end only, the busiest strap would carry
-10.5 mA FIGURE? (8.4 mA FIGURE? at 1,066 MT/s), 0.30 FIGURE? of its 35.2 mA
-limit. Signal nets are not checked for electromigration, since the kit's LEF
-gives no AC current limits.
+The supply grids of both levels of both grades carry their highest DC
+current within the kit's limits (*Current density of the supply grids*,
+``make em-check``). With the chip's feed over the whole TopMetal2 pins and
+each grid at its highest workload at the fast corner (1.32 V), the worst
+ratio of current to limit at 1,000 MT/s (338 mW for the top) is 0.73, on
+Metal1 in a lane (0.48 on the rails). The TopVia2 cut that lands on a lane
+carries 3.8 mA of its 10 mA (0.38), and the lane's TopMetal1 is at 0.11. At
+1,066 MT/s (275 mW) the same figures are 0.54, 0.32 and 0.09. If the chip
+fed each TopMetal2 strap from one end only, the busiest strap would carry
+10.3 mA (8.4 mA at 1,066 MT/s), 0.29 of its 35.2 mA limit. Signal nets are
+not checked for electromigration, since the kit's LEF gives no AC current
+limits.
 
 Antennas
 --------
@@ -452,18 +449,17 @@ Test pins
      - out
      - chain c output, 0 while ``test_mode`` is 0
 
-The test pins are on the north edge. Shift runs at 50 MHz on ``clk`` with
-both resets held high, and the scan pins have a budget of 8 ns outside the
-macro. Capture also runs at the shift clock, since no at-speed capture mode
-is timed. In test mode all registers run on ``clk`` and the reset pins act
-directly. At placement each lane chain (0 to 15) holds 1,594 FIGURE? or
-1,595 FIGURE? flops and each top chain (16 to 19) 523 FIGURE? or 524 FIGURE?,
-and the routed chains hold the same counts; at 1,066 MT/s each lane chain
-holds 1,597 FIGURE? flops. In that grade
-``scan_en`` also opens every clock gate, so every flop shifts, and in capture
-the gates act as in function. The *Test notes* describe the chains, the shift and capture
-conditions and the STIL file with the cell order of each chain. SRAM
-contents are not kept through scan test.
+The test pins are on the north edge. Shift runs at 50 MHz on ``clk`` with both
+resets held high, and the scan pins have a budget of 8 ns outside the macro.
+Capture also runs at the shift clock, since no at-speed capture mode is timed.
+In test mode all registers run on ``clk`` and the reset pins act directly. At
+placement each lane chain (0 to 15) holds 1,594 or 1,595 flops and each top
+chain (16 to 19) 523 or 524, and the routed chains hold the same counts; at
+1,066 MT/s each lane chain holds 1,597 flops. In that grade ``scan_en`` also
+opens every clock gate, so every flop shifts, and in capture the gates act as
+in function. The *Test notes* describe the chains, the shift and capture
+conditions and the STIL file with the cell order of each chain. SRAM contents
+are not kept through scan test.
 
 Memory BIST
 -----------
@@ -505,7 +501,7 @@ BIST select guard. These limits stand:
   about 2 ns more than the functional path. In release 1.1 the top's worst
   setup slack at sign-off (+0.255 ns) was on that arc, and flat timing gave
   the same path +2.4 ns. The 1,066 MT/s grade's view leaves that one leg
-  out, and the top's path to a lane's ``rst_n`` has +2.208 ns FIGURE? there.
+  out, and the top's path to a lane's ``rst_n`` has +2.073 ns there.
 - For hold at an output with a reference pin, the layout tool's timer
   takes the reference's late arrival and the sign-off's timer its early
   arrival. Flat timing uses the first. In release 1.1 the control port's
@@ -513,14 +509,14 @@ BIST select guard. These limits stand:
   +0.086 ns at the sign-off of release 1.0. A chip STA with the stand-alone
   SDC should expect the figure of its own timer's convention.
 - In the 1,066 MT/s grade's mbist files, the memory BIST select (held at 1)
-  and ``scan_en`` (held at 0) hold 39 FIGURE? clock gates a lane shut: those
-  of the map banks' and the pattern SRAM's functional access registers,
-  224 FIGURE? a lane, which the BIST keeps off the SRAMs. These registers do
-  not clock in that mode, and a chip timing run lists 2,640 FIGURE? endpoints
-  of the four lanes as unconstrained (1,792 FIGURE? on those registers,
-  848 FIGURE? scan inputs fed only from them). They are expected; flat timing
-  and the hand-off read-back count them apart and find no other (*Stand-alone
-  constraints*, section Endpoints on held clocks).
+  and ``scan_en`` (held at 0) hold 39 clock gates a lane shut: those of the
+  map banks' and the pattern SRAM's functional access registers, 224 a lane,
+  which the BIST keeps off the SRAMs. These registers do not clock in that
+  mode, and a chip timing run lists 2,552 endpoints of the four lanes as
+  unconstrained (1,792 on those registers, 760 register inputs fed only from
+  them). They are expected; flat timing and the hand-off read-back count them
+  apart and find no other (*Stand-alone constraints*, section Endpoints on
+  held clocks).
 - Flat timing runs at the slow, typical and fast corners. The typical
   corner's SRAM views are the kit's typical ones, as at the other corners.
 - The strict antenna check of the merged GDS (the kit's deck, changed to
@@ -616,20 +612,18 @@ bits [7:0] alone. Parts of release 1.6 read 0x4A582100.
 Test
 ~~~~
 
-The macro has 12 scan chains. Chains 4k to 4k + 3 are in lane k and hold
-1,597 FIGURE? flops each, and chains 8 to 11 are the top's, with 470 FIGURE?
-or 471 FIGURE? flops.
-The STIL file (``scan/bert_x16.stil``) gives their cell order and lists the
-spare flops apart, 47 a lane and one for each of the top's spare clusters.
-Shift and capture run
-as on ``bert``. Memory BIST tests the 12 SRAMs (five a lane and the top's
-two) from the control port, in at most 30,000 core cycles, with the register
-sequence of ``bert``. The fail bits of the absent lanes read 0.
+The macro has 12 scan chains. Chains 4k to 4k + 3 are in lane k and hold 1,597
+flops each, and chains 8 to 11 are the top's, with 470 or 471 flops. The STIL
+file (``scan/bert_x16.stil``) gives their cell order and lists the spare flops
+apart, 47 a lane and one for each of the top's spare clusters. Shift and
+capture run as on ``bert``. Memory BIST tests the 12 SRAMs (five a lane and
+the top's two) from the control port, in at most 30,000 core cycles, with the
+register sequence of ``bert``. The fail bits of the absent lanes read 0.
 
-The top carries spare clusters as the grade's top does, and each lane its
-752 FIGURE? spare cells. No metal fix has used any of them. The set holds
-each level's spare report (``spares/lane_spares.rpt``,
-``spares/bert_spares.rpt``), as the grade's does.
+The top carries spare clusters as the grade's top does, and each lane its 752
+spare cells. No metal fix has used any of them. The set holds each level's
+spare report (``spares/lane_spares.rpt``, ``spares/bert_spares.rpt``), as the
+grade's does.
 
 Power
 ~~~~~
@@ -672,7 +666,7 @@ derivative's own and must not be mixed with those of ``bert``.
 Figures from the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the release run (``make signoff``).
+From the release 1.7 run (``make signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -680,23 +674,20 @@ From the release run (``make signoff``).
    * - figure
      - value
    * - sign-off of ``bert_x16`` and ``lane_1066``
-     - SIGNOFF PASS at both (30 FIGURE? checks each)
+     - SIGNOFF PASS at both (30 checks each)
    * - flat timing, worst setup and hold slack
-     - setup +0.585 ns FIGURE? (func, slow), hold +0.031 ns FIGURE? (shift,
-       fast)
+     - setup +0.656 ns (func, slow), hold +0.014 ns (shift, fast)
    * - insertion delay from ``clk``, slow and fast corners
-     - mean register arrival 2.884 ns FIGURE? (top), 2.823 FIGURE? and
-       2.829 ns FIGURE? (lanes) at the slow corner, 1.296 FIGURE?,
-       1.294 FIGURE? and 1.299 ns FIGURE? at the fast corner
+     - mean register arrival 3.222 ns (top), 3.268 and 3.262 ns (lanes) at
+       the slow corner, 1.444, 1.402 and 1.397 ns at the fast corner
    * - power at compare, sweep and mbist
-     - 62.40 FIGURE?, 112.68 FIGURE? and 76.92 mW FIGURE? (at most 65.7,
-       117.1 and 80.5)
+     - 63.61, 114.23 and 77.47 mW (at most 65.7, 117.1 and 80.5)
    * - static IR drop at the top, sweep
-     - 0.473% FIGURE?
+     - 0.196%
    * - current density, worst ratio to the limit
-     - 0.237 FIGURE? (a TopMetal2 strap fed at one end) at 114.6 mW FIGURE?,
-       sweep, fast corner
+     - 0.240 (a TopMetal2 strap fed at one end) at 141.7 mW, sweep, fast
+       corner
    * - memory BIST cycles (bench run mbist)
      - 5,142
    * - spare cells and clusters of the top
-     - 496 FIGURE? cells in 31 FIGURE? clusters (6,806 um2 FIGURE?)
+     - 480 cells in 30 clusters (6,586 um2)
