@@ -11,7 +11,7 @@ cut a via, joins TopMetal2 to the top's TopMetal1 and to the lanes' TopMetal1
 pins. We checked the DC current density of both nets at both levels of both
 grades against the kit's limits, with each grid drawing the highest current
 of its workloads at the fast corner. All four grids pass, with the worst
-ratio of current to limit at 0.68 FIGURE?.
+ratio of current to limit at 0.73.
 
 Limits
 ------
@@ -121,7 +121,7 @@ again the highest.
      - 64.46 mW FIGURE?
    * - sweep
      - 51,388 to 51,908 ns of the map run
-     - 80.97 mW FIGURE?
+     - 79.40 mW
    * - mbist
      - 21,660 to 62,756 ns of the mbist run
      - 67.65 mW FIGURE?
@@ -133,7 +133,7 @@ and 275.9 mW FIGURE? for the top (16.28 mW FIGURE? in the top's logic),
 against 271.5 mW for release 1.2's top in the sweep (289.57 mW at 7.5 ns)
 scaled to 8 ns. These runs take 464 s FIGURE? side by side.
 
-.. list-table:: Grids and their power
+.. list-table:: Grids and their power, release 1.7 run
    :header-rows: 1
 
    * - grid
@@ -143,28 +143,28 @@ scaled to 8 ns. These runs take 464 s FIGURE? side by side.
    * - lane, 1,000 MT/s
      - the grade's routed lane
      - sweep at 8 ns
-     - 80.97 mW FIGURE?
+     - 79.40 mW
    * - top, 1,000 MT/s
      - the grade's routed top
      - sweep at 8 ns
-     - 344.12 mW FIGURE? (20.25 mW FIGURE? in the top's logic)
+     - 337.65 mW (20.07 mW in the top's logic)
    * - lane, 1,066 MT/s
      - the grade's routed lane
      - sweep at 7.5 ns
-     - 64.95 mW FIGURE?
+     - 65.58 mW
    * - top, 1,066 MT/s
      - the grade's routed top
      - sweep at 7.5 ns
-     - 272.35 mW FIGURE? (12.56 mW FIGURE? in the top's logic)
+     - 274.99 mW (12.68 mW in the top's logic)
 
 Results
 -------
 
 ``make em-check`` reads the routed layout of every level as the flow leaves
 it (the ``base`` variant) with the level's sign-off design description and
-netlist. The figures come from the release run, in which the check runs
-beside the sign-off runs and takes 1,042 s FIGURE?. Each cell gives the worst
-ratio of current to limit over VDD, VSS and, in a lane, the four feeds.
+netlist. The figures come from the release 1.7 run, in which the check runs
+beside the sign-off runs and takes 1,053 s. Each cell gives the worst ratio
+of current to limit over VDD, VSS and, in a lane, the four feeds.
 
 .. list-table:: Worst ratio of current to limit by layer
    :header-rows: 1
@@ -175,71 +175,73 @@ ratio of current to limit over VDD, VSS and, in a lane, the four feeds.
      - lane, 1,066
      - top, 1,066
    * - Metal1 rails
-     - 0.565 FIGURE?
-     - 0.196 FIGURE?
-     - 0.544 FIGURE?
-     - 0.181 FIGURE?
+     - 0.476
+     - 0.161
+     - 0.474
+     - 0.147
    * - Metal1 at cell pins
-     - 0.677 FIGURE?
-     - 0.169 FIGURE?
-     - 0.676 FIGURE?
-     - 0.286 FIGURE?
+     - 0.733
+     - 0.186
+     - 0.544
+     - 0.205
    * - Via1 to Via4
-     - 0.078 FIGURE?
-     - 0.047 FIGURE?
-     - 0.063 FIGURE?
-     - 0.040 FIGURE?
+     - 0.069
+     - 0.042
+     - 0.074
+     - 0.043
    * - Metal4 (SRAM pins)
-     - 0.022 FIGURE?
-     - 0.001 FIGURE?
-     - 0.021 FIGURE?
-     - 0.001 FIGURE?
+     - 0.022
+     - 0.001
+     - 0.021
+     - 0.001
    * - Metal5
-     - 0.042 FIGURE?
-     - 0.002 FIGURE?
-     - 0.037 FIGURE?
-     - 0.001 FIGURE?
+     - 0.042
+     - 0.002
+     - 0.037
+     - 0.001
    * - TopVia1
-     - 0.087 FIGURE?
-     - 0.033 FIGURE?
-     - 0.066 FIGURE?
-     - 0.029 FIGURE?
+     - 0.086
+     - 0.030
+     - 0.068
+     - 0.031
    * - TopMetal1
-     - 0.107 FIGURE?
-     - 0.007 FIGURE?
-     - 0.087 FIGURE?
-     - 0.005 FIGURE?
+     - 0.106
+     - 0.008
+     - 0.088
+     - 0.004
    * - TopMetal1 (lane pins in the top)
      - 
-     - 0.020 FIGURE?
+     - 0.020
      - 
-     - 0.016 FIGURE?
+     - 0.016
    * - TopVia2
-     - 0.384 FIGURE? (landings)
-     - 0.036 FIGURE?
-     - 0.319 FIGURE? (landings)
-     - 0.028 FIGURE?
+     - 0.380 (landings)
+     - 0.035
+     - 0.325 (landings)
+     - 0.029
    * - TopMetal2, fed over its pins
      - 
-     - 0.000 FIGURE?
+     - 0.000
      - 
-     - 0.000 FIGURE?
+     - 0.000
    * - TopMetal2, each strap fed at one end
      - 
-     - 0.298 FIGURE?
+     - 0.293
      - 
-     - 0.237 FIGURE?
+     - 0.240
 
 The lanes' worst spots lie at the south-east corner of map bank 3's SRAM, on
 VSS. The TopMetal1 strap at x = 1,981.12 um takes the SRAM's current from
-its Metal5 straps, its landing at y = 541.54 um carries 3.84 mA FIGURE? in
-the 1,000 MT/s lane (3.19 mA FIGURE? at 1,066 MT/s) through one TopVia2 cut,
-and the rails east of the strap (y = 480 to 503 um) carry up to
-0.25 mA FIGURE?. In the tops the busiest TopMetal2 strap is VSS at
-y = 697.78 um, along the south edge of lane 1, with 10.5 mA FIGURE?
-(8.4 mA FIGURE? at 1,066 MT/s) if it were fed from one end. The
-1,066 MT/s grade's figures lie below the 1,000 MT/s grade's, since clock
-gating takes about a fifth off the lane's power.
+its Metal5 straps, its landing at y = 541.54 um carries 3.80 mA in the
+1,000 MT/s lane (3.25 mA at 1,066 MT/s) through one TopVia2 cut, and the
+rails east of the strap (y = 480 to 503 um) carry up to 0.21 mA. The
+1,000 MT/s lane's worst rail, with 0.21 mA as well, lies elsewhere
+(x = 1,177.92 um, y = 230.58 um, fed at lane 3's landings). In the tops the
+busiest TopMetal2 strap is VSS at y = 697.78 um, along the south edge of
+lane 1, with 10.3 mA (8.4 mA at 1,066 MT/s) if it were fed from one end.
+Clock gating takes about a sixth off the lane's power, so most of the
+1,066 MT/s grade's figures lie below the 1,000 MT/s grade's. Via1 to Via4 at
+both levels and the top's cell pins and TopVia1 lie slightly above them.
 
 The report is ``build/em/em.rpt``. Each grid's solver runs are in
 ``build/em/GRID``, and the power runs in ``build/em/power``.
