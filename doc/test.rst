@@ -2,15 +2,15 @@ Test notes
 ==========
 
 japonica-BERT is tested in two parts. Scan covers the logic, and every one
-of the design's 27,602 FIGURE? flops is a mux-D scan flop (``sg13g2_sdfrbpq``)
-on one of 20 chains, 16 of them in the four lanes and 4 at the top. Memory BIST
+of the design's 27,602 flops is a mux-D scan flop (``sg13g2_sdfrbpq``) on one
+of 20 chains, 16 of them in the four lanes and 4 at the top. Memory BIST
 covers the 22 SRAMs, each with a March C- engine of its own, and is started
 and read from the control port. Scan runs with ``test_mode`` = 1. BIST runs
 in functional mode (``test_mode`` = 0, ``scan_en`` = 0) at 125 MHz.
 
 The chain figures are the 1,000 MT/s grade's unless a section gives the
 other grade's. They come from the routed netlists of both levels in the
-release run, as ``make handoff-scan`` traces them and ``make scan-sim``
+release 1.7 run, as ``make handoff-scan`` traces them and ``make scan-sim``
 shifts through them. The BIST figures come from the bench's mbist run.
 
 Scan
@@ -85,48 +85,47 @@ lanes, because they are one layout. The top wires chain c of lane k to
      - lane k (k = 0 to 3), chain 0
      - ``scan_in[4k]``
      - ``scan_out[4k]``
-     - 1,594 FIGURE?
+     - 1,594
    * - 4k + 1
      - lane k, chain 1
      - ``scan_in[4k+1]``
      - ``scan_out[4k+1]``
-     - 1,594 FIGURE?
+     - 1,594
    * - 4k + 2
      - lane k, chain 2
      - ``scan_in[4k+2]``
      - ``scan_out[4k+2]``
-     - 1,594 FIGURE?
+     - 1,594
    * - 4k + 3
      - lane k, chain 3
      - ``scan_in[4k+3]``
      - ``scan_out[4k+3]``
-     - 1,595 FIGURE?
+     - 1,595
    * - 16
      - top
      - ``scan_in[16]``
      - ``scan_out[16]``
-     - 523 FIGURE?
+     - 523
    * - 17
      - top
      - ``scan_in[17]``
      - ``scan_out[17]``
-     - 524 FIGURE?
+     - 524
    * - 18
      - top
      - ``scan_in[18]``
      - ``scan_out[18]``
-     - 523 FIGURE?
+     - 523
    * - 19
      - top
      - ``scan_in[19]``
      - ``scan_out[19]``
-     - 524 FIGURE?
+     - 524
 
-A lane holds 6,377 FIGURE? flops and the top 2,094 FIGURE?, 27,602 FIGURE? in
-all. The chains are stitched by location after a first placement, and every
-chain is within 10% of its level's mean length. No chain ends on a reset
-synchronizer stage. A full load or unload takes 1,595 FIGURE? shift cycles,
-31.9 us FIGURE? at 50 MHz.
+A lane holds 6,377 flops and the top 2,094, 27,602 in all. The chains are
+stitched by location after a first placement, and every chain is within 10%
+of its level's mean length. No chain ends on a reset synchronizer stage. A
+full load or unload takes 1,595 shift cycles, 31.9 us at 50 MHz.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -144,7 +143,7 @@ and an output is valid 12 ns after it. The scan description uses a 20 ns
 cycle in which inputs change at 0 ns, ``scan_out`` is strobed at 10 ns and
 ``clk`` rises at 12 ns. That meets both budgets for any insertion delay of
 the clock up to 6 ns. Flat timing of the shift mode gives an insertion
-delay of 2.0 FIGURE? to 2.5 ns FIGURE? at the slow corner.
+delay of 2.4 to 2.9 ns at the slow corner.
 
 Capture pulses ``clk`` with ``scan_en`` = 0 and ``test_mode`` still at 1.
 No mode is timed for capture itself. Capture runs at the shift clock on the
@@ -156,8 +155,8 @@ Clock gates of the 1,066 MT/s grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 1,066 MT/s grade's registers sit behind clock gates of the kit's
-``sg13g2_slgcp_1`` (871 FIGURE? in each lane and 270 FIGURE? in the top,
-besides the control clock gate), whose test enable is ``scan_en``.
+``sg13g2_slgcp_1`` (872 in each lane and 304 in the top, besides the control
+clock gate), whose test enable is ``scan_en``.
 
 - With ``scan_en`` = 1 every gate is open, so every flop shifts on every
   edge of ``clk``, gated or not.
@@ -169,20 +168,19 @@ besides the control clock gate), whose test enable is ``scan_en``.
   logic.
 - The gate's latch is no scan cell and is on no chain.
 
-A lane of this grade holds 6,388 FIGURE? flops, in four chains of
-1,597 FIGURE?, and the top 2,094 FIGURE? in four chains of 523 FIGURE? or
-524 FIGURE?. A full load or unload takes 1,597 FIGURE? shift cycles.
+A lane of this grade holds 6,388 flops, in four chains of 1,597, and the top
+2,094 in four chains of 523 or 524. A full load or unload takes 1,597 shift
+cycles.
 
-The grade also holds spare scan flops (``spare_*``), 47 FIGURE? in each lane
-and 39 FIGURE? in the top, for later metal fixes. They are on no chain and
-behind no clock gate, with D, SCD and SCE tied low and RESET_B tied high, so
-they hold no pattern data and capture 0 on every edge. The STIL file lists
-them in a ``SpareCells`` block of its own (a ``UserKeywords`` extension,
-which other readers skip), and a pattern generator treats them as constant
-cells. A register added in metal takes a spare flop and stays on no chain,
-since a metal change cannot reorder the chains, so the scan patterns of such
-a revision cannot load or observe it. The grade's identification comes from
-the RTL and adds no register.
+The grade also holds spare scan flops (``spare_*``), 47 in each lane and 40 in
+the top, for later metal fixes. They are on no chain and behind no clock gate,
+with D, SCD and SCE tied low and RESET_B tied high, so they hold no pattern
+data and capture 0 on every edge. The STIL file lists them in a ``SpareCells``
+block of its own (a ``UserKeywords`` extension, which other readers skip), and
+a pattern generator treats them as constant cells. A register added in metal
+takes a spare flop and stays on no chain, since a metal change cannot reorder
+the chains, so the scan patterns of such a revision cannot load or observe it.
+The grade's identification comes from the RTL and adds no register.
 
 The scan description
 ~~~~~~~~~~~~~~~~~~~~
@@ -262,12 +260,12 @@ Checks run
      - result
    * - ``make handoff-scan``
      - traces all 20 chains and writes and reads back the STIL file
-     - 20 chains, 27,602 FIGURE? cells, all agree with the chain files
+     - 20 chains, 27,602 cells, all agree with the chain files
    * - ``make scan-sim``
      - flush, walking one, alternating pattern and its inverse, and random
        data of each chain's own, through the routed netlists of both levels
-     - every chain passes at its STIL length, 0 mismatches in
-       12,794 FIGURE? shift cycles
+     - every chain passes at its STIL length, 0 mismatches in 12,794 shift
+       cycles
    * - ``make scan-sim-fault``
      - chain files out of balance or ending on a synchronizer, and lane
        netlists with two scan inputs exchanged
@@ -565,14 +563,14 @@ on each side of each of the 220 select changes.
 ~~~~~~~~~~~~~~
 
 ``bert_x16`` has 12 chains: four in each lane as the lane carries them
-(``scan_in[4k+3:4k]``, 1,597 FIGURE? flops each) and the top's four on bits 8
-to 11 (470 FIGURE? or 471 FIGURE? flops). Its STIL description is
-``bert_x16.stil`` in the derivative's hand-off set, and ``make GRADE=x16
-scan-sim`` shifts through all 12 chains. Memory BIST runs its 12 macros, five
-in each lane and the top's two, in the same 5,142 cycles, since the 512-word
-macros set the length. The fail bits of lanes 2 and 3 read 0. A checker bound
-to every SRAM wrapper of ``bert_x16`` holds the mbist run to the guard rule
-(``make x16-guard``, 12 wrappers, 120 select changes).
+(``scan_in[4k+3:4k]``, 1,597 flops each) and the top's four on bits 8 to 11
+(470 or 471 flops). Its STIL description is ``bert_x16.stil`` in the
+derivative's hand-off set, and ``make GRADE=x16 scan-sim`` shifts through all
+12 chains. Memory BIST runs its 12 macros, five in each lane and the top's
+two, in the same 5,142 cycles, since the 512-word macros set the length. The
+fail bits of lanes 2 and 3 read 0. A checker bound to every SRAM wrapper of
+``bert_x16`` holds the mbist run to the guard rule (``make x16-guard``, 12
+wrappers, 120 select changes).
 
 Checking the fail path
 ~~~~~~~~~~~~~~~~~~~~~~
