@@ -39,8 +39,8 @@ clock pin. The budgets themselves are those of the
 The 1,066 MT/s grade keeps the same budgets, with 7.5 ns on the reset pins
 (*Interface specification*, section Speed grade 1,066 MT/s); its files are
 written by ``make GRADE=1066 handoff-sdc`` from the grade's own sign-off
-runs. The figures below are the 1,000 MT/s grade's, from the release run,
-unless a row says otherwise.
+runs. The figures below are the 1,000 MT/s grade's, from the release 1.7
+run, unless a row says otherwise.
 
 Only the first and third rows use ``at_mean_arrival``. The control port already
 counts from the forwarded clock ``ctrl_clk``, a generated clock on the
@@ -80,7 +80,7 @@ and its reference depends on the pin. So each corner has a file of its own.
 Port references
 ---------------
 
-The release run's ``make signoff`` writes the files and reads them back,
+The release 1.7 run's ``make signoff`` writes the files and reads them back,
 and ``sdc_references.rpt`` gives the reference of each session. Times are
 the midpoint of early and late clock arrival, as the procedure takes them.
 The pin is chosen again on every layout.
@@ -97,27 +97,27 @@ The pin is chosen again on every layout.
    * - ``bert_func_slow.sdc``, ``bert_mbist_slow.sdc``
      - ``clk_core``
      - slow
-     - ``u_lane1/u_stream.tag_5[4]$_DFF_PP0_/CLK`` FIGURE?
-     - 2.5254 FIGURE?
-     - 0.0 FIGURE?
+     - ``u_lane3/u_regs.wf_threshold[0]$_DFFE_PP0P_/CLK``
+     - 2.6216
+     - 0.00
    * - ``bert_func_fast.sdc``, ``bert_mbist_fast.sdc``
      - ``clk_core``
      - fast
-     - ``u_lane0/u_compare.dwell_sum[118]$_DFF_PP0_/CLK`` FIGURE?
-     - 1.1849 FIGURE?
-     - 0.0 FIGURE?
+     - ``u_lane0/u_stream.u_line.stage[1][47]$_DFF_PP0_/CLK``
+     - 1.1873
+     - 0.00
    * - ``bert_shift_slow.sdc``
      - ``clk_scan``
      - slow
-     - ``u_lane2/u_map.g_bank[1].u_bank.hist2_data[1]$_DFF_PP0_/CLK`` FIGURE?
-     - 2.5249 FIGURE?
-     - +0.01 FIGURE?
+     - ``u_lane3/u_stream.u_line.stage[5][5]$_DFF_PP0_/CLK``
+     - 2.6213
+     - 0.00
    * - ``bert_shift_fast.sdc``
      - ``clk_scan``
      - fast
-     - ``u_lane1/u_map.next_odd_addr[24]$_DFF_PP0_/CLK`` FIGURE?
-     - 1.1846 FIGURE?
-     - -0.01 FIGURE?
+     - ``u_lane3/u_stream.sram_addr[6]$_DFFE_PP0P_/CLK``
+     - 1.1871
+     - 0.00
 
 Read-back
 ---------
@@ -144,14 +144,13 @@ Endpoints on held clocks
 From the 1,066 MT/s grade's power revision on, a mode's case analysis can hold
 a clock gate shut. In the mbist mode, the BIST select register
 (``u_mbist.bist_active``, held at 1) and ``scan_en`` (held at 0) make the
-enable and the test enable of 39 FIGURE? gates a lane constant 0: the gates of
-the map banks' and the pattern SRAM's functional access registers
-(``u_map.access_*``, ``u_map.g_bank*``, ``u_stream.access_*``,
-``u_stream.sram_*``, 224 FIGURE? registers a lane), which the memory BIST
-keeps off the SRAMs. Such a gate passes no edge, so these registers do not
-clock in that mode, and the timer leaves their data and scan inputs without a
-clock. The chip's timing run of the mbist files will list these endpoints as
-unconstrained; they are not timing holes.
+enable and the test enable of 39 gates a lane constant 0: the gates of the map
+banks' and the pattern SRAM's functional access registers (``u_map.access_*``,
+``u_map.g_bank*``, ``u_stream.access_*``, ``u_stream.sram_*``, 224 registers a
+lane), which the memory BIST keeps off the SRAMs. Such a gate passes no edge,
+so these registers do not clock in that mode, and the timer leaves their data
+and scan inputs without a clock. The chip's timing run of the mbist files will
+list these endpoints as unconstrained; they are not timing holes.
 
 ``scripts/unconstrained.tcl``, which flat timing and the read-back both
 run, splits the timer's unconstrained endpoints into:
@@ -169,8 +168,8 @@ The flat check fails on endpoints on held clocks in the func and shift
 modes, where no gate may be held; the read-back must find exactly flat
 timing's counts (``held_clock``, ``held_data``, ``held_gates``).
 
-In the release run every setup and hold WNS and TNS of the read-back
-equals the flat-timing report of the same mode and corner to 0.1 ps FIGURE?.
+In the release 1.7 run every setup and hold WNS and TNS of the read-back
+equals the flat-timing report of the same mode and corner to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -181,28 +180,28 @@ equals the flat-timing report of the same mode and corner to 0.1 ps FIGURE?.
      - hold WNS (ns)
    * - func
      - slow
-     - +0.4023 FIGURE?
-     - +0.2363 FIGURE?
+     - +0.4590
+     - +0.2037
    * - func
      - fast
-     - +3.5133 FIGURE?
-     - +0.0786 FIGURE?
+     - +3.6689
+     - +0.0191
    * - mbist
      - slow
-     - +0.4023 FIGURE?
-     - +0.2145 FIGURE?
+     - +0.4590
+     - +0.1955
    * - mbist
      - fast
-     - +3.5133 FIGURE?
-     - +0.0709 FIGURE?
+     - +3.6689
+     - +0.0134
    * - shift
      - slow
-     - +8.1931 FIGURE?
-     - +0.2073 FIGURE?
+     - +8.0823
+     - +0.1884
    * - shift
      - fast
-     - +10.2292 FIGURE?
-     - +0.0145 FIGURE?
+     - +10.0632
+     - +0.0103
 
 TNS is 0 in every case, no session logs a warning beyond the Liberty note,
 and no endpoint is unconstrained.
@@ -225,8 +224,8 @@ for the reason named in the script:
      - warning: the port pattern matches nothing (and 256 unconstrained endpoints)
    * - ``sdc_ideal_clocks``
      - ``set_propagated_clock`` left out
-     - setup WNS +0.470 ns FIGURE? and hold WNS +0.271 ns FIGURE? against
-       +0.402 FIGURE? and +0.236 ns FIGURE? flat
+     - setup WNS +0.480 ns and hold WNS +0.252 ns against +0.459 and
+       +0.204 ns flat
    * - ``sdc_held_clocks`` (1,066 MT/s grade only)
      - the BIST select held at 1 in the func file
      - held_clock 1,792, held_data 848 and held_gates 156 against 0 flat
