@@ -103,10 +103,10 @@ would need a long new wire in the fix, with its own timing and routing risk.
 
 In the lane the core is cut into 15 by 5 tiles of 146.7 by 135.3 um. A tile
 whose middle lies over a macro, its halo, a bank channel or the keep-out gets
-no cluster, which leaves 47 FIGURE?. The register block, the compare and the
-map control (the map's cells outside its banks) each take the grid cluster
-nearest to the mean place of their cells, so that these get a cluster among
-their own logic without a cluster more.
+no cluster, which leaves 47. The register block, the compare and the map
+control (the map's cells outside its banks) each take the grid cluster nearest
+to the mean place of their cells, so that these get a cluster among their own
+logic without a cluster more.
 
 In the top the clusters stand only in the north band above the lanes and in
 the spine east of them, never in a lane channel or in the rows beside the
@@ -117,36 +117,35 @@ cluster is named for the region whose module has the most cells in its tile
 (control port, sequencer, sweep scheduler, BIST control), and a region left
 without one takes the nearest cluster.
 
-.. list-table:: Spares by level
+.. list-table:: Spares by level, release 1.7 run
    :header-rows: 1
 
    * - 
      - lane
      - top
    * - clusters
-     - 47 FIGURE?
-     - 39 FIGURE?
+     - 47
+     - 40
    * - spare cells
-     - 752 FIGURE?
-     - 624 FIGURE?
+     - 752
+     - 640
    * - spare area
-     - 10,318 um2 FIGURE?
-     - 8,562 um2 FIGURE?
+     - 10,318 um2
+     - 8,782 um2
    * - share of the routed standard-cell area
-     - 1.6% FIGURE?
-     - 3.8% FIGURE?
+     - 1.6%
+     - 3.9%
    * - largest distance from a logic cell to a spare of each kind
-     - 207 um FIGURE?
-     - 206 um FIGURE?
+     - 207 um
+     - 159 um
 
-The lane's 10,318 um2 FIGURE? are 2.1% FIGURE? of its synthesized cells
-(499,057 um2 FIGURE?), and they raise its utilization at the floorplan from
-61.6% FIGURE? to 62.3% FIGURE?, within the point that the floorplan allows
-around 62%. The top's logic is small and
+The lane's 10,318 um2 are 2.1% of its synthesized cells (493,784 um2), and
+they raise its utilization at the floorplan from 61.6% to 62.3%, within the
+point that the floorplan allows around 62%. The top's logic is small and
 spread along the band and the spine, so its share is higher. The distance is
 taken in x and y from cell middle to cell middle, over the lane's whole core
-and over the top's band and spine. The top's west strip of port buffers has
-no cluster within 2.3 mm.
+and over the top's band and spine. The top's west strip of port buffers has no
+cluster within 2.3 mm.
 
 The spares' cost in timing was measured when they came in, in release 1.4.
 Both levels met 7.5 ns in every mode at both corners after routing. The
