@@ -249,15 +249,16 @@ The report is ``build/em/em.rpt``. Each grid's solver runs are in
 Fault cases
 -----------
 
-``make em-fault`` narrows the grade's VSS strap at x = 1,981.12 um from
-2.2 um to 0.02 um in a copy of the lane's DEF (``tests/cases/em_narrow_strap.txt``)
-and runs the same analysis with lane 0's landings. The check fails on
-TopMetal1 alone, at a ratio of 1.443 FIGURE? (0.433 mA FIGURE?). At 0.05 um
-the strap still passes at 0.681 FIGURE?, because the current moves to the
-neighbouring straps through the rails as the strap narrows. The check also
-fails on a run folder without files, on a current file with a cut line and on
-a LEF without limits. The target takes 38 s FIGURE? after the run above, whose
-lane power run it reads.
+``make em-fault`` narrows the grade's VSS strap at x = 1,981.12 um from 2.2 um
+to 0.02 um in a copy of the lane's DEF (``tests/cases/em_narrow_strap.txt``)
+and runs the same analysis with lane 0's landings. In the release 1.7 run the
+check fails on TopMetal1 alone, at a ratio of 1.385 (0.415 mA). The same
+analysis of that run's lane with the strap at 0.05 um, made apart from the
+target, still passes at 0.664, because the current moves to the neighbouring
+straps through the rails as the strap narrows. The check also fails on a run
+folder without files, on a current file with a cut line and on a LEF without
+limits. The target takes 27 s after the run above, whose lane power run it
+reads.
 
 What the figures cover
 ----------------------
