@@ -118,20 +118,23 @@ again the highest.
      - lane
    * - compare
      - the whole workload run
-     - 64.46 mW FIGURE?
+     - 63.04 mW
    * - sweep
      - 51,388 to 51,908 ns of the map run
      - 79.40 mW
    * - mbist
      - 21,660 to 62,756 ns of the mbist run
-     - 67.65 mW FIGURE?
+     - 66.61 mW
 
 The runs' lengths are the grade's scaled by 8/7.5 to the nanosecond (the map
 run 361,824 ns, the mbist run 269,216 ns), so the windows hold the same
-cycles. At the typical corner the same sweep gives 64.91 mW FIGURE? a lane
-and 275.9 mW FIGURE? for the top (16.28 mW FIGURE? in the top's logic),
-against 271.5 mW for release 1.2's top in the sweep (289.57 mW at 7.5 ns)
-scaled to 8 ns. These runs take 464 s FIGURE? side by side.
+cycles. At the typical corner the same sweep gives 64.27 mW a lane and
+273.2 mW for the top (16.09 mW in the top's logic), against 271.5 mW for
+release 1.2's top in the sweep (289.57 mW at 7.5 ns) scaled to 8 ns. The
+sweep at the fast corner comes from the power run of the release 1.7 run's
+current density check. The other figures come from the power runs of
+``make em-workloads`` on that run's layouts, made after it, which take 463 s
+side by side.
 
 .. list-table:: Grids and their power, release 1.7 run
    :header-rows: 1
