@@ -9,9 +9,9 @@ the same rails under pairs of TopMetal1 straps, and TopMetal2 straps of
 2.2 um over the whole die, which are the macro's supply pins. TopVia2, one
 cut a via, joins TopMetal2 to the top's TopMetal1 and to the lanes' TopMetal1
 pins. We checked the DC current density of both nets at both levels of both
-grades against the kit's limits, with each grid drawing the highest current
-of its workloads at the fast corner. All four grids pass, with the worst
-ratio of current to limit at 0.73.
+grades and of the derivative's top against the kit's limits, with each
+grid drawing the highest current of its workloads at the fast corner. All
+five grids pass, with the worst ratio of current to limit at 0.73.
 
 Limits
 ------

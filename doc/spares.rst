@@ -297,10 +297,12 @@ Power
 
 Spare gates have their inputs tied and draw leakage only. Each spare flop's
 clock pin toggles every cycle, about 5.7 uW, and the tree has a few more
-leaf buffers for them. The power check holds every scenario within 2% of
-release 1.3 (``make GRADE=1066 power-check``, with release 1.3's figures in
-``power/targets.txt``). Each top scenario counts its lanes at the lane's
-figure of the same scenario.
+leaf buffers for them. In release 1.4 every scenario stayed within 2% of
+release 1.3, which the power check holds (``make GRADE=1066 power-check``,
+with release 1.3's figures in ``power/targets.txt``). Each top scenario
+counts its lanes at the lane's figure of the same scenario. The release 1.7
+layouts exceed the bound in three scenarios, for causes other than the
+spares (``runs/release_1_7.rst``, section Power).
 
 .. list-table:: Power at the typical corner (mW), release 1.4 run
    :header-rows: 1

@@ -155,8 +155,9 @@ Clock gates of the 1,066 MT/s grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 1,066 MT/s grade's registers sit behind clock gates of the kit's
-``sg13g2_slgcp_1`` (872 in each lane and 304 in the top, besides the control
-clock gate), whose test enable is ``scan_en``.
+``sg13g2_slgcp_1`` (872 in each lane and 304 in the top, 270 from synthesis
+and 34 copies near far registers, besides the control clock gate), whose
+test enable is ``scan_en``.
 
 - With ``scan_en`` = 1 every gate is open, so every flop shifts on every
   edge of ``clk``, gated or not.
