@@ -126,7 +126,7 @@ this tree's ``make power-rtl`` and ``make x16-rtl``. The 1,066 MT/s grade and
      - stops missed 4 of 8, 6 of 6 and 19 of 48
    * - dwell_ends
      - ``bert_x16`` after
-     - FAIL, identity only
+     - FAIL, identity only (PASS with the bench model's new value)
      - every group of the run passes
    * - copy_race
      - 1,000 MT/s before
@@ -150,21 +150,24 @@ this tree's ``make power-rtl`` and ``make x16-rtl``. The 1,066 MT/s grade and
      - as the 1,000 MT/s block
    * - copy_race
      - ``bert_x16`` after
-     - FAIL, identity only
+     - FAIL, identity only (PASS with the bench model's new value)
      - every group of the run passes
 
 Every run of ``bert_x16`` after the mend fails its identity check, the new
 runs and the ten older ones alike. The bench expects ``IDENTIFICATION``
 0x4A582100, the value that the *Interface specification* gives in section
 16-bit channel, Registers. The derivative's RTL copy now reads 0x4A582200
-(base revision 2). The bench follows the specification, so this stays a
-listed miss until the specification and the bench name the new value.
+(base revision 2). The bench follows the specification, so this stayed a
+listed miss until the specification and the bench named the new value. Both
+now give 0x4A582200, and in the release 1.7 run the sign-off's ``bench``
+check of ``bert_x16`` passes all twelve runs, ``dwell_ends`` and
+``copy_race`` among them.
 
 Sign-off function checks
 ------------------------
 
-The sign-off configuration of ``bert`` still names ``designs/bert_eco.json``,
-whose files lie in ``build/eco/rtl``. We ran its function checks through a
+At the time of these runs the sign-off configuration of ``bert`` still named
+``designs/bert_eco.json``, whose files lie in ``build/eco/rtl``. We ran its function checks through a
 copy of ``signoff/bert.toml`` in the build folder that names
 ``designs/bert.json`` instead, and so ``rtl/``.
 
@@ -214,9 +217,10 @@ expects 0x4A582200, with the bench and RTL otherwise as committed.
 
 The design and bench checks of ``lane`` and ``lane_1066`` passed with their
 twelve runs. So did those of ``bert_1066`` through a copy of its configuration
-that names ``designs/bert_1066.json``. The grade's own configuration names
-``designs/bert_1066_ident.json``, whose bench list does not yet hold the two
-new runs.
+that names ``designs/bert_1066.json``. The grade's own configuration then
+named ``designs/bert_1066_ident.json``, whose bench list did not hold the two
+new runs. Every configuration now names the design built from ``rtl/``, and
+the release 1.7 run's ``bench`` check passes twelve runs in each.
 
 Search for a further fault
 --------------------------
