@@ -382,10 +382,10 @@ figure includes its four lanes):
      - top
    * - compare: PRBS compare on all lanes, map off
      - 27.8 mW
-     - 120.8 mW
+     - 120.9 mW
    * - sweep: two-cycle dwells with the map counting, the peak
      - 52.8 mW
-     - 221.6 mW
+     - 221.7 mW
    * - mbist: all 22 SRAMs marching
      - 29.5 mW
      - 138.0 mW
@@ -394,7 +394,7 @@ Static IR drop at the sweep is 0.17% in a lane and 0.69% at the top. The
 spares add their leakage and the spare flops' clock pins. The power check
 allows every scenario 2% above release 1.3's figures, and in the release 1.7
 run the lane's compare (+3.34%) and sweep (+2.10%) and the top's compare
-(+3.06%) exceed that, so the check fails there. These too are estimates. The
+(+3.09%) exceed that, so the check fails there. These too are estimates. The
 SRAM figures rest on the kit's views, and the lane's own run shows almost no
 power in its SRAMs, so the macro's total is not stated here.
 
