@@ -501,7 +501,7 @@ BIST select guard. These limits stand:
   about 2 ns more than the functional path. In release 1.1 the top's worst
   setup slack at sign-off (+0.255 ns) was on that arc, and flat timing gave
   the same path +2.4 ns. The 1,066 MT/s grade's view leaves that one leg
-  out, and the top's path to a lane's ``rst_n`` has +2.073 ns there.
+  out, and the top's path to a lane's ``rst_n`` has +1.346 ns there.
 - For hold at an output with a reference pin, the layout tool's timer
   takes the reference's late arrival and the sign-off's timer its early
   arrival. Flat timing uses the first. In release 1.1 the control port's
