@@ -158,7 +158,7 @@ side by side.
    * - top, 1,066 MT/s
      - the grade's routed top
      - sweep at 7.5 ns
-     - 274.99 mW (12.68 mW in the top's logic)
+     - 275.04 mW (12.73 mW in the top's logic)
 
 Results
 -------
@@ -181,17 +181,17 @@ of current to limit over VDD, VSS and, in a lane, the four feeds.
      - 0.476
      - 0.161
      - 0.474
-     - 0.147
+     - 0.137
    * - Metal1 at cell pins
      - 0.733
      - 0.186
      - 0.544
-     - 0.205
+     - 0.145
    * - Via1 to Via4
      - 0.069
      - 0.042
      - 0.074
-     - 0.043
+     - 0.039
    * - Metal4 (SRAM pins)
      - 0.022
      - 0.001
@@ -206,12 +206,12 @@ of current to limit over VDD, VSS and, in a lane, the four feeds.
      - 0.086
      - 0.030
      - 0.068
-     - 0.031
+     - 0.028
    * - TopMetal1
      - 0.106
      - 0.008
      - 0.088
-     - 0.004
+     - 0.005
    * - TopMetal1 (lane pins in the top)
      - 
      - 0.020
@@ -243,8 +243,8 @@ rails east of the strap (y = 480 to 503 um) carry up to 0.21 mA. The
 busiest TopMetal2 strap is VSS at y = 697.78 um, along the south edge of
 lane 1, with 10.3 mA (8.4 mA at 1,066 MT/s) if it were fed from one end.
 Clock gating takes about a sixth off the lane's power, so most of the
-1,066 MT/s grade's figures lie below the 1,000 MT/s grade's. Via1 to Via4 at
-both levels and the top's cell pins and TopVia1 lie slightly above them.
+1,066 MT/s grade's figures lie below the 1,000 MT/s grade's. Only Via1 to
+Via4 in the lane lie slightly above them.
 
 The report is ``build/em/em.rpt``. Each grid's solver runs are in
 ``build/em/GRID``, and the power runs in ``build/em/power``.
