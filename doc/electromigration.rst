@@ -166,7 +166,7 @@ Results
 ``make em-check`` reads the routed layout of every level as the flow leaves
 it (the ``base`` variant) with the level's sign-off design description and
 netlist. The figures come from the release 1.7 run, in which the check runs
-beside the sign-off runs and takes 1,053 s. Each cell gives the worst ratio
+beside the sign-off runs and takes 1,105 s. Each cell gives the worst ratio
 of current to limit over VDD, VSS and, in a lane, the four feeds.
 
 .. list-table:: Worst ratio of current to limit by layer
@@ -260,7 +260,7 @@ analysis of that run's lane with the strap at 0.05 um, made apart from the
 target, still passes at 0.664, because the current moves to the neighbouring
 straps through the rails as the strap narrows. The check also fails on a run
 folder without files, on a current file with a cut line and on a LEF without
-limits. The target takes 27 s after the run above, whose lane power run it
+limits. The target takes 31 s after the run above, whose lane power run it
 reads.
 
 What the figures cover
