@@ -137,7 +137,7 @@ without one takes the nearest cluster.
      - 3.9%
    * - largest distance from a logic cell to a spare of each kind
      - 207 um
-     - 159 um
+     - 169 um
 
 The lane's 10,318 um2 are 2.1% of its synthesized cells (493,784 um2), and
 they raise its utilization at the floorplan from 61.6% to 62.3%, within the
