@@ -253,10 +253,13 @@ Clocks
 ``clk`` enters on the west edge between lanes 1 and 2 and runs on a trunk of
 eight buffers to the spine. An H-tree there feeds the four lanes' clock pins
 through equal lengths of wire, and the top's registers hang on a root of the
-same length, so that the registers of both levels see the same insertion
-delay at every corner. The chip's clock must reach the ``clk`` pin with a
-slew the macro's first buffer can take (the sign-off limit of 150 ps at the
-typical corner applies inside).
+same length, so that the registers of both levels see the same insertion delay
+at every corner. The 1,066 MT/s lane's tree is deeper (1.708 ns from its clock
+pin to its registers at the slow corner), so in that grade the flow adds
+buffers on the top's register root after the tree until the top's registers
+are level with the lanes' (two in the release 1.7 run). The chip's clock must
+reach the ``clk`` pin with a slew the macro's first buffer can take (the
+sign-off limit of 150 ps at the typical corner applies inside).
 
 .. list-table:: Insertion delay from ``clk`` to the registers, ns
    :header-rows: 1

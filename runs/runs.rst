@@ -476,3 +476,27 @@ Runs
      - 0
      - 6,984,014 die
      - keepout_top_metals.rst
+   * - release 1.7 rehearsal, make signoff from a clean checkout (694b136)
+     - lane / bert / lane_1066 / bert_1066 / bert_x16
+     - every configuration SIGNOFF PASS; the grade's flat timing missed
+       output hold at phy_ca (top 0.19 ns before its lanes), two fault cases
+       and the power check failed; exit 2 in 3,375 s
+     - +0.565 / +0.459 / +0.658 / +0.626 / +0.691; flat +0.459 / +0.626 / +0.656
+     - 0
+     - +0.010 / +0.013 / +0.035 / +0.069 / +0.014; flat +0.010 / -0.019 / +0.014
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades, 3,827,543 die (bert_x16)
+     - release_1_7.rst
+   * - release 1.7, make signoff from a clean checkout (641655b), release commit 09f7601
+     - lane / bert / lane_1066 / bert_1066 / bert_x16
+     - every configuration SIGNOFF PASS, 74 of 75 own-check steps passed,
+       the power check failed (lane compare +3.34%, lane sweep +2.10%, top
+       compare +3.09% against release 1.3); exit 2 in 3,734 s
+     - +0.565 / +0.459 / +0.658 / +0.632 / +0.691; flat +0.459 / +0.626 / +0.656
+     - 0
+     - +0.010 / +0.013 / +0.035 / +0.048 / +0.014; flat +0.010 / +0.023 / +0.014
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades, 3,827,543 die (bert_x16)
+     - release_1_7.rst
