@@ -22,19 +22,19 @@ bert_1066,bench_cycles,3372
 bert_1066,bench_lane_bits_per_cycle,64
 bert_1066,bench_mbist_cycles,5142
 bert_1066,bench_strobe_loop_cycles,3
-bert_1066,cell_area_um2,238722
+bert_1066,cell_area_um2,239942
 bert_1066,core_area_um2,6.93531e+06
 bert_1066,die_area_um2,6.98401e+06
 bert_1066,excepted_endpoints,24
 bert_1066,exceptions,12
-bert_1066,hold_slack_ns,0.068658
+bert_1066,hold_slack_ns,0.048216
 bert_1066,max_delays_ns,7.5
 bert_1066,period_ns,7.5
-bert_1066,power_mw,221.631
-bert_1066,setup_slack_ns,0.625934
+bert_1066,power_mw,221.676
+bert_1066,setup_slack_ns,0.632099
 bert_1066,synth_cells,6155
 bert_1066,timed_endpoints,21734
-bert_1066,wire_length_um,1.36463e+06
+bert_1066,wire_length_um,1.37351e+06
 bert_x16,bench_channel_bits_per_cycle,128
 bert_x16,bench_cycles,3240
 bert_x16,bench_lane_bits_per_cycle,64
