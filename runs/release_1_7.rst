@@ -58,6 +58,15 @@ Make signoff
      - all five grids pass, the worst ratio 0.733 at the 1,000 MT/s lane's
        Metal1 cell pins; the check took 1,105 s
 
+``record`` wrote new rows for ``bert_1066`` only (the balanced top), and
+commit 09f7601 holds them and nothing else. On that commit the hand-off
+sets were built again (``make handoff`` for each product, 54, 56 and 56
+files, every read-back passing), so that their manifests name it, and
+``signoff run --release``, each configuration with its own ``--out``, gave
+SIGNOFF PASS at ``lane`` (30 checks, 935 s), ``lane_1066`` (31, 1,108 s),
+``bert_x16`` (31, 806 s), ``bert`` (31, 1,121 s) and ``bert_1066`` (32,
+1,211 s), ``record`` passing at all five.
+
 Rehearsal and what it found
 ---------------------------
 
