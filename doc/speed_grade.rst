@@ -96,6 +96,14 @@ Settings that differ from the 1,000 MT/s grade
      - the sign-off extracts the slow corner with 1.12 times the rules'
        capacitance, which cost 0.62 ns on the top's long register read
        wires, and both levels repair with one wire model
+   * - ``LANE_CLOCK_INSERTION``, ``CLOCK_BALANCE_STEP``
+     - (not set)
+     - 1.708 ns, 0.08 ns
+     - the grade's lane puts its registers 1.708 ns behind its clock pin at
+       the slow corner, and the top's fixed register root left them 0.19 ns
+       ahead of the lanes', so that ``phy_ca`` missed output hold by 18 ps
+       in flat timing. Buffers on the root after the tree bring the top
+       level with the lanes (two in release 1.7)
    * - lane view's scan reset bypass leg
      - cut
      - (reads the lane's view)
