@@ -58,7 +58,7 @@ x16-power-check-fault:
 	grep "^FAIL bert_x16 sweep .* mW (at most 50.0)" build/power_x16_fault.log
 	! python3 scripts/check_power.py $(X16_POWER_RUNS) --targets x16/power_targets.txt \
 	    --lane-runs tests/cases/power_x16/lanes > build/power_x16_lanes_fault.log
-	grep "^FAIL bert_x16 compare counts each lane at 27.801 mW, the lane's run gave 30.000" build/power_x16_lanes_fault.log
+	grep "^FAIL bert_x16 compare counts each lane at 26.571 mW, the lane's run gave 30.000" build/power_x16_lanes_fault.log
 
 # POWER WINDOWS
 # The times of the map run's first sweep and the mbist run's BIST pass on the derivative, from the

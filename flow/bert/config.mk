@@ -125,12 +125,12 @@ export SLOW_WIRE_CAP_SCALE = 1.12
 endif
 
 # The lanes' mean register arrival behind their clk pin at the slow corner
-# (lane_1066's sign-off figure clock_arrival_clk_core_func_slow, 1.708 ns),
+# (lane_1066's sign-off figure clock_arrival_clk_core_func_slow, 1.269 ns),
 # against which the top's registers are balanced after the tree, in steps of
-# about one sg13g2_buf_8. The top's fixed root left them 0.19 ns ahead of
-# this lane's, and phy_ca missed hold by 18 ps in flat timing.
+# about one sg13g2_buf_8. A top that stands off its lanes misses hold at the
+# lane ports in flat timing (phy_ca by 18 ps with the top 0.19 ns early).
 ifeq ($(SPEED_GRADE),1066)
-export LANE_CLOCK_INSERTION = 1.708
+export LANE_CLOCK_INSERTION = 1.269
 export CLOCK_BALANCE_STEP = 0.08
 endif
 

@@ -87,8 +87,8 @@ export PRE_CTS_TCL = $(X16_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(X16_FLOW)/post_cts.tcl
 # The lanes' mean register arrival behind their clk pin at the slow corner (lane_1066's own sign-off
-# run, figure clock_arrival_clk_core_func_slow, 1.708 ns), and about one sg13g2_buf_8 stage.
-export LANE_CLOCK_INSERTION = 1.708
+# run, figure clock_arrival_clk_core_func_slow, 1.269 ns), and about one sg13g2_buf_8 stage.
+export LANE_CLOCK_INSERTION = 1.269
 export CLOCK_BALANCE_STEP = 0.08
 
 # TIMING REPAIR

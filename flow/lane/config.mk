@@ -88,6 +88,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -max_skew $(CTS_MAX_SKEW)
 export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
+
+# The tree's buffers drew about a quarter of the grade's compare power.
+# Built to the library's own slew, the tree had 2,276 cells, 67 of them
+# sg13g2_buf_16 (35 at leaves of 8 registers or fewer), and 62 ps of slew
+# at the registers at the typical corner. With the clock path held to
+# 0.19 ns it has 1,208 cells and 98 ps, and the lane's compare power falls
+# from 27.80 to 26.57 mW (runs/release_1_8.rst). Sign-off holds clock-pin
+# slew to 150 ps at the typical corner.
+ifeq ($(SPEED_GRADE),1066)
+export CTS_CLOCK_SLEW = 0.19
+endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 

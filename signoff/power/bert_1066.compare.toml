@@ -2,5 +2,5 @@
 [power]
 workload = "test=workload"
 mode = "func"
-# Each lane counts at lane_1066's compare scenario: power_mw 27.801 of the revision's run build/power_1066/lane_compare.
-macro_mw.lane = 27.801
+# Each lane counts at lane_1066's compare scenario: power_mw 26.571 of the revision's run build/power_1066/lane_compare.
+macro_mw.lane = 26.571
