@@ -12,7 +12,7 @@ fixed at RTL freeze, and the locked goal on the die area (at most
 What each pin does is defined in the *Interface specification*, and where
 each pin sits in the *Pin order*. These notes cover what the chip team needs
 to place, connect, time and test the macro. Unless another run is named, a
-figure comes from the release 1.7 run, the ``make signoff`` of a clean
+figure comes from the release 1.8 run, the ``make signoff`` of a clean
 checkout that lays out and signs off every product.
 
 Deliverables
@@ -134,18 +134,18 @@ and no function, and the chip sees them only in these figures:
      - 47
      - 10,318 um2
    * - top
-     - 40
-     - 640
-     - 40
-     - 8,782 um2
+     - 39
+     - 624
+     - 39
+     - 8,562 um2
    * - block
-     - 228
-     - 3,648
-     - 228
-     - 50,056 um2
+     - 227
+     - 3,632
+     - 227
+     - 49,836 um2
 
 Each spare flop is a clock sink of the free-running tree and is in no scan
-chain; the STIL file lists the 228 apart from the chains. Every spare input is
+chain; the STIL file lists the 227 apart from the chains. Every spare input is
 tied, so the timer reads the spares as constants: flat timing and the hand-off
 read-back count spare endpoints apart from unconstrained ones, and find none
 in any mode or corner. The grade's hand-off set holds each level's spare
@@ -254,12 +254,16 @@ Clocks
 eight buffers to the spine. An H-tree there feeds the four lanes' clock pins
 through equal lengths of wire, and the top's registers hang on a root of the
 same length, so that the registers of both levels see the same insertion delay
-at every corner. The 1,066 MT/s lane's tree is deeper (1.708 ns from its clock
-pin to its registers at the slow corner), so in that grade the flow adds
-buffers on the top's register root after the tree until the top's registers
-are level with the lanes' (two in the release 1.7 run). The chip's clock must
-reach the ``clk`` pin with a slew the macro's first buffer can take (the
-sign-off limit of 150 ps at the typical corner applies inside).
+at every corner. The 1,066 MT/s lane's tree is shallower than the top's
+register root (1.269 ns from its clock pin to its registers at the slow
+corner), so in that grade the top's registers come out late after the tree,
+and the flow adds buffers on each lane's clock branch until they are level
+with the lanes'. A top whose registers come out early gets its buffers on the
+register root instead. In the release 1.8 run the top's registers were
+0.329 ns late after the tree, and three buffers on each of the four branches
+left them 0.033 ns behind the lanes'. The chip's clock must reach the ``clk``
+pin with a slew the macro's first buffer can take (the sign-off limit of
+150 ps at the typical corner applies inside).
 
 .. list-table:: Insertion delay from ``clk`` to the registers, ns
    :header-rows: 1
@@ -384,22 +388,22 @@ figure includes its four lanes):
      - lane
      - top
    * - compare: PRBS compare on all lanes, map off
-     - 27.8 mW
-     - 120.9 mW
+     - 26.6 mW
+     - 115.9 mW
    * - sweep: two-cycle dwells with the map counting, the peak
-     - 52.8 mW
-     - 221.7 mW
+     - 51.2 mW
+     - 215.3 mW
    * - mbist: all 22 SRAMs marching
-     - 29.5 mW
-     - 138.0 mW
+     - 28.3 mW
+     - 133.2 mW
 
-Static IR drop at the sweep is 0.17% in a lane and 0.69% at the top. The
+Static IR drop at the sweep is 0.16% in a lane and 0.81% at the top. The
 spares add their leakage and the spare flops' clock pins. The power check
-allows every scenario 2% above release 1.3's figures, and in the release 1.7
-run the lane's compare (+3.34%) and sweep (+2.10%) and the top's compare
-(+3.09%) exceed that, so the check fails there. These too are estimates. The
-SRAM figures rest on the kit's views, and the lane's own run shows almost no
-power in its SRAMs, so the macro's total is not stated here.
+allows every scenario 2% above release 1.3's figures, and in the release 1.8
+run every scenario of both levels lies below release 1.3's (by 0.96% to
+2.24%), so the check passes. These too are estimates. The SRAM figures rest on
+the kit's views, and the lane's own run shows almost no power in its SRAMs, so
+the macro's total is not stated here.
 
 The supply grids of both levels of both grades carry their highest DC
 current within the kit's limits (*Current density of the supply grids*,
@@ -408,9 +412,9 @@ each grid at its highest workload at the fast corner (1.32 V), the worst
 ratio of current to limit at 1,000 MT/s (338 mW for the top) is 0.73, on
 Metal1 in a lane (0.48 on the rails). The TopVia2 cut that lands on a lane
 carries 3.8 mA of its 10 mA (0.38), and the lane's TopMetal1 is at 0.11. At
-1,066 MT/s (275 mW) the same figures are 0.54, 0.32 and 0.09. If the chip
+1,066 MT/s (267 mW) the same figures are 0.70, 0.31 and 0.08. If the chip
 fed each TopMetal2 strap from one end only, the busiest strap would carry
-10.3 mA (8.4 mA at 1,066 MT/s), 0.29 of its 35.2 mA limit. Signal nets are
+10.3 mA (8.2 mA at 1,066 MT/s), 0.29 of its 35.2 mA limit. Signal nets are
 not checked for electromigration, since the kit's LEF gives no AC current
 limits.
 
@@ -504,7 +508,7 @@ BIST select guard. These limits stand:
   about 2 ns more than the functional path. In release 1.1 the top's worst
   setup slack at sign-off (+0.255 ns) was on that arc, and flat timing gave
   the same path +2.4 ns. The 1,066 MT/s grade's view leaves that one leg
-  out, and the top's path to a lane's ``rst_n`` has +1.346 ns there.
+  out, and the top's path to a lane's ``rst_n`` has +1.103 ns there.
 - For hold at an output with a reference pin, the layout tool's timer
   takes the reference's late arrival and the sign-off's timer its early
   arrival. Flat timing uses the first. In release 1.1 the control port's
@@ -580,8 +584,10 @@ These are the 1,066 MT/s grade's: ``clk`` at 133.3 MHz, ``ctrl_clk`` at
 their minimum low times, and the same port budgets (2.8 ns at the PHY pins,
 7.2 ns on the control port, 8 ns on the test pins). The tree from ``clk``
 balances the top's registers against the insertion delay that the lane's
-timing views give, as on the grade's top. The insertion delays for the chip
-are listed with the other figures below.
+timing views give, as on the grade's top. In the release 1.8 run the top's
+registers were 0.196 ns late after the tree, and two buffers on each lane
+branch and one on the register root left them 0.096 ns behind the lanes'.
+The insertion delays for the chip are listed with the other figures below.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -669,7 +675,7 @@ derivative's own and must not be mixed with those of ``bert``.
 Figures from the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the release 1.7 run (``make signoff``).
+From the release 1.8 run (``make signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -679,18 +685,18 @@ From the release 1.7 run (``make signoff``).
    * - sign-off of ``bert_x16`` and ``lane_1066``
      - SIGNOFF PASS at both (30 checks each)
    * - flat timing, worst setup and hold slack
-     - setup +0.656 ns (func, slow), hold +0.014 ns (shift, fast)
+     - setup +0.689 ns (func, slow), hold +0.028 ns (shift, fast)
    * - insertion delay from ``clk``, slow and fast corners
-     - mean register arrival 3.222 ns (top), 3.268 and 3.262 ns (lanes) at
-       the slow corner, 1.444, 1.402 and 1.397 ns at the fast corner
+     - mean register arrival 3.098 ns (top), 2.956 and 2.949 ns (lanes) at
+       the slow corner, 1.376, 1.333 and 1.329 ns at the fast corner
    * - power at compare, sweep and mbist
-     - 63.61, 114.23 and 77.47 mW (at most 65.7, 117.1 and 80.5)
+     - 61.13, 110.98 and 75.08 mW (at most 65.7, 117.1 and 80.5)
    * - static IR drop at the top, sweep
-     - 0.196%
+     - 0.411%
    * - current density, worst ratio to the limit
-     - 0.240 (a TopMetal2 strap fed at one end) at 141.7 mW, sweep, fast
+     - 0.232 (a TopMetal2 strap fed at one end) at 137.4 mW, sweep, fast
        corner
    * - memory BIST cycles (bench run mbist)
      - 5,142
    * - spare cells and clusters of the top
-     - 480 cells in 30 clusters (6,586 um2)
+     - 496 cells in 31 clusters (6,806 um2)
