@@ -136,7 +136,7 @@ current density check. The other figures come from the power runs of
 ``make em-workloads`` on that run's layouts, made after it, which take 463 s
 side by side.
 
-.. list-table:: Grids and their power, release 1.7 run
+.. list-table:: Grids and their power, release 1.8 run
    :header-rows: 1
 
    * - grid
@@ -154,19 +154,19 @@ side by side.
    * - lane, 1,066 MT/s
      - the grade's routed lane
      - sweep at 7.5 ns
-     - 65.58 mW
+     - 63.46 mW
    * - top, 1,066 MT/s
      - the grade's routed top
      - sweep at 7.5 ns
-     - 275.04 mW (12.73 mW in the top's logic)
+     - 266.54 mW (12.71 mW in the top's logic)
 
 Results
 -------
 
 ``make em-check`` reads the routed layout of every level as the flow leaves
 it (the ``base`` variant) with the level's sign-off design description and
-netlist. The figures come from the release 1.7 run, in which the check runs
-beside the sign-off runs and takes 1,105 s. Each cell gives the worst ratio
+netlist. The figures come from the release 1.8 run, in which the check runs
+beside the sign-off runs and takes 1,114 s. Each cell gives the worst ratio
 of current to limit over VDD, VSS and, in a lane, the four feeds.
 
 .. list-table:: Worst ratio of current to limit by layer
@@ -180,18 +180,18 @@ of current to limit over VDD, VSS and, in a lane, the four feeds.
    * - Metal1 rails
      - 0.476
      - 0.161
-     - 0.474
-     - 0.137
+     - 0.472
+     - 0.273
    * - Metal1 at cell pins
      - 0.733
      - 0.186
-     - 0.544
-     - 0.145
+     - 0.701
+     - 0.123
    * - Via1 to Via4
      - 0.069
      - 0.042
-     - 0.074
-     - 0.039
+     - 0.064
+     - 0.061
    * - Metal4 (SRAM pins)
      - 0.022
      - 0.001
@@ -200,18 +200,18 @@ of current to limit over VDD, VSS and, in a lane, the four feeds.
    * - Metal5
      - 0.042
      - 0.002
-     - 0.037
+     - 0.036
      - 0.001
    * - TopVia1
      - 0.086
      - 0.030
-     - 0.068
-     - 0.028
+     - 0.063
+     - 0.044
    * - TopMetal1
      - 0.106
      - 0.008
-     - 0.088
-     - 0.005
+     - 0.084
+     - 0.004
    * - TopMetal1 (lane pins in the top)
      - 
      - 0.020
@@ -220,8 +220,8 @@ of current to limit over VDD, VSS and, in a lane, the four feeds.
    * - TopVia2
      - 0.380 (landings)
      - 0.035
-     - 0.325 (landings)
-     - 0.029
+     - 0.310 (landings)
+     - 0.028
    * - TopMetal2, fed over its pins
      - 
      - 0.000
@@ -231,20 +231,25 @@ of current to limit over VDD, VSS and, in a lane, the four feeds.
      - 
      - 0.293
      - 
-     - 0.240
+     - 0.232
 
 The lanes' worst spots lie at the south-east corner of map bank 3's SRAM, on
 VSS. The TopMetal1 strap at x = 1,981.12 um takes the SRAM's current from
 its Metal5 straps, its landing at y = 541.54 um carries 3.80 mA in the
-1,000 MT/s lane (3.25 mA at 1,066 MT/s) through one TopVia2 cut, and the
-rails east of the strap (y = 480 to 503 um) carry up to 0.21 mA. The
-1,000 MT/s lane's worst rail, with 0.21 mA as well, lies elsewhere
-(x = 1,177.92 um, y = 230.58 um, fed at lane 3's landings). In the tops the
-busiest TopMetal2 strap is VSS at y = 697.78 um, along the south edge of
-lane 1, with 10.3 mA (8.4 mA at 1,066 MT/s) if it were fed from one end.
-Clock gating takes about a sixth off the lane's power, so most of the
-1,066 MT/s grade's figures lie below the 1,000 MT/s grade's. Only Via1 to
-Via4 in the lane lie slightly above them.
+1,000 MT/s lane (3.10 mA at 1,066 MT/s) through one TopVia2 cut, and the
+worst cell pins lie on the rails east of the strap, with 0.19 mA at
+y = 503 um (0.18 mA at y = 450 um at 1,066 MT/s). The lanes' worst rails,
+with 0.21 mA, lie elsewhere, both fed at lane 3's landings: at
+x = 1,177.92 um, y = 230.58 um in the 1,000 MT/s lane, and south of the SRAM
+at x = 1,847.23 um, y = 457.38 um in the 1,066 MT/s lane. In the 1,000 MT/s
+top the busiest TopMetal2 strap is VSS at y = 697.78 um, along the south edge
+of lane 1, with 10.3 mA if it were fed from one end, and in the 1,066 MT/s
+top it is VDD at y = 1,037.98 um, with 8.2 mA. Clock gating and the grade's
+lighter clock tree take about a fifth off the lane's power, so every figure of
+the 1,066 MT/s lane lies below the 1,000 MT/s lane's. Only the 1,066 MT/s
+top's Metal1 rails, Via1 to Via4 and TopVia1 lie above the 1,000 MT/s top's,
+all on the rail at y = 1,391.04 um beside the clock trunk's last buffer, near
+the east edge.
 
 The report is ``build/em/em.rpt``. Each grid's solver runs are in
 ``build/em/GRID``, and the power runs in ``build/em/power``.
@@ -254,14 +259,14 @@ Fault cases
 
 ``make em-fault`` narrows the grade's VSS strap at x = 1,981.12 um from 2.2 um
 to 0.02 um in a copy of the lane's DEF (``tests/cases/em_narrow_strap.txt``)
-and runs the same analysis with lane 0's landings. In the release 1.7 run the
-check fails on TopMetal1 alone, at a ratio of 1.385 (0.415 mA). The same
-analysis of that run's lane with the strap at 0.05 um, made apart from the
-target, still passes at 0.664, because the current moves to the neighbouring
-straps through the rails as the strap narrows. The check also fails on a run
-folder without files, on a current file with a cut line and on a LEF without
-limits. The target takes 31 s after the run above, whose lane power run it
-reads.
+and runs the same analysis with lane 0's landings. In the release 1.8 run the
+check fails on TopMetal1 alone, at a ratio of 1.344 (0.403 mA). The same
+analysis of the release 1.7 run's lane with the strap at 0.05 um, made apart
+from the target, still passed at 0.664, because the current moves to the
+neighbouring straps through the rails as the strap narrows. The check also
+fails on a run folder without files, on a current file with a cut line and on
+a LEF without limits. The target takes 33 s after the run above, whose lane
+power run it reads.
 
 What the figures cover
 ----------------------
