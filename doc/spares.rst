@@ -117,7 +117,7 @@ cluster is named for the region whose module has the most cells in its tile
 (control port, sequencer, sweep scheduler, BIST control), and a region left
 without one takes the nearest cluster.
 
-.. list-table:: Spares by level, release 1.7 run
+.. list-table:: Spares by level, release 1.8 run
    :header-rows: 1
 
    * - 
@@ -125,19 +125,19 @@ without one takes the nearest cluster.
      - top
    * - clusters
      - 47
-     - 40
+     - 39
    * - spare cells
      - 752
-     - 640
+     - 624
    * - spare area
      - 10,318 um2
-     - 8,782 um2
+     - 8,562 um2
    * - share of the routed standard-cell area
      - 1.6%
      - 3.9%
    * - largest distance from a logic cell to a spare of each kind
      - 207 um
-     - 169 um
+     - 275 um
 
 The lane's 10,318 um2 are 2.1% of its synthesized cells (493,784 um2), and
 they raise its utilization at the floorplan from 61.6% to 62.3%, within the
@@ -301,8 +301,9 @@ leaf buffers for them. In release 1.4 every scenario stayed within 2% of
 release 1.3, which the power check holds (``make GRADE=1066 power-check``,
 with release 1.3's figures in ``power/targets.txt``). Each top scenario
 counts its lanes at the lane's figure of the same scenario. The release 1.7
-layouts exceed the bound in three scenarios, for causes other than the
-spares (``runs/release_1_7.rst``, section Power).
+layouts exceeded the bound in three scenarios, for causes other than the
+spares (*Release 1.7*, section Power), and in the release 1.8 run every
+scenario lies within it.
 
 .. list-table:: Power at the typical corner (mW), release 1.4 run
    :header-rows: 1
