@@ -10,7 +10,7 @@ in functional mode (``test_mode`` = 0, ``scan_en`` = 0) at 125 MHz.
 
 The chain figures are the 1,000 MT/s grade's unless a section gives the
 other grade's. They come from the routed netlists of both levels in the
-release 1.7 run, as ``make handoff-scan`` traces them and ``make scan-sim``
+release 1.8 run, as ``make handoff-scan`` traces them and ``make scan-sim``
 shifts through them. The BIST figures come from the bench's mbist run.
 
 Scan
@@ -155,8 +155,8 @@ Clock gates of the 1,066 MT/s grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 1,066 MT/s grade's registers sit behind clock gates of the kit's
-``sg13g2_slgcp_1`` (872 in each lane and 304 in the top, 270 from synthesis
-and 34 copies near far registers, besides the control clock gate), whose
+``sg13g2_slgcp_1`` (872 in each lane and 287 in the top, 270 from synthesis
+and 17 copies near far registers, besides the control clock gate), whose
 test enable is ``scan_en``.
 
 - With ``scan_en`` = 1 every gate is open, so every flop shifts on every
@@ -173,7 +173,7 @@ A lane of this grade holds 6,388 flops, in four chains of 1,597, and the top
 2,094 in four chains of 523 or 524. A full load or unload takes 1,597 shift
 cycles.
 
-The grade also holds spare scan flops (``spare_*``), 47 in each lane and 40 in
+The grade also holds spare scan flops (``spare_*``), 47 in each lane and 39 in
 the top, for later metal fixes. They are on no chain and behind no clock gate,
 with D, SCD and SCE tied low and RESET_B tied high, so they hold no pattern
 data and capture 0 on every edge. The STIL file lists them in a ``SpareCells``
