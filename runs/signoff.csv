@@ -22,37 +22,37 @@ bert_1066,bench_cycles,3372
 bert_1066,bench_lane_bits_per_cycle,64
 bert_1066,bench_mbist_cycles,5142
 bert_1066,bench_strobe_loop_cycles,3
-bert_1066,cell_area_um2,239942
+bert_1066,cell_area_um2,235500
 bert_1066,core_area_um2,6.93531e+06
 bert_1066,die_area_um2,6.98401e+06
 bert_1066,excepted_endpoints,24
 bert_1066,exceptions,12
-bert_1066,hold_slack_ns,0.048216
+bert_1066,hold_slack_ns,0.051315
 bert_1066,max_delays_ns,7.5
 bert_1066,period_ns,7.5
-bert_1066,power_mw,221.676
-bert_1066,setup_slack_ns,0.632099
-bert_1066,synth_cells,6155
-bert_1066,timed_endpoints,21734
-bert_1066,wire_length_um,1.37351e+06
+bert_1066,power_mw,215.253
+bert_1066,setup_slack_ns,0.628131
+bert_1066,synth_cells,6150
+bert_1066,timed_endpoints,21683
+bert_1066,wire_length_um,1.35834e+06
 bert_x16,bench_channel_bits_per_cycle,128
 bert_x16,bench_cycles,3240
 bert_x16,bench_lane_bits_per_cycle,64
 bert_x16,bench_mbist_cycles,5142
 bert_x16,bench_strobe_loop_cycles,3
-bert_x16,cell_area_um2,206339
+bert_x16,cell_area_um2,203743
 bert_x16,core_area_um2,3.79234e+06
 bert_x16,die_area_um2,3.82754e+06
 bert_x16,excepted_endpoints,24
 bert_x16,exceptions,12
-bert_x16,hold_slack_ns,0.013977
+bert_x16,hold_slack_ns,0.082141
 bert_x16,max_delays_ns,7.5
 bert_x16,period_ns,7.5
-bert_x16,power_mw,114.226
-bert_x16,setup_slack_ns,0.691367
-bert_x16,synth_cells,5915
-bert_x16,timed_endpoints,18211
-bert_x16,wire_length_um,967271
+bert_x16,power_mw,110.979
+bert_x16,setup_slack_ns,0.898255
+bert_x16,synth_cells,5901
+bert_x16,timed_endpoints,18217
+bert_x16,wire_length_um,939986
 lane,bench_channel_bits_per_cycle,256
 lane,bench_cycles,3372
 lane,bench_lane_bits_per_cycle,64
@@ -75,15 +75,15 @@ lane_1066,bench_cycles,3372
 lane_1066,bench_lane_bits_per_cycle,64
 lane_1066,bench_mbist_cycles,5142
 lane_1066,bench_strobe_loop_cycles,3
-lane_1066,cell_area_um2,663323
+lane_1066,cell_area_um2,657007
 lane_1066,core_area_um2,1.48911e+06
 lane_1066,die_area_um2,1.50837e+06
 lane_1066,excepted_endpoints,0
 lane_1066,exceptions,9
-lane_1066,hold_slack_ns,0.035039
+lane_1066,hold_slack_ns,0.027972
 lane_1066,period_ns,7.5
-lane_1066,power_mw,52.842
-lane_1066,setup_slack_ns,0.657902
+lane_1066,power_mw,51.2417
+lane_1066,setup_slack_ns,0.690958
 lane_1066,synth_cells,23812
 lane_1066,timed_endpoints,54055
-lane_1066,wire_length_um,2.22227e+06
+lane_1066,wire_length_um,2.25007e+06
