@@ -420,7 +420,7 @@ early-bert:
 SIGNOFF_ARGS ?=
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= 5
-BESIDE_1000 = antenna-strict antenna-strict-fault
+BESIDE_1000 = antenna-strict antenna-strict-fault release-1.8-check release-1.8-fault
 BESIDE_1066 = antenna-strict power-check em-check
 GRADE_CHECKS = flat-timing flat-compare check-timing-gates-fault check-timing-endpoints-fault scan-sim guard check-floorplan handoff handoff-fault handoff-sta-fault
 CHECKS_1000 = $(GRADE_CHECKS) xcheck check-timing-spare-fault handoff-sta-spare-fault

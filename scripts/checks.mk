@@ -160,23 +160,24 @@ check-floorplan-keepout-fault:
 	grep "^INFO keep-out shapes by layer: TopMetal1 1, TopMetal2 1, TopVia2 1$$" $(KEEPOUT_CHECK_DIR)/wire_over_keepout.log
 	test "$$(grep -c "^FAIL" $(KEEPOUT_CHECK_DIR)/wire_over_keepout.log)" = 1
 
-# RELEASE 1.7 HASHES
+# RELEASE 1.8 HASHES
 # Every product's routed layout (database, DEF, netlist and GDS with its time stamps zeroed) and the
-# lane views that the tops read must equal the release 1.7 run's build. The check must fail on a build
-# whose derivative netlist has one line more.
-RELEASE_1_7 = runs/release_1.7.sha256
-RELEASE_1_7_FAULT_FILE = bert_x16/results/ihp-sg13g2/bert_x16/base/6_final.v
-RELEASE_1_7_COUNT = $(words $(shell sed -n 's/^[0-9a-f]\{64\} //p' $(RELEASE_1_7)))
-.PHONY: release-1.7-check release-1.7-fault
-release-1.7-check:
-	python3 scripts/check_hashes.py $(RELEASE_1_7) build | tee build/release_1.7_check.log
+# lane views that the tops read must equal the release 1.8 run's build. The check must fail on a build
+# whose derivative netlist has one line more. Release 1.7's hashes stay in runs/release_1.7.sha256 and
+# are checked at its own commit.
+RELEASE_1_8 = runs/release_1.8.sha256
+RELEASE_1_8_FAULT_FILE = bert_x16/results/ihp-sg13g2/bert_x16/base/6_final.v
+RELEASE_1_8_COUNT = $(words $(shell sed -n 's/^[0-9a-f]\{64\} //p' $(RELEASE_1_8)))
+.PHONY: release-1.8-check release-1.8-fault
+release-1.8-check:
+	python3 scripts/check_hashes.py $(RELEASE_1_8) build | tee build/release_1.8_check.log
 
-release-1.7-fault:
-	rm -rf build/release_1.7_fault
-	for file in $$(sed -n 's/^[0-9a-f]\{64\} //p' $(RELEASE_1_7)); do \
-	    mkdir -p build/release_1.7_fault/$$(dirname $$file); ln -s $(CURDIR)/build/$$file build/release_1.7_fault/$$file; done
-	rm build/release_1.7_fault/$(RELEASE_1_7_FAULT_FILE)
-	{ cat build/$(RELEASE_1_7_FAULT_FILE); echo "/* edited */"; } > build/release_1.7_fault/$(RELEASE_1_7_FAULT_FILE)
-	! python3 scripts/check_hashes.py $(RELEASE_1_7) build/release_1.7_fault > build/release_1.7_fault/check.log
-	grep "FAIL     $(RELEASE_1_7_FAULT_FILE) differs from release 1.7" build/release_1.7_fault/check.log
-	grep "FAIL 1 of $(RELEASE_1_7_COUNT) files differ from release 1.7" build/release_1.7_fault/check.log
+release-1.8-fault:
+	rm -rf build/release_1.8_fault
+	for file in $$(sed -n 's/^[0-9a-f]\{64\} //p' $(RELEASE_1_8)); do \
+	    mkdir -p build/release_1.8_fault/$$(dirname $$file); ln -s $(CURDIR)/build/$$file build/release_1.8_fault/$$file; done
+	rm build/release_1.8_fault/$(RELEASE_1_8_FAULT_FILE)
+	{ cat build/$(RELEASE_1_8_FAULT_FILE); echo "/* edited */"; } > build/release_1.8_fault/$(RELEASE_1_8_FAULT_FILE)
+	! python3 scripts/check_hashes.py $(RELEASE_1_8) build/release_1.8_fault > build/release_1.8_fault/check.log
+	grep "FAIL     $(RELEASE_1_8_FAULT_FILE) differs from release 1.8" build/release_1.8_fault/check.log
+	grep "FAIL 1 of $(RELEASE_1_8_COUNT) files differ from release 1.8" build/release_1.8_fault/check.log

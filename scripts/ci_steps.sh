@@ -85,6 +85,9 @@ step scan-sim-x16 make GRADE=x16 scan-sim
 step scan-sim-fault-x16 make GRADE=x16 scan-sim-fault
 step handoff-scan-fault-x16 make GRADE=x16 handoff-scan-fault
 
+# Every product's routed layout and the lane views against the release 1.8 run's hashes.
+step release-1.8-check make release-1.8-check
+
 # Each of the project's own checks must reject its bad input.
 step xcheck-fault make xcheck-fault
 step guard-fault make guard-fault
@@ -106,6 +109,7 @@ step x16-rtl-fault make x16-rtl-fault
 step guard-unbound-fault make guard-unbound-fault
 step x16-check-floorplan-fault make x16-check-floorplan-fault
 step x16-identification-sim-fault make x16-identification-sim-fault
+step release-1.8-fault make release-1.8-fault
 
 wait
 for name in $NAMES; do
