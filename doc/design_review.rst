@@ -1064,3 +1064,37 @@ before the change and pass after it (``runs/mend_tests.rst``).
        check-floorplan-keepout-fault``, the hand-off read-back and its case
        ``gds_signal_in_keepout``
      - passes
+
+Release 1.8: power of the grade's lane
+--------------------------------------
+
+Release 1.7's layouts of the 1,066 MT/s grade missed the power revision's
+bound of 2% over release 1.3 in three scenarios. The lane is laid out again
+with a lighter clock tree, and both tops over it (``runs/release_1_8.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - U1
+     - The power check failed on release 1.7's layouts: lane compare
+       +3.34%, lane sweep +2.10% and top compare +3.09% against release
+       1.3. The lane's port buffers, now at their pins, and repair buffers
+       on the expected data drew 0.2 to 0.3 mW more than in release 1.4.
+       The lane's clock tree, built to the library's own slew with
+       ``sg13g2_buf_16`` at leaves of 8 registers, drew 8.6 mW.
+     - minor
+     - The grade's lane builds its tree under a clock-path slew of 0.19 ns
+       (``CTS_CLOCK_SLEW``), which halves the tree's cells and keeps the
+       registers' clock pins at 98 ps at the typical corner, within the
+       sign-off's 150 ps. Both tops balance against the lane's new
+       insertion (1.269 ns).
+     - ``make GRADE=1066 power-check``, the derivative's
+       ``x16-power-check``, the sign-off's ``clocks`` check
+     - passes

@@ -175,7 +175,7 @@ Identification). It reads 0x4A422200.
      - speed grade (2 for 1,066 MT/s, 1 kept for 1,000 MT/s)
      - 2
    * - [11:8]
-     - base-layer revision (2 for release 1.7's base layers)
+     - base-layer revision (2 for the base layers of releases 1.7 and 1.8)
      - 2
    * - [7:0]
      - metal revision
@@ -583,8 +583,9 @@ These are the 1,066 MT/s grade's: ``clk`` at 133.3 MHz, ``ctrl_clk`` at
 66.7 MHz and high for 3.75 ns, scan shift at 50 MHz, the same resets with
 their minimum low times, and the same port budgets (2.8 ns at the PHY pins,
 7.2 ns on the control port, 8 ns on the test pins). The tree from ``clk``
-balances the top's registers against the insertion delay that the lane's
-timing views give, as on the grade's top. In the release 1.8 run the top's
+balances the top's registers against the lane's mean register arrival at
+the slow corner (1.269 ns, from lane_1066's sign-off run), as on the grade's
+top. In the release 1.8 run the top's
 registers were 0.196 ns late after the tree, and two buffers on each lane
 branch and one on the register root left them 0.096 ns behind the lanes'.
 The insertion delays for the chip are listed with the other figures below.

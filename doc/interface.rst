@@ -756,7 +756,7 @@ the layers it runs on. The 1,066 MT/s grade reads 0x4A422200.
    * - [11:8]
      - ``BASE_REVISION``
      - 2
-     - revision of the base layers, 2 for those of release 1.7
+     - revision of the base layers, 2 for those of releases 1.7 and 1.8
    * - [7:0]
      - ``METAL_REVISION``
      - 0
@@ -1326,7 +1326,7 @@ Identification
    * - [11:8]
      - ``BASE_REVISION``
      - 2
-     - revision of the base layers, 2 for those of release 1.7
+     - revision of the base layers, 2 for those of releases 1.7 and 1.8
    * - [7:0]
      - ``METAL_REVISION``
      - 0

@@ -97,9 +97,11 @@ The pitch sets the count. In the lane we aimed at about 2% of the
 synthesized cell area, which the floorplan's utilization of 62% within one
 point can take, and one cluster covers 219.5 um2, so the lane needs about 46
 clusters over its free core of about 1 mm2. That gives a pitch of about
-145 um. The top uses 150 um over its logic, so that a fix there reaches a
-spare over about the same distance as in the lane. A spare much farther away
-would need a long new wire in the fix, with its own timing and routing risk.
+145 um. The top uses 150 um over its logic, aiming at about the same reach
+as in the lane. A spare much farther away would need a long new wire in the
+fix, with its own timing and routing risk. In the release 1.8 run the top's
+largest distance came out at 275 um against the lane's 207 um (table
+below).
 
 In the lane the core is cut into 15 by 5 tiles of 146.7 by 135.3 um. A tile
 whose middle lies over a macro, its halo, a bank channel or the keep-out gets

@@ -96,14 +96,25 @@ Settings that differ from the 1,000 MT/s grade
      - the sign-off extracts the slow corner with 1.12 times the rules'
        capacitance, which cost 0.62 ns on the top's long register read
        wires, and both levels repair with one wire model
+   * - ``CTS_CLOCK_SLEW``
+     - 0.19 ns
+     - (not set)
+     - the lane's tree, built to the library's own slew, had 2,276 cells
+       and drew about a quarter of the lane's compare power. Held to
+       0.19 ns on the clock path it has 1,208 cells, 98 ps at the registers
+       at the typical corner (sign-off limit 150 ps), and the lane's
+       compare power falls by 1.2 mW, which keeps the grade within 2% of
+       release 1.3 (``runs/release_1_8.rst``)
    * - ``LANE_CLOCK_INSERTION``, ``CLOCK_BALANCE_STEP``
      - (not set)
-     - 1.708 ns, 0.08 ns
-     - the grade's lane puts its registers 1.708 ns behind its clock pin at
-       the slow corner, and the top's fixed register root left them 0.19 ns
-       ahead of the lanes', so that ``phy_ca`` missed output hold by 18 ps
-       in flat timing. Buffers on the root after the tree bring the top
-       level with the lanes (two in release 1.7)
+     - 1.269 ns, 0.08 ns
+     - the grade's lane puts its registers 1.269 ns behind its clock pin at
+       the slow corner (lane_1066's sign-off figure
+       ``clock_arrival_clk_core_func_slow``). A top whose registers stand
+       off the lanes' misses hold at the lane ports in flat timing
+       (``phy_ca`` by 18 ps with the top 0.19 ns early in a rehearsal of
+       release 1.7). Buffers after the tree bring the top level with the
+       lanes (three on each lane branch in release 1.8)
    * - lane view's scan reset bypass leg
      - cut
      - (reads the lane's view)
