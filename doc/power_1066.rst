@@ -2596,3 +2596,42 @@ which the BIST keeps off the SRAMs), so their 224 registers a lane do not
 clock there. Flat timing and the hand-off read-back count their endpoints
 apart from unconstrained ones (*Stand-alone constraints*, section Endpoints
 on held clocks); no gate is held in the func or shift mode.
+
+Clock tree of the lane
+----------------------
+
+The lane's tree is the largest consumer after the registers' clock pins.
+Built to the library's own slew it had 2,276 cells, with ``sg13g2_buf_8``
+and ``sg13g2_buf_16`` at leaves that drive 8 registers or fewer, and drew
+8.6 mW of release 1.7's 27.8 mW on the compare workload. That left the lane
+3.3% above release 1.3, over the revision's bound of 2%. Since release 1.8
+the grade's lane builds its tree under a clock-path slew of 0.19 ns
+(``CTS_CLOCK_SLEW``). The tree then has 1,208 cells and reaches the
+registers with 98 ps at the typical corner, against the sign-off's limit of
+150 ps.
+
+.. list-table:: Lane power with the lighter tree, release 1.8 run (mW)
+   :header-rows: 1
+
+   * - scenario
+     - release 1.3
+     - release 1.7
+     - release 1.8
+   * - compare
+     - 26.903
+     - 27.801
+     - 26.571
+   * - sweep
+     - 51.755
+     - 52.842
+     - 51.242
+   * - mbist
+     - 28.939
+     - 29.487
+     - 28.290
+
+The tree's buffers and inverters draw 7.48 mW of the compare figure (8.62
+mW in release 1.7). Other limits were tried on the same placement
+(*Release 1.8*, section Trials). A limit of 0.12 ns kept the tree nearly as
+it was (27.64 mW), and 0.25 ns gave 26.19 mW but let the tree's skew pass
+the flow's bound of 0.15 ns.

@@ -500,3 +500,26 @@ Runs
      - 0
      - 1,508,371 / 6,984,014 die at both grades, 3,827,543 die (bert_x16)
      - release_1_7.rst
+   * - 1,066 MT/s lane trials from release 1.7's placement: power recovery, tree cells, clock-path slew limits 0.12 to 0.25 ns; the 0.19 ns trial's full sign-off
+     - lane_1066
+     - compare power 27.784 to 26.190 mW against 27.801; at 0.19 ns 1,208
+       tree cells and 26.571 mW, every sign-off check passed but record
+     - +0.691 (0.19 ns trial)
+     - 0
+     - +0.028 (0.19 ns trial)
+     - 0
+     - 0
+     - 1,508,371 die
+     - release_1_8.rst
+   * - release 1.8, make signoff from a clean checkout (52e246c), release commit 8a4a3de
+     - lane / bert / lane_1066 / bert_1066 / bert_x16
+     - every configuration SIGNOFF PASS, all 73 own-check steps passed, the
+       power check within 2% of release 1.3 in every scenario (lane compare
+       -1.23%); exit 0 in 3,722 s
+     - +0.565 / +0.459 / +0.691 / +0.628 / +0.898; flat +0.459 / +0.628 / +0.689
+     - 0
+     - +0.010 / +0.013 / +0.028 / +0.051 / +0.082; flat +0.010 / +0.028 / +0.028
+     - 0
+     - 0
+     - 1,508,371 / 6,984,014 die at both grades, 3,827,543 die (bert_x16)
+     - release_1_8.rst
