@@ -302,6 +302,11 @@ and beside a CI dry run, gave SIGNOFF PASS at ``lane`` (30 checks,
 ``bert_1066`` (32, 2,393 s) and ``bert_x16`` (31, 2,287 s), ``record``
 passing at all five.
 
+A CI dry run (``.ci/run`` on a clean clone of f1a5d8e, the release's code
+with its hashes and pictures, empty home folder, ``PYTHONUNBUFFERED=1``)
+gave 67 passed, 0 failed in 2,343 s, with ``release-1.8-check`` equal on
+all 28 files and its fault case failing as it must.
+
 Not run or left open
 --------------------
 
