@@ -290,11 +290,11 @@ equivalence of the routed netlist, the guard at its 12 wrappers, the
 four-state check, the identification, its power windows and the shift
 simulation of its 12 chains. It then compares every product's layouts with
 release 1.8's reference hashes and runs each own check on its bad input. It
-ends with a line `N passed, N failed`. A dry run on a clean clone of f1a5d8e
-(the release's code with its hashes and pictures), with an empty home folder
-and Python unbuffered (`PYTHONUNBUFFERED=1`), gave 67 passed, 0 failed in
-2,343 s, beside the five release runs; the clone's layouts equalled all 28
-of release 1.8's reference hashes.
+ends with a line `N passed, N failed`. A dry run on a clean clone of 566ce3e
+(the release's code with its hashes, pictures and notes), with an empty home
+folder and Python unbuffered (`PYTHONUNBUFFERED=1`), gave 67 passed, 0
+failed in 1,365 s, and the clone's layouts equalled all 28 of release 1.8's
+reference hashes.
 
 The whole sign-off runs, flat timing, the strict antenna check, the power
 scenarios and the power check, the current density check of the five grids,
